@@ -138,9 +138,11 @@ model, and ``--check`` fails when the committed file differs.
 The eight multipliers are used as follows: two for the reciprocal, one for
 the quotient, one to shift x into fixed point (a one-hot multiplicand, far
 cheaper in LUTs than a barrel shifter), two for g or ln, one for x (g - 1) or
-e ln 2, and one for the width scaling. The datapath has 27 pipeline stages,
-and a bin reaches its frame buffer 32 cycles after its read address is
-issued.
+e ln 2, and one for the width scaling. Every multiplier takes registered
+operands. The products a2 t of the two quadratics go into their 18-bit
+adders, and the width product into the packing of the result, without a
+register of their own, so the datapath has 16 pipeline stages. A bin
+reaches its frame buffer 21 cycles after its read address is issued.
 
 Error budget
 ~~~~~~~~~~~~
@@ -320,7 +322,7 @@ free buffer are harmless. ``dwell_done`` is a one-cycle pulse once 16
 segments have been published and both credits are held.
 
 With credits always available a dwell takes the wait for its factors plus
-B + 4,096 read cycles and about 35 cycles of latency, 6,244 cycles (100 us)
+B + 4,096 read cycles and about 24 cycles of latency, 6,233 cycles (99.7 us)
 at B = 32 for the first channel served.
 
 Reset of clk_hist alone
@@ -391,13 +393,13 @@ Yosys (``synth_ecp5``, no placement) gives these counts:
 ============================= ====== ====== ========== ======== ==========
 Block                         LUT4   CCU2C  TRELLIS_FF DPR16X4  MULT18X18D
 ============================= ====== ====== ========== ======== ==========
-``corrector``                 1,068  290    2,428      12       8
+``corrector``                 1,056  283    1,489      12       8
 ``corrector_factors``         387    103    539        0        1
-``corrector_array``, 8 ch.    9,083  2,426  19,979     112      65
+``corrector_array``, 8 ch.    9,022  2,370  12,467     112      65
 ============================= ====== ====== ========== ======== ==========
 
-The array is 14,607 LUT4 equivalents (a carry cell as two, a LUT RAM as
-six), 1,826 per channel. With an engine in every corrector and a sync copy
+The array is 14,434 LUT4 equivalents (a carry cell as two, a LUT RAM as
+six), 1,804 per channel. With an engine in every corrector and a sync copy
 with its read multiplexer per channel, the same synthesis gave 25,877, most
 of the difference being the eight 32-bit read multiplexers of the copies.
 
