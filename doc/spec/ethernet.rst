@@ -169,17 +169,20 @@ finishes only after the credit of its last segment has come back, so the
 snapshot cannot change under a frame. Its fields are still copied when the
 frame is chosen, together with the addresses, ports, epoch and reply word.
 
-``tx_frame`` keeps no header register. A one-hot token marks the header byte
-that is taken next, and each byte is an OR of copied fields gated by the
-token. A field that several kinds of frame place at the same bytes has one
-token for those kinds, so it is gated once. The IPv4 checksum is summed from
-the copies one 16-bit word per cycle, with each carry added back in the next
-cycle, and is ready seven cycles after the copy. The first header byte is
-taken at least nine cycles after the copy and the checksum is byte 24, so
-the sum always comes first. Bins are read from the frame buffer one word
-ahead. The block RAM word is registered at the RAM and again after the
-channel mux, so a read returns in exactly the four cycles that a word lasts
-on the wire and no stage can be added there without a deeper prefetch.
+``tx_frame`` loads the whole 74-byte header of the chosen kind into one
+shift register when the frame is loaded, byte 0 first, and shifts it by one
+byte for every byte that the MAC takes. Each header bit therefore sees only
+its load value and the bit eight places behind it. The register is also the
+frame's copy of the addresses, ports, epoch, snapshot and reply word. The
+IPv4 checksum is not known at the load, so bytes 24 and 25 are loaded as
+zero and the checksum is merged in as they leave. It is summed from its own
+copy of the two addresses, one 16-bit word per cycle with each carry added
+back in the next cycle, and is final six cycles after the load. Byte 24
+leaves at least 33 cycles after the load, so the sum always comes first.
+Bins are read from the frame buffer one word ahead. The block RAM word is
+registered at the RAM and again after the channel mux, so a read returns in
+exactly the four cycles that a word lasts on the wire and no stage can be
+added there without a deeper prefetch.
 
 ``mac_tx`` sends seven 0x55 bytes, 0xD5, the frame, zero padding up to 60
 bytes, the FCS and at least 12 idle byte times. It never waits inside a

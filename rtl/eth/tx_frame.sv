@@ -69,19 +69,9 @@ module tx_frame #(
   logic [10:0]         index;
   logic [10:0]         length;
 
-  // FIELDS OF THE FRAME
-  // Every field is copied when the frame is chosen, so a register written during the frame
-  // cannot change it, and the header bytes are then picked from these copies.
-  logic [47:0]  head_mac_q, host_mac_q, reply_mac;
-  logic [31:0]  head_ip_q, host_ip_q, reply_ip;
-  logic [15:0]  trace_port_q, host_port_q, reply_port, epoch_q;
-  logic [159:0] reply_bytes;
-  logic [97:0]  common_q;
-  logic [60:0]  channel_q;
-  logic [4:0]   segment_meta;
-
-  logic [60:0]  channel_now;
-  logic [4:0]   meta_now;
+  // SNAPSHOT OF THE CHOSEN CHANNEL
+  logic [60:0] channel_now;
+  logic [4:0]  meta_now;
 
   always_comb begin
     channel_now = '0;
@@ -94,21 +84,6 @@ module tx_frame #(
     end
   end
 
-  always_ff @(posedge clk)
-    if (state == LOAD) begin
-      head_mac_q   <= head_mac;
-      head_ip_q    <= head_ip;
-      trace_port_q <= trace_port;
-      epoch_q      <= epoch;
-      host_mac_q   <= host_mac;
-      host_ip_q    <= host_ip;
-      host_port_q  <= host_port;
-      {reply_mac, reply_ip, reply_port, reply_bytes} <= reply_data[255:0];
-      common_q     <= snapshot_common;
-      channel_q    <= channel_now;
-      segment_meta <= meta_now;
-    end
-
   // Snapshot fields at their places in the packed dwell_common_t and dwell_channel_t
   logic [31:0] dwell_sequence, shots, triggers;
   logic [1:0]  setting;
@@ -117,127 +92,91 @@ module tx_frame #(
   logic [7:0]  table_id;
   logic [15:0] flags;
 
-  assign {dwell_sequence, shots, triggers, setting} = common_q;
-  assign {window_start, dead_bins, table_id, flags} = channel_q;
+  assign {dwell_sequence, shots, triggers, setting} = snapshot_common;
+  assign {window_start, dead_bins, table_id, flags} = channel_now;
 
-  // HEADERS
-  // Byte 0 in the top bits. A field that two or three kinds place at the same bytes sits in the
-  // image those kinds share, so it is gated once.
-  localparam int IMAGE_BITS = 8 * HEADER_BYTES;
+  // HEADER IMAGE
+  localparam int HEADER_BITS = 8 * HEADER_BYTES;
 
-  logic [IMAGE_BITS-1:0] all_image, ip_image, answer_image, trace_image, reply_image, arp_image;
-  logic [15:0]           checksum;
+  logic [47:0]            reply_mac;
+  logic [31:0]            reply_ip;
+  logic [15:0]            reply_port;
+  logic [159:0]           reply_bytes;
+  logic [HEADER_BITS-1:0] header_load;
 
-  always_comb begin
-    // every kind
-    all_image    = {48'd0, head_mac_q, 8'h08, 8'h00, 480'd0};
+  assign {reply_mac, reply_ip, reply_port, reply_bytes} = reply_data[255:0];
 
-    // trace and UDP reply: IPv4 header without length and destination, UDP checksum
-    ip_image     = {112'd0, 16'h4500, 16'd0, 16'h0000, 32'h4000_4011, checksum, head_ip_q, 32'd0,
-                    48'd0, 16'h0000, 256'd0};
+  // Byte 0 in the top bits. The IPv4 checksum bytes (24 and 25) stay zero here.
+  always_comb
+    case (kind)
+      KIND_TRACE:
+        header_load = {host_mac, head_mac, 16'h0800,
+                       16'h4500, 16'(TRACE_LENGTH - 14), 16'h0000, 32'h4000_4011, 16'h0000,
+                       head_ip, host_ip,
+                       trace_port, host_port, 16'(TRACE_LENGTH - 34), 16'h0000,
+                       32'h4F54_4454, 8'd1, 8'(channel), 8'(setting), 8'(meta_now[4:1]),
+                       dwell_sequence, 32'(window_start), shots,
+                       flags | (16'(meta_now[0]) << FLAG_SATURATED), table_id, 8'd0,
+                       16'(dead_bins), epoch, triggers};
+      KIND_REPLY:
+        header_load = {reply_mac, head_mac, 16'h0800,
+                       16'h4500, 16'(REPLY_LENGTH - 14), 16'h0000, 32'h4000_4011, 16'h0000,
+                       head_ip, reply_ip,
+                       CONTROL_PORT, reply_port, 16'(REPLY_LENGTH - 34), 16'h0000,
+                       reply_bytes, 96'd0};
+      default:
+        header_load = {reply_mac, head_mac, 16'h0806,
+                       64'h0001_0800_0604_0002, head_mac, head_ip, reply_mac, reply_ip,
+                       256'd0};
+    endcase
 
-    // UDP and ARP reply: destination MAC
-    answer_image = {reply_mac, 544'd0};
+  // HEADER REGISTER
+  // Loaded whole from the ports in LOAD, so a register written during the frame cannot change
+  // it, and shifted by one byte for every byte taken.
+  logic [HEADER_BITS-1:0] header;
+  logic                   step;
 
-    trace_image  = {host_mac_q, 64'd0,
-                    16'd0, 16'(TRACE_LENGTH - 14), 96'd0, host_ip_q,
-                    trace_port_q, host_port_q, 16'(TRACE_LENGTH - 34), 16'd0,
-                    32'h4F54_4454, 8'd1, 8'(channel), 8'(setting), 8'(segment_meta[4:1]),
-                    dwell_sequence, 32'(window_start), shots,
-                    flags | (16'(segment_meta[0]) << FLAG_SATURATED), table_id, 8'd0,
-                    16'(dead_bins), epoch_q, triggers};
+  assign step = (state == READY && frame_accept) || (state == SEND && data_next);
 
-    reply_image  = {112'd0,
-                    16'd0, 16'(REPLY_LENGTH - 14), 96'd0, reply_ip,
-                    CONTROL_PORT, reply_port, 16'(REPLY_LENGTH - 34), 16'd0,
-                    reply_bytes, 96'd0};
-
-    arp_image    = {104'd0, 8'h06,
-                    64'h0001_0800_0604_0002, head_mac_q, head_ip_q, reply_mac, reply_ip,
-                    256'd0};
-  end
+  always_ff @(posedge clk)
+    if (state == LOAD)  header <= header_load;
+    else if (step)      header <= header << 8;
 
   // IPV4 HEADER CHECKSUM
-  // Summed from the copies one 16-bit word per cycle, each carry added back in the next cycle.
-  // The words are the constant fields with the total length, then the source and destination
-  // addresses, and two more cycles fold the last carry. The checksum leaves as byte 24, at least
-  // 33 cycles after the copy, so it is always ready.
-  logic [2:0]  sum_at;              // length, source high and low
-  logic [1:0]  host_sum_at;         // destination high and low of a trace frame
-  logic [1:0]  reply_sum_at;        // destination high and low of a reply
+  // Summed one 16-bit word per cycle from its own copy of the two addresses, each carry added
+  // back in the next cycle. It is final six cycles after the load and is needed 33 cycles after
+  // it at the earliest.
+  localparam logic [16:0] FIXED_WORDS = 17'h0C511;     // version, DF, TTL and protocol
+
+  logic [63:0] sum_words;
   logic [16:0] sum;
-  logic [16:0] total_length;
-  logic [15:0] sum_word;
-
-  assign total_length = kind == KIND_TRACE ? 17'(TRACE_LENGTH - 14) : 17'(REPLY_LENGTH - 14);
-
-  always_comb begin
-    logic [15:0] length_word;
-    length_word = 16'(total_length + 17'h0C511);                // version, DF, TTL and protocol
-    sum_word = (length_word        & {16{sum_at[0]}}) |
-               (head_ip_q[31:16]   & {16{sum_at[1]}}) | (head_ip_q[15:0] & {16{sum_at[2]}}) |
-               (host_ip_q[31:16]   & {16{host_sum_at[0]}}) | (host_ip_q[15:0] & {16{host_sum_at[1]}}) |
-               (reply_ip[31:16]    & {16{reply_sum_at[0]}}) | (reply_ip[15:0] & {16{reply_sum_at[1]}});
-  end
+  logic [15:0] checksum;
 
   always_ff @(posedge clk)
     if (state == LOAD) begin
-      sum          <= '0;
-      sum_at       <= 3'b001;
-      host_sum_at  <= '0;
-      reply_sum_at <= '0;
+      sum       <= kind == KIND_TRACE ? 17'(TRACE_LENGTH - 14) + FIXED_WORDS : 17'(REPLY_LENGTH - 14) + FIXED_WORDS;
+      sum_words <= {head_ip, kind == KIND_TRACE ? host_ip : reply_ip};
     end else begin
-      sum          <= 17'(sum[15:0]) + 17'(sum[16]) + 17'(sum_word);
-      sum_at       <= sum_at << 1;
-      host_sum_at  <= {host_sum_at[0], sum_at[2] && kind == KIND_TRACE};
-      reply_sum_at <= {reply_sum_at[0], sum_at[2] && kind != KIND_TRACE};
+      sum       <= 17'(sum[15:0]) + 17'(sum[16]) + 17'(sum_words[63:48]);
+      sum_words <= sum_words << 16;
     end
 
   assign checksum = ~sum[15:0];
 
   // HEADER BYTES
-  // One-hot tokens mark the byte that header_byte takes next, one token for each set of kinds
-  // that share an image, and only the tokens that include the frame's kind are set. Every header
-  // byte is then one OR of token-gated bytes, with no decoder in front. header_byte takes byte 0
-  // while the frame waits for the MAC, the tokens step to byte 1 when it is accepted, and from
-  // then on every byte taken by the MAC loads the next one.
-  logic [HEADER_BYTES-1:0] all_at, ip_at, answer_at, trace_at, reply_at, arp_at;
-  logic [7:0]              header_byte, header_next;
-  logic                    step;
+  // header_byte takes byte 0 while the frame waits for the MAC and the next byte with every byte
+  // taken. The checksum is merged in on its way out, because it is not known at the load.
+  logic [7:0] header_byte, checksum_byte;
 
   always_comb begin
-    header_next = '0;
-    for (int p = 0; p < HEADER_BYTES; p++) begin
-      header_next |= all_image[IMAGE_BITS - 1 - 8 * p -: 8]    & {8{all_at[p]}};
-      header_next |= ip_image[IMAGE_BITS - 1 - 8 * p -: 8]     & {8{ip_at[p]}};
-      header_next |= answer_image[IMAGE_BITS - 1 - 8 * p -: 8] & {8{answer_at[p]}};
-      header_next |= trace_image[IMAGE_BITS - 1 - 8 * p -: 8]  & {8{trace_at[p]}};
-      header_next |= reply_image[IMAGE_BITS - 1 - 8 * p -: 8]  & {8{reply_at[p]}};
-      header_next |= arp_image[IMAGE_BITS - 1 - 8 * p -: 8]    & {8{arp_at[p]}};
-    end
+    checksum_byte = '0;
+    if (kind != KIND_ARP && index == 11'd23) checksum_byte = checksum[15:8];
+    if (kind != KIND_ARP && index == 11'd24) checksum_byte = checksum[7:0];
   end
 
-  assign step = (state == READY && frame_accept) || (state == SEND && data_next);
-
   always_ff @(posedge clk)
-    if (state == LOAD) begin
-      all_at    <= HEADER_BYTES'(1);
-      ip_at     <= HEADER_BYTES'(kind != KIND_ARP);
-      answer_at <= HEADER_BYTES'(kind != KIND_TRACE);
-      trace_at  <= HEADER_BYTES'(kind == KIND_TRACE);
-      reply_at  <= HEADER_BYTES'(kind == KIND_REPLY);
-      arp_at    <= HEADER_BYTES'(kind == KIND_ARP);
-    end else if (step) begin
-      all_at    <= all_at << 1;
-      ip_at     <= ip_at << 1;
-      answer_at <= answer_at << 1;
-      trace_at  <= trace_at << 1;
-      reply_at  <= reply_at << 1;
-      arp_at    <= arp_at << 1;
-    end
-
-  always_ff @(posedge clk)
-    if (state == READY || (state == SEND && data_next)) header_byte <= header_next;
+    if (state == READY || (state == SEND && data_next))
+      header_byte <= header[HEADER_BITS-1 -: 8] | checksum_byte;
 
   // FRAME STATE
   assign take        = state == WAIT && ready_soon && choice_valid;
