@@ -37,15 +37,14 @@ module tdc_encoder #(
 
   // STAGE 1: SMOOTHED EDGES BY GROUPS OF FOUR
   // Edge i is s[i] & ~s[i+1] with s the three-input majority and the code
-  // extended by its end taps, so edge 511 cannot exist. Only edges 1 to 3 of
-  // each group are kept for the final choice, because the index within the
-  // group is 0 when they are clear.
+  // extended by its end taps, so edge 511 cannot exist. Each group keeps only
+  // the index of its highest edge, which is 0 when edges 1 to 3 are clear.
   logic [TAPS-1:0] lower;
   logic [TAPS-1:0] upper;
   logic [TAPS-1:0] smooth;
   logic [TAPS-1:0] edges;
   logic [GROUPS-1:0] group_any;
-  logic [2:0]        group_upper [GROUPS];
+  logic [1:0]        group_index [GROUPS];
 
   assign lower  = {sample[TAPS-2:0], sample[0]};          // t[i-1]
   assign upper  = {sample[TAPS-1], sample[TAPS-1:1]};     // t[i+1]
@@ -55,13 +54,13 @@ module tdc_encoder #(
   always_ff @(posedge clk)
     for (int group = 0; group < GROUPS; group++) begin
       group_any[group]   <= |edges[4*group +: 4];
-      group_upper[group] <= edges[4*group+1 +: 3];
+      group_index[group] <= highest(edges[4*group+1 +: 3]);
     end
 
   // STAGE 2: HIGHEST GROUP OF EACH BLOCK OF SIXTEEN
   logic [7:0] block_any;
   logic [3:0] block_index [8];
-  logic [2:0] upper_2 [GROUPS];
+  logic [1:0] group_index_2 [GROUPS];
 
   always_ff @(posedge clk) begin
     for (int block = 0; block < 8; block++) begin
@@ -77,17 +76,17 @@ module tdc_encoder #(
       block_index[block] <= {pick, quad_index[pick]};
     end
     for (int group = 0; group < GROUPS; group++)
-      upper_2[group] <= group_upper[group];
+      group_index_2[group] <= group_index[group];
   end
 
-  // STAGE 3: HIGHEST BLOCK, AND THE UPPER EDGES OF EACH BLOCK'S HIGHEST GROUP
+  // STAGE 3: HIGHEST BLOCK, AND THE INDEX WITHIN EACH BLOCK'S HIGHEST GROUP
   // Every block selects its own highest group before the winning block is
   // known, so the wide selection runs in parallel with the last step of the
   // search.
   logic       found_3;
   logic [2:0] block_3;
   logic [3:0] block_index_3 [8];
-  logic [2:0] part_3 [8];
+  logic [1:0] part_3 [8];
 
   function automatic logic [2:0] highest_block(logic [7:1] any);
     logic [1:0] upper_pick, lower_pick;
@@ -97,13 +96,13 @@ module tdc_encoder #(
   endfunction
 
   for (genvar block = 0; block < 8; block++) begin : g_block
-    for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_bit
+    for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : g_bit
       logic [15:0] column;
       logic        chosen;
 
       always_comb
         for (int group = 0; group < 16; group++)
-          column[group] = upper_2[16*block + group][bit_index];
+          column[group] = group_index_2[16*block + group][bit_index];
 
       tdc_mux16 selection (.data(column), .choice(block_index[block]), .out(chosen));
 
@@ -125,7 +124,7 @@ module tdc_encoder #(
 
   always_ff @(posedge clk) begin
     found_4 <= found_3;
-    code_4  <= {block_3, block_index_3[block_3], highest(part_3[block_3])};
+    code_4  <= {block_3, block_index_3[block_3], part_3[block_3]};
   end
 
   // STAGE 5: FIRST SIGHTING
