@@ -6,6 +6,7 @@ rtl/sched/sched_pkg.sv
 
 # CLOCK CROSSINGS
 rtl/cdc/reset_sync.sv
+rtl/cdc/reset_fanout.sv
 rtl/cdc/cdc_sync.sv
 rtl/cdc/cdc_toggle.sv
 rtl/cdc/cdc_handshake.sv

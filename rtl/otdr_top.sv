@@ -79,13 +79,31 @@ module otdr_top
   // PLL unlock resets the three PLL domains. A software reset of clk_sample also resets clk_hist,
   // because the banks hold hits of the dwell that the reset loses.
   logic [3:0] reset_request;                // {clk_reg, clk_rx, clk_hist, clk_sample}
-  logic       rst_sample, rst_hist, rst_reg, rst_rx, rst_cal;
+  logic       rst_sample_sync, rst_hist, rst_reg, rst_rx, rst_cal;
 
-  reset_sync u_reset_sample (.clk(clk_sample), .rst_in(!pll_lock || reset_request[0]), .rst_out(rst_sample));
+  reset_sync u_reset_sample (.clk(clk_sample), .rst_in(!pll_lock || reset_request[0]), .rst_out(rst_sample_sync));
   reset_sync u_reset_hist (.clk(clk_hist), .rst_in(!pll_lock || reset_request[0] || reset_request[1]), .rst_out(rst_hist));
   reset_sync u_reset_reg (.clk(clk_reg), .rst_in(!pll_lock || reset_request[3]), .rst_out(rst_reg));
   reset_sync u_reset_rx (.clk(clk_rx), .rst_in(reset_request[2]), .rst_out(rst_rx));
   reset_sync u_reset_cal (.clk(clk_cal), .rst_in(1'b0), .rst_out(rst_cal));
+
+  // clk_sample reaches every unit through a flop of its own, released one edge after the
+  // synchronizer, because one flop driving the whole domain set its slowest paths.
+  localparam int RESET_TDC        = 0;                    // one per chain
+  localparam int RESET_WINDOW     = RESET_TDC + CHAINS;   // one per channel
+  localparam int RESET_SYNC       = RESET_WINDOW + CHANNELS;
+  localparam int RESET_SCHEDULER  = RESET_SYNC + 1;
+  localparam int RESET_CONFIG     = RESET_SYNC + 2;
+  localparam int RESET_STATUS     = RESET_SYNC + 3;
+  localparam int RESET_ETHERNET   = RESET_SYNC + 4;
+  localparam int RESET_CORRECTORS = RESET_SYNC + 5;
+  localparam int SAMPLE_RESETS    = RESET_SYNC + 6;
+
+  logic [SAMPLE_RESETS-1:0] rst_sample;
+
+  reset_fanout #(.COPIES(SAMPLE_RESETS)) u_reset_sample_copies (
+    .clk(clk_sample), .rst_in(!pll_lock || reset_request[0]), .rst(rst_sample_sync), .rst_out(rst_sample)
+  );
 
   // SAFETY
   logic        safe_off, watchdog_safe_off, oscillator_safe_off;
@@ -134,7 +152,7 @@ module otdr_top
   logic [3:0] faults_reg;
 
   cdc_sync #(.WIDTH(2)) u_sample_levels (
-    .clk(clk_sample), .rst(rst_sample), .d({run, !safe_off}), .q({run_sample, outputs_enabled})
+    .clk(clk_sample), .rst(rst_sample[RESET_SCHEDULER]), .d({run, !safe_off}), .q({run_sample, outputs_enabled})
   );
 
   cdc_sync #(.WIDTH(9)) u_reg_levels (
@@ -150,7 +168,7 @@ module otdr_top
   cdc_handshake #(.WIDTH(CONFIG_BITS), .INIT(CONFIG_RESET)) u_config_crossing (
     .src_clk(clk_reg), .src_rst(rst_reg), .src_valid(config_offer), .src_data(config_staged),
     .src_ready(config_ready),
-    .dst_clk(clk_sample), .dst_rst(rst_sample), .dst_valid(config_arrived), .dst_data(config_committed)
+    .dst_clk(clk_sample), .dst_rst(rst_sample[RESET_CONFIG]), .dst_valid(config_arrived), .dst_data(config_committed)
   );
 
   // STATUS OF clk_sample
@@ -164,12 +182,12 @@ module otdr_top
   cdc_handshake #(.WIDTH(136)) u_question_crossing (
     .src_clk(clk_reg), .src_rst(rst_reg), .src_valid(status_ask), .src_data({status_select, status_question}),
     .src_ready(status_ask_ready),
-    .dst_clk(clk_sample), .dst_rst(rst_sample), .dst_valid(status_asked),
+    .dst_clk(clk_sample), .dst_rst(rst_sample[RESET_STATUS]), .dst_valid(status_asked),
     .dst_data({status_select_sample, status_question_sample})
   );
 
   cdc_handshake #(.WIDTH(32)) u_answer_crossing (
-    .src_clk(clk_sample), .src_rst(rst_sample), .src_valid(status_answer_offer),
+    .src_clk(clk_sample), .src_rst(rst_sample[RESET_STATUS]), .src_valid(status_answer_offer),
     .src_data(status_answer_sample), .src_ready(status_answer_ready),
     .dst_clk(clk_reg), .dst_rst(rst_reg), .dst_valid(status_answered), .dst_data(status_answer)
   );
@@ -215,7 +233,7 @@ module otdr_top
   logic                                 sync_done, sync_found;
 
   cdc_sync #(.WIDTH(2 * CHANNELS)) u_freed_crossing (
-    .clk(clk_sample), .rst(rst_sample), .d(freed_gray), .q(freed_gray_sample)
+    .clk(clk_sample), .rst(rst_sample[RESET_SCHEDULER]), .d(freed_gray), .q(freed_gray_sample)
   );
 
   cdc_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_hist_reset_crossing (
@@ -223,7 +241,7 @@ module otdr_top
   );
 
   gate_scheduler u_scheduler (
-    .clk(clk_sample), .rst(rst_sample), .safe_off, .outputs_enabled, .run(run_sample),
+    .clk(clk_sample), .rst(rst_sample[RESET_SCHEDULER]), .safe_off, .outputs_enabled, .run(run_sample),
     .config_valid(config_arrived), .config_data(config_committed), .config_pending,
     .freed_gray(freed_gray_sample), .hist_reset, .event_discard,
     .sync_done, .sync_found, .event_refused,
@@ -266,7 +284,7 @@ module otdr_top
 
   for (genvar n = 0; n < CHAINS; n++) begin : u_tdc
     tdc_channel #(.SYNC(n == CHAINS - 1), .CHAIN(n), .CHAIN_X(chain_column(n)), .CHAIN_Y(chain_row(n))) channel (
-      .clk(clk_sample), .clk_switch(clk_txc), .rst(rst_sample),
+      .clk(clk_sample), .clk_switch(clk_txc), .rst(rst_sample[RESET_TDC + n]),
       .pin(chain_pin[n]), .cal_osc(clk_cal), .on_detector(on_detector[n]),
       .coarse, .setting, .boundary, .commit,
       .hit_valid(hit_valid[n]), .hit_coarse(hit_coarse[n]), .hit_bin(hit_bin[n]), .hit_tap(),
@@ -284,7 +302,7 @@ module otdr_top
   logic [31:0]            sync_snapshot_count;
 
   sync_tracker u_sync_tracker (
-    .clk(clk_sample), .rst(rst_sample),
+    .clk(clk_sample), .rst(rst_sample[RESET_SYNC]),
     .hit_valid(hit_valid[CHAINS-1]), .hit_coarse(hit_coarse[CHAINS-1]), .hit_bin(hit_bin[CHAINS-1]),
     .shot_start, .sync_close, .boundary,
     .shot_open, .sync_done, .sync_found, .sync_coarse, .sync_bin,
@@ -303,7 +321,7 @@ module otdr_top
 
   for (genvar c = 0; c < CHANNELS; c++) begin : u_window
     hit_window window (
-      .clk(clk_sample), .rst(rst_sample),
+      .clk(clk_sample), .rst(rst_sample[RESET_WINDOW + c]),
       .hit_valid(hit_valid[c]), .hit_coarse(hit_coarse[c]), .hit_bin(hit_bin[c]),
       .shot_open, .sync_found, .sync_coarse, .sync_bin,
       .setting, .window_start(window_start[c]), .commit,
@@ -316,7 +334,7 @@ module otdr_top
     // The write side is also held in reset while the scheduler discards a dwell after a
     // clk_hist reset, which empties the FIFO of every hit of the lost dwell.
     cdc_fifo #(.WIDTH(EVENT_BITS), .DEPTH_LOG2(5)) events (
-      .wr_clk(clk_sample), .wr_rst(rst_sample || event_discard),
+      .wr_clk(clk_sample), .wr_rst(rst_sample[RESET_WINDOW + c] || event_discard),
       .wr_en(event_write[c]), .wr_data(event_word[c]), .wr_ready(event_write_ready[c]),
       .rd_clk(clk_hist), .rd_rst(rst_hist),
       .rd_en(event_ready[c]), .rd_data(event_data[c]), .rd_valid(event_valid[c])
@@ -351,7 +369,7 @@ module otdr_top
   end
 
   corrector_array #(.CHANNELS(CHANNELS)) u_correctors (
-    .clk_sample, .rst_sample, .boundary, .sync_snapshot_addr, .sync_snapshot_count,
+    .clk_sample, .rst_sample(rst_sample[RESET_CORRECTORS]), .boundary, .sync_snapshot_addr, .sync_snapshot_count,
     .clk(clk_hist), .rst(rst_hist),
     .dwell_ready, .dwell_done, .read_addr_a, .read_addr_b, .read_data_a, .read_data_b,
     .snap_shots(snapshot_common.shots), .snap_setting(snapshot_common.setting), .snap_dead_bins(dead_bins),
@@ -361,7 +379,7 @@ module otdr_top
 
   // ETHERNET
   eth_top #(.CHANNELS(CHANNELS)) u_eth (
-    .clk_sample, .rst_sample, .clk_txc, .clk_hist, .rst_hist, .clk_reg, .rst_reg, .clk_rx, .rst_rx,
+    .clk_sample, .rst_sample(rst_sample[RESET_ETHERNET]), .clk_txc, .clk_hist, .rst_hist, .clk_reg, .rst_reg, .clk_rx, .rst_rx,
     .eth_txc, .eth_txd, .eth_tx_ctl, .eth_rxc, .eth_rxd, .eth_rx_ctl,
     .buffer_we, .buffer_addr, .buffer_data, .buffer_full, .buffer_meta, .buffer_free,
     .snapshot_common, .snapshot_channel,
@@ -372,7 +390,7 @@ module otdr_top
 
   // STATUS REGISTERS OF clk_sample
   status_sample u_status (
-    .clk(clk_sample), .rst(rst_sample),
+    .clk(clk_sample), .rst(rst_sample[RESET_STATUS]),
     .asked(status_asked), .question(status_question_sample), .select(status_select_sample),
     .answer_offer(status_answer_offer), .answer(status_answer_sample), .answer_ready(status_answer_ready),
     .dwell_sequence, .missed_event, .extended_event,

@@ -12,6 +12,7 @@ from collections import defaultdict, deque
 SYNCHRONIZER_FLOPS = {
     'cdc_sync.sv': 'first',
     'reset_sync.sv': 'stage',
+    'reset_fanout.sv': 'flop',
     'cdc_handshake.sv': 'delivered',
 }
 
@@ -41,7 +42,7 @@ CROSSING_LUT_RAMS = {
 
 # Block RAMs with their two ports on different clocks.
 CROSSING_BLOCK_RAMS = {
-    'frame_buffer.sv': 'memory',
+    'frame_buffer.sv': 'ram',
 }
 
 # Registers that the contract lets another domain read without a
@@ -523,8 +524,10 @@ class Classifier:
         return path, window
 
     def memory(self, instance, table):
+        # An inferred memory ends in its name and two indices, an instance
+        # in its own name.
         base = instance.split('$')[0]
-        match = re.match(r'^(.*)\.([^.]+)\.\d+\.\d+$', base)
+        match = re.match(r'^(.*)\.([^.]+)\.\d+\.\d+$', base) or re.match(r'^(.*)\.([^.]+)$', base)
         if not match:
             return None
         owner, memory = match.groups()

@@ -209,11 +209,12 @@ waiting buffers are dropped, so a drop never meets a choice.
 Frame buffers and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each corrector has one block RAM holding its two buffers of 256 words. It is
-inferred and maps to one DP16KD in its 512 x 36 pseudo dual-port mode. The
+Each corrector has one block RAM holding its two buffers of 256 words, a
+DP16KD instance in its 512 x 36 pseudo dual-port mode. The
 write port is in ``clk_hist`` and is gated off while ``rst_hist`` is high. The
-read port is in ``clk_sample``, and its word goes straight into a register
-because the RAM's clock to output is over 4 ns of the 6 ns target.
+read port is in ``clk_sample``, and its word comes from the RAM's own output
+register (``REGMODE_A`` and ``REGMODE_B`` set to OUTREG), which keeps the read
+at two cycles and cuts the clock to output from 4.26 ns to under 0.75 ns.
 
 Credits travel as toggles in both directions. Inside ``eth_top`` two
 registers per buffer, never reset, carry them across the clock boundary

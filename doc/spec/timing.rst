@@ -185,13 +185,14 @@ Crossing ends in                Recognised by                      Bound
 =============================== ================================== =============================
 ``cdc_sync`` first flop         source file and register ``first`` the shorter of the two periods
 ``reset_sync`` stages           source file and register ``stage`` the shorter of the two periods
+``reset_fanout`` copies         source file and instance ``flop``  the shorter of the two periods
 ``cdc_handshake`` bus           source file and register           the capture period
                                 ``delivered``
 LUT RAM read                    memory ``storage`` in a            the capture period
                                 ``cdc_fifo``, ``snapshot`` in
                                 ``tdc_calibration``, ``sync_copy``
                                 in ``corrector_array``
-block RAM with ports on two     memory in ``frame_buffer``         none (inside the block)
+block RAM with ports on two     DP16KD ``ram`` in ``frame_buffer`` none (inside the block)
 clocks
 held register (waived)          ``meta_hold``, ``snapshot_common``  two capture periods
                                 and ``snapshot_channel``

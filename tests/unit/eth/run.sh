@@ -10,6 +10,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVE
   --top-module tb_eth -Mdir "$out/obj" -o tb_eth \
   "$root/rtl/cdc/cdc_sync.sv" "$root/rtl/cdc/cdc_handshake.sv" "$root/rtl/cdc/cdc_fifo.sv" \
   "$root/sim/primitives/oddrx1f.sv" "$root/sim/primitives/iddrx1f.sv" "$root/sim/primitives/delayg.sv" \
+  "$root/sim/primitives/dp16kd.sv" \
   "$unit/crc32.sv" "$unit/rgmii_io.sv" "$unit/mac_rx.sv" "$unit/rx_parser.sv" "$unit/mac_tx.sv" \
   "$unit/frame_buffer.sv" "$unit/packetizer.sv" "$unit/tx_arbiter.sv" "$unit/tx_frame.sv" \
   "$unit/eth_top.sv" "$root/tests/unit/eth/tb_eth.sv" > "$out/build.log" 2>&1 \
