@@ -11,14 +11,17 @@ module reset_fanout #(
 
 `ifdef SYNTHESIS
   // Each copy is an instance, because Yosys merges identical inferred flops,
-  // which would drive every unit from one flop again.
+  // which would drive every unit from one flop again. M stays open, because
+  // nextpnr's packer rejects a tied bypass input.
+  /* verilator lint_off PINMISSING */
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
     TRELLIS_FF #(
       .GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .SRMODE("ASYNC"), .REGSET("SET")
     ) flop (
-      .CLK(clk), .LSR(rst_in), .CE(1'b1), .DI(rst), .M(1'b0), .Q(rst_out[copy])
+      .CLK(clk), .LSR(rst_in), .CE(1'b1), .DI(rst), .Q(rst_out[copy])
     );
   end
+  /* verilator lint_on PINMISSING */
 `else
   logic [COPIES-1:0] copies = '1;
 
