@@ -130,3 +130,20 @@ shift-multiplier operand register through the multiplier of corrector 0.
 The width reads, asynchronous from the TDC channels' snapshots, are still not
 timed here, and the `clk_sample` figure covers only the copy sequence.
 The working tree was that of the commit that brings in the array.
+
+## At commit b07c36f
+
+The datapath now has 16 stages instead of 27 (bf69e6f). `flow/ooc/corrector.sh`
+on seed 1 places the whole array (eight correctors and the width-factor
+engine):
+
+| Figure | Value |
+|---|---:|
+| LUT4 / CCU2C / PFUMX (Yosys) | 9,022 / 2,370 / 1,259 |
+| TRELLIS_DPR16X4 (Yosys) | 112 |
+| TRELLIS_FF | 12,467 (19,979 before the cut) |
+| TRELLIS_COMB (nextpnr) | 15,564 |
+| MULT18X18D | 65 |
+| Fmax `clk`, seed 1, routed | 105.30 MHz against 84 |
+
+    Info: Max frequency for clock        'clk': 105.30 MHz (PASS at 84.00 MHz)

@@ -103,3 +103,28 @@ equivalents in nextpnr), 8 EBR.
 Three of four seeds keep a third in hand on every clock; seed 1 misses the
 167 MHz target on `clk_sample` by 1.44 MHz, still well above 125 MHz. We did
 not read its worst path in this run.
+
+## At commit b07c36f
+
+The frame header is one shift register (3a5d590) and each frame buffer is a
+DP16KD instance whose read word comes from the RAM's own output register
+(25c3b2e). `flow/ooc/eth_top.sh` now also reads the DP16KD declaration of
+`flow/ooc/hist_engine.cells.sv`. Seeds 1 to 4, one after the other:
+
+| Seed | `clk_sample` | `eth_rxc` | `clk_reg` | `clk_hist` |
+|---|---:|---:|---:|---:|
+| 1 | 189.36 | 197.90 | 193.76 | 356.00 |
+| 2 | 179.73 | 181.95 | 188.75 | 388.50 |
+| 3 | 183.12 | 210.22 | 239.92 | 376.51 |
+| 4 | 193.72 | 195.58 | 215.84 | 406.83 |
+
+Every clock meets 167 MHz on every seed, in MHz above. nextpnr counts
+3,487 LUT4 and 2,772 flops, with 8 DP16KD. At df63aa8 seed 1 had missed at
+165.56 MHz; at 3a5d590, before the output register, the worst path of three
+seeds out of four ran from the block RAM output (4.26 ns clock to output)
+into the fabric read register. With the output register nextpnr gives the
+RAM 0.74 ns clock to output.
+
+Earlier paragraphs of this record say that nextpnr times every DP16KD
+output as unregistered. That holds for the inferred RAM; an instance with
+`REGMODE_B = "OUTREG"` is timed from its output register.

@@ -110,3 +110,15 @@ routed design.
 The same script on the committed sources gave the same figures: 2,492 LUT4
 equivalents (logic, carry and RAM), 2,686 flops, 2 EBR and 181.06 MHz
 against 167 MHz.
+
+## At commit b07c36f
+
+The encoder keeps a 2-bit index per group of four taps instead of three edge
+bits (fd054d1). `flow/ooc/tdc_channel.sh` on seed 1:
+
+    resources: 2411 LUT4 (logic, carry and RAM), 36 RAMW, 2424 FF, 2 EBR, 0 MULT18
+    Fmax clk: 184.54 MHz, target 167 MHz
+
+The flops went from 2,684 to 2,424 and the LUTs from 2,463 to 2,411. The
+worst path is again the calibration histogram's block RAM read into its
+register. Seeds 2 and 3 were not run again.
