@@ -14,18 +14,19 @@ rm -f "$out"/heat_*.csv "$out"/{nextpnr.log,report.json,routed.json,otdr_top.sdf
 # placer had not legalised the full design (83 % of the LUTs) after 40
 # minutes. The time-out turns a placer that loops without a message into a
 # failed seed.
-# HeAP spreads to at most 75 % of a bin instead of 90 %, because at 73 % of
-# the slices router2 stalled at about 25,000 overused wires with the default.
-# The congestion heatmaps of every router pass are kept to show where.
+# The bin density of 0.75 gave exactly the placement of 0.65, so HeAP does
+# not use it on this design. It stays as the routed runs had it.
+# router1, nextpnr-ecp5's default, because router2 came within 527 overused
+# wires on this placement and then diverged on every seed, where router1
+# finished in about 30 minutes.
 limit=${PNR_TIMEOUT:-4h}
 placer=${PNR_PLACER:-heap}
-router=${PNR_ROUTER:-router2}
+router=${PNR_ROUTER:-router1}
 status=0
 timeout "$limit" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$json" --lpf constraints/otdr.lpf \
   --pre-place flow/floorplan.py \
   --placer "$placer" --placer-heap-beta 0.75 --router "$router" --seed "$seed" --threads 1 \
-  --router2-heatmap "$out/heat" \
   --report "$out/report.json" --detailed-timing-report \
   --sdf "$out/otdr_top.sdf" --write "$out/routed.json" \
   --textcfg "$out/otdr_top.config" --placed-svg "$out/placed.svg" \
