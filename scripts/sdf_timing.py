@@ -318,6 +318,33 @@ def source_file(cell):
     return os.path.basename(first) if first.endswith('.sv') else None
 
 
+def source_line(cell):
+    source = cell.get('attributes', {}).get('src', '')
+    match = re.match(r'^[^|:]+\.sv:(\d+)\.', source)
+    return int(match.group(1)) if match else None
+
+
+RTL_ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'rtl')
+
+
+def register_blocks(path, register):
+    # Lines of the always_ff blocks that assign the register in rtl/.../path.
+    # Yosys names a flop after the net its output drives, which can be a
+    # port of the parent, so the name alone does not find a synchronizer.
+    found = set()
+    for folder, _, files in os.walk(RTL_ROOT):
+        if path not in files:
+            continue
+        block = None
+        with open(os.path.join(folder, path)) as handle:
+            for number, line in enumerate(handle, 1):
+                if re.search(r'\balways_ff\b', line):
+                    block = number
+                elif block and re.match(r'^\s*(if .*\)\s*)?(else\s+)?' + register + r'\b[^=]*<=', line):
+                    found.add(block)
+    return found
+
+
 def read_database(root):
     path = os.path.join(root, 'ECP5', 'timing', 'speed_8')
     try:
@@ -481,13 +508,15 @@ def clock_name(domain):
     for prefix in ('$gbuf$', '$glbnet$'):
         if name.startswith(prefix):
             name = name[len(prefix):]
-    return name.replace('$TRELLIS_IO_IN', '')
+    # A clock on no global buffer is named by the pad output that drives it.
+    return name.replace('$TRELLIS_IO_IN', '').replace('$tr_io/O', '')
 
 
 # CROSSING CLASSES
 class Classifier:
     def __init__(self, netlist):
         self.cells = netlist['cells']
+        self.blocks = {}
         self.files_under = defaultdict(set)
         for name, cell in self.cells.items():
             path = source_file(cell)
@@ -498,12 +527,18 @@ class Classifier:
                 self.files_under['.'.join(parts[:depth])].add(path)
 
     def flop_of(self, instance, table):
-        path = source_file(self.cells.get(instance, {}))
+        cell = self.cells.get(instance, {})
+        path = source_file(cell)
         register = table.get(path)
         if register is None:
             return None
         leaf = instance.split('.')[-1]
         if re.match(register + r'(\[|_TRELLIS_FF|$)', leaf):
+            return path
+        key = (path, register)
+        if key not in self.blocks:
+            self.blocks[key] = register_blocks(path, register)
+        if cell.get('type') == 'TRELLIS_FF' and source_line(cell) in self.blocks[key]:
             return path
         return None
 

@@ -133,3 +133,37 @@ def test_json_results(tmp_path):
     statuses = sorted((group['capture'], group['status']) for group in data['crossings'])
     assert statuses == [('plain_TRELLIS_FF_Q/DI', 'FAIL'), ('u_sync.first_TRELLIS_FF_Q/M', 'ok')]
     assert data['failures'] and data['skipped']
+
+
+def load_script():
+    import importlib.util
+    spec = importlib.util.spec_from_file_location('sdf_timing', SCRIPT)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def flop(source):
+    return {'type': 'TRELLIS_FF', 'attributes': {'src': source}}
+
+
+def test_synchronizer_named_after_its_output_net():
+    # Yosys names the last reset stage after the net it drives (rst_hist), so
+    # the always_ff block of the register identifies it.
+    script = load_script()
+    stage = script.register_blocks('reset_sync.sv', 'stage')
+    delivered = script.register_blocks('cdc_handshake.sv', 'delivered')
+    held = script.register_blocks('cdc_handshake.sv', 'held')
+    assert stage and delivered and held and not (held & delivered)
+    classifier = script.Classifier({'cells': {
+        'rst_hist_TRELLIS_FF_Q': flop('rtl/cdc/reset_sync.sv:%d.3|cells_map_trellis.v:64.1' % min(stage)),
+        'u_status.clear_TRELLIS_FF_Q': flop('rtl/cdc/cdc_handshake.sv:%d.3' % min(delivered)),
+        'u_status.other_TRELLIS_FF_Q': flop('rtl/cdc/cdc_handshake.sv:%d.3' % min(held)),
+    }})
+    assert classifier.synchronizer('rst_hist_TRELLIS_FF_Q') == 'reset_sync.sv'
+    assert classifier.synchronizer('u_status.clear_TRELLIS_FF_Q') == 'cdc_handshake.sv'
+    assert classifier.synchronizer('u_status.other_TRELLIS_FF_Q') is None
+
+
+def test_clock_named_by_its_pad():
+    assert load_script().clock_name('clk_ref$tr_io/O') == 'clk_ref'
