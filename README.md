@@ -59,68 +59,75 @@ a commit of this history.
 | Linearity, Trellis delays | met on all nine chains at both corners: worst corrected DNL 0.0515 LSB and INL 0.0484 LSB peak to peak (targets 0.1 and 0.2) | `runs/linearity-trellis.md`, 4399ad1 |
 | Corrector accuracy | worst error 2.01e-5 against double precision in searches over 13,000,000 bins (target 0.5 %); the model tests hold every case below 3e-5 | specification, Corrector, Error budget; `make pytest` at 9b6d541 |
 | Unit testbenches | clock crossings 14, scheduler 12, control 20, TDC 115,252 checks, histogram 7, corrector 410,576 checks, Ethernet 37, all passing | `make unit`, 9b6d541 |
-| Top-level testbench, ci set | 17 passed, 0 failed: every trace frame of the model's scenario bit for bit, and the four-state run under Icarus with no unknown control output after reset | `make tb`, 03df0ee |
+| Top-level testbench, ci set | 17 passed, 0 failed: every trace frame of the model's scenario bit for bit, and the four-state run under Icarus with no unknown control output after reset | `make tb`, 25c3b2e |
 | Line coverage, full set | 96.2 % of RTL lines, 1,876 of 1,951 (target 90 %); the 16 tests of the full set passed, the four-state run did not build | `make tb TB_SET=full TB_COVERAGE=1`, df63aa8 |
 | Planted faults | 6 of 6 caught, one in the LPF | `tests/mutations.csv`, run by every `make test`, 9b6d541 |
-| Out of context, TDC channel | 181.06 MHz against 167, 2,492 LUT4 equivalents, 2 EBR | `runs/ooc-tdc_channel.md`, 4399ad1 |
+| Out of context, TDC channel | 184.54 MHz against 167, 2,411 LUTs and 2,424 FF in nextpnr, 2 EBR | `runs/ooc-tdc_channel.md`, b07c36f |
 | Out of context, histogram engine | 101.83 MHz against 84, 1,194 LUT4 equivalents, 16 EBR | `runs/ooc-hist_engine.md`, 4399ad1 |
-| Out of context, corrector array (eight correctors, one width-factor engine) | 144.18 MHz against 84, 14,607 LUT4 equivalents (1,826 a channel), 65 MULT18 | `runs/ooc-corrector.md`, fa2e721 |
-| Out of context, Ethernet unit | `clk_sample` 165.56 to 180.67 MHz on seeds 1 to 4 against 167 (seed 1 misses by 1.44 MHz), 3,236 LUT4 equivalents, 8 EBR | `runs/ooc-eth_top.md`, df63aa8 |
+| Out of context, corrector array (eight correctors, one width-factor engine) | 105.30 MHz against 84 with a 16-stage datapath, 15,564 LUTs and 12,467 FF in nextpnr, 65 MULT18 | `runs/ooc-corrector.md`, b07c36f |
+| Out of context, Ethernet unit | `clk_sample` 179.73 to 193.72 MHz on seeds 1 to 4 against 167, every other clock met, 3,487 LUTs in nextpnr, 8 EBR | `runs/ooc-eth_top.md`, b07c36f |
 | Out of context, scheduler | 195.89 MHz against 167, 3,217 LUT4 equivalents | `runs/ooc-gate_scheduler.md`, 4399ad1 |
-| Synthesis, whole design | 34,555 LUT4, 7,486 CCU2C, 1,227 LUT RAM, 57,631 FF, 154 DP16KD, 65 MULT18X18D, 56,889 LUT4 equivalents | `make synth`, aa87c75 (RTL of df63aa8) |
+| Synthesis, whole design | 34,156 LUT4, 7,426 CCU2C, 1,227 LUT RAM, 47,710 FF, 154 DP16KD, 65 MULT18X18D, 56,370 LUT4 equivalents | `make synth`, b07c36f |
 | Place and route, third attempt | placed at 73 % of the slices, not routed: router2 stalled at 24,703 to 28,744 overused wires and turned up; after placement `clk_hist` and `clk_reg` met, `clk_sample` 55.8 to 68.1 MHz against 125, `eth_rxc` 88 to 120 against 125 | `runs/pnr-full-third.md`, fa2e721 |
 | Place and route, fourth attempt | bins spread to 75 %: placed, not routed, router2 stalled at 20,262 to 21,938 overused wires at best; the heatmap put 16 % of the overuse on the tap nets of the delay lines | `runs/pnr-full-fourth.md`, aa87c75 |
 | Place and route, fifth attempt | second-rank tap flops fixed beside their strips: placed, not routed: router2 reached 13,673 overused wires and then turned up again; the heatmap now points at wide selects in the transmit header, staged set and register bus | `runs/pnr-full-fifth.md`, 477f462 |
+| Place and route, sixth attempt | 16-stage corrector and header shift register: router2 reached 1,945 overused wires; fixed block RAM and multiplier sites did worse and were dropped | `runs/pnr-full-sixth.md`, netlist of 3a5d590 |
+| Place and route, seventh attempt | **routed** with router1 on seeds 2 and 4 (router2 got to 527 and diverged): `clk_sample` 93.57 and 87.99 MHz against 125 (FAIL), `clk_hist` 79.99 / 84.39, `clk_reg` 85.55 / 71.07, `eth_rxc` 141.74 / 182.45, `clk_cal` 113.64 / 127.34, all met; hold met on every clock; 70 % of the LUTs, 57 % of the flops | `runs/pnr-full-seventh.md`, netlist of b07c36f |
+| Linearity, routed delays | met on all nine chains at both corners from the SDF of the seventh attempt, seed 2: worst corrected DNL 0.0522 LSB and INL 0.0491 LSB peak to peak | `runs/pnr-full-seventh.md`, netlist of b07c36f |
+| Timing checks of the routed design | switch-select crossings 0.77 to 1.43 ns against 2, gate and trigger skew 0.83 ns, every designed crossing within its bound except one safety clear; `clk_sample` setup, RGMII receive hold and two transmit data bits fail | `scripts/sdf_timing.py` at db38d2a on the seventh attempt, seed 2 |
 
 ### Known issues
 
 Every miss, failing test and part not yet built, with its reason.
 
-* **Place and route does not close.** No full-size run has routed yet, so
-  there is no bitstream, routed SDF, hold result or routed linearity
-  figure. At 87 % of the slices router2 stalled at about 72,000 overused
-  wires. One shared width-factor engine brought the design to 73 %, where
-  router2 stalled at about 25,000, and spreading HeAP's bins to 75 % gave
-  about 21,000. The heatmaps then showed the tap nets of the delay lines
-  running long, because the placer took the second-rank flops far from
-  their strips. With those flops fixed beside the strips the fifth run
-  reached 13,673 and then stalled too, with the overuse now led by the wide one-hot selects
-  of the transmit header, the staged set and the register bus. After
-  placement every run so far estimated `clk_sample` at 53 to 69 MHz against
-  125, so timing will not close on the routed design as it stands either.
-  The worst `clk_sample` paths after placement have not been read yet.
+* **`clk_sample` misses 125 MHz on the routed design.** The seventh
+  attempt routed with router1 and gave 93.57 and 87.99 MHz on seeds 2 and 4.
+  Both worst paths are more than 80 % routing between units the placer left
+  far apart: a LUT of channel 0's calibration placed 46 columns from its
+  channel, and the `clk_sample` status read, which gathers the counters of
+  all eight windows. Every other clock meets its constraint. Because
+  nextpnr stops on the miss and the flow has no allow-fail option, no
+  bitstream has been packed.
+* **router2 does not finish.** On the netlist of b07c36f it came within 527
+  overused wires (seed 4) and then diverged on all eleven seeds tried, with
+  the register bus's read multiplexer as the last patch. The flow uses
+  router1, which routed in about 30 minutes. A bin density of 0.65 gave the
+  same placement as 0.75, and turning timing-driven placement and routing
+  off did not help router2.
+* **RGMII budget not met.** With the receive DELAYG at 0 steps the hold
+  margin is -0.46 to -0.43 ns; the check proposes 44 to 45 steps, but the
+  step size (25 ps) is assumed, not documented. Two transmit data bits are
+  set up 1.180 ns before TXC against 1.2 ns.
+* **One safety-clear path is over its bound.** The clear of `gate_p[7]`
+  from `clk_reg` arrives 8.248 ns after launch against the 8 ns that the
+  timing check allows (one `clk_sample` period); the safety requirement
+  itself allows 1 us.
 * **Units larger than the specification's estimates.** Counted by instance
-  prefix in the netlist of aa87c75, in LUT4 equivalents (a carry cell as
-  two, a LUT RAM as six): TDC channels 20,766 against 18,900, hit windows
-  and sync tracker 4,492 (in no budget row), histogram engines 7,770 against
-  7,200, register bus and status 2,753 against 1,500 for the whole control
-  side, and 2,011 flops in the staged-set crossing. The correctors (15,162
-  against 16,000), the Ethernet unit (2,983 against 4,000) and the scheduler
-  (2,713 against 4,000) are within theirs. The total is 56,889 against
+  prefix in the netlist of b07c36f, in LUT4 equivalents (a carry cell as
+  two, a LUT RAM as six): TDC channels 20,168 against 18,900, hit windows
+  and sync tracker 4,481 (in no budget row), histogram engines 7,618 against
+  7,200, register bus and status 2,731 against 1,500 for the whole control
+  side, and 2,011 flops in the staged-set crossing. The correctors (15,087
+  against 16,000), the Ethernet unit (3,290 against 4,000) and the scheduler
+  (2,722 against 4,000) are within theirs. The total is 56,370 against
   51,600. Nothing is padded.
-* **The Ethernet unit misses its out-of-context margin on one seed.** At
-  df63aa8 seed 1 gave 165.56 MHz on `clk_sample` against the 167 MHz that
-  leaves a third in hand; seeds 2 to 4 gave 171 to 181 MHz.
 * **The correctors take 65 multipliers against 64.** The shared width-factor
   engine has its own (DR-26); the image uses 65 of the 82 in the
   specification's total. Lending it the served corrector's idle multiplier
   would remove the excess.
-* **Hold, clock crossings and I/O timing of the routed design are unread.**
-  nextpnr-ecp5 reports no hold analysis, and its SDF gives every global
-  clock arc zero delay, so neither gate skew nor the RGMII budget can be
-  taken from it (DR-12). `scripts/sdf_timing.py` reads hold and crossing
-  delays from an SDF, but no routed full design exists to run it on.
-* **The switch-select crossing can exceed its 2 ns.** The two retiming flops
-  of a strip are left to the placer, because nextpnr refuses a fixed BEL for
-  them. After placement at fa2e721 nextpnr estimated the crossing from
-  `clk_sample` to `clk_txc` at 2.75, 1.01, 2.32 and 2.50 ns on seeds 1 to 4,
-  and at 477f462 at 1.63, 3.12, 1.01 and 2.13 ns.
-  The select is then taken one `clk_txc` cycle later, still without
-  metastability, but the blanking margin at the slow corner shrinks to about
-  zero for the last taps (DR-19).
-* **Not run:** the smoke test on the synthesized netlist, the full-length
-  Verilator run of eight channels at a 2 ms dwell, and the linearity figure
-  from routed tap delays.
+* **Hold and skew rest on an assumed clock network.** nextpnr-ecp5 reports
+  no hold analysis, and its SDF gives every global clock arc zero delay.
+  `scripts/sdf_timing.py` therefore takes clock arrival as equal at every
+  flop for hold (met on every clock of the seventh attempt, worst slack
+  0.359 ns) and estimates gate skew and the RGMII budget with assumed
+  global-wire delays (DR-12).
+* **The timing check recognises a synchronizer by its always block.** A flop
+  from the same always_ff block as a listed synchronizer register counts as
+  one too, so in `cdc_handshake` the `presenting` flop would also be
+  accepted as a crossing's end; in the seventh attempt no crossing ends
+  in it.
+* **Not run:** the smoke test on the synthesized netlist and the
+  full-length Verilator run of eight channels at a 2 ms dwell.
 * **Not built:** the DAC SPI, sensor I2C, MDIO, flash update with the golden
   region protected and the boot confirmation that falls back to the golden
   image (DR-16). Stubs hold their outputs idle. Their registers are not in
