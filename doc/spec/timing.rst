@@ -5,7 +5,7 @@ The full design is placed and routed by nextpnr-ecp5 on the LFE5U-85F,
 speed grade 8, CABGA381, with the pin plan's LPF and a pre-place script that
 fixes the nine carry-chain strips and can set placement regions. We run the
 committed seed (1) and three others (2, 3, 4) side by side, one thread each,
-with the HeAP placer and router2. nextpnr times setup only, so a second tool,
+with the HeAP placer and router1. nextpnr times setup only, so a second tool,
 ``scripts/sdf_timing.py``, reads the routed SDF and the routed netlist and
 makes the checks that nextpnr leaves out: hold, the clock crossings, the
 gate and trigger skew and the RGMII budget.
@@ -95,9 +95,10 @@ full design (see the run records "Place and route bring-up on a stand-in
 design" and "First full-size place and route"). Without regions the strips
 and the switch-select flops are the only fixed cells.
 
-We route with router2. On the full design router1 still had 213,486 arcs
-to route after 110 minutes, and router2 had not converged after six passes
-either, so neither router has yet been shown to close it.
+We route with router1, nextpnr-ecp5's default. At 83 % of the LUTs neither
+router finished, and at 70 % router2 came within 527 overused wires and then
+diverged on every seed, while router1 routed in about 30 minutes (run record
+"Seventh full-size place and route").
 
 We use HeAP rather than the static placer. The static placer was quicker
 and left less wire on the bring-up design (54,000 LUTs), but on the full
@@ -307,12 +308,11 @@ Known problems
 * The first full netlists stopped before placement: the right-hand strips
   started at column 61, and the switch-select flops had ``M`` tied low,
   which stops the nextpnr 0.11 packer with an internal check failure. The
-  top level and the delay line have since changed both, and the changed
-  netlist has not been run through the flow yet.
-* The full design fills 83 % of the LUTs against the specification's 62 %.
-  Neither router1 (110 minutes) nor router2 (six passes) cleared its
-  congestion, so no seed has routed and no check has run on the full
-  design. Without regions the units also spread over the whole device.
+  top level and the delay line have since changed both.
+* The full design fills 70 % of the LUTs against the specification's 62 %.
+  It routes with router1, but without regions the units spread over the
+  whole device, and the worst ``clk_sample`` paths are long routes between
+  them, so ``clk_sample`` misses 125 MHz.
 
 Tests
 ~~~~~

@@ -69,7 +69,7 @@ a commit of this history.
 | Out of context, scheduler | 195.89 MHz against 167, 3,217 LUT4 equivalents | `runs/ooc-gate_scheduler.md`, 4399ad1 |
 | Synthesis, whole design | 34,156 LUT4, 7,426 CCU2C, 1,227 LUT RAM, 47,710 FF, 154 DP16KD, 65 MULT18X18D, 56,370 LUT4 equivalents | `make synth`, b07c36f |
 | Place and route, third attempt | placed at 73 % of the slices, not routed: router2 stalled at 24,703 to 28,744 overused wires and turned up; after placement `clk_hist` and `clk_reg` met, `clk_sample` 55.8 to 68.1 MHz against 125, `eth_rxc` 88 to 120 against 125 | `runs/pnr-full-third.md`, fa2e721 |
-| Place and route, fourth attempt | bins spread to 75 %: placed, not routed, router2 stalled at 20,262 to 21,938 overused wires at best; the heatmap put 16 % of the overuse on the tap nets of the delay lines | `runs/pnr-full-fourth.md`, aa87c75 |
+| Place and route, fourth attempt | bins spread to 75 % (the seventh attempt found that this leaves the placement unchanged): placed, not routed, router2 stalled at 20,262 to 21,938 overused wires at best; the heatmap put 16 % of the overuse on the tap nets of the delay lines | `runs/pnr-full-fourth.md`, aa87c75 |
 | Place and route, fifth attempt | second-rank tap flops fixed beside their strips: placed, not routed: router2 reached 13,673 overused wires and then turned up again; the heatmap now points at wide selects in the transmit header, staged set and register bus | `runs/pnr-full-fifth.md`, 477f462 |
 | Place and route, sixth attempt | 16-stage corrector and header shift register: router2 reached 1,945 overused wires; fixed block RAM and multiplier sites did worse and were dropped | `runs/pnr-full-sixth.md`, netlist of 3a5d590 |
 | Place and route, seventh attempt | **routed** with router1 on seeds 2 and 4 (router2 got to 527 and diverged): `clk_sample` 93.57 and 87.99 MHz against 125 (FAIL), `clk_hist` 79.99 / 84.39, `clk_reg` 85.55 / 71.07, `eth_rxc` 141.74 / 182.45, `clk_cal` 113.64 / 127.34, all met; hold met on every clock; 70 % of the LUTs, 57 % of the flops | `runs/pnr-full-seventh.md`, netlist of b07c36f |
