@@ -58,7 +58,7 @@ a commit of this history.
 | Protocol models | bank ownership 1,307,734 states and read-modify-write pipeline 2,183,319 states, no error, four counterexamples found and fixed | `doc/spec/models.rst`, `make model` at 4399ad1 |
 | Linearity, Trellis delays | met on all nine chains at both corners: worst corrected DNL 0.0515 LSB and INL 0.0484 LSB peak to peak (targets 0.1 and 0.2) | `runs/linearity-trellis.md`, 4399ad1 |
 | Corrector accuracy | worst error 2.01e-5 against double precision in searches over 13,000,000 bins (target 0.5 %); the model tests hold every case below 3e-5 | specification, Corrector, Error budget; `make pytest` at 9b6d541 |
-| Unit testbenches | clock crossings 14, scheduler 12, control 20, TDC 115,252 checks, histogram 7, corrector 410,576 checks, Ethernet 37, all passing | `make unit`, 9b6d541 |
+| Unit testbenches | clock crossings 14, scheduler 12, control 20, TDC 115,252 checks, histogram 7, corrector 410,576 checks, Ethernet 37, all passing | `make unit`, db38d2a |
 | Top-level testbench, ci set | 17 passed, 0 failed: every trace frame of the model's scenario bit for bit, and the four-state run under Icarus with no unknown control output after reset | `make tb`, 25c3b2e |
 | Line coverage, full set | 96.2 % of RTL lines, 1,876 of 1,951 (target 90 %); the 16 tests of the full set passed, the four-state run did not build | `make tb TB_SET=full TB_COVERAGE=1`, df63aa8 |
 | Planted faults | 6 of 6 caught, one in the LPF | `tests/mutations.csv`, run by every `make test`, 9b6d541 |
