@@ -73,6 +73,7 @@ a commit of this history.
 | Place and route, fifth attempt | second-rank tap flops fixed beside their strips: placed, not routed: router2 reached 13,673 overused wires and then turned up again; the heatmap now points at wide selects in the transmit header, staged set and register bus | `runs/pnr-full-fifth.md`, 477f462 |
 | Place and route, sixth attempt | 16-stage corrector and header shift register: router2 reached 1,945 overused wires; fixed block RAM and multiplier sites did worse and were dropped | `runs/pnr-full-sixth.md`, netlist of 3a5d590 |
 | Place and route, seventh attempt | **routed** with router1 on seeds 2 and 4 (router2 got to 527 and diverged): `clk_sample` 93.57 and 87.99 MHz against 125 (FAIL), `clk_hist` 79.99 / 84.39, `clk_reg` 85.55 / 71.07, `eth_rxc` 141.74 / 182.45, `clk_cal` 113.64 / 127.34, all met; hold met on every clock; 70 % of the LUTs, 57 % of the flops | `runs/pnr-full-seventh.md`, netlist of b07c36f |
+| Place and route, eighth attempt (`make pnr`, committed flow) | all four seeds **routed** with router1: `clk_sample` 84.4, 93.6, 97.9 and 88.0 MHz against 125 (FAIL); `clk_hist` 79.8 to 84.4, `clk_reg` 71.1 to 94.5, `eth_rxc` 141.7 to 182.4, `clk_cal` 111.4 to 137.2, all met; hold met on every clock; no bitstream, because nextpnr stops on the miss | `runs/pnr-full-eighth.md`, d698190 (netlist of b07c36f) |
 | Linearity, routed delays | met on all nine chains at both corners from the SDF of the seventh attempt, seed 2: worst corrected DNL 0.0522 LSB and INL 0.0491 LSB peak to peak | `runs/pnr-full-seventh.md`, netlist of b07c36f |
 | Timing checks of the routed design | switch-select crossings 0.77 to 1.43 ns against 2, gate and trigger skew 0.83 ns, every designed crossing within its bound except one safety clear; `clk_sample` setup, RGMII receive hold and two transmit data bits fail | `scripts/sdf_timing.py` at db38d2a on the seventh attempt, seed 2 |
 
@@ -80,12 +81,14 @@ a commit of this history.
 
 Every miss, failing test and part not yet built, with its reason.
 
-* **`clk_sample` misses 125 MHz on the routed design.** The seventh
-  attempt routed with router1 and gave 93.57 and 87.99 MHz on seeds 2 and 4.
-  Both worst paths are more than 80 % routing between units the placer left
-  far apart: a LUT of channel 0's calibration placed 46 columns from its
-  channel, and the `clk_sample` status read, which gathers the counters of
-  all eight windows. Every other clock meets its constraint. Because
+* **`clk_sample` misses 125 MHz on the routed design.** `make pnr` at
+  d698190 routed all four seeds and gave 84.4, 93.6, 97.9 and 88.0 MHz.
+  The worst paths are mostly routing between units the placer left far
+  apart: a reset copy and the window it serves, a LUT of channel 0's
+  calibration placed 46 columns from its channel, the sync tracker's
+  fine-bin histogram in LUT RAM, and the `clk_sample` status read, which
+  gathers the counters of all eight windows. Every other clock meets its
+  constraint. Because
   nextpnr stops on the miss and the flow has no allow-fail option, no
   bitstream has been packed.
 * **router2 does not finish.** On the netlist of b07c36f it came within 527
@@ -98,10 +101,11 @@ Every miss, failing test and part not yet built, with its reason.
   margin is -0.46 to -0.43 ns; the check proposes 44 to 45 steps, but the
   step size (25 ps) is assumed, not documented. Two transmit data bits are
   set up 1.180 ns before TXC against 1.2 ns.
-* **One safety-clear path is over its bound.** The clear of `gate_p[7]`
-  from `clk_reg` arrives 8.248 ns after launch against the 8 ns that the
-  timing check allows (one `clk_sample` period); the safety requirement
-  itself allows 1 us.
+* **Safety-clear paths over the check's bound.** The asynchronous clear of
+  the gate outputs arrives up to 8.51 ns after launch (seed 3, `gate_p[7]`)
+  against the one `clk_sample` period (8 ns) that the timing check allows,
+  on one to five gates depending on the seed; the safety requirement itself
+  allows 1 us.
 * **Units larger than the specification's estimates.** Counted by instance
   prefix in the netlist of b07c36f, in LUT4 equivalents (a carry cell as
   two, a LUT RAM as six): TDC channels 20,168 against 18,900, hit windows
