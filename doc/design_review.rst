@@ -115,7 +115,7 @@ First review
        RGMII budget read from it has no clock spread.
      - medium
      - Clock-net delays are taken from the SDF of the routed design.
-     - *open*: nextpnr-ecp5 writes zero for every global clock arc in its SDF, so ``scripts/sdf_timing.py`` estimates the clock spread from the device's clock-tree layout, with the figures marked as assumed; no routed design exists to run it on
+     - ``scripts/sdf_timing.py`` on the routed design (run record "Eighth full-size place and route"): nextpnr-ecp5 writes zero for every global clock arc in its SDF, so the clock spread is estimated from the device's clock-tree layout with assumed figures, giving 0.83 ns across the nine outputs; the RGMII budget fails and is listed in the README
 
 Second review
 -------------
@@ -209,7 +209,7 @@ design, and the change had the same review.
      - The select is retimed beside the switch into ``clk_txc``, the same
        frequency 2 ns later. Every sample that a change can reach is inside
        the blanking.
-     - TDC unit test (blanking); the routed crossing bound is *open*
+     - TDC unit test (blanking); ``scripts/sdf_timing.py`` on the routed design, 0.76 to 1.43 ns against 2 ns on all nine strips of all four seeds (run record "Eighth full-size place and route")
    * - DR-20
      - A ``clk_sample`` reset cleared the packetizer's credit toggle, and the
        corrector read the change as a second credit for a buffer it held.

@@ -75,7 +75,7 @@ a commit of this history.
 | Place and route, seventh attempt | **routed** with router1 on seeds 2 and 4 (router2 got to 527 and diverged): `clk_sample` 93.57 and 87.99 MHz against 125 (FAIL), `clk_hist` 79.99 / 84.39, `clk_reg` 85.55 / 71.07, `eth_rxc` 141.74 / 182.45, `clk_cal` 113.64 / 127.34, all met; hold met on every clock; 70 % of the LUTs, 57 % of the flops | `runs/pnr-full-seventh.md`, netlist of b07c36f |
 | Place and route, eighth attempt (`make pnr`, committed flow) | all four seeds **routed** with router1: `clk_sample` 84.4, 93.6, 97.9 and 88.0 MHz against 125 (FAIL); `clk_hist` 79.8 to 84.4, `clk_reg` 71.1 to 94.5, `eth_rxc` 141.7 to 182.4, `clk_cal` 111.4 to 137.2, all met; hold met on every clock; no bitstream, because nextpnr stops on the miss | `runs/pnr-full-eighth.md`, d698190 (netlist of b07c36f) |
 | Linearity, routed delays | met on all nine chains at both corners from the SDF of the seventh attempt, seed 2: worst corrected DNL 0.0522 LSB and INL 0.0491 LSB peak to peak | `runs/pnr-full-seventh.md`, netlist of b07c36f |
-| Timing checks of the routed design | switch-select crossings 0.77 to 1.43 ns against 2, gate and trigger skew 0.83 ns, every designed crossing within its bound except one safety clear; `clk_sample` setup, RGMII receive hold and two transmit data bits fail | `scripts/sdf_timing.py` at db38d2a on the seventh attempt, seed 2 |
+| Timing checks of the routed design | switch-select crossings 0.77 to 1.43 ns against 2 (0.76 to 1.43 over the eighth attempt's four seeds), gate and trigger skew 0.83 ns, every designed crossing within its bound except one safety clear; `clk_sample` setup, RGMII receive hold and two transmit data bits fail | `scripts/sdf_timing.py` at db38d2a on the seventh attempt, seed 2 |
 
 ### Known issues
 
