@@ -161,7 +161,8 @@ module otdr_top
   assign laser_en = !safe_off;
 
   // CONTROL AND STATUS CROSSINGS
-  logic run, run_sample, outputs_enabled;
+  logic run, run_sample;
+  logic [CHANNELS+1:0] outputs_enabled;
   logic config_pending, config_pending_reg, running, running_reg;
   logic armed_reg, fault_latched_reg, pll_lock_reg;
   logic [3:0] faults_reg;
@@ -170,14 +171,21 @@ module otdr_top
     .clk(clk_sample), .rst(rst_sample[RESET_SCHEDULER]), .d(run), .q(run_sample)
   );
 
-  // The outputs are disabled as soon as safe_off rises and until two clk_sample edges after it
+  // The outputs are disabled as soon as safe_off rises and until four clk_sample edges after it
   // falls, so the data inputs of the cleared I/O registers are low whenever their clear releases,
-  // however short the fault.
-  logic safe_hold;
+  // however short the fault. Each output register has its own copy of the hold, set by safe_off
+  // with the rest, so the path into its data input starts beside it; the scheduler's shot flag has
+  // one more. Every copy releases on the same edge.
+  logic                safe_hold;
+  logic [CHANNELS+1:0] safe_hold_copies;    // gate c at bit c, the trigger, the shot flag
 
   reset_sync u_safe_hold (.clk(clk_sample), .rst_in(safe_off), .rst_out(safe_hold));
 
-  assign outputs_enabled = !safe_hold;
+  reset_fanout #(.COPIES(CHANNELS + 2)) u_safe_hold_copies (
+    .clk(clk_sample), .rst_in(safe_off), .rst(safe_hold), .rst_out(safe_hold_copies)
+  );
+
+  assign outputs_enabled = ~safe_hold_copies;
 
   cdc_sync #(.WIDTH(9)) u_reg_levels (
     .clk(clk_reg), .rst(rst_reg),
@@ -347,7 +355,10 @@ module otdr_top
   logic [CHANNELS-1:0][EVENT_BITS-1:0] event_data;
   logic [CHANNELS-1:0][31:0]           hits, prerolls, outside, dropped;
 
-  assign event_refused = event_write & ~event_write_ready;
+  // A refused event reaches the scheduler from a register beside its window, a cycle late. The
+  // flag only marks the dwell, and the event stream's own marker settles which dwell a refused hit
+  // was in (dwell_dropped), so the cycle moves no hit.
+  always_ff @(posedge clk_sample) event_refused <= event_write & ~event_write_ready;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : u_window
     hit_window window (

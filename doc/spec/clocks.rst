@@ -159,7 +159,8 @@ edges after the request ends. The first level crosses the device flop to
 flop, and the second is placed among the unit's own flops. With a single
 level, the routes from a copy to its far loads were among the slowest
 ``clk_sample`` paths of the eighth place and route. A port whose logic is in reset refuses transfers: a
-``cdc_fifo`` holds both sides until both resets are over, a
+``cdc_fifo`` holds both sides until both resets are over (its write side
+from the second cycle of its reset, the Units chapter gives why), a
 ``cdc_handshake`` delivers nothing into a domain in reset and starts
 nothing from one, and a ``cdc_toggle`` ignores pulses on both sides.
 

@@ -250,7 +250,10 @@ The release of ``safe_off`` is asynchronous to the I/O registers, so it is
 safe only while their data inputs are low. The scheduler raises a trigger
 or gate input only in a period whose shot flag was set at the period start,
 which needs ``outputs_enabled``, the release synchronized into
-``clk_sample`` through two flops. Once ``safe_off`` has been set for one
+``clk_sample`` through two flops and then copied through a registered tree
+of two more levels, one copy for each output register beside its pad and one
+for the shot flag, every copy set at once by ``safe_off`` and released on the
+same edge. Once ``safe_off`` has been set for one
 trigger period and six cycles, every input is low, and it stays low after
 the release until the first period that starts after ``outputs_enabled``
 rises. A shorter ``safe_off``, such as a disarm and a re-arm from the host

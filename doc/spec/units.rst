@@ -22,12 +22,20 @@ Module             Behaviour
                    acknowledge, one transfer at a time
 ``cdc_fifo``       dual-clock FIFO with Gray pointers in LUT RAM, reset as a
                    unit: a reset on either side resets both pointers and
-                   both sides refuse transfers until both resets are over
+                   both sides refuse transfers until both resets are over;
+                   the write side's hold is a register, so it refuses from
+                   the second cycle of ``wr_rst`` on
 ================== ==========================================================
 
 ``cdc_fifo #(WIDTH, DEPTH_LOG2)`` ports: ``wr_clk``, ``wr_rst``, ``wr_en``,
 ``wr_data``, ``wr_ready``; ``rd_clk``, ``rd_rst``, ``rd_en``, ``rd_data``,
 ``rd_valid``. A write with ``wr_ready`` low is lost and the writer counts it.
+The write side's hold is registered, so that the reset copy that drives
+``wr_rst`` reaches only flop inputs, never the LUT RAM's write enable or
+``wr_ready``. A word accepted in the first cycle of ``wr_rst`` is written
+with its pointer, as a word accepted a cycle earlier would be; the reader
+may take it before it sees the reset, and it is lost with the rest if the
+reader sees the reset first.
 ``rd_data`` is valid while ``rd_valid`` is high and advances on ``rd_en``.
 
 ``cdc_handshake #(WIDTH)`` ports: ``src_clk``, ``src_rst``, ``src_valid``,

@@ -36,7 +36,8 @@ module cdc_fifo #(
   logic rd_acknowledge = 1'b0;
   logic rd_request_seen, rd_acknowledge_seen;
   logic wr_request_seen, wr_acknowledge_seen;
-  logic wr_hold, rd_hold;
+  logic wr_hold = 1'b1;
+  logic rd_hold;
 
   logic [WIDTH-1:0] storage [2**DEPTH_LOG2];
 
@@ -58,7 +59,15 @@ module cdc_fifo #(
     wr_acknowledge <= rd_request_seen;
   end
 
-  assign wr_hold = wr_rst | wr_request | wr_acknowledge | rd_request_seen | rd_acknowledge_seen;
+  // The hold is a register, so the reset copy that drives wr_rst reaches only flop inputs and never
+  // the storage's write enable or the writer's ready. It starts a cycle after wr_rst and ends a
+  // cycle after the handshake. A word accepted in the first cycle of wr_rst is written with its
+  // pointer, as a word accepted a cycle earlier would be, before the hold clears the pointer.
+  logic wr_hold_next;
+
+  assign wr_hold_next = wr_rst | wr_request | wr_acknowledge | rd_request_seen | rd_acknowledge_seen;
+
+  always_ff @(posedge wr_clk) wr_hold <= wr_hold_next;
 
   cdc_sync #(.WIDTH(POINTER_BITS)) rd_pointer_sync (
     .clk(wr_clk), .rst(wr_hold), .d(rd_gray), .q(rd_gray_seen)

@@ -133,14 +133,61 @@ module tx_frame #(
   // HEADER REGISTER
   // Loaded whole from the ports in LOAD, so a register written during the frame cannot change
   // it, and shifted by one byte for every byte taken.
-  logic [HEADER_BITS-1:0] header;
-  logic                   step;
+  //
+  // The load select and the shift enable reach every header flop. Each part of the header takes
+  // them from its own copies of the LOAD, READY and SEND states, which synthesis keeps apart, so
+  // no net carries all 592 loads. Each copy is registered from the state's next value, and the
+  // simulation check below holds it equal to the state.
+  localparam int HEADER_PARTS = 8;
+  localparam int PART_BITS    = HEADER_BITS / HEADER_PARTS;
 
-  assign step = (state == READY && frame_accept) || (state == SEND && data_next);
+  logic [HEADER_BITS-1:0]                   header;
+  logic [HEADER_PARTS-1:0][PART_BITS-1:0]   header_parts;
+  logic [HEADER_BITS-1:0]                   header_shifted;
+  logic                                     load_next, ready_next, send_next;
+  logic [HEADER_PARTS-1:0]                  is_load, is_ready, is_send;
+
+  assign header         = header_parts;
+  assign header_shifted = header << 8;
+
+  assign load_next  = !rst && state == WAIT && take;
+  assign ready_next = !rst && (state == LOAD || (state == READY && !frame_accept));
+  assign send_next  = !rst && ((state == READY && frame_accept) || (state == SEND && !(data_next && data_last)));
+
+`ifdef SYNTHESIS
+  // Instances, because Yosys merges identical inferred flops into one.
+  /* verilator lint_off PINMISSING */
+  for (genvar part = 0; part < HEADER_PARTS; part++) begin : g_state_copy
+    TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .SRMODE("LSR_OVER_CE"), .REGSET("RESET"))
+      load_flop (.CLK(clk), .LSR(1'b0), .CE(1'b1), .DI(load_next), .Q(is_load[part]));
+    TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .SRMODE("LSR_OVER_CE"), .REGSET("RESET"))
+      ready_flop (.CLK(clk), .LSR(1'b0), .CE(1'b1), .DI(ready_next), .Q(is_ready[part]));
+    TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .SRMODE("LSR_OVER_CE"), .REGSET("RESET"))
+      send_flop (.CLK(clk), .LSR(1'b0), .CE(1'b1), .DI(send_next), .Q(is_send[part]));
+  end
+  /* verilator lint_on PINMISSING */
+`else
+  always_ff @(posedge clk) begin
+    is_load  <= {HEADER_PARTS{load_next}};
+    is_ready <= {HEADER_PARTS{ready_next}};
+    is_send  <= {HEADER_PARTS{send_next}};
+  end
 
   always_ff @(posedge clk)
-    if (state == LOAD)  header <= header_load;
-    else if (step)      header <= header << 8;
+    if (!rst)
+      for (int part = 0; part < HEADER_PARTS; part++)
+        assert (is_load[part] == (state == LOAD) && is_ready[part] == (state == READY) &&
+                is_send[part] == (state == SEND))
+          else $error("tx_frame: a copy of the frame state differs from the state");
+`endif
+
+  for (genvar part = 0; part < HEADER_PARTS; part++) begin : g_header
+    always_ff @(posedge clk)
+      if (is_load[part])
+        header_parts[part] <= header_load[part*PART_BITS +: PART_BITS];
+      else if ((is_ready[part] && frame_accept) || (is_send[part] && data_next))
+        header_parts[part] <= header_shifted[part*PART_BITS +: PART_BITS];
+  end
 
   // IPV4 HEADER CHECKSUM
   // Summed one 16-bit word per cycle from its own copy of the two addresses, each carry added

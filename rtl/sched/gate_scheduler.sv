@@ -8,7 +8,8 @@ module gate_scheduler
   input  logic                                 clk,
   input  logic                                 rst,
   input  logic                                 safe_off,          // clears trigger and gates at once
-  input  logic                                 outputs_enabled,   // low from safe_off until its release is synchronized
+  input  logic [CHANNELS+1:0]                  outputs_enabled,   // copies: gate c at bit c, the trigger, the shot flag;
+                                                                      // low from safe_off until its release is synchronized
   input  logic                                 run,               // CONTROL.run, synchronized
 
   // COMMITTED CONFIGURATION
@@ -133,7 +134,7 @@ module gate_scheduler
       ahead  <= '0;
       wrap   <= 1'b0;
       period <= active.trig_period;
-      fire   <= run && outputs_enabled && !discard;
+      fire   <= run && outputs_enabled[CHANNELS+1] && !discard;
     end else begin
       ahead <= ahead + 1'b1;
       wrap  <= ahead == period_before_last;
@@ -270,10 +271,10 @@ module gate_scheduler
   // The trigger and the gates are placed in the I/O cells and cleared asynchronously by safe_off.
   // Their data inputs are held low from safe_off until its release has been synchronized, so a
   // clear never releases onto a high input.
-  OFS1P3DX trig_register (.D(trig_next && outputs_enabled), .SP(1'b1), .SCLK(clk), .CD(safe_off), .Q(trig));
+  OFS1P3DX trig_register (.D(trig_next && outputs_enabled[CHANNELS]), .SP(1'b1), .SCLK(clk), .CD(safe_off), .Q(trig));
 
   for (genvar c = 0; c < CHANNELS; c++) begin : gate_registers
-    OFS1P3DX gate_register (.D(gate_next[c] && outputs_enabled), .SP(1'b1), .SCLK(clk), .CD(safe_off), .Q(gate[c]));
+    OFS1P3DX gate_register (.D(gate_next[c] && outputs_enabled[c]), .SP(1'b1), .SCLK(clk), .CD(safe_off), .Q(gate[c]));
   end
 
   always_ff @(posedge clk)

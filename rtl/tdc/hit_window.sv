@@ -73,8 +73,10 @@ module hit_window #(
   assign release_hit = ~empty & ~shot_open;
   assign waiting     = queue[head[QUEUE_LOG2-1:0]];
 
+  // The write enable takes no reset: a word written in reset lies beyond the cleared tail, where
+  // no read reaches it before it is written again.
   always_ff @(posedge clk)
-    if (hit_valid && !full && !rst)
+    if (hit_valid && !full)
       queue[tail[QUEUE_LOG2-1:0]] <= {hit_coarse, hit_bin};
 
   // MARKER REQUEST

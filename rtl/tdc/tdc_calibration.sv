@@ -204,6 +204,7 @@ module tdc_calibration #(
   logic        scan_read;
   logic        scan_valid_1, scan_valid_2, scan_valid_3;
   logic [8:0]  scan_tap_1, scan_tap_2, scan_tap_3;
+  logic        scan_first_2, scan_ranged_2;   // tap 0, tap at or above RANGE_TAP, from stage 1
   logic [20:0] scan_count_2, scan_count_3;
   logic [20:0] below;                      // C(k)
   logic [5:0]  centre;                     // Q(k) >> 16, Q(k) at most 2^21
@@ -215,8 +216,22 @@ module tdc_calibration #(
   logic [20:0] run_width;
   logic [20:0] next_width;
 
-  assign scan_read = (state == SCAN) && (step != 10'(TAPS));
-  assign centre    = 6'(((scan_tap_2 == 9'd0) ? 22'(scan_count_2) : {below, 1'b0} + 22'(scan_count_2)) >> 16);
+  // scan_read is a register that equals (state == SCAN) && (step != TAPS), set on the edge that
+  // enters SCAN at step 0 and cleared on the edge that steps to TAPS, so the block RAM address
+  // takes one LUT from flops. The simulation check below holds it to that definition.
+  always_ff @(posedge clk)
+    if (rst)                                       scan_read <= 1'b0;
+    else if (state == CLEAR && step == 10'd31)     scan_read <= 1'b1;
+    else if (scan_read && step == 10'(TAPS - 1))   scan_read <= 1'b0;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (scan_read == ((state == SCAN) && (step != 10'(TAPS))))
+        else $error("tdc_calibration: scan_read differs from its definition");
+`endif
+
+  assign centre    = 6'((scan_first_2 ? 22'(scan_count_2) : {below, 1'b0} + 22'(scan_count_2)) >> 16);
   assign new_32    = centre[5] ? 5'd31 : centre[4:0];
 
   always_ff @(posedge clk) begin
@@ -224,19 +239,21 @@ module tdc_calibration #(
     scan_tap_1   <= step[8:0];
     scan_valid_2 <= scan_valid_1 & ~rst;
     scan_tap_2   <= scan_tap_1;
+    scan_first_2  <= scan_tap_1 == 9'd0;
+    scan_ranged_2 <= scan_tap_1 >= 9'(RANGE_TAP);
     scan_count_2 <= hist_read_data;
     scan_valid_3 <= scan_valid_2 & ~rst;
     scan_tap_3   <= scan_tap_2;
     scan_count_3 <= scan_valid_2 ? scan_count_2 : '0;
     if (scan_valid_2) begin
-      below   <= (scan_tap_2 == 9'd0) ? scan_count_2 : below + scan_count_2;
+      below   <= scan_first_2 ? scan_count_2 : below + scan_count_2;
       bin_32  <= new_32;
       bin_16  <= centre[5] ? 4'd15 : centre[4:1];
       bin_8   <= centre[5] ? 3'd7  : centre[4:2];
-      restart <= (scan_tap_2 == 9'd0) || (new_32 != bin_32);
-      if (scan_tap_2 == 9'd0)
+      restart <= scan_first_2 || (new_32 != bin_32);
+      if (scan_first_2)
         scan_range <= 1'b0;
-      if (scan_tap_2 >= 9'(RANGE_TAP) && scan_count_2 != '0)
+      if (scan_ranged_2 && scan_count_2 != '0)
         scan_range <= 1'b1;
     end
     if (scan_valid_3)

@@ -49,15 +49,26 @@ module otdr_top #(
   // PROBES
   // The netlist keeps rst_hist, rst_reg and rst_rx by name. Of rst_sample
   // the testbench watches bit 0, the output flop of the first fanout copy.
-  // The inverter that makes outputs_enabled is merged into the LUTs, so it
-  // is restated on the last stage of the safe_hold synchronizer.
-  logic rst_sample, rst_hist, rst_reg, rst_rx, outputs_enabled;
+  // The inverters that make outputs_enabled are merged into the LUTs, so
+  // they are restated on the copies of the safe hold: gate c at bit c, the
+  // trigger at bit 8, the scheduler's shot flag at bit 9.
+  logic rst_sample, rst_hist, rst_reg, rst_rx;
+  logic [9:0] outputs_enabled;
 
   assign rst_sample      = netlist.\u_reset_sample_copies.g_copy[0].g_level[1].flop .Q;
   assign rst_hist        = netlist.rst_hist;
   assign rst_reg         = netlist.rst_reg;
   assign rst_rx          = netlist.rst_rx;
-  assign outputs_enabled = !netlist.\u_safe_hold.stage [1];
+  assign outputs_enabled[0] = !netlist.\u_safe_hold_copies.g_copy[0].g_level[1].flop .Q;
+  assign outputs_enabled[1] = !netlist.\u_safe_hold_copies.g_copy[1].g_level[1].flop .Q;
+  assign outputs_enabled[2] = !netlist.\u_safe_hold_copies.g_copy[2].g_level[1].flop .Q;
+  assign outputs_enabled[3] = !netlist.\u_safe_hold_copies.g_copy[3].g_level[1].flop .Q;
+  assign outputs_enabled[4] = !netlist.\u_safe_hold_copies.g_copy[4].g_level[1].flop .Q;
+  assign outputs_enabled[5] = !netlist.\u_safe_hold_copies.g_copy[5].g_level[1].flop .Q;
+  assign outputs_enabled[6] = !netlist.\u_safe_hold_copies.g_copy[6].g_level[1].flop .Q;
+  assign outputs_enabled[7] = !netlist.\u_safe_hold_copies.g_copy[7].g_level[1].flop .Q;
+  assign outputs_enabled[8] = !netlist.\u_safe_hold_copies.g_copy[8].g_level[1].flop .Q;
+  assign outputs_enabled[9] = !netlist.\u_safe_hold_copies.g_copy[9].g_level[1].flop .Q;
 
   // The nine output registers keep their instance names as TRELLIS_FF cells.
   logic [8:0] clear, data, clock;
@@ -92,6 +103,17 @@ module otdr_top #(
 
   scheduler_probe u_scheduler (.clear, .data, .clock);
 
+  // The PLL keeps its RTL scope name in the netlist; the testbench sets its
+  // lock hold through this scope, which passes it on.
+  pll_probe u_pll ();
+
+  always @(u_pll.lock_hold) netlist.u_pll.lock_hold = u_pll.lock_hold;
+
+endmodule
+
+// The scope name of the PLL in the RTL, with the variable the testbench sets.
+module pll_probe;
+  realtime lock_hold = 0;
 endmodule
 
 // The scope names of the scheduler's output registers in the RTL.

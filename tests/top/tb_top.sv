@@ -684,7 +684,7 @@ module tb_top;
       clear_releases[INDEX]++; \
       if (CELL.D !== 1'b0) \
         error($sformatf("%s: data input %b when the safety clear released", NAME, CELL.D)); \
-      while (!CELL.CD && dut.outputs_enabled !== 1'b1) begin \
+      while (!CELL.CD && dut.outputs_enabled[INDEX] !== 1'b1) begin \
         @(posedge CELL.SCLK); \
         if (!CELL.CD && CELL.D !== 1'b0) begin \
           error($sformatf("%s: data input %b before the release reached clk_sample", NAME, CELL.D)); \

@@ -67,8 +67,12 @@ module cdc_fifo_tb;
     wr_data <= {era, tag};
   end
 
+  // The write side's hold is a register, so it refuses from the second cycle of its reset on.
+  logic wr_rst_before = 1'b0;
+
   always @(posedge wr_clk) begin
-    if (wr_rst && wr_ready) fail("write side ready during its own reset");
+    if (wr_rst && wr_rst_before && wr_ready) fail("write side ready after the first cycle of its own reset");
+    wr_rst_before <= wr_rst;
     if (wr_en && wr_ready) begin
       expected.push_back('{wr_data, $time});
       writes++;

@@ -34,13 +34,13 @@
 
     // OUTPUTS DISABLED STOP THE SHOTS
     @(negedge clk);
-    outputs_enabled = 1'b0;
+    outputs_enabled = '0;
     safe_off = 1'b1;
     repeat (1100) @(posedge clk);
     count_pulses(5000, starts, commits, marks);
     if (starts != 0) fail($sformatf("%0d shots with the outputs disabled", starts));
     if (running) fail("running with the outputs disabled");
-    outputs_enabled = 1'b1;
+    outputs_enabled = '1;
     safe_off = 1'b0;
     count_pulses(5000, starts, commits, marks);
     if (starts < 4) fail("shots did not resume");

@@ -11,7 +11,7 @@ module gate_scheduler_tb;
 
   logic                                 rst = 1'b1;
   logic                                 safe_off = 1'b1;
-  logic                                 outputs_enabled = 1'b0;
+  logic [CHANNELS+1:0]                  outputs_enabled = '0;
   logic                                 run = 1'b0;
   logic                                 config_arrived = 1'b0;
   sched_config_t                        config_data;
@@ -373,7 +373,7 @@ module gate_scheduler_tb;
     config_data = CONFIG_RESET;
     repeat (4) @(negedge clk);
     safe_off = 1'b0;
-    outputs_enabled = 1'b1;
+    outputs_enabled = '1;
     run = 1'b1;
 
     // 1. interface timing over several random sets, steady banks
