@@ -156,10 +156,11 @@ the snapshot.
   widths are cleared, then the scan reads ``h[k]`` for every tap, forms
   ``C(k)`` and ``Q(k) = 2 C(k) + h[k]``, writes the entry
   ``{bin_8, bin_16, bin_32}`` into the idle half, updates the width of the
-  tap's bin and clears ``h[k]``. The pass takes the 547 cycles after the cycle
+  tap's bin and clears ``h[k]``. The pass takes the 548 cycles after the cycle
   of that hit, and calibration hits arriving in them are skipped and counted
-  in ``cal_skipped``. The table is ready in the next cycle and ``cal_batches``
-  increments.
+  in ``cal_skipped``. The table is ready in the next cycle, and
+  ``cal_batches`` increments one cycle after that, from a register, so that
+  the end of the pass does not also drive the count's enables.
 * Only ``H_32`` is stored per half. Because ``bin_16(k) = bin_32(k) >> 1`` and
   ``bin_8(k) = bin_32(k) >> 2`` for every ``Q(k)``, ``H_16`` and ``H_8`` are
   sums of neighbouring ``H_32``, which the snapshot forms.

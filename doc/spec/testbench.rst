@@ -242,18 +242,18 @@ watchdog_reference   ``clk_ref`` stopped: ``laser_en``, ``trig_p`` and ``gate_p`
 watchdog_heartbeat   ``HEARTBEAT_MS`` of 2: outputs still on 1 ms after the last      passes
                      request and off within 2 ms and 1 us; ``FAULT[2]``; re-arm;
                      data inputs low at both releases
-boot_confirm_in_time DR-16: a field image written (first field sector erased, two     fails: ``otdr_top``
-                     pages programmed from the buffer, verified and read back, a      has no ``FIELD_IMAGE``,
-                     verify against a changed buffer word must differ) and            ``CONFIRM_SECONDS`` or
-                     confirmed 6.5 ms before the fallback is due: the seconds         ``CYCLES_PER_SECOND``
-                     freeze, no erase follows, ``reconfig_n`` stays high to 0.9 ms    parameter; passes with
-                     past the due time, golden image and free area unchanged          them
-boot_fallback        DR-16: the image left unconfirmed: the seconds count down, the   fails, as above;
-                     one fallback erase is of sector 0x400000 within 60 us of the     passes with the
-                     due time, a confirmation and a flash command during it get       parameters: erase
-                     BUSY, ``reconfig_n`` falls within 10 us of the erase's end and   4.97 us after the due
-                     stays low 1.95 to 2.12 us, once; the rest of the flash           time, ``reconfig_n``
-                     unchanged                                                        low 2.034 us
+boot_confirm_in_time DR-16: a field image written (first field sector erased, two     passes: confirmed at
+                     pages programmed from the buffer, verified and read back, a      2.531 ms, three flash
+                     verify against a changed buffer word must differ) and            operations,
+                     confirmed before the fallback is due: the seconds freeze, no     ``reconfig_n`` high
+                     erase follows, ``reconfig_n`` stays high past the due time,      throughout
+                     golden image and free area unchanged
+boot_fallback        DR-16: the image left unconfirmed: the seconds count down, the   passes: erase 4.973 us
+                     one fallback erase is of sector 0x400000 within 60 us of the     after the due time,
+                     due time, a confirmation and a flash command during it get       ``reconfig_n`` low
+                     BUSY, ``reconfig_n`` falls within 10 us of the erase's end and   1.727 us after the
+                     stays low 1.95 to 2.12 us, once; the rest of the flash           erase's end, for
+                     unchanged                                                        2.034 us
 flash_golden_refused erase and program at 0x000000, inside and at the end of the      passes
                      golden image, at 0x800000, in the free area, in the last
                      sector and at the last byte, and commands with no or two bits:
@@ -292,11 +292,10 @@ reset_reg_i2c        ``RESET[3]`` inside a sensor read, then sensor 0 holds SDA 
                      ``TEMPERATURE0`` reads 0; SCL released; the next read frees the
                      bus with 3 to 9 clocks and a stop before its start, and reads
                      the sensor (full set)
-fourstate            Icarus, 60 us after configuration: no unknown on ``trig_p``,     fails: Icarus rejects
-                     ``gate_p``, ``laser_en``, ``reconfig_n``, ``eth_tx_ctl``,        an array initializer
-                     ``eth_txc``, ``dac_cs_n``, ``flash_cs_n``; the laser and gate    in ``dac_spi.sv`` and a
-                     outputs low                                                      whole-array assignment
-                                                                                      in ``sensor_i2c.sv``
+fourstate            Icarus, 60 us after configuration: no unknown on ``trig_p``,     passes, 9 checks
+                     ``gate_p``, ``laser_en``, ``reconfig_n``, ``eth_tx_ctl``,
+                     ``eth_txc``, ``dac_cs_n``, ``flash_cs_n``; the laser and gate
+                     outputs low
 ==================== ================================================================ ====================
 
 The statuses are those of the last run of each set.

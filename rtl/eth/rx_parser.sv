@@ -124,12 +124,17 @@ module rx_parser #(
       command_write <= accept && command_ready;
       count_dropped <= (accept && !command_ready) || (!accept && !bad_fcs);
       count_bad_fcs <= bad_fcs;
-      if (arp_frame)
-        command_data <= {1'b1, frame_mac(22), frame_long(28), 16'd0, 128'd0};
-      else
-        command_data <= {1'b0, frame_mac(6), frame_long(26), frame_word(34),
-                         frame_long(42), frame_long(46), frame_long(50), frame_long(54)};
     end
   end
+
+  // The command word is formed in every cycle and used only with command_write, which the FIFO
+  // takes in the same cycle, so it needs no enable, and its layout follows arp_ok alone: a frame
+  // that is ARP-shaped but fails another check is never written.
+  always_ff @(posedge clk)
+    if (arp_ok)
+      command_data <= {1'b1, frame_mac(22), frame_long(28), 16'd0, 128'd0};
+    else
+      command_data <= {1'b0, frame_mac(6), frame_long(26), frame_word(34),
+                       frame_long(42), frame_long(46), frame_long(50), frame_long(54)};
 
 endmodule

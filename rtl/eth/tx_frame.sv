@@ -135,9 +135,12 @@ module tx_frame #(
   // it, and shifted by one byte for every byte taken.
   //
   // The load select and the shift enable reach every header flop. Each part of the header takes
-  // them from its own copies of the LOAD, READY and SEND states, which synthesis keeps apart, so
-  // no net carries all 592 loads. Each copy is registered from the state's next value, and the
-  // simulation check below holds it equal to the state.
+  // them from its own copies of the states, which synthesis keeps apart, so no net carries all
+  // 592 loads. The header loads in WAIT as well as in LOAD, since nothing reads it before READY,
+  // so the load copy follows WAIT or LOAD and its next value needs neither the arbiter's choice
+  // nor the reset. Each copy is registered from the state's next value; the reset takes the state
+  // to WAIT on its first edge and lasts at least two, so every copy equals the state when the
+  // reset ends, and the simulation check below holds it equal from then on.
   localparam int HEADER_PARTS = 8;
   localparam int PART_BITS    = HEADER_BITS / HEADER_PARTS;
 
@@ -145,14 +148,14 @@ module tx_frame #(
   logic [HEADER_PARTS-1:0][PART_BITS-1:0]   header_parts;
   logic [HEADER_BITS-1:0]                   header_shifted;
   logic                                     load_next, ready_next, send_next;
-  logic [HEADER_PARTS-1:0]                  is_load, is_ready, is_send;
+  logic [HEADER_PARTS-1:0]                  is_load, is_ready, is_send;   // WAIT or LOAD, READY, SEND
 
   assign header         = header_parts;
   assign header_shifted = header << 8;
 
-  assign load_next  = !rst && state == WAIT && take;
-  assign ready_next = !rst && (state == LOAD || (state == READY && !frame_accept));
-  assign send_next  = !rst && ((state == READY && frame_accept) || (state == SEND && !(data_next && data_last)));
+  assign load_next  = !(state == LOAD || state == READY || state == SEND || (state == DONE && !frame_done));
+  assign ready_next = state == LOAD || (state == READY && !frame_accept);
+  assign send_next  = (state == READY && frame_accept) || (state == SEND && !(data_next && data_last));
 
 `ifdef SYNTHESIS
   // Instances, because Yosys merges identical inferred flops into one.
@@ -176,7 +179,7 @@ module tx_frame #(
   always_ff @(posedge clk)
     if (!rst)
       for (int part = 0; part < HEADER_PARTS; part++)
-        assert (is_load[part] == (state == LOAD) && is_ready[part] == (state == READY) &&
+        assert (is_load[part] == (state == WAIT || state == LOAD) && is_ready[part] == (state == READY) &&
                 is_send[part] == (state == SEND))
           else $error("tx_frame: a copy of the frame state differs from the state");
 `endif

@@ -325,22 +325,43 @@ module gate_scheduler
   always_ff @(posedge clk) dwell_full <= triggers >= active.dwell_shots;
 
   // The decision is taken on the compare stage and acted on one cycle later, from its register.
+  // The dwell counters take their clears from registers: restart marks the end of a discard, a
+  // cycle after the boundary point that decides it, 63 cycles before the next period starts, in a
+  // period without a shot, so no trigger, sync or refused event meets the delayed clear.
+  logic restart;
+
+  always_ff @(posedge clk)
+    restart <= !rst && !hist_reset_replica && at_boundary && discard && !fire_now && banks_free;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      triggers <= '0;
+      shots    <= '0;
+      dropped  <= '0;
+    end else if (restart) begin
+      triggers <= '0;
+      shots    <= '0;
+      dropped  <= '0;
+    end else if (boundary_next) begin
+      triggers <= '0;
+      shots    <= 32'(shot_counted);
+      dropped  <= event_refused;
+    end else begin
+      dropped  <= dropped | event_refused;
+      if (at_start && fire_now) triggers <= triggers + 1'b1;
+      if (shot_counted)         shots <= shots + 1'b1;
+    end
+
   always_ff @(posedge clk)
     if (rst) begin
       discard        <= 1'b1;
       boundaries     <= '0;
       taking         <= 1'b0;
       extended       <= 1'b0;
-      triggers       <= '0;
-      shots          <= '0;
-      dropped        <= '0;
       sequence_count <= '0;
       extended_event <= 1'b0;
     end else begin
       extended_event <= 1'b0;
-      dropped        <= dropped | event_refused;
-      if (at_start && fire_now) triggers <= triggers + 1'b1;
-      if (shot_counted)         shots <= shots + 1'b1;
 
       if (hist_reset_replica) begin
         // The engines have dropped both banks, so the dwell in progress is discarded unmarked.
@@ -352,16 +373,10 @@ module gate_scheduler
         if (!fire_now && banks_free) begin
           discard  <= 1'b0;
           extended <= 1'b0;
-          triggers <= '0;
-          shots    <= '0;
-          dropped  <= '0;
         end
       end else if (boundary_next) begin
         taking   <= 1'b1;
         extended <= 1'b0;
-        triggers <= '0;
-        shots    <= 32'(shot_counted);
-        dropped  <= event_refused;
       end else if (at_boundary && !taking && closing && !banks_free && !extended) begin
         extended       <= 1'b1;
         extended_event <= 1'b1;

@@ -113,7 +113,6 @@ module tdc_calibration #(
       table_id    <= '0;
       calibrated  <= 1'b0;
       range       <= 1'b0;
-      batches     <= '0;
       skipped     <= '0;
     end else begin
       if (cal_valid & ~counting)
@@ -150,7 +149,6 @@ module tdc_calibration #(
             state       <= COUNT;
             table_ready <= 1'b1;
             ready_range <= scan_range;
-            batches     <= batches + 1'b1;
           end
         end
       endcase
@@ -164,6 +162,16 @@ module tdc_calibration #(
         range       <= ready_range;
       end
     end
+
+  // The batch count steps a cycle after the end of its pass, from a register, so the end of the
+  // pass does not also drive the count's 32 enables.
+  logic batch_end;
+
+  always_ff @(posedge clk) begin
+    batch_end <= !rst && state == SCAN && scan_done;
+    if (rst)            batches <= '0;
+    else if (batch_end) batches <= batches + 1'b1;
+  end
 
   // READ-MODIFY-WRITE
   // The read data arrives two cycles after the address. First sightings are
@@ -205,6 +213,7 @@ module tdc_calibration #(
   logic        scan_valid_1, scan_valid_2, scan_valid_3;
   logic [8:0]  scan_tap_1, scan_tap_2, scan_tap_3;
   logic        scan_first_2, scan_ranged_2;   // tap 0, tap at or above RANGE_TAP, from stage 1
+  logic        scan_first_3, scan_ranged_3, scan_nonzero_3;
   logic [20:0] scan_count_2, scan_count_3;
   logic [20:0] below;                      // C(k)
   logic [5:0]  centre;                     // Q(k) >> 16, Q(k) at most 2^21
@@ -245,26 +254,31 @@ module tdc_calibration #(
     scan_valid_3 <= scan_valid_2 & ~rst;
     scan_tap_3   <= scan_tap_2;
     scan_count_3 <= scan_valid_2 ? scan_count_2 : '0;
+    scan_first_3   <= scan_first_2;
+    scan_ranged_3  <= scan_ranged_2;
+    scan_nonzero_3 <= scan_count_2 != '0;
     if (scan_valid_2) begin
       below   <= scan_first_2 ? scan_count_2 : below + scan_count_2;
       bin_32  <= new_32;
       bin_16  <= centre[5] ? 4'd15 : centre[4:1];
       bin_8   <= centre[5] ? 3'd7  : centre[4:2];
       restart <= scan_first_2 || (new_32 != bin_32);
-      if (scan_first_2)
+    end
+    // The range bit takes stage 3, where the count's zero test is already a register.
+    if (scan_valid_3) begin
+      run_width <= next_width;
+      if (scan_first_3)
         scan_range <= 1'b0;
-      if (scan_ranged_2 && scan_count_2 != '0)
+      if (scan_ranged_3 && scan_nonzero_3)
         scan_range <= 1'b1;
     end
-    if (scan_valid_3)
-      run_width <= next_width;
   end
 
   assign next_width = ((!scan_valid_3 || restart) ? '0 : run_width) + scan_count_3;
 
-  // The end of the pass is a register, formed from stage 2 a cycle early, because it steers the
-  // whole batch state.
-  always_ff @(posedge clk) scan_done <= scan_valid_2 && !rst && scan_tap_2 == 9'(TAPS - 1);
+  // The end of the pass is a register, formed from stage 3, because it steers the whole batch
+  // state; the last tap's table entry and range bit are written on the edge that sets it.
+  always_ff @(posedge clk) scan_done <= scan_valid_3 && !rst && scan_tap_3 == 9'(TAPS - 1);
 
   // MEMORY PORTS
   // INIT also gives the active half the default widths H_32[m] = 2^15.

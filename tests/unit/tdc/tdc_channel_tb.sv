@@ -14,7 +14,7 @@ module tdc_channel_tb;
   localparam int     LATENCY     = 9;
   localparam int     ENCODER_OUT = 6;                // sample c leaves the encoder in cycle c + 6
   localparam int     INIT_CYCLES = 512;
-  localparam int     PASS_CYCLES = 547;              // cycles after the batch hit that skip
+  localparam int     PASS_CYCLES = 548;              // cycles after the batch hit that skip
   localparam int     DWELL       = 40_000;           // cycles between boundaries
 
   // DUT
@@ -240,6 +240,15 @@ module tdc_channel_tb;
   end
 
   // PASS COMPLETION
+  int batch_count_cycle = -1;
+  int batch_count_expected;
+
+  always @(negedge clk)
+    if (batch_count_cycle >= 0 && cycle == batch_count_cycle) begin
+      check(int'(dut.calibration.batches) == batch_count_expected, "the batch counter did not count the batch");
+      batch_count_cycle = -1;
+    end
+
   always @(negedge clk) begin
     if (batch_end_cycle >= 0 && cycle == batch_end_cycle + 33) begin
       // The scan starts reading: the histogram must hold exactly the batch.
@@ -271,7 +280,10 @@ module tdc_channel_tb;
       check(dut.calibration.ready_range == computed.range, "RANGE differs from the batch");
       if (!forward)
         check(computed.range == expect_range, "RANGE is not the one this chain should give");
-      check(int'(dut.calibration.batches) == batches_done + 1, "the batch counter did not count the batch");
+      // The batch counter steps one cycle after the table is ready.
+      check(int'(dut.calibration.batches) == batches_done, "the batch counter counted before the table was ready");
+      batch_count_cycle = cycle + 1;
+      batch_count_expected = batches_done + 1;
 
       // The code density spans exactly one period: every first sighting
       // lies within one period of taps from the shortest delay.
