@@ -287,10 +287,10 @@ reset_reg_flash      ``RESET[3]`` 83 us into a page program; an open in the firs
                      cycle after the reset and a flash command right behind it,       3.2 us after the reset,
                      which gets BUSY while ``FLASH_STATUS`` shows busy; the program   program ended 488 us
                      ends as without the reset, ``FLASH_ADDRESS`` kept                after it
-reset_reg_i2c        ``RESET[3]`` inside a sensor read, then sensor 0 holds SDA for   I2C_STATUS_PLACEHOLDER
-                     three clocks; an open in the first cycle after the reset,
-                     ``TEMPERATURE0`` reads 0; SCL released; the next read frees the
-                     bus with 3 to 9 clocks and a stop before its start, and reads
+reset_reg_i2c        ``RESET[3]`` inside a sensor read, then sensor 0 holds SDA for   passes: bus freed
+                     three clocks; an open in the first cycle after the reset,        0.050 ms after the
+                     ``TEMPERATURE0`` reads 0; SCL released; the next read frees the  reset with 5 clocks
+                     bus with 3 to 9 clocks and a stop before its start, and reads    and a stop
                      the sensor (full set)
 fourstate            Icarus, 60 us after configuration: no unknown on ``trig_p``,     passes, 9 checks
                      ``gate_p``, ``laser_en``, ``reconfig_n``, ``eth_tx_ctl``,

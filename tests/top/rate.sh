@@ -32,9 +32,12 @@ fi
 cat "$out/scenario.log"
 
 # BUILD AND RUN
+# The board parts on the control pins, as in run.sh.
+models=("$root/tests/models/spi_dac_model.sv" "$root/tests/models/i2c_sensor_model.sv"
+        "$root/tests/models/mdio_phy_model.sv" "$root/tests/models/spi_flash_model.sv")
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SHORTREAL \
        --top-module tb_rate -Mdir "$out/obj" -o tb_rate -I"$here" \
-       "${sources[@]}" "$here/tb_net_pkg.sv" "$here/tb_report_pkg.sv" "$here/tb_rgmii_phy.sv" \
+       "${sources[@]}" "${models[@]}" "$here/tb_net_pkg.sv" "$here/tb_report_pkg.sv" "$here/tb_rgmii_phy.sv" \
        "$here/tb_lvds.sv" "$here/tb_host.sv" "$here/tb_top.sv" "$here/tb_rate.sv" \
        > "$out/build.log" 2>&1; then
   grep -E "%Error" "$out/build.log" | head -n 20

@@ -54,6 +54,33 @@ read port, the LUT RAM is read, the bank output is selected, and the 32-bit
 count is incremented on the carry chain and written back. The restructuring
 must split it, for example by registering the read word.
 
+## Rerun after the restructuring
+
+The same script on the RTL of d4e6228, where the fine-bin count is read into
+a register, added and written back in three registered steps without
+forwarding, since two syncs are a trigger period apart (the
+specification's TDC chapter, sync tracker).
+
+| Synthesis (Yosys) | Count |
+|---|---:|
+| LUT4 | 579 |
+| CCU2C | 51 |
+| PFUMX | 257 |
+| L6MUX21 | 192 |
+| TRELLIS_DPR16X4 | 32 |
+| TRELLIS_FF | 232 |
+
+| Seed | Fmax (MHz) | Worst path | Logic, routing (ns) |
+|---:|---:|---|---|
+| 1 | 201.21 | `read_bin` through the bank read to the `read_count` register | 1.42, 3.55 |
+| 2 | 205.80 | as seed 1 | 1.42, 3.44 |
+| 3 | 209.16 | as seed 1 | 1.42, 3.36 |
+| 4 | 214.87 | `counting_bank` through the bank read to `read_count` | 1.42, 3.23 |
+
+Every seed meets 167 MHz, the third of margin over `clk_sample`. The
+read-modify-write no longer holds the worst path; the LUT RAM read into its
+register does.
+
 ## Not checked
 
 * Clocks are not promoted to a global net out of context, and hold is not
