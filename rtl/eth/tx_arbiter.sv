@@ -72,10 +72,29 @@ module tx_arbiter #(
         mask <= ~((CHANNELS'(2) << choice_channel) - 1'b1);
     end
 
-  logic [1:0] choice_pending;
+  // The choice is valid from its registers alone, so the frame builder's take does not wait on
+  // the live buffer state through the channel select. That state can differ from the registered
+  // choice only for two cycles after it changes, and it changes (1) when a frame is sent, which
+  // the MAC follows with its inter-frame gap, so the next take comes at least eight cycles later,
+  // (2) when a buffer is published, which only adds a choice, and (3) when buffers are dropped,
+  // which happens only while hist_in_reset is seen, so the choice stays invalid for three cycles
+  // after it. The simulation check below holds every take to the live state.
+  logic [2:0] hist_recent;
 
+  always_ff @(posedge clk)
+    if (rst) hist_recent <= '1;
+    else     hist_recent <= {hist_recent[1:0], hist_in_reset};
+
+  assign choice_valid = registered_valid && (choice_reply || !(hist_in_reset || hist_recent != '0));
+
+`ifndef SYNTHESIS
+  logic [1:0] choice_pending;
   assign choice_pending = pending[choice_channel];
-  assign choice_valid   = registered_valid &&
-                          (choice_reply ? reply_valid : choice_pending[choice_buffer] && !hist_in_reset);
+
+  always_ff @(posedge clk)
+    if (!rst && take)
+      assert (choice_reply ? reply_valid : choice_pending[choice_buffer] && !hist_in_reset)
+        else $error("tx_arbiter: a frame was taken that the live buffer state does not hold");
+`endif
 
 endmodule
