@@ -267,11 +267,11 @@ dac_writes           a code to every channel of both DACs, each taken once and r
 dac_writes_falling   the same with DAC models that take data on the falling edge      fails: MOSI changes on
                                                                                       the falling edge that
                                                                                       these models sample
-sensor_reads         three 100 ms cycles: both sensors read, sensor 0 stretching      SENSOR_STATUS_PLACEHOLDER
-                     each acknowledge by 20 us; a new temperature and sensor 1
-                     refusing its address (``SENSOR_STATUS`` 2 and
-                     ``SENSOR_ERRORS`` 1, both clear on read), readings 100 ms apart
-                     within 0.5 ms; sensor 1 read again (full set)
+sensor_reads         three 100 ms cycles: both sensors read, sensor 0 stretching      passes: first readings
+                     each acknowledge by 20 us; a new temperature and sensor 1        at 0.601 and 1.138 ms,
+                     refusing its address (``SENSOR_STATUS`` 2 and                    4 stretched clocks,
+                     ``SENSOR_ERRORS`` 1, both clear on read), readings 100 ms apart  readings 99.919 ms
+                     within 0.5 ms; sensor 1 read again (full set)                    apart
 mdio_access          writes and reads of PHY registers, an absent PHY reads FFFF,     passes: ``clk_rx``
                      an access during a transfer gets BUSY; the link lost 3 us into   reset 324 us after the
                      a trace frame: ``clk_rx`` reset, held while the link is down     loss and released

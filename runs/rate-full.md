@@ -9,6 +9,29 @@ The link is the only limit on the trace path. The frames of a dwell leave
 back to back within 1,188 us of its boundary, and the banks are free
 1,220.5 us after it, 779.5 us before the next boundary.
 
+## Rerun at d4e6228
+
+`make rate` was run again on the RTL of d4e6228, after the control units
+replaced their stubs and after the timing changes of the eleventh and
+twelfth place-and-route attempts (registered FIFO write hold, refused
+events registered, header state copies, dwell counters cleared from
+registers). `tests/top/rate.sh` had to take the board-part models that the
+top-level testbench now instantiates; without them `tb_rate` did not build.
+The run took 315 s of wall time for 11.65 ms of simulated time.
+
+| Item | First run (805fbcf) | Rerun (d4e6228) |
+|---|---|---|
+| Frames against the model | 640 compared, 0 differ | 640 compared, 0 differ |
+| Reflection bin | 375 counts in all 40 channel dwells, within 0.0004 | the same |
+| Frames of a dwell | 38.8 to 1,187.7 us after its boundary | 38.9 to 1,187.7 us |
+| Link, while sending and over the dwell | 912.7 and 524.3 Mb/s of bins | the same |
+| Banks freed | 1,220.5 us after the boundary, 779.5 us before the next | 1,220.6 us, 779.4 us before the next |
+| Event FIFOs, frame buffers, reply and command FIFOs, high water | 1 of 32; 2 of 2 a channel, 16 of 16 in all; 1 of 4 each | the same |
+
+The record below is that of the first run. Its finding on the empty dwell
+of a commit while stopped no longer holds: such a dwell now carries
+`NO_SHOTS` and `+0.0` in every bin (control chapter, the scheduler's flags).
+
 ## Run
 
     make rate

@@ -1,0 +1,59 @@
+# Netlist smoke test
+
+The `default_table` case of the top-level testbench run on Yosys's
+`synth_ecp5` netlist instead of the RTL, with Yosys's own ECP5 simulation
+models for the logic cells.
+
+    make smoke
+
+on the netlist of 8a277bd (Yosys 0.69+post, Verilator 5.046). What the
+target does (`tests/netlist/run.sh`):
+
+- `tests/netlist/cut_delay_lines.py` cuts each of the nine delay lines out
+  of the netlist and puts in its place the tap model of the RTL testbench
+  (`tests/netlist/tdc_delay_line_box.v`), because the carry-chain timing
+  that the TDC measures has no meaning in a zero-delay netlist;
+- Yosys's `common_sim.vh` and `ccu2c_sim.vh` model the LUTs, flops, carry
+  cells and LUT RAM; the project's models stand for the cells that Yosys
+  ships without a behaviour (the block RAM in every width synthesis infers,
+  the multiplier, the tristate buffer) and for the I/O and clock cells of
+  `sim/primitives/`;
+- a bench checks the netlist's block RAM model against the RTL run's model
+  cycle by cycle before the long build (19,997 cycles compared, 0 differ);
+- `tests/netlist/otdr_top_shell.sv` wraps the netlist in the RTL's port
+  list and restates the scopes the testbench probes (reset levels, the
+  safety-clear registers, the safe-hold copies, the PLL);
+- the top-level testbench, with its board-part models, runs the case and
+  compares every trace frame with the model's `frames.txt`; the script
+  also checks that the number compared equals the scenario's.
+
+## Result
+
+| Item | Figure |
+|---|---|
+| Frames | 512 compared with the model, 0 differ |
+| Simulated time | 18 ms (15 ms of start-up for the PHY reset and link) |
+| Build | 1,494 s of wall time for the Verilator build of the netlist bench |
+| Run | 3,451 s of wall time, 5.25 us of simulated time a second |
+
+```
+frames compared and differing: 512 0, expected 512
+PASS default_table on the netlist (18ms)
+1 passed, 0 failed
+```
+
+At about 83 minutes the test is too long for CI (about 11 minutes); it runs
+in `make smoke`, which `make release` calls.
+
+## Before this run
+
+The target did not build on the netlists of f898e6d and 1cdbdb0: the
+top-level testbench's reference-lost case sets the PLL's lock hold through
+`dut.u_pll`, a scope the shell did not have. The shell now has it.
+
+## Not checked
+
+- One case only. The other top-level cases, and the four-state behaviour of
+  the netlist at power-up, are not run on the netlist.
+- No timing: the netlist has no delays, so this checks synthesis, not place
+  and route.
