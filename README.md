@@ -60,7 +60,7 @@ CI, and none has been moved out. Three runs are too long for it and run in
 their own targets, which `make release` calls: the full-length rate run
 (`make rate`, 11.4 ms of the whole head at the peak rate, about twelve
 minutes), the netlist smoke test (`make smoke`, the default-table case on
-Yosys's netlist; its Verilator build alone took 25 minutes) and place and
+Yosys's netlist, about 83 minutes) and place and
 route (`make pnr`, about 40 minutes). The top-level cases of the full set
 that are not in the ci set (`tests/top/cases.txt`) run with
 `make tb TB_SET=full`.
@@ -75,29 +75,30 @@ including every earlier place-and-route attempt.
 | Pin and bank plan | every port placed, checked against the Trellis database, 74 checker tests | `doc/pinout.rst`, 2a8cfa6, checked by every `make test` |
 | Protocol models | bank ownership 1,307,734 states and read-modify-write pipeline 2,183,319 states, no error, four counterexamples found and fixed | `doc/spec/models.rst`, `make model` at 4399ad1 |
 | Linearity, Trellis delays | met on all nine chains at both corners: worst corrected DNL 0.0515 LSB and INL 0.0484 LSB peak to peak (targets 0.1 and 0.2) | `runs/linearity-trellis.md`, 4399ad1 |
-| Linearity, routed delays | met on all nine chains at both corners from the SDF of the seventh attempt, seed 2: worst corrected DNL 0.0522 LSB and INL 0.0491 LSB peak to peak; not rerun on a later placement | `runs/pnr-full-seventh.md`, netlist of b07c36f |
+| Linearity, routed delays | met on all nine chains at both corners from the SDF of the twelfth attempt, seed 3 (the placement that met every clock): worst corrected DNL 0.0520 LSB and INL 0.0491 LSB peak to peak | `runs/pnr-full-twelfth.md`, netlist of d4e6228 |
 | Corrector accuracy | worst error 2.01e-5 against double precision in searches over 13,000,000 bins (target 0.5 %); the model tests hold every case below 3e-5 | specification, Corrector, Error budget; `make pytest` at 9b6d541 |
 | Unit testbenches | clock crossings 14, scheduler 12, control 97, TDC 115,257 checks, histogram 12, corrector 414,738 checks, Ethernet 38; all passed | `make unit`, d4e6228 |
-| Top-level testbench, ci set | 25 passed, 0 failed, with the support self-test (20) and the four-state run under Icarus (9) | `make tb`, 8a277bd |
-| Top-level testbench, full-set cases outside the ci set | `sync_phase` (chi-square 358.0 for 248 degrees of freedom), `watchdog_healthy_10ms` and `reset_reg_i2c` passed; `dac_writes_falling` failed (known issues) | `make tb TB_SET=full`, 8a277bd |
-| Full-length rate run | eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged, the reflection bin at 375 of 375 counts exactly; 524.3 Mb/s of bins a dwell, 912.7 Mb/s while sending, banks free 779.5 us before the next boundary | `runs/rate-full.md`, `make rate` at 805fbcf |
+| Top-level testbench, ci set | 25 passed, 0 failed, with the support self-test (20) and the four-state run under Icarus (9) | `make tb`, d4e6228 |
+| Top-level testbench, full-set cases outside the ci set | `sync_phase` (chi-square 358.0 for 248 degrees of freedom), `watchdog_healthy_10ms`, `sensor_reads` and `reset_reg_i2c` passed; `dac_writes_falling` failed (known issues) | `make tb TB_SET=full`, 8a277bd (same RTL as 28a08ac) |
+| Netlist smoke test | `default_table` on Yosys's `synth_ecp5` netlist with Yosys's ECP5 models: 512 frames bit for bit with the model, 18 ms simulated in 3,451 s | `runs/smoke-netlist.md`, `make smoke`, netlist of 8a277bd |
+| Full-length rate run | eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged, the reflection bin at 375 of 375 counts exactly; 524.3 Mb/s of bins a dwell, 912.7 Mb/s while sending, banks free 779.4 us before the next boundary | `runs/rate-full.md`, `make rate` at d4e6228 |
 | Line coverage, full set | 96.2 % of RTL lines, 1,876 of 1,951 (target 90 %), before the control units replaced their stubs; not rerun since | `make tb TB_SET=full TB_COVERAGE=1`, df63aa8 |
 | Planted faults | 10 rows in `tests/mutations.csv`, four of them in the control units; rows 9 and 10 caught when drawn | `make test`; rows 9 and 10 at 28a08ac |
 | CI time | 689 s (11.5 min) for `.ci/run` on a clean checkout | CI of d130723 |
-| Out of context, per unit | TDC channel 184.54 MHz, histogram engine 101.83 MHz, corrector array 105.30 MHz, Ethernet unit 179.73 to 193.72 MHz, scheduler 195.89 MHz, each against a third over its clock | `runs/ooc-*.md`, b07c36f and 4399ad1 |
+| Out of context, per unit | TDC channel 184.54 MHz, histogram engine 101.83 MHz, corrector array 105.30 MHz, Ethernet unit 179.73 to 193.72 MHz, scheduler 195.89 MHz, each against a third over its clock (b07c36f and 4399ad1); sync tracker 201.21 to 214.87 MHz after its restructuring (d4e6228) | `runs/ooc-*.md` |
 | Synthesis, whole design | 36,437 LUT4, 7,625 CCU2C, 1,263 LUT RAM, 53,404 FF, 154 DP16KD, 65 MULT18X18D | `make synth`, 8a277bd |
+| Place and route, twelfth attempt (`make pnr`) | all four seeds routed: `clk_sample` 119.2, 122.9, **130.5** and 118.9 MHz against 125; seed 3 met every clock in nextpnr and its bitstream was packed, and its SDF check met every set-up with the clock-arrival estimate, the RGMII budgets, gate spread (0.832 ns, estimate) and safety clear (10.3 ns against 100); hold met with equal clock arrival and failing with the estimate (up to 0.45 ns), so `make pnr` judges it FAIL; the committed seed 1 missed `clk_sample` | `runs/pnr-full-twelfth.md`, netlist of d4e6228 |
 | Place and route, eleventh attempt (`make pnr`) | all four seeds routed: `clk_sample` 124.1, **133.6**, 124.3 and 102.8 MHz against 125; seed 2 met `clk_sample` and missed `eth_rxc` (122.9 against 125); every other clock met on every seed; RGMII budgets, gate spread (0.832 ns, estimate) and safety clear (10.9 ns against 100) met; hold met with equal clock arrival, failing with the assumed clock-arrival estimate; no bitstream | `runs/pnr-full-eleventh.md`, netlist of 8a277bd |
 
 ### Known issues
 
 Every miss, failing test and part not yet built, with its reason.
 
-* **No seed meets every clock yet, so no bitstream is packed.** The
-  eleventh attempt met `clk_sample` on one seed (133.6 MHz) and missed
-  `eth_rxc` there; the other seeds missed `clk_sample` by up to 22 %. The
-  causes and the fixes taken into the next run are in
-  `runs/pnr-full-eleventh.md`. nextpnr stops on a miss, and the flow has no
-  allow-fail option.
+* **The committed seed misses `clk_sample`.** In the twelfth attempt seed 3
+  met every clock (130.5 MHz) and packed its bitstream, but the committed
+  seed 1 reached 119.2 MHz, and seeds 2 and 4 122.9 and 118.9, all on one
+  path into the frame builder's state enable (`runs/pnr-full-twelfth.md`).
+  nextpnr stops on a miss, and the flow has no allow-fail option.
 * **Hold fails with the assumed clock-arrival estimate.** nextpnr-ecp5
   reports no hold analysis and its SDF gives the global clock network no
   delay. `scripts/sdf_timing.py` estimates each flop's clock arrival from
@@ -142,9 +143,10 @@ Every miss, failing test and part not yet built, with its reason.
 * **Test weakness found while writing them:** the one-channel corrector
   bench counts a single credit return when both buffers return in the same
   cycle, which could only give a false failure.
-* **Figures not remade at the current commit:** the routed linearity (seventh
-  attempt), the line coverage (before the control units), the
-  out-of-context runs and the rate run name their older commits.
+* **Figures not remade at the current commit:** the line coverage (before
+  the control units) and the out-of-context runs other than the sync
+  tracker's name their older commits. The netlist smoke test has not been
+  seen to fail on a planted netlist.
 * **Assumed, not confirmed:** the 90-degree phase of `clk_txc`, the fast-corner
   factor 0.65 and the spread, skew and drift of the delay model, the flash
   size and the dual-boot jump position, the DELAYG step (20 to 30 ps), the

@@ -57,3 +57,7 @@ top-level testbench's reference-lost case sets the PLL's lock hold through
   the netlist at power-up, are not run on the netlist.
 - No timing: the netlist has no delays, so this checks synthesis, not place
   and route.
+- The script's verdict on a bad netlist: `SMOKE_NETLIST` can point it at a
+  copy with a planted fault, but no such run was made; the frame comparison
+  it relies on is the top-level testbench's, which fails on bad frames in
+  the RTL cases.
