@@ -156,7 +156,7 @@ the snapshot.
   widths are cleared, then the scan reads ``h[k]`` for every tap, forms
   ``C(k)`` and ``Q(k) = 2 C(k) + h[k]``, writes the entry
   ``{bin_8, bin_16, bin_32}`` into the idle half, updates the width of the
-  tap's bin and clears ``h[k]``. The pass takes the 548 cycles after the cycle
+  tap's bin and clears ``h[k]``. The pass takes the 549 cycles after the cycle
   of that hit, and calibration hits arriving in them are skipped and counted
   in ``cal_skipped``. The table is ready in the next cycle, and
   ``cal_batches`` increments one cycle after that, from a register, so that

@@ -199,7 +199,7 @@ module eth_top #(
     .choice_valid, .choice_reply, .choice_channel, .choice_buffer
   );
 
-  logic       ready_soon, frame_valid, frame_accept, data_next, data_last, frame_done;
+  logic       ready_soon, frame_valid, frame_accept, mac_idle, data_next, data_last, frame_done;
   logic [7:0] data_byte;
 
   tx_frame #(.CHANNELS(CHANNELS)) builder (
@@ -211,12 +211,12 @@ module eth_top #(
     .reply_data(reply_word), .reply_read,
     .meta, .hold_valid, .hold_channel, .hold_buffer, .sent,
     .read_select, .read_addr, .read_data,
-    .ready_soon, .frame_valid, .frame_accept, .data_next, .data_byte, .data_last, .frame_done
+    .ready_soon, .frame_valid, .frame_accept, .mac_idle, .data_next, .data_byte, .data_last, .frame_done
   );
 
   mac_tx transmitter (
     .clk(clk_sample), .rst(rst_sample),
-    .ready_soon, .frame_valid, .frame_accept, .data_next, .data_byte, .data_last, .frame_done,
+    .ready_soon, .frame_valid, .frame_accept, .idle(mac_idle), .data_next, .data_byte, .data_last, .frame_done,
     .tx_data, .tx_en
   );
 

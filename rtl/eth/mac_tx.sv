@@ -7,6 +7,7 @@ module mac_tx (
   output logic       ready_soon,          // a frame loaded now starts without delay
   input  logic       frame_valid,         // the next frame is complete and loaded
   output logic       frame_accept,        // preamble starts next cycle
+  output logic       idle,                // a frame_valid now is accepted
   output logic       data_next,           // data_byte is taken this cycle
   input  logic [7:0] data_byte,
   input  logic       data_last,
@@ -31,7 +32,8 @@ module mac_tx (
 
   crc32 fcs (.crc(crc), .data(crc_input), .next(crc_next));
 
-  assign frame_accept = state == IDLE && frame_valid;
+  assign idle         = state == IDLE;
+  assign frame_accept = idle && frame_valid;
   assign data_next    = state == DATA;
   assign ready_soon   = state == IDLE || (state == GAP && step >= GAP_CYCLES - 4'd3);
 

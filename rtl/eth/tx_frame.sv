@@ -43,6 +43,7 @@ module tx_frame #(
   input  logic                             ready_soon,
   output logic                             frame_valid,
   input  logic                             frame_accept,
+  input  logic                             mac_idle,      // frame_accept is mac_idle && frame_valid
   input  logic                             data_next,
   output logic [7:0]                       data_byte,
   output logic                             data_last,
@@ -140,7 +141,9 @@ module tx_frame #(
   // so the load copy follows WAIT or LOAD and its next value needs neither the arbiter's choice
   // nor the reset. Each copy is registered from the state's next value; the reset takes the state
   // to WAIT on its first edge and lasts at least two, so every copy equals the state when the
-  // reset ends, and the simulation check below holds it equal from then on.
+  // reset ends, and the simulation check below holds it equal from then on. A copy of READY
+  // stands for frame_valid, so the shift at the MAC's accept takes is_ready && mac_idle rather
+  // than the accept itself, which would bring the frame state back into every enable.
   localparam int HEADER_PARTS = 8;
   localparam int PART_BITS    = HEADER_BITS / HEADER_PARTS;
 
@@ -188,7 +191,7 @@ module tx_frame #(
     always_ff @(posedge clk)
       if (is_load[part])
         header_parts[part] <= header_load[part*PART_BITS +: PART_BITS];
-      else if ((is_ready[part] && frame_accept) || (is_send[part] && data_next))
+      else if ((is_ready[part] && mac_idle) || (is_send[part] && data_next))
         header_parts[part] <= header_shifted[part*PART_BITS +: PART_BITS];
   end
 

@@ -435,9 +435,15 @@ module gate_scheduler
 
   // PUBLISHED STATE
   // Setting and window starts change on the edge that ends the commit cycle. In reset they copy
-  // the active set from its second cycle on, after it has been loaded in the first.
+  // the active set from its second cycle on, after it has been loaded in the first, and once more
+  // in the first cycle after it. The enable is a register, publish = rst or commit one cycle
+  // late, so the reset copy does not reach the 194 enables through a gate.
+  logic publish;
+
+  always_ff @(posedge clk) publish <= rst || commit_next;
+
   always_ff @(posedge clk) begin
-    if (rst || commit) begin
+    if (publish) begin
       setting      <= active.setting;
       window_start <= window;
     end

@@ -205,16 +205,18 @@ module tdc_calibration #(
   end
 
   // SCAN PIPELINE
-  // Cycle 1 reads h[k], cycle 2 registers it, cycle 3 forms C(k), the bins
-  // from Q(k) = 2 C(k) + h[k] and whether tap k opens a new bin, cycle 4
-  // writes the table entry and the running width of the tap's bin. Bins
-  // visited in a pass never decrease.
+  // Cycle 1 reads h[k], cycle 2 registers it, cycle 3 forms C(k) and
+  // Q(k) = 2 C(k) + h[k], cycle 4 the bins and whether tap k opens a new bin,
+  // cycle 5 writes the table entry and the running width of the tap's bin.
+  // Bins visited in a pass never decrease.
   logic        scan_read;
-  logic        scan_valid_1, scan_valid_2, scan_valid_3;
-  logic [8:0]  scan_tap_1, scan_tap_2, scan_tap_3;
+  logic        scan_valid_1, scan_valid_2, scan_valid_3, scan_valid_4;
+  logic [8:0]  scan_tap_1, scan_tap_2, scan_tap_3, scan_tap_4;
   logic        scan_first_2, scan_ranged_2;   // tap 0, tap at or above RANGE_TAP, from stage 1
   logic        scan_first_3, scan_ranged_3, scan_nonzero_3;
-  logic [20:0] scan_count_2, scan_count_3;
+  logic        scan_first_4, scan_ranged_4, scan_nonzero_4;
+  logic [20:0] scan_count_2, scan_count_3, scan_count_4;
+  logic [5:0]  centre_3;
   logic [20:0] below;                      // C(k)
   logic [5:0]  centre;                     // Q(k) >> 16, Q(k) at most 2^21
   logic [4:0]  new_32;
@@ -241,7 +243,7 @@ module tdc_calibration #(
 `endif
 
   assign centre    = 6'((scan_first_2 ? 22'(scan_count_2) : {below, 1'b0} + 22'(scan_count_2)) >> 16);
-  assign new_32    = centre[5] ? 5'd31 : centre[4:0];
+  assign new_32    = centre_3[5] ? 5'd31 : centre_3[4:0];
 
   always_ff @(posedge clk) begin
     scan_valid_1 <= scan_read & ~rst;
@@ -257,28 +259,40 @@ module tdc_calibration #(
     scan_first_3   <= scan_first_2;
     scan_ranged_3  <= scan_ranged_2;
     scan_nonzero_3 <= scan_count_2 != '0;
-    if (scan_valid_2) begin
-      below   <= scan_first_2 ? scan_count_2 : below + scan_count_2;
-      bin_32  <= new_32;
-      bin_16  <= centre[5] ? 4'd15 : centre[4:1];
-      bin_8   <= centre[5] ? 3'd7  : centre[4:2];
-      restart <= scan_first_2 || (new_32 != bin_32);
-    end
-    // The range bit takes stage 3, where the count's zero test is already a register.
+    centre_3       <= centre;
+    if (scan_valid_2)
+      below <= scan_first_2 ? scan_count_2 : below + scan_count_2;
+
+    // The bins take stage 3, from the registered Q(k) >> 16, so the adder and the compare with
+    // the last bin lie in different cycles.
+    scan_valid_4   <= scan_valid_3 & ~rst;
+    scan_tap_4     <= scan_tap_3;
+    scan_count_4   <= scan_count_3;
+    scan_first_4   <= scan_first_3;
+    scan_ranged_4  <= scan_ranged_3;
+    scan_nonzero_4 <= scan_nonzero_3;
     if (scan_valid_3) begin
+      bin_32  <= new_32;
+      bin_16  <= centre_3[5] ? 4'd15 : centre_3[4:1];
+      bin_8   <= centre_3[5] ? 3'd7  : centre_3[4:2];
+      restart <= scan_first_3 || (new_32 != bin_32);
+    end
+
+    // The range bit takes stage 4, where the count's zero test is already a register.
+    if (scan_valid_4) begin
       run_width <= next_width;
-      if (scan_first_3)
+      if (scan_first_4)
         scan_range <= 1'b0;
-      if (scan_ranged_3 && scan_nonzero_3)
+      if (scan_ranged_4 && scan_nonzero_4)
         scan_range <= 1'b1;
     end
   end
 
-  assign next_width = ((!scan_valid_3 || restart) ? '0 : run_width) + scan_count_3;
+  assign next_width = ((!scan_valid_4 || restart) ? '0 : run_width) + scan_count_4;
 
-  // The end of the pass is a register, formed from stage 3, because it steers the whole batch
+  // The end of the pass is a register, formed from stage 4, because it steers the whole batch
   // state; the last tap's table entry and range bit are written on the edge that sets it.
-  always_ff @(posedge clk) scan_done <= scan_valid_3 && !rst && scan_tap_3 == 9'(TAPS - 1);
+  always_ff @(posedge clk) scan_done <= scan_valid_4 && !rst && scan_tap_4 == 9'(TAPS - 1);
 
   // MEMORY PORTS
   // INIT also gives the active half the default widths H_32[m] = 2^15.
@@ -289,12 +303,12 @@ module tdc_calibration #(
 
     hist_read_addr = scan_read ? step[8:0] : cal_code;
 
-    table_write      = scan_valid_3;
-    table_write_addr = {idle_half, scan_tap_3};
+    table_write      = scan_valid_4;
+    table_write_addr = {idle_half, scan_tap_4};
     table_write_data = {bin_8, bin_16, bin_32};
 
-    width_write      = (state == CLEAR) || scan_valid_3 || (state == INIT && step < 10'd32);
-    width_write_addr = scan_valid_3 ? {idle_half, bin_32} : {(state == INIT) ? active_half : idle_half, step[4:0]};
+    width_write      = (state == CLEAR) || scan_valid_4 || (state == INIT && step < 10'd32);
+    width_write_addr = scan_valid_4 ? {idle_half, bin_32} : {(state == INIT) ? active_half : idle_half, step[4:0]};
     width_write_data = next_width | ((state == INIT) ? DEFAULT_WIDTH : '0);
   end
 

@@ -14,7 +14,7 @@ module tdc_channel_tb;
   localparam int     LATENCY     = 9;
   localparam int     ENCODER_OUT = 6;                // sample c leaves the encoder in cycle c + 6
   localparam int     INIT_CYCLES = 512;
-  localparam int     PASS_CYCLES = 548;              // cycles after the batch hit that skip
+  localparam int     PASS_CYCLES = 549;              // cycles after the batch hit that skip
   localparam int     DWELL       = 40_000;           // cycles between boundaries
 
   // DUT
