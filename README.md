@@ -87,6 +87,7 @@ including every earlier place-and-route attempt.
 | CI time | 689 s (11.5 min) for `.ci/run` on a clean checkout | CI of d130723 |
 | Out of context, per unit | TDC channel 184.54 MHz, histogram engine 101.83 MHz, corrector array 105.30 MHz, Ethernet unit 179.73 to 193.72 MHz, scheduler 195.89 MHz, each against a third over its clock (b07c36f and 4399ad1); sync tracker 201.21 to 214.87 MHz after its restructuring (d4e6228) | `runs/ooc-*.md` |
 | Synthesis, whole design | 36,437 LUT4, 7,625 CCU2C, 1,263 LUT RAM, 53,404 FF, 154 DP16KD, 65 MULT18X18D | `make synth`, 8a277bd |
+| Place and route, thirteenth attempt (`make pnr`) | all four seeds routed: `clk_sample` 113.2, **128.2**, 124.8 and **129.4** MHz against 125; seeds 2 and 4 met every clock in nextpnr and both bitstreams were packed; the SDF check with the clock-arrival estimate still finds set-up paths over 8 ns on both (8.18 and 9.06 ns) and hold fails with the estimate, so `make pnr` judges them FAIL; the committed seed 1 missed `clk_sample` | `runs/pnr-full-thirteenth.md`, netlist of b8162e5 |
 | Place and route, twelfth attempt (`make pnr`) | all four seeds routed: `clk_sample` 119.2, 122.9, **130.5** and 118.9 MHz against 125; seed 3 met every clock in nextpnr and its bitstream was packed, and its SDF check met every set-up with the clock-arrival estimate, the RGMII budgets, gate spread (0.832 ns, estimate) and safety clear (10.3 ns against 100); hold met with equal clock arrival and failing with the estimate (up to 0.45 ns), so `make pnr` judges it FAIL; the committed seed 1 missed `clk_sample` | `runs/pnr-full-twelfth.md`, netlist of d4e6228 |
 | Place and route, eleventh attempt (`make pnr`) | all four seeds routed: `clk_sample` 124.1, **133.6**, 124.3 and 102.8 MHz against 125; seed 2 met `clk_sample` and missed `eth_rxc` (122.9 against 125); every other clock met on every seed; RGMII budgets, gate spread (0.832 ns, estimate) and safety clear (10.9 ns against 100) met; hold met with equal clock arrival, failing with the assumed clock-arrival estimate; no bitstream | `runs/pnr-full-eleventh.md`, netlist of 8a277bd |
 
@@ -94,10 +95,12 @@ including every earlier place-and-route attempt.
 
 Every miss, failing test and part not yet built, with its reason.
 
-* **The committed seed misses `clk_sample`.** In the twelfth attempt seed 3
-  met every clock (130.5 MHz) and packed its bitstream, but the committed
-  seed 1 reached 119.2 MHz, and seeds 2 and 4 122.9 and 118.9, all on one
-  path into the frame builder's state enable (`runs/pnr-full-twelfth.md`).
+* **The committed seed misses `clk_sample`.** Seed 3 of the twelfth attempt
+  and seeds 2 and 4 of the thirteenth met every clock in nextpnr and packed
+  their bitstreams, but the committed seed 1 reached 119.2 and 113.2 MHz in
+  those runs (`runs/pnr-full-twelfth.md`, `runs/pnr-full-thirteenth.md`).
+  The SDF check, which adds the assumed clock-arrival estimate to set-up,
+  still finds one to five paths over 8 ns on the seeds that nextpnr passed.
   nextpnr stops on a miss, and the flow has no allow-fail option.
 * **Hold fails with the assumed clock-arrival estimate.** nextpnr-ecp5
   reports no hold analysis and its SDF gives the global clock network no
