@@ -83,8 +83,8 @@ including every earlier place-and-route attempt.
 | Netlist smoke test | `default_table` on Yosys's `synth_ecp5` netlist with Yosys's ECP5 models: 512 frames bit for bit with the model, 18 ms simulated in 3,451 s | `runs/smoke-netlist.md`, `make smoke`, netlist of 8a277bd |
 | Full-length rate run | eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged, the reflection bin at 375 of 375 counts exactly; 524.3 Mb/s of bins a dwell, 912.7 Mb/s while sending, banks free 779.4 us before the next boundary | `runs/rate-full.md`, `make rate` at d4e6228 |
 | Line coverage, full set | 96.2 % of RTL lines, 1,876 of 1,951 (target 90 %), before the control units replaced their stubs; not rerun since | `make tb TB_SET=full TB_COVERAGE=1`, df63aa8 |
-| Planted faults | 10 rows in `tests/mutations.csv`, four of them in the control units; rows 9 and 10 caught when drawn | `make test`; rows 9 and 10 at 28a08ac |
-| CI time | 689 s (11.5 min) for `.ci/run` on a clean checkout | CI of d130723 |
+| Planted faults | 10 of 10 caught, four of them in the control units | `tests/mutations.csv`, `make test` at 9a54af0 |
+| CI time | 741 s (12.4 min) for `.ci/run` on a clean clone with an empty HOME, every stage passed; 689 s in the CI of d130723 | `.ci/run` at 9a54af0 |
 | Out of context, per unit | TDC channel 184.54 MHz, histogram engine 101.83 MHz, corrector array 105.30 MHz, Ethernet unit 179.73 to 193.72 MHz, scheduler 195.89 MHz, each against a third over its clock (b07c36f and 4399ad1); sync tracker 201.21 to 214.87 MHz after its restructuring (d4e6228) | `runs/ooc-*.md` |
 | Synthesis, whole design | 36,437 LUT4, 7,625 CCU2C, 1,263 LUT RAM, 53,404 FF, 154 DP16KD, 65 MULT18X18D | `make synth`, 8a277bd |
 | Place and route, thirteenth attempt (`make pnr`) | all four seeds routed: `clk_sample` 113.2, **128.2**, 124.8 and **129.4** MHz against 125; seeds 2 and 4 met every clock in nextpnr and both bitstreams were packed; the SDF check with the clock-arrival estimate still finds set-up paths over 8 ns on both (8.18 and 9.06 ns) and hold fails with the estimate, so `make pnr` judges them FAIL; the committed seed 1 missed `clk_sample` | `runs/pnr-full-thirteenth.md`, netlist of b8162e5 |
