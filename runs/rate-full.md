@@ -17,7 +17,9 @@ twelfth place-and-route attempts (registered FIFO write hold, refused
 events registered, header state copies, dwell counters cleared from
 registers). `tests/top/rate.sh` had to take the board-part models that the
 top-level testbench now instantiates; without them `tb_rate` did not build.
-The run took 315 s of wall time for 11.65 ms of simulated time.
+The run took 315 s of wall time for 11.65 ms of simulated time. A second
+rerun on the RTL of 3dddf66 (the timing changes of the thirteenth attempt)
+gave every figure of the table below to the nanosecond, in 281 s.
 
 | Item | First run (805fbcf) | Rerun (d4e6228) |
 |---|---|---|
