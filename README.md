@@ -78,7 +78,7 @@ including every earlier place-and-route attempt.
 | Linearity, routed delays | met on all nine chains at both corners from the SDF of the twelfth attempt, seed 3 (the placement that met every clock): worst corrected DNL 0.0520 LSB and INL 0.0491 LSB peak to peak | `runs/pnr-full-twelfth.md`, netlist of d4e6228 |
 | Corrector accuracy | worst error 2.01e-5 against double precision in searches over 13,000,000 bins (target 0.5 %); the model tests hold every case below 3e-5 | specification, Corrector, Error budget; `make pytest` at 9b6d541 |
 | Unit testbenches | clock crossings 14, scheduler 12, control 97, TDC 115,257 checks, histogram 12, corrector 414,738 checks, Ethernet 38; all passed | `make unit`, d4e6228 |
-| Top-level testbench, ci set | 25 passed, 0 failed, with the support self-test (20) and the four-state run under Icarus (9) | `make tb`, d4e6228 |
+| Top-level testbench, ci set | 25 passed, 0 failed, with the support self-test (20) and the four-state run under Icarus (9) | `make tb`, 3dddf66 |
 | Top-level testbench, full-set cases outside the ci set | `sync_phase` (chi-square 358.0 for 248 degrees of freedom), `watchdog_healthy_10ms`, `sensor_reads` and `reset_reg_i2c` passed; `dac_writes_falling` failed (known issues) | `make tb TB_SET=full`, 8a277bd (same RTL as 28a08ac) |
 | Netlist smoke test | `default_table` on Yosys's `synth_ecp5` netlist with Yosys's ECP5 models: 512 frames bit for bit with the model, 18 ms simulated in 3,451 s | `runs/smoke-netlist.md`, `make smoke`, netlist of 8a277bd |
 | Full-length rate run | eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged, the reflection bin at 375 of 375 counts exactly; 524.3 Mb/s of bins a dwell, 912.7 Mb/s while sending, banks free 779.4 us before the next boundary | `runs/rate-full.md`, `make rate` at d4e6228 and 3dddf66 |
