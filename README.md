@@ -75,7 +75,7 @@ including every earlier place-and-route attempt.
 | Pin and bank plan | every port placed, checked against the Trellis database, 74 checker tests | `doc/pinout.rst`, 2a8cfa6, checked by every `make test` |
 | Protocol models | bank ownership 1,307,734 states and read-modify-write pipeline 2,183,319 states, no error, four counterexamples found and fixed | `doc/spec/models.rst`, `make model` at 4399ad1 |
 | Linearity, Trellis delays | met on all nine chains at both corners: worst corrected DNL 0.0515 LSB and INL 0.0484 LSB peak to peak (targets 0.1 and 0.2) | `runs/linearity-trellis.md`, 4399ad1 |
-| Linearity, routed delays | met on all nine chains at both corners from the SDF of the twelfth attempt, seed 3 (the placement that met every clock): worst corrected DNL 0.0520 LSB and INL 0.0491 LSB peak to peak | `runs/pnr-full-twelfth.md`, netlist of d4e6228 |
+| Linearity, routed delays | met on all nine chains at both corners from the SDF of the fourteenth attempt's committed seed 1, which met every clock: worst corrected DNL 0.0518 LSB and INL 0.0481 LSB peak to peak (0.0520 and 0.0491 from the twelfth attempt's seed 3) | `runs/pnr-full-fourteenth.md`, netlist of 3dddf66 |
 | Corrector accuracy | worst error 2.01e-5 against double precision in searches over 13,000,000 bins (target 0.5 %); the model tests hold every case below 3e-5 | specification, Corrector, Error budget; `make pytest` at 9b6d541 |
 | Unit testbenches | clock crossings 14, scheduler 12, control 97, TDC 115,257 checks, histogram 12, corrector 414,738 checks, Ethernet 38; all passed | `make unit`, d4e6228 |
 | Top-level testbench, ci set | 25 passed, 0 failed, with the support self-test (20) and the four-state run under Icarus (9) | `make tb`, 3dddf66 |
@@ -87,6 +87,7 @@ including every earlier place-and-route attempt.
 | CI time | 741 s (12.4 min) for `.ci/run` on a clean clone with an empty HOME, every stage passed; 689 s in the CI of d130723 | `.ci/run` at 9a54af0 |
 | Out of context, per unit | TDC channel 184.54 MHz, histogram engine 101.83 MHz, corrector array 105.30 MHz, Ethernet unit 179.73 to 193.72 MHz, scheduler 195.89 MHz, each against a third over its clock (b07c36f and 4399ad1); sync tracker 201.21 to 214.87 MHz after its restructuring (d4e6228) | `runs/ooc-*.md` |
 | Synthesis, whole design | 36,437 LUT4, 7,625 CCU2C, 1,263 LUT RAM, 53,404 FF, 154 DP16KD, 65 MULT18X18D | `make synth`, 8a277bd |
+| Place and route, fourteenth attempt (`make pnr`) | all four seeds routed: `clk_sample` **126.6** (committed seed 1), 108.0, **126.4** and 101.2 MHz against 125; seeds 1 and 3 met every clock in nextpnr and both bitstreams were packed; on seed 1 the SDF check met every set-up with the clock-arrival estimate (`clk_sample` 7.90 ns), the RGMII budgets, gate spread (0.832 ns, estimate), safety clear (11.1 ns against 100) and every crossing; hold met with equal clock arrival (worst slack 0.317 ns) and failing with the estimate (worst -0.430 ns), so `make pnr` judges it FAIL on hold alone | `runs/pnr-full-fourteenth.md`, netlist of 3dddf66 |
 | Place and route, thirteenth attempt (`make pnr`) | all four seeds routed: `clk_sample` 113.2, **128.2**, 124.8 and **129.4** MHz against 125; seeds 2 and 4 met every clock in nextpnr and both bitstreams were packed; the SDF check with the clock-arrival estimate still finds set-up paths over 8 ns on both (8.18 and 9.06 ns) and hold fails with the estimate, so `make pnr` judges them FAIL; the committed seed 1 missed `clk_sample` | `runs/pnr-full-thirteenth.md`, netlist of b8162e5 |
 | Place and route, twelfth attempt (`make pnr`) | all four seeds routed: `clk_sample` 119.2, 122.9, **130.5** and 118.9 MHz against 125; seed 3 met every clock in nextpnr and its bitstream was packed, and its SDF check met every set-up with the clock-arrival estimate, the RGMII budgets, gate spread (0.832 ns, estimate) and safety clear (10.3 ns against 100); hold met with equal clock arrival and failing with the estimate (up to 0.45 ns), so `make pnr` judges it FAIL; the committed seed 1 missed `clk_sample` | `runs/pnr-full-twelfth.md`, netlist of d4e6228 |
 | Place and route, eleventh attempt (`make pnr`) | all four seeds routed: `clk_sample` 124.1, **133.6**, 124.3 and 102.8 MHz against 125; seed 2 met `clk_sample` and missed `eth_rxc` (122.9 against 125); every other clock met on every seed; RGMII budgets, gate spread (0.832 ns, estimate) and safety clear (10.9 ns against 100) met; hold met with equal clock arrival, failing with the assumed clock-arrival estimate; no bitstream | `runs/pnr-full-eleventh.md`, netlist of 8a277bd |
@@ -95,13 +96,15 @@ including every earlier place-and-route attempt.
 
 Every miss, failing test and part not yet built, with its reason.
 
-* **The committed seed misses `clk_sample`.** Seed 3 of the twelfth attempt
-  and seeds 2 and 4 of the thirteenth met every clock in nextpnr and packed
-  their bitstreams, but the committed seed 1 reached 119.2 and 113.2 MHz in
-  those runs (`runs/pnr-full-twelfth.md`, `runs/pnr-full-thirteenth.md`).
-  The SDF check, which adds the assumed clock-arrival estimate to set-up,
-  still finds one to five paths over 8 ns on the seeds that nextpnr passed.
-  nextpnr stops on a miss, and the flow has no allow-fail option.
+* **`make pnr` judges every seed FAIL, on hold with the assumed
+  clock-arrival estimate.** In the fourteenth attempt the committed seed 1
+  (126.6 MHz) and seed 3 (126.4 MHz) met every clock in nextpnr and packed
+  their bitstreams, and seed 1 met every set-up in the SDF check with the
+  estimate added; seeds 2 and 4 missed `clk_sample` (108.0 and 101.2 MHz)
+  where one or two channels' calibration logic was placed away from its
+  strip (`runs/pnr-full-fourteenth.md`). The margin is thin: 126.6 MHz is
+  1.3 % over the constraint, against the third that a unit is given out of
+  context.
 * **Hold fails with the assumed clock-arrival estimate.** nextpnr-ecp5
   reports no hold analysis and its SDF gives the global clock network no
   delay. `scripts/sdf_timing.py` estimates each flop's clock arrival from
