@@ -111,8 +111,9 @@ Every miss, failing test and part not yet built, with its reason.
   the tiles the global wire travels, at the span-6 wire figure of the
   Trellis database (31 to 33 ps a tile), which gives up to 1.5 ns between
   neighbouring flops either side of a quadrant or tap boundary; with it,
-  hold fails on every clock by up to 0.45 ns. With equal arrival, hold is
-  met on every clock (worst slack 0.359 ns). Neither figure is a
+  hold fails on every clock but `clk_ref` by up to 0.49 ns in the fourteenth
+  attempt (0.43 ns on the committed seed). With equal arrival, hold is met
+  on every clock (worst slack 0.317 ns). Neither figure is a
   documented device figure; the real skew needs the device's clock-network
   delays, which we do not hold.
 * **`dac_writes_falling` fails.** The control chapter runs the DAC bus in
