@@ -86,7 +86,7 @@ including every earlier place-and-route attempt.
 | Planted faults | 10 of 10 caught, four of them in the control units | `tests/mutations.csv`, `make test` at 9a54af0 |
 | CI time | 741 s (12.4 min) for `.ci/run` on a clean clone with an empty HOME, every stage passed; 689 s in the CI of d130723 | `.ci/run` at 9a54af0 |
 | Out of context, per unit | TDC channel 184.54 MHz, histogram engine 101.83 MHz, corrector array 105.30 MHz, Ethernet unit 179.73 to 193.72 MHz, scheduler 195.89 MHz, each against a third over its clock (b07c36f and 4399ad1); sync tracker 201.21 to 214.87 MHz after its restructuring (d4e6228) | `runs/ooc-*.md` |
-| Synthesis, whole design | 36,437 LUT4, 7,625 CCU2C, 1,263 LUT RAM, 53,404 FF, 154 DP16KD, 65 MULT18X18D | `make synth`, 8a277bd |
+| Synthesis, whole design | 36,395 LUT4, 7,633 CCU2C, 1,263 LUT RAM, 53,784 FF, 154 DP16KD, 65 MULT18X18D | `make synth`, 3dddf66 |
 | Place and route, fourteenth attempt (`make pnr`) | all four seeds routed: `clk_sample` **126.6** (committed seed 1), 108.0, **126.4** and 101.2 MHz against 125; seeds 1 and 3 met every clock in nextpnr and both bitstreams were packed; on seed 1 the SDF check met every set-up with the clock-arrival estimate (`clk_sample` 7.90 ns), the RGMII budgets, gate spread (0.832 ns, estimate), safety clear (11.1 ns against 100) and every crossing; hold met with equal clock arrival (worst slack 0.317 ns) and failing with the estimate (worst -0.430 ns), so `make pnr` judges it FAIL on hold alone | `runs/pnr-full-fourteenth.md`, netlist of 3dddf66 |
 | Place and route, thirteenth attempt (`make pnr`) | all four seeds routed: `clk_sample` 113.2, **128.2**, 124.8 and **129.4** MHz against 125; seeds 2 and 4 met every clock in nextpnr and both bitstreams were packed; the SDF check with the clock-arrival estimate still finds set-up paths over 8 ns on both (8.18 and 9.06 ns) and hold fails with the estimate, so `make pnr` judges them FAIL; the committed seed 1 missed `clk_sample` | `runs/pnr-full-thirteenth.md`, netlist of b8162e5 |
 | Place and route, twelfth attempt (`make pnr`) | all four seeds routed: `clk_sample` 119.2, 122.9, **130.5** and 118.9 MHz against 125; seed 3 met every clock in nextpnr and its bitstream was packed, and its SDF check met every set-up with the clock-arrival estimate, the RGMII budgets, gate spread (0.832 ns, estimate) and safety clear (10.3 ns against 100); hold met with equal clock arrival and failing with the estimate (up to 0.45 ns), so `make pnr` judges it FAIL; the committed seed 1 missed `clk_sample` | `runs/pnr-full-twelfth.md`, netlist of d4e6228 |
