@@ -14,6 +14,19 @@ shift at the MAC's accept from the READY copies and the MAC's idle state,
 the calibration's bins a stage after Q(k), and the scheduler's published
 set loaded on a registered enable.
 
+## Before and after
+
+`clk_sample` in MHz against 125 on seeds 1 (committed) to 4, from the
+tenth run, the last before these causes were taken, to this one.
+
+| Run, netlist | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seeds meeting every clock in nextpnr |
+|---|---:|---:|---:|---:|---|
+| tenth, f898e6d | 109.1 | 106.9 | 111.3 | 110.3 | none |
+| eleventh, 8a277bd | 124.1 | 133.6 | 124.3 | 102.8 | none (seed 2 missed `eth_rxc`) |
+| twelfth, d4e6228 | 119.2 | 122.9 | 130.5 | 118.9 | 3 |
+| thirteenth, b8162e5 | 113.2 | 128.2 | 124.8 | 129.4 | 2, 4 |
+| fourteenth, 3dddf66 | 126.6 | 108.0 | 126.4 | 101.2 | 1, 3 |
+
 ## Result
 
 | Clock | Constraint (MHz) | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
