@@ -48,6 +48,7 @@ Targets outside CI:
 | `make tb TB_SET=full TB_COVERAGE=1` | the long top-level set with line coverage |
 | `make pnr` | synthesis, place and route on the committed seed and three others, timing checks, summary |
 | `make rate` | eight channels at the peak rate through the whole head for five 2 ms dwells, every frame against the model |
+| `make smoke` | the `default_table` case on Yosys's `synth_ecp5` netlist, every frame against the model |
 | `make release` | every full-size result from a clean checkout |
 
 `build/` may be a link to a cache folder. Every stage is redone when the
