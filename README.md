@@ -84,8 +84,8 @@ including every earlier place-and-route attempt.
 | Netlist smoke test | `default_table` on Yosys's `synth_ecp5` netlist with Yosys's ECP5 models: 512 frames bit for bit with the model, 18 ms simulated in 3,451 s | `runs/smoke-netlist.md`, `make smoke`, netlist of 8a277bd |
 | Full-length rate run | eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged, the reflection bin at 375 of 375 counts exactly; 524.3 Mb/s of bins a dwell, 912.7 Mb/s while sending, banks free 779.4 us before the next boundary | `runs/rate-full.md`, `make rate` at d4e6228 and 3dddf66 |
 | Line coverage, full set | 96.2 % of RTL lines, 1,876 of 1,951 (target 90 %), before the control units replaced their stubs; not rerun since | `make tb TB_SET=full TB_COVERAGE=1`, df63aa8 |
-| Planted faults | 10 of 10 caught, four of them in the control units | `tests/mutations.csv`, `make test` at 9a54af0 |
-| CI time | 741 s (12.4 min) for `.ci/run` on a clean clone with an empty HOME, every stage passed; 689 s in the CI of d130723 | `.ci/run` at 9a54af0 |
+| Planted faults | 10 of 10 caught, four of them in the control units | `tests/mutations.csv`, `make test` at c1e5deb |
+| CI time | 763 s (12.7 min) for `.ci/run` on a clean clone with an empty HOME, every stage passed (741 s at 9a54af0, 689 s in the CI of d130723) | `.ci/run` at c1e5deb |
 | Out of context, per unit | TDC channel 184.54 MHz, histogram engine 101.83 MHz, corrector array 105.30 MHz, Ethernet unit 179.73 to 193.72 MHz, scheduler 195.89 MHz, each against a third over its clock (b07c36f and 4399ad1); sync tracker 201.21 to 214.87 MHz after its restructuring (d4e6228) | `runs/ooc-*.md` |
 | Synthesis, whole design | 36,395 LUT4, 7,633 CCU2C, 1,263 LUT RAM, 53,784 FF, 154 DP16KD, 65 MULT18X18D | `make synth`, 3dddf66 |
 | Place and route, fourteenth attempt (`make pnr`) | all four seeds routed: `clk_sample` **126.6** (committed seed 1), 108.0, **126.4** and 101.2 MHz against 125; seeds 1 and 3 met every clock in nextpnr and both bitstreams were packed; on seed 1 the SDF check met every set-up with the clock-arrival estimate (`clk_sample` 7.90 ns), the RGMII budgets, gate spread (0.832 ns, estimate), safety clear (11.1 ns against 100) and every crossing; hold met with equal clock arrival (worst slack 0.317 ns) and failing with the estimate (worst -0.430 ns), so `make pnr` judges it FAIL on hold alone | `runs/pnr-full-fourteenth.md`, netlist of 3dddf66 |
