@@ -202,6 +202,40 @@ def strip_of(fixed, prefix):
     return min(columns), max(columns), rows.pop()
 
 
+# CALIBRATION MEMORIES
+# Each channel's two calibration block RAMs go to the free EBR sites nearest
+# the middle of its strip. Left to the placer, with the histogram engines
+# taking most of the EBR rows, a channel's pair was often split across the
+# die and its calibration logic followed one of them (fourteenth run, seeds
+# 2 and 4).
+def fix_calibration_memories(cells, bels, fixed):
+    taken = {attributes(cell).get('BEL') for cell in cells.values()}
+    sites = [(bel, x, y) for bel, kind, x, y in bels if kind == 'DP16KD']
+    channels = sorted({int(match.group(1)) for match in
+                       (re.match(TDC_CHANNEL + r'channel\.calibration\.', name) for name, cell in cells.items()
+                        if cell.type == 'DP16KD') if match})
+    if not channels:
+        raise Exception('floorplan: no calibration block RAM found')
+    placed = 0
+    for channel in channels:
+        prefix = TDC_CHANNEL.replace(r'(\d+)', str(channel))
+        strip = strip_of(fixed, prefix)
+        if strip is None:
+            raise Exception('floorplan: TDC channel %d has no strip' % channel)
+        home = ((strip[0] + strip[1]) // 2, strip[2])
+        memories = sorted(name for name, cell in cells.items()
+                          if cell.type == 'DP16KD' and re.match(prefix + r'channel\.calibration\.', name)
+                          and 'BEL' not in attributes(cell))
+        free = sorted((abs(x - home[0]) + abs(y - home[1]), bel) for bel, x, y in sites if bel not in taken)
+        if len(free) < len(memories):
+            raise Exception('floorplan: too few free EBR sites for the calibration of channel %d' % channel)
+        for name, (_, bel) in zip(memories, free):
+            cells[name].setAttr('BEL', bel)
+            taken.add(bel)
+            placed += 1
+    return placed
+
+
 # CLUSTERS
 CLUSTER_PORTS = {
     'FCO': ('FCI',),
@@ -290,6 +324,8 @@ def main():
         len(fixed), len({site.split('/')[1] for name, (site, _) in fixed.items() if '$CCU2_COMB' in name})))
     print('floorplan: %d second-rank flops fixed beside their strips' % fix_second_rank(cells, bel_names))
     print('floorplan: %d switch-select flops fixed beside their switches' % select_flops(cells))
+    print('floorplan: %d calibration block RAMs fixed beside their strips' %
+          fix_calibration_memories(cells, bels, fixed))
     if not REGIONS:
         print('floorplan: regions left out (set FLOORPLAN_REGIONS=1 to apply them)')
         return

@@ -389,7 +389,25 @@ module gate_scheduler
       end
     end
 
-  assign event_discard = discard;
+  // DISCARD BROADCAST
+  // The hit windows take discard from a flop of their own, so the scheduler's flop is not pulled
+  // across the device by eight far loads. An instance, because Yosys merges identical flops.
+  logic discard_next;
+
+  assign discard_next = rst || hist_reset_replica || (discard && !(at_boundary && !fire_now && banks_free));
+
+`ifdef SYNTHESIS
+  /* verilator lint_off PINMISSING */
+  TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .SRMODE("LSR_OVER_CE"), .REGSET("RESET"))
+    discard_broadcast (.CLK(clk), .LSR(1'b0), .CE(1'b1), .DI(discard_next), .Q(event_discard));
+  /* verilator lint_on PINMISSING */
+`else
+  always_ff @(posedge clk) event_discard <= discard_next;
+
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (event_discard == discard) else $error("gate_scheduler: the discard broadcast differs from discard");
+`endif
 
   // SNAPSHOT
   always_ff @(posedge clk)
