@@ -107,13 +107,17 @@ $(PNR)/seed%/status: $(PNR)/seed%/inputs.sha
 	PNR_JSON=$(BUILD)/synth/otdr_top.json PNR_OUT=$(PNR) flow/pnr.sh $* || echo "make: seed $* failed, kept for the summary"
 
 # TIMING CHECKS
+# Hold is also taken at these per-tile figures of the global network (ps),
+# below the assumed one, to give the figure up to which it holds.
+HOLD_SWEEP ?= 5,10,15,20,25,30
+
 $(PNR)/seed%/timing.sha: $(PNR)/seed%/status FORCE
 	$(STAMP) $@ $(PNR)/seed$*/otdr_top.sdf $(PNR)/seed$*/routed.json $(PNR)/seed$*/report.json scripts/sdf_timing.py
 
 $(PNR)/seed%/timing.json: $(PNR)/seed%/timing.sha
 	status=0; \
 	$(PYTHON) scripts/sdf_timing.py $(@D)/otdr_top.sdf --netlist $(@D)/routed.json --report $(@D)/report.json \
-	  --title "Seed $*" --worst 50 --json $@.part --markdown $(@D)/timing.md > $(@D)/timing.txt 2>&1 || status=$$?; \
+	  --title "Seed $*" --worst 50 --hold-sweep $(HOLD_SWEEP) --json $@.part --markdown $(@D)/timing.md > $(@D)/timing.txt 2>&1 || status=$$?; \
 	if [ $$status -gt 1 ] || [ ! -f $@.part ]; then cat $(@D)/timing.txt >&2; rm -f $@.part; exit 1; fi; \
 	mv $@.part $@; tail -n 1 $(@D)/timing.txt
 
@@ -122,7 +126,7 @@ timing: $(foreach seed,$(SEEDS),$(PNR)/seed$(seed)/timing.json)
 pnr:
 	$(MAKE) synth
 	$(MAKE) -j $(words $(SEEDS)) $(foreach seed,$(SEEDS),$(PNR)/seed$(seed)/status)
-	$(MAKE) -k timing || true
+	$(MAKE) -k -j $(words $(SEEDS)) timing || true
 	$(PYTHON) scripts/pnr_summary.py --pnr $(PNR) --seeds $(SEEDS) --committed $(COMMITTED_SEED) \
 	  --out $(PNR)/summary.md --png $(PNR)/placement.png
 

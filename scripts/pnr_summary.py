@@ -190,6 +190,20 @@ def markdown(results, committed, units, title):
             crossings = Counter(group['status'] for group in timing['crossings'])
             lines.append('Clock crossings: %s.' % ', '.join('%d %s' % (count, status)
                                                           for status, count in sorted(crossings.items())))
+            sweep = timing.get('hold_sweep')
+            if sweep:
+                limits = sweep['limit_per_tile']
+                swept = max(row['per_tile'] for row in sweep['rows'])
+                lines.append('Hold with the clock-tree estimate holds up to %s of the global network; '
+                             'the assumed figure is %s (%s limits it).' % (
+                                 ', '.join('%s %s' % (name, 'every figure to %g ps per tile' % swept
+                                                      if limits[name] is None else
+                                                      '%.1f ps per tile' % limits[name])
+                                           for name in sorted(limits)),
+                                 '%.1f to %.1f ps per tile' % tuple(timing['per_tile'])
+                                 if 'per_tile' in timing else 'in the assumptions',
+                                 min((name for name in limits if limits[name] is not None),
+                                     key=lambda name: limits[name], default='no clock')))
             if 'io' in timing:
                 lines.append('Gate and trigger spread at the pads: %.3f ns (estimate with assumed clock-tree '
                              'figures).' % (timing['io']['gate_skew'] / 1000.0))

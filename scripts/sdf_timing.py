@@ -756,6 +756,7 @@ def analyse(sdf, netlist, database, periods, options):
         'DCCA to the centre, so only the tiles travelled differ',
     ]
     result = {
+        'per_tile': list(clock_at.per_tile),
         'clocks': clocks,
         'crossings': merge_crossings(crossings),
         'block_ram_crossings': block_rams,
@@ -769,8 +770,60 @@ def analyse(sdf, netlist, database, periods, options):
         result['io'] = io_budgets(sdf, netlist, database, result['assumptions'])
         if not options.skip_safety_clear:
             result['safety_clear'] = clear_paths(sdf, graph, arrival, netlist, cells_db, result['assumptions'])
+    if options.hold_sweep:
+        result['hold_sweep'] = hold_sweep(graph, netlist, database, capture, options.hold_sweep)
     result['assumptions'] = list(dict.fromkeys(result['assumptions']))
     return result
+
+
+# HOLD OVER THE PER-TILE FIGURE
+# The per-tile delay of the global network is assumed, so hold is also taken
+# at lower figures. Each clock's worst slack at a figure p is the minimum of
+# concave piecewise-linear functions of p, so it is met on an interval from
+# zero. The limit is read where the chord between the last figure met and the
+# first one missed crosses zero, which lies at or below the true limit.
+def hold_sweep(graph, netlist, database, capture, figures):
+    rows = []
+    for figure in [0.0] + sorted(figures):
+        clock_at = ClockArrival(netlist, graph, database, per_tile=(figure, figure))
+        arrival = graph.propagate(clock_at)
+        worst = {}
+        failing = defaultdict(int)
+        for (instance, data, clock), (edge, setup, hold) in capture.items():
+            node = graph.pins.get((instance, data))
+            if node is None or node not in arrival:
+                continue
+            domain = graph.domain.get((instance, clock), 'undriven')
+            at = None
+            for tag, entry in arrival[node].items():
+                if tag[0] != domain:
+                    continue
+                if at is None:
+                    at = clock_at((instance, clock))
+                slack = entry[EARLY + FAST] - at[FAST] - hold
+                name = clock_name(domain)
+                if name not in worst or slack < worst[name]:
+                    worst[name] = slack
+                if slack < 0:
+                    failing[name] += 1
+        rows.append({'per_tile': figure, 'worst_slack': worst, 'failures': dict(failing)})
+        del arrival
+
+    limits = {}
+    for name in rows[0]['worst_slack']:
+        limit = None
+        for before, after in zip(rows, rows[1:]):
+            low, high = before['worst_slack'].get(name), after['worst_slack'].get(name)
+            if low is None or high is None:
+                raise SdfError('hold sweep: clock %s missing at %.1f ps per tile' % (name, after['per_tile']))
+            if low >= 0 > high:
+                limit = before['per_tile'] + (after['per_tile'] - before['per_tile']) * low / (low - high)
+                break
+            if low < 0:
+                limit = 0.0
+                break
+        limits[name] = limit
+    return {'rows': rows, 'limit_per_tile': limits}
 
 
 def classify(classifier, graph, sdf, launch_domain, domain, kind, instance, data,
@@ -1093,12 +1146,12 @@ class ClockArrival:
     # Clock arrival at a clock pin in each corner. A global net is estimated
     # from its routed tree, a clock on fabric routing takes the SDF delay from
     # its driver.
-    def __init__(self, netlist, graph, database):
+    def __init__(self, netlist, graph, database, per_tile=None):
         self.cells = netlist['cells']
         self.netlist = netlist
         self.graph = graph
         self.globals = database[2]
-        self.per_tile = span_tile_delay(database[1])
+        self.per_tile = per_tile if per_tile is not None else span_tile_delay(database[1])
         self.trees = {}
         self.known = {}
 
@@ -1438,6 +1491,22 @@ def report_markdown(result, title):
                 failure['from'], failure['to'], ns(failure['slack']), ns(failure['skew'])))
     lines.append('')
 
+    sweep = result.get('hold_sweep')
+    if sweep:
+        figures = [row['per_tile'] for row in sweep['rows']]
+        lines += ['### Hold over the per-tile figure of the global network', '',
+                  'Worst hold slack in ns with the clock-tree estimate taken at each per-tile figure (0 is equal '
+                  'arrival), and the largest figure at which hold is still met, read from the chord between the '
+                  'two figures around it, which lies at or below the true limit.', '',
+                  '| Clock | ' + ' | '.join('%g ps' % figure for figure in figures) + ' | Hold met up to |',
+                  '|---|' + '---:|' * (len(figures) + 1)]
+        for name in sorted(sweep['limit_per_tile']):
+            limit = sweep['limit_per_tile'][name]
+            lines.append('| %s | %s | %s |' % (
+                name, ' | '.join(ns(row['worst_slack'][name]) for row in sweep['rows']),
+                'every figure swept' if limit is None else '%.1f ps per tile' % limit))
+        lines.append('')
+
     if any('worst_endpoints' in entry for entry in result['clocks']):
         lines += ['### Worst setup endpoints', '']
         for entry in result['clocks']:
@@ -1607,6 +1676,9 @@ def main():
                         help='leave out the safety clear at the pads, for a harness without the safety outputs')
     parser.add_argument('--worst', type=int, default=0, metavar='N',
                         help='list the N worst setup endpoints of each clock and group those over the period by unit')
+    parser.add_argument('--hold-sweep', type=lambda text: [float(item) for item in text.split(',')], default=[],
+                        metavar='PS,PS,...',
+                        help='also take hold at these per-tile figures of the global network and give the limit')
     parser.add_argument('--json', help='write the results here')
     parser.add_argument('--markdown', help='write the report here')
     parser.add_argument('--title', default='Routed timing checks')

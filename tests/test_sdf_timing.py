@@ -291,6 +291,25 @@ def test_hold_with_clock_skew(tmp_path):
                json.loads(output.read_text())['assumptions'])
 
 
+def test_hold_sweep_gives_the_per_tile_limit(tmp_path):
+    # 750 ps of slack at equal arrival and 69 tiles of skew: hold holds up to 750 / 69 ps per tile.
+    output = tmp_path / 'timing.json'
+    result = run('skew.sdf', '--skip-io', '--hold-sweep', '5,10,20', '--json', str(output),
+                 netlist='netlist_skew.json')
+    assert result.returncode == 1
+    sweep = json.loads(output.read_text())['hold_sweep']
+    assert [row['per_tile'] for row in sweep['rows']] == [0.0, 5.0, 10.0, 20.0]
+    assert [row['worst_slack']['clk_a'] for row in sweep['rows']] == pytest.approx([750.0, 405.0, 60.0, -630.0])
+    assert sweep['limit_per_tile']['clk_a'] == pytest.approx(750.0 / 69)
+    assert '| clk_a | 0.750 | 0.405 | 0.060 | -0.630 | 10.9 ps per tile |' in result.stdout
+
+
+def test_hold_sweep_takes_figures():
+    result = run('skew.sdf', '--skip-io', '--hold-sweep', '5,fast', netlist='netlist_skew.json')
+    assert result.returncode == 2
+    assert '--hold-sweep' in result.stderr
+
+
 def test_setup_with_clock_skew(tmp_path):
     # level to read: the capture flop is 69 tiles nearer the centre.
     output = tmp_path / 'timing.json'
