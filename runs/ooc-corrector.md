@@ -131,19 +131,42 @@ The width reads, asynchronous from the TDC channels' snapshots, are still not
 timed here, and the `clk_sample` figure covers only the copy sequence.
 The working tree was that of the commit that brings in the array.
 
-## At commit b07c36f
+## At commit 01a8055
 
-The datapath now has 16 stages instead of 27 (bf69e6f). `flow/ooc/corrector.sh`
-on seed 1 places the whole array (eight correctors and the width-factor
-engine):
+`SEED=<n> flow/ooc/corrector.sh` for seeds 1 to 4, one after the other,
+places the whole array (eight correctors and the width-factor engine) with
+both clocks at 84 MHz. The only change to the corrector sources since
+b07c36f is that a dwell without shots now gives +0.0 bins and `NO_SHOTS`
+(d9532d8).
 
 | Figure | Value |
 |---|---:|
-| LUT4 / CCU2C / PFUMX (Yosys) | 9,022 / 2,370 / 1,259 |
+| LUT4 / CCU2C / PFUMX / L6MUX21 (Yosys) | 9,109 / 2,370 / 1,285 / 16 |
 | TRELLIS_DPR16X4 (Yosys) | 112 |
-| TRELLIS_FF | 12,467 (19,979 before the cut) |
-| TRELLIS_COMB (nextpnr) | 15,564 |
+| TRELLIS_FF | 12,467 |
+| TRELLIS_COMB (nextpnr) | 15,651 |
+| TRELLIS_RAMW (nextpnr) | 112 |
+| DP16KD | 0 |
 | MULT18X18D | 65 |
-| Fmax `clk`, seed 1, routed | 105.30 MHz against 84 |
 
-    Info: Max frequency for clock        'clk': 105.30 MHz (PASS at 84.00 MHz)
+| Seed | Fmax `clk` (MHz) | Fmax `clk_sample` (MHz) | Worst `clk` path | Logic, routing (ns) |
+|---:|---:|---:|---|---|
+| 1 | 105.41 | 326.90 | stage-12 exponent of corrector 1 through the e x 80 trim, the a0 adder and the quadratic's result adder to `addend13` | 4.02, 5.46 |
+| 2 | 105.90 | 371.20 | as seed 1, in corrector 7 | 3.88, 5.57 |
+| 3 | 101.39 | 381.24 | width mantissa of corrector 5 through the width multiplier and the binary32 packing to `buffer_data` | 4.62, 5.25 |
+| 4 | 107.07 | 381.10 | as seed 1, in corrector 2 | 3.90, 5.44 |
+
+Every seed meets 84 MHz on both clocks. The worst seed:
+
+    Info: Max frequency for clock        'clk': 101.39 MHz (PASS at 84.00 MHz)
+    Info:   clk-to-q  0.40  0.40 Source u_corrector[5].corrector.datapath.width_mantissa16_TRELLIS_FF_Q_16.Q
+    Info:      logic  3.07  5.20 Source u_corrector[5].corrector.datapath.width_product_MULT18X18D_P9.P35
+    Info:    routing  2.17  7.37 Net u_corrector[5].corrector.datapath.width_product[35] (78,58) -> (75,30)
+    Info:      setup  0.00  9.86 Source u_corrector[5].corrector.buffer_data_TRELLIS_FF_Q_3.DI
+
+At b07c36f, after the cut of the datapath from 27 to 16 stages (bf69e6f)
+took the flops from 19,979 to 12,467, seed 1 alone had given 9,022 LUT4,
+1,259 PFUMX, 15,564 TRELLIS_COMB and 105.30 MHz on `clk`. The width product is packed without a
+register of its own. On seed 3 the multiplier was placed 25 rows from its
+operand register and 28 rows from the packing logic, and the two routes
+take 1.74 and 2.17 ns.

@@ -128,3 +128,22 @@ RAM 0.74 ns clock to output.
 Earlier paragraphs of this record say that nextpnr times every DP16KD
 output as unregistered. That holds for the inferred RAM; an instance with
 `REGMODE_B = "OUTREG"` is timed from its output register.
+
+## Rerun at commit 01a8055
+
+`SEED=<n> flow/ooc/eth_top.sh` for seeds 1 to 4 stops in `read_slang` on
+every seed, before synthesis, so no figure of this record was remade and
+those above stand for b07c36f only.
+
+```
+rtl/eth/tx_frame.sv:167:5: error: unknown module 'TRELLIS_FF'
+Build failed: 3 errors, 0 warnings
+ERROR: Design elaboration failed; see full log for details
+```
+
+The transmit frame builder instantiates three TRELLIS_FF state copies per
+header part under `SYNTHESIS` since 8a277bd. The script reads the cell
+declarations of `flow/ooc/eth_top.cells.sv` and
+`flow/ooc/hist_engine.cells.sv`, and neither declares TRELLIS_FF. The top
+level reads `flow/ecp5_cells.sv`, which does. The script must declare the
+flop before this unit can be timed out of context again.

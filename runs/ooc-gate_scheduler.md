@@ -88,3 +88,23 @@ on them gives slightly different figures, which are now the scheduler's:
     Info: Max frequency for clock 'clk': 195.89 MHz (PASS at 167.00 MHz)
 
 All nine trigger and gate registers were again placed in IOLOGIC.
+
+## Rerun at commit 01a8055
+
+`flow/ooc/gate_scheduler.sh` stops in `read_slang`, before synthesis, so
+neither the timing run nor the harness run was made and the figures of
+4399ad1 above were not remade.
+
+```
+rtl/sched/gate_scheduler.sv:401:17: error: parameter 'GSR' does not exist in 'TRELLIS_FF' [-Wundefined-param-override]
+Build failed: 6 errors, 1 warning
+ERROR: Design elaboration failed; see full log for details
+```
+
+Since 04f3009 the scheduler drives the windows' discard from a TRELLIS_FF
+instance with six parameters (GSR, CEMUX, CLKMUX, LSRMUX, SRMODE, REGSET).
+The script gives `read_slang` the cells read by
+`read_verilog -lib +/ecp5/cells_sim.v +/ecp5/cells_bb.v`, and each of the
+six parameter overrides is reported as undefined there. The script must
+give slang a TRELLIS_FF with these parameters before the unit can be timed
+out of context again.

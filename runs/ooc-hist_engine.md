@@ -124,7 +124,10 @@ one thread each, and fails if any seed misses 84 MHz.
 
     flow/ooc/hist_engine.sh 1 2 3 4
 
-| Figure | Before (a70e51c) | After (b8be73d) |
+The After column is from this command at commit 01a8055. The first run at
+b8be73d gave the same counts, frequencies and worst paths.
+
+| Figure | Before (a70e51c) | After (01a8055) |
 |---|---|---|
 | LUT4 (Yosys) | 710 | 695 |
 | PFUMX, L6MUX21 (Yosys) | 120, 42 | 53, 15 |

@@ -13,8 +13,9 @@ The script copies the PLL instance out of `rtl/otdr_top.sv`, synthesizes
 and trigger registers and a pattern generator, and places it with
 `constraints/otdr.lpf` on seeds 1 to 4 side by side, one thread each. It
 then runs `scripts/sdf_timing.py` on each seed. Tools: Yosys 0.69+post
-(`read_slang`), nextpnr-ecp5 0.11.1, LFE5U-85F, speed 8, CABGA381. RTL at
-commit ee4626d.
+(`read_slang`), nextpnr-ecp5 0.11.1, LFE5U-85F, speed 8, CABGA381. The
+first run was at commit ee4626d, and the figures after the fix are those of
+the rerun at commit 01a8055.
 
 ## Cause
 
@@ -46,7 +47,7 @@ receive margins at the worst DELAYG step between 20 and 30 ps, since no
 document we hold gives the step. The derivation is in the timing chapter,
 RGMII budget.
 
-| Figure (ns) | Before | After, seeds 1 to 4 | Needed |
+| Figure (ns) | Before | After (01a8055), seeds 1 to 4 | Needed |
 |---|---:|---:|---:|
 | TX setup, worst (TXD[0], TXD[1]) | 1.180 | 1.680 | 1.2 |
 | TX hold, worst (TX_CTL) | 2.311 | 1.811 | 1.2 |
@@ -55,7 +56,7 @@ RGMII budget.
 
 All four seeds give the same figures, because the pins fix the I/O cells
 and the clock taps. Every other check of `sdf_timing.py` passes on the
-harness too.
+harness too. The run at ee4626d gave the same margins to the picosecond.
 
 ```
 | eth_txd[0] | 1.680 | 1.967 | 1.2 | met |

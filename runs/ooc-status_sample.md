@@ -1,54 +1,60 @@
 # Out-of-context run of status_sample
 
-This is the baseline before the unit is restructured. On seed 4 of the
-eighth full place and route the worst `clk_sample` path ran from the question
-handshake through the clear decode of `status_sample` (11.36 ns, 9.59 ns of
-it routing).
+We timed the unit alone to separate its own logic from the long routes
+between units. The first run, at a1325ef, was the baseline before the unit
+was restructured. On seed 4 of the eighth full place and route the worst
+`clk_sample` path had run from the question handshake through the clear
+decode of `status_sample` (11.36 ns, 9.59 ns of it routing). The figures
+below are those of commit 01a8055, after the status read was gathered into
+per-channel and per-chain registers (b6dee7e) and the status base was
+gathered as well (5ad12fd).
 
     flow/ooc/status_sample.sh
 
-The RTL is that of commit a1325ef, which is the same as 3ebe5df for every
-file under `rtl/`. The script reads `flow/ecp5_cells.sv` and the list
-`rtl/files.f` with `--top status_sample` (eight channels and nine chains from
-`otdr_pkg`), synthesizes with `synth_ecp5`, and places and routes seeds 1 to
-4 side by side with `--out-of-context --freq 167`, one thread each. Tools:
-Yosys 0.69+post (`read_slang`), nextpnr-ecp5 0.11.1, LFE5U-85F, speed 8,
+The script reads `flow/ecp5_cells.sv` and the list `rtl/files.f` with
+`--top status_sample` (eight channels and nine chains from `otdr_pkg`),
+synthesizes with `synth_ecp5`, and places and routes seeds 1 to 4 side by
+side with `--out-of-context --freq 167`, one thread each. Tools: Yosys
+0.69+post (`read_slang`), nextpnr-ecp5 0.11.1, LFE5U-85F, speed 8,
 CABGA381.
 
 ## Result
 
 | Synthesis (Yosys) | Count |
 |---|---:|
-| LUT4 | 1,136 |
+| LUT4 | 1,542 |
 | CCU2C | 64 |
-| PFUMX | 19 |
+| PFUMX | 65 |
 | TRELLIS_DPR16X4 | 16 |
-| TRELLIS_FF | 221 |
+| TRELLIS_FF | 1,086 |
 
-nextpnr places 1,378 TRELLIS_COMB, 221 TRELLIS_FF and 16 TRELLIS_RAMW, with
-no DP16KD and no MULT18X18D.
+nextpnr places 1,784 TRELLIS_COMB, 1,086 TRELLIS_FF and 16 TRELLIS_RAMW,
+with no DP16KD and no MULT18X18D. At a1325ef the unit had 1,136 LUT4,
+19 PFUMX, 221 flops and 1,378 TRELLIS_COMB. We did not break the growth
+down by register.
 
 | Seed | Fmax (MHz) | Worst path | Logic, routing (ns) |
 |---:|---:|---|---|
-| 1 | 204.54 | `base_valid` through the clear decode to the `base_sampled` reset | 1.41, 3.47 |
-| 2 | 208.99 | as seed 1 | 1.41, 3.37 |
-| 3 | 223.86 | as seed 1 | 1.41, 3.05 |
-| 4 | 218.67 | as seed 1 | 1.41, 3.16 |
+| 1 | 225.43 | `base_valid` through the channel select to the reset of `base_gathered` | 1.53, 2.91 |
+| 2 | 214.96 | as seed 1 | 1.53, 3.12 |
+| 3 | 228.00 | as seed 1 | 1.53, 2.86 |
+| 4 | 226.91 | as seed 1 | 1.53, 2.88 |
 
 Every seed meets 167 MHz. The worst seed:
 
 ```
-Info: Max frequency for clock 'clk': 204.54 MHz (PASS at 167.00 MHz)
-Info:   clk-to-q  0.40  0.40 Source base_valid_TRELLIS_FF_Q.Q
-Info:      logic  0.18  2.68 Source clear_sampled_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_3.F
-Info:      logic  0.19  3.97 Source clear_sampled_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D.OFX
-Info:      setup  0.29  4.89 Source base_sampled_TRELLIS_FF_Q_4.LSR
-Info: 1.41 ns logic, 3.47 ns routing
+Info: Max frequency for clock 'clk': 214.96 MHz (PASS at 167.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source base_valid_TRELLIS_FF_Q_2.Q
+Info:      logic  0.18  2.59 Source clear_sampled_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z.F
+Info:      logic  0.13  3.88 Source clear_sampled_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D.OFX
+Info:      setup  0.29  4.65 Source base_gathered_TRELLIS_FF_Q_23.LSR
+Info: 1.53 ns logic, 3.12 ns routing
 ```
 
-The same clear decode is the end of the full-design path. There it starts
-at the handshake register at tile (73,26), runs 3.51 ns to (21,9) and later
-3.94 ns to (51,64), so the unit's own logic depth is not what limits it.
+`base_gathered` loads the base of the selected channel when it is valid
+and zero otherwise, and the zero reaches the flops through their reset
+input. The baseline at a1325ef placed at 204.54 to 223.86 MHz, with its
+worst path from `base_valid` to the reset of `base_sampled`.
 
 ## Not checked
 

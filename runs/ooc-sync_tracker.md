@@ -56,10 +56,11 @@ must split it, for example by registering the read word.
 
 ## Rerun after the restructuring
 
-The same script on the RTL of d4e6228, where the fine-bin count is read into
-a register, added and written back in three registered steps without
-forwarding, since two syncs are a trigger period apart (the
-specification's TDC chapter, sync tracker).
+The fine-bin count is now read into a register, added and written back in
+three registered steps without forwarding, since two syncs are a trigger
+period apart (the specification's TDC chapter, sync tracker). The figures
+below are those of the same script at commit 01a8055. The first run after
+the restructuring, at d4e6228, gave the same counts, frequencies and paths.
 
 | Synthesis (Yosys) | Count |
 |---|---:|
@@ -70,6 +71,9 @@ specification's TDC chapter, sync tracker).
 | TRELLIS_DPR16X4 | 32 |
 | TRELLIS_FF | 232 |
 
+nextpnr places 891 TRELLIS_COMB, 232 TRELLIS_FF and 32 TRELLIS_RAMW, with no
+DP16KD and no MULT18X18D.
+
 | Seed | Fmax (MHz) | Worst path | Logic, routing (ns) |
 |---:|---:|---|---|
 | 1 | 201.21 | `read_bin` through the bank read to the `read_count` register | 1.42, 3.55 |
@@ -77,9 +81,19 @@ specification's TDC chapter, sync tracker).
 | 3 | 209.16 | as seed 1 | 1.42, 3.36 |
 | 4 | 214.87 | `counting_bank` through the bank read to `read_count` | 1.42, 3.23 |
 
-Every seed meets 167 MHz, the third of margin over `clk_sample`. The
-read-modify-write no longer holds the worst path; the LUT RAM read into its
-register does.
+Every seed meets 167 MHz, the third of margin over `clk_sample`. The worst
+seed:
+
+```
+Info: Max frequency for clock 'clk': 201.21 MHz (PASS at 167.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source read_bin_TRELLIS_FF_Q_3.Q
+Info:      logic  0.18  3.06 Source bank_1.0.8$DPRAM_COMB1.F
+Info:      setup  0.00  4.97 Source read_count_TRELLIS_FF_Q_11.M
+Info: 1.42 ns logic, 3.55 ns routing
+```
+
+The read-modify-write no longer holds the worst path. The LUT RAM read into
+its register does.
 
 ## Not checked
 

@@ -111,14 +111,28 @@ The same script on the committed sources gave the same figures: 2,492 LUT4
 equivalents (logic, carry and RAM), 2,686 flops, 2 EBR and 181.06 MHz
 against 167 MHz.
 
-## At commit b07c36f
+## At commit 01a8055
 
-The encoder keeps a 2-bit index per group of four taps instead of three edge
-bits (fd054d1). `flow/ooc/tdc_channel.sh` on seed 1:
+`SEED=<n> flow/ooc/tdc_channel.sh` for seeds 1 to 3, one after the other,
+with the delay line at column 2, row 26. The check passes on every seed.
+It finds the 257 carry cells from X2/Y26 to X66/Y26, the feed-out at
+X66/Y26 and the 512 tap flip-flops in the slices of their carry cells, and
+it reports the same chain delays as the Result section.
 
-    resources: 2411 LUT4 (logic, carry and RAM), 36 RAMW, 2424 FF, 2 EBR, 0 MULT18
-    Fmax clk: 184.54 MHz, target 167 MHz
+| Seed | Fmax (MHz) | Worst path | Logic, routing (ns) |
+|---:|---:|---|---|
+| 1 | 188.75 | calibration histogram block RAM, port B, through one LUT to `scan_count_2` | 4.44, 0.86 |
+| 2 | 177.65 | as seed 1, from port A | 4.28, 1.35 |
+| 3 | 187.41 | as seed 1 | 4.44, 0.89 |
 
-The flops went from 2,684 to 2,424 and the LUTs from 2,463 to 2,411. The
-worst path is again the calibration histogram's block RAM read into its
-register. Seeds 2 and 3 were not run again.
+    resources: 2397 LUT4 (logic, carry and RAM), 36 RAMW, 2518 FF, 2 EBR, 0 MULT18
+    Info: Max frequency for clock 'clk': 177.65 MHz (PASS at 167.00 MHz)
+    Info: Max delay posedge clk        -> posedge clk_switch: 1.07 ns
+    Info: Max delay posedge clk_switch -> posedge clk       : 15.87 ns
+
+Every seed meets 167 MHz. Yosys gives 1,399 LUT4, 367 CCU2C, 166 PFUMX,
+56 L6MUX21, 36 TRELLIS_DPR16X4 and 2,518 TRELLIS_FF. The select crossing
+into `clk_switch` is 1.07 ns against 2 ns on all three seeds. At b07c36f,
+after the encoder came to keep a 2-bit index per group of four taps
+(fd054d1), seed 1 gave 2,411 LUT4 equivalents, 2,424 flops and 184.54 MHz.
+The changes to the channel since then added 94 flops and took 14 LUTs out.
