@@ -4,7 +4,7 @@ cd "$(dirname "$0")/../.."
 out=build/ooc/eth_top
 mkdir -p $out
 
-sources="flow/ooc/eth_top.cells.sv flow/ooc/hist_engine.cells.sv flow/ooc/eth_top.pads.sv
+sources="flow/ecp5_cells.sv flow/ooc/eth_top.pads.sv
   rtl/cdc/cdc_sync.sv rtl/cdc/cdc_handshake.sv rtl/cdc/cdc_fifo.sv
   rtl/eth/crc32.sv rtl/eth/mac_rx.sv rtl/eth/rx_parser.sv rtl/eth/mac_tx.sv
   rtl/eth/frame_buffer.sv rtl/eth/packetizer.sv rtl/eth/tx_arbiter.sv rtl/eth/tx_frame.sv

@@ -6,10 +6,9 @@ out=build/ooc/gate_scheduler
 mkdir -p "$out"
 
 # SYNTHESIS
-# The ECP5 cell library is read first so that slang knows OFS1P3DX.
+# The project's cell declarations are read first so that slang knows OFS1P3DX and TRELLIS_FF.
 yosys -q -l "$out/yosys.log" -p "
-  read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v
-  read_slang rtl/otdr_pkg.sv rtl/sched/sched_pkg.sv rtl/sched/gate_scheduler.sv --top gate_scheduler
+  read_slang flow/ecp5_cells.sv rtl/otdr_pkg.sv rtl/sched/sched_pkg.sv rtl/sched/gate_scheduler.sv --top gate_scheduler
   synth_ecp5 -top gate_scheduler
   tee -q -o $out/utilization.txt stat
   write_json $out/gate_scheduler_io.json
@@ -31,8 +30,7 @@ grep "Max frequency" "$out/nextpnr.log" | tail -n 1
 # The harness puts the unit beside the real trigger and gate pads. The placed design must show
 # every one of the nine registers in an IOLOGIC site.
 yosys -q -l "$out/harness.yosys.log" -p "
-  read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v
-  read_slang rtl/otdr_pkg.sv rtl/sched/sched_pkg.sv rtl/sched/gate_scheduler.sv flow/ooc/gate_scheduler.harness.sv --top gate_scheduler_harness
+  read_slang flow/ecp5_cells.sv rtl/otdr_pkg.sv rtl/sched/sched_pkg.sv rtl/sched/gate_scheduler.sv flow/ooc/gate_scheduler.harness.sv --top gate_scheduler_harness
   synth_ecp5 -top gate_scheduler_harness
   write_json $out/harness.json"
 

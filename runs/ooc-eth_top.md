@@ -147,3 +147,18 @@ declarations of `flow/ooc/eth_top.cells.sv` and
 `flow/ooc/hist_engine.cells.sv`, and neither declares TRELLIS_FF. The top
 level reads `flow/ecp5_cells.sv`, which does. The script must declare the
 flop before this unit can be timed out of context again.
+
+The script now reads `flow/ecp5_cells.sv`, the declarations of the
+top-level synthesis, in place of `flow/ooc/eth_top.cells.sv` (removed) and
+`flow/ooc/hist_engine.cells.sv`. Rerun on the sources of 01a8055 with that
+change, one synthesis and seeds 1 to 4 (Fmax in MHz):
+
+| Seed | `clk_sample` | `eth_rxc` | `clk_reg` | `clk_hist` |
+|---|---:|---:|---:|---:|
+| 1 | 187.76 | 170.82 | 200.60 | 411.35 |
+| 2 | 187.48 | 200.00 | 239.01 | 408.66 |
+| 3 | 189.65 | 177.62 | 228.83 | 357.14 |
+| 4 | 193.35 | 202.68 | 198.18 | 344.00 |
+
+Every clock meets 167 MHz on every seed. nextpnr counts 3,465 LUT4 and
+2,801 flops, with 8 DP16KD. The worst paths were not read in this run.

@@ -108,3 +108,15 @@ The script gives `read_slang` the cells read by
 six parameter overrides is reported as undefined there. The script must
 give slang a TRELLIS_FF with these parameters before the unit can be timed
 out of context again.
+
+The script now reads the project's own cell declarations
+(`flow/ecp5_cells.sv`, as the top-level synthesis does) in place of Yosys's
+ECP5 library, for both the timing run and the harness. Rerun on the sources
+of 01a8055 with that change:
+
+    Info:           TRELLIS_FF:    3898/  83640     4%
+    Info:         TRELLIS_COMB:    3105/  83640     3%
+    Info: Max frequency for clock 'clk': 207.08 MHz (PASS at 167.00 MHz)
+
+The unit meets 167 MHz on seed 1, the only seed the script runs, and all
+nine trigger and gate registers were again placed in IOLOGIC.
