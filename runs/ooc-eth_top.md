@@ -151,7 +151,7 @@ flop before this unit can be timed out of context again.
 The script now reads `flow/ecp5_cells.sv`, the declarations of the
 top-level synthesis, in place of `flow/ooc/eth_top.cells.sv` (removed) and
 `flow/ooc/hist_engine.cells.sv`. Rerun on the sources of 01a8055 with that
-change, one synthesis and seeds 1 to 4 (Fmax in MHz):
+change, seeds 1 to 4 (Fmax in MHz):
 
 | Seed | `clk_sample` | `eth_rxc` | `clk_reg` | `clk_hist` |
 |---|---:|---:|---:|---:|
