@@ -108,7 +108,6 @@ module tdc_calibration #(
       step        <= '0;
       batch_hits  <= '0;
       active_half <= 1'b0;
-      table_ready <= 1'b0;
       ready_range <= 1'b0;
       table_id    <= '0;
       calibrated  <= 1'b0;
@@ -129,10 +128,8 @@ module tdc_calibration #(
         COUNT:
           if (counting) begin
             batch_hits <= batch_next;
-            if (batch_full) begin
-              table_ready <= 1'b0;
-              state       <= CLEAR;
-            end
+            if (batch_full)
+              state <= CLEAR;
           end
         CLEAR: begin
           step <= step + 1'b1;
@@ -147,7 +144,6 @@ module tdc_calibration #(
           if (scan_done) begin
             step        <= '0;
             state       <= COUNT;
-            table_ready <= 1'b1;
             ready_range <= scan_range;
           end
         end
@@ -156,12 +152,30 @@ module tdc_calibration #(
       // A table finishing in the cycle of a commit waits for the next one.
       if (commit & table_ready) begin
         active_half <= idle_half;
-        table_ready <= 1'b0;
         table_id    <= table_id + 1'b1;
         calibrated  <= 1'b1;
         range       <= ready_range;
       end
     end
+
+  // TABLE READY
+  // Set at the end of a scan, cleared by a full batch and by the commit that takes the table.
+  // Inferred, this flop took its clears on its own set and reset inputs, and the placer's
+  // legalisation put it up to 116 tiles from its logic on some seeds, so it is an instance with
+  // the clears in its data.
+  logic table_ready_next;
+
+  assign table_ready_next = !rst && !(commit && table_ready) &&
+                            ((state == SCAN && scan_done) || (table_ready && !(counting && batch_full)));
+
+`ifdef SYNTHESIS
+  /* verilator lint_off PINMISSING */
+  TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .SRMODE("LSR_OVER_CE"), .REGSET("RESET"))
+    table_ready_flop (.CLK(clk), .LSR(1'b0), .CE(1'b1), .DI(table_ready_next), .Q(table_ready));
+  /* verilator lint_on PINMISSING */
+`else
+  always_ff @(posedge clk) table_ready <= table_ready_next;
+`endif
 
   // The batch count steps a cycle after the end of its pass, from a register, so the end of the
   // pass does not also drive the count's 32 enables.
