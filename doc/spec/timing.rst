@@ -208,6 +208,14 @@ either side of a tap boundary can differ by 16 or more tiles, about 0.5 ns
 at 33 ps per tile. A clock pin whose cell is not placed, or whose wire does
 not lead back to a branch of its net, stops the run.
 
+Because no document we hold gives the per-tile figure, ``make pnr`` also
+takes hold at 5, 10, 15, 20, 25 and 30 ps per tile (``--hold-sweep``) and
+reports for each clock the largest figure at which hold is still met. A
+clock's worst hold slack is the minimum of concave piecewise-linear
+functions of the figure, so hold is met from zero up to one limit, and the
+limit is read where the chord between the last figure met and the first
+one missed crosses zero, at or below the true limit.
+
 Hold and setup on the SDF
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
