@@ -86,7 +86,7 @@ including every earlier place-and-route attempt.
 | Line coverage, full set | 96.2 % of RTL lines, 1,876 of 1,951 (target 90 %), before the control units replaced their stubs; not rerun since | `make tb TB_SET=full TB_COVERAGE=1`, df63aa8 |
 | Planted faults | 10 of 10 caught, four of them in the control units | `tests/mutations.csv`, `make test` at c1e5deb |
 | CI time | 763 s (12.7 min) for `.ci/run` on a clean clone with an empty HOME, every stage passed (741 s at 9a54af0, 689 s in the CI of d130723) | `.ci/run` at c1e5deb |
-| Out of context, per unit | TDC channel 184.54 MHz, histogram engine 101.83 MHz, corrector array 105.30 MHz, Ethernet unit 179.73 to 193.72 MHz, scheduler 195.89 MHz, each against a third over its clock (b07c36f and 4399ad1); sync tracker 201.21 to 214.87 MHz after its restructuring (d4e6228) | `runs/ooc-*.md` |
+| Out of context, per unit | every unit meets its target (a third over its clock) on every seed run: TDC channel 177.7 to 188.8 MHz, hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1, scheduler 207.1 (167 MHz target); histogram engine 143.4 to 148.3, corrector array 101.4 to 107.1 (84 MHz target); Ethernet unit 170.8 to 202.7 on every clock (167); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met | `runs/ooc-*.md`, 01a8055 |
 | Synthesis, whole design | 36,395 LUT4, 7,633 CCU2C, 1,263 LUT RAM, 53,784 FF, 154 DP16KD, 65 MULT18X18D | `make synth`, 3dddf66 |
 | Place and route, fourteenth attempt (`make pnr`) | all four seeds routed: `clk_sample` **126.6** (committed seed 1), 108.0, **126.4** and 101.2 MHz against 125; seeds 1 and 3 met every clock in nextpnr and both bitstreams were packed; on seed 1 the SDF check met every set-up with the clock-arrival estimate (`clk_sample` 7.90 ns), the RGMII budgets, gate spread (0.832 ns, estimate), safety clear (11.1 ns against 100) and every crossing; hold met with equal clock arrival (worst slack 0.317 ns) and failing with the estimate (worst -0.430 ns), so `make pnr` judges it FAIL on hold alone | `runs/pnr-full-fourteenth.md`, netlist of 3dddf66 |
 | Place and route, thirteenth attempt (`make pnr`) | all four seeds routed: `clk_sample` 113.2, **128.2**, 124.8 and **129.4** MHz against 125; seeds 2 and 4 met every clock in nextpnr and both bitstreams were packed; the SDF check with the clock-arrival estimate still finds set-up paths over 8 ns on both (8.18 and 9.06 ns) and hold fails with the estimate, so `make pnr` judges them FAIL; the committed seed 1 missed `clk_sample` | `runs/pnr-full-thirteenth.md`, netlist of b8162e5 |
@@ -152,9 +152,8 @@ Every miss, failing test and part not yet built, with its reason.
   bench counts a single credit return when both buffers return in the same
   cycle, which could only give a false failure.
 * **Figures not remade at the current commit:** the line coverage (before
-  the control units) and the out-of-context runs other than the sync
-  tracker's name their older commits. The netlist smoke test has not been
-  seen to fail on a planted netlist.
+  the control units) names its older commit. The netlist smoke test has not
+  been seen to fail on a planted netlist.
 * **Assumed, not confirmed:** the 90-degree phase of `clk_txc`, the fast-corner
   factor 0.65 and the spread, skew and drift of the delay model, the flash
   size and the dual-boot jump position, the DELAYG step (20 to 30 ps), the
