@@ -80,10 +80,10 @@ including every earlier place-and-route attempt.
 | Corrector accuracy | worst error 2.01e-5 against double precision in searches over 13,000,000 bins (target 0.5 %); the model tests hold every case below 3e-5 | specification, Corrector, Error budget; `make pytest` at 9b6d541 |
 | Unit testbenches | clock crossings 14, scheduler 12, control 97, TDC 115,257 checks, histogram 12, corrector 414,738 checks, Ethernet 38; all passed | `make unit`, d4e6228 |
 | Top-level testbench, ci set | 25 passed, 0 failed, with the support self-test (20) and the four-state run under Icarus (9) | `make tb`, 3dddf66 |
-| Top-level testbench, full-set cases outside the ci set | `sync_phase` (chi-square 358.0 for 248 degrees of freedom), `watchdog_healthy_10ms`, `sensor_reads` and `reset_reg_i2c` passed; `dac_writes_falling` failed (known issues) | `make tb TB_SET=full`, 8a277bd (same RTL as 28a08ac) |
+| Top-level testbench, full set | 26 of 27 cases passed with the support self-test (20) and the four-state run (9); `dac_writes_falling` failed (known issues) | `make tb TB_SET=full TB_COVERAGE=1`, 04f3009 |
 | Netlist smoke test | `default_table` on Yosys's `synth_ecp5` netlist with Yosys's ECP5 models: 512 frames bit for bit with the model, 18 ms simulated in 3,451 s | `runs/smoke-netlist.md`, `make smoke`, netlist of 8a277bd |
 | Full-length rate run | eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged, the reflection bin at 375 of 375 counts exactly; 524.3 Mb/s of bins a dwell, 912.7 Mb/s while sending, banks free 779.4 us before the next boundary | `runs/rate-full.md`, `make rate` at d4e6228 and 3dddf66 |
-| Line coverage, full set | 96.2 % of RTL lines, 1,876 of 1,951 (target 90 %), before the control units replaced their stubs; not rerun since | `make tb TB_SET=full TB_COVERAGE=1`, df63aa8 |
+| Line coverage, full set | 95.7 % of RTL lines, 2,678 of 2,798 (target 90 %), control units included | `make tb TB_SET=full TB_COVERAGE=1`, 04f3009 |
 | Planted faults | 10 of 10 caught, four of them in the control units | `tests/mutations.csv`, `make test` at c1e5deb |
 | CI time | 763 s (12.7 min) for `.ci/run` on a clean clone with an empty HOME, every stage passed (741 s at 9a54af0, 689 s in the CI of d130723) | `.ci/run` at c1e5deb |
 | Out of context, per unit | every unit meets its target (a third over its clock) on every seed run: TDC channel 177.7 to 188.8 MHz, hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1, scheduler 207.1 (167 MHz target); histogram engine 143.4 to 148.3, corrector array 101.4 to 107.1 (84 MHz target); Ethernet unit 170.8 to 202.7 on every clock (167); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met | `runs/ooc-*.md`, 01a8055 |
@@ -151,9 +151,8 @@ Every miss, failing test and part not yet built, with its reason.
 * **Test weakness found while writing them:** the one-channel corrector
   bench counts a single credit return when both buffers return in the same
   cycle, which could only give a false failure.
-* **Figures not remade at the current commit:** the line coverage (before
-  the control units) names its older commit. The netlist smoke test has not
-  been seen to fail on a planted netlist.
+* **The netlist smoke test has not been seen to fail** on a planted
+  netlist.
 * **Assumed, not confirmed:** the 90-degree phase of `clk_txc`, the fast-corner
   factor 0.65 and the spread, skew and drift of the delay model, the flash
   size and the dual-boot jump position, the DELAYG step (20 to 30 ps), the
