@@ -67,6 +67,7 @@ module tx_frame #(
   logic                buffer;
   logic [31:0]         payload_word;
   logic                in_payload;
+  logic                header_sent;         // index >= HEADER_BYTES - 1, kept as a flag
   logic [10:0]         index;
   logic [10:0]         length;
 
@@ -252,6 +253,7 @@ module tx_frame #(
       buffer         <= 1'b0;
       in_payload     <= 1'b0;
       data_last      <= 1'b0;
+      header_sent    <= 1'b0;
       index          <= '0;
     end else begin
       case (state)
@@ -268,10 +270,11 @@ module tx_frame #(
 
         LOAD: begin
           state      <= READY;
-          index      <= '0;
-          in_payload <= 1'b0;
-          data_last  <= 1'b0;
-          read_addr  <= {buffer, 8'd0};
+          index       <= '0;
+          in_payload  <= 1'b0;
+          header_sent <= 1'b0;
+          data_last   <= 1'b0;
+          read_addr   <= {buffer, 8'd0};
           case (kind)
             KIND_TRACE: length <= 11'(TRACE_LENGTH);
             KIND_REPLY: length <= 11'(REPLY_LENGTH);
@@ -287,9 +290,10 @@ module tx_frame #(
             index     <= index + 1'b1;
             data_last <= index == length - 2;
             if (index == 11'(HEADER_BYTES - 1)) in_payload <= kind == KIND_TRACE;
+            if (index == 11'(HEADER_BYTES - 2)) header_sent <= 1'b1;
             // The read issued here returns in exactly the four cycles that a
             // word lasts on the wire, so there is no slack to add a stage.
-            if (index >= 11'(HEADER_BYTES - 1) && index[1:0] == 2'd1) begin
+            if (header_sent && index[1:0] == 2'd1) begin
               payload_word <= read_data;
               read_addr    <= read_addr + 1'b1;
             end else begin
@@ -305,5 +309,12 @@ module tx_frame #(
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (header_sent == (index >= 11'(HEADER_BYTES - 1)))
+        else $error("tx_frame: the header flag differs from the byte index");
+`endif
 
 endmodule
