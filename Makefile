@@ -123,10 +123,12 @@ $(PNR)/seed%/timing.json: $(PNR)/seed%/timing.sha
 
 timing: $(foreach seed,$(SEEDS),$(PNR)/seed$(seed)/timing.json)
 
+# The timing checks take the netlist as it was placed, so a source edited
+# during the run cannot start synthesis and place and route again.
 pnr:
 	$(MAKE) synth
 	$(MAKE) -j $(words $(SEEDS)) $(foreach seed,$(SEEDS),$(PNR)/seed$(seed)/status)
-	$(MAKE) -k -j $(words $(SEEDS)) timing || true
+	$(MAKE) -k -j $(words $(SEEDS)) -o $(BUILD)/synth/otdr_top.json timing || true
 	$(PYTHON) scripts/pnr_summary.py --pnr $(PNR) --seeds $(SEEDS) --committed $(COMMITTED_SEED) \
 	  --out $(PNR)/summary.md --png $(PNR)/placement.png
 
