@@ -86,13 +86,12 @@ module corrector (
   // READ ISSUE
   // w runs from -B through 4,095 on port A and w - D + 1 on port B. Port B
   // data is dropped below -B, where the gate was closed.
-  logic signed [13:0] bin;
+  logic signed [13:0] bin, bin_next;
   logic signed [14:0] trailing;
   logic               issue, segment_open, trailing_valid, bins_done;
   logic [4:0]         segments_published;
 
-  assign bins_done      = bin == 14'sd4096;
-  assign segment_open   = bin[13] || bin[7:0] != 8'd0;
+  assign bin_next       = bin + 14'sd1;
   assign start_segment  = phase == READ && !segment_open && !bins_done && credit != 2'b00;
   assign segment_buffer = !credit[0];
   assign issue          = phase == READ && !bins_done && (segment_open || credit != 2'b00);
@@ -131,12 +130,18 @@ module corrector (
       dead_bins <= snap_dead_bins;
     end
 
+    // bins_done and segment_open are kept in registers beside bin, from the next value of bin, so
+    // the credit and issue decisions do not wait on the compares.
     if (phase == LOAD) begin
-      bin      <= -14'(signed'({1'b0, last_bin})) - 14'sd1;
-      trailing <= -15'(signed'({1'b0, last_bin})) - 15'(signed'({2'b0, dead_bins == 13'd0 ? 13'd1 : dead_bins}));
+      bin          <= -14'(signed'({1'b0, last_bin})) - 14'sd1;
+      trailing     <= -15'(signed'({1'b0, last_bin})) - 15'(signed'({2'b0, dead_bins == 13'd0 ? 13'd1 : dead_bins}));
+      bins_done    <= 1'b0;
+      segment_open <= 1'b1;
     end else if (issue) begin
-      bin      <= bin + 14'sd1;
-      trailing <= trailing + 15'sd1;
+      bin          <= bin_next;
+      trailing     <= trailing + 15'sd1;
+      bins_done    <= bin_next == 14'sd4096;
+      segment_open <= bin_next[13] || bin_next[7:0] != 8'd0;
     end
 
     if (start_segment) current_tag <= segment_buffer;
@@ -270,5 +275,12 @@ module corrector (
       end
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && (phase == READ || phase == FINISH))
+      assert (bins_done == (bin == 14'sd4096) && segment_open == (bin[13] || bin[7:0] != 8'd0))
+        else $error("corrector: a bin flag differs from the bin");
+`endif
 
 endmodule
