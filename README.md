@@ -76,7 +76,7 @@ including every earlier place-and-route attempt.
 | Pin and bank plan | every port placed, checked against the Trellis database, 74 checker tests | `doc/pinout.rst`, 2a8cfa6, checked by every `make test` |
 | Protocol models | bank ownership 1,307,734 states and read-modify-write pipeline 2,183,319 states, no error, four counterexamples found and fixed | `doc/spec/models.rst`, `make model` at 4399ad1 |
 | Linearity, Trellis delays | met on all nine chains at both corners: worst corrected DNL 0.0515 LSB and INL 0.0484 LSB peak to peak (targets 0.1 and 0.2) | `runs/linearity-trellis.md`, 4399ad1 |
-| Linearity, routed delays | met on all nine chains at both corners from the SDF of the fourteenth attempt's committed seed 1, which met every clock: worst corrected DNL 0.0518 LSB and INL 0.0481 LSB peak to peak (0.0520 and 0.0491 from the twelfth attempt's seed 3) | `runs/pnr-full-fourteenth.md`, netlist of 3dddf66 |
+| Linearity, routed delays | met on all nine chains at both corners from the SDF of the seventeenth attempt's committed seed 1, which met every clock: worst corrected DNL 0.0518 LSB and INL 0.0481 LSB peak to peak | `runs/pnr-full-seventeenth.md`, netlist of e6772bb |
 | Corrector accuracy | worst error 2.01e-5 against double precision in searches over 13,000,000 bins (target 0.5 %); the model tests hold every case below 3e-5 | specification, Corrector, Error budget; `make pytest` at 9b6d541 |
 | Unit testbenches | clock crossings 14, scheduler 12, control 97, TDC 115,257 checks, histogram 12, corrector 414,738 checks, Ethernet 38; all passed | `make unit`, d4e6228 |
 | Top-level testbench, ci set | 25 passed, 0 failed, with the support self-test (20) and the four-state run under Icarus (9) | `make tb`, 3dddf66 |
@@ -88,35 +88,34 @@ including every earlier place-and-route attempt.
 | CI time | 763 s (12.7 min) for `.ci/run` on a clean clone with an empty HOME, every stage passed (741 s at 9a54af0, 689 s in the CI of d130723) | `.ci/run` at c1e5deb |
 | Out of context, per unit | every unit meets its target (a third over its clock) on every seed run: TDC channel 177.7 to 188.8 MHz, hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1, scheduler 207.1 (167 MHz target); histogram engine 143.4 to 148.3, corrector array 101.4 to 107.1 (84 MHz target); Ethernet unit 170.8 to 202.7 on every clock (167); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met | `runs/ooc-*.md`, 01a8055 |
 | Synthesis, whole design | 36,395 LUT4, 7,633 CCU2C, 1,263 LUT RAM, 53,784 FF, 154 DP16KD, 65 MULT18X18D | `make synth`, 3dddf66 |
-| Place and route, fourteenth attempt (`make pnr`) | all four seeds routed: `clk_sample` **126.6** (committed seed 1), 108.0, **126.4** and 101.2 MHz against 125; seeds 1 and 3 met every clock in nextpnr and both bitstreams were packed; on seed 1 the SDF check met every set-up with the clock-arrival estimate (`clk_sample` 7.90 ns), the RGMII budgets, gate spread (0.832 ns, estimate), safety clear (11.1 ns against 100) and every crossing; hold met with equal clock arrival (worst slack 0.317 ns) and failing with the estimate (worst -0.430 ns), so `make pnr` judges it FAIL on hold alone | `runs/pnr-full-fourteenth.md`, netlist of 3dddf66 |
-| Place and route, thirteenth attempt (`make pnr`) | all four seeds routed: `clk_sample` 113.2, **128.2**, 124.8 and **129.4** MHz against 125; seeds 2 and 4 met every clock in nextpnr and both bitstreams were packed; the SDF check with the clock-arrival estimate still finds set-up paths over 8 ns on both (8.18 and 9.06 ns) and hold fails with the estimate, so `make pnr` judges them FAIL; the committed seed 1 missed `clk_sample` | `runs/pnr-full-thirteenth.md`, netlist of b8162e5 |
-| Place and route, twelfth attempt (`make pnr`) | all four seeds routed: `clk_sample` 119.2, 122.9, **130.5** and 118.9 MHz against 125; seed 3 met every clock in nextpnr and its bitstream was packed, and its SDF check met every set-up with the clock-arrival estimate, the RGMII budgets, gate spread (0.832 ns, estimate) and safety clear (10.3 ns against 100); hold met with equal clock arrival and failing with the estimate (up to 0.45 ns), so `make pnr` judges it FAIL; the committed seed 1 missed `clk_sample` | `runs/pnr-full-twelfth.md`, netlist of d4e6228 |
-| Place and route, eleventh attempt (`make pnr`) | all four seeds routed: `clk_sample` 124.1, **133.6**, 124.3 and 102.8 MHz against 125; seed 2 met `clk_sample` and missed `eth_rxc` (122.9 against 125); every other clock met on every seed; RGMII budgets, gate spread (0.832 ns, estimate) and safety clear (10.9 ns against 100) met; hold met with equal clock arrival, failing with the assumed clock-arrival estimate; no bitstream | `runs/pnr-full-eleventh.md`, netlist of 8a277bd |
+| Place and route, seventeenth attempt (`make pnr`) | all four seeds routed: `clk_sample` **126.4** (committed seed 1), 124.0, **133.7** and **136.8** MHz against 125; seeds 1, 3 and 4 met every clock in nextpnr and their bitstreams were packed; seed 4 met every check of the SDF with the clock-arrival estimate but hold (`clk_sample` set-up 7.977 ns), seeds 1 and 3 miss one set-up path each with it (8.447 and 8.128 ns); RGMII budgets, gate spread (0.832 ns, estimate), safety clear (at most 11.5 ns against 100) and every crossing met on every seed; hold met with equal clock arrival (worst slack 0.359 ns) and failing with the estimate (worst -0.486 ns), met up to 15.4 to 16.2 ps per tile of the global network against the assumed 31.1 to 33.3, so `make pnr` judges every seed FAIL; earlier attempts are in `runs/` | `runs/pnr-full-seventeenth.md`, netlist of e6772bb |
 
 ### Known issues
 
 Every miss, failing test and part not yet built, with its reason.
 
 * **`make pnr` judges every seed FAIL, on hold with the assumed
-  clock-arrival estimate.** In the fourteenth attempt the committed seed 1
-  (126.6 MHz) and seed 3 (126.4 MHz) met every clock in nextpnr and packed
-  their bitstreams, and seed 1 met every set-up in the SDF check with the
-  estimate added; seeds 2 and 4 missed `clk_sample` (108.0 and 101.2 MHz)
-  where one or two channels' calibration logic was placed away from its
-  strip (`runs/pnr-full-fourteenth.md`). The margin is thin: 126.6 MHz is
-  1.3 % over the constraint, against the third that a unit is given out of
-  context.
+  clock-arrival estimate.** In the seventeenth attempt the committed seed 1
+  (126.4 MHz), seed 3 (133.7) and seed 4 (136.8) met every clock in nextpnr
+  and packed their bitstreams, and seed 4 met every set-up in the SDF check
+  with the estimate added; seeds 1 and 3 each miss one set-up path by 0.45
+  and 0.13 ns with the estimate, and seed 2 missed `clk_sample` in nextpnr by
+  0.06 ns (`runs/pnr-full-seventeenth.md`). The margin is thin: 126.4 MHz on
+  the committed seed is 1.1 % over the constraint. The corrector change of
+  f03b80f, which lifts `clk_hist` from under its third of margin on seed 3
+  (81.7 MHz), has not been placed and routed.
 * **Hold fails with the assumed clock-arrival estimate.** nextpnr-ecp5
-  reports no hold analysis and its SDF gives the global clock network no
+  reports no hold violation, but its SDF gives the global clock network no
   delay. `scripts/sdf_timing.py` estimates each flop's clock arrival from
   the tiles the global wire travels, at the span-6 wire figure of the
-  Trellis database (31 to 33 ps a tile), which gives up to 1.5 ns between
-  neighbouring flops either side of a quadrant or tap boundary; with it,
-  hold fails on every clock but `clk_ref` by up to 0.49 ns in the fourteenth
-  attempt (0.43 ns on the committed seed). With equal arrival, hold is met
-  on every clock (worst slack 0.317 ns). Neither figure is a
-  documented device figure; the real skew needs the device's clock-network
-  delays, which we do not hold.
+  Trellis database (31 to 33 ps a tile), which gives up to 0.9 ns between
+  neighbouring flops either side of a tap boundary. With it, hold fails on
+  every clock but `clk_cal` and `clk_ref` by up to 0.49 ns in the
+  seventeenth attempt. With equal arrival hold is met on every clock (worst
+  slack 0.359 ns), and the sweep of `make pnr` finds it met up to 15.4 to
+  16.2 ps per tile on the worst clock of each seed. Neither the Trellis
+  database nor any document we found gives the global network's delay, so
+  hold cannot be signed off until a device figure replaces the assumption.
 * **`dac_writes_falling` fails.** The control chapter runs the DAC bus in
   SPI mode 0 (data taken on rising SCLK edges, an assumed part class), and
   the unit changes MOSI on falling edges. The full-set case that drives DAC
