@@ -648,13 +648,12 @@ last rising edge, more than the PHY's 300 ns to let go.
 Limits of the method
 ~~~~~~~~~~~~~~~~~~~~
 
-* The skew comes from an assumed per-tile figure for the global wires. On
-  the four routed seeds every listed hold failure with skew is between two
-  flops at most 22 tiles apart on either side of a tap or quadrant
-  boundary, and each would pass with a global wire under 15.8 ps per tile.
-  The hold result is therefore only as good as that figure, and it must be
-  replaced by a measured or published figure before hold can be signed
-  off.
+* The skew comes from an assumed per-tile figure for the global wires. The
+  hold failures with skew are between flops on either side of a tap or
+  quadrant boundary, and the sweep finds hold met up to 15.4 to 16.2 ps per
+  tile on the worst clock of each seed of the seventeenth run. The hold
+  result is therefore only as good as that figure, and it must be replaced
+  by a measured or published figure before hold can be signed off.
 * The checker counts the logic levels of a listed path by walking back
   along its latest arrival. Where two predecessors give exactly the same
   arrival, it follows the first.
