@@ -66,6 +66,12 @@ static placer, two of these pairs ended 2.3 and 2.5 ns apart against the
 2 ns that the checker allows (run record "Ninth full-size place and
 route").
 
+Each channel's two calibration block RAMs are then fixed at the free EBR
+sites nearest the middle of its strip. Left to the placer, with the
+histogram engines taking most of the four EBR rows, a channel's pair was
+often split across the die and its calibration logic followed one of them
+(run record "Fifteenth full-size place and route").
+
 The regions are then set from the cell names of the flattened netlist. The
 instance prefixes are data at the top of the script, and a prefix that
 matches no cell stops the run.
@@ -106,7 +112,8 @@ holds only the TDC channels, and ``FLOORPLAN_CLUSTERS=free`` leaves every
 cell of a cluster out of the regions. HeAP still stopped on a carry cell
 that nextpnr adds after a chain, in both forms (run record "Ninth
 full-size place and route"). Without regions the strips, the second-rank
-flops and the switch-select flops are the only fixed cells.
+flops, the switch-select flops and the calibration block RAMs are the only
+fixed cells.
 
 We route with router1, nextpnr-ecp5's default. At 83 % of the LUTs neither
 router finished, and at 70 % router2 came within 527 overused wires and then
