@@ -94,7 +94,9 @@ pack: $(BUILD)/synth/otdr_top.json
 # PLACE AND ROUTE
 # Each seed runs nextpnr on one thread, all four side by side. A seed that
 # misses timing still leaves its status and log, and the summary judges it.
-COMMITTED_SEED := 1
+# Seed 4 since the eighteenth run, where seed 1 missed clk_sample; seed 4
+# met every clock in the seventeenth and eighteenth runs.
+COMMITTED_SEED := 4
 PNR := $(BUILD)/pnr
 PNR_INPUTS := $(BUILD)/synth/otdr_top.json $(LPF) flow/floorplan.py flow/pnr.sh
 

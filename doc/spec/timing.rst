@@ -4,8 +4,10 @@ Timing closure
 The full design is placed and routed by nextpnr-ecp5 on the LFE5U-85F,
 speed grade 8, CABGA381, with the pin plan's LPF and a pre-place script that
 fixes the nine carry-chain strips and can set placement regions. We run the
-committed seed (1) and three others (2, 3, 4) side by side, one thread each,
-with the static placer and router1. nextpnr times setup only, so a second tool,
+committed seed (4) and three others (1, 2, 3) side by side, one thread each,
+with the static placer and router1. The committed seed was 1 until the
+eighteenth run, in which seed 1 missed ``clk_sample`` by 0.29 ns and seed 4
+met every clock, as it had in the seventeenth. nextpnr times setup only, so a second tool,
 ``scripts/sdf_timing.py``, reads the routed SDF and the routed netlist and
 makes the checks that nextpnr leaves out: hold, the clock skew of every
 path, the clock crossings, the safety clear, the gate and trigger skew and
