@@ -659,8 +659,8 @@ Limits of the method
 
 * The skew comes from an assumed per-tile figure for the global wires. The
   hold failures with skew are between flops on either side of a tap or
-  quadrant boundary, and the sweep finds hold met up to 15.4 to 16.2 ps per
-  tile on the worst clock of each seed of the seventeenth run. The hold
+  quadrant boundary, and the sweep finds hold met up to 16.2 to 20.3 ps per
+  tile on the worst clock of each seed of the eighteenth run. The hold
   result is therefore only as good as that figure, and it must be replaced
   by a measured or published figure before hold can be signed off.
 * The checker counts the logic levels of a listed path by walking back

@@ -76,44 +76,43 @@ including every earlier place-and-route attempt.
 | Pin and bank plan | every port placed, checked against the Trellis database, 74 checker tests | `doc/pinout.rst`, 2a8cfa6, checked by every `make test` |
 | Protocol models | bank ownership 1,307,734 states and read-modify-write pipeline 2,183,319 states, no error, four counterexamples found and fixed | `doc/spec/models.rst`, `make model` at 4399ad1 |
 | Linearity, Trellis delays | met on all nine chains at both corners: worst corrected DNL 0.0515 LSB and INL 0.0484 LSB peak to peak (targets 0.1 and 0.2) | `runs/linearity-trellis.md`, 4399ad1 |
-| Linearity, routed delays | met on all nine chains at both corners from the SDF of the seventeenth attempt's committed seed 1, which met every clock: worst corrected DNL 0.0518 LSB and INL 0.0481 LSB peak to peak | `runs/pnr-full-seventeenth.md`, netlist of e6772bb |
+| Linearity, routed delays | met on all nine chains at both corners from the SDF of the eighteenth attempt's committed seed 4, which met every clock: worst corrected DNL 0.0518 LSB and INL 0.0481 LSB peak to peak | `runs/pnr-full-eighteenth.md`, netlist of f03b80f |
 | Corrector accuracy | worst error 2.01e-5 against double precision in searches over 13,000,000 bins (target 0.5 %); the model tests hold every case below 3e-5 | specification, Corrector, Error budget; `make pytest` at 9b6d541 |
-| Unit testbenches | clock crossings 14, scheduler 12, control 97, TDC 115,257 checks, histogram 12, corrector 414,738 checks, Ethernet 38; all passed | `make unit`, d4e6228 |
-| Top-level testbench, ci set | 25 passed, 0 failed, with the support self-test (20) and the four-state run under Icarus (9) | `make tb`, 3dddf66 |
+| Unit testbenches | clock crossings 14, scheduler 12, control 97, TDC 115,257 checks, histogram 12, corrector 414,738 checks, Ethernet 38; all passed | `make unit` in `.ci/run`, f29f0d8 |
+| Top-level testbench, ci set | 25 passed, 0 failed, with the support self-test (20) and the four-state run under Icarus (9) | `make tb` in `.ci/run`, f29f0d8 |
 | Top-level testbench, full set | 26 of 27 cases passed with the support self-test (20) and the four-state run (9); `dac_writes_falling` failed (known issues) | `make tb TB_SET=full TB_COVERAGE=1`, 04f3009 |
 | Netlist smoke test | `default_table` on Yosys's `synth_ecp5` netlist with Yosys's ECP5 models: 512 frames bit for bit with the model, 18 ms simulated in 3,451 s | `runs/smoke-netlist.md`, `make smoke`, netlist of 8a277bd |
 | Full-length rate run | eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged, the reflection bin at 375 of 375 counts exactly; 524.3 Mb/s of bins a dwell, 912.7 Mb/s while sending, banks free 779.4 us before the next boundary | `runs/rate-full.md`, `make rate` at d4e6228 and 3dddf66 |
 | Line coverage, full set | 95.7 % of RTL lines, 2,678 of 2,798 (target 90 %), control units included | `make tb TB_SET=full TB_COVERAGE=1`, 04f3009 |
 | Planted faults | 10 of 10 caught, four of them in the control units | `tests/mutations.csv`, `make test` at c1e5deb |
-| CI time | 763 s (12.7 min) for `.ci/run` on a clean clone with an empty HOME, every stage passed (741 s at 9a54af0, 689 s in the CI of d130723) | `.ci/run` at c1e5deb |
+| CI time | 774 s (12.9 min) for `.ci/run` on a clean clone with an empty HOME, every stage passed, with place and route running on the same machine (763 s at c1e5deb) | `.ci/run` at f29f0d8 |
 | Out of context, per unit | every unit meets its target (a third over its clock) on every seed run: TDC channel 177.7 to 188.8 MHz, hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1, scheduler 207.1 (167 MHz target); histogram engine 143.4 to 148.3, corrector array 101.4 to 107.1 (84 MHz target); Ethernet unit 170.8 to 202.7 on every clock (167); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met | `runs/ooc-*.md`, 01a8055 |
-| Synthesis, whole design | 36,395 LUT4, 7,633 CCU2C, 1,263 LUT RAM, 53,784 FF, 154 DP16KD, 65 MULT18X18D | `make synth`, 3dddf66 |
-| Place and route, seventeenth attempt (`make pnr`) | all four seeds routed: `clk_sample` **126.4** (committed seed 1), 124.0, **133.7** and **136.8** MHz against 125; seeds 1, 3 and 4 met every clock in nextpnr and their bitstreams were packed; seed 4 met every check of the SDF with the clock-arrival estimate but hold (`clk_sample` set-up 7.977 ns), seeds 1 and 3 miss one set-up path each with it (8.447 and 8.128 ns); RGMII budgets, gate spread (0.832 ns, estimate), safety clear (at most 11.5 ns against 100) and every crossing met on every seed; hold met with equal clock arrival (worst slack 0.359 ns) and failing with the estimate (worst -0.486 ns), met up to 15.4 to 16.2 ps per tile of the global network against the assumed 31.1 to 33.3, so `make pnr` judges every seed FAIL; earlier attempts are in `runs/` | `runs/pnr-full-seventeenth.md`, netlist of e6772bb |
+| Synthesis, whole design | 36,357 LUT4, 7,630 CCU2C, 1,263 LUT RAM, 53,802 FF, 154 DP16KD, 65 MULT18X18D | `make synth`, f03b80f |
+| Place and route, eighteenth attempt (`make pnr`) | all four seeds routed: `clk_sample` 120.6, **130.5**, 124.2 and **140.6** (committed seed 4) MHz against 125, `clk_hist` 92.4 to 98.6 MHz against 62.5; seeds 2 and 4 met every clock in nextpnr and their bitstreams were packed, and both met every set-up in the SDF check with the clock-arrival estimate (`clk_sample` 7.709 and 7.836 ns), the RGMII budgets, gate spread (0.832 ns, estimate), safety clear (at most 10.6 ns against 100) and every crossing; hold met with equal clock arrival (worst slack 0.317 ns) and failing with the estimate (worst -0.428 ns), met up to 16.2 to 20.3 ps per tile of the global network against the assumed 31.1 to 33.3, so `make pnr` judges every seed FAIL; earlier attempts are in `runs/` | `runs/pnr-full-eighteenth.md`, netlist of f03b80f |
 
 ### Known issues
 
 Every miss, failing test and part not yet built, with its reason.
 
 * **`make pnr` judges every seed FAIL, on hold with the assumed
-  clock-arrival estimate.** In the seventeenth attempt the committed seed 1
-  (126.4 MHz), seed 3 (133.7) and seed 4 (136.8) met every clock in nextpnr
-  and packed their bitstreams, and seed 4 met every set-up in the SDF check
-  with the estimate added; seeds 1 and 3 each miss one set-up path by 0.45
-  and 0.13 ns with the estimate, and seed 2 missed `clk_sample` in nextpnr by
-  0.06 ns (`runs/pnr-full-seventeenth.md`). The margin is thin: 126.4 MHz on
-  the committed seed is 1.1 % over the constraint. The corrector change of
-  f03b80f, which lifts `clk_hist` from under its third of margin on seed 3
-  (81.7 MHz), has not been placed and routed.
+  clock-arrival estimate.** In the eighteenth attempt the committed seed 4
+  (140.6 MHz) and seed 2 (130.5 MHz) met every clock in nextpnr, packed
+  their bitstreams and met every set-up in the SDF check with the estimate
+  added; seeds 1 and 3 missed `clk_sample` in nextpnr by 0.29 and 0.06 ns
+  (`runs/pnr-full-eighteenth.md`). The committed seed was changed from 1 to
+  4 on that run's results. No seed has closed in every run, and
+  `clk_sample` spreads from 120.6 to 140.6 MHz over the four seeds, so the
+  margin depends on placement.
 * **Hold fails with the assumed clock-arrival estimate.** nextpnr-ecp5
   reports no hold violation, but its SDF gives the global clock network no
   delay. `scripts/sdf_timing.py` estimates each flop's clock arrival from
   the tiles the global wire travels, at the span-6 wire figure of the
   Trellis database (31 to 33 ps a tile), which gives up to 0.9 ns between
   neighbouring flops either side of a tap boundary. With it, hold fails on
-  every clock but `clk_cal` and `clk_ref` by up to 0.49 ns in the
-  seventeenth attempt. With equal arrival hold is met on every clock (worst
-  slack 0.359 ns), and the sweep of `make pnr` finds it met up to 15.4 to
-  16.2 ps per tile on the worst clock of each seed. Neither the Trellis
+  every clock but `clk_cal` and `clk_ref` by up to 0.43 ns in the
+  eighteenth attempt. With equal arrival hold is met on every clock (worst
+  slack 0.317 ns), and the sweep of `make pnr` finds it met up to 16.2 to
+  20.3 ps per tile on the worst clock of each seed. Neither the Trellis
   database nor any document we found gives the global network's delay, so
   hold cannot be signed off until a device figure replaces the assumption.
 * **`dac_writes_falling` fails.** The control chapter runs the DAC bus in
