@@ -82,7 +82,7 @@ including every earlier place-and-route attempt.
 | Top-level testbench, ci set | 25 passed, 0 failed, with the support self-test (20) and the four-state run under Icarus (9) | `make tb` in `.ci/run`, f29f0d8 |
 | Top-level testbench, full set | 26 of 27 cases passed with the support self-test (20) and the four-state run (9); `dac_writes_falling` failed (known issues) | `make tb TB_SET=full TB_COVERAGE=1`, 04f3009 |
 | Netlist smoke test | `default_table` on Yosys's `synth_ecp5` netlist with Yosys's ECP5 models: 512 frames bit for bit with the model, 18 ms simulated in 3,451 s | `runs/smoke-netlist.md`, `make smoke`, netlist of 8a277bd |
-| Full-length rate run | eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged, the reflection bin at 375 of 375 counts exactly; 524.3 Mb/s of bins a dwell, 912.7 Mb/s while sending, banks free 779.4 us before the next boundary | `runs/rate-full.md`, `make rate` at d4e6228 and 3dddf66 |
+| Full-length rate run | eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged, the reflection bin at 375 of 375 counts exactly; 524.3 Mb/s of bins a dwell, 912.7 Mb/s while sending, banks free 779.4 us before the next boundary | `runs/rate-full.md`, `make rate` at d4e6228, 3dddf66 and 65520f4 |
 | Line coverage, full set | 95.7 % of RTL lines, 2,678 of 2,798 (target 90 %), control units included | `make tb TB_SET=full TB_COVERAGE=1`, 04f3009 |
 | Planted faults | 10 of 10 caught, four of them in the control units | `tests/mutations.csv`, `make test` at c1e5deb |
 | CI time | 774 s (12.9 min) for `.ci/run` on a clean clone with an empty HOME, every stage passed, with place and route running on the same machine (763 s at c1e5deb) | `.ci/run` at f29f0d8 |

@@ -19,7 +19,11 @@ registers). `tests/top/rate.sh` had to take the board-part models that the
 top-level testbench now instantiates; without them `tb_rate` did not build.
 The run took 315 s of wall time for 11.65 ms of simulated time. A second
 rerun on the RTL of 3dddf66 (the timing changes of the thirteenth attempt)
-gave every figure of the table below to the nanosecond, in 281 s.
+gave every figure of the table below to the nanosecond, in 281 s. A third
+rerun on the RTL of 65520f4 (table_ready as an instance, the frame
+builder's header flag, the discard broadcast and the corrector's bin flags)
+again gave every figure of the table to the nanosecond: 640 frames compared
+with 0 differing, 866 frames and 859,732 bytes on the wire, in 273 s.
 
 | Item | First run (805fbcf) | Rerun (d4e6228) |
 |---|---|---|
