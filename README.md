@@ -85,7 +85,7 @@ including every earlier place-and-route attempt.
 | Full-length rate run | eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged, the reflection bin at 375 of 375 counts exactly; 524.3 Mb/s of bins a dwell, 912.7 Mb/s while sending, banks free 779.4 us before the next boundary | `runs/rate-full.md`, `make rate` at d4e6228, 3dddf66 and 65520f4 |
 | Line coverage, full set | 95.7 % of RTL lines, 2,678 of 2,798 (target 90 %), control units included | `make tb TB_SET=full TB_COVERAGE=1`, 04f3009 |
 | Planted faults | 10 of 10 caught, four of them in the control units | `tests/mutations.csv`, `make test` at c1e5deb |
-| CI time | 774 s (12.9 min) for `.ci/run` on a clean clone with an empty HOME, every stage passed, with place and route running on the same machine (763 s at c1e5deb) | `.ci/run` at f29f0d8 |
+| CI time | 615 s (10.3 min) for `.ci/run` on a clean clone with an empty HOME, every stage passed (774 s at f29f0d8 with place and route sharing the machine) | `.ci/run` at 5815b21 |
 | Out of context, per unit | every unit meets its target (a third over its clock) on every seed run: TDC channel 177.7 to 188.8 MHz, hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1, scheduler 207.1 (167 MHz target); histogram engine 143.4 to 148.3, corrector array 101.4 to 107.1 (84 MHz target); Ethernet unit 170.8 to 202.7 on every clock (167); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met | `runs/ooc-*.md`, 01a8055 |
 | Synthesis, whole design | 36,357 LUT4, 7,630 CCU2C, 1,263 LUT RAM, 53,802 FF, 154 DP16KD, 65 MULT18X18D | `make synth`, f03b80f |
 | Place and route, eighteenth attempt (`make pnr`) | all four seeds routed: `clk_sample` 120.6, **130.5**, 124.2 and **140.6** (committed seed 4) MHz against 125, `clk_hist` 92.4 to 98.6 MHz against 62.5; seeds 2 and 4 met every clock in nextpnr and their bitstreams were packed, and both met every set-up in the SDF check with the clock-arrival estimate (`clk_sample` 7.709 and 7.836 ns), the RGMII budgets, gate spread (0.832 ns, estimate), safety clear (at most 10.6 ns against 100) and every crossing; hold met with equal clock arrival (worst slack 0.317 ns) and failing with the estimate (worst -0.428 ns), met up to 16.2 to 20.3 ps per tile of the global network against the assumed 31.1 to 33.3, so `make pnr` judges every seed FAIL; earlier attempts are in `runs/` | `runs/pnr-full-eighteenth.md`, netlist of f03b80f |
