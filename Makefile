@@ -43,7 +43,7 @@ pinout:
 
 # MODEL
 pytest:
-	$(PYTHON) -m pytest -q model/tests tests/test_pinout.py tests/test_sdf_timing.py
+	$(PYTHON) -m pytest -q model/tests tests/test_pinout.py tests/test_sdf_timing.py tests/test_sdf_merge.py tests/test_hold_repair.py
 
 # UNIT TESTS
 UNITS ?= cdc sched ctrl tdc hist corrector eth
@@ -98,7 +98,8 @@ pack: $(BUILD)/synth/otdr_top.json
 # met every clock in the seventeenth and eighteenth runs.
 COMMITTED_SEED := 4
 PNR := $(BUILD)/pnr
-PNR_INPUTS := $(BUILD)/synth/otdr_top.json $(LPF) flow/floorplan.py flow/pnr.sh
+PNR_INPUTS := $(BUILD)/synth/otdr_top.json $(LPF) flow/floorplan.py flow/pnr.sh flow/hold_repair.sh \
+  flow/hold_repair.py scripts/sdf_timing.py scripts/sdf_merge.py
 
 .PRECIOUS: $(PNR)/seed%/inputs.sha $(PNR)/seed%/status $(PNR)/seed%/timing.sha
 

@@ -7,7 +7,8 @@ seed=${1:?usage: flow/pnr.sh SEED}
 json=${PNR_JSON:-build/synth/otdr_top.json}
 out=${PNR_OUT:-build/pnr}/seed$seed
 mkdir -p "$out"
-rm -f "$out"/heat_*.csv "$out"/{nextpnr.log,report.json,routed.json,otdr_top.sdf,otdr_top.config,otdr_top.bit,placed.svg,floorplan.txt,status}
+rm -rf "$out"/heat_*.csv "$out"/{nextpnr.log,report.json,routed.json,otdr_top.sdf,otdr_top.config,otdr_top.bit,placed.svg,floorplan.txt,status} \
+  "$out"/first "$out"/repair*
 
 # PLACE AND ROUTE
 # One thread per run, so four seeds fit side by side. The static placer,
@@ -41,6 +42,9 @@ if [ "$status" -ne 0 ]; then
   echo "pnr.sh: seed $seed failed, see $out/nextpnr.log" >&2
   exit "$status"
 fi
+
+# HOLD REPAIR
+PNR_OUT=${PNR_OUT:-build/pnr} PNR_ROUTER=$router PNR_TIMEOUT=$limit flow/hold_repair.sh "$seed"
 
 # BITSTREAM
 ecppack --compress "$out/otdr_top.config" "$out/otdr_top.bit"

@@ -661,6 +661,7 @@ def analyse(sdf, netlist, database, periods, options):
                 'skew': at[corner] - launched, 'corner': CORNER_NAMES[corner]}
 
     per_clock = {}
+    hold_walks = []
     endpoints = defaultdict(dict)
     crossings = []
     sampled = defaultdict(int)
@@ -702,6 +703,7 @@ def analyse(sdf, netlist, database, periods, options):
             if slack < 0:
                 clock_entry['hold_failures'].append(dict(path(entry, EARLY, corner, at, domain, target),
                                                          slack=slack, hold=hold))
+                hold_walks.append((clock_entry['hold_failures'][-1], node, tag, corner))
 
             # setup
             required = entry[LATE] + setup
@@ -730,7 +732,12 @@ def analyse(sdf, netlist, database, periods, options):
             block_rams.append({'ram': instance, 'clocks': [clock_name(domain) for domain in domains],
                                'designed': designed, 'status': 'designed' if designed else 'FAIL'})
 
-    reverse = None
+    reverse = graph.reverse() if hold_walks else None
+    room = SetupRoom(graph, arrival, capture, clock_at, periods)
+    for failure, node, tag, corner in hold_walks:
+        failure['lengthen'] = early_connections(graph, arrival, reverse, node, tag, corner)
+        for connection in failure['lengthen']:
+            connection['setup_slack'] = room.slack(connection, tag[0])
     clocks = []
     for domain, entry in sorted(per_clock.items(), key=lambda item: item[1]['clock']):
         period = periods.get(entry['clock'])
@@ -770,10 +777,117 @@ def analyse(sdf, netlist, database, periods, options):
         result['io'] = io_budgets(sdf, netlist, database, result['assumptions'])
         if not options.skip_safety_clear:
             result['safety_clear'] = clear_paths(sdf, graph, arrival, netlist, cells_db, result['assumptions'])
+    result['hold_repairs'] = hold_repairs(clocks)
     if options.hold_sweep:
         result['hold_sweep'] = hold_sweep(graph, netlist, database, capture, options.hold_sweep)
     result['assumptions'] = list(dict.fromkeys(result['assumptions']))
     return result
+
+
+# HOLD REPAIR LIST
+# A hold failure is mended by lengthening a routed connection on its earliest
+# path. Each failure lists the connections between cells on that path, last
+# first; flow/hold_repair.py takes the first it can route around, since a
+# flop's DI and a LUT RAM's write port come over fixed wires of the slice.
+def early_connections(graph, arrival, reverse, node, tag, corner, count=6):
+    side = EARLY + corner
+    found = []
+    for _ in range(100000):
+        here = arrival[node][tag][side]
+        step = None
+        for source, low, _ in reverse.get(node, ()):
+            entry = arrival.get(source, {}).get(tag)
+            if entry is not None and abs(entry[side] + low - here) < 1e-6:
+                step = source, low
+                break
+        if step is None:
+            return found
+        source, low = step
+        if graph.names[source][0] != graph.names[node][0] and low > 0:
+            found.append({'cell': graph.names[node][0], 'port': graph.names[node][1],
+                          'driver': '%s/%s' % graph.names[source], 'delay': low})
+            if len(found) == count:
+                return found
+        node = source
+    raise SdfError('no end to the earliest path into %s/%s' % graph.names[node])
+
+
+class SetupRoom:
+    # Set-up slack of the worst path through one connection, with the
+    # clock-arrival estimate, so that a hold repair knows how much delay the
+    # connection can take. required(node) is the latest time, per corner, at
+    # which a change at node still meets set-up at every flop of the domain
+    # that it reaches.
+    def __init__(self, graph, arrival, capture, clock_at, periods):
+        self.graph = graph
+        self.arrival = arrival
+        self.clock_at = clock_at
+        self.periods = periods
+        self.ends = defaultdict(list)
+        for (instance, data, clock), (_, setup, _) in capture.items():
+            node = graph.pins.get((instance, data))
+            if node is not None:
+                self.ends[node].append(((instance, clock), setup))
+        self.memo = {}
+
+    def required(self, start, domain):
+        period = self.periods.get(clock_name(domain))
+        if period is None:
+            raise SdfError('no period for clock %s' % clock_name(domain))
+        stack = [start]
+        while stack:
+            node = stack[-1]
+            key = (node, domain)
+            if key in self.memo:
+                stack.pop()
+                continue
+            pending = [target for target, _, _ in self.graph.edges.get(node, ())
+                       if (target, domain) not in self.memo]
+            if pending:
+                stack.extend(pending)
+                continue
+            stack.pop()
+            best = [float('inf')] * CORNERS
+            for pin, setup in self.ends.get(node, ()):
+                if self.graph.domain.get(pin) != domain:
+                    continue
+                at = self.clock_at(pin)
+                for corner in range(CORNERS):
+                    best[corner] = min(best[corner], period + at[corner] - setup)
+            for target, _, high in self.graph.edges.get(node, ()):
+                later = self.memo[(target, domain)]
+                for corner in range(CORNERS):
+                    best[corner] = min(best[corner], later[corner] - high)
+            self.memo[key] = best
+        return self.memo[(start, domain)]
+
+    def slack(self, connection, domain):
+        sink = self.graph.pins[(connection['cell'], connection['port'])]
+        driver = self.graph.pins[tuple(connection['driver'].rsplit('/', 1))]
+        required = self.required(sink, domain)
+        entry = self.arrival.get(driver, {})
+        worst = float('inf')
+        high = max(delay for target, _, delay in self.graph.edges[driver] if target == sink)
+        for tag, times in entry.items():
+            if tag[0] != domain:
+                continue
+            for corner in (FAST, SLOW):
+                worst = min(worst, required[corner] - times[LATE + corner] - high)
+        return worst if worst != float('inf') else None
+
+
+def hold_repairs(clocks):
+    repairs = []
+    unrepairable = []
+    for entry in clocks:
+        for failure in entry['hold_failures']:
+            path = failure.pop('lengthen')
+            if not path:
+                unrepairable.append(failure['to'])
+                continue
+            repairs.append({'capture': failure['to'], 'clock': entry['clock'], 'deficit': -failure['slack'],
+                            'connections': path})
+    return {'failures': sorted(repairs, key=lambda item: -item['deficit']), 'unrepairable': sorted(unrepairable)}
 
 
 # HOLD OVER THE PER-TILE FIGURE

@@ -462,3 +462,95 @@ def test_related_window_against_another_phase(tmp_path):
     result, _ = run_rgmii(tmp_path, change)
     assert result.returncode == 2
     assert 'clk_txc lags clk_sample by 2.000 ns at the PLL, not the 2.500 ns of the tdc_delay_line.sv crossing' in result.stderr
+
+
+# HOLD REPAIR LIST
+# repairs.sdf: level_TRELLIS_FF_Q/DI fails hold by 13 ps through a chain of
+# seven LUTs that holds a zero-delay connection and a connection inside
+# chain5_LUT4; chain6_LUT4 also feeds a 4 ns path to limit_TRELLIS_FF_Q, and
+# chain4_LUT4 a 6 ns path into clk_b. read_TRELLIS_FF_Q/DI is fed from
+# launch_TRELLIS_FF_Q/Q with no delay.
+def hold_repairs(tmp_path, case, netlist='netlist.json'):
+    output = tmp_path / 'timing.json'
+    result = run(case, '--skip-io', '--json', str(output), netlist=netlist)
+    data = json.loads(output.read_text())
+    slacks = {failure['to']: failure['slack'] for clock in data['clocks'] for failure in clock['hold_failures']}
+    return result, data['hold_repairs'], slacks
+
+
+def connections(failure):
+    return [(item['cell'], item['port'], item['driver'], item['delay']) for item in failure['connections']]
+
+
+def test_hold_repair_connections_last_first(tmp_path):
+    result, repairs, slacks = hold_repairs(tmp_path, 'repairs.sdf')
+    assert result.returncode == 1
+    failure = {entry['capture']: entry for entry in repairs['failures']}['level_TRELLIS_FF_Q/DI']
+    assert failure['clock'] == 'clk_a'
+    assert failure['deficit'] == pytest.approx(13.0)
+    assert failure['deficit'] == pytest.approx(-slacks['level_TRELLIS_FF_Q/DI'])
+    assert connections(failure) == [
+        ('level_TRELLIS_FF_Q', 'DI', 'chain7_LUT4/F', 17.0),
+        ('chain7_LUT4', 'A', 'chain6_LUT4/F', 16.0),
+        ('chain6_LUT4', 'A', 'chain5_LUT4/F', 15.0),
+        ('chain4_LUT4', 'A', 'chain3_LUT4/F', 13.0),
+        ('chain3_LUT4', 'A', 'chain2_LUT4/F', 12.0),
+        ('chain2_LUT4', 'A', 'chain1_LUT4/F', 11.0),
+    ]
+    assert repairs['unrepairable'] == ['read_TRELLIS_FF_Q/DI']
+
+
+def test_hold_repair_set_up_slack_of_each_connection(tmp_path):
+    # Through the last connection the worst path starts at bank_TRELLIS_FF_Q;
+    # from chain6_LUT4 back it is the path to limit_TRELLIS_FF_Q (50 ps
+    # set-up), and the clk_b path does not count.
+    _, repairs, _ = hold_repairs(tmp_path, 'repairs.sdf')
+    failure = {entry['capture']: entry for entry in repairs['failures']}['level_TRELLIS_FF_Q/DI']
+    slacks = [item['setup_slack'] for item in failure['connections']]
+    assert all(isinstance(slack, (int, float)) for slack in slacks)
+    assert slacks == pytest.approx([8000 - 1225 - 37, 8000 - 37 - 30 - 456 - 36] + [8000 - 50 - 4456] * 4)
+
+
+def test_hold_repair_failures_worst_first(tmp_path):
+    _, repairs, slacks = hold_repairs(tmp_path, 'repairs.sdf')
+    listed = [(entry['capture'], entry['clock'], entry['deficit']) for entry in repairs['failures']]
+    assert listed == [('u_sync.second_TRELLIS_FF_Q/M', 'clk_b', pytest.approx(186.0)),
+                      ('plain_TRELLIS_FF_Q/DI', 'clk_a', pytest.approx(132.0)),
+                      ('level_TRELLIS_FF_Q/DI', 'clk_a', pytest.approx(13.0))]
+    assert all(entry['deficit'] == pytest.approx(-slacks[entry['capture']]) for entry in repairs['failures'])
+    plain = repairs['failures'][1]
+    assert connections(plain) == [('plain_TRELLIS_FF_Q', 'DI', 'count_LUT4/F', 30.0),
+                                  ('count_LUT4', 'A', 'u_window[1].window.count_TRELLIS_FF_Q/Q', 20.0)]
+    assert [item['setup_slack'] for item in plain['connections']] == pytest.approx([7800.0, 7800.0])
+
+
+def test_hold_repair_of_the_equal_arrival_failure(tmp_path):
+    result, repairs, slacks = hold_repairs(tmp_path, 'hold.sdf')
+    assert result.returncode == 1
+    assert len(repairs['failures']) == 1
+    failure = repairs['failures'][0]
+    assert (failure['capture'], failure['clock']) == ('level_TRELLIS_FF_Q/DI', 'clk_a')
+    assert failure['deficit'] == pytest.approx(19.0) == -slacks['level_TRELLIS_FF_Q/DI']
+    assert connections(failure) == [('level_TRELLIS_FF_Q', 'DI', 'next_LUT4/F', 10.0),
+                                    ('next_LUT4', 'A', 'launch_TRELLIS_FF_Q/Q', 10.0)]
+    assert [item['setup_slack'] for item in failure['connections']] == pytest.approx([7680.0, 7680.0])
+    assert repairs['unrepairable'] == []
+
+
+def test_hold_repair_taken_with_the_estimate(tmp_path):
+    # skew.sdf meets hold at equal arrival and fails it with the estimate
+    result, repairs, slacks = hold_repairs(tmp_path, 'skew.sdf', netlist='netlist_skew.json')
+    assert result.returncode == 1
+    assert [entry['capture'] for entry in repairs['failures']] == ['level_TRELLIS_FF_Q/DI']
+    failure = repairs['failures'][0]
+    assert failure['deficit'] == pytest.approx(-slacks['level_TRELLIS_FF_Q/DI'])
+    assert failure['deficit'] == pytest.approx(69 * per_tile_high() - 750.0)
+    assert connections(failure) == [('level_TRELLIS_FF_Q', 'DI', 'next_LUT4/F', 200.0),
+                                    ('next_LUT4', 'A', 'launch_TRELLIS_FF_Q/Q', 300.0)]
+    assert all(isinstance(item['setup_slack'], (int, float)) for item in failure['connections'])
+
+
+def test_hold_repair_list_empty_when_hold_is_met(tmp_path):
+    result, repairs, _ = hold_repairs(tmp_path, 'pass.sdf')
+    assert result.returncode == 0, result.stderr
+    assert repairs == {'failures': [], 'unrepairable': []}

@@ -1,0 +1,345 @@
+# Hold repair: the --pre-route script of the second nextpnr-ecp5 pass.
+#
+# The first pass routes the design; scripts/sdf_timing.py then takes hold
+# with the clock-arrival estimate of the global network (Timing chapter, Hold)
+# and lists every failure with the routed connections on its earliest path,
+# last first. This pass loads the routed netlist of the first, keeps every
+# cell and every route, and lengthens one connection per failure: the exclusive
+# branch from where the net splits to the sink is ripped up and routed again
+# through free wires, by the route of least delay whose minimum delay is at
+# least the old one plus the deficit and a margin. A connection that cannot be
+# routed around (a flop's DI, a LUT RAM's write port) passes the repair to the
+# next one up the path. Nothing else of the routing changes, and the timing
+# checks are taken again on the routed delays of this pass.
+#
+# Inputs by environment: HOLD_REPAIRS, the timing JSON of the first pass;
+# HOLD_REPORT, the nextpnr report of the first pass, for the clock
+# constraints; HOLD_REPAIR_OUT, where the list of repairs is written.
+#
+# The global nets are ripped up and routed again by nextpnr's global router,
+# since it will not start on a routed global; the tree of every global is
+# fixed by the device (taps, spines and the centre), so only the channel
+# numbers may change.
+
+import heapq
+import json
+import os
+import re
+
+MARGIN_PS = 60.0          # hold slack left over the estimate after a repair
+SETUP_MARGIN_PS = 150.0   # set-up slack that a repair must leave
+WINDOWS_PS = (300.0, 800.0, 2000.0)   # detour searched beyond the needed delay, widened in turn
+NODE_LIMIT = 80000        # wires visited per search
+RIP_USERS = 32            # a net in the way is ripped up for the router only up to this fan-out
+REACH = 6                 # tiles searched around the sink and the branch point
+TILE = re.compile(r'^X(\d+)/Y(\d+)/')
+AVOID = re.compile(r'/(G_|[LR]?HPBX|VPTX|HPRX|HPF|PCLK|JCLK|CLK\d|DCC|ECLK)')
+
+
+def shortest(starts, limit, neighbours, usable, stop=()):
+    # Dijkstra over wires by minimum delay, from every start wire at its own
+    # delay, up to limit. neighbours(wire) yields (pip, next_wire, delay); the
+    # result holds for each wire reached its delay and the pip it was reached
+    # by (None at a start). Wires in stop are reached but not left.
+    tree = {wire: (delay, None) for wire, delay in starts.items()}
+    queue = [(delay, wire) for wire, delay in starts.items()]
+    heapq.heapify(queue)
+    done = set()
+    while queue and len(done) < NODE_LIMIT:
+        distance, wire = heapq.heappop(queue)
+        if wire in done:
+            continue
+        done.add(wire)
+        if wire in stop and tree[wire][1] is not None:
+            continue
+        for pip, after, delay in neighbours(wire):
+            total = distance + delay
+            if total > limit or after in starts or not usable(after, pip):
+                continue
+            known = tree.get(after)
+            if known is None or total < known[0]:
+                tree[after] = (total, pip)
+                heapq.heappush(queue, (total, after))
+    return {wire: tree[wire] for wire in done}
+
+
+def detour(tree, sink, need, room, graph, window=WINDOWS_PS[-1]):
+    # tree maps each wire still routed on the net to its delay from the
+    # driver. The result is the route of least minimum delay from a wire of
+    # the tree to the sink whose minimum delay from the driver is at least
+    # need and whose maximum delay grows by no more than room, as (minimum
+    # delay, pips from the tree to the sink), or None if there is none within
+    # window of need. graph gives downhill
+    # and uphill (pip, wire, minimum delay) steps, usable(wire, pip),
+    # source_of(pip), target_of(pip) and slow(pip), the maximum delay.
+    limit = need + window
+    forward = shortest(tree, limit, graph.downhill, graph.usable)
+    backward = shortest({sink: 0.0}, limit, graph.uphill,
+                        lambda wire, pip: wire in tree or graph.usable(wire, pip), stop=tree)
+    candidates = sorted((forward[wire][0] + backward[wire][0], wire) for wire in forward
+                        if wire in backward and forward[wire][0] + backward[wire][0] >= need)
+    for total, via in candidates:
+        if total > limit:
+            break
+        head, wire = [], via
+        while forward[wire][1] is not None:
+            pip = forward[wire][1]
+            head.append(pip)
+            wire = graph.source_of(pip)
+        head.reverse()
+        tail, wire = [], via
+        while wire != sink:
+            pip = backward[wire][1]
+            tail.append(pip)
+            wire = graph.target_of(pip)
+        pips = head + tail
+        added = [graph.target_of(pip) for pip in pips]
+        if len(added) != len(set(added)) or any(wire in tree for wire in added):
+            continue
+        if graph.slow_from(graph.source_of(pips[0])) + sum(graph.slow(pip) for pip in pips) > room:
+            continue
+        return total, pips
+    return None
+
+
+def repair_plan(failures):
+    # Worst first, so that a connection shared by several failures is
+    # lengthened for the largest deficit and covers the others.
+    return sorted(failures, key=lambda item: -item['deficit'])
+
+
+class Router:
+    # The routing graph of the loaded design, as detour() reads it, and the
+    # repair of one connection. In the first attempt only free wires are
+    # taken; in the second a wire of another net may be taken too, and that
+    # net is ripped up and left to nextpnr's router, if it is small, on no
+    # global, and not touched by an earlier repair of this pass.
+    def __init__(self, ctx, strength, restore):
+        self.ctx = ctx
+        self.strength = strength
+        self.restore = restore
+        self.current = None
+        self.fast = {}
+        self.slow_delay = {}
+        self.rip = False
+        self.touched = set()
+        self.ripped = set()
+        self.source_of = ctx.getPipSrcWire
+        self.target_of = ctx.getPipDstWire
+        self.slow_to = {}
+        self.box = None
+        self.tiles = {}
+        self.down_steps = {}
+        self.up_steps = {}
+
+    def tile(self, wire):
+        value = self.tiles.get(wire)
+        if value is None:
+            match = TILE.match(wire)
+            value = self.tiles[wire] = (int(match.group(1)), int(match.group(2))) if match else (-1000, -1000)
+        return value
+
+    def delay(self, pip):
+        value = self.fast.get(pip)
+        if value is None:
+            value = self.fast[pip] = float(self.ctx.getPipDelay(pip).minDelay())
+        return value
+
+    def slow(self, pip):
+        value = self.slow_delay.get(pip)
+        if value is None:
+            value = self.slow_delay[pip] = float(self.ctx.getPipDelay(pip).maxDelay())
+        return value
+
+    def slow_from(self, wire):
+        return self.slow_to[wire]
+
+    def downhill(self, wire):
+        steps = self.down_steps.get(wire)
+        if steps is None:
+            steps = self.down_steps[wire] = [(pip, self.ctx.getPipDstWire(pip), self.delay(pip))
+                                             for pip in list(self.ctx.getPipsDownhill(wire))]
+        return steps
+
+    def uphill(self, wire):
+        steps = self.up_steps.get(wire)
+        if steps is None:
+            steps = self.up_steps[wire] = [(pip, self.ctx.getPipSrcWire(pip), self.delay(pip))
+                                           for pip in list(self.ctx.getPipsUphill(wire))]
+        return steps
+
+    def rippable(self, net):
+        if net is None:
+            return True
+        if not self.rip or net.name in self.touched or net.name == self.current or len(net.users) > RIP_USERS:
+            return False
+        return net.driver.cell is None or net.driver.cell.type != 'DCCA'
+
+    def usable(self, wire, pip):
+        column, row = self.tile(wire)
+        low_column, low_row, high_column, high_row = self.box
+        if not (low_column <= column <= high_column and low_row <= row <= high_row) or AVOID.search(wire):
+            return False
+        if not self.ctx.checkWireAvail(wire) and not self.rippable(self.ctx.getBoundWireNet(wire)):
+            return False
+        if not self.ctx.checkPipAvail(pip):
+            return self.rippable(self.ctx.getBoundPipNet(pip)) and \
+                self.rippable(self.ctx.getConflictingPipNet(pip))
+        return True
+
+    def routes(self, net):
+        table = {}
+        for wire, entry in net.wires:
+            table[wire] = entry.pip
+        return table
+
+    def sink_wire(self, net, cell, port):
+        table = self.routes(net)
+        wire = self.ctx.getBelPinWire(cell.bel, port)
+        if wire in table:
+            return wire, table
+        # The router may have permuted the inputs of a LUT: take the leaf of
+        # the net that ends on a pin of the cell's BEL, if there is one.
+        parents = set(self.ctx.getPipSrcWire(pip) for pip in table.values() if pip)
+        found = []
+        for leaf in table:
+            if leaf in parents:
+                continue
+            for bel_pin in self.ctx.getWireBelPins(leaf):
+                if bel_pin.bel == cell.bel:
+                    found.append(leaf)
+        return (found[0] if len(found) == 1 else None), table
+
+    def lengthen(self, cell_name, port, extra, setup_slack):
+        cell = self.ctx.cells[cell_name]
+        net = cell.ports[port].net
+        if net is None:
+            return {'status': 'no net'}
+        sink, table = self.sink_wire(net, cell, port)
+        if sink is None:
+            return {'status': 'sink wire not in the net'}
+        children = {}
+        for wire, pip in table.items():
+            if pip:
+                parent = self.ctx.getPipSrcWire(pip)
+                children[parent] = children.get(parent, 0) + 1
+        branch = []
+        wire = sink
+        while table.get(wire) and (wire == sink or children.get(wire, 0) == 1):
+            branch.append(table[wire])
+            wire = self.ctx.getPipSrcWire(table[wire])
+        if not branch:
+            return {'status': 'no branch of its own'}
+        ends = [self.tile(sink), self.tile(wire)]
+        self.box = (min(end[0] for end in ends) - REACH, min(end[1] for end in ends) - REACH,
+                    max(end[0] for end in ends) + REACH, max(end[1] for end in ends) + REACH)
+        fast_to, self.slow_to = {}, {}
+
+        def from_driver(wire):
+            trail = []
+            while wire not in fast_to:
+                pip = table.get(wire)
+                if not pip:
+                    fast_to[wire] = self.slow_to[wire] = 0.0
+                    break
+                trail.append((wire, pip))
+                wire = self.ctx.getPipSrcWire(pip)
+            for step, pip in reversed(trail):
+                before = self.ctx.getPipSrcWire(pip)
+                fast_to[step] = fast_to[before] + self.delay(pip)
+                self.slow_to[step] = self.slow_to[before] + self.slow(pip)
+            return fast_to[trail[0][0]] if trail else fast_to[wire]
+
+        old = from_driver(sink)
+        old_slow = self.slow_to[sink]
+        room = old_slow + (setup_slack if setup_slack is not None else 0.0) - SETUP_MARGIN_PS
+        for pip in branch:
+            self.ctx.unbindWire(self.ctx.getPipDstWire(pip))
+        tree = {wire: from_driver(wire) for wire in self.routes(net)}
+        found = None
+        self.current = net.name
+        for rip in (False, True):
+            for window in WINDOWS_PS:
+                self.rip = rip
+                found = detour(tree, sink, old + extra, room, self, window)
+                if found is not None:
+                    break
+            if found is not None:
+                break
+        self.rip = False
+        if found is None:
+            for pip in reversed(branch):
+                self.ctx.bindPip(pip, net, self.restore)
+            return {'status': 'no route', 'old': old}
+        total, pips = found
+        ripped = set()
+        for pip in pips:
+            for other in (self.ctx.getBoundWireNet(self.ctx.getPipDstWire(pip)), self.ctx.getBoundPipNet(pip),
+                          self.ctx.getConflictingPipNet(pip)):
+                if other is not None and other.name != net.name:
+                    ripped.add(other.name)
+        for name in sorted(ripped):
+            self.ctx.ripupNet(name)
+        self.ripped.update(ripped)
+        for pip in pips:
+            self.ctx.bindPip(pip, net, self.strength)
+        self.touched.add(net.name)
+        new_slow = self.slow_to[self.ctx.getPipSrcWire(pips[0])] + sum(self.slow(pip) for pip in pips)
+        return {'status': 'lengthened', 'old': old, 'new': total, 'old_max': old_slow, 'new_max': new_slow,
+                'pips': len(pips), 'old_pips': len(branch), 'ripped': sorted(ripped)}
+
+
+def run(ctx, strength, restore):
+    with open(os.environ['HOLD_REPAIRS']) as handle:
+        timing = json.load(handle)
+    with open(os.environ['HOLD_REPORT']) as handle:
+        report = json.load(handle)
+    listed = timing.get('hold_repairs')
+    if listed is None:
+        raise RuntimeError('%s has no hold_repairs section' % os.environ['HOLD_REPAIRS'])
+
+    globals_ = []
+    for name, net in ctx.nets:
+        if net.driver.cell is not None and net.driver.cell.type == 'DCCA':
+            globals_.append(name)
+    for name in globals_:
+        ctx.ripupNet(name)
+    for name, entry in sorted(report['fmax'].items()):
+        ctx.addClock(name, float(entry['constraint']))
+
+    router = Router(ctx, strength, restore)
+    added = {}
+    done = []
+    for failure in repair_plan(listed['failures']):
+        record = {'capture': failure['capture'], 'deficit': failure['deficit'], 'tried': []}
+        for connection in failure['connections']:
+            key = (connection['cell'], connection['port'])
+            needed = failure['deficit'] + MARGIN_PS - added.get(key, 0.0)
+            if needed <= 0:
+                record.update(status='covered', at='%s/%s' % key)
+                break
+            result = router.lengthen(connection['cell'], connection['port'], needed, connection.get('setup_slack'))
+            record['tried'].append(dict(result, at='%s/%s' % key, needed=needed))
+            if result['status'] == 'lengthened':
+                added[key] = added.get(key, 0.0) + result['new'] - result['old']
+                record.update(status='lengthened', at='%s/%s' % key)
+                break
+        else:
+            record['status'] = 'not repaired'
+        done.append(record)
+        print('hold_repair: %-12s %7.1f ps  %s' % (record['status'], failure['deficit'], failure['capture']))
+    summary = {'repairs': done, 'unrepairable': listed.get('unrepairable', []), 'margin_ps': MARGIN_PS,
+               'globals_rerouted': globals_, 'ripped_for_the_router': sorted(router.ripped)}
+    with open(os.environ['HOLD_REPAIR_OUT'], 'w') as handle:
+        json.dump(summary, handle, indent=1)
+    counts = {}
+    for record in done:
+        counts[record['status']] = counts.get(record['status'], 0) + 1
+    print('hold_repair: %s' % ', '.join('%d %s' % (count, status) for status, count in sorted(counts.items())))
+
+
+if 'ctx' in globals():
+    # A repaired route is locked, because the router would otherwise rip it
+    # up for a net ripped out of its way and route it short again.
+    from nextpnrpy_ecp5 import STRENGTH_LOCKED, STRENGTH_WEAK
+    run(ctx, STRENGTH_LOCKED, STRENGTH_WEAK)  # noqa: F821 (ctx is given by nextpnr)
