@@ -123,6 +123,7 @@ class Router:
         self.slow_delay = {}
         self.rip = False
         self.touched = set()
+        self.locked = set()
         self.ripped = set()
         self.source_of = ctx.getPipSrcWire
         self.target_of = ctx.getPipDstWire
@@ -171,7 +172,8 @@ class Router:
     def rippable(self, net):
         if net is None:
             return True
-        if not self.rip or net.name in self.touched or net.name == self.current or len(net.users) > RIP_USERS:
+        if not self.rip or net.name in self.touched or net.name in self.locked or net.name == self.current or \
+                len(net.users) > RIP_USERS:
             return False
         return net.driver.cell is None or net.driver.cell.type != 'DCCA'
 
@@ -308,6 +310,11 @@ def run(ctx, strength, restore):
         ctx.addClock(name, float(entry['constraint']))
 
     router = Router(ctx, strength, restore)
+    for name, net in ctx.nets:
+        for wire, entry in net.wires:
+            if int(entry.strength) > int(restore):
+                router.locked.add(name)
+                break
     added = {}
     done = []
     for failure in repair_plan(listed['failures']):

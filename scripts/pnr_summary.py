@@ -38,6 +38,10 @@ def seed_result(folder, seed):
     with open(status_path) as handle:
         steps = dict(line.split() for line in handle if line.strip())
     result['nextpnr'] = int(steps.get('nextpnr', -1))
+    if result['nextpnr'] == 0 and steps.get('repair') != '0':
+        result['problems'].append('hold repair %s' % ('did not finish' if 'repair' not in steps
+                                                       else 'exited with %s' % steps['repair']))
+    result['repair'] = repair_passes(folder)
     result['packed'] = steps.get('ecppack') == '0' and os.path.isfile(os.path.join(folder, 'otdr_top.bit'))
 
     clocks = OrderedDict()
@@ -85,6 +89,22 @@ def seed_result(folder, seed):
     if timing is None:
         result['problems'].append('no timing.json (make timing not run or failed to run)')
     return result
+
+
+def repair_passes(folder):
+    # Failures before each repair pass and what the pass did with them.
+    passes = []
+    for label in [str(number) for number in range(1, 10)] + ['final']:
+        check = read_json(os.path.join(folder, 'repair-check%s.json' % label))
+        if check is None:
+            continue
+        entry = {'pass': label, 'failures': len(check['hold_repairs']['failures']), 'outcome': {}}
+        done = read_json(os.path.join(folder, 'repair%s.json' % label))
+        if done is not None:
+            entry['outcome'] = dict(Counter(record['status'] for record in done['repairs']))
+            entry['ripped'] = len(done.get('ripped_for_the_router', []))
+        passes.append(entry)
+    return passes
 
 
 def seed_passes(result):
@@ -204,6 +224,15 @@ def markdown(results, committed, units, title):
                                  if 'per_tile' in timing else 'in the assumptions',
                                  min((name for name in limits if limits[name] is not None),
                                      key=lambda name: limits[name], default='no clock')))
+            for entry in result.get('repair', []):
+                if entry['outcome']:
+                    lines.append('Hold repair pass %s: %d failures with the estimate, %s; %d nets ripped up for '
+                                 'the router.' % (entry['pass'], entry['failures'],
+                                                  ', '.join('%d %s' % (count, status) for status, count
+                                                            in sorted(entry['outcome'].items())),
+                                                  entry.get('ripped', 0)))
+                else:
+                    lines.append('After the hold repair: %d failures with the estimate.' % entry['failures'])
             if 'io' in timing:
                 lines.append('Gate and trigger spread at the pads: %.3f ns (estimate with assumed clock-tree '
                              'figures).' % (timing['io']['gate_skew'] / 1000.0))

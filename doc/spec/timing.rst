@@ -23,7 +23,10 @@ synthesis                   ``make synth``, ``build/synth/otdr_top.json``
 one seed                    ``flow/pnr.sh SEED``, everything under
                             ``build/pnr/seedSEED/``: log, report, routed JSON,
                             SDF, Trellis text configuration, placement SVG,
-                            bitstream
+                            bitstream, after the hold repair passes
+                            (``flow/hold_repair.sh SEED``, below); the first
+                            pass's log, report, routed JSON and SDF are kept in
+                            ``first/``
 four seeds                  ``make pnr``, then the timing checks and the summary
 timing checks               ``make timing``, ``timing.json`` and ``timing.md``
                             per seed, with the 50 worst setup endpoints of
@@ -33,7 +36,8 @@ release                     ``make release`` from a clean checkout, copies the
 =========================== ====================================================
 
 A stage is redone when the content of its inputs changes. A seed depends on
-the netlist, the LPF, the pre-place script and ``flow/pnr.sh``, and its
+the netlist, the LPF, the pre-place script, ``flow/pnr.sh`` and the hold
+repair (its script, its nextpnr script, the checker and ``sdf_merge.py``), and its
 timing checks on the seed's SDF, routed JSON, report and the checker. A seed
 that misses timing keeps its log and status so that the summary can report
 it. nextpnr is never given ``--timing-allow-fail`` or
@@ -263,6 +267,48 @@ the first instance array (``u_window[1].window``,
 
 The speed-8 database gives a slice data input a setup of zero and a hold of
 213 to 232 ps. We use the figures as given.
+
+Hold repair
+~~~~~~~~~~~
+
+nextpnr sees no clock skew, since it gives the global network no delay, and
+it has no hold repair of its own. With the estimate, the tiles from the
+centre jump by 17 to 25 between the last column of one tap and the first of
+the next (columns 21 and 22, 43 and 44, 86 and 87, 104 and 105), so a flop
+that feeds a neighbour across such a boundary, away from the centre, sees
+its capture clock 0.5 to 0.8 ns late. Every hold failure of the eighteenth
+run was of this kind, 167 to 208 per seed. ``flow/hold_repair.sh`` mends
+them after routing, in up to three passes (``PNR_HOLD_PASSES``):
+
+1. ``sdf_timing.py`` takes hold with the estimate. For each failure it
+   lists the connections between cells on the earliest path, last first,
+   each with the setup slack of the worst path through it.
+2. A further nextpnr pass loads the routed netlist with ``--no-place`` and
+   runs ``flow/hold_repair.py`` before its router. For each failure, worst
+   first, the script rips up the connection's own branch, from where the net
+   splits to the sink, and routes it again by the least route whose minimum
+   delay exceeds the old one by the deficit plus 60 ps and whose maximum
+   delay leaves 150 ps of setup slack. It searches free wires within six
+   tiles of the sink and the branch point, first 300, then 800, then
+   2000 ps beyond the delay needed, and only then also wires of another net
+   of at most 32 sinks, which it rips up for the router. A connection it
+   cannot route around (a flop's DI, a LUT RAM's write port) passes the
+   failure to the next connection up the path. Repaired routes are locked.
+3. The global nets are ripped up and routed again by nextpnr, whose global
+   router will not start on a routed global. Their trees are fixed by the
+   device, so only the channel numbers change. The clock constraints of the
+   first pass are set again, since a loaded netlist has lost them.
+4. nextpnr derives some cell delays differently for a loaded netlist (the
+   second half of a carry cell, the LUT RAM halves and five I/O registers),
+   so ``scripts/sdf_merge.py`` writes the seed's SDF from the cell delays of
+   the first pass and every net delay of the repair pass. It stops unless the
+   two files hold the same cells and the same connections.
+
+The repair pass's nextpnr figures are appended to the seed's log, so the
+summary judges the routing that is packed, and the timing checks run on the
+merged SDF. The search joins a shortest route to some wire with the shortest
+route from it to the sink, so it can miss a longer route that exists; a
+failure that it cannot repair stays in the timing checks.
 
 The first sampling rank of every delay line (``tap_rank`` in
 ``tdc_delay_line``) samples asynchronous edges by design. The switch select
