@@ -1,26 +1,3 @@
-# Hold repair: the --pre-route script of the second nextpnr-ecp5 pass.
-#
-# The first pass routes the design; scripts/sdf_timing.py then takes hold
-# with the clock-arrival estimate of the global network (Timing chapter, Hold)
-# and lists every failure with the routed connections on its earliest path,
-# last first. This pass loads the routed netlist of the first, keeps every
-# cell and every route, and lengthens one connection per failure: the exclusive
-# branch from where the net splits to the sink is ripped up and routed again
-# through free wires, by the route of least delay whose minimum delay is at
-# least the old one plus the deficit and a margin. A connection that cannot be
-# routed around (a flop's DI, a LUT RAM's write port) passes the repair to the
-# next one up the path. Nothing else of the routing changes, and the timing
-# checks are taken again on the routed delays of this pass.
-#
-# Inputs by environment: HOLD_REPAIRS, the timing JSON of the first pass;
-# HOLD_REPORT, the nextpnr report of the first pass, for the clock
-# constraints; HOLD_REPAIR_OUT, where the list of repairs is written.
-#
-# The global nets are ripped up and routed again by nextpnr's global router,
-# since it will not start on a routed global; the tree of every global is
-# fixed by the device (taps, spines and the centre), so only the channel
-# numbers may change.
-
 import heapq
 import json
 import os
@@ -291,6 +268,13 @@ class Router:
                 'pips': len(pips), 'old_pips': len(branch), 'ripped': sorted(ripped)}
 
 
+# REPAIR PASS
+# Runs before the router of a pass that loads the routed netlist. The
+# failures come from the timing JSON in HOLD_REPAIRS, the clock constraints
+# from the first pass's report in HOLD_REPORT, and the list of repairs goes
+# to HOLD_REPAIR_OUT. The global nets are ripped up because nextpnr's global
+# router will not start on a routed global; their trees are fixed by the
+# device, so only the channel numbers can change.
 def run(ctx, strength, restore):
     with open(os.environ['HOLD_REPAIRS']) as handle:
         timing = json.load(handle)

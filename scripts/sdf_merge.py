@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Write the SDF of a hold-repair pass: the cell delays of the first pass with
-the routed delays of the repair pass.
-
-A repair pass loads the routed netlist of the first pass into nextpnr-ecp5
-again. Its routing is kept, but nextpnr derives some cell delays differently
-for a loaded netlist (the second half of a carry cell, LUT RAM halves and a
-few I/O registers), so the cell sections are taken from the first pass, which
-placed and routed the design, and every INTERCONNECT line from the repair
-pass. Both files must hold the same cells and the same connections.
-"""
 import argparse
 import sys
 
@@ -30,6 +20,10 @@ def instances(path):
     return found
 
 
+# A repair pass loads the routed netlist again, and nextpnr derives some cell
+# delays differently for a loaded netlist (the second half of a carry cell,
+# the LUT RAM halves, a few I/O registers). The cell sections therefore come
+# from the first pass and every INTERCONNECT line from the repair pass.
 def merge(cells_path, routes_path, out_path):
     routes = {}
     with open(routes_path) as handle:
@@ -66,7 +60,8 @@ def merge(cells_path, routes_path, out_path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split('\n')[0])
+    parser = argparse.ArgumentParser(description='SDF of a hold-repair pass: the cell delays of the first pass '
+                                                 'with the net delays of the repair pass.')
     parser.add_argument('--cells', required=True, help='SDF of the first pass')
     parser.add_argument('--routes', required=True, help='SDF of the repair pass')
     parser.add_argument('--out', required=True)
