@@ -8,6 +8,7 @@ SETUP_MARGIN_PS = 150.0   # set-up slack that a repair must leave
 WINDOWS_PS = (300.0, 800.0, 2000.0)   # detour searched beyond the needed delay, widened in turn
 NODE_LIMIT = 80000        # wires visited per search
 RIP_USERS = 32            # a net in the way is ripped up for the router only up to this fan-out
+RIP_NETS = 8              # nets ripped up per pass at most
 REACH = 6                 # tiles searched around the sink and the branch point
 TILE = re.compile(r'^X(\d+)/Y(\d+)/')
 AVOID = re.compile(r'/(G_|[LR]?HPBX|VPTX|HPRX|HPF|PCLK|JCLK|CLK\d|DCC|ECLK)')
@@ -99,6 +100,7 @@ class Router:
         self.fast = {}
         self.slow_delay = {}
         self.rip = False
+        self.may_rip = False
         self.touched = set()
         self.locked = set()
         self.ripped = set()
@@ -149,8 +151,8 @@ class Router:
     def rippable(self, net):
         if net is None:
             return True
-        if not self.rip or net.name in self.touched or net.name in self.locked or net.name == self.current or \
-                len(net.users) > RIP_USERS:
+        if not self.rip or len(self.ripped) >= RIP_NETS or net.name in self.touched or net.name in self.locked or \
+                net.name == self.current or len(net.users) > RIP_USERS:
             return False
         return net.driver.cell is None or net.driver.cell.type != 'DCCA'
 
@@ -237,7 +239,7 @@ class Router:
         tree = {wire: from_driver(wire) for wire in self.routes(net)}
         found = None
         self.current = net.name
-        for rip in (False, True):
+        for rip in (False, True) if self.may_rip else (False,):
             for window in WINDOWS_PS:
                 self.rip = rip
                 found = detour(tree, sink, old + extra, room, self, window)
@@ -294,11 +296,20 @@ def run(ctx, strength, restore):
         ctx.addClock(name, float(entry['constraint']))
 
     router = Router(ctx, strength, restore)
+    router.may_rip = os.environ.get('HOLD_RIP') == '1'
     for name, net in ctx.nets:
         for wire, entry in net.wires:
             if int(entry.strength) > int(restore):
                 router.locked.add(name)
                 break
+
+    # Nets on cells placed by the floorplan (the delay lines) are never
+    # ripped up: the router can find no other way for them through the strip.
+    for name, cell in ctx.cells:
+        if int(cell.belStrength) > int(restore) + 1:
+            for port, info in cell.ports:
+                if info.net is not None:
+                    router.locked.add(info.net.name)
     added = {}
     done = []
     for failure in repair_plan(listed['failures']):

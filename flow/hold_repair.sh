@@ -22,7 +22,7 @@ fi
 # pass are appended to the log, so that the summary judges the routing that
 # is packed.
 python=${PYTHON:-python3}
-passes=${PNR_HOLD_PASSES:-3}
+passes=${PNR_HOLD_PASSES:-4}
 mkdir -p "$out/first"
 cp "$out/otdr_top.sdf" "$out/report.json" "$out/nextpnr.log" "$out/routed.json" "$out/first/"
 for pass in $(seq 1 "$passes") final; do
@@ -41,25 +41,41 @@ for pass in $(seq 1 "$passes") final; do
   if [ "$count" -eq 0 ] || [ "$pass" = final ]; then
     break
   fi
-  status=0
-  HOLD_REPAIRS="$out/repair-check$pass.json" HOLD_REPORT="$out/first/report.json" \
-  HOLD_REPAIR_OUT="$out/repair$pass.json" \
-  timeout "$limit" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
-    --json "$out/routed.json" --lpf constraints/otdr.lpf --no-place \
-    --pre-route flow/hold_repair.py --router "$router" --seed "$seed" --threads 1 \
-    --report "$out/report.json" --detailed-timing-report \
-    --sdf "$out/repair-routes.sdf" --write "$out/repair-routed.json" \
-    --textcfg "$out/otdr_top.config" -l "$out/repair$pass.log" > "$out/repair$pass.txt" 2>&1 || status=$?
+
+  # Nets in the way are ripped up for the router from the second pass on,
+  # once the free wires have taken what they can. A pass whose router fails
+  # is run again without ripping, and if that fails too the seed keeps the
+  # routing of the pass before.
+  status=1
+  for rip in $([ "$pass" -gt 1 ] && echo 1) 0; do
+    status=0
+    HOLD_REPAIRS="$out/repair-check$pass.json" HOLD_REPORT="$out/first/report.json" \
+    HOLD_REPAIR_OUT="$out/repair$pass.json" HOLD_RIP=$rip \
+    timeout "$limit" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+      --json "$out/routed.json" --lpf constraints/otdr.lpf --no-place \
+      --pre-route flow/hold_repair.py --router "$router" --seed "$seed" --threads 1 \
+      --report "$out/repair-report.json" --detailed-timing-report \
+      --sdf "$out/repair-routes.sdf" --write "$out/repair-routed.json" \
+      --textcfg "$out/repair.config" -l "$out/repair$pass.log" > "$out/repair$pass.txt" 2>&1 || status=$?
+    if [ "$status" -eq 0 ]; then
+      break
+    fi
+    grep -E "ERROR|Error" "$out/repair$pass.txt" | tail -n 4 >&2 || true
+    echo "hold_repair.sh: seed $seed: repair pass $pass failed with ripping set to $rip" >&2
+    cp "$out/repair$pass.txt" "$out/repair$pass-rip$rip.failed"
+  done
   if [ "$status" -ne 0 ]; then
-    grep -E "ERROR|Error" "$out/repair$pass.log" "$out/repair$pass.txt" | tail -n 12 >&2 || true
-    echo "hold_repair.sh: seed $seed: repair pass $pass failed, see $out/repair$pass.log" >&2
-    echo "repair $status" >> "$out/status"
-    exit "$status"
+    echo "hold_repair.sh: seed $seed: keeping the routing of the pass before $pass" >&2
+    rm -f "$out/repair$pass.json" "$out"/repair-routes.sdf "$out"/repair-routed.json "$out"/repair.config \
+      "$out"/repair-report.json
+    break
   fi
   grep "^hold_repair: [0-9]" "$out/repair$pass.txt" || true
   "$python" scripts/sdf_merge.py --cells "$out/first/otdr_top.sdf" --routes "$out/repair-routes.sdf" \
     --out "$out/otdr_top.sdf"
   mv "$out/repair-routed.json" "$out/routed.json"
+  mv "$out/repair.config" "$out/otdr_top.config"
+  mv "$out/repair-report.json" "$out/report.json"
   rm -f "$out/repair-routes.sdf"
   { echo; echo "Hold repair pass $pass (flow/hold_repair.py), the routing that is packed:"; \
     cat "$out/repair$pass.log"; } >> "$out/nextpnr.log"

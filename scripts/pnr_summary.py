@@ -99,6 +99,8 @@ def repair_passes(folder):
         if check is None:
             continue
         entry = {'pass': label, 'failures': len(check['hold_repairs']['failures']), 'outcome': {}}
+        entry['failed'] = sorted(name for name in os.listdir(folder)
+                                 if name.startswith('repair%s-rip' % label) and name.endswith('.failed'))
         done = read_json(os.path.join(folder, 'repair%s.json' % label))
         if done is not None:
             entry['outcome'] = dict(Counter(record['status'] for record in done['repairs']))
@@ -225,6 +227,8 @@ def markdown(results, committed, units, title):
                                  min((name for name in limits if limits[name] is not None),
                                      key=lambda name: limits[name], default='no clock')))
             for entry in result.get('repair', []):
+                for name in entry['failed']:
+                    lines.append('Hold repair pass %s: the router failed (%s).' % (entry['pass'], name))
                 if entry['outcome']:
                     lines.append('Hold repair pass %s: %d failures with the estimate, %s; %d nets ripped up for '
                                  'the router.' % (entry['pass'], entry['failures'],

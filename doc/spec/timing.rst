@@ -278,7 +278,7 @@ the next (columns 21 and 22, 43 and 44, 86 and 87, 104 and 105), so a flop
 that feeds a neighbour across such a boundary, away from the centre, sees
 its capture clock 0.5 to 0.8 ns late. Every hold failure of the eighteenth
 run was of this kind, 167 to 208 per seed. ``flow/hold_repair.sh`` mends
-them after routing, in up to three passes (``PNR_HOLD_PASSES``):
+them after routing, in up to four passes (``PNR_HOLD_PASSES``):
 
 1. ``sdf_timing.py`` takes hold with the estimate. For each failure it
    lists the connections between cells on the earliest path, last first,
@@ -290,10 +290,14 @@ them after routing, in up to three passes (``PNR_HOLD_PASSES``):
    delay exceeds the old one by the deficit plus 60 ps and whose maximum
    delay leaves 150 ps of setup slack. It searches free wires within six
    tiles of the sink and the branch point, first 300, then 800, then
-   2000 ps beyond the delay needed, and only then also wires of another net
-   of at most 32 sinks, which it rips up for the router. A connection it
-   cannot route around (a flop's DI, a LUT RAM's write port) passes the
-   failure to the next connection up the path. Repaired routes are locked.
+   2000 ps beyond the delay needed. From the second pass on it may also take
+   wires of another net of at most 32 sinks, which it rips up for the router,
+   up to eight nets a pass, and never a net of a cell that the floorplan
+   fixed. A connection it cannot route around (a flop's DI, a LUT RAM's write
+   port) passes the failure to the next connection up the path. Repaired
+   routes are locked. A pass whose router fails is run again without
+   ripping, and if that fails too the seed keeps the routing of the pass
+   before.
 3. The global nets are ripped up and routed again by nextpnr, whose global
    router will not start on a routed global. Their trees are fixed by the
    device, so only the channel numbers change. The clock constraints of the
