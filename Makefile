@@ -112,7 +112,7 @@ $(PNR)/seed%/status: $(PNR)/seed%/inputs.sha
 # TIMING CHECKS
 # Hold is also taken at these per-tile figures of the global network (ps),
 # below and above the assumed one, to give the figure up to which it holds.
-HOLD_SWEEP ?= 5,10,15,20,25,30,40,50,60
+HOLD_SWEEP ?= 5,10,15,20,25,30,31,32,33,34,35,40,50,60
 
 $(PNR)/seed%/timing.sha: $(PNR)/seed%/status FORCE
 	$(STAMP) $@ $(PNR)/seed$*/otdr_top.sdf $(PNR)/seed$*/routed.json $(PNR)/seed$*/report.json scripts/sdf_timing.py

@@ -222,7 +222,7 @@ at 33 ps per tile. A clock pin whose cell is not placed, or whose wire does
 not lead back to a branch of its net, stops the run.
 
 Because no document we hold gives the per-tile figure, ``make pnr`` also
-takes hold at 5, 10, 15, 20, 25, 30, 40, 50 and 60 ps per tile (``--hold-sweep``) and
+takes hold at 5 to 30 ps per tile in steps of 5, 31 to 35 in steps of 1, and at 40, 50 and 60 (``--hold-sweep``) and
 reports for each clock the largest figure at which hold is still met. A
 clock's worst hold slack is the minimum of concave piecewise-linear
 functions of the figure, so hold is met from zero up to one limit, and the
