@@ -7,8 +7,8 @@ MARGIN_PS = 60.0          # hold slack left over the estimate after a repair
 SETUP_MARGIN_PS = 150.0   # set-up slack that a repair must leave
 WINDOWS_PS = (300.0, 800.0, 2000.0)   # detour searched beyond the needed delay, widened in turn
 NODE_LIMIT = 80000        # wires visited per search
-RIP_USERS = 32            # a net in the way is ripped up for the router only up to this fan-out
-RIP_NETS = 8              # nets ripped up per pass at most
+MOVE_USERS = 32           # a net in the way is moved aside only up to this fan-out
+MOVE_NETS = 8             # nets moved aside per pass at most
 REACH = 6                 # tiles searched around the sink and the branch point
 TILE = re.compile(r'^X(\d+)/Y(\d+)/')
 AVOID = re.compile(r'/(G_|[LR]?HPBX|VPTX|HPRX|HPF|PCLK|JCLK|CLK\d|DCC|ECLK)')
@@ -89,9 +89,9 @@ def repair_plan(failures):
 class Router:
     # The routing graph of the loaded design, as detour() reads it, and the
     # repair of one connection. In the first attempt only free wires are
-    # taken; in the second a wire of another net may be taken too, and that
-    # net is ripped up and left to nextpnr's router, if it is small, on no
-    # global, and not touched by an earlier repair of this pass.
+    # taken; in the second a wire of another net may be taken too, if that
+    # net is small, on no global, and not touched by an earlier repair of
+    # this pass, and the net is moved aside.
     def __init__(self, ctx, strength, restore):
         self.ctx = ctx
         self.strength = strength
@@ -99,11 +99,11 @@ class Router:
         self.current = None
         self.fast = {}
         self.slow_delay = {}
-        self.rip = False
-        self.may_rip = False
+        self.move = False
+        self.may_move = False
         self.touched = set()
         self.locked = set()
-        self.ripped = set()
+        self.moved = set()
         self.source_of = ctx.getPipSrcWire
         self.target_of = ctx.getPipDstWire
         self.slow_to = {}
@@ -148,11 +148,11 @@ class Router:
                                            for pip in list(self.ctx.getPipsUphill(wire))]
         return steps
 
-    def rippable(self, net):
+    def movable(self, net):
         if net is None:
             return True
-        if not self.rip or len(self.ripped) >= RIP_NETS or net.name in self.touched or net.name in self.locked or \
-                net.name == self.current or len(net.users) > RIP_USERS:
+        if not self.move or len(self.moved) >= MOVE_NETS or net.name in self.touched or net.name in self.locked or \
+                net.name == self.current or len(net.users) > MOVE_USERS:
             return False
         return net.driver.cell is None or net.driver.cell.type != 'DCCA'
 
@@ -161,12 +161,69 @@ class Router:
         low_column, low_row, high_column, high_row = self.box
         if not (low_column <= column <= high_column and low_row <= row <= high_row) or AVOID.search(wire):
             return False
-        if not self.ctx.checkWireAvail(wire) and not self.rippable(self.ctx.getBoundWireNet(wire)):
+        if not self.ctx.checkWireAvail(wire) and not self.movable(self.ctx.getBoundWireNet(wire)):
             return False
         if not self.ctx.checkPipAvail(pip):
-            return self.rippable(self.ctx.getBoundPipNet(pip)) and \
-                self.rippable(self.ctx.getConflictingPipNet(pip))
+            bound = self.ctx.getBoundPipNet(pip)
+            return bound is not None and self.movable(bound)
         return True
+
+    def delays_from_driver(self, table):
+        fast_to, slow_to = {}, {}
+        for start in table:
+            trail, wire = [], start
+            while wire not in fast_to:
+                pip = table.get(wire)
+                if not pip:
+                    fast_to[wire] = slow_to[wire] = 0.0
+                    break
+                trail.append((wire, pip))
+                wire = self.ctx.getPipSrcWire(pip)
+            for step, pip in reversed(trail):
+                before = self.ctx.getPipSrcWire(pip)
+                fast_to[step] = fast_to[before] + self.delay(pip)
+                slow_to[step] = slow_to[before] + self.slow(pip)
+        return fast_to, slow_to
+
+    def cut(self, net, wires):
+        # Unbinds the subtree of the net's route below each wire, top down,
+        # and returns it with the sinks it fed.
+        table = self.routes(net)
+        below = {}
+        for wire, pip in table.items():
+            if pip:
+                below.setdefault(self.ctx.getPipSrcWire(pip), []).append(wire)
+        removed, queue = [], [wire for wire in wires if wire in table]
+        seen = set(queue)
+        while queue:
+            wire = queue.pop(0)
+            removed.append((wire, table[wire]))
+            for child in below.get(wire, ()):
+                if child not in seen:
+                    seen.add(child)
+                    queue.append(child)
+        sinks = [wire for wire, _ in removed if not below.get(wire)]
+        for wire, _ in reversed(removed):
+            self.ctx.unbindWire(wire)
+        return removed, sinks
+
+    def mend(self, net, sinks, near):
+        # Routes each cut-off sink again from what is left of the net, by the
+        # shortest route through free wires; returns the pips bound, or None.
+        added = []
+        self.current = net.name
+        for sink in sinks:
+            tree, self.slow_to = self.delays_from_driver(self.routes(net))
+            ends = [self.tile(sink)] + [self.tile(wire) for wire in near]
+            self.box = (min(end[0] for end in ends) - REACH, min(end[1] for end in ends) - REACH,
+                        max(end[0] for end in ends) + REACH, max(end[1] for end in ends) + REACH)
+            found = detour(tree, sink, 0.0, float('inf'), self, WINDOWS_PS[-1])
+            if found is None:
+                return added, False
+            for pip in found[1]:
+                self.ctx.bindPip(pip, net, self.restore)
+                added.append(pip)
+        return added, True
 
     def routes(self, net):
         table = {}
@@ -239,35 +296,66 @@ class Router:
         tree = {wire: from_driver(wire) for wire in self.routes(net)}
         found = None
         self.current = net.name
-        for rip in (False, True) if self.may_rip else (False,):
+        for move in (False, True) if self.may_move else (False,):
             for window in WINDOWS_PS:
-                self.rip = rip
+                self.move = move
                 found = detour(tree, sink, old + extra, room, self, window)
                 if found is not None:
                     break
             if found is not None:
                 break
-        self.rip = False
+        self.move = False
         if found is None:
             for pip in reversed(branch):
                 self.ctx.bindPip(pip, net, self.restore)
             return {'status': 'no route', 'old': old}
         total, pips = found
-        ripped = set()
+        new_slow = self.slow_to[self.ctx.getPipSrcWire(pips[0])] + sum(self.slow(pip) for pip in pips)
+
+        # Nets in the way give up the part of their route below the wires
+        # taken, and that part is routed again at once, around the detour.
+        # If any of it finds no way, everything goes back as it was.
+        in_way = {}
         for pip in pips:
-            for other in (self.ctx.getBoundWireNet(self.ctx.getPipDstWire(pip)), self.ctx.getBoundPipNet(pip),
-                          self.ctx.getConflictingPipNet(pip)):
+            target = self.ctx.getPipDstWire(pip)
+            for other in (self.ctx.getBoundWireNet(target), self.ctx.getBoundPipNet(pip)):
                 if other is not None and other.name != net.name:
-                    ripped.add(other.name)
-        for name in sorted(ripped):
-            self.ctx.ripupNet(name)
-        self.ripped.update(ripped)
+                    in_way.setdefault(other.name, set()).add(target)
+        driven = [name for name, wires in in_way.items()
+                  if any(not self.routes(self.ctx.nets[name]).get(wire) for wire in wires)]
+        if driven:
+            for pip in reversed(branch):
+                self.ctx.bindPip(pip, net, self.restore)
+            return {'status': 'no route', 'old': old, 'driver wire in the way': driven[0]}
+        cuts = {name: self.cut(self.ctx.nets[name], wires) for name, wires in sorted(in_way.items())}
         for pip in pips:
             self.ctx.bindPip(pip, net, self.strength)
+        mended = {}
+        failed = None
+        for name, (removed, sinks) in cuts.items():
+            near = [self.ctx.getPipSrcWire(pip) for _, pip in removed[:1] if pip]
+            mended[name], done = self.mend(self.ctx.nets[name], sinks, near or [removed[0][0]])
+            if not done:
+                failed = name
+                break
+        self.current = net.name
+        if failed is not None:
+            for pip in pips:
+                self.ctx.unbindWire(self.ctx.getPipDstWire(pip))
+            for name, added in mended.items():
+                for pip in added:
+                    self.ctx.unbindWire(self.ctx.getPipDstWire(pip))
+            for name, (removed, _) in cuts.items():
+                for wire, pip in removed:
+                    self.ctx.bindPip(pip, self.ctx.nets[name], self.restore)
+            for pip in reversed(branch):
+                self.ctx.bindPip(pip, net, self.restore)
+            return {'status': 'no route', 'old': old, 'net in the way left unrouted': failed}
+        self.moved.update(cuts)
         self.touched.add(net.name)
-        new_slow = self.slow_to[self.ctx.getPipSrcWire(pips[0])] + sum(self.slow(pip) for pip in pips)
+        self.touched.update(cuts)
         return {'status': 'lengthened', 'old': old, 'new': total, 'old_max': old_slow, 'new_max': new_slow,
-                'pips': len(pips), 'old_pips': len(branch), 'ripped': sorted(ripped)}
+                'pips': len(pips), 'old_pips': len(branch), 'moved': sorted(cuts)}
 
 
 # REPAIR PASS
@@ -296,15 +384,15 @@ def run(ctx, strength, restore):
         ctx.addClock(name, float(entry['constraint']))
 
     router = Router(ctx, strength, restore)
-    router.may_rip = os.environ.get('HOLD_RIP') == '1'
+    router.may_move = os.environ.get('HOLD_MOVE') == '1'
     for name, net in ctx.nets:
         for wire, entry in net.wires:
             if int(entry.strength) > int(restore):
                 router.locked.add(name)
                 break
 
-    # Nets on cells placed by the floorplan (the delay lines) are never
-    # ripped up: the router can find no other way for them through the strip.
+    # Nets on cells placed by the floorplan (the delay lines) are never moved
+    # aside, since there is little room to route them again in the strips.
     for name, cell in ctx.cells:
         if int(cell.belStrength) > int(restore) + 1:
             for port, info in cell.ports:
@@ -331,7 +419,7 @@ def run(ctx, strength, restore):
         done.append(record)
         print('hold_repair: %-12s %7.1f ps  %s' % (record['status'], failure['deficit'], failure['capture']))
     summary = {'repairs': done, 'unrepairable': listed.get('unrepairable', []), 'margin_ps': MARGIN_PS,
-               'globals_rerouted': globals_, 'ripped_for_the_router': sorted(router.ripped)}
+               'globals_rerouted': globals_, 'nets_moved': sorted(router.moved)}
     with open(os.environ['HOLD_REPAIR_OUT'], 'w') as handle:
         json.dump(summary, handle, indent=1)
     counts = {}
@@ -341,7 +429,7 @@ def run(ctx, strength, restore):
 
 
 if 'ctx' in globals():
-    # A repaired route is locked, because the router would otherwise rip it
-    # up for a net ripped out of its way and route it short again.
+    # A repaired route is locked, so that nextpnr's router can never route
+    # it short again.
     from nextpnrpy_ecp5 import STRENGTH_LOCKED, STRENGTH_WEAK
     run(ctx, STRENGTH_LOCKED, STRENGTH_WEAK)  # noqa: F821 (ctx is given by nextpnr)

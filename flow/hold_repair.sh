@@ -42,15 +42,15 @@ for pass in $(seq 1 "$passes") final; do
     break
   fi
 
-  # Nets in the way are ripped up for the router from the second pass on,
-  # once the free wires have taken what they can. A pass whose router fails
-  # is run again without ripping, and if that fails too the seed keeps the
-  # routing of the pass before.
+  # From the second pass on a repair may also take wires of a small net in
+  # its way, once the free wires have taken what they can, and route that net
+  # again around it. A pass whose router fails is run again with free wires
+  # only, and if that fails too the seed keeps the routing of the pass before.
   status=1
-  for rip in $([ "$pass" -gt 1 ] && echo 1) 0; do
+  for move in $([ "$pass" -gt 1 ] && echo 1) 0; do
     status=0
     HOLD_REPAIRS="$out/repair-check$pass.json" HOLD_REPORT="$out/first/report.json" \
-    HOLD_REPAIR_OUT="$out/repair$pass.json" HOLD_RIP=$rip \
+    HOLD_REPAIR_OUT="$out/repair$pass.json" HOLD_MOVE=$move \
     timeout "$limit" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
       --json "$out/routed.json" --lpf constraints/otdr.lpf --no-place \
       --pre-route flow/hold_repair.py --router "$router" --seed "$seed" --threads 1 \
@@ -61,8 +61,8 @@ for pass in $(seq 1 "$passes") final; do
       break
     fi
     grep -E "ERROR|Error" "$out/repair$pass.txt" | tail -n 4 >&2 || true
-    echo "hold_repair.sh: seed $seed: repair pass $pass failed with ripping set to $rip" >&2
-    cp "$out/repair$pass.txt" "$out/repair$pass-rip$rip.failed"
+    echo "hold_repair.sh: seed $seed: repair pass $pass failed with moving set to $move" >&2
+    cp "$out/repair$pass.txt" "$out/repair$pass-move$move.failed"
   done
   if [ "$status" -ne 0 ]; then
     echo "hold_repair.sh: seed $seed: keeping the routing of the pass before $pass" >&2

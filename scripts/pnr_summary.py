@@ -100,11 +100,11 @@ def repair_passes(folder):
             continue
         entry = {'pass': label, 'failures': len(check['hold_repairs']['failures']), 'outcome': {}}
         entry['failed'] = sorted(name for name in os.listdir(folder)
-                                 if name.startswith('repair%s-rip' % label) and name.endswith('.failed'))
+                                 if name.startswith('repair%s-move' % label) and name.endswith('.failed'))
         done = read_json(os.path.join(folder, 'repair%s.json' % label))
         if done is not None:
             entry['outcome'] = dict(Counter(record['status'] for record in done['repairs']))
-            entry['ripped'] = len(done.get('ripped_for_the_router', []))
+            entry['moved'] = len(done.get('nets_moved', []))
         passes.append(entry)
     return passes
 
@@ -230,11 +230,11 @@ def markdown(results, committed, units, title):
                 for name in entry['failed']:
                     lines.append('Hold repair pass %s: the router failed (%s).' % (entry['pass'], name))
                 if entry['outcome']:
-                    lines.append('Hold repair pass %s: %d failures with the estimate, %s; %d nets ripped up for '
-                                 'the router.' % (entry['pass'], entry['failures'],
+                    lines.append('Hold repair pass %s: %d failures with the estimate, %s; %d nets moved '
+                                 'aside.' % (entry['pass'], entry['failures'],
                                                   ', '.join('%d %s' % (count, status) for status, count
                                                             in sorted(entry['outcome'].items())),
-                                                  entry.get('ripped', 0)))
+                                                  entry.get('moved', 0)))
                 else:
                     lines.append('After the hold repair: %d failures with the estimate.' % entry['failures'])
             if 'io' in timing:

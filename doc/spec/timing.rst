@@ -291,13 +291,19 @@ them after routing, in up to four passes (``PNR_HOLD_PASSES``):
    delay leaves 150 ps of setup slack. It searches free wires within six
    tiles of the sink and the branch point, first 300, then 800, then
    2000 ps beyond the delay needed. From the second pass on it may also take
-   wires of another net of at most 32 sinks, which it rips up for the router,
-   up to eight nets a pass, and never a net of a cell that the floorplan
-   fixed. A connection it cannot route around (a flop's DI, a LUT RAM's write
-   port) passes the failure to the next connection up the path. Repaired
-   routes are locked. A pass whose router fails is run again without
-   ripping, and if that fails too the seed keeps the routing of the pass
-   before.
+   wires of another net of at most 32 sinks, up to eight nets a pass and
+   never a net of a cell that the floorplan fixed. That net gives up its
+   route below the wires taken, and the script routes the cut-off sinks
+   again at once by the shortest way through free wires, or puts everything
+   back if it cannot. A connection it cannot route around (a flop's DI, a
+   LUT RAM's write port) passes the failure to the next connection up the
+   path. Repaired routes are locked. A pass whose router fails is run again
+   with free wires only, and if that fails too the seed keeps the routing of
+   the pass before.
+
+   In the nineteenth run nets in the way were ripped up whole and left to
+   router1, which on seed 2 ripped its way from 199 open arcs to 12,500 and
+   failed on a net of a delay line; hence the cut and the mending above.
 3. The global nets are ripped up and routed again by nextpnr, whose global
    router will not start on a routed global. Their trees are fixed by the
    device, so only the channel numbers change. The clock constraints of the
