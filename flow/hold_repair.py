@@ -8,8 +8,9 @@ SETUP_MARGIN_PS = 150.0   # set-up slack that a repair must leave
 WINDOWS_PS = (300.0, 800.0, 2000.0)   # detour searched beyond the needed delay, widened in turn
 NODE_LIMIT = 80000        # wires visited per search
 MOVE_USERS = 32           # a net in the way is moved aside only up to this fan-out
-MOVE_NETS = 8             # nets moved aside per pass at most
+MOVE_NETS = 24            # nets moved aside per pass at most
 REACH = 6                 # tiles searched around the sink and the branch point
+WIDE_REACH = 12           # the same from the second pass on
 TILE = re.compile(r'^X(\d+)/Y(\d+)/')
 AVOID = re.compile(r'/(G_|[LR]?HPBX|VPTX|HPRX|HPF|PCLK|JCLK|CLK\d|DCC|ECLK)')
 
@@ -119,6 +120,10 @@ class Router:
             value = self.tiles[wire] = (int(match.group(1)), int(match.group(2))) if match else (-1000, -1000)
         return value
 
+    def set_box(self, ends, reach):
+        self.box = (min(end[0] for end in ends) - reach, min(end[1] for end in ends) - reach,
+                    max(end[0] for end in ends) + reach, max(end[1] for end in ends) + reach)
+
     def delay(self, pip):
         value = self.fast.get(pip)
         if value is None:
@@ -215,8 +220,7 @@ class Router:
         for sink in sinks:
             tree, self.slow_to = self.delays_from_driver(self.routes(net))
             ends = [self.tile(sink)] + [self.tile(wire) for wire in near]
-            self.box = (min(end[0] for end in ends) - REACH, min(end[1] for end in ends) - REACH,
-                        max(end[0] for end in ends) + REACH, max(end[1] for end in ends) + REACH)
+            self.set_box(ends, WIDE_REACH)
             found = detour(tree, sink, 0.0, float('inf'), self, WINDOWS_PS[-1])
             if found is None:
                 return added, False
@@ -269,8 +273,6 @@ class Router:
         if not branch:
             return {'status': 'no branch of its own'}
         ends = [self.tile(sink), self.tile(wire)]
-        self.box = (min(end[0] for end in ends) - REACH, min(end[1] for end in ends) - REACH,
-                    max(end[0] for end in ends) + REACH, max(end[1] for end in ends) + REACH)
         fast_to, self.slow_to = {}, {}
 
         def from_driver(wire):
@@ -296,7 +298,9 @@ class Router:
         tree = {wire: from_driver(wire) for wire in self.routes(net)}
         found = None
         self.current = net.name
-        for move in (False, True) if self.may_move else (False,):
+        attempts = [(False, REACH)] + ([(False, WIDE_REACH), (True, WIDE_REACH)] if self.may_move else [])
+        for move, reach in attempts:
+            self.set_box(ends, reach)
             for window in WINDOWS_PS:
                 self.move = move
                 found = detour(tree, sink, old + extra, room, self, window)

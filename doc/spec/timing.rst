@@ -290,9 +290,10 @@ them after routing, in up to four passes (``PNR_HOLD_PASSES``):
    delay exceeds the old one by the deficit plus 60 ps and whose maximum
    delay leaves 150 ps of setup slack. It searches free wires within six
    tiles of the sink and the branch point, first 300, then 800, then
-   2000 ps beyond the delay needed. From the second pass on it may also take
-   wires of another net of at most 32 sinks, up to eight nets a pass and
-   never a net of a cell that the floorplan fixed. That net gives up its
+   2000 ps beyond the delay needed. From the second pass on it searches
+   again within twelve tiles, and then may also take wires of another net
+   of at most 32 sinks, up to 24 nets a pass and never a net of a cell that
+   the floorplan fixed. That net gives up its
    route below the wires taken, and the script routes the cut-off sinks
    again at once by the shortest way through free wires, or puts everything
    back if it cannot. A connection it cannot route around (a flop's DI, a
