@@ -46,7 +46,7 @@ Targets outside CI:
 | `make linearity` | DNL and INL of every chain from the bit-exact model |
 | `make scenarios` | regenerates the model's expected outputs in `tests/cases/top/` |
 | `make tb TB_SET=full TB_COVERAGE=1` | the long top-level set with line coverage |
-| `make pnr` | synthesis, place and route on the committed seed and three others, timing checks, summary |
+| `make pnr` | synthesis, place and route on the committed seed and three others, hold repair, timing checks, summary |
 | `make rate` | eight channels at the peak rate through the whole head for five 2 ms dwells, every frame against the model |
 | `make smoke` | the `default_table` case on Yosys's `synth_ecp5` netlist, every frame against the model |
 | `make release` | every full-size result from a clean checkout |
@@ -62,7 +62,7 @@ their own targets, which `make release` calls: the full-length rate run
 (`make rate`, 11.4 ms of the whole head at the peak rate, about twelve
 minutes), the netlist smoke test (`make smoke`, the default-table case on
 Yosys's netlist, about 83 minutes) and place and
-route (`make pnr`, about 40 minutes). The top-level cases of the full set
+route (`make pnr`, about 55 minutes with the hold repair). The top-level cases of the full set
 that are not in the ci set (`tests/top/cases.txt`) run with
 `make tb TB_SET=full`.
 
@@ -76,7 +76,7 @@ including every earlier place-and-route attempt.
 | Pin and bank plan | every port placed, checked against the Trellis database, 74 checker tests | `doc/pinout.rst`, 2a8cfa6, checked by every `make test` |
 | Protocol models | bank ownership 1,307,734 states and read-modify-write pipeline 2,183,319 states, no error, four counterexamples found and fixed | `doc/spec/models.rst`, `make model` at 4399ad1 |
 | Linearity, Trellis delays | met on all nine chains at both corners: worst corrected DNL 0.0515 LSB and INL 0.0484 LSB peak to peak (targets 0.1 and 0.2) | `runs/linearity-trellis.md`, 4399ad1 |
-| Linearity, routed delays | met on all nine chains at both corners from the SDF of the eighteenth attempt's committed seed 4, which met every clock: worst corrected DNL 0.0518 LSB and INL 0.0481 LSB peak to peak | `runs/pnr-full-eighteenth.md`, netlist of f03b80f |
+| Linearity, routed delays | met on all nine chains at both corners from the repaired SDF of the twentieth attempt's committed seed 4, which met every check: worst corrected DNL 0.0518 LSB and INL 0.0481 LSB peak to peak | `runs/pnr-full-twentieth.md`, netlist of f03b80f, repair of bb89f46 |
 | Corrector accuracy | worst error 2.01e-5 against double precision in searches over 13,000,000 bins (target 0.5 %); the model tests hold every case below 3e-5 | specification, Corrector, Error budget; `make pytest` at 9b6d541 |
 | Unit testbenches | clock crossings 14, scheduler 12, control 97, TDC 115,257 checks, histogram 12, corrector 414,738 checks, Ethernet 38; all passed | `make unit` in `.ci/run`, f29f0d8 |
 | Top-level testbench, ci set | 25 passed, 0 failed, with the support self-test (20) and the four-state run under Icarus (9) | `make tb` in `.ci/run`, f29f0d8 |
@@ -88,33 +88,47 @@ including every earlier place-and-route attempt.
 | CI time | 615 s (10.3 min) for `.ci/run` on a clean clone with an empty HOME, every stage passed (774 s at f29f0d8 with place and route sharing the machine) | `.ci/run` at 5815b21 |
 | Out of context, per unit | every unit meets its target (a third over its clock) on every seed run: TDC channel 177.7 to 188.8 MHz, hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1, scheduler 207.1 (167 MHz target); histogram engine 143.4 to 148.3, corrector array 101.4 to 107.1 (84 MHz target); Ethernet unit 170.8 to 202.7 on every clock (167); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met | `runs/ooc-*.md`, 01a8055 |
 | Synthesis, whole design | 36,357 LUT4, 7,630 CCU2C, 1,263 LUT RAM, 53,802 FF, 154 DP16KD, 65 MULT18X18D | `make synth`, f03b80f |
-| Place and route, eighteenth attempt (`make pnr`) | all four seeds routed: `clk_sample` 120.6, **130.5**, 124.2 and **140.6** (committed seed 4) MHz against 125, `clk_hist` 92.4 to 98.6 MHz against 62.5; seeds 2 and 4 met every clock in nextpnr and their bitstreams were packed, and both met every set-up in the SDF check with the clock-arrival estimate (`clk_sample` 7.709 and 7.836 ns), the RGMII budgets, gate spread (0.832 ns, estimate), safety clear (at most 10.6 ns against 100) and every crossing; hold met with equal clock arrival (worst slack 0.317 ns) and failing with the estimate (worst -0.428 ns), met up to 16.2 to 20.3 ps per tile of the global network against the assumed 31.1 to 33.3, so `make pnr` judges every seed FAIL; earlier attempts are in `runs/` | `runs/pnr-full-eighteenth.md`, netlist of f03b80f |
+| Place and route, twentieth attempt (`make pnr`) | committed seed 4 meets every check: nextpnr `clk_sample` 140.6 MHz against 125 and every other clock, bitstream packed, and in the SDF check with the clock-arrival estimate hold on every clock (worst slack 0.003 ns, 167 failures mended in two repair passes), set-up (`clk_sample` 7.836 ns), every crossing, the RGMII budgets, gate spread (0.832 ns) and safety clear (10.6 ns against 100); seed 2 met every clock (130.5 MHz) and was packed but kept 4 hold failures after four repair passes (worst -0.428 ns); seeds 1 and 3 missed `clk_sample` in nextpnr (120.6 and 124.2 MHz); so `make pnr` fails its release rule, which needs a second seed; earlier attempts are in `runs/` | `runs/pnr-full-twentieth.md`, netlist of f03b80f, repair of bb89f46 |
 
 ### Known issues
 
 Every miss, failing test and part not yet built, with its reason.
 
-* **`make pnr` judges every seed FAIL, on hold with the assumed
-  clock-arrival estimate.** In the eighteenth attempt the committed seed 4
-  (140.6 MHz) and seed 2 (130.5 MHz) met every clock in nextpnr, packed
-  their bitstreams and met every set-up in the SDF check with the estimate
-  added; seeds 1 and 3 missed `clk_sample` in nextpnr by 0.29 and 0.06 ns
-  (`runs/pnr-full-eighteenth.md`). The committed seed was changed from 1 to
-  4 on that run's results. No seed has closed in every run, and
-  `clk_sample` spreads from 120.6 to 140.6 MHz over the four seeds, so the
-  margin depends on placement.
-* **Hold fails with the assumed clock-arrival estimate.** nextpnr-ecp5
-  reports no hold violation, but its SDF gives the global clock network no
-  delay. `scripts/sdf_timing.py` estimates each flop's clock arrival from
-  the tiles the global wire travels, at the span-6 wire figure of the
-  Trellis database (31 to 33 ps a tile), which gives up to 0.9 ns between
-  neighbouring flops either side of a tap boundary. With it, hold fails on
-  every clock but `clk_cal` and `clk_ref` by up to 0.43 ns in the
-  eighteenth attempt. With equal arrival hold is met on every clock (worst
-  slack 0.317 ns), and the sweep of `make pnr` finds it met up to 16.2 to
-  20.3 ps per tile on the worst clock of each seed. Neither the Trellis
-  database nor any document we found gives the global network's delay, so
-  hold cannot be signed off until a device figure replaces the assumption.
+* **`make pnr` fails its release rule: only the committed seed meets every
+  check.** In the twentieth attempt seed 4 (committed) meets every clock,
+  hold with the clock-arrival estimate after the hold repair, and every
+  other check. Seed 2 meets every clock in nextpnr but keeps four hold
+  failures after four repair passes (worst -0.428 ns): each is a flop
+  feeding a neighbour's `M` input across a tap boundary, in tiles where
+  every free wire into the capture slice is taken, and the repair, which
+  only reroutes, found no way around (`runs/pnr-full-twentieth.md`). Moving
+  the capture flop, or keeping wires free for it in placement, is not done.
+  Seeds 1 and 3 miss `clk_sample` in nextpnr by 0.29 and 0.06 ns, as in the
+  eighteenth attempt, and `clk_sample` spreads from 120.6 to 140.6 MHz over
+  the four seeds, so the margin depends on placement.
+* **Hold rests on an assumed clock-arrival estimate and on a repair after
+  routing.** nextpnr-ecp5 gives the global network no delay and repairs no
+  hold. `scripts/sdf_timing.py` estimates each flop's clock arrival from the
+  tiles the global wire travels, at the span-6 wire figure of the Trellis
+  database (31 to 33 ps a tile), which puts 0.5 to 0.8 ns between
+  neighbouring flops either side of a tap boundary; neither the database
+  nor any document we found gives the real figure. `flow/hold_repair.sh`
+  lengthens one routed connection per failure with 60 ps to spare at the
+  assumed figure, so the repaired seed 4 holds up to 33.3 ps per tile on
+  `clk_sample` and fails at the sweep's next step (34 ps); a slower global
+  network would bring the failures back. With equal clock arrival every seed meets hold with at
+  least 0.317 ns.
+* **nextpnr's figures after the repair come from a loaded netlist.** A
+  repair pass loads the routed netlist, for which nextpnr derives other
+  delays for the second half of a carry cell, the LUT RAM halves and five
+  I/O registers, so its `clk_reg` figure for seed 4 drops from 77.7 to
+  74.2 MHz on unchanged routing. The summary judges these figures, and the
+  SDF checks take the cell delays of the first pass (`scripts/sdf_merge.py`).
+* **The repair's route search can miss a route.** It joins a shortest route
+  to some wire with the shortest route from it to the sink, so a longer
+  route off both shortest trees is not found; the test that shows it
+  (`test_detour_route_off_both_shortest_trees`) is kept as an expected
+  failure.
 * **`dac_writes_falling` fails.** The control chapter runs the DAC bus in
   SPI mode 0 (data taken on rising SCLK edges, an assumed part class), and
   the unit changes MOSI on falling edges. The full-set case that drives DAC
