@@ -82,9 +82,16 @@ run beside this one while the repair code went from 140e949 to bb89f46,
 ended with three of these four (all but `last_key`). On a copy of
 that routing, a further pass that searched up to twenty tiles away with a
 window of 4 ns, and tried six times per failure without the nets that had
-failed to move, repaired none of the three; that change was not kept. What is
-left is to move the capture flop itself, or to leave such a flop free
-wires by placement, neither of which the flow does.
+failed to move, repaired none of the three; that change was not kept.
+Moving the capture flop was tried next on the same copy: a free slice
+within six tiles, on the launching flop's side of the boundary, the flop
+moved there by BEL and its nets routed again by the script. For
+`u_config_crossing.held` none of 118 free slices passed nextpnr's slice
+rules, since the slices of a tile share clocks and set/resets in pairs and
+the tiles around it hold other clocks; for the two `read_addr_a` flops the
+few slices that passed left no free route for the flop's `M` or `CE` net.
+That change was not kept either. What is left is to keep wires free for
+such a flop in placement, which the flow does not do.
 
 ## Linearity from the routed delays of seed 4
 
