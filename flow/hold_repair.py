@@ -46,11 +46,11 @@ def detour(tree, sink, need, room, graph, window=WINDOWS_PS[-1]):
     # tree maps each wire still routed on the net to its delay from the
     # driver. The result is the route of least minimum delay from a wire of
     # the tree to the sink whose minimum delay from the driver is at least
-    # need and whose maximum delay grows by no more than room, as (minimum
-    # delay, pips from the tree to the sink), or None if there is none within
-    # window of need. graph gives downhill
-    # and uphill (pip, wire, minimum delay) steps, usable(wire, pip),
-    # source_of(pip), target_of(pip) and slow(pip), the maximum delay.
+    # need and whose maximum delay from the driver is at most room, as
+    # (minimum delay, pips from the tree to the sink), or None if there is
+    # none within window of need. graph gives downhill and uphill (pip, wire,
+    # minimum delay) steps, usable(wire, pip), source_of(pip), target_of(pip),
+    # slow(pip), the maximum delay, and slow_from(wire).
     limit = need + window
     forward = shortest(tree, limit, graph.downhill, graph.usable)
     backward = shortest({sink: 0.0}, limit, graph.uphill,

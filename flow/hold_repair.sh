@@ -9,7 +9,8 @@ router=${PNR_ROUTER:-router1}
 limit=${PNR_TIMEOUT:-4h}
 rm -rf "$out"/repair*
 if [ -d "$out/first" ]; then
-  cp "$out/first/otdr_top.sdf" "$out/first/report.json" "$out/first/nextpnr.log" "$out/first/routed.json" "$out/"
+  cp "$out/first/otdr_top.sdf" "$out/first/report.json" "$out/first/nextpnr.log" "$out/first/routed.json" \
+    "$out/first/otdr_top.config" "$out/"
   sed -i '/^repair /d; /^ecppack /d' "$out/status"
 fi
 
@@ -24,7 +25,7 @@ fi
 python=${PYTHON:-python3}
 passes=${PNR_HOLD_PASSES:-4}
 mkdir -p "$out/first"
-cp "$out/otdr_top.sdf" "$out/report.json" "$out/nextpnr.log" "$out/routed.json" "$out/first/"
+cp "$out/otdr_top.sdf" "$out/report.json" "$out/nextpnr.log" "$out/routed.json" "$out/otdr_top.config" "$out/first/"
 for pass in $(seq 1 "$passes") final; do
   check=0
   "$python" scripts/sdf_timing.py "$out/otdr_top.sdf" --netlist "$out/routed.json" --report "$out/first/report.json" \
