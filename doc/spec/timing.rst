@@ -268,6 +268,12 @@ the first instance array (``u_window[1].window``,
 The speed-8 database gives a slice data input a setup of zero and a hold of
 213 to 232 ps. We use the figures as given.
 
+The first sampling rank of every delay line (``tap_rank`` in
+``tdc_delay_line``) samples asynchronous edges by design. The switch select
+reaches it through the whole chain, which is longer than the period, and
+the samples after a switch are blanked, so the checker counts the paths into
+that rank (4,608 on nine chains) and does not check them.
+
 Hold repair
 ~~~~~~~~~~~
 
@@ -293,10 +299,9 @@ them after routing, in up to four passes (``PNR_HOLD_PASSES``):
    2000 ps beyond the delay needed. From the second pass on it searches
    again within twelve tiles, and then may also take wires of another net
    of at most 32 sinks, up to 24 nets a pass and never a net of a cell that
-   the floorplan fixed. That net gives up its
-   route below the wires taken, and the script routes the cut-off sinks
-   again at once by the shortest way through free wires, or puts everything
-   back if it cannot. A connection it cannot route around (a flop's DI, a
+   the floorplan fixed. That net gives up its route below the wires taken,
+   and the script routes the cut-off sinks again at once by the shortest way
+   through free wires, or puts everything back if it cannot. A connection it cannot route around (a flop's DI, a
    LUT RAM's write port) passes the failure to the next connection up the
    path. Repaired routes are locked. A pass whose router fails is run again
    with free wires only, and if that fails too the seed keeps the routing of
@@ -320,12 +325,6 @@ summary judges the routing that is packed, and the timing checks run on the
 merged SDF. The search joins a shortest route to some wire with the shortest
 route from it to the sink, so it can miss a longer route that exists; a
 failure that it cannot repair stays in the timing checks.
-
-The first sampling rank of every delay line (``tap_rank`` in
-``tdc_delay_line``) samples asynchronous edges by design. The switch select
-reaches it through the whole chain, which is longer than the period, and
-the samples after a switch are blanked, so the checker counts the paths into
-that rank (4,608 on nine chains) and does not check them.
 
 Clock crossings
 ~~~~~~~~~~~~~~~
