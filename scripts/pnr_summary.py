@@ -94,7 +94,13 @@ def seed_result(folder, seed):
 def repair_passes(folder):
     # Failures before each repair pass and what the pass did with them.
     passes = []
-    for label in [str(number) for number in range(1, 10)] + ['final']:
+    labels = []
+    for name in os.listdir(folder):
+        match = re.fullmatch(r'repair-check(\d+|final)\.json', name)
+        if match:
+            labels.append(match.group(1))
+    labels.sort(key=lambda label: (label == 'final', int(label) if label.isdigit() else 0))
+    for label in labels:
         check = read_json(os.path.join(folder, 'repair-check%s.json' % label))
         if check is None:
             continue
@@ -103,6 +109,7 @@ def repair_passes(folder):
                                  if name.startswith('repair%s-move' % label) and name.endswith('.failed'))
         done = read_json(os.path.join(folder, 'repair%s.json' % label))
         if done is not None:
+            entry['ran'] = True
             entry['outcome'] = dict(Counter(record['status'] for record in done['repairs']))
             entry['moved'] = len(done.get('nets_moved', []))
         passes.append(entry)
@@ -229,7 +236,7 @@ def markdown(results, committed, units, title):
             for entry in result.get('repair', []):
                 for name in entry['failed']:
                     lines.append('Hold repair pass %s: the router failed (%s).' % (entry['pass'], name))
-                if entry['outcome']:
+                if entry.get('ran'):
                     lines.append('Hold repair pass %s: %d failures with the estimate, %s; %d nets moved '
                                  'aside.' % (entry['pass'], entry['failures'],
                                                   ', '.join('%d %s' % (count, status) for status, count
