@@ -90,8 +90,12 @@ moved there by BEL and its nets routed again by the script. For
 rules, since the slices of a tile share clocks and set/resets in pairs and
 the tiles around it hold other clocks; for the two `read_addr_a` flops the
 few slices that passed left no free route for the flop's `M` or `CE` net.
-That change was not kept either. What is left is to keep wires free for
-such a flop in placement, which the flow does not do.
+That change was not kept either. Last, the first pass was allowed to move
+nets aside as well, on a fresh copy of seed 2's first routing, so that the
+worst failures were tried before other repairs took wires near them: the
+pass left 6 failures instead of 13, but the same four were among them and
+no net was moved for them. What is left is to keep wires free for such a
+flop in placement, which the flow does not do.
 
 ## Linearity from the routed delays of seed 4
 
