@@ -714,11 +714,16 @@ Limits of the method
 ~~~~~~~~~~~~~~~~~~~~
 
 * The skew comes from an assumed per-tile figure for the global wires. The
-  hold failures with skew are between flops on either side of a tap or
-  quadrant boundary, and the sweep finds hold met up to 16.2 to 20.3 ps per
-  tile on the worst clock of each seed of the eighteenth run. The hold
-  result is therefore only as good as that figure, and it must be replaced
-  by a measured or published figure before hold can be signed off.
+  hold failures with skew are between flops on either side of a tap
+  boundary. Before the repair the sweep found hold met up to 16.2 to
+  20.3 ps per tile on the worst clock of each seed; the repair mends them
+  for the assumed figure with 60 ps to spare, and the repaired committed
+  seed of the twentieth run holds up to 33.3 ps per tile. The hold result
+  is therefore only as good as that figure, and it must be replaced by a
+  measured or published figure before hold can be signed off.
+* The repair only reroutes. A flop fed across a tap boundary in tiles where
+  every free wire into its slice is taken cannot be mended, as on four
+  paths of seed 2 in the twentieth run.
 * The checker counts the logic levels of a listed path by walking back
   along its latest arrival. Where two predecessors give exactly the same
   arrival, it follows the first.
@@ -743,9 +748,10 @@ Known problems
   started at column 61, and the switch-select flops had ``M`` tied low,
   which stops the nextpnr 0.11 packer with an internal check failure. The
   top level and the delay line have since changed both.
-* With the clock-tree estimate, hold fails on ``clk_hist``, ``clk_reg`` and
-  ``clk_sample`` on all four seeds, and on ``eth_rxc`` and ``clk_cal`` on
-  some, by up to 0.45 ns (see the limits above).
+* With the clock-tree estimate, hold failed on every seed by up to 0.45 ns
+  until the eighteenth run, which had no repair. Since the twentieth run
+  the committed seed meets it after the repair, and seed 2 keeps four
+  failures (see the limits above).
 * The full design fills 70 % of the LUTs against the specification's 62 %.
   It routes with router1, but without regions the units spread over the
   whole device, and the worst ``clk_sample`` paths are long routes between
@@ -769,6 +775,15 @@ and their units, and take a clear path to 9.2 ns and to 100.4 ns and to the
 ten pads, one of them over the bound, with a register whose clear is not
 asynchronous and one that is missing. Each bad input must fail with its own
 message.
+``tests/test_hold_repair.py`` runs the repair's route search on small
+hand-made routing graphs (the least route meeting the needed delay, the
+set-up room, unusable and tree wires, the search window),
+``tests/test_sdf_merge.py`` runs the SDF merge on small SDFs, with a case for
+each refusal, and further cases of ``tests/test_sdf_timing.py`` check the
+repair list: the connections of the earliest path, last first, their set-up
+slack, and the order of the failures. ``tests/test_pnr_summary.py`` checks
+the summary's repair lines and the release rule on hand-written seed
+folders.
 The RGMII budget runs on the routed harness of ``flow/ooc/rgmii_io.sh``
 (seed 1), which passes as it is and fails with TXC 2 ns behind the data,
 with the DELAYG at 0 steps (hold) and at 60 steps (setup at a 30 ps step,
