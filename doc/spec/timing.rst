@@ -752,10 +752,10 @@ Known problems
   until the eighteenth run, which had no repair. Since the twentieth run
   the committed seed meets it after the repair, and seed 2 keeps four
   failures (see the limits above).
-* The full design fills 70 % of the LUTs against the specification's 62 %.
-  It routes with router1, but without regions the units spread over the
-  whole device, and the worst ``clk_sample`` paths are long routes between
-  them, so ``clk_sample`` misses 125 MHz.
+* The full design fills 74 % of the LUTs against the specification's 62 %.
+  It routes with router1, and the worst ``clk_sample`` paths are long
+  routes between units, so ``clk_sample`` depends on placement: 120.6 to
+  140.6 MHz over the four seeds, with seeds 1 and 3 under 125 MHz.
 
 Tests
 ~~~~~
