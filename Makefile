@@ -147,7 +147,7 @@ release:
 # NETLIST SMOKE TEST
 # The default_table case on the netlist of synthesis, each delay line cut out
 # and replaced by the tap model of the RTL testbench.
-.PHONY: smoke
+.PHONY: smoke smoke-planted
 SMOKE := $(BUILD)/smoke
 
 $(SMOKE)/otdr_netlist.v: $(BUILD)/synth/otdr_top.json tests/netlist/cut_delay_lines.py tests/netlist/tdc_delay_line_box.v
@@ -159,6 +159,25 @@ $(SMOKE)/otdr_netlist.v: $(BUILD)/synth/otdr_top.json tests/netlist/cut_delay_li
 
 smoke: $(SMOKE)/otdr_netlist.v
 	SMOKE_OUT=$(CURDIR)/$(SMOKE) tests/netlist/run.sh
+
+# PLANTED NETLIST FAULT
+# The smoke test on the same netlist with one LUT of the frame builder's header
+# byte inverted must build, run and then fail on its frames.
+SMOKE_PLANT_NET ?= u_eth.builder.header_byte_TRELLIS_FF_Q_DI_PFUMX_Z_1_ALUT
+PLANTED := $(BUILD)/smoke-planted
+
+smoke-planted: $(SMOKE)/otdr_netlist.v
+	mkdir -p $(PLANTED)
+	$(PYTHON) tests/netlist/plant_fault.py $< '$(SMOKE_PLANT_NET)' $(PLANTED)/otdr_netlist.v
+	status=0; SMOKE_OUT=$(CURDIR)/$(PLANTED) SMOKE_NETLIST=$(CURDIR)/$(PLANTED)/otdr_netlist.v \
+	  tests/netlist/run.sh > $(PLANTED)/run.txt 2>&1 || status=$$?; \
+	cat $(PLANTED)/run.txt; \
+	if [ $$status -eq 0 ]; then echo "make smoke-planted: the smoke test passed a planted fault" >&2; exit 1; fi; \
+	if ! grep -q "^ran " $(PLANTED)/run.txt; then echo "make smoke-planted: the planted run did not reach its case" >&2; exit 1; fi; \
+	if ! sed -n 's/^frames compared and differing: \([0-9]*\) \([0-9]*\), expected \([0-9]*\)$$/\1 \2 \3/p' \
+	    $(PLANTED)/run.txt | awk '$$2 > 0 || $$1 < $$3 {found = 1} END {exit !found}'; then \
+	  echo "make smoke-planted: the planted run failed for another reason" >&2; exit 1; fi
+	@echo "make smoke-planted: the smoke test failed on the planted fault"
 
 # PROTOCOL MODELS
 MURPHI := bank_ownership rmw_pipeline
