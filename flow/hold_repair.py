@@ -105,6 +105,7 @@ class Router:
         self.touched = set()
         self.locked = set()
         self.moved = set()
+        self.swapped = set()
         self.source_of = ctx.getPipSrcWire
         self.target_of = ctx.getPipDstWire
         self.slow_to = {}
@@ -251,6 +252,138 @@ class Router:
                 if bel_pin.bel == cell.bel:
                     found.append(leaf)
         return (found[0] if len(found) == 1 else None), table
+
+    def branch_top(self, table, sink):
+        # The highest wire of the sink's own branch, below where the net splits.
+        children = {}
+        for wire, pip in table.items():
+            if pip:
+                parent = self.ctx.getPipSrcWire(pip)
+                children[parent] = children.get(parent, 0) + 1
+        wire = sink
+        while table.get(wire):
+            parent = self.ctx.getPipSrcWire(table[wire])
+            if children.get(parent, 0) != 1 or not table.get(parent):
+                break
+            wire = parent
+        return wire
+
+    def swap(self, cell_name, candidates):
+        # Moves a capture flop by swapping it with a flop of the same control
+        # set (listed by sdf_timing.py), so that both slices keep nextpnr's
+        # rules; the clock, set/reset and enable routes stay, since both
+        # slices take the same nets. The nets on M and Q of the two flops are
+        # cut (the whole net where one of them drives it, else the flop's own
+        # branch) and routed again through free wires by the shortest way. If
+        # a slice rule or a route fails, everything goes back.
+        tried = []
+        cell = self.ctx.cells[cell_name]
+        for candidate in candidates:
+            name = candidate['cell']
+            if name in self.swapped or cell_name in self.swapped:
+                tried.append({'partner': name, 'status': 'already moved'})
+                continue
+            try:
+                partner = self.ctx.cells[name]
+            except (KeyError, IndexError):
+                tried.append({'partner': name, 'status': 'no such cell'})
+                continue
+            result = self.swap_with(cell, partner)
+            tried.append(dict(result, partner=name))
+            if result['status'] == 'swapped':
+                self.swapped.update((cell_name, name))
+                return {'status': 'swapped', 'partner': name, 'tried': tried}
+        return {'status': 'no swap', 'tried': tried}
+
+    def swap_with(self, cell, partner):
+        ctx = self.ctx
+        for flop in (cell, partner):
+            if int(flop.belStrength) > int(self.restore) + 1:
+                return {'status': 'placed by the floorplan', 'cell': flop.name}
+        old_bel = {cell.name: cell.bel, partner.name: partner.bel}
+        new_bel = {cell.name: partner.bel, partner.name: cell.bel}
+        strength = {cell.name: cell.belStrength, partner.name: partner.belStrength}
+        old_m = {ctx.getBelPinWire(old_bel[flop], 'M'): flop for flop in old_bel}
+        nets = {}
+        for flop in (cell, partner):
+            for port in ('M', 'Q'):
+                net = flop.ports[port].net
+                if net is not None:
+                    if net.name in self.locked or any(int(entry.strength) > int(self.restore)
+                                                      for _, entry in net.wires):
+                        return {'status': 'net fixed', 'net': net.name}
+                    nets[net.name] = net
+
+        # Cut: (net, removed, sinks after the swap, whether the driver moves)
+        plan = []
+        for name in sorted(nets):
+            net = nets[name]
+            table = self.routes(net)
+            driver = net.driver.cell
+            moves = driver is not None and driver.name in new_bel
+            if moves:
+                roots = [wire for wire, pip in table.items() if not pip]
+                removed, leaves = self.cut(net, roots)
+                sinks = []
+                for leaf in leaves:
+                    flop = old_m.get(leaf)
+                    sinks.append(ctx.getBelPinWire(new_bel[flop], 'M') if flop is not None else leaf)
+            else:
+                tops, sinks = [], []
+                for wire, flop in old_m.items():
+                    if flop in new_bel and ctx.cells[flop].ports['M'].net is not None and \
+                            ctx.cells[flop].ports['M'].net.name == name:
+                        if wire not in table:
+                            self.restore_cuts(plan)
+                            return {'status': 'sink wire not in the net', 'net': name}
+                        tops.append(self.branch_top(table, wire))
+                        sinks.append(ctx.getBelPinWire(new_bel[flop], 'M'))
+                removed, _ = self.cut(net, list(dict.fromkeys(tops)))
+            plan.append((net, removed, sinks, moves))
+
+        for flop in (cell, partner):
+            ctx.unbindBel(old_bel[flop.name])
+        ctx.bindBel(new_bel[cell.name], cell, strength[cell.name])
+        ctx.bindBel(new_bel[partner.name], partner, strength[partner.name])
+        status = None
+        if not (ctx.isBelLocationValid(new_bel[cell.name], False) and
+                ctx.isBelLocationValid(new_bel[partner.name], False)):
+            status = 'slice rules'
+        added = []
+        if status is None:
+            for net, removed, sinks, moves in plan:
+                if moves:
+                    source = ctx.getBelPinWire(net.driver.cell.bel, 'Q')
+                    if not ctx.checkWireAvail(source):
+                        status = 'output wire taken'
+                        break
+                    ctx.bindWire(source, net, self.restore)
+                    added.append((net, source))
+                near = [source] if moves else [wire for wire, _ in removed[:1]]
+                pips, done = self.mend(net, sinks, near or sinks)
+                added.extend((net, ctx.getPipDstWire(pip)) for pip in pips)
+                if not done:
+                    status = 'no route for %s' % net.name
+                    break
+        if status is None:
+            self.touched.update(nets)
+            return {'status': 'swapped', 'nets': sorted(nets)}
+        for net, wire in reversed(added):
+            ctx.unbindWire(wire)
+        for flop in (cell, partner):
+            ctx.unbindBel(new_bel[flop.name])
+        ctx.bindBel(old_bel[cell.name], cell, strength[cell.name])
+        ctx.bindBel(old_bel[partner.name], partner, strength[partner.name])
+        self.restore_cuts(plan)
+        return {'status': status}
+
+    def restore_cuts(self, plan):
+        for net, removed, _, _ in plan:
+            for wire, pip in removed:
+                if pip:
+                    self.ctx.bindPip(pip, net, self.restore)
+                else:
+                    self.ctx.bindWire(wire, net, self.restore)
 
     def lengthen(self, cell_name, port, extra, setup_slack):
         cell = self.ctx.cells[cell_name]
@@ -420,10 +553,17 @@ def run(ctx, strength, restore):
                 break
         else:
             record['status'] = 'not repaired'
+            if router.may_move and failure.get('swap'):
+                capture = failure['capture'].rpartition('/')[0]
+                result = router.swap(capture, failure['swap'])
+                record['swap'] = result
+                if result['status'] == 'swapped':
+                    record['status'] = 'swapped'
         done.append(record)
         print('hold_repair: %-12s %7.1f ps  %s' % (record['status'], failure['deficit'], failure['capture']))
     summary = {'repairs': done, 'unrepairable': listed.get('unrepairable', []), 'margin_ps': MARGIN_PS,
-               'globals_rerouted': globals_, 'nets_moved': sorted(router.moved)}
+               'globals_rerouted': globals_, 'nets_moved': sorted(router.moved),
+               'flops_swapped': sorted(router.swapped)}
     with open(os.environ['HOLD_REPAIR_OUT'], 'w') as handle:
         json.dump(summary, handle, indent=1)
     counts = {}

@@ -661,6 +661,7 @@ def analyse(sdf, netlist, database, periods, options):
                 'skew': at[corner] - launched, 'corner': CORNER_NAMES[corner]}
 
     per_clock = {}
+    pin_hold = {}
     hold_walks = []
     endpoints = defaultdict(dict)
     crossings = []
@@ -700,6 +701,9 @@ def analyse(sdf, netlist, database, periods, options):
             if clock_entry['worst_hold'] is None or slack < clock_entry['worst_hold']['slack']:
                 clock_entry['worst_hold'] = dict(path(entry, EARLY, corner, at, domain, target),
                                                  slack=slack, hold=hold)
+            key = (instance, data)
+            if key not in pin_hold or slack < pin_hold[key]:
+                pin_hold[key] = slack
             if slack < 0:
                 clock_entry['hold_failures'].append(dict(path(entry, EARLY, corner, at, domain, target),
                                                          slack=slack, hold=hold))
@@ -738,6 +742,9 @@ def analyse(sdf, netlist, database, periods, options):
         failure['lengthen'] = early_connections(graph, arrival, reverse, node, tag, corner)
         for connection in failure['lengthen']:
             connection['setup_slack'] = room.slack(connection, tag[0])
+    swaps = SwapCandidates(netlist, clock_at, pin_hold) if hold_walks else None
+    for failure, node, tag, corner in hold_walks:
+        failure['swap'] = swaps(failure)
     clocks = []
     for domain, entry in sorted(per_clock.items(), key=lambda item: item[1]['clock']):
         period = periods.get(entry['clock'])
@@ -886,8 +893,81 @@ def hold_repairs(clocks):
                 unrepairable.append(failure['to'])
                 continue
             repairs.append({'capture': failure['to'], 'clock': entry['clock'], 'deficit': -failure['slack'],
-                            'connections': path})
+                            'connections': path, 'swap': failure.pop('swap', [])})
     return {'failures': sorted(repairs, key=lambda item: -item['deficit']), 'unrepairable': sorted(unrepairable)}
+
+
+# SWAP CANDIDATES
+# A failure whose capture flop takes its data at M, in a tile where no detour
+# can be routed, may be mended by moving the capture flop to the launching
+# side of the clock-tree jump: flow/hold_repair.py swaps it with a flop of
+# the same control set (clock, set/reset and enable nets and the same
+# parameters), which keeps nextpnr's slice rules. The candidates are the
+# flops within SWAP_REACH tiles of the launching cell for which, at the
+# estimate, both flops keep SWAP_MARGIN_PS of hold slack after the swap: the
+# capture's slack grows by its clock arriving earlier at the candidate's
+# place, and the candidate's slack shrinks by its clock arriving later at the
+# capture's place. The route delays change too, which the next check takes.
+SWAP_REACH = 12
+SWAP_MARGIN_PS = 210.0     # the repair's 60 ps plus 150 ps for the change of route
+SWAP_COUNT = 8
+
+
+def cell_tile(cell):
+    match = BEL_RE.match(cell.get('attributes', {}).get('NEXTPNR_BEL', ''))
+    return (int(match.group(1)), int(match.group(2))) if match else None
+
+
+class SwapCandidates:
+    def __init__(self, netlist, clock_at, pin_hold):
+        self.cells = netlist['cells']
+        self.clock_at = clock_at
+        self.pin_hold = pin_hold
+        self.groups = None
+
+    @staticmethod
+    def control_set(cell):
+        connections = cell.get('connections', {})
+        return (cell.get('type'), tuple(connections.get('CLK', ())), tuple(connections.get('LSR', ())),
+                tuple(connections.get('CE', ())), tuple(sorted(cell.get('parameters', {}).items())))
+
+    def index(self):
+        self.groups = defaultdict(list)
+        for name, cell in self.cells.items():
+            if cell.get('type') == 'TRELLIS_FF' and 'M' in cell.get('connections', {}) and cell_tile(cell):
+                self.groups[self.control_set(cell)].append(name)
+
+    def __call__(self, failure):
+        capture, _, port = failure['to'].rpartition('/')
+        cell = self.cells.get(capture, {})
+        launch = self.cells.get(failure['from'], {})
+        here, there = cell_tile(cell), cell_tile(launch)
+        if port != 'M' or cell.get('type') != 'TRELLIS_FF' or here is None or there is None:
+            return []
+        if self.groups is None:
+            self.index()
+        at_capture = self.clock_at((capture, 'CLK'))
+        found = []
+        for name in self.groups.get(self.control_set(cell), ()):
+            if name == capture:
+                continue
+            tile = cell_tile(self.cells[name])
+            if abs(tile[0] - there[0]) + abs(tile[1] - there[1]) > SWAP_REACH:
+                continue
+            at = self.clock_at((name, 'CLK'))
+            earlier = min(at_capture[corner] - at[corner] for corner in (FAST, SLOW))
+            capture_after = failure['slack'] + earlier
+            held = self.pin_hold.get((name, 'M'))
+            partner_after = None if held is None else \
+                held + min(at[corner] - at_capture[corner] for corner in (FAST, SLOW))
+            if capture_after < SWAP_MARGIN_PS or (partner_after is not None and partner_after < SWAP_MARGIN_PS):
+                continue
+            distance = abs(tile[0] - there[0]) + abs(tile[1] - there[1]) + \
+                abs(tile[0] - here[0]) + abs(tile[1] - here[1])
+            found.append({'cell': name, 'tile': list(tile), 'capture_slack': capture_after,
+                          'partner_slack': partner_after, 'distance': distance})
+        found.sort(key=lambda item: (item['distance'], item['cell']))
+        return found[:SWAP_COUNT]
 
 
 # HOLD OVER THE PER-TILE FIGURE

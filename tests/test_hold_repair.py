@@ -1,4 +1,5 @@
 import importlib.util
+import json
 import os
 
 import pytest
@@ -244,3 +245,435 @@ def test_repair_plan_worst_first():
                 {'capture': 'c/M', 'deficit': 45.5}]
     assert [failure['capture'] for failure in hold_repair.repair_plan(failures)] == ['b/DI', 'c/M', 'a/DI']
     assert hold_repair.repair_plan([]) == []
+
+
+# FLOP SWAP
+# A small device for Router: tiles X1 to X6 by Y1 to Y3, each with flop
+# outputs Q0 and Q1, flop inputs M0 and M1, LUT inputs A0 and A1 and routing
+# wires R0 to R3. A routing wire reaches the same wire of the four
+# neighbouring tiles, the next routing wire of its tile, both flop inputs and
+# A0. A1 is reached only from Q0 of its own tile.
+class Pairs(dict):
+    # nextpnr's maps iterate as (key, value) pairs
+    def __iter__(self):
+        return iter(list(self.items()))
+
+
+class Delay:
+    def __init__(self, fast, slow):
+        self.fast, self.slow = fast, slow
+
+    def minDelay(self):
+        return self.fast
+
+    def maxDelay(self):
+        return self.slow
+
+
+class Entry:
+    def __init__(self, pip, strength):
+        self.pip, self.strength = pip, strength
+
+
+class Port:
+    def __init__(self):
+        self.net = None
+
+
+class Driver:
+    def __init__(self, cell):
+        self.cell = cell
+
+
+class Cell:
+    def __init__(self, name, kind, ports):
+        self.name, self.type = name, kind
+        self.bel, self.belStrength = None, 0
+        self.ports = Pairs((port, Port()) for port in ports)
+
+
+class Net:
+    def __init__(self, name, driver):
+        self.name = name
+        self.driver = Driver(driver)
+        self.users = []
+        self.routing = {}
+
+    @property
+    def wires(self):
+        return list(self.routing.items())
+
+
+class Device:
+    COLUMNS, ROWS = range(1, 7), range(1, 4)
+
+    def __init__(self):
+        self.pips = {}
+        for x in self.COLUMNS:
+            for y in self.ROWS:
+                here = 'X%d/Y%d/' % (x, y)
+                for index in range(4):
+                    wire = here + 'R%d' % index
+                    for output in ('Q0', 'Q1'):
+                        self.add_pip(here + output, wire, 50.0, 80.0)
+                    for dx, dy in ((1, 0), (-1, 0), (0, 1), (0, -1)):
+                        if x + dx in self.COLUMNS and y + dy in self.ROWS:
+                            self.add_pip(wire, 'X%d/Y%d/R%d' % (x + dx, y + dy, index), 100.0, 150.0)
+                    self.add_pip(wire, here + 'R%d' % ((index + 1) % 4), 30.0, 50.0)
+                    self.add_pip(wire, here + 'M0', 40.0, 60.0)
+                    self.add_pip(wire, here + 'M1', 40.0, 60.0)
+                    self.add_pip(wire, here + 'A0', 40.0, 60.0)
+                self.add_pip(here + 'Q0', here + 'A1', 20.0, 30.0)
+        self.downhill, self.uphill = {}, {}
+        for pip, (source, target, _, _) in self.pips.items():
+            self.downhill.setdefault(source, []).append(pip)
+            self.uphill.setdefault(target, []).append(pip)
+        self.cells = Pairs()
+        self.nets = Pairs()
+        self.bel_cell, self.wire_net, self.pip_net = {}, {}, {}
+        self.invalid = set()
+        self.bound_pips = []
+        self.ripped, self.clocks = [], []
+
+    def add_pip(self, source, target, fast, slow):
+        self.pips['%s->%s' % (source, target)] = (source, target, fast, slow)
+
+    # design
+    def add_cell(self, name, bel, strength=1):
+        lut = '.K' in bel
+        cell = self.cells[name] = Cell(name, 'TRELLIS_COMB' if lut else 'TRELLIS_FF',
+                                       ('A', 'B', 'F') if lut else ('CLK', 'LSR', 'CE', 'DI', 'M', 'Q'))
+        self.bindBel(bel, cell, strength)
+        return cell
+
+    def add_net(self, name, driver, sinks):
+        net = self.nets[name] = Net(name, self.cells[driver])
+        self.cells[driver].ports['Q'].net = net
+        for cell, port in sinks:
+            self.cells[cell].ports[port].net = net
+            net.users.append((cell, port))
+        return net
+
+    def route(self, name, wires, strength=1):
+        net = self.nets[name]
+        if wires[0] not in net.routing:
+            self.bindWire(wires[0], net, strength)
+        for source, target in zip(wires, wires[1:]):
+            self.bindPip('%s->%s' % (source, target), net, strength)
+
+    # placement
+    def getBelPinWire(self, bel, pin):
+        tile, site = bel.rsplit('/', 1)
+        return '%s/%s%s' % (tile, pin, site[-1])
+
+    def bindBel(self, bel, cell, strength):
+        assert bel not in self.bel_cell, 'BEL %s taken' % bel
+        self.bel_cell[bel] = cell
+        cell.bel, cell.belStrength = bel, strength
+
+    def unbindBel(self, bel):
+        cell = self.bel_cell.pop(bel)
+        cell.bel, cell.belStrength = None, 0
+
+    def isBelLocationValid(self, bel, explain=False):
+        return bel not in self.invalid
+
+    # routing
+    def bindWire(self, wire, net, strength):
+        assert wire not in self.wire_net, 'wire %s taken' % wire
+        self.wire_net[wire] = net
+        net.routing[wire] = Entry(None, strength)
+
+    def bindPip(self, pip, net, strength):
+        target = self.pips[pip][1]
+        assert target not in self.wire_net and pip not in self.pip_net, 'pip %s taken' % pip
+        self.wire_net[target] = self.pip_net[pip] = net
+        net.routing[target] = Entry(pip, strength)
+        self.bound_pips.append((net.name, pip))
+
+    def unbindWire(self, wire):
+        net = self.wire_net.pop(wire)
+        entry = net.routing.pop(wire)
+        if entry.pip:
+            del self.pip_net[entry.pip]
+
+    def checkWireAvail(self, wire):
+        return wire not in self.wire_net
+
+    def checkPipAvail(self, pip):
+        return pip not in self.pip_net
+
+    def getBoundWireNet(self, wire):
+        return self.wire_net.get(wire)
+
+    def getBoundPipNet(self, pip):
+        return self.pip_net.get(pip)
+
+    def getPipSrcWire(self, pip):
+        return self.pips[pip][0]
+
+    def getPipDstWire(self, pip):
+        return self.pips[pip][1]
+
+    def getPipsDownhill(self, wire):
+        return iter(self.downhill.get(wire, ()))
+
+    def getPipsUphill(self, wire):
+        return iter(self.uphill.get(wire, ()))
+
+    def getPipDelay(self, pip):
+        return Delay(*self.pips[pip][2:])
+
+    def ripupNet(self, name):
+        self.ripped.append(name)
+
+    def addClock(self, name, frequency):
+        self.clocks.append((name, frequency))
+
+
+# capture (X1/Y1) and partner (X5/Y1) swap places. launch drives capture's M
+# and sibling's, feed drives partner's M, and each Q drives a LUT beside its
+# flop. With drives, partner's Q drives capture's M instead of launch.
+CAPTURE_BEL, PARTNER_BEL = 'X1/Y1/SLICEA.FF0', 'X5/Y1/SLICEA.FF0'
+
+
+def swap_design(drives=False, partner_leaf='A0', partner_strength=1):
+    ctx = Device()
+    ctx.add_cell('capture', CAPTURE_BEL)
+    ctx.add_cell('partner', PARTNER_BEL, partner_strength)
+    ctx.add_cell('sibling', 'X3/Y1/SLICEA.FF0')
+    ctx.add_cell('launch', 'X3/Y1/SLICEA.FF1')
+    ctx.add_cell('feed', 'X5/Y2/SLICEA.FF0')
+    ctx.add_cell('spare', 'X6/Y3/SLICEA.FF0')
+    ctx.add_cell('capture_lut', 'X1/Y1/SLICEB.K0')
+    ctx.add_cell('partner_lut', 'X5/Y1/SLICEB.K%s' % partner_leaf[-1])
+    ctx.add_net('feed_q', 'feed', [('partner', 'M')])
+    ctx.route('feed_q', ['X5/Y2/Q0', 'X5/Y2/R0', 'X5/Y1/R0', 'X5/Y1/M0'])
+    ctx.add_net('capture_q', 'capture', [('capture_lut', 'A')])
+    ctx.route('capture_q', ['X1/Y1/Q0', 'X1/Y1/R2', 'X1/Y1/A0'])
+    if partner_leaf == 'A1':
+        ctx.add_net('partner_q', 'partner', [('partner_lut', 'A')])
+        ctx.route('partner_q', ['X5/Y1/Q0', 'X5/Y1/A1'])
+    else:
+        ctx.add_net('partner_q', 'partner', [('partner_lut', 'A')] + ([('capture', 'M')] if drives else []))
+        ctx.route('partner_q', ['X5/Y1/Q0', 'X5/Y1/R1', 'X5/Y1/A0'])
+    ctx.add_net('launch_q', 'launch', [('sibling', 'M')] + ([] if drives else [('capture', 'M')]))
+    ctx.route('launch_q', ['X3/Y1/Q1', 'X3/Y1/R0', 'X3/Y1/M0'])
+    if drives:
+        ctx.route('partner_q', ['X5/Y1/R1', 'X4/Y1/R1', 'X3/Y1/R1', 'X2/Y1/R1', 'X1/Y1/R1', 'X1/Y1/M0'])
+    else:
+        ctx.route('launch_q', ['X3/Y1/R0', 'X2/Y1/R0', 'X1/Y1/R0', 'X1/Y1/M0'])
+    return ctx
+
+
+def snapshot(ctx):
+    return ({name: (cell.bel, cell.belStrength) for name, cell in ctx.cells.items()},
+            {name: {wire: (entry.pip, entry.strength) for wire, entry in net.routing.items()}
+             for name, net in ctx.nets.items()},
+            {wire: net.name for wire, net in ctx.wire_net.items()},
+            {pip: net.name for pip, net in ctx.pip_net.items()})
+
+
+def tree(ctx, name):
+    # The root and the leaves of a net, once its routing is checked to be a
+    # tree that the context agrees with.
+    net = ctx.nets[name]
+    roots = [wire for wire, entry in net.routing.items() if not entry.pip]
+    assert len(roots) == 1, roots
+    sources = set()
+    for wire, entry in net.routing.items():
+        assert ctx.wire_net[wire] is net
+        if entry.pip:
+            assert ctx.getPipDstWire(entry.pip) == wire and ctx.getPipSrcWire(entry.pip) in net.routing
+            assert ctx.pip_net[entry.pip] is net
+            sources.add(ctx.getPipSrcWire(entry.pip))
+    for wire in net.routing:
+        step, seen = wire, set()
+        while net.routing[step].pip:
+            assert step not in seen
+            seen.add(step)
+            step = ctx.getPipSrcWire(net.routing[step].pip)
+        assert step == roots[0]
+    return roots[0], set(net.routing) - sources
+
+
+def router(ctx):
+    return hold_repair.Router(ctx, 5, 1)
+
+
+def test_branch_top_stops_below_the_split():
+    ctx = Device()
+    table = {'X1/Y1/Q0': None, 'X1/Y1/R0': 'X1/Y1/Q0->X1/Y1/R0', 'X2/Y1/R0': 'X1/Y1/R0->X2/Y1/R0',
+             'X3/Y1/R0': 'X2/Y1/R0->X3/Y1/R0', 'X3/Y1/M0': 'X3/Y1/R0->X3/Y1/M0',
+             'X2/Y1/M0': 'X2/Y1/R0->X2/Y1/M0'}
+    assert router(ctx).branch_top(table, 'X3/Y1/M0') == 'X3/Y1/R0'
+    assert router(ctx).branch_top(table, 'X2/Y1/M0') == 'X2/Y1/M0'
+
+    # one sink: everything below the driver's wire
+    del table['X2/Y1/M0']
+    assert router(ctx).branch_top(table, 'X3/Y1/M0') == 'X1/Y1/R0'
+    assert router(ctx).branch_top(table, 'X1/Y1/Q0') == 'X1/Y1/Q0'
+
+
+def test_swap_exchanges_the_bels_and_routes_again():
+    ctx = swap_design(partner_strength=2)
+    before = snapshot(ctx)[1]
+    repair = router(ctx)
+    result = repair.swap('capture', [{'cell': 'partner'}])
+    assert result['status'] == 'swapped' and result['partner'] == 'partner'
+    assert result['tried'] == [{'status': 'swapped', 'partner': 'partner',
+                                'nets': ['capture_q', 'feed_q', 'launch_q', 'partner_q']}]
+    assert (ctx.cells['capture'].bel, ctx.cells['capture'].belStrength) == (PARTNER_BEL, 1)
+    assert (ctx.cells['partner'].bel, ctx.cells['partner'].belStrength) == (CAPTURE_BEL, 2)
+    assert repair.swapped == {'capture', 'partner'}
+    assert {'capture_q', 'feed_q', 'launch_q', 'partner_q'} <= repair.touched
+
+    # M sinks at the new BELs, each net's route above its own branch kept
+    assert tree(ctx, 'launch_q') == ('X3/Y1/Q1', {'X3/Y1/M0', 'X5/Y1/M0'})
+    assert tree(ctx, 'feed_q') == ('X5/Y2/Q0', {'X1/Y1/M0'})
+    for wire in ('X3/Y1/Q1', 'X3/Y1/R0', 'X3/Y1/M0'):
+        assert snapshot(ctx)[1]['launch_q'][wire] == before['launch_q'][wire]
+    assert snapshot(ctx)[1]['feed_q']['X5/Y2/Q0'] == before['feed_q']['X5/Y2/Q0']
+
+    # Q nets from the new Q wires to the old leaves
+    assert tree(ctx, 'capture_q') == ('X5/Y1/Q0', {'X1/Y1/A0'})
+    assert tree(ctx, 'partner_q') == ('X1/Y1/Q0', {'X5/Y1/A0'})
+    assert set(ctx.wire_net) == {wire for net in ctx.nets.values() for wire in net.routing}
+
+
+def test_swap_when_one_flop_drives_the_other():
+    ctx = swap_design(drives=True)
+    launch = snapshot(ctx)[1]['launch_q']
+    result = router(ctx).swap('capture', [{'cell': 'partner'}])
+    assert result['status'] == 'swapped'
+    assert result['tried'][0]['nets'] == ['capture_q', 'feed_q', 'partner_q']
+    assert tree(ctx, 'partner_q') == ('X1/Y1/Q0', {'X5/Y1/A0', 'X5/Y1/M0'})
+    assert tree(ctx, 'feed_q') == ('X5/Y2/Q0', {'X1/Y1/M0'})
+    assert tree(ctx, 'capture_q') == ('X5/Y1/Q0', {'X1/Y1/A0'})
+    assert snapshot(ctx)[1]['launch_q'] == launch
+
+
+def test_swap_rolled_back_on_the_slice_rules():
+    ctx = swap_design()
+    ctx.invalid.add(CAPTURE_BEL)
+    before = snapshot(ctx)
+    repair = router(ctx)
+    result = repair.swap('capture', [{'cell': 'partner'}])
+    assert result == {'status': 'no swap', 'tried': [{'status': 'slice rules', 'partner': 'partner'}]}
+    assert snapshot(ctx) == before
+    assert not repair.swapped and not repair.touched
+
+
+def test_swap_rolled_back_when_a_route_fails():
+    # partner_q's leaf is reached only from the Q wire of its own tile
+    ctx = swap_design(partner_leaf='A1')
+    before = snapshot(ctx)
+    ctx.bound_pips.clear()
+    repair = router(ctx)
+    result = repair.swap('capture', [{'cell': 'partner'}])
+    assert result == {'status': 'no swap', 'tried': [{'status': 'no route for partner_q', 'partner': 'partner'}]}
+    assert {'capture_q', 'feed_q', 'launch_q'} <= {name for name, _ in ctx.bound_pips}
+    assert snapshot(ctx) == before
+    assert not repair.swapped and not repair.touched
+
+
+def test_swap_tries_the_next_candidate():
+    ctx = swap_design()
+    ctx.invalid.add(PARTNER_BEL)
+    partner = snapshot(ctx)[1]['partner_q']
+    result = router(ctx).swap('capture', [{'cell': 'partner'}, {'cell': 'spare'}])
+    assert result['status'] == 'swapped' and result['partner'] == 'spare'
+    assert [item['status'] for item in result['tried']] == ['slice rules', 'swapped']
+    assert ctx.cells['partner'].bel == PARTNER_BEL and ctx.cells['spare'].bel == CAPTURE_BEL
+    assert ctx.cells['capture'].bel == 'X6/Y3/SLICEA.FF0'
+    assert tree(ctx, 'launch_q') == ('X3/Y1/Q1', {'X3/Y1/M0', 'X6/Y3/M0'})
+    assert tree(ctx, 'capture_q') == ('X6/Y3/Q0', {'X1/Y1/A0'})
+    assert snapshot(ctx)[1]['partner_q'] == partner
+
+
+@pytest.mark.parametrize('flop, strength', [('partner', 3), ('capture', 6)])
+def test_swap_leaves_a_floorplanned_flop(flop, strength):
+    ctx = swap_design()
+    cell = ctx.cells[flop]
+    bel = cell.bel
+    ctx.unbindBel(bel)
+    ctx.bindBel(bel, cell, strength)
+    before = snapshot(ctx)
+    result = router(ctx).swap('capture', [{'cell': 'partner'}])
+    assert result['tried'] == [{'status': 'placed by the floorplan', 'cell': flop, 'partner': 'partner'}]
+    assert snapshot(ctx) == before
+
+
+def test_swap_leaves_a_locked_net():
+    ctx = swap_design()
+    before = snapshot(ctx)
+    repair = router(ctx)
+    repair.locked.add('feed_q')
+    result = repair.swap('capture', [{'cell': 'partner'}])
+    assert result['tried'] == [{'status': 'net fixed', 'net': 'feed_q', 'partner': 'partner'}]
+    assert snapshot(ctx) == before
+
+
+def test_swap_leaves_a_route_repaired_in_the_pass():
+    ctx = swap_design()
+    repair = router(ctx)
+    assert repair.lengthen('partner_lut', 'A', 200.0, 1000.0)['status'] == 'lengthened'
+    repaired = snapshot(ctx)
+    assert any(strength == 5 for _, strength in repaired[1]['partner_q'].values())
+    result = repair.swap('capture', [{'cell': 'partner'}])
+    assert result['status'] == 'no swap'
+    assert snapshot(ctx) == repaired
+
+
+def test_swap_skips_a_flop_already_moved():
+    ctx = swap_design()
+    repair = router(ctx)
+    assert repair.swap('capture', [{'cell': 'partner'}])['status'] == 'swapped'
+    after = snapshot(ctx)
+    result = repair.swap('sibling', [{'cell': 'partner'}, {'cell': 'nowhere'}])
+    assert result == {'status': 'no swap', 'tried': [{'partner': 'partner', 'status': 'already moved'},
+                                                     {'partner': 'nowhere', 'status': 'no such cell'}]}
+    result = repair.swap('capture', [{'cell': 'spare'}])
+    assert result == {'status': 'no swap', 'tried': [{'partner': 'spare', 'status': 'already moved'}]}
+    assert snapshot(ctx) == after
+
+
+# REPAIR PASS
+def run_pass(tmp_path, monkeypatch, ctx, move):
+    failure = {'capture': 'capture/M', 'clock': 'clk_a', 'deficit': 5000.0,
+               'connections': [{'cell': 'capture', 'port': 'M', 'driver': 'launch/Q', 'delay': 190.0,
+                                'setup_slack': 100.0}],
+               'swap': [{'cell': 'partner', 'tile': [5, 1], 'capture_slack': 300.0, 'partner_slack': None,
+                         'distance': 8}]}
+    (tmp_path / 'timing.json').write_text(json.dumps({'hold_repairs': {'failures': [failure], 'unrepairable': []}}))
+    (tmp_path / 'report.json').write_text(json.dumps({'fmax': {}}))
+    monkeypatch.setenv('HOLD_REPAIRS', str(tmp_path / 'timing.json'))
+    monkeypatch.setenv('HOLD_REPORT', str(tmp_path / 'report.json'))
+    monkeypatch.setenv('HOLD_REPAIR_OUT', str(tmp_path / 'repairs.json'))
+    if move:
+        monkeypatch.setenv('HOLD_MOVE', '1')
+    else:
+        monkeypatch.delenv('HOLD_MOVE', raising=False)
+    hold_repair.run(ctx, 5, 1)
+    return json.loads((tmp_path / 'repairs.json').read_text())
+
+
+def test_repair_pass_swaps_a_flop_no_route_mends(tmp_path, monkeypatch):
+    ctx = swap_design()
+    summary = run_pass(tmp_path, monkeypatch, ctx, move=True)
+    record = summary['repairs'][0]
+    assert record['status'] == 'swapped'
+    assert record['tried'][0]['status'] == 'no route'
+    assert record['swap']['partner'] == 'partner'
+    assert summary['flops_swapped'] == ['capture', 'partner']
+    assert ctx.cells['capture'].bel == PARTNER_BEL
+
+
+def test_repair_pass_swaps_only_from_the_second_pass(tmp_path, monkeypatch):
+    ctx = swap_design()
+    before = snapshot(ctx)
+    summary = run_pass(tmp_path, monkeypatch, ctx, move=False)
+    assert summary['repairs'][0]['status'] == 'not repaired'
+    assert 'swap' not in summary['repairs'][0]
+    assert summary['flops_swapped'] == []
+    assert snapshot(ctx) == before

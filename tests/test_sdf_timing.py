@@ -554,3 +554,146 @@ def test_hold_repair_list_empty_when_hold_is_met(tmp_path):
     result, repairs, _ = hold_repairs(tmp_path, 'pass.sdf')
     assert result.returncode == 0, result.stderr
     assert repairs == {'failures': [], 'unrepairable': []}
+
+
+# SWAP CANDIDATES
+# swap/swap.sdf and swap/netlist.json are written by swap/make_case.py. In the
+# UL quadrant a flop in columns 22 to 43 is 37 + |column - 31| + |row - 22|
+# tiles of clock wire from the centre, one in columns 13 to 21 is
+# 55 + |column - 13| + |row - 22|. capture_TRELLIS_FF_Q/M (X21/Y22, 63 tiles)
+# and level_TRELLIS_FF_Q/DI beside it are fed from launch_TRELLIS_FF_Q
+# (X22/Y22, 46 tiles), and far_capture_TRELLIS_FF_Q/M (X43/Y33, 60 tiles)
+# from far_launch_TRELLIS_FF_Q (X44/Y30). feed_TRELLIS_FF_Q drives M of
+# fed_TRELLIS_FF_Q (1000 ps) and tight_TRELLIS_FF_Q (700 ps) in its own tile,
+# and other_TRELLIS_FF_Q on clk_b drives M of crossed_TRELLIS_FF_Q. Every
+# other M is undriven. Each near_* flop differs from the capture flop in one
+# thing only.
+SWAP_CASE = os.path.join(CASES, 'swap')
+
+
+def swap_lists(tmp_path, netlist=os.path.join(SWAP_CASE, 'netlist.json')):
+    result, repairs, slacks = hold_repairs(tmp_path, os.path.join(SWAP_CASE, 'swap.sdf'), netlist=netlist)
+    return result, {failure['capture']: failure['swap'] for failure in repairs['failures']}, slacks
+
+
+def cell_names(candidates):
+    return [candidate['cell'] for candidate in candidates]
+
+
+def swap_netlist(tmp_path, change):
+    netlist = json.loads(open(os.path.join(SWAP_CASE, 'netlist.json')).read())
+    change(netlist['modules']['top']['cells'])
+    path = tmp_path / 'netlist.json'
+    path.write_text(json.dumps(netlist))
+    return str(path)
+
+
+def per_tile_figures():
+    script = load_script()
+    return script.span_tile_delay(script.read_database(script.TRELLIS_DB)[1])
+
+
+def test_swap_constants():
+    script = load_script()
+    assert (script.SWAP_REACH, script.SWAP_MARGIN_PS, script.SWAP_COUNT) == (12, 210.0, 8)
+
+
+def test_swap_candidates_share_the_control_set(tmp_path):
+    result, lists, _ = swap_lists(tmp_path)
+    assert result.returncode == 1
+    listed = cell_names(lists['capture_TRELLIS_FF_Q/M'])
+    for name in ('near_data', 'near_enable', 'near_reset', 'near_set', 'other'):
+        assert name + '_TRELLIS_FF_Q' not in listed
+    cells = json.loads(open(os.path.join(SWAP_CASE, 'netlist.json')).read())['modules']['top']['cells']
+    capture = cells['capture_TRELLIS_FF_Q']
+    for name in listed:
+        cell = cells[name]
+        assert cell['type'] == 'TRELLIS_FF' and 'M' in cell['connections'] and 'DI' not in cell['connections']
+        assert cell['parameters'] == capture['parameters']
+        for port in ('CLK', 'LSR', 'CE'):
+            assert cell['connections'].get(port) == capture['connections'].get(port)
+
+    # Made equal to the capture flop, the near_* flops come first, one tile
+    # from the launch.
+    def same(cells):
+        del cells['near_enable_TRELLIS_FF_Q']['connections']['CE']
+        del cells['near_reset_TRELLIS_FF_Q']['connections']['LSR']
+        cells['near_set_TRELLIS_FF_Q']['parameters']['REGSET'] = 'RESET'
+        connections = cells['near_data_TRELLIS_FF_Q']['connections']
+        connections['M'] = connections.pop('DI')
+    _, lists, _ = swap_lists(tmp_path, swap_netlist(tmp_path, same))
+    assert cell_names(lists['capture_TRELLIS_FF_Q/M'])[:4] == [
+        'near_data_TRELLIS_FF_Q', 'near_enable_TRELLIS_FF_Q', 'near_reset_TRELLIS_FF_Q', 'near_set_TRELLIS_FF_Q']
+
+
+def test_swap_candidates_within_reach_of_the_launch(tmp_path):
+    # reach_* are 12 tiles from far_launch_TRELLIS_FF_Q, beyond_* 13
+    _, lists, _ = swap_lists(tmp_path)
+    listed = lists['far_capture_TRELLIS_FF_Q/M']
+    assert cell_names(listed) == ['reach_row_TRELLIS_FF_Q', 'reach_column_TRELLIS_FF_Q']
+    assert [candidate['tile'] for candidate in listed] == [[44, 42], [56, 30]]
+    for candidate in lists['capture_TRELLIS_FF_Q/M']:
+        column, row = candidate['tile']
+        assert abs(column - 22) + abs(row - 22) <= 12
+
+
+def test_swap_candidates_keep_the_margin_on_both_flops(tmp_path):
+    low, high = per_tile_figures()
+    _, lists, slacks = swap_lists(tmp_path)
+    slack = slacks['capture_TRELLIS_FF_Q/M']
+    assert slack == pytest.approx(329 + 200 - 231 - 17 * high)
+    listed = {candidate['cell']: candidate for candidate in lists['capture_TRELLIS_FF_Q/M']}
+
+    # The capture flop gains 16 tiles at edge, 1 at late and 15 at short,
+    # which misses the margin by 12 ps.
+    assert listed['edge_TRELLIS_FF_Q']['capture_slack'] == pytest.approx(slack + 16 * low)
+    assert slack + 16 * low > 210.0 > slack + 15 * low
+    assert 'late_TRELLIS_FF_Q' not in listed and 'short_TRELLIS_FF_Q' not in listed
+
+    # fed and tight are 19 tiles nearer the centre than the capture flop.
+    fed = listed['fed_TRELLIS_FF_Q']
+    assert fed['capture_slack'] == pytest.approx(slack + 19 * low)
+    assert fed['partner_slack'] == pytest.approx(329 + 1000 - 231 - 19 * high)
+    assert 329 + 700 - 231 - 19 * high < 210.0
+    assert 'tight_TRELLIS_FF_Q' not in listed
+
+    for candidate in lists['capture_TRELLIS_FF_Q/M'] + lists['far_capture_TRELLIS_FF_Q/M']:
+        assert candidate['capture_slack'] >= 210.0
+        assert candidate['partner_slack'] is None or candidate['partner_slack'] >= 210.0
+
+
+def test_swap_candidates_nearest_first_and_at_most_eight(tmp_path):
+    _, lists, _ = swap_lists(tmp_path)
+    listed = lists['capture_TRELLIS_FF_Q/M']
+    assert cell_names(listed) == ['edge_TRELLIS_FF_Q', 'fed_TRELLIS_FF_Q', 'crossed_TRELLIS_FF_Q'] + \
+        ['spare_x%d_TRELLIS_FF_Q' % column for column in range(26, 31)]
+    assert [candidate['distance'] for candidate in listed] == [3, 5, 7, 9, 11, 13, 15, 17]
+
+    # Both are 12 tiles from the launch; reach_row is 10 from the capture
+    # flop and reach_column 16.
+    assert [candidate['distance'] for candidate in lists['far_capture_TRELLIS_FF_Q/M']] == [22, 28]
+
+    # spare_x30 on another enable makes room for spare_x31
+    def drop(cells):
+        cells['spare_x30_TRELLIS_FF_Q']['connections']['CE'] = [9999]
+    _, lists, _ = swap_lists(tmp_path, swap_netlist(tmp_path, drop))
+    assert cell_names(lists['capture_TRELLIS_FF_Q/M'])[-1] == 'spare_x31_TRELLIS_FF_Q'
+    assert len(lists['capture_TRELLIS_FF_Q/M']) == 8
+
+
+def test_swap_list_empty_for_a_capture_at_di(tmp_path):
+    # level_TRELLIS_FF_Q has the control set of capture_TRELLIS_FF_Q, which
+    # sits in the same tile and is fed from the same flop.
+    result, lists, slacks = swap_lists(tmp_path)
+    assert slacks['level_TRELLIS_FF_Q/DI'] < 0
+    assert lists['level_TRELLIS_FF_Q/DI'] == []
+    assert lists['capture_TRELLIS_FF_Q/M']
+
+
+def test_swap_partner_slack_null_without_a_same_clock_path(tmp_path):
+    # edge takes nothing at M, crossed takes clk_b
+    _, lists, _ = swap_lists(tmp_path)
+    listed = {candidate['cell']: candidate for candidate in lists['capture_TRELLIS_FF_Q/M']}
+    assert listed['edge_TRELLIS_FF_Q']['partner_slack'] is None
+    assert listed['crossed_TRELLIS_FF_Q']['partner_slack'] is None
+    assert isinstance(listed['fed_TRELLIS_FF_Q']['partner_slack'], float)
