@@ -309,8 +309,7 @@ class Router:
             for port in ('M', 'Q'):
                 net = flop.ports[port].net
                 if net is not None:
-                    if net.name in self.locked or any(int(entry.strength) > int(self.restore)
-                                                      for _, entry in net.wires):
+                    if net.name in self.locked or self.strongest(net) > int(self.restore):
                         return {'status': 'net fixed', 'net': net.name}
                     nets[net.name] = net
 
@@ -376,6 +375,13 @@ class Router:
         ctx.bindBel(old_bel[partner.name], partner, strength[partner.name])
         self.restore_cuts(plan)
         return {'status': status}
+
+    def strongest(self, net):
+        # nextpnr's wire map gives an iterator that a generator cannot take
+        strongest = 0
+        for _, entry in net.wires:
+            strongest = max(strongest, int(entry.strength))
+        return strongest
 
     def restore_cuts(self, plan):
         for net, removed, _, _ in plan:
