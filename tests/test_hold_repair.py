@@ -253,10 +253,27 @@ def test_repair_plan_worst_first():
 # wires R0 to R3. A routing wire reaches the same wire of the four
 # neighbouring tiles, the next routing wire of its tile, both flop inputs and
 # A0. A1 is reached only from Q0 of its own tile.
+class Items:
+    # nextpnr's iterators have no __iter__, so a comprehension over one fails
+    def __init__(self, items):
+        self.items = iter(list(items))
+
+    def __next__(self):
+        return next(self.items)
+
+
 class Pairs(dict):
     # nextpnr's maps iterate as (key, value) pairs
     def __iter__(self):
-        return iter(list(self.items()))
+        return Items(self.items())
+
+
+class WireMap:
+    def __init__(self, items):
+        self.contents = list(items)
+
+    def __iter__(self):
+        return Items(self.contents)
 
 
 class Delay:
@@ -301,7 +318,7 @@ class Net:
 
     @property
     def wires(self):
-        return list(self.routing.items())
+        return WireMap(self.routing.items())
 
 
 class Device:
