@@ -288,6 +288,15 @@ class Router:
             except (KeyError, IndexError):
                 tried.append({'partner': name, 'status': 'no such cell'})
                 continue
+            beside = self.free_sibling(partner)
+            if beside is not None:
+                result = self.swap_with(cell, None, beside)
+                tried.append(dict(result, beside=name))
+                if result['status'] == 'swapped':
+                    self.swapped.add(cell_name)
+                    return {'status': 'swapped', 'beside': name, 'tried': tried}
+            if not candidate.get('swap', True):
+                continue
             result = self.swap_with(cell, partner)
             tried.append(dict(result, partner=name))
             if result['status'] == 'swapped':
@@ -295,17 +304,28 @@ class Router:
                 return {'status': 'swapped', 'partner': name, 'tried': tried}
         return {'status': 'no swap', 'tried': tried}
 
-    def swap_with(self, cell, partner):
+    def free_sibling(self, flop):
+        # The other flop of the candidate's slice, if free: the slice already
+        # takes the same clock, set/reset and enable.
+        name = str(flop.bel)
+        if not name.endswith(('.FF0', '.FF1')):
+            return None
+        sibling = name[:-1] + ('1' if name.endswith('0') else '0')
+        return sibling if self.ctx.checkBelAvail(sibling) else None
+
+    def swap_with(self, cell, partner, beside=None):
+        # With no partner the capture flop moves alone, to the free BEL beside.
         ctx = self.ctx
-        for flop in (cell, partner):
+        flops = (cell,) if partner is None else (cell, partner)
+        for flop in flops:
             if int(flop.belStrength) > int(self.restore) + 1:
                 return {'status': 'placed by the floorplan', 'cell': flop.name}
-        old_bel = {cell.name: cell.bel, partner.name: partner.bel}
-        new_bel = {cell.name: partner.bel, partner.name: cell.bel}
-        strength = {cell.name: cell.belStrength, partner.name: partner.belStrength}
+        old_bel = {flop.name: flop.bel for flop in flops}
+        new_bel = {cell.name: beside} if partner is None else {cell.name: partner.bel, partner.name: cell.bel}
+        strength = {flop.name: flop.belStrength for flop in flops}
         old_m = {ctx.getBelPinWire(old_bel[flop], 'M'): flop for flop in old_bel}
         nets = {}
-        for flop in (cell, partner):
+        for flop in flops:
             for port in ('M', 'Q'):
                 net = flop.ports[port].net
                 if net is not None:
@@ -340,13 +360,12 @@ class Router:
                 removed, _ = self.cut(net, list(dict.fromkeys(tops)))
             plan.append((net, removed, sinks, moves))
 
-        for flop in (cell, partner):
+        for flop in flops:
             ctx.unbindBel(old_bel[flop.name])
-        ctx.bindBel(new_bel[cell.name], cell, strength[cell.name])
-        ctx.bindBel(new_bel[partner.name], partner, strength[partner.name])
+        for flop in flops:
+            ctx.bindBel(new_bel[flop.name], flop, strength[flop.name])
         status = None
-        if not (ctx.isBelLocationValid(new_bel[cell.name], False) and
-                ctx.isBelLocationValid(new_bel[partner.name], False)):
+        if not all(ctx.isBelLocationValid(new_bel[flop.name], False) for flop in flops):
             status = 'slice rules'
         added = []
         if status is None:
@@ -369,10 +388,10 @@ class Router:
             return {'status': 'swapped', 'nets': sorted(nets)}
         for net, wire in reversed(added):
             ctx.unbindWire(wire)
-        for flop in (cell, partner):
+        for flop in flops:
             ctx.unbindBel(new_bel[flop.name])
-        ctx.bindBel(old_bel[cell.name], cell, strength[cell.name])
-        ctx.bindBel(old_bel[partner.name], partner, strength[partner.name])
+        for flop in flops:
+            ctx.bindBel(old_bel[flop.name], flop, strength[flop.name])
         self.restore_cuts(plan)
         return {'status': status}
 

@@ -900,17 +900,18 @@ def hold_repairs(clocks):
 # SWAP CANDIDATES
 # A failure whose capture flop takes its data at M, in a tile where no detour
 # can be routed, may be mended by moving the capture flop to the launching
-# side of the clock-tree jump: flow/hold_repair.py swaps it with a flop of
-# the same control set (clock, set/reset and enable nets and the same
-# parameters), which keeps nextpnr's slice rules. The candidates are the
-# flops within SWAP_REACH tiles of the launching cell for which, at the
-# estimate, both flops keep SWAP_MARGIN_PS of hold slack after the swap: the
-# capture's slack grows by its clock arriving earlier at the candidate's
-# place, and the candidate's slack shrinks by its clock arriving later at the
-# capture's place. The route delays change too, which the next check takes.
+# side of the clock-tree jump, beside a flop of the same control set (clock,
+# set/reset and enable nets and the same parameters) or in its place, which
+# keeps nextpnr's slice rules. The candidates are such flops within
+# SWAP_REACH tiles of the launching cell where, at the estimate, the capture
+# keeps SWAP_MARGIN_PS of hold slack: its slack grows by its clock arriving
+# earlier at the candidate's place. A candidate may also be swapped into the
+# capture's place (swap) if its own slack, which shrinks by its clock
+# arriving later there, keeps the same margin. The route delays change too,
+# which the next check takes.
 SWAP_REACH = 12
 SWAP_MARGIN_PS = 210.0     # the repair's 60 ps plus 150 ps for the change of route
-SWAP_COUNT = 8
+SWAP_COUNT = 16
 
 
 def cell_tile(cell):
@@ -960,12 +961,13 @@ class SwapCandidates:
             held = self.pin_hold.get((name, 'M'))
             partner_after = None if held is None else \
                 held + min(at[corner] - at_capture[corner] for corner in (FAST, SLOW))
-            if capture_after < SWAP_MARGIN_PS or (partner_after is not None and partner_after < SWAP_MARGIN_PS):
+            if capture_after < SWAP_MARGIN_PS:
                 continue
             distance = abs(tile[0] - there[0]) + abs(tile[1] - there[1]) + \
                 abs(tile[0] - here[0]) + abs(tile[1] - here[1])
             found.append({'cell': name, 'tile': list(tile), 'capture_slack': capture_after,
-                          'partner_slack': partner_after, 'distance': distance})
+                          'partner_slack': partner_after, 'distance': distance,
+                          'swap': partner_after is None or partner_after >= SWAP_MARGIN_PS})
         found.sort(key=lambda item: (item['distance'], item['cell']))
         return found[:SWAP_COUNT]
 
