@@ -162,7 +162,8 @@ smoke: $(SMOKE)/otdr_netlist.v
 
 # PLANTED NETLIST FAULT
 # The smoke test on the same netlist with one LUT of the frame builder's header
-# byte inverted must build, run and then fail on its frames.
+# byte inverted must build, run and then fail on its frames, by a frame error
+# of the testbench or by frames that differ or are missing.
 SMOKE_PLANT_NET ?= u_eth.builder.header_byte_TRELLIS_FF_Q_DI_PFUMX_Z_1_ALUT
 PLANTED := $(BUILD)/smoke-planted
 
@@ -174,7 +175,8 @@ smoke-planted: $(SMOKE)/otdr_netlist.v
 	cat $(PLANTED)/run.txt; \
 	if [ $$status -eq 0 ]; then echo "make smoke-planted: the smoke test passed a planted fault" >&2; exit 1; fi; \
 	if ! grep -q "^ran " $(PLANTED)/run.txt; then echo "make smoke-planted: the planted run did not reach its case" >&2; exit 1; fi; \
-	if ! sed -n 's/^frames compared and differing: \([0-9]*\) \([0-9]*\), expected \([0-9]*\)$$/\1 \2 \3/p' \
+	if ! grep -q "^ERROR .* frame" $(PLANTED)/run.txt && \
+	   ! sed -n 's/^frames compared and differing: \([0-9]*\) \([0-9]*\), expected \([0-9]*\)$$/\1 \2 \3/p' \
 	    $(PLANTED)/run.txt | awk '$$2 > 0 || $$1 < $$3 {found = 1} END {exit !found}'; then \
 	  echo "make smoke-planted: the planted run failed for another reason" >&2; exit 1; fi
 	@echo "make smoke-planted: the smoke test failed on the planted fault"

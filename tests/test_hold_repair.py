@@ -1,6 +1,7 @@
 import importlib.util
 import json
 import os
+import re
 
 import pytest
 
@@ -392,6 +393,12 @@ class Device:
         cell = self.bel_cell.pop(bel)
         cell.bel, cell.belStrength = None, 0
 
+    def checkBelAvail(self, bel):
+        # nextpnr raises on a name that is no BEL
+        match = re.match(r'^X(\d+)/Y(\d+)/SLICE[A-D]\.(FF|K)[01]$', bel)
+        assert match and int(match.group(1)) in self.COLUMNS and int(match.group(2)) in self.ROWS, 'no BEL %s' % bel
+        return bel not in self.bel_cell
+
     def isBelLocationValid(self, bel, explain=False):
         return bel not in self.invalid
 
@@ -450,11 +457,16 @@ class Device:
 
 # capture (X1/Y1) and partner (X5/Y1) swap places. launch drives capture's M
 # and sibling's, feed drives partner's M, and each Q drives a LUT beside its
-# flop. With drives, partner's Q drives capture's M instead of launch.
+# flop. With drives, partner's Q drives capture's M instead of launch. The
+# other flop BELs of the partner's and the spare's slices hold cells of no
+# net, unless listed in free, and then the capture flop may move there alone.
+# With crowded, partner's Q also drives a LUT in X6/Y1 through R3 of its own
+# tile, so that every wire into M1 of X5/Y1 is taken and only R2 leaves Q1.
 CAPTURE_BEL, PARTNER_BEL = 'X1/Y1/SLICEA.FF0', 'X5/Y1/SLICEA.FF0'
+BESIDE_PARTNER, BESIDE_SPARE = 'X5/Y1/SLICEA.FF1', 'X6/Y3/SLICEA.FF1'
 
 
-def swap_design(drives=False, partner_leaf='A0', partner_strength=1):
+def swap_design(drives=False, partner_leaf='A0', partner_strength=1, free=(), crowded=False):
     ctx = Device()
     ctx.add_cell('capture', CAPTURE_BEL)
     ctx.add_cell('partner', PARTNER_BEL, partner_strength)
@@ -462,6 +474,9 @@ def swap_design(drives=False, partner_leaf='A0', partner_strength=1):
     ctx.add_cell('launch', 'X3/Y1/SLICEA.FF1')
     ctx.add_cell('feed', 'X5/Y2/SLICEA.FF0')
     ctx.add_cell('spare', 'X6/Y3/SLICEA.FF0')
+    for name, bel in (('partner', BESIDE_PARTNER), ('spare', BESIDE_SPARE)):
+        if name not in free:
+            ctx.add_cell(name + '_neighbour', bel)
     ctx.add_cell('capture_lut', 'X1/Y1/SLICEB.K0')
     ctx.add_cell('partner_lut', 'X5/Y1/SLICEB.K%s' % partner_leaf[-1])
     ctx.add_net('feed_q', 'feed', [('partner', 'M')])
@@ -472,8 +487,13 @@ def swap_design(drives=False, partner_leaf='A0', partner_strength=1):
         ctx.add_net('partner_q', 'partner', [('partner_lut', 'A')])
         ctx.route('partner_q', ['X5/Y1/Q0', 'X5/Y1/A1'])
     else:
-        ctx.add_net('partner_q', 'partner', [('partner_lut', 'A')] + ([('capture', 'M')] if drives else []))
+        far = [('far_lut', 'A')] if crowded else []
+        if crowded:
+            ctx.add_cell('far_lut', 'X6/Y1/SLICEB.K0')
+        ctx.add_net('partner_q', 'partner', [('partner_lut', 'A')] + ([('capture', 'M')] if drives else []) + far)
         ctx.route('partner_q', ['X5/Y1/Q0', 'X5/Y1/R1', 'X5/Y1/A0'])
+        if crowded:
+            ctx.route('partner_q', ['X5/Y1/Q0', 'X5/Y1/R3', 'X6/Y1/R3', 'X6/Y1/A0'])
     ctx.add_net('launch_q', 'launch', [('sibling', 'M')] + ([] if drives else [('capture', 'M')]))
     ctx.route('launch_q', ['X3/Y1/Q1', 'X3/Y1/R0', 'X3/Y1/M0'])
     if drives:
@@ -536,7 +556,7 @@ def test_swap_exchanges_the_bels_and_routes_again():
     ctx = swap_design(partner_strength=2)
     before = snapshot(ctx)[1]
     repair = router(ctx)
-    result = repair.swap('capture', [{'cell': 'partner'}])
+    result = repair.swap('capture', [{'cell': 'partner', 'swap': True}])
     assert result['status'] == 'swapped' and result['partner'] == 'partner'
     assert result['tried'] == [{'status': 'swapped', 'partner': 'partner',
                                 'nets': ['capture_q', 'feed_q', 'launch_q', 'partner_q']}]
@@ -561,7 +581,7 @@ def test_swap_exchanges_the_bels_and_routes_again():
 def test_swap_when_one_flop_drives_the_other():
     ctx = swap_design(drives=True)
     launch = snapshot(ctx)[1]['launch_q']
-    result = router(ctx).swap('capture', [{'cell': 'partner'}])
+    result = router(ctx).swap('capture', [{'cell': 'partner', 'swap': True}])
     assert result['status'] == 'swapped'
     assert result['tried'][0]['nets'] == ['capture_q', 'feed_q', 'partner_q']
     assert tree(ctx, 'partner_q') == ('X1/Y1/Q0', {'X5/Y1/A0', 'X5/Y1/M0'})
@@ -575,7 +595,7 @@ def test_swap_rolled_back_on_the_slice_rules():
     ctx.invalid.add(CAPTURE_BEL)
     before = snapshot(ctx)
     repair = router(ctx)
-    result = repair.swap('capture', [{'cell': 'partner'}])
+    result = repair.swap('capture', [{'cell': 'partner', 'swap': True}])
     assert result == {'status': 'no swap', 'tried': [{'status': 'slice rules', 'partner': 'partner'}]}
     assert snapshot(ctx) == before
     assert not repair.swapped and not repair.touched
@@ -587,7 +607,7 @@ def test_swap_rolled_back_when_a_route_fails():
     before = snapshot(ctx)
     ctx.bound_pips.clear()
     repair = router(ctx)
-    result = repair.swap('capture', [{'cell': 'partner'}])
+    result = repair.swap('capture', [{'cell': 'partner', 'swap': True}])
     assert result == {'status': 'no swap', 'tried': [{'status': 'no route for partner_q', 'partner': 'partner'}]}
     assert {'capture_q', 'feed_q', 'launch_q'} <= {name for name, _ in ctx.bound_pips}
     assert snapshot(ctx) == before
@@ -598,7 +618,7 @@ def test_swap_tries_the_next_candidate():
     ctx = swap_design()
     ctx.invalid.add(PARTNER_BEL)
     partner = snapshot(ctx)[1]['partner_q']
-    result = router(ctx).swap('capture', [{'cell': 'partner'}, {'cell': 'spare'}])
+    result = router(ctx).swap('capture', [{'cell': 'partner', 'swap': True}, {'cell': 'spare', 'swap': True}])
     assert result['status'] == 'swapped' and result['partner'] == 'spare'
     assert [item['status'] for item in result['tried']] == ['slice rules', 'swapped']
     assert ctx.cells['partner'].bel == PARTNER_BEL and ctx.cells['spare'].bel == CAPTURE_BEL
@@ -616,7 +636,7 @@ def test_swap_leaves_a_floorplanned_flop(flop, strength):
     ctx.unbindBel(bel)
     ctx.bindBel(bel, cell, strength)
     before = snapshot(ctx)
-    result = router(ctx).swap('capture', [{'cell': 'partner'}])
+    result = router(ctx).swap('capture', [{'cell': 'partner', 'swap': True}])
     assert result['tried'] == [{'status': 'placed by the floorplan', 'cell': flop, 'partner': 'partner'}]
     assert snapshot(ctx) == before
 
@@ -626,7 +646,7 @@ def test_swap_leaves_a_locked_net():
     before = snapshot(ctx)
     repair = router(ctx)
     repair.locked.add('feed_q')
-    result = repair.swap('capture', [{'cell': 'partner'}])
+    result = repair.swap('capture', [{'cell': 'partner', 'swap': True}])
     assert result['tried'] == [{'status': 'net fixed', 'net': 'feed_q', 'partner': 'partner'}]
     assert snapshot(ctx) == before
 
@@ -637,7 +657,7 @@ def test_swap_leaves_a_route_repaired_in_the_pass():
     assert repair.lengthen('partner_lut', 'A', 200.0, 1000.0)['status'] == 'lengthened'
     repaired = snapshot(ctx)
     assert any(strength == 5 for _, strength in repaired[1]['partner_q'].values())
-    result = repair.swap('capture', [{'cell': 'partner'}])
+    result = repair.swap('capture', [{'cell': 'partner', 'swap': True}])
     assert result['status'] == 'no swap'
     assert snapshot(ctx) == repaired
 
@@ -645,23 +665,191 @@ def test_swap_leaves_a_route_repaired_in_the_pass():
 def test_swap_skips_a_flop_already_moved():
     ctx = swap_design()
     repair = router(ctx)
-    assert repair.swap('capture', [{'cell': 'partner'}])['status'] == 'swapped'
+    assert repair.swap('capture', [{'cell': 'partner', 'swap': True}])['status'] == 'swapped'
     after = snapshot(ctx)
-    result = repair.swap('sibling', [{'cell': 'partner'}, {'cell': 'nowhere'}])
+    result = repair.swap('sibling', [{'cell': 'partner', 'swap': True}, {'cell': 'nowhere', 'swap': True}])
     assert result == {'status': 'no swap', 'tried': [{'partner': 'partner', 'status': 'already moved'},
                                                      {'partner': 'nowhere', 'status': 'no such cell'}]}
-    result = repair.swap('capture', [{'cell': 'spare'}])
+    result = repair.swap('capture', [{'cell': 'spare', 'swap': True}])
+    assert result == {'status': 'no swap', 'tried': [{'partner': 'spare', 'status': 'already moved'}]}
+    assert snapshot(ctx) == after
+
+
+# MOVE BESIDE A CANDIDATE
+def test_free_sibling_is_the_other_flop_of_the_slice():
+    ctx = swap_design(free=('partner',))
+    repair = router(ctx)
+    assert repair.free_sibling(ctx.cells['partner']) == BESIDE_PARTNER
+    assert repair.free_sibling(ctx.cells['launch']) is None
+    assert repair.free_sibling(ctx.cells['spare']) is None
+    assert repair.free_sibling(ctx.cells['capture_lut']) is None
+    ctx.unbindBel('X3/Y1/SLICEA.FF0')
+    assert repair.free_sibling(ctx.cells['launch']) == 'X3/Y1/SLICEA.FF0'
+
+
+def test_capture_moves_alone_beside_the_candidate():
+    ctx = swap_design(free=('partner',))
+    capture = ctx.cells['capture']
+    ctx.unbindBel(CAPTURE_BEL)
+    ctx.bindBel(CAPTURE_BEL, capture, 2)
+    before = snapshot(ctx)
+    repair = router(ctx)
+    result = repair.swap('capture', [{'cell': 'partner', 'swap': True}])
+    assert result == {'status': 'swapped', 'beside': 'partner',
+                      'tried': [{'status': 'swapped', 'beside': 'partner', 'nets': ['capture_q', 'launch_q']}]}
+    assert (capture.bel, capture.belStrength) == (BESIDE_PARTNER, 2)
+    assert (ctx.cells['partner'].bel, ctx.cells['partner'].belStrength) == (PARTNER_BEL, 1)
+    assert ctx.checkBelAvail(CAPTURE_BEL) and not ctx.checkBelAvail(BESIDE_PARTNER)
+    assert ctx.bel_cell[BESIDE_PARTNER] is capture and CAPTURE_BEL not in ctx.bel_cell
+    assert repair.swapped == {'capture'}
+    assert {'capture_q', 'launch_q'} <= repair.touched and 'partner_q' not in repair.touched
+
+    # M branch and Q net at the wires of the new BEL
+    after = snapshot(ctx)
+    assert tree(ctx, 'launch_q') == ('X3/Y1/Q1', {'X3/Y1/M0', 'X5/Y1/M1'})
+    for wire in ('X3/Y1/Q1', 'X3/Y1/R0', 'X3/Y1/M0'):
+        assert after[1]['launch_q'][wire] == before[1]['launch_q'][wire]
+    assert tree(ctx, 'capture_q') == ('X5/Y1/Q1', {'X1/Y1/A0'})
+    assert 'X1/Y1/Q0' not in ctx.wire_net and 'X1/Y1/M0' not in ctx.wire_net
+    for name in ('feed_q', 'partner_q'):
+        assert after[1][name] == before[1][name]
+    assert set(ctx.wire_net) == {wire for net in ctx.nets.values() for wire in net.routing}
+    assert set(ctx.pip_net) == {entry.pip for net in ctx.nets.values() for entry in net.routing.values()
+                                if entry.pip}
+
+
+def test_capture_moves_beside_the_candidate_it_may_not_swap_with():
+    ctx = swap_design(free=('partner',))
+    result = router(ctx).swap('capture', [{'cell': 'partner', 'swap': False}])
+    assert result['status'] == 'swapped' and result['beside'] == 'partner'
+    assert ctx.cells['capture'].bel == BESIDE_PARTNER and ctx.cells['partner'].bel == PARTNER_BEL
+
+
+def test_move_beside_ignores_a_locked_net_of_the_candidate():
+    ctx = swap_design(free=('partner',))
+    repair = router(ctx)
+    repair.locked.update(('feed_q', 'partner_q'))
+    result = repair.swap('capture', [{'cell': 'partner', 'swap': True}])
+    assert result['status'] == 'swapped' and result['beside'] == 'partner'
+
+
+def test_move_beside_leaves_a_locked_net_of_the_capture():
+    ctx = swap_design(free=('partner',))
+    before = snapshot(ctx)
+    repair = router(ctx)
+    repair.locked.add('launch_q')
+    result = repair.swap('capture', [{'cell': 'partner', 'swap': False}])
+    assert result == {'status': 'no swap', 'tried': [{'status': 'net fixed', 'net': 'launch_q', 'beside': 'partner'}]}
+    assert snapshot(ctx) == before
+
+
+def test_move_beside_leaves_a_floorplanned_capture():
+    ctx = swap_design(free=('partner',))
+    capture = ctx.cells['capture']
+    ctx.unbindBel(CAPTURE_BEL)
+    ctx.bindBel(CAPTURE_BEL, capture, 6)
+    before = snapshot(ctx)
+    result = router(ctx).swap('capture', [{'cell': 'partner', 'swap': True}])
+    assert result['tried'] == [{'status': 'placed by the floorplan', 'cell': 'capture', 'beside': 'partner'},
+                               {'status': 'placed by the floorplan', 'cell': 'capture', 'partner': 'partner'}]
+    assert snapshot(ctx) == before
+
+
+def test_taken_sibling_is_not_used():
+    ctx = swap_design()
+    before = snapshot(ctx)
+    repair = router(ctx)
+    assert repair.swap('capture', [{'cell': 'partner', 'swap': False}]) == {'status': 'no swap', 'tried': []}
+    assert snapshot(ctx) == before and not repair.swapped
+    result = repair.swap('capture', [{'cell': 'partner', 'swap': True}])
+    assert [item['status'] for item in result['tried']] == ['swapped'] and result['partner'] == 'partner'
+    assert ctx.cells['partner_neighbour'].bel == BESIDE_PARTNER
+
+
+def test_candidates_taken_in_their_order():
+    # a swap with the first candidate comes before a move beside the second
+    ctx = swap_design(free=('spare',))
+    result = router(ctx).swap('capture', [{'cell': 'partner', 'swap': True}, {'cell': 'spare', 'swap': True}])
+    assert result['status'] == 'swapped' and result['partner'] == 'partner'
+    assert ctx.cells['capture'].bel == PARTNER_BEL and not ctx.checkBelAvail(CAPTURE_BEL)
+    assert ctx.checkBelAvail(BESIDE_SPARE)
+
+    ctx = swap_design(free=('spare',))
+    result = router(ctx).swap('capture', [{'cell': 'partner', 'swap': False}, {'cell': 'spare', 'swap': False}])
+    assert result['status'] == 'swapped' and result['beside'] == 'spare'
+    assert ctx.cells['capture'].bel == BESIDE_SPARE and ctx.cells['spare'].bel == 'X6/Y3/SLICEA.FF0'
+    assert tree(ctx, 'launch_q') == ('X3/Y1/Q1', {'X3/Y1/M0', 'X6/Y3/M1'})
+    assert tree(ctx, 'capture_q') == ('X6/Y3/Q1', {'X1/Y1/A0'})
+
+
+def test_swap_after_a_move_beside_fails_the_slice_rules():
+    ctx = swap_design(free=('partner',))
+    ctx.invalid.add(BESIDE_PARTNER)
+    repair = router(ctx)
+    result = repair.swap('capture', [{'cell': 'partner', 'swap': True}])
+    assert result['status'] == 'swapped' and result['partner'] == 'partner'
+    assert result['tried'] == [{'status': 'slice rules', 'beside': 'partner'},
+                               {'status': 'swapped', 'partner': 'partner',
+                                'nets': ['capture_q', 'feed_q', 'launch_q', 'partner_q']}]
+    assert ctx.cells['capture'].bel == PARTNER_BEL and ctx.cells['partner'].bel == CAPTURE_BEL
+    assert ctx.checkBelAvail(BESIDE_PARTNER)
+    assert repair.swapped == {'capture', 'partner'}
+    assert tree(ctx, 'launch_q') == ('X3/Y1/Q1', {'X3/Y1/M0', 'X5/Y1/M0'})
+
+
+def test_move_beside_rolled_back_on_the_slice_rules():
+    ctx = swap_design(free=('partner',))
+    ctx.invalid.add(BESIDE_PARTNER)
+    before = snapshot(ctx)
+    repair = router(ctx)
+    result = repair.swap('capture', [{'cell': 'partner', 'swap': False}])
+    assert result == {'status': 'no swap', 'tried': [{'status': 'slice rules', 'beside': 'partner'}]}
+    assert snapshot(ctx) == before
+    assert ctx.checkBelAvail(BESIDE_PARTNER) and not ctx.checkBelAvail(CAPTURE_BEL)
+    assert not repair.swapped and not repair.touched
+
+
+def test_move_beside_rolled_back_when_a_route_fails():
+    # capture_q leaves Q1 by R2, after which nothing reaches M1
+    ctx = swap_design(free=('partner',), crowded=True)
+    before = snapshot(ctx)
+    ctx.bound_pips.clear()
+    repair = router(ctx)
+    result = repair.swap('capture', [{'cell': 'partner', 'swap': False}])
+    assert result == {'status': 'no swap', 'tried': [{'status': 'no route for launch_q', 'beside': 'partner'}]}
+    assert ('capture_q', 'X5/Y1/Q1->X5/Y1/R2') in ctx.bound_pips
+    assert snapshot(ctx) == before
+    assert ctx.checkBelAvail(BESIDE_PARTNER)
+    assert not repair.swapped and not repair.touched
+
+
+def test_swap_after_a_move_beside_finds_no_route():
+    ctx = swap_design(free=('partner',), crowded=True)
+    result = router(ctx).swap('capture', [{'cell': 'partner', 'swap': True}])
+    assert [item['status'] for item in result['tried']] == ['no route for launch_q', 'swapped']
+    assert result['status'] == 'swapped' and result['partner'] == 'partner'
+    assert ctx.cells['capture'].bel == PARTNER_BEL and ctx.checkBelAvail(BESIDE_PARTNER)
+    assert tree(ctx, 'partner_q') == ('X1/Y1/Q0', {'X5/Y1/A0', 'X6/Y1/A0'})
+    assert tree(ctx, 'capture_q') == ('X5/Y1/Q0', {'X1/Y1/A0'})
+
+
+def test_moved_capture_is_not_moved_again():
+    ctx = swap_design(free=('partner', 'spare'))
+    repair = router(ctx)
+    assert repair.swap('capture', [{'cell': 'partner', 'swap': True}])['beside'] == 'partner'
+    after = snapshot(ctx)
+    result = repair.swap('capture', [{'cell': 'spare', 'swap': True}])
     assert result == {'status': 'no swap', 'tried': [{'partner': 'spare', 'status': 'already moved'}]}
     assert snapshot(ctx) == after
 
 
 # REPAIR PASS
-def run_pass(tmp_path, monkeypatch, ctx, move):
+def run_pass(tmp_path, monkeypatch, ctx, move, swap=True):
     failure = {'capture': 'capture/M', 'clock': 'clk_a', 'deficit': 5000.0,
                'connections': [{'cell': 'capture', 'port': 'M', 'driver': 'launch/Q', 'delay': 190.0,
                                 'setup_slack': 100.0}],
                'swap': [{'cell': 'partner', 'tile': [5, 1], 'capture_slack': 300.0, 'partner_slack': None,
-                         'distance': 8}]}
+                         'distance': 8, 'swap': swap}]}
     (tmp_path / 'timing.json').write_text(json.dumps({'hold_repairs': {'failures': [failure], 'unrepairable': []}}))
     (tmp_path / 'report.json').write_text(json.dumps({'fmax': {}}))
     monkeypatch.setenv('HOLD_REPAIRS', str(tmp_path / 'timing.json'))
@@ -684,6 +872,26 @@ def test_repair_pass_swaps_a_flop_no_route_mends(tmp_path, monkeypatch):
     assert record['swap']['partner'] == 'partner'
     assert summary['flops_swapped'] == ['capture', 'partner']
     assert ctx.cells['capture'].bel == PARTNER_BEL
+
+
+def test_repair_pass_moves_a_flop_beside_a_candidate(tmp_path, monkeypatch):
+    ctx = swap_design(free=('partner',))
+    summary = run_pass(tmp_path, monkeypatch, ctx, move=True, swap=False)
+    record = summary['repairs'][0]
+    assert record['status'] == 'swapped'
+    assert record['swap']['beside'] == 'partner'
+    assert summary['flops_swapped'] == ['capture']
+    assert ctx.cells['capture'].bel == BESIDE_PARTNER and ctx.cells['partner'].bel == PARTNER_BEL
+
+
+def test_repair_pass_keeps_a_candidate_it_may_not_swap_with(tmp_path, monkeypatch):
+    ctx = swap_design()
+    before = snapshot(ctx)
+    summary = run_pass(tmp_path, monkeypatch, ctx, move=True, swap=False)
+    assert summary['repairs'][0]['status'] == 'not repaired'
+    assert summary['repairs'][0]['swap'] == {'status': 'no swap', 'tried': []}
+    assert summary['flops_swapped'] == []
+    assert snapshot(ctx) == before
 
 
 def test_repair_pass_swaps_only_from_the_second_pass(tmp_path, monkeypatch):

@@ -567,7 +567,8 @@ def test_hold_repair_list_empty_when_hold_is_met(tmp_path):
 # fed_TRELLIS_FF_Q (1000 ps) and tight_TRELLIS_FF_Q (700 ps) in its own tile,
 # and other_TRELLIS_FF_Q on clk_b drives M of crossed_TRELLIS_FF_Q. Every
 # other M is undriven. Each near_* flop differs from the capture flop in one
-# thing only.
+# thing only. The spare_x* flops fill row 22 from column 26 to 32 and row 23
+# from column 26 to 31, so the capture flop has seventeen candidates.
 SWAP_CASE = os.path.join(CASES, 'swap')
 
 
@@ -595,7 +596,7 @@ def per_tile_figures():
 
 def test_swap_constants():
     script = load_script()
-    assert (script.SWAP_REACH, script.SWAP_MARGIN_PS, script.SWAP_COUNT) == (12, 210.0, 8)
+    assert (script.SWAP_REACH, script.SWAP_MARGIN_PS, script.SWAP_COUNT) == (12, 210.0, 16)
 
 
 def test_swap_candidates_share_the_control_set(tmp_path):
@@ -637,7 +638,7 @@ def test_swap_candidates_within_reach_of_the_launch(tmp_path):
         assert abs(column - 22) + abs(row - 22) <= 12
 
 
-def test_swap_candidates_keep_the_margin_on_both_flops(tmp_path):
+def test_swap_candidates_keep_the_margin_on_the_capture(tmp_path):
     low, high = per_tile_figures()
     _, lists, slacks = swap_lists(tmp_path)
     slack = slacks['capture_TRELLIS_FF_Q/M']
@@ -650,35 +651,54 @@ def test_swap_candidates_keep_the_margin_on_both_flops(tmp_path):
     assert slack + 16 * low > 210.0 > slack + 15 * low
     assert 'late_TRELLIS_FF_Q' not in listed and 'short_TRELLIS_FF_Q' not in listed
 
-    # fed and tight are 19 tiles nearer the centre than the capture flop.
-    fed = listed['fed_TRELLIS_FF_Q']
-    assert fed['capture_slack'] == pytest.approx(slack + 19 * low)
-    assert fed['partner_slack'] == pytest.approx(329 + 1000 - 231 - 19 * high)
-    assert 329 + 700 - 231 - 19 * high < 210.0
-    assert 'tight_TRELLIS_FF_Q' not in listed
-
     for candidate in lists['capture_TRELLIS_FF_Q/M'] + lists['far_capture_TRELLIS_FF_Q/M']:
         assert candidate['capture_slack'] >= 210.0
-        assert candidate['partner_slack'] is None or candidate['partner_slack'] >= 210.0
 
 
-def test_swap_candidates_nearest_first_and_at_most_eight(tmp_path):
+def test_swap_candidate_short_of_its_own_margin_listed_without_swap(tmp_path):
+    # fed and tight are 19 tiles nearer the centre than the capture flop
+    low, high = per_tile_figures()
+    _, lists, slacks = swap_lists(tmp_path)
+    slack = slacks['capture_TRELLIS_FF_Q/M']
+    listed = {candidate['cell']: candidate for candidate in lists['capture_TRELLIS_FF_Q/M']}
+    fed, tight = listed['fed_TRELLIS_FF_Q'], listed['tight_TRELLIS_FF_Q']
+    assert fed['capture_slack'] == pytest.approx(slack + 19 * low)
+    assert tight['capture_slack'] == pytest.approx(slack + 19 * low)
+    assert fed['partner_slack'] == pytest.approx(329 + 1000 - 231 - 19 * high)
+    assert tight['partner_slack'] == pytest.approx(329 + 700 - 231 - 19 * high)
+    assert tight['partner_slack'] < 210.0 <= fed['partner_slack']
+    assert fed['swap'] is True and tight['swap'] is False
+
+    for candidate in lists['capture_TRELLIS_FF_Q/M'] + lists['far_capture_TRELLIS_FF_Q/M']:
+        assert candidate['swap'] is (candidate['partner_slack'] is None or candidate['partner_slack'] >= 210.0)
+
+
+def test_swap_candidates_nearest_first_and_at_most_sixteen(tmp_path):
     _, lists, _ = swap_lists(tmp_path)
     listed = lists['capture_TRELLIS_FF_Q/M']
-    assert cell_names(listed) == ['edge_TRELLIS_FF_Q', 'fed_TRELLIS_FF_Q', 'crossed_TRELLIS_FF_Q'] + \
-        ['spare_x%d_TRELLIS_FF_Q' % column for column in range(26, 31)]
-    assert [candidate['distance'] for candidate in listed] == [3, 5, 7, 9, 11, 13, 15, 17]
+    # by distance, then by name
+    spares = [(2 * column - 43, 'spare_x%d_TRELLIS_FF_Q' % column) for column in range(26, 32)] + \
+        [(2 * column - 41, 'spare_x%d_y23_TRELLIS_FF_Q' % column) for column in range(26, 32)]
+    spares = [name for _, name in sorted(spares)]
+    assert cell_names(listed) == ['edge_TRELLIS_FF_Q', 'fed_TRELLIS_FF_Q', 'tight_TRELLIS_FF_Q',
+                                  'crossed_TRELLIS_FF_Q'] + spares
+    assert [candidate['distance'] for candidate in listed] == \
+        [3, 5, 5, 7, 9, 11, 11, 13, 13, 15, 15, 17, 17, 19, 19, 21]
 
     # Both are 12 tiles from the launch; reach_row is 10 from the capture
     # flop and reach_column 16.
     assert [candidate['distance'] for candidate in lists['far_capture_TRELLIS_FF_Q/M']] == [22, 28]
 
-    # spare_x30 on another enable makes room for spare_x31
+    # spare_x32 ties with spare_x31_y23 at 21 tiles and falls off by name,
+    # until spare_x30 on another enable makes room for it
+    assert 'spare_x32_TRELLIS_FF_Q' not in cell_names(listed)
+
     def drop(cells):
         cells['spare_x30_TRELLIS_FF_Q']['connections']['CE'] = [9999]
     _, lists, _ = swap_lists(tmp_path, swap_netlist(tmp_path, drop))
-    assert cell_names(lists['capture_TRELLIS_FF_Q/M'])[-1] == 'spare_x31_TRELLIS_FF_Q'
-    assert len(lists['capture_TRELLIS_FF_Q/M']) == 8
+    names = cell_names(lists['capture_TRELLIS_FF_Q/M'])
+    assert names[-2:] == ['spare_x31_y23_TRELLIS_FF_Q', 'spare_x32_TRELLIS_FF_Q']
+    assert 'spare_x30_TRELLIS_FF_Q' not in names and len(names) == 16
 
 
 def test_swap_list_empty_for_a_capture_at_di(tmp_path):
@@ -697,3 +717,4 @@ def test_swap_partner_slack_null_without_a_same_clock_path(tmp_path):
     assert listed['edge_TRELLIS_FF_Q']['partner_slack'] is None
     assert listed['crossed_TRELLIS_FF_Q']['partner_slack'] is None
     assert isinstance(listed['fed_TRELLIS_FF_Q']['partner_slack'], float)
+    assert listed['edge_TRELLIS_FF_Q']['swap'] is True and listed['crossed_TRELLIS_FF_Q']['swap'] is True

@@ -289,8 +289,8 @@ them after routing, in up to four passes (``PNR_HOLD_PASSES``):
 1. ``sdf_timing.py`` takes hold with the estimate. For each failure it
    lists the connections between cells on the earliest path, last first,
    each with the setup slack of the worst path through it. Where the capture
-   flop takes its data at ``M``, it also lists up to eight flops that the
-   capture flop may be swapped with (below).
+   flop takes its data at ``M``, it also lists up to sixteen flops that the
+   capture flop may move beside or be swapped with (below).
 2. A further nextpnr pass loads the routed netlist with ``--no-place`` and
    runs ``flow/hold_repair.py`` before its router. For each failure, worst
    first, the script rips up the connection's own branch, from where the net
@@ -310,31 +310,33 @@ them after routing, in up to four passes (``PNR_HOLD_PASSES``):
    the pass before.
 
    From the second pass on, a failure that no route mends may be mended by
-   moving its capture flop to the launching side of the jump instead: the
-   flop is swapped with a flop of the same control set, so that both slices
-   keep nextpnr's rules. A candidate is a ``TRELLIS_FF`` with the same clock,
-   set/reset and enable nets and the same parameters, taking its data at
-   ``M``, placed within twelve tiles of the launching cell, for which, at the
-   estimate in the worse of the two per-tile corners, the capture's hold
-   slack plus the difference of the two clock arrivals (capture's place
-   minus candidate's) and the candidate's hold slack at ``M`` minus the same
-   difference both leave 210 ps, the repair's 60 ps and 150 ps for the
-   change of route delay. A candidate with no same-clock path into its
-   ``M`` is not held back by its own slack. Candidates are taken by the sum
-   of their distances to the launching cell and to the capture flop, nearest
-   first. The script exchanges the two BELs and checks nextpnr's slice rules
-   at both; the clock, set/reset and enable routes stay, since both slices
-   take the same nets. The nets on ``M`` and ``Q`` of the two flops are cut,
-   the whole route where one of the two flops drives the net and the flop's
-   own branch otherwise, and routed again through free wires by the
-   shortest way, to the same sink wires except that each flop's ``M`` wire
-   is that of its new BEL. A flop already swapped in the pass, a flop that
-   the floorplan placed, or a locked net on either flop rules the candidate
-   out. If a slice rule or a route fails, the BELs and every route go back
-   and the next candidate is tried. Swapped flops are listed in the pass's
-   repair file. The next check takes the new routes and clock arrivals of
-   both flops, including their ``Q`` paths, which the candidate list does
-   not judge.
+   moving its capture flop to the launching side of the jump instead, next
+   to or in the place of a flop of the same control set, so that the slices
+   keep nextpnr's rules. A candidate is a ``TRELLIS_FF`` with the same
+   clock, set/reset and enable nets and the same parameters, taking its data
+   at ``M``, placed within twelve tiles of the launching cell, where the
+   capture's hold slack at the estimate, plus the difference of the two
+   clock arrivals (capture's place minus candidate's) in the worse of the
+   two per-tile corners, leaves 210 ps, the repair's 60 ps and 150 ps for
+   the change of route delay. Up to sixteen are listed, by the sum of their
+   distances to the launching cell and to the capture flop, nearest first.
+   For each in turn, the script first moves the capture flop alone into the
+   other flop of the candidate's slice, if that BEL is free, since the slice
+   already takes the same nets. Otherwise it swaps the two flops, but only
+   if the candidate's own hold slack at ``M``, minus the same difference,
+   also leaves 210 ps, or if it has no same-clock path into ``M``. It then
+   checks nextpnr's slice rules at every BEL taken. The clock, set/reset
+   and enable routes stay, since the slices take the same nets. The nets on
+   ``M`` and ``Q`` of each flop moved are cut, the whole route where a moved
+   flop drives the net and the flop's own branch otherwise, and routed
+   again through free wires by the shortest way, to the same sink wires
+   except that each moved flop's ``M`` wire is that of its new BEL. A flop
+   already moved in the pass, a flop that the floorplan placed, or a locked
+   net on a flop to be moved rules the move out. If a slice rule or a route
+   fails, the BELs and every route go back and the next move is tried.
+   Moved flops are listed in the pass's repair file. The next check takes
+   the new routes and clock arrivals, including the ``Q`` paths, which the
+   candidate list does not judge.
 
    In the nineteenth run nets in the way were ripped up whole and left to
    router1, which on seed 2 ripped its way from 199 open arcs to 12,500 and

@@ -41,6 +41,9 @@ FLOPS = {
 for column in range(26, 33):
     FLOPS['spare_x%d_TRELLIS_FF_Q' % column] = ('X%d/Y22/SLICEA.FF0' % column, 'clk_a',
                                                {'M': 3600 + column, 'Q': 3700 + column}, {})
+for column in range(26, 32):
+    FLOPS['spare_x%d_y23_TRELLIS_FF_Q' % column] = ('X%d/Y23/SLICEA.FF0' % column, 'clk_a',
+                                                   {'M': 3800 + column, 'Q': 3900 + column}, {})
 
 # DATA CONNECTIONS
 # (driver, sink, pin, minimum delay in ps)

@@ -31,11 +31,17 @@
         (INTERCONNECT \$gbuf\$clk_a/CLKO reach_row_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_a/CLKO short_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_a/CLKO spare_x26_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO spare_x26_y23_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_a/CLKO spare_x27_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO spare_x27_y23_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_a/CLKO spare_x28_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO spare_x28_y23_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_a/CLKO spare_x29_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO spare_x29_y23_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_a/CLKO spare_x30_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO spare_x30_y23_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_a/CLKO spare_x31_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO spare_x31_y23_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_a/CLKO spare_x32_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_a/CLKO tight_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT launch_TRELLIS_FF_Q/Q capture_TRELLIS_FF_Q/M (200:250:300) (200:250:300))
@@ -328,7 +334,33 @@
   )
   (CELL
     (CELLTYPE "TRELLIS_FF")
+    (INSTANCE spare_x26_y23_TRELLIS_FF_Q)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:231))
+      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (196:213:231))
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
     (INSTANCE spare_x27_TRELLIS_FF_Q)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:231))
+      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (196:213:231))
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE spare_x27_y23_TRELLIS_FF_Q)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (329:362:395) (329:362:395))
@@ -354,7 +386,33 @@
   )
   (CELL
     (CELLTYPE "TRELLIS_FF")
+    (INSTANCE spare_x28_y23_TRELLIS_FF_Q)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:231))
+      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (196:213:231))
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
     (INSTANCE spare_x29_TRELLIS_FF_Q)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:231))
+      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (196:213:231))
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE spare_x29_y23_TRELLIS_FF_Q)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (329:362:395) (329:362:395))
@@ -380,7 +438,33 @@
   )
   (CELL
     (CELLTYPE "TRELLIS_FF")
+    (INSTANCE spare_x30_y23_TRELLIS_FF_Q)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:231))
+      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (196:213:231))
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
     (INSTANCE spare_x31_TRELLIS_FF_Q)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:231))
+      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (196:213:231))
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE spare_x31_y23_TRELLIS_FF_Q)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (329:362:395) (329:362:395))

@@ -82,33 +82,37 @@ including every earlier place-and-route attempt.
 | Unit testbenches | clock crossings 14, scheduler 12, control 97, TDC 115,257 checks, histogram 12, corrector 414,738 checks, Ethernet 38; all passed | `make unit` in `.ci/run`, f29f0d8 |
 | Top-level testbench, ci set | 25 passed, 0 failed, with the support self-test (20) and the four-state run under Icarus (9) | `make tb` in `.ci/run`, f29f0d8 |
 | Top-level testbench, full set | 26 of 27 cases passed with the support self-test (20) and the four-state run (9); `dac_writes_falling` failed (known issues) | `make tb TB_SET=full TB_COVERAGE=1`, 04f3009 |
-| Netlist smoke test | `default_table` on Yosys's `synth_ecp5` netlist with Yosys's ECP5 models: 512 frames bit for bit with the model, 18 ms simulated in 3,451 s | `runs/smoke-netlist.md`, `make smoke`, netlist of 8a277bd |
+| Netlist smoke test | `default_table` on Yosys's `synth_ecp5` netlist with Yosys's ECP5 models: 512 frames bit for bit with the model, 18 ms simulated in 5,318 s on a shared machine; with one header LUT inverted the case fails on IPv4 checksum errors | `runs/smoke-netlist.md`, `make smoke` and `make smoke-planted`, netlist of f03b80f |
 | Full-length rate run | eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged, the reflection bin at 375 of 375 counts exactly; 524.3 Mb/s of bins a dwell, 912.7 Mb/s while sending, banks free 779.4 us before the next boundary | `runs/rate-full.md`, `make rate` at d4e6228, 3dddf66 and 65520f4 |
 | Line coverage, full set | 95.7 % of RTL lines, 2,678 of 2,798 (target 90 %), control units included | `make tb TB_SET=full TB_COVERAGE=1`, 04f3009 |
 | Planted faults | 10 of 10 caught, four of them in the control units | `tests/mutations.csv`, `make test` at c1e5deb |
 | CI time | 1,309 s (21.8 min) for `.ci/run` on a clean clone with an empty HOME on a new machine, every stage passed, with four place-and-route seeds and the netlist smoke build sharing its 15 cores (615 s at 5815b21 on a quiet machine) | `.ci/run` at 980eacb |
 | Out of context, per unit | every unit meets its target (a third over its clock) on every seed run: TDC channel 177.7 to 188.8 MHz, hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1, scheduler 207.1 (167 MHz target); histogram engine 143.4 to 148.3, corrector array 101.4 to 107.1 (84 MHz target); Ethernet unit 170.8 to 202.7 on every clock (167); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met | `runs/ooc-*.md`, 01a8055 |
 | Synthesis, whole design | 36,357 LUT4, 7,630 CCU2C, 1,263 LUT RAM, 53,802 FF, 154 DP16KD, 65 MULT18X18D | `make synth`, f03b80f |
-| Place and route, twentieth attempt (`make pnr`) | committed seed 4 meets every check: nextpnr `clk_sample` 140.6 MHz against 125 and every other clock, bitstream packed, and in the SDF check with the clock-arrival estimate hold on every clock (worst slack 0.003 ns, 167 failures mended in two repair passes), set-up (`clk_sample` 7.836 ns), every crossing, the RGMII budgets, gate spread (0.832 ns) and safety clear (10.6 ns against 100); seed 2 met every clock (130.5 MHz) and was packed but kept 4 hold failures after four repair passes (worst -0.428 ns); seeds 1 and 3 missed `clk_sample` in nextpnr (120.6 and 124.2 MHz); so `make pnr` fails its release rule, which needs a second seed; earlier attempts are in `runs/` | `runs/pnr-full-twentieth.md`, netlist of f03b80f, repair of bb89f46 |
+| Place and route, twenty-first attempt (`make pnr`) | committed seed 4 meets every check, the same figures as the twentieth attempt on a new machine: nextpnr `clk_sample` 140.6 MHz against 125 and every other clock, bitstream packed, and in the SDF check with the clock-arrival estimate hold on every clock (worst slack 0.003 ns, 167 failures mended in two repair passes), set-up, every crossing, the RGMII budgets, gate spread (0.832 ns) and safety clear; seed 2 met every clock and was packed but kept 3 hold failures after four repair passes with the new move of the capture flop (worst -0.428 ns); seeds 1 and 3 missed `clk_sample` in nextpnr (120.6 and 124.2 MHz); so `make pnr` fails its release rule, which needs a second seed; earlier attempts are in `runs/` | `runs/pnr-full-twenty-first.md`, netlist of f03b80f, repair of 00448ba and (seed 2) bdbbb7e |
 
 ### Known issues
 
 Every miss, failing test and part not yet built, with its reason.
 
 * **`make pnr` fails its release rule: only the committed seed meets every
-  check.** In the twentieth attempt seed 4 (committed) meets every clock,
-  hold with the clock-arrival estimate after the hold repair, and every
-  other check. Seed 2 meets every clock in nextpnr but keeps four hold
-  failures after four repair passes (worst -0.428 ns): each is a flop
-  feeding a neighbour's `M` input across a tap boundary, in tiles where
-  every free wire into the capture slice is taken, and the repair, which
-  only reroutes, found no way around (`runs/pnr-full-twentieth.md`). Moving
-  the capture flop to a free slice was tried on a copy and found no legal
-  place with free routes; keeping wires free for it in placement is not
-  done.
-  Seeds 1 and 3 miss `clk_sample` in nextpnr by 0.29 and 0.06 ns, as in the
-  eighteenth attempt, and `clk_sample` spreads from 120.6 to 140.6 MHz over
-  the four seeds, so the margin depends on placement.
+  check.** In the twenty-first attempt seed 4 (committed) meets every
+  clock, hold with the clock-arrival estimate after the hold repair, and
+  every other check. Seed 2 meets every clock in nextpnr but keeps three
+  hold failures after four repair passes (worst -0.428 ns): two are a flop
+  feeding a neighbour's `M` input across a tap boundary in tiles where
+  every free wire into the capture slice is taken, and one comes through a
+  LUT into `DI`. The repair reroutes, moves nets of at most 32 sinks aside,
+  and since this attempt moves the capture flop beside or in place of a
+  same-control-set flop on the launching side; that mended one failure of
+  seed 2, and for the others every swap found no route for the partner's
+  data into the crowded slice and the free flops beside failed the slice
+  rules (`runs/pnr-full-twenty-first.md`). Routing that net with nets moved
+  aside, or keeping wires free for such flops in placement, is not done.
+  Seeds 1 and 3 miss `clk_sample` in nextpnr by 0.29 and 0.06 ns (the frame
+  builder's channel select into the header load, and gate 7's output logic
+  placed 110 columns from its pad), and `clk_sample` spreads from 120.6 to
+  140.6 MHz over the four seeds, so the margin depends on placement.
 * **Hold rests on an assumed clock-arrival estimate and on a repair after
   routing.** nextpnr-ecp5 gives the global network no delay and repairs no
   hold. `scripts/sdf_timing.py` estimates each flop's clock arrival from the
@@ -166,8 +170,12 @@ Every miss, failing test and part not yet built, with its reason.
 * **Test weakness found while writing them:** the one-channel corrector
   bench counts a single credit return when both buffers return in the same
   cycle, which could only give a false failure.
-* **The netlist smoke test has not been seen to fail** on a planted
-  netlist.
+* **`make smoke-planted` has run once, with an older verdict.** The
+  planted netlist failed the smoke case as it must, but the target's
+  verdict at 569f857 counted only differing or missing frames and so
+  reported another reason; the verdict now also takes the testbench's
+  frame errors and was checked on that run's output, not run again end to
+  end (about 3.4 hours on a shared machine).
 * **Assumed, not confirmed:** the 90-degree phase of `clk_txc`, the fast-corner
   factor 0.65 and the spread, skew and drift of the delay model, the flash
   size and the dual-boot jump position, the DELAYG step (20 to 30 ps), the

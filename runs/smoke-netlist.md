@@ -6,7 +6,9 @@ models for the logic cells.
 
     make smoke
 
-on the netlist of 8a277bd (Yosys 0.69+post, Verilator 5.046). What the
+on the netlist of f03b80f (Yosys 0.69+post, Verilator 5.046), in a clone at
+980eacb, whose RTL and synthesis script are those of f03b80f. The run of
+8a277bd before it gave the same result. What the
 target does (`tests/netlist/run.sh`):
 
 - `tests/netlist/cut_delay_lines.py` cuts each of the nine delay lines out
@@ -33,8 +35,8 @@ target does (`tests/netlist/run.sh`):
 |---|---|
 | Frames | 512 compared with the model, 0 differ |
 | Simulated time | 18 ms (15 ms of start-up for the PHY reset and link) |
-| Build | 1,494 s of wall time for the Verilator build of the netlist bench |
-| Run | 3,451 s of wall time, 5.25 us of simulated time a second |
+| Build | 2,863 s of wall time for the Verilator build of the netlist bench, on a machine shared with four place-and-route seeds (1,494 s at 8a277bd) |
+| Run | 5,318 s of wall time on the shared machine (3,451 s at 8a277bd) |
 
 ```
 frames compared and differing: 512 0, expected 512
@@ -51,13 +53,32 @@ The target did not build on the netlists of f898e6d and 1cdbdb0: the
 top-level testbench's reference-lost case sets the PLL's lock hold through
 `dut.u_pll`, a scope the shell did not have. The shell now has it.
 
+## Planted fault
+
+`make smoke-planted` (569f857, run from a clone with the new target) takes
+the same netlist, inverts the LUT4 that feeds one bit of the frame
+builder's header byte (`tests/netlist/plant_fault.py`, INIT BFBB to 4044)
+and runs the same case. The bench built in 2,808 s and the case ran for
+9,466 s (the machine was shared with four place-and-route seeds and the
+smoke run above), then stopped with errors from the testbench:
+
+```
+ERROR 11225.426 us: reply frame: IPv4 header checksum does not verify
+FAIL default_table: exit 1
+0 passed, 1 failed
+```
+
+The smoke test therefore fails on this bad netlist. The target's own verdict
+at 569f857 accepted only differing or missing frames in the final count,
+which the case never printed, so it reported "failed for another reason";
+it now also accepts a frame error of the testbench, and that rule was
+checked on this run's output and on a run output with no error. The
+changed target has not been run again end to end.
+
 ## Not checked
 
 - One case only. The other top-level cases, and the four-state behaviour of
   the netlist at power-up, are not run on the netlist.
 - No timing: the netlist has no delays, so this checks synthesis, not place
   and route.
-- The script's verdict on a bad netlist: `SMOKE_NETLIST` can point it at a
-  copy with a planted fault, but no such run was made; the frame comparison
-  it relies on is the top-level testbench's, which fails on bad frames in
-  the RTL cases.
+- Only one planted fault, on the header path; none in the trace payload.
