@@ -752,9 +752,13 @@ Limits of the method
   seed of the twentieth run holds up to 33.3 ps per tile. The hold result
   is therefore only as good as that figure, and it must be replaced by a
   measured or published figure before hold can be signed off.
-* The repair only reroutes. A flop fed across a tap boundary in tiles where
-  every free wire into its slice is taken cannot be mended, as on four
-  paths of seed 2 in the twentieth run.
+* The repair reroutes and moves capture flops at ``M`` only. A flop fed
+  across a tap boundary in tiles where every free wire into its slice is
+  taken, with no free flop beside a candidate that passes the slice rules
+  and no route for a partner's data into its place, cannot be mended, as on
+  two paths of seed 2 in the twenty-first run. A capture at ``DI`` is never
+  moved. The move judges only the capture's hold and the partner's at the
+  estimate, not the paths from their ``Q``, which the next check takes.
 * The checker counts the logic levels of a listed path by walking back
   along its latest arrival. Where two predecessors give exactly the same
   arrival, it follows the first.
@@ -781,8 +785,11 @@ Known problems
   top level and the delay line have since changed both.
 * With the clock-tree estimate, hold failed on every seed by up to 0.45 ns
   until the eighteenth run, which had no repair. Since the twentieth run
-  the committed seed meets it after the repair, and seed 2 keeps four
-  failures (see the limits above).
+  the committed seed meets it after the repair. Seed 2 kept four failures
+  in the twentieth run and three in the twenty-first, where moving the
+  capture flop mended one; for the others no partner's data net could be
+  routed into the crowded slice and no free flop beside a candidate passed
+  the slice rules.
 * The full design fills 74 % of the LUTs against the specification's 62 %.
   It routes with router1, and the worst ``clk_sample`` paths are long
   routes between units, so ``clk_sample`` depends on placement: 120.6 to
