@@ -92,7 +92,9 @@ class Router:
     # repair of one connection. In the first attempt only free wires are
     # taken; in the second a wire of another net may be taken too, if that
     # net is small, on no global, and not touched by an earlier repair of
-    # this pass, and the net is moved aside.
+    # this pass, and the net is moved aside. With leave, a net moved aside,
+    # or a swapped flop's net, that finds no way through free wires is left
+    # unrouted for nextpnr's router instead of undoing the repair.
     def __init__(self, ctx, strength, restore):
         self.ctx = ctx
         self.strength = strength
@@ -102,6 +104,8 @@ class Router:
         self.slow_delay = {}
         self.move = False
         self.may_move = False
+        self.leave = False
+        self.left = set()
         self.touched = set()
         self.locked = set()
         self.moved = set()
@@ -368,6 +372,7 @@ class Router:
         if not all(ctx.isBelLocationValid(new_bel[flop.name], False) for flop in flops):
             status = 'slice rules'
         added = []
+        left = []
         if status is None:
             for net, removed, sinks, moves in plan:
                 if moves:
@@ -379,13 +384,21 @@ class Router:
                     added.append((net, source))
                 near = [source] if moves else [wire for wire, _ in removed[:1]]
                 pips, done = self.mend(net, sinks, near or sinks)
+                if not done and self.leave:
+                    self.unroute(pips)
+                    left.append(net.name)
+                    continue
                 added.extend((net, ctx.getPipDstWire(pip)) for pip in pips)
                 if not done:
                     status = 'no route for %s' % net.name
                     break
         if status is None:
             self.touched.update(nets)
-            return {'status': 'swapped', 'nets': sorted(nets)}
+            self.left.update(left)
+            result = {'status': 'swapped', 'nets': sorted(nets)}
+            if left:
+                result['left to the router'] = sorted(left)
+            return result
         for net, wire in reversed(added):
             ctx.unbindWire(wire)
         for flop in flops:
@@ -476,7 +489,9 @@ class Router:
 
         # Nets in the way give up the part of their route below the wires
         # taken, and that part is routed again at once, around the detour.
-        # If any of it finds no way, everything goes back as it was.
+        # If any of it finds no way, everything goes back as it was, unless
+        # the pass may leave such a part to nextpnr's router (leave), which
+        # runs after the repair and may move other unlocked nets aside.
         in_way = {}
         for pip in pips:
             target = self.ctx.getPipDstWire(pip)
@@ -494,9 +509,14 @@ class Router:
             self.ctx.bindPip(pip, net, self.strength)
         mended = {}
         failed = None
+        left = []
         for name, (removed, sinks) in cuts.items():
             near = [self.ctx.getPipSrcWire(pip) for _, pip in removed[:1] if pip]
             mended[name], done = self.mend(self.ctx.nets[name], sinks, near or [removed[0][0]])
+            if not done and self.leave:
+                self.unroute(mended.pop(name))
+                left.append(name)
+                continue
             if not done:
                 failed = name
                 break
@@ -514,10 +534,18 @@ class Router:
                 self.ctx.bindPip(pip, net, self.restore)
             return {'status': 'no route', 'old': old, 'net in the way left unrouted': failed}
         self.moved.update(cuts)
+        self.left.update(left)
         self.touched.add(net.name)
         self.touched.update(cuts)
-        return {'status': 'lengthened', 'old': old, 'new': total, 'old_max': old_slow, 'new_max': new_slow,
-                'pips': len(pips), 'old_pips': len(branch), 'moved': sorted(cuts)}
+        result = {'status': 'lengthened', 'old': old, 'new': total, 'old_max': old_slow, 'new_max': new_slow,
+                  'pips': len(pips), 'old_pips': len(branch), 'moved': sorted(cuts)}
+        if left:
+            result['left to the router'] = sorted(left)
+        return result
+
+    def unroute(self, pips):
+        for pip in reversed(pips):
+            self.ctx.unbindWire(self.ctx.getPipDstWire(pip))
 
 
 # REPAIR PASS
@@ -546,7 +574,8 @@ def run(ctx, strength, restore):
         ctx.addClock(name, float(entry['constraint']))
 
     router = Router(ctx, strength, restore)
-    router.may_move = os.environ.get('HOLD_MOVE') == '1'
+    router.may_move = os.environ.get('HOLD_MOVE') in ('1', '2')
+    router.leave = os.environ.get('HOLD_MOVE') == '2'
     for name, net in ctx.nets:
         for wire, entry in net.wires:
             if int(entry.strength) > int(restore):
@@ -588,7 +617,7 @@ def run(ctx, strength, restore):
         print('hold_repair: %-12s %7.1f ps  %s' % (record['status'], failure['deficit'], failure['capture']))
     summary = {'repairs': done, 'unrepairable': listed.get('unrepairable', []), 'margin_ps': MARGIN_PS,
                'globals_rerouted': globals_, 'nets_moved': sorted(router.moved),
-               'flops_swapped': sorted(router.swapped)}
+               'flops_swapped': sorted(router.swapped), 'nets_left_to_router': sorted(router.left)}
     with open(os.environ['HOLD_REPAIR_OUT'], 'w') as handle:
         json.dump(summary, handle, indent=1)
     counts = {}

@@ -58,6 +58,21 @@ HELD_REGISTERS = [
     (r'(^|\.)snapshot_(common|channel)(\[|_TRELLIS_FF|$)', 2, 'dwell snapshot held until every corrector is done (interface, Dwell snapshot)'),
 ]
 
+# Same-clock hold exceptions. A capture register whose enable is high only at
+# edges where every register of its data cone keeps its value cannot take a
+# new value too early, whatever the skew, so its hold check is left out and
+# counted. An exception holds for a data pin (M or DI) of a capture matching
+# the first pattern whose whole cone is launched by registers matching the
+# second; any other launch in the cone keeps the check. Each one has a
+# testbench assertion of the rule it rests on (timing chapter, Hold
+# exceptions).
+HOLD_EXCEPTIONS = [
+    (r'^u_config_crossing\.held(\[|_TRELLIS_FF|$)', r'^u_reg_bus\.config_staged(\[|_TRELLIS_FF|$)',
+     'the staged set holds still at every clk_reg edge at which the crossing takes it (register bus, '
+     'asserted in reg_bus_tb)'),
+]
+HOLD_EXCEPTION_PINS = ('M', 'DI')
+
 # Registers cleared at once by a signal from another domain. The clear must
 # reach them asynchronously within what the 1 us fault bound leaves after
 # the slowest detection (reference lost, 0.894 us), rounded down. The
@@ -654,6 +669,8 @@ def analyse(sdf, netlist, database, periods, options):
         else:
             capture[key] = (edge, setup, hold)
 
+    excepted = hold_exceptions(graph, capture)
+
     def path(entry, side, corner, at, domain, target):
         launch = entry[side + 2 * CORNERS + corner]
         launched = launch_at[(launch, domain)][corner]
@@ -690,24 +707,36 @@ def analyse(sdf, netlist, database, periods, options):
             clock_entry['paths'] += 1
 
             # hold
-            slack = entry[EARLY] - hold
-            if clock_entry['worst_hold_equal'] is None or slack < clock_entry['worst_hold_equal']['slack']:
+            reason = excepted.get((instance, data))
+            if reason is not None:
+                corner = FAST if entry[EARLY + FAST] - at[FAST] <= entry[EARLY + SLOW] - at[SLOW] else SLOW
+                slack = entry[EARLY + corner] - at[corner] - hold
+                listed = clock_entry.setdefault('hold_excepted', {}).setdefault(
+                    reason, {'reason': reason, 'paths': 0, 'worst': None})
+                listed['paths'] += 1
+                if listed['worst'] is None or slack < listed['worst']['slack']:
+                    listed['worst'] = dict(path(entry, EARLY, corner, at, domain, target), slack=slack, hold=hold)
+            slack = entry[EARLY] - hold if reason is None else None
+            if slack is None:
+                pass
+            elif clock_entry['worst_hold_equal'] is None or slack < clock_entry['worst_hold_equal']['slack']:
                 clock_entry['worst_hold_equal'] = {'slack': slack, 'from': entry[EARLY_FROM], 'to': target,
                                                    'delay': entry[EARLY], 'hold': hold}
-            if slack < 0:
+            if slack is not None and slack < 0:
                 clock_entry['hold_failures_equal'] += 1
-            corner = FAST if entry[EARLY + FAST] - at[FAST] <= entry[EARLY + SLOW] - at[SLOW] else SLOW
-            slack = entry[EARLY + corner] - at[corner] - hold
-            if clock_entry['worst_hold'] is None or slack < clock_entry['worst_hold']['slack']:
-                clock_entry['worst_hold'] = dict(path(entry, EARLY, corner, at, domain, target),
-                                                 slack=slack, hold=hold)
-            key = (instance, data)
-            if key not in pin_hold or slack < pin_hold[key]:
-                pin_hold[key] = slack
-            if slack < 0:
-                clock_entry['hold_failures'].append(dict(path(entry, EARLY, corner, at, domain, target),
-                                                         slack=slack, hold=hold))
-                hold_walks.append((clock_entry['hold_failures'][-1], node, tag, corner))
+            if reason is None:
+                corner = FAST if entry[EARLY + FAST] - at[FAST] <= entry[EARLY + SLOW] - at[SLOW] else SLOW
+                slack = entry[EARLY + corner] - at[corner] - hold
+                if clock_entry['worst_hold'] is None or slack < clock_entry['worst_hold']['slack']:
+                    clock_entry['worst_hold'] = dict(path(entry, EARLY, corner, at, domain, target),
+                                                     slack=slack, hold=hold)
+                key = (instance, data)
+                if key not in pin_hold or slack < pin_hold[key]:
+                    pin_hold[key] = slack
+                if slack < 0:
+                    clock_entry['hold_failures'].append(dict(path(entry, EARLY, corner, at, domain, target),
+                                                             slack=slack, hold=hold))
+                    hold_walks.append((clock_entry['hold_failures'][-1], node, tag, corner))
 
             # setup
             required = entry[LATE] + setup
@@ -752,7 +781,10 @@ def analyse(sdf, netlist, database, periods, options):
         entry['period'] = period
         entry['sdf_fmax'] = 1e6 / required if required > 0 else None
         entry['setup_ok'] = period is not None and entry['worst_setup']['required'] <= period
+        if entry['worst_hold'] is None:
+            raise SdfError('clock %s: every hold path is under an exception' % entry['clock'])
         entry['hold_ok'] = entry['worst_hold']['slack'] >= 0
+        entry['hold_excepted'] = sorted(entry.get('hold_excepted', {}).values(), key=lambda item: item['reason'])
         entry['hold_failures'].sort(key=lambda failure: failure['slack'])
         if options.worst:
             if reverse is None:
@@ -786,8 +818,53 @@ def analyse(sdf, netlist, database, periods, options):
             result['safety_clear'] = clear_paths(sdf, graph, arrival, netlist, cells_db, result['assumptions'])
     result['hold_repairs'] = hold_repairs(clocks)
     if options.hold_sweep:
-        result['hold_sweep'] = hold_sweep(graph, netlist, database, capture, options.hold_sweep)
+        result['hold_sweep'] = hold_sweep(graph, netlist, database, capture, options.hold_sweep, excepted)
     result['assumptions'] = list(dict.fromkeys(result['assumptions']))
+    return result
+
+
+# HOLD EXCEPTIONS
+# The data pins under an exception, with its reason: the capture matches, and
+# the walk back from the pin through the graph ends only on launches that
+# match. A pin whose cone reaches anything else keeps its check.
+def hold_exceptions(graph, capture, table=None):
+    table = HOLD_EXCEPTIONS if table is None else table
+    wanted = []
+    for instance, data, _ in capture:
+        if data not in HOLD_EXCEPTION_PINS:
+            continue
+        for capture_pattern, launch_pattern, reason in table:
+            if re.search(capture_pattern, instance):
+                wanted.append((instance, data, launch_pattern, reason))
+                break
+    if not wanted:
+        return {}
+    launched = {}
+    for instance, _, output, _, _, _ in graph.launches:
+        node = graph.pins.get((instance, output))
+        if node is not None:
+            launched.setdefault(node, set()).add(instance)
+    sources = graph.reverse()
+    result = {}
+    for instance, data, launch_pattern, reason in wanted:
+        start = graph.pins.get((instance, data))
+        if start is None:
+            continue
+        seen, queue, covered = {start}, [start], True
+        while queue and covered:
+            node = queue.pop()
+            if node in launched:
+                covered = all(re.search(launch_pattern, name) for name in launched[node])
+                continue
+            before = sources.get(node, ())
+            if not before and node != start:
+                covered = False
+            for source, _, _ in before:
+                if source not in seen:
+                    seen.add(source)
+                    queue.append(source)
+        if covered and len(seen) > 1:
+            result[(instance, data)] = reason
     return result
 
 
@@ -978,7 +1055,7 @@ class SwapCandidates:
 # concave piecewise-linear functions of p, so it is met on an interval from
 # zero. The limit is read where the chord between the last figure met and the
 # first one missed crosses zero, which lies at or below the true limit.
-def hold_sweep(graph, netlist, database, capture, figures):
+def hold_sweep(graph, netlist, database, capture, figures, excepted=None):
     rows = []
     for figure in [0.0] + sorted(figures):
         clock_at = ClockArrival(netlist, graph, database, per_tile=(figure, figure))
@@ -988,6 +1065,8 @@ def hold_sweep(graph, netlist, database, capture, figures):
         for (instance, data, clock), (edge, setup, hold) in capture.items():
             node = graph.pins.get((instance, data))
             if node is None or node not in arrival:
+                continue
+            if excepted and (instance, data) in excepted:
                 continue
             domain = graph.domain.get((instance, clock), 'undriven')
             at = None
@@ -1685,6 +1764,10 @@ def report_markdown(result, title):
         for failure in entry['hold_failures'][:5]:
             lines.append('  - hold FAIL `%s` to `%s`, slack %s ns, skew %s ns' % (
                 failure['from'], failure['to'], ns(failure['slack']), ns(failure['skew'])))
+        for listed in entry.get('hold_excepted', []):
+            worst = listed['worst']
+            lines.append('  - %d paths under a hold exception, %s; worst slack without it %s ns, `%s` to `%s`' % (
+                listed['paths'], listed['reason'], ns(worst['slack']), worst['from'], worst['to']))
     lines.append('')
 
     sweep = result.get('hold_sweep')
