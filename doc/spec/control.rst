@@ -159,7 +159,11 @@ without a wide multiplexer. No reset clears LUT RAM, so the eight words are
 rewritten with their reset values in the eight cycles after a ``clk_reg``
 reset, and a request to the channel block waits for that sweep. An accepted
 COMMIT copies the set into a register one channel per cycle and then offers
-it to the handshake, which takes it whole.
+it to the handshake, which takes it whole. The offer rises with the last
+copy, and a COMMIT is refused until the handshake is ready again, so the
+register never changes at an edge at which the handshake takes it. The timing checks rely on this
+for a hold exception (timing chapter, Hold exceptions), and ``reg_bus_tb``
+asserts it at every such edge.
 
 Registers of ``clk_sample`` are read on demand. The register bus sends a
 question ``{clear, index}`` together with the index decoded one-hot, 136 bits

@@ -274,6 +274,33 @@ reaches it through the whole chain, which is longer than the period, and
 the samples after a switch are blanked, so the checker counts the paths into
 that rank (4,608 on nine chains) and does not check them.
 
+Hold exceptions
+~~~~~~~~~~~~~~~
+
+A flop whose enable is high only at edges where every flop of its data
+cone keeps its value cannot take a new value too early, whatever the skew.
+Its hold check is then left out, and the paths are counted and reported per
+clock with the slack they would have had. An exception holds for the ``M``
+or ``DI`` pin of a capture flop that matches the entry, and only if every
+launch found by walking back from that pin matches the entry's source as
+well. Any other launch in the cone keeps the check. A clock whose every
+hold path would be left out stops the run.
+
+=========================== ============================ ===================
+Capture                     Source                       Rule and assertion
+=========================== ============================ ===================
+``u_config_crossing.held``  ``u_reg_bus.config_staged``  the staged set is
+                                                         still at every
+                                                         ``clk_reg`` edge
+                                                         that loads it
+                                                         (control chapter),
+                                                         ``reg_bus_tb``
+=========================== ============================ ===================
+
+The crossing's 1,002 ``held`` flops sit among the register bus and the
+handshake logic, and on seed 2 of the twenty-first run one of them kept a
+failure that no route or move could mend.
+
 Hold repair
 ~~~~~~~~~~~
 
@@ -284,7 +311,7 @@ the next (columns 21 and 22, 43 and 44, 86 and 87, 104 and 105), so a flop
 that feeds a neighbour across such a boundary, away from the centre, sees
 its capture clock 0.5 to 0.8 ns late. Every hold failure of the eighteenth
 run was of this kind, 167 to 208 per seed. ``flow/hold_repair.sh`` mends
-them after routing, in up to four passes (``PNR_HOLD_PASSES``):
+them after routing, in up to six passes (``PNR_HOLD_PASSES``):
 
 1. ``sdf_timing.py`` takes hold with the estimate. For each failure it
    lists the connections between cells on the earliest path, last first,
@@ -303,11 +330,14 @@ them after routing, in up to four passes (``PNR_HOLD_PASSES``):
    of at most 32 sinks, up to 24 nets a pass and never a net of a cell that
    the floorplan fixed. That net gives up its route below the wires taken,
    and the script routes the cut-off sinks again at once by the shortest way
-   through free wires, or puts everything back if it cannot. A connection it cannot route around (a flop's DI, a
+   through free wires, or puts everything back if it cannot. In a first try
+   of each pass from the second (``HOLD_MOVE=2``), a cut-off part that finds
+   no way is left unrouted for router1 instead, which may move other
+   unlocked nets aside. A connection it cannot route around (a flop's DI, a
    LUT RAM's write port) passes the failure to the next connection up the
    path. Repaired routes are locked. A pass whose router fails is run again
-   with free wires only, and if that fails too the seed keeps the routing of
-   the pass before.
+   mending only (``HOLD_MOVE=1``), then with free wires only, and if that
+   fails too the seed keeps the routing of the pass before.
 
    From the second pass on, a failure that no route mends may be mended by
    moving its capture flop to the launching side of the jump instead, next
@@ -341,6 +371,8 @@ them after routing, in up to four passes (``PNR_HOLD_PASSES``):
    In the nineteenth run nets in the way were ripped up whole and left to
    router1, which on seed 2 ripped its way from 199 open arcs to 12,500 and
    failed on a net of a delay line; hence the cut and the mending above.
+   Leaving only the cut-off part of a net that could not be mended is the
+   smaller step back that the first try of a pass takes.
 3. The global nets are ripped up and routed again by nextpnr, whose global
    router will not start on a routed global. Their trees are fixed by the
    device, so only the channel numbers change. The clock constraints of the

@@ -160,6 +160,40 @@ module reg_bus_tb;
   always @(posedge clk_reg) if (heartbeat) heartbeats++;
   always @(posedge clk_sample) if (config_arrived) deliveries++;
 
+  // STAGED SET AT THE CROSSING'S LOADS
+  // Timing leaves out the hold check of config_staged -> held, on the rule that config_staged
+  // keeps its value across every edge at which held loads, so each such edge is checked here.
+  int            staged_loads = 0, staged_changes = 0;
+  bit            loading = 1'b0;
+  sched_config_t staged_before;
+
+  function automatic string staged_difference(sched_config_t earlier, sched_config_t later);
+    string fields;
+    fields = "";
+    if (earlier.trig_period !== later.trig_period) fields = {fields, " TRIG_PERIOD"};
+    if (earlier.trig_width !== later.trig_width)   fields = {fields, " TRIG_WIDTH"};
+    if (earlier.sync_lag !== later.sync_lag)       fields = {fields, " SYNC_LAG"};
+    if (earlier.sync_guard !== later.sync_guard)   fields = {fields, " SYNC_GUARD"};
+    if (earlier.dwell_shots !== later.dwell_shots) fields = {fields, " DWELL_SHOTS"};
+    if (earlier.setting !== later.setting)         fields = {fields, " setting"};
+    for (int c = 0; c < CHANNELS; c++)
+      if (earlier.channel[c] !== later.channel[c]) fields = {fields, $sformatf(" channel %0d", c)};
+    return fields;
+  endfunction
+
+  always @(posedge clk_reg) begin
+    if (loading) begin
+      staged_loads++;
+      if (config_staged !== staged_before) begin
+        staged_changes++;
+        fail($sformatf("config_staged changed at the clk_reg edge that loaded the crossing:%s",
+                       staged_difference(staged_before, config_staged)));
+      end
+    end
+    loading       = config_offer && config_ready;
+    staged_before = config_staged;
+  end
+
   // HOST
   localparam logic [47:0] HOST_MAC = 48'h02_00_00_00_00_99;
   localparam logic [31:0] HOST_IP  = 32'hC0A8_0A01;
@@ -400,6 +434,36 @@ module reg_bus_tb;
     expect_reply(reply, 8'd0, 32'd0, "COMMIT after the rule tests");
     finish_scenario("COMMIT checks the window bound with SYNC_GUARD and SYNC_LAG against BLANK");
 
+    // COMMIT WHILE THE CROSSING HOLDS AN UNACKNOWLEDGED SET
+    // clk_sample is held in reset so the crossing keeps the first set and cannot acknowledge it.
+    // Channel 7 is changed because it is the last one copied.
+    count_before = deliveries;
+    @(negedge clk_sample);
+    reset_sample_request = 1'b1;
+    write_register(32'h1700, 32'd100, reply);              // channel 7 WIN_FIRST
+    write_register(32'h1704, 32'd500, reply);
+    repeat (2) @(posedge clk_reg);
+    write_register(32'h0034, 32'd1, reply);
+    expect_reply(reply, 8'd0, 32'd0, "COMMIT with clk_sample in reset");
+    write_register(32'h1704, 32'd600, reply);
+    repeat (2) @(posedge clk_reg);
+    if (config_ready !== 1'b0) fail("crossing ready again with clk_sample in reset");
+    write_register(32'h0034, 32'd1, reply);
+    expect_reply(reply, 8'd5, 32'd0, "COMMIT while the first set is unacknowledged");
+    if (config_staged.channel[7].win_last !== 24'd500) fail("refused COMMIT changed config_staged");
+    @(negedge clk_sample);
+    reset_sample_request = 1'b0;
+    repeat (20) @(posedge clk_sample);
+    if (deliveries != count_before + 1) fail("held set not delivered once after the clk_sample reset");
+    if (config_committed.channel[7].win_first !== 24'd100 || config_committed.channel[7].win_last !== 24'd500)
+      fail("delivered set is not the one of the first COMMIT");
+    write_register(32'h0034, 32'd1, reply);
+    expect_reply(reply, 8'd0, 32'd0, "COMMIT after the acknowledge");
+    repeat (20) @(posedge clk_sample);
+    if (deliveries != count_before + 2 || config_committed.channel[7].win_last !== 24'd600)
+      fail("set of the COMMIT after the acknowledge not delivered");
+    finish_scenario("COMMIT refused while the crossing holds an unacknowledged set, which is delivered once");
+
     // STATUS FROM clk_sample, CLEARED ON READ AT THE SOURCE
     begin
       int events_sent, events_read;
@@ -575,6 +639,11 @@ module reg_bus_tb;
     end
     if (port_changes != 0) fail("address, write or data changed before periph_done");
     finish_scenario("executed requests to 0x2000 reach the port, its outcome and data reach the reply");
+
+    // LOADS CHECKED
+    if (staged_loads == 0) fail("no load of the configuration crossing was checked");
+    if (staged_changes != 0) fail($sformatf("config_staged changed at %0d loads", staged_changes));
+    finish_scenario($sformatf("config_staged held at all %0d loads of the configuration crossing", staged_loads));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "reg_bus test failed");
