@@ -9,6 +9,7 @@ WINDOWS_PS = (300.0, 800.0, 2000.0)   # detour searched beyond the needed delay,
 NODE_LIMIT = 80000        # wires visited per search
 MOVE_USERS = 32           # a net in the way is moved aside only up to this fan-out
 MOVE_NETS = 24            # nets moved aside per pass at most
+MEND_TRIES = 4            # searches per connection, each refusing the nets that could not be mended
 REACH = 6                 # tiles searched around the sink and the branch point
 WIDE_REACH = 12           # the same from the second pass on
 TILE = re.compile(r'^X(\d+)/Y(\d+)/')
@@ -92,9 +93,7 @@ class Router:
     # repair of one connection. In the first attempt only free wires are
     # taken; in the second a wire of another net may be taken too, if that
     # net is small, on no global, and not touched by an earlier repair of
-    # this pass, and the net is moved aside. With leave, a net moved aside,
-    # or a swapped flop's net, that finds no way through free wires is left
-    # unrouted for nextpnr's router instead of undoing the repair.
+    # this pass, and the net is moved aside.
     def __init__(self, ctx, strength, restore):
         self.ctx = ctx
         self.strength = strength
@@ -104,8 +103,7 @@ class Router:
         self.slow_delay = {}
         self.move = False
         self.may_move = False
-        self.leave = False
-        self.left = set()
+        self.refused = set()
         self.touched = set()
         self.locked = set()
         self.moved = set()
@@ -162,7 +160,7 @@ class Router:
         if net is None:
             return True
         if not self.move or len(self.moved) >= MOVE_NETS or net.name in self.touched or net.name in self.locked or \
-                net.name == self.current or len(net.users) > MOVE_USERS:
+                net.name == self.current or net.name in self.refused or len(net.users) > MOVE_USERS:
             return False
         return net.driver.cell is None or net.driver.cell.type != 'DCCA'
 
@@ -372,7 +370,6 @@ class Router:
         if not all(ctx.isBelLocationValid(new_bel[flop.name], False) for flop in flops):
             status = 'slice rules'
         added = []
-        left = []
         if status is None:
             for net, removed, sinks, moves in plan:
                 if moves:
@@ -384,21 +381,13 @@ class Router:
                     added.append((net, source))
                 near = [source] if moves else [wire for wire, _ in removed[:1]]
                 pips, done = self.mend(net, sinks, near or sinks)
-                if not done and self.leave:
-                    self.unroute(pips)
-                    left.append(net.name)
-                    continue
                 added.extend((net, ctx.getPipDstWire(pip)) for pip in pips)
                 if not done:
                     status = 'no route for %s' % net.name
                     break
         if status is None:
             self.touched.update(nets)
-            self.left.update(left)
-            result = {'status': 'swapped', 'nets': sorted(nets)}
-            if left:
-                result['left to the router'] = sorted(left)
-            return result
+            return {'status': 'swapped', 'nets': sorted(nets)}
         for net, wire in reversed(added):
             ctx.unbindWire(wire)
         for flop in flops:
@@ -467,31 +456,52 @@ class Router:
         for pip in branch:
             self.ctx.unbindWire(self.ctx.getPipDstWire(pip))
         tree = {wire: from_driver(wire) for wire in self.routes(net)}
-        found = None
         self.current = net.name
         attempts = [(False, REACH)] + ([(False, WIDE_REACH), (True, WIDE_REACH)] if self.may_move else [])
+        refused = set()
+        for _ in range(MEND_TRIES):
+            found = self.search(tree, sink, old + extra, room, ends, attempts, refused)
+            if found is None:
+                break
+            result = self.take(net, found, refused)
+            if result is not None:
+                self.touched.add(net.name)
+                total, pips = found
+                new_slow = self.slow_to[self.ctx.getPipSrcWire(pips[0])] + sum(self.slow(pip) for pip in pips)
+                return dict(result, status='lengthened', old=old, new=total, old_max=old_slow, new_max=new_slow,
+                            pips=len(pips), old_pips=len(branch))
+
+            # Only moving can find another way, so only that search is repeated.
+            attempts = [attempt for attempt in attempts if attempt[0]]
+        for pip in reversed(branch):
+            self.ctx.bindPip(pip, net, self.restore)
+        record = {'status': 'no route', 'old': old}
+        if refused:
+            record['nets in the way left unrouted'] = sorted(refused)
+        return record
+
+    def search(self, tree, sink, need, room, ends, attempts, refused):
+        self.refused = refused
+        found = None
         for move, reach in attempts:
             self.set_box(ends, reach)
             for window in WINDOWS_PS:
                 self.move = move
-                found = detour(tree, sink, old + extra, room, self, window)
+                found = detour(tree, sink, need, room, self, window)
                 if found is not None:
                     break
             if found is not None:
                 break
         self.move = False
-        if found is None:
-            for pip in reversed(branch):
-                self.ctx.bindPip(pip, net, self.restore)
-            return {'status': 'no route', 'old': old}
-        total, pips = found
-        new_slow = self.slow_to[self.ctx.getPipSrcWire(pips[0])] + sum(self.slow(pip) for pip in pips)
+        self.refused = set()
+        return found
 
+    def take(self, net, found, refused):
         # Nets in the way give up the part of their route below the wires
         # taken, and that part is routed again at once, around the detour.
-        # If any of it finds no way, everything goes back as it was, unless
-        # the pass may leave such a part to nextpnr's router (leave), which
-        # runs after the repair and may move other unlocked nets aside.
+        # If any of it finds no way, everything goes back as it was, and the
+        # net is refused in the next search.
+        _, pips = found
         in_way = {}
         for pip in pips:
             target = self.ctx.getPipDstWire(pip)
@@ -501,22 +511,16 @@ class Router:
         driven = [name for name, wires in in_way.items()
                   if any(not self.routes(self.ctx.nets[name]).get(wire) for wire in wires)]
         if driven:
-            for pip in reversed(branch):
-                self.ctx.bindPip(pip, net, self.restore)
-            return {'status': 'no route', 'old': old, 'driver wire in the way': driven[0]}
+            refused.update(driven)
+            return None
         cuts = {name: self.cut(self.ctx.nets[name], wires) for name, wires in sorted(in_way.items())}
         for pip in pips:
             self.ctx.bindPip(pip, net, self.strength)
         mended = {}
         failed = None
-        left = []
         for name, (removed, sinks) in cuts.items():
             near = [self.ctx.getPipSrcWire(pip) for _, pip in removed[:1] if pip]
             mended[name], done = self.mend(self.ctx.nets[name], sinks, near or [removed[0][0]])
-            if not done and self.leave:
-                self.unroute(mended.pop(name))
-                left.append(name)
-                continue
             if not done:
                 failed = name
                 break
@@ -530,22 +534,11 @@ class Router:
             for name, (removed, _) in cuts.items():
                 for wire, pip in removed:
                     self.ctx.bindPip(pip, self.ctx.nets[name], self.restore)
-            for pip in reversed(branch):
-                self.ctx.bindPip(pip, net, self.restore)
-            return {'status': 'no route', 'old': old, 'net in the way left unrouted': failed}
+            refused.add(failed)
+            return None
         self.moved.update(cuts)
-        self.left.update(left)
-        self.touched.add(net.name)
         self.touched.update(cuts)
-        result = {'status': 'lengthened', 'old': old, 'new': total, 'old_max': old_slow, 'new_max': new_slow,
-                  'pips': len(pips), 'old_pips': len(branch), 'moved': sorted(cuts)}
-        if left:
-            result['left to the router'] = sorted(left)
-        return result
-
-    def unroute(self, pips):
-        for pip in reversed(pips):
-            self.ctx.unbindWire(self.ctx.getPipDstWire(pip))
+        return {'moved': sorted(cuts)}
 
 
 # REPAIR PASS
@@ -574,8 +567,7 @@ def run(ctx, strength, restore):
         ctx.addClock(name, float(entry['constraint']))
 
     router = Router(ctx, strength, restore)
-    router.may_move = os.environ.get('HOLD_MOVE') in ('1', '2')
-    router.leave = os.environ.get('HOLD_MOVE') == '2'
+    router.may_move = os.environ.get('HOLD_MOVE') == '1'
     for name, net in ctx.nets:
         for wire, entry in net.wires:
             if int(entry.strength) > int(restore):
@@ -617,7 +609,7 @@ def run(ctx, strength, restore):
         print('hold_repair: %-12s %7.1f ps  %s' % (record['status'], failure['deficit'], failure['capture']))
     summary = {'repairs': done, 'unrepairable': listed.get('unrepairable', []), 'margin_ps': MARGIN_PS,
                'globals_rerouted': globals_, 'nets_moved': sorted(router.moved),
-               'flops_swapped': sorted(router.swapped), 'nets_left_to_router': sorted(router.left)}
+               'flops_swapped': sorted(router.swapped)}
     with open(os.environ['HOLD_REPAIR_OUT'], 'w') as handle:
         json.dump(summary, handle, indent=1)
     counts = {}

@@ -45,13 +45,10 @@ for pass in $(seq 1 "$passes") final; do
 
   # From the second pass on a repair may also take wires of a small net in
   # its way, once the free wires have taken what they can, and route that net
-  # again around it (HOLD_MOVE 1), or leave what finds no way through free
-  # wires to nextpnr's router, which may move other nets aside (HOLD_MOVE 2,
-  # tried first). A pass whose router fails is run again at the next lower
-  # setting, and if that fails with free wires only, the seed keeps the
-  # routing of the pass before.
+  # again around it. A pass whose router fails is run again with free wires
+  # only, and if that fails too the seed keeps the routing of the pass before.
   status=1
-  for move in $([ "$pass" -gt 1 ] && echo 2 1) 0; do
+  for move in $([ "$pass" -gt 1 ] && echo 1) 0; do
     status=0
     HOLD_REPAIRS="$out/repair-check$pass.json" HOLD_REPORT="$out/first/report.json" \
     HOLD_REPAIR_OUT="$out/repair$pass.json" HOLD_MOVE=$move \

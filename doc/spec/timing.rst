@@ -330,14 +330,13 @@ them after routing, in up to six passes (``PNR_HOLD_PASSES``):
    of at most 32 sinks, up to 24 nets a pass and never a net of a cell that
    the floorplan fixed. That net gives up its route below the wires taken,
    and the script routes the cut-off sinks again at once by the shortest way
-   through free wires, or puts everything back if it cannot. In a first try
-   of each pass from the second (``HOLD_MOVE=2``), a cut-off part that finds
-   no way is left unrouted for router1 instead, which may move other
-   unlocked nets aside. A connection it cannot route around (a flop's DI, a
-   LUT RAM's write port) passes the failure to the next connection up the
-   path. Repaired routes are locked. A pass whose router fails is run again
-   mending only (``HOLD_MOVE=1``), then with free wires only, and if that
-   fails too the seed keeps the routing of the pass before.
+   through free wires, or puts everything back if it cannot. It then
+   searches again, refusing the nets that could not be mended or whose
+   driver wire the detour took, up to four searches a connection. A
+   connection it cannot route around (a flop's DI, a LUT RAM's write port)
+   passes the failure to the next connection up the path. Repaired routes
+   are locked. A pass whose router fails is run again with free wires only,
+   and if that fails too the seed keeps the routing of the pass before.
 
    From the second pass on, a failure that no route mends may be mended by
    moving its capture flop to the launching side of the jump instead, next
@@ -371,8 +370,10 @@ them after routing, in up to six passes (``PNR_HOLD_PASSES``):
    In the nineteenth run nets in the way were ripped up whole and left to
    router1, which on seed 2 ripped its way from 199 open arcs to 12,500 and
    failed on a net of a delay line; hence the cut and the mending above.
-   Leaving only the cut-off part of a net that could not be mended is the
-   smaller step back that the first try of a pass takes.
+   Leaving only the cut-off parts that could not be mended to router1 was
+   tried on seed 2 of the twenty-second run: from 9 open arcs router1
+   ripped its way to 12,000 and did not come back within 420 s, so it was
+   dropped for the search that refuses such nets.
 3. The global nets are ripped up and routed again by nextpnr, whose global
    router will not start on a routed global. Their trees are fixed by the
    device, so only the channel numbers change. The clock constraints of the
