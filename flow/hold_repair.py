@@ -459,15 +459,18 @@ class Router:
         self.current = net.name
         attempts = [(False, REACH)] + ([(False, WIDE_REACH), (True, WIDE_REACH)] if self.may_move else [])
         refused = set()
+        slow_to = self.slow_to
         for _ in range(MEND_TRIES):
+            # mend() leaves the delays of the net it routed in slow_to
+            self.slow_to = slow_to
             found = self.search(tree, sink, old + extra, room, ends, attempts, refused)
             if found is None:
                 break
+            total, pips = found
+            new_slow = slow_to[self.ctx.getPipSrcWire(pips[0])] + sum(self.slow(pip) for pip in pips)
             result = self.take(net, found, refused)
             if result is not None:
                 self.touched.add(net.name)
-                total, pips = found
-                new_slow = self.slow_to[self.ctx.getPipSrcWire(pips[0])] + sum(self.slow(pip) for pip in pips)
                 return dict(result, status='lengthened', old=old, new=total, old_max=old_slow, new_max=new_slow,
                             pips=len(pips), old_pips=len(branch))
 
