@@ -290,6 +290,18 @@ class Router:
             except (KeyError, IndexError):
                 tried.append({'partner': name, 'status': 'no such cell'})
                 continue
+            if candidate.get('free'):
+                # empty slices: both flops of the slice must still be free
+                for beside in candidate['free']:
+                    if not (self.ctx.checkBelAvail(beside[:-1] + '0') and self.ctx.checkBelAvail(beside[:-1] + '1')):
+                        tried.append({'free': beside, 'status': 'taken'})
+                        continue
+                    result = self.swap_with(cell, None, beside)
+                    tried.append(dict(result, free=beside))
+                    if result['status'] == 'swapped':
+                        self.swapped.add(cell_name)
+                        return {'status': 'swapped', 'free': beside, 'tried': tried}
+                continue
             beside = self.free_sibling(partner)
             if beside is not None:
                 result = self.swap_with(cell, None, beside)

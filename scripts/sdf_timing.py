@@ -989,6 +989,7 @@ def hold_repairs(clocks):
 SWAP_REACH = 12
 SWAP_MARGIN_PS = 210.0     # the repair's 60 ps plus 150 ps for the change of route
 SWAP_COUNT = 16
+FREE_COUNT = 8
 
 
 def cell_tile(cell):
@@ -1011,9 +1012,48 @@ class SwapCandidates:
 
     def index(self):
         self.groups = defaultdict(list)
+        self.taken = set()
+        self.clocked = defaultdict(dict)
         for name, cell in self.cells.items():
+            bel = cell.get('attributes', {}).get('NEXTPNR_BEL')
+            if bel:
+                self.taken.add(bel)
             if cell.get('type') == 'TRELLIS_FF' and 'M' in cell.get('connections', {}) and cell_tile(cell):
                 self.groups[self.control_set(cell)].append(name)
+                clock = tuple(cell['connections'].get('CLK', ()))
+                self.clocked[clock].setdefault(cell_tile(cell), name)
+
+    @staticmethod
+    def unbound(cell):
+        # A flop with no set/reset or enable net can go into any slice whose
+        # two flops are free, since the slice takes no other control net.
+        connections = cell.get('connections', {})
+        return not [bit for port in ('LSR', 'CE') for bit in connections.get(port, ()) if bit not in ('0', '1')]
+
+    def free_places(self, cell, failure, here, there, at_capture):
+        # Empty slices in tiles within reach that hold a flop of the same
+        # clock, whose clock pin gives the tile's arrival. The wide
+        # multiplexers of a slice's LUTs may take either M input, so both
+        # halves of each slice are listed.
+        found = []
+        for tile, name in self.clocked.get(tuple(cell.get('connections', {}).get('CLK', ())), {}).items():
+            if abs(tile[0] - there[0]) + abs(tile[1] - there[1]) > SWAP_REACH:
+                continue
+            slices = [letter for letter in 'ABCD'
+                      if not {'X%d/Y%d/SLICE%s.FF%d' % (tile[0], tile[1], letter, half) for half in (0, 1)} & self.taken]
+            if not slices:
+                continue
+            at = self.clock_at((name, 'CLK'))
+            capture_after = failure['slack'] + min(at_capture[corner] - at[corner] for corner in (FAST, SLOW))
+            if capture_after < SWAP_MARGIN_PS:
+                continue
+            distance = abs(tile[0] - there[0]) + abs(tile[1] - there[1]) + \
+                abs(tile[0] - here[0]) + abs(tile[1] - here[1])
+            free = ['X%d/Y%d/SLICE%s.FF%d' % (tile[0], tile[1], letter, half) for letter in slices for half in (0, 1)]
+            found.append({'cell': name, 'tile': list(tile), 'free': free, 'capture_slack': capture_after,
+                          'partner_slack': None, 'distance': distance, 'swap': False})
+        found.sort(key=lambda item: (item['distance'], item['cell']))
+        return found[:FREE_COUNT]
 
     def __call__(self, failure):
         capture, _, port = failure['to'].rpartition('/')
@@ -1046,7 +1086,10 @@ class SwapCandidates:
                           'partner_slack': partner_after, 'distance': distance,
                           'swap': partner_after is None or partner_after >= SWAP_MARGIN_PS})
         found.sort(key=lambda item: (item['distance'], item['cell']))
-        return found[:SWAP_COUNT]
+        found = found[:SWAP_COUNT]
+        if self.unbound(cell):
+            found += self.free_places(cell, failure, here, there, at_capture)
+        return found
 
 
 # HOLD OVER THE PER-TILE FIGURE
