@@ -1014,14 +1014,25 @@ class SwapCandidates:
         self.groups = defaultdict(list)
         self.taken = set()
         self.clocked = defaultdict(dict)
+        self.tile_sets = defaultdict(set)
         for name, cell in self.cells.items():
             bel = cell.get('attributes', {}).get('NEXTPNR_BEL')
             if bel:
                 self.taken.add(bel)
+            if cell.get('type') == 'TRELLIS_FF' and cell_tile(cell):
+                self.tile_sets[cell_tile(cell)].add(self.tile_set(cell))
             if cell.get('type') == 'TRELLIS_FF' and 'M' in cell.get('connections', {}) and cell_tile(cell):
                 self.groups[self.control_set(cell)].append(name)
                 clock = tuple(cell['connections'].get('CLK', ()))
                 self.clocked[clock].setdefault(cell_tile(cell), name)
+
+    @staticmethod
+    def tile_set(cell):
+        # nextpnr takes one clock and one set/reset, with their modes, for
+        # every flop of a tile
+        connections, parameters = cell.get('connections', {}), cell.get('parameters', {})
+        return (tuple(connections.get('CLK', ())), tuple(connections.get('LSR', ())),
+                parameters.get('CLKMUX'), parameters.get('LSRMUX'), parameters.get('SRMODE'))
 
     @staticmethod
     def unbound(cell):
@@ -1031,13 +1042,15 @@ class SwapCandidates:
         return not [bit for port in ('LSR', 'CE') for bit in connections.get(port, ()) if bit not in ('0', '1')]
 
     def free_places(self, cell, failure, here, there, at_capture):
-        # Empty slices in tiles within reach that hold a flop of the same
-        # clock, whose clock pin gives the tile's arrival. The wide
+        # Empty slices in tiles within reach whose flops all take the same
+        # clock and set/reset as the capture; one of them gives the tile's
+        # clock arrival. The wide
         # multiplexers of a slice's LUTs may take either M input, so both
         # halves of each slice are listed.
         found = []
+        wanted = {self.tile_set(cell)}
         for tile, name in self.clocked.get(tuple(cell.get('connections', {}).get('CLK', ())), {}).items():
-            if abs(tile[0] - there[0]) + abs(tile[1] - there[1]) > SWAP_REACH:
+            if abs(tile[0] - there[0]) + abs(tile[1] - there[1]) > SWAP_REACH or self.tile_sets[tile] != wanted:
                 continue
             slices = [letter for letter in 'ABCD'
                       if not {'X%d/Y%d/SLICE%s.FF%d' % (tile[0], tile[1], letter, half) for half in (0, 1)} & self.taken]
