@@ -853,11 +853,13 @@ def hold_exceptions(graph, capture, table=None):
         seen, queue, covered = {start}, [start], True
         while queue and covered:
             node = queue.pop()
-            if node in launched:
-                covered = all(re.search(launch_pattern, name) for name in launched[node])
-                continue
             before = sources.get(node, ())
-            if not before and node != start:
+            if node in launched:
+                # a LUT RAM read also has its address cone behind it
+                covered = all(re.search(launch_pattern, name) for name in launched[node])
+                if not before:
+                    continue
+            elif not before and node != start:
                 covered = False
             for source, _, _ in before:
                 if source not in seen:

@@ -356,6 +356,12 @@ class Device:
     def add_pip(self, source, target, fast, slow):
         self.pips['%s->%s' % (source, target)] = (source, target, fast, slow)
 
+    def link(self, source, target, fast, slow):
+        self.add_pip(source, target, fast, slow)
+        pip = '%s->%s' % (source, target)
+        self.downhill.setdefault(source, []).append(pip)
+        self.uphill.setdefault(target, []).append(pip)
+
     # design
     def add_cell(self, name, bel, strength=1):
         lut = '.K' in bel
@@ -841,6 +847,117 @@ def test_moved_capture_is_not_moved_again():
     result = repair.swap('capture', [{'cell': 'spare', 'swap': True}])
     assert result == {'status': 'no swap', 'tried': [{'partner': 'spare', 'status': 'already moved'}]}
     assert snapshot(ctx) == after
+
+
+# NETS IN THE WAY
+# A strip of three tiles, X1 to X3 in row Y1. launch_q runs from Q0 of X3
+# along R0 to capture's M0 in X1 (290 ps). other_q runs from Q1 of X3 by R1
+# to other_lut's A0 in X3 and along R1 to M1 in X1. wall_q, locked, takes R2
+# and R3 of X2 (R2 only with r3_free), so that no free wire of X2 crosses to X1
+# besides R0. L0, a slow wire of X2 from R1 back to R0, makes the only route
+# of 100 ps more: by R1 of X3 and X2, the wires of other_q, which can then
+# reach A0 of X3 again but not M1 of X1 unless R3 of X2 is free. With spare,
+# capture's Q drives a LUT's A1 in X1 through L1, a slow wire also reached
+# from R0 of X1 and leading to M0; L1 gives a longer route, which capture_q
+# can give up, since Q0 reaches A1 directly.
+class Strip(Device):
+    COLUMNS, ROWS = range(1, 4), range(1, 2)
+
+
+def strip_design(r3_free=False, spare=False):
+    ctx = Strip()
+    ctx.link('X2/Y1/R1', 'X2/Y1/L0', 200.0, 300.0)
+    ctx.link('X2/Y1/L0', 'X2/Y1/R0', 50.0, 80.0)
+    ctx.add_cell('launch', 'X3/Y1/SLICEA.FF0')
+    ctx.add_cell('capture', 'X1/Y1/SLICEA.FF0')
+    ctx.add_cell('other', 'X3/Y1/SLICEA.FF1')
+    ctx.add_cell('other_capture', 'X1/Y1/SLICEA.FF1')
+    ctx.add_cell('other_lut', 'X3/Y1/SLICEB.K0')
+    ctx.add_cell('wall', 'X2/Y1/SLICEA.FF0')
+    ctx.add_net('launch_q', 'launch', [('capture', 'M')])
+    ctx.route('launch_q', ['X3/Y1/Q0', 'X3/Y1/R0', 'X2/Y1/R0', 'X1/Y1/R0', 'X1/Y1/M0'])
+    ctx.add_net('other_q', 'other', [('other_lut', 'A'), ('other_capture', 'M')])
+    ctx.route('other_q', ['X3/Y1/Q1', 'X3/Y1/R1', 'X3/Y1/A0'])
+    ctx.route('other_q', ['X3/Y1/R1', 'X2/Y1/R1', 'X1/Y1/R1', 'X1/Y1/M1'])
+    ctx.add_net('wall_q', 'wall', [])
+    for wire in ('X2/Y1/R2',) if r3_free else ('X2/Y1/R2', 'X2/Y1/R3'):
+        ctx.route('wall_q', ['X2/Y1/Q0', wire], 5)
+    if spare:
+        ctx.link('X1/Y1/R0', 'X1/Y1/L1', 300.0, 450.0)
+        ctx.link('X1/Y1/Q0', 'X1/Y1/L1', 20.0, 30.0)
+        ctx.link('X1/Y1/L1', 'X1/Y1/M0', 40.0, 60.0)
+        ctx.link('X1/Y1/L1', 'X1/Y1/A1', 20.0, 30.0)
+        ctx.add_cell('capture_lut', 'X1/Y1/SLICEB.K1')
+        ctx.add_net('capture_q', 'capture', [('capture_lut', 'A')])
+        ctx.route('capture_q', ['X1/Y1/Q0', 'X1/Y1/L1', 'X1/Y1/A1'])
+    return ctx
+
+
+def strip_router(ctx):
+    repair = router(ctx)
+    repair.locked.add('wall_q')
+    repair.may_move = True
+    return repair
+
+
+def consistent(ctx):
+    return set(ctx.wire_net) == {wire for net in ctx.nets.values() for wire in net.routing} and \
+        set(ctx.pip_net) == {entry.pip for net in ctx.nets.values() for entry in net.routing.values() if entry.pip}
+
+
+def test_strip_needs_a_net_moved_aside():
+    ctx = strip_design()
+    before = snapshot(ctx)
+    assert router(ctx).lengthen('capture', 'M', 100.0, 1000.0) == {'status': 'no route', 'old': 290.0}
+    assert snapshot(ctx) == before
+    result = router(ctx).lengthen('capture', 'M', 50.0, 1000.0)
+    assert result['status'] == 'lengthened' and result['moved'] == []
+
+
+def test_net_in_the_way_that_finds_no_way_back_is_refused():
+    ctx = strip_design()
+    before = snapshot(ctx)
+    ctx.bound_pips.clear()
+    repair = strip_router(ctx)
+    result = repair.lengthen('capture', 'M', 100.0, 1000.0)
+    assert result == {'status': 'no route', 'old': 290.0, 'nets in the way left unrouted': ['other_q']}
+
+    # other_lut's A0 was routed again before M1 failed, and that went back too
+    again = [pip for name, pip in ctx.bound_pips if name == 'other_q' and pip not in before[3]]
+    assert again and again[-1].endswith('->X3/Y1/A0')
+    assert snapshot(ctx) == before and consistent(ctx)
+    assert not repair.moved and not repair.touched and not repair.refused
+
+
+def test_net_in_the_way_moved_aside():
+    ctx = strip_design(r3_free=True)
+    repair = strip_router(ctx)
+    result = repair.lengthen('capture', 'M', 100.0, 1000.0)
+    assert result == {'status': 'lengthened', 'old': 290.0, 'new': 540.0, 'old_max': 440.0, 'new_max': 820.0,
+                      'pips': 6, 'old_pips': 4, 'moved': ['other_q']}
+    assert tree(ctx, 'launch_q') == ('X3/Y1/Q0', {'X1/Y1/M0'}) and 'X2/Y1/L0' in ctx.nets['launch_q'].routing
+    assert tree(ctx, 'other_q') == ('X3/Y1/Q1', {'X3/Y1/A0', 'X1/Y1/M1'})
+    assert 'X2/Y1/R3' in ctx.nets['other_q'].routing and consistent(ctx)
+    assert repair.moved == {'other_q'} and repair.touched == {'launch_q', 'other_q'}
+
+
+def test_search_again_without_the_refused_net():
+    ctx = strip_design(spare=True)
+    before = snapshot(ctx)
+    repair = strip_router(ctx)
+    result = repair.lengthen('capture', 'M', 100.0, 1000.0)
+    assert result['status'] == 'lengthened' and result['new'] == 590.0 and result['moved'] == ['capture_q']
+    assert 'X1/Y1/L1' in ctx.nets['launch_q'].routing and tree(ctx, 'capture_q') == ('X1/Y1/Q0', {'X1/Y1/A1'})
+    assert snapshot(ctx)[1]['other_q'] == before[1]['other_q'] and consistent(ctx)
+
+
+def test_searches_bounded_by_mend_tries(monkeypatch):
+    monkeypatch.setattr(hold_repair, 'MEND_TRIES', 1)
+    ctx = strip_design(spare=True)
+    before = snapshot(ctx)
+    result = strip_router(ctx).lengthen('capture', 'M', 100.0, 1000.0)
+    assert result == {'status': 'no route', 'old': 290.0, 'nets in the way left unrouted': ['other_q']}
+    assert snapshot(ctx) == before
 
 
 # REPAIR PASS

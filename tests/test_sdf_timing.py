@@ -1,3 +1,4 @@
+import argparse
 import json
 import os
 import subprocess
@@ -572,9 +573,12 @@ def test_hold_repair_list_empty_when_hold_is_met(tmp_path):
 SWAP_CASE = os.path.join(CASES, 'swap')
 
 
-def swap_lists(tmp_path, netlist=os.path.join(SWAP_CASE, 'netlist.json')):
+def swap_lists(tmp_path, netlist=os.path.join(SWAP_CASE, 'netlist.json'), free=False):
+    # flops of the same control set, or with free set the empty slices listed after them
     result, repairs, slacks = hold_repairs(tmp_path, os.path.join(SWAP_CASE, 'swap.sdf'), netlist=netlist)
-    return result, {failure['capture']: failure['swap'] for failure in repairs['failures']}, slacks
+    lists = {failure['capture']: [candidate for candidate in failure['swap'] if ('free' in candidate) == free]
+             for failure in repairs['failures']}
+    return result, lists, slacks
 
 
 def cell_names(candidates):
@@ -718,3 +722,174 @@ def test_swap_partner_slack_null_without_a_same_clock_path(tmp_path):
     assert listed['crossed_TRELLIS_FF_Q']['partner_slack'] is None
     assert isinstance(listed['fed_TRELLIS_FF_Q']['partner_slack'], float)
     assert listed['edge_TRELLIS_FF_Q']['swap'] is True and listed['crossed_TRELLIS_FF_Q']['swap'] is True
+
+
+# HOLD EXCEPTIONS
+# exception/exception.sdf and the other cases beside it are written by
+# exception/make_case.py. The registers of u_reg_bus sit in X31/Y22 and the
+# captures of u_config_crossing ten tiles further from the centre, in
+# X41/Y22. held takes M straight from config_staged (0 ps) and held_5 takes
+# DI from config_staged_1; held_1 takes M through mix_LUT4, which also reads
+# address; held_2 takes M, CE and LSR from the staged registers; held_3
+# takes M through tie_LUT4, whose B input has no driver; held_4 takes M from
+# config_staged_1 over 4 ns; held_copy takes M from config_staged (60 ps).
+EXCEPTION_CASE = os.path.join(CASES, 'exception')
+STAGED = 'u_reg_bus.config_staged_TRELLIS_FF_Q'
+HELD = 'u_config_crossing.held_TRELLIS_FF_Q'
+HELD_COPY = 'u_config_crossing.held_copy_TRELLIS_FF_Q'
+
+
+def excepted_pins(table=None, case='exception.sdf', script=None):
+    script = script or load_script()
+    sdf = script.read_sdf(os.path.join(EXCEPTION_CASE, case))
+    netlist = script.read_netlist(os.path.join(EXCEPTION_CASE, 'netlist.json'))
+    graph = script.Graph(sdf, netlist, script.read_database(script.TRELLIS_DB)[0])
+    capture = {(instance, data, clock): None for instance, data, clock, _, _, _ in sdf.checks}
+    return script.hold_exceptions(graph, capture, table)
+
+
+def analyse_in_process(script, case, netlist):
+    sdf = script.read_sdf(case)
+    database = script.read_database(script.TRELLIS_DB)
+    periods, _ = script.read_periods(os.path.join(CASES, 'report.json'), [])
+    options = argparse.Namespace(skip_io=True, skip_safety_clear=False, worst=0, hold_sweep=[])
+    return script.analyse(sdf, script.read_netlist(netlist), database, periods, options)
+
+
+def run_exception(tmp_path, case='exception.sdf', *extra):
+    output = tmp_path / 'timing.json'
+    result = run(os.path.join('exception', case), '--skip-io', '--json', str(output), *extra,
+                 netlist=os.path.join('exception', 'netlist.json'))
+    return result, json.loads(output.read_text()) if output.exists() else None
+
+
+def test_hold_exception_for_a_cone_of_matching_launches():
+    script = load_script()
+    reason = script.HOLD_EXCEPTIONS[0][2]
+    found = excepted_pins(script=script)
+    assert found[(HELD, 'M')] == reason
+    assert found[(HELD + '_5', 'DI')] == reason
+    assert sorted(found) == [(HELD, 'M'), (HELD + '_2', 'M'), (HELD + '_4', 'M'), (HELD + '_5', 'DI')]
+
+    # the launch pattern decides
+    table = [(r'^u_config_crossing\.held_TRELLIS_FF_Q$', r'^u_reg_bus\.address_', 'other launch')]
+    assert excepted_pins(table) == {}
+
+
+def test_hold_exception_not_taken_with_another_launch_in_the_cone():
+    assert (HELD + '_1', 'M') not in excepted_pins()
+
+    # address_TRELLIS_FF_Q through mix_LUT4 is what keeps the check
+    table = [(r'^u_config_crossing\.held_TRELLIS_FF_Q_1$', r'^u_reg_bus\.(config_staged|address)_', 'both')]
+    assert excepted_pins(table) == {(HELD + '_1', 'M'): 'both'}
+
+
+def test_hold_exception_only_on_data_pins():
+    table = [(r'^u_config_crossing\.held_TRELLIS_FF_Q_2$', r'^u_reg_bus\.', 'any pin')]
+    assert excepted_pins(table) == {(HELD + '_2', 'M'): 'any pin'}
+    assert (HELD + '_2', 'CE') not in excepted_pins() and (HELD + '_2', 'LSR') not in excepted_pins()
+
+
+def test_hold_exception_needs_a_matching_capture():
+    assert (HELD_COPY, 'M') not in excepted_pins()
+    table = [(r'^u_config_crossing\.held_copy_', r'^u_reg_bus\.config_staged_', 'copy')]
+    assert excepted_pins(table) == {(HELD_COPY, 'M'): 'copy'}
+    assert excepted_pins([]) == {}
+
+
+def test_hold_exception_not_taken_past_a_pin_without_a_driver():
+    # tie_LUT4/B has no driver and is no launch
+    everything = excepted_pins([(r'.', r'.', 'everything')])
+    assert (HELD + '_3', 'M') not in everything
+    assert (HELD + '_1', 'M') in everything and (HELD_COPY, 'M') in everything
+
+
+def test_hold_exception_looks_through_a_lut_ram_read():
+    # address_TRELLIS_FF_Q reaches held_6/M through the read address A of the
+    # LUT RAM, which config_staged writes.
+    table = [(r'^u_config_crossing\.held_TRELLIS_FF_Q_6$', r'^u_reg_bus\.(config_staged_|staged_copy\.)',
+              'staged copy')]
+    assert excepted_pins(table, case='ram_cone.sdf') == {}
+
+
+def test_excepted_hold_path_counted_not_failed(tmp_path):
+    result, data = run_exception(tmp_path)
+    assert result.returncode == 1
+    assert 'clk_a: 5 hold violations, worst -0.175 ns with the skew estimate' in result.stderr
+    clock = data['clocks'][0]
+    skew = 10 * per_tile_high()
+    assert [failure['to'] for failure in clock['hold_failures']] == [
+        HELD_COPY + '/M', HELD + '_2/CE', HELD + '_2/LSR', HELD + '_1/M', HELD + '_3/M']
+    assert clock['worst_hold']['to'] == HELD_COPY + '/M'
+    assert clock['worst_hold']['slack'] == pytest.approx(329 + 60 - 231 - skew)
+    assert clock['worst_hold_equal']['slack'] == pytest.approx(329 + 60 - 231)
+    assert clock['hold_failures_equal'] == 0
+
+    # counted with the slack it would have had
+    listed = clock['hold_excepted']
+    assert len(listed) == 1
+    assert listed[0]['reason'] == load_script().HOLD_EXCEPTIONS[0][2]
+    assert listed[0]['paths'] == 4
+    worst = listed[0]['worst']
+    assert (worst['from'], worst['to']) == (STAGED, HELD + '/M')
+    assert worst['slack'] == pytest.approx(329 + 0 - 231 - skew)
+    assert clock['paths'] == 9
+
+    captures = [failure['capture'] for failure in data['hold_repairs']['failures']]
+    assert sorted(captures) == sorted(failure['to'] for failure in clock['hold_failures'])
+    assert data['hold_repairs']['unrepairable'] == []
+    assert '  - 4 paths under a hold exception, the staged set holds still' in result.stdout
+    assert 'worst slack without it -0.235 ns, `%s` to `%s/M`' % (STAGED, HELD) in result.stdout
+
+
+def test_hold_exception_table_drives_the_check(monkeypatch):
+    script = load_script()
+    monkeypatch.setattr(script, 'HOLD_EXCEPTIONS', [])
+    result = analyse_in_process(script, os.path.join(EXCEPTION_CASE, 'exception.sdf'),
+                                os.path.join(EXCEPTION_CASE, 'netlist.json'))
+    clock = result['clocks'][0]
+    assert clock['hold_excepted'] == []
+    assert clock['worst_hold']['to'] == HELD + '/M'
+    assert {HELD + '/M', HELD + '_2/M', HELD + '_5/DI'} <= {failure['to'] for failure in clock['hold_failures']}
+    # held/M comes over a connection of no delay, so it has nothing to lengthen
+    assert len(result['hold_repairs']['failures']) == 7
+    assert result['hold_repairs']['unrepairable'] == [HELD + '/M']
+
+
+def test_excepted_hold_path_keeps_its_setup_check(tmp_path):
+    result, data = run_exception(tmp_path)
+    assert data['clocks'][0]['worst_setup']['to'] == HELD + '_4/M'
+    result, _ = run_exception(tmp_path, 'exception.sdf', '--clock', 'clk_a=250')
+    assert 'clk_a: setup path 4.184 ns over the 4.000 ns period' in result.stderr
+
+
+def test_hold_sweep_leaves_out_excepted_paths(tmp_path):
+    # held_copy at 158 ps is the worst path kept; held at 98 ps is excepted
+    result, data = run_exception(tmp_path, 'exception.sdf', '--hold-sweep', '5,10,20')
+    sweep = data['hold_sweep']
+    assert [row['worst_slack']['clk_a'] for row in sweep['rows']] == pytest.approx([158.0, 108.0, 58.0, -42.0])
+    assert [row['failures'].get('clk_a', 0) for row in sweep['rows']] == [0, 0, 0, 1]
+    assert sweep['limit_per_tile']['clk_a'] == pytest.approx(15.8)
+
+
+def test_clock_with_every_hold_path_excepted_is_an_error(tmp_path):
+    result, data = run_exception(tmp_path, 'excepted_only.sdf')
+    assert result.returncode == 2
+    assert 'clock clk_a: every hold path is under an exception' in result.stderr
+    assert data is None and 'every check passed' not in result.stdout
+
+
+def test_excepted_pin_gives_no_partner_slack(monkeypatch):
+    # fed_TRELLIS_FF_Q/M of the swap case, excepted, is a candidate with no
+    # hold slack of its own to keep
+    script = load_script()
+    monkeypatch.setattr(script, 'HOLD_EXCEPTIONS', [(r'^fed_TRELLIS_FF_Q$', r'^feed_TRELLIS_FF_Q$', 'fed')])
+    result = analyse_in_process(script, os.path.join(SWAP_CASE, 'swap.sdf'), os.path.join(SWAP_CASE, 'netlist.json'))
+    failure = {entry['capture']: entry for entry in result['hold_repairs']['failures']}['capture_TRELLIS_FF_Q/M']
+    listed = {candidate['cell']: candidate for candidate in failure['swap'] if 'free' not in candidate}
+    assert listed['fed_TRELLIS_FF_Q']['partner_slack'] is None and listed['fed_TRELLIS_FF_Q']['swap'] is True
+    assert listed['tight_TRELLIS_FF_Q']['partner_slack'] == pytest.approx(329 + 700 - 231 - 19 * per_tile_high())
+    clock = {entry['clock']: entry for entry in result['clocks']}['clk_a']
+    assert [(item['paths'], item['worst']['to']) for item in clock['hold_excepted']] == \
+        [(1, 'fed_TRELLIS_FF_Q/M')]
+    assert clock['hold_excepted'][0]['worst']['slack'] == pytest.approx(329 + 1000 - 231)
