@@ -367,6 +367,14 @@ them after routing, in up to six passes (``PNR_HOLD_PASSES``):
    the new routes and clock arrivals, including the ``Q`` paths, which the
    candidate list does not judge.
 
+   A capture flop with no set/reset or enable net may also move into an
+   empty slice, after the candidates above. nextpnr takes one clock and one
+   set/reset, with their modes, for every flop of a tile, so only tiles
+   whose flops all match the capture's are listed, up to eight, nearest
+   first, with the same 210 ps rule. A flop of the tile gives its clock
+   arrival. The wide multiplexers of a slice's LUTs may take either ``M``
+   input, so both halves are tried.
+
    In the nineteenth run nets in the way were ripped up whole and left to
    router1, which on seed 2 ripped its way from 199 open arcs to 12,500 and
    failed on a net of a delay line; hence the cut and the mending above.
@@ -787,10 +795,14 @@ Limits of the method
   measured or published figure before hold can be signed off.
 * The repair reroutes and moves capture flops at ``M`` only. A flop fed
   across a tap boundary in tiles where every free wire into its slice is
-  taken, with no free flop beside a candidate that passes the slice rules
-  and no route for a partner's data into its place, cannot be mended, as on
-  two paths of seed 2 in the twenty-first run. A capture at ``DI`` is never
-  moved. The move judges only the capture's hold and the partner's at the
+  taken, and whose own fan-out cannot be routed back through free wires
+  from any slice it could move to, cannot be mended. On seed 2 of the
+  twenty-second run one such path is left (``last_key`` of histogram engine
+  7, -0.101 ns): every empty slice in a matching tile passed the slice
+  rules but one sink of the flop's ``Q`` net, in a full slice at X44/Y75,
+  had no free way in. Letting that mend move small nets aside as well was
+  tried on a copy of that routing; it took 313 s for one slice and still
+  found no way, so it was not kept. A capture at ``DI`` is never moved. The move judges only the capture's hold and the partner's at the
   estimate, not the paths from their ``Q``, which the next check takes.
 * The checker counts the logic levels of a listed path by walking back
   along its latest arrival. Where two predecessors give exactly the same
@@ -819,10 +831,10 @@ Known problems
 * With the clock-tree estimate, hold failed on every seed by up to 0.45 ns
   until the eighteenth run, which had no repair. Since the twentieth run
   the committed seed meets it after the repair. Seed 2 kept four failures
-  in the twentieth run and three in the twenty-first, where moving the
-  capture flop mended one; for the others no partner's data net could be
-  routed into the crowded slice and no free flop beside a candidate passed
-  the slice rules.
+  in the twentieth run, three in the twenty-first and one in the
+  twenty-second (above), where the hold exception took the configuration
+  crossing's worst path and two more repair passes mended a capture at
+  ``DI``.
 * The full design fills 74 % of the LUTs against the specification's 62 %.
   It routes with router1, and the worst ``clk_sample`` paths are long
   routes between units, so ``clk_sample`` depends on placement: 120.6 to
@@ -846,9 +858,15 @@ and their units, and take a clear path to 9.2 ns and to 100.4 ns and to the
 ten pads, one of them over the bound, with a register whose clear is not
 asynchronous and one that is missing. Each bad input must fail with its own
 message.
+Generated cases in ``tests/cases/sdf/exception`` take the hold exceptions:
+a cone of matching launches, another launch through a LUT, control pins,
+a capture that does not match, a pin with no driver, a LUT RAM read with a
+register on its address, the counts and the report line, the sweep, and a
+clock whose every hold path would be excepted, which must stop the run.
 ``tests/test_hold_repair.py`` runs the repair's route search on small
 hand-made routing graphs (the least route meeting the needed delay, the
-set-up room, unusable and tree wires, the search window),
+set-up room, unusable and tree wires, the search window, a net in the way
+that is moved aside or refused and searched around),
 ``tests/test_sdf_merge.py`` runs the SDF merge on small SDFs, with a case for
 each refusal, and further cases of ``tests/test_sdf_timing.py`` check the
 repair list: the connections of the earliest path, last first, their set-up
