@@ -86,32 +86,31 @@ including every earlier place-and-route attempt.
 | Full-length rate run | eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged, the reflection bin at 375 of 375 counts exactly; 524.3 Mb/s of bins a dwell, 912.7 Mb/s while sending, banks free 779.4 us before the next boundary | `runs/rate-full.md`, `make rate` at d4e6228, 3dddf66 and 65520f4 |
 | Line coverage, full set | 95.7 % of RTL lines, 2,678 of 2,798 (target 90 %), control units included | `make tb TB_SET=full TB_COVERAGE=1`, 04f3009 |
 | Planted faults | 10 of 10 caught, four of them in the control units | `tests/mutations.csv`, `make test` at c1e5deb |
-| CI time | 1,197 s (20.0 min) for `.ci/run` on a clean clone with an empty HOME, every stage passed, on a quiet 15-core machine (1,309 s at 980eacb with four place-and-route seeds sharing it) | `.ci/run` at 5cf4dbb |
+| CI time | 1,460 s (24.3 min) for `.ci/run` on a clean clone with an empty HOME, every stage passed, with four place-and-route seeds sharing the machine (1,197 s at 5cf4dbb on a quiet machine) | `.ci/run` at 3823550 |
 | Out of context, per unit | every unit meets its target (a third over its clock) on every seed run: TDC channel 177.7 to 188.8 MHz, hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1, scheduler 207.1 (167 MHz target); histogram engine 143.4 to 148.3, corrector array 101.4 to 107.1 (84 MHz target); Ethernet unit 170.8 to 202.7 on every clock (167); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met | `runs/ooc-*.md`, 01a8055 |
 | Synthesis, whole design | 36,357 LUT4, 7,630 CCU2C, 1,263 LUT RAM, 53,802 FF, 154 DP16KD, 65 MULT18X18D | `make synth`, f03b80f |
-| Place and route, twenty-first attempt (`make pnr`) | committed seed 4 meets every check, the same figures as the twentieth attempt on a new machine: nextpnr `clk_sample` 140.6 MHz against 125 and every other clock, bitstream packed, and in the SDF check with the clock-arrival estimate hold on every clock (worst slack 0.003 ns, 167 failures mended in two repair passes), set-up, every crossing, the RGMII budgets, gate spread (0.832 ns) and safety clear; seed 2 met every clock and was packed but kept 3 hold failures after four repair passes with the new move of the capture flop (worst -0.428 ns); seeds 1 and 3 missed `clk_sample` in nextpnr (120.6 and 124.2 MHz); so `make pnr` fails its release rule, which needs a second seed; earlier attempts are in `runs/` | `runs/pnr-full-twenty-first.md`, netlist of f03b80f, repair of 00448ba and (seed 2) bdbbb7e |
+| Place and route, twenty-second attempt (`make pnr`) | committed seed 4 meets every check: nextpnr `clk_sample` 140.6 MHz against 125 and every other clock, bitstream packed, and in the SDF check with the clock-arrival estimate hold on every clock (worst slack 0.003 ns, 166 failures mended in two repair passes), set-up, every crossing, the RGMII budgets, gate spread (0.832 ns) and safety clear; seed 2 meets every clock and every other check and is packed, but keeps one hold failure after six repair passes (-0.101 ns, `last_key` of histogram engine 7); seeds 1 and 3 miss `clk_sample` in nextpnr (120.6 and 124.2 MHz); so `make pnr` fails its release rule, which needs a second seed; earlier attempts are in `runs/` | `runs/pnr-full-twenty-second.md`, netlist of f03b80f, repair of 1fdb6c8 |
 
 ### Known issues
 
 Every miss, failing test and part not yet built, with its reason.
 
 * **`make pnr` fails its release rule: only the committed seed meets every
-  check.** In the twenty-first attempt seed 4 (committed) meets every
+  check.** In the twenty-second attempt seed 4 (committed) meets every
   clock, hold with the clock-arrival estimate after the hold repair, and
-  every other check. Seed 2 meets every clock in nextpnr but keeps three
-  hold failures after four repair passes (worst -0.428 ns): two are a flop
-  feeding a neighbour's `M` input across a tap boundary in tiles where
-  every free wire into the capture slice is taken, and one comes through a
-  LUT into `DI`. The repair reroutes, moves nets of at most 32 sinks aside,
-  and since this attempt moves the capture flop beside or in place of a
-  same-control-set flop on the launching side; that mended one failure of
-  seed 2, and for the others every swap found no route for the partner's
-  data into the crowded slice and the free flops beside failed the slice
-  rules (`runs/pnr-full-twenty-first.md`). Routing that net with nets moved
-  aside, or keeping wires free for such flops in placement, is not done.
-  Seeds 1 and 3 miss `clk_sample` in nextpnr by 0.29 and 0.06 ns (the frame
-  builder's channel select into the header load, and gate 7's output logic
-  placed 110 columns from its pad), and `clk_sample` spreads from 120.6 to
+  every other check. Seed 2 meets every clock in nextpnr and every other
+  check but keeps one hold failure after six repair passes
+  (`w_key -> last_key/M` in histogram engine 7, -0.101 ns): a flop feeding
+  a neighbour across a tap boundary in tiles where every free wire into the
+  capture slice is taken. No same-control-set flop could be swapped, and
+  moved into an empty slice on the launching side the flop's own `Q` net
+  had no free way back into a full slice at X44/Y75
+  (`runs/pnr-full-twenty-second.md`). Lengthening the launching net's
+  trunk for all its sinks, which have set-up room to spare, or keeping
+  wires free beside such flops in placement, is not done. Seeds 1 and 3
+  miss `clk_sample` in nextpnr by 0.29 and 0.06 ns (the frame builder's
+  channel select into the header load, and gate 7's output logic placed
+  110 columns from its pad), and `clk_sample` spreads from 120.6 to
   140.6 MHz over the four seeds, so the margin depends on placement.
 * **Hold rests on an assumed clock-arrival estimate and on a repair after
   routing.** nextpnr-ecp5 gives the global network no delay and repairs no
@@ -125,6 +124,14 @@ Every miss, failing test and part not yet built, with its reason.
   `clk_sample` and fails at the sweep's next step (34 ps); a slower global
   network would bring the failures back. With equal clock arrival every seed meets hold with at
   least 0.317 ns.
+  One same-clock path group is left out of hold: the 1,002 paths from the
+  staged set into the configuration crossing's `held` register, on the
+  rule that the register bus keeps the staged set still at every edge at
+  which the crossing loads it (timing chapter, Hold exceptions). The rule
+  is asserted in `reg_bus_tb` at every load, not proven formally; without
+  the exception seed 2's worst such path is -0.428 ns and seed 4's
+  -0.260 ns.
+
 * **nextpnr's figures after the repair come from a loaded netlist.** A
   repair pass loads the routed netlist, for which nextpnr derives other
   delays for the second half of a carry cell, the LUT RAM halves and five
