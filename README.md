@@ -89,7 +89,7 @@ including every earlier place-and-route attempt.
 | CI time | 1,460 s (24.3 min) for `.ci/run` on a clean clone with an empty HOME, every stage passed, with four place-and-route seeds sharing the machine (1,197 s at 5cf4dbb on a quiet machine) | `.ci/run` at 3823550 |
 | Out of context, per unit | every unit meets its target (a third over its clock) on every seed run: TDC channel 177.7 to 188.8 MHz, hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1, scheduler 207.1 (167 MHz target); histogram engine 143.4 to 148.3, corrector array 101.4 to 107.1 (84 MHz target); Ethernet unit 170.8 to 202.7 on every clock (167); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met | `runs/ooc-*.md`, 01a8055 |
 | Synthesis, whole design | 36,357 LUT4, 7,630 CCU2C, 1,263 LUT RAM, 53,802 FF, 154 DP16KD, 65 MULT18X18D | `make synth`, f03b80f |
-| Place and route, twenty-second attempt (`make pnr`) | committed seed 4 meets every check: nextpnr `clk_sample` 140.6 MHz against 125 and every other clock, bitstream packed, and in the SDF check with the clock-arrival estimate hold on every clock (worst slack 0.003 ns, 166 failures mended in two repair passes), set-up, every crossing, the RGMII budgets, gate spread (0.832 ns) and safety clear; seed 2 meets every clock and every other check and is packed, but keeps one hold failure after six repair passes (-0.101 ns, `last_key` of histogram engine 7); seeds 1 and 3 miss `clk_sample` in nextpnr (120.6 and 124.2 MHz); so `make pnr` fails its release rule, which needs a second seed; earlier attempts are in `runs/` | `runs/pnr-full-twenty-second.md`, netlist of f03b80f, repair of 1fdb6c8 |
+| Place and route, twenty-second attempt (`make pnr`) | committed seed 4 meets every check: nextpnr `clk_sample` 140.6 MHz against 125 and every other clock, bitstream packed, and in the SDF check with the clock-arrival estimate hold on every clock (worst slack 0.003 ns, 166 failures mended in two repair passes), set-up, every crossing, the RGMII budgets, gate spread (0.832 ns) and safety clear; seed 2 meets every clock and every other check and is packed, but keeps one hold failure after six repair passes (-0.101 ns, `last_key` of histogram engine 7); seeds 1 and 3 miss `clk_sample` in nextpnr (120.6 and 124.2 MHz); so `make pnr` fails its release rule, which needs a second seed; earlier attempts are in `runs/` | `runs/pnr-full-twenty-second.md`, netlist of f03b80f, repair of 1fdb6c8 and 3823550 (the same figures) |
 
 ### Known issues
 
