@@ -60,10 +60,12 @@ that of the eighteenth run, so only the hold checks and the repair differ.
 | twenty-second, 3823550 (empty slices) | 120.6 MHz | 198, 10, 4, 2, 1, 1, 1 | 124.2 MHz | 166, 4, **0, PASS** |
 
 Hold failures with the clock-arrival estimate before each repair pass and
-after the last. The run at 3823550 (`build25`, a second `make pnr` from a
-clean clone) gave every figure of the run at 1fdb6c8 again: in its pass
+after the last. The run at 3823550 (`build25`, a second `make pnr` in a fresh
+clone, synthesis reused) gave every figure of the run at 1fdb6c8 again: in its pass
 5 the last failure tried 24 empty-slice places, of which 21
-found no route for the moved flop's nets and 3 failed the slice rules. Seed 2 meets every other check: nextpnr `clk_sample`
+found no route for the moved flop's nets and 3 failed the slice rules.
+
+Seed 2 meets every other check: nextpnr `clk_sample`
 130.5 MHz, every clock met, packed, 233 crossings within bound and 50
 waived. Its one failure:
 
