@@ -424,7 +424,15 @@ class Router:
                 else:
                     self.ctx.bindWire(wire, net, self.restore)
 
-    def lengthen(self, cell_name, port, extra, setup_slack):
+    def lengthen(self, cell_name, port, extra, setup_slack, net_sinks=None):
+        # Lengthens the connection into cell/port by at least extra. The
+        # first try takes the sink's own branch, below the lowest point where
+        # the net splits; if no detour is found there, each branch point above
+        # is tried in turn, lowest first: the part of the net between that
+        # point and the next split above is routed again the long way, which
+        # delays every sink below the point, so its room is the least set-up
+        # slack of those sinks (net_sinks, from sdf_timing.py; a sink with no
+        # figure is given none).
         cell = self.ctx.cells[cell_name]
         net = cell.ports[port].net
         if net is None:
@@ -432,19 +440,69 @@ class Router:
         sink, table = self.sink_wire(net, cell, port)
         if sink is None:
             return {'status': 'sink wire not in the net'}
-        children = {}
+        below = {}
         for wire, pip in table.items():
             if pip:
-                parent = self.ctx.getPipSrcWire(pip)
-                children[parent] = children.get(parent, 0) + 1
+                below.setdefault(self.ctx.getPipSrcWire(pip), []).append(wire)
+        anchors, wire = [sink], sink
+        while table.get(wire):
+            wire = self.ctx.getPipSrcWire(table[wire])
+            if table.get(wire) and len(below.get(wire, ())) > 1:
+                anchors.append(wire)
+        slack_at = {}
+        for entry in net_sinks or ():
+            try:
+                user = self.ctx.cells[entry['cell']]
+            except (KeyError, IndexError):
+                continue
+            leaf, _ = self.sink_wire(net, user, entry['port'])
+            if leaf is not None and entry.get('setup_slack') is not None:
+                slack_at[leaf] = min(slack_at.get(leaf, float('inf')), float(entry['setup_slack']))
+        if net_sinks is None:
+            anchors = anchors[:1]
+        tried = []
+        for anchor in anchors:
+            if anchor == sink:
+                slack = setup_slack
+            else:
+                leaves, queue = [], [anchor]
+                while queue:
+                    wire = queue.pop()
+                    if below.get(wire):
+                        queue.extend(below[wire])
+                    else:
+                        leaves.append(wire)
+                slack = min(slack_at.get(leaf, 0.0) for leaf in leaves)
+            result = self.lengthen_at(net, table, below, anchor, extra, slack)
+            if result['status'] == 'lengthened':
+                if anchor != sink:
+                    result.update(anchor=anchor, sinks_delayed=len(leaves))
+                if tried:
+                    result['tried_below'] = tried
+                return result
+            tried.append(result if anchor == sink else dict(result, anchor=anchor))
+        record = dict(tried[0])
+        if len(tried) > 1:
+            record['tried_above'] = tried[1:]
+        return record
+
+    def lengthen_at(self, net, table, below, anchor, extra, setup_slack):
+        # The net is routed again from the wire where the anchor's segment
+        # leaves the rest of the tree down to the anchor, the long way; what
+        # hangs below the anchor stays.
         branch = []
-        wire = sink
-        while table.get(wire) and (wire == sink or children.get(wire, 0) == 1):
+        wire = anchor
+        while table.get(wire) and (wire == anchor or len(below.get(wire, ())) == 1):
             branch.append(table[wire])
             wire = self.ctx.getPipSrcWire(table[wire])
         if not branch:
             return {'status': 'no branch of its own'}
-        ends = [self.tile(sink), self.tile(wire)]
+        ends = [self.tile(anchor), self.tile(wire)]
+        hanging, queue = set(), list(below.get(anchor, ()))
+        while queue:
+            wire = queue.pop()
+            hanging.add(wire)
+            queue.extend(below.get(wire, ()))
         fast_to, self.slow_to = {}, {}
 
         def from_driver(wire):
@@ -462,12 +520,12 @@ class Router:
                 self.slow_to[step] = self.slow_to[before] + self.slow(pip)
             return fast_to[trail[0][0]] if trail else fast_to[wire]
 
-        old = from_driver(sink)
-        old_slow = self.slow_to[sink]
+        old = from_driver(anchor)
+        old_slow = self.slow_to[anchor]
         room = old_slow + (setup_slack if setup_slack is not None else 0.0) - SETUP_MARGIN_PS
         for pip in branch:
             self.ctx.unbindWire(self.ctx.getPipDstWire(pip))
-        tree = {wire: from_driver(wire) for wire in self.routes(net)}
+        tree = {wire: from_driver(wire) for wire in self.routes(net) if wire not in hanging}
         self.current = net.name
         attempts = [(False, REACH)] + ([(False, WIDE_REACH), (True, WIDE_REACH)] if self.may_move else [])
         refused = set()
@@ -475,7 +533,7 @@ class Router:
         for _ in range(MEND_TRIES):
             # mend() leaves the delays of the net it routed in slow_to
             self.slow_to = slow_to
-            found = self.search(tree, sink, old + extra, room, ends, attempts, refused)
+            found = self.search(tree, anchor, old + extra, room, ends, attempts, refused)
             if found is None:
                 break
             total, pips = found
@@ -606,7 +664,8 @@ def run(ctx, strength, restore):
             if needed <= 0:
                 record.update(status='covered', at='%s/%s' % key)
                 break
-            result = router.lengthen(connection['cell'], connection['port'], needed, connection.get('setup_slack'))
+            result = router.lengthen(connection['cell'], connection['port'], needed, connection.get('setup_slack'),
+                                     connection.get('net_sinks'))
             record['tried'].append(dict(result, at='%s/%s' % key, needed=needed))
             if result['status'] == 'lengthened':
                 added[key] = added.get(key, 0.0) + result['new'] - result['old']

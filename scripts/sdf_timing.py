@@ -771,6 +771,7 @@ def analyse(sdf, netlist, database, periods, options):
         failure['lengthen'] = early_connections(graph, arrival, reverse, node, tag, corner)
         for connection in failure['lengthen']:
             connection['setup_slack'] = room.slack(connection, tag[0])
+            connection['net_sinks'] = room.net_sinks(connection, tag[0])
     swaps = SwapCandidates(netlist, clock_at, pin_hold) if hold_walks else None
     for failure, node, tag, corner in hold_walks:
         failure['swap'] = swaps(failure)
@@ -950,6 +951,18 @@ class SetupRoom:
     def slack(self, connection, domain):
         sink = self.graph.pins[(connection['cell'], connection['port'])]
         driver = self.graph.pins[tuple(connection['driver'].rsplit('/', 1))]
+        return self.between(driver, sink, domain)
+
+    def net_sinks(self, connection, domain):
+        # The same for every sink of the connection's net, since a repair may
+        # lengthen the net above a branch point, which delays every sink below.
+        driver = self.graph.pins[tuple(connection['driver'].rsplit('/', 1))]
+        sinks = sorted(set(target for target, _, _ in self.graph.edges.get(driver, ())
+                           if self.graph.names[target][0] != self.graph.names[driver][0]))
+        return [{'cell': self.graph.names[sink][0], 'port': self.graph.names[sink][1],
+                 'setup_slack': self.between(driver, sink, domain)} for sink in sinks]
+
+    def between(self, driver, sink, domain):
         required = self.required(sink, domain)
         entry = self.arrival.get(driver, {})
         worst = float('inf')
