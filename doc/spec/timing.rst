@@ -315,7 +315,8 @@ them after routing, in up to six passes (``PNR_HOLD_PASSES``):
 
 1. ``sdf_timing.py`` takes hold with the estimate. For each failure it
    lists the connections between cells on the earliest path, last first,
-   each with the setup slack of the worst path through it. Where the capture
+   each with the setup slack of the worst path through it and the same for
+   every other sink of its net. Where the capture
    flop takes its data at ``M``, it also lists up to sixteen flops that the
    capture flop may move beside or be swapped with (below).
 2. A further nextpnr pass loads the routed netlist with ``--no-place`` and
@@ -337,6 +338,19 @@ them after routing, in up to six passes (``PNR_HOLD_PASSES``):
    passes the failure to the next connection up the path. Repaired routes
    are locked. A pass whose router fails is run again with free wires only,
    and if that fails too the seed keeps the routing of the pass before.
+
+   Where the sink's own branch finds no detour, because every wire into the
+   sink is taken, each point above where the net splits is tried in turn,
+   lowest first: the part of the net from that point up to the next split
+   is routed again the long way, by the same search, and everything below
+   the point stays routed. This delays every sink below the point, so the
+   maximum delay to the point may grow only by the least setup slack of
+   those sinks less 150 ps; a sink with no figure allows nothing. On the
+   routing that seed 2 kept after six passes at 3823550, the last failure
+   (``w_key`` into ``last_key`` of histogram engine 7, 0.101 ns short) had
+   no detour into its ``M`` input; from the split one tile above, the
+   repair added 1,515 ps to three sinks whose least setup slack on
+   ``clk_hist`` was 11.99 ns, and the check after it found no hold failure.
 
    From the second pass on, a failure that no route mends may be mended by
    moving its capture flop to the launching side of the jump instead, next
