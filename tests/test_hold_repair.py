@@ -1019,3 +1019,253 @@ def test_repair_pass_swaps_only_from_the_second_pass(tmp_path, monkeypatch):
     assert 'swap' not in summary['repairs'][0]
     assert summary['flops_swapped'] == []
     assert snapshot(ctx) == before
+
+
+# BRANCH POINTS
+# launch_q runs from Q0 of X1/Y2 along R0 to R0 of X3/Y2, where it splits:
+# to capture's M0 in X3/Y2 (290 ps, 440 ps maximum) and along R0 to far's M0
+# in X4/Y2 (390 ps). wall_q, locked, takes R1 to R3 of X3/Y2, so the only
+# wire into capture's M0 is R0 of X3/Y2, which stays on the net when the
+# sink's own branch is ripped up: that branch finds no detour. Above the
+# split (250 ps, 380 ps maximum) the net may go round by row Y1, 200 ps
+# longer and 300 ps slower. With near, launch_q splits at R0 of X2/Y2 too,
+# to near's M0 there, a second branch point above the first. With boxed,
+# locked walls also take R0 of X3/Y1 and X3/Y3, so that the lower branch
+# point finds no detour either. With split_at_driver, far is fed from Q0 of
+# X1/Y2 by R1 instead, so the net splits only at the driver's wire.
+BRANCH, UPPER_BRANCH = 'X3/Y2/R0', 'X2/Y2/R0'
+HANGING = ('X3/Y2/M0', 'X4/Y2/R0', 'X4/Y2/M0')
+OWN_BRANCH_FAILED = {'status': 'no route', 'old': 290.0}
+
+
+def branch_design(near=False, boxed=False, split_at_driver=False):
+    ctx = Device()
+    ctx.add_cell('launch', 'X1/Y2/SLICEA.FF0')
+    ctx.add_cell('capture', 'X3/Y2/SLICEA.FF0')
+    ctx.add_cell('far', 'X1/Y1/SLICEA.FF0' if split_at_driver else 'X4/Y2/SLICEA.FF0')
+    sinks = [('capture', 'M'), ('far', 'M')]
+    if near:
+        ctx.add_cell('near', 'X2/Y2/SLICEA.FF0')
+        sinks.append(('near', 'M'))
+    ctx.add_net('launch_q', 'launch', sinks)
+    ctx.route('launch_q', ['X1/Y2/Q0', 'X1/Y2/R0', 'X2/Y2/R0', 'X3/Y2/R0', 'X3/Y2/M0'])
+    if split_at_driver:
+        ctx.route('launch_q', ['X1/Y2/Q0', 'X1/Y2/R1', 'X1/Y1/R1', 'X1/Y1/M0'])
+    else:
+        ctx.route('launch_q', ['X3/Y2/R0', 'X4/Y2/R0', 'X4/Y2/M0'])
+    if near:
+        ctx.route('launch_q', ['X2/Y2/R0', 'X2/Y2/M0'])
+    walls = {'wall_q': ('X3/Y2/SLICEB.FF1', ['R1', 'R2', 'R3'])}
+    if boxed:
+        walls.update({'wall_y1_q': ('X3/Y1/SLICEB.FF1', ['R0']), 'wall_y3_q': ('X3/Y3/SLICEB.FF1', ['R0'])})
+    for name, (bel, wires) in sorted(walls.items()):
+        ctx.add_cell(name[:-2], bel)
+        ctx.add_net(name, name[:-2], [])
+        tile = bel.split('/SLICE')[0] + '/'
+        for wire in wires:
+            ctx.route(name, [tile + 'Q1', tile + wire], 5)
+    return ctx
+
+
+def branch_router(ctx):
+    # the walls may not be moved even where moving is allowed
+    repair = router(ctx)
+    repair.locked.update(name for name in ctx.nets.keys() if name.startswith('wall'))
+    repair.may_move = True
+    return repair
+
+
+def slacks(capture=5000.0, far=5000.0, near=False):
+    # net_sinks as sdf_timing.py lists them; a figure of False leaves the sink out
+    listed = [{'cell': 'capture', 'port': 'M', 'setup_slack': capture},
+              {'cell': 'far', 'port': 'M', 'setup_slack': far},
+              {'cell': 'near', 'port': 'M', 'setup_slack': near}]
+    return [entry for entry in listed if entry['setup_slack'] is not False]
+
+
+def delay_to(ctx, name, wire):
+    # minimum delay from the driver along the net's routing
+    net, total = ctx.nets[name], 0.0
+    while net.routing[wire].pip:
+        pip = net.routing[wire].pip
+        total += ctx.pips[pip][2]
+        wire = ctx.getPipSrcWire(pip)
+    return total
+
+
+def test_branch_point_lengthened_where_the_sink_is_boxed_in():
+    ctx = branch_design()
+    walls = snapshot(ctx)[1]['wall_q']
+    repair = branch_router(ctx)
+    result = repair.lengthen('capture', 'M', 150.0, 5000.0, slacks())
+    assert result == {'status': 'lengthened', 'old': 250.0, 'new': 450.0, 'old_max': 380.0, 'new_max': 680.0,
+                      'pips': 5, 'old_pips': 3, 'moved': [], 'anchor': BRANCH, 'sinks_delayed': 2,
+                      'tried_below': [OWN_BRANCH_FAILED]}
+    assert result['new'] - result['old'] >= 150.0
+
+    # both sinks below the branch point take the 200 ps added above it
+    assert tree(ctx, 'launch_q') == ('X1/Y2/Q0', {'X3/Y2/M0', 'X4/Y2/M0'})
+    assert delay_to(ctx, 'launch_q', 'X3/Y2/M0') == 290.0 + 200.0
+    assert delay_to(ctx, 'launch_q', 'X4/Y2/M0') == 390.0 + 200.0
+    assert ctx.nets['launch_q'].routing[BRANCH].strength == 5
+    assert snapshot(ctx)[1]['wall_q'] == walls and consistent(ctx)
+    assert repair.touched == {'launch_q'}
+
+
+def test_branch_point_keeps_what_hangs_below_it():
+    ctx = branch_design()
+    before = snapshot(ctx)[1]['launch_q']
+    result = branch_router(ctx).lengthen('capture', 'M', 150.0, 5000.0, slacks())
+    assert result['status'] == 'lengthened' and result['anchor'] == BRANCH
+    after = snapshot(ctx)[1]['launch_q']
+    assert {wire: after[wire] for wire in HANGING} == {wire: before[wire] for wire in HANGING}
+    assert after[BRANCH] != before[BRANCH]
+
+    # the detour reaches the branch point by R0 of X2/Y2, not back from X4/Y2
+    added = set(after) - set(before)
+    assert added and not added & set(HANGING) and after[BRANCH][0] == 'X2/Y2/R0->X3/Y2/R0'
+    assert consistent(ctx)
+
+
+@pytest.mark.parametrize('sink', ['capture', 'far'])
+def test_branch_point_room_is_the_least_slack_below_it(sink):
+    # 300 ps more maximum delay above the split, 150 ps of set-up margin
+    ctx = branch_design()
+    before = snapshot(ctx)
+    result = branch_router(ctx).lengthen('capture', 'M', 150.0, 5000.0, slacks(**{sink: 449.0}))
+    assert result == dict(OWN_BRANCH_FAILED, tried_above=[{'status': 'no route', 'old': 250.0, 'anchor': BRANCH}])
+    assert snapshot(ctx) == before
+
+    result = branch_router(ctx).lengthen('capture', 'M', 150.0, 5000.0, slacks(**{sink: 450.0}))
+    assert result['status'] == 'lengthened' and result['anchor'] == BRANCH
+    assert result['new_max'] == 380.0 + 450.0 - hold_repair.SETUP_MARGIN_PS
+
+
+@pytest.mark.parametrize('listed', [
+    slacks(far=None),
+    slacks(far=False),
+    slacks(capture=False),
+    [],
+    slacks(far=False) + [{'cell': 'nowhere', 'port': 'M', 'setup_slack': 5000.0}],
+], ids=['far_null', 'far_missing', 'capture_missing', 'none_listed', 'unknown_cell'])
+def test_branch_point_refused_without_a_figure_for_a_sink_below(listed):
+    ctx = branch_design()
+    before = snapshot(ctx)
+    repair = branch_router(ctx)
+    result = repair.lengthen('capture', 'M', 150.0, 5000.0, listed)
+    assert result == dict(OWN_BRANCH_FAILED, tried_above=[{'status': 'no route', 'old': 250.0, 'anchor': BRANCH}])
+    assert snapshot(ctx) == before and not repair.touched
+
+
+def test_without_net_sinks_only_the_own_branch_is_tried(monkeypatch):
+    anchors = []
+    lengthen_at = hold_repair.Router.lengthen_at
+
+    def spy(self, net, table, below, anchor, extra, setup_slack):
+        anchors.append(anchor)
+        return lengthen_at(self, net, table, below, anchor, extra, setup_slack)
+
+    monkeypatch.setattr(hold_repair.Router, 'lengthen_at', spy)
+    ctx = branch_design()
+    before = snapshot(ctx)
+    assert branch_router(ctx).lengthen('capture', 'M', 150.0, 5000.0, None) == OWN_BRANCH_FAILED
+    assert branch_router(ctx).lengthen('capture', 'M', 150.0, 5000.0) == OWN_BRANCH_FAILED
+    assert anchors == ['X3/Y2/M0', 'X3/Y2/M0']
+    assert snapshot(ctx) == before
+
+
+def test_failed_branch_points_leave_the_net_as_it_was():
+    # the search finds no route into the branch point 300 ps longer
+    ctx = branch_design()
+    before = snapshot(ctx)
+    ctx.bound_pips.clear()
+    repair = branch_router(ctx)
+    result = repair.lengthen('capture', 'M', 300.0, 5000.0, slacks())
+    assert result == dict(OWN_BRANCH_FAILED, tried_above=[{'status': 'no route', 'old': 250.0, 'anchor': BRANCH}])
+    assert snapshot(ctx) == before and consistent(ctx)
+    assert tree(ctx, 'launch_q') == ('X1/Y2/Q0', {'X3/Y2/M0', 'X4/Y2/M0'})
+    assert not repair.touched and not repair.moved
+
+    # both branch points fail on near's slack, the lower for want of a route
+    ctx = branch_design(near=True, boxed=True)
+    before = snapshot(ctx)
+    result = branch_router(ctx).lengthen('capture', 'M', 150.0, 5000.0, slacks(near=0.0))
+    assert result == dict(OWN_BRANCH_FAILED, tried_above=[{'status': 'no route', 'old': 250.0, 'anchor': BRANCH},
+                                                          {'status': 'no route', 'old': 150.0,
+                                                           'anchor': UPPER_BRANCH}])
+    assert snapshot(ctx) == before and consistent(ctx)
+
+
+def test_lowest_branch_point_taken_first():
+    ctx = branch_design(near=True)
+    near = snapshot(ctx)[1]['launch_q']['X2/Y2/M0']
+    result = branch_router(ctx).lengthen('capture', 'M', 150.0, 5000.0, slacks(near=5000.0))
+    assert result['status'] == 'lengthened' and result['anchor'] == BRANCH and result['sinks_delayed'] == 2
+    assert result['old_pips'] == 1 and result['tried_below'] == [OWN_BRANCH_FAILED]
+
+    # near, above the lower branch point, keeps its route and delay
+    assert snapshot(ctx)[1]['launch_q']['X2/Y2/M0'] == near
+    assert delay_to(ctx, 'launch_q', 'X2/Y2/M0') == 190.0
+    assert tree(ctx, 'launch_q') == ('X1/Y2/Q0', {'X2/Y2/M0', 'X3/Y2/M0', 'X4/Y2/M0'})
+
+
+def test_upper_branch_point_after_the_lower_one_fails():
+    ctx = branch_design(near=True, boxed=True)
+    result = branch_router(ctx).lengthen('capture', 'M', 150.0, 5000.0, slacks(near=5000.0))
+    assert result == {'status': 'lengthened', 'old': 150.0, 'new': 350.0, 'old_max': 230.0, 'new_max': 530.0,
+                      'pips': 4, 'old_pips': 2, 'moved': [], 'anchor': UPPER_BRANCH, 'sinks_delayed': 3,
+                      'tried_below': [OWN_BRANCH_FAILED, {'status': 'no route', 'old': 250.0, 'anchor': BRANCH}]}
+    assert tree(ctx, 'launch_q') == ('X1/Y2/Q0', {'X2/Y2/M0', 'X3/Y2/M0', 'X4/Y2/M0'})
+    assert [delay_to(ctx, 'launch_q', wire) for wire in ('X2/Y2/M0', 'X3/Y2/M0', 'X4/Y2/M0')] == \
+        [190.0 + 200.0, 290.0 + 200.0, 390.0 + 200.0]
+
+
+def test_no_branch_point_at_the_driver_wire():
+    # the net splits only at Q0, so the sink's own branch is the only one
+    ctx = branch_design(split_at_driver=True)
+    before = snapshot(ctx)
+    result = branch_router(ctx).lengthen('capture', 'M', 1000.0, 5000.0, slacks())
+    assert result == OWN_BRANCH_FAILED
+    assert snapshot(ctx) == before
+
+    # nor on a net of one sink
+    ctx = strip_design()
+    assert router(ctx).lengthen('capture', 'M', 100.0, 1000.0, [{'cell': 'capture', 'port': 'M',
+                                                                 'setup_slack': 1000.0}]) == OWN_BRANCH_FAILED
+
+
+def branch_pass(tmp_path, monkeypatch, ctx, net_sinks):
+    connection = {'cell': 'capture', 'port': 'M', 'driver': 'launch/Q', 'delay': 40.0, 'setup_slack': 5000.0}
+    if net_sinks is not None:
+        connection['net_sinks'] = net_sinks
+    failure = {'capture': 'capture/M', 'clock': 'clk_a', 'deficit': 90.0, 'connections': [connection]}
+    (tmp_path / 'timing.json').write_text(json.dumps({'hold_repairs': {'failures': [failure], 'unrepairable': []}}))
+    (tmp_path / 'report.json').write_text(json.dumps({'fmax': {}}))
+    monkeypatch.setenv('HOLD_REPAIRS', str(tmp_path / 'timing.json'))
+    monkeypatch.setenv('HOLD_REPORT', str(tmp_path / 'report.json'))
+    monkeypatch.setenv('HOLD_REPAIR_OUT', str(tmp_path / 'repairs.json'))
+    monkeypatch.delenv('HOLD_MOVE', raising=False)
+    hold_repair.run(ctx, 5, 1)
+    return json.loads((tmp_path / 'repairs.json').read_text())['repairs'][0]
+
+
+def test_repair_pass_passes_on_the_net_sinks(tmp_path, monkeypatch):
+    # 90 ps short plus the 60 ps margin
+    record = branch_pass(tmp_path, monkeypatch, branch_design(), slacks())
+    assert record['status'] == 'lengthened'
+    tried = record['tried'][0]
+    assert (tried['anchor'], tried['sinks_delayed'], tried['needed']) == (BRANCH, 2, 150.0)
+    assert tried['new'] - tried['old'] == 200.0
+
+    # a null figure in the timing JSON allows nothing above the split
+    record = branch_pass(tmp_path, monkeypatch, branch_design(), slacks(far=None))
+    assert record['status'] == 'not repaired'
+    assert record['tried'][0]['tried_above'] == [{'status': 'no route', 'old': 250.0, 'anchor': BRANCH}]
+
+    # a timing JSON without net_sinks tries the sink's own branch only
+    ctx = branch_design()
+    before = snapshot(ctx)
+    record = branch_pass(tmp_path, monkeypatch, ctx, None)
+    assert record['status'] == 'not repaired'
+    assert record['tried'] == [dict(OWN_BRANCH_FAILED, at='capture/M', needed=150.0)]
+    assert snapshot(ctx) == before

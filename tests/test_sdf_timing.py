@@ -557,6 +557,104 @@ def test_hold_repair_list_empty_when_hold_is_met(tmp_path):
     assert repairs == {'failures': [], 'unrepairable': []}
 
 
+def net_sinks(connection):
+    assert all(sorted(entry) == ['cell', 'port', 'setup_slack'] for entry in connection['net_sinks'])
+    found = {(entry['cell'], entry['port']): entry['setup_slack'] for entry in connection['net_sinks']}
+    assert len(found) == len(connection['net_sinks'])
+    return found
+
+
+def test_hold_repair_net_sinks_of_a_split_net(tmp_path):
+    # chain6_LUT4/F feeds chain7_LUT4/A and the 4 ns path to limit_TRELLIS_FF_Q
+    _, repairs, _ = hold_repairs(tmp_path, 'repairs.sdf')
+    failure = {entry['capture']: entry for entry in repairs['failures']}['level_TRELLIS_FF_Q/DI']
+    chain7 = failure['connections'][1]
+    assert net_sinks(chain7) == {('chain7_LUT4', 'A'): pytest.approx(8000 - 37 - 30 - 456 - 36),
+                                 ('u_window[1].window.limit_TRELLIS_FF_Q', 'DI'): pytest.approx(8000 - 50 - 4456)}
+    for connection in failure['connections']:
+        found = net_sinks(connection)
+        assert found[(connection['cell'], connection['port'])] == connection['setup_slack']
+
+
+# net_sinks/net_sinks.sdf and net_sinks/netlist.json are written by
+# net_sinks/make_case.py. Every cell sits in X20/Y20. capture_TRELLIS_FF_Q/DI
+# fails hold by 162 ps on launch_TRELLIS_FF_Q/Q -> mux_LUT4/A -> F -> DI, 10 ps
+# (30 ps maximum) each; clk_a runs at 8 ns and launch_TRELLIS_FF_Q has 80 ps
+# from clock to Q at most. mux_LUT4/F also feeds spare_TRELLIS_FF_Q/DI over
+# 2000 ps. launch_TRELLIS_FF_Q/Q also feeds slow_TRELLIS_FF_Q/M (4000 ps, 50 ps
+# set-up), other_TRELLIS_FF_Q/M on clk_b, dead_LUT4/A, whose output drives
+# nothing, and its own M. mux_LUT4/B takes a path of clk_b, 4110 ps late at
+# mux_LUT4/F, which the set-up slacks of clk_a leave out.
+NET_SINKS_CASE = os.path.join(CASES, 'net_sinks')
+
+
+def net_sinks_failure(tmp_path):
+    result, repairs, _ = hold_repairs(tmp_path, os.path.join(NET_SINKS_CASE, 'net_sinks.sdf'),
+                                      netlist=os.path.join(NET_SINKS_CASE, 'netlist.json'))
+    assert result.returncode == 1
+    assert [failure['capture'] for failure in repairs['failures']] == ['capture_TRELLIS_FF_Q/DI']
+    failure = repairs['failures'][0]
+    assert failure['deficit'] == pytest.approx(232.0 - 70.0)
+    assert connections(failure) == [('capture_TRELLIS_FF_Q', 'DI', 'mux_LUT4/F', 10.0),
+                                    ('mux_LUT4', 'A', 'launch_TRELLIS_FF_Q/Q', 10.0)]
+    return failure['connections']
+
+
+def test_hold_repair_net_sinks_every_sink_of_the_driver(tmp_path):
+    # the worst path through launch -> mux_LUT4 ends at spare_TRELLIS_FF_Q
+    at_capture, at_mux = net_sinks_failure(tmp_path)
+    assert net_sinks(at_capture) == {('capture_TRELLIS_FF_Q', 'DI'): pytest.approx(8000 - 80 - 30 - 30 - 30),
+                                     ('spare_TRELLIS_FF_Q', 'DI'): pytest.approx(8000 - 80 - 30 - 30 - 2000)}
+    assert net_sinks(at_mux) == {('mux_LUT4', 'A'): pytest.approx(8000 - 2000 - 30 - 30 - 80),
+                                 ('slow_TRELLIS_FF_Q', 'M'): pytest.approx(8000 - 50 - 4000 - 80),
+                                 ('other_TRELLIS_FF_Q', 'M'): None,
+                                 ('dead_LUT4', 'A'): None}
+
+
+def test_hold_repair_net_sinks_hold_the_connection_itself(tmp_path):
+    for connection in net_sinks_failure(tmp_path):
+        found = net_sinks(connection)
+        assert found[(connection['cell'], connection['port'])] == connection['setup_slack']
+        assert isinstance(connection['setup_slack'], float)
+
+
+def test_hold_repair_net_sinks_leave_out_the_driving_cell(tmp_path):
+    # launch_TRELLIS_FF_Q/M is on the net but inside the driver's own cell
+    _, at_mux = net_sinks_failure(tmp_path)
+    assert ('launch_TRELLIS_FF_Q', 'M') not in net_sinks(at_mux)
+
+
+def test_hold_repair_net_sinks_null_without_a_path_of_the_launch_clock(tmp_path):
+    # other_TRELLIS_FF_Q is on clk_b and dead_LUT4 reaches no flop
+    _, at_mux = net_sinks_failure(tmp_path)
+    slacks = net_sinks(at_mux)
+    assert slacks[('other_TRELLIS_FF_Q', 'M')] is None and slacks[('dead_LUT4', 'A')] is None
+
+
+def test_hold_repair_net_sinks_from_the_set_up_room():
+    # each figure is SetupRoom.between for the driver and that sink
+    script = load_script()
+    result = analyse_in_process(script, os.path.join(NET_SINKS_CASE, 'net_sinks.sdf'),
+                                os.path.join(NET_SINKS_CASE, 'netlist.json'))
+    listed = result['hold_repairs']['failures'][0]['connections']
+    seen = []
+    original = script.SetupRoom.between
+
+    def between(self, driver, sink, domain):
+        value = original(self, driver, sink, domain)
+        seen.append((self.graph.names[driver], self.graph.names[sink], value))
+        return value
+
+    script.SetupRoom.between = between
+    result = analyse_in_process(script, os.path.join(NET_SINKS_CASE, 'net_sinks.sdf'),
+                                os.path.join(NET_SINKS_CASE, 'netlist.json'))
+    assert result['hold_repairs']['failures'][0]['connections'] == listed
+    for connection in listed:
+        driver = tuple(connection['driver'].rsplit('/', 1))
+        for entry in connection['net_sinks']:
+            assert (driver, (entry['cell'], entry['port']), entry['setup_slack']) in seen
+
+
 # SWAP CANDIDATES
 # swap/swap.sdf and swap/netlist.json are written by swap/make_case.py. In the
 # UL quadrant a flop in columns 22 to 43 is 37 + |column - 31| + |row - 22|
