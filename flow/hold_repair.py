@@ -115,6 +115,11 @@ class Router:
         self.tiles = {}
         self.down_steps = {}
         self.up_steps = {}
+        # delay added in this pass to each sink (cell, port), minimum and
+        # maximum, so that a later repair of the same net starts from the
+        # delays and set-up slack it leaves
+        self.gained = {}
+        self.spent = {}
 
     def tile(self, wire):
         value = self.tiles.get(wire)
@@ -449,21 +454,26 @@ class Router:
             wire = self.ctx.getPipSrcWire(table[wire])
             if table.get(wire) and len(below.get(wire, ())) > 1:
                 anchors.append(wire)
-        slack_at = {}
+        slack_at, key_at = {}, {sink: (cell_name, port)}
         for entry in net_sinks or ():
             try:
                 user = self.ctx.cells[entry['cell']]
             except (KeyError, IndexError):
                 continue
             leaf, _ = self.sink_wire(net, user, entry['port'])
-            if leaf is not None and entry.get('setup_slack') is not None:
-                slack_at[leaf] = min(slack_at.get(leaf, float('inf')), float(entry['setup_slack']))
+            if leaf is None:
+                continue
+            key_at[leaf] = (entry['cell'], entry['port'])
+            if entry.get('setup_slack') is not None:
+                left = float(entry['setup_slack']) - self.spent.get(key_at[leaf], 0.0)
+                slack_at[leaf] = min(slack_at.get(leaf, float('inf')), left)
         if net_sinks is None:
             anchors = anchors[:1]
         tried = []
         for anchor in anchors:
             if anchor == sink:
-                slack = setup_slack
+                leaves = [sink]
+                slack = None if setup_slack is None else setup_slack - self.spent.get((cell_name, port), 0.0)
             else:
                 leaves, queue = [], [anchor]
                 while queue:
@@ -475,6 +485,11 @@ class Router:
                 slack = min(slack_at.get(leaf, 0.0) for leaf in leaves)
             result = self.lengthen_at(net, table, below, anchor, extra, slack)
             if result['status'] == 'lengthened':
+                for leaf in leaves:
+                    key = key_at.get(leaf)
+                    if key is not None:
+                        self.gained[key] = self.gained.get(key, 0.0) + result['new'] - result['old']
+                        self.spent[key] = self.spent.get(key, 0.0) + result['new_max'] - result['old_max']
                 if anchor != sink:
                     result.update(anchor=anchor, sinks_delayed=len(leaves))
                 if tried:
@@ -523,6 +538,9 @@ class Router:
         old = from_driver(anchor)
         old_slow = self.slow_to[anchor]
         room = old_slow + (setup_slack if setup_slack is not None else 0.0) - SETUP_MARGIN_PS
+        strength = {}
+        for wire, entry in net.wires:
+            strength[wire] = entry.strength
         for pip in branch:
             self.ctx.unbindWire(self.ctx.getPipDstWire(pip))
         tree = {wire: from_driver(wire) for wire in self.routes(net) if wire not in hanging}
@@ -546,8 +564,10 @@ class Router:
 
             # Only moving can find another way, so only that search is repeated.
             attempts = [attempt for attempt in attempts if attempt[0]]
+        # back at its own strength, so that a route locked by an earlier
+        # pass stays locked
         for pip in reversed(branch):
-            self.ctx.bindPip(pip, net, self.restore)
+            self.ctx.bindPip(pip, net, strength[self.ctx.getPipDstWire(pip)])
         record = {'status': 'no route', 'old': old}
         if refused:
             record['nets in the way left unrouted'] = sorted(refused)
@@ -654,13 +674,12 @@ def run(ctx, strength, restore):
             for port, info in cell.ports:
                 if info.net is not None:
                     router.locked.add(info.net.name)
-    added = {}
     done = []
     for failure in repair_plan(listed['failures']):
         record = {'capture': failure['capture'], 'deficit': failure['deficit'], 'tried': []}
         for connection in failure['connections']:
             key = (connection['cell'], connection['port'])
-            needed = failure['deficit'] + MARGIN_PS - added.get(key, 0.0)
+            needed = failure['deficit'] + MARGIN_PS - router.gained.get(key, 0.0)
             if needed <= 0:
                 record.update(status='covered', at='%s/%s' % key)
                 break
@@ -668,7 +687,6 @@ def run(ctx, strength, restore):
                                      connection.get('net_sinks'))
             record['tried'].append(dict(result, at='%s/%s' % key, needed=needed))
             if result['status'] == 'lengthened':
-                added[key] = added.get(key, 0.0) + result['new'] - result['old']
                 record.update(status='lengthened', at='%s/%s' % key)
                 break
         else:

@@ -959,8 +959,9 @@ class SetupRoom:
         driver = self.graph.pins[tuple(connection['driver'].rsplit('/', 1))]
         sinks = sorted(set(target for target, _, _ in self.graph.edges.get(driver, ())
                            if self.graph.names[target][0] != self.graph.names[driver][0]))
-        return [{'cell': self.graph.names[sink][0], 'port': self.graph.names[sink][1],
-                 'setup_slack': self.between(driver, sink, domain)} for sink in sinks]
+        return sorted(({'cell': self.graph.names[sink][0], 'port': self.graph.names[sink][1],
+                        'setup_slack': self.between(driver, sink, domain)} for sink in sinks),
+                      key=lambda item: (item['cell'], item['port']))
 
     def between(self, driver, sink, domain):
         required = self.required(sink, domain)
