@@ -43,7 +43,7 @@ pinout:
 
 # MODEL
 pytest:
-	$(PYTHON) -m pytest -q model/tests tests/test_pinout.py tests/test_sdf_timing.py tests/test_sdf_merge.py tests/test_hold_repair.py tests/test_pnr_summary.py
+	$(PYTHON) -m pytest -q model/tests tests/test_pinout.py tests/test_sdf_timing.py tests/test_sdf_merge.py tests/test_hold_repair.py tests/test_free_slices.py tests/test_pnr_summary.py
 
 # UNIT TESTS
 UNITS ?= cdc sched ctrl tdc hist corrector eth
