@@ -1269,3 +1269,219 @@ def test_repair_pass_passes_on_the_net_sinks(tmp_path, monkeypatch):
     assert record['status'] == 'not repaired'
     assert record['tried'] == [dict(OWN_BRANCH_FAILED, at='capture/M', needed=150.0)]
     assert snapshot(ctx) == before
+
+
+# REPAIR BOOKKEEPING
+# On branch_design, the first repair of capture/M is made at the branch point
+# (X3/Y2/R0) by the detour round row Y1: +200 ps minimum and +300 ps maximum
+# delay at capture/M and at far/M alike. far/M is then 590 ps from the
+# driver (890 ps maximum). Its own branch can go 200 ps longer (300 ps
+# maximum); after the first repair the branch point can go 60 ps longer
+# (100 ps maximum). Later repairs in the pass start from the figures of the
+# timing JSON, which were read before the first repair, so the router must
+# take off what it has added itself.
+FAR_SINK = 'X4/Y2/M0'
+
+
+def after_first_repair(far):
+    # far is far/M's set-up slack in ps, as the timing JSON gives it
+    ctx = branch_design()
+    repair = branch_router(ctx)
+    result = repair.lengthen('capture', 'M', 150.0, 5000.0, slacks(far=far))
+    assert result['status'] == 'lengthened' and result['anchor'] == BRANCH
+    assert (result['new'] - result['old'], result['new_max'] - result['old_max']) == (200.0, 300.0)
+    return ctx, repair
+
+
+def test_failed_detour_puts_each_wire_back_at_its_own_strength():
+    # Each wire that the two attempts rip up has a strength of its own, as a
+    # mix of nextpnr's routing and earlier passes would leave it; none is the
+    # router's restore strength of 1 or its repair strength of 5.
+    ctx = branch_design()
+    levels = {'X1/Y2/R0': 2, 'X2/Y2/R0': 4, BRANCH: 3, 'X3/Y2/M0': 6}
+    for wire, level in levels.items():
+        ctx.nets['launch_q'].routing[wire].strength = level
+    before = snapshot(ctx)
+    ctx.bound_pips.clear()
+    repair = branch_router(ctx)
+
+    # 449 ps on far leaves the detour above the split 1 ps short of room
+    result = repair.lengthen('capture', 'M', 150.0, 5000.0, slacks(far=449.0))
+    assert result == dict(OWN_BRANCH_FAILED, tried_above=[{'status': 'no route', 'old': 250.0, 'anchor': BRANCH}])
+
+    # both segments were ripped up and bound again, so the check below is of
+    # the binding after a failed search, not of wires that were never moved
+    assert sorted(pip for _, pip in ctx.bound_pips) == sorted(
+        before[1]['launch_q'][wire][0] for wire in levels)
+    assert snapshot(ctx) == before and consistent(ctx)
+    assert {wire: ctx.nets['launch_q'].routing[wire].strength for wire in levels} == levels
+    assert repair.gained == {} and repair.spent == {}
+
+
+def test_route_locked_by_an_earlier_pass_stays_locked(tmp_path, monkeypatch):
+    # The repair pass runs with a repair strength of 5 and a restore strength
+    # of 1; launch_q was locked at 5 by an earlier pass. A null figure for far
+    # refuses the branch point, and the sink's own branch finds no detour, so
+    # both segments are ripped up and put back.
+    ctx = branch_design()
+    for entry in ctx.nets['launch_q'].routing.values():
+        entry.strength = 5
+    before = snapshot(ctx)
+    record = branch_pass(tmp_path, monkeypatch, ctx, slacks(far=None))
+    assert record['status'] == 'not repaired'
+    assert record['tried'][0]['tried_above'] == [{'status': 'no route', 'old': 250.0, 'anchor': BRANCH}]
+    assert snapshot(ctx) == before
+    assert {entry.strength for entry in ctx.nets['launch_q'].routing.values()} == {5}
+
+
+def test_lengthening_records_the_delay_added_at_its_sink():
+    # the strip's one detour that moves no net: 290 to 350 ps, 440 to 540 ps
+    # maximum
+    ctx = strip_design()
+    repair = router(ctx)
+    result = repair.lengthen('capture', 'M', 50.0, 1000.0)
+    assert result['status'] == 'lengthened' and (result['old'], result['new']) == (290.0, 350.0)
+    assert (result['old_max'], result['new_max']) == (440.0, 540.0)
+    assert repair.gained == {('capture', 'M'): 60.0}
+    assert repair.spent == {('capture', 'M'): 100.0}
+
+    # a failed attempt adds nothing
+    assert repair.lengthen('capture', 'M', 50.0, 1000.0)['status'] == 'no route'
+    assert repair.gained == {('capture', 'M'): 60.0}
+    assert repair.spent == {('capture', 'M'): 100.0}
+
+
+@pytest.mark.parametrize('near, boxed, delayed', [
+    (False, False, ['capture', 'far']),
+    (True, False, ['capture', 'far']),
+    (True, True, ['capture', 'far', 'near']),
+], ids=['two_sinks', 'near_above_the_split', 'upper_branch_point'])
+def test_branch_point_records_the_delay_added_at_every_sink_below(near, boxed, delayed):
+    # near sits above the lower branch point, so only a repair at the upper
+    # one delays it
+    ctx = branch_design(near=near, boxed=boxed)
+    repair = branch_router(ctx)
+    result = repair.lengthen('capture', 'M', 150.0, 5000.0, slacks(near=5000.0 if near else False))
+    assert result['status'] == 'lengthened' and result['sinks_delayed'] == len(delayed)
+    assert (result['new'] - result['old'], result['new_max'] - result['old_max']) == (200.0, 300.0)
+    assert repair.gained == {(name, 'M'): 200.0 for name in delayed}
+    assert repair.spent == {(name, 'M'): 300.0 for name in delayed}
+
+
+def test_delay_added_in_a_pass_adds_up():
+    # far/M's own branch is lengthened after the branch point: +200 ps and
+    # +300 ps maximum at far/M again, nothing more at capture/M
+    ctx, repair = after_first_repair(far=1000.0)
+    result = repair.lengthen('far', 'M', 60.0, 1000.0, slacks(far=1000.0))
+    assert result['status'] == 'lengthened' and 'anchor' not in result
+    assert (result['old'], result['new'], result['old_max'], result['new_max']) == (590.0, 790.0, 890.0, 1190.0)
+    assert repair.gained == {('capture', 'M'): 200.0, ('far', 'M'): 400.0}
+    assert repair.spent == {('capture', 'M'): 300.0, ('far', 'M'): 600.0}
+    assert delay_to(ctx, 'launch_q', FAR_SINK) == 390.0 + 400.0
+
+
+def test_later_repair_takes_the_set_up_slack_left_at_its_own_sink():
+    # Without net_sinks only far's own branch is tried. Its detour adds 300 ps
+    # maximum, which needs 300 ps spent + 300 ps + 150 ps of margin = 750 ps
+    # of set-up slack as the timing JSON gives it.
+    ctx, repair = after_first_repair(far=749.0)
+    before = snapshot(ctx)
+    assert repair.lengthen('far', 'M', 60.0, 749.0) == {'status': 'no route', 'old': 590.0}
+    assert snapshot(ctx) == before
+
+    # a router that has not made the first repair takes 749 ps as it stands
+    assert branch_router(ctx).lengthen('far', 'M', 60.0, 749.0)['status'] == 'lengthened'
+
+    ctx, repair = after_first_repair(far=750.0)
+    result = repair.lengthen('far', 'M', 60.0, 750.0)
+    assert result['status'] == 'lengthened' and result['new_max'] == 890.0 + 750.0 - 300.0 - 150.0
+
+
+def test_later_repair_takes_the_set_up_slack_left_below_a_branch_point():
+    # far's own branch is refused as above; at the branch point the detour
+    # adds 100 ps maximum, which needs 300 + 100 + 150 = 550 ps on far's
+    # net_sinks figure.
+    ctx, repair = after_first_repair(far=549.0)
+    before = snapshot(ctx)
+    result = repair.lengthen('far', 'M', 60.0, 549.0, slacks(far=549.0))
+    assert result == {'status': 'no route', 'old': 590.0,
+                      'tried_above': [{'status': 'no route', 'old': 450.0, 'anchor': BRANCH}]}
+    assert snapshot(ctx) == before
+
+    ctx, repair = after_first_repair(far=550.0)
+    result = repair.lengthen('far', 'M', 60.0, 550.0, slacks(far=550.0))
+    assert result['status'] == 'lengthened' and result['anchor'] == BRANCH
+    assert (result['old_max'], result['new_max']) == (680.0, 680.0 + 550.0 - 300.0 - 150.0)
+    assert repair.spent == {('capture', 'M'): 400.0, ('far', 'M'): 400.0}
+
+
+def test_sink_with_its_slack_spent_is_not_delayed_again():
+    # 450 ps on far is just enough for the first repair, which leaves
+    # 450 - 300 - 150 = 0 ps of room at far/M
+    ctx, repair = after_first_repair(far=450.0)
+    before = snapshot(ctx)
+    result = repair.lengthen('far', 'M', 60.0, 450.0, slacks(far=450.0))
+    assert result['status'] == 'no route'
+    assert snapshot(ctx) == before
+    assert delay_to(ctx, 'launch_q', FAR_SINK) == 590.0
+    assert repair.spent == {('capture', 'M'): 300.0, ('far', 'M'): 300.0}
+
+
+def bookkeeping_pass(tmp_path, monkeypatch, ctx, deficits, far=450.0):
+    # one failure each at capture/M and far/M, with net_sinks as listed for
+    # launch_q; deficits in ps, in the order given
+    failures = []
+    for name, deficit in deficits:
+        slack = far if name == 'far' else 5000.0
+        failures.append({'capture': '%s/M' % name, 'clock': 'clk_a', 'deficit': deficit,
+                         'connections': [{'cell': name, 'port': 'M', 'driver': 'launch/Q', 'delay': 40.0,
+                                          'setup_slack': slack, 'net_sinks': slacks(far=far)}]})
+    (tmp_path / 'timing.json').write_text(json.dumps({'hold_repairs': {'failures': failures, 'unrepairable': []}}))
+    (tmp_path / 'report.json').write_text(json.dumps({'fmax': {}}))
+    monkeypatch.setenv('HOLD_REPAIRS', str(tmp_path / 'timing.json'))
+    monkeypatch.setenv('HOLD_REPORT', str(tmp_path / 'report.json'))
+    monkeypatch.setenv('HOLD_REPAIR_OUT', str(tmp_path / 'repairs.json'))
+    monkeypatch.delenv('HOLD_MOVE', raising=False)
+    hold_repair.run(ctx, 5, 1)
+    return json.loads((tmp_path / 'repairs.json').read_text())['repairs']
+
+
+@pytest.mark.parametrize('capture, far', [(90.0, 80.0), (140.0, 140.0)], ids=['below', 'at_zero'])
+def test_repair_pass_counts_the_delay_added_at_other_sinks(tmp_path, monkeypatch, capture, far):
+    # The repair of capture/M at the branch point adds 200 ps at far/M too,
+    # so far/M needs deficit + 60 ps - 200 ps: -60 ps, or 0 ps with a
+    # deficit of 140 ps. Equal deficits stay in the order listed, since the
+    # repair plan's sort is stable.
+    ctx = branch_design()
+    first, second = bookkeeping_pass(tmp_path, monkeypatch, ctx, [('capture', capture), ('far', far)])
+    assert first['status'] == 'lengthened' and first['tried'][0]['anchor'] == BRANCH
+    assert first['tried'][0]['needed'] == capture + hold_repair.MARGIN_PS
+    assert second == {'capture': 'far/M', 'deficit': far, 'tried': [], 'status': 'covered', 'at': 'far/M'}
+    assert delay_to(ctx, 'launch_q', FAR_SINK) == 390.0 + 200.0
+
+    # the same routing as a pass that repairs capture/M alone
+    alone = branch_design()
+    bookkeeping_pass(tmp_path, monkeypatch, alone, [('capture', capture)])
+    assert snapshot(ctx) == snapshot(alone)
+
+
+def test_repair_pass_needs_only_what_earlier_repairs_left(tmp_path, monkeypatch):
+    # With the worst failure first, a sink delayed once is delayed by at
+    # least the deficit of every later failure plus the margin, and so is
+    # always covered. Kept in the order listed, far/M's larger deficit after
+    # capture/M's repair shows the figure itself: 200 ps + 60 ps - 200 ps.
+    monkeypatch.setattr(hold_repair, 'repair_plan', list)
+    ctx = branch_design()
+    first, second = bookkeeping_pass(tmp_path, monkeypatch, ctx, [('capture', 90.0), ('far', 200.0)])
+    assert first['status'] == 'lengthened' and first['tried'][0]['anchor'] == BRANCH
+    assert [item['needed'] for item in second['tried']] == [60.0]
+
+    # the first repair left far/M no set-up room: 450 - 300 - 150 = 0 ps
+    assert second['status'] == 'not repaired'
+    assert delay_to(ctx, 'launch_q', FAR_SINK) == 390.0 + 200.0
+
+    # with 1000 ps of set-up slack far/M's own branch takes the 60 ps
+    ctx = branch_design()
+    _, second = bookkeeping_pass(tmp_path, monkeypatch, ctx, [('capture', 90.0), ('far', 200.0)], far=1000.0)
+    assert second['status'] == 'lengthened' and second['tried'][0]['needed'] == 60.0
+    assert delay_to(ctx, 'launch_q', FAR_SINK) == 390.0 + 200.0 + 200.0

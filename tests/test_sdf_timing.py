@@ -582,9 +582,10 @@ def test_hold_repair_net_sinks_of_a_split_net(tmp_path):
 # (30 ps maximum) each; clk_a runs at 8 ns and launch_TRELLIS_FF_Q has 80 ps
 # from clock to Q at most. mux_LUT4/F also feeds spare_TRELLIS_FF_Q/DI over
 # 2000 ps. launch_TRELLIS_FF_Q/Q also feeds slow_TRELLIS_FF_Q/M (4000 ps, 50 ps
-# set-up), other_TRELLIS_FF_Q/M on clk_b, dead_LUT4/A, whose output drives
-# nothing, and its own M. mux_LUT4/B takes a path of clk_b, 4110 ps late at
-# mux_LUT4/F, which the set-up slacks of clk_a leave out.
+# set-up), other_TRELLIS_FF_Q/M on clk_b, dead_LUT4/A and B, whose output
+# drives nothing, and its own M; the SDF lists these sinks out of name order.
+# mux_LUT4/B takes a path of clk_b, 4110 ps late at mux_LUT4/F, which the
+# set-up slacks of clk_a leave out.
 NET_SINKS_CASE = os.path.join(CASES, 'net_sinks')
 
 
@@ -608,7 +609,8 @@ def test_hold_repair_net_sinks_every_sink_of_the_driver(tmp_path):
     assert net_sinks(at_mux) == {('mux_LUT4', 'A'): pytest.approx(8000 - 2000 - 30 - 30 - 80),
                                  ('slow_TRELLIS_FF_Q', 'M'): pytest.approx(8000 - 50 - 4000 - 80),
                                  ('other_TRELLIS_FF_Q', 'M'): None,
-                                 ('dead_LUT4', 'A'): None}
+                                 ('dead_LUT4', 'A'): None,
+                                 ('dead_LUT4', 'B'): None}
 
 
 def test_hold_repair_net_sinks_hold_the_connection_itself(tmp_path):
@@ -629,6 +631,18 @@ def test_hold_repair_net_sinks_null_without_a_path_of_the_launch_clock(tmp_path)
     _, at_mux = net_sinks_failure(tmp_path)
     slacks = net_sinks(at_mux)
     assert slacks[('other_TRELLIS_FF_Q', 'M')] is None and slacks[('dead_LUT4', 'A')] is None
+
+
+def test_hold_repair_net_sinks_in_cell_and_port_order(tmp_path):
+    # The SDF order is slow, other, dead_LUT4/B, mux, dead_LUT4/A, and
+    # spare before capture: the order of the list must not follow the order
+    # in which the SDF names the pins.
+    at_capture, at_mux = net_sinks_failure(tmp_path)
+    assert [(entry['cell'], entry['port']) for entry in at_capture['net_sinks']] == [
+        ('capture_TRELLIS_FF_Q', 'DI'), ('spare_TRELLIS_FF_Q', 'DI')]
+    assert [(entry['cell'], entry['port']) for entry in at_mux['net_sinks']] == [
+        ('dead_LUT4', 'A'), ('dead_LUT4', 'B'), ('mux_LUT4', 'A'), ('other_TRELLIS_FF_Q', 'M'),
+        ('slow_TRELLIS_FF_Q', 'M')]
 
 
 def test_hold_repair_net_sinks_from_the_set_up_room():

@@ -28,12 +28,14 @@ CELLS = {
 # (driver, pin, sink, pin, minimum delay in ps; typical and maximum are 10
 # and 20 ps more, or 500 and 1000 ps more from 1000 ps up). The launch net is
 # listed out of name order, so that the SDF order of its sinks is not the
-# sorted order. launch_TRELLIS_FF_Q also takes its own Q at M. mux_LUT4/B
-# comes from clk_b, so that mux_LUT4/F carries a late arrival of another
-# clock than the launch's.
+# sorted order, and dead_LUT4/B comes before dead_LUT4/A, so that an order by
+# cell alone is not the order by cell and port either. launch_TRELLIS_FF_Q
+# also takes its own Q at M. mux_LUT4/B comes from clk_b, so that mux_LUT4/F
+# carries a late arrival of another clock than the launch's.
 PATHS = [
     ('launch_TRELLIS_FF_Q', 'Q', 'slow_TRELLIS_FF_Q', 'M', 3000),
     ('launch_TRELLIS_FF_Q', 'Q', 'other_TRELLIS_FF_Q', 'M', 500),
+    ('launch_TRELLIS_FF_Q', 'Q', 'dead_LUT4', 'B', 100),
     ('launch_TRELLIS_FF_Q', 'Q', 'mux_LUT4', 'A', 10),
     ('launch_TRELLIS_FF_Q', 'Q', 'launch_TRELLIS_FF_Q', 'M', 500),
     ('launch_TRELLIS_FF_Q', 'Q', 'dead_LUT4', 'A', 100),

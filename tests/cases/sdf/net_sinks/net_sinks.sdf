@@ -18,6 +18,7 @@
         (INTERCONNECT \$gbuf\$clk_a/CLKO spare_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT launch_TRELLIS_FF_Q/Q slow_TRELLIS_FF_Q/M (3000:3500:4000) (3000:3500:4000))
         (INTERCONNECT launch_TRELLIS_FF_Q/Q other_TRELLIS_FF_Q/M (500:510:520) (500:510:520))
+        (INTERCONNECT launch_TRELLIS_FF_Q/Q dead_LUT4/B (100:110:120) (100:110:120))
         (INTERCONNECT launch_TRELLIS_FF_Q/Q mux_LUT4/A (10:20:30) (10:20:30))
         (INTERCONNECT launch_TRELLIS_FF_Q/Q launch_TRELLIS_FF_Q/M (500:510:520) (500:510:520))
         (INTERCONNECT launch_TRELLIS_FF_Q/Q dead_LUT4/A (100:110:120) (100:110:120))
@@ -64,6 +65,7 @@
     (DELAY
       (ABSOLUTE
         (IOPATH A F (10:20:30) (10:20:30))
+        (IOPATH B F (10:20:30) (10:20:30))
       )
     )
   )
