@@ -429,7 +429,7 @@ class Router:
                 else:
                     self.ctx.bindWire(wire, net, self.restore)
 
-    def lengthen(self, cell_name, port, extra, setup_slack, net_sinks=None):
+    def lengthen(self, cell_name, port, extra, setup_slack, net_sinks=None, own_branch=True):
         # Lengthens the connection into cell/port by at least extra. The
         # first try takes the sink's own branch, below the lowest point where
         # the net splits; if no detour is found there, each branch point above
@@ -437,7 +437,8 @@ class Router:
         # point and the next split above is routed again the long way, which
         # delays every sink below the point, so its room is the least set-up
         # slack of those sinks (net_sinks, from sdf_timing.py; a sink with no
-        # figure is given none).
+        # figure is given none). Without net_sinks only the own branch is
+        # tried, and with own_branch false only the branch points above.
         cell = self.ctx.cells[cell_name]
         net = cell.ports[port].net
         if net is None:
@@ -469,6 +470,10 @@ class Router:
                 slack_at[leaf] = min(slack_at.get(leaf, float('inf')), left)
         if net_sinks is None:
             anchors = anchors[:1]
+        if not own_branch:
+            anchors = anchors[1:]
+            if not anchors:
+                return {'status': 'no branch point'}
         tried = []
         for anchor in anchors:
             if anchor == sink:
@@ -674,6 +679,14 @@ def run(ctx, strength, restore):
             for port, info in cell.ports:
                 if info.net is not None:
                     router.locked.add(info.net.name)
+    # The means go from the least disruptive to the most: each connection's
+    # own branch, then (from the second pass on) moving the capture flop,
+    # and only then the branch points above a connection's own branch, which
+    # delay sinks that did not fail and take a longer stretch of wire. So the
+    # branch points are tried in a second round, once every failure of the
+    # pass has had its own branches and its move, and only in a pass that may
+    # move nets and flops aside, so that a first pass never takes the wires
+    # that a later pass's own-branch repair of another failure would need.
     done = []
     for failure in repair_plan(listed['failures']):
         record = {'capture': failure['capture'], 'deficit': failure['deficit'], 'tried': []}
@@ -683,8 +696,7 @@ def run(ctx, strength, restore):
             if needed <= 0:
                 record.update(status='covered', at='%s/%s' % key)
                 break
-            result = router.lengthen(connection['cell'], connection['port'], needed, connection.get('setup_slack'),
-                                     connection.get('net_sinks'))
+            result = router.lengthen(connection['cell'], connection['port'], needed, connection.get('setup_slack'))
             record['tried'].append(dict(result, at='%s/%s' % key, needed=needed))
             if result['status'] == 'lengthened':
                 record.update(status='lengthened', at='%s/%s' % key)
@@ -697,8 +709,29 @@ def run(ctx, strength, restore):
                 record['swap'] = result
                 if result['status'] == 'swapped':
                     record['status'] = 'swapped'
-        done.append(record)
-        print('hold_repair: %-12s %7.1f ps  %s' % (record['status'], failure['deficit'], failure['capture']))
+        done.append((failure, record))
+    if router.may_move:
+        for failure, record in done:
+            if record['status'] != 'not repaired':
+                continue
+            record['branch_points'] = []
+            for connection in failure['connections']:
+                key = (connection['cell'], connection['port'])
+                if connection.get('net_sinks') is None:
+                    continue
+                needed = failure['deficit'] + MARGIN_PS - router.gained.get(key, 0.0)
+                if needed <= 0:
+                    record.update(status='covered', at='%s/%s' % key)
+                    break
+                result = router.lengthen(connection['cell'], connection['port'], needed,
+                                         connection.get('setup_slack'), connection['net_sinks'], own_branch=False)
+                record['branch_points'].append(dict(result, at='%s/%s' % key, needed=needed))
+                if result['status'] == 'lengthened':
+                    record.update(status='lengthened', at='%s/%s' % key)
+                    break
+    done = [record for _, record in done]
+    for record in done:
+        print('hold_repair: %-12s %7.1f ps  %s' % (record['status'], record['deficit'], record['capture']))
     summary = {'repairs': done, 'unrepairable': listed.get('unrepairable', []), 'margin_ps': MARGIN_PS,
                'globals_rerouted': globals_, 'nets_moved': sorted(router.moved),
                'flops_swapped': sorted(router.swapped)}
