@@ -961,23 +961,30 @@ def test_searches_bounded_by_mend_tries(monkeypatch):
 
 
 # REPAIR PASS
-def run_pass(tmp_path, monkeypatch, ctx, move, swap=True):
+def repair_pass(tmp_path, monkeypatch, ctx, failures, hold_move):
+    # hold_move is HOLD_MOVE as flow/hold_repair.sh sets it, or None to leave it unset
+    (tmp_path / 'timing.json').write_text(json.dumps({'hold_repairs': {'failures': failures, 'unrepairable': []}}))
+    (tmp_path / 'report.json').write_text(json.dumps({'fmax': {}}))
+    monkeypatch.setenv('HOLD_REPAIRS', str(tmp_path / 'timing.json'))
+    monkeypatch.setenv('HOLD_REPORT', str(tmp_path / 'report.json'))
+    monkeypatch.setenv('HOLD_REPAIR_OUT', str(tmp_path / 'repairs.json'))
+    if hold_move is None:
+        monkeypatch.delenv('HOLD_MOVE', raising=False)
+    else:
+        monkeypatch.setenv('HOLD_MOVE', hold_move)
+    hold_repair.run(ctx, 5, 1)
+    return json.loads((tmp_path / 'repairs.json').read_text())
+
+
+def run_pass(tmp_path, monkeypatch, ctx, move, swap=True, net_sinks=None):
     failure = {'capture': 'capture/M', 'clock': 'clk_a', 'deficit': 5000.0,
                'connections': [{'cell': 'capture', 'port': 'M', 'driver': 'launch/Q', 'delay': 190.0,
                                 'setup_slack': 100.0}],
                'swap': [{'cell': 'partner', 'tile': [5, 1], 'capture_slack': 300.0, 'partner_slack': None,
                          'distance': 8, 'swap': swap}]}
-    (tmp_path / 'timing.json').write_text(json.dumps({'hold_repairs': {'failures': [failure], 'unrepairable': []}}))
-    (tmp_path / 'report.json').write_text(json.dumps({'fmax': {}}))
-    monkeypatch.setenv('HOLD_REPAIRS', str(tmp_path / 'timing.json'))
-    monkeypatch.setenv('HOLD_REPORT', str(tmp_path / 'report.json'))
-    monkeypatch.setenv('HOLD_REPAIR_OUT', str(tmp_path / 'repairs.json'))
-    if move:
-        monkeypatch.setenv('HOLD_MOVE', '1')
-    else:
-        monkeypatch.delenv('HOLD_MOVE', raising=False)
-    hold_repair.run(ctx, 5, 1)
-    return json.loads((tmp_path / 'repairs.json').read_text())
+    if net_sinks is not None:
+        failure['connections'][0]['net_sinks'] = net_sinks
+    return repair_pass(tmp_path, monkeypatch, ctx, [failure], '1' if move else None)
 
 
 def test_repair_pass_swaps_a_flop_no_route_mends(tmp_path, monkeypatch):
@@ -1032,13 +1039,16 @@ def test_repair_pass_swaps_only_from_the_second_pass(tmp_path, monkeypatch):
 # to near's M0 there, a second branch point above the first. With boxed,
 # locked walls also take R0 of X3/Y1 and X3/Y3, so that the lower branch
 # point finds no detour either. With split_at_driver, far is fed from Q0 of
-# X1/Y2 by R1 instead, so the net splits only at the driver's wire.
+# X1/Y2 by R1 instead, so the net splits only at the driver's wire. With
+# far_boxed, locked walls take R1 to R3 of X4/Y2 and R0 of X4/Y1, X4/Y3 and
+# X5/Y2, so that far's M0 is reached only from R0 of X3/Y2 by R0 of X4/Y2,
+# and far's own branch finds no detour either.
 BRANCH, UPPER_BRANCH = 'X3/Y2/R0', 'X2/Y2/R0'
 HANGING = ('X3/Y2/M0', 'X4/Y2/R0', 'X4/Y2/M0')
 OWN_BRANCH_FAILED = {'status': 'no route', 'old': 290.0}
 
 
-def branch_design(near=False, boxed=False, split_at_driver=False):
+def branch_design(near=False, boxed=False, split_at_driver=False, far_boxed=False):
     ctx = Device()
     ctx.add_cell('launch', 'X1/Y2/SLICEA.FF0')
     ctx.add_cell('capture', 'X3/Y2/SLICEA.FF0')
@@ -1058,6 +1068,10 @@ def branch_design(near=False, boxed=False, split_at_driver=False):
     walls = {'wall_q': ('X3/Y2/SLICEB.FF1', ['R1', 'R2', 'R3'])}
     if boxed:
         walls.update({'wall_y1_q': ('X3/Y1/SLICEB.FF1', ['R0']), 'wall_y3_q': ('X3/Y3/SLICEB.FF1', ['R0'])})
+    if far_boxed:
+        walls.update({'wall_far_q': ('X4/Y2/SLICEB.FF1', ['R1', 'R2', 'R3']),
+                      'wall_far_y1_q': ('X4/Y1/SLICEB.FF1', ['R0']), 'wall_far_y3_q': ('X4/Y3/SLICEB.FF1', ['R0']),
+                      'wall_far_x5_q': ('X5/Y2/SLICEB.FF1', ['R0'])})
     for name, (bel, wires) in sorted(walls.items()):
         ctx.add_cell(name[:-2], bel)
         ctx.add_net(name, name[:-2], [])
@@ -1234,33 +1248,29 @@ def test_no_branch_point_at_the_driver_wire():
                                                                  'setup_slack': 1000.0}]) == OWN_BRANCH_FAILED
 
 
-def branch_pass(tmp_path, monkeypatch, ctx, net_sinks):
+def branch_pass(tmp_path, monkeypatch, ctx, net_sinks, hold_move='1'):
     connection = {'cell': 'capture', 'port': 'M', 'driver': 'launch/Q', 'delay': 40.0, 'setup_slack': 5000.0}
     if net_sinks is not None:
         connection['net_sinks'] = net_sinks
     failure = {'capture': 'capture/M', 'clock': 'clk_a', 'deficit': 90.0, 'connections': [connection]}
-    (tmp_path / 'timing.json').write_text(json.dumps({'hold_repairs': {'failures': [failure], 'unrepairable': []}}))
-    (tmp_path / 'report.json').write_text(json.dumps({'fmax': {}}))
-    monkeypatch.setenv('HOLD_REPAIRS', str(tmp_path / 'timing.json'))
-    monkeypatch.setenv('HOLD_REPORT', str(tmp_path / 'report.json'))
-    monkeypatch.setenv('HOLD_REPAIR_OUT', str(tmp_path / 'repairs.json'))
-    monkeypatch.delenv('HOLD_MOVE', raising=False)
-    hold_repair.run(ctx, 5, 1)
-    return json.loads((tmp_path / 'repairs.json').read_text())['repairs'][0]
+    return repair_pass(tmp_path, monkeypatch, ctx, [failure], hold_move)['repairs'][0]
 
 
 def test_repair_pass_passes_on_the_net_sinks(tmp_path, monkeypatch):
-    # 90 ps short plus the 60 ps margin
+    # 90 ps short plus the 60 ps margin; the own branch fails in round one
+    # and the branch point is lengthened in round two
     record = branch_pass(tmp_path, monkeypatch, branch_design(), slacks())
-    assert record['status'] == 'lengthened'
-    tried = record['tried'][0]
-    assert (tried['anchor'], tried['sinks_delayed'], tried['needed']) == (BRANCH, 2, 150.0)
-    assert tried['new'] - tried['old'] == 200.0
+    assert (record['status'], record['at']) == ('lengthened', 'capture/M')
+    assert record['tried'] == [dict(OWN_BRANCH_FAILED, at='capture/M', needed=150.0)]
+    point, = record['branch_points']
+    assert (point['anchor'], point['sinks_delayed'], point['needed']) == (BRANCH, 2, 150.0)
+    assert point['new'] - point['old'] == 200.0 and 'tried_below' not in point
 
     # a null figure in the timing JSON allows nothing above the split
     record = branch_pass(tmp_path, monkeypatch, branch_design(), slacks(far=None))
     assert record['status'] == 'not repaired'
-    assert record['tried'][0]['tried_above'] == [{'status': 'no route', 'old': 250.0, 'anchor': BRANCH}]
+    assert record['branch_points'] == [{'status': 'no route', 'old': 250.0, 'anchor': BRANCH,
+                                        'at': 'capture/M', 'needed': 150.0}]
 
     # a timing JSON without net_sinks tries the sink's own branch only
     ctx = branch_design()
@@ -1268,6 +1278,7 @@ def test_repair_pass_passes_on_the_net_sinks(tmp_path, monkeypatch):
     record = branch_pass(tmp_path, monkeypatch, ctx, None)
     assert record['status'] == 'not repaired'
     assert record['tried'] == [dict(OWN_BRANCH_FAILED, at='capture/M', needed=150.0)]
+    assert record['branch_points'] == []
     assert snapshot(ctx) == before
 
 
@@ -1320,16 +1331,18 @@ def test_failed_detour_puts_each_wire_back_at_its_own_strength():
 
 def test_route_locked_by_an_earlier_pass_stays_locked(tmp_path, monkeypatch):
     # The repair pass runs with a repair strength of 5 and a restore strength
-    # of 1; launch_q was locked at 5 by an earlier pass. A null figure for far
-    # refuses the branch point, and the sink's own branch finds no detour, so
-    # both segments are ripped up and put back.
+    # of 1; launch_q was locked at 5 by an earlier pass. The sink's own branch
+    # finds no detour in round one, and a null figure for far refuses the
+    # branch point in round two, so both segments are ripped up and put back.
     ctx = branch_design()
     for entry in ctx.nets['launch_q'].routing.values():
         entry.strength = 5
     before = snapshot(ctx)
     record = branch_pass(tmp_path, monkeypatch, ctx, slacks(far=None))
     assert record['status'] == 'not repaired'
-    assert record['tried'][0]['tried_above'] == [{'status': 'no route', 'old': 250.0, 'anchor': BRANCH}]
+    assert record['tried'] == [dict(OWN_BRANCH_FAILED, at='capture/M', needed=150.0)]
+    assert record['branch_points'] == [{'status': 'no route', 'old': 250.0, 'anchor': BRANCH,
+                                        'at': 'capture/M', 'needed': 150.0}]
     assert snapshot(ctx) == before
     assert {entry.strength for entry in ctx.nets['launch_q'].routing.values()} == {5}
 
@@ -1429,40 +1442,44 @@ def test_sink_with_its_slack_spent_is_not_delayed_again():
 
 def bookkeeping_pass(tmp_path, monkeypatch, ctx, deficits, far=450.0):
     # one failure each at capture/M and far/M, with net_sinks as listed for
-    # launch_q; deficits in ps, in the order given
+    # launch_q; deficits in ps, in the order given; a pass that may move, so
+    # that the branch points get their round
     failures = []
     for name, deficit in deficits:
         slack = far if name == 'far' else 5000.0
         failures.append({'capture': '%s/M' % name, 'clock': 'clk_a', 'deficit': deficit,
                          'connections': [{'cell': name, 'port': 'M', 'driver': 'launch/Q', 'delay': 40.0,
                                           'setup_slack': slack, 'net_sinks': slacks(far=far)}]})
-    (tmp_path / 'timing.json').write_text(json.dumps({'hold_repairs': {'failures': failures, 'unrepairable': []}}))
-    (tmp_path / 'report.json').write_text(json.dumps({'fmax': {}}))
-    monkeypatch.setenv('HOLD_REPAIRS', str(tmp_path / 'timing.json'))
-    monkeypatch.setenv('HOLD_REPORT', str(tmp_path / 'report.json'))
-    monkeypatch.setenv('HOLD_REPAIR_OUT', str(tmp_path / 'repairs.json'))
-    monkeypatch.delenv('HOLD_MOVE', raising=False)
-    hold_repair.run(ctx, 5, 1)
-    return json.loads((tmp_path / 'repairs.json').read_text())['repairs']
+    return repair_pass(tmp_path, monkeypatch, ctx, failures, '1')['repairs']
 
 
-@pytest.mark.parametrize('capture, far', [(90.0, 80.0), (140.0, 140.0)], ids=['below', 'at_zero'])
-def test_repair_pass_counts_the_delay_added_at_other_sinks(tmp_path, monkeypatch, capture, far):
-    # The repair of capture/M at the branch point adds 200 ps at far/M too,
-    # so far/M needs deficit + 60 ps - 200 ps: -60 ps, or 0 ps with a
-    # deficit of 140 ps. Equal deficits stay in the order listed, since the
-    # repair plan's sort is stable.
+@pytest.mark.parametrize('far, status', [(599.0, 'not repaired'), (600.0, 'lengthened')], ids=['short', 'enough'])
+def test_repair_pass_counts_the_delay_added_at_other_sinks(tmp_path, monkeypatch, far, status):
+    # far/M's own branch comes first, in round one: for 20 + 60 ps it goes
+    # round R1 to R3 of its tile, 390 to 480 ps and 590 to 740 ps maximum,
+    # which spends 150 ps of its set-up slack. capture/M's branch point, in
+    # round two, adds 300 ps maximum at far/M again, so it needs
+    # 150 + 300 + 150 = 600 ps of far/M's figure in the timing JSON.
     ctx = branch_design()
-    first, second = bookkeeping_pass(tmp_path, monkeypatch, ctx, [('capture', capture), ('far', far)])
-    assert first['status'] == 'lengthened' and first['tried'][0]['anchor'] == BRANCH
-    assert first['tried'][0]['needed'] == capture + hold_repair.MARGIN_PS
-    assert second == {'capture': 'far/M', 'deficit': far, 'tried': [], 'status': 'covered', 'at': 'far/M'}
-    assert delay_to(ctx, 'launch_q', FAR_SINK) == 390.0 + 200.0
+    first, second = bookkeeping_pass(tmp_path, monkeypatch, ctx, [('capture', 90.0), ('far', 20.0)], far=far)
+    assert second == {'capture': 'far/M', 'deficit': 20.0, 'status': 'lengthened', 'at': 'far/M',
+                      'tried': [{'status': 'lengthened', 'old': 390.0, 'new': 480.0, 'old_max': 590.0,
+                                 'new_max': 740.0, 'pips': 5, 'old_pips': 2, 'moved': [],
+                                 'at': 'far/M', 'needed': 80.0}]}
+    assert first['tried'] == [dict(OWN_BRANCH_FAILED, at='capture/M', needed=150.0)]
+    assert first['status'] == status
+    point, = first['branch_points']
+    assert (point['anchor'], point['old'], point['needed']) == (BRANCH, 250.0, 150.0)
 
-    # the same routing as a pass that repairs capture/M alone
-    alone = branch_design()
-    bookkeeping_pass(tmp_path, monkeypatch, alone, [('capture', capture)])
-    assert snapshot(ctx) == snapshot(alone)
+    # the split stays at R0 of X3/Y2, as far/M's detour leaves below it
+    if status == 'lengthened':
+        assert point['new_max'] == 380.0 + (far - 150.0) - hold_repair.SETUP_MARGIN_PS
+        assert delay_to(ctx, 'launch_q', 'X3/Y2/M0') == 290.0 + 200.0
+        assert delay_to(ctx, 'launch_q', FAR_SINK) == 390.0 + 90.0 + 200.0
+    else:
+        assert point['status'] == 'no route'
+        assert delay_to(ctx, 'launch_q', 'X3/Y2/M0') == 290.0
+        assert delay_to(ctx, 'launch_q', FAR_SINK) == 390.0 + 90.0
 
 
 def test_repair_pass_needs_only_what_earlier_repairs_left(tmp_path, monkeypatch):
@@ -1470,18 +1487,193 @@ def test_repair_pass_needs_only_what_earlier_repairs_left(tmp_path, monkeypatch)
     # least the deficit of every later failure plus the margin, and so is
     # always covered. Kept in the order listed, far/M's larger deficit after
     # capture/M's repair shows the figure itself: 200 ps + 60 ps - 200 ps.
+    # In round one far/M's own branch needs the full 260 ps: 650 ps takes at
+    # least 1.5 x 650 = 975 ps maximum on this device, past the
+    # 590 + 450 - 150 = 890 ps that far/M's figure allows.
     monkeypatch.setattr(hold_repair, 'repair_plan', list)
     ctx = branch_design()
     first, second = bookkeeping_pass(tmp_path, monkeypatch, ctx, [('capture', 90.0), ('far', 200.0)])
-    assert first['status'] == 'lengthened' and first['tried'][0]['anchor'] == BRANCH
-    assert [item['needed'] for item in second['tried']] == [60.0]
+    assert first['status'] == 'lengthened' and first['branch_points'][0]['anchor'] == BRANCH
+    assert [item['needed'] for item in second['tried'] + second['branch_points']] == [260.0, 60.0]
 
     # the first repair left far/M no set-up room: 450 - 300 - 150 = 0 ps
     assert second['status'] == 'not repaired'
+    assert second['branch_points'] == [{'status': 'no route', 'old': 450.0, 'anchor': BRANCH,
+                                        'at': 'far/M', 'needed': 60.0}]
     assert delay_to(ctx, 'launch_q', FAR_SINK) == 390.0 + 200.0
 
-    # with 1000 ps of set-up slack far/M's own branch takes the 60 ps
-    ctx = branch_design()
+    # With 1000 ps of set-up slack far/M's own branch would have room for
+    # the 260 ps, so it is boxed in. Its branch point takes the 60 ps, 100 ps
+    # more maximum, within 680 + (1000 - 300) - 150 = 1230 ps, and delays
+    # capture/M as well.
+    ctx = branch_design(far_boxed=True)
     _, second = bookkeeping_pass(tmp_path, monkeypatch, ctx, [('capture', 90.0), ('far', 200.0)], far=1000.0)
-    assert second['status'] == 'lengthened' and second['tried'][0]['needed'] == 60.0
-    assert delay_to(ctx, 'launch_q', FAR_SINK) == 390.0 + 200.0 + 200.0
+    assert second['tried'] == [{'status': 'no route', 'old': 390.0, 'at': 'far/M', 'needed': 260.0}]
+    assert (second['status'], second['at']) == ('lengthened', 'far/M')
+    point, = second['branch_points']
+    assert (point['anchor'], point['needed'], point['sinks_delayed']) == (BRANCH, 60.0, 2)
+    assert (point['old'], point['new'], point['old_max'], point['new_max']) == (450.0, 510.0, 680.0, 780.0)
+    assert delay_to(ctx, 'launch_q', FAR_SINK) == 390.0 + 200.0 + 60.0
+    assert delay_to(ctx, 'launch_q', 'X3/Y2/M0') == 290.0 + 200.0 + 60.0
+
+
+# REPAIR ROUNDS
+# Round one takes each failure's own branches and then its move; round two,
+# only in a pass that may move, the branch points of what round one left.
+SWAP_SINKS = [{'cell': 'capture', 'port': 'M', 'setup_slack': 100.0},
+              {'cell': 'sibling', 'port': 'M', 'setup_slack': 5000.0}]
+
+
+def means_taken(monkeypatch):
+    # (means, cell) for each call that run() makes on its router, in order
+    taken = []
+    lengthen, swap = hold_repair.Router.lengthen, hold_repair.Router.swap
+
+    def lengthen_spy(self, cell_name, port, extra, setup_slack, net_sinks=None, own_branch=True):
+        if not own_branch:
+            taken.append(('branch points', cell_name))
+        elif net_sinks is None:
+            taken.append(('own branch', cell_name))
+        else:
+            taken.append(('own branch and branch points', cell_name))
+        return lengthen(self, cell_name, port, extra, setup_slack, net_sinks, own_branch)
+
+    def swap_spy(self, cell_name, candidates):
+        taken.append(('swap', cell_name))
+        return swap(self, cell_name, candidates)
+
+    monkeypatch.setattr(hold_repair.Router, 'lengthen', lengthen_spy)
+    monkeypatch.setattr(hold_repair.Router, 'swap', swap_spy)
+    return taken
+
+
+def route_to(ctx, name, wire):
+    wires = [wire]
+    while ctx.nets[name].routing[wire].pip:
+        wire = ctx.getPipSrcWire(ctx.nets[name].routing[wire].pip)
+        wires.append(wire)
+    return wires
+
+
+@pytest.mark.parametrize('hold_move', [None, '0'], ids=['unset', 'zero'])
+def test_no_branch_point_without_hold_move(tmp_path, monkeypatch, hold_move):
+    # flow/hold_repair.sh runs the first pass with HOLD_MOVE=0
+    ctx = branch_design()
+    before = snapshot(ctx)
+    taken = means_taken(monkeypatch)
+    record = branch_pass(tmp_path, monkeypatch, ctx, slacks(), hold_move)
+    assert record == {'capture': 'capture/M', 'deficit': 90.0, 'status': 'not repaired',
+                      'tried': [dict(OWN_BRANCH_FAILED, at='capture/M', needed=150.0)]}
+    assert taken == [('own branch', 'capture')]
+    assert snapshot(ctx) == before
+
+
+def test_swap_comes_before_the_branch_points(tmp_path, monkeypatch):
+    ctx = swap_design()
+    taken = means_taken(monkeypatch)
+    record = run_pass(tmp_path, monkeypatch, ctx, move=True, net_sinks=SWAP_SINKS)['repairs'][0]
+    assert record['status'] == 'swapped' and record['swap']['partner'] == 'partner'
+    assert 'branch_points' not in record
+    assert taken == [('own branch', 'capture'), ('swap', 'capture')]
+    assert ctx.cells['capture'].bel == PARTNER_BEL
+
+
+def test_failed_swap_goes_on_to_the_branch_points(tmp_path, monkeypatch):
+    # launch_q splits at R0 of X3/Y1, 50 ps from Q1 and 80 ps maximum. On
+    # capture/M's figure its room is 80 + 100 - 150 = 30 ps, less than the
+    # segment takes now.
+    ctx = swap_design()
+    before = snapshot(ctx)
+    taken = means_taken(monkeypatch)
+    record = run_pass(tmp_path, monkeypatch, ctx, move=True, swap=False, net_sinks=SWAP_SINKS)['repairs'][0]
+    assert record['status'] == 'not repaired'
+    assert record['swap'] == {'status': 'no swap', 'tried': []}
+    assert record['branch_points'] == [{'status': 'no route', 'old': 50.0, 'anchor': 'X3/Y1/R0',
+                                        'at': 'capture/M', 'needed': 5060.0}]
+    assert taken == [('own branch', 'capture'), ('swap', 'capture'), ('branch points', 'capture')]
+    assert snapshot(ctx) == before
+
+
+def test_branch_points_wait_for_every_own_branch(tmp_path, monkeypatch):
+    # capture/M is the worse failure but has only the branch point. far/M's
+    # own branch takes its 80 + 60 ps first, round row Y1 from R0 of X1/Y2:
+    # 390 to 590 ps, 590 to 890 ps maximum, just within 590 + 450 - 150 ps.
+    # The net then splits at R0 of X1/Y2 (50 ps, 80 ps maximum) and no longer
+    # at R0 of X3/Y2; capture/M's branch point there has
+    # 80 + (450 - 300) - 150 = 80 ps of room, so nothing longer fits. Tried
+    # first, the branch point would have taken R0 of X1/Y1 and X2/Y1 for
+    # capture/M and covered far/M.
+    ctx = branch_design()
+    taken = means_taken(monkeypatch)
+    first, second = bookkeeping_pass(tmp_path, monkeypatch, ctx, [('capture', 90.0), ('far', 80.0)])
+    assert taken == [('own branch', 'capture'), ('own branch', 'far'), ('branch points', 'capture')]
+    assert second == {'capture': 'far/M', 'deficit': 80.0, 'status': 'lengthened', 'at': 'far/M',
+                      'tried': [{'status': 'lengthened', 'old': 390.0, 'new': 590.0, 'old_max': 590.0,
+                                 'new_max': 890.0, 'pips': 6, 'old_pips': 2, 'moved': [],
+                                 'at': 'far/M', 'needed': 140.0}]}
+    assert first == {'capture': 'capture/M', 'deficit': 90.0, 'status': 'not repaired',
+                     'tried': [dict(OWN_BRANCH_FAILED, at='capture/M', needed=150.0)],
+                     'branch_points': [{'status': 'no route', 'old': 50.0, 'anchor': 'X1/Y2/R0',
+                                        'at': 'capture/M', 'needed': 150.0}]}
+    assert route_to(ctx, 'launch_q', FAR_SINK) == [FAR_SINK, 'X4/Y2/R0', 'X4/Y1/R0', 'X3/Y1/R0', 'X2/Y1/R0',
+                                                  'X1/Y1/R0', 'X1/Y2/R0', 'X1/Y2/Q0']
+    assert delay_to(ctx, 'launch_q', 'X3/Y2/M0') == 290.0
+    assert tree(ctx, 'launch_q') == ('X1/Y2/Q0', {'X3/Y2/M0', FAR_SINK}) and consistent(ctx)
+
+
+@pytest.mark.parametrize('capture, far', [(90.0, 80.0), (140.0, 140.0)], ids=['below', 'at_zero'])
+def test_failure_covered_in_round_two(tmp_path, monkeypatch, capture, far):
+    # Both own branches fail in round one. capture/M's branch point, first in
+    # round two, adds 200 ps at far/M too, so far/M then needs
+    # deficit + 60 - 200 ps: -60 ps, or 0 ps with a deficit of 140 ps. Equal
+    # deficits stay in the order listed, since the repair plan's sort is
+    # stable.
+    ctx = branch_design(far_boxed=True)
+    first, second = bookkeeping_pass(tmp_path, monkeypatch, ctx, [('capture', capture), ('far', far)])
+    assert first['status'] == 'lengthened'
+    point, = first['branch_points']
+    assert (point['anchor'], point['needed'], point['new'] - point['old']) == (BRANCH, capture + 60.0, 200.0)
+    assert second == {'capture': 'far/M', 'deficit': far, 'status': 'covered', 'at': 'far/M', 'branch_points': [],
+                      'tried': [{'status': 'no route', 'old': 390.0, 'at': 'far/M', 'needed': far + 60.0}]}
+    assert delay_to(ctx, 'launch_q', FAR_SINK) == 390.0 + 200.0
+
+    # the same routing as a pass that repairs capture/M alone
+    alone = branch_design(far_boxed=True)
+    bookkeeping_pass(tmp_path, monkeypatch, alone, [('capture', capture)])
+    assert snapshot(ctx) == snapshot(alone)
+
+
+def test_branch_points_alone_pass_over_the_own_branch():
+    # far/M's own branch would take 150 ps round row Y1; above the split the
+    # detour delays capture/M as well
+    ctx = branch_design()
+    result = branch_router(ctx).lengthen('far', 'M', 150.0, 5000.0, slacks())
+    assert result['status'] == 'lengthened' and 'anchor' not in result
+
+    ctx = branch_design()
+    result = branch_router(ctx).lengthen('far', 'M', 150.0, 5000.0, slacks(), own_branch=False)
+    assert result == {'status': 'lengthened', 'old': 250.0, 'new': 450.0, 'old_max': 380.0, 'new_max': 680.0,
+                      'pips': 5, 'old_pips': 3, 'moved': [], 'anchor': BRANCH, 'sinks_delayed': 2}
+    assert delay_to(ctx, 'launch_q', FAR_SINK) == 390.0 + 200.0
+    assert delay_to(ctx, 'launch_q', 'X3/Y2/M0') == 290.0 + 200.0
+
+
+def test_no_branch_point_above_the_own_branch():
+    # the net splits only at Q0, the driver's wire
+    ctx = branch_design(split_at_driver=True)
+    before = snapshot(ctx)
+    ctx.bound_pips.clear()
+    repair = branch_router(ctx)
+    result = repair.lengthen('capture', 'M', 150.0, 5000.0, slacks(), own_branch=False)
+    assert result == {'status': 'no branch point'}
+    assert snapshot(ctx) == before and not ctx.bound_pips
+    assert not repair.touched and repair.gained == {} and repair.spent == {}
+
+    # nor on a net of one sink, though its own branch has a detour
+    ctx = strip_design()
+    before = snapshot(ctx)
+    repair = router(ctx)
+    listed = [{'cell': 'capture', 'port': 'M', 'setup_slack': 1000.0}]
+    assert repair.lengthen('capture', 'M', 50.0, 1000.0, listed, own_branch=False) == {'status': 'no branch point'}
+    assert snapshot(ctx) == before and not repair.touched
+    assert repair.lengthen('capture', 'M', 50.0, 1000.0, listed)['status'] == 'lengthened'

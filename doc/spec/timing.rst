@@ -340,8 +340,8 @@ them after routing, in up to six passes (``PNR_HOLD_PASSES``):
    and if that fails too the seed keeps the routing of the pass before.
 
    Where the sink's own branch finds no detour, because every wire into the
-   sink is taken, each point above where the net splits is tried in turn,
-   lowest first: the part of the net from that point up to the next split
+   sink is taken, and the move below fails too, each point above where the
+   net splits is tried in turn, lowest first: the part of the net from that point up to the next split
    is routed again the long way, by the same search, and everything below
    the point stays routed. This delays every sink below the point, so the
    maximum delay to the point may grow only by the least setup slack of
@@ -351,6 +351,13 @@ them after routing, in up to six passes (``PNR_HOLD_PASSES``):
    no detour into its ``M`` input; from the split one tile above, the
    repair added 1,515 ps to three sinks whose least setup slack on
    ``clk_hist`` was 11.99 ns, and the check after it found no hold failure.
+   Since such a repair delays sinks that did not fail and takes a longer
+   stretch of wire, the branch points are tried only from the second pass
+   on, in a second round, once every failure of the pass has had its own
+   branch and its move. Tried at once with the own branch, in the first
+   pass, a branch-point repair of one read address flop of corrector 1 on
+   seed 2 took the wires that a later own-branch repair of its neighbour
+   had needed, and that neighbour was left with no detour.
 
    From the second pass on, a failure that no route mends may be mended by
    moving its capture flop to the launching side of the jump instead, next
