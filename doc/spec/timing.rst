@@ -816,15 +816,27 @@ Limits of the method
   measured or published figure before hold can be signed off.
 * The repair reroutes and moves capture flops at ``M`` only. A flop fed
   across a tap boundary in tiles where every free wire into its slice is
-  taken, and whose own fan-out cannot be routed back through free wires
-  from any slice it could move to, cannot be mended. On seed 2 of the
-  twenty-second run one such path is left (``last_key`` of histogram engine
-  7, -0.101 ns): every empty slice in a matching tile passed the slice
-  rules but one sink of the flop's ``Q`` net, in a full slice at X44/Y75,
-  had no free way in. Letting that mend move small nets aside as well was
-  tried on a copy of that routing; it took 313 s for one slice and still
-  found no way, so it was not kept. A capture at ``DI`` is never moved. The move judges only the capture's hold and the partner's at the
-  estimate, not the paths from their ``Q``, which the next check takes.
+  taken, whose own fan-out cannot be routed back from any slice it could
+  move to, and whose net has no branch point above it with a detour and
+  set-up room, cannot be mended. On seed 2 of the twenty-second run
+  ``last_key`` of histogram engine 7 was such a path until the branch
+  points were added, and a branch point mends it in the twenty-third run.
+  Letting the empty-slice mend move small nets aside as well was tried on
+  a copy of that routing; it took 313 s for one slice and still found no
+  way, so it was not kept. A capture at ``DI`` is never moved. The move
+  judges only the capture's hold and the partner's at the estimate, not
+  the paths from their ``Q``, which the next check takes.
+* The order of the means is a rule of thumb, not a search over orders. A
+  sink whose own branch is lengthened in the first round spends set-up
+  slack that a branch point above it may need later for a neighbour, and
+  a branch point may take wires that another failure's own branch would
+  need in a later pass. The second has happened (on seed 2, before the
+  branch points were moved to the second round), the first only in the
+  tests. A pass that is run again with free wires only, after its router
+  failed, has no second round.
+* The empty-slice search finds the tiles of a clock through its flops at
+  ``M``, so a tile whose flops of that clock all take ``DI`` is never
+  offered.
 * The checker counts the logic levels of a listed path by walking back
   along its latest arrival. Where two predecessors give exactly the same
   arrival, it follows the first.
@@ -855,7 +867,8 @@ Known problems
   in the twentieth run, three in the twenty-first and one in the
   twenty-second (above), where the hold exception took the configuration
   crossing's worst path and two more repair passes mended a capture at
-  ``DI``.
+  ``DI``. In the twenty-third run the branch points mend its last one, and
+  seed 2 meets hold after three passes.
 * The full design fills 74 % of the LUTs against the specification's 62 %.
   It routes with router1, and the worst ``clk_sample`` paths are long
   routes between units, so ``clk_sample`` depends on placement: 120.6 to

@@ -63,7 +63,7 @@ their own targets, which `make release` calls: the full-length rate run
 (`make rate`, 11.4 ms of the whole head at the peak rate, about twelve
 minutes), the netlist smoke test (`make smoke`, the default-table case on
 Yosys's netlist, about 83 minutes) and place and
-route (`make pnr`, about 55 minutes with the hold repair). The top-level cases of the full set
+route (`make pnr`, about 65 minutes with the hold repair). The top-level cases of the full set
 that are not in the ci set (`tests/top/cases.txt`) run with
 `make tb TB_SET=full`.
 
@@ -77,7 +77,7 @@ including every earlier place-and-route attempt.
 | Pin and bank plan | every port placed, checked against the Trellis database, 74 checker tests | `doc/pinout.rst`, 2a8cfa6, checked by every `make test` |
 | Protocol models | bank ownership 1,307,734 states and read-modify-write pipeline 2,183,319 states, no error, four counterexamples found and fixed | `doc/spec/models.rst`, `make model` at 4399ad1 |
 | Linearity, Trellis delays | met on all nine chains at both corners: worst corrected DNL 0.0515 LSB and INL 0.0484 LSB peak to peak (targets 0.1 and 0.2) | `runs/linearity-trellis.md`, 4399ad1 |
-| Linearity, routed delays | met on all nine chains at both corners from the repaired SDF of the twentieth attempt's committed seed 4, which met every check: worst corrected DNL 0.0518 LSB and INL 0.0481 LSB peak to peak | `runs/pnr-full-twentieth.md`, netlist of f03b80f, repair of bb89f46 |
+| Linearity, routed delays | met on all nine chains at both corners from the repaired SDF of seeds 4 and 2 of the twenty-third attempt: worst corrected DNL 0.0520 LSB and INL 0.0491 LSB peak to peak (seed 2, fast corner) | `runs/pnr-full-twenty-third.md`, netlist of f03b80f, repair of fd6ddef |
 | Corrector accuracy | worst error 2.01e-5 against double precision in searches over 13,000,000 bins (target 0.5 %); the model tests hold every case below 3e-5 | specification, Corrector, Error budget; `make pytest` at 9b6d541 |
 | Unit testbenches | clock crossings 14, scheduler 12, control 97, TDC 115,257 checks, histogram 12, corrector 414,738 checks, Ethernet 38; all passed | `make unit` in `.ci/run`, f29f0d8 |
 | Top-level testbench, ci set | 25 passed, 0 failed, with the support self-test (20) and the four-state run under Icarus (9) | `make tb` in `.ci/run`, f29f0d8 |
@@ -89,29 +89,20 @@ including every earlier place-and-route attempt.
 | CI time | 1,460 s (24.3 min) for `.ci/run` on a clean clone with an empty HOME, every stage passed, with four place-and-route seeds sharing the machine (1,197 s at 5cf4dbb on a quiet machine) | `.ci/run` at 3823550 |
 | Out of context, per unit | every unit meets its target (a third over its clock) on every seed run: TDC channel 177.7 to 188.8 MHz, hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1, scheduler 207.1 (167 MHz target); histogram engine 143.4 to 148.3, corrector array 101.4 to 107.1 (84 MHz target); Ethernet unit 170.8 to 202.7 on every clock (167); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met | `runs/ooc-*.md`, 01a8055 |
 | Synthesis, whole design | 36,357 LUT4, 7,630 CCU2C, 1,263 LUT RAM, 53,802 FF, 154 DP16KD, 65 MULT18X18D | `make synth`, f03b80f |
-| Place and route, twenty-second attempt (`make pnr`) | committed seed 4 meets every check: nextpnr `clk_sample` 140.6 MHz against 125 and every other clock, bitstream packed, and in the SDF check with the clock-arrival estimate hold on every clock (worst slack 0.003 ns, 166 failures mended in two repair passes), set-up, every crossing, the RGMII budgets, gate spread (0.832 ns) and safety clear; seed 2 meets every clock and every other check and is packed, but keeps one hold failure after six repair passes (-0.101 ns, `last_key` of histogram engine 7); seeds 1 and 3 miss `clk_sample` in nextpnr (120.6 and 124.2 MHz); so `make pnr` fails its release rule, which needs a second seed; earlier attempts are in `runs/` | `runs/pnr-full-twenty-second.md`, netlist of f03b80f, repair of 1fdb6c8 and 3823550 (the same figures) |
+| Place and route, twenty-third attempt (`make pnr`) | the release rule is met: committed seed 4 and seed 2 meet every check. Both meet every clock in nextpnr (`clk_sample` 140.6 and 130.5 MHz against 125), are packed, and in the SDF check with the clock-arrival estimate meet hold on every clock (worst slack 0.003 and 0.000 ns; 166 failures mended in two repair passes and 198 in three), set-up, every crossing, the RGMII budgets, gate spread (0.832 ns) and the safety clear. Seeds 1 and 3 miss `clk_sample` in nextpnr (120.6 and 124.2 MHz), all four reported; earlier attempts are in `runs/` | `runs/pnr-full-twenty-third.md`, netlist of f03b80f, repair of fd6ddef |
 
 ### Known issues
 
 Every miss, failing test and part not yet built, with its reason.
 
-* **`make pnr` fails its release rule: only the committed seed meets every
-  check.** In the twenty-second attempt seed 4 (committed) meets every
-  clock, hold with the clock-arrival estimate after the hold repair, and
-  every other check. Seed 2 meets every clock in nextpnr and every other
-  check but keeps one hold failure after six repair passes
-  (`w_key -> last_key/M` in histogram engine 7, -0.101 ns): a flop feeding
-  a neighbour across a tap boundary in tiles where every free wire into the
-  capture slice is taken. No same-control-set flop could be swapped, and
-  moved into an empty slice on the launching side the flop's own `Q` net
-  had no free way back into a full slice at X44/Y75
-  (`runs/pnr-full-twenty-second.md`). Lengthening the launching net's
-  trunk for all its sinks, which have set-up room to spare, or keeping
-  wires free beside such flops in placement, is not done. Seeds 1 and 3
-  miss `clk_sample` in nextpnr by 0.29 and 0.06 ns (the frame builder's
-  channel select into the header load, and gate 7's output logic placed
-  110 columns from its pad), and `clk_sample` spreads from 120.6 to
-  140.6 MHz over the four seeds, so the margin depends on placement.
+* **Seeds 1 and 3 miss `clk_sample` in nextpnr.** In the twenty-third
+  attempt they reach 120.6 and 124.2 MHz against 125, short by 0.29 and
+  0.06 ns (the frame builder's channel select into the header load, and
+  gate 7's output logic placed 110 columns from its pad), so `clk_sample`
+  spreads from 120.6 to 140.6 MHz over the four seeds and the margin
+  depends on placement. The release rule needs only the committed seed and
+  one other, which seed 2 gives, but it took a third form of the hold
+  repair (branch points, tried last) to mend seed 2's last failure.
 * **Hold rests on an assumed clock-arrival estimate and on a repair after
   routing.** nextpnr-ecp5 gives the global network no delay and repairs no
   hold. `scripts/sdf_timing.py` estimates each flop's clock arrival from the
@@ -138,6 +129,13 @@ Every miss, failing test and part not yet built, with its reason.
   I/O registers, so its `clk_reg` figure for seed 4 drops from 77.7 to
   74.2 MHz on unchanged routing. The summary judges these figures, and the
   SDF checks take the cell delays of the first pass (`scripts/sdf_merge.py`).
+* **The empty-slice search misses tiles that hold only `DI` flops.** It
+  finds the tiles of a clock through flops taking their data at `M`, so a
+  tile whose flops of that clock all take `DI` is never offered. This
+  can only lose candidates, since a tile that is offered is still checked
+  against the slice rules
+  (`test_tile_whose_flop_of_the_capture_clock_takes_di`, kept as an expected
+  failure).
 * **The repair's route search can miss a route.** It joins a shortest route
   to some wire with the shortest route from it to the sink, so a longer
   route off both shortest trees is not found; the test that shows it
