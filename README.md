@@ -82,14 +82,14 @@ including every earlier place-and-route attempt.
 | Unit testbenches | clock crossings 14, scheduler 12, control 97, TDC 115,257 checks, histogram 12, corrector 414,738 checks, Ethernet 38; all passed | `make unit` in `.ci/run`, f29f0d8 |
 | Top-level testbench, ci set | 25 passed, 0 failed, with the support self-test (20) and the four-state run under Icarus (9) | `make tb` in `.ci/run`, f29f0d8 |
 | Top-level testbench, full set | 26 of 27 cases passed with the support self-test (20) and the four-state run (9); `dac_writes_falling` failed (known issues) | `make tb TB_SET=full TB_COVERAGE=1`, 04f3009 |
-| Netlist smoke test | `default_table` on Yosys's `synth_ecp5` netlist with Yosys's ECP5 models: 512 frames bit for bit with the model, 18 ms simulated in 5,318 s on a shared machine; with one header LUT inverted the case fails on IPv4 checksum errors | `runs/smoke-netlist.md`, `make smoke` and `make smoke-planted`, netlist of f03b80f |
-| Full-length rate run | eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged, the reflection bin at 375 of 375 counts exactly; 524.3 Mb/s of bins a dwell, 912.7 Mb/s while sending, banks free 779.4 us before the next boundary | `runs/rate-full.md`, `make rate` at d4e6228, 3dddf66 and 65520f4 |
+| Netlist smoke test | `default_table` on Yosys's `synth_ecp5` netlist with Yosys's ECP5 models: 512 frames bit for bit with the model, 18 ms simulated in 5,318 s on a shared machine, and again in 3,756 s (after a 1,613 s build) by `make release` at 03418a6; with one header LUT inverted the case fails on IPv4 checksum errors | `runs/smoke-netlist.md`, `make smoke` and `make smoke-planted`, netlist of f03b80f; `make release` at 03418a6 |
+| Full-length rate run | eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged, the reflection bin at 375 of 375 counts exactly; 524.3 Mb/s of bins a dwell, 912.7 Mb/s while sending, banks free 779.4 us before the next boundary | `runs/rate-full.md`, `make rate` at d4e6228, 3dddf66 and 65520f4, and the same figures in `make release` at 03418a6 |
 | Line coverage, full set | 95.7 % of RTL lines, 2,678 of 2,798 (target 90 %), control units included | `make tb TB_SET=full TB_COVERAGE=1`, 04f3009 |
 | Planted faults | 10 of 10 caught, four of them in the control units | `tests/mutations.csv`, `make test` at c1e5deb |
 | CI time | 818 s (13.6 min) for `.ci/run` on a clean clone with an empty HOME, every stage passed, with `make release` running beside it | `.ci/run` at 03418a6 |
 | Out of context, per unit | every unit meets its target (a third over its clock) on every seed run: TDC channel 177.7 to 188.8 MHz, hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1, scheduler 207.1 (167 MHz target); histogram engine 143.4 to 148.3, corrector array 101.4 to 107.1 (84 MHz target); Ethernet unit 170.8 to 202.7 on every clock (167); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met | `runs/ooc-*.md`, 01a8055 |
 | Synthesis, whole design | 36,357 LUT4, 7,630 CCU2C, 1,263 LUT RAM, 53,802 FF, 154 DP16KD, 65 MULT18X18D | `make synth`, f03b80f |
-| Place and route, twenty-third attempt (`make pnr`) | the release rule is met: committed seed 4 and seed 2 meet every check. Both meet every clock in nextpnr (`clk_sample` 140.6 and 130.5 MHz against 125), are packed, and in the SDF check with the clock-arrival estimate meet hold on every clock (worst slack 0.003 and 0.000 ns; 166 failures mended in two repair passes and 198 in three), set-up, every crossing, the RGMII budgets, gate spread (0.832 ns) and the safety clear. Seeds 1 and 3 miss `clk_sample` in nextpnr (120.6 and 124.2 MHz), all four reported; earlier attempts are in `runs/` | `runs/pnr-full-twenty-third.md`, netlist of f03b80f, repair of fd6ddef |
+| Place and route, twenty-third attempt (`make pnr`) | the release rule is met: committed seed 4 and seed 2 meet every check. Both meet every clock in nextpnr (`clk_sample` 140.6 and 130.5 MHz against 125), are packed, and in the SDF check with the clock-arrival estimate meet hold on every clock (worst slack 0.003 and 0.000 ns; 166 failures mended in two repair passes and 198 in three), set-up, every crossing, the RGMII budgets, gate spread (0.832 ns) and the safety clear. Seeds 1 and 3 miss `clk_sample` in nextpnr (120.6 and 124.2 MHz), all four reported. `make release` from a clean checkout at 03418a6 (rate run, smoke test, synthesis and place and route) gave the same summary; earlier attempts are in `runs/` | `runs/pnr-full-twenty-third.md`, netlist of f03b80f, repair of fd6ddef; `runs/pnr-release.md`, 03418a6 |
 
 ### Known issues
 

@@ -116,7 +116,15 @@ on every chain at both corners, with no `RANGE` flag and no empty bin.
   point above it would have needed for a neighbour. It did not occur here.
 - A pass whose router fails is run again with free wires only, and that
   run has no second round either, since it does not move.
-- `make release` was not run, so the rate run and the netlist smoke test
-  were not repeated with this run.
+- The linearity was not run from the release's SDF below, only from this
+  run's, whose routing the release repeats.
+
+## Release
+
+`make release` at 03418a6 in a fresh clone with an empty build folder ran
+the rate run (640 frames, 0 differ), the netlist smoke test (512 frames,
+0 differ, 3,756 s after a 1,613 s build) and `make pnr` with synthesis from
+scratch. Its summary is the file of the run above byte for byte, and it is
+in `runs/pnr-release.md`, with its placement in `runs/pnr-placement.png`.
 
 ![placement](pnr-placement-twenty-third.png)
