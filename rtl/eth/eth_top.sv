@@ -192,11 +192,12 @@ module eth_top #(
   // TRANSMIT, clk_sample
   logic       choice_valid, choice_reply, choice_buffer, take;
   logic [2:0] choice_channel;
+  logic [CHANNELS-1:0] choice_select;
 
   tx_arbiter #(.CHANNELS(CHANNELS)) arbiter (
     .clk(clk_sample), .rst(rst_sample),
     .reply_valid, .pending, .first, .hist_in_reset, .take,
-    .choice_valid, .choice_reply, .choice_channel, .choice_buffer
+    .choice_valid, .choice_reply, .choice_channel, .choice_select, .choice_buffer
   );
 
   logic       ready_soon, frame_valid, frame_accept, mac_idle, data_next, data_last, frame_done;
@@ -207,7 +208,7 @@ module eth_top #(
     .head_mac(tx_head_mac), .head_ip(tx_head_ip), .trace_port(tx_trace_port),
     .host_mac(tx_host_mac), .host_ip(tx_host_ip), .host_port(tx_host_port), .epoch(tx_epoch),
     .snapshot_common, .snapshot_channel,
-    .choice_valid, .choice_reply, .choice_channel, .choice_buffer, .take,
+    .choice_valid, .choice_reply, .choice_channel, .choice_select, .choice_buffer, .take,
     .reply_data(reply_word), .reply_read,
     .meta, .hold_valid, .hold_channel, .hold_buffer, .sent,
     .read_select, .read_addr, .read_data,

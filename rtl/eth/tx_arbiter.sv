@@ -13,6 +13,7 @@ module tx_arbiter #(
   output logic                     choice_valid,
   output logic                     choice_reply,
   output logic [2:0]               choice_channel,
+  output logic [CHANNELS-1:0]      choice_select,  // choice_channel one-hot
   output logic                     choice_buffer
 );
 
@@ -55,6 +56,7 @@ module tx_arbiter #(
       registered_valid <= 1'b0;
       choice_reply     <= 1'b0;
       choice_channel   <= '0;
+      choice_select    <= CHANNELS'(1);
       choice_buffer    <= 1'b0;
     end else begin
       grant_q          <= grant;
@@ -67,10 +69,15 @@ module tx_arbiter #(
       choice_buffer    <= (grant_q & buffer_select_q) != '0;
       for (int c = 0; c < CHANNELS; c++)
         if (grant_q[c]) choice_channel <= 3'(c);
+      if (grant_q != '0) choice_select <= grant_q;
 
       if (take && !choice_reply)
         mask <= ~((CHANNELS'(2) << choice_channel) - 1'b1);
     end
+
+  // The frame builder selects its snapshot with choice_select rather than by decoding
+  // choice_channel, which synthesis shares with the mask subtractor above. Kept as a flop of its
+  // own so that the select leaves a register straight into the snapshot multiplexer.
 
   // The choice is valid from its registers alone, so the frame builder's take does not wait on
   // the live buffer state through the channel select. That state can differ from the registered
@@ -90,6 +97,11 @@ module tx_arbiter #(
 `ifndef SYNTHESIS
   logic [1:0] choice_pending;
   assign choice_pending = pending[choice_channel];
+
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (choice_select == CHANNELS'(1) << choice_channel)
+        else $error("tx_arbiter: choice_select differs from choice_channel");
 
   always_ff @(posedge clk)
     if (!rst && take)

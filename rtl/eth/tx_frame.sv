@@ -22,6 +22,7 @@ module tx_frame #(
   input  logic                             choice_valid,
   input  logic                             choice_reply,
   input  logic [2:0]                       choice_channel,
+  input  logic [CHANNELS-1:0]              choice_select,     // choice_channel one-hot
   input  logic                             choice_buffer,
   output logic                             take,
 
@@ -78,15 +79,25 @@ module tx_frame #(
   logic [60:0] channel_now;
   logic [4:0]  meta_now;
 
+  logic [60:0] channel_next;
+  logic [4:0]  meta_next;
+
+  always_comb begin
+    channel_next = '0;
+    meta_next    = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [1:0][4:0] channel_meta;
+      channel_meta = meta[c];
+      channel_next |= snapshot_channel[c] & {61{choice_select[c]}};
+      meta_next    |= channel_meta[choice_buffer] & {5{choice_select[c]}};
+    end
+  end
+
   always_ff @(posedge clk)
-    if (state == WAIT)
-      for (int c = 0; c < CHANNELS; c++)
-        if (choice_channel == 3'(c)) begin
-          logic [1:0][4:0] channel_meta;
-          channel_meta = meta[c];
-          channel_now <= snapshot_channel[c];
-          meta_now    <= channel_meta[choice_buffer];
-        end
+    if (state == WAIT) begin
+      channel_now <= channel_next;
+      meta_now    <= meta_next;
+    end
 
   // Snapshot fields at their places in the packed dwell_common_t and dwell_channel_t
   logic [31:0] dwell_sequence, shots, triggers;
@@ -263,7 +274,7 @@ module tx_frame #(
           if (take) begin
             state          <= LOAD;
             channel        <= choice_channel;
-            channel_select <= CHANNELS'(1) << choice_channel;
+            channel_select <= choice_select;
             buffer         <= choice_buffer;
             if (!choice_reply)        kind <= KIND_TRACE;
             else if (reply_data[256]) kind <= KIND_ARP;
