@@ -1258,6 +1258,11 @@ def classify(classifier, graph, sdf, launch_domain, domain, kind, instance, data
             record['bound'] = period
         else:
             record['reason'] = 'LUT RAM read across domains outside the designed crossings'
+    elif library == 'reset_fanout.sv':
+        # A copy's D holds its set value until the reset synchronizer beside it releases, two
+        # edges after the request ends, so the release may land up to two periods late.
+        record['kind'] = 'synchronizer (%s)' % library
+        record['bound'] = 2 * period if period else None
     elif library:
         # A Gray-coded value must settle within one cycle of either clock.
         launch_period = periods.get(record['from_clock'])

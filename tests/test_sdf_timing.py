@@ -1102,3 +1102,18 @@ def test_excepted_pin_gives_no_partner_slack(monkeypatch):
     assert [(item['paths'], item['worst']['to']) for item in clock['hold_excepted']] == \
         [(1, 'fed_TRELLIS_FF_Q/M')]
     assert clock['hold_excepted'][0]['worst']['slack'] == pytest.approx(329 + 1000 - 231)
+
+
+def test_reset_copy_cleared_within_two_periods():
+    result = run_first_stage('fanout_late.sdf')
+    assert result.returncode == 0, result.stderr
+    assert ('| clk_a | clk_b | synchronizer (reset_fanout.sv) | 1 | `u_copies.g_copy[1].g_level[1].flop/LSR` '
+            '| 20.595 | 32.000 | ok |') in result.stdout
+
+
+def test_reset_copy_cleared_over_two_periods_fails():
+    result = run_first_stage('fanout_over.sdf')
+    assert result.returncode == 1
+    assert failed_lines(result) == [
+        'sdf_timing: FAIL: crossing clk_a -> clk_b at u_copies.g_copy[1].g_level[1].flop/LSR: '
+        'routed delay above the bound']

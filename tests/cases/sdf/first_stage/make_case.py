@@ -20,6 +20,7 @@ HANDSHAKE_SOURCE = 'rtl/cdc/cdc_handshake.sv:36.3'
 HANDSHAKE_DESTINATION = 'rtl/cdc/cdc_handshake.sv:52.3'
 SYNC = 'rtl/cdc/cdc_sync.sv:16.3'
 RESET = 'rtl/cdc/reset_sync.sv:12.3'
+FANOUT = 'rtl/cdc/reset_fanout.sv:30.7'
 CELLS = {
     'u_crossing.held_TRELLIS_FF_Q': ('X20/Y20/SLICEA.FF0', 'clk_a', HANDSHAKE_SOURCE, False),
     'u_crossing.held_TRELLIS_FF_Q_1': ('X20/Y20/SLICEA.FF1', 'clk_a', HANDSHAKE_SOURCE, False),
@@ -34,6 +35,8 @@ CELLS = {
     'u_sync.second_TRELLIS_FF_Q_1': ('X20/Y20/SLICED.FF1', 'clk_b', SYNC, False),
     'u_reset.stage_TRELLIS_FF_Q': ('X20/Y20/SLICEC.FF0', 'clk_b', RESET, True),
     'rst_b_TRELLIS_FF_Q': ('X20/Y20/SLICEC.FF1', 'clk_b', RESET, True),
+    'u_copies.g_copy[0].g_level[1].flop': ('X20/Y20/SLICEA.FF0', 'clk_b', FANOUT, True),
+    'u_copies.g_copy[1].g_level[1].flop': ('X20/Y20/SLICEA.FF1', 'clk_b', FANOUT, True),
     'u_unit.mix_LUT4': ('X20/Y20/SLICEB.K0', None, 'rtl/unit/unit.sv:30.3', False),
 }
 
@@ -49,6 +52,7 @@ DESIGNED = [
     ('u_unit.request_TRELLIS_FF_Q', 'Q', 'u_reset.stage_TRELLIS_FF_Q', 'LSR', 1500),
     ('u_unit.request_TRELLIS_FF_Q', 'Q', 'rst_b_TRELLIS_FF_Q', 'LSR', 1600),
     ('u_reset.stage_TRELLIS_FF_Q', 'Q', 'rst_b_TRELLIS_FF_Q', 'M', 100),
+    ('u_unit.request_TRELLIS_FF_Q', 'Q', 'u_copies.g_copy[0].g_level[1].flop', 'LSR', 2000),
 ]
 CASES = {
     'first_stage.sdf': [],
@@ -61,6 +65,9 @@ CASES = {
     'reset_data.sdf': [('u_unit.level_TRELLIS_FF_Q', 'Q', 'u_reset.stage_TRELLIS_FF_Q', 'M', 800)],
     'enable.sdf': [('u_unit.level_TRELLIS_FF_Q', 'Q', 'u_crossing.delivered_TRELLIS_FF_Q', 'CE', 800)],
     # a flop of the handshake named from outside, launched from outside it too
+    # a second reset copy cleared more than one period late, then more than two
+    'fanout_late.sdf': [('u_unit.request_TRELLIS_FF_Q', 'Q', 'u_copies.g_copy[1].g_level[1].flop', 'LSR', 20000)],
+    'fanout_over.sdf': [('u_unit.request_TRELLIS_FF_Q', 'Q', 'u_copies.g_copy[1].g_level[1].flop', 'LSR', 32000)],
     'outside_name.sdf': [('u_unit.level_TRELLIS_FF_Q', 'Q', 'u_status.select_TRELLIS_FF_Q', 'M', 800)],
 }
 

@@ -11,6 +11,8 @@
     (DELAY
       (ABSOLUTE
         (INTERCONNECT \$gbuf\$clk_b/CLKO rst_b_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_b/CLKO u_copies.g_copy[0].g_level[1].flop/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_b/CLKO u_copies.g_copy[1].g_level[1].flop/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_b/CLKO u_crossing.delivered_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_a/CLKO u_crossing.held_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_a/CLKO u_crossing.held_TRELLIS_FF_Q_1/CLK (0:0:0) (0:0:0))
@@ -30,6 +32,7 @@
         (INTERCONNECT u_unit.request_TRELLIS_FF_Q/Q u_reset.stage_TRELLIS_FF_Q/LSR (1500:1600:1700) (1500:1600:1700))
         (INTERCONNECT u_unit.request_TRELLIS_FF_Q/Q rst_b_TRELLIS_FF_Q/LSR (1600:1700:1800) (1600:1700:1800))
         (INTERCONNECT u_reset.stage_TRELLIS_FF_Q/Q rst_b_TRELLIS_FF_Q/M (100:200:300) (100:200:300))
+        (INTERCONNECT u_unit.request_TRELLIS_FF_Q/Q u_copies.g_copy[0].g_level[1].flop/LSR (2000:2100:2200) (2000:2100:2200))
         (INTERCONNECT u_unit.level_TRELLIS_FF_Q/Q u_status.select_TRELLIS_FF_Q/M (800:900:1000) (800:900:1000))
       )
     )
@@ -65,6 +68,28 @@
       (SETUPHOLD (negedge LSR) (posedge CLK) (0:0:0) (196:213:231))
       (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:231))
       (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (196:213:231))
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE u_copies.g_copy[0].g_level[1].flop)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge LSR) (posedge CLK) (0:0:0) (196:213:231))
+      (SETUPHOLD (negedge LSR) (posedge CLK) (0:0:0) (196:213:231))
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE u_copies.g_copy[1].g_level[1].flop)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
     )
   )
   (CELL
