@@ -52,23 +52,42 @@ module rx_parser #(
   wire in_udp_range = early && UDP_RANGE[byte_index[5:0]];
   wire odd_byte     = byte_index[0];
 
+  // INPUT STAGE
+  // Every input is registered once with its range tests, so the capture enables and the sums
+  // start from flops of their own and not from the receiver's byte_valid and a decode.
+  logic        stage_valid, stage_shift, stage_ip_word, stage_udp_word, stage_first;
+  logic [7:0]  stage_data;
+  logic        stage_end, stage_fcs_good, stage_error;
+  logic [10:0] stage_length;
+
   always_ff @(posedge clk) begin
-    if (byte_valid && in_capture) begin
-      capture[0] <= byte_data;
+    stage_valid    <= byte_valid;
+    stage_shift    <= byte_valid && in_capture;
+    stage_ip_word  <= byte_valid && in_ip_header && odd_byte;
+    stage_udp_word <= byte_valid && in_udp_range && odd_byte;
+    stage_first    <= byte_valid && byte_index == 11'd0;
+    stage_data     <= byte_data;
+    stage_end      <= frame_end && !rst;
+    stage_fcs_good <= frame_fcs_good;
+    stage_error    <= frame_error;
+    stage_length   <= frame_length;
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_shift) begin
+      capture[0] <= stage_data;
       for (int i = 1; i < CAPTURE_BYTES; i++) capture[i] <= capture[i-1];
     end
-    if (byte_valid) previous <= byte_data;
+    if (stage_valid) previous <= stage_data;
 
     // Ones' complement sums. The carry of each cycle is added back in the next, so 17 bits are
     // enough and one adder serves both the words and the folds.
-    if (byte_valid && byte_index == 11'd0) begin
+    if (stage_first) begin
       ip_sum  <= '0;
       udp_sum <= 17'h0029;               // pseudo header: protocol 17, UDP length 24
     end else begin
-      ip_sum  <= 17'(ip_sum[15:0]) + 17'(ip_sum[16]) +
-                 (byte_valid && in_ip_header && odd_byte ? {1'b0, previous, byte_data} : 17'd0);
-      udp_sum <= 17'(udp_sum[15:0]) + 17'(udp_sum[16]) +
-                 (byte_valid && in_udp_range && odd_byte ? {1'b0, previous, byte_data} : 17'd0);
+      ip_sum  <= 17'(ip_sum[15:0]) + 17'(ip_sum[16]) + (stage_ip_word ? {1'b0, previous, stage_data} : 17'd0);
+      udp_sum <= 17'(udp_sum[15:0]) + 17'(udp_sum[16]) + (stage_udp_word ? {1'b0, previous, stage_data} : 17'd0);
     end
   end
 
@@ -93,10 +112,10 @@ module rx_parser #(
   logic length_ok, fcs_ok, error_free, address_ok, arp_ok, udp_ok, ip_checksum_ok, udp_checksum_ok;
 
   always_ff @(posedge clk) begin
-    check_valid     <= frame_end && !rst;
-    length_ok       <= frame_length >= MIN_FRAME && frame_length <= MAX_FRAME;
-    fcs_ok          <= frame_fcs_good;
-    error_free      <= !frame_error;
+    check_valid     <= stage_end && !rst;
+    length_ok       <= stage_length >= MIN_FRAME && stage_length <= MAX_FRAME;
+    fcs_ok          <= stage_fcs_good;
+    error_free      <= !stage_error;
     address_ok      <= frame_mac(0) == head_mac || frame_mac(0) == '1;
     arp_ok          <= frame_word(12) == 16'h0806 && frame_word(14) == 16'h0001 &&
                        frame_word(16) == 16'h0800 && frame_word(18) == 16'h0604 &&
