@@ -469,9 +469,10 @@ Crossing ends in                Recognised by                      Bound
 ``cdc_handshake`` bus           source file, register              the shorter of the two periods
                                 ``delivered`` and its data pin,
                                 or a launch from ``held`` (below)
-reset synchronizer flops        source file ``reset_sync`` or      the shorter of the two periods
-                                ``reset_fanout``, asynchronous
-                                clear pin (``LSR``)
+reset synchronizer flops        source file ``reset_sync``,        the shorter of the two periods
+                                asynchronous clear pin (``LSR``)
+reset copies                    source file ``reset_fanout``,      two capture periods
+                                asynchronous clear pin (``LSR``)
 LUT RAM read                    memory ``storage`` in a            the capture period
                                 ``cdc_fifo``, ``snapshot`` in
                                 ``tdc_calibration``, ``sync_copy``
@@ -513,7 +514,12 @@ Their later stages are named after the reset they drive (``rst_hist``), so
 the source file alone identifies them.
 
 The bound for a synchronizer is one period of the faster clock, so that the
-bits of a Gray-coded pointer arrive within one cycle of each other. For a
+bits of a Gray-coded pointer arrive within one cycle of each other. A copy
+of ``reset_fanout`` takes the output of its ``reset_sync`` as data, which
+stays high for two edges after the request ends, so its clear may be
+released up to two periods late without a change of state. The safe-hold
+copies beside the far pads rely on this, since their clear crosses the die
+(8.24 ns on one release 1.0 seed). For a
 LUT RAM read it is one period of the reader, which is shorter than the two
 synchronizer stages that the write pointer passes before the word is read.
 The held registers are read across a domain boundary without a synchronizer,
