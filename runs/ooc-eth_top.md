@@ -169,3 +169,19 @@ Rerun at cf24e97 on seed 1 after the frame builder registered the chosen
 channel's snapshot while it waits (d7486ba): `clk_sample` 180.90 MHz,
 `eth_rxc` 182.12, `clk_reg` 260.62, `clk_hist` 370.23 and `clk_txc` 1,154.73
 MHz against 167, with 3,647 LUT4. Seeds 2 to 4 were not rerun.
+
+## One-hot snapshot select and the parser's input stage
+
+Rerun at 9413630, seeds 1 and 2, after the builder took its snapshot select
+from a one-hot choice registered in the arbiter (f2d2701) and the receive
+parser registered its inputs with their range tests (9413630). Fmax in MHz
+against 167:
+
+| Seed | `clk_sample` | `eth_rxc` | `clk_reg` | `clk_hist` | `clk_txc` |
+|---|---:|---:|---:|---:|---:|
+| 1 | 204.33 | 200.96 | 259.13 | 378.36 | 968.99 |
+| 2 | 203.00 | 177.05 | 209.82 | 396.83 | 1,154.73 |
+
+`clk_sample` rose from 180.9 MHz (cf24e97, seed 1). nextpnr counts 3,457
+LUT4 and 2,899 flops (98 more, the input stage and the one-hot choice), with
+8 DP16KD. Seeds 3 and 4 were not run, and the worst paths were not read.
