@@ -241,22 +241,18 @@ Every miss, failing test and part not yet built, with its reason.
   output stages and I/O registers, which is bounded at 100 ns, but the
   checker was not changed after the release, and no seed was judged again
   (DR-41).
-* **Hits before the pre-roll are left out of the dead-time sum, so the
-  corrector misses its 0.5 % bound in the first window bins when
-  `DEAD_BINS` exceeds `B`.** The gate opens at a fixed cycle, before window
-  bin `-B` of most shots: by up to `B - 1` fine bins for an on-time sync and
-  by `d B` more for a sync sighted `d` cycles late. Hits there count in
-  `OUTSIDE`, and the detector's dead time after them is not in the sum. In
-  the `default_table` scenario 38 such hits, all of on-time syncs, leave 559
-  bins of its frames up to 1.3 % low against the same model with the hits
-  counted (DR-39). The top-level cases pass, because the model makes the
-  same omission. A fix that holds window bins -160 to -1 in the pre-roll,
-  with a configuration rule `(SYNC_GUARD + 1) B <= 160`, passes the model
-  tests, every unit bench and the top-level ci set on its branch, but its
-  LUT RAM fills the device to 84 % of its logic cells and `clk_sample` fell
-  to 112 to 115 MHz (twenty-sixth run), so it is not in release 1.0. A
-  cheaper form (the pre-roll in block RAM, or a gate opened a cycle later
-  with 128 bins) was not tried.
+* **The pre-roll bounds `SYNC_GUARD` and costs LUT RAM.** The gate opens
+  before bin `-B` of most shots (up to `B - 1` bins for an on-time sync,
+  `d B` more for a sync `d` cycles late), so the pre-roll now holds window
+  bins -160 to -1 and every accepted hit before the window enters the
+  dead-time sum (DR-39). A commit with `(SYNC_GUARD + 1) B` above 160, that
+  is `SYNC_GUARD` above 4, 9 or 19 at `B` = 32, 16 or 8, is refused with
+  `BAD_CONFIG`. Each bank's 160 slots are LUT RAM behind a 160-word read
+  multiplexer. Synthesis of the whole design at f58a17b gives 40,033 LUT4
+  and 2,031 LUT RAM cells against 36,357 and 1,263 with the 32-slot
+  pre-roll (8d62d53), and nextpnr packs 70,140 logic cells (83 %) against
+  61,624 (73 %). The design has not been placed and routed at that fill
+  yet.
 * **Top-level gaps:** forwarding between in-flight updates of one bin is never
   exercised at the top level (the histogram unit test covers it), and the
   DR-04 case passes with little margin (chi-square 1.44 per degree of
