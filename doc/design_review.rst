@@ -464,4 +464,6 @@ the design itself. Each was fixed in the specification first.
      - model ``test_window`` (hits where the gate opens with syncs on time,
        one and three cycles late, the earliest accepted bin of each
        setting); hit window, histogram, corrector and control unit tests;
-       top-level ``default_table``
+       top-level ``default_table`` and ``deep_preroll`` (syncs up to three
+       cycles late and ``DEAD_BINS`` above ``B``, fails on the previous RTL
+       with 14 frames and every ``OUTSIDE`` and ``HITS`` counter wrong)

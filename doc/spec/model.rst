@@ -345,6 +345,21 @@ window start at the largest ``WIN_LAST`` that the configuration rule allows
 (482 cycles), and the channels have ``RTT`` from 0 to 20 and ``DEAD_BINS``
 from 0 to 256.
 
+The scenario ``deep_preroll`` (DR-39) runs two dwells of 300 triggers at the
+same period with ``SYNC_GUARD`` 4. Its syncs are first sighted 0, 1, 2 and 3
+cycles late, by shot number modulo 4. In one shot of three each channel has
+a hit in the gate's first cycle, spread over the 32 bins of that cycle, so
+the hits of late syncs reach bin -146. In another shot of three it has a hit
+in window bins 0 to 15. Channels 0 to 3 and 5 to 7 have ``DEAD_BINS`` of 64,
+100, 161, 256, 162, 1,000 and 130, so the dead-time sums of their first
+window bins take in those early hits, and channel 4 has 32 as a control.
+Hits past bin 4,095 in the guard cycles are the only ones counted in
+``OUTSIDE``. Every 100th shot from shot 50 has its sync past the guard, and
+shot 61 has a second sync. The scenario's check fails unless every hit of
+the gate's first cycle is a pre-roll hit, each lateness has hits before bin
+-32, and each channel with ``DEAD_BINS`` above 32 has a counted window bin
+whose dead-time sum reaches one of them.
+
 Tests
 ~~~~~
 

@@ -200,6 +200,11 @@ default_table        the model's scenario: 512 frames bit for bit, the stopped  
 late_sync            DR-23: the model's ``late_sync`` scenario, syncs on time, one    passes
                      and three cycles late and outside the guard; 384 frames bit
                      for bit, then every counter
+deep_preroll         DR-39: the model's ``deep_preroll`` scenario, syncs 0 to 3       passes
+                     cycles late, hits in the gate's first cycle down to bin -146
+                     and in window bins 0 to 15 of other shots, ``DEAD_BINS`` from
+                     64 to 1,000 and 32 on one channel; 384 frames bit for bit,
+                     then every counter
 fine_direction       DR-01: hits 528 ns after the sync plus steps of 250 ps across    passes
                      one period (32 steps, 4 per channel); window bins must follow
                      true time, slope 0.8 to 1.25 bins per step and at most 12 bins

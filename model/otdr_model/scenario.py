@@ -13,7 +13,7 @@ from .constants import (BINS, CAL_PERIOD_FS, CHAINS, CHANNELS, FS_PER_PS, PREROL
                         SAMPLE_PERIOD_FS, SEGMENTS, SYNC_CHAIN)
 from .datapath import ChannelConfig, Config, Pulse, accepted_sightings, run, stopped_dwell
 from .delays import ASSUMED, trellis_delays, with_seed, write_memh
-from .frames import dwell_frames, fixed_corrector
+from .frames import dwell_frames, fixed_corrector, prior_sums
 
 GENERATOR = "model/otdr_model/scenario.py"
 CYCLE_PS = SAMPLE_PERIOD_FS // FS_PER_PS
@@ -80,11 +80,13 @@ class Placer:
         fine = int(self.tables[channel].fine_bin(taps[0], config.setting))
         return (int(cycles[0]) - sync[0] - start) * config.bins - fine + sync[1]
 
-    def aim(self, shot, channel, start, sync, target, width_ps):
+    def aim(self, shot, channel, start, sync, target, width_ps, sync_ps=None):
         """Rise time (ps) of a pulse that lands in window bin `target`."""
         config = self.config
         bin_ps = CYCLE_PS / config.bins
-        estimate = self.scenario.sync_ps + (start * config.bins + target) * bin_ps
+        if sync_ps is None:
+            sync_ps = self.scenario.sync_ps
+        estimate = sync_ps + (start * config.bins + target) * bin_ps
         rise = int(round(estimate))
         for _ in range(8):
             found = self.window_bin(shot, channel, start, sync, rise, width_ps)
@@ -336,6 +338,148 @@ def check_late_sync(scenario, result):
                                        f"with a sync {late} cycles late")
 
 
+# DEEP PRE-ROLL SCENARIO
+# Syncs are late by 0 to 3 cycles, shot by shot, under SYNC_GUARD 4. In one shot of three a
+# channel has a hit in the gate's first cycle, which lands as deep as bin -146 for a sync three
+# cycles late, and in another it has a hit in the first 16 window bins. Every channel but
+# channel 4 (DEAD_BINS = B, the control) has DEAD_BINS above B, so its first window bins take
+# those early hits into their dead-time sums.
+
+DEEP_LATE_BY = (0, 1, 2, 3)          # cycles after SYNC_LAG, by shot modulo 4
+DEEP_HEAD_BINS = 16
+DEEP_PAST_BIN = 4100
+
+
+def _deep_aim(shot, channel):
+    return ("gate", "head", None)[(shot + channel) % 3]
+
+
+def deep_preroll_scenario():
+    channels = (
+        ChannelConfig(win_first=0, win_last=100, win_step=100, rtt=0, dead_bins=64),
+        ChannelConfig(win_first=16, win_last=16, win_step=128, rtt=2, dead_bins=100),
+        ChannelConfig(win_first=40, win_last=240, win_step=200, rtt=0, dead_bins=161),
+        ChannelConfig(win_first=100, win_last=100, win_step=1, rtt=7, dead_bins=256),
+        ChannelConfig(win_first=8, win_last=8, win_step=128, rtt=0, dead_bins=32),
+        ChannelConfig(win_first=200, win_last=400, win_step=200, rtt=5, dead_bins=162),
+        ChannelConfig(win_first=300, win_last=300, win_step=128, rtt=1, dead_bins=1000),
+        ChannelConfig(win_first=60, win_last=360, win_step=300, rtt=3, dead_bins=130),
+    )
+    config = Config(trig_period=750, trig_width=4, sync_lag=8, sync_guard=4, dwell_shots=300,
+                    setting=0, channels=channels)
+    return Scenario("deep_preroll", config, dwells=2, seed=37, stimulus=deep_preroll_stimulus,
+                    check=check_deep_preroll)
+
+
+def deep_preroll_stimulus(scenario, delays, tables):
+    config = scenario.config
+    bins = config.bins
+    rng = np.random.default_rng(scenario.seed)
+    placer = Placer(scenario, delays, tables)
+    shots = scenario.dwells * config.dwell_shots
+
+    # SYNCS
+    # Every 100th shot from shot 50 has its sync past the guard and is missed. Shot 61 has a
+    # second sync two cycles after its first.
+    pulses, syncs, sync_rise = [], {}, {}
+    for shot in range(shots):
+        jitter = float(np.clip(rng.normal(0.0, scenario.sync_jitter_ps), -700, 700))
+        late = config.sync_guard if shot % 100 == 50 else DEEP_LATE_BY[shot % 4]
+        rise = int(round(scenario.sync_ps + jitter)) + late * CYCLE_PS
+        sync_pulses = [Pulse(shot, SYNC_CHAIN, rise, scenario.sync_width_ps)]
+        if shot == 61:
+            sync_pulses.append(Pulse(shot, SYNC_CHAIN, rise + 2 * CYCLE_PS, scenario.sync_width_ps))
+        pulses += sync_pulses
+        syncs[shot] = placer.sync_of(shot, sync_pulses)
+        sync_rise[shot] = rise
+
+    # DETECTORS
+    for shot in range(shots):
+        sync = syncs[shot]
+        if sync is None:
+            continue
+        dwell = shot // config.dwell_shots
+        late = sync[0] - config.sync_lag
+        for channel in range(CHANNELS):
+            start = config.window_start(channel, dwell)
+            aim = _deep_aim(shot, channel)
+            targets = []
+
+            # The gate's first cycle holds bins -(d + 2) B + 1 + b_sync to -(d + 1) B + b_sync.
+            if aim == "gate":
+                lowest = -(late + 2) * bins + 1 + sync[1]
+                targets.append(lowest + (shot * 7 + channel * 5) % bins)
+            elif aim == "head":
+                targets.append((shot * 5 + channel * 3) % DEEP_HEAD_BINS)
+
+            # Hits past bin 4,095 in the guard cycles, the only ones OUTSIDE should count.
+            if late <= 1 and shot // 4 % CHANNELS == channel:
+                targets.append(DEEP_PAST_BIN + shot % 16)
+
+            for target in targets:
+                rise = placer.aim(shot, channel, start, sync, target, 2_500, sync_ps=sync_rise[shot])
+                pulses.append(Pulse(shot, channel, rise, 2_500))
+    pulses.sort(key=lambda p: (p.shot, p.rise_ps, p.chain))
+    return pulses, syncs
+
+
+def check_deep_preroll(scenario, result):
+    """Gate-opening hits are pre-roll hits down to the deepest bins, and the dead-time sums use them."""
+    config = scenario.config
+    bins = config.bins
+    sync_cycle = {hit.shot: hit.cycle for hit in result.hits if hit.kind == "sync"}
+    lateness = {cycle - config.sync_lag for cycle in sync_cycle.values()}
+    if lateness != set(DEEP_LATE_BY):
+        raise RuntimeError(f"syncs are late by {sorted(lateness)} cycles")
+
+    # Gate-opening hits, by lateness
+    deepest = {late: 0 for late in DEEP_LATE_BY}
+    early_hits = {late: 0 for late in DEEP_LATE_BY}
+    found = set()
+    for hit in result.hits:
+        if hit.kind not in ("hit", "preroll", "outside"):
+            continue
+        if hit.kind == "outside" and hit.window < BINS:
+            raise RuntimeError(f"shot {hit.shot} channel {hit.chain}: bin {hit.window} counted outside")
+        start = config.window_start(hit.chain, hit.shot // config.dwell_shots)
+        if hit.cycle != config.sync_lag + start - 1:
+            continue
+        late = sync_cycle[hit.shot] - config.sync_lag
+        if hit.kind != "preroll":
+            raise RuntimeError(f"shot {hit.shot} channel {hit.chain}: gate-opening hit at bin "
+                               f"{hit.window} is {hit.kind}")
+        deepest[late] = min(deepest[late], hit.window)
+        early_hits[late] += hit.window < -bins
+        found.add((hit.shot, hit.chain))
+    for shot in sync_cycle:
+        for channel in range(CHANNELS):
+            if _deep_aim(shot, channel) == "gate" and (shot, channel) not in found:
+                raise RuntimeError(f"shot {shot} channel {channel}: no hit in the gate's first cycle")
+    for late in DEEP_LATE_BY:
+        if early_hits[late] == 0 or deepest[late] > -(late + 1) * bins - 1:
+            raise RuntimeError(f"syncs {late} cycles late: {early_hits[late]} hits before "
+                               f"bin {-bins}, deepest at {deepest[late]}")
+
+    # Dead-time sums with and without the bins before -B
+    for dwell in result.dwells:
+        for channel in range(CHANNELS):
+            histogram = dwell.histogram[channel]
+            early = int(histogram[:PREROLL_BINS - bins].sum())
+            if early == 0:
+                raise RuntimeError(f"dwell {dwell.sequence} channel {channel}: no pre-roll hit "
+                                   f"before bin {-bins}")
+            shallow = histogram.copy()
+            shallow[:PREROLL_BINS - bins] = 0
+            dead = config.channels[channel].dead_bins
+            changed = (prior_sums(histogram, dead) != prior_sums(shallow, dead)) & \
+                (histogram[PREROLL_BINS:] > 0)
+            if dead > bins and not changed.any():
+                raise RuntimeError(f"dwell {dwell.sequence} channel {channel}: no counted bin's "
+                                   f"dead-time sum of {dead} bins reaches before bin {-bins}")
+    if int(result.counters()["outside"].sum()) == 0:
+        raise RuntimeError("no hit past bin 4,095")
+
+
 # OUTPUT FILES
 
 def register_writes(config):
@@ -440,7 +584,8 @@ def _write(path, note, lines):
     path.write_text("\n".join([note] + list(lines)) + "\n")
 
 
-SCENARIOS = {"default_table": default_table_scenario, "late_sync": late_sync_scenario}
+SCENARIOS = {"default_table": default_table_scenario, "late_sync": late_sync_scenario,
+             "deep_preroll": deep_preroll_scenario}
 
 
 def main(argv=None):
