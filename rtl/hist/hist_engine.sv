@@ -105,15 +105,14 @@ module hist_engine
   logic [31:0] preroll_out [2];
 
   // The stored count is registered in the fabric rather than in the DP16KD
-  // output register, because port A also serves the corrector with a
-  // one-cycle read.
+  // output register, because both kinds of block RAM also serve the corrector
+  // with a one-cycle read.
   assign d_stored = d_preroll ? preroll_out[d_bank] : bank_out_a[d_bank];
 
   // Forwarding is decided one stage early from registered keys, so the select
-  // lines of the operand mux come straight from flip-flops. The block RAM word
-  // in C was read at the edge that wrote the prior value, so a window bin
-  // forwards from W, the last and the prior write. The LUT RAM word was read a
-  // cycle later and already holds the prior write.
+  // lines of the operand mux come straight from flip-flops. The word in C was
+  // read at the edge that wrote the prior value, so a window bin and a
+  // pre-roll slot both forward from W, the last and the prior write.
   always_ff @(posedge clk) begin
     if (rst) begin
       c_valid      <= 1'b0;
@@ -128,8 +127,8 @@ module hist_engine
                       && c_preroll == d_preroll && c_key == d_key;
       c_from_last  <= d_valid && w_valid && w_bank == d_bank
                       && w_preroll == d_preroll && w_key == d_key;
-      c_from_prior <= d_valid && !d_preroll && last_valid && !last_preroll
-                      && last_bank == d_bank && last_key == d_key;
+      c_from_prior <= d_valid && last_valid && last_bank == d_bank
+                      && last_preroll == d_preroll && last_key == d_key;
     end
     c_preroll <= d_preroll;
     c_bank    <= d_bank;
@@ -174,7 +173,7 @@ module hist_engine
   end
 
   // PRE-ROLL SLOT OF A READ ADDRESS
-  // A bank has one pre-roll read port, so the corrector's slot is taken from port A when port A
+  // A bank's pre-roll has one read port, so the corrector's slot is taken from port A when port A
   // addresses the pre-roll and from port B otherwise. Bin w is slot w + 160, modulo 256.
   logic [7:0] idle_slot;
 
@@ -222,7 +221,7 @@ module hist_engine
 
     assign preroll_write      = writes_preroll || (clearing && clear_count < 11'(PREROLL_BINS));
     assign preroll_write_slot = writes_preroll ? w_key[7:0] : clear_count[7:0];
-    assign preroll_read_slot  = owns_a ? d_key[7:0] : idle_slot;
+    assign preroll_read_slot  = owns_a ? r_field[7:0] : idle_slot;
 
     hist_preroll preroll (
       .clk        (clk),
@@ -235,20 +234,15 @@ module hist_engine
   end
 
   // CORRECTOR READ PORTS
-  // The idle bank's pre-roll word is read in the address cycle and registered, in step with the
-  // block RAM. The register also keeps synthesis from building the 160-word read multiplexer
-  // again inside each port's select.
-  logic        read_preroll_a, read_preroll_b;
-  logic [31:0] idle_preroll;
+  logic read_preroll_a, read_preroll_b;
 
   always_ff @(posedge clk) begin
     read_preroll_a <= read_addr_a[12];
     read_preroll_b <= read_addr_b[12];
-    idle_preroll   <= preroll_out[!active];
   end
 
-  assign read_data_a = read_preroll_a ? idle_preroll : bank_out_a[!active];
-  assign read_data_b = read_preroll_b ? idle_preroll : bank_out_b[!active];
+  assign read_data_a = read_preroll_a ? preroll_out[!active] : bank_out_a[!active];
+  assign read_data_b = read_preroll_b ? preroll_out[!active] : bank_out_b[!active];
 
   // OWNERSHIP, CLEAR AND STATUS
   logic [31:0] event_count;

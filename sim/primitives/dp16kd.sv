@@ -1,4 +1,4 @@
-// Behavioural DP16KD for simulation, 4K x 4 without output registers or 512 x 36 with them.
+// Behavioural DP16KD for simulation, 4K x 4 without output registers or 512 x 36 with or without them.
 /* verilator lint_off DECLFILENAME */  // vendor cell name, file named in lower case
 /* verilator lint_off UNUSEDPARAM */   // parameters kept for the vendor port list
 module DP16KD #(
@@ -32,16 +32,21 @@ module DP16KD #(
   // length, so the modes are compared through string variables.
   localparam bit WIDE = DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36;
 
+  /* verilator lint_off UNUSEDSIGNAL */ // read only in the 512 x 36 mode
+  bit unregistered;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   initial begin
     string register_a, register_b, write_a, write_b;
     register_a = REGMODE_A;
     register_b = REGMODE_B;
     write_a    = WRITEMODE_A;
     write_b    = WRITEMODE_B;
-    if ((WIDE ? (register_a != "OUTREG" || register_b != "OUTREG")
+    unregistered = register_b == "NOREG";
+    if ((WIDE ? (register_a != register_b || (register_a != "OUTREG" && register_a != "NOREG"))
               : (DATA_WIDTH_A != 4 || DATA_WIDTH_B != 4 || register_a != "NOREG" || register_b != "NOREG"))
         || write_a != "NORMAL" || write_b != "NORMAL")
-      $fatal(1, "DP16KD model supports only 4K x 4 NOREG and 512 x 36 OUTREG, both NORMAL");
+      $fatal(1, "DP16KD model supports only 4K x 4 NOREG and 512 x 36 OUTREG or NOREG, both NORMAL");
   end
 
   // The model ignores chip selects and resets, and output enables without the output register.
@@ -102,8 +107,8 @@ module DP16KD #(
       if (OCEB) out <= latch;
     end
 
-    assign dout_a = out[17:0];
-    assign dout_b = out[35:18];
+    assign dout_a = unregistered ? latch[17:0] : out[17:0];
+    assign dout_b = unregistered ? latch[35:18] : out[35:18];
   end else begin : g_nibble
     logic [3:0]  mem [4096];
     logic [3:0]  out_a, out_b;

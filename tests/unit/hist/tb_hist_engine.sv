@@ -484,6 +484,55 @@ module tb_hist_engine;
     end_test();
   endtask
 
+  // Runs of one pre-roll slot at 0 to 4 cycles apart, so that each update
+  // takes its operand from W, the last or the prior write or from the block
+  // RAM. The cycles between are idle, or hold other slots, or hold the window
+  // bin of the same number, which must not forward into the slot.
+  task automatic test_preroll_forwarding();
+    int slots [4];
+    int filler;
+    string fill_names [2] = '{"idle cycles", "words"};
+    start_test("preroll_forwarding");
+    slots = '{0, 1, PREROLL - 1, 1 + below(PREROLL - 2)};
+    for (int fill = 0; fill < 3; fill++) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int spacing = 0; spacing < 5; spacing++) begin
+          for (int i = 0; i < 6; i++) begin
+            if (i == 0 || fill == 0) begin
+              push(event_preroll(8'(slots[s])), i > 0 ? spacing : 0);
+            end else begin
+              for (int j = 0; j < spacing; j++) begin
+                filler = fill == 1 ? (slots[s] + 1 + j) % PREROLL : slots[s];
+                push(fill == 1 ? event_preroll(8'(filler)) : event_hit(12'(filler)));
+              end
+              push(event_preroll(8'(slots[s])));
+            end
+          end
+        end
+        // the same slot and window bin alternating, then side by side
+        for (int i = 0; i < 4; i++) begin
+          push(event_hit(12'(slots[s])));
+          push(event_preroll(8'(slots[s])));
+        end
+        push(event_preroll(8'(slots[s])));
+        push(event_hit(12'(slots[s])));
+        push(event_hit(12'(slots[s])));
+        push(event_preroll(8'(slots[s])));
+      end
+      push(marker(fill), 0, 1'b1);
+      wait_drained();
+    end
+    push(marker(9), 0, 1'b1);
+    wait_drained();
+    for (int spacing = 0; spacing < 5; spacing++)
+      for (int f = 0; f < 2; f++)
+        if ((spacing > 0 || f == 0) && spacing_seen[1][spacing][f] < 20)
+          mismatch($sformatf("only %0d pre-roll repeats at spacing %0d filled with %s",
+                             spacing_seen[1][spacing][f], spacing, fill_names[f]));
+    if (dwells_checked < 4) mismatch("fewer than four dwells were read back");
+    end_test();
+  endtask
+
   // Each pair on either side of the marker is spaced by 0 to 4 cycles.
   task automatic test_bank_swap();
     int key;
@@ -696,6 +745,7 @@ module tb_hist_engine;
     rst_cycles_left = 4;
 
     if (only == "" || only == "repeats")   test_repeats();
+    if (only == "" || only == "preroll_forwarding") test_preroll_forwarding();
     if (only == "" || only == "bank_swap") test_bank_swap();
     if (only == "" || only == "read_ports") test_read_ports();
     if (only == "" || only == "clear")     test_clear();
