@@ -460,12 +460,16 @@ the design itself. Each was fixed in the specification first.
      - high
      - The pre-roll is window bins -160 to -1, which holds every accepted
        hit before the window, and the configuration rule keeps
-       ``(SYNC_GUARD + 1) B <= 160``. Each bank has one pre-roll read port,
-       and the corrector seeds its sum from ``max(-160, 1 - D)``, so it
-       never reads the pre-roll on both ports at once.
+       ``(SYNC_GUARD + 1) B <= 160``. Each bank's pre-roll is one DP16KD,
+       addressed in stage R beside the bank and forwarded like a window
+       bin, so the fix costs 16 block RAMs and no LUT RAM. It has one read
+       port, and the corrector seeds its sum from ``max(-160, 1 - D)``, so
+       it never reads the pre-roll on both ports at once.
      - model ``test_window`` (hits where the gate opens with syncs on time,
        one and three cycles late, the earliest accepted bin of each
-       setting); hit window, histogram, corrector and control unit tests;
+       setting); pipeline model ``rmw_pipeline``; hit window, histogram
+       (``preroll_forwarding``, runs of one slot 0 to 4 cycles apart),
+       corrector and control unit tests;
        top-level ``default_table`` and ``deep_preroll`` (syncs up to three
        cycles late and ``DEAD_BINS`` above ``B``, fails on the previous RTL
        with 14 frames and every ``OUTSIDE`` and ``HITS`` counter wrong)

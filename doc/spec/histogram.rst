@@ -7,8 +7,8 @@ words of the dwell in progress, the other is idle and belongs to the
 corrector until it has been read and cleared. Every bank is eight DP16KD in
 4K x 4 mode, so the engine uses 16 block RAMs, and nibble ``k`` of a count
 (bits ``4k + 3`` to ``4k``) sits in block RAM ``k`` of its bank. The pre-roll
-bins, window bins ``-160`` to ``-1``, are kept per bank in LUT RAM with 160
-slots of 32 bits.
+bins, window bins ``-160`` to ``-1``, are kept per bank in one more DP16KD in
+512 x 36 mode, of which 160 words are used, so an engine has 18 block RAMs.
 
 The active bank is updated by read-modify-write at one event per
 ``clk_hist`` cycle. The engine never stalls the event FIFO, except in reset
@@ -19,11 +19,11 @@ Read-modify-write pipeline
 
 A word taken from the FIFO is registered and then passes four stages.
 
-* R presents the window bin to port A of the active bank. A dwell marker is
-  decoded here and swaps the active bank.
-* D receives the count from the block RAM (no output register, one cycle of
-  latency), or reads the pre-roll slot from the LUT RAM, which reads
-  asynchronously, and registers it in the fabric.
+* R presents the window bin to port A of the active bank and the pre-roll
+  slot to the read port of its pre-roll. A dwell marker is decoded here and
+  swaps the active bank.
+* D receives the count from the bank or from the pre-roll (no output
+  register, one cycle of latency) and registers it in the fabric.
 * C chooses the operand and forms count + 1.
 * W writes the new count through port B of the bank that was active in R.
   Two registers keep the values that W wrote in the two cycles before, the
@@ -35,25 +35,25 @@ A word taken in cycle ``t`` goes through the stages as below.
 Cycle                       Step
 =========================== =========================================
 ``t``                       word taken from the FIFO
-``t + 1``                   R, bin address on port A
-``t + 2``                   D, count or pre-roll slot registered
+``t + 1``                   R, bin and slot addresses presented
+``t + 2``                   D, count registered
 ``t + 3``                   C, operand selected and incremented
 ``t + 4``                   W, count written at the end of the cycle
 =========================== =========================================
 
 The count is registered in the fabric and not in the DP16KD output
-register, because port A also serves the corrector, which expects its data
-one cycle after the address.
+register, because the same read ports also serve the corrector, which
+expects its data one cycle after the address.
 
-A read on port A of the word that port B writes at the same edge returns an
-undefined value. The block RAM word that reaches C was read at the edge at
-which the prior write was made, and the LUT RAM word one cycle later, so C
-takes its operand by the first match in this list:
+A read of the word that the write port writes at the same edge returns an
+undefined value. The word that reaches C was read at the edge at which the
+prior write was made, so C takes its operand by the first match in this
+list, for window bins and pre-roll slots alike:
 
 #. W holds the same bank, kind and bin: W's value.
 #. the last write has the same bank, kind and bin: its value.
-#. the prior write has the same bank and window bin: its value.
-#. otherwise the registered word of the block RAM or the LUT RAM.
+#. the prior write has the same bank, kind and bin: its value.
+#. otherwise the registered block RAM word.
 
 Two events in one bin meet as below, and every case counts both. The
 cycles between them may be idle or carry other words.
@@ -63,8 +63,8 @@ Cycles between them    Operand of the second event
 ====================== ================================================
 0                      W
 1                      last write
-2                      prior write (window bin), LUT RAM (pre-roll)
-3 or more              block RAM or LUT RAM
+2                      prior write
+3 or more              block RAM
 ====================== ================================================
 
 The match flags are computed a stage early, from the keys in D, C, W and
@@ -121,16 +121,16 @@ Corrector read ports
 
 Both read ports address the idle bank with a signed window bin. An address
 presented in cycle ``t`` returns its count in cycle ``t + 1``. A window
-bin's value comes from the block RAM output latch through two levels of
-muxing and is not registered again, so the corrector should register it
-before any arithmetic. A pre-roll count comes from a register.
+bin's value and a pre-roll count both come from a block RAM output latch
+through two levels of muxing and are not registered again, so the corrector
+should register them before any arithmetic.
 
 A read address ``w`` from ``-160`` to ``-1`` reads pre-roll slot ``w + 160``,
 the slot that the events of that bin carry, whatever the setting. Slots that
 no event of the dwell wrote return zero. Addresses below ``-160`` are outside
 the contract and alias onto the slots.
 
-Each bank has a single pre-roll read port, which serves stage D while the
+Each bank's pre-roll has a single read port, which serves stage R while the
 bank is active and the corrector while it is idle. The corrector therefore
 addresses the pre-roll on one port at a time (port A before window bin 0,
 port B after it). If both ports address the pre-roll in the same cycle,
@@ -227,13 +227,13 @@ Implementation
   ``read_addr_b`` or writes zeros.
 * W keeps a copy of its value per bank that is reset to zero unless that
   bank is written, so the clear needs no data mux on port B.
-* ``hist_preroll`` is one LUT RAM of 160 x 32 per bank with one asynchronous
-  read port, so the engine holds two copies (160 ``TRELLIS_DPR16X4``). The
-  corrector's slot is chosen from its two addresses, port A first, the LUT
-  RAM is read in the address cycle, and its word is registered, in step
-  with the block RAM. The register also keeps synthesis from building the
-  160-word read multiplexer again inside each port's select, which had
-  taken 920 more LUT4 per engine.
+* ``hist_preroll`` instantiates one DP16KD per bank in its 512 x 36
+  pseudo dual-port mode, without the output register. Port A writes, with
+  ``WEA`` tied high and the write enable on the four lane enables
+  ``ADA[3:0]``, and port B reads, with the slot on ``AD[12:5]``. The
+  corrector's slot is chosen from its two addresses in the address cycle,
+  port A first, and the block RAM's read latch takes the place of a
+  register. The engine has no LUT RAM.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -245,10 +245,11 @@ follows the engine side of the bank-ownership model.
 
 With stage C added and only the forwarding of the three-stage pipeline (W,
 and the last write for window bins), the pipeline model stopped twice. A
-pre-roll slot hit again one cycle later took its LUT RAM word from before
-the first write, and a window bin hit again two cycles later took the
-undefined word of a colliding read. Forwarding pre-roll slots from the last
-write and window bins from the prior write fixed both. The traces are
+pre-roll slot hit again one cycle later took its word, then in LUT RAM,
+from before the first write, and a window bin hit again two cycles later
+took the undefined word of a colliding read. Forwarding pre-roll slots from
+the last write and window bins from the prior write fixed both. Since the
+pre-roll moved to block RAM, its slots also forward from the prior write. The traces are
 replayed by the ``murphi`` test below, with the three traces of the faults
 planted in the model (Protocol models, Planted faults).
 
@@ -271,6 +272,11 @@ Its tests are:
   kind of bin has been hit again at every spacing at least ten times with
   idle cycles between and, from spacing 1, ten times with a word in every
   cycle between.
+* ``preroll_forwarding``: runs of six hits in pre-roll slots 0, 1, 159 and
+  one at random, 0 to 4 cycles apart, with idle cycles, other slots or the
+  window bin of the same number in between, then the slot and that window
+  bin alternating. Every spacing must occur at least 20 times with idle
+  cycles between and, from spacing 1, with a word in every cycle between.
 * ``bank_swap``: two hits in one bin before a marker and two after it, for
   every pair of gaps from 0 to 4 cycles on either side of the marker, in
   window and pre-roll bins. The hits of each pair are 0 to 4 cycles apart.

@@ -110,22 +110,22 @@ Read-modify-write pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The second model runs the pipeline one ``clk_hist`` cycle at a time, with
-every table in it: both banks of two window bins in block RAM, one pre-roll
-bin per bank in LUT RAM, the four stage registers with the operand selects,
+every table in it: both banks of two window bins and one pre-roll bin, all
+in block RAM, the four stage registers with the operand selects,
 and the last and prior write registers. In every cycle the input is an idle
 cycle, a hit in any of the three bins or, once, a marker. The model follows
 the histogram engine's description register for register.
 
-* R presents the bin to port A of the active bank. A marker takes R for one
-  cycle and swaps the active bank.
-* D takes the block RAM word read at the end of R, or reads the LUT RAM for
-  the pre-roll bin, and registers it. It also registers the operand selects
+* R presents the bin to the read port of the active bank. A marker takes R
+  for one cycle and swaps the active bank.
+* D takes the block RAM word read at the end of R, of a window bin or of the
+  pre-roll bin alike, and registers it. It also registers the operand selects
   from the keys in D, C, W and the last write.
 * C takes its operand as the selects say and forms count + 1.
 * W writes through port B at the end of its cycle. In every cycle the last
   write register takes W and the prior write register takes the last write,
   valid or not.
-* A read of port A at the word that port B writes on the same edge is left
+* A read of the word that the write port writes on the same edge is left
   undefined. Rumur stops on any read of an undefined value, so that word
   must never reach an operand.
 
@@ -135,7 +135,7 @@ banks must equal its ghost counter. A second invariant compares the selects
 registered in D with the keys then in C, W and the two write registers, so
 the early decision of the selects is checked as well. The covers show a
 read colliding with a write, four hits of one bin in R, D, C and W at once,
-a window bin taking the prior write, a pre-roll bin taking the last write,
+a window bin taking the prior write, a pre-roll bin taking the prior write,
 and a prior write to the same bin of the other bank.
 
 A bin takes at most four hits in bank 0 and three in bank 1, which bounds
@@ -148,7 +148,8 @@ free choice of any count from 0 to 4, which is stricter, since a chosen
 count could equal the right one. C also drops its registered word whenever
 a select is set, because the operand then comes from a write register.
 
-The model as it stands found no error. It leaves out the clear pass and
+The model as it stands found no error in 6,996,175 states (71 s on two
+threads). It leaves out the clear pass and
 the corrector's reads, which belong to the bank-ownership model, the nibble
 split over eight block RAMs and the 32-bit width.
 
@@ -219,6 +220,12 @@ slots as well. The directed test is ``preroll_repeat_after_one_cycle.txt``.
 the edge at which port B wrote the first, and the undefined word reached
 the operand. The fix is the prior write register and its forward for
 window bins. The directed test is ``window_repeat_after_two_cycles.txt``.
+
+When the pre-roll moved from LUT RAM to block RAM, its slot came to be read
+in R like a window bin, and the model's pre-roll bin now follows the same
+rules. With the prior write not forwarded to it, rumur stops on an undefined
+read in ``d.ram`` after 6,163 states (one thread), on the inputs of
+``preroll_repeat_after_two_cycles.txt``.
 
 Planted faults
 ~~~~~~~~~~~~~~

@@ -1,5 +1,5 @@
 const
-  PREROLL: 2;                -- window bin -1, in LUT RAM
+  PREROLL: 2;                -- window bin -1, in the pre-roll block RAM
   LIMIT: 4;                  -- hits per bin in bank 0
   SWAPPED_LIMIT: 3;          -- hits per bin in bank 1, after the marker
 
@@ -23,8 +23,7 @@ type
     bank: Bank;
     bin: Bin;
     expect: Count;
-    ram: Count;              -- port A output, undefined for the pre-roll bin
-                             -- and after a collision
+    ram: Count;              -- read port output, undefined after a collision
   end;
 
   CountStage: record
@@ -67,10 +66,10 @@ begin
   return valid & bank = c.bank & bin = c.bin;
 end;
 
--- Port A reads the address that port B writes on the same edge.
+-- A read port reads the address that the write port writes on the same edge.
 function collides(): boolean;
 begin
-  return r.valid & w.valid & r.bin != PREROLL & r.bank = w.bank & r.bin = w.bin;
+  return r.valid & w.valid & r.bank = w.bank & r.bin = w.bin;
 end;
 
 startstate "reset"
@@ -150,14 +149,12 @@ ruleset kind: InputKind; bin: Bin do
       next_c.expect := d.expect;
       next_c.from_write := matches_d(c.valid, c.bank, c.bin);
       next_c.from_last := matches_d(w.valid, w.bank, w.bin);
-      next_c.from_prior := d.bin != PREROLL & matches_d(last.valid, last.bank, last.bin);
+      next_c.from_prior := matches_d(last.valid, last.bank, last.bin);
 
       -- A forwarded operand drops the stored word, so that a collided read
       -- in it adds no states.
       if next_c.from_write | next_c.from_last | next_c.from_prior then
         undefine next_c.stored;
-      elsif d.bin = PREROLL then
-        next_c.stored := ram[d.bank][PREROLL];
       else
         next_c.stored := d.ram;
       endif;
@@ -171,7 +168,7 @@ ruleset kind: InputKind; bin: Bin do
       next_d.bank := r.bank;
       next_d.bin := r.bin;
       next_d.expect := r.expect;
-      if r.bin = PREROLL | collides() then
+      if collides() then
         undefine next_d.ram;
       else
         next_d.ram := ram[r.bank][r.bin];
@@ -216,7 +213,7 @@ invariant "registered operand select differs from the keys"
   !c.valid
   | (c.from_write = matches_c(w.valid, w.bank, w.bin)
      & c.from_last = matches_c(last.valid, last.bank, last.bin)
-     & c.from_prior = (c.bin != PREROLL & matches_c(prior.valid, prior.bank, prior.bin)));
+     & c.from_prior = matches_c(prior.valid, prior.bank, prior.bin));
 
 cover "hit reads the bin that port B writes" collides();
 
@@ -227,8 +224,8 @@ cover "four hits in one bin in flight"
 
 cover "window bin takes the prior write" c.valid & c.from_prior;
 
-cover "pre-roll bin takes the last write"
-  c.valid & c.bin = PREROLL & c.from_last;
+cover "pre-roll bin takes the prior write"
+  c.valid & c.bin = PREROLL & c.from_prior;
 
 cover "prior write in the same bin of the other bank"
   c.valid & prior.valid & c.bin = prior.bin & c.bank != prior.bank;
