@@ -119,7 +119,7 @@ place-and-route attempt.
 | Item | Result | Where, commit |
 |---|---|---|
 | Pin and bank plan | every port placed, checked against the Trellis database, 74 checker tests; unchanged in release 1.0 | `doc/pinout.rst`, 2a8cfa6, checked by every `make test` |
-| Protocol models | bank ownership 1,307,734 states and read-modify-write pipeline 2,183,319 states, no error, four counterexamples found and fixed | `doc/spec/models.rst`, `make model` at 4399ad1 |
+| Protocol models | bank ownership 1,307,734 states and read-modify-write pipeline 2,183,319 states, no error, four counterexamples found and fixed; the pipeline with the pre-roll in block RAM 6,996,175 states, no error | `doc/spec/models.rst`, `make model` at 4399ad1; rumur as `make model` runs it at 40b3db8 |
 | Linearity, Trellis delays | met on all nine chains at both corners: worst corrected DNL 0.0515 LSB and INL 0.0484 LSB peak to peak (targets 0.1 and 0.2) | `runs/linearity-trellis.md`, 4399ad1 |
 | Linearity, routed delays | met on all nine chains at both corners from the SDF of field seed 3 and golden seed 4: worst corrected DNL 0.0523 LSB and INL 0.0491 LSB peak to peak | `runs/release-1.0.md`, 506d208 |
 | Corrector accuracy | worst error 2.01e-5 against double precision of the same dead-time sum in searches over 13,000,000 bins (target 0.5 %); the sum itself leaves out hits before the pre-roll, up to 1.3 % in the first bins of `default_table` (DR-39) | specification, Corrector, Error budget; `make pytest` at 9b6d541; DR-39 |
@@ -241,18 +241,26 @@ Every miss, failing test and part not yet built, with its reason.
   output stages and I/O registers, which is bounded at 100 ns, but the
   checker was not changed after the release, and no seed was judged again
   (DR-41).
-* **The pre-roll bounds `SYNC_GUARD` and costs LUT RAM.** The gate opens
-  before bin `-B` of most shots (up to `B - 1` bins for an on-time sync,
-  `d B` more for a sync `d` cycles late), so the pre-roll now holds window
-  bins -160 to -1 and every accepted hit before the window enters the
+* **The pre-roll bounds `SYNC_GUARD` and takes 16 block RAMs.** The gate
+  opens before bin `-B` of most shots (up to `B - 1` bins for an on-time
+  sync, `d B` more for a sync `d` cycles late), so the pre-roll now holds
+  window bins -160 to -1 and every accepted hit before the window enters the
   dead-time sum (DR-39). A commit with `(SYNC_GUARD + 1) B` above 160, that
   is `SYNC_GUARD` above 4, 9 or 19 at `B` = 32, 16 or 8, is refused with
-  `BAD_CONFIG`. Each bank's 160 slots are LUT RAM behind a 160-word read
-  multiplexer. Synthesis of the whole design at f58a17b gives 40,033 LUT4
-  and 2,031 LUT RAM cells against 36,357 and 1,263 with the 32-slot
-  pre-roll (8d62d53), and nextpnr packs 70,140 logic cells (83 %) against
-  61,624 (73 %). The design has not been placed and routed at that fill
-  yet.
+  `BAD_CONFIG`. Since a69e348 each bank's 160 slots are one DP16KD of their
+  own instead of LUT RAM, so a histogram engine has 18 block RAMs against
+  the budget's 16. Synthesis of the field image:
+
+  | Pre-roll | LUT4 | LUT RAM | DP16KD | Logic cells (nextpnr pack) |
+  |---|---|---|---|---|
+  | 32 slots, LUT RAM (8d62d53) | 36,357 | 1,263 | 154 | 61,624 (73 %) |
+  | 160 slots, LUT RAM (5698f32) | 40,490 | 2,031 | 154 | 70,917 (84 %) |
+  | 160 slots, block RAM (a69e348) | 36,191 | 751 | 170 | 58,938 (70 %) |
+
+  Out of context the histogram engine closes at 132.7 to 135.5 MHz on
+  three seeds (84 MHz target). The design has not been placed and routed
+  with the block RAM pre-roll, so the floorplan's placement of the
+  calibration block RAMs among the 38 sites left free is not yet tried.
 * **Top-level gaps:** forwarding between in-flight updates of one bin is never
   exercised at the top level (the histogram unit test covers it), and the
   DR-04 case passes with little margin (chi-square 1.44 per degree of

@@ -167,3 +167,42 @@ muxes (PFUMX and L6MUX21) by 94. We did not look into why.
   design.
 * Out of context the clock is not routed, and we did not look at hold.
 * TRELLIS_COMB is 1,179 against the estimate of 900, still 31 % over.
+
+## Pre-roll in block RAM, commit a69e348
+
+The pre-roll of window bins -160 to -1 (DR-39) first came in as LUT RAM,
+160 x 32 per bank with an asynchronous read. It took the engine to 160 LUT
+RAM cells and 1,543 LUT4. Each bank's pre-roll is now one DP16KD in 512 x 36
+mode without the output register, addressed in stage R beside the bank, so
+its word reaches D in step with the bank's and forwards like a window bin.
+
+    flow/ooc/hist_engine.sh 1 2 3
+
+Both columns are from this command on one thread per seed, the Before
+column on the sources of 5698f32.
+
+| Figure | Before (5698f32) | After (a69e348) |
+|---|---|---|
+| LUT4 (Yosys) | 1,543 | 579 |
+| PFUMX, L6MUX21 (Yosys) | 486, 183 | 148, 15 |
+| CCU2C (Yosys) | 41 | 41 |
+| TRELLIS_DPR16X4 (Yosys) | 160 | 0 |
+| TRELLIS_FF | 413 | 381 |
+| TRELLIS_COMB (nextpnr) | 2,603 | 679 |
+| DP16KD | 16 | 18 |
+| Fmax, seed 1 | 130.72 MHz | 135.54 MHz |
+| Fmax, seed 2 | 128.22 MHz | 132.68 MHz |
+| Fmax, seed 3 | 129.52 MHz | 135.03 MHz |
+
+The worst path of every seed still leaves a bank's block RAM and ends at
+the register of D.
+
+    Info:   clk-to-q  4.10  4.10 Source g_bank[0].counts.g_slice[7].ram.DOA2
+    Info:    routing  2.49  6.59 Net bank_out_a[62] (69,22) -> (39,4)
+    Info:      setup  0.00  7.54 Source c_stored_TRELLIS_FF_Q_30.M
+    Info: Max frequency for clock 'clk': 132.68 MHz (PASS at 84.00 MHz)
+
+The 32 flip-flops fewer are the corrector's pre-roll register, which the
+block RAM's read latch replaces. TRELLIS_COMB is now under the estimate of
+900. The two extra block RAMs per engine are placed by nextpnr with the
+others, and the full design has not been placed with them.
