@@ -249,9 +249,9 @@ pre-roll slot hit again one cycle later took its word, then in LUT RAM,
 from before the first write, and a window bin hit again two cycles later
 took the undefined word of a colliding read. Forwarding pre-roll slots from
 the last write and window bins from the prior write fixed both. Since the
-pre-roll moved to block RAM, its slots also forward from the prior write. The traces are
-replayed by the ``murphi`` test below, with the three traces of the faults
-planted in the model (Protocol models, Planted faults).
+pre-roll moved to block RAM, its slots also forward from the prior write.
+The traces are replayed by the ``murphi`` test below, with the three traces
+of the faults planted in the model (Protocol models, Planted faults).
 
 The four counterexamples of the bank-ownership model are directed tests of
 the whole design. The engine's part of the stale freed count after a reset
