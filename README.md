@@ -123,8 +123,8 @@ place-and-route attempt.
 | Linearity, Trellis delays | met on all nine chains at both corners: worst corrected DNL 0.0515 LSB and INL 0.0484 LSB peak to peak (targets 0.1 and 0.2) | `runs/linearity-trellis.md`, 4399ad1 |
 | Linearity, routed delays | met on all nine chains at both corners from the SDF of field seed 3 and golden seed 4: worst corrected DNL 0.0523 LSB and INL 0.0491 LSB peak to peak | `runs/release-1.0.md`, 506d208 |
 | Corrector accuracy | worst error 2.01e-5 against double precision of the same dead-time sum in searches over 13,000,000 bins (target 0.5 %); the sum itself leaves out hits before the pre-roll, up to 1.3 % in the first bins of `default_table` (DR-39) | specification, Corrector, Error budget; `make pytest` at 9b6d541; DR-39 |
-| Unit testbenches | clock crossings 14, scheduler 14, control 107, TDC 115,257 checks, histogram 12, corrector 414,738 checks, Ethernet 38; all passed; model and checker tests 414 passed, 2 expected failures | `make unit` and `make pytest` in `.ci/run` at 9a15142 (no source or test change since 506d208) |
-| Top-level testbench, ci set | 29 passed, 0 failed: 27 cases, four of them on the golden image's build, with the support self-test (20) and the four-state run under Icarus (9) | `make tb` in `.ci/run` at 9a15142 |
+| Unit testbenches | clock crossings 14, scheduler 14, control 107, TDC 115,257 checks, histogram 12, corrector 414,738 checks, Ethernet 38; all passed; model and checker tests 414 passed, 2 expected failures | `make unit` and `make pytest` in `.ci/run` at 9a15142 (no source or test change since 506d208); with the block RAM pre-roll at 40b3db8: control 108, TDC 115,259, histogram 13, corrector 434,972 checks, the others unchanged, model and checker tests 426 passed, 2 expected failures |
+| Top-level testbench, ci set | 29 passed, 0 failed: 27 cases, four of them on the golden image's build, with the support self-test (20) and the four-state run under Icarus (9) | `make tb` in `.ci/run` at 9a15142; 30 passed, 0 failed with `deep_preroll` and the block RAM pre-roll at 40b3db8 |
 | Top-level testbench, full set | 33 passed, 0 failed: all 31 cases, `dac_writes_falling` and the four golden cases among them, with the support self-test (20) and the four-state run (9) | `make tb TB_SET=full TB_COVERAGE=1` in `make release`, 506d208 |
 | Line coverage, full set | 95.8 % of RTL lines, 2,731 of 2,851 (target 90 %) | `make release`, 506d208 |
 | Netlist smoke test | `default_table` on Yosys's `synth_ecp5` netlist of the field image: 512 frames bit for bit with the model, 18 ms simulated in 4,058 s; the planted header fault, run end to end on the golden image's netlist of f03b80f, fails on eight bad IPv4 checksums as it must | `runs/release-1.0.md`, 506d208; `runs/smoke-netlist.md`, e80e105 |
