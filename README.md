@@ -119,12 +119,12 @@ place-and-route attempt.
 | Item | Result | Where, commit |
 |---|---|---|
 | Pin and bank plan | every port placed, checked against the Trellis database, 74 checker tests; unchanged in release 1.0 | `doc/pinout.rst`, 2a8cfa6, checked by every `make test` |
-| Protocol models | bank ownership 1,307,734 states and read-modify-write pipeline 2,183,319 states, no error, four counterexamples found and fixed | `doc/spec/models.rst`, `make model` at 4399ad1 |
+| Protocol models | bank ownership 1,307,734 states and read-modify-write pipeline 2,183,319 states, no error, four counterexamples found and fixed; the pipeline with the pre-roll in block RAM 6,996,175 states, no error | `doc/spec/models.rst`, `make model` at 4399ad1; rumur as `make model` runs it at 40b3db8 |
 | Linearity, Trellis delays | met on all nine chains at both corners: worst corrected DNL 0.0515 LSB and INL 0.0484 LSB peak to peak (targets 0.1 and 0.2) | `runs/linearity-trellis.md`, 4399ad1 |
 | Linearity, routed delays | met on all nine chains at both corners from the SDF of field seed 3 and golden seed 4: worst corrected DNL 0.0523 LSB and INL 0.0491 LSB peak to peak | `runs/release-1.0.md`, 506d208 |
 | Corrector accuracy | worst error 2.01e-5 against double precision of the same dead-time sum in searches over 13,000,000 bins (target 0.5 %); the sum itself leaves out hits before the pre-roll, up to 1.3 % in the first bins of `default_table` (DR-39) | specification, Corrector, Error budget; `make pytest` at 9b6d541; DR-39 |
-| Unit testbenches | clock crossings 14, scheduler 14, control 107, TDC 115,257 checks, histogram 12, corrector 414,738 checks, Ethernet 38; all passed; model and checker tests 414 passed, 2 expected failures | `make unit` and `make pytest` in `.ci/run` at 9a15142 (no source or test change since 506d208) |
-| Top-level testbench, ci set | 29 passed, 0 failed: 27 cases, four of them on the golden image's build, with the support self-test (20) and the four-state run under Icarus (9) | `make tb` in `.ci/run` at 9a15142 |
+| Unit testbenches | clock crossings 14, scheduler 14, control 107, TDC 115,257 checks, histogram 12, corrector 414,738 checks, Ethernet 38; all passed; model and checker tests 414 passed, 2 expected failures | `make unit` and `make pytest` in `.ci/run` at 9a15142 (no source or test change since 506d208); with the block RAM pre-roll at 40b3db8: control 108, TDC 115,259, histogram 13, corrector 434,972 checks, the others unchanged, model and checker tests 426 passed, 2 expected failures |
+| Top-level testbench, ci set | 29 passed, 0 failed: 27 cases, four of them on the golden image's build, with the support self-test (20) and the four-state run under Icarus (9) | `make tb` in `.ci/run` at 9a15142; 30 passed, 0 failed with `deep_preroll` and the block RAM pre-roll at 40b3db8 |
 | Top-level testbench, full set | 33 passed, 0 failed: all 31 cases, `dac_writes_falling` and the four golden cases among them, with the support self-test (20) and the four-state run (9) | `make tb TB_SET=full TB_COVERAGE=1` in `make release`, 506d208 |
 | Line coverage, full set | 95.8 % of RTL lines, 2,731 of 2,851 (target 90 %) | `make release`, 506d208 |
 | Netlist smoke test | `default_table` on Yosys's `synth_ecp5` netlist of the field image: 512 frames bit for bit with the model, 18 ms simulated in 4,058 s; the planted header fault, run end to end on the golden image's netlist of f03b80f, fails on eight bad IPv4 checksums as it must | `runs/release-1.0.md`, 506d208; `runs/smoke-netlist.md`, e80e105 |
@@ -241,22 +241,26 @@ Every miss, failing test and part not yet built, with its reason.
   output stages and I/O registers, which is bounded at 100 ns, but the
   checker was not changed after the release, and no seed was judged again
   (DR-41).
-* **Hits before the pre-roll are left out of the dead-time sum, so the
-  corrector misses its 0.5 % bound in the first window bins when
-  `DEAD_BINS` exceeds `B`.** The gate opens at a fixed cycle, before window
-  bin `-B` of most shots: by up to `B - 1` fine bins for an on-time sync and
-  by `d B` more for a sync sighted `d` cycles late. Hits there count in
-  `OUTSIDE`, and the detector's dead time after them is not in the sum. In
-  the `default_table` scenario 38 such hits, all of on-time syncs, leave 559
-  bins of its frames up to 1.3 % low against the same model with the hits
-  counted (DR-39). The top-level cases pass, because the model makes the
-  same omission. A fix that holds window bins -160 to -1 in the pre-roll,
-  with a configuration rule `(SYNC_GUARD + 1) B <= 160`, passes the model
-  tests, every unit bench and the top-level ci set on its branch, but its
-  LUT RAM fills the device to 84 % of its logic cells and `clk_sample` fell
-  to 112 to 115 MHz (twenty-sixth run), so it is not in release 1.0. A
-  cheaper form (the pre-roll in block RAM, or a gate opened a cycle later
-  with 128 bins) was not tried.
+* **The pre-roll bounds `SYNC_GUARD` and takes 16 block RAMs.** The gate
+  opens before bin `-B` of most shots (up to `B - 1` bins for an on-time
+  sync, `d B` more for a sync `d` cycles late), so the pre-roll now holds
+  window bins -160 to -1 and every accepted hit before the window enters the
+  dead-time sum (DR-39). A commit with `(SYNC_GUARD + 1) B` above 160, that
+  is `SYNC_GUARD` above 4, 9 or 19 at `B` = 32, 16 or 8, is refused with
+  `BAD_CONFIG`. Since a69e348 each bank's 160 slots are one DP16KD of their
+  own instead of LUT RAM, so a histogram engine has 18 block RAMs against
+  the budget's 16. Synthesis of the field image:
+
+  | Pre-roll | LUT4 | LUT RAM | DP16KD | Logic cells (nextpnr pack) |
+  |---|---|---|---|---|
+  | 32 slots, LUT RAM (8d62d53) | 36,357 | 1,263 | 154 | 61,624 (73 %) |
+  | 160 slots, LUT RAM (5698f32) | 40,490 | 2,031 | 154 | 70,917 (84 %) |
+  | 160 slots, block RAM (a69e348) | 36,191 | 751 | 170 | 58,938 (70 %) |
+
+  Out of context the histogram engine closes at 132.7 to 135.5 MHz on
+  three seeds (84 MHz target). The design has not been placed and routed
+  with the block RAM pre-roll, so the floorplan's placement of the
+  calibration block RAMs among the 38 sites left free is not yet tried.
 * **Top-level gaps:** forwarding between in-flight updates of one bin is never
   exercised at the top level (the histogram unit test covers it), and the
   DR-04 case passes with little margin (chi-square 1.44 per degree of
