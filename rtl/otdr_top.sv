@@ -112,7 +112,8 @@ module otdr_top
   localparam int RESET_STATUS     = RESET_SYNC + 3;
   localparam int RESET_ETHERNET   = RESET_SYNC + 4;
   localparam int RESET_CORRECTORS = RESET_SYNC + 5;
-  localparam int SAMPLE_RESETS    = RESET_SYNC + 6;
+  localparam int RESET_CROSSINGS  = RESET_SYNC + 6;   // the scheduler's two synchronizers
+  localparam int SAMPLE_RESETS    = RESET_SYNC + 7;
 
   logic [SAMPLE_RESETS-1:0] rst_sample;
 
@@ -168,7 +169,7 @@ module otdr_top
   logic [3:0] faults_reg;
 
   cdc_sync #(.WIDTH(1)) u_sample_levels (
-    .clk(clk_sample), .rst(rst_sample[RESET_SCHEDULER]), .d(run), .q(run_sample)
+    .clk(clk_sample), .rst(rst_sample[RESET_CROSSINGS]), .d(run), .q(run_sample)
   );
 
   // The outputs are disabled as soon as safe_off rises and until four clk_sample edges after it
@@ -273,7 +274,7 @@ module otdr_top
   logic                                 sync_done, sync_found;
 
   cdc_sync #(.WIDTH(2 * CHANNELS)) u_freed_crossing (
-    .clk(clk_sample), .rst(rst_sample[RESET_SCHEDULER]), .d(freed_gray), .q(freed_gray_sample)
+    .clk(clk_sample), .rst(rst_sample[RESET_CROSSINGS]), .d(freed_gray), .q(freed_gray_sample)
   );
 
   cdc_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_hist_reset_crossing (

@@ -222,14 +222,21 @@ module eth_top #(
   );
 
   // TRANSMIT COUNTER
+  // The count takes sent a cycle late, from a flop of its own, because sent is decoded from the
+  // builder's state and the MAC's frame_done at the far side of the unit.
   logic [15:0] frames_count;
+  logic        frame_sent;
   logic        tx_snapshot_ready;
   wire         tx_snapshot = tx_snapshot_ready && frames_count != 0;
 
   always_ff @(posedge clk_sample)
-    if (rst_sample)                       frames_count <= '0;
-    else if (tx_snapshot)                 frames_count <= 16'(sent);
-    else if (sent && frames_count != '1)  frames_count <= frames_count + 1'b1;
+    if (rst_sample) frame_sent <= 1'b0;
+    else            frame_sent <= sent;
+
+  always_ff @(posedge clk_sample)
+    if (rst_sample)                             frames_count <= '0;
+    else if (tx_snapshot)                       frames_count <= 16'(frame_sent);
+    else if (frame_sent && frames_count != '1)  frames_count <= frames_count + 1'b1;
 
   cdc_handshake #(.WIDTH(16)) tx_counts (
     .src_clk(clk_sample), .src_rst(rst_sample), .src_valid(tx_snapshot), .src_data(frames_count),
