@@ -480,10 +480,14 @@ the design itself. Each was fixed in the specification first.
        route to the snapshot registers, and four of the six seeds of release
        1.0 that missed ``clk_sample`` missed it there (115.7 to 124.35 MHz).
      - medium
-     - None in release 1.0. A one-hot choice registered in the arbiter, or
-       a copy of the snapshot inside the Ethernet unit, would leave a flop
-       and a route ahead of the select.
-     - release 1.0 place and route; *open*
+     - The arbiter registers the choice a second time as a one-hot
+       ``choice_select`` beside ``choice_channel``, and the builder's
+       snapshot select is an AND-OR of it, so the select leaves a flop
+       straight into the multiplexer. A simulation assertion holds the two
+       registers equal.
+     - Ethernet unit tests (38, with the assertion); out of context
+       ``clk_sample`` 204.3 and 203.0 MHz against 180.9; twenty-seventh
+       place and route, where no seed's worst path is in the arbiter
    * - DR-41
      - The crossing check bounds a ``reset_fanout`` clear by one period of
        the faster clock. The safe-hold copies beside the far pads are
@@ -491,7 +495,37 @@ the design itself. Each was fixed in the specification first.
        copies fail on field seed 3 and one on golden seed 4, the only seeds
        of release 1.0 that meet every clock.
      - low
-     - None in release 1.0. Their clear belongs to the safety fault, like
-       that of the output stages and I/O registers, and should take the
-       100 ns bound of the safety clear.
-     - release 1.0 place and route; *open*
+     - A copy's data input is the output of its ``reset_sync``, which stays
+       high for two edges after the request ends, so its clear may be
+       released up to two periods late. The checker bounds a
+       ``reset_fanout`` clear by two capture periods (Timing closure,
+       Clock crossings).
+     - checker tests ``test_reset_copy_cleared_within_two_periods`` (fails
+       under the old bound) and ``test_reset_copy_cleared_over_two_periods_fails``
+   * - DR-42
+     - The receive parser decodes its 464 capture enables and the header
+       sums' word strobes from the MAC's ``byte_valid`` through the byte
+       index. The strobe reached capture registers spread across the die
+       through a LUT, 8.05 ns of data with the clock-tree estimate on field
+       seed 4 of release 1.0, and ``eth_rxc`` failed the check on three
+       seeds.
+     - medium
+     - The parser registers every input once together with its range tests,
+       so each enable and word strobe leaves a flop of its own. Frames are
+       judged a cycle later, which nothing outside the unit sees.
+     - Ethernet unit tests (21 receive cases); twenty-seventh place and
+       route, ``eth_rxc`` 147.2 to 167.7 MHz on the seven seeds that
+       finished routing and no ``eth_rxc`` setup failure with the estimate
+   * - DR-43
+     - The scheduler's per-channel copies of the shot flag (``fire_replica``)
+       were identical flops, and Yosys merged all eight into ``fire_now``,
+       so one flop still drove every gate's set term across the die (field
+       seed 4 of the twenty-eighth run, 124.81 MHz). The simulation
+       assertion on the copies could not see it, because it runs on the RTL.
+     - medium
+     - The flag copies are ``TRELLIS_FF`` instances under synthesis, as the
+       discard broadcast already was. The transmit count and the
+       scheduler's two synchronizers lost their shared paths in the same
+       run (a flop ahead of the count, a reset copy of their own).
+     - scheduler unit tests (14) with the copy assertion; release place and
+       route

@@ -141,24 +141,17 @@ place-and-route attempt.
 
 Every miss, failing test and part not yet built, with its reason.
 
-* **`clk_sample` is missed on six of the eight seeds of release 1.0, so the
-  field image misses the release rule.** In `make release` at 506d208 only
-  field seed 3 (132.1 MHz) and golden seed 4 (127.4 MHz) meet every clock in
-  nextpnr. The committed field seed 4 misses `clk_sample` by 0.04 ns
-  (124.35 MHz) and `eth_rxc` by 0.05 ns (124.21 MHz), field seeds 1 and 2
-  reach 115.7 and 120.5 MHz, golden seeds 2 and 3 124.4 and 124.2 MHz, and
-  golden seed 1 was stopped after 63 minutes with its router no longer
-  converging. Four of the five that finished end in the frame builder's new
-  snapshot register (golden seed 2's is the scheduler's `discard` flag, 5.7
-  ns of route into a status flop's reset): Yosys decodes the arbiter's `choice_channel` through the
-  arbiter's own mask subtractor, and the select then crosses 3.5 to 4.6 ns
-  of route to the snapshot registers before the eight-way select. The fix
-  for the next run is a one-hot choice registered in the arbiter, or a copy
-  of the snapshot inside the Ethernet unit, which was not run (DR-40). The output
-  stages, the early gate compares and the fixed safe-hold branches removed
-  every gate and safe-hold path from the worst lists. The `eth_rxc` misses
-  are the parser's capture enables, spread across the die from the receive
-  byte strobe.
+* **`clk_sample` is missed by some seeds.** Release 1.0 at 506d208 missed
+  `clk_sample` on six of its eight seeds, most of them in the frame
+  builder's snapshot select (DR-40), and `eth_rxc` failed the check on
+  three in the receive parser's capture enables (DR-42). With both fixed,
+  the twenty-seventh run met every clock in nextpnr on all four field seeds
+  (126.25 to 142.98 MHz) and on golden seeds 1 and 4; golden seed 2 missed
+  at 118.86 MHz and seed 3 was stopped while its router diverged. The
+  near misses of the twenty-eighth run (123.89 to 124.81 MHz) were a
+  scheduler shot flag that Yosys had merged across the eight channels
+  (DR-43), the transmit count's enable and a reset copy shared between the
+  scheduler and its synchronizers, each fixed before the release run.
 * **Hold rests on an assumed clock-arrival estimate and on a repair after
   routing.** nextpnr-ecp5 gives the global network no delay and repairs no
   hold. `scripts/sdf_timing.py` estimates each flop's clock arrival from the
@@ -232,15 +225,6 @@ Every miss, failing test and part not yet built, with its reason.
   synchronizers by their source file at an asynchronous clear. A wrong flop
   of the handshake that is named from outside and fed from `held` would
   therefore still pass.
-* **The crossing check bounds the safe-hold copies' clear by a clock
-  period.** The floorplan puts the second level of each safe-hold copy
-  beside its pad, 8.24 ns of route from the OR that makes `safe_off` on
-  field seed 3, and the checker bounds a `reset_fanout` clear by one period
-  of the faster clock (8 ns), so two copies fail on that seed and one on
-  golden seed 4. Their clear belongs to the safety fault, like that of the
-  output stages and I/O registers, which is bounded at 100 ns, but the
-  checker was not changed after the release, and no seed was judged again
-  (DR-41).
 * **The pre-roll bounds `SYNC_GUARD` and takes 16 block RAMs.** The gate
   opens before bin `-B` of most shots (up to `B - 1` bins for an on-time
   sync, `d B` more for a sync `d` cycles late), so the pre-roll now holds
