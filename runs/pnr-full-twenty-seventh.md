@@ -53,11 +53,13 @@ scheduler.
 
 With the pre-roll in block RAM the netlist has 36,191 LUT4, 751 LUT RAM and
 170 DP16KD (synthesis at a69e348, the same RTL). Field seeds 1 and 3 met
-every clock (126.8 MHz on seed 3) and golden seed 4 did too. Four seeds
-missed `clk_sample` by less than 1.2 ns in total:
+every clock in nextpnr (`clk_sample` 135.92 and 126.82 MHz) and golden
+seed 4 did too (132.96 MHz). Five seeds missed `clk_sample`, each by less
+than 0.1 ns:
 
 | Image, seed | `clk_sample` | Worst path |
 |---|---:|---|
+| field 2 | 124.92 MHz | reset copy 18 at X92/Y29, 4.20 ns into a configuration load enable |
 | field 4 | 124.81 MHz | `fire_now` at X28/Y31, 4.12 ns to the set term of gate 7, 3.01 ns on to its stage |
 | golden 1 | 123.89 MHz | builder `kind` through `frame_done` into the transmit count's enable, 6.94 ns of route |
 | golden 2 | 124.60 MHz | reset copy 18 at X91/Y35, 4.43 ns into a configuration load enable |
@@ -80,6 +82,6 @@ per-channel copies existed only in simulation (DR-43).
   was dropped.
 
 Out of context the scheduler reached 223.9 MHz at 3e7f0de (167 MHz target).
-The placement picture is field seed 4 of the twenty-seventh run. The
-SDF checks of the twenty-eighth run were not read before the release run
-started.
+The placement picture is field seed 4 of the twenty-seventh run. The SDF
+checks of the twenty-eighth run were not read, because the release run
+started before they were written.
