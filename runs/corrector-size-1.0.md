@@ -1,0 +1,19 @@
+# Corrector size at release 1.0
+
+The later release may grow the dead-time and pile-up corrector by at most a
+tenth, measured against these figures. They count every cell of the
+synthesized netlist under `u_correctors` (the eight correctors, the shared
+width-factor engine and the sync copy) at the release 1.0 commit 180d39e,
+from `make release`'s synthesis:
+
+    scripts/unit_size.py build/synth/field/otdr_top.json u_correctors
+
+| Image | LUT4 equivalents | LUT4 | CCU2C | PFUMX | L6MUX21 | LUT RAM (DPR16X4) | FF | MULT18X18D |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|
+| field | 15,348 | 10,448 | 2,450 | 1,865 | 0 | 112 | 12,483 | 65 |
+| golden | 15,337 | 10,437 | 2,450 | 1,863 | 1 | 112 | 12,483 | 65 |
+
+A LUT4 equivalent counts each CCU2C as its two LUT4 halves. The LUT RAM
+cells and the wide-function multiplexers are listed on their own and not
+folded into that figure. A tenth of the field image's figures is therefore
+1,534 LUT4 equivalents, 1,248 flops and 6 multipliers.
