@@ -518,14 +518,15 @@ the design itself. Each was fixed in the specification first.
        finished routing and no ``eth_rxc`` setup failure with the estimate
    * - DR-43
      - The scheduler's per-channel copies of the shot flag (``fire_replica``)
-       were identical flops, and Yosys merged all eight into ``fire_now``,
-       so one flop still drove every gate's set term across the die (field
+       are identical flops, and Yosys merges all eight into ``fire_now``, so
+       one flop still drives every gate's set term across the die (field
        seed 4 of the twenty-eighth run, 124.81 MHz). The simulation
-       assertion on the copies could not see it, because it runs on the RTL.
+       assertion on the copies cannot see it, because it runs on the RTL.
      - medium
-     - The flag copies are ``TRELLIS_FF`` instances under synthesis, as the
-       discard broadcast already was. The transmit count and the
-       scheduler's two synchronizers lost their shared paths in the same
-       run (a flop ahead of the count, a reset copy of their own).
-     - scheduler unit tests (14) with the copy assertion; release place and
-       route
+     - Not fixed. Making the copies ``TRELLIS_FF`` instances kept them
+       apart, but the placer put the body copies at the far side of the die
+       from their gates, and three seeds of the first release run at
+       3e7f0de missed ``clk_sample`` at 109.5 to 118.9 MHz on that path, so
+       the change was taken back. A set term registered beside each stage
+       would end the route in a flop.
+     - release place and route; *open*

@@ -234,39 +234,18 @@ module gate_scheduler
       gate_off_early <= '0;
       start_early    <= '1;
       boundary_early <= '0;
+      fire_replica   <= '0;
+      body_replica   <= '0;
     end else
       for (int c = 0; c < CHANNELS; c++) begin
         gate_on_early[c]  <= {1'b0, gate_phase[c]} == gate_on[c];
         gate_off_early[c] <= {1'b0, gate_phase[c]} == gate_off[c];
         start_early[c]    <= gate_phase[c] == '0;
         boundary_early[c] <= gate_phase[c] == boundary_at;
+        fire_replica[c]   <= fire;
+        if (start_early[c])         body_replica[c] <= 1'b1;
+        else if (boundary_early[c]) body_replica[c] <= 1'b0;
       end
-
-  // The flag copies are instances, because Yosys merges identical flops and left one shot flag
-  // and one body flag driving all eight set terms across the die.
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_flags
-    logic body_next;
-
-    assign body_next = start_early[c] || (body_replica[c] && !boundary_early[c]);
-
-`ifdef SYNTHESIS
-    /* verilator lint_off PINMISSING */
-    TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .SRMODE("LSR_OVER_CE"), .REGSET("RESET"))
-      fire_flop (.CLK(clk), .LSR(rst), .CE(1'b1), .DI(fire), .Q(fire_replica[c]));
-    TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .SRMODE("LSR_OVER_CE"), .REGSET("RESET"))
-      body_flop (.CLK(clk), .LSR(rst), .CE(1'b1), .DI(body_next), .Q(body_replica[c]));
-    /* verilator lint_on PINMISSING */
-`else
-    always_ff @(posedge clk)
-      if (rst) begin
-        fire_replica[c] <= 1'b0;
-        body_replica[c] <= 1'b0;
-      end else begin
-        fire_replica[c] <= fire;
-        body_replica[c] <= body_next;
-      end
-`endif
-  end
 
   // PHASE COMPARES
   logic                at_start, at_trig_off, at_sync_on, at_sync_off, at_boundary, at_commit;

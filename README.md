@@ -148,10 +148,13 @@ Every miss, failing test and part not yet built, with its reason.
   the twenty-seventh run met every clock in nextpnr on all four field seeds
   (126.25 to 142.98 MHz) and on golden seeds 1 and 4; golden seed 2 missed
   at 118.86 MHz and seed 3 was stopped while its router diverged. The
-  near misses of the twenty-eighth run (123.89 to 124.81 MHz) were a
-  scheduler shot flag that Yosys had merged across the eight channels
-  (DR-43), the transmit count's enable and a reset copy shared between the
-  scheduler and its synchronizers, each fixed before the release run.
+  near misses of the twenty-eighth run (123.89 to 124.92 MHz) were a
+  scheduler shot flag that Yosys merged across the eight channels (DR-43),
+  the transmit count's enable and a reset copy shared between the
+  scheduler and its synchronizers. The last two were fixed before the
+  release run. The flag copies made into instances were placed far from
+  their gates (109.5 to 118.9 MHz on three seeds of a release run that was
+  stopped), so that change was taken back and DR-43 stays open.
 * **Hold rests on an assumed clock-arrival estimate and on a repair after
   routing.** nextpnr-ecp5 gives the global network no delay and repairs no
   hold. `scripts/sdf_timing.py` estimates each flop's clock arrival from the

@@ -71,8 +71,12 @@ per-channel copies existed only in simulation (DR-43).
 
 ## Fixes before the release run (3e7f0de)
 
-- `fire_replica` and `body_replica` are `TRELLIS_FF` instances under
-  synthesis.
+- `fire_replica` and `body_replica` became `TRELLIS_FF` instances under
+  synthesis. In the first release run at 3e7f0de the placer put the body
+  copies at the far west (X6/Y26, X15/Y15, X22/Y76) of gates on the east
+  side, and field seed 1 and golden seeds 2 and 4 missed `clk_sample` at
+  118.91, 109.46 and 111.00 MHz on `body_flop` through the set term. That
+  run was stopped, and the scheduler went back to the copies of 7d21b2c.
 - The transmit count takes `sent` a cycle late from a flop of its own.
 - The run and freed-pointer synchronizers take a reset copy of their own
   (`RESET_CROSSINGS`), so the scheduler's copy is placed among its loads.
