@@ -113,7 +113,8 @@ module otdr_top
   localparam int RESET_ETHERNET   = RESET_SYNC + 4;
   localparam int RESET_CORRECTORS = RESET_SYNC + 5;
   localparam int RESET_CROSSINGS  = RESET_SYNC + 6;   // the scheduler's two synchronizers
-  localparam int SAMPLE_RESETS    = RESET_SYNC + 7;
+  localparam int RESET_PHASE      = RESET_SYNC + 7;   // the scheduler's phase counter
+  localparam int SAMPLE_RESETS    = RESET_SYNC + 8;
 
   logic [SAMPLE_RESETS-1:0] rst_sample;
 
@@ -282,7 +283,7 @@ module otdr_top
   );
 
   gate_scheduler u_scheduler (
-    .clk(clk_sample), .rst(rst_sample[RESET_SCHEDULER]), .safe_off, .outputs_enabled, .run(run_sample),
+    .clk(clk_sample), .rst(rst_sample[RESET_SCHEDULER]), .rst_phase(rst_sample[RESET_PHASE]), .safe_off, .outputs_enabled, .run(run_sample),
     .config_valid(config_arrived), .config_data(config_committed), .config_pending,
     .freed_gray(freed_gray_sample), .hist_reset, .event_discard,
     .sync_done, .sync_found, .event_refused,

@@ -10,7 +10,7 @@ module gate_scheduler_harness (
 
   /* verilator lint_off PINCONNECTEMPTY */
   gate_scheduler scheduler (
-    .clk, .rst, .safe_off, .outputs_enabled(!safe_off), .run,
+    .clk, .rst, .rst_phase(rst), .safe_off, .outputs_enabled(!safe_off), .run,
     .config_valid(1'b0), .config_data(sched_pkg::CONFIG_RESET), .config_pending(),
     .freed_gray({8{2'b01}}), .hist_reset(1'b0), .event_discard(),
     .sync_done(1'b0), .sync_found(1'b0), .event_refused('0), .table_id('0), .table_status('0),

@@ -1,6 +1,6 @@
 // The clk_sample reset of the top level: its synchronizer and one copy per unit.
 module reset_fanout_harness #(
-  parameter int COPIES = otdr_pkg::CHAINS + otdr_pkg::CHANNELS + 7   // SAMPLE_RESETS of otdr_top
+  parameter int COPIES = otdr_pkg::CHAINS + otdr_pkg::CHANNELS + 8   // SAMPLE_RESETS of otdr_top
 ) (
   input  logic              clk,
   input  logic              rst_in,

@@ -7,6 +7,7 @@ module gate_scheduler
 (
   input  logic                                 clk,
   input  logic                                 rst,
+  input  logic                                 rst_phase,         // rst from a copy of its own, for the phase counter
   input  logic                                 safe_off,          // clears trigger and gates at once
   input  logic [CHANNELS+1:0]                  outputs_enabled,   // copies: gate c at bit c, the trigger, the shot flag;
                                                                       // low from safe_off until its release is synchronized
@@ -124,8 +125,10 @@ module gate_scheduler
 
   always_ff @(posedge clk) period_before_last <= period - PHASE_BITS'(2);
 
+  // The phase counter takes its reset from a copy placed among it, because the scheduler's own
+  // copy spans the die and was placed 5.5 ns of route from the counter's clear and enable.
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst_phase) begin
       ahead  <= '0;
       wrap   <= 1'b0;
       period <= config_data.trig_period;
@@ -148,7 +151,7 @@ module gate_scheduler
   always_ff @(posedge clk) period_minus_three <= period - PHASE_BITS'(3);
 
   always_ff @(posedge clk)
-    if (rst) wrap_early <= 1'b0;
+    if (rst_phase) wrap_early <= 1'b0;
     else     wrap_early <= !wrap_early && ahead == period_minus_three;
 
   // WINDOW OFFSETS

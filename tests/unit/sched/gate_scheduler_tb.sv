@@ -47,7 +47,7 @@ module gate_scheduler_tb;
     else          hold_chain <= {hold_chain[2:0], 1'b1};
 
   gate_scheduler dut (
-    .clk, .rst, .safe_off, .outputs_enabled(outputs_enabled_port), .run,
+    .clk, .rst, .rst_phase(rst), .safe_off, .outputs_enabled(outputs_enabled_port), .run,
     .config_valid(config_arrived), .config_data, .config_pending,
     .freed_gray, .hist_reset, .event_discard,
     .sync_done, .sync_found, .event_refused, .table_id, .table_status,
