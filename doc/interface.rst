@@ -130,6 +130,16 @@ its round-trip figure leaves out. The head's part of those delays is the
 skew of its nine outputs at the pins, which is at most 2.0 ns between any
 two of them (specification, Timing closure, Gate and trigger skew).
 
+With ``DARK_INTERVAL`` = k above zero, shot ``n`` of a dwell (counted from 0
+over lit and dark shots, and on through an extension) is a dark shot when
+``n mod 2^k = 2^k - 1``. In a dark shot ``trig_p`` stays low and no sync is
+accepted, while every gate and chain follows the table with
+``S_k = T_k + SYNC_LAG``. A detector hit first sighted in a cycle of
+``[S_k + WS_c, S_k + WS_c + LEN)`` is a dark hit of channel ``c``. It counts in
+the dwell's dark count of that channel and nowhere else. Other hits of a dark
+shot count in ``OUTSIDE``. A dark shot is counted in ``dark_shots`` only,
+not in ``shots``, ``triggers`` or ``MISSED_SYNC``.
+
 The configuration is valid only if every interval of a shot lies inside
 ``[T_k, T_k + TRIG_PERIOD - 128)``. The last 128 cycles of every period are
 kept free for the pipeline to drain and for the dwell boundary, which starts
@@ -203,20 +213,26 @@ into a snapshot that stays unchanged until the next boundary. The next
 boundary cannot be taken before every corrector has finished with it, so the
 correctors read it across the clock boundary without a handshake.
 
-=================== ======= ==================================================
-Field               Bits    Meaning
-=================== ======= ==================================================
-``sequence_number`` 32      dwell sequence number, from 0 after a reset
-``shots``           32      shots with an accepted sync
-``triggers``        32      laser triggers issued
-``window_start``    24      ``WS_c`` in cycles, per channel
-``setting``         2       0 for B = 32, 1 for 16, 2 for 8
-``dead_bins``       13      ``DEAD_BINS_c``, per channel
-``table_id``        8       identity of the channel's table, per channel
-``flags``           16      frame flags, per channel
-``width[m]``        21      ``H_B[m]`` of the channel's table, ``m < B``
-``sync_count[s]``   32      shots whose sync had fine bin ``s``, ``s < B``
-=================== ======= ==================================================
+===================== ======= ==================================================
+Field                 Bits    Meaning
+===================== ======= ==================================================
+``sequence_number``   32      dwell sequence number, from 0 after a reset
+``shots``             32      shots with an accepted sync
+``triggers``          32      laser triggers issued
+``window_start``      24      ``WS_c`` in cycles, per channel
+``setting``           2       0 for B = 32, 1 for 16, 2 for 8
+``dead_bins``         13      ``DEAD_BINS_c``, per channel
+``table_id``          8       identity of the channel's table, per channel
+``flags``             16      frame flags, per channel
+``width[m]``          21      ``H_B[m]`` of the channel's table, ``m < B``
+``sync_count[s]``     32      shots whose sync had fine bin ``s``, ``s < B``
+``dark_shots``        32      dark shots of the dwell
+``dark_count``        32      dark hits of the channel, per channel, latched at
+                              the commit
+``background``        32      ``BACKGROUND`` of the channel, per channel
+``background_source`` 1       ``BACKGROUND_SOURCE[0]`` of the channel, per
+                              channel
+===================== ======= ==================================================
 
 Trace frames
 ------------
@@ -231,7 +247,7 @@ and ``TRACE_PORT`` to the host that sent the last executed register request.
 Offset Size  Field            Meaning
 ====== ===== ================ =================================================
 0      4     magic            ``0x4F544454`` ("OTDT")
-4      1     version          1
+4      1     version          2
 5      1     channel          0 to 7
 6      1     setting          0, 1 or 2
 7      1     segment          0 to 15
@@ -244,16 +260,30 @@ Offset Size  Field            Meaning
 24     2     dead_bins        ``DEAD_BINS_c``
 26     2     epoch            register epoch
 28     4     triggers         laser triggers of the dwell
-32     1024  bins             256 IEEE 754 binary32 values, bin
-                              ``segment * 256 + i`` at offset ``32 + 4 i``
+32     4     background       binary32 background subtracted from every bin
+36     4     measured         binary32 background measured in the dwell,
+                              ``dark_count / (4,096 dark_shots)`` rounded
+                              toward zero, +0.0 without dark hits
+40     4     dark_shots       dark shots of the dwell
+44     1024  bins             256 IEEE 754 binary32 values, bin
+                              ``segment * 256 + i`` at offset ``44 + 4 i``
 ====== ===== ================ =================================================
 
 A bin value is the mean detections per shot in that window bin after
-dead-time, pile-up and width correction. A saturated bin (``N >= L``) is
-``+Inf`` (``0x7F800000``) and sets ``SATURATED``.
+dead-time, pile-up and width correction, less the background of the dwell,
+and it can be negative. Both backgrounds are in the same unit, mean
+detections per shot in a bin of nominal width. ``background`` is
+``measured`` when the channel's ``BACKGROUND_SOURCE`` selected it for the
+dwell, and the channel's ``BACKGROUND`` otherwise. A saturated bin
+(``N >= L``) is ``+Inf`` (``0x7F800000``) and sets ``SATURATED``. An empty bin
+is ``-background``, which is ``+0.0`` when the background is zero. The
+subtraction and its rounding are given in the specification (Corrector,
+Background subtraction). Frames of version 1 (release 1.0) end their header
+at offset 32 and subtract nothing.
 
 A dwell without shots (``shots`` is zero) sends its 128 frames like any
-other, with every bin ``+0.0``, ``SATURATED`` clear and ``NO_SHOTS`` set. A
+other, with every bin ``+0.0``, ``SATURATED`` clear and ``NO_SHOTS`` set. Its
+header still carries both backgrounds. A
 ``COMMIT`` made while the head is stopped closes such a dwell, with
 ``triggers`` zero, and so does a dwell in which every sync was missed.
 
@@ -267,6 +297,7 @@ Bit  Flag              Set when
 4    NO_CALIBRATION    the schedule left no calibration time in the last dwell
 5    DROPPED_EVENTS    the event FIFO refused a hit during the dwell
 6    NO_SHOTS          the dwell had no shot with an accepted sync
+7    MEASURED_BG       ``background`` is the measured one
 ==== ================= =======================================================
 
 Register requests and replies
@@ -364,10 +395,12 @@ Address Name               Acc  Reset       Fields
 0x0024  TRIG_WIDTH         RW   4           cycles, staged
 0x0028  SYNC_LAG           RW   8           earliest sync cycle, staged
 0x002C  SYNC_GUARD         RW   4           sync cycles accepted, staged
-0x0030  DWELL_SHOTS        RW   10,000      triggers per dwell, staged
+0x0030  DWELL_SHOTS        RW   10,000      shots per dwell, lit and dark, staged
 0x0034  COMMIT             W1P  0           [0] hand the staged set over
+0x0038  DARK_INTERVAL      RW   0           [3:0] k, one shot in 2^k is dark,
+                                            0 for none, staged
 0x0040  DWELL_SEQUENCE     RO   0           last completed dwell
-0x0044  MISSED_SYNC        RC   0           shots without a sync
+0x0044  MISSED_SYNC        RC   0           lit shots without a sync
 0x0048  EXTENDED_DWELLS    RC   0           dwells extended for a busy bank
 0x004C  FRAMES_SENT        RO   0           trace frames sent
 0x0050  RX_DROPPED         RC   0           frames dropped on receive
@@ -388,21 +421,32 @@ Channel registers
 Channel ``c`` (0 to 7) has a block at ``0x1000 + 0x100 c``. The sync chain has
 the block at ``0x1800`` with only the status and calibration registers.
 
-====== ================ ==== ======= ===========================================
-Offset Name             Acc  Reset   Fields
-====== ================ ==== ======= ===========================================
-0x00   WIN_FIRST        RW   0       first window start, cycles, staged
-0x04   WIN_LAST         RW   0       last window start, cycles, staged
-0x08   WIN_STEP         RW   128     window step, cycles, staged
-0x0C   RTT              RW   0       round-trip latency, cycles, staged
-0x10   DEAD_BINS        RW   256     dead time in whole fine bins, staged
-0x14   TABLE_STATUS     RO   0       [7:0] table id, [8] calibrated,
-                                     [9] range, [10] no calibration time
-0x18   CAL_BATCHES      RO   0       completed calibration batches
-0x1C   OUTSIDE          RC   0       hits outside the window and pre-roll
-0x20   HITS             RC   0       hits written to the histogram
-0x24   DROPPED          RC   0       hits refused by a full event FIFO
-====== ================ ==== ======= ===========================================
+====== ================= ==== ======= ===========================================
+Offset Name              Acc  Reset   Fields
+====== ================= ==== ======= ===========================================
+0x00   WIN_FIRST         RW   0       first window start, cycles, staged
+0x04   WIN_LAST          RW   0       last window start, cycles, staged
+0x08   WIN_STEP          RW   128     window step, cycles, staged
+0x0C   RTT               RW   0       round-trip latency, cycles, staged
+0x10   DEAD_BINS         RW   256     dead time in whole fine bins, staged
+0x14   TABLE_STATUS      RO   0       [7:0] table id, [8] calibrated,
+                                      [9] range, [10] no calibration time
+0x18   CAL_BATCHES       RO   0       completed calibration batches
+0x1C   OUTSIDE           RC   0       hits outside the window and pre-roll,
+                                      or outside a dark shot's interval
+0x20   HITS              RC   0       hits written to the histogram
+0x24   DROPPED           RC   0       hits refused by a full event FIFO
+0x28   BACKGROUND        RW   0       binary32 background, mean detections per
+                                      shot in a bin of nominal width, staged
+0x2C   BACKGROUND_SOURCE RW   0       [0] 1 subtracts the measured background,
+                                      0 subtracts ``BACKGROUND``, staged
+====== ================= ==== ======= ===========================================
+
+A committed set is also refused with ``BAD_CONFIG`` when a channel's
+``BACKGROUND`` is not +0.0 or a positive normal binary32 (sign clear,
+biased exponent 1 to 254), or when a channel selects the measured background
+while ``DARK_INTERVAL`` is 0 or ``2^DARK_INTERVAL`` exceeds ``DWELL_SHOTS``.
+The sync chain's block has neither register.
 
 Control registers
 ~~~~~~~~~~~~~~~~~
@@ -549,6 +593,7 @@ table swap against setting change  every table holds all three settings, so
                                    the same boundary and never mix
 table ready during a boundary      a table whose computation is still running
                                    at a boundary waits for the next one
+sync pulse in a dark shot          ignored and counted nowhere
 repeated request                   replayed from the stored reply, never
                                    executed twice
 retry across a ``clk_reg`` reset   refused with ``BAD_EPOCH``

@@ -175,6 +175,394 @@ found 1.2e-6 (L = 100,000, N = 99,999), 1.2e-8 (L = 2^32 - 1, N = 101) and
 2.1e-6 (L = 2^32 - 1, N = L - 1). The model tests hold the design to 3e-5 over
 N from 101 to L - 1 and L from 101 to 2^32 - 1.
 
+Background subtraction
+~~~~~~~~~~~~~~~~~~~~~~
+
+The next release subtracts the detector's dark-count background from every
+corrected bin. The scheduler holds the laser trigger off in one shot of
+every 2^k (``DARK_INTERVAL`` = k) and opens the gates as usual. Each hit
+window counts the hits of those dark shots that fall in a stretch of the
+gate as long as the window, and keeps them out of the histogram. When the
+width-factor engine serves a channel, it turns that count into a background
+rate b in the corrector's output unit, or takes the host's value from
+``BACKGROUND`` when ``BACKGROUND_SOURCE`` selects it. One background stage
+in ``corrector_array``, shared by the eight correctors, then subtracts b
+from each binary32 result on its way to the frame buffer. Every frame
+header carries the b that was subtracted, the measured estimate and the
+dwell's dark shots. With the reset values (``DARK_INTERVAL`` 0,
+``BACKGROUND`` +0.0, ``BACKGROUND_SOURCE`` 0) the bins are bit for bit those
+of release 1.0, and only the header has grown.
+
+The registers and the header are in the interface note.
+
+Dark shots
+^^^^^^^^^^
+
+Shot n of a dwell (n from 0, lit and dark shots counted together, and
+counting on through an extension) is dark when ``n mod 2^k = 2^k - 1``. In a
+dark shot:
+
+* ``trig_p`` stays low, and the gates, switch selects, ``shot_start`` and
+  ``sync_close`` follow their usual timing with ``S_k = T_k + SYNC_LAG``;
+* the sync tracker accepts no sync, and the shot counts neither in
+  ``shots`` nor in ``MISSED_SYNC``;
+* a detector hit of channel c first sighted in a cycle of
+  ``[S_k + WS_c, S_k + WS_c + LEN)`` is a dark hit and adds one to the
+  channel's dark count C;
+* every other hit of the shot counts in ``OUTSIDE``, and nothing of the shot
+  enters the event FIFO.
+
+A first sighting at cycle c places the hit in ``(c - 1, c]`` sampling
+periods, so the dark interval is LEN cycles of 8 ns, or LEN B = 4,096
+nominal bins, whatever the calibration table says. It starts no earlier
+than window bin 0 of an on-time sync and lies inside the gate, so the
+detector sees the same gate timing as it does for the window bins.
+
+The scheduler counts the dark shots n of the dwell, and C is latched with
+the marker at the commit, when no hit of the dwell is in flight. Both go
+into the dwell snapshot, so the estimate for a dwell is made from that
+dwell alone and is complete before its corrector starts.
+
+Choice of scheme
+^^^^^^^^^^^^^^^^
+
+We compared dark shots with a background segment of window bins beyond the
+fiber end. The window steps along the fiber, so such bins exist only in the
+dwells whose window reaches the end. For the others the segment needs a
+second gate per shot, placed after the last return.
+
+========================== ============================== ================================
+Aspect                     Dark shots, one in 2^k         Segment beyond the fiber end
+========================== ============================== ================================
+block RAM                  none                           none if counted, 8 more per
+                                                          histogram bank if binned
+logic outside the array    dark-shot decode, one 32-bit   second gate interval per channel
+                           counter per channel, about     (offset register, compares and
+                           400 LUT4 equivalents           configuration rule), the same
+                                                          counters, about 750
+shots                      2^-k of them give no trace,    none, but every period must
+                           trace noise up by              also hold the second gate
+                           ``1 / sqrt(1 - 2^-k)``         and its settling time
+dead time in the estimate  below ``(D - 1) b``, see       the same, plus the shadow of
+                           Estimate                       the end reflection
+afterpulsing               only what the previous lit     the tail of the end reflection
+                           shot leaves, which the lit     and of the whole trace, an
+                           shots see as well              upward bias
+gate settling              same gate edge and offset as   a second gate edge with its own
+                           the window bins                transient
+estimate ready             at the commit, before the      the same for a second gate, only
+                           corrector starts               after a pre-pass over the bank
+                                                          for window bins
+========================== ============================== ================================
+
+We chose the dark shots. They measure the detector with the same gate and no
+light in every dwell, whatever the window position, and need counters only.
+Their one cost is a fraction of the shots, which the host sets, while a
+segment after the fiber end reads the afterpulses of the end reflection as
+background and over-subtracts it from the whole trace.
+
+Estimate
+^^^^^^^^
+
+The corrector's result is the mean detections per shot in a bin of nominal
+width (8 ns / B), since the width factor removes the bin's own width. Dark
+counts are uniform in time, so a bin of relative width W collects W times
+the background and its factor returns it to b. The background in the output
+unit is therefore one number for all 4,096 bins:
+
+``b = C / (4,096 n)``
+
+rounded toward zero to binary32, and +0.0 when C or n is zero. F[k] does not
+enter it, and neither does the calibration table, because the dark interval
+is counted in whole cycles. The engine computes b after F[B - 1] by shifting
+C and n to their leading ones and taking 25 quotient bits with its divider,
+at most 64 cycles. It writes the measured b and the b to be used (measured,
+or ``BACKGROUND`` of the dwell) into the background memory, 16 words of 32
+bits in LUT RAM, and then pulses ``factors_done``, which until now came with
+the write of F[B - 1].
+
+The count is not corrected for dead time. A dark bin is dead only if the
+detector fired in the D - 1 bins before it, so C falls short of its mean by
+a fraction below ``(D - 1) b``, with D = ``DEAD_BINS``. Pile-up within one bin
+is part of the same bound, because a bin counts at most one detection. At
+the assumed rate below that is 6.4e-4 at the reset D of 256 and 2.0 % at the
+largest D of 8,191. Both are far below the statistical error of the next
+paragraph, so the correction would buy nothing.
+
+Statistical error
+^^^^^^^^^^^^^^^^^
+
+C is Poisson with mean ``mu = 4,096 n b``, so
+
+``sigma_b = sqrt(b / (4,096 n))`` and ``sigma_b / b = 1 / sqrt(mu)``.
+
+This error is common to every bin of the dwell, an offset of the whole
+trace rather than bin-to-bin noise. A bin with no signal has its own noise
+``sqrt(b / L)`` over its L lit shots, and with ``L = (2^k - 1) n`` the ratio
+is ``sqrt((2^k - 1) / 4,096)``, independent of rate and dwell: 1.6 % at
+k = 1 and 6.1 % at k = 4.
+
+We assume a dark-count rate of 10 kHz during the gate (1e-5 per ns), a
+typical figure for a gated InGaAs detector that the board does not fix. At
+B = 32 that is ``b = 2.5e-6``. The shortest dwell that is not extended is the
+bank busy time, about 1.24 ms (Rates and budgets). At the reset
+``TRIG_PERIOD`` of 100 us it holds 13 shots, and at the shortest period that
+a B = 32 window allows with the reset ``SYNC_LAG`` and ``SYNC_GUARD``, 268
+cycles (2.144 us), it holds 578.
+
+================ == ====== ===== ========= ========== ========== =============
+Period           k  n      Lit   mu        sigma_b    sigma_b/b  100-count bin
+================ == ====== ===== ========= ========== ========== =============
+100 us           1  6      7     0.061     1.0e-5     4.0        \-
+100 us           2  3      10    0.031     1.4e-5     5.7        \-
+2.144 us         1  289    289   2.96      1.5e-6     0.58       4.2e-6
+2.144 us         4  36     542   0.37      4.1e-6     1.65       2.2e-5
+================ == ====== ===== ========= ========== ========== =============
+
+The last column is sigma_b over the rate of a bin of 100 counts in the
+dwell's lit shots (about 100 / L). A dwell of 13 shots cannot hold a bin of
+100 counts, because a bin gains at most one count per shot. At the
+specification's 2 ms dwell and 100 us period (20 shots, k = 1, n = 10)
+sigma_b is 7.8e-6, 3.1 times b.
+
+So at the assumed rate one dwell measures its own background only to within
+several times its value when the period is long, and to about 0.6 to 1.7
+times its value at the shortest period. In absolute terms the error stays
+small against a signal bin and below a few percent of the noise of a
+background-only bin. The subtraction is unbiased, so traces averaged over
+dwells converge on the right floor. A host that wants a quieter offset can
+average the header's ``measured`` over many dwells, weighted by
+``dark_shots``, and write the result to ``BACKGROUND``. The header gives
+C exactly as ``measured x 4,096 x dark_shots`` while C is below
+2^24.
+
+Host value
+^^^^^^^^^^
+
+``BACKGROUND`` of a channel is a binary32 background in the output unit,
+and ``BACKGROUND_SOURCE[0]`` selects the measured estimate (1) or that value
+(0). Both are staged and take effect for the dwell that starts at the next
+boundary, like ``DEAD_BINS``. The snapshot keeps them for the ending dwell,
+so a change never reaches the correction of a dwell that ran under the old
+value. A ``BACKGROUND`` that is not +0.0 or a positive normal number is
+refused with ``BAD_CONFIG``, and so is a measured source while
+``DARK_INTERVAL`` is 0 or ``2^DARK_INTERVAL`` exceeds ``DWELL_SHOTS``. A
+dwell cut short by a stop can still end with no dark shot, and it then
+subtracts +0.0 and says so with ``dark_shots`` zero.
+
+Subtraction
+^^^^^^^^^^^
+
+For each bin with corrected result r and background b of the dwell, the
+frame buffer receives:
+
+* +0.0 in every bin of a dwell without shots, as before;
+* +Inf for a saturated bin;
+* r unchanged when b is +0.0;
+* -b (b with its sign bit set) when r is +0.0;
+* otherwise the IEEE 754 difference r - b of the two positive normal
+  numbers, rounded toward zero, with +0.0 for an exact zero.
+
+Rounding toward zero matches the truncation of the width product. The
+difference is never subnormal, because r is at least 2^-37 (one count in
+2^32 shots with the smallest factor, 1,024), so a nonzero difference is at
+least 2^-61.
+
+A binary32 subtractor takes about 580 LUT4 equivalents in a first synthesis
+of the stage alone (align, subtract, normalize), several times what a
+corrector may grow, so the correctors share one stage. It sits between the
+correctors' word registers and the frame buffers and takes one word per
+cycle. Only a corrector that holds the stage may start a segment, in
+addition to holding a credit. The stage is granted in rotation among the
+correctors waiting at a segment boundary, for one segment, and passes on in
+the cycle after that segment's last read is issued. Every corrector has the
+same latency, so the next owner's first word follows the last word of the
+one before without a gap or an overlap. Each corrector clears its word
+register while it has no result, and the stage takes the OR of the eight.
+
+The stage has four registered steps (merge, align, subtract, normalize and
+pack), so a bin reaches its frame buffer 25 cycles after its read address
+instead of 21. A corrector publishes a buffer four cycles later than before,
+on the edge that writes its last bin through the stage. The stage reads
+the owner's b from the background memory. The running sum, the read
+addresses and the datapath are unchanged, and the feedback loop is not
+touched.
+
+A waiting corrector is served after at most seven other segments, 1,792
+cycles (28.7 us). The stage passes a segment in 256 cycles, 4.1 us, while
+the link needs 9.07 us for a frame, so the link-limited bank busy time does
+not change.
+
+Negative results
+^^^^^^^^^^^^^^^^
+
+We keep the sign. In a bin with little or no signal, r scatters around b,
+and about half of such bins go below zero. Clamping them would raise the
+mean of every background-dominated bin by about 0.4 of its noise and set a
+flag in nearly every segment, which would stop the host from averaging
+dwells. A signed result keeps averages unbiased and needs no flag. A host
+that takes logarithms must already handle the +0.0 of empty bins.
+
+Judging against double precision
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The reference is ``d* = r* - b*``, with r* the double-precision rate of the
+same F and b* either ``C / (4,096 n)`` in double precision or the host's
+value. The design's result is ``d = RZ(r - b)``. With ``|r - r*| <= e_r r*``,
+``|b - b*| <= 2^-23 b*`` (the rounding of the estimate, zero for a host
+value) and a subtraction rounding of at most ``2^-23 |r - b|``,
+
+``|d - d*| <= e_r r* + 2^-23 b* + 2^-23 (|d*| + e_r r* + 2^-23 b*)``
+
+The first terms do not shrink with d*, so no fixed-point design can keep a
+relative 0.5 % as d* goes to zero. The tests take ``e_r = 3e-5``, the bound
+that the model tests already hold the unsubtracted result to (the largest
+error found is 2.01e-5), and judge every bin above 100 counts by
+
+``|d - d*| <= max(0.005 |d*|, 3e-5 r* + 2^-22 (b* + |d*|))``
+
+The first term is the specification's bound, unchanged. The second is the
+error that the rounding of the operands leaves after an exact subtraction,
+and it is the larger only where ``|d*|`` is below about 0.6 % of r*, that
+is where the background removes more than 99.4 % of the rate. A bin far
+from zero is judged exactly as before. A saturated bin must be +Inf in both.
+
+Cost
+^^^^
+
+Against a tenth of the array (14,434 LUT4 equivalents, 12,467 flip-flops
+and 65 multipliers, Resources and timing), the estimate is:
+
+=============================================== ======== ====== ====== ====
+Part                                            LUT4 eq. FF     MULT   EBR
+=============================================== ======== ====== ====== ====
+background stage, binary32 difference           600      140    0      0
+merge of the eight word streams, bin counter    100      50     0      0
+stage grant rotation                            40       12     0      0
+background memory, 16 x 32, two read ports      96       0      0      0
+engine, selects of C and ``BACKGROUND``         256      0      0      0
+engine, division steps, packing and writes      104      70     0      0
+eight correctors, stage request and publication 100      100    0      0
+total                                           1,296    372    0      0
+a tenth of the array                            1,443    1,246  6      \-
+=============================================== ======== ====== ====== ====
+
+The correctors' part covers the request, the publication four cycles
+later and the word register cleared while idle.
+
+The margin is about 150 LUT4 equivalents, or a tenth of the allowance.
+The stage figure is from a first synthesis of the subtractor alone, and the
+rest are counts of multiplexers and registers. The two eight-way selects of
+32 bits cost 256 of the total. If the RTL comes out larger, the stage can
+shift through a spare multiplier (six are allowed) or truncate its operands
+to 20 bits, each worth about 100.
+
+Outside the array the change adds the dark-shot decode and counter in the
+scheduler, a dark test and a 32-bit counter in each hit window, the
+snapshot fields, the staged registers and their checks, and 12 header bytes
+in the frame builder. That is about 550 LUT4 equivalents and 1,600
+flip-flops, most of the flip-flops in the staged set, its crossing and the
+snapshot. No block RAM is used anywhere, which matters with 170 of 208
+taken.
+
+Port changes
+^^^^^^^^^^^^
+
+* ``factors_done`` comes with the write of the background words, after
+  F[B - 1].
+* ``corrector_array`` takes per channel ``snap_dark_count[c][31:0]``,
+  ``snap_background[c][31:0]`` and ``snap_background_source[c]``, and
+  ``snap_dark_shots[31:0]`` in common. They are a separate bundle from
+  ``dwell_channel_t``, so the frame builder's eight-way snapshot select does
+  not grow.
+* ``corrector_array`` gives the frame builder ``background_addr[3:0]`` (in,
+  ``clk_sample``, ``{measured, channel}``) and ``background_data[31:0]``
+  (out, read asynchronously). A word is written in the channel's turn of
+  the engine and is stable until that channel's ``dwell_done``, which
+  comes after its last frame has left, so the read is a listed crossing
+  like the sync copy.
+* ``buffer_we``, ``buffer_addr`` and ``buffer_data`` of every channel come
+  from the stage.
+
+Model interface
+^^^^^^^^^^^^^^^
+
+``corrector_fixed`` gains ``dark_background(dark_count, dark_shots)``, which
+gives the binary32 bits of b, and ``subtract_background(bits,
+background_bits)``, and ``correct_window`` takes the background bits.
+``corrector_reference`` gains the same two functions in double precision
+and the judging rule above.
+
+Verification
+^^^^^^^^^^^^
+
+Model tests:
+
+* ``dark_background`` against exact rationals rounded toward zero, for C
+  and n at 0, 1, 2^24 +/- 1 and 2^32 - 1, and random pairs;
+* ``subtract_background`` against exact rationals for every special case
+  of the list above, r = b, r one unit either side of b, exponent
+  differences 0 to 30, results that cross a binade, and random pairs;
+* the judging rule over dense sweeps of N and L with b set so that d* runs
+  through zero, and a check that it fails when the subtraction rounds to
+  nearest or ignores b below 2^-20 r.
+
+Unit benches of the corrector array, every word bit for bit against the
+model:
+
+* a flat background only, measured and from ``BACKGROUND``, at B = 32, 16
+  and 8;
+* a background with a reflection, whose dead-time shadow makes r fall below
+  b behind it;
+* an estimate from few hits (C = 1 with n = 1, C = 0, and n = 0 in a dwell
+  cut short);
+* the host value, different on each channel, with the measured source on
+  others, and +0.0 giving the release 1.0 words;
+* results driven below zero, from a large ``BACKGROUND``, empty bins and
+  r within a few units of b;
+* all eight correctors asking for the stage in one cycle, a request in the
+  cycle that the stage passes on, publication only after the last word
+  through the stage, and a ``clk_hist`` reset with a segment in the stage
+  and requests in the first cycle after it;
+* the engine's background write and ``factors_done`` within 64 cycles of
+  F[B - 1].
+
+Top-level cases:
+
+* a known dark rate on every channel, hits placed by a Poisson process
+  across whole gates with ``DARK_INTERVAL`` 2: no trigger in the dark
+  shots while the gates open, ``shots``, ``triggers``, ``dark_shots`` and
+  ``MISSED_SYNC`` as the schedule gives them, ``measured`` of
+  every header against the hits in the dark intervals, every frame against
+  the model,
+  and the estimate against the set rate within four standard deviations
+  over the run;
+* the dark rate changed between dwells, so that each dwell's estimate must
+  follow its own hits, with dark hits in the first and last cycle of the
+  interval and one cycle outside it;
+* a sync pulse in a dark shot, which is ignored;
+* an extended dwell, whose dark shots go on in step;
+* commits of ``DARK_INTERVAL``, ``BACKGROUND`` and ``BACKGROUND_SOURCE``
+  that apply at the next boundary, and each ``BAD_CONFIG`` rule.
+
+Open points
+^^^^^^^^^^^
+
+* At the reset trigger period one dwell cannot measure its own background
+  usefully (sigma_b about four times b). The host value exists for that
+  case, and the host must form it.
+* Only the mean background over the gate is subtracted. A gate-edge
+  transient near window bin 0 keeps its shape, and afterpulses that follow
+  strong returns in a lit shot stay in the trace, as they should.
+* Some lasers give a different first pulse after a missed trigger. We assume
+  the head's laser does not, and nothing checks it.
+* The stage changes when a corrector may start a segment and when it
+  publishes. The corrector side of the bank-ownership model should be
+  checked again before the RTL, though the grant only adds a condition to
+  a segment start.
+* The margin against the tenth is about 10 % and rests on estimates.
+* Frame version 2 is not readable by a release 1.0 host.
+
 Width factors
 ~~~~~~~~~~~~~
 
