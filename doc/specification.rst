@@ -48,7 +48,7 @@ tracked in ``runs/``.
 Dwell and data path
 -------------------
 
-A dwell is a fixed number of laser triggers with one window position, one
+A dwell is a fixed number of shots with one window position, one
 calibration table per channel and one bin setting. All eight channels and
 the sync share one dwell boundary. The scheduler takes it only when every
 histogram engine has freed its idle bank. Otherwise the dwell goes on with
@@ -64,7 +64,9 @@ in fine bins, so the sync's own fine bin is taken out on every shot. Window
 bins 0 to 4,095 are counted in the histogram, the ``B`` pre-roll bins before
 bin 0 are counted for the dead-time sum, and all other hits are counted and
 dropped. A shot whose sync is missing is dropped with its hits and is not a
-shot of the dwell.
+shot of the dwell. In one shot of every 2^k the laser is not fired, and the
+hits of those dark shots give the dwell's dark-count background, which the
+corrector subtracts.
 
 .. include:: spec/units.rst
 

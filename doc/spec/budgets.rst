@@ -7,7 +7,7 @@ clock plan. They are arithmetic, not measurements.
 Link
 ~~~~
 
-A trace frame occupies 1,122 byte times on the wire.
+A trace frame occupies 1,134 byte times on the wire.
 
 ================================ ======
 Part                             Bytes
@@ -16,17 +16,18 @@ preamble and SFD                 8
 Ethernet header                  14
 IPv4 header                      20
 UDP header                       8
-trace header                     32
+trace header                     44
 256 bins of 4 bytes              1,024
 FCS                              4
 inter-frame gap                  12
-total                            1,122
+total                            1,134
 ================================ ======
 
-At 8 ns a byte, one frame takes 8.976 us. A dwell of eight channels is 128
-frames, so it needs 1.149 ms of link time. At the specification's 2 ms dwell
-that is 57 % of the link. The payload rate is 131,072 bytes per 2 ms, or
-524.3 Mb/s, and the rate on the wire is 574.5 Mb/s.
+At 8 ns a byte, one frame takes 9.072 us. A dwell of eight channels is 128
+frames, so it needs 1.161 ms of link time. At the specification's 2 ms dwell
+that is 58 % of the link. The payload rate is 131,072 bytes per 2 ms, or
+524.3 Mb/s, and the rate on the wire is 580.6 Mb/s. Release 1.0 frames had a
+32-byte trace header, 1,122 byte times and 8.976 us.
 
 A register reply is a 20-byte UDP payload and takes 86 byte times
 (0.69 us). The host keeps one request outstanding, so replies and ARP
@@ -43,19 +44,20 @@ Step                                           Time
 ============================================== =========
 marker through the event FIFO                  < 0.2 us
 width factors of the first channel served      < 40 us
-first segment, B + 256 reads and latency       5.1 us
-128 frames, link-limited                       1.149 ms
+first segment, B + 256 reads and latency       5.2 us
+128 frames, link-limited                       1.161 ms
 clear, 4,096 bins on two ports                 32.8 us
-total                                          < 1.23 ms
+total                                          < 1.24 ms
 ============================================== =========
 
 The one width-factor engine serves the other seven channels while the link
-already sends frames, at most 37.4 us a channel against 143.6 us of link
+already sends frames, at most 38.4 us a channel against 145.2 us of link
 time a channel, so they add nothing to this total (Corrector, Shared
 width-factor engine).
 
-With the worst turn the sum is 0.2 + 37.4 + 5.1 + 1,148.9 + 32.8 =
-1,224.4 us. The next boundary of a 2 ms dwell comes at least 0.77 ms later, so at the
+With the worst turn, which includes 64 cycles for the background, the sum
+is 0.2 + 38.4 + 5.2 + 1,161.2 + 32.8 = 1,237.8 us. The next boundary of a
+2 ms dwell comes at least 0.76 ms later, so at the
 specification's dwell no dwell is extended unless the link is held. A
 shorter dwell or a held link extends the dwell, which is flagged and never
 loses data.

@@ -38,16 +38,20 @@ period grid.
 Dwells
 ~~~~~~
 
-A dwell is ``DWELL_SHOTS`` triggers. At ``T_k + TRIG_PERIOD - 64`` of the
-period with the last trigger, the scheduler takes the boundary only if
+A dwell is ``DWELL_SHOTS`` shots, lit and dark. With ``DARK_INTERVAL`` above
+zero the scheduler holds the trigger off in the dark shots of the interface
+note and marks them to the sync tracker and hit windows with ``shot_start``.
+At ``T_k + TRIG_PERIOD - 64`` of the period with the last shot, the scheduler takes the boundary only if
 every engine's freed count equals the scheduler's boundary count plus one.
 Otherwise the dwell is extended, counted once in ``EXTENDED_DWELLS``, and
 the check repeats at the same point of every following period, with shots
 going on in the same window and bank. When the boundary is taken:
 
 * the common snapshot (sequence, shots with an accepted sync, triggers,
-  setting) and each channel's snapshot (window start, ``DEAD_BINS``, table
-  id, flags) are latched and held until the next boundary;
+  dark shots, setting) and each channel's snapshot (window start,
+  ``DEAD_BINS``, table id, flags, ``BACKGROUND`` and its source) are latched
+  and held until the next boundary, and each channel's dark count is
+  latched at the commit;
 * at ``T_k + TRIG_PERIOD - 16`` ``commit`` is pulsed, a committed set that
   has arrived is applied and restarts every window at its ``WIN_FIRST``,
   or else every window steps by ``WIN_STEP`` and wraps past ``WIN_LAST``
@@ -74,6 +78,7 @@ NO_CALIBRATION  ``table_status`` no-calibration bit
 DROPPED_EVENTS  a write into the channel's event FIFO was refused in the
                 dwell (write enable with ``wr_ready`` low)
 NO_SHOTS        the dwell's shot count is zero
+MEASURED_BG     ``BACKGROUND_SOURCE[0]`` of the channel for the dwell
 =============== ======================================================
 
 SATURATED is added per segment by the packetizer. ``setting`` and the
@@ -102,7 +107,10 @@ that is:
 * ``G >= 1``, ``L >= BLANK`` and ``L + G <= TRIG_PERIOD - 128``;
 * per channel ``WIN_FIRST <= WIN_LAST``, ``WIN_STEP >= 1``,
   ``L + WIN_FIRST >= BLANK + 1``, ``L + WIN_FIRST >= RTT + 1`` and
-  ``L + WIN_LAST + LEN + G <= TRIG_PERIOD - 128``.
+  ``L + WIN_LAST + LEN + G <= TRIG_PERIOD - 128``;
+* per channel ``BACKGROUND`` +0.0 or a positive normal binary32, and with
+  ``BACKGROUND_SOURCE[0]`` set, ``DARK_INTERVAL >= 1`` and
+  ``2^DARK_INTERVAL <= DWELL_SHOTS``.
 
 The sync chain turns to the sync input at ``S_k - BLANK`` and the detector
 chain at ``S_k + WS - 1 - BLANK``, which give the lower bounds on ``L``, and
@@ -140,8 +148,9 @@ does not count, because the register that detects the reset starts set.
 
 Register decisions that the interface leaves open:
 
-* Timing registers hold 24 bits, ``DWELL_SHOTS`` 32, ``DEAD_BINS`` 13 and
-  ``HEARTBEAT_MS`` 16. Higher bits are dropped on write and read as zero,
+* Timing registers hold 24 bits, ``DWELL_SHOTS`` 32, ``DEAD_BINS`` 13,
+  ``HEARTBEAT_MS`` 16, ``DARK_INTERVAL`` 4, ``BACKGROUND`` 32 and
+  ``BACKGROUND_SOURCE`` 1. Higher bits are dropped on write and read as zero,
   and an ``HEARTBEAT_MS`` of 0 is stored as 1.
 * A write to a read-only or clear-on-read register, a missing register or
   an unaligned address gets BAD_ADDRESS.

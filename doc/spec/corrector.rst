@@ -662,15 +662,16 @@ Width counts at or above 2^18 add at most 256 cycles to a turn, so the
 eighth channel waits at most 16,644 + 8 x 256 = 18,692 cycles (299.1 us).
 
 The engine stays ahead of the link. A channel's trace is 16 frames, which
-take 16 x 8.976 = 143.6 us of link time (Rates and budgets, Link). The first
+take 16 x 9.072 = 145.2 us of link time (Rates and budgets, Link). The first
 channel served publishes its first segment about 38 us after
 ``dwell_ready`` (33.3 us of factors, 256 read cycles and the latency). From
 then on one corrector fills a buffer in 256 cycles (4.1 us), faster than the
 link sends a frame, so a single channel keeps the link busy. The n-th
 channel is ready n turns after ``dwell_ready``, while the link needs
-143.6 us for each channel before it, so the link never waits for a factor as
+145.2 us for each channel before it, so the link never waits for a factor as
 long as one turn is shorter than one channel's link time. The worst turn is
-2,336 cycles (37.4 us) against 143.6 us, a margin of 3.8. The link is busy
+2,400 cycles (38.4 us) with the background of the next release, against
+145.2 us, a margin of 3.8. The link is busy
 from the first frame of a dwell to the 128th without a gap, and the bank
 busy time of Rates and budgets holds.
 

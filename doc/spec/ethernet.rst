@@ -152,7 +152,7 @@ checksums are zero.
 =============== ======= ========================== ================================
 Frame           Bytes   Source port, destination   Payload
 =============== ======= ========================== ================================
-trace           1,098   ``TRACE_PORT`` to the host  32-byte trace header, 256 bins
+trace           1,110   ``TRACE_PORT`` to the host  44-byte trace header, 256 bins
 UDP reply       62      5000 to the reply's port   20 reply bytes
 ARP reply       42, 60  \-                         ARP operation 2, padded to 60
 =============== ======= ========================== ================================
@@ -162,7 +162,9 @@ source port of the last executed request, so the host receives its traces on
 the socket that sent its requests and tells them apart by the source port.
 
 The trace header is built from the dwell snapshot of its channel, the
-segment descriptor and the epoch. Its flags are the snapshot flags with
+segment descriptor, the epoch and the channel's two background words, which
+the builder reads from the corrector array's background memory while it
+waits (Corrector, Background subtraction). Its flags are the snapshot flags with
 ``SATURATED`` set when the segment's saturated bit is. The snapshot stays
 unchanged until every corrector has finished its dwell, and a corrector
 finishes only after the credit of its last segment has come back, so the
@@ -173,7 +175,7 @@ in every cycle that the builder waits, so the header load a cycle later reads
 them from flops. Without that stage the channel select into the header load
 was the slowest ``clk_sample`` path of two place-and-route seeds.
 
-``tx_frame`` loads the whole 74-byte header of the chosen kind into one
+``tx_frame`` loads the whole 86-byte header of the chosen kind into one
 shift register when the frame is loaded, byte 0 first, and shifts it by one
 byte for every byte that the MAC takes. Each header bit therefore sees only
 its load value and the bit eight places behind it. The register is also the

@@ -256,7 +256,9 @@ Port                   Dir   Meaning
 
 A sync decided in the cycle of a boundary counts in the new dwell. A
 ``shot_start`` that arrives while a shot is still open counts that shot as
-missed.
+missed. In a dark shot the tracker accepts no sync, counts the shot neither
+as a shot nor as missed, and reports it to the hit windows as dark with
+``sync_coarse`` = ``S_k``.
 
 Hit window
 ----------
@@ -268,7 +270,11 @@ period ends, when no hit is in flight. Its counts take each increment a
 cycle after the event, from a register.
 
 ``hit_window`` puts every hit of its channel into a queue of 16 and releases
-one per cycle while ``shot_open`` is low. A released hit of a shot with a sync
+one per cycle while ``shot_open`` is low. A released hit of a dark shot adds
+to the dark count when it was first sighted in
+``[S_k + WS, S_k + WS + LEN)`` and counts as outside otherwise, and it is
+never written to the FIFO. The dark count is latched for the snapshot at
+``commit`` and restarts. A released hit of a shot with a sync
 goes into a three-stage pipeline, and one of a shot without a sync is dropped
 and counted. A hit that finds the queue full is counted as an overflow.
 

@@ -153,6 +153,11 @@ Port                   Dir   Meaning
 ``buffer_free[1:0]``   in    toggles from the packetizer, credit returned
 ====================== ===== =================================================
 
+With background subtraction the array also takes the dark counts, dark
+shots and host backgrounds of the snapshot, and gives the Ethernet unit an
+asynchronous read port of its background memory (Corrector, Background
+subtraction, Port changes).
+
 Ethernet unit
 ~~~~~~~~~~~~~
 

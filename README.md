@@ -269,6 +269,13 @@ Every miss, failing test and part not yet built, with its reason.
   build only by `BOOT_STATUS`, and `golden_no_fallback` watches for 1.5 ms
   past the field build's due time, so it would miss a timer of another
   period.
+* **Background subtraction is specified and not built.** The corrector
+  chapter (Background subtraction) and the interface note (dark shots,
+  `DARK_INTERVAL`, `BACKGROUND`, `BACKGROUND_SOURCE`, frame version 2 with a
+  44-byte trace header) describe the next release. The RTL, the model and
+  the tests still send version 1 frames and have none of these registers,
+  and the design is awaiting its review. Its cost estimate leaves about
+  10 % of the tenth that the corrector may grow.
 * **Test weakness found while writing them:** the one-channel corrector
   bench counts a single credit return when both buffers return in the same
   cycle, which could only give a false failure.
