@@ -487,3 +487,163 @@ the design itself. Each was fixed in the specification first.
        that of the output stages and I/O registers, and should take the
        100 ns bound of the safety clear.
      - release 1.0 place and route; *open*
+
+Background subtraction
+----------------------
+
+The specification of dark-count background subtraction for the next release
+was reviewed before any RTL, from the requirements and the specification.
+Cases were worked by hand and against the bit-exact model. No fix has been
+made yet, so every row is to be fixed in the specification and every cover
+is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-42
+     - Every dark shot follows a lit shot, but within a dwell a lit shot
+       follows a lit shot in only ``(2^k - 2) / (2^k - 1)`` of cases: none
+       at k = 1, two of three at k = 2. Afterpulses of the previous shot's
+       returns, and any return from beyond the period, reach every dark
+       count but fewer lit bins, so with a carry-over A per bin the estimate
+       is high by ``A / (2^k - 1)``, all of A at k = 1. The scheme table
+       says the lit shots see the same carry-over, and the requirement is a
+       background from hits with no laser return.
+     - medium
+     - Either leave the lit shot after each dark shot out of the histogram
+       (a further 2^-k of the shots, and k >= 2), or state the bias and the
+       condition on the period that keeps it small. To be fixed in the
+       specification.
+     - *open*; a top-level case whose detector model adds afterpulses of
+       each lit shot's reflection to the next gate, at k = 1 and 2, with
+       ``measured`` judged against the floor of the lit bins
+   * - DR-43
+     - The judging rule lets a bin above 100 counts miss 0.5 % of the
+       double-precision result wherever ``|d*| < 0.6 %`` of r*. With the
+       model's worst bin (N = 135,272,435, L = 283,027,580, F = 21,762,
+       error 2.01e-5) and a host ``BACKGROUND`` of 0.999 r*, the design's d
+       is 2.0 % off d* and the rule allows 3.0 %. The external bound is
+       eased for these bins, and no known issue says so.
+     - medium
+     - Keep 0.5 % as the target, judge r against it before the
+       subtraction, and list the bins near zero as a known miss with the
+       arithmetic of the judging section. To be fixed in the specification.
+     - *open*; a model test that judges d against 0.5 % of d* and reports
+       every bin that misses it, with the case above among its inputs
+   * - DR-44
+     - The planned check that the judging rule fails when the subtraction
+       rounds to nearest or ignores a b below 2^-20 r cannot fail. Round to
+       nearest errs by at most 2^-24 ``|d|`` and an ignored b by under
+       9.6e-7 r, both inside the rule's 3e-5 r*. In 40,000 model bins with
+       b within 1 % of r or below 2^-20 r, neither fault failed the rule.
+     - medium
+     - Catch both faults bit for bit against an exact-rational subtraction
+       rounded toward zero, and keep the judging rule for the error against
+       double precision only. To be fixed in the specification.
+     - *open*; model mutation test (round to nearest, b ignored below
+       2^-20 r) against the exact-rational reference, which must fail on
+       each
+   * - DR-45
+     - A hit first sighted in cycle ``S_k + WS`` lies at window bins
+       ``b_sync - b_hit``, that is -(B - 1) to B - 1. The dark interval
+       therefore starts ``B - b_sync`` fine bins (1 to B, up to 8 ns) before
+       window bin 0 of an on-time sync and ends as much before bin 4,095.
+       The chapter says it starts no earlier than window bin 0, so its first
+       cycle reaches into the settling time that ``RTT`` keeps ahead of bin
+       0.
+     - low
+     - Count dark hits first sighted in ``[S_k + WS + 1, S_k + WS + LEN +
+       1)``, which starts after window bin 0 for every sync fine bin and
+       ends inside the accepted interval because G >= 1. To be fixed in the
+       specification.
+     - *open*; a hit-window unit bench with dark hits in the first and last
+       cycle of the interval and one outside, at every sync fine bin
+   * - DR-46
+     - The chapter calls the subtraction unbiased, so that averaged traces
+       converge on the right floor, but C is not corrected for dead time
+       and falls short by up to ``(D - 1) b``. With the assumed 10 kHz at
+       D = 8,191 that is 2.0 % of b at B = 32 and 8.2 % at B = 8, left on
+       every background-only bin by any amount of averaging, while r of the
+       same bins is corrected.
+     - low
+     - Correct C for the live time of the dark interval, or state the bias
+       and drop the claim. To be fixed in the specification.
+     - *open*; a model test with a dead-time detector at D = 8,191 over
+       about 4 million dark shots, where 2 % of b exceeds four standard
+       deviations
+   * - DR-47
+     - The header is said to give C exactly as ``measured x 4,096 x
+       dark_shots`` while C is below 2^24. Because ``measured`` is rounded
+       toward zero the product is below C (0.99999994 for C = 1, n = 3).
+       Rounded to nearest it is wrong in 28 % of random pairs with C below
+       2^24, and right for every C below 2^22.
+     - low
+     - State the recovery that holds, rounding to nearest while C is below
+       2^22, or carry C in the header. To be fixed in the specification.
+     - *open*; a model test that recovers C from the header words over
+       random pairs up to the stated limit
+   * - DR-48
+     - C has 32 bits and nothing bounds it. At the peak rate of one hit in
+       eight cycles a B = 8 interval takes 64 dark hits a shot, so C wraps
+       after 2^26 dark shots, which a ``DWELL_SHOTS`` of 2^27 at k = 1
+       allows. The estimate then falls silently.
+     - low
+     - Saturate C and flag the dwell, or bound ``DWELL_SHOTS`` against
+       ``2^k`` and LEN in the configuration rule. To be fixed in the
+       specification.
+     - *open*; a hit-window unit bench that drives C through 2^32
+   * - DR-49
+     - The header carries ``dark_shots`` at offset 40, but the Ethernet
+       unit's ports still take a 98-bit ``dwell_common_t`` (sequence,
+       shots, triggers, setting) and a 61-bit ``dwell_channel_t``, and the
+       background memory holds only the two backgrounds, so the field has
+       no source. The port table also lacks ``background_addr`` and
+       ``background_data``.
+     - low
+     - Add ``dark_shots`` to ``dwell_common_t`` (130 bits) and the two
+       background ports to the Ethernet unit. To be fixed in the
+       specification.
+     - *open*; Ethernet unit bench with every header field driven from its
+       port; the top-level dark-rate case checks ``dark_shots``
+   * - DR-50
+     - The background memory is LUT RAM written in ``clk_hist`` and read
+       with a ``clk_sample`` address, and the new snapshot bundle
+       (``snap_dark_count``, ``snap_background``,
+       ``snap_background_source``, ``snap_dark_shots``) is read in
+       ``clk_hist``. Timing closure lists neither, so the routed crossing
+       check would fail on both, as it would have on the sync copy
+       (DR-28).
+     - low
+     - List both in Timing closure with their recognition and bound, and
+       state from which event each is stable. To be fixed in the
+       specification.
+     - *open*; routed crossing check, and a checker test with each crossing
+       left unlisted
+   * - DR-51
+     - Reset of ``clk_hist`` alone still describes ``buffer_we`` of the
+       corrector, but the writes now come from the stage. With a reset two
+       cycles after a segment's last read, up to four words are in the
+       stage's steps and the publication is due, and nothing says whether
+       they are written or the grant and rotation restart. The requirements
+       ask for each domain's reset to be specified.
+     - low
+     - Extend the reset section to the stage, the grant and the background
+       memory. To be fixed in the specification.
+     - *open*; the planned array bench reset with a segment in the stage
+   * - DR-52
+     - The 64 cycles of the background were added to the worst turn but not
+       to the turn table, the eighth channel's bound or the single-dwell
+       time. The eighth channel waits at most 16,644 + 8 x 64 + 8 x 256 =
+       19,204 cycles (307.3 us), not 18,692 (299.1 us), and a first
+       channel's dwell takes about 6,301 cycles (100.8 us) with the stage,
+       not 6,233.
+     - low
+     - Update the table and both figures. To be fixed in the specification.
+     - *open*; the array bench's bound of eight turns taken from the new
+       turn

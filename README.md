@@ -273,9 +273,10 @@ Every miss, failing test and part not yet built, with its reason.
   chapter (Background subtraction) and the interface note (dark shots,
   `DARK_INTERVAL`, `BACKGROUND`, `BACKGROUND_SOURCE`, frame version 2 with a
   44-byte trace header) describe the next release. The RTL, the model and
-  the tests still send version 1 frames and have none of these registers,
-  and the design is awaiting its review. Its cost estimate leaves about
-  10 % of the tenth that the corrector may grow.
+  the tests still send version 1 frames and have none of these registers.
+  Its review (design review DR-42 to DR-52) found faults that are still to
+  be fixed in the specification, and its cost estimate leaves about 10 % of
+  the tenth that the corrector may grow.
 * **Test weakness found while writing them:** the one-channel corrector
   bench counts a single credit return when both buffers return in the same
   cycle, which could only give a false failure.
