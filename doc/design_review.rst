@@ -493,9 +493,10 @@ Background subtraction
 
 The specification of dark-count background subtraction for the next release
 was reviewed before any RTL, from the requirements and the specification.
-Cases were worked by hand and against the bit-exact model. No fix has been
-made yet, so every row is to be fixed in the specification and every cover
-is open.
+Cases were worked by hand and against the bit-exact model. Every row has
+been fixed in the specification, and DR-43 and DR-46 leave a stated limit
+that the README lists. No RTL, model code or test exists for the feature
+yet, so every cover is open.
 
 .. list-table::
    :header-rows: 1
@@ -516,13 +517,19 @@ is open.
        says the lit shots see the same carry-over, and the requirement is a
        background from hits with no laser return.
      - medium
-     - Either leave the lit shot after each dark shot out of the histogram
-       (a further 2^-k of the shots, and k >= 2), or state the bias and the
-       condition on the period that keeps it small. To be fixed in the
-       specification.
-     - *open*; a top-level case whose detector model adds afterpulses of
-       each lit shot's reflection to the next gate, at k = 1 and 2, with
-       ``measured`` judged against the floor of the lit bins
+     - Fixed in the specification. A lead-in shot, also unlit and counted
+       nowhere, now comes before every dark shot (k >= 2, k = 1 refused), so
+       the dark shot sees only what the lit shot two periods earlier
+       leaves. For an exponential afterpulse tail the bias falls from A(T)
+       to A(2 T), and the chapter gives the period under which it stays
+       below 1 % of b (0.7 % in the assumed case at 2.144 us, 5.9 % without
+       the lead-in). Costs a further 2^-k of the shots and one compare. The
+       scheduler, tracker and hit windows carry the shot kind in new ports.
+       The host can measure b at a long period and write ``BACKGROUND``.
+     - *open*; top-level case with afterpulses of each lit shot's
+       reflection added to the following gates at k = 2 and 3,
+       ``measured`` judged against the dark rate within the carry-over
+       bound; tracker bench with a missed sync beside unlit shots
    * - DR-43
      - The judging rule lets a bin above 100 counts miss 0.5 % of the
        double-precision result wherever ``|d*| < 0.6 %`` of r*. With the
@@ -531,11 +538,19 @@ is open.
        is 2.0 % off d* and the rule allows 3.0 %. The external bound is
        eased for these bins, and no known issue says so.
      - medium
-     - Keep 0.5 % as the target, judge r against it before the
-       subtraction, and list the bins near zero as a known miss with the
-       arithmetic of the judging section. To be fixed in the specification.
-     - *open*; a model test that judges d against 0.5 % of d* and reports
-       every bin that misses it, with the case above among its inputs
+     - Fixed in the specification, with a known limit. The rule is now the
+       specification's 0.5 % of d* in every bin above 100 counts, with no
+       second term. The operand errors (3e-5 r* and 2^-23 b*) stay within
+       0.5 % of d* only while ``|d*| >= 0.61 %`` of r*, so bins where b*
+       is 99.39 % to 100.61 % of r* cannot be promised the target. The
+       test lists them as known misses and fails on any other miss. A
+       subtraction from the exact 36-bit product before rounding moves the
+       limit only to 0.60 % for about 200 LUT4 equivalents, and a smaller
+       limit needs about 32 more multipliers, so neither is taken. The
+       README lists the limit.
+     - *open*; model test judging d against 0.5 % of d*, listing every
+       miss, failing on a miss at or above 0.61 % of r* or above the
+       operand bound, with the case above among its inputs
    * - DR-44
      - The planned check that the judging rule fails when the subtraction
        rounds to nearest or ignores a b below 2^-20 r cannot fail. Round to
@@ -543,12 +558,15 @@ is open.
        9.6e-7 r, both inside the rule's 3e-5 r*. In 40,000 model bins with
        b within 1 % of r or below 2^-20 r, neither fault failed the rule.
      - medium
-     - Catch both faults bit for bit against an exact-rational subtraction
-       rounded toward zero, and keep the judging rule for the error against
-       double precision only. To be fixed in the specification.
-     - *open*; model mutation test (round to nearest, b ignored below
-       2^-20 r) against the exact-rational reference, which must fail on
-       each
+     - Fixed in the specification. Both faults are now planted against the
+       bit-exact check of ``subtract_background`` with an exact-rational
+       subtraction rounded toward zero, which any nonzero b moves by at
+       least one unit, and the table names the input that catches each
+       (r = 1.0 with b = 2^-26 and 2^-30). The judging rule gets faults it
+       can catch, b not subtracted and b subtracted twice, and the
+       estimate gets round to nearest (C = 2, n = 3).
+     - *open*; model mutation runs of the six planted faults of the
+       verification table, each of which must fail its check
    * - DR-45
      - A hit first sighted in cycle ``S_k + WS`` lies at window bins
        ``b_sync - b_hit``, that is -(B - 1) to B - 1. The dark interval
@@ -558,10 +576,11 @@ is open.
        cycle reaches into the settling time that ``RTT`` keeps ahead of bin
        0.
      - low
-     - Count dark hits first sighted in ``[S_k + WS + 1, S_k + WS + LEN +
-       1)``, which starts after window bin 0 for every sync fine bin and
-       ends inside the accepted interval because G >= 1. To be fixed in the
-       specification.
+     - Fixed in the specification. The dark interval is now
+       ``[S_k + WS + 1, S_k + WS + LEN + 1)``, window bins ``b_sync + 1`` to
+       ``b_sync + 4,096`` of a sync in cycle S_k, so it starts 1 to B fine
+       bins after window bin 0 and ends inside the gate because
+       ``SYNC_GUARD >= 1``. It is defined once, in the interface note.
      - *open*; a hit-window unit bench with dark hits in the first and last
        cycle of the interval and one outside, at every sync fine bin
    * - DR-46
@@ -572,11 +591,16 @@ is open.
        every background-only bin by any amount of averaging, while r of the
        same bins is corrected.
      - low
-     - Correct C for the live time of the dark interval, or state the bias
-       and drop the claim. To be fixed in the specification.
-     - *open*; a model test with a dead-time detector at D = 8,191 over
-       about 4 million dark shots, where 2 % of b exceeds four standard
-       deviations
+     - Fixed in the specification by stating the bias, which stays. The
+       claim is gone, and the chapter gives the shortfall
+       ``0 <= delta_D < (D - 1) b`` and the floor it leaves after averaging.
+       An exact live-time count would need a dead-time tracker in every
+       hit window (about 70 LUT4 equivalents each), and the first-order
+       divisor is wrong once D - 1 nears 4,096. The host can apply the
+       first-order correction. The README lists the bias.
+     - *open*; top-level case with a dead-time detector at D = 8,191 over
+       about 4 million dark shots, estimate below the set rate within
+       delta_D
    * - DR-47
      - The header is said to give C exactly as ``measured x 4,096 x
        dark_shots`` while C is below 2^24. Because ``measured`` is rounded
@@ -584,20 +608,24 @@ is open.
        Rounded to nearest it is wrong in 28 % of random pairs with C below
        2^24, and right for every C below 2^22.
      - low
-     - State the recovery that holds, rounding to nearest while C is below
-       2^22, or carry C in the header. To be fixed in the specification.
-     - *open*; a model test that recovers C from the header words over
-       random pairs up to the stated limit
+     - Fixed in the specification. The exact product, formed in integers
+       and rounded up, gives C for every C below 2^23, because it lies in
+       ``(C - C 2^-23, C]``. Rounding to nearest holds only below 2^22. No
+       header field is added.
+     - *open*; model test recovering C over random pairs below 2^23 and
+       failing at the first C above where it does not hold
    * - DR-48
      - C has 32 bits and nothing bounds it. At the peak rate of one hit in
        eight cycles a B = 8 interval takes 64 dark hits a shot, so C wraps
        after 2^26 dark shots, which a ``DWELL_SHOTS`` of 2^27 at k = 1
        allows. The estimate then falls silently.
      - low
-     - Saturate C and flag the dwell, or bound ``DWELL_SHOTS`` against
-       ``2^k`` and LEN in the configuration rule. To be fixed in the
-       specification.
-     - *open*; a hit-window unit bench that drives C through 2^32
+     - Fixed in the specification. C holds at 2^32 - 1, the engine writes
+       an overflow bit beside the measured word, and the frames carry the
+       new flag ``DARK_OVERFLOW`` (bit 8). A configuration bound alone
+       would not hold, because an extension has no length limit.
+     - *open*; hit-window bench that drives C through 2^32 - 1; array
+       bench with C = 2^32 - 1; Ethernet bench with the overflow bit
    * - DR-49
      - The header carries ``dark_shots`` at offset 40, but the Ethernet
        unit's ports still take a 98-bit ``dwell_common_t`` (sequence,
@@ -606,9 +634,9 @@ is open.
        no source. The port table also lacks ``background_addr`` and
        ``background_data``.
      - low
-     - Add ``dark_shots`` to ``dwell_common_t`` (130 bits) and the two
-       background ports to the Ethernet unit. To be fixed in the
-       specification.
+     - Fixed in the specification. ``dwell_common_t`` carries
+       ``dark_shots`` (130 bits), and the Ethernet unit's port table has
+       ``background_addr`` and the 33-bit ``background_data``.
      - *open*; Ethernet unit bench with every header field driven from its
        port; the top-level dark-rate case checks ``dark_shots``
    * - DR-50
@@ -620,9 +648,13 @@ is open.
        check would fail on both, as it would have on the sync copy
        (DR-28).
      - low
-     - List both in Timing closure with their recognition and bound, and
-       state from which event each is stable. To be fixed in the
-       specification.
+     - Fixed in the specification. Timing closure lists
+       ``background_memory`` as a LUT RAM read (capture period) and
+       ``snapshot_background`` as a waived held register (two capture
+       periods). The dark count is stable from a commit to the next, the
+       rest of the bundle from a boundary to the next, and a memory word
+       from its channel's engine turn to the next turn. The Ethernet
+       crossing table lists the background words.
      - *open*; routed crossing check, and a checker test with each crossing
        left unlisted
    * - DR-51
@@ -633,9 +665,13 @@ is open.
        they are written or the grant and rotation restart. The requirements
        ask for each domain's reset to be specified.
      - low
-     - Extend the reset section to the stage, the grant and the background
-       memory. To be fixed in the specification.
-     - *open*; the planned array bench reset with a segment in the stage
+     - Fixed in the specification. On a ``clk_hist`` reset the stage drops
+       its words and the publication that they would complete, the grant
+       is withdrawn and the rotation returns to channel 0, a request in the
+       first cycle after the reset is taken, and the background memory
+       keeps its words, which no header of another dwell can read.
+     - *open*; array bench reset two cycles after a segment's last read,
+       with requests and credits in the first cycle after it
    * - DR-52
      - The 64 cycles of the background were added to the worst turn but not
        to the turn table, the eighth channel's bound or the single-dwell
@@ -644,6 +680,31 @@ is open.
        channel's dwell takes about 6,301 cycles (100.8 us) with the stage,
        not 6,233.
      - low
-     - Update the table and both figures. To be fixed in the specification.
+     - Fixed in the specification. The turn table now includes the 64
+       cycles (2,144, 609 and about 364 cycles a turn), the eighth channel
+       waits at most 19,204 cycles (307.3 us), the first segment leaves
+       about 39 us after ``dwell_ready``, and a dwell of the first channel
+       takes 6,301 cycles (100.8 us). The release 1.0 figures are kept as
+       such.
      - *open*; the array bench's bound of eight turns taken from the new
        turn
+
+The review also left points that were unclear rather than wrong. The
+specification now settles each of them:
+
+* A corrector asks for the shared stage only with the credit for its
+  segment and after its pre-roll reads, never during its factor wait, so
+  a grant never waits and the wait stays at 1,792 cycles.
+* The scheduler marks every shot with ``shot_kind`` and ``shot_reference``,
+  and the sync tracker hands the kind to the hit windows as ``sync_kind``,
+  so an unlit shot is not taken for a lit shot with a missed sync.
+* The tenth is taken against ``corrector_array`` only, and the logic
+  outside it is counted against its own units, with its figure stated.
+* Normalizing C and n shifts the divider's operand registers one bit a
+  cycle, which has its own line in the cost table.
+* The header's ``background`` is subtracted from the bins, which excludes
+  saturated bins and dwells without shots, as the bin rules say.
+* ``dark_count`` is latched at the commit and the rest of the snapshot at
+  the boundary, and the snapshot section says so.
+* The changes to the bank-ownership model are listed in Protocol models.
+  The model has not been changed or run for them.

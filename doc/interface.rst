@@ -130,15 +130,19 @@ its round-trip figure leaves out. The head's part of those delays is the
 skew of its nine outputs at the pins, which is at most 2.0 ns between any
 two of them (specification, Timing closure, Gate and trigger skew).
 
-With ``DARK_INTERVAL`` = k above zero, shot ``n`` of a dwell (counted from 0
-over lit and dark shots, and on through an extension) is a dark shot when
-``n mod 2^k = 2^k - 1``. In a dark shot ``trig_p`` stays low and no sync is
-accepted, while every gate and chain follows the table with
-``S_k = T_k + SYNC_LAG``. A detector hit first sighted in a cycle of
-``[S_k + WS_c, S_k + WS_c + LEN)`` is a dark hit of channel ``c``. It counts in
-the dwell's dark count of that channel and nowhere else. Other hits of a dark
-shot count in ``OUTSIDE``. A dark shot is counted in ``dark_shots`` only,
-not in ``shots``, ``triggers`` or ``MISSED_SYNC``.
+With ``DARK_INTERVAL`` = k of 2 or more, shot ``n`` of a dwell (counted
+from 0 over every shot, and on through an extension) is a lead-in shot when
+``n mod 2^k = 2^k - 2`` and a dark shot when ``n mod 2^k = 2^k - 1``. In
+these unlit shots ``trig_p`` stays low and no sync is accepted, while every
+gate and chain follows the table with ``S_k = T_k + SYNC_LAG``. A detector hit of a
+dark shot first sighted in a cycle of the dark interval
+``[S_k + WS_c + 1, S_k + WS_c + LEN + 1)`` is a dark hit of channel ``c``.
+It counts in the dwell's dark count of that channel and nowhere else. Every
+other hit of a lead-in or dark shot counts in ``OUTSIDE``. A dark shot is
+counted in ``dark_shots`` only, and a lead-in shot nowhere, so neither
+counts in ``shots``, ``triggers`` or ``MISSED_SYNC``. The lead-in shot keeps
+the carry-over of the lit shots out of the dark count (specification,
+Corrector, Background subtraction).
 
 The configuration is valid only if every interval of a shot lies inside
 ``[T_k, T_k + TRIG_PERIOD - 128)``. The last 128 cycles of every period are
@@ -209,7 +213,11 @@ Dwell snapshot
 --------------
 
 At a dwell boundary the data path copies the description of the ending dwell
-into a snapshot that stays unchanged until the next boundary. The next
+into a snapshot that stays unchanged until the next boundary. The one
+exception is ``dark_count``, which the hit windows latch at the commit, 48
+cycles after the boundary, once the last hit of the dwell has been released.
+It stays unchanged until the next commit. A corrector reads the snapshot
+only after the dwell marker, which is written at that commit, and the next
 boundary cannot be taken before every corrector has finished with it, so the
 correctors read it across the clock boundary without a handshake.
 
@@ -260,7 +268,7 @@ Offset Size  Field            Meaning
 24     2     dead_bins        ``DEAD_BINS_c``
 26     2     epoch            register epoch
 28     4     triggers         laser triggers of the dwell
-32     4     background       binary32 background subtracted from every bin
+32     4     background       binary32 background subtracted from the bins
 36     4     measured         binary32 background measured in the dwell,
                               ``dark_count / (4,096 dark_shots)`` rounded
                               toward zero, +0.0 without dark hits
@@ -275,15 +283,16 @@ and it can be negative. Both backgrounds are in the same unit, mean
 detections per shot in a bin of nominal width. ``background`` is
 ``measured`` when the channel's ``BACKGROUND_SOURCE`` selected it for the
 dwell, and the channel's ``BACKGROUND`` otherwise. A saturated bin
-(``N >= L``) is ``+Inf`` (``0x7F800000``) and sets ``SATURATED``. An empty bin
-is ``-background``, which is ``+0.0`` when the background is zero. The
+(``N >= L``) stays ``+Inf`` (``0x7F800000``) without a subtraction and sets
+``SATURATED``. An empty bin is ``-background``, which is ``+0.0`` when the
+background is zero. The
 subtraction and its rounding are given in the specification (Corrector,
 Background subtraction). Frames of version 1 (release 1.0) end their header
 at offset 32 and subtract nothing.
 
 A dwell without shots (``shots`` is zero) sends its 128 frames like any
 other, with every bin ``+0.0``, ``SATURATED`` clear and ``NO_SHOTS`` set. Its
-header still carries both backgrounds. A
+header still carries both backgrounds, although nothing was subtracted. A
 ``COMMIT`` made while the head is stopped closes such a dwell, with
 ``triggers`` zero, and so does a dwell in which every sync was missed.
 
@@ -298,6 +307,8 @@ Bit  Flag              Set when
 5    DROPPED_EVENTS    the event FIFO refused a hit during the dwell
 6    NO_SHOTS          the dwell had no shot with an accepted sync
 7    MEASURED_BG       ``background`` is the measured one
+8    DARK_OVERFLOW     the dark count reached 2^32 - 1, ``measured`` is a lower
+                       bound
 ==== ================= =======================================================
 
 Register requests and replies
@@ -395,9 +406,9 @@ Address Name               Acc  Reset       Fields
 0x0024  TRIG_WIDTH         RW   4           cycles, staged
 0x0028  SYNC_LAG           RW   8           earliest sync cycle, staged
 0x002C  SYNC_GUARD         RW   4           sync cycles accepted, staged
-0x0030  DWELL_SHOTS        RW   10,000      shots per dwell, lit and dark, staged
+0x0030  DWELL_SHOTS        RW   10,000      shots per dwell, lit and unlit, staged
 0x0034  COMMIT             W1P  0           [0] hand the staged set over
-0x0038  DARK_INTERVAL      RW   0           [3:0] k, one shot in 2^k is dark,
+0x0038  DARK_INTERVAL      RW   0           [3:0] k, two shots in 2^k are unlit,
                                             0 for none, staged
 0x0040  DWELL_SEQUENCE     RO   0           last completed dwell
 0x0044  MISSED_SYNC        RC   0           lit shots without a sync
@@ -444,8 +455,9 @@ Offset Name              Acc  Reset   Fields
 
 A committed set is also refused with ``BAD_CONFIG`` when a channel's
 ``BACKGROUND`` is not +0.0 or a positive normal binary32 (sign clear,
-biased exponent 1 to 254), or when a channel selects the measured background
-while ``DARK_INTERVAL`` is 0 or ``2^DARK_INTERVAL`` exceeds ``DWELL_SHOTS``.
+biased exponent 1 to 254), when ``DARK_INTERVAL`` is 1, or when a channel
+selects the measured background while ``DARK_INTERVAL`` is 0 or
+``2^DARK_INTERVAL`` exceeds ``DWELL_SHOTS``.
 The sync chain's block has neither register.
 
 Control registers
@@ -593,7 +605,7 @@ table swap against setting change  every table holds all three settings, so
                                    the same boundary and never mix
 table ready during a boundary      a table whose computation is still running
                                    at a boundary waits for the next one
-sync pulse in a dark shot          ignored and counted nowhere
+sync pulse in an unlit shot        ignored and counted nowhere
 repeated request                   replayed from the stored reply, never
                                    executed twice
 retry across a ``clk_reg`` reset   refused with ``BAD_EPOCH``

@@ -38,9 +38,18 @@ period grid.
 Dwells
 ~~~~~~
 
-A dwell is ``DWELL_SHOTS`` shots, lit and dark. With ``DARK_INTERVAL`` above
-zero the scheduler holds the trigger off in the dark shots of the interface
-note and marks them to the sync tracker and hit windows with ``shot_start``.
+A dwell is ``DWELL_SHOTS`` shots, lit and unlit. With ``DARK_INTERVAL`` of 2
+or more the scheduler holds the trigger off in the lead-in and dark shots of
+the interface note and marks every shot to the sync tracker with two
+outputs, which are valid in the cycle of ``shot_start``:
+
+======================== ===== ===============================================
+Port                     Dir   Meaning
+======================== ===== ===============================================
+``shot_kind[1:0]``       out   0 lit, 2 lead-in, 3 dark
+``shot_reference[23:0]`` out   ``S_k`` of the shot
+======================== ===== ===============================================
+
 At ``T_k + TRIG_PERIOD - 64`` of the period with the last shot, the scheduler takes the boundary only if
 every engine's freed count equals the scheduler's boundary count plus one.
 Otherwise the dwell is extended, counted once in ``EXTENDED_DWELLS``, and
@@ -81,8 +90,9 @@ NO_SHOTS        the dwell's shot count is zero
 MEASURED_BG     ``BACKGROUND_SOURCE[0]`` of the channel for the dwell
 =============== ======================================================
 
-SATURATED is added per segment by the packetizer. ``setting`` and the
-window starts given to the TDC channels and hit windows change on the edge
+SATURATED is added per segment by the packetizer, and DARK_OVERFLOW by the
+frame builder from bit 32 of the channel's measured background word.
+``setting`` and the window starts given to the TDC channels and hit windows change on the edge
 that ends the commit cycle.
 
 A reset of ``clk_hist`` reaches the scheduler through a synchronizer. The
@@ -109,8 +119,9 @@ that is:
   ``L + WIN_FIRST >= BLANK + 1``, ``L + WIN_FIRST >= RTT + 1`` and
   ``L + WIN_LAST + LEN + G <= TRIG_PERIOD - 128``;
 * per channel ``BACKGROUND`` +0.0 or a positive normal binary32, and with
-  ``BACKGROUND_SOURCE[0]`` set, ``DARK_INTERVAL >= 1`` and
-  ``2^DARK_INTERVAL <= DWELL_SHOTS``.
+  ``BACKGROUND_SOURCE[0]`` set, ``DARK_INTERVAL >= 2`` and
+  ``2^DARK_INTERVAL <= DWELL_SHOTS``;
+* ``DARK_INTERVAL`` not 1, because at k = 1 every shot would be unlit.
 
 The sync chain turns to the sync input at ``S_k - BLANK`` and the detector
 chain at ``S_k + WS - 1 - BLANK``, which give the lower bounds on ``L``, and

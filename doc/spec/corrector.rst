@@ -178,50 +178,105 @@ N from 101 to L - 1 and L from 101 to 2^32 - 1.
 Background subtraction
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The next release subtracts the detector's dark-count background from every
-corrected bin. The scheduler holds the laser trigger off in one shot of
-every 2^k (``DARK_INTERVAL`` = k) and opens the gates as usual. Each hit
-window counts the hits of those dark shots that fall in a stretch of the
-gate as long as the window, and keeps them out of the histogram. When the
-width-factor engine serves a channel, it turns that count into a background
-rate b in the corrector's output unit, or takes the host's value from
-``BACKGROUND`` when ``BACKGROUND_SOURCE`` selects it. One background stage
-in ``corrector_array``, shared by the eight correctors, then subtracts b
-from each binary32 result on its way to the frame buffer. Every frame
-header carries the b that was subtracted, the measured estimate and the
-dwell's dark shots. With the reset values (``DARK_INTERVAL`` 0,
-``BACKGROUND`` +0.0, ``BACKGROUND_SOURCE`` 0) the bins are bit for bit those
-of release 1.0, and only the header has grown.
+The next release subtracts the detector's dark-count background from the
+corrected bins. The scheduler holds the laser trigger off in two shots of
+every 2^k (``DARK_INTERVAL`` = k), a lead-in shot followed by a dark shot,
+and opens the gates as usual. Each hit window counts the hits of the dark
+shot that fall in a stretch of the gate as long as the window, and keeps
+every hit of both unlit shots out of the histogram. When the width-factor
+engine serves a channel, it turns that count into a background rate b in
+the corrector's output unit, or takes the host's value from ``BACKGROUND``
+when ``BACKGROUND_SOURCE`` selects it. One background stage in
+``corrector_array``, shared by the eight correctors, then subtracts b from
+each finite result of a dwell with shots on its way to the frame buffer.
+Every frame header carries the b that was subtracted, the measured
+estimate and the dwell's dark shots. With the reset values
+(``DARK_INTERVAL`` 0, ``BACKGROUND`` +0.0, ``BACKGROUND_SOURCE`` 0) the bins
+are bit for bit those of release 1.0, and only the header has grown.
 
-The registers and the header are in the interface note.
+The registers, the shot pattern, the dark interval and the header are in
+the interface note.
 
 Dark shots
 ^^^^^^^^^^
 
-Shot n of a dwell (n from 0, lit and dark shots counted together, and
-counting on through an extension) is dark when ``n mod 2^k = 2^k - 1``. In a
-dark shot:
+In a lead-in or dark shot:
 
 * ``trig_p`` stays low, and the gates, switch selects, ``shot_start`` and
   ``sync_close`` follow their usual timing with ``S_k = T_k + SYNC_LAG``;
 * the sync tracker accepts no sync, and the shot counts neither in
   ``shots`` nor in ``MISSED_SYNC``;
-* a detector hit of channel c first sighted in a cycle of
-  ``[S_k + WS_c, S_k + WS_c + LEN)`` is a dark hit and adds one to the
-  channel's dark count C;
-* every other hit of the shot counts in ``OUTSIDE``, and nothing of the shot
-  enters the event FIFO.
+* a hit of the dark shot that is first sighted in the dark interval adds
+  one to the channel's dark count C;
+* every other hit counts in ``OUTSIDE``, and nothing of the shot enters
+  the event FIFO.
 
-A first sighting at cycle c places the hit in ``(c - 1, c]`` sampling
+The scheduler gives the kind of every shot in ``shot_kind`` and its S_k in
+``shot_reference``, both valid with ``shot_start`` (Control, Dwells). The
+sync tracker hands them on with its decision as ``sync_kind`` and
+``sync_coarse`` (TDC channel, Sync tracker). An unlit shot and a lit shot
+whose sync was missed both have ``sync_found`` low, and only ``sync_kind``
+tells them apart.
+
+A first sighting in cycle c places the hit in ``(c - 1, c]`` sampling
 periods, so the dark interval is LEN cycles of 8 ns, or LEN B = 4,096
-nominal bins, whatever the calibration table says. It starts no earlier
-than window bin 0 of an on-time sync and lies inside the gate, so the
-detector sees the same gate timing as it does for the window bins.
+nominal bins, whatever the calibration table says. For a sync in cycle
+S_k, a hit first sighted in cycle ``S_k + WS + j`` lies at window bin
+``j B - b_hit + b_sync``. The interval takes j from 1 to LEN, which is
+window bins ``b_sync + 1`` to ``b_sync + 4,096``. It therefore starts 1 to B
+fine bins after the start of window bin 0, clear of the settling time that
+``RTT`` keeps ahead of bin 0, and ends as far after bin 4,095, still inside
+the gate because ``SYNC_GUARD`` is at least 1. The detector sees the same
+gate timing as it does for the window bins.
 
 The scheduler counts the dark shots n of the dwell, and C is latched with
 the marker at the commit, when no hit of the dwell is in flight. Both go
 into the dwell snapshot, so the estimate for a dwell is made from that
 dwell alone and is complete before its corrector starts.
+
+C counts up to 2^32 - 1 and then holds. At the peak rate of one hit in
+eight cycles a B = 8 interval takes 64 hits a shot, so a dwell of 2^26
+dark shots can reach that, and an extension has no length limit. The
+engine marks a count of 2^32 - 1 with an overflow bit beside the measured
+word, and the frames of the dwell carry ``DARK_OVERFLOW``. Their
+``measured`` is then a lower bound.
+
+Carry-over from lit shots
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Afterpulses of strong returns, and returns from fiber beyond the range of
+one period, reach the next shot. Let A be that carry-over per nominal bin
+one period after a lit shot. A dark shot that followed a lit shot directly
+would count all of A as background, while a lit bin sees it only when its
+shot follows a lit shot, which is ``(2^k - 2) / (2^k - 1)`` of the lit shots
+with one unlit shot in 2^k. The estimate would be high by ``A / (2^k - 1)``
+against the floor of the lit bins (all of A at k = 1), and by A against the
+dark counts that we mean to remove.
+
+The lead-in shot keeps the lit shots away from the dark shot. The dark
+shot sees only what the lit shot two periods earlier leaves. For an
+afterpulse tail that decays as ``exp(-t / tau)`` with a total afterpulse
+probability P, a return of R detections per shot leaves
+``A(t) = R P (delta / tau) exp(-t / tau)`` per nominal bin of width delta
+at a delay t, so the bias of the estimate falls from ``A(T)`` to
+``A(2 T)``, with T = ``TRIG_PERIOD``. It stays below 1 % of b while
+
+``2 T >= tau ln(100 R P delta / (tau b))``
+
+With assumed figures (R = 0.1, P = 5 %, tau = 1 us) at B = 32, the shortest
+period of 2.144 us and the assumed b below, A(T) would be 5.9 % of b and
+A(2 T) is 0.7 %. At the reset period of 100 us both are negligible. The
+lit trace keeps its own carry-over, which belongs to the light and not to
+the background. Light that returns more than two periods late reaches the
+dark shot as well, but it also puts ghosts into the lit trace, so the host
+must keep the whole fiber within the range of one period in any case.
+
+The lead-in shot costs a further 2^-k of the shots and one compare in the
+scheduler's decode, and it needs k of at least 2. A host that runs at a
+period shorter than the bound can measure b in dwells with a long period
+and write it to ``BACKGROUND``. Dark counts per nominal bin do not depend
+on the period while the carry-over does, so a ``measured`` that changes
+with the period shows carry-over.
 
 Choice of scheme
 ^^^^^^^^^^^^^^^^
@@ -232,22 +287,22 @@ dwells whose window reaches the end. For the others the segment needs a
 second gate per shot, placed after the last return.
 
 ========================== ============================== ================================
-Aspect                     Dark shots, one in 2^k         Segment beyond the fiber end
+Aspect                     Dark shots, two in 2^k unlit   Segment beyond the fiber end
 ========================== ============================== ================================
 block RAM                  none                           none if counted, 8 more per
                                                           histogram bank if binned
-logic outside the array    dark-shot decode, one 32-bit   second gate interval per channel
-                           counter per channel, about     (offset register, compares and
-                           400 LUT4 equivalents           configuration rule), the same
-                                                          counters, about 750
-shots                      2^-k of them give no trace,    none, but every period must
-                           trace noise up by              also hold the second gate
-                           ``1 / sqrt(1 - 2^-k)``         and its settling time
+logic outside the array    shot decode and marking, one   second gate interval per channel
+                           saturating 32-bit counter per  (offset register, compares and
+                           channel, about 550 LUT4        configuration rule), the same
+                           equivalents                    counters, about 750
+shots                      2^(1-k) of them give no        none, but every period must
+                           trace, trace noise up by       also hold the second gate
+                           ``1 / sqrt(1 - 2^(1-k))``      and its settling time
 dead time in the estimate  below ``(D - 1) b``, see       the same, plus the shadow of
                            Estimate                       the end reflection
-afterpulsing               only what the previous lit     the tail of the end reflection
-                           shot leaves, which the lit     and of the whole trace, an
-                           shots see as well              upward bias
+afterpulsing               what the lit shot two periods  the tail of the end reflection
+                           earlier leaves, see Carry-over and of the whole trace, an
+                           from lit shots                 upward bias
 gate settling              same gate edge and offset as   a second gate edge with its own
                            the window bins                transient
 estimate ready             at the commit, before the      the same for a second gate, only
@@ -257,7 +312,7 @@ estimate ready             at the commit, before the      the same for a second 
 
 We chose the dark shots. They measure the detector with the same gate and no
 light in every dwell, whatever the window position, and need counters only.
-Their one cost is a fraction of the shots, which the host sets, while a
+Their cost is a fraction of the shots, which the host sets, while a
 segment after the fiber end reads the afterpulses of the end reflection as
 background and over-subtracts it from the whole trace.
 
@@ -274,20 +329,42 @@ unit is therefore one number for all 4,096 bins:
 
 rounded toward zero to binary32, and +0.0 when C or n is zero. F[k] does not
 enter it, and neither does the calibration table, because the dark interval
-is counted in whole cycles. The engine computes b after F[B - 1] by shifting
-C and n to their leading ones and taking 25 quotient bits with its divider,
-at most 64 cycles. It writes the measured b and the b to be used (measured,
-or ``BACKGROUND`` of the dwell) into the background memory, 16 words of 32
-bits in LUT RAM, and then pulses ``factors_done``, which until now came with
-the write of F[B - 1].
+is counted in whole cycles.
 
-The count is not corrected for dead time. A dark bin is dead only if the
-detector fired in the D - 1 bins before it, so C falls short of its mean by
-a fraction below ``(D - 1) b``, with D = ``DEAD_BINS``. Pile-up within one bin
-is part of the same bound, because a bin counts at most one detection. At
-the assumed rate below that is 6.4e-4 at the reset D of 256 and 2.0 % at the
-largest D of 8,191. Both are far below the statistical error of the next
-paragraph, so the correction would buy nothing.
+The engine computes b after F[B - 1] with its divider. It loads C and n into
+the divider's operand registers and shifts each left by one bit a cycle
+until its leading one is at the top, both at once, at most 31 cycles. It
+then takes 25 quotient bits in 25 cycles, forms the exponent from the two
+shift counts, and writes the measured b with its overflow bit and the b to
+be used (measured, or ``BACKGROUND`` of the dwell) into the background
+memory, 16 words of 33 bits in LUT RAM. That is at most 64 cycles with the
+select of C and the two writes. The engine then pulses ``factors_done``,
+which until now came with the write of F[B - 1]. No 32-bit normalizer is
+built, because the shift by one is a multiplexer on each operand register.
+
+The count is not corrected for dead time. A dark bin is dead when the
+detector fired in the D - 1 bins before it, inside the interval or in the
+gate ahead of it, so the mean of C falls short of ``4,096 n b`` by a
+fraction delta_D with ``0 <= delta_D < (D - 1) b``, D = ``DEAD_BINS``.
+Pile-up within one bin is part of the same bound, because a bin counts at
+most one detection. At the assumed rate below the bound is 6.4e-4 at the
+reset D of 256 and B = 32, and with the largest D of 8,191 it is 2.0 % at
+B = 32 and 8.2 % at B = 8.
+
+This is a bias and not noise. Averaged over dwells the estimate converges
+on ``(1 - delta_D) b``, so a background-only bin, whose r is corrected for
+dead time, keeps a floor of up to ``delta_D b`` after the subtraction. An
+exact correction needs the live time of the interval in every dark shot,
+which depends on hits ahead of the interval that only the hit window sees.
+A dead-time tracker in every hit window (a 13-bit down counter, a compare
+with the interval end and a 32-bit live-time sum) would take about 70 LUT4
+equivalents a channel. The first-order form ``C / (4,096 n - (D - 1) C)``
+is wrong at the edges of the interval by a fraction that is not small once
+D - 1 approaches 4,096. We therefore leave the bias in the hardware and
+state it. A host that knows its detector's dead time can divide
+``measured`` by ``1 - (D - 1) measured``, which removes it to first order
+while D - 1 is well below 4,096 and the gate opens at least D - 1 bins
+ahead of the interval.
 
 Statistical error
 ^^^^^^^^^^^^^^^^^
@@ -298,9 +375,9 @@ C is Poisson with mean ``mu = 4,096 n b``, so
 
 This error is common to every bin of the dwell, an offset of the whole
 trace rather than bin-to-bin noise. A bin with no signal has its own noise
-``sqrt(b / L)`` over its L lit shots, and with ``L = (2^k - 1) n`` the ratio
-is ``sqrt((2^k - 1) / 4,096)``, independent of rate and dwell: 1.6 % at
-k = 1 and 6.1 % at k = 4.
+``sqrt(b / L)`` over its L lit shots, and with ``L = (2^k - 2) n`` the ratio
+is ``sqrt((2^k - 2) / 4,096)``, independent of rate and dwell: 2.2 % at
+k = 2 and 5.8 % at k = 4.
 
 We assume a dark-count rate of 10 kHz during the gate (1e-5 per ns), a
 typical figure for a gated InGaAs detector that the board does not fix. At
@@ -313,28 +390,35 @@ cycles (2.144 us), it holds 578.
 ================ == ====== ===== ========= ========== ========== =============
 Period           k  n      Lit   mu        sigma_b    sigma_b/b  100-count bin
 ================ == ====== ===== ========= ========== ========== =============
-100 us           1  6      7     0.061     1.0e-5     4.0        \-
-100 us           2  3      10    0.031     1.4e-5     5.7        \-
-2.144 us         1  289    289   2.96      1.5e-6     0.58       4.2e-6
-2.144 us         4  36     542   0.37      4.1e-6     1.65       2.2e-5
+100 us           2  3      7     0.031     1.4e-5     5.7        \-
+100 us           3  1      11    0.010     2.5e-5     9.9        \-
+2.144 us         2  144    290   1.47      2.1e-6     0.82       6.0e-6
+2.144 us         4  36     506   0.37      4.1e-6     1.65       2.1e-5
 ================ == ====== ===== ========= ========== ========== =============
 
 The last column is sigma_b over the rate of a bin of 100 counts in the
 dwell's lit shots (about 100 / L). A dwell of 13 shots cannot hold a bin of
 100 counts, because a bin gains at most one count per shot. At the
-specification's 2 ms dwell and 100 us period (20 shots, k = 1, n = 10)
-sigma_b is 7.8e-6, 3.1 times b.
+specification's 2 ms dwell and 100 us period (20 shots, k = 2, n = 5)
+sigma_b is 1.1e-5, 4.4 times b.
 
 So at the assumed rate one dwell measures its own background only to within
-several times its value when the period is long, and to about 0.6 to 1.7
+several times its value when the period is long, and to about 0.8 to 1.7
 times its value at the shortest period. In absolute terms the error stays
 small against a signal bin and below a few percent of the noise of a
-background-only bin. The subtraction is unbiased, so traces averaged over
-dwells converge on the right floor. A host that wants a quieter offset can
-average the header's ``measured`` over many dwells, weighted by
-``dark_shots``, and write the result to ``BACKGROUND``. The header gives
-C exactly as ``measured x 4,096 x dark_shots`` while C is below
-2^24.
+background-only bin. The statistical error averages out over dwells, while
+the dead-time and carry-over biases above do not. A host that wants a
+quieter offset can average the header's ``measured`` over many dwells,
+weighted by ``dark_shots``, and write the result to ``BACKGROUND``.
+
+The host can recover C from the header. Because ``measured`` is rounded
+toward zero, its relative error is below 2^-23 and the exact product
+``measured x 4,096 x dark_shots`` lies in ``(C - C 2^-23, C]``. Rounded up, it
+gives C exactly while C is below 2^23. The product must be formed in
+integers (the 24-bit mantissa times ``dark_shots``, then shifted), because a
+double-precision product can round above C and then round up to C + 1.
+Rounded to nearest instead, the product is exact only while C is below
+2^22.
 
 Host value
 ^^^^^^^^^^
@@ -344,11 +428,9 @@ and ``BACKGROUND_SOURCE[0]`` selects the measured estimate (1) or that value
 (0). Both are staged and take effect for the dwell that starts at the next
 boundary, like ``DEAD_BINS``. The snapshot keeps them for the ending dwell,
 so a change never reaches the correction of a dwell that ran under the old
-value. A ``BACKGROUND`` that is not +0.0 or a positive normal number is
-refused with ``BAD_CONFIG``, and so is a measured source while
-``DARK_INTERVAL`` is 0 or ``2^DARK_INTERVAL`` exceeds ``DWELL_SHOTS``. A
-dwell cut short by a stop can still end with no dark shot, and it then
-subtracts +0.0 and says so with ``dark_shots`` zero.
+value. The configuration rules that concern them are in the interface note
+(Channel registers). A dwell cut short by a stop can still end with no dark
+shot, and it then subtracts +0.0 and says so with ``dark_shots`` zero.
 
 Subtraction
 ^^^^^^^^^^^
@@ -366,19 +448,27 @@ frame buffer receives:
 Rounding toward zero matches the truncation of the width product. The
 difference is never subnormal, because r is at least 2^-37 (one count in
 2^32 shots with the smallest factor, 1,024), so a nonzero difference is at
-least 2^-61.
+least 2^-61. Note that any b above zero changes a nonzero r by at least one
+unit in the last place, because the exact difference lies below r.
 
 A binary32 subtractor takes about 580 LUT4 equivalents in a first synthesis
 of the stage alone (align, subtract, normalize), several times what a
 corrector may grow, so the correctors share one stage. It sits between the
 correctors' word registers and the frame buffers and takes one word per
-cycle. Only a corrector that holds the stage may start a segment, in
-addition to holding a credit. The stage is granted in rotation among the
-correctors waiting at a segment boundary, for one segment, and passes on in
-the cycle after that segment's last read is issued. Every corrector has the
-same latency, so the next owner's first word follows the last word of the
-one before without a gap or an overlap. Each corrector clears its word
-register while it has no result, and the stage takes the OR of the eight.
+cycle. Each corrector clears its word register while it has no result, and
+the stage takes the OR of the eight.
+
+A corrector may start a segment only while it holds both a credit and the
+stage. It asks for the stage at a segment boundary, and only once it holds
+the credit for that segment, so a grant never waits on a credit. It does
+not ask during its factor wait or its pre-roll reads. Those reads give no
+word, so the corrector reads the pre-roll first and then stands at the
+boundary of segment 0 with its read addresses and sum, as it does at any
+boundary without a credit. The stage is granted in rotation among the
+correctors that ask, for one segment, and passes on so that the next owner
+issues its first read in the cycle after the last read of the one before.
+Every corrector has the same latency, so the next owner's first word
+follows the last word of the one before without a gap or an overlap.
 
 The stage has four registered steps (merge, align, subtract, normalize and
 pack), so a bin reaches its frame buffer 25 cycles after its read address
@@ -388,10 +478,13 @@ the owner's b from the background memory. The running sum, the read
 addresses and the datapath are unchanged, and the feedback loop is not
 touched.
 
-A waiting corrector is served after at most seven other segments, 1,792
-cycles (28.7 us). The stage passes a segment in 256 cycles, 4.1 us, while
-the link needs 9.07 us for a frame, so the link-limited bank busy time does
-not change.
+An owner holds the stage for exactly 256 cycles, so a corrector that asks
+is granted after at most seven other segments, 1,792 cycles (28.7 us).
+Holding the stage through the pre-roll reads would raise that to
+``7 x (256 + 32)`` = 2,016 cycles, and a grant that could wait on a credit
+would leave it without a bound. The stage passes a segment in 256 cycles,
+4.1 us, while the link needs 9.07 us for a frame, so the link-limited bank
+busy time does not change.
 
 Negative results
 ^^^^^^^^^^^^^^^^
@@ -400,38 +493,77 @@ We keep the sign. In a bin with little or no signal, r scatters around b,
 and about half of such bins go below zero. Clamping them would raise the
 mean of every background-dominated bin by about 0.4 of its noise and set a
 flag in nearly every segment, which would stop the host from averaging
-dwells. A signed result keeps averages unbiased and needs no flag. A host
-that takes logarithms must already handle the +0.0 of empty bins.
+dwells. A signed result adds no bias of its own to averages and needs no
+flag. A host that takes logarithms must already handle the
++0.0 of empty bins.
 
 Judging against double precision
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The reference is ``d* = r* - b*``, with r* the double-precision rate of the
 same F and b* either ``C / (4,096 n)`` in double precision or the host's
-value. The design's result is ``d = RZ(r - b)``. With ``|r - r*| <= e_r r*``,
-``|b - b*| <= 2^-23 b*`` (the rounding of the estimate, zero for a host
-value) and a subtraction rounding of at most ``2^-23 |r - b|``,
+value. The design's result is ``d = RZ(r - b)``. The target is the
+specification's and stays as it is: every bin above 100 counts within
+0.5 % of d*. A saturated bin must be +Inf in both.
 
-``|d - d*| <= e_r r* + 2^-23 b* + 2^-23 (|d*| + e_r r* + 2^-23 b*)``
+With ``|r - r*| <= e_r r*``, ``|b - b*| <= 2^-23 b*`` (the rounding of the
+estimate, zero for a host value) and a subtraction rounding of at most
+``2^-23 |r - b|``, to first order
 
-The first terms do not shrink with d*, so no fixed-point design can keep a
-relative 0.5 % as d* goes to zero. The tests take ``e_r = 3e-5``, the bound
-that the model tests already hold the unsubtracted result to (the largest
-error found is 2.01e-5), and judge every bin above 100 counts by
+``|d - d*| <= e_r r* + 2^-23 b* + 2^-23 |d*|``
 
-``|d - d*| <= max(0.005 |d*|, 3e-5 r* + 2^-22 (b* + |d*|))``
+The model tests hold e_r to 3e-5 (Error budget). The first two terms do not
+shrink with d*, so where the background cancels most of the rate, d is the
+difference of two nearly equal numbers and the error of r, small against
+r*, is large against d*. The bound stays within 0.5 % of d* only while
 
-The first term is the specification's bound, unchanged. The second is the
-error that the rounding of the operands leaves after an exact subtraction,
-and it is the larger only where ``|d*|`` is below about 0.6 % of r*, that
-is where the background removes more than 99.4 % of the rate. A bin far
-from zero is judged exactly as before. A saturated bin must be +Inf in both.
+``|d*| >= (3e-5 r* + 2^-23 b*) / (0.005 - 2^-23)``
+
+which is 0.61 % of r* where b* is close to r*. In bins whose ``|d*|`` is below
+that, the background lies between 99.39 % and 100.61 % of the rate, and the
+design cannot promise the 0.5 %. This is a known limit of the release and
+not part of the rule. The model's worst bin of the error budget
+(error 2.01e-5) with ``b* = 0.999 r*`` has d 2.0 % off d*.
+
+We looked at a wider subtraction. Before its final rounding the result is
+the exact 36-bit product of the 18-bit mantissas of lambda and F, so the
+stage could subtract b from that product exactly. That removes only the
+binary32 truncation of r (2^-23, 1.2e-7 r*) from e_r and moves the limit
+from 0.61 % to 0.60 % of r*, for 12 more bits in the eight word registers,
+the merge and the three arithmetic steps of the stage, about 200 LUT4
+equivalents and 150 flip-flops, more than the margin below. The error
+that matters is made earlier, in the numerator mantissa (2^-17), the
+reciprocal and the rounding of lambda to 18 bits. Holding 0.5 % down to
+``|d*|`` = 0.1 % of r* needs e_r below 5e-6, about three more bits on each of
+those steps, which an 18 x 18 multiplier does not give. Cascading them
+would take about four more multipliers per corrector, 32 in the array,
+against the six that the tenth allows. No precision ahead of the
+subtraction holds a relative bound as d* goes to zero, so we keep the
+design and list the limit.
+
+The model test judges every bin above 100 counts by
+``|d - d*| <= 0.005 |d*|`` and reports each bin that misses it with r*, b*,
+d and d*. It fails on a miss whose ``|d*|`` meets the inequality above, and
+on any miss whose error exceeds the first-order bound with e_r = 3e-5. The
+other misses are cases of the known limit. The test lists them with their
+count and worst relative error, and the known issues of the README carry
+the limit.
 
 Cost
 ^^^^
 
-Against a tenth of the array (14,434 LUT4 equivalents, 12,467 flip-flops
-and 65 multipliers, Resources and timing), the estimate is:
+The requirement limits the growth of the corrector, so the tenth is taken
+against ``corrector_array``, which holds all of the corrector's logic and
+all of the background arithmetic (the estimate, its selects, the memory
+and the subtraction). The logic outside the array does work of the units
+where it sits, the shot pattern in the scheduler, the counting of hits in
+time in the hit windows, the registers and the header, and it is counted
+against those units and the device, not against the tenth. Nothing was
+moved out of the array to stay within it.
+
+The tenth will be taken from the release 1.0 netlist of the array once it
+is measured. Until then the last row below is a tenth of the synthesis
+count of Resources and timing. Inside the array the estimate is:
 
 =============================================== ======== ====== ====== ====
 Part                                            LUT4 eq. FF     MULT   EBR
@@ -439,31 +571,39 @@ Part                                            LUT4 eq. FF     MULT   EBR
 background stage, binary32 difference           600      140    0      0
 merge of the eight word streams, bin counter    100      50     0      0
 stage grant rotation                            40       12     0      0
-background memory, 16 x 32, two read ports      96       0      0      0
+background memory, 16 x 33, two read ports      108      0      0      0
 engine, selects of C and ``BACKGROUND``         256      0      0      0
-engine, division steps, packing and writes      104      70     0      0
+engine, C and n normalized one bit a cycle      45       12     0      0
+engine, division, overflow test and writes      115      71     0      0
 eight correctors, stage request and publication 100      100    0      0
-total                                           1,296    372    0      0
+total                                           1,364    385    0      0
 a tenth of the array                            1,443    1,246  6      \-
 =============================================== ======== ====== ====== ====
 
-The correctors' part covers the request, the publication four cycles
-later and the word register cleared while idle.
+The correctors' part covers the request, which waits for the credit and the
+end of the pre-roll reads, the publication four cycles later and the word
+register cleared while idle. The normalization uses shift multiplexers on
+the divider's two operand registers and two 5-bit shift counters in place
+of two 32-bit leading-zero normalizers like those of the corrector
+(Resources and timing).
 
-The margin is about 150 LUT4 equivalents, or a tenth of the allowance.
-The stage figure is from a first synthesis of the subtractor alone, and the
+The margin is about 80 LUT4 equivalents, under 6 % of the allowance. The
+stage figure is from a first synthesis of the subtractor alone, and the
 rest are counts of multiplexers and registers. The two eight-way selects of
 32 bits cost 256 of the total. If the RTL comes out larger, the stage can
-shift through a spare multiplier (six are allowed) or truncate its operands
-to 20 bits, each worth about 100.
+shift through a spare multiplier (six are allowed), worth about 100.
+Truncating the stage's operands is not a fallback, because it would widen
+the known limit of the judging section.
 
-Outside the array the change adds the dark-shot decode and counter in the
-scheduler, a dark test and a 32-bit counter in each hit window, the
+Outside the array the change adds the shot decode with the lead-in shot,
+``shot_kind`` and ``shot_reference`` in the scheduler and the sync tracker,
+a dark test and a saturating 32-bit counter in each hit window, the
 snapshot fields, the staged registers and their checks, and 12 header bytes
-in the frame builder. That is about 550 LUT4 equivalents and 1,600
-flip-flops, most of the flip-flops in the staged set, its crossing and the
-snapshot. No block RAM is used anywhere, which matters with 170 of 208
-taken.
+with ``dark_shots`` in the frame builder. That is about 700 LUT4
+equivalents and 1,700 flip-flops, most of the flip-flops in the staged set,
+its crossing and the snapshot. With the array's part the whole change is
+about 2,060 LUT4 equivalents. No block RAM is used anywhere, which matters
+with 170 of 208 taken.
 
 Port changes
 ^^^^^^^^^^^^
@@ -474,13 +614,17 @@ Port changes
   ``snap_background[c][31:0]`` and ``snap_background_source[c]``, and
   ``snap_dark_shots[31:0]`` in common. They are a separate bundle from
   ``dwell_channel_t``, so the frame builder's eight-way snapshot select does
-  not grow.
+  not grow. ``snap_dark_count`` is stable from the commit of its dwell to
+  the next commit and the rest from the boundary to the next boundary
+  (interface note, Dwell snapshot). The engine reads them only in its turn
+  for the channel, after the marker written at that commit.
 * ``corrector_array`` gives the frame builder ``background_addr[3:0]`` (in,
-  ``clk_sample``, ``{measured, channel}``) and ``background_data[31:0]``
-  (out, read asynchronously). A word is written in the channel's turn of
-  the engine and is stable until that channel's ``dwell_done``, which
-  comes after its last frame has left, so the read is a listed crossing
-  like the sync copy.
+  ``clk_sample``, ``{measured, channel}``) and ``background_data[32:0]``
+  (out, read asynchronously, bit 32 the overflow bit of the measured word).
+  A word is written in the channel's turn of the engine, at least 280
+  cycles before the channel's first publication, and is stable until that
+  channel's next turn, which follows its ``dwell_done``, so the read is a
+  listed crossing like the sync copy (Timing closure, Clock crossings).
 * ``buffer_we``, ``buffer_addr`` and ``buffer_data`` of every channel come
   from the stage.
 
@@ -490,22 +634,47 @@ Model interface
 ``corrector_fixed`` gains ``dark_background(dark_count, dark_shots)``, which
 gives the binary32 bits of b, and ``subtract_background(bits,
 background_bits)``, and ``correct_window`` takes the background bits.
-``corrector_reference`` gains the same two functions in double precision
-and the judging rule above.
+``corrector_reference`` gains the same two functions in double precision,
+the exact-rational subtraction rounded toward zero, and the judging rule
+above with its list of known-limit bins.
 
 Verification
 ^^^^^^^^^^^^
 
 Model tests:
 
-* ``dark_background`` against exact rationals rounded toward zero, for C
-  and n at 0, 1, 2^24 +/- 1 and 2^32 - 1, and random pairs;
-* ``subtract_background`` against exact rationals for every special case
-  of the list above, r = b, r one unit either side of b, exponent
-  differences 0 to 30, results that cross a binade, and random pairs;
+* ``dark_background`` bit for bit against exact rationals rounded toward
+  zero, for C and n at 0, 1, 2^24 +/- 1 and 2^32 - 1, and random pairs;
+* ``subtract_background`` bit for bit against exact rationals rounded toward
+  zero, for every special case of the list above, r = b, r one unit either
+  side of b, exponent differences 0 to 40, results that cross a binade,
+  and random pairs;
 * the judging rule over dense sweeps of N and L with b set so that d* runs
-  through zero, and a check that it fails when the subtraction rounds to
-  nearest or ignores b below 2^-20 r.
+  through zero, with the case of the model's worst bin and
+  ``b* = 0.999 r*`` among its inputs;
+* the recovery of C from the header words, rounded up in integers, over
+  random pairs with C below 2^23, and its failure at the first C above
+  where it does not hold.
+
+Each model check is run once with a fault planted in a copy of the model,
+and must fail on it:
+
+================================== ============================= ==========================
+Planted fault                      Check that must fail          Input that catches it
+================================== ============================= ==========================
+subtraction rounded to nearest     ``subtract_background``       r = 1.0, b = 2^-26
+b ignored below 2^-20 r            ``subtract_background``       r = 1.0, b = 2^-30
++0.0 given for r = +0.0            ``subtract_background``       r = +0.0, b = 1.0
+estimate rounded to nearest        ``dark_background``           C = 2, n = 3
+background not subtracted          judging rule                  any bin with b* above
+                                                                 0.5 % of its d*
+background subtracted twice        judging rule                  the same
+================================== ============================= ==========================
+
+The first two faults stay within the judging rule's error bound (round to
+nearest errs by at most ``2^-24 |d|`` and an ignored b by under 9.6e-7 r), so
+only the bit-exact check can catch them. Under rounding toward zero they
+are caught by every input with a nonzero discarded part.
 
 Unit benches of the corrector array, every word bit for bit against the
 model:
@@ -515,31 +684,49 @@ model:
 * a background with a reflection, whose dead-time shadow makes r fall below
   b behind it;
 * an estimate from few hits (C = 1 with n = 1, C = 0, and n = 0 in a dwell
-  cut short);
+  cut short), and C = 2^32 - 1 with its overflow bit;
 * the host value, different on each channel, with the measured source on
   others, and +0.0 giving the release 1.0 words;
 * results driven below zero, from a large ``BACKGROUND``, empty bins and
   r within a few units of b;
 * all eight correctors asking for the stage in one cycle, a request in the
-  cycle that the stage passes on, publication only after the last word
-  through the stage, and a ``clk_hist`` reset with a segment in the stage
-  and requests in the first cycle after it;
+  cycle that the stage passes on, a corrector at the head of the rotation
+  without a credit, which must not be granted, a corrector in its
+  pre-roll reads, which must not hold the stage, publication only after
+  the last word through the stage, and a wait of no more than 1,792 cycles
+  for any grant;
+* a ``clk_hist`` reset two cycles after a segment's last read, with words
+  in the stage and the publication due, and requests and credits in the
+  first cycle after it;
 * the engine's background write and ``factors_done`` within 64 cycles of
-  F[B - 1].
+  F[B - 1], with C = 1 and n = 1 for the longest normalization.
+
+Unit benches outside the array:
+
+* the hit window with dark hits in the first and last cycle of the dark
+  interval and one cycle either side of it, at every sync fine bin, hits of
+  a lead-in shot, and a dark count driven through 2^32 - 1;
+* the sync tracker with a sync pulse in a lead-in and in a dark shot, and a
+  lit shot with a missed sync beside them;
+* the Ethernet unit with every header field driven from its port,
+  ``dark_shots`` and the overflow bit among them.
 
 Top-level cases:
 
 * a known dark rate on every channel, hits placed by a Poisson process
-  across whole gates with ``DARK_INTERVAL`` 2: no trigger in the dark
-  shots while the gates open, ``shots``, ``triggers``, ``dark_shots`` and
-  ``MISSED_SYNC`` as the schedule gives them, ``measured`` of
-  every header against the hits in the dark intervals, every frame against
-  the model,
-  and the estimate against the set rate within four standard deviations
-  over the run;
+  across whole gates with ``DARK_INTERVAL`` 2: no trigger in the lead-in
+  and dark shots while the gates open, ``shots``, ``triggers``,
+  ``dark_shots`` and ``MISSED_SYNC`` as the schedule gives them,
+  ``measured`` of every header against the hits in the dark intervals,
+  every frame against the model, and the estimate against the set rate
+  within four standard deviations over the run;
+* afterpulses of each lit shot's reflection added to the following gates
+  at k = 2 and 3, with ``measured`` judged against the dark rate within the
+  carry-over bound;
+* a dead-time detector at D = 8,191 over about 4 million dark shots, where
+  the estimate must fall below the set rate within the bound delta_D;
 * the dark rate changed between dwells, so that each dwell's estimate must
-  follow its own hits, with dark hits in the first and last cycle of the
-  interval and one cycle outside it;
+  follow its own hits;
 * a sync pulse in a dark shot, which is ignored;
 * an extended dwell, whose dark shots go on in step;
 * commits of ``DARK_INTERVAL``, ``BACKGROUND`` and ``BACKGROUND_SOURCE``
@@ -549,18 +736,19 @@ Open points
 ^^^^^^^^^^^
 
 * At the reset trigger period one dwell cannot measure its own background
-  usefully (sigma_b about four times b). The host value exists for that
+  usefully (sigma_b about six times b). The host value exists for that
   case, and the host must form it.
 * Only the mean background over the gate is subtracted. A gate-edge
   transient near window bin 0 keeps its shape, and afterpulses that follow
   strong returns in a lit shot stay in the trace, as they should.
 * Some lasers give a different first pulse after a missed trigger. We assume
-  the head's laser does not, and nothing checks it.
+  the head's laser does not, and nothing checks it. The lead-in shot makes
+  two missed triggers in a row.
 * The stage changes when a corrector may start a segment and when it
-  publishes. The corrector side of the bank-ownership model should be
-  checked again before the RTL, though the grant only adds a condition to
-  a segment start.
-* The margin against the tenth is about 10 % and rests on estimates.
+  publishes, and the snapshot now has a field latched at the commit. The
+  bank-ownership model must be changed and run again before the RTL
+  (Protocol models, Background subtraction).
+* The margin against the tenth is under 6 % and rests on estimates.
 * Frame version 2 is not readable by a release 1.0 host.
 
 Width factors
@@ -646,25 +834,29 @@ boundary + 48, and no corrector waits for factors before the marker that
 follows the commit. The copy is written in ``clk_sample`` and read with a
 ``clk_hist`` address, so it is a listed crossing (Timing closure).
 
-A turn is the engine's time for one channel plus the cycles that hand it
-to the next. From ``dwell_ready`` of all eight channels at once, the n-th
-channel served has its factors after about n turns:
+A turn is the engine's time for one channel, with the background write of
+the next release (at most 64 cycles, Background subtraction), plus the
+cycles that hand it to the next. From ``dwell_ready`` of all eight channels
+at once, the n-th channel served has its factors after about n turns:
 
 ====== ============================= ===============================
 B      One turn                      Eighth channel
 ====== ============================= ===============================
-32     2,080 cycles, 33.3 us         16,644 cycles, 266.3 us
-16     545 cycles, 8.7 us            about 4,365 cycles, 69.8 us
-8      about 300 cycles, 4.8 us      2,397 cycles, 38.4 us
+32     2,144 cycles, 34.3 us         17,156 cycles, 274.5 us
+16     609 cycles, 9.7 us            about 4,877 cycles, 78.0 us
+8      about 364 cycles, 5.8 us      2,909 cycles, 46.5 us
 ====== ============================= ===============================
 
 Width counts at or above 2^18 add at most 256 cycles to a turn, so the
-eighth channel waits at most 16,644 + 8 x 256 = 18,692 cycles (299.1 us).
+eighth channel waits at most 17,156 + 8 x 256 = 19,204 cycles (307.3 us).
+Release 1.0 has no background write, so each of its turns is 64 cycles
+shorter and its eighth channel is ready 512 cycles earlier.
 
 The engine stays ahead of the link. A channel's trace is 16 frames, which
 take 16 x 9.072 = 145.2 us of link time (Rates and budgets, Link). The first
-channel served publishes its first segment about 38 us after
-``dwell_ready`` (33.3 us of factors, 256 read cycles and the latency). From
+channel served publishes its first segment about 39 us after
+``dwell_ready`` (34.3 us of factors and background, B + 256 read cycles and
+the latency). From
 then on one corrector fills a buffer in 256 cycles (4.1 us), faster than the
 link sends a frame, so a single channel keeps the link busy. The n-th
 channel is ready n turns after ``dwell_ready``, while the link needs
@@ -713,9 +905,11 @@ publication that follows can hand that buffer back. Repeated returns of a
 free buffer are harmless. ``dwell_done`` is a one-cycle pulse once 16
 segments have been published and both credits are held.
 
-With credits always available a dwell takes the wait for its factors plus
-B + 4,096 read cycles and about 24 cycles of latency, 6,233 cycles (99.7 us)
-at B = 32 for the first channel served.
+With credits always available a dwell takes the wait for its factors and
+background plus B + 4,096 read cycles and 29 cycles of latency through the
+background stage, 6,301 cycles (100.8 us) at B = 32 for the first channel
+served. Release 1.0, without the background write and the stage, takes
+6,233 cycles.
 
 Reset of clk_hist alone
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -735,6 +929,17 @@ Reset of clk_hist alone
   ``factors_done`` are low in every cycle in which ``rst`` is high, so no
   factor memory is written in a reset cycle. The head of the rotation
   returns to channel 0.
+* With background subtraction, the words in the stage's four steps are
+  dropped, and a publication that they would have completed is not made,
+  like any partial segment. A reset two cycles after a segment's last read
+  therefore loses that segment with the rest of the dwell. The grant is
+  withdrawn, the stage's rotation returns to channel 0, and a request in
+  the first cycle after the reset is taken.
+* The background memory is not reset and is never written in a reset
+  cycle. Its words are rewritten in each channel's next turn of the engine.
+  A frame on the wire at the reset loaded its header before it, and every
+  other published buffer is dropped (Ethernet unit, Resets), so no header
+  reads a word of another dwell.
 
 Reset of clk_sample
 ~~~~~~~~~~~~~~~~~~~

@@ -59,8 +59,13 @@ Port                     Dir   Clock      Meaning
 ``buffer_meta[c][1:0]``  in    clk_hist   ``{segment, saturated}`` per buffer, held
                                           while published
 ``buffer_free[c][1:0]``  out   clk_hist   toggles, buffer returned
-``snapshot_common``      in    clk_sample ``dwell_common_t``, 98 bits
+``snapshot_common``      in    clk_sample ``dwell_common_t``, 130 bits with
+                                          ``dark_shots``
 ``snapshot_channel[c]``  in    clk_sample ``dwell_channel_t``, 61 bits
+``background_addr[3:0]`` out   clk_sample ``{measured, channel}`` of the background
+                                          memory in ``corrector_array``
+``background_data``      in    clk_sample the addressed word, 33 bits, read
+                                          asynchronously, bit 32 the overflow bit
 ``command_valid``        out   clk_reg    a command word is at the FIFO output
 ``command_data[224:0]``  out   clk_reg    command word
 ``command_read``         in    clk_reg    take the word
@@ -165,7 +170,8 @@ The trace header is built from the dwell snapshot of its channel, the
 segment descriptor, the epoch and the channel's two background words, which
 the builder reads from the corrector array's background memory while it
 waits (Corrector, Background subtraction). Its flags are the snapshot flags with
-``SATURATED`` set when the segment's saturated bit is. The snapshot stays
+``SATURATED`` set when the segment's saturated bit is, and ``DARK_OVERFLOW``
+when bit 32 of the measured word is. The snapshot stays
 unchanged until every corrector has finished its dwell, and a corrector
 finishes only after the credit of its last segment has come back, so the
 snapshot cannot change under a frame. Its fields are still copied when the
@@ -315,6 +321,9 @@ trace frame count       clk_sample clk_reg    ``cdc_handshake``, 16 bits
 ``rst_hist``            clk_hist   clk_sample ``cdc_sync``, 1 bit
 frame buffer words      clk_hist   clk_sample block RAM, stable under the toggles
 ``meta_hold``           clk_hist   clk_sample registers, stable under the toggles
+background words        clk_hist   clk_sample LUT RAM in ``corrector_array``, stable
+                                              from the channel's engine turn to its
+                                              next turn
 ======================= ========== ========== =======================================
 
 The buffer words are written before the corrector toggles ``buffer_full``,

@@ -106,6 +106,41 @@ What the model leaves out:
   that the transmit side held. The two agree only if a ``clk_sample`` reset
   leaves the corrector's credits alone, which the testbench must show.
 
+Background subtraction
+^^^^^^^^^^^^^^^^^^^^^^
+
+Background subtraction (Corrector) changes the protocol in three places,
+and the bank-ownership model must follow them and pass again before that
+RTL is written. The changes below are planned and have not been made or
+run.
+
+* The shared background stage becomes a token that the two correctors get
+  in rotation. A corrector asks for it only while it holds the credit for
+  its next segment and has finished its pre-roll reads, and starts the
+  segment only with both. The segment's words pass through the stage, so
+  its publication is a step of its own after the stage has written the
+  last word, and a ``clk_hist`` reset drops a segment in the stage.
+* The snapshot is written in two steps. The boundary writes the common and
+  channel parts, and the commit, which now becomes a step of its own,
+  writes the dark count with the marker. Hits of the ending dwell may be
+  counted between the two.
+* The background memory holds one word per corrector, tagged with its
+  dwell. The corrector writes it in its FACTORS step, and the packetizer
+  reads it with the frame header.
+
+The checks gain three cases. Ownership fails when both correctors hold the
+token or a segment starts without it. Data fails when the engine reads a
+dark count of another dwell or a frame header a background word of
+another dwell. Deadlock keeps its liveness property, which must now hold
+with a corrector that holds a credit and waits for the token. Two planted
+faults must fail: a publication at the last read instead of the last
+write through the stage (a frame from an incomplete buffer), and a
+background word written again before its corrector's ``dwell_done`` (a
+header with another dwell's background). The token, the stage slot and
+the tagged words enlarge the state. If the model then runs past the time
+limit, the token is granted in a free order instead of the rotation and
+only one corrector has a background word, and this section will say so.
+
 Read-modify-write pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -239,6 +239,8 @@ Port                   Dir   Meaning
 ``hit_coarse[23:0]``   in    its first-sighting cycle
 ``hit_bin[4:0]``       in    its fine bin
 ``shot_start``         in    pulse in cycle ``T_k``
+``shot_kind[1:0]``     in    kind of the shot, with ``shot_start``
+``shot_reference``     in    ``S_k`` of the shot, 24 bits, with ``shot_start``
 ``sync_close``         in    pulse in cycle ``S_k + SYNC_GUARD``
 ``boundary``           in    pulse at the start of a dwell boundary
 ``shot_open``          out   the current shot's sync is not decided yet
@@ -246,6 +248,7 @@ Port                   Dir   Meaning
 ``sync_found``         out   the decided shot had a sync, held
 ``sync_coarse[23:0]``  out   its first-sighting cycle, held
 ``sync_bin[4:0]``      out   its fine bin, held
+``sync_kind[1:0]``     out   ``shot_kind`` of the decided shot, held
 ``dwell_shots[31:0]``  out   shots with a sync in the dwell that ended at the
                              last boundary
 ``missed[31:0]``       out   shots without a sync since reset, wrapping
@@ -256,9 +259,12 @@ Port                   Dir   Meaning
 
 A sync decided in the cycle of a boundary counts in the new dwell. A
 ``shot_start`` that arrives while a shot is still open counts that shot as
-missed. In a dark shot the tracker accepts no sync, counts the shot neither
-as a shot nor as missed, and reports it to the hit windows as dark with
-``sync_coarse`` = ``S_k``.
+missed. The tracker delays ``shot_kind`` and ``shot_reference`` with
+``shot_start``. In a lead-in or dark shot it accepts no sync, counts the
+shot neither as a shot nor as missed, and decides it at its delayed
+``sync_close`` with ``sync_found`` low, ``sync_kind`` of the shot and
+``sync_coarse`` = ``S_k``. A lit shot with a missed sync has ``sync_kind``
+0, so the hit windows never take it for a dark shot.
 
 Hit window
 ----------
@@ -270,12 +276,14 @@ period ends, when no hit is in flight. Its counts take each increment a
 cycle after the event, from a register.
 
 ``hit_window`` puts every hit of its channel into a queue of 16 and releases
-one per cycle while ``shot_open`` is low. A released hit of a dark shot adds
-to the dark count when it was first sighted in
-``[S_k + WS, S_k + WS + LEN)`` and counts as outside otherwise, and it is
-never written to the FIFO. The dark count is latched for the snapshot at
-``commit`` and restarts. A released hit of a shot with a sync
-goes into a three-stage pipeline, and one of a shot without a sync is dropped
+one per cycle while ``shot_open`` is low. A released hit of a dark shot
+(``sync_kind`` 3) adds to the dark count when it was first sighted in the
+dark interval of the interface note, measured from ``sync_coarse``, and
+counts as outside otherwise. A hit of a lead-in shot (``sync_kind`` 2)
+counts as outside. Neither is ever written to the FIFO. The dark count
+holds at 2^32 - 1, and it is latched for the snapshot at ``commit`` and
+restarts. A released hit of a lit shot with a sync
+goes into a three-stage pipeline, and one of a lit shot without a sync is dropped
 and counted. A hit that finds the queue full is counted as an overflow.
 
 The window bin is
@@ -300,6 +308,7 @@ Port                   Dir   Meaning
 ``sync_found``         in    from ``sync_tracker``
 ``sync_coarse[23:0]``  in    from ``sync_tracker``
 ``sync_bin[4:0]``      in    from ``sync_tracker``
+``sync_kind[1:0]``     in    from ``sync_tracker``
 ``setting[1:0]``       in    active bin setting
 ``window_start[23:0]`` in    ``WS_c`` of the active configuration
 ``commit``             in    pulse at the commit of a dwell boundary
@@ -315,6 +324,8 @@ Port                   Dir   Meaning
 ``overflows[15:0]``    out   hits lost to a full queue
 ``unsynced[15:0]``     out   hits of shots without a sync
 ``markers_lost[15:0]`` out   markers refused by the FIFO
+``dark_count[31:0]``   out   dark hits of the dwell that ended at the last
+                             commit, saturating, held
 ``dwell_dropped``      out   a word was refused in the dwell that ended at the
                              last marker, held
 ====================== ===== =================================================

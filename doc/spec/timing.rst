@@ -476,11 +476,14 @@ reset copies                    source file ``reset_fanout``,      two capture p
 LUT RAM read                    memory ``storage`` in a            the capture period
                                 ``cdc_fifo``, ``snapshot`` in
                                 ``tdc_calibration``, ``sync_copy``
-                                in ``corrector_array``
+                                and ``background_memory`` in
+                                ``corrector_array``
 block RAM with ports on two     DP16KD ``ram`` in ``frame_buffer`` none (inside the block)
 clocks
-held register (waived)          ``meta_hold``, ``snapshot_common``  two capture periods
-                                and ``snapshot_channel``
+held register (waived)          ``meta_hold`` and the snapshot     two capture periods
+                                registers ``snapshot_common``,
+                                ``snapshot_channel`` and
+                                ``snapshot_background``
 asynchronous clear              clear pin of a gate or trigger     100 ns, the safety clear
                                 I/O register or of its output      bound
                                 stage, whose clear is asynchronous
@@ -523,7 +526,14 @@ copies beside the far pads rely on this, since their clear crosses the die
 LUT RAM read it is one period of the reader, which is shorter than the two
 synchronizer stages that the write pointer passes before the word is read.
 The held registers are read across a domain boundary without a synchronizer,
-as the interface note and the Ethernet unit's crossing table allow. They
+as the interface note and the Ethernet unit's crossing table allow.
+``snapshot_background`` holds the background bundle of the dwell snapshot.
+Its dark counts are stable from a commit to the next, and the rest from a
+boundary to the next. The engine reads them in ``clk_hist`` only in its turn
+for a channel, after the marker written at the commit, and a LUT RAM word of
+``background_memory`` is written in ``clk_hist`` at least 280 cycles before
+the frame builder first reads it (Corrector, Background subtraction, Port
+changes). They
 break the rule that every crossing goes through ``rtl/cdc``, so they are
 listed as waived with their reason and keep their bound. The safety fault
 clears the trigger and gate registers and their output stages at once, so

@@ -83,7 +83,8 @@ Sync tracker and hit window
 
 ``sync_tracker`` takes the sync chain's hits, ``shot_start`` and
 ``sync_close`` from the scheduler, and publishes for every shot the sync's
-``sync_found``, ``sync_coarse`` and ``sync_bin`` with ``sync_done``. It counts
+``sync_found``, ``sync_coarse`` and ``sync_bin`` and the shot's
+``sync_kind`` with ``sync_done``. It counts
 shots with a sync, missed syncs, and the sync fine bins of the dwell in 32
 counters, and copies them to its snapshot RAM (read from ``clk_hist`` like
 the width snapshot) at ``boundary``.

@@ -274,9 +274,24 @@ Every miss, failing test and part not yet built, with its reason.
   `DARK_INTERVAL`, `BACKGROUND`, `BACKGROUND_SOURCE`, frame version 2 with a
   44-byte trace header) describe the next release. The RTL, the model and
   the tests still send version 1 frames and have none of these registers.
-  Its review (design review DR-42 to DR-52) found faults that are still to
-  be fixed in the specification, and its cost estimate leaves about 10 % of
-  the tenth that the corrector may grow.
+  The faults of its review (design review DR-42 to DR-52) are fixed in the
+  specification, and every test that covers them is still to be written.
+  The bank-ownership model has not been changed or run for the shared
+  stage. The cost estimate leaves under 6 % of the tenth that the
+  corrector may grow.
+* **Background subtraction misses 0.5 % near zero (DR-43).** Where the
+  background cancels nearly all of a bin's rate, the subtracted result is
+  the difference of two nearly equal numbers, and the corrector's own error
+  against double precision, well inside 0.5 % of the rate, exceeds 0.5 %
+  of the difference. Those bins cannot be promised the target. The
+  corrector chapter (Background subtraction, Judging against double
+  precision) gives the arithmetic and the bins, and the model test lists
+  them as known misses.
+* **Background estimate biased low by dead time (DR-46).** The dark count
+  is not corrected for dead time, so the measured background falls short
+  by up to `(D - 1) b`, several percent with the largest `DEAD_BINS` at
+  the assumed dark rate. The host can correct it to first order. Carry-over from lit shots two periods back is also in
+  the estimate and is bounded in the same chapter.
 * **Test weakness found while writing them:** the one-channel corrector
   bench counts a single credit return when both buffers return in the same
   cycle, which could only give a false failure.
