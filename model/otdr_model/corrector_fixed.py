@@ -265,6 +265,111 @@ def bits_to_float(bits):
     return struct.unpack(">f", bits.to_bytes(4, "big"))[0]
 
 
+# BACKGROUND ESTIMATE
+def dark_background(dark_count, dark_shots):
+    """Binary32 bits of b = C / (4,096 n), rounded toward zero, +0.0 when C or n is zero."""
+    if not 0 <= dark_count < COUNT_LIMIT or not 0 <= dark_shots < COUNT_LIMIT:
+        raise ValueError("dark_count and dark_shots must be 32-bit unsigned")
+    if dark_count == 0 or dark_shots == 0:
+        return 0
+
+    # NORMALIZE, ONE BIT A CYCLE
+    dividend, dividend_shift = dark_count, 0
+    while not dividend >> 31:
+        dividend <<= 1
+        dividend_shift += 1
+    divisor, divisor_shift = dark_shots, 0
+    while not divisor >> 31:
+        divisor <<= 1
+        divisor_shift += 1
+
+    # 25 QUOTIENT BITS
+    remainder = dividend
+    quotient = 0
+    for _ in range(25):
+        quotient <<= 1
+        if remainder >= divisor:
+            remainder -= divisor
+            quotient |= 1
+        remainder <<= 1
+
+    # PACK
+    # The quotient holds the ratio of the normalized operands with 24
+    # fraction bits, from 2**23 up to 2**25, so a leading one in bit 24
+    # drops one more bit.
+    exponent = divisor_shift - dividend_shift - 12 - 1
+    if quotient >> 24:
+        quotient >>= 1
+        exponent += 1
+    return ((exponent + 127) << 23) | (quotient & 0x7FFFFF)
+
+
+# BACKGROUND SUBTRACTION
+SIGN_BIT = 1 << 31
+FRACTION_MASK = (1 << 23) - 1
+EXTRA_BITS = 3                       # guard, round and sticky
+
+
+def _is_positive_normal(bits):
+    return not bits & SIGN_BIT and 0 < bits >> 23 < 255
+
+
+def subtract_background(bits, background_bits):
+    """Binary32 bits of r - b for a corrected result r and a background b.
+
+    r is +0.0, +Inf or positive normal and b is +0.0 or positive normal. The
+    difference is rounded toward zero and an exact zero gives +0.0.
+    """
+    if not (bits in (0, INF_BITS) or _is_positive_normal(bits)):
+        raise ValueError(f"result {bits:#010x} is not +0.0, +Inf or positive normal")
+    if not (background_bits == 0 or _is_positive_normal(background_bits)):
+        raise ValueError(f"background {background_bits:#010x} is not +0.0 or positive normal")
+
+    # SPECIAL CASES
+    if bits == INF_BITS or background_bits == 0:
+        return bits
+    if bits == 0:
+        return background_bits | SIGN_BIT
+    if bits == background_bits:
+        return 0
+
+    # ORDER, larger magnitude first
+    # Positive normal words order like their integers.
+    sign = 0 if bits > background_bits else SIGN_BIT
+    larger, smaller = (bits, background_bits) if bits > background_bits else (background_bits, bits)
+    larger_exponent = larger >> 23
+    smaller_exponent = smaller >> 23
+    larger_mantissa = (1 << 23) | (larger & FRACTION_MASK)
+    smaller_mantissa = (1 << 23) | (smaller & FRACTION_MASK)
+
+    # ALIGN
+    # The guard and round bits stay exact, and every bit below them is ORed
+    # into the sticky bit, so the truncated difference cannot cross a unit
+    # of the result.
+    larger_mantissa <<= EXTRA_BITS
+    smaller_mantissa <<= EXTRA_BITS
+    distance = larger_exponent - smaller_exponent
+    aligned = smaller_mantissa >> distance
+    lost = smaller_mantissa & ((1 << distance) - 1)
+    aligned = (aligned & ~1) | (1 if lost or aligned & 1 else 0)
+
+    # SUBTRACT
+    difference = larger_mantissa - aligned
+
+    # NORMALIZE AND PACK, truncated toward zero
+    # The difference is worth difference * 2**(larger_exponent - 150 - 3), and
+    # a result below 2**-126 is subnormal and exact.
+    lead = difference.bit_length() - 1
+    exponent = larger_exponent + lead - 23 - EXTRA_BITS
+    if exponent >= 1:
+        shift = lead - 23
+        mantissa = difference >> shift if shift >= 0 else difference << -shift
+        return sign | (exponent << 23) | (mantissa & FRACTION_MASK)
+    shift = larger_exponent - 1 - EXTRA_BITS
+    mantissa = difference << shift if shift >= 0 else difference >> -shift
+    return sign | mantissa
+
+
 # WHOLE WINDOW
 def prior_sums(window_counts, preroll_counts, dead_bins):
     """Running sum S(w) for every window bin w = 0..len(window_counts) - 1.
@@ -287,16 +392,20 @@ def prior_sums(window_counts, preroll_counts, dead_bins):
     return sums
 
 
-def correct_window(window_counts, preroll_counts, shots, dead_bins, factors):
+def correct_window(window_counts, preroll_counts, shots, dead_bins, factors, background_bits=0):
     """Correct a window. Returns (bits per bin, saturated flag per bin).
 
     factors: the B width factors; bin w uses factors[w mod B].
+    background_bits: binary32 b of the dwell, subtracted from every bin of a
+    dwell with shots. A dwell without shots stays +0.0.
     """
     bins = len(factors)
     results = []
     saturated = []
     for w, (count, prior) in enumerate(zip(window_counts, prior_sums(window_counts, preroll_counts, dead_bins))):
         bits, flag = correct_bin(count, shots, prior, factors[w % bins])
+        if shots:
+            bits = subtract_background(bits, background_bits)
         results.append(bits)
         saturated.append(flag)
     return results, saturated
