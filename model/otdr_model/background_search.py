@@ -85,6 +85,7 @@ class Tally:
         self.worst_promised = (0.0, None)
         self.worst_known_limit = (0.0, None)
         self.worst_share = (0.0, None)
+        self.worst_rate = (0.0, None)
 
     def add(self, case, ratio, rng):
         count, live, factor, prior = case
@@ -106,6 +107,9 @@ class Tally:
             self.near_zero += 1
         if verdict == reference.KNOWN_LIMIT and relative > self.worst_known_limit[0]:
             self.worst_known_limit = (relative, where)
+        rate_error = abs(fixed.bits_to_float(bits) / rate - 1)
+        if rate_error > self.worst_rate[0]:
+            self.worst_rate = (rate_error, where)
         share = error / reference.error_bound(rate, background, expected)
         if share > self.worst_share[0]:
             self.worst_share = (share, where)
@@ -115,7 +119,8 @@ class Tally:
         return {"judged": judgement.judged, "passed": judgement.passed, "near_zero": self.near_zero,
                 "known_limit": len(judgement.known_limit), "failures": judgement.failures,
                 "worst_pass": judgement.worst_pass, "worst_promised": self.worst_promised,
-                "worst_known_limit": self.worst_known_limit, "worst_share": self.worst_share}
+                "worst_known_limit": self.worst_known_limit, "worst_share": self.worst_share,
+                "worst_rate": self.worst_rate}
 
 
 def run_chunk(job):
@@ -140,12 +145,13 @@ def run_fixed_cases(seed):
 
 def merge(summaries):
     total = {"judged": 0, "passed": 0, "near_zero": 0, "known_limit": 0, "failures": [], "worst_pass": 0.0,
-             "worst_promised": (0.0, None), "worst_known_limit": (0.0, None), "worst_share": (0.0, None)}
+             "worst_promised": (0.0, None), "worst_known_limit": (0.0, None), "worst_share": (0.0, None),
+             "worst_rate": (0.0, None)}
     for summary in summaries:
         for key in ("judged", "passed", "near_zero", "known_limit", "failures"):
             total[key] += summary[key]
         total["worst_pass"] = max(total["worst_pass"], summary["worst_pass"])
-        for key in ("worst_promised", "worst_known_limit", "worst_share"):
+        for key in ("worst_promised", "worst_known_limit", "worst_share", "worst_rate"):
             if summary[key][0] > total[key][0]:
                 total[key] = summary[key]
     return total
@@ -183,6 +189,7 @@ def main(argv=None):
     print(f"worst error of a passing bin: {total['worst_pass']:.3e} of d*")
     print(describe("worst error where 0.5 % is promised, of d*", total["worst_promised"]))
     print(describe("worst error as a share of the first-order bound", total["worst_share"]))
+    print(describe("worst error of r against r*", total["worst_rate"]))
     print(f"known-limit misses: {total['known_limit']:,}")
     print(describe("worst known-limit miss, of d*", total["worst_known_limit"]))
     print(f"failures: {len(total['failures']):,}")
