@@ -175,6 +175,42 @@ found 1.2e-6 (L = 100,000, N = 99,999), 1.2e-8 (L = 2^32 - 1, N = 101) and
 2.1e-6 (L = 2^32 - 1, N = L - 1). The model tests hold the design to 3e-5 over
 N from 101 to L - 1 and L from 101 to 2^32 - 1.
 
+We ran the same search again with a background subtracted from every bin,
+at commit 3c14a00. ``otdr_model.background_search`` draws 13,000,000
+random bins as the model test's random sample does, adds the dense sweeps
+at F = 2^15 and the worst bin above with b* from 0.5 r* to 1.001 r*, and
+judges each by the rule of Background subtraction (Judging against double
+precision). In 10 % of the bins b* is zero, in 60 % it is up to 0.95 r*,
+in 10 % it is 1.05 r* to 3 r*, and in the remaining 20 % it lies within
+2 % of r*, so that d* runs through zero there. Half of the backgrounds are
+host values and about half come through the estimate from a dark count of at
+least 1,024. The run takes 200 s to 270 s in three processes and is not
+part of CI:
+
+``PYTHONPATH=model python3 -m otdr_model.background_search --jobs 3``
+
+====================================================== ==================
+Result                                                 Value
+====================================================== ==================
+bins judged                                            13,228,004
+bins where the inequality does not hold                798,027
+worst error where 0.5 % is promised                    2.69e-3 of d*
+known-limit misses                                     62,029
+worst known-limit miss                                 71 times d*
+largest error against the first-order bound            0.71 of the bound
+failures                                               0
+====================================================== ==================
+
+The worst promised bin has ``|d*|`` at 0.63 % of r*, just above the limit
+(N = 562,937,527, L = 1,365,116,524, F = 11,819). The worst known-limit
+miss has d* = -1.4e-7 against r* = 6.46, where the error of r alone is
+larger than d*. Every known-limit miss stays within the first-order bound.
+
+The worst error of r itself in this run is 2.12e-5, at N = 33,560,051,
+L = 67,120,234 and F = 32,768, the same bin that comes closest to the
+first-order bound. It is above the 2.01e-5 of the earlier searches and
+still inside the 3e-5 that the model tests hold.
+
 Background subtraction
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -637,6 +673,28 @@ background_bits)``, and ``correct_window`` takes the background bits.
 ``corrector_reference`` gains the same two functions in double precision,
 the exact-rational subtraction rounded toward zero, and the judging rule
 above with its list of known-limit bins.
+
+``correct_window`` takes ``background_bits`` as its last argument, +0.0 by
+default, and subtracts it from every bin of a dwell with shots.
+``corrector_reference`` adds these:
+
+============================= ==================================================
+Function                      Arguments and result
+============================= ==================================================
+``dark_background``           ``(dark_count, dark_shots)`` gives b* as a float
+``subtract_background``       ``(rate, background)`` gives d* as a float, +Inf
+                              for a saturated r*
+``dark_background_exact``     ``(dark_count, dark_shots)`` gives the bits of
+                              the exact rational rounded toward zero
+``subtract_background_exact`` ``(bits, background_bits)`` gives the bits of the
+                              exact rational rounded toward zero
+``judge_bin``                 ``(count, bits, rate, background)`` gives
+                              ``pass``, ``known limit``, ``fail`` or
+                              ``unjudged`` (100 counts or fewer)
+``Judgement``                 takes bins through ``add`` with the arguments of
+                              ``judge_bin`` and lists every known-limit miss
+                              and failure with r*, b*, d and d*
+============================= ==================================================
 
 Verification
 ^^^^^^^^^^^^
