@@ -169,3 +169,9 @@ def test_prior_sums_cover_dead_time_less_one_bin_with_pre_roll():
         for w in (0, 1, 15, 16, 100, 299):
             first = max(-16, w - max(1, dead) + 1)
             assert sums[w] == sum(every[16 + j] for j in range(first, w))
+
+
+# BACKGROUND SEARCH, SHORT RUN
+def test_background_search_short_run():
+    from otdr_model import background_search
+    assert background_search.main(["--bins", "20000", "--jobs", "1", "--seed", "7"]) == 0
