@@ -1,0 +1,578 @@
+import math
+import random
+import sys
+from fractions import Fraction
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+
+from otdr_model import corrector_fixed as fixed  # noqa: E402
+from otdr_model import corrector_reference as reference  # noqa: E402
+from otdr_model.corrector_fixed import correct_window, dark_background, subtract_background  # noqa: E402
+from otdr_model.corrector_reference import judge_bins, subtract_exact  # noqa: E402
+from otdr_model.corrector_reference import dark_background as reference_dark_background  # noqa: E402
+from otdr_model.corrector_reference import subtract_background as reference_subtract_background  # noqa: E402
+
+TOP = (1 << 32) - 1
+SIGN = 1 << 31
+INF_BITS = 0x7F800000
+ONE = 1 << 15
+TARGET = Fraction(5, 1000)           # bins above 100 counts
+DESIGN_BOUND = Fraction(3, 100000)   # e_r held by the corrector's own tests
+ROUNDING = Fraction(1, 1 << 23)      # binary32 rounded toward zero, relative
+
+
+# EXACT BINARY32
+def value_of(bits):
+    sign = bits >> 31
+    biased = (bits >> 23) & 0xFF
+    fraction = bits & 0x7FFFFF
+    if biased == 255:
+        raise ValueError(f"{bits:#010x} is not finite")
+    if biased == 0:
+        magnitude = Fraction(fraction) * Fraction(2) ** -149
+    else:
+        magnitude = Fraction(fraction | 1 << 23) * Fraction(2) ** (biased - 150)
+    return -magnitude if sign else magnitude
+
+
+def _split(magnitude):
+    exponent = magnitude.numerator.bit_length() - magnitude.denominator.bit_length()
+    if Fraction(2) ** exponent > magnitude:
+        exponent -= 1
+    return exponent, magnitude * Fraction(2) ** (23 - exponent)
+
+
+def _pack(sign, exponent, mantissa):
+    if mantissa == 1 << 24:
+        mantissa, exponent = 1 << 23, exponent + 1
+    biased = exponent + 127
+    assert 1 <= biased <= 254, "outside the normal binary32 range"
+    return sign | biased << 23 | (mantissa - (1 << 23))
+
+
+def toward_zero(value):
+    if value == 0:
+        return 0
+    exponent, scaled = _split(abs(value))
+    return _pack(SIGN if value < 0 else 0, exponent, math.floor(scaled))
+
+
+def to_nearest(value):
+    if value == 0:
+        return 0
+    exponent, scaled = _split(abs(value))
+    return _pack(SIGN if value < 0 else 0, exponent, round(scaled))    # ties to even
+
+
+def as_float(bits):
+    return math.inf if bits == INF_BITS else float(value_of(bits))
+
+
+# EXPECTED WORDS
+def expected_background(count, shots):
+    if count == 0 or shots == 0:
+        return 0
+    return toward_zero(Fraction(count, 4096 * shots))
+
+
+def expected_difference(bits, background_bits):
+    if bits == INF_BITS:
+        return INF_BITS
+    if background_bits == 0:
+        return bits
+    if bits == 0:
+        return background_bits | SIGN
+    return toward_zero(value_of(bits) - value_of(background_bits))
+
+
+def release_one_window(window, preroll, shots, dead_bins, factors):
+    sums = fixed.prior_sums(window, preroll, dead_bins)
+    words = [fixed.correct_bin(count, shots, prior, factors[w % len(factors)])
+             for w, (count, prior) in enumerate(zip(window, sums))]
+    return [bits for bits, _ in words], [flag for _, flag in words]
+
+
+def reference_rates(window, preroll, shots, dead_bins, factors):
+    sums = fixed.prior_sums(window, preroll, dead_bins)
+    return [reference.correct_bin(count, shots, prior, ONE / factors[w % len(factors)])
+            for w, (count, prior) in enumerate(zip(window, sums))]
+
+
+# JUDGING RULE
+def judge(counts, results, rates, background):
+    """Return (failures, known limits), each a list of (bin, r*, b*, d, d*, error / |d*|)."""
+    failures, limits = [], []
+    background_exact = Fraction(background)
+    for index, (count, bits, rate) in enumerate(zip(counts, results, rates)):
+        if math.isinf(rate) or bits == INF_BITS:
+            if not (math.isinf(rate) and bits == INF_BITS):
+                failures.append((index, rate, background, as_float(bits), rate, math.inf))
+            continue
+        if count <= 100:
+            continue
+        rate_exact = Fraction(rate)
+        target = rate_exact - background_exact
+        result = value_of(bits)
+        error = abs(result - target)
+        if error <= TARGET * abs(target):
+            continue
+        relative = float(error / abs(target)) if target else math.inf
+        entry = (index, rate, background, float(result), float(target), relative)
+        limit = (DESIGN_BOUND * rate_exact + ROUNDING * background_exact) / (TARGET - ROUNDING)
+        bound = DESIGN_BOUND * rate_exact + ROUNDING * background_exact + ROUNDING * abs(target)
+        if abs(target) >= limit or error > bound:
+            failures.append(entry)
+        else:
+            limits.append(entry)
+    return failures, limits
+
+
+def report_limits(label, limits):
+    if limits:
+        worst = max(limits, key=lambda entry: entry[5])
+        print(f"{label}: {len(limits)} known-limit bins, worst {worst[5]:.3e} at bin {worst[0]} "
+              f"(r* {worst[1]:.9e}, b* {worst[2]:.9e}, d {worst[3]:.9e}, d* {worst[4]:.9e})")
+
+
+def check_judging(label, counts, results, rates, background):
+    failures, limits = judge(counts, results, rates, background)
+    report_limits(label, limits)
+    assert not failures, f"{label}: {len(failures)} bins miss 0.5 % outside the known limit, first {failures[:5]}"
+    floats = [as_float(bits) for bits in results]
+    reference_failures, reference_limits = judge_bins(counts, floats, rates, background)
+    assert list(reference_failures) == []
+    assert sorted(reference_limits) == [entry[0] for entry in limits]
+    return limits
+
+
+# DARK_BACKGROUND
+CORNERS = [0, 1, 2, 3, (1 << 24) - 1, 1 << 24, (1 << 24) + 1, TOP - 1, TOP]
+
+
+@pytest.mark.parametrize("count", CORNERS)
+def test_dark_background_corners(count):
+    for shots in CORNERS:
+        assert dark_background(count, shots) == expected_background(count, shots), (count, shots)
+        expected = float(Fraction(count, 4096 * shots)) if count and shots else 0.0
+        assert reference_dark_background(count, shots) == expected, (count, shots)
+
+
+def test_dark_background_rounds_toward_zero():
+    assert dark_background(2, 3) == toward_zero(Fraction(2, 12288)) == 0x392AAAAA
+    assert dark_background(1, 1) == 0x39800000
+    assert dark_background(TOP, 1) == toward_zero(Fraction(TOP, 4096)) == 0x497FFFFF
+
+
+def test_dark_background_random_pairs():
+    rng = random.Random(42)
+    for _ in range(20_000):
+        count = min(TOP, int(2 ** rng.uniform(0, 32)))
+        shots = min(TOP, int(2 ** rng.uniform(0, 32)))
+        if rng.random() < 0.3:
+            count = rng.randrange(1, 1 << 32)
+        assert dark_background(count, shots) == expected_background(count, shots), (count, shots)
+
+
+# SUBTRACT_BACKGROUND, BIT FOR BIT
+def random_bits(rng, low, high):
+    return rng.randrange(low, high + 1) << 23 | rng.randrange(1 << 23)
+
+
+def check_subtraction(pairs):
+    for bits, background_bits in pairs:
+        expected = expected_difference(bits, background_bits)
+        assert subtract_background(bits, background_bits) == expected, (hex(bits), hex(background_bits), hex(expected))
+
+
+def test_subtraction_special_cases():
+    rng = random.Random(1)
+    backgrounds = [0, 0x00800000, 0x3F800000, 0x7F7FFFFF, 0x36A7C5AC] + [random_bits(rng, 1, 254) for _ in range(50)]
+    rates = [0x2D000000, 0x3F800000, 0x43300000] + [random_bits(rng, 90, 134) for _ in range(50)]
+    for background_bits in backgrounds:
+        assert subtract_background(INF_BITS, background_bits) == INF_BITS
+        assert subtract_background(0, background_bits) == (background_bits | SIGN if background_bits else 0)
+    for bits in rates:
+        assert subtract_background(bits, 0) == bits
+        assert subtract_background(bits, bits) == 0
+    assert subtract_background(0, 0) == 0                     # +0.0, never -0.0
+
+
+def test_subtraction_planted_fault_inputs():
+    assert subtract_background(0x3F800000, 0x32800000) == toward_zero(1 - Fraction(1, 1 << 26)) == 0x3F7FFFFF
+    assert subtract_background(0x3F800000, 0x30800000) == toward_zero(1 - Fraction(1, 1 << 30)) == 0x3F7FFFFF
+    assert subtract_background(0, 0x3F800000) == 0xBF800000
+
+
+def test_subtraction_one_unit_either_side():
+    rng = random.Random(2)
+    rates = [0x2D000000, 0x2D000001, 0x3F800000, 0x3F7FFFFF, 0x3FFFFFFF, 0x42FFFFFF, 0x43300000]
+    rates += [random_bits(rng, 90, 134) for _ in range(2000)]
+    rates += [exponent << 23 for exponent in range(90, 135)]          # r a power of two
+    pairs = []
+    for bits in rates:
+        pairs += [(bits, bits - step) for step in (1, 2, 3)] + [(bits, bits + step) for step in (1, 2, 3)]
+    check_subtraction(pairs)
+    assert subtract_background(0x3F800000, 0x3F7FFFFF) == toward_zero(Fraction(1, 1 << 24))
+    assert subtract_background(0x3F800000, 0x3F800001) == toward_zero(-Fraction(1, 1 << 23))
+
+
+@pytest.mark.parametrize("difference", range(41))
+def test_subtraction_exponent_differences(difference):
+    rng = random.Random(100 + difference)
+    pairs = []
+    for _ in range(300):
+        high = rng.randrange(90 + difference, 135) if rng.random() < 0.5 else rng.randrange(90, 135)
+        low = high - difference
+        large = random_bits(rng, high, high)
+        small = random_bits(rng, low, low)
+        if low >= 90:
+            pairs.append((small, large))                                  # b above r
+        pairs.append((large, small))
+    pairs += [(0x3F800000, (127 - difference) << 23), (0x3FFFFFFF, (127 - difference) << 23 | 0x7FFFFF)]
+    check_subtraction(pairs)
+
+
+def test_subtraction_binade_crossings():
+    rng = random.Random(3)
+    pairs = []
+    for exponent in range(90, 135):
+        power = exponent << 23
+        for step in (1, 2, 5, 100, 1 << 20):
+            bits = power + step
+            unit = Fraction(2) ** (exponent - 150)
+            for extra in (Fraction(1, 2), 1, Fraction(3, 2), 2, 7):
+                pairs.append((bits, toward_zero(step * unit + extra * unit)))   # just under 2^e
+        pairs.append((power, toward_zero(value_of(power) / 3)))
+        pairs.append((power | 0x7FFFFF, power))
+        pairs.append((power, (power | 0x7FFFFF) + 1))                        # b one binade up
+        for _ in range(40):
+            bits = random_bits(rng, exponent, exponent)
+            pairs.append((bits, bits - rng.randrange(1, 1 << rng.randrange(1, 23))))
+            pairs.append((bits, bits + rng.randrange(1, 1 << rng.randrange(1, 23))))
+    check_subtraction(pairs)
+
+
+def test_subtraction_random_pairs():
+    rng = random.Random(4)
+    pairs = []
+    for _ in range(30_000):
+        bits = random_bits(rng, 90, 134)
+        mode = rng.random()
+        if mode < 0.4:
+            background_bits = random_bits(rng, 1, 254)
+        elif mode < 0.8:
+            background_bits = toward_zero(value_of(bits) * Fraction(rng.randrange(1, 1 << 30), 1 << 29))
+        else:
+            background_bits = max(0x00800000, bits + rng.randrange(-5000, 5000))
+        pairs.append((bits, background_bits))
+    check_subtraction(pairs)
+
+
+def test_reference_subtraction():
+    rng = random.Random(5)
+    for _ in range(5000):
+        bits = random_bits(rng, 90, 134)
+        background_bits = rng.choice([random_bits(rng, 1, 254), bits + rng.randrange(-3, 4)])
+        assert subtract_exact(bits, background_bits) == expected_difference(bits, background_bits)
+        rate, background = as_float(bits), as_float(background_bits)
+        assert reference_subtract_background(rate, background) == rate - background
+    for background_bits in (0, 0x3F800000):
+        assert subtract_exact(INF_BITS, background_bits) == INF_BITS
+        assert subtract_exact(0, background_bits) == (background_bits | SIGN if background_bits else 0)
+    assert reference_subtract_background(math.inf, 1.0) == math.inf
+    assert reference_subtract_background(0.0, 2.5e-6) == -2.5e-6
+    assert reference_subtract_background(0.125, 0.0) == 0.125
+
+
+# JUDGING RULE
+WORST_COUNT, WORST_LIVE, WORST_FACTOR = 135_272_435, 283_027_580, 21_762
+
+
+def sweep_group(counts, lives, factor, background_bits):
+    words = [fixed.correct_bin(count, live, 0, factor)[0] for count, live in zip(counts, lives)]
+    rates = [reference.correct_bin(count, live, 0, ONE / factor) for count, live in zip(counts, lives)]
+    results = [subtract_background(bits, background_bits) for bits in words]
+    return results, rates
+
+
+def sweep_groups():
+    """Groups of bins sharing one background, with d* running through zero across each group."""
+    groups = []
+    for live in (1_000, 65_536, 1_000_003, (1 << 31) + 12_345, TOP):
+        for fraction in (Fraction(1, 1000), Fraction(1, 10), Fraction(1, 3), Fraction(1, 2), Fraction(3, 4),
+                         Fraction(99, 100)):
+            centre = int(live * fraction)
+            if centre <= 101:
+                continue
+            for factor in (ONE, WORST_FACTOR, 1024, fixed.WIDTH_MAX):
+                rate = reference.correct_bin(centre, live, 0, ONE / factor)
+                spread = max(1, centre // 3000)
+                counts = [count for count in range(centre - 60 * spread, centre + 61 * spread, spread)
+                          if 100 < count < live]
+                groups.append((counts, [live] * len(counts), factor, toward_zero(Fraction(rate)), None))
+                counts = [count for count in range(centre - 40 * spread, centre + 41 * spread, spread * 8)
+                          if 100 < count < live]
+                for share in (Fraction(1, 10), Fraction(1, 2), Fraction(9, 10), Fraction(3, 2)):
+                    groups.append((counts, [live] * len(counts), factor, toward_zero(share * Fraction(rate)), None))
+    for count in (1_000, 123_457, 50_000_001):
+        for factor in (ONE, WORST_FACTOR):
+            live = 2 * count + 17
+            rate = reference.correct_bin(count, live, 0, ONE / factor)
+            lives = [live + step * max(1, live // 4000) for step in range(-60, 61)]
+            dark_shots = 1_000
+            dark_count = round(rate * 4096 * dark_shots)
+            groups.append(([count] * len(lives), lives, factor, expected_background(dark_count, dark_shots),
+                           dark_count / (4096 * dark_shots)))
+    rate = reference.correct_bin(WORST_COUNT, WORST_LIVE, 0, ONE / WORST_FACTOR)
+    counts = list(range(WORST_COUNT - 4_000_000, WORST_COUNT + 4_000_001, 50_000)) + [WORST_COUNT]
+    groups.append((counts, [WORST_LIVE] * len(counts), WORST_FACTOR, toward_zero(Fraction(999, 1000) * Fraction(rate)),
+                   None))
+    return groups
+
+
+def test_judging_rule_sweeps_through_zero():
+    total, limits_seen, worst = 0, 0, 0.0
+    crossings = 0
+    for counts, lives, factor, background_bits, measured in sweep_groups():
+        background = measured if measured is not None else as_float(background_bits)
+        results, rates = sweep_group(counts, lives, factor, background_bits)
+        signs = {math.copysign(1.0, rate - background) for rate in rates}
+        crossings += len(signs) == 2
+        failures, limits = judge(counts, results, rates, background)
+        assert not failures, f"misses outside the known limit (F {factor}, b* {background!r}): {failures[:5]}"
+        reference_failures, reference_limits = judge_bins(counts, [as_float(bits) for bits in results], rates,
+                                                          background)
+        assert list(reference_failures) == []
+        assert sorted(reference_limits) == [entry[0] for entry in limits]
+        total += len(counts)
+        limits_seen += len(limits)
+        worst = max([worst] + [entry[5] for entry in limits])
+    print(f"judging sweeps: {total} bins, {crossings} groups through zero, "
+          f"{limits_seen} known-limit bins, worst {worst:.3e}")
+    assert crossings >= 100
+
+
+def test_judging_rule_worst_bin():
+    bits, saturated = fixed.correct_bin(WORST_COUNT, WORST_LIVE, 0, WORST_FACTOR)
+    assert not saturated
+    rate = reference.correct_bin(WORST_COUNT, WORST_LIVE, 0, ONE / WORST_FACTOR)
+    assert abs(value_of(bits) / Fraction(rate) - 1) > Fraction(2, 100000)
+    background_bits = toward_zero(Fraction(999, 1000) * Fraction(rate))
+    background = as_float(background_bits)
+    result = subtract_background(bits, background_bits)
+    assert result == expected_difference(bits, background_bits)
+    failures, limits = judge([WORST_COUNT], [result], [rate], background)
+    assert not failures and len(limits) == 1
+    assert 0.0195 < limits[0][5] < 0.0205, limits
+    reference_failures, reference_limits = judge_bins([WORST_COUNT], [as_float(result)], [rate], background)
+    assert list(reference_failures) == [] and list(reference_limits) == [0]
+
+
+def test_judging_rule_fails_a_missing_background():
+    counts, lives = [WORST_COUNT // 4] * 3, [WORST_LIVE] * 3
+    rate = reference.correct_bin(counts[0], lives[0], 0, 1.0)
+    background_bits = toward_zero(Fraction(rate) / 2)
+    words = [fixed.correct_bin(count, live, 0, ONE)[0] for count, live in zip(counts, lives)]
+    failures, _ = judge(counts, words, [rate] * 3, as_float(background_bits))
+    assert len(failures) == 3
+    twice = [toward_zero(value_of(bits) - 2 * value_of(background_bits)) for bits in words]
+    failures, _ = judge(counts, twice, [rate] * 3, as_float(background_bits))
+    assert len(failures) == 3
+    reference_failures, _ = judge_bins(counts, [as_float(bits) for bits in words], [rate] * 3,
+                                       as_float(background_bits))
+    assert sorted(reference_failures) == [0, 1, 2]
+
+
+# RECOVERY OF C FROM THE HEADER
+def recovered_count(measured_bits, dark_shots, nearest=False):
+    if measured_bits == 0:
+        return 0
+    exponent = ((measured_bits >> 23) & 0xFF) - 150
+    product = ((measured_bits & 0x7FFFFF) | 1 << 23) * 4096 * dark_shots
+    if exponent >= 0:
+        return product << exponent
+    if nearest:
+        return (product + (1 << (-exponent - 1))) >> -exponent
+    return -((-product) >> -exponent)
+
+
+def test_recovery_below_2_23():
+    rng = random.Random(6)
+    for _ in range(20_000):
+        count = rng.randrange(1, 1 << 23) if rng.random() < 0.5 else int(2 ** rng.uniform(0, 23))
+        shots = min(TOP, int(2 ** rng.uniform(0, 32)))
+        assert recovered_count(dark_background(count, shots), shots) == count, (count, shots)
+    for shots in (1, 3, 2049, TOP):
+        count = (1 << 23) - 1
+        assert recovered_count(dark_background(count, shots), shots) == count
+
+
+@pytest.mark.parametrize("shots", [(1 << 20) + 1, 8193, 4097, 2049])
+def test_recovery_first_failure_above_2_23(shots):
+    first = 1 << 23
+    while recovered_count(expected_background(first, shots), shots) == first:
+        first += 1
+        assert first < (1 << 23) + 20_000, "no failure found in the scan"
+    for count in range(1 << 23, first):
+        assert recovered_count(dark_background(count, shots), shots) == count
+    assert recovered_count(dark_background(first, shots), shots) == first - 1
+
+
+def test_recovery_rounded_to_nearest_holds_below_2_22_only():
+    rng = random.Random(7)
+    for _ in range(20_000):
+        count = rng.randrange(1, 1 << 22)
+        shots = min(TOP, int(2 ** rng.uniform(0, 32)))
+        assert recovered_count(dark_background(count, shots), shots, nearest=True) == count, (count, shots)
+    misses = 0
+    for _ in range(20_000):
+        count = rng.randrange(1 << 22, 1 << 23)
+        shots = min(TOP, int(2 ** rng.uniform(0, 32)))
+        misses += recovered_count(dark_background(count, shots), shots, nearest=True) != count
+    assert misses > 0
+
+
+# CORRECT_WINDOW
+def draw_window(rng, probabilities, shots, dead_bins, factors):
+    """Counts with the detector dead for D - 1 bins after each hit, per bin N ~ Binomial(L, p W).
+
+    W = 2^15 / F is the relative width, so a flat p gives r* close to p in every bin.
+    """
+    generator = np.random.default_rng(rng.randrange(1 << 32))
+    bins = len(factors)
+    window = max(1, dead_bins) - 1
+    counts = []
+    for position, probability in enumerate([probabilities[0]] * bins + list(probabilities)):
+        prior = sum(counts[-window:]) if window else 0
+        live = shots - prior
+        scaled = min(1.0, probability * ONE / factors[position % bins])
+        counts.append(int(generator.binomial(live, scaled)) if live > 0 else 0)
+    return counts[bins:], counts[:bins]
+
+
+def random_factors(rng, bins):
+    return [rng.randrange(24_000, 43_000) for _ in range(bins)]
+
+
+def check_window(label, window, preroll, shots, dead_bins, factors, background_bits, background):
+    results, saturated = correct_window(window, preroll, shots, dead_bins, factors, background_bits)
+    release_words, release_flags = release_one_window(window, preroll, shots, dead_bins, factors)
+    if shots == 0:
+        expected = [0] * len(window)
+    else:
+        expected = [expected_difference(bits, background_bits) for bits in release_words]
+    mismatches = [(w, hex(got), hex(want)) for w, (got, want) in enumerate(zip(results, expected)) if got != want]
+    assert not mismatches, f"{label}: {len(mismatches)} words differ, first {mismatches[:5]}"
+    assert list(saturated) == release_flags
+    if shots:
+        rates = reference_rates(window, preroll, shots, dead_bins, factors)
+        check_judging(label, window, results, rates, background)
+    return list(results)
+
+
+@pytest.mark.parametrize("bins", [32, 16, 8])
+@pytest.mark.parametrize("source", ["measured", "host"])
+def test_window_flat_background(bins, source):
+    rng = random.Random(bins * 10 + (source == "host"))
+    shots, dead_bins, probability = 1_000_000, 8, 2e-4
+    factors = random_factors(rng, bins)
+    window, preroll = draw_window(rng, [probability] * 4096, shots, dead_bins, factors)
+    if source == "measured":
+        dark_shots = 20_000
+        dark_count = int(np.random.default_rng(bins).poisson(4096 * dark_shots * probability * 0.9986))
+        background_bits = dark_background(dark_count, dark_shots)
+        assert background_bits == expected_background(dark_count, dark_shots)
+        background = reference_dark_background(dark_count, dark_shots)
+    else:
+        background_bits = toward_zero(Fraction(probability))
+        background = as_float(background_bits)
+    results = check_window(f"flat B {bins} {source}", window, preroll, shots, dead_bins, factors, background_bits,
+                           background)
+    negative = sum(bits >> 31 for bits in results)
+    assert 0.3 * len(results) < negative < 0.7 * len(results)
+
+
+def test_window_background_with_reflection():
+    rng = random.Random(11)
+    shots, dead_bins, background = 400_000, 64, 2e-3
+    probabilities = [background] * 2048
+    for w in range(600, 603):
+        probabilities[w] = 0.3
+    probabilities[1500] = 2.0                      # every live shot detects, then L = 0 behind it
+    factors = random_factors(rng, 32)
+    window, preroll = draw_window(rng, probabilities, shots, dead_bins, factors)
+    background_bits = toward_zero(Fraction(background))
+    results = check_window("reflection", window, preroll, shots, dead_bins, factors, background_bits,
+                           as_float(background_bits))
+    _, flags = release_one_window(window, preroll, shots, dead_bins, factors)
+    assert flags[1500] and not any(flags[:1500])
+    shadow = [w for w in range(603, 666) if window[w] > 100 and results[w] >> 31]
+    assert shadow, "no bin above 100 counts in the shadow went below zero"
+
+
+@pytest.mark.parametrize("dark_count, dark_shots", [(1, 1), (0, 1), (0, 5), (0, 0), (3, 0), (TOP, 1), (TOP, TOP),
+                                                    (2, 3)])
+def test_window_estimate_from_few_hits(dark_count, dark_shots):
+    rng = random.Random(dark_count ^ dark_shots)
+    shots = 600_000
+    factors = random_factors(rng, 16)
+    probabilities = [rng.choice([1e-4, 3e-4, 2e-3]) for _ in range(512)]
+    window, preroll = draw_window(rng, probabilities, shots, 16, factors)
+    background_bits = dark_background(dark_count, dark_shots)
+    assert background_bits == expected_background(dark_count, dark_shots)
+    background = reference_dark_background(dark_count, dark_shots)
+    results = check_window(f"C {dark_count} n {dark_shots}", window, preroll, shots, 16, factors, background_bits,
+                           background)
+    if background_bits == 0:
+        assert not any(bits >> 31 for bits in results)
+
+
+def test_window_host_value_per_channel():
+    rng = random.Random(12)
+    shots, dead_bins = 800_000, 32
+    factors = random_factors(rng, 8)
+    window, preroll = draw_window(rng, [3e-4] * 1024, shots, dead_bins, factors)
+    release_words, _ = release_one_window(window, preroll, shots, dead_bins, factors)
+    results, _ = correct_window(window, preroll, shots, dead_bins, factors, 0)
+    assert list(results) == release_words
+
+    measured_bits = dark_background(1_221, 1_000)
+    for channel in range(8):
+        if channel % 3 == 2:
+            background_bits, background = measured_bits, reference_dark_background(1_221, 1_000)
+        else:
+            background_bits = toward_zero(Fraction(2 + channel, 10_000))
+            background = as_float(background_bits)
+        check_window(f"channel {channel}", window, preroll, shots, dead_bins, factors, background_bits, background)
+
+
+def test_window_driven_below_zero():
+    rng = random.Random(13)
+    shots, dead_bins = 500_000, 4
+    factors = random_factors(rng, 32)
+    probabilities = [5e-4] * 256 + [0.0] * 64 + [1e-3] * 192
+    window, preroll = draw_window(rng, probabilities, shots, dead_bins, factors)
+    large = toward_zero(Fraction(1, 10))
+    results = check_window("large background", window, preroll, shots, dead_bins, factors, large, as_float(large))
+    assert all(bits >> 31 for bits in results)
+    assert results[256:320] == [large | SIGN] * 64
+
+    release_words, _ = release_one_window(window, preroll, shots, dead_bins, factors)
+    chosen = max(range(320, 512), key=lambda w: window[w])
+    for step in range(-3, 4):
+        background_bits = release_words[chosen] + step
+        results = check_window(f"r {step:+d} units", window, preroll, shots, dead_bins, factors, background_bits,
+                               as_float(background_bits))
+        assert (results[chosen] == 0) == (step == 0)
+
+
+def test_window_without_shots():
+    window = [0, 5, 1 << 20, 7] * 16
+    for background_bits in (0, 0x3F800000, dark_background(5, 1)):
+        results, saturated = correct_window(window, [3] * 16, 0, 256, [ONE] * 16, background_bits)
+        assert list(results) == [0] * len(window)
+        assert not any(saturated)
