@@ -12,7 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 from otdr_model import corrector_fixed as fixed  # noqa: E402
 from otdr_model import corrector_reference as reference  # noqa: E402
 from otdr_model.corrector_fixed import correct_window, dark_background, subtract_background  # noqa: E402
-from otdr_model.corrector_reference import judge_bins, subtract_exact  # noqa: E402
+from otdr_model.corrector_reference import judge_bin, subtract_background_exact  # noqa: E402
 from otdr_model.corrector_reference import dark_background as reference_dark_background  # noqa: E402
 from otdr_model.corrector_reference import subtract_background as reference_subtract_background  # noqa: E402
 
@@ -131,6 +131,14 @@ def judge(counts, results, rates, background):
     return failures, limits
 
 
+def judge_bins(counts, results, rates, background):
+    """Bin indices that the reference's judge_bin fails and lists as known limits."""
+    verdicts = [judge_bin(count, bits, rate, background) for count, bits, rate in zip(counts, results, rates)]
+    failures = [index for index, verdict in enumerate(verdicts) if verdict == reference.FAIL]
+    limits = [index for index, verdict in enumerate(verdicts) if verdict == reference.KNOWN_LIMIT]
+    return failures, limits
+
+
 def report_limits(label, limits):
     if limits:
         worst = max(limits, key=lambda entry: entry[5])
@@ -142,8 +150,7 @@ def check_judging(label, counts, results, rates, background):
     failures, limits = judge(counts, results, rates, background)
     report_limits(label, limits)
     assert not failures, f"{label}: {len(failures)} bins miss 0.5 % outside the known limit, first {failures[:5]}"
-    floats = [as_float(bits) for bits in results]
-    reference_failures, reference_limits = judge_bins(counts, floats, rates, background)
+    reference_failures, reference_limits = judge_bins(counts, results, rates, background)
     assert list(reference_failures) == []
     assert sorted(reference_limits) == [entry[0] for entry in limits]
     return limits
@@ -277,12 +284,12 @@ def test_reference_subtraction():
     for _ in range(5000):
         bits = random_bits(rng, 90, 134)
         background_bits = rng.choice([random_bits(rng, 1, 254), bits + rng.randrange(-3, 4)])
-        assert subtract_exact(bits, background_bits) == expected_difference(bits, background_bits)
+        assert subtract_background_exact(bits, background_bits) == expected_difference(bits, background_bits)
         rate, background = as_float(bits), as_float(background_bits)
         assert reference_subtract_background(rate, background) == rate - background
     for background_bits in (0, 0x3F800000):
-        assert subtract_exact(INF_BITS, background_bits) == INF_BITS
-        assert subtract_exact(0, background_bits) == (background_bits | SIGN if background_bits else 0)
+        assert subtract_background_exact(INF_BITS, background_bits) == INF_BITS
+        assert subtract_background_exact(0, background_bits) == (background_bits | SIGN if background_bits else 0)
     assert reference_subtract_background(math.inf, 1.0) == math.inf
     assert reference_subtract_background(0.0, 2.5e-6) == -2.5e-6
     assert reference_subtract_background(0.125, 0.0) == 0.125
@@ -344,8 +351,7 @@ def test_judging_rule_sweeps_through_zero():
         crossings += len(signs) == 2
         failures, limits = judge(counts, results, rates, background)
         assert not failures, f"misses outside the known limit (F {factor}, b* {background!r}): {failures[:5]}"
-        reference_failures, reference_limits = judge_bins(counts, [as_float(bits) for bits in results], rates,
-                                                          background)
+        reference_failures, reference_limits = judge_bins(counts, results, rates, background)
         assert list(reference_failures) == []
         assert sorted(reference_limits) == [entry[0] for entry in limits]
         total += len(counts)
@@ -368,7 +374,7 @@ def test_judging_rule_worst_bin():
     failures, limits = judge([WORST_COUNT], [result], [rate], background)
     assert not failures and len(limits) == 1
     assert 0.0195 < limits[0][5] < 0.0205, limits
-    reference_failures, reference_limits = judge_bins([WORST_COUNT], [as_float(result)], [rate], background)
+    reference_failures, reference_limits = judge_bins([WORST_COUNT], [result], [rate], background)
     assert list(reference_failures) == [] and list(reference_limits) == [0]
 
 
@@ -382,8 +388,7 @@ def test_judging_rule_fails_a_missing_background():
     twice = [toward_zero(value_of(bits) - 2 * value_of(background_bits)) for bits in words]
     failures, _ = judge(counts, twice, [rate] * 3, as_float(background_bits))
     assert len(failures) == 3
-    reference_failures, _ = judge_bins(counts, [as_float(bits) for bits in words], [rate] * 3,
-                                       as_float(background_bits))
+    reference_failures, _ = judge_bins(counts, words, [rate] * 3, as_float(background_bits))
     assert sorted(reference_failures) == [0, 1, 2]
 
 
@@ -459,7 +464,7 @@ def random_factors(rng, bins):
 
 
 def check_window(label, window, preroll, shots, dead_bins, factors, background_bits, background):
-    results, saturated = correct_window(window, preroll, shots, dead_bins, factors, background_bits)
+    results, saturated = correct_window(window, preroll, shots, dead_bins, factors, background_bits=background_bits)
     release_words, release_flags = release_one_window(window, preroll, shots, dead_bins, factors)
     if shots == 0:
         expected = [0] * len(window)
@@ -537,7 +542,7 @@ def test_window_host_value_per_channel():
     factors = random_factors(rng, 8)
     window, preroll = draw_window(rng, [3e-4] * 1024, shots, dead_bins, factors)
     release_words, _ = release_one_window(window, preroll, shots, dead_bins, factors)
-    results, _ = correct_window(window, preroll, shots, dead_bins, factors, 0)
+    results, _ = correct_window(window, preroll, shots, dead_bins, factors, background_bits=0)
     assert list(results) == release_words
 
     measured_bits = dark_background(1_221, 1_000)
@@ -573,6 +578,6 @@ def test_window_driven_below_zero():
 def test_window_without_shots():
     window = [0, 5, 1 << 20, 7] * 16
     for background_bits in (0, 0x3F800000, dark_background(5, 1)):
-        results, saturated = correct_window(window, [3] * 16, 0, 256, [ONE] * 16, background_bits)
+        results, saturated = correct_window(window, [3] * 16, 0, 256, [ONE] * 16, background_bits=background_bits)
         assert list(results) == [0] * len(window)
         assert not any(saturated)
