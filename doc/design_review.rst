@@ -451,20 +451,28 @@ the design itself. Each was fixed in the specification first.
      - top-level ``dac_writes_falling`` (both selects in mode 1); control
        unit test ``dac_spi_tb`` (both modes, mixed modes, busy writes, resets in mode 1)
    * - DR-39
-     - The gate opens at a fixed cycle, before window bin ``-B`` of most
-       shots: by up to ``B - 1`` fine bins for an on-time sync, and by
-       ``d B`` more for a sync sighted ``d`` cycles late. Hits there count
-       in ``OUTSIDE`` and are left out of the dead-time sum. In the
-       ``default_table`` scenario 38 such hits, at bins -51 to -33 and all
-       of on-time syncs, leave 559 bins of its frames up to 1.3 % low, over
-       the corrector's 0.5 % bound.
+     - The gate opens at a fixed cycle, before bin ``-B`` of most shots: by
+       up to ``B - 1`` fine bins for an on-time sync, and by ``d B`` more for
+       a sync sighted ``d`` cycles late. Hits there counted in ``OUTSIDE``
+       and were left out of the dead-time sum. In the ``default_table``
+       scenario 38 such hits, at bins -51 to -33 and all of on-time syncs,
+       left 559 bins of its frames up to 1.3 % low.
      - high
-     - None in release 1.0. A pre-roll of window bins -160 to -1 with the
-       configuration rule ``(SYNC_GUARD + 1) B <= 160`` was specified,
-       modelled and built, and passed the model tests, the unit benches and
-       the top-level ci set, but its LUT RAM filled the device to 84 % and
-       ``clk_sample`` fell to 112 to 115 MHz. Listed among the known issues.
-     - *open*; the model and RTL agree, so no top-level case fails on it
+     - The pre-roll is window bins -160 to -1, which holds every accepted
+       hit before the window, and the configuration rule keeps
+       ``(SYNC_GUARD + 1) B <= 160``. Each bank's pre-roll is one DP16KD,
+       addressed in stage R beside the bank and forwarded like a window
+       bin, so the fix costs 16 block RAMs and no LUT RAM. It has one read
+       port, and the corrector seeds its sum from ``max(-160, 1 - D)``, so
+       it never reads the pre-roll on both ports at once.
+     - model ``test_window`` (hits where the gate opens with syncs on time,
+       one and three cycles late, the earliest accepted bin of each
+       setting); pipeline model ``rmw_pipeline``; hit window, histogram
+       (``preroll_forwarding``, runs of one slot 0 to 4 cycles apart),
+       corrector and control unit tests;
+       top-level ``default_table`` and ``deep_preroll`` (syncs up to three
+       cycles late and ``DEAD_BINS`` above ``B``, fails on the previous RTL
+       with 14 frames and every ``OUTSIDE`` and ``HITS`` counter wrong)
    * - DR-40
      - The frame builder's snapshot register takes its select from the
        arbiter's ``choice_channel``, which synthesis decodes through the
@@ -472,10 +480,14 @@ the design itself. Each was fixed in the specification first.
        route to the snapshot registers, and four of the six seeds of release
        1.0 that missed ``clk_sample`` missed it there (115.7 to 124.35 MHz).
      - medium
-     - None in release 1.0. A one-hot choice registered in the arbiter, or
-       a copy of the snapshot inside the Ethernet unit, would leave a flop
-       and a route ahead of the select.
-     - release 1.0 place and route; *open*
+     - The arbiter registers the choice a second time as a one-hot
+       ``choice_select`` beside ``choice_channel``, and the builder's
+       snapshot select is an AND-OR of it, so the select leaves a flop
+       straight into the multiplexer. A simulation assertion holds the two
+       registers equal.
+     - Ethernet unit tests (38, with the assertion); out of context
+       ``clk_sample`` 204.3 and 203.0 MHz against 180.9; twenty-seventh
+       place and route, where no seed's worst path is in the arbiter
    * - DR-41
      - The crossing check bounds a ``reset_fanout`` clear by one period of
        the faster clock. The safe-hold copies beside the far pads are
@@ -483,10 +495,40 @@ the design itself. Each was fixed in the specification first.
        copies fail on field seed 3 and one on golden seed 4, the only seeds
        of release 1.0 that meet every clock.
      - low
-     - None in release 1.0. Their clear belongs to the safety fault, like
-       that of the output stages and I/O registers, and should take the
-       100 ns bound of the safety clear.
-     - release 1.0 place and route; *open*
+     - A copy's data input is the output of its ``reset_sync``, which stays
+       high for two edges after the request ends, so its clear may be
+       released up to two periods late. The checker bounds a
+       ``reset_fanout`` clear by two capture periods (Timing closure,
+       Clock crossings).
+     - checker tests ``test_reset_copy_cleared_within_two_periods`` (fails
+       under the old bound) and ``test_reset_copy_cleared_over_two_periods_fails``
+   * - DR-42
+     - The receive parser decodes its 464 capture enables and the header
+       sums' word strobes from the MAC's ``byte_valid`` through the byte
+       index. The strobe reached capture registers spread across the die
+       through a LUT, 8.05 ns of data with the clock-tree estimate on field
+       seed 4 of release 1.0, and ``eth_rxc`` failed the check on three
+       seeds.
+     - medium
+     - The parser registers every input once together with its range tests,
+       so each enable and word strobe leaves a flop of its own. Frames are
+       judged a cycle later, which nothing outside the unit sees.
+     - Ethernet unit tests (21 receive cases); twenty-seventh place and
+       route, ``eth_rxc`` 147.2 to 167.7 MHz on the seven seeds that
+       finished routing and no ``eth_rxc`` setup failure with the estimate
+   * - DR-43
+     - The scheduler's per-channel copies of the shot flag (``fire_replica``)
+       were identical flops, and Yosys merged all eight into ``fire_now``,
+       so one flop still drove every gate's set term across the die (field
+       seed 4 of the twenty-eighth run, 124.81 MHz). The simulation
+       assertion on the copies could not see it, because it runs on the RTL.
+     - medium
+     - The flag copies are ``TRELLIS_FF`` instances under synthesis, as the
+       discard broadcast already was. The transmit count and the
+       scheduler's two synchronizers lost their shared paths in the same
+       run (a flop ahead of the count, a reset copy of their own).
+     - scheduler unit tests (14) with the copy assertion; release place and
+       route
 
 Background subtraction
 ----------------------
@@ -494,7 +536,7 @@ Background subtraction
 The specification of dark-count background subtraction for the next release
 was reviewed before any RTL, from the requirements and the specification.
 Cases were worked by hand and against the bit-exact model. Every row has
-been fixed in the specification, and DR-43 and DR-46 leave a stated limit
+been fixed in the specification, and DR-45 and DR-48 leave a stated limit
 that the README lists. No RTL, model code or test exists for the feature
 yet, so every cover is open.
 
@@ -507,7 +549,7 @@ yet, so every cover is open.
      - Severity
      - Fix
      - Covered by
-   * - DR-42
+   * - DR-44
      - Every dark shot follows a lit shot, but within a dwell a lit shot
        follows a lit shot in only ``(2^k - 2) / (2^k - 1)`` of cases: none
        at k = 1, two of three at k = 2. Afterpulses of the previous shot's
@@ -530,7 +572,7 @@ yet, so every cover is open.
        reflection added to the following gates at k = 2 and 3,
        ``measured`` judged against the dark rate within the carry-over
        bound; tracker bench with a missed sync beside unlit shots
-   * - DR-43
+   * - DR-45
      - The judging rule lets a bin above 100 counts miss 0.5 % of the
        double-precision result wherever ``|d*| < 0.6 %`` of r*. With the
        model's worst bin (N = 135,272,435, L = 283,027,580, F = 21,762,
@@ -551,7 +593,7 @@ yet, so every cover is open.
      - *open*; model test judging d against 0.5 % of d*, listing every
        miss, failing on a miss at or above 0.61 % of r* or above the
        operand bound, with the case above among its inputs
-   * - DR-44
+   * - DR-46
      - The planned check that the judging rule fails when the subtraction
        rounds to nearest or ignores a b below 2^-20 r cannot fail. Round to
        nearest errs by at most 2^-24 ``|d|`` and an ignored b by under
@@ -567,7 +609,7 @@ yet, so every cover is open.
        estimate gets round to nearest (C = 2, n = 3).
      - *open*; model mutation runs of the six planted faults of the
        verification table, each of which must fail its check
-   * - DR-45
+   * - DR-47
      - A hit first sighted in cycle ``S_k + WS`` lies at window bins
        ``b_sync - b_hit``, that is -(B - 1) to B - 1. The dark interval
        therefore starts ``B - b_sync`` fine bins (1 to B, up to 8 ns) before
@@ -583,7 +625,7 @@ yet, so every cover is open.
        ``SYNC_GUARD >= 1``. It is defined once, in the interface note.
      - *open*; a hit-window unit bench with dark hits in the first and last
        cycle of the interval and one outside, at every sync fine bin
-   * - DR-46
+   * - DR-48
      - The chapter calls the subtraction unbiased, so that averaged traces
        converge on the right floor, but C is not corrected for dead time
        and falls short by up to ``(D - 1) b``. With the assumed 10 kHz at
@@ -601,7 +643,7 @@ yet, so every cover is open.
      - *open*; top-level case with a dead-time detector at D = 8,191 over
        about 4 million dark shots, estimate below the set rate within
        delta_D
-   * - DR-47
+   * - DR-49
      - The header is said to give C exactly as ``measured x 4,096 x
        dark_shots`` while C is below 2^24. Because ``measured`` is rounded
        toward zero the product is below C (0.99999994 for C = 1, n = 3).
@@ -614,7 +656,7 @@ yet, so every cover is open.
        header field is added.
      - *open*; model test recovering C over random pairs below 2^23 and
        failing at the first C above where it does not hold
-   * - DR-48
+   * - DR-50
      - C has 32 bits and nothing bounds it. At the peak rate of one hit in
        eight cycles a B = 8 interval takes 64 dark hits a shot, so C wraps
        after 2^26 dark shots, which a ``DWELL_SHOTS`` of 2^27 at k = 1
@@ -626,7 +668,7 @@ yet, so every cover is open.
        would not hold, because an extension has no length limit.
      - *open*; hit-window bench that drives C through 2^32 - 1; array
        bench with C = 2^32 - 1; Ethernet bench with the overflow bit
-   * - DR-49
+   * - DR-51
      - The header carries ``dark_shots`` at offset 40, but the Ethernet
        unit's ports still take a 98-bit ``dwell_common_t`` (sequence,
        shots, triggers, setting) and a 61-bit ``dwell_channel_t``, and the
@@ -639,7 +681,7 @@ yet, so every cover is open.
        ``background_addr`` and the 33-bit ``background_data``.
      - *open*; Ethernet unit bench with every header field driven from its
        port; the top-level dark-rate case checks ``dark_shots``
-   * - DR-50
+   * - DR-52
      - The background memory is LUT RAM written in ``clk_hist`` and read
        with a ``clk_sample`` address, and the new snapshot bundle
        (``snap_dark_count``, ``snap_background``,
@@ -657,7 +699,7 @@ yet, so every cover is open.
        crossing table lists the background words.
      - *open*; routed crossing check, and a checker test with each crossing
        left unlisted
-   * - DR-51
+   * - DR-53
      - Reset of ``clk_hist`` alone still describes ``buffer_we`` of the
        corrector, but the writes now come from the stage. With a reset two
        cycles after a segment's last read, up to four words are in the
@@ -672,7 +714,7 @@ yet, so every cover is open.
        keeps its words, which no header of another dwell can read.
      - *open*; array bench reset two cycles after a segment's last read,
        with requests and credits in the first cycle after it
-   * - DR-52
+   * - DR-54
      - The 64 cycles of the background were added to the worst turn but not
        to the turn table, the eighth channel's bound or the single-dwell
        time. The eighth channel waits at most 16,644 + 8 x 64 + 8 x 256 =

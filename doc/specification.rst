@@ -61,12 +61,12 @@ behind the last hit of the dwell.
 A detector channel's hits are held until the sync of their shot is known.
 The window bin is the hit time minus the sync time minus the window start,
 in fine bins, so the sync's own fine bin is taken out on every shot. Window
-bins 0 to 4,095 are counted in the histogram, the ``B`` pre-roll bins before
-bin 0 are counted for the dead-time sum, and all other hits are counted and
-dropped. A shot whose sync is missing is dropped with its hits and is not a
-shot of the dwell. In one shot of every 2^k the laser is not fired, and the
-hits of those dark shots give the dwell's dark-count background, which the
-corrector subtracts.
+bins 0 to 4,095 are counted in the histogram, the 160 pre-roll bins before
+bin 0, which hold every accepted hit before the window, are counted for the
+dead-time sum, and all other hits are counted and dropped. A shot whose sync is missing is dropped with its hits and is not a
+shot of the dwell. In two shots of every 2^k the laser is not fired, and
+the hits of the second of them, the dark shot, give the dwell's dark-count
+background, which the corrector subtracts.
 
 .. include:: spec/units.rst
 

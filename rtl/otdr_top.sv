@@ -112,7 +112,8 @@ module otdr_top
   localparam int RESET_STATUS     = RESET_SYNC + 3;
   localparam int RESET_ETHERNET   = RESET_SYNC + 4;
   localparam int RESET_CORRECTORS = RESET_SYNC + 5;
-  localparam int SAMPLE_RESETS    = RESET_SYNC + 6;
+  localparam int RESET_CROSSINGS  = RESET_SYNC + 6;   // the scheduler's two synchronizers
+  localparam int SAMPLE_RESETS    = RESET_SYNC + 7;
 
   logic [SAMPLE_RESETS-1:0] rst_sample;
 
@@ -168,7 +169,7 @@ module otdr_top
   logic [3:0] faults_reg;
 
   cdc_sync #(.WIDTH(1)) u_sample_levels (
-    .clk(clk_sample), .rst(rst_sample[RESET_SCHEDULER]), .d(run), .q(run_sample)
+    .clk(clk_sample), .rst(rst_sample[RESET_CROSSINGS]), .d(run), .q(run_sample)
   );
 
   // The outputs are disabled as soon as safe_off rises and until four clk_sample edges after it
@@ -273,7 +274,7 @@ module otdr_top
   logic                                 sync_done, sync_found;
 
   cdc_sync #(.WIDTH(2 * CHANNELS)) u_freed_crossing (
-    .clk(clk_sample), .rst(rst_sample[RESET_SCHEDULER]), .d(freed_gray), .q(freed_gray_sample)
+    .clk(clk_sample), .rst(rst_sample[RESET_CROSSINGS]), .d(freed_gray), .q(freed_gray_sample)
   );
 
   cdc_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_hist_reset_crossing (
@@ -408,7 +409,7 @@ module otdr_top
       .clk(clk_hist), .rst(rst_hist),
       .event_valid(event_valid[c]), .event_data(event_data[c]), .event_ready(event_ready[c]),
       .freed_gray(freed_gray[c]), .dwell_ready(dwell_ready[c]), .dwell_sequence(),
-      .dwell_done(dwell_done[c]), .read_setting(snapshot_common.setting),
+      .dwell_done(dwell_done[c]),
       .read_addr_a(read_addr_a[c]), .read_addr_b(read_addr_b[c]),
       .read_data_a(read_data_a[c]), .read_data_b(read_data_b[c]),
       .protocol_error(hist_errors[c]), .dwell_events()

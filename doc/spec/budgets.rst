@@ -44,7 +44,7 @@ Step                                           Time
 ============================================== =========
 marker through the event FIFO                  < 0.2 us
 width factors of the first channel served      < 40 us
-first segment, B + 256 reads and latency       5.2 us
+first segment, 160 + 256 reads and latency     7.2 us
 128 frames, link-limited                       1.161 ms
 clear, 4,096 bins on two ports                 32.8 us
 total                                          < 1.24 ms
@@ -56,7 +56,7 @@ time a channel, so they add nothing to this total (Corrector, Shared
 width-factor engine).
 
 With the worst turn, which includes 64 cycles for the background, the sum
-is 0.2 + 38.4 + 5.2 + 1,161.2 + 32.8 = 1,237.8 us. The next boundary of a
+is 0.2 + 38.4 + 7.2 + 1,161.2 + 32.8 = 1,239.8 us. The next boundary of a
 2 ms dwell comes at least 0.76 ms later, so at the
 specification's dwell no dwell is extended unless the link is held. A
 shorter dwell or a held link extends the dwell, which is flagged and never

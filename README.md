@@ -119,12 +119,12 @@ place-and-route attempt.
 | Item | Result | Where, commit |
 |---|---|---|
 | Pin and bank plan | every port placed, checked against the Trellis database, 74 checker tests; unchanged in release 1.0 | `doc/pinout.rst`, 2a8cfa6, checked by every `make test` |
-| Protocol models | bank ownership 1,307,734 states and read-modify-write pipeline 2,183,319 states, no error, four counterexamples found and fixed | `doc/spec/models.rst`, `make model` at 4399ad1 |
+| Protocol models | bank ownership 1,307,734 states and read-modify-write pipeline 2,183,319 states, no error, four counterexamples found and fixed; the pipeline with the pre-roll in block RAM 6,996,175 states, no error | `doc/spec/models.rst`, `make model` at 4399ad1; rumur as `make model` runs it at 40b3db8 |
 | Linearity, Trellis delays | met on all nine chains at both corners: worst corrected DNL 0.0515 LSB and INL 0.0484 LSB peak to peak (targets 0.1 and 0.2) | `runs/linearity-trellis.md`, 4399ad1 |
 | Linearity, routed delays | met on all nine chains at both corners from the SDF of field seed 3 and golden seed 4: worst corrected DNL 0.0523 LSB and INL 0.0491 LSB peak to peak | `runs/release-1.0.md`, 506d208 |
 | Corrector accuracy | worst error 2.01e-5 against double precision of the same dead-time sum in searches over 13,000,000 bins (target 0.5 %); the sum itself leaves out hits before the pre-roll, up to 1.3 % in the first bins of `default_table` (DR-39) | specification, Corrector, Error budget; `make pytest` at 9b6d541; DR-39 |
-| Unit testbenches | clock crossings 14, scheduler 14, control 107, TDC 115,257 checks, histogram 12, corrector 414,738 checks, Ethernet 38; all passed; model and checker tests 414 passed, 2 expected failures | `make unit` and `make pytest` in `.ci/run` at 9a15142 (no source or test change since 506d208) |
-| Top-level testbench, ci set | 29 passed, 0 failed: 27 cases, four of them on the golden image's build, with the support self-test (20) and the four-state run under Icarus (9) | `make tb` in `.ci/run` at 9a15142 |
+| Unit testbenches | clock crossings 14, scheduler 14, control 107, TDC 115,257 checks, histogram 12, corrector 414,738 checks, Ethernet 38; all passed; model and checker tests 414 passed, 2 expected failures | `make unit` and `make pytest` in `.ci/run` at 9a15142 (no source or test change since 506d208); with the block RAM pre-roll at 40b3db8: control 108, TDC 115,259, histogram 13, corrector 434,972 checks, the others unchanged, model and checker tests 426 passed, 2 expected failures |
+| Top-level testbench, ci set | 29 passed, 0 failed: 27 cases, four of them on the golden image's build, with the support self-test (20) and the four-state run under Icarus (9) | `make tb` in `.ci/run` at 9a15142; 30 passed, 0 failed with `deep_preroll` and the block RAM pre-roll at 40b3db8 |
 | Top-level testbench, full set | 33 passed, 0 failed: all 31 cases, `dac_writes_falling` and the four golden cases among them, with the support self-test (20) and the four-state run (9) | `make tb TB_SET=full TB_COVERAGE=1` in `make release`, 506d208 |
 | Line coverage, full set | 95.8 % of RTL lines, 2,731 of 2,851 (target 90 %) | `make release`, 506d208 |
 | Netlist smoke test | `default_table` on Yosys's `synth_ecp5` netlist of the field image: 512 frames bit for bit with the model, 18 ms simulated in 4,058 s; the planted header fault, run end to end on the golden image's netlist of f03b80f, fails on eight bad IPv4 checksums as it must | `runs/release-1.0.md`, 506d208; `runs/smoke-netlist.md`, e80e105 |
@@ -141,24 +141,17 @@ place-and-route attempt.
 
 Every miss, failing test and part not yet built, with its reason.
 
-* **`clk_sample` is missed on six of the eight seeds of release 1.0, so the
-  field image misses the release rule.** In `make release` at 506d208 only
-  field seed 3 (132.1 MHz) and golden seed 4 (127.4 MHz) meet every clock in
-  nextpnr. The committed field seed 4 misses `clk_sample` by 0.04 ns
-  (124.35 MHz) and `eth_rxc` by 0.05 ns (124.21 MHz), field seeds 1 and 2
-  reach 115.7 and 120.5 MHz, golden seeds 2 and 3 124.4 and 124.2 MHz, and
-  golden seed 1 was stopped after 63 minutes with its router no longer
-  converging. Four of the five that finished end in the frame builder's new
-  snapshot register (golden seed 2's is the scheduler's `discard` flag, 5.7
-  ns of route into a status flop's reset): Yosys decodes the arbiter's `choice_channel` through the
-  arbiter's own mask subtractor, and the select then crosses 3.5 to 4.6 ns
-  of route to the snapshot registers before the eight-way select. The fix
-  for the next run is a one-hot choice registered in the arbiter, or a copy
-  of the snapshot inside the Ethernet unit, which was not run (DR-40). The output
-  stages, the early gate compares and the fixed safe-hold branches removed
-  every gate and safe-hold path from the worst lists. The `eth_rxc` misses
-  are the parser's capture enables, spread across the die from the receive
-  byte strobe.
+* **`clk_sample` is missed by some seeds.** Release 1.0 at 506d208 missed
+  `clk_sample` on six of its eight seeds, most of them in the frame
+  builder's snapshot select (DR-40), and `eth_rxc` failed the check on
+  three in the receive parser's capture enables (DR-42). With both fixed,
+  the twenty-seventh run met every clock in nextpnr on all four field seeds
+  (126.25 to 142.98 MHz) and on golden seeds 1 and 4; golden seed 2 missed
+  at 118.86 MHz and seed 3 was stopped while its router diverged. The
+  near misses of the twenty-eighth run (123.89 to 124.81 MHz) were a
+  scheduler shot flag that Yosys had merged across the eight channels
+  (DR-43), the transmit count's enable and a reset copy shared between the
+  scheduler and its synchronizers, each fixed before the release run.
 * **Hold rests on an assumed clock-arrival estimate and on a repair after
   routing.** nextpnr-ecp5 gives the global network no delay and repairs no
   hold. `scripts/sdf_timing.py` estimates each flop's clock arrival from the
@@ -232,31 +225,26 @@ Every miss, failing test and part not yet built, with its reason.
   synchronizers by their source file at an asynchronous clear. A wrong flop
   of the handshake that is named from outside and fed from `held` would
   therefore still pass.
-* **The crossing check bounds the safe-hold copies' clear by a clock
-  period.** The floorplan puts the second level of each safe-hold copy
-  beside its pad, 8.24 ns of route from the OR that makes `safe_off` on
-  field seed 3, and the checker bounds a `reset_fanout` clear by one period
-  of the faster clock (8 ns), so two copies fail on that seed and one on
-  golden seed 4. Their clear belongs to the safety fault, like that of the
-  output stages and I/O registers, which is bounded at 100 ns, but the
-  checker was not changed after the release, and no seed was judged again
-  (DR-41).
-* **Hits before the pre-roll are left out of the dead-time sum, so the
-  corrector misses its 0.5 % bound in the first window bins when
-  `DEAD_BINS` exceeds `B`.** The gate opens at a fixed cycle, before window
-  bin `-B` of most shots: by up to `B - 1` fine bins for an on-time sync and
-  by `d B` more for a sync sighted `d` cycles late. Hits there count in
-  `OUTSIDE`, and the detector's dead time after them is not in the sum. In
-  the `default_table` scenario 38 such hits, all of on-time syncs, leave 559
-  bins of its frames up to 1.3 % low against the same model with the hits
-  counted (DR-39). The top-level cases pass, because the model makes the
-  same omission. A fix that holds window bins -160 to -1 in the pre-roll,
-  with a configuration rule `(SYNC_GUARD + 1) B <= 160`, passes the model
-  tests, every unit bench and the top-level ci set on its branch, but its
-  LUT RAM fills the device to 84 % of its logic cells and `clk_sample` fell
-  to 112 to 115 MHz (twenty-sixth run), so it is not in release 1.0. A
-  cheaper form (the pre-roll in block RAM, or a gate opened a cycle later
-  with 128 bins) was not tried.
+* **The pre-roll bounds `SYNC_GUARD` and takes 16 block RAMs.** The gate
+  opens before bin `-B` of most shots (up to `B - 1` bins for an on-time
+  sync, `d B` more for a sync `d` cycles late), so the pre-roll now holds
+  window bins -160 to -1 and every accepted hit before the window enters the
+  dead-time sum (DR-39). A commit with `(SYNC_GUARD + 1) B` above 160, that
+  is `SYNC_GUARD` above 4, 9 or 19 at `B` = 32, 16 or 8, is refused with
+  `BAD_CONFIG`. Since a69e348 each bank's 160 slots are one DP16KD of their
+  own instead of LUT RAM, so a histogram engine has 18 block RAMs against
+  the budget's 16. Synthesis of the field image:
+
+  | Pre-roll | LUT4 | LUT RAM | DP16KD | Logic cells (nextpnr pack) |
+  |---|---|---|---|---|
+  | 32 slots, LUT RAM (8d62d53) | 36,357 | 1,263 | 154 | 61,624 (73 %) |
+  | 160 slots, LUT RAM (5698f32) | 40,490 | 2,031 | 154 | 70,917 (84 %) |
+  | 160 slots, block RAM (a69e348) | 36,191 | 751 | 170 | 58,938 (70 %) |
+
+  Out of context the histogram engine closes at 132.7 to 135.5 MHz on
+  three seeds (84 MHz target). The design has not been placed and routed
+  with the block RAM pre-roll, so the floorplan's placement of the
+  calibration block RAMs among the 38 sites left free is not yet tried.
 * **Top-level gaps:** forwarding between in-flight updates of one bin is never
   exercised at the top level (the histogram unit test covers it), and the
   DR-04 case passes with little margin (chi-square 1.44 per degree of
@@ -272,14 +260,17 @@ Every miss, failing test and part not yet built, with its reason.
 * **Background subtraction is specified and not built.** The corrector
   chapter (Background subtraction) and the interface note (dark shots,
   `DARK_INTERVAL`, `BACKGROUND`, `BACKGROUND_SOURCE`, frame version 2 with a
-  44-byte trace header) describe the next release. The RTL, the model and
-  the tests still send version 1 frames and have none of these registers.
-  The faults of its review (design review DR-42 to DR-52) are fixed in the
-  specification, and every test that covers them is still to be written.
+  44-byte trace header) describe the next release. The bit-exact model
+  computes the estimate and the subtraction, and its tests and planted
+  faults pass, with a search over 13,228,004 bins. The RTL, the model's
+  frames and the top-level tests still send version 1 frames and have none
+  of these registers. The faults of its review (design review DR-44 to
+  DR-54) are fixed in the specification, and the tests that cover them in
+  the RTL are still to be written.
   The bank-ownership model has not been changed or run for the shared
   stage. The cost estimate leaves under 6 % of the tenth that the
   corrector may grow.
-* **Background subtraction misses 0.5 % near zero (DR-43).** Where the
+* **Background subtraction misses 0.5 % near zero (DR-45).** Where the
   background cancels nearly all of a bin's rate, the subtracted result is
   the difference of two nearly equal numbers, and the corrector's own error
   against double precision, well inside 0.5 % of the rate, exceeds 0.5 %
@@ -287,7 +278,7 @@ Every miss, failing test and part not yet built, with its reason.
   corrector chapter (Background subtraction, Judging against double
   precision) gives the arithmetic and the bins, and the model test lists
   them as known misses.
-* **Background estimate biased low by dead time (DR-46).** The dark count
+* **Background estimate biased low by dead time (DR-48).** The dark count
   is not corrected for dead time, so the measured background falls short
   by up to `(D - 1) b`, several percent with the largest `DEAD_BINS` at
   the assumed dark rate. The host can correct it to first order. Carry-over from lit shots two periods back is also in
