@@ -23,10 +23,16 @@ module corrector (
   input  logic [21:0]           factor_data,   // {exponent, mantissa without its leading one}
   input  logic                  factors_done,
 
+  // BACKGROUND STAGE
+  output logic                  stage_request,
+  input  logic                  stage_grant,
+  output logic                  word_next,     // a word enters the word register on the next edge
+  output logic                  word_valid,
+  output logic [8:0]            word_addr,     // {buffer, bin[7:0]}, zero without a word
+  output logic [31:0]           word_data,     // zero without a word
+  output logic                  word_subtract, // a word of a dwell with shots
+
   // FRAME BUFFERS
-  output logic                  buffer_we,
-  output logic [8:0]            buffer_addr,
-  output logic [31:0]           buffer_data,
   /* verilator lint_off PROCASSINIT */ // never reset, so a reset cannot make a false toggle
   output logic [1:0]            buffer_full = 2'b00,
   output logic [1:0][4:0]       buffer_meta = '0,     // {segment, saturated}
@@ -44,7 +50,7 @@ module corrector (
   } phase_t;
 
   phase_t      phase;
-  logic        done_pulse, write_enable;
+  logic        done_pulse;
   logic [31:0] shots;
   logic [1:0]  setting;
   logic [12:0] dead_bins;
@@ -92,9 +98,18 @@ module corrector (
   logic [4:0]         segments_published;
 
   assign bin_next       = bin + 14'sd1;
-  assign start_segment  = phase == READ && !segment_open && !bins_done && credit != 2'b00;
+  assign start_segment  = phase == READ && !segment_open && !bins_done && credit != 2'b00 && stage_grant;
   assign segment_buffer = !credit[0];
-  assign issue          = phase == READ && !bins_done && (segment_open || credit != 2'b00);
+  assign issue          = phase == READ && !bins_done && (segment_open || start_segment);
+
+  // STAGE REQUEST
+  // Asked at a segment boundary with the credit in hand, or in the last read
+  // before one, so that an owner with a credit keeps the stage without a gap.
+  // The pre-roll reads give no word and never ask before their last one.
+  logic segment_ending;
+
+  assign segment_ending = bin[7:0] == 8'hFF && bin != 14'sd4095;
+  assign stage_request  = phase == READ && !bins_done && credit != 2'b00 && (!segment_open || segment_ending);
   assign trailing_valid = trailing >= -15'(signed'({1'b0, last_bin})) - 15'sd1;
 
   logic       issue_valid, issue_preroll, issue_trailing_valid, issue_tag;
@@ -230,34 +245,47 @@ module corrector (
     .out_tag        (out_tag)
   );
 
-  // Both pulses are gated with the reset, so nothing leaves in its first cycle.
   assign dwell_done = done_pulse && !rst;
-  assign buffer_we  = write_enable && !rst;
 
-  // FRAME BUFFER WRITES AND PUBLICATION
-  // A buffer is published on the edge that writes its last bin, never before.
+  // WORD REGISTER
+  // Cleared while there is no result, because the stage takes the OR of
+  // every corrector's word.
+  logic has_shots;
+
+  assign word_next = out_valid && !rst;
+
+  always_ff @(posedge clk) begin
+    if (phase == LOAD) has_shots <= shots != 32'd0;
+
+    word_valid    <= word_next;
+    word_subtract <= word_next && has_shots;
+    word_addr     <= word_next ? {out_tag, out_bin} : 9'd0;
+    word_data     <= word_next ? out_bits : 32'd0;
+  end
+
+  // PUBLICATION
+  // A buffer is published on the edge that writes its last bin through the
+  // four steps of the background stage, never before.
+  localparam int STAGE_STEPS = 4;
+
   logic [7:0] out_bin;
   logic [3:0] out_segment;
   logic       out_any_saturated, write_last, write_saturated;
+  logic [STAGE_STEPS-1:0] passing_last, passing_buffer, passing_saturated;
+  logic       publish_buffer;
+
+  assign publish_buffer = passing_buffer[STAGE_STEPS-1];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      buffer_addr <= 9'd0;
-    end else if (out_valid) begin
-      buffer_addr <= {out_tag, out_bin};
-      buffer_data <= out_bits;
-    end
-
     if (rst || phase == LOAD) begin
-      write_enable       <= 1'b0;
       write_last         <= 1'b0;
+      passing_last       <= '0;
       out_bin            <= 8'd0;
       out_segment        <= 4'd0;
       out_any_saturated  <= 1'b0;
       segments_published <= 5'd0;
       publish            <= 2'b00;
     end else begin
-      write_enable    <= out_valid;
       write_last      <= out_valid && out_bin == 8'd255;
       write_saturated <= out_any_saturated || out_saturated;
       if (out_valid) begin
@@ -265,11 +293,15 @@ module corrector (
         out_any_saturated <= out_bin != 8'd255 && (out_any_saturated || out_saturated);
       end
 
+      passing_last      <= {passing_last[STAGE_STEPS-2:0], write_last};
+      passing_buffer    <= {passing_buffer[STAGE_STEPS-2:0], word_addr[8]};
+      passing_saturated <= {passing_saturated[STAGE_STEPS-2:0], write_saturated};
+
       publish <= 2'b00;
-      if (write_last) begin
-        publish[buffer_addr[8]]     <= 1'b1;
-        buffer_full[buffer_addr[8]] <= !buffer_full[buffer_addr[8]];
-        buffer_meta[buffer_addr[8]] <= {out_segment, write_saturated};
+      if (passing_last[STAGE_STEPS-1]) begin
+        publish[publish_buffer]     <= 1'b1;
+        buffer_full[publish_buffer] <= !buffer_full[publish_buffer];
+        buffer_meta[publish_buffer] <= {out_segment, passing_saturated[STAGE_STEPS-1]};
         out_segment                 <= out_segment + 4'd1;
         segments_published          <= segments_published + 5'd1;
       end
@@ -281,6 +313,10 @@ module corrector (
     if (!rst && (phase == READ || phase == FINISH))
       assert (bins_done == (bin == 14'sd4096) && segment_open == (bin[13] || bin[7:0] != 8'd0))
         else $error("corrector: a bin flag differs from the bin");
+
+  always_ff @(posedge clk)
+    if (!rst && stage_grant)
+      assert (start_segment) else $error("corrector: the background stage was granted and not taken");
 `endif
 
 endmodule

@@ -1,4 +1,4 @@
-// The eight correctors with the width-factor engine and the sync snapshot copy that they share.
+// The eight correctors with the width-factor engine, sync snapshot copy and background stage that they share.
 module corrector_array #(
   parameter int CHANNELS = 8
 ) (
@@ -26,6 +26,16 @@ module corrector_array #(
   input  logic [CHANNELS-1:0][12:0]      snap_dead_bins,
   output logic [CHANNELS-1:0][4:0]       width_addr,
   input  logic [CHANNELS-1:0][20:0]      width_count,
+
+  // BACKGROUND BUNDLE OF THE SNAPSHOT
+  input  logic [31:0]                    snap_dark_shots,
+  input  logic [CHANNELS-1:0][31:0]      snap_dark_count,
+  input  logic [CHANNELS-1:0][31:0]      snap_background,
+  input  logic [CHANNELS-1:0]            snap_background_source,
+
+  // BACKGROUND MEMORY, READ FROM clk_sample
+  input  logic [3:0]                     background_addr,   // {measured, channel}
+  output logic [32:0]                    background_data,   // {overflow, binary32}
 
   // FRAME BUFFERS
   output logic [CHANNELS-1:0]            buffer_we,
@@ -108,6 +118,8 @@ module corrector_array #(
   logic        factor_we;
   logic [4:0]  factor_addr;
   logic [21:0] factor_data;
+  logic        background_we, background_measured;
+  logic [32:0] background_wdata;
 
   corrector_factors u_factors (
     .clk          (clk),
@@ -121,10 +133,73 @@ module corrector_array #(
     .factor_we    (factor_we),
     .factor_waddr (factor_addr),
     .factor_wdata (factor_data),
+    .dark_count          (snap_dark_count[serving]),
+    .dark_shots          (snap_dark_shots),
+    .background          (snap_background[serving]),
+    .background_source   (snap_background_source[serving]),
+    .background_we       (background_we),
+    .background_measured (background_measured),
+    .background_wdata    (background_wdata),
     .done         (engine_done)
   );
 
+  // BACKGROUND MEMORY
+  // Word {measured, channel} is written in the channel's turn of the engine
+  // and stays until its next turn, which follows its dwell_done. The frame
+  // builder reads it from clk_sample, a listed crossing like the sync copy.
+  logic [32:0] background_memory [16];
+  logic [30:0] stage_background;   // sign clear
+  logic [2:0]  next_channel;
+
+  always_ff @(posedge clk) begin
+    if (background_we) background_memory[{background_measured, 3'(serving)}] <= background_wdata;
+  end
+
+  assign background_data = background_memory[background_addr];
+
+  // STAGE GRANT ROTATION
+  // A grant is a one-cycle pulse, taken by its corrector in the same cycle,
+  // and the stage is held for the 256 reads of one segment. The next owner
+  // is chosen in the last of those cycles.
+  logic [CHANNELS-1:0]     stage_request, stage_grant;
+  logic [CHANNEL_BITS-1:0] stage_head, stage_chosen;
+  logic                    stage_asked, stage_busy;
+  logic [7:0]              stage_count;
+
+  always_comb begin
+    stage_chosen = stage_head;
+    stage_asked  = 1'b0;
+    for (int step = CHANNELS - 1; step >= 0; step--) begin
+      if (stage_request[(int'(stage_head) + step) % CHANNELS]) begin
+        stage_chosen = CHANNEL_BITS'((int'(stage_head) + step) % CHANNELS);
+        stage_asked  = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_grant <= '0;
+      stage_busy  <= 1'b0;
+      stage_head  <= '0;
+    end else begin
+      stage_grant <= '0;
+      stage_count <= stage_count + 8'd1;
+      if (stage_count == 8'd255) stage_busy <= 1'b0;
+      if ((!stage_busy || stage_count == 8'd255) && stage_asked) begin
+        stage_grant[stage_chosen] <= 1'b1;
+        stage_busy                <= 1'b1;
+        stage_count               <= 8'd0;
+        stage_head                <= stage_chosen == CHANNEL_BITS'(CHANNELS - 1) ? '0 : stage_chosen + 1'b1;
+      end
+    end
+  end
+
   // CORRECTORS
+  logic [CHANNELS-1:0]       word_next, word_valid, word_subtract;
+  logic [CHANNELS-1:0][8:0]  word_addr;
+  logic [CHANNELS-1:0][31:0] word_data;
+
   for (genvar c = 0; c < CHANNELS; c++) begin : u_corrector
     assign width_addr[c] = engine_width_addr;
 
@@ -145,13 +220,164 @@ module corrector_array #(
       .factor_addr     (factor_addr),
       .factor_data     (factor_data),
       .factors_done    (engine_done && serving == CHANNEL_BITS'(c)),
-      .buffer_we       (buffer_we[c]),
-      .buffer_addr     (buffer_addr[c]),
-      .buffer_data     (buffer_data[c]),
+      .stage_request   (stage_request[c]),
+      .stage_grant     (stage_grant[c]),
+      .word_next       (word_next[c]),
+      .word_valid      (word_valid[c]),
+      .word_addr       (word_addr[c]),
+      .word_data       (word_data[c]),
+      .word_subtract   (word_subtract[c]),
       .buffer_full     (buffer_full[c]),
       .buffer_meta     (buffer_meta[c]),
       .buffer_free     (buffer_free[c])
     );
+  end
+
+  // MERGE OF THE WORD STREAMS
+  // Every corrector clears its word register while it has no result, so an
+  // OR is the multiplexer. The owner's b is read one cycle ahead, beside the
+  // word registers.
+  logic        merged_valid, merged_subtract;
+  logic [8:0]  merged_addr;
+  logic [31:0] merged_result;
+  logic [2:0]  merged_channel;
+
+  always_comb begin
+    merged_valid    = 1'b0;
+    merged_subtract = 1'b0;
+    merged_addr     = '0;
+    merged_result   = '0;
+    merged_channel  = '0;
+    next_channel    = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      merged_valid    = merged_valid | word_valid[c];
+      merged_subtract = merged_subtract | word_subtract[c];
+      merged_addr     = merged_addr | word_addr[c];
+      merged_result   = merged_result | word_data[c];
+      merged_channel  = merged_channel | (word_valid[c] ? 3'(c) : 3'd0);
+      next_channel    = next_channel | (word_next[c] ? 3'(c) : 3'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_background <= background_memory[{1'b0, next_channel}][30:0];
+  end
+
+  // 1: ORDER THE OPERANDS
+  // A saturated bin, b = +0.0 and a dwell without shots pass r unchanged,
+  // and r = +0.0 gives -b. Otherwise the larger operand goes first. Positive
+  // normal words order like their integers, and r = b cancels to +0.0 later.
+  logic        pass, empty, result_larger;
+  logic        valid1, sign1, zero1;
+  logic [11:0] tag1;
+  logic [7:0]  exponent1, distance1;
+  logic [23:0] larger1, smaller1;
+
+  assign pass          = !merged_subtract || merged_result[30:23] == 8'hFF || stage_background[30:0] == 31'd0;
+  assign empty         = merged_result[30:0] == 31'd0;
+  assign result_larger = merged_result[30:0] > stage_background[30:0];
+
+  always_ff @(posedge clk) begin
+    valid1 <= !rst && merged_valid;
+    tag1   <= {merged_channel, merged_addr};
+    sign1  <= !pass && !result_larger;
+    zero1  <= pass && empty;
+    if (pass || result_larger) begin
+      exponent1 <= merged_result[30:23];
+      larger1   <= {1'b1, merged_result[22:0]};
+    end else begin
+      exponent1 <= stage_background[30:23];
+      larger1   <= {1'b1, stage_background[22:0]};
+    end
+    if (pass || empty)      smaller1 <= 24'd0;
+    else if (result_larger) smaller1 <= {1'b1, stage_background[22:0]};
+    else                    smaller1 <= {1'b1, merged_result[22:0]};
+    distance1 <= result_larger ? merged_result[30:23] - stage_background[30:23]
+                               : stage_background[30:23] - merged_result[30:23];
+  end
+
+  // 2: ALIGN
+  // Guard and round bits stay exact and everything below them goes into the
+  // sticky bit, as in the model, so truncating the difference is exact
+  // rounding toward zero.
+  logic [26:0] extended, aligned, lost_mask;
+  logic        valid2, sign2, zero2;
+  logic [11:0] tag2;
+  logic [7:0]  exponent2;
+  logic [23:0] larger2;
+  logic [26:0] aligned2;
+
+  assign extended  = {smaller1, 3'b000};
+  assign aligned   = extended >> distance1[4:0];
+  assign lost_mask = (27'd1 << distance1[4:0]) - 27'd1;
+
+  always_ff @(posedge clk) begin
+    valid2    <= !rst && valid1;
+    tag2      <= tag1;
+    sign2     <= sign1;
+    zero2     <= zero1;
+    exponent2 <= exponent1;
+    larger2   <= larger1;
+    if (distance1 >= 8'd27) aligned2 <= {26'd0, smaller1 != 24'd0};
+    else                    aligned2 <= {aligned[26:1], aligned[0] | (extended & lost_mask) != 27'd0};
+  end
+
+  // 3: SUBTRACT, AND SHIFT BY 16 WHEN THE TOP 16 BITS CANCEL
+  logic [26:0] difference;
+  logic        valid3, sign3, zero3, coarse3;
+  logic [11:0] tag3;
+  logic [7:0]  exponent3;
+  logic [26:0] difference3;
+
+  assign difference = {larger2, 3'b000} - aligned2;
+
+  always_ff @(posedge clk) begin
+    valid3      <= !rst && valid2;
+    tag3        <= tag2;
+    sign3       <= sign2;
+    zero3       <= zero2;
+    exponent3   <= exponent2;
+    coarse3     <= difference[26:11] == 16'd0;
+    difference3 <= difference[26:11] == 16'd0 ? {difference[10:0], 16'd0} : difference;
+  end
+
+  // 4: NORMALIZE AND PACK, TRUNCATED
+  // After the coarse shift the leading one is in the top 16 bits unless the
+  // difference is zero, which gives +0.0.
+  logic [3:0]  leading_zeros;
+  /* verilator lint_off UNUSEDSIGNAL */ // the leading one and the bits below the fraction
+  logic [26:0] normalized;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]  packed_exponent;
+  logic        cancelled;
+  logic        valid4;
+  logic [11:0] tag4;
+  logic [31:0] bits4;
+
+  always_comb begin
+    leading_zeros = 4'd15;
+    for (int position = 11; position <= 26; position++)
+      if (difference3[position]) leading_zeros = 4'(26 - position);
+  end
+
+  assign cancelled       = difference3[26:11] == 16'd0;
+  assign normalized      = difference3 << leading_zeros;
+  assign packed_exponent = exponent3 - 8'(leading_zeros) - (coarse3 ? 8'd16 : 8'd0);
+
+  always_ff @(posedge clk) begin
+    valid4 <= !rst && valid3;
+    if (rst) tag4 <= '0;
+    else     tag4 <= tag3;
+    if (zero3 || cancelled) bits4 <= 32'd0;
+    else                    bits4 <= {sign3, packed_exponent, normalized[25:3]};
+  end
+
+  // FRAME BUFFERS
+  // The write is gated with the reset, so nothing is written in its first cycle.
+  for (genvar c = 0; c < CHANNELS; c++) begin : u_buffer
+    assign buffer_we[c]   = valid4 && tag4[11:9] == 3'(c) && !rst;
+    assign buffer_addr[c] = tag4[8:0];
+    assign buffer_data[c] = bits4;
   end
 
 endmodule

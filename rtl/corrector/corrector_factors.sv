@@ -13,6 +13,14 @@ module corrector_factors (
   output logic        factor_we,
   output logic [4:0]  factor_waddr,
   output logic [21:0] factor_wdata,    // {exponent, mantissa without its leading one}
+
+  input  logic [31:0] dark_count,
+  input  logic [31:0] dark_shots,
+  input  logic [31:0] background,
+  input  logic        background_source,
+  output logic        background_we,
+  output logic        background_measured,   // word address bit, 1 for the measured word
+  output logic [32:0] background_wdata,      // {overflow, binary32}
   output logic        done
 );
 
@@ -155,7 +163,7 @@ module corrector_factors (
   logic [59:0] remainder, shifted, step;
   logic        negative;
   logic [57:0] divisor;
-  logic [21:0] quotient;
+  logic [24:0] quotient;
   logic [4:0]  divide_count;
   logic [4:0]  divide_k;
   logic        dividing, rounding, normalizing, no_sync;
@@ -164,24 +172,40 @@ module corrector_factors (
   logic [4:0]  exponent;
   logic        take, write_pulse, done_pulse;
 
-  assign take       = result_valid && !divider_busy;
-  assign negative   = remainder[59];
-  assign shifted    = {remainder[58:0], 1'b0};
-  assign step       = shifted + ({2'd0, divisor} ^ {60{!negative}}) + 60'(!negative);
-  assign rounded    = {1'b0, quotient[18:1]} + 19'(quotient[0]);
+  // BACKGROUND ESTIMATE, b = C / (4,096 n) TOWARD ZERO
+  // The divider takes C and 2 n, each shifted up one bit a cycle until its
+  // leading one is at the top, so the first step compares C with n.
+  logic        estimate_load, estimate_normalizing, estimating, estimate_pack, estimate_used;
+  logic        estimate_zero, overflow, estimate_write;
+  logic [4:0]  dividend_shift, divisor_shift;
+  logic [7:0]  estimate_exponent;
+
+  assign take              = result_valid && !divider_busy;
+  assign negative          = remainder[59];
+  assign shifted           = {remainder[58:0], 1'b0};
+  assign step              = shifted + ({2'd0, divisor} ^ {60{!negative}}) + 60'(!negative);
+  assign rounded           = {1'b0, quotient[18:1]} + 19'(quotient[0]);
+  assign estimate_exponent = 8'd114 + 8'(divisor_shift) - 8'(dividend_shift) + 8'(quotient[24]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      result_valid <= 1'b0;
-      divider_busy <= 1'b0;
-      dividing     <= 1'b0;
-      rounding     <= 1'b0;
-      normalizing  <= 1'b0;
-      write_pulse  <= 1'b0;
-      done_pulse   <= 1'b0;
+      result_valid         <= 1'b0;
+      divider_busy         <= 1'b0;
+      dividing             <= 1'b0;
+      rounding             <= 1'b0;
+      normalizing          <= 1'b0;
+      write_pulse          <= 1'b0;
+      done_pulse           <= 1'b0;
+      estimate_load        <= 1'b0;
+      estimate_normalizing <= 1'b0;
+      estimating           <= 1'b0;
+      estimate_pack        <= 1'b0;
+      estimate_used        <= 1'b0;
+      estimate_write       <= 1'b0;
     end else begin
-      write_pulse <= 1'b0;
-      done_pulse  <= 1'b0;
+      write_pulse   <= 1'b0;
+      done_pulse    <= 1'b0;
+      estimate_write <= 1'b0;
 
       if (product_valid && product_last) result_valid <= 1'b1;
       else if (take)                     result_valid <= 1'b0;
@@ -197,11 +221,12 @@ module corrector_factors (
         divide_count <= last_step;
       end else if (dividing) begin
         remainder    <= step;
-        quotient     <= {quotient[20:0], !step[59]};
+        quotient     <= {quotient[23:0], !step[59]};
         divide_count <= divide_count - 5'd1;
         if (divide_count == 5'd0) begin
-          dividing <= 1'b0;
-          rounding <= 1'b1;
+          dividing      <= 1'b0;
+          rounding      <= !estimating;
+          estimate_pack <= estimating;
         end
       end else if (rounding) begin
         rounding    <= 1'b0;
@@ -212,22 +237,67 @@ module corrector_factors (
         else                                factor <= rounded[17:0];
       end else if (normalizing) begin
         if (factor[17] || exponent == 5'd0) begin
-          normalizing  <= 1'b0;
-          divider_busy <= 1'b0;
-          write_pulse  <= 1'b1;
-          factor_waddr <= divide_k;
-          factor_wdata <= {exponent, factor[16:0]};
-          done_pulse   <= divide_k == last_bin;
+          normalizing   <= 1'b0;
+          divider_busy  <= divide_k == last_bin;
+          estimate_load <= divide_k == last_bin;
+          write_pulse   <= 1'b1;
+          factor_waddr  <= divide_k;
+          factor_wdata  <= {exponent, factor[16:0]};
         end else begin
           factor   <= {factor[16:0], 1'b0};
           exponent <= exponent - 5'd1;
         end
+      end else if (estimate_load) begin
+        estimate_load        <= 1'b0;
+        remainder            <= {28'd0, dark_count};
+        divisor              <= {25'd0, dark_shots, 1'b0};
+        dividend_shift       <= 5'd0;
+        divisor_shift        <= 5'd0;
+        overflow             <= &dark_count;
+        estimate_zero        <= dark_count == 32'd0 || dark_shots == 32'd0;
+        estimate_pack        <= dark_count == 32'd0 || dark_shots == 32'd0;
+        estimate_normalizing <= dark_count != 32'd0 && dark_shots != 32'd0;
+      end else if (estimate_normalizing) begin
+        if (!remainder[31]) begin
+          remainder      <= shifted;
+          dividend_shift <= dividend_shift + 5'd1;
+        end
+        if (!divisor[32]) begin
+          divisor       <= {divisor[56:0], 1'b0};
+          divisor_shift <= divisor_shift + 5'd1;
+        end
+        if (remainder[31] && divisor[32]) begin
+          estimate_normalizing <= 1'b0;
+          estimating           <= 1'b1;
+          dividing             <= 1'b1;
+          quotient             <= '0;
+          divide_count         <= 5'd24;
+        end
+      end else if (estimate_pack) begin
+        // 25 quotient bits hold C / n between 1/2 and 2 with 24 fraction
+        // bits, so a leading one in bit 24 drops one more bit.
+        estimate_pack       <= 1'b0;
+        estimating          <= 1'b0;
+        estimate_used       <= 1'b1;
+        estimate_write      <= 1'b1;
+        background_measured <= 1'b1;
+        if (estimate_zero)    background_wdata <= {overflow, 32'd0};
+        else if (quotient[24]) background_wdata <= {overflow, 1'b0, estimate_exponent, quotient[23:1]};
+        else                   background_wdata <= {overflow, 1'b0, estimate_exponent, quotient[22:0]};
+      end else if (estimate_used) begin
+        estimate_used       <= 1'b0;
+        divider_busy        <= 1'b0;
+        estimate_write      <= 1'b1;
+        background_measured <= 1'b0;
+        background_wdata    <= {1'b0, background_source ? background_wdata[31:0] : background};
+        done_pulse          <= 1'b1;
       end
     end
   end
 
-  // Both pulses are gated with the reset, so no factor memory is written in a reset cycle.
-  assign factor_we = write_pulse && !rst;
-  assign done      = done_pulse && !rst;
+  // The pulses are gated with the reset, so no memory is written in a reset cycle.
+  assign factor_we     = write_pulse && !rst;
+  assign background_we = estimate_write && !rst;
+  assign done          = done_pulse && !rst;
 
 endmodule
