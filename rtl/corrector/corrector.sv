@@ -250,7 +250,8 @@ module corrector (
   // WORD REGISTER
   // Cleared while there is no result, because the stage takes the OR of
   // every corrector's word.
-  logic has_shots;
+  logic       has_shots;
+  logic [7:0] out_bin;
 
   assign word_next = out_valid && !rst;
 
@@ -268,7 +269,6 @@ module corrector (
   // four steps of the background stage, never before.
   localparam int STAGE_STEPS = 4;
 
-  logic [7:0] out_bin;
   logic [3:0] out_segment;
   logic       out_any_saturated, write_last, write_saturated;
   logic [STAGE_STEPS-1:0] passing_last, passing_buffer, passing_saturated;

@@ -366,10 +366,12 @@ module corrector_array #(
 
   always_ff @(posedge clk) begin
     valid4 <= !rst && valid3;
-    if (rst) tag4 <= '0;
-    else     tag4 <= tag3;
-    if (zero3 || cancelled) bits4 <= 32'd0;
-    else                    bits4 <= {sign3, packed_exponent, normalized[25:3]};
+    if (rst) begin
+      tag4 <= '0;
+    end else if (valid3) begin
+      tag4  <= tag3;
+      bits4 <= zero3 || cancelled ? 32'd0 : {sign3, packed_exponent, normalized[25:3]};
+    end
   end
 
   // FRAME BUFFERS
