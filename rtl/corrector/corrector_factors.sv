@@ -174,18 +174,23 @@ module corrector_factors (
 
   // BACKGROUND ESTIMATE, b = C / (4,096 n) TOWARD ZERO
   // The divider takes C and 2 n, each shifted up one bit a cycle until its
-  // leading one is at the top, so the first step compares C with n.
+  // leading one is at the top, so the first step compares C with n. The
+  // dividend shifts through the step adder with the divisor masked off. An
+  // operand still without its leading one after 31 shifts is zero.
   logic        estimate_load, estimate_normalizing, estimating, estimate_pack, estimate_used;
-  logic        estimate_zero, overflow, estimate_write;
+  logic        estimate_zero, estimate_extended, overflow, estimate_write;
   logic [4:0]  dividend_shift, divisor_shift;
   logic [7:0]  estimate_exponent;
+  logic        dividend_ready, divisor_ready;
 
   assign take              = result_valid && !divider_busy;
   assign negative          = remainder[59];
   assign shifted           = {remainder[58:0], 1'b0};
-  assign step              = shifted + ({2'd0, divisor} ^ {60{!negative}}) + 60'(!negative);
+  assign step              = shifted + ({2'd0, divisor & {58{!estimate_normalizing}}} ^ {60{!negative}}) + 60'(!negative);
   assign rounded           = {1'b0, quotient[18:1]} + 19'(quotient[0]);
-  assign estimate_exponent = 8'd114 + 8'(divisor_shift) - 8'(dividend_shift) + 8'(quotient[24]);
+  assign estimate_exponent = 8'd114 + 8'(divisor_shift) - 8'(dividend_shift) + 8'(!estimate_extended);
+  assign dividend_ready    = remainder[31];
+  assign divisor_ready     = divisor[32];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -223,7 +228,12 @@ module corrector_factors (
         remainder    <= step;
         quotient     <= {quotient[23:0], !step[59]};
         divide_count <= divide_count - 5'd1;
-        if (divide_count == 5'd0) begin
+        // An estimate whose first quotient bit is zero takes one more step,
+        // so its 24 significant bits always end up in bits 24 to 1.
+        if (divide_count == 5'd0 && estimating && !quotient[23] && !estimate_extended) begin
+          divide_count      <= 5'd0;
+          estimate_extended <= 1'b1;
+        end else if (divide_count == 5'd0) begin
           dividing      <= 1'b0;
           rounding      <= !estimating;
           estimate_pack <= estimating;
@@ -249,41 +259,42 @@ module corrector_factors (
         end
       end else if (estimate_load) begin
         estimate_load        <= 1'b0;
+        estimate_normalizing <= 1'b1;
+        estimate_extended    <= 1'b0;
         remainder            <= {28'd0, dark_count};
         divisor              <= {25'd0, dark_shots, 1'b0};
         dividend_shift       <= 5'd0;
         divisor_shift        <= 5'd0;
         overflow             <= &dark_count;
-        estimate_zero        <= dark_count == 32'd0 || dark_shots == 32'd0;
-        estimate_pack        <= dark_count == 32'd0 || dark_shots == 32'd0;
-        estimate_normalizing <= dark_count != 32'd0 && dark_shots != 32'd0;
       end else if (estimate_normalizing) begin
-        if (!remainder[31]) begin
-          remainder      <= shifted;
+        if (!dividend_ready) begin
+          remainder      <= step;
           dividend_shift <= dividend_shift + 5'd1;
         end
-        if (!divisor[32]) begin
-          divisor       <= {divisor[56:0], 1'b0};
+        if (!divisor_ready) begin
+          divisor       <= {25'd0, divisor[31:0], 1'b0};
           divisor_shift <= divisor_shift + 5'd1;
         end
-        if (remainder[31] && divisor[32]) begin
+        if ((!dividend_ready && dividend_shift == 5'd31) || (!divisor_ready && divisor_shift == 5'd31)) begin
           estimate_normalizing <= 1'b0;
+          estimate_zero        <= 1'b1;
+          estimate_pack        <= 1'b1;
+        end else if (dividend_ready && divisor_ready) begin
+          estimate_normalizing <= 1'b0;
+          estimate_zero        <= 1'b0;
           estimating           <= 1'b1;
           dividing             <= 1'b1;
           quotient             <= '0;
           divide_count         <= 5'd24;
         end
       end else if (estimate_pack) begin
-        // 25 quotient bits hold C / n between 1/2 and 2 with 24 fraction
-        // bits, so a leading one in bit 24 drops one more bit.
         estimate_pack       <= 1'b0;
         estimating          <= 1'b0;
         estimate_used       <= 1'b1;
         estimate_write      <= 1'b1;
         background_measured <= 1'b1;
-        if (estimate_zero)    background_wdata <= {overflow, 32'd0};
-        else if (quotient[24]) background_wdata <= {overflow, 1'b0, estimate_exponent, quotient[23:1]};
-        else                   background_wdata <= {overflow, 1'b0, estimate_exponent, quotient[22:0]};
+        if (estimate_zero) background_wdata <= {overflow, 32'd0};
+        else               background_wdata <= {overflow, 1'b0, estimate_exponent, quotient[23:1]};
       end else if (estimate_used) begin
         estimate_used       <= 1'b0;
         divider_busy        <= 1'b0;
