@@ -28,7 +28,7 @@ module corrector (
   input  logic                  stage_grant,
   output logic                  word_next,     // a word enters the word register on the next edge
   output logic                  word_valid,
-  output logic [8:0]            word_addr,     // {buffer, bin[7:0]}, zero without a word
+  output logic                  word_buffer,   // zero without a word
   output logic [31:0]           word_data,     // zero without a word
   output logic                  word_subtract, // a word of a dwell with shots
 
@@ -260,7 +260,7 @@ module corrector (
 
     word_valid    <= word_next;
     word_subtract <= word_next && has_shots;
-    word_addr     <= word_next ? {out_tag, out_bin} : 9'd0;
+    word_buffer   <= word_next && out_tag;
     word_data     <= word_next ? out_bits : 32'd0;
   end
 
@@ -294,7 +294,7 @@ module corrector (
       end
 
       passing_last      <= {passing_last[STAGE_STEPS-2:0], write_last};
-      passing_buffer    <= {passing_buffer[STAGE_STEPS-2:0], word_addr[8]};
+      passing_buffer    <= {passing_buffer[STAGE_STEPS-2:0], word_buffer};
       passing_saturated <= {passing_saturated[STAGE_STEPS-2:0], write_saturated};
 
       publish <= 2'b00;

@@ -121,6 +121,18 @@ module corrector_array #(
   logic        background_we, background_measured;
   logic [32:0] background_wdata;
 
+  // An AND-OR select maps to fewer LUTs than the index select here.
+  logic [31:0] served_dark_count, served_background;
+
+  always_comb begin
+    served_dark_count = '0;
+    served_background = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      served_dark_count = served_dark_count | (snap_dark_count[c] & {32{serving == CHANNEL_BITS'(c)}});
+      served_background = served_background | (snap_background[c] & {32{serving == CHANNEL_BITS'(c)}});
+    end
+  end
+
   corrector_factors u_factors (
     .clk          (clk),
     .rst          (rst),
@@ -133,9 +145,9 @@ module corrector_array #(
     .factor_we    (factor_we),
     .factor_waddr (factor_addr),
     .factor_wdata (factor_data),
-    .dark_count          (snap_dark_count[serving]),
+    .dark_count          (served_dark_count),
     .dark_shots          (snap_dark_shots),
-    .background          (snap_background[serving]),
+    .background          (served_background),
     .background_source   (snap_background_source[serving]),
     .background_we       (background_we),
     .background_measured (background_measured),
@@ -196,8 +208,7 @@ module corrector_array #(
   end
 
   // CORRECTORS
-  logic [CHANNELS-1:0]       word_next, word_valid, word_subtract;
-  logic [CHANNELS-1:0][8:0]  word_addr;
+  logic [CHANNELS-1:0]       word_next, word_valid, word_buffer, word_subtract;
   logic [CHANNELS-1:0][31:0] word_data;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : u_corrector
@@ -224,7 +235,7 @@ module corrector_array #(
       .stage_grant     (stage_grant[c]),
       .word_next       (word_next[c]),
       .word_valid      (word_valid[c]),
-      .word_addr       (word_addr[c]),
+      .word_buffer     (word_buffer[c]),
       .word_data       (word_data[c]),
       .word_subtract   (word_subtract[c]),
       .buffer_full     (buffer_full[c]),
@@ -236,23 +247,24 @@ module corrector_array #(
   // MERGE OF THE WORD STREAMS
   // Every corrector clears its word register while it has no result, so an
   // OR is the multiplexer. The owner's b is read one cycle ahead, beside the
-  // word registers.
-  logic        merged_valid, merged_subtract;
-  logic [8:0]  merged_addr;
+  // word registers. Segments pass whole and in bin order, so the bin is
+  // counted here.
+  logic        merged_valid, merged_subtract, merged_buffer;
+  logic [7:0]  merged_bin;
   logic [31:0] merged_result;
   logic [2:0]  merged_channel;
 
   always_comb begin
     merged_valid    = 1'b0;
     merged_subtract = 1'b0;
-    merged_addr     = '0;
+    merged_buffer   = 1'b0;
     merged_result   = '0;
     merged_channel  = '0;
     next_channel    = '0;
     for (int c = 0; c < CHANNELS; c++) begin
       merged_valid    = merged_valid | word_valid[c];
       merged_subtract = merged_subtract | word_subtract[c];
-      merged_addr     = merged_addr | word_addr[c];
+      merged_buffer   = merged_buffer | word_buffer[c];
       merged_result   = merged_result | word_data[c];
       merged_channel  = merged_channel | (word_valid[c] ? 3'(c) : 3'd0);
       next_channel    = next_channel | (word_next[c] ? 3'(c) : 3'd0);
@@ -261,6 +273,8 @@ module corrector_array #(
 
   always_ff @(posedge clk) begin
     stage_background <= background_memory[{1'b0, next_channel}][30:0];
+    if (rst)               merged_bin <= 8'd0;
+    else if (merged_valid) merged_bin <= merged_bin + 8'd1;
   end
 
   // 1: ORDER THE OPERANDS
@@ -279,7 +293,7 @@ module corrector_array #(
 
   always_ff @(posedge clk) begin
     valid1 <= !rst && merged_valid;
-    tag1   <= {merged_channel, merged_addr};
+    tag1   <= {merged_channel, merged_buffer, merged_bin};
     sign1  <= !pass && !result_larger;
     zero1  <= pass && empty;
     if (pass || result_larger) begin
@@ -297,19 +311,34 @@ module corrector_array #(
   end
 
   // 2: ALIGN
+  // The shift right is 16 bits in LUTs and then 0 to 15 through two spare
+  // multipliers, as a product with a one-hot factor, which costs far fewer
+  // LUTs than a barrel shifter. The low product bits are the lost bits.
   // Guard and round bits stay exact and everything below them goes into the
   // sticky bit, as in the model, so truncating the difference is exact
   // rounding toward zero.
-  logic [26:0] extended, aligned, lost_mask;
+  logic [26:0] extended, coarse;
+  logic        coarse_lost, far;
+  logic [15:0] align_factor;        // 2^(15 - fine shift)
+  logic [33:0] align_low;
+  /* verilator lint_off UNUSEDSIGNAL */ // a 9 x 16-bit product of a one-hot factor is below 2^24
+  logic [24:0] align_high;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [41:0] align_product;
   logic        valid2, sign2, zero2;
   logic [11:0] tag2;
   logic [7:0]  exponent2;
   logic [23:0] larger2;
   logic [26:0] aligned2;
 
-  assign extended  = {smaller1, 3'b000};
-  assign aligned   = extended >> distance1[4:0];
-  assign lost_mask = (27'd1 << distance1[4:0]) - 27'd1;
+  assign extended      = {smaller1, 3'b000};
+  assign far           = distance1 >= 8'd27;
+  assign coarse        = distance1[4] ? {16'd0, extended[26:16]} : extended;
+  assign coarse_lost   = distance1[4] && extended[15:0] != 16'd0;
+  assign align_factor  = 16'h8000 >> distance1[3:0];
+  assign align_low     = coarse[17:0] * align_factor;
+  assign align_high    = coarse[26:18] * align_factor;
+  assign align_product = {align_high[23:0], 18'd0} | {8'd0, align_low};
 
   always_ff @(posedge clk) begin
     valid2    <= !rst && valid1;
@@ -318,51 +347,65 @@ module corrector_array #(
     zero2     <= zero1;
     exponent2 <= exponent1;
     larger2   <= larger1;
-    if (distance1 >= 8'd27) aligned2 <= {26'd0, smaller1 != 24'd0};
-    else                    aligned2 <= {aligned[26:1], aligned[0] | (extended & lost_mask) != 27'd0};
+    if (far) aligned2 <= {26'd0, smaller1 != 24'd0};
+    else     aligned2 <= {align_product[41:16], align_product[15] | align_product[14:0] != 15'd0 | coarse_lost};
   end
 
-  // 3: SUBTRACT, AND SHIFT BY 16 WHEN THE TOP 16 BITS CANCEL
+  // 3: SUBTRACT, SHIFT BY 16 WHEN THE TOP 16 BITS CANCEL, COUNT LEADING ZEROS
+  // After the coarse shift the leading one is in the top 16 bits unless the
+  // difference is zero, which gives +0.0.
   logic [26:0] difference;
-  logic        valid3, sign3, zero3, coarse3;
+  logic        top_cancelled;
+  logic [3:0]  top_zeros, low_zeros, leading_zeros;
+  logic        valid3, sign3, zero3, coarse3, cancelled3;
   logic [11:0] tag3;
   logic [7:0]  exponent3;
+  logic [3:0]  leading_zeros3;
   logic [26:0] difference3;
+  logic [15:0] normalize_factor3;   // 2^leading zeros
 
-  assign difference = {larger2, 3'b000} - aligned2;
+  assign difference    = {larger2, 3'b000} - aligned2;
+  assign top_cancelled = difference[26:11] == 16'd0;
+
+  always_comb begin
+    top_zeros = 4'd15;
+    for (int position = 11; position <= 26; position++)
+      if (difference[position]) top_zeros = 4'(26 - position);
+    low_zeros = 4'd15;
+    for (int position = 0; position <= 10; position++)
+      if (difference[position]) low_zeros = 4'(10 - position);
+    leading_zeros = top_cancelled ? low_zeros : top_zeros;
+  end
 
   always_ff @(posedge clk) begin
-    valid3      <= !rst && valid2;
-    tag3        <= tag2;
-    sign3       <= sign2;
-    zero3       <= zero2;
-    exponent3   <= exponent2;
-    coarse3     <= difference[26:11] == 16'd0;
-    difference3 <= difference[26:11] == 16'd0 ? {difference[10:0], 16'd0} : difference;
+    valid3            <= !rst && valid2;
+    tag3              <= tag2;
+    sign3             <= sign2;
+    zero3             <= zero2;
+    exponent3         <= exponent2;
+    coarse3           <= top_cancelled;
+    cancelled3        <= difference == 27'd0;
+    leading_zeros3    <= leading_zeros;
+    normalize_factor3 <= 16'd1 << leading_zeros;
+    difference3       <= top_cancelled ? {difference[10:0], 16'd0} : difference;
   end
 
   // 4: NORMALIZE AND PACK, TRUNCATED
-  // After the coarse shift the leading one is in the top 16 bits unless the
-  // difference is zero, which gives +0.0.
-  logic [3:0]  leading_zeros;
-  /* verilator lint_off UNUSEDSIGNAL */ // the leading one and the bits below the fraction
+  // The shift left goes through two more multipliers like the alignment.
+  /* verilator lint_off UNUSEDSIGNAL */ // product bits above 26 and the bits outside the fraction
+  logic [33:0] normalize_low;
+  logic [24:0] normalize_high;
   logic [26:0] normalized;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]  packed_exponent;
-  logic        cancelled;
   logic        valid4;
   logic [11:0] tag4;
   logic [31:0] bits4;
 
-  always_comb begin
-    leading_zeros = 4'd15;
-    for (int position = 11; position <= 26; position++)
-      if (difference3[position]) leading_zeros = 4'(26 - position);
-  end
-
-  assign cancelled       = difference3[26:11] == 16'd0;
-  assign normalized      = difference3 << leading_zeros;
-  assign packed_exponent = exponent3 - 8'(leading_zeros) - (coarse3 ? 8'd16 : 8'd0);
+  assign normalize_low   = difference3[17:0] * normalize_factor3;
+  assign normalize_high  = difference3[26:18] * normalize_factor3;
+  assign normalized      = {normalize_high[8:0], 18'd0} | normalize_low[26:0];
+  assign packed_exponent = exponent3 - 8'(leading_zeros3) - (coarse3 ? 8'd16 : 8'd0);
 
   always_ff @(posedge clk) begin
     valid4 <= !rst && valid3;
@@ -370,7 +413,7 @@ module corrector_array #(
       tag4 <= '0;
     end else if (valid3) begin
       tag4  <= tag3;
-      bits4 <= zero3 || cancelled ? 32'd0 : {sign3, packed_exponent, normalized[25:3]};
+      bits4 <= zero3 || cancelled3 ? 32'd0 : {sign3, packed_exponent, normalized[25:3]};
     end
   end
 

@@ -163,7 +163,7 @@ module corrector_factors (
   logic [59:0] remainder, shifted, step;
   logic        negative;
   logic [57:0] divisor;
-  logic [24:0] quotient;
+  logic [23:0] quotient;
   logic [4:0]  divide_count;
   logic [4:0]  divide_k;
   logic        dividing, rounding, normalizing, no_sync;
@@ -226,10 +226,10 @@ module corrector_factors (
         divide_count <= last_step;
       end else if (dividing) begin
         remainder    <= step;
-        quotient     <= {quotient[23:0], !step[59]};
+        quotient     <= {quotient[22:0], !step[59]};
         divide_count <= divide_count - 5'd1;
         // An estimate whose first quotient bit is zero takes one more step,
-        // so its 24 significant bits always end up in bits 24 to 1.
+        // so that its fraction is always in bits 22 to 0 of the last 24.
         if (divide_count == 5'd0 && estimating && !quotient[23] && !estimate_extended) begin
           divide_count      <= 5'd0;
           estimate_extended <= 1'b1;
