@@ -245,6 +245,7 @@ module corrector (
     .out_tag        (out_tag)
   );
 
+  // Gated with the reset, so no pulse leaves in its first cycle.
   assign dwell_done = done_pulse && !rst;
 
   // WORD REGISTER

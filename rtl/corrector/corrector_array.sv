@@ -313,18 +313,20 @@ module corrector_array #(
   // 2: ALIGN
   // The shift right is 16 bits in LUTs and then 0 to 15 through two spare
   // multipliers, as a product with a one-hot factor, which costs far fewer
-  // LUTs than a barrel shifter. The low product bits are the lost bits.
-  // Guard and round bits stay exact and everything below them goes into the
-  // sticky bit, as in the model, so truncating the difference is exact
-  // rounding toward zero.
+  // LUTs than a barrel shifter. Guard and round bits stay exact and
+  // everything below them goes into the sticky bit, as in the model, so
+  // truncating the difference is exact rounding toward zero. The lost bits
+  // are masked from the operand beside the multipliers, to keep a reduction
+  // off their outputs.
   logic [26:0] extended, coarse;
-  logic        coarse_lost, far;
+  logic [14:0] fine_mask;
+  logic        coarse_lost, fine_lost, far;
   logic [15:0] align_factor;        // 2^(15 - fine shift)
   logic [33:0] align_low;
-  /* verilator lint_off UNUSEDSIGNAL */ // a 9 x 16-bit product of a one-hot factor is below 2^24
+  /* verilator lint_off UNUSEDSIGNAL */ // the lost bits, and a 9 x 16-bit product of a one-hot factor is below 2^24
   logic [24:0] align_high;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [41:0] align_product;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        valid2, sign2, zero2;
   logic [11:0] tag2;
   logic [7:0]  exponent2;
@@ -336,6 +338,8 @@ module corrector_array #(
   assign coarse        = distance1[4] ? {16'd0, extended[26:16]} : extended;
   assign coarse_lost   = distance1[4] && extended[15:0] != 16'd0;
   assign align_factor  = 16'h8000 >> distance1[3:0];
+  assign fine_mask     = 15'h7FFF >> (4'd15 - distance1[3:0]);
+  assign fine_lost     = (coarse[14:0] & fine_mask) != 15'd0;
   assign align_low     = coarse[17:0] * align_factor;
   assign align_high    = coarse[26:18] * align_factor;
   assign align_product = {align_high[23:0], 18'd0} | {8'd0, align_low};
@@ -348,7 +352,7 @@ module corrector_array #(
     exponent2 <= exponent1;
     larger2   <= larger1;
     if (far) aligned2 <= {26'd0, smaller1 != 24'd0};
-    else     aligned2 <= {align_product[41:16], align_product[15] | align_product[14:0] != 15'd0 | coarse_lost};
+    else     aligned2 <= {align_product[41:16], align_product[15] | fine_lost | coarse_lost};
   end
 
   // 3: SUBTRACT, SHIFT BY 16 WHEN THE TOP 16 BITS CANCEL, COUNT LEADING ZEROS
