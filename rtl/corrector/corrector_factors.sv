@@ -183,24 +183,25 @@ module corrector_factors (
   logic [7:0]  estimate_exponent;
   logic        dividend_ready, divisor_ready;
 
-  assign take              = result_valid && !divider_busy;
-  assign negative          = remainder[59];
-  assign shifted           = {remainder[58:0], 1'b0};
-  assign step              = shifted + ({2'd0, divisor & {58{!estimate_normalizing}}} ^ {60{!negative}}) + 60'(!negative);
-  assign rounded           = {1'b0, quotient[18:1]} + 19'(quotient[0]);
+  assign take       = result_valid && !divider_busy;
+  assign negative   = remainder[59];
+  assign shifted    = {remainder[58:0], 1'b0};
+  assign step       = shifted + ({2'd0, divisor & {58{!estimate_normalizing}}} ^ {60{!negative}}) + 60'(!negative);
+  assign rounded    = {1'b0, quotient[18:1]} + 19'(quotient[0]);
+
   assign estimate_exponent = 8'd114 + 8'(divisor_shift) - 8'(dividend_shift) + 8'(!estimate_extended);
   assign dividend_ready    = remainder[31];
   assign divisor_ready     = divisor[32];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      result_valid         <= 1'b0;
-      divider_busy         <= 1'b0;
-      dividing             <= 1'b0;
-      rounding             <= 1'b0;
-      normalizing          <= 1'b0;
-      write_pulse          <= 1'b0;
-      done_pulse           <= 1'b0;
+      result_valid <= 1'b0;
+      divider_busy <= 1'b0;
+      dividing     <= 1'b0;
+      rounding     <= 1'b0;
+      normalizing  <= 1'b0;
+      write_pulse  <= 1'b0;
+      done_pulse   <= 1'b0;
       estimate_load        <= 1'b0;
       estimate_normalizing <= 1'b0;
       estimating           <= 1'b0;
@@ -208,8 +209,8 @@ module corrector_factors (
       estimate_used        <= 1'b0;
       estimate_write       <= 1'b0;
     end else begin
-      write_pulse   <= 1'b0;
-      done_pulse    <= 1'b0;
+      write_pulse    <= 1'b0;
+      done_pulse     <= 1'b0;
       estimate_write <= 1'b0;
 
       if (product_valid && product_last) result_valid <= 1'b1;
