@@ -103,13 +103,17 @@ module corrector (
   assign issue          = phase == READ && !bins_done && (segment_open || start_segment);
 
   // STAGE REQUEST
-  // Asked at a segment boundary with the credit in hand, or in the last read
-  // before one, so that an owner with a credit keeps the stage without a gap.
-  // The pre-roll reads give no word and never ask before their last one.
-  logic segment_ending;
+  // Asked one cycle ahead, in the last read before a segment boundary or as
+  // the credit comes back, so that the grant arrives with the boundary and
+  // the credit and an owner with a credit keeps the stage without a gap. The
+  // pre-roll reads give no word and never ask before their last one.
+  logic       segment_ending;
+  logic [1:0] credit_arriving;
 
-  assign segment_ending = bin[7:0] == 8'hFF && bin != 14'sd4095;
-  assign stage_request  = phase == READ && !bins_done && credit != 2'b00 && (!segment_open || segment_ending);
+  assign segment_ending  = bin[7:0] == 8'hFF && bin != 14'sd4095;
+  assign credit_arriving = (buffer_free ^ free_seen) & ~writing;
+  assign stage_request   = phase == READ && !bins_done && (credit != 2'b00 || credit_arriving != 2'b00)
+                           && (!segment_open || segment_ending);
   assign trailing_valid = trailing >= -15'(signed'({1'b0, last_bin})) - 15'sd1;
 
   logic       issue_valid, issue_preroll, issue_trailing_valid, issue_tag;
