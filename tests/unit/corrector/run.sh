@@ -52,7 +52,8 @@ rm -f "$OUT"/*.status
 (status=0
  "$PYTHON" tests/unit/corrector/make_cases.py "$OUT/cases" --seed "$SEED" &&
  "$PYTHON" tests/unit/corrector/make_array_cases.py "$OUT/array_cases" --seed "$SEED" &&
- "$PYTHON" tests/unit/corrector/make_copy_cases.py "$OUT/copy_cases" --seed "$SEED" || status=$?
+ "$PYTHON" tests/unit/corrector/make_copy_cases.py "$OUT/copy_cases" --seed "$SEED" &&
+ "$PYTHON" tests/unit/corrector/make_background_cases.py "$OUT/background_cases" --seed "$SEED" || status=$?
  echo "$status" >"$OUT/cases.status") &
 
 # A bench builds at once and runs when the cases are written.
@@ -89,6 +90,9 @@ verilated array tb_corrector_array 6 +groups="$OUT/array_cases/groups.txt" +veri
 # SYNC SNAPSHOT COPY, CLK_SAMPLE RESETS AND SKEWED MARKERS, THROUGH THE REAL SYNC TRACKER
 PRE_FILES="rtl/tdc/tdc_pkg.sv rtl/tdc/sync_tracker.sv" verilated copy tb_corrector_array_copy 6 +copies="$OUT/copy_cases/copies.txt" +verilator+seed+"$SEED" &
 
+# BACKGROUND SUBTRACTION THROUGH THE SHARED STAGE
+verilated background tb_corrector_background 6 +groups="$OUT/background_cases/groups.txt" +verilator+seed+"$SEED" &
+
 # FOUR-STATE OUTPUTS AFTER RESET, ICARUS
 (status=0
  iverilog -g2012 -o "$OUT/reset.vvp" "${RTL[@]}" tests/unit/corrector/tb_corrector_reset.sv \
@@ -106,7 +110,7 @@ if [[ $cases -ne 0 ]]; then
   echo "cases: the model scripts failed (status $cases)"
   failed=$((failed + 1))
 fi
-for name in tables lint datapath unit array copy reset; do
+for name in tables lint datapath unit array copy background reset; do
   tally "$name" "$OUT/$name.log" "$(status_of "$name")"
 done
 
