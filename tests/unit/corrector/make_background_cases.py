@@ -5,7 +5,7 @@ import pathlib
 import random
 import struct
 
-from make_cases import BINS, TOP, fixed, jittering_sync, realistic_widths
+from make_cases import BINS, PREROLL, TOP, fixed, jittering_sync, realistic_widths
 
 CHANNELS = 8
 NO_SWEEP = 99
@@ -47,6 +47,7 @@ def channel(rng, group, index, dead, preroll, window, dark_count, source, host):
     factors = fixed.width_factors(group["widths"][index], group["syncs"], setting)
     measured = fixed.dark_background(dark_count, dark_shots)
     used = measured if source else host
+    preroll = [0] * (PREROLL - len(preroll)) + list(preroll)
     bits, saturated = fixed.correct_window(window, preroll, shots, dead, factors, background_bits=used)
     segments = [int(any(saturated[i:i + 256])) for i in range(0, BINS, 256)]
     header = [setting, dead, shots, dark_shots, dark_count, host, source, measured, used, int(dark_count == TOP)]

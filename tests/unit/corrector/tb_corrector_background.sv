@@ -5,6 +5,7 @@ module tb_corrector_background;
 
   localparam int CHANNELS = 8;
   localparam int BINS     = 4096;
+  localparam int PREROLL  = 160;
   localparam int LATENCY  = 25;          // read address to frame buffer, through the stage
   localparam int GRANT_WAIT = 1792;      // seven other segments
   localparam int BACKGROUND_WRITE = 64;  // F[B - 1] to factors_done
@@ -120,7 +121,7 @@ module tb_corrector_background;
   // GROUP OF EIGHT DWELLS
   string       group_name;
   int          period_bins;
-  logic [31:0] counts [CHANNELS][BINS + 32];   // bin w at w + 32
+  logic [31:0] counts [CHANNELS][PREROLL + BINS];   // bin w at w + 160
   logic [31:0] expected [CHANNELS][BINS];
   logic        expected_saturated [CHANNELS][16];
   logic [32:0] expected_measured [CHANNELS];   // {overflow, measured}
@@ -168,11 +169,10 @@ module tb_corrector_background;
       foreach (values[i])
         if (group_syncs[i] != values[i]) $fatal(1, "%s: sync counts differ within the group", path);
     end
-    for (int i = 0; i < BINS + 32; i++) counts[channel][i] = POISON;
-    read_values(file, period_bins, values);
-    foreach (values[i]) counts[channel][32 - period_bins + i] = values[i];
+    read_values(file, PREROLL, values);
+    foreach (values[i]) counts[channel][i] = values[i];
     read_values(file, BINS, values);
-    foreach (values[i]) counts[channel][32 + i] = values[i];
+    foreach (values[i]) counts[channel][PREROLL + i] = values[i];
     read_values(file, BINS, values);
     foreach (values[i]) expected[channel][i] = values[i];
     read_values(file, 16, values);
@@ -190,8 +190,8 @@ module tb_corrector_background;
   // IDLE BANKS AND WIDTH SNAPSHOTS
   function automatic logic [31:0] bank(input int channel, input logic [12:0] address);
     int w = int'($signed(address));
-    if (w < -period_bins) return POISON;
-    return counts[channel][w + 32];
+    if (w < -PREROLL) return POISON;
+    return counts[channel][w + PREROLL];
   endfunction
 
   logic [CHANNELS-1:0][4:0] width_addr_seen;
@@ -261,6 +261,8 @@ module tb_corrector_background;
   int          longest_wait = 0;
   int          waits_checked = 0;
   bit          gap_reported [CHANNELS];
+  bit          idle_suspect [CHANNELS];        // waiting at the last edge with no window read seen
+  int          last_window_readers = 0;
 
   // coverage, each must happen for the bench to pass
   int covered_all_eight = 0;
@@ -268,6 +270,12 @@ module tb_corrector_background;
   int covered_request_at_pass_on = 0;
   int covered_preroll_at_pass_on = 0;
   int covered_longest_estimate = 0;
+
+  // The pre-roll is read from max(-160, 1 - D), with D = 0 taken as 1.
+  function automatic int first_bin(input int c);
+    int dead = snap_dead_bins[c] == 13'd0 ? 1 : int'(snap_dead_bins[c]);
+    return 1 - dead < -PREROLL ? -PREROLL : 1 - dead;
+  endfunction
 
   function automatic int distance(input int from, input int to);
     return (to - from + CHANNELS) % CHANNELS;
@@ -282,7 +290,7 @@ module tb_corrector_background;
     at_boundary[c]       = 1'b0;
     ready[c]             = 1'b0;
     segments_written[c]  = 0;
-    next_bin[c]          = -period_bins;
+    next_bin[c]          = first_bin(c);
     preroll_reads[c]     = 0;
     segment_expected[c]  = 0;
     returned_segments[c] = 0;
@@ -343,12 +351,13 @@ module tb_corrector_background;
   always @(posedge clk) begin
     int t;
     int window_readers, preroll_readers, writers;
-    bit pass_on;
+    bit pass_on, zero_read_late;
     t = cycle;
     window_readers  = 0;
     preroll_readers = 0;
     writers         = 0;
     pass_on         = 1'b0;
+    zero_read_late  = 1'b0;
 
     if (rst) begin
       head = 0;
@@ -365,6 +374,19 @@ module tb_corrector_background;
         if (read_addr_a[c] != last_addr[c]) begin
           int w;
           w = int'($signed(read_addr_a[c]));
+
+          // A read of bin 0 from address 0, as with D = 1 after a reset, leaves
+          // the address where it was. It is known from bin 1, which follows it
+          // in the next cycle, and is taken at its own edge.
+          if (w == 1 && next_bin[c] == 0 && last_addr[c] == 13'd0) begin
+            if (last_window_readers > 0)
+              fail($sformatf("%s: %0d correctors read window bins in one cycle", group_name, last_window_readers + 1));
+            read_cycle[c][0] = t - 2;
+            start_segment(c, 0, t - 1);
+            next_bin[c]    = 1;
+            zero_read_late = 1'b1;
+          end
+
           last_addr[c] = read_addr_a[c];
           if (w != next_bin[c]) fail($sformatf("%s: channel %0d read bin %0d, expected %0d", group_name, c, w, next_bin[c]));
           next_bin[c] = w + 1;
@@ -410,12 +432,15 @@ module tb_corrector_background;
       end
 
       // NO IDLE STAGE WHILE A CORRECTOR WAITS
-      if (window_readers == 0)
-        for (int c = 0; c < CHANNELS; c++)
-          if (ready[c] && t - ready_since[c] > SLACK && !gap_reported[c]) begin
-            fail($sformatf("%s: stage idle with channel %0d waiting since cycle %0d", group_name, c, ready_since[c]));
-            gap_reported[c] = 1'b1;
-          end
+      // Judged one edge late, because a read of bin 0 may be seen only then.
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (idle_suspect[c] && !zero_read_late && !gap_reported[c]) begin
+          fail($sformatf("%s: stage idle with channel %0d waiting since cycle %0d", group_name, c, ready_since[c]));
+          gap_reported[c] = 1'b1;
+        end
+        idle_suspect[c] = window_readers == 0 && ready[c] && t - ready_since[c] > SLACK && !gap_reported[c];
+      end
+      last_window_readers = window_readers;
       if (pass_on && preroll_readers > 0)
         for (int c = 0; c < CHANNELS; c++)
           if (ready[c] && t - ready_since[c] > SLACK) covered_preroll_at_pass_on++;
@@ -475,8 +500,8 @@ module tb_corrector_background;
 
     // PORT RULES
     for (int c = 0; c < CHANNELS; c++)
-      if (!rst && ($signed(read_addr_a[c]) < -13'sd32 || $signed(read_addr_b[c]) < -13'sd32))
-        fail($sformatf("%s: channel %0d read address below -32", group_name, c));
+      if (!rst && ($signed(read_addr_a[c]) < -13'sd160 || $signed(read_addr_b[c]) < -13'sd160))
+        fail($sformatf("%s: channel %0d read address below -160", group_name, c));
   end
 
   // A buffer is published on the edge that writes its last bin, and every
@@ -574,6 +599,12 @@ module tb_corrector_background;
         if (probe_done[c]) begin
           int delay;
           delay = cycle - last_factor[c];
+          // Without a pre-roll read (D = 1) the corrector stands at segment 0
+          // as soon as its factors are in.
+          if (first_bin(c) == 0 && next_bin[c] == 0) begin
+            at_boundary[c]   = 1'b1;
+            boundary_edge[c] = cycle;
+          end
           if (last_factor[c] < 0 || delay < 1 || delay > BACKGROUND_WRITE)
             fail($sformatf("%s: channel %0d factors_done %0d cycles after F[B - 1]", group_name, c, delay));
           else passed++;
