@@ -426,6 +426,9 @@ module otdr_top
     .dwell_ready, .dwell_done, .read_addr_a, .read_addr_b, .read_data_a, .read_data_b,
     .snap_shots(snapshot_common.shots), .snap_setting(snapshot_common.setting), .snap_dead_bins(dead_bins),
     .width_addr(width_addr[CHANNELS-1:0]), .width_count(width_count[CHANNELS-1:0]),
+    // held at their reset values until the scheduler, hit windows and Ethernet unit provide them
+    .snap_dark_shots(32'd0), .snap_dark_count('0), .snap_background('0), .snap_background_source('0),
+    .background_addr(4'd0), .background_data(),
     .buffer_we, .buffer_addr, .buffer_data, .buffer_full, .buffer_meta, .buffer_free
   );
 
