@@ -55,7 +55,7 @@ RELATED_CLOCK_FLOPS = {
 CROSSING_LUT_RAMS = {
     'cdc_fifo.sv': 'storage',
     'tdc_calibration.sv': 'snapshot',
-    'corrector_array.sv': 'sync_copy',
+    'corrector_array.sv': 'sync_copy|background_memory',
 }
 
 # Block RAMs with their two ports on different clocks.

@@ -148,6 +148,23 @@ def flop(source):
     return {'type': 'TRELLIS_FF', 'attributes': {'src': source}}
 
 
+def test_both_lut_rams_of_the_corrector_array_cross():
+    module = load_script()
+    lut_ram = {'type': 'TRELLIS_COMB', 'attributes': {'src': 'lutrams_map_trellis.v:20.3'},
+               'parameters': {'MODE': 'DPRAM'}}
+    cells = {
+        'u_correctors.stage_grant_TRELLIS_FF_Q': flop('rtl/corrector/corrector_array.sv:200.3'),
+        'u_correctors.sync_copy.0.0$DPRAM_COMB0': lut_ram,
+        'u_correctors.background_memory.1.0$DPRAM_COMB1': lut_ram,
+        'u_correctors.served_table.0.0$DPRAM_COMB0': lut_ram,
+    }
+    classifier = module.Classifier({'cells': cells})
+    table = module.CROSSING_LUT_RAMS
+    assert classifier.memory('u_correctors.sync_copy.0.0$DPRAM_COMB0', table) == 'corrector_array.sv'
+    assert classifier.memory('u_correctors.background_memory.1.0$DPRAM_COMB1', table) == 'corrector_array.sv'
+    assert classifier.memory('u_correctors.served_table.0.0$DPRAM_COMB0', table) is None
+
+
 def test_synchronizer_named_after_its_output_net():
     # Yosys names the last reset stage after the net it drives (rst_hist), and
     # a delivered bit after the shortest net it reaches (u_status.clear).
