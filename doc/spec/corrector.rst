@@ -44,10 +44,17 @@ Port                   Dir   Meaning
 ``factor_addr[4:0]``   in    k of the factor written
 ``factor_data[21:0]``  in    F[k] as ``{exponent, mantissa without its
                              leading one}``
-``factors_done``       in    pulse with the write of F[B - 1]
-``buffer_we``          out   frame-buffer write
-``buffer_addr[8:0]``   out   ``{buffer, bin[7:0]}``
-``buffer_data[31:0]``  out   binary32 result
+``factors_done``       in    pulse after the write of F[B - 1] and the
+                             background words
+``stage_request``      out   asks for the background stage, one cycle before
+                             a segment start
+``stage_grant``        in    one-cycle pulse, the segment starts in that cycle
+``word_next``          out   a result enters the word register on the next edge
+``word_valid``         out   the word register holds a result
+``word_buffer``        out   frame buffer of the word, 0 without a result
+``word_data[31:0]``    out   binary32 result before the subtraction, 0 without
+                             a result
+``word_subtract``      out   the word belongs to a dwell with shots
 ``buffer_full[1:0]``   out   toggles when a buffer is published
 ``buffer_meta[1:0]``   out   per buffer ``{segment[3:0], saturated}``, held
                              from publication to the next publication
@@ -511,6 +518,13 @@ issues its first read in the cycle after the last read of the one before.
 Every corrector has the same latency, so the next owner's first word
 follows the last word of the one before without a gap or an overlap.
 
+The corrector raises ``stage_request`` one cycle ahead, in its last read
+before a segment boundary (its last pre-roll read included) or in the cycle
+that a credit comes back while it stands at a boundary. The grant is a
+one-cycle pulse, the corrector starts its segment in that cycle, and the head
+of the rotation moves to the channel after the one granted. A ``clk_hist``
+reset drops the words in the stage and returns the head to channel 0.
+
 The stage has four registered steps (merge, align, subtract, normalize and
 pack), so a bin reaches its frame buffer 25 cycles after its read address
 instead of 21. A corrector publishes a buffer four cycles later than before,
@@ -602,9 +616,11 @@ time in the hit windows, the registers and the header, and it is counted
 against those units and the device, not against the tenth. Nothing was
 moved out of the array to stay within it.
 
-The tenth will be taken from the release 1.0 netlist of the array once it
-is measured. Until then the last row below is a tenth of the synthesis
-count of Resources and timing. Inside the array the estimate is:
+The tenth is taken from the release 1.0 netlist of the array, counted by
+instance prefix in the field image: 15,348 LUT4 equivalents, 12,483
+flip-flops and 65 multipliers. The array may therefore grow by 1,534 LUT4
+equivalents, 1,248 flip-flops and 6 multipliers. Before the RTL was written
+the estimate was:
 
 =============================================== ======== ====== ====== ====
 Part                                            LUT4 eq. FF     MULT   EBR
@@ -618,7 +634,7 @@ engine, C and n normalized one bit a cycle      45       12     0      0
 engine, division, overflow test and writes      115      71     0      0
 eight correctors, stage request and publication 100      100    0      0
 total                                           1,364    385    0      0
-a tenth of the array                            1,443    1,246  6      \-
+a tenth of the array                            1,534    1,248  6      \-
 =============================================== ======== ====== ====== ====
 
 The correctors' part covers the request, which waits for the credit and the
@@ -628,13 +644,30 @@ the divider's two operand registers and two 5-bit shift counters in place
 of two 32-bit leading-zero normalizers like those of the corrector
 (Resources and timing).
 
-The margin is about 80 LUT4 equivalents, under 6 % of the allowance. The
-stage figure is from a first synthesis of the subtractor alone, and the
-rest are counts of multiplexers and registers. The two eight-way selects of
-32 bits cost 256 of the total. If the RTL comes out larger, the stage can
-shift through a spare multiplier (six are allowed), worth about 100.
-Truncating the stage's operands is not a fallback, because it would widen
-the known limit of the judging section.
+The RTL shifts the stage's operands through four spare multipliers, and
+the synthesized array is:
+
+=============================================== ======== ====== ====== =======
+Netlist                                         LUT4 eq. FF     MULT   LUT RAM
+=============================================== ======== ====== ====== =======
+release 1.0, field image                        15,348   12,483 65     112
+field image, background inputs at reset values  16,212   12,910 69     120
+array alone, before the background stage        14,233   12,483 65     112
+array alone, with the background stage          15,529   12,913 69     129
+=============================================== ======== ====== ====== =======
+
+LUT RAM counts ``TRELLIS_DPR16X4`` cells, which are not folded into the
+LUT4 equivalents. In the field image the array grows by 864 LUT4
+equivalents, 427 flip-flops and 4 multipliers, within the tenth. The top
+level still holds the background inputs at their reset values, so synthesis
+removes the measured words and the frame builder's read port there. The
+array synthesized alone with every port live (``synth_ecp5`` of
+``corrector_array``, as in its out-of-context flow) grows by 1,296 LUT4
+equivalents, 430 flip-flops, 4 multipliers and 17 LUT RAM cells, which
+leaves about 240 LUT4 equivalents of the tenth. The two syntheses map the
+same RTL differently, so only the differences within each pair are
+compared. Truncating the stage's operands is not a fallback, because it
+would widen the known limit of the judging section.
 
 Outside the array the change adds the shot decode with the lead-in shot,
 ``shot_kind`` and ``shot_reference`` in the scheduler and the sync tracker,
@@ -661,13 +694,15 @@ Port changes
   for the channel, after the marker written at that commit.
 * ``corrector_array`` gives the frame builder ``background_addr[3:0]`` (in,
   ``clk_sample``, ``{measured, channel}``) and ``background_data[32:0]``
-  (out, read asynchronously, bit 32 the overflow bit of the measured word).
+  (out, read asynchronously, bit 32 the overflow bit of the measured word
+  and 0 in the used word).
   A word is written in the channel's turn of the engine, at least 280
   cycles before the channel's first publication, and is stable until that
   channel's next turn, which follows its ``dwell_done``, so the read is a
   listed crossing like the sync copy (Timing closure, Clock crossings).
 * ``buffer_we``, ``buffer_addr`` and ``buffer_data`` of every channel come
-  from the stage.
+  from the stage. The corrector gives up its own frame-buffer write ports
+  for the stage and word ports of its port table.
 
 Model interface
 ^^^^^^^^^^^^^^^
@@ -811,7 +846,9 @@ Open points
   publishes, and the snapshot now has a field latched at the commit. The
   bank-ownership model must be changed and run again before the RTL
   (Protocol models, Background subtraction).
-* The margin against the tenth is under 6 % and rests on estimates.
+* The margin against the tenth is about 240 LUT4 equivalents in a
+  synthesis of the array alone, and must be measured again in the field
+  image once the background inputs are driven.
 * Frame version 2 is not readable by a release 1.0 host.
 
 Width factors

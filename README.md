@@ -257,19 +257,21 @@ Every miss, failing test and part not yet built, with its reason.
   build only by `BOOT_STATUS`, and `golden_no_fallback` watches for 1.5 ms
   past the field build's due time, so it would miss a timer of another
   period.
-* **Background subtraction is specified and not built.** The corrector
+* **Background subtraction is built only in the corrector array.** The corrector
   chapter (Background subtraction) and the interface note (dark shots,
   `DARK_INTERVAL`, `BACKGROUND`, `BACKGROUND_SOURCE`, frame version 2 with a
   44-byte trace header) describe the next release. The bit-exact model
   computes the estimate and the subtraction, and its tests and planted
-  faults pass, with a search over 13,228,004 bins. The RTL, the model's
-  frames and the top-level tests still send version 1 frames and have none
-  of these registers. The faults of its review (design review DR-44 to
+  faults pass, with a search over 13,228,004 bins. The corrector array
+  computes the estimate and subtracts b, and its unit bench passes, but the
+  top level holds the array's background inputs at their reset values. The
+  rest of the RTL, the model's frames and the top-level tests still send
+  version 1 frames and have none of these registers. The faults of its review (design review DR-44 to
   DR-54) are fixed in the specification, and the tests that cover them in
   the RTL are still to be written.
   The bank-ownership model has not been changed or run for the shared
-  stage. The cost estimate leaves under 6 % of the tenth that the
-  corrector may grow.
+  stage. Synthesized alone, the array leaves about 240 LUT4 equivalents of
+  the tenth that the corrector may grow.
 * **Background subtraction misses 0.5 % near zero (DR-45).** Where the
   background cancels nearly all of a bin's rate, the subtracted result is
   the difference of two nearly equal numbers, and the corrector's own error
