@@ -557,8 +557,8 @@ module tb_corrector_background;
     if (!rst && segment_expected[c] > 0 && !finished[c]) begin
       want = measured ? expected_measured[c] : {1'b0, expected_used[c]};
       word_checks[c][measured]++;
-      // bit 32 is the overflow bit of the measured word and open for the other
-      if (measured ? background_data !== want : background_data[31:0] !== want[31:0]) begin
+      // bit 32 is the overflow bit of the measured word and 0 in the other
+      if (background_data !== want) begin
         if (word_misses[c][measured] == 0)
           fail($sformatf("%s: channel %0d %s background %h expected %h", group_name, c,
                          measured ? "measured" : "subtracted", background_data, want));
