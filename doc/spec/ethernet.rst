@@ -59,8 +59,13 @@ Port                     Dir   Clock      Meaning
 ``buffer_meta[c][1:0]``  in    clk_hist   ``{segment, saturated}`` per buffer, held
                                           while published
 ``buffer_free[c][1:0]``  out   clk_hist   toggles, buffer returned
-``snapshot_common``      in    clk_sample ``dwell_common_t``, 98 bits
+``snapshot_common``      in    clk_sample ``dwell_common_t``, 130 bits with
+                                          ``dark_shots``
 ``snapshot_channel[c]``  in    clk_sample ``dwell_channel_t``, 61 bits
+``background_addr[3:0]`` out   clk_sample ``{measured, channel}`` of the background
+                                          memory in ``corrector_array``
+``background_data``      in    clk_sample the addressed word, 33 bits, read
+                                          asynchronously, bit 32 the overflow bit
 ``command_valid``        out   clk_reg    a command word is at the FIFO output
 ``command_data[224:0]``  out   clk_reg    command word
 ``command_read``         in    clk_reg    take the word
@@ -152,7 +157,7 @@ checksums are zero.
 =============== ======= ========================== ================================
 Frame           Bytes   Source port, destination   Payload
 =============== ======= ========================== ================================
-trace           1,098   ``TRACE_PORT`` to the host  32-byte trace header, 256 bins
+trace           1,110   ``TRACE_PORT`` to the host  44-byte trace header, 256 bins
 UDP reply       62      5000 to the reply's port   20 reply bytes
 ARP reply       42, 60  \-                         ARP operation 2, padded to 60
 =============== ======= ========================== ================================
@@ -162,8 +167,11 @@ source port of the last executed request, so the host receives its traces on
 the socket that sent its requests and tells them apart by the source port.
 
 The trace header is built from the dwell snapshot of its channel, the
-segment descriptor and the epoch. Its flags are the snapshot flags with
-``SATURATED`` set when the segment's saturated bit is. The snapshot stays
+segment descriptor, the epoch and the channel's two background words, which
+the builder reads from the corrector array's background memory while it
+waits (Corrector, Background subtraction). Its flags are the snapshot flags with
+``SATURATED`` set when the segment's saturated bit is, and ``DARK_OVERFLOW``
+when bit 32 of the measured word is. The snapshot stays
 unchanged until every corrector has finished its dwell, and a corrector
 finishes only after the credit of its last segment has come back, so the
 snapshot cannot change under a frame. Its fields are still copied when the
@@ -173,7 +181,7 @@ in every cycle that the builder waits, so the header load a cycle later reads
 them from flops. Without that stage the channel select into the header load
 was the slowest ``clk_sample`` path of two place-and-route seeds.
 
-``tx_frame`` loads the whole 74-byte header of the chosen kind into one
+``tx_frame`` loads the whole 86-byte header of the chosen kind into one
 shift register when the frame is loaded, byte 0 first, and shifts it by one
 byte for every byte that the MAC takes. Each header bit therefore sees only
 its load value and the bit eight places behind it. The register is also the
@@ -313,6 +321,9 @@ trace frame count       clk_sample clk_reg    ``cdc_handshake``, 16 bits
 ``rst_hist``            clk_hist   clk_sample ``cdc_sync``, 1 bit
 frame buffer words      clk_hist   clk_sample block RAM, stable under the toggles
 ``meta_hold``           clk_hist   clk_sample registers, stable under the toggles
+background words        clk_hist   clk_sample LUT RAM in ``corrector_array``, stable
+                                              from the channel's engine turn to its
+                                              next turn
 ======================= ========== ========== =======================================
 
 The buffer words are written before the corrector toggles ``buffer_full``,
