@@ -799,8 +799,9 @@ Address       Contents                          Written by
               0xFFFF00
 ============= ================================= ==================
 
-Both images are uncompressed, 2,284,697 bytes each with the 154 block RAMs
-of the current netlist, so each fits its region with room to spare.
+Both images are uncompressed, 2,321,785 bytes each with the 170 block RAMs
+of the netlist at 8a353c9 (2,284,697 with 154 at 506d208), so each fits its
+4 MiB region with room to spare.
 
 The jump data is in two places:
 

@@ -70,9 +70,10 @@ image needs both images' bitstreams and is assembled after them.
 
 ## Release 1.0
 
-Release 1.0 is commit 506d208. `make release` ran from a clean clone of it
-with an empty build folder (`runs/release-1.0.md`), and the commits after it
-change only documents, the README and the files in `runs/`.
+Release 1.0 is not yet met. `make release` ran from clean clones at 506d208
+(`runs/release-1.0.md`) and again at 8a353c9 (`runs/release-1.0-second.md`),
+and neither image met the release rule in either run. The figures below
+are those of 8a353c9, the second run.
 
 It contains:
 
@@ -83,37 +84,38 @@ It contains:
 * the pin and bank plan (`doc/pinout.rst`, `constraints/otdr.lpf`), the
   clock and reset plan (specification, Clocks and resets), the floorplan
   (specification, Timing closure, with the placement picture
-  `runs/pnr-placement-field.png`) and the interface note
-  (`doc/interface.rst`);
+  `runs/pnr-placement-8a353c9-field.png`) and the interface note
+  (`doc/interface.rst`, which also describes the background subtraction of
+  the next release and says which parts are not yet built);
 * the flow that places and routes both images (`make pnr`) and assembles
   and checks the factory flash image with Trellis's `ecpmulti`
   (`make flash`); no bitstream or flash image is committed.
 
-Met at 506d208: the rate run (640 frames, 0 differ), the netlist smoke test
+Met at 8a353c9: the rate run (640 frames, 0 differ), the netlist smoke test
 on the field image (512 frames, 0 differ), every unit testbench and the
-top-level ci set with four cases on the golden image's build, the
-`dac_writes_falling` case, the routed linearity from the release's SDF, the
-gate skew against its new 2.0 ns limit (0.832 ns), the full top-level set
-with line coverage (31 cases, 95.8 % of RTL lines), and the flash layout
-and its checker on two bitstreams of the run.
+top-level ci set, the full top-level set with line coverage (32 cases,
+95.9 % of RTL lines), the late-sync fix with its `deep_preroll` case
+(DR-39, the pre-roll in block RAM), `dac_writes_falling`, the gate skew
+against its 2.0 ns limit (0.832 ns), every clock crossing within its bound,
+and the flash layout and its checker on two packed bitstreams of the run.
 
 Open, each with its reason under Known issues:
 
-* neither image meets the release rule: six of the eight seeds miss
-  `clk_sample` in nextpnr, mostly on the frame builder's new snapshot
-  select, golden seed 1 was stopped while its router diverged, the committed
-  golden seed keeps four hold failures, and the two seeds that meet every
-  clock fail the crossing bound of the safe-hold copies' clear;
-* so the factory flash image was not assembled from the committed seeds;
-* the corrector misses its 0.5 % bound in the first window bins when
-  `DEAD_BINS` exceeds `B`, because hits before the pre-roll are left out of
-  the dead-time sum (DR-39); the fix cost too much of the device to be
-  released.
+* neither image meets the release rule: field seeds 2 to 4 and golden
+  seeds 2 and 3 meet every clock in nextpnr, but each fails one or more
+  SDF checks (a setup path with the clock-tree estimate, or hold failures
+  the repair could not mend), and three seeds miss `clk_sample` on the
+  scheduler's reset copy;
+* so the factory flash image was assembled only by hand, from field seed 4
+  and golden seed 3;
+* after the run, the phase counter got a reset copy of its own (cb735ae),
+  and every seed of both images met every clock in nextpnr in the
+  twenty-ninth run, but no release run was made at that commit.
 
 ## Status
 
 Figures name the commit whose sources made them; the rows of release 1.0
-name 506d208. `runs/` holds the records, including every earlier
+name 8a353c9, its second release run. `runs/` holds the records, including every earlier
 place-and-route attempt.
 
 | Item | Result | Where, commit |
@@ -121,21 +123,21 @@ place-and-route attempt.
 | Pin and bank plan | every port placed, checked against the Trellis database, 74 checker tests; unchanged in release 1.0 | `doc/pinout.rst`, 2a8cfa6, checked by every `make test` |
 | Protocol models | bank ownership 1,307,734 states and read-modify-write pipeline 2,183,319 states, no error, four counterexamples found and fixed; the pipeline with the pre-roll in block RAM 6,996,175 states, no error | `doc/spec/models.rst`, `make model` at 4399ad1; rumur as `make model` runs it at 40b3db8 |
 | Linearity, Trellis delays | met on all nine chains at both corners: worst corrected DNL 0.0515 LSB and INL 0.0484 LSB peak to peak (targets 0.1 and 0.2) | `runs/linearity-trellis.md`, 4399ad1 |
-| Linearity, routed delays | met on all nine chains at both corners from the SDF of field seed 3 and golden seed 4: worst corrected DNL 0.0523 LSB and INL 0.0491 LSB peak to peak | `runs/release-1.0.md`, 506d208 |
-| Corrector accuracy | worst error 2.01e-5 against double precision of the same dead-time sum in searches over 13,000,000 bins (target 0.5 %); the sum itself leaves out hits before the pre-roll, up to 1.3 % in the first bins of `default_table` (DR-39) | specification, Corrector, Error budget; `make pytest` at 9b6d541; DR-39 |
-| Unit testbenches | clock crossings 14, scheduler 14, control 107, TDC 115,257 checks, histogram 12, corrector 414,738 checks, Ethernet 38; all passed; model and checker tests 414 passed, 2 expected failures | `make unit` and `make pytest` in `.ci/run` at 9a15142 (no source or test change since 506d208); with the block RAM pre-roll at 40b3db8: control 108, TDC 115,259, histogram 13, corrector 434,972 checks, the others unchanged, model and checker tests 426 passed, 2 expected failures |
-| Top-level testbench, ci set | 29 passed, 0 failed: 27 cases, four of them on the golden image's build, with the support self-test (20) and the four-state run under Icarus (9) | `make tb` in `.ci/run` at 9a15142; 30 passed, 0 failed with `deep_preroll` and the block RAM pre-roll at 40b3db8 |
-| Top-level testbench, full set | 33 passed, 0 failed: all 31 cases, `dac_writes_falling` and the four golden cases among them, with the support self-test (20) and the four-state run (9) | `make tb TB_SET=full TB_COVERAGE=1` in `make release`, 506d208 |
-| Line coverage, full set | 95.8 % of RTL lines, 2,731 of 2,851 (target 90 %) | `make release`, 506d208 |
-| Netlist smoke test | `default_table` on Yosys's `synth_ecp5` netlist of the field image: 512 frames bit for bit with the model, 18 ms simulated in 4,058 s; the planted header fault, run end to end on the golden image's netlist of f03b80f, fails on eight bad IPv4 checksums as it must | `runs/release-1.0.md`, 506d208; `runs/smoke-netlist.md`, e80e105 |
-| Full-length rate run | eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged; 524.3 Mb/s of bins a dwell, 912.7 Mb/s while sending, banks free 779.4 us before the next boundary | `runs/release-1.0.md`, 506d208; `runs/rate-full.md` |
-| Planted faults | 12 of 12 caught, two of them drawn in release 1.0 logic (the output stage and the DAC clock phase) | `tests/mutations.csv`, `make test` in `.ci/run` at 9a15142 |
-| CI time | 1,077 s (18 min) for `.ci/run` on a clean clone with an empty HOME, every stage passed, with the end of `make release` running beside it; two syntheses and two packs now | `.ci/run` at 9a15142 |
-| Out of context, per unit | every unit meets its target (a third over its clock): scheduler 222.1 MHz with the output stages and early gate compares (935505c); Ethernet unit `clk_sample` 180.9 MHz with the snapshot registered ahead (cf24e97); TDC channel 177.7 to 188.8, hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1 (167 MHz target); histogram engine 143.4 to 148.3, corrector array 101.4 to 107.1 (84 MHz target); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met (01a8055) | `runs/ooc-*.md` |
-| Synthesis, whole design | field image 36,850 LUT4, 7,764 CCU2C, 1,263 LUT RAM, 54,256 FF, 154 DP16KD, 65 MULT18X18D; golden image 36,711 LUT4, 7,738 CCU2C, 54,180 FF | `make synth`, 506d208 |
-| Place and route, release 1.0 (`make pnr` in `make release`) | the release rule is not met for either image. Field: seed 3 meets every clock (`clk_sample` 132.1 MHz) and hold after repair but fails the crossing bound of two safe-hold copies' clear (8.24 ns against 8 ns); seeds 1, 2 and the committed seed 4 miss `clk_sample` (115.7, 120.5, 124.35 MHz). Golden: the committed seed 4 meets every clock (127.4 MHz) and keeps four hold failures (worst -0.292 ns) and one crossing bound; seeds 2 and 3 miss `clk_sample` (124.4, 124.2 MHz); seed 1 was stopped while its router diverged. All eight reported, gate spread 0.832 ns against 2.0 ns | `runs/release-1.0.md`, `runs/pnr-release-field.md`, `runs/pnr-release-golden.md`, 506d208 |
+| Linearity, routed delays | met on all nine chains at both corners from the SDF of field seed 4 and golden seed 3: worst corrected DNL 0.0520 LSB and INL 0.0491 LSB peak to peak | `runs/release-1.0-second.md`, 8a353c9 |
+| Corrector accuracy | worst error 2.12e-5 against double precision of the same dead-time sum, found in the background search over 13,228,004 bins (target 0.5 %; 2.01e-5 in the earlier searches over 13,000,000); the pre-roll holds every accepted hit before the window (DR-39) | specification, Corrector, Error budget; `otdr_model.background_search` at 3c14a00 |
+| Unit testbenches | clock crossings 14, scheduler 14, control 108, TDC 115,259 checks, histogram 13, corrector 883,066 checks (448,094 of them the background bench), Ethernet 38; all passed; model and checker tests 515 passed, 2 expected failures | `make unit` and `make pytest` in `.ci/run` at 9378686; at the release commit 8a353c9 the corrector had 434,972 checks and no background bench |
+| Top-level testbench, ci set | 30 passed, 0 failed: 28 cases, `deep_preroll` and four on the golden image's build among them, with the support self-test (20) and the four-state run under Icarus (9) | `make tb` in `.ci/run` at 9378686; the same at cb735ae |
+| Top-level testbench, full set | 34 passed, 0 failed: all 32 cases, `deep_preroll`, `dac_writes_falling` and the four golden cases among them, with the support self-test (20) and the four-state run (9) | `make tb TB_SET=full TB_COVERAGE=1` in `make release`, 8a353c9 |
+| Line coverage, full set | 95.9 % of RTL lines, 2,738 of 2,856 (target 90 %) | `make release`, 8a353c9 |
+| Netlist smoke test | `default_table` on Yosys's `synth_ecp5` netlist of the field image: 512 frames bit for bit with the model, 18 ms simulated in 3,793 s; the planted header fault, run end to end on the golden image's netlist of f03b80f, fails on eight bad IPv4 checksums as it must | `runs/release-1.0-second.md`, 8a353c9; `runs/smoke-netlist.md`, e80e105 |
+| Full-length rate run | eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged; 912.7 Mb/s while sending, banks free 780.0 us before the next boundary | `runs/release-1.0-second.md`, 8a353c9; `runs/rate-full.md` |
+| Planted faults | 12 of 12 caught, two of them drawn in release 1.0 logic (the output stage and the DAC clock phase); the background model's six planted faults caught by `model/tests/plant_background_faults.py` | `tests/mutations.csv`, `.ci/run` at 9378686 |
+| CI time | 1,360 s (23 min) for `.ci/run` on a clean clone with an empty HOME, every stage passed, with a place-and-route run and the end of `make release` beside it | `.ci/run` at 9378686 |
+| Out of context, per unit | every unit meets its target (a third over its clock): scheduler 223.9 MHz (3e7f0de); Ethernet unit `clk_sample` 204.3 and 203.0 MHz with the one-hot snapshot select and the parser's input stage (9413630); histogram engine 132.7 to 135.5 MHz with the block RAM pre-roll (a69e348); corrector array with background subtraction 104.4 and 104.8 MHz, its running-sum loop alone 331.8 MHz (fc3d036); TDC channel 177.7 to 188.8, hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1 (167 MHz target); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met (01a8055) | `runs/ooc-*.md`; the corrector figure in the corrector chapter's Cost section |
+| Synthesis, whole design | field image 36,113 LUT4, 7,846 CCU2C, 751 LUT RAM, 54,214 FF, 170 DP16KD, 65 MULT18X18D; golden image 36,032 LUT4, 7,818 CCU2C, 54,138 FF; the corrector 15,348 LUT4 equivalents, 12,483 FF, 65 multipliers (field) | `make release`, 8a353c9 (corrector at 180d39e, `runs/corrector-size-1.0.md`, same corrector RTL) |
+| Place and route, release 1.0 (`make pnr` in `make release`) | the release rule is not met for either image. Field: seeds 2, 3 and the committed seed 4 meet every clock in nextpnr (133.62, 131.34, 135.50 MHz) but fail the SDF checks (one setup path each with the clock-tree estimate, 1 to 4 hold failures left after repair); seed 1 misses at 115.78 MHz. Golden: seeds 2 and 3 meet every clock and fail the SDF checks; seed 1 and the committed seed 4 miss at 120.99 and 124.18 MHz. Three of the four misses are the scheduler's reset copy. All eight reported, every crossing within its bound, gate spread 0.832 ns against 2.0 ns | `runs/release-1.0-second.md`, `runs/pnr-release-8a353c9-field.md`, `runs/pnr-release-8a353c9-golden.md`, 8a353c9 |
 | Place and route, twenty-third attempt | the last run that met the release rule, on the golden image's netlist of f03b80f (every netlist before release 1.0 was the golden image's, DR-35): seeds 4 and 2 meet every check | `runs/pnr-full-twenty-third.md`; `runs/pnr-release.md`, 03418a6 |
-| Factory flash image | the layout that `ecpmulti` writes, checked by `scripts/check_flash.py`: field image at 0, golden image at 0x400000, jump record at 0xFFFF00; assembled and checked by hand from field seed 3 and golden seed 4 of the release, since `make flash` found no bitstream of the committed field seed | `runs/release-1.0.md`, 506d208 |
+| Factory flash image | the layout that `ecpmulti` writes, checked by `scripts/check_flash.py`: field image at 0, golden image at 0x400000, jump record at 0xFFFF00; `make flash` found no bitstream of the committed golden seed, so it was assembled and checked by hand from field seed 4 and golden seed 3 | `runs/release-1.0-second.md`, 8a353c9 |
 
 ### Known issues
 

@@ -170,3 +170,29 @@ took the flops from 19,979 to 12,467, seed 1 alone had given 9,022 LUT4,
 register of its own. On seed 3 the multiplier was placed 25 rows from its
 operand register and 28 rows from the packing logic, and the two routes
 take 1.74 and 2.17 ns.
+
+## Background subtraction in the array
+
+`flow/ooc/corrector.sh` on the sources of fc3d036 (the array with the
+estimate divider, the background memory and the shared subtraction stage),
+84 MHz target:
+
+| Seed | Release 1.0 sources | fc3d036 |
+|---|---:|---:|
+| 1 | 104.38 MHz | 104.43 MHz |
+| 2 | | 104.83 MHz |
+
+The worst path is still the datapath's exponent through the trim adder,
+9.58 ns. The running-sum loop (`prior_sum` through the 45-bit adder) was
+timed in a second run that gives `prior_sum` a clock of its own: 3.01 ns,
+331.8 MHz, in a placement that differs from the real one. Seed 3 was run
+only at 1c7e305 (104.38 MHz), whose stage request logic differs.
+
+Synthesized alone with every port live (`synth_ecp5`, as the out-of-context
+flow does), the array went from 14,233 to 15,529 LUT4 equivalents, from
+12,483 to 12,913 flops and from 65 to 69 multipliers, within a tenth of the
+release 1.0 figures counted the same way. In the field image, where the top
+level holds the background inputs at their reset values, it is 16,212 LUT4
+equivalents against 15,348 (`runs/corrector-size-1.0.md`), a lower bound
+because synthesis removes the unused read port. The design with the stage
+has not been placed and routed as a whole.
