@@ -143,20 +143,21 @@ place-and-route attempt.
 
 Every miss, failing test and part not yet built, with its reason.
 
-* **`clk_sample` is missed by some seeds.** Release 1.0 at 506d208 missed
-  `clk_sample` on six of its eight seeds, most of them in the frame
-  builder's snapshot select (DR-40), and `eth_rxc` failed the check on
-  three in the receive parser's capture enables (DR-42). With both fixed,
-  the twenty-seventh run met every clock in nextpnr on all four field seeds
-  (126.25 to 142.98 MHz) and on golden seeds 1 and 4; golden seed 2 missed
-  at 118.86 MHz and seed 3 was stopped while its router diverged. The
-  near misses of the twenty-eighth run (123.89 to 124.92 MHz) were a
-  scheduler shot flag that Yosys merged across the eight channels (DR-43),
-  the transmit count's enable and a reset copy shared between the
-  scheduler and its synchronizers. The last two were fixed before the
-  release run. The flag copies made into instances were placed far from
-  their gates (109.5 to 118.9 MHz on three seeds of a release run that was
-  stopped), so that change was taken back and DR-43 stays open.
+* **Release 1.0 does not meet the release rule.** In its second release
+  run at 8a353c9 no seed of either image passed every check. Three seeds
+  missed `clk_sample` in nextpnr on the scheduler's reset copy, which the
+  placer put in the east while the phase counter sits at the west edge
+  (5.5 to 5.7 ns of route into its clear), and one more on the same copy
+  through a LUT into the configuration set's enables. The seeds that met
+  every clock failed the SDF checks on one setup path with the clock-tree
+  estimate (8.010 to 8.635 ns) or on one to four hold failures that the
+  repair could not mend in congested regions (flop to `M` pin, 0.8 to 1.2 ns
+  of estimated skew, mostly `window` and the configuration crossing into
+  the scheduler). After the run the phase counter took a reset copy of its
+  own (cb735ae), and in the twenty-ninth run every seed of both images met
+  every clock in nextpnr. Loading the configuration set from a reset one
+  level earlier in the tree, and a new release run, were not done. The
+  earlier causes (DR-40, DR-42) are fixed.
 * **Hold rests on an assumed clock-arrival estimate and on a repair after
   routing.** nextpnr-ecp5 gives the global network no delay and repairs no
   hold. `scripts/sdf_timing.py` estimates each flop's clock arrival from the
@@ -165,14 +166,15 @@ Every miss, failing test and part not yet built, with its reason.
   neighbouring flops either side of a tap boundary; neither the database
   nor any document we found gives the real figure. `flow/hold_repair.sh`
   lengthens one routed connection per failure with 60 ps to spare at the
-  assumed figure, so in release 1.0 the repaired field seed 3 holds up to
-  33.2 ps per tile on `clk_sample` and fails at the sweep's next step; a
-  slower global network would bring the failures back. With equal clock
-  arrival every seed of the twenty-third attempt met hold with at least
-  0.317 ns. On the committed
-  golden seed 4 the repair left four failures after six passes (worst
-  -0.292 ns, `window` into `snapshot_channel` of the scheduler), for which
-  it found no detour.
+  assumed figure, so in the first release run the repaired field seed 3
+  held up to 33.2 ps per tile on `clk_sample` and failed at the sweep's
+  next step; a slower global network would bring the failures back. With
+  equal clock arrival every seed of the twenty-third attempt met hold with
+  at least 0.317 ns. In the second release run (8a353c9) the repair left
+  one to four failures on six seeds after six passes, mostly `window` into
+  `snapshot_channel` and the configuration crossing into `loaded_channel`
+  of the scheduler (worst -0.355 ns), for which it found no detour in the
+  congested regions.
   One same-clock path group is left out of hold: the 1,002 paths from the
   staged set into the configuration crossing's `held` register, on the
   rule that the register bus keeps the staged set still at every edge at
@@ -275,7 +277,7 @@ Every miss, failing test and part not yet built, with its reason.
   DR-54) are fixed in the specification, and the tests that cover them in
   the RTL are still to be written.
   The bank-ownership model has not been changed or run for the shared
-  stage. Synthesized alone, the array leaves about 240 LUT4 equivalents of
+  stage, and the design with the stage has not been placed and routed. Synthesized alone, the array leaves about 240 LUT4 equivalents of
   the tenth that the corrector may grow.
 * **Background subtraction misses 0.5 % near zero (DR-45).** Where the
   background cancels nearly all of a bin's rate, the subtracted result is
