@@ -108,9 +108,12 @@ Open, each with its reason under Known issues:
   scheduler's reset copy;
 * so the factory flash image was assembled only by hand, from field seed 4
   and golden seed 3;
-* after the run, the phase counter got a reset copy of its own (cb735ae),
-  and every seed of both images met every clock in nextpnr in the
-  twenty-ninth run, but no release run was made at that commit.
+* after the run, the phase counter got a reset copy of its own (cb735ae).
+  In the twenty-ninth run every seed of both images met every clock in
+  nextpnr, and field seed 2 and golden seed 1 passed every check, but both
+  committed seeds failed one setup path with the clock-tree estimate on the
+  configuration set's enables (DR-55), and no release run was made at that
+  commit.
 
 ## Status
 
@@ -136,6 +139,7 @@ place-and-route attempt.
 | Out of context, per unit | every unit meets its target (a third over its clock): scheduler 223.9 MHz (3e7f0de); Ethernet unit `clk_sample` 204.3 and 203.0 MHz with the one-hot snapshot select and the parser's input stage (9413630); histogram engine 132.7 to 135.5 MHz with the block RAM pre-roll (a69e348); corrector array with background subtraction 104.4 and 104.8 MHz, its running-sum loop alone 331.8 MHz (fc3d036); TDC channel 177.7 to 188.8, hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1 (167 MHz target); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met (01a8055) | `runs/ooc-*.md`; the corrector figure in the corrector chapter's Cost section |
 | Synthesis, whole design | field image 36,113 LUT4, 7,846 CCU2C, 751 LUT RAM, 54,214 FF, 170 DP16KD, 65 MULT18X18D; golden image 36,032 LUT4, 7,818 CCU2C, 54,138 FF; the corrector 15,348 LUT4 equivalents, 12,483 FF, 65 multipliers (field) | `make release`, 8a353c9 (corrector at 180d39e, `runs/corrector-size-1.0.md`, same corrector RTL) |
 | Place and route, release 1.0 (`make pnr` in `make release`) | the release rule is not met for either image. Field: seeds 2, 3 and the committed seed 4 meet every clock in nextpnr (133.62, 131.34, 135.50 MHz) but fail the SDF checks (one setup path each with the clock-tree estimate, 1 to 4 hold failures left after repair); seed 1 misses at 115.78 MHz. Golden: seeds 2 and 3 meet every clock and fail the SDF checks; seed 1 and the committed seed 4 miss at 120.99 and 124.18 MHz. Three of the four misses are the scheduler's reset copy. All eight reported, every crossing within its bound, gate spread 0.832 ns against 2.0 ns | `runs/release-1.0-second.md`, `runs/pnr-release-8a353c9-field.md`, `runs/pnr-release-8a353c9-golden.md`, 8a353c9 |
+| Place and route, twenty-ninth attempt | every seed of both images meets every clock in nextpnr (`clk_sample` 128.80 to 136.80 MHz); field seed 2 and golden seed 1 pass every check; the committed seeds fail one setup path each with the clock-tree estimate (8.405 and 8.124 ns, the scheduler's reset copy into the configuration set's enables) | `runs/pnr-full-twenty-ninth.md`, cb735ae |
 | Place and route, twenty-third attempt | the last run that met the release rule, on the golden image's netlist of f03b80f (every netlist before release 1.0 was the golden image's, DR-35): seeds 4 and 2 meet every check | `runs/pnr-full-twenty-third.md`; `runs/pnr-release.md`, 03418a6 |
 | Factory flash image | the layout that `ecpmulti` writes, checked by `scripts/check_flash.py`: field image at 0, golden image at 0x400000, jump record at 0xFFFF00; `make flash` found no bitstream of the committed golden seed, so it was assembled and checked by hand from field seed 4 and golden seed 3 | `runs/release-1.0-second.md`, 8a353c9 |
 
@@ -155,8 +159,11 @@ Every miss, failing test and part not yet built, with its reason.
   of estimated skew, mostly `window` and the configuration crossing into
   the scheduler). After the run the phase counter took a reset copy of its
   own (cb735ae), and in the twenty-ninth run every seed of both images met
-  every clock in nextpnr. Loading the configuration set from a reset one
-  level earlier in the tree, and a new release run, were not done. The
+  every clock in nextpnr; field seed 2 and golden seed 1 passed every
+  check, and both committed seeds failed only on the reset copy into the
+  configuration set's enables with the estimate (8.405 and 8.124 ns).
+  Loading the configuration set from a reset one level earlier in the
+  tree, and a new release run, were not done. The
   earlier causes (DR-40, DR-42) are fixed.
 * **Hold rests on an assumed clock-arrival estimate and on a repair after
   routing.** nextpnr-ecp5 gives the global network no delay and repairs no
