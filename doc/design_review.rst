@@ -530,3 +530,19 @@ the design itself. Each was fixed in the specification first.
        the change was taken back. A set term registered beside each stage
        would end the route in a flop.
      - release place and route; *open*
+   * - DR-55
+     - The scheduler's reset copy serves flops beside all nine pads, and the
+       placer puts it far from the phase counter: three seeds of the second
+       release run (8a353c9) missed ``clk_sample`` on 5.5 to 5.7 ns of route
+       from it into the counter's clear, and another through a LUT into the
+       thousand enables of the configuration set.
+     - medium
+     - The phase counter takes a reset copy of its own (``RESET_PHASE``,
+       cb735ae); the run and freed-pointer synchronizers already had one
+       (``RESET_CROSSINGS``). The configuration set still loads under
+       ``rst || load_replica``; loading it from a reset one level earlier in
+       the tree would leave a flop ahead of its enables. A registered reset
+       in the load copies was tried and failed the scheduler bench's case
+       of a delivery in the first cycle after a reset.
+     - twenty-ninth place and route (every seed of both images meets every
+       clock in nextpnr); *open* for the configuration set
