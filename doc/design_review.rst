@@ -539,10 +539,14 @@ the design itself. Each was fixed in the specification first.
      - medium
      - The phase counter takes a reset copy of its own (``RESET_PHASE``,
        cb735ae); the run and freed-pointer synchronizers already had one
-       (``RESET_CROSSINGS``). The configuration set still loads under
-       ``rst || load_replica``; loading it from a reset one level earlier in
-       the tree would leave a flop ahead of its enables. A registered reset
-       in the load copies was tried and failed the scheduler bench's case
-       of a delivery in the first cycle after a reset.
+       (``RESET_CROSSINGS``). The configuration set loaded under
+       ``rst || load_replica``. A registered reset in the load copies was
+       tried and failed the scheduler bench's case of a delivery in the
+       first cycle after a reset. Each load copy now takes the scheduler's
+       reset from the first level of its tree (``rst_first`` of
+       ``reset_fanout``, one edge ahead of ``rst``), so a flop drives the
+       enables and the set loads on the same edges as before.
      - twenty-ninth place and route (every seed of both images meets every
-       clock in nextpnr); *open* for the configuration set
+       clock in nextpnr); scheduler bench with the reset made as at the top
+       level (the case of a delivery in the first cycle after a reset);
+       release place and route

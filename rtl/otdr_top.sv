@@ -117,9 +117,13 @@ module otdr_top
   localparam int SAMPLE_RESETS    = RESET_SYNC + 8;
 
   logic [SAMPLE_RESETS-1:0] rst_sample;
+  /* verilator lint_off UNUSEDSIGNAL */   // only the scheduler's early copy is used
+  logic [SAMPLE_RESETS-1:0] rst_sample_first;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   reset_fanout #(.COPIES(SAMPLE_RESETS)) u_reset_sample_copies (
-    .clk(clk_sample), .rst_in(!pll_lock || reset_request[0]), .rst(rst_sample_sync), .rst_out(rst_sample)
+    .clk(clk_sample), .rst_in(!pll_lock || reset_request[0]), .rst(rst_sample_sync), .rst_out(rst_sample),
+    .rst_first(rst_sample_first)
   );
 
   // SAFETY
@@ -186,7 +190,7 @@ module otdr_top
   reset_sync u_safe_hold (.clk(clk_sample), .rst_in(safe_off), .rst_out(safe_hold));
 
   reset_fanout #(.COPIES(CHANNELS + 2), .FIXED(1'b1)) u_safe_hold_copies (
-    .clk(clk_sample), .rst_in(safe_off), .rst(safe_hold), .rst_out(safe_hold_copies)
+    .clk(clk_sample), .rst_in(safe_off), .rst(safe_hold), .rst_out(safe_hold_copies), .rst_first()
   );
 
   assign outputs_enabled = ~safe_hold_copies;
@@ -283,7 +287,8 @@ module otdr_top
   );
 
   gate_scheduler u_scheduler (
-    .clk(clk_sample), .rst(rst_sample[RESET_SCHEDULER]), .rst_phase(rst_sample[RESET_PHASE]), .safe_off, .outputs_enabled, .run(run_sample),
+    .clk(clk_sample), .rst(rst_sample[RESET_SCHEDULER]), .rst_phase(rst_sample[RESET_PHASE]),
+    .rst_load(rst_sample_first[RESET_SCHEDULER]), .safe_off, .outputs_enabled, .run(run_sample),
     .config_valid(config_arrived), .config_data(config_committed), .config_pending,
     .freed_gray(freed_gray_sample), .hist_reset, .event_discard,
     .sync_done, .sync_found, .event_refused,

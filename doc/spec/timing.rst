@@ -186,7 +186,11 @@ with no logic on the long route:
   registers of their own, and ORs those in a second registered stage.
 * Every unit takes its reset from a two-level tree (Clocks and resets).
 * The staged set of about a thousand flops loads under nine copies of its
-  enable, one per channel's fields and one for the global fields.
+  enable, one per channel's fields and one for the global fields. Each copy
+  is a flop that drives the enables with no LUT between. It takes the
+  scheduler's reset from the first level of the scheduler's tree, one edge
+  ahead of the second level that the rest of the scheduler uses, so that
+  the set loads under the reset on the same edges as before.
 
 Yosys merges flops with the same input, which would undo every copy, so a
 register whose name ends in ``_replica`` is marked ``keep`` in

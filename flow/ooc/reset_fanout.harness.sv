@@ -11,6 +11,6 @@ module reset_fanout_harness #(
 
   reset_sync synchronizer (.clk, .rst_in, .rst_out(rst_sync));
 
-  reset_fanout #(.COPIES(COPIES)) copies (.clk, .rst_in, .rst(rst_sync), .rst_out(rst));
+  reset_fanout #(.COPIES(COPIES)) copies (.clk, .rst_in, .rst(rst_sync), .rst_out(rst), .rst_first());
 
 endmodule

@@ -9,7 +9,8 @@ module reset_fanout #(
   input  logic              clk,
   input  logic              rst_in,      // asynchronous request, as given to reset_sync
   input  logic              rst,         // reset_sync output
-  output logic [COPIES-1:0] rst_out
+  output logic [COPIES-1:0] rst_out,
+  output logic [COPIES-1:0] rst_first    // each branch's first-level flop: rst_out one cycle early
 );
 
   // The first level fans out across the device, flop to flop. The second level has the unit's
@@ -38,7 +39,8 @@ module reset_fanout #(
         end else begin : g_direct
           assign d = rst;
         end
-        assign branch = q;
+        assign branch           = q;
+        assign rst_first[copy] = q;
       end else begin : g_second
         assign d             = branch;
         assign rst_out[copy] = q;
@@ -59,7 +61,8 @@ module reset_fanout #(
       copies   <= branches;
     end
 
-  assign rst_out = copies;
+  assign rst_out   = copies;
+  assign rst_first = branches;
 `endif
 
 endmodule

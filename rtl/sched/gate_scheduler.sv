@@ -8,6 +8,7 @@ module gate_scheduler
   input  logic                                 clk,
   input  logic                                 rst,
   input  logic                                 rst_phase,         // rst from a copy of its own, for the phase counter
+  input  logic                                 rst_load,          // rst one cycle early: rst is rst_load registered
   input  logic                                 safe_off,          // clears trigger and gates at once
   input  logic [CHANNELS+1:0]                  outputs_enabled,   // copies: gate c at bit c, the trigger, the shot flag;
                                                                       // low from safe_off until its release is synchronized
@@ -62,8 +63,10 @@ module gate_scheduler
   logic          commit_ahead, commit_next;
   logic          boundary_ahead, boundary_next;
 
-  // The set of about a thousand flops loads under copies of commit_next && pending, one for each
-  // channel's fields and one for the global fields, each taken from the same terms a cycle early.
+  // The set of about a thousand flops loads under copies of rst || (commit_next && pending), one
+  // for each channel's fields and one for the global fields, each taken from the same terms a
+  // cycle early, so that a flop and no LUT drives the enables. rst is rst_load registered (the
+  // reset tree's second level after its first), so rst_load at t - 1 stands for rst at t.
   logic pending_next;
 
   assign pending_next = config_valid || (pending && !commit_next);
@@ -81,14 +84,14 @@ module gate_scheduler
   for (genvar c = 0; c <= CHANNELS; c++) begin : g_load
     logic load_replica;
 
-    always_ff @(posedge clk) load_replica <= !rst && commit_ahead && pending_next;
+    always_ff @(posedge clk) load_replica <= rst_load || (!rst && commit_ahead && pending_next);
 
     if (c < CHANNELS) begin : g_channel
       always_ff @(posedge clk)
-        if (rst || load_replica) loaded_channel[c] <= config_data.channel[c];
+        if (load_replica) loaded_channel[c] <= config_data.channel[c];
     end else begin : g_global
       always_ff @(posedge clk)
-        if (rst || load_replica) loaded_global <= config_data;
+        if (load_replica) loaded_global <= config_data;
     end
   end
 

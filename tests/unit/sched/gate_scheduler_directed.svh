@@ -128,11 +128,12 @@
     set = random_config(1150, 3);
     previous = config_data;
     @(negedge clk);
-    rst = 1'b1;
+    rst_early = 1'b1;
     for (int c = 0; c < CHANNELS; c++) freed[c] = 0;
     repeat (4) @(negedge clk);
     if (trig !== 1'b0 || gate !== '0 || on_detector !== '0) fail("outputs active during reset");
-    rst = 1'b0;
+    rst_early = 1'b0;
+    @(negedge clk);                    // rst follows at the edge between
     config_data = set;
     config_arrived = 1'b1;             // first cycle after the reset
     @(negedge clk);

@@ -9,7 +9,8 @@ module gate_scheduler_tb;
   logic clk = 1'b0;
   always #4 clk = ~clk;
 
-  logic                                 rst = 1'b1;
+  logic                                 rst_early = 1'b1;   // the reset tree's first level
+  logic                                 rst = 1'b1;         // its second level, a cycle later
   logic                                 safe_off = 1'b1;
   logic [CHANNELS+1:0]                  outputs_enabled = '0;
   logic                                 run = 1'b0;
@@ -42,12 +43,17 @@ module gate_scheduler_tb;
   logic [3:0]          hold_chain = '0;
   wire [CHANNELS+1:0]  outputs_enabled_port = hold_model_on ? {(CHANNELS+2){hold_chain[3]}} : outputs_enabled;
 
+  // The reset tree's second level, set at once as the tree's flops are.
+  always @(posedge clk or posedge rst_early)
+    if (rst_early) rst <= 1'b1;
+    else           rst <= 1'b0;
+
   always @(posedge clk or posedge safe_off)
     if (safe_off) hold_chain <= '0;
     else          hold_chain <= {hold_chain[2:0], 1'b1};
 
   gate_scheduler dut (
-    .clk, .rst, .rst_phase(rst), .safe_off, .outputs_enabled(outputs_enabled_port), .run,
+    .clk, .rst, .rst_phase(rst), .rst_load(rst_early), .safe_off, .outputs_enabled(outputs_enabled_port), .run,
     .config_valid(config_arrived), .config_data, .config_pending,
     .freed_gray, .hist_reset, .event_discard,
     .sync_done, .sync_found, .event_refused, .table_id, .table_status,
@@ -367,9 +373,10 @@ module gate_scheduler_tb;
     model_boundaries = 0;
     model_sequence   = 0;
     expect_run       = 1'b1;
-    rst = 1'b1;
+    rst_early = 1'b1;
     repeat (3) @(negedge clk);
-    rst = 1'b0;
+    rst_early = 1'b0;
+    @(negedge clk);                     // rst follows at the edge between
     wait_first_trigger(4 * int'(set.trig_period));
   endtask
 
