@@ -69,6 +69,14 @@ package otdr_pkg;
   localparam int FLAG_SATURATED      = 3;
   localparam int FLAG_NO_CALIBRATION = 4;
   localparam int FLAG_DROPPED_EVENTS = 5;
+  localparam int FLAG_NO_SHOTS       = 6;
+  localparam int FLAG_MEASURED_BG    = 7;   // set by the scheduler from BACKGROUND_SOURCE[0]
+  localparam int FLAG_DARK_OVERFLOW  = 8;   // set by the frame builder from the measured word
+
+  // SHOT KINDS (shot_kind of the scheduler, sync_kind of the sync tracker)
+  localparam logic [1:0] SHOT_LIT     = 2'd0;
+  localparam logic [1:0] SHOT_LEAD_IN = 2'd2;
+  localparam logic [1:0] SHOT_DARK    = 2'd3;
 
   // DWELL SNAPSHOT, common part
   typedef struct packed {
@@ -76,6 +84,7 @@ package otdr_pkg;
     logic [31:0] shots;
     logic [31:0] triggers;
     logic [1:0]  setting;
+    logic [31:0] dark_shots;
   } dwell_common_t;
 
   // DWELL SNAPSHOT, per channel
@@ -84,6 +93,8 @@ package otdr_pkg;
     logic [DEAD_BITS-1:0]   dead_bins;
     logic [7:0]             table_id;
     logic [15:0]            flags;
+    logic [31:0]            background;          // BACKGROUND, binary32
+    logic                   background_source;   // BACKGROUND_SOURCE[0]
   } dwell_channel_t;
 
   /* verilator lint_on UNUSEDPARAM */

@@ -266,6 +266,8 @@ module otdr_top
   logic [COARSE_BITS-1:0]               coarse;
   logic [CHAINS-1:0]                    on_detector;
   logic                                 shot_start, sync_close, boundary, commit;
+  logic [1:0]                           shot_kind;
+  logic [COARSE_BITS-1:0]               shot_reference;
   logic [1:0]                           setting;
   logic [CHANNELS-1:0][COARSE_BITS-1:0] window_start;
   dwell_common_t                        snapshot_common;
@@ -293,7 +295,7 @@ module otdr_top
     .freed_gray(freed_gray_sample), .hist_reset, .event_discard,
     .sync_done, .sync_found, .event_refused,
     .table_id(table_id[CHANNELS-1:0]), .table_status(table_status[CHANNELS-1:0]),
-    .coarse, .trig(trig_p), .gate(gate_p), .on_detector, .shot_start, .sync_close, .boundary, .commit,
+    .coarse, .trig(trig_p), .gate(gate_p), .on_detector, .shot_start, .shot_kind, .shot_reference, .sync_close, .boundary, .commit,
     .setting, .window_start, .snapshot_common, .snapshot_channel,
     .dwell_sequence, .running, .extended_event, .missed_event
   );
@@ -345,14 +347,15 @@ module otdr_top
   logic                   shot_open;
   logic [COARSE_BITS-1:0] sync_coarse;
   logic [4:0]             sync_bin;
+  logic [1:0]             sync_kind;
   logic [4:0]             sync_snapshot_addr;
   logic [31:0]            sync_snapshot_count;
 
   sync_tracker u_sync_tracker (
     .clk(clk_sample), .rst(rst_sample[RESET_SYNC]),
     .hit_valid(hit_valid[CHAINS-1]), .hit_coarse(hit_coarse[CHAINS-1]), .hit_bin(hit_bin[CHAINS-1]),
-    .shot_start, .sync_close, .boundary,
-    .shot_open, .sync_done, .sync_found, .sync_coarse, .sync_bin,
+    .shot_start, .shot_kind, .shot_reference, .sync_close, .boundary,
+    .shot_open, .sync_done, .sync_found, .sync_coarse, .sync_bin, .sync_kind,
     .dwell_shots(), .missed(),
     .snap_addr(sync_snapshot_addr), .snap_count(sync_snapshot_count)
   );
@@ -363,6 +366,7 @@ module otdr_top
   logic [CHANNELS-1:0]                 event_valid, event_ready;
   logic [CHANNELS-1:0][EVENT_BITS-1:0] event_data;
   logic [CHANNELS-1:0][31:0]           hits, prerolls, outside, dropped;
+  logic [CHANNELS-1:0][31:0]           dark_count;           // latched at the commit
 
   // A refused event reaches the scheduler from a register beside its window, a cycle late. The
   // flag only marks the dwell, and the event stream's own marker settles which dwell a refused hit
@@ -373,12 +377,12 @@ module otdr_top
     hit_window window (
       .clk(clk_sample), .rst(rst_sample[RESET_WINDOW + c]),
       .hit_valid(hit_valid[c]), .hit_coarse(hit_coarse[c]), .hit_bin(hit_bin[c]),
-      .shot_open, .sync_found, .sync_coarse, .sync_bin,
+      .shot_open, .sync_found, .sync_coarse, .sync_bin, .sync_kind,
       .setting, .window_start(window_start[c]), .commit,
       .marker_sequence(snapshot_common.sequence_number[15:0]), .marker_extended(snapshot_channel[0].flags[0]),
       .wr_en(event_write[c]), .wr_data(event_word[c]), .wr_ready(event_write_ready[c]),
       .hits(hits[c]), .prerolls(prerolls[c]), .outside(outside[c]), .dropped(dropped[c]),
-      .overflows(), .unsynced(), .markers_lost(), .dwell_dropped()
+      .overflows(), .unsynced(), .markers_lost(), .dark_count(dark_count[c]), .dwell_dropped()
     );
 
     // The write side is also held in reset while the scheduler discards a dwell after a
@@ -422,8 +426,15 @@ module otdr_top
     );
   end
 
+  logic [CHANNELS-1:0][31:0]      snap_background;
+  logic [CHANNELS-1:0]            snap_background_source;
+  logic [3:0]                     background_addr;
+  logic [32:0]                    background_data;
+
   for (genvar c = 0; c < CHANNELS; c++) begin : u_dead_bins
-    assign dead_bins[c] = snapshot_channel[c].dead_bins;
+    assign dead_bins[c]              = snapshot_channel[c].dead_bins;
+    assign snap_background[c]        = snapshot_channel[c].background;
+    assign snap_background_source[c] = snapshot_channel[c].background_source;
   end
 
   corrector_array #(.CHANNELS(CHANNELS)) u_correctors (
@@ -432,9 +443,9 @@ module otdr_top
     .dwell_ready, .dwell_done, .read_addr_a, .read_addr_b, .read_data_a, .read_data_b,
     .snap_shots(snapshot_common.shots), .snap_setting(snapshot_common.setting), .snap_dead_bins(dead_bins),
     .width_addr(width_addr[CHANNELS-1:0]), .width_count(width_count[CHANNELS-1:0]),
-    // held at their reset values until the scheduler, hit windows and Ethernet unit provide them
-    .snap_dark_shots(32'd0), .snap_dark_count('0), .snap_background('0), .snap_background_source('0),
-    .background_addr(4'd0), .background_data(),
+    .snap_dark_shots(snapshot_common.dark_shots), .snap_dark_count(dark_count),
+    .snap_background(snap_background), .snap_background_source(snap_background_source),
+    .background_addr, .background_data,
     .buffer_we, .buffer_addr, .buffer_data, .buffer_full, .buffer_meta, .buffer_free
   );
 
@@ -443,7 +454,7 @@ module otdr_top
     .clk_sample, .rst_sample(rst_sample[RESET_ETHERNET]), .clk_txc, .clk_hist, .rst_hist, .clk_reg, .rst_reg, .clk_rx, .rst_rx,
     .eth_txc, .eth_txd, .eth_tx_ctl, .eth_rxc, .eth_rxd, .eth_rx_ctl,
     .buffer_we, .buffer_addr, .buffer_data, .buffer_full, .buffer_meta, .buffer_free,
-    .snapshot_common, .snapshot_channel,
+    .snapshot_common, .snapshot_channel, .background_addr, .background_data,
     .command_valid, .command_data, .command_read, .reply_write, .reply_data, .reply_ready,
     .head_mac, .head_ip, .trace_port, .host_mac, .host_ip, .host_port, .epoch,
     .rx_counts_valid, .rx_dropped_add, .rx_bad_fcs_add, .tx_counts_valid, .tx_frames_add

@@ -320,6 +320,8 @@ module reg_bus
   assign channel_view.win_step  = win_step_ram[view_channel];
   assign channel_view.rtt       = rtt_ram[view_channel];
   assign channel_view.dead_bins = dead_bins_ram[view_channel];
+  assign channel_view.background        = sched_pkg::RESET_BACKGROUND;   // registers not built yet
+  assign channel_view.background_source = 1'b0;
 
   logic [2:0]             ram_channel;
   logic [COARSE_BITS-1:0] ram_data;
@@ -363,6 +365,7 @@ module reg_bus
       config_staged.sync_guard  <= sync_guard;
       config_staged.dwell_shots <= dwell_shots;
       config_staged.setting     <= setting;
+      config_staged.dark_interval <= sched_pkg::RESET_DARK_INTERVAL;     // register not built yet
     end
   end
 

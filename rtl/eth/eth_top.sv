@@ -31,8 +31,10 @@ module eth_top #(
   output logic [CHANNELS-1:0][1:0]         buffer_free,
 
   // DWELL SNAPSHOT, clk_sample
-  input  logic [97:0]                      snapshot_common,   // dwell_common_t
-  input  logic [CHANNELS-1:0][60:0]        snapshot_channel,  // dwell_channel_t
+  input  logic [129:0]                     snapshot_common,   // dwell_common_t
+  input  logic [CHANNELS-1:0][93:0]        snapshot_channel,  // dwell_channel_t
+  output logic [3:0]                       background_addr,   // {measured, channel}, to corrector_array
+  input  logic [32:0]                      background_data,   // {overflow, binary32}, read asynchronously
 
   // REGISTER BUS, clk_reg
   output logic                             command_valid,
@@ -243,5 +245,12 @@ module eth_top #(
     .src_ready(tx_snapshot_ready),
     .dst_clk(clk_reg), .dst_rst(rst_reg), .dst_valid(tx_counts_valid), .dst_data(tx_frames_add)
   );
+
+  // BACKGROUND WORDS: interface fixed, not read yet (frame version 1)
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32:0] background_unused;
+  assign background_unused = background_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign background_addr = '0;
 
 endmodule

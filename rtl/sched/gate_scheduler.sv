@@ -37,6 +37,8 @@ module gate_scheduler
   output logic [CHANNELS-1:0]                  gate,
   output logic [CHAINS-1:0]                    on_detector,
   output logic                                 shot_start,
+  output logic [1:0]                           shot_kind,         // with shot_start: 0 lit, 2 lead-in, 3 dark
+  output logic [COARSE_BITS-1:0]               shot_reference,    // with shot_start: S_k of the shot
   output logic                                 sync_close,
   output logic                                 boundary,
   output logic                                 commit,
@@ -533,13 +535,15 @@ module gate_scheduler
       snapshot_common  <= '0;
       snapshot_channel <= '0;
     end else if (boundary_next) begin
-      snapshot_common <= {sequence_count, shots, triggers, active.setting};
+      snapshot_common <= {sequence_count, shots, triggers, active.setting, 32'd0};   // dark shots not built yet
       for (int c = 0; c < CHANNELS; c++) begin
         logic [2:0] status;
         status = table_status[c];
         snapshot_channel[c] <= {window[c], active_channel[c].dead_bins, table_id[c],
-                                9'd0, shots == 32'd0, dropped[c] | event_refused[c], status[2], 1'b0,
-                                status[1], !status[0], extended};
+                                8'd0, active_channel[c].background_source,
+                                shots == 32'd0, dropped[c] | event_refused[c], status[2], 1'b0,
+                                status[1], !status[0], extended,
+                                active_channel[c].background, active_channel[c].background_source};
       end
     end
 
@@ -593,5 +597,13 @@ module gate_scheduler
       missed_event <= sync_done && !sync_found;
     end
   end
+
+  // DARK SHOTS: interface fixed, pattern not built yet (every shot lit)
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] dark_interval_unused;
+  assign dark_interval_unused = active.dark_interval;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign shot_kind      = otdr_pkg::SHOT_LIT;
+  assign shot_reference = '0;
 
 endmodule

@@ -18,6 +18,8 @@ package sched_pkg;
     logic [COARSE_BITS-1:0] win_step;
     logic [COARSE_BITS-1:0] rtt;
     logic [DEAD_BITS-1:0]   dead_bins;
+    logic [31:0]            background;          // binary32, +0.0 or positive normal
+    logic                   background_source;   // 1 subtracts the measured background
   } channel_config_t;
 
   typedef struct packed {
@@ -27,6 +29,7 @@ package sched_pkg;
     logic [COARSE_BITS-1:0] sync_guard;
     logic [31:0]            dwell_shots;
     logic [1:0]             setting;
+    logic [3:0]             dark_interval;       // k, two shots in 2^k unlit, 0 for none
     channel_config_t [CHANNELS-1:0] channel;
   } sched_config_t;
 
@@ -43,13 +46,17 @@ package sched_pkg;
   localparam logic [1:0]             RESET_SETTING     = 2'd0;
   localparam logic [COARSE_BITS-1:0] RESET_WIN_STEP    = 24'd128;
   localparam logic [DEAD_BITS-1:0]   RESET_DEAD_BINS   = 13'd256;
+  localparam logic [3:0]             RESET_DARK_INTERVAL = 4'd0;
+  localparam logic [31:0]            RESET_BACKGROUND    = 32'h0000_0000;   // +0.0
 
   localparam channel_config_t CHANNEL_RESET = {
     24'd0,       // win_first
     24'd0,       // win_last
     RESET_WIN_STEP,
     24'd0,       // rtt
-    RESET_DEAD_BINS
+    RESET_DEAD_BINS,
+    RESET_BACKGROUND,
+    1'b0         // background_source
   };
 
   localparam sched_config_t CONFIG_RESET = {
@@ -59,6 +66,7 @@ package sched_pkg;
     RESET_SYNC_GUARD,
     RESET_DWELL_SHOTS,
     RESET_SETTING,
+    RESET_DARK_INTERVAL,
     {CHANNELS{CHANNEL_RESET}}
   };
 
@@ -88,6 +96,23 @@ package sched_pkg;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // BACKGROUND is +0.0 or a positive normal binary32, and a channel that selects the measured
+  // background needs dark shots in every dwell: DARK_INTERVAL of 2 or more and 2^k <= DWELL_SHOTS.
+  /* verilator lint_off UNUSEDSIGNAL */  // only the background fields are judged here
+  function automatic logic background_valid(logic [3:0] dark_interval, logic [31:0] dwell_shots,
+                                            channel_config_t channel);
+    logic [7:0] exponent;
+    logic       value_good;
+    exponent   = channel.background[30:23];
+    value_good = channel.background == 32'd0 ||
+                 (!channel.background[31] && exponent != 8'd0 && exponent != 8'd255);
+    return value_good &&
+           (!channel.background_source ||
+            (dark_interval >= 4'd2 && 33'(dwell_shots) >= (33'd1 << dark_interval)));
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // The earliest accepted hit of a shot lies at window bin -(SYNC_GUARD + 1) B + 1, which must be
   // inside the pre-roll.
   function automatic logic valid_config(sched_config_t set);
@@ -105,9 +130,11 @@ package sched_pkg;
              lag >= 32'(BLANK) &&
              lag + 32'(set.sync_guard) <= limit &&
              set.dwell_shots != 0;
+    valid  = valid && set.dark_interval != 4'd1;
     channels = set.channel;
     for (int channel = 0; channel < CHANNELS; channel++)
-      valid = valid && channel_valid(limit, lag, length, 32'(set.sync_guard), channels[channel]);
+      valid = valid && channel_valid(limit, lag, length, 32'(set.sync_guard), channels[channel]) &&
+              background_valid(set.dark_interval, set.dwell_shots, channels[channel]);
     return valid;
   endfunction
 

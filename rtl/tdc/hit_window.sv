@@ -13,6 +13,7 @@ module hit_window #(
   input  logic        sync_found,
   input  logic [23:0] sync_coarse,
   input  logic [4:0]  sync_bin,
+  input  logic [1:0]  sync_kind,
 
   input  logic [1:0]  setting,
   input  logic [23:0] window_start,
@@ -31,6 +32,7 @@ module hit_window #(
   output logic [15:0] overflows,
   output logic [15:0] unsynced,
   output logic [15:0] markers_lost,
+  output logic [31:0] dark_count,          // dark hits of the dwell that ended at the last commit
   output logic        dwell_dropped        // a hit was refused in the last dwell
 );
 
@@ -226,5 +228,12 @@ module hit_window #(
         dropped_in_dwell <= 1'b0;
       end
     end
+
+  // DARK SHOTS: interface fixed, not built yet
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0] sync_kind_unused;
+  assign sync_kind_unused = sync_kind;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign dark_count = '0;
 
 endmodule

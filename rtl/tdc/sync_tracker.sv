@@ -10,6 +10,8 @@ module sync_tracker #(
   input  logic [4:0]  hit_bin,
 
   input  logic        shot_start,          // cycle T_k
+  input  logic [1:0]  shot_kind,           // with shot_start: 0 lit, 2 lead-in, 3 dark
+  input  logic [23:0] shot_reference,      // with shot_start: S_k of the shot
   input  logic        sync_close,          // cycle S_k + SYNC_GUARD
   input  logic        boundary,
 
@@ -18,6 +20,7 @@ module sync_tracker #(
   output logic        sync_found,
   output logic [23:0] sync_coarse,
   output logic [4:0]  sync_bin,
+  output logic [1:0]  sync_kind,           // shot_kind of the decided shot, held
 
   output logic [31:0] dwell_shots,         // shots with a sync in the last dwell
   output logic [31:0] missed,              // shots without a sync since reset
@@ -191,5 +194,12 @@ module sync_tracker #(
         else $error("sync_tracker: a boundary while a sync is being counted");
     end
 `endif
+
+  // DARK SHOTS: interface fixed, not built yet (every shot taken as lit)
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [25:0] unlit_unused;
+  assign unlit_unused = {shot_kind, shot_reference};
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign sync_kind = 2'd0;                 // lit
 
 endmodule

@@ -115,8 +115,9 @@ module tb_corrector_array_copy;
 
   sync_tracker tracker (
     .clk(clk_sample), .rst(rst_sample),
-    .hit_valid, .hit_coarse, .hit_bin, .shot_start, .sync_close, .boundary,
-    .shot_open(), .sync_done(), .sync_found(), .sync_coarse(), .sync_bin(),
+    .hit_valid, .hit_coarse, .hit_bin, .shot_start, .shot_kind(2'd0), .shot_reference(24'd0),
+    .sync_close, .boundary,
+    .shot_open(), .sync_done(), .sync_found(), .sync_coarse(), .sync_bin(), .sync_kind(),
     .dwell_shots(), .missed(),
     .snap_addr(sync_snapshot_addr), .snap_count(tracker_count)
   );

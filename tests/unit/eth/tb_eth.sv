@@ -7,7 +7,7 @@ module tb_eth;
 
   // STIMULUS AND EXPECTED DATA
   logic [47:0]  cfg         [7];
-  logic [97:0]  snap        [9];
+  logic [129:0] snap        [9];
   logic [8:0]   trace_meta  [64];
   logic [31:0]  trace_words [64*256];
   logic [256:0] replies     [6];
@@ -46,8 +46,8 @@ module tb_eth;
   logic [CHANNELS-1:0][1:0][4:0] buffer_meta;
   logic [CHANNELS-1:0][1:0]      buffer_free;
 
-  logic [97:0]                   snapshot_common;
-  logic [CHANNELS-1:0][60:0]     snapshot_channel;
+  logic [129:0]                  snapshot_common;
+  logic [CHANNELS-1:0][93:0]     snapshot_channel;
 
   logic                          command_valid, command_read;
   logic [224:0]                  command_data;
@@ -60,7 +60,7 @@ module tb_eth;
     .clk_sample, .rst_sample, .clk_txc, .clk_hist, .rst_hist, .clk_reg, .rst_reg, .clk_rx, .rst_rx,
     .eth_txc, .eth_txd, .eth_tx_ctl, .eth_rxc(phy_rxc), .eth_rxd, .eth_rx_ctl,
     .buffer_we, .buffer_addr, .buffer_data, .buffer_full, .buffer_meta, .buffer_free,
-    .snapshot_common, .snapshot_channel,
+    .snapshot_common, .snapshot_channel, .background_addr(), .background_data(33'd0),
     .command_valid, .command_data, .command_read,
     .reply_write, .reply_data, .reply_ready,
     .head_mac(cfg[0]), .head_ip(cfg[1][31:0]), .trace_port(cfg[2][15:0]),
@@ -70,7 +70,7 @@ module tb_eth;
 
   assign snapshot_common = snap[0];
   for (genvar c = 0; c < CHANNELS; c++) begin : g_snapshot
-    assign snapshot_channel[c] = snap[c+1][60:0];
+    assign snapshot_channel[c] = snap[c+1][93:0];
   end
 
   // TEST ACCOUNTING

@@ -250,11 +250,14 @@ module gate_scheduler_tb;
   bit             snapshot_due = 1'b0;
 
   task automatic check_snapshot_at_boundary();
-    expected_common = {32'(model_sequence), 32'(model_shots), 32'(model_triggers), model_active.setting};
+    expected_common = {32'(model_sequence), 32'(model_shots), 32'(model_triggers), model_active.setting,
+                       32'd0};   // dark shots
     for (int c = 0; c < CHANNELS; c++)
       expected_channel[c] = {24'(model_window[c]), model_active.channel[c].dead_bins, table_id[c],
-                             9'd0, model_shots == 0, model_dropped[c], table_status[c][2], 1'b0, table_status[c][1],
-                             !table_status[c][0], model_extended};
+                             8'd0, model_active.channel[c].background_source,
+                             model_shots == 0, model_dropped[c], table_status[c][2], 1'b0, table_status[c][1],
+                             !table_status[c][0], model_extended,
+                             model_active.channel[c].background, model_active.channel[c].background_source};
     snapshot_due   = 1'b1;
     boundaries_seen++;
     model_triggers = 0;

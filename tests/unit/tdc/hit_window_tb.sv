@@ -26,6 +26,8 @@ module hit_window_tb;
   logic [31:0] hits, prerolls, outside, dropped;
   logic [15:0] overflows, unsynced, markers_lost;
   logic        dwell_dropped;
+  logic [1:0]  sync_kind = 2'd0;          // lit shots only
+  logic [31:0] dark_count;
 
   hit_window dut (.*);
 

@@ -69,14 +69,16 @@ module tdc_window_tb;
   logic        shot_open, sync_done, sync_found;
   logic [23:0] sync_coarse;
   logic [4:0]  sync_bin;
+  logic [1:0]  sync_kind;
+  logic [31:0] dark_count;
   logic [31:0] dwell_shots, missed;
   logic [4:0]  snap_addr = '0;
   logic [31:0] snap_count;
 
   sync_tracker tracker (
     .clk, .rst, .hit_valid(sync_valid), .hit_coarse(sync_hit_coarse), .hit_bin(sync_hit_bin),
-    .shot_start, .sync_close, .boundary, .shot_open, .sync_done, .sync_found, .sync_coarse,
-    .sync_bin, .dwell_shots, .missed, .snap_addr, .snap_count
+    .shot_start, .shot_kind(2'd0), .shot_reference(24'd0), .sync_close, .boundary, .shot_open,
+    .sync_done, .sync_found, .sync_coarse, .sync_bin, .sync_kind, .dwell_shots, .missed, .snap_addr, .snap_count
   );
 
   logic        wr_en, wr_ready = 1'b1;
@@ -88,9 +90,9 @@ module tdc_window_tb;
 
   hit_window window (
     .clk, .rst, .hit_valid, .hit_coarse, .hit_bin, .shot_open, .sync_found, .sync_coarse, .sync_bin,
-    .setting, .window_start(24'(WINDOW)), .commit, .marker_sequence, .marker_extended(marker_sequence[0]),
+    .sync_kind, .setting, .window_start(24'(WINDOW)), .commit, .marker_sequence, .marker_extended(marker_sequence[0]),
     .wr_en, .wr_data, .wr_ready, .hits, .prerolls, .outside, .dropped, .overflows, .unsynced,
-    .markers_lost, .dwell_dropped
+    .markers_lost, .dark_count, .dwell_dropped
   );
 
   // SCHEDULE
