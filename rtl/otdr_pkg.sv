@@ -93,9 +93,14 @@ package otdr_pkg;
     logic [DEAD_BITS-1:0]   dead_bins;
     logic [7:0]             table_id;
     logic [15:0]            flags;
-    logic [31:0]            background;          // BACKGROUND, binary32
-    logic                   background_source;   // BACKGROUND_SOURCE[0]
   } dwell_channel_t;
+
+  // DWELL SNAPSHOT, per channel, for the correctors only
+  // Kept apart from dwell_channel_t, so that the frame builder's channel select does not grow.
+  typedef struct packed {
+    logic [31:0] background;          // BACKGROUND, binary32
+    logic        source;              // BACKGROUND_SOURCE[0]
+  } dwell_background_t;
 
   /* verilator lint_on UNUSEDPARAM */
 

@@ -1,7 +1,7 @@
 // Top level of the eight-channel OTDR timing head.
 module otdr_top
   import otdr_pkg::CHANNELS, otdr_pkg::CHAINS, otdr_pkg::COARSE_BITS, otdr_pkg::EVENT_BITS;
-  import otdr_pkg::dwell_common_t, otdr_pkg::dwell_channel_t;
+  import otdr_pkg::dwell_common_t, otdr_pkg::dwell_channel_t, otdr_pkg::dwell_background_t;
   import sched_pkg::sched_config_t, sched_pkg::CONFIG_BITS, sched_pkg::CONFIG_RESET;
 #(
   // The golden image is the default build. A field image sets FIELD_IMAGE, which arms the
@@ -272,6 +272,7 @@ module otdr_top
   logic [CHANNELS-1:0][COARSE_BITS-1:0] window_start;
   dwell_common_t                        snapshot_common;
   dwell_channel_t [CHANNELS-1:0]        snapshot_channel;
+  dwell_background_t [CHANNELS-1:0]     snapshot_background;
   logic [31:0]                          dwell_sequence;
   logic                                 extended_event, missed_event, event_discard, hist_reset;
   logic [CHANNELS-1:0][1:0]             freed_gray, freed_gray_sample;
@@ -296,7 +297,7 @@ module otdr_top
     .sync_done, .sync_found, .event_refused,
     .table_id(table_id[CHANNELS-1:0]), .table_status(table_status[CHANNELS-1:0]),
     .coarse, .trig(trig_p), .gate(gate_p), .on_detector, .shot_start, .shot_kind, .shot_reference, .sync_close, .boundary, .commit,
-    .setting, .window_start, .snapshot_common, .snapshot_channel,
+    .setting, .window_start, .snapshot_common, .snapshot_channel, .snapshot_background,
     .dwell_sequence, .running, .extended_event, .missed_event
   );
 
@@ -433,8 +434,8 @@ module otdr_top
 
   for (genvar c = 0; c < CHANNELS; c++) begin : u_dead_bins
     assign dead_bins[c]              = snapshot_channel[c].dead_bins;
-    assign snap_background[c]        = snapshot_channel[c].background;
-    assign snap_background_source[c] = snapshot_channel[c].background_source;
+    assign snap_background[c]        = snapshot_background[c].background;
+    assign snap_background_source[c] = snapshot_background[c].source;
   end
 
   corrector_array #(.CHANNELS(CHANNELS)) u_correctors (

@@ -70,7 +70,8 @@ CROSSING_BLOCK_RAMS = {
 # (in capture-clock periods).
 HELD_REGISTERS = [
     (r'(^|\.)meta_hold(\[|_TRELLIS_FF|$)', 2, 'segment descriptors held under the buffer toggles (Ethernet unit, Crossings)'),
-    (r'(^|\.)snapshot_(common|channel)(\[|_TRELLIS_FF|$)', 2, 'dwell snapshot held until every corrector is done (interface, Dwell snapshot)'),
+    (r'(^|\.)snapshot_(common|channel|background)(\[|_TRELLIS_FF|$)', 2, 'dwell snapshot held until every corrector is done (interface, Dwell snapshot)'),
+    (r'(^|\.)dark_count(\[|_TRELLIS_FF|$)', 2, 'dark counts held from a commit to the next (interface, Dwell snapshot)'),
 ]
 
 # Same-clock hold exceptions. A capture register whose enable is high only at

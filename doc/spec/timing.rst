@@ -484,10 +484,11 @@ LUT RAM read                    memory ``storage`` in a            the capture p
                                 ``corrector_array``
 block RAM with ports on two     DP16KD ``ram`` in ``frame_buffer`` none (inside the block)
 clocks
-held register (waived)          ``meta_hold`` and the snapshot     two capture periods
+held register (waived)          ``meta_hold``, the snapshot        two capture periods
                                 registers ``snapshot_common``,
                                 ``snapshot_channel`` and
-                                ``snapshot_background``
+                                ``snapshot_background``, and
+                                ``dark_count`` of the hit windows
 asynchronous clear              clear pin of a gate or trigger     100 ns, the safety clear
                                 I/O register or of its output      bound
                                 stage, whose clear is asynchronous

@@ -20,7 +20,7 @@ module gate_scheduler_harness (
     .freed_gray({8{2'b01}}), .hist_reset(1'b0), .event_discard(),
     .sync_done(1'b0), .sync_found(1'b0), .event_refused('0), .table_id('0), .table_status('0),
     .coarse(), .trig(trig_p), .gate(gate_p), .on_detector(), .shot_start(), .sync_close(),
-    .boundary(), .commit(), .setting(), .window_start(), .snapshot_common(), .snapshot_channel(),
+    .boundary(), .commit(), .setting(), .window_start(), .snapshot_common(), .snapshot_channel(), .snapshot_background(),
     .dwell_sequence(), .running(), .extended_event(), .missed_event()
   );
   /* verilator lint_on PINCONNECTEMPTY */

@@ -32,7 +32,7 @@ module eth_top #(
 
   // DWELL SNAPSHOT, clk_sample
   input  logic [129:0]                     snapshot_common,   // dwell_common_t
-  input  logic [CHANNELS-1:0][93:0]        snapshot_channel,  // dwell_channel_t
+  input  logic [CHANNELS-1:0][60:0]        snapshot_channel,  // dwell_channel_t
   output logic [3:0]                       background_addr,   // {measured, channel}, to corrector_array
   input  logic [32:0]                      background_data,   // {overflow, binary32}, read asynchronously
 

@@ -16,7 +16,7 @@ module tx_frame #(
   input  logic [15:0]                      epoch,
 
   input  logic [129:0]                     snapshot_common,   // dwell_common_t
-  input  logic [CHANNELS-1:0][93:0]        snapshot_channel,  // dwell_channel_t
+  input  logic [CHANNELS-1:0][60:0]        snapshot_channel,  // dwell_channel_t
 
   // arbiter
   input  logic                             choice_valid,
@@ -76,10 +76,10 @@ module tx_frame #(
   // Registered from the arbiter's choice while the builder waits, so that the header load reads
   // flops rather than an eight-way select. The snapshot and the buffer's meta are still from the
   // publication of the chosen buffer until its frame is sent, so the values are those of LOAD.
-  logic [93:0] channel_now;
+  logic [60:0] channel_now;
   logic [4:0]  meta_now;
 
-  logic [93:0] channel_next;
+  logic [60:0] channel_next;
   logic [4:0]  meta_next;
 
   always_comb begin
@@ -88,7 +88,7 @@ module tx_frame #(
     for (int c = 0; c < CHANNELS; c++) begin
       logic [1:0][4:0] channel_meta;
       channel_meta = meta[c];
-      channel_next |= snapshot_channel[c] & {94{choice_select[c]}};
+      channel_next |= snapshot_channel[c] & {61{choice_select[c]}};
       meta_next    |= channel_meta[choice_buffer] & {5{choice_select[c]}};
     end
   end
@@ -107,13 +107,12 @@ module tx_frame #(
   logic [7:0]  table_id;
   logic [15:0] flags;
 
-  /* verilator lint_off UNUSEDSIGNAL */   // frame version 1: the background fields are not sent yet
-  logic [31:0] dark_shots, background;
-  logic        background_source;
+  /* verilator lint_off UNUSEDSIGNAL */   // frame version 1: dark_shots is not sent yet
+  logic [31:0] dark_shots;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign {dwell_sequence, shots, triggers, setting, dark_shots} = snapshot_common;
-  assign {window_start, dead_bins, table_id, flags, background, background_source} = channel_now;
+  assign {window_start, dead_bins, table_id, flags} = channel_now;
 
   // HEADER IMAGE
   localparam int HEADER_BITS = 8 * HEADER_BYTES;

@@ -1,7 +1,7 @@
 // Laser trigger, detector gates, switch selects and dwell boundaries of the timing head.
 module gate_scheduler
   import otdr_pkg::CHANNELS, otdr_pkg::CHAINS, otdr_pkg::COARSE_BITS, otdr_pkg::BLANK;
-  import otdr_pkg::dwell_common_t, otdr_pkg::dwell_channel_t;
+  import otdr_pkg::dwell_common_t, otdr_pkg::dwell_channel_t, otdr_pkg::dwell_background_t;
   import sched_pkg::sched_config_t, sched_pkg::channel_config_t, sched_pkg::window_length;
   import sched_pkg::BOUNDARY_START, sched_pkg::BOUNDARY_COMMIT;
 (
@@ -46,6 +46,7 @@ module gate_scheduler
   output logic [CHANNELS-1:0][COARSE_BITS-1:0] window_start,
   output dwell_common_t                        snapshot_common,
   output dwell_channel_t [CHANNELS-1:0]        snapshot_channel,
+  output dwell_background_t [CHANNELS-1:0]     snapshot_background,
 
   // STATUS
   output logic [31:0]                          dwell_sequence,    // last completed dwell
@@ -532,8 +533,9 @@ module gate_scheduler
   // SNAPSHOT
   always_ff @(posedge clk)
     if (rst) begin
-      snapshot_common  <= '0;
-      snapshot_channel <= '0;
+      snapshot_common     <= '0;
+      snapshot_channel    <= '0;
+      snapshot_background <= '0;
     end else if (boundary_next) begin
       snapshot_common <= {sequence_count, shots, triggers, active.setting, 32'd0};   // dark shots not built yet
       for (int c = 0; c < CHANNELS; c++) begin
@@ -542,8 +544,8 @@ module gate_scheduler
         snapshot_channel[c] <= {window[c], active_channel[c].dead_bins, table_id[c],
                                 8'd0, active_channel[c].background_source,
                                 shots == 32'd0, dropped[c] | event_refused[c], status[2], 1'b0,
-                                status[1], !status[0], extended,
-                                active_channel[c].background, active_channel[c].background_source};
+                                status[1], !status[0], extended};
+        snapshot_background[c] <= {active_channel[c].background, active_channel[c].background_source};
       end
     end
 

@@ -168,14 +168,13 @@ def main():
         int.from_bytes(HEAD_MAC, "big"), int.from_bytes(HEAD_IP, "big"), TRACE_PORT,
         int.from_bytes(HOST_MAC, "big"), int.from_bytes(HOST_IP, "big"), HOST_PORT, EPOCH]) + "\n")
 
-    # dwell_common_t {sequence, shots, triggers, setting, dark_shots} and dwell_channel_t
-    # {window_start, dead_bins, table_id, flags, background, background_source}, dark shots and
-    # backgrounds zero
+    # dwell_common_t {sequence, shots, triggers, setting, dark_shots}, dark shots zero, and
+    # dwell_channel_t {window_start, dead_bins, table_id, flags}
     common = (SEQUENCE << 98) | (SHOTS << 66) | (TRIGGERS << 34) | (SETTING << 32)
     lines = [hexline(common, 130)]
     for window_start, dead_bins, table_id, flags in CHANNELS:
         channel = (window_start << 37) | (dead_bins << 24) | (table_id << 16) | flags
-        lines.append(hexline(channel << 33, 130))
+        lines.append(hexline(channel, 130))
     (out / "snapshot.memh").write_text("\n".join(lines) + "\n")
 
     # Trace id t: round t // 16, channel (t % 16) // 2, buffer t % 2.

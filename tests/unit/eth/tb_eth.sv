@@ -47,7 +47,7 @@ module tb_eth;
   logic [CHANNELS-1:0][1:0]      buffer_free;
 
   logic [129:0]                  snapshot_common;
-  logic [CHANNELS-1:0][93:0]     snapshot_channel;
+  logic [CHANNELS-1:0][60:0]     snapshot_channel;
 
   logic                          command_valid, command_read;
   logic [224:0]                  command_data;
@@ -70,7 +70,7 @@ module tb_eth;
 
   assign snapshot_common = snap[0];
   for (genvar c = 0; c < CHANNELS; c++) begin : g_snapshot
-    assign snapshot_channel[c] = snap[c+1][93:0];
+    assign snapshot_channel[c] = snap[c+1][60:0];
   end
 
   // TEST ACCOUNTING

@@ -33,6 +33,7 @@ module gate_scheduler_tb;
   logic [CHANNELS-1:0][COARSE_BITS-1:0] window_start;
   dwell_common_t                        snapshot_common;
   dwell_channel_t [CHANNELS-1:0]        snapshot_channel;
+  dwell_background_t [CHANNELS-1:0]     snapshot_background;
   logic [31:0]                          dwell_sequence;
   logic                                 running, extended_event, missed_event;
 
@@ -58,7 +59,7 @@ module gate_scheduler_tb;
     .freed_gray, .hist_reset, .event_discard,
     .sync_done, .sync_found, .event_refused, .table_id, .table_status,
     .coarse, .trig, .gate, .on_detector, .shot_start, .sync_close, .boundary, .commit,
-    .setting, .window_start, .snapshot_common, .snapshot_channel,
+    .setting, .window_start, .snapshot_common, .snapshot_channel, .snapshot_background,
     .dwell_sequence, .running, .extended_event, .missed_event
   );
 
@@ -256,8 +257,7 @@ module gate_scheduler_tb;
       expected_channel[c] = {24'(model_window[c]), model_active.channel[c].dead_bins, table_id[c],
                              8'd0, model_active.channel[c].background_source,
                              model_shots == 0, model_dropped[c], table_status[c][2], 1'b0, table_status[c][1],
-                             !table_status[c][0], model_extended,
-                             model_active.channel[c].background, model_active.channel[c].background_source};
+                             !table_status[c][0], model_extended};
     snapshot_due   = 1'b1;
     boundaries_seen++;
     model_triggers = 0;
