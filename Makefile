@@ -40,6 +40,7 @@ docs:
 # PIN PLAN
 pinout:
 	$(PYTHON) scripts/check_pinout.py $(LPF)
+	$(PYTHON) scripts/check_pin_freeze.py --lpf $(LPF) --ports constraints/ports.csv
 
 # MODEL
 pytest:

@@ -318,3 +318,64 @@ def test_a_strip_off_its_planned_row_fails():
     assert strip_mismatches(text.replace("default: return 55;", "default: return 54;")) == [
         "SYNC: strip on row 54, planned 55"]
     assert strip_mismatches("module otdr_top; endmodule") == ["otdr_top has no chain_row function"]
+
+
+# PIN PLAN OF RELEASE 1.0
+FREEZE = ROOT / "scripts" / "check_pin_freeze.py"
+
+
+def run_freeze(lpf, ports, reference=None):
+    command = [sys.executable, str(FREEZE), "--lpf", str(lpf), "--ports", str(ports)]
+    if reference is not None:
+        command += ["--reference", str(reference)]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def test_pin_plan_equals_release_1_0():
+    result = run_freeze(LPF, PORTS)
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_moved_pin_fails_the_freeze(tmp_path):
+    moved = tmp_path / "otdr.lpf"
+    text = LPF.read_text()
+    assert 'LOCATE COMP "clk_cal" SITE "B11";' in text
+    moved.write_text(text.replace('LOCATE COMP "clk_cal" SITE "B11";', 'LOCATE COMP "clk_cal" SITE "B12";'))
+    result = run_freeze(moved, PORTS)
+    assert result.returncode == 1
+    assert 'SITE "B11"' in result.stdout and 'SITE "B12"' in result.stdout
+
+
+def test_changed_iobuf_fails_the_freeze(tmp_path):
+    changed = tmp_path / "otdr.lpf"
+    text = LPF.read_text()
+    old = 'IOBUF PORT "clk_ref" IO_TYPE=LVCMOS25 PULLMODE=NONE;'
+    assert old in text
+    changed.write_text(text.replace(old, 'IOBUF PORT "clk_ref" IO_TYPE=LVCMOS25 PULLMODE=DOWN;'))
+    assert run_freeze(changed, PORTS).returncode == 1
+
+
+def test_changed_ports_row_fails_the_freeze(tmp_path):
+    rows = PORTS.read_text().splitlines()
+    rows[1] = rows[1].replace(",7,", ",6,", 1)
+    changed = tmp_path / "ports.csv"
+    changed.write_text("\n".join(rows) + "\n")
+    assert run_freeze(LPF, changed).returncode == 1
+
+
+def test_added_locate_fails_the_freeze(tmp_path):
+    added = tmp_path / "otdr.lpf"
+    added.write_text(LPF.read_text() + 'LOCATE COMP "spare" SITE "A2";\n')
+    assert run_freeze(added, PORTS).returncode == 1
+
+
+def test_missing_reference_fails(tmp_path):
+    result = run_freeze(LPF, PORTS, tmp_path / "none.txt")
+    assert result.returncode != 0 and "no reference" in result.stderr
+
+
+def test_empty_reference_fails(tmp_path):
+    empty = tmp_path / "empty.txt"
+    empty.write_text("# nothing\n")
+    result = run_freeze(LPF, PORTS, empty)
+    assert result.returncode != 0
