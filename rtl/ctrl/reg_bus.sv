@@ -7,6 +7,7 @@ module reg_bus
   import sched_pkg::RESET_TRIG_PERIOD, sched_pkg::RESET_TRIG_WIDTH, sched_pkg::RESET_SYNC_LAG;
   import sched_pkg::RESET_SYNC_GUARD, sched_pkg::RESET_DWELL_SHOTS, sched_pkg::RESET_SETTING;
   import sched_pkg::RESET_WIN_STEP, sched_pkg::RESET_DEAD_BINS;
+  import sched_pkg::RESET_DARK_INTERVAL, sched_pkg::RESET_BACKGROUND;
   import sched_pkg::FREE_CYCLES;
 #(
   parameter int RESET_DELAY = 4096          // clk_reg cycles from a RESET[3] reply to the reset
@@ -116,6 +117,7 @@ module reg_bus
   localparam int REG_SYNC_LAG     = 10;
   localparam int REG_SYNC_GUARD   = 11;
   localparam int REG_DWELL_SHOTS  = 12;
+  localparam int REG_DARK_INTERVAL = 14;
   localparam int REG_FRAMES_SENT  = 19;
   localparam int REG_RX_DROPPED   = 20;
   localparam int REG_RX_BAD_FCS   = 21;
@@ -124,12 +126,15 @@ module reg_bus
   localparam int REG_HEAD_IP      = 26;
   localparam int REG_TRACE_PORT   = 27;
 
-  // Channel registers held in the staged channel RAM, numbered by offset[4:2]
-  localparam int FIELD_WIN_FIRST = 0;
-  localparam int FIELD_WIN_LAST  = 1;
-  localparam int FIELD_WIN_STEP  = 2;
-  localparam int FIELD_RTT       = 3;
-  localparam int FIELD_DEAD_BINS = 4;
+  // Channel registers held in the staged channel RAM, numbered by offset[4:2] up to DEAD_BINS
+  localparam int FIELD_WIN_FIRST         = 0;
+  localparam int FIELD_WIN_LAST          = 1;
+  localparam int FIELD_WIN_STEP          = 2;
+  localparam int FIELD_RTT               = 3;
+  localparam int FIELD_DEAD_BINS         = 4;
+  localparam int FIELD_BACKGROUND        = 5;   // offset 0x28
+  localparam int FIELD_BACKGROUND_SOURCE = 6;   // offset 0x2C
+  localparam int FIELDS                  = 7;
 
   // EPOCH
   // Counted on the first cycle of every reset; the power-up reset does not count because the
@@ -171,7 +176,7 @@ module reg_bus
     logic [6:0]   index;                    // clk_sample status index
     logic [127:0] sample_select;            // the same index, one-hot
     logic [31:0]  global_select;            // global register read locally, by address[6:2]
-    logic [4:0]   field_select;             // staged channel field, by offset[4:2]
+    logic [FIELDS-1:0] field_select;        // staged channel field, FIELD_*
     logic         commit_offset;
     logic         control_offset;
     logic         reset_offset;
@@ -184,7 +189,7 @@ module reg_bus
     logic [11:0]  offset;
     logic [127:0] sample_select;
     logic [31:0]  global_select;
-    logic [4:0]   field_select;
+    logic [FIELDS-1:0] field_select;
     result        = '0;
     sample_select = '0;
     global_select = '0;
@@ -203,7 +208,7 @@ module reg_bus
           result.where = LOCAL;
           global_select[offset[6:2]] = 1'b1;
         end
-        12'h00C, 12'h01C, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h030,
+        12'h00C, 12'h01C, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h038,
         12'h060, 12'h064, 12'h068, 12'h06C: begin
           result.where    = LOCAL;
           result.writable = 1'b1;
@@ -229,6 +234,16 @@ module reg_bus
           result.where    = LOCAL;
           result.writable = 1'b1;
           field_select[offset[4:2]] = 1'b1;
+        end
+        8'h28: begin
+          result.where    = LOCAL;
+          result.writable = 1'b1;
+          field_select[FIELD_BACKGROUND] = 1'b1;
+        end
+        8'h2C: begin
+          result.where    = LOCAL;
+          result.writable = 1'b1;
+          field_select[FIELD_BACKGROUND_SOURCE] = 1'b1;
         end
         8'h14: begin result.where = SAMPLE; result.index = INDEX_TABLE_STATUS + 7'({unit, 1'b0}); end
         8'h18: begin result.where = SAMPLE; result.index = INDEX_CAL_BATCHES + 7'({unit, 1'b0}); end
@@ -291,12 +306,15 @@ module reg_bus
   logic [COARSE_BITS-1:0] trig_period, trig_width, sync_lag, sync_guard;
   logic [31:0]            dwell_shots;
   logic [1:0]             setting;
+  logic [3:0]             dark_interval;
 
   logic [COARSE_BITS-1:0] win_first_ram [CHANNELS];
   logic [COARSE_BITS-1:0] win_last_ram  [CHANNELS];
   logic [COARSE_BITS-1:0] win_step_ram  [CHANNELS];
   logic [COARSE_BITS-1:0] rtt_ram       [CHANNELS];
   logic [DEAD_BITS-1:0]   dead_bins_ram [CHANNELS];
+  logic [31:0]            background_ram [CHANNELS];
+  logic                   background_source_ram [CHANNELS];
 
   logic [2:0]             view_channel;
   channel_config_t        channel_view;             // the staged channel being read, checked or copied
@@ -320,8 +338,8 @@ module reg_bus
   assign channel_view.win_step  = win_step_ram[view_channel];
   assign channel_view.rtt       = rtt_ram[view_channel];
   assign channel_view.dead_bins = dead_bins_ram[view_channel];
-  assign channel_view.background        = sched_pkg::RESET_BACKGROUND;   // registers not built yet
-  assign channel_view.background_source = 1'b0;
+  assign channel_view.background        = background_ram[view_channel];
+  assign channel_view.background_source = background_source_ram[view_channel];
 
   logic [2:0]             ram_channel;
   logic [COARSE_BITS-1:0] ram_data;
@@ -340,6 +358,10 @@ module reg_bus
       rtt_ram[ram_channel] <= ram_data;
     if (sweeping || (write_now && decoded.field_select[FIELD_DEAD_BINS]))
       dead_bins_ram[ram_channel] <= sweeping ? RESET_DEAD_BINS : ram_data[DEAD_BITS-1:0];
+    if (sweeping || (write_now && decoded.field_select[FIELD_BACKGROUND]))
+      background_ram[ram_channel] <= sweeping ? RESET_BACKGROUND : request_data;
+    if (sweeping || (write_now && decoded.field_select[FIELD_BACKGROUND_SOURCE]))
+      background_source_ram[ram_channel] <= !sweeping && request_data[0];
   end
 
   // COMMIT COPY
@@ -365,7 +387,7 @@ module reg_bus
       config_staged.sync_guard  <= sync_guard;
       config_staged.dwell_shots <= dwell_shots;
       config_staged.setting     <= setting;
-      config_staged.dark_interval <= sched_pkg::RESET_DARK_INTERVAL;     // register not built yet
+      config_staged.dark_interval <= dark_interval;
     end
   end
 
@@ -415,7 +437,8 @@ module reg_bus
                         channel_view.win_step != '0 &&
                         at_least(CHECK_BITS'(reach), 8'(BLANK + 1)) &&
                         (COARSE_BITS + 1)'(channel_view.rtt) < reach &&
-                        $signed(CHECK_BITS'(channel_view.win_last)) < room;
+                        $signed(CHECK_BITS'(channel_view.win_last)) < room &&
+                        sched_pkg::background_valid(dark_interval, dwell_shots, channel_view);
 
   assign global_good  = at_least(CHECK_BITS'(trig_period), 8'(FREE_CYCLES + 1)) &&
                         setting != 2'd3 &&
@@ -425,7 +448,8 @@ module reg_bus
                         sync_guard[COARSE_BITS-1:5] == '0 && sync_guard[4:0] <= guard_limit &&
                         at_least(CHECK_BITS'(sync_lag), 8'(BLANK)) &&
                         at_least(guard_room, 8'(FREE_CYCLES)) &&
-                        dwell_shots != '0;
+                        dwell_shots != '0 &&
+                        dark_interval != 4'd1;
 
   always_ff @(posedge clk)
     if (rst || sweeping || (write_now && !commit_now)) begin
@@ -454,9 +478,9 @@ module reg_bus
   assign trace_port = trace_port_q;
 
   logic [31:0] global_value [32];
-  logic [31:0] field_value [5];
+  logic [31:0] field_value [FIELDS];
   logic [31:0] global_read;               // global_select of a local read, else zero
-  logic [4:0]  field_read;
+  logic [FIELDS-1:0] field_read;
   logic        epoch_read, last_read, sample_read, periph_read;
   logic [31:0] answer_value;
 
@@ -475,6 +499,7 @@ module reg_bus
     global_value[REG_SYNC_LAG]     = 32'(sync_lag);
     global_value[REG_SYNC_GUARD]   = 32'(sync_guard);
     global_value[REG_DWELL_SHOTS]  = dwell_shots;
+    global_value[REG_DARK_INTERVAL] = {28'd0, dark_interval};
     global_value[REG_FRAMES_SENT]  = frames_sent;
     global_value[REG_RX_DROPPED]   = rx_dropped;
     global_value[REG_RX_BAD_FCS]   = rx_bad_fcs;
@@ -488,11 +513,13 @@ module reg_bus
     field_value[FIELD_WIN_STEP]  = 32'(channel_view.win_step);
     field_value[FIELD_RTT]       = 32'(channel_view.rtt);
     field_value[FIELD_DEAD_BINS] = 32'(channel_view.dead_bins);
+    field_value[FIELD_BACKGROUND]        = channel_view.background;
+    field_value[FIELD_BACKGROUND_SOURCE] = {31'd0, channel_view.background_source};
 
     answer_value = ({16'd0, epoch_count} & {32{epoch_read}}) | ({16'd0, last} & {32{last_read}}) |
                    (status_answer & {32{sample_read}}) | (periph_read_data & {32{periph_read}});
     for (int k = 0; k < 32; k++) answer_value |= global_value[k] & {32{global_read[k]}};
-    for (int f = 0; f < 5; f++)  answer_value |= field_value[f] & {32{field_read[f]}};
+    for (int f = 0; f < FIELDS; f++) answer_value |= field_value[f] & {32{field_read[f]}};
   end
 
   // SEQUENCER
@@ -739,6 +766,7 @@ module reg_bus
       sync_guard   <= RESET_SYNC_GUARD;
       dwell_shots  <= RESET_DWELL_SHOTS;
       setting      <= RESET_SETTING;
+      dark_interval <= RESET_DARK_INTERVAL;
       arm          <= 1'b0;
       run          <= 1'b0;
       heartbeat_ms <= 16'd100;
@@ -762,6 +790,7 @@ module reg_bus
         if (decoded.global_select[REG_SYNC_LAG])    sync_lag           <= request_data[COARSE_BITS-1:0];
         if (decoded.global_select[REG_SYNC_GUARD])  sync_guard         <= request_data[COARSE_BITS-1:0];
         if (decoded.global_select[REG_DWELL_SHOTS]) dwell_shots        <= request_data;
+        if (decoded.global_select[REG_DARK_INTERVAL]) dark_interval    <= request_data[3:0];
         if (decoded.global_select[REG_HEAD_MAC_HI]) head_mac_q[47:32]  <= request_data[15:0];
         if (decoded.global_select[REG_HEAD_MAC_LO]) head_mac_q[31:0]   <= request_data;
         if (decoded.global_select[REG_HEAD_IP])     head_ip_q          <= request_data;
