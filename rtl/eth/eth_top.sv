@@ -209,7 +209,7 @@ module eth_top #(
     .clk(clk_sample), .rst(rst_sample),
     .head_mac(tx_head_mac), .head_ip(tx_head_ip), .trace_port(tx_trace_port),
     .host_mac(tx_host_mac), .host_ip(tx_host_ip), .host_port(tx_host_port), .epoch(tx_epoch),
-    .snapshot_common, .snapshot_channel,
+    .snapshot_common, .snapshot_channel, .background_addr, .background_data,
     .choice_valid, .choice_reply, .choice_channel, .choice_select, .choice_buffer, .take,
     .reply_data(reply_word), .reply_read,
     .meta, .hold_valid, .hold_channel, .hold_buffer, .sent,
@@ -245,12 +245,5 @@ module eth_top #(
     .src_ready(tx_snapshot_ready),
     .dst_clk(clk_reg), .dst_rst(rst_reg), .dst_valid(tx_counts_valid), .dst_data(tx_frames_add)
   );
-
-  // BACKGROUND WORDS: interface fixed, not read yet (frame version 1)
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [32:0] background_unused;
-  assign background_unused = background_data;
-  /* verilator lint_on UNUSEDSIGNAL */
-  assign background_addr = '0;
 
 endmodule

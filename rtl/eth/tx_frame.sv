@@ -17,6 +17,8 @@ module tx_frame #(
 
   input  logic [129:0]                     snapshot_common,   // dwell_common_t
   input  logic [CHANNELS-1:0][60:0]        snapshot_channel,  // dwell_channel_t
+  output logic [3:0]                       background_addr,   // {measured, channel}
+  input  logic [32:0]                      background_data,   // {overflow, binary32}, read asynchronously
 
   // arbiter
   input  logic                             choice_valid,
@@ -51,12 +53,13 @@ module tx_frame #(
   input  logic                             frame_done
 );
 
-  localparam int SEGMENT_BINS   = 256;
-  localparam int FLAG_SATURATED = 3;
-  localparam int HEADER_BYTES   = 74;
-  localparam int REPLY_LENGTH   = 62;
-  localparam int ARP_LENGTH     = 42;
-  localparam int TRACE_LENGTH   = HEADER_BYTES + 4 * SEGMENT_BINS;   // 1,098
+  localparam int SEGMENT_BINS       = 256;
+  localparam int FLAG_SATURATED     = 3;
+  localparam int FLAG_DARK_OVERFLOW = 8;
+  localparam int HEADER_BYTES       = 86;
+  localparam int REPLY_LENGTH       = 62;
+  localparam int ARP_LENGTH         = 42;
+  localparam int TRACE_LENGTH       = HEADER_BYTES + 4 * SEGMENT_BINS;   // 1,110
 
   typedef enum logic [1:0] {KIND_TRACE, KIND_REPLY, KIND_ARP} kind_t;
   typedef enum logic [2:0] {WAIT, LOAD, READY, SEND, DONE} state_t;
@@ -99,17 +102,46 @@ module tx_frame #(
       meta_now    <= meta_next;
     end
 
+  // BACKGROUND WORDS OF THE CHOSEN CHANNEL
+  // The background memory has one read port, so the used word {0, channel} and the measured word
+  // {1, channel} are read in alternate cycles while the builder waits, each into its own register.
+  // A trace frame is taken only when the read of the cycle before was of the same channel, so that
+  // both registers hold the chosen channel's words at the load. A choice that has just moved to
+  // another channel therefore delays the take by one cycle.
+  logic        read_measured;
+  logic [2:0]  read_channel;
+  logic        read_waiting;
+  logic        background_ready;
+  logic [31:0] background_used;
+  logic [32:0] background_measured;
+
+  assign background_addr  = {read_measured, choice_channel};
+  assign background_ready = read_waiting && read_channel == choice_channel;
+
+  always_ff @(posedge clk) begin
+    read_channel <= choice_channel;
+    if (rst) begin
+      read_measured <= 1'b0;
+      read_waiting  <= 1'b0;
+    end else begin
+      read_measured <= !read_measured;
+      read_waiting  <= state == WAIT;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (state == WAIT) begin
+      if (read_measured) background_measured <= background_data;
+      else               background_used     <= background_data[31:0];
+    end
+
   // Snapshot fields at their places in the packed dwell_common_t and dwell_channel_t
-  logic [31:0] dwell_sequence, shots, triggers;
+  logic [31:0] dwell_sequence, shots, triggers, dark_shots;
   logic [1:0]  setting;
   logic [23:0] window_start;
   logic [12:0] dead_bins;
   logic [7:0]  table_id;
   logic [15:0] flags;
-
-  /* verilator lint_off UNUSEDSIGNAL */   // frame version 1: dark_shots is not sent yet
-  logic [31:0] dark_shots;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   assign {dwell_sequence, shots, triggers, setting, dark_shots} = snapshot_common;
   assign {window_start, dead_bins, table_id, flags} = channel_now;
@@ -133,20 +165,22 @@ module tx_frame #(
                        16'h4500, 16'(TRACE_LENGTH - 14), 16'h0000, 32'h4000_4011, 16'h0000,
                        head_ip, host_ip,
                        trace_port, host_port, 16'(TRACE_LENGTH - 34), 16'h0000,
-                       32'h4F54_4454, 8'd1, 8'(channel), 8'(setting), 8'(meta_now[4:1]),
+                       32'h4F54_4454, 8'd2, 8'(channel), 8'(setting), 8'(meta_now[4:1]),
                        dwell_sequence, 32'(window_start), shots,
-                       flags | (16'(meta_now[0]) << FLAG_SATURATED), table_id, 8'd0,
-                       16'(dead_bins), epoch, triggers};
+                       flags | (16'(meta_now[0]) << FLAG_SATURATED) |
+                         (16'(background_measured[32]) << FLAG_DARK_OVERFLOW),
+                       table_id, 8'd0, 16'(dead_bins), epoch, triggers,
+                       background_used, background_measured[31:0], dark_shots};
       KIND_REPLY:
         header_load = {reply_mac, head_mac, 16'h0800,
                        16'h4500, 16'(REPLY_LENGTH - 14), 16'h0000, 32'h4000_4011, 16'h0000,
                        head_ip, reply_ip,
                        CONTROL_PORT, reply_port, 16'(REPLY_LENGTH - 34), 16'h0000,
-                       reply_bytes, 96'd0};
+                       reply_bytes, 192'd0};
       default:
         header_load = {reply_mac, head_mac, 16'h0806,
                        64'h0001_0800_0604_0002, head_mac, head_ip, reply_mac, reply_ip,
-                       256'd0};
+                       352'd0};
     endcase
 
   // HEADER REGISTER
@@ -155,7 +189,7 @@ module tx_frame #(
   //
   // The load select and the shift enable reach every header flop. Each part of the header takes
   // them from its own copies of the states, which synthesis keeps apart, so no net carries all
-  // 592 loads. The header loads in WAIT as well as in LOAD, since nothing reads it before READY,
+  // 688 loads. The header loads in WAIT as well as in LOAD, since nothing reads it before READY,
   // so the load copy follows WAIT or LOAD and its next value needs neither the arbiter's choice
   // nor the reset. Each copy is registered from the state's next value; the reset takes the state
   // to WAIT on its first edge and lasts at least two, so every copy equals the state when the
@@ -250,7 +284,7 @@ module tx_frame #(
       header_byte <= header[HEADER_BITS-1 -: 8] | checksum_byte;
 
   // FRAME STATE
-  assign take        = state == WAIT && ready_soon && choice_valid;
+  assign take        = state == WAIT && ready_soon && choice_valid && (choice_reply || background_ready);
   assign reply_read  = state == LOAD && kind != KIND_TRACE;
   assign frame_valid = state == READY;
   assign sent        = state == DONE && frame_done && kind == KIND_TRACE;
@@ -309,7 +343,9 @@ module tx_frame #(
             if (index == 11'(HEADER_BYTES - 1)) in_payload <= kind == KIND_TRACE;
             if (index == 11'(HEADER_BYTES - 2)) header_sent <= 1'b1;
             // The read issued here returns in exactly the four cycles that a
-            // word lasts on the wire, so there is no slack to add a stage.
+            // word lasts on the wire, so there is no slack to add a stage. The
+            // first word is taken at the last header byte only because
+            // HEADER_BYTES is 2 modulo 4.
             if (header_sent && index[1:0] == 2'd1) begin
               payload_word <= read_data;
               read_addr    <= read_addr + 1'b1;
