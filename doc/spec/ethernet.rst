@@ -181,6 +181,17 @@ in every cycle that the builder waits, so the header load a cycle later reads
 them from flops. Without that stage the channel select into the header load
 was the slowest ``clk_sample`` path of two place-and-route seeds.
 
+The background memory has one read port. While the builder waits it reads
+the used word ``{0, channel}`` and the measured word ``{1, channel}`` of the
+arbiter's choice in alternate cycles, each into a register of its own, so
+the header load reads both from flops as well. A trace frame is taken only
+when the read of the cycle before named the same channel, because otherwise
+one register would still hold a word of the previous choice. A choice that
+has just moved to another channel therefore waits one cycle. This happens
+at every take from an idle link, where the choice arrives together with its
+channel, and when a publication moves the choice in the last cycle before a
+take, which makes that gap 13 byte times. A reply is never held back.
+
 ``tx_frame`` loads the whole 86-byte header of the chosen kind into one
 shift register when the frame is loaded, byte 0 first, and shifts it by one
 byte for every byte that the MAC takes. Each header bit therefore sees only
@@ -201,8 +212,9 @@ bytes, the FCS and at least 12 idle byte times. It never waits inside a
 frame, so a frame is chosen only when all of its content exists. A trace
 frame is chosen only for a published buffer, and a reply only when its
 whole word is at the output of the reply FIFO. The choice is made three
-cycles before the gap ends, so back-to-back frames are exactly 12 byte
-times apart.
+cycles before the gap ends, so back-to-back frames are 12 byte times
+apart, or 13 when the choice has moved to another channel in the cycle
+before.
 
 The arbiter picks, in this order:
 
