@@ -177,6 +177,7 @@ module reg_bus_tb;
     if (earlier.sync_guard !== later.sync_guard)   fields = {fields, " SYNC_GUARD"};
     if (earlier.dwell_shots !== later.dwell_shots) fields = {fields, " DWELL_SHOTS"};
     if (earlier.setting !== later.setting)         fields = {fields, " setting"};
+    if (earlier.dark_interval !== later.dark_interval) fields = {fields, " DARK_INTERVAL"};
     for (int c = 0; c < CHANNELS; c++)
       if (earlier.channel[c] !== later.channel[c]) fields = {fields, $sformatf(" channel %0d", c)};
     return fields;
@@ -285,6 +286,116 @@ module reg_bus_tb;
     rx_counts_valid = 1'b0;
   endtask
 
+  // BACKGROUND REGISTERS
+  // The bench keeps its own copy of what was written, cut to the register widths, and of the set
+  // that the last accepted COMMIT took.
+  localparam logic [31:0] DARK_INTERVAL_ADDRESS = 32'h0038;
+
+  logic [31:0] background_values [CHANNELS] = '{
+    32'h3727_C5AC, 32'h3851_B717, 32'h3983_126F, 32'h3A83_126F,
+    32'h3650_0998, 32'h38A1_7B0F, 32'h3CA3_D70A, 32'h3FC0_0000};
+  logic [CHANNELS-1:0] measured_channels = 8'b0000_1001;
+
+  // Negative (-1.0, -0.0, the smallest negative normal, -Inf), subnormal (smallest and largest),
+  // +Inf and NaN (quiet and signalling)
+  logic [31:0] refused_backgrounds [9] = '{
+    32'hBF80_0000, 32'h8000_0000, 32'h8080_0000, 32'hFF80_0000,
+    32'h0000_0001, 32'h007F_FFFF, 32'h7F80_0000, 32'h7FC0_0000, 32'h7F80_0001};
+
+  logic [3:0]                dark_interval_written = '0, dark_interval_taken = '0;
+  logic [CHANNELS-1:0][31:0] background_written = '0, background_taken = '0;
+  logic [CHANNELS-1:0]       source_written = '0, source_taken = '0;
+
+  function automatic logic [31:0] background_address(int channel);
+    return 32'h1000 + 32'h100 * channel + 32'h28;
+  endfunction
+
+  function automatic logic [31:0] source_address(int channel);
+    return 32'h1000 + 32'h100 * channel + 32'h2C;
+  endfunction
+
+  task automatic write_dark_interval(logic [31:0] data);
+    reply_t reply;
+    write_register(DARK_INTERVAL_ADDRESS, data, reply);
+    expect_reply(reply, 8'd0, 32'd0, $sformatf("DARK_INTERVAL write of %h", data));
+    dark_interval_written = data[3:0];
+  endtask
+
+  task automatic write_background(int channel, logic [31:0] data);
+    reply_t reply;
+    write_register(background_address(channel), data, reply);
+    expect_reply(reply, 8'd0, 32'd0, $sformatf("BACKGROUND write of %h to channel %0d", data, channel));
+    background_written[channel] = data;
+  endtask
+
+  task automatic write_source(int channel, logic [31:0] data);
+    reply_t reply;
+    write_register(source_address(channel), data, reply);
+    expect_reply(reply, 8'd0, 32'd0, $sformatf("BACKGROUND_SOURCE write of %h to channel %0d", data, channel));
+    source_written[channel] = data[0];
+  endtask
+
+  task automatic expect_background_reads(string when);
+    reply_t reply;
+    read_register(DARK_INTERVAL_ADDRESS, reply);
+    expect_reply(reply, 8'd0, 32'(dark_interval_written), {"DARK_INTERVAL ", when});
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_register(background_address(c), reply);
+      expect_reply(reply, 8'd0, background_written[c], $sformatf("BACKGROUND of channel %0d %s", c, when));
+      read_register(source_address(c), reply);
+      expect_reply(reply, 8'd0, 32'(source_written[c]),
+                   $sformatf("BACKGROUND_SOURCE of channel %0d %s", c, when));
+    end
+  endtask
+
+  task automatic expect_background_staged(string when);
+    if (config_staged.dark_interval !== dark_interval_taken)
+      fail($sformatf("config_staged DARK_INTERVAL %0d %s, expected %0d", config_staged.dark_interval, when,
+                     dark_interval_taken));
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (config_staged.channel[c].background !== background_taken[c])
+        fail($sformatf("config_staged BACKGROUND of channel %0d is %h %s, expected %h", c,
+                       config_staged.channel[c].background, when, background_taken[c]));
+      if (config_staged.channel[c].background_source !== source_taken[c])
+        fail($sformatf("config_staged BACKGROUND_SOURCE of channel %0d is %b %s, expected %b", c,
+                       config_staged.channel[c].background_source, when, source_taken[c]));
+    end
+  endtask
+
+  // COMMIT with the given outcome. An accepted set must reach config_staged and be delivered once,
+  // a refused one must leave both alone, and STATUS[5] must tell which.
+  task automatic commit_expect(logic [7:0] status, string what, bit settle = 1'b1);
+    reply_t        reply;
+    sched_config_t staged_earlier;
+    int            deliveries_earlier;
+    if (settle) repeat (2) @(posedge clk_reg);
+    staged_earlier     = config_staged;
+    deliveries_earlier = deliveries;
+    write_register(32'h0034, 32'd1, reply);
+    expect_reply(reply, status, 32'd0, $sformatf("COMMIT %s", what));
+    if (reply.status == 8'd0) begin
+      dark_interval_taken = dark_interval_written;
+      background_taken    = background_written;
+      source_taken        = source_written;
+    end
+    repeat (20) @(posedge clk_sample);
+    expect_background_staged($sformatf("after the COMMIT %s", what));
+    if (reply.status == 8'd0) begin
+      if (deliveries != deliveries_earlier + 1)
+        fail($sformatf("%0d deliveries after the COMMIT %s", deliveries - deliveries_earlier, what));
+      else if (config_committed !== config_staged)
+        fail($sformatf("delivered set differs from config_staged after the COMMIT %s", what));
+    end else begin
+      if (config_staged !== staged_earlier)
+        fail($sformatf("refused COMMIT %s changed config_staged:%s", what,
+                       staged_difference(staged_earlier, config_staged)));
+      if (deliveries != deliveries_earlier) fail($sformatf("refused COMMIT %s delivered a set", what));
+    end
+    read_register(32'h0014, reply);
+    if (reply.data[5] !== (status == 8'd7))
+      fail($sformatf("STATUS[5] is %b after the COMMIT %s", reply.data[5], what));
+  endtask
+
   // SCENARIOS
   initial begin
     reply_t reply, first, again;
@@ -315,6 +426,10 @@ module reg_bus_tb;
     if (host_mac !== HOST_MAC || host_ip !== HOST_IP || host_port !== 16'd40000)
       fail("host address not taken from the last executed request");
     finish_scenario("open, reads, reply format and host address");
+
+    // BACKGROUND REGISTERS AT RESET
+    expect_background_reads("at reset");
+    finish_scenario("DARK_INTERVAL, BACKGROUND and BACKGROUND_SOURCE read their reset values");
 
     // REPLAY RULE: 17 executed, reply lost, heartbeat 18, retry 17 refused
     open_session(16'd16);
@@ -462,6 +577,106 @@ module reg_bus_tb;
     expect_reply(reply, 8'd0, 32'd0, "COMMIT after the guard tests");
     finish_scenario("COMMIT checks SYNC_GUARD against the pre-roll at every setting");
 
+    // BACKGROUND REGISTERS, WIDTHS AND STAGING
+    // Every channel gets its own value, and every word is read back after all the writes, so a
+    // write that lands in another channel's word is seen.
+    write_background(0, 32'hFFFF_FFFF);
+    read_register(background_address(0), reply);
+    expect_reply(reply, 8'd0, 32'hFFFF_FFFF, "BACKGROUND keeps all 32 bits");
+    write_dark_interval(32'hFFFF_FFF3);
+    foreach (background_values[c]) write_background(c, background_values[c]);
+    for (int c = 0; c < CHANNELS; c++) write_source(c, 32'hFFFF_FFFE | 32'(measured_channels[c]));
+    expect_background_reads("after the writes");
+    expect_background_staged("after the writes, before COMMIT");
+    commit_expect(8'd0, "of DARK_INTERVAL 3 and eight backgrounds");
+    write_background(4, 32'hC000_0000);                      // -2.0
+    commit_expect(8'd7, "with BACKGROUND -2.0 on channel 4");
+    expect_background_reads("after the refused COMMIT");
+    write_background(4, background_values[4]);
+    commit_expect(8'd0, "with channel 4 restored");
+    finish_scenario("background registers read back at their widths and reach config_staged only at an accepted COMMIT");
+
+    // SYNC CHAIN AND NEIGHBOURING ADDRESSES
+    read_register(32'h1828, reply);
+    expect_reply(reply, 8'd4, 32'd0, "BACKGROUND of the sync chain");
+    read_register(32'h182C, reply);
+    expect_reply(reply, 8'd4, 32'd0, "BACKGROUND_SOURCE of the sync chain");
+    write_register(32'h1828, 32'h3F80_0000, reply);
+    expect_reply(reply, 8'd4, 32'd0, "write to BACKGROUND of the sync chain");
+    write_register(32'h182C, 32'd0, reply);
+    expect_reply(reply, 8'd4, 32'd0, "write to BACKGROUND_SOURCE of the sync chain");
+    read_register(32'h003C, reply);
+    expect_reply(reply, 8'd4, 32'd0, "address after DARK_INTERVAL");
+    write_register(32'h003C, 32'd2, reply);
+    expect_reply(reply, 8'd4, 32'd0, "write after DARK_INTERVAL");
+    read_register(32'h1330, reply);
+    expect_reply(reply, 8'd4, 32'd0, "channel offset after BACKGROUND_SOURCE");
+    expect_background_reads("after the refused writes");
+    commit_expect(8'd0, "after the refused writes");
+    finish_scenario("the sync chain's block has neither background register, and no neighbour aliases them");
+
+    // BACKGROUND VALUE RULE
+    // +0.0 or a positive normal binary32. Channel 0 and 3 select the measured background, which
+    // DARK_INTERVAL 3 and DWELL_SHOTS 10,000 allow.
+    foreach (refused_backgrounds[n]) begin
+      int channel;
+      channel = (n + 1) % CHANNELS;
+      write_background(channel, refused_backgrounds[n]);
+      commit_expect(8'd7, $sformatf("with BACKGROUND %h on channel %0d", refused_backgrounds[n], channel));
+      write_background(channel, background_values[channel]);
+    end
+    write_background(7, 32'h8000_0001);
+    commit_expect(8'd7, "with BACKGROUND 80000001 on channel 7 written just before", 1'b0);
+    write_background(2, 32'h0080_0000);
+    commit_expect(8'd0, "with BACKGROUND at the smallest normal on channel 2");
+    write_background(3, 32'h7F7F_FFFF);
+    commit_expect(8'd0, "with BACKGROUND at the largest normal on channel 3");
+    write_background(7, 32'h0000_0000);
+    commit_expect(8'd0, "with BACKGROUND +0.0 on channel 7");
+    finish_scenario("COMMIT refuses a negative, subnormal, infinite or NaN BACKGROUND and takes the edges");
+
+    // DARK INTERVAL AND THE MEASURED BACKGROUND
+    // Two shots in 2^k are unlit, so k = 1 is refused for every channel. A channel that selects the
+    // measured background needs k >= 2 and 2^k <= DWELL_SHOTS, and the others do not.
+    for (int c = 0; c < CHANNELS; c++) write_source(c, 32'd0);
+    write_dark_interval(32'd1);
+    commit_expect(8'd7, "with DARK_INTERVAL 1 and no channel measured");
+    write_dark_interval(32'h0000_0011);
+    commit_expect(8'd7, "with DARK_INTERVAL written as 0x11");
+    write_dark_interval(32'd0);
+    commit_expect(8'd0, "with DARK_INTERVAL 0 and no channel measured");
+    write_source(7, 32'd1);
+    commit_expect(8'd7, "with channel 7 measured and DARK_INTERVAL 0");
+    write_dark_interval(32'd1);
+    commit_expect(8'd7, "with channel 7 measured and DARK_INTERVAL 1");
+    write_dark_interval(32'd2);
+    commit_expect(8'd0, "with channel 7 measured and DARK_INTERVAL 2");
+    write_dark_interval(32'd14);
+    commit_expect(8'd7, "with 2^14 above DWELL_SHOTS 10,000");
+    write_dark_interval(32'd13);
+    commit_expect(8'd0, "with 2^13 below DWELL_SHOTS 10,000");
+    write_register(32'h0030, 32'd8191, reply);
+    commit_expect(8'd7, "with 2^13 above DWELL_SHOTS 8,191");
+    write_register(32'h0030, 32'd8192, reply);
+    commit_expect(8'd0, "with 2^13 equal to DWELL_SHOTS");
+    write_dark_interval(32'd15);
+    write_register(32'h0030, 32'd32767, reply);
+    commit_expect(8'd7, "with 2^15 above DWELL_SHOTS 32,767");
+    write_register(32'h0030, 32'd32768, reply);
+    commit_expect(8'd0, "with 2^15 equal to DWELL_SHOTS");
+    write_source(7, 32'd0);
+    write_register(32'h0030, 32'd100, reply);
+    commit_expect(8'd0, "with 2^15 above DWELL_SHOTS 100 and no channel measured");
+    write_source(0, 32'd1);
+    commit_expect(8'd7, "with channel 0 measured and 2^15 above DWELL_SHOTS 100", 1'b0);
+    write_source(0, 32'd2);
+    commit_expect(8'd0, "with BACKGROUND_SOURCE of channel 0 written as 2");
+    write_dark_interval(32'd0);
+    write_register(32'h0030, 32'd10000, reply);
+    for (int c = 0; c < CHANNELS; c++) write_background(c, 32'd0);
+    commit_expect(8'd0, "of the reset values");
+    finish_scenario("COMMIT refuses DARK_INTERVAL 1 and a measured background without enough dark shots");
+
     // COMMIT WHILE THE CROSSING HOLDS AN UNACKNOWLEDGED SET
     // clk_sample is held in reset so the crossing keeps the first set and cannot acknowledge it.
     // Channel 7 is changed because it is the last one copied.
@@ -554,6 +769,9 @@ module reg_bus_tb;
 
     // RETRY ACROSS A clk_reg RESET, REQUEST IN THE FIRST CYCLE AFTER IT
     count_before = deliveries;
+    write_register(DARK_INTERVAL_ADDRESS, 32'd5, reply);    // undone by the reset, read after it
+    write_register(background_address(5), 32'h3F80_0000, reply);
+    write_register(source_address(2), 32'd1, reply);
     write_register(32'h0030, 32'd77, reply);                // DWELL_SHOTS, sequence s
     @(negedge clk_reg);
     reset_reg_request = 1'b1;
@@ -580,6 +798,13 @@ module reg_bus_tb;
     read_register(32'h0030, reply);
     expect_reply(reply, 8'd0, 32'd10000, "staged register back to its reset value");
     finish_scenario("retry across a clk_reg reset refused by epoch, request in its first cycle taken");
+
+    // BACKGROUND REGISTERS AFTER A clk_reg RESET
+    dark_interval_written = '0;
+    background_written    = '0;
+    source_written        = '0;
+    expect_background_reads("after the clk_reg reset");
+    finish_scenario("DARK_INTERVAL, BACKGROUND and BACKGROUND_SOURCE back to their reset values after a clk_reg reset");
 
     // RESET REGISTER
     write_register(32'h0010, 32'b1000, reply);
