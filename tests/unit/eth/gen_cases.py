@@ -15,14 +15,51 @@ EPOCH = 0x0007
 CONTROL_PORT = 5000
 BROADCAST = b"\xff" * 6
 
-SEQUENCE, SHOTS, TRIGGERS, SETTING = 0x12345678, 99_871, 100_000, 1
-CHANNELS = [
-    # window_start, dead_bins, table_id, flags
-    (0x000080 + 0x40 * c, 256 + 17 * c, 0x30 + c, [0x0000, 0x0002, 0x0001, 0x0024][c % 4])
-    for c in range(8)
+MEASURED_BG = 1 << 7
+DARK_OVERFLOW = 1 << 8
+SATURATED = 1 << 3
+
+
+def binary32(value):
+    return struct.unpack("!I", struct.pack("!f", value))[0]
+
+
+# DWELLS
+# The first dwell is sent in rounds 0 to 3, the next one in round 4. The background memory of the
+# corrector array is 16 words {overflow, binary32}, the used word of channel c at address c and
+# the measured one at 8 + c. Every word differs, even where MEASURED_BG says that the used word
+# is the measured one, so that a read of the wrong address changes the frame.
+DWELLS = [
+    {
+        "sequence": 0x12345678, "shots": 99_871, "triggers": 100_000, "setting": 1,
+        "dark_shots": 50_021,
+        "channels": [
+            # window_start, dead_bins, table_id, flags
+            (0x000080 + 0x40 * c, 256 + 17 * c, 0x30 + c,
+             [0x0000, 0x0002, 0x0001, 0x0024][c % 4] | (MEASURED_BG if c in (1, 2, 6) else 0))
+            for c in range(8)
+        ],
+        "used": [binary32(2.5e-6 * (c + 1)) if c != 4 else 0 for c in range(8)],
+        "measured": [binary32(3.1e-6 * (c + 2)) for c in range(8)],
+        "overflow": [2, 5],
+    },
+    {
+        "sequence": 0x12345679, "shots": 49_998_100, "triggers": 50_009_822, "setting": 2,
+        "dark_shots": 25_004_911,
+        "channels": [
+            (0x0000C0 + 0x40 * c, 256 + 17 * c, 0x38 + c,
+             [0x0001, 0x0000, 0x0022, 0x0004][c % 4] | (MEASURED_BG if c in (0, 3, 4, 7) else 0))
+            for c in range(8)
+        ],
+        "used": [binary32(1.25e-5 / (c + 1)) for c in range(8)],
+        "measured": [binary32(1.7e-5 / (c + 3)) if c != 5 else 0 for c in range(8)],
+        "overflow": [0, 6],
+    },
 ]
-TRACE_ROUNDS = 4
+TRACE_ROUNDS = 5
+FIRST_DWELL_ROUNDS = 4
 REPLIES = 6
+TRACE_FRAME_BYTES = 1110
 
 
 def checksum(data):
@@ -138,16 +175,41 @@ def receive_cases(rng):
 
 # TRANSMIT FRAMES
 
-def trace_frame(channel, segment, saturated, words):
-    window_start, dead_bins, table_id, flags = CHANNELS[channel]
+def trace_frame(dwell, channel, segment, saturated, words):
+    window_start, dead_bins, table_id, flags = dwell["channels"][channel]
     if saturated:
-        flags |= 1 << 3
-    header = struct.pack("!4sBBBBIIIHBBHHI", b"OTDT", 1, channel, SETTING, segment, SEQUENCE,
-                         window_start, SHOTS, flags, table_id, 0, dead_bins, EPOCH, TRIGGERS)
+        flags |= SATURATED
+    if channel in dwell["overflow"]:
+        flags |= DARK_OVERFLOW
+    header = struct.pack("!4sBBBBIIIHBBHHIIII", b"OTDT", 2, channel, dwell["setting"], segment,
+                         dwell["sequence"], window_start, dwell["shots"], flags, table_id, 0, dead_bins,
+                         EPOCH, dwell["triggers"], dwell["used"][channel], dwell["measured"][channel],
+                         dwell["dark_shots"])
+    assert len(header) == 44
     payload = header + b"".join(struct.pack("!I", w) for w in words)
     datagram = udp(HEAD_IP, HOST_IP, TRACE_PORT, HOST_PORT, payload)
     frame = ethernet(HOST_MAC, HEAD_MAC, 0x0800, ipv4(HEAD_IP, HOST_IP, datagram))
+    assert len(frame) == TRACE_FRAME_BYTES
     return frame + fcs(frame)
+
+
+def snapshot_lines(dwell):
+    # dwell_common_t {sequence, shots, triggers, setting, dark_shots} and dwell_channel_t
+    # {window_start, dead_bins, table_id, flags}
+    common = (dwell["sequence"] << 98) | (dwell["shots"] << 66) | (dwell["triggers"] << 34) \
+        | (dwell["setting"] << 32) | dwell["dark_shots"]
+    lines = [hexline(common, 130)]
+    for window_start, dead_bins, table_id, flags in dwell["channels"]:
+        channel = (window_start << 37) | (dead_bins << 24) | (table_id << 16) | flags
+        lines.append(hexline(channel, 130))
+    return lines
+
+
+def background_lines(dwell):
+    words = list(dwell["used"])
+    words += [(int(c in dwell["overflow"]) << 32) | dwell["measured"][c] for c in range(8)]
+    assert len(set(w & 0xFFFFFFFF for w in words)) == 16
+    return [hexline(w, 33) for w in words]
 
 
 def reply_frame(kind, mac, ip, port, body):
@@ -168,14 +230,10 @@ def main():
         int.from_bytes(HEAD_MAC, "big"), int.from_bytes(HEAD_IP, "big"), TRACE_PORT,
         int.from_bytes(HOST_MAC, "big"), int.from_bytes(HOST_IP, "big"), HOST_PORT, EPOCH]) + "\n")
 
-    # dwell_common_t {sequence, shots, triggers, setting, dark_shots}, dark shots zero, and
-    # dwell_channel_t {window_start, dead_bins, table_id, flags}
-    common = (SEQUENCE << 98) | (SHOTS << 66) | (TRIGGERS << 34) | (SETTING << 32)
-    lines = [hexline(common, 130)]
-    for window_start, dead_bins, table_id, flags in CHANNELS:
-        channel = (window_start << 37) | (dead_bins << 24) | (table_id << 16) | flags
-        lines.append(hexline(channel, 130))
-    (out / "snapshot.memh").write_text("\n".join(lines) + "\n")
+    for name, dwell in zip(["", "_next"], DWELLS):
+        (out / f"snapshot{name}.memh").write_text("\n".join(snapshot_lines(dwell)) + "\n")
+        (out / f"background{name}.memh").write_text("\n".join(background_lines(dwell)) + "\n")
+    assert all(a != b for a, b in zip(*(background_lines(dwell) for dwell in DWELLS)))
 
     # Trace id t: round t // 16, channel (t % 16) // 2, buffer t % 2.
     meta_lines, word_lines, frames = [], [], []
@@ -186,7 +244,8 @@ def main():
         words = [rng.getrandbits(32) for _ in range(256)]
         meta_lines.append(f"{(channel << 6) | (buffer << 5) | (segment << 1) | saturated:03x}")
         word_lines += [f"{w:08x}" for w in words]
-        frames.append(trace_frame(channel, segment, saturated, words))
+        dwell = DWELLS[int(trace >= 16 * FIRST_DWELL_ROUNDS)]
+        frames.append(trace_frame(dwell, channel, segment, saturated, words))
 
     reply_lines = []
     for reply in range(REPLIES):

@@ -8,17 +8,21 @@ module tb_eth;
   // STIMULUS AND EXPECTED DATA
   logic [47:0]  cfg         [7];
   logic [129:0] snap        [9];
-  logic [8:0]   trace_meta  [64];
-  logic [31:0]  trace_words [64*256];
+  logic [129:0] snap_next   [9];
+  logic [32:0]  background  [16];
+  logic [32:0]  background_next [16];
+  logic [8:0]   trace_meta  [80];
+  logic [31:0]  trace_words [80*256];
   logic [256:0] replies     [6];
-  logic [39:0]  tx_index    [70];
-  logic [7:0]   tx_bytes    [80000];
+  logic [39:0]  tx_index    [86];
+  logic [7:0]   tx_bytes    [100000];
   logic [59:0]  rx_index    [21];
   logic [7:0]   rx_bytes    [4000];
   logic [224:0] rx_commands [21];
   string        rx_names    [21];
 
-  localparam int REPLY_BASE = 64;
+  localparam int NEXT_DWELL = 64;           // traces 64 to 79 carry the next dwell
+  localparam int REPLY_BASE = 80;
 
   // CLOCKS
   logic clk_sample = 0, clk_txc = 0, clk_hist = 0, clk_reg = 0, phy_rxc = 0;
@@ -48,6 +52,8 @@ module tb_eth;
 
   logic [129:0]                  snapshot_common;
   logic [CHANNELS-1:0][60:0]     snapshot_channel;
+  logic [3:0]                    background_addr;
+  logic [32:0]                   background_data;
 
   logic                          command_valid, command_read;
   logic [224:0]                  command_data;
@@ -60,7 +66,7 @@ module tb_eth;
     .clk_sample, .rst_sample, .clk_txc, .clk_hist, .rst_hist, .clk_reg, .rst_reg, .clk_rx, .rst_rx,
     .eth_txc, .eth_txd, .eth_tx_ctl, .eth_rxc(phy_rxc), .eth_rxd, .eth_rx_ctl,
     .buffer_we, .buffer_addr, .buffer_data, .buffer_full, .buffer_meta, .buffer_free,
-    .snapshot_common, .snapshot_channel, .background_addr(), .background_data(33'd0),
+    .snapshot_common, .snapshot_channel, .background_addr, .background_data,
     .command_valid, .command_data, .command_read,
     .reply_write, .reply_data, .reply_ready,
     .head_mac(cfg[0]), .head_ip(cfg[1][31:0]), .trace_port(cfg[2][15:0]),
@@ -68,10 +74,15 @@ module tb_eth;
     .rx_counts_valid, .rx_dropped_add, .rx_bad_fcs_add, .tx_counts_valid, .tx_frames_add
   );
 
-  assign snapshot_common = snap[0];
+  // SNAPSHOT AND BACKGROUND MEMORY
+  // The corrector array's background memory is read asynchronously at {measured, channel}.
+  logic next_dwell = 0;
+
+  assign snapshot_common = next_dwell ? snap_next[0] : snap[0];
   for (genvar c = 0; c < CHANNELS; c++) begin : g_snapshot
-    assign snapshot_channel[c] = snap[c+1][60:0];
+    assign snapshot_channel[c] = next_dwell ? snap_next[c+1][60:0] : snap[c+1][60:0];
   end
+  assign background_data = next_dwell ? background_next[background_addr] : background[background_addr];
 
   // TEST ACCOUNTING
   int    errors = 0, passed = 0, failed = 0, test_errors;
@@ -389,6 +400,7 @@ module tb_eth;
 
     if (length != expected_length(id))
       error($sformatf("frame %0d has %0d bytes, expected %0d", id, length, expected_length(id)));
+    if (id < REPLY_BASE) header_fields(id, offset, length);
     for (int k = 0; k < length && k < expected_length(id); k++)
       if (frame[k+8] != tx_bytes[offset + k]) begin
         if (mismatches < 4)
@@ -406,6 +418,31 @@ module tb_eth;
 
   int sent_log [$];
   int gap_log [$];
+
+  // TRACE HEADER FIELDS
+  // Names every length, checksum and header field of a trace frame that differs, ahead of the
+  // byte-level report. Offsets are from the destination MAC.
+  string field_name  [20] = '{"IPv4 total length", "IPv4 checksum", "UDP length", "magic", "version",
+                              "channel", "setting", "segment", "sequence", "window_start", "shots",
+                              "flags", "table_id", "reserved", "dead_bins", "epoch", "triggers",
+                              "background", "measured", "dark_shots"};
+  int    field_start [20] = '{16, 24, 38, 42, 46, 47, 48, 49, 50, 54, 58, 62, 64, 65, 66, 68, 70, 74, 78, 82};
+  int    field_bytes [20] = '{2, 2, 2, 4, 1, 1, 1, 1, 4, 4, 4, 2, 1, 1, 2, 2, 4, 4, 4, 4};
+
+  function automatic void header_fields(int id, int offset, int length);
+    for (int f = 0; f < 20; f++) begin
+      logic [31:0] seen, want;
+      seen = '0;
+      want = '0;
+      if (field_start[f] + field_bytes[f] > length) break;
+      for (int k = 0; k < field_bytes[f]; k++) begin
+        seen = {seen[23:0], frame[field_start[f] + k + 8]};
+        want = {want[23:0], tx_bytes[offset + field_start[f] + k]};
+      end
+      if (seen != want)
+        error($sformatf("frame %0d %s is %0h, expected %0h", id, field_name[f], seen, want));
+    end
+  endfunction
 
   // TASKS AND FUNCTIONS
   task automatic wait_frames(int count, int timeout_us = 200);
@@ -927,6 +964,50 @@ module tb_eth;
     end
   endtask
 
+  // NEXT DWELL
+  task automatic fill_both(int c, int first_id);
+    fill(c, 0, first_id + 2 * c);
+    fill(c, 1, first_id + 2 * c + 1);
+  endtask
+
+  // Between dwells the snapshot and the background words change. Every buffer is published again
+  // under the new ones, and each header must carry them, not a copy kept from the dwell before.
+  task automatic next_dwell_headers();
+    int expected [$];
+    if (wanted("tx_trace_header_next_dwell")) begin
+      test_begin("tx_trace_header_next_dwell");
+      sent_log.delete();
+      wait_quiet(2);
+      check_all_held("before the next dwell");
+      @(posedge clk_sample);
+      #1 next_dwell = 1;
+      fork
+        fill_both(0, NEXT_DWELL);
+        fill_both(1, NEXT_DWELL);
+        fill_both(2, NEXT_DWELL);
+        fill_both(3, NEXT_DWELL);
+        fill_both(4, NEXT_DWELL);
+        fill_both(5, NEXT_DWELL);
+        fill_both(6, NEXT_DWELL);
+        fill_both(7, NEXT_DWELL);
+      join
+      @(posedge clk_hist);
+      #1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        publish(c, 0);
+        publish(c, 1);
+      end
+      for (int i = 0; i < 2; i++)
+        for (int step = 1; step <= CHANNELS; step++)
+          expected.push_back(NEXT_DWELL + 2 * ((last_channel + step) % CHANNELS) + i);
+      wait_frames(16, 400);
+      wait_quiet(2);
+      expect_sent(expected);
+      check_all_held("after the frames");
+      test_end();
+    end
+  endtask
+
   // MAIN
   initial begin
     string dir;
@@ -934,6 +1015,9 @@ module tb_eth;
     if (!$value$plusargs("tests=%s", selection)) selection = "";
     $readmemh({dir, "/config.memh"}, cfg);
     $readmemh({dir, "/snapshot.memh"}, snap);
+    $readmemh({dir, "/snapshot_next.memh"}, snap_next);
+    $readmemh({dir, "/background.memh"}, background);
+    $readmemh({dir, "/background_next.memh"}, background_next);
     $readmemh({dir, "/trace_meta.memh"}, trace_meta);
     $readmemh({dir, "/trace_words.memh"}, trace_words);
     $readmemh({dir, "/replies.memh"}, replies);
@@ -996,6 +1080,7 @@ module tb_eth;
     end
 
     read_latency();
+    next_dwell_headers();
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
