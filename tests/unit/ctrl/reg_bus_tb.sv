@@ -627,6 +627,7 @@ module reg_bus_tb;
     end
     write_background(7, 32'h8000_0001);
     commit_expect(8'd7, "with BACKGROUND 80000001 on channel 7 written just before", 1'b0);
+    write_background(7, background_values[7]);
     write_background(2, 32'h0080_0000);
     commit_expect(8'd0, "with BACKGROUND at the smallest normal on channel 2");
     write_background(3, 32'h7F7F_FFFF);
