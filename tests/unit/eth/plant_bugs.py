@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
-UNIT = ROOT / "rtl" / "eth"
+UNIT = Path(os.environ.get("ETH_UNIT", ROOT / "rtl" / "eth"))
 OUT = ROOT / "build" / "eth" / "planted"
 RUN = ROOT / "tests" / "unit" / "eth" / "run.sh"
 
@@ -127,6 +127,36 @@ BUGS = [
     read_data = selected;
   end""")],
      ["frame_buffer_read_latency"]),
+    ("trace_version_1", [("tx_frame.sv", "32'h4F54_4454, 8'd2, 8'(channel)", "32'h4F54_4454, 8'd1, 8'(channel)")],
+     ["tx_traces_round_robin_with_reply_priority", "tx_trace_header_next_dwell"]),
+    ("ip_length_of_version_1", [("tx_frame.sv", "16'h4500, 16'(TRACE_LENGTH - 14)", "16'h4500, 16'(TRACE_LENGTH - 26)")],
+     ["tx_traces_round_robin_with_reply_priority"]),
+    ("udp_length_of_version_1", [("tx_frame.sv", "16'(TRACE_LENGTH - 34)", "16'(TRACE_LENGTH - 46)")],
+     ["tx_traces_round_robin_with_reply_priority"]),
+    ("ip_checksum_of_version_1", [("tx_frame.sv", "17'(TRACE_LENGTH - 14) + FIXED_WORDS :",
+                                   "17'(TRACE_LENGTH - 26) + FIXED_WORDS :")],
+     ["tx_traces_round_robin_with_reply_priority"]),
+    ("used_and_measured_swapped", [("tx_frame.sv", "assign background_addr  = {read_measured, choice_channel};",
+                                    "assign background_addr  = {!read_measured, choice_channel};")],
+     ["tx_traces_round_robin_with_reply_priority", "tx_trace_header_next_dwell"]),
+    ("background_of_channel_0", [("tx_frame.sv", "assign background_addr  = {read_measured, choice_channel};",
+                                  "assign background_addr  = {read_measured, 3'd0};")],
+     ["tx_traces_round_robin_with_reply_priority", "tx_trace_header_next_dwell"]),
+    ("background_of_last_choice", [("tx_frame.sv", "assign background_addr  = {read_measured, choice_channel};",
+                                    "assign background_addr  = {read_measured, read_channel};")],
+     ["tx_frame_never_before_complete"]),
+    ("take_without_background_wait", [("tx_frame.sv",
+                                       "assign background_ready = read_waiting && read_channel == choice_channel;",
+                                       "assign background_ready = 1'b1;")],
+     ["tx_frame_never_before_complete"]),
+    ("dark_overflow_ignored", [("tx_frame.sv", " |\n                         (16'(background_measured[32]) << FLAG_DARK_OVERFLOW),", ",")],
+     ["tx_traces_round_robin_with_reply_priority", "tx_trace_header_next_dwell"]),
+    ("measured_bg_dropped", [("tx_frame.sv", "                       flags | (16'(meta_now[0]) << FLAG_SATURATED) |",
+                              "                       (flags & ~16'h0080) | (16'(meta_now[0]) << FLAG_SATURATED) |")],
+     ["tx_traces_round_robin_with_reply_priority", "tx_trace_header_next_dwell"]),
+    ("dark_shots_16_bits", [("tx_frame.sv", "background_used, background_measured[31:0], dark_shots};",
+                             "background_used, background_measured[31:0], {16'd0, dark_shots[15:0]}};")],
+     ["tx_trace_header_next_dwell"]),
     ("replies_counted_as_traces", [("eth_top.sv", "frames_count <= 16'(sent);", "frames_count <= 16'(frame_done);"),
                                    ("eth_top.sv", "else if (sent && frames_count", "else if (frame_done && frames_count")],
      ["frames_sent_counter"]),
