@@ -1,6 +1,7 @@
 // Laser trigger, detector gates, switch selects and dwell boundaries of the timing head.
 module gate_scheduler
   import otdr_pkg::CHANNELS, otdr_pkg::CHAINS, otdr_pkg::COARSE_BITS, otdr_pkg::BLANK;
+  import otdr_pkg::SHOT_LIT, otdr_pkg::SHOT_LEAD_IN, otdr_pkg::SHOT_DARK;
   import otdr_pkg::dwell_common_t, otdr_pkg::dwell_channel_t, otdr_pkg::dwell_background_t;
   import sched_pkg::sched_config_t, sched_pkg::channel_config_t, sched_pkg::window_length;
   import sched_pkg::BOUNDARY_START, sched_pkg::BOUNDARY_COMMIT;
@@ -296,12 +297,16 @@ module gate_scheduler
 
   // SET AND RESET REGISTERS
   logic [CHANNELS-1:0] gate_set;
+  logic [1:0]          next_kind;         // kind of the dwell's next shot, from registers
+  logic                trig_set;
 
   assign gate_set = at_gate_on & fire_replica & body_replica;
+  assign trig_set = at_start && fire_now && next_kind == SHOT_LIT;
 
   logic                trig_next, sync_chain_next;
   logic [CHANNELS-1:0] gate_next, chain_next;
   logic                shot_start_next, sync_close_next;
+  logic [1:0]          kind_next;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -313,9 +318,10 @@ module gate_scheduler
       sync_close_next <= 1'b0;
       boundary_next   <= 1'b0;
       commit_next     <= 1'b0;
+      kind_next       <= SHOT_LIT;
     end else begin
-      if (at_start && fire_now) trig_next <= 1'b1;
-      else if (at_trig_off)     trig_next <= 1'b0;
+      if (trig_set)         trig_next <= 1'b1;
+      else if (at_trig_off) trig_next <= 1'b0;
       // Offsets of a newly applied set may fall in the free end of the period, so nothing starts there.
       if (at_sync_on && fire_now && body) sync_chain_next <= 1'b1;
       else if (at_sync_off)       sync_chain_next <= 1'b0;
@@ -326,6 +332,7 @@ module gate_scheduler
         else if (at_chain_off[c])       chain_next[c] <= 1'b0;
       end
       shot_start_next <= at_start && fire_now;
+      if (at_start && fire_now) kind_next <= next_kind;
       sync_close_next <= at_sync_off && fire_now && body;
       boundary_next   <= boundary_ahead;
       commit_next     <= commit_ahead;
@@ -366,7 +373,7 @@ module gate_scheduler
   // data input is low whenever the clear releases, however short the fault.
   logic [CHANNELS:0] stage_set, stage_state, stage_reset, stage_enable, stage;   // gate c at bit c, the trigger
 
-  assign stage_set    = {at_start && fire_now, gate_set};
+  assign stage_set    = {trig_set, gate_set};
   assign stage_state  = {trig_next, gate_next};
   assign stage_reset  = {at_trig_off, at_gate_off};
   assign stage_enable = outputs_enabled[CHANNELS:0] & {(CHANNELS+1){!rst}};
@@ -402,16 +409,26 @@ module gate_scheduler
     if (rst) begin
       on_detector <= '0;
       shot_start  <= 1'b0;
+      shot_kind   <= SHOT_LIT;
       sync_close  <= 1'b0;
       boundary    <= 1'b0;
       commit      <= 1'b0;
     end else begin
       on_detector <= {sync_chain_next, chain_next};
       shot_start  <= shot_start_next;
+      shot_kind   <= kind_next;
       sync_close  <= sync_close_next;
       boundary    <= boundary_next;
       commit      <= commit_next;
     end
+
+  // shot_reference is coarse + SYNC_LAG in every cycle, so it holds S_k in the cycle of shot_start.
+  logic [COARSE_BITS-1:0] reference_lag;
+
+  always_ff @(posedge clk) begin
+    reference_lag  <= active.sync_lag + 1'b1;
+    shot_reference <= coarse + reference_lag;
+  end
 
   // BANK CHECK
   logic [1:0] boundaries;                   // boundaries taken since the engines were cleared
@@ -434,6 +451,7 @@ module gate_scheduler
   always_ff @(posedge clk) hist_reset_replica <= hist_reset;
 
   logic [31:0]         triggers, shots, sequence_count;
+  logic [31:0]         shot_number, dark_shots;   // shot_number: shots of the dwell, lit and unlit
   logic                dwell_full, extended, taking;
   logic [CHANNELS-1:0] dropped;
   logic                shot_counted, closing;
@@ -443,7 +461,7 @@ module gate_scheduler
   assign boundary_ahead = at_boundary && !hist_reset_replica && !discard && !taking && banks_free && closing;
   assign commit_ahead   = at_commit && taking && !hist_reset_replica;
 
-  always_ff @(posedge clk) dwell_full <= triggers >= active.dwell_shots;
+  always_ff @(posedge clk) dwell_full <= shot_number >= active.dwell_shots;
 
   // The decision is taken on the compare stage and acted on one cycle later, from its register.
   // The dwell counters take their clears from registers: restart marks the end of a discard, a
@@ -469,9 +487,54 @@ module gate_scheduler
       dropped  <= event_refused;
     end else begin
       dropped  <= dropped | event_refused;
-      if (at_start && fire_now) triggers <= triggers + 1'b1;
-      if (shot_counted)         shots <= shots + 1'b1;
+      if (trig_set)     triggers <= triggers + 1'b1;
+      if (shot_counted) shots <= shots + 1'b1;
     end
+
+  // The shot counters take no reset, so the reset copy gains no load. No shot starts before
+  // restart has cleared them.
+  always_ff @(posedge clk)
+    if (restart || boundary_next) begin
+      shot_number <= '0;
+      dark_shots  <= '0;
+    end else if (at_start && fire_now) begin
+      shot_number <= shot_number + 1'b1;
+      if (next_kind == SHOT_DARK) dark_shots <= dark_shots + 1'b1;
+    end
+
+  // SHOT KINDS
+  // Shot n of the dwell is a lead-in shot when n mod 2^k = 2^k - 2 and a dark shot when
+  // n mod 2^k = 2^k - 1. The kind is decoded from registers after each shot, a period ahead of its
+  // use, and a new DARK_INTERVAL or a boundary settles it more than ten cycles before the next start.
+  logic        pattern_on;
+  logic [14:0] pattern_mask;              // bits 1 to k - 1 of the shot number
+
+  always_ff @(posedge clk) begin
+    pattern_on   <= active.dark_interval >= 4'd2;
+    pattern_mask <= 15'((16'd1 << active.dark_interval) - 16'd2);
+    if (pattern_on && &(shot_number[14:0] | ~pattern_mask))
+      next_kind <= shot_number[0] ? SHOT_DARK : SHOT_LEAD_IN;
+    else
+      next_kind <= SHOT_LIT;
+  end
+
+`ifndef SYNTHESIS
+  // The decoded kind must be that of the shot count and the active set at every shot start.
+  function automatic logic [1:0] kind_of(logic [31:0] number, logic [3:0] interval);
+    logic [31:0] position;
+    position = number & ((32'd1 << interval) - 32'd1);
+    if (interval < 4'd2)                                   return SHOT_LIT;
+    else if (position == (32'd1 << interval) - 32'd2)     return SHOT_LEAD_IN;
+    else if (position == (32'd1 << interval) - 32'd1)     return SHOT_DARK;
+    else                                                   return SHOT_LIT;
+  endfunction
+
+  always_ff @(posedge clk)
+    if (!rst && at_start && fire_now)
+      assert (next_kind == kind_of(shot_number, active.dark_interval))
+        else $error("gate_scheduler: shot %0d decoded as kind %0d, DARK_INTERVAL %0d", shot_number, next_kind,
+                    active.dark_interval);
+`endif
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -537,7 +600,7 @@ module gate_scheduler
       snapshot_channel    <= '0;
       snapshot_background <= '0;
     end else if (boundary_next) begin
-      snapshot_common <= {sequence_count, shots, triggers, active.setting, 32'd0};   // dark shots not built yet
+      snapshot_common <= {sequence_count, shots, triggers, active.setting, dark_shots};
       for (int c = 0; c < CHANNELS; c++) begin
         logic [2:0] status;
         status = table_status[c];
@@ -596,16 +659,8 @@ module gate_scheduler
     end else begin
       if (commit_next) dwell_sequence <= sequence_count;
       running      <= fire_now;
-      missed_event <= sync_done && !sync_found;
+      missed_event <= sync_done && !sync_found && shot_kind == SHOT_LIT;
     end
   end
-
-  // DARK SHOTS: interface fixed, pattern not built yet (every shot lit)
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0] dark_interval_unused;
-  assign dark_interval_unused = active.dark_interval;
-  /* verilator lint_on UNUSEDSIGNAL */
-  assign shot_kind      = otdr_pkg::SHOT_LIT;
-  assign shot_reference = '0;
 
 endmodule
