@@ -92,15 +92,21 @@ module hit_window #(
   // STAGE 1: COARSE AND FINE DIFFERENCES
   // The coarse difference is exact modulo 2^24 and read as a signed number,
   // which holds while |c_hit - c_sync - WS| < 2^23, true for any valid
-  // configuration.
+  // configuration. Hits of lead-in and dark shots take the same difference
+  // from S_k, which the sync tracker gives as their sync_coarse.
   logic        hit_1, marker_1;
+  logic        dark_1, lead_in_1;
   logic [23:0] coarse_1;
   logic signed [6:0] fine_1;
   logic [15:0] sequence_1;
   logic        extended_1;
 
-  // STAGE 2: WINDOW BIN
+  // STAGE 2: WINDOW BIN AND DARK INTERVAL
+  // A dark hit lies in [S_k + WS + 1, S_k + WS + LEN + 1), so its coarse difference d is 1 to LEN.
+  // With LEN = 2^m that is d / 2^m = 0 with d mod 2^m nonzero, or d = 2^m, which needs no carry chain.
   logic        hit_2, marker_2;
+  logic        dark_2, unlit_outside_2;
+  logic        in_dark;
   logic signed [31:0] window_2;
   logic [15:0] sequence_2;
   logic        extended_2;
@@ -114,8 +120,24 @@ module hit_window #(
       default: shift = 5'd5;
     endcase
 
+  function automatic logic within_length(logic [23:0] difference, int unsigned log2_length);
+    logic [23:0] blocks, rest;
+    blocks = difference >> log2_length;
+    rest   = difference & ((24'd1 << log2_length) - 24'd1);
+    return (blocks == '0 && rest != '0) || (blocks == 24'd1 && rest == '0);
+  endfunction
+
+  always_comb
+    case (setting_replica)
+      2'd1:    in_dark = within_length(coarse_1, 8);
+      2'd2:    in_dark = within_length(coarse_1, 9);
+      default: in_dark = within_length(coarse_1, 7);
+    endcase
+
   always_ff @(posedge clk) begin
     hit_1      <= release_hit & sync_found & ~rst;
+    dark_1     <= release_hit & ~sync_found & (sync_kind == SHOT_DARK) & ~rst;
+    lead_in_1  <= release_hit & ~sync_found & (sync_kind == SHOT_LEAD_IN) & ~rst;
     marker_1   <= marker_go & ~rst;
     coarse_1   <= waiting[28:5] - sync_coarse - window_start_replica;
     fine_1     <= $signed({2'b0, sync_bin}) - $signed({2'b0, waiting[4:0]});
@@ -123,6 +145,8 @@ module hit_window #(
     extended_1 <= wanted_extended;
 
     hit_2      <= hit_1 & ~rst;
+    dark_2     <= dark_1 & in_dark & ~rst;
+    unlit_outside_2 <= (lead_in_1 | (dark_1 & ~in_dark)) & ~rst;
     marker_2   <= marker_1 & ~rst;
     window_2   <= ($signed({{8{coarse_1[23]}}, coarse_1}) <<< shift) + 32'(fine_1);
     sequence_2 <= sequence_1;
@@ -157,7 +181,12 @@ module hit_window #(
   // and the window compare off the carry chains. The status read sees them one cycle later.
   logic refused;
   logic dropped_in_dwell;
-  logic counted_hit, counted_preroll, counted_outside, counted_refused, counted_lost;
+  logic counted_hit, counted_preroll, counted_outside, counted_refused, counted_lost, counted_dark;
+  logic [31:0] dark_hits, dark_total;
+
+  // The dark count is latched as the marker is written, a dark hit released with the marker
+  // counted in it, so it holds exactly the dark hits released before the marker.
+  assign dark_total = counted_dark && !(&dark_hits) ? dark_hits + 1'b1 : dark_hits;
 
   assign refused = wr_en & ~wr_ready;
 
@@ -168,12 +197,14 @@ module hit_window #(
       counted_outside <= 1'b0;
       counted_refused <= 1'b0;
       counted_lost    <= 1'b0;
+      counted_dark    <= 1'b0;
     end else begin
       counted_hit     <= wr_en && wr_ready && wr_data[19:18] == EVENT_HIT;
       counted_preroll <= wr_en && wr_ready && wr_data[19:18] == EVENT_PREROLL;
-      counted_outside <= hit_2 && !in_window && !in_preroll;
+      counted_outside <= (hit_2 && !in_window && !in_preroll) || unlit_outside_2;
       counted_refused <= refused && wr_data[19:18] != EVENT_MARKER;
       counted_lost    <= refused && wr_data[19:18] == EVENT_MARKER;
+      counted_dark    <= dark_2;
     end
 
   always_ff @(posedge clk)
@@ -192,6 +223,8 @@ module hit_window #(
       markers_lost     <= '0;
       dropped_in_dwell <= 1'b0;
       dwell_dropped    <= 1'b0;
+      dark_hits        <= '0;
+      dark_count       <= '0;
     end else begin
       if (hit_valid) begin
         if (full)
@@ -202,7 +235,7 @@ module hit_window #(
 
       if (release_hit) begin
         head <= head + 1'b1;
-        if (!sync_found)
+        if (!sync_found && sync_kind == SHOT_LIT)
           unsynced <= unsynced + 1'b1;
       end
 
@@ -226,14 +259,11 @@ module hit_window #(
       if (wr_en && wr_data[19:18] == EVENT_MARKER) begin
         dwell_dropped    <= dropped_in_dwell;
         dropped_in_dwell <= 1'b0;
+        dark_count       <= dark_total;
+        dark_hits        <= '0;
+      end else begin
+        dark_hits        <= dark_total;
       end
     end
-
-  // DARK SHOTS: interface fixed, not built yet
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [1:0] sync_kind_unused;
-  assign sync_kind_unused = sync_kind;
-  /* verilator lint_on UNUSEDSIGNAL */
-  assign dark_count = '0;
 
 endmodule

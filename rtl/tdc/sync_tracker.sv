@@ -29,6 +29,8 @@ module sync_tracker #(
   output logic [31:0] snap_count
 );
 
+  import tdc_pkg::SHOT_LIT;
+
   // SHOT WINDOW IN HIT TIME
   // Both pulses are delayed by the channel latency, so a sync first sighted
   // in [T_k, S_k + SYNC_GUARD) arrives while the window is open.
@@ -49,15 +51,45 @@ module sync_tracker #(
   assign start_late = start_delay[HIT_LATENCY-1];
   assign close_late = close_delay[HIT_LATENCY-1];
 
+  // SHOT KIND
+  // shot_kind and shot_reference are held from shot_start and enter the shot with its delayed start.
+  // Shots are over 128 cycles apart, so the held copy is still that shot's. accept is its lit flag
+  // taken a cycle early, as shot_open is, so a sync in the first open cycle is judged by its own shot.
+  logic [1:0]  held_kind, open_kind;
+  logic [23:0] held_reference, open_reference;
+  logic        accept;
+  logic        open_lit;
+
+  always_ff @(posedge clk)
+    if (shot_start) begin
+      held_kind      <= shot_kind;
+      held_reference <= shot_reference;
+    end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      open_kind <= SHOT_LIT;
+      accept    <= 1'b1;
+    end else begin
+      if (start_late)                 open_kind <= held_kind;
+      if (start_delay[HIT_LATENCY-2]) accept    <= held_kind == SHOT_LIT;
+    end
+
+  always_ff @(posedge clk)
+    if (start_late) open_reference <= held_reference;
+
+  assign open_lit = open_kind == SHOT_LIT;
+
   // SYNC DECISION
   // shot_open is the register of open | start_late, computed one cycle early, so the eight hit
-  // windows see a flop and not a gate behind it.
+  // windows see a flop and not a gate behind it. A lead-in or dark shot takes no sync and is
+  // decided at its delayed sync_close with sync_coarse = S_k, so the hit windows can place its hits.
   logic open, open_next;
   logic found_now;
   logic missed_now;
 
-  assign found_now  = shot_open & hit_valid;
-  assign missed_now = (open & start_late) | (shot_open & close_late & ~hit_valid);
+  assign found_now  = shot_open & hit_valid & accept;
+  assign missed_now = open_lit & ((open & start_late) | (shot_open & close_late & ~hit_valid));
 
   always_comb
     if (found_now)                   open_next = 1'b0;
@@ -75,6 +107,7 @@ module sync_tracker #(
       sync_found  <= 1'b0;
       sync_coarse <= '0;
       sync_bin    <= '0;
+      sync_kind   <= SHOT_LIT;
       shots       <= '0;
       dwell_shots <= '0;
       missed      <= '0;
@@ -86,8 +119,11 @@ module sync_tracker #(
         sync_found  <= 1'b1;
         sync_coarse <= hit_coarse;
         sync_bin    <= hit_bin;
+        sync_kind   <= SHOT_LIT;
       end else if (shot_open & close_late) begin
         sync_found <= 1'b0;
+        sync_kind  <= open_kind;
+        if (!open_lit) sync_coarse <= open_reference;
       end
 
       if (missed_now)
@@ -194,12 +230,5 @@ module sync_tracker #(
         else $error("sync_tracker: a boundary while a sync is being counted");
     end
 `endif
-
-  // DARK SHOTS: interface fixed, not built yet (every shot taken as lit)
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [25:0] unlit_unused;
-  assign unlit_unused = {shot_kind, shot_reference};
-  /* verilator lint_on UNUSEDSIGNAL */
-  assign sync_kind = 2'd0;                 // lit
 
 endmodule

@@ -22,6 +22,11 @@ package tdc_pkg;
   localparam logic [1:0] EVENT_PREROLL = 2'd1;
   localparam logic [1:0] EVENT_MARKER  = 2'd2;
 
+  // SHOT KINDS
+  localparam logic [1:0] SHOT_LIT     = 2'd0;
+  localparam logic [1:0] SHOT_LEAD_IN = 2'd2;
+  localparam logic [1:0] SHOT_DARK    = 2'd3;
+
   // PIPELINE
   // A hit first sighted in cycle c leaves tdc_channel in cycle c + HIT_LATENCY.
   localparam int HIT_LATENCY = 9;
