@@ -184,8 +184,7 @@ module hit_window #(
   logic counted_hit, counted_preroll, counted_outside, counted_refused, counted_lost, counted_dark;
   logic [31:0] dark_hits, dark_total;
 
-  // The dark count is latched as the marker is written, a dark hit released with the marker
-  // counted in it, so it holds exactly the dark hits released before the marker.
+  // The commit comes when no hit of the ending dwell is in flight, so the dark count is latched there.
   assign dark_total = counted_dark && !(&dark_hits) ? dark_hits + 1'b1 : dark_hits;
 
   assign refused = wr_en & ~wr_ready;
@@ -259,10 +258,13 @@ module hit_window #(
       if (wr_en && wr_data[19:18] == EVENT_MARKER) begin
         dwell_dropped    <= dropped_in_dwell;
         dropped_in_dwell <= 1'b0;
-        dark_count       <= dark_total;
-        dark_hits        <= '0;
+      end
+
+      if (commit_replica) begin
+        dark_count <= dark_total;
+        dark_hits  <= '0;
       end else begin
-        dark_hits        <= dark_total;
+        dark_hits  <= dark_total;
       end
     end
 
