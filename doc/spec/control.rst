@@ -50,6 +50,13 @@ Port                     Dir   Meaning
 ``shot_reference[23:0]`` out   ``S_k`` of the shot
 ======================== ===== ===============================================
 
+The kind of the next shot is decoded from the dwell's shot count and the
+active ``DARK_INTERVAL`` in registers, a period ahead of its trigger
+compare. A set applied at a commit therefore sets the pattern from the first
+shot of the next dwell. The scheduler counts a decided shot with
+``sync_found`` low in ``MISSED_SYNC`` only when the last ``shot_kind`` was
+lit.
+
 At ``T_k + TRIG_PERIOD - 64`` of the period with the last shot, the scheduler takes the boundary only if
 every engine's freed count equals the scheduler's boundary count plus one.
 Otherwise the dwell is extended, counted once in ``EXTENDED_DWELLS``, and

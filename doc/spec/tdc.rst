@@ -251,7 +251,7 @@ Port                   Dir   Meaning
 ``sync_kind[1:0]``     out   ``shot_kind`` of the decided shot, held
 ``dwell_shots[31:0]``  out   shots with a sync in the dwell that ended at the
                              last boundary
-``missed[31:0]``       out   shots without a sync since reset, wrapping
+``missed[31:0]``       out   lit shots without a sync since reset, wrapping
 ``snap_addr[4:0]``     in    fine bin, from the corrector array's copy
                              sequence in ``clk_sample``
 ``snap_count[31:0]``   out   ``sync_count[snap_addr]`` of the ending dwell
@@ -259,8 +259,11 @@ Port                   Dir   Meaning
 
 A sync decided in the cycle of a boundary counts in the new dwell. A
 ``shot_start`` that arrives while a shot is still open counts that shot as
-missed. The tracker delays ``shot_kind`` and ``shot_reference`` with
-``shot_start``. In a lead-in or dark shot it accepts no sync, counts the
+missed. The tracker holds ``shot_kind`` and ``shot_reference`` from
+``shot_start`` and takes them into the shot at the delayed ``shot_start``,
+which delays them as well because shots are more than 128 cycles apart.
+The flag that admits a sync is taken a cycle early, as ``shot_open`` is. In
+a lead-in or dark shot it accepts no sync, counts the
 shot neither as a shot nor as missed, and decides it at its delayed
 ``sync_close`` with ``sync_found`` low, ``sync_kind`` of the shot and
 ``sync_coarse`` = ``S_k``. A lit shot with a missed sync has ``sync_kind``
@@ -280,9 +283,11 @@ one per cycle while ``shot_open`` is low. A released hit of a dark shot
 (``sync_kind`` 3) adds to the dark count when it was first sighted in the
 dark interval of the interface note, measured from ``sync_coarse``, and
 counts as outside otherwise. A hit of a lead-in shot (``sync_kind`` 2)
-counts as outside. Neither is ever written to the FIFO. The dark count
-holds at 2^32 - 1, and it is latched for the snapshot at ``commit`` and
-restarts. A released hit of a lit shot with a sync
+counts as outside. Neither is ever written to the FIFO. The dark test
+takes the coarse difference ``d = c_hit - c_sync - WS`` of the window bin
+and accepts ``1 <= d <= LEN``, from the bits of ``d`` alone. The dark count
+holds at 2^32 - 1, and it is latched for the snapshot at the registered
+``commit`` and restarts. A released hit of a lit shot with a sync
 goes into a three-stage pipeline, and one of a lit shot without a sync is dropped
 and counted. A hit that finds the queue full is counted as an overflow.
 
@@ -321,10 +326,11 @@ Port                   Dir   Meaning
 ``wr_ready``           in    the FIFO takes the write
 ``hits[31:0]``         out   kind 0 words taken by the FIFO
 ``prerolls[31:0]``     out   kind 1 words taken by the FIFO
-``outside[31:0]``      out   hits outside the window and the pre-roll
+``outside[31:0]``      out   hits outside the window and the pre-roll, and
+                             unlit hits outside the dark interval
 ``dropped[31:0]``      out   kind 0 and 1 words refused by the FIFO
 ``overflows[15:0]``    out   hits lost to a full queue
-``unsynced[15:0]``     out   hits of shots without a sync
+``unsynced[15:0]``     out   hits of lit shots without a sync
 ``markers_lost[15:0]`` out   markers refused by the FIFO
 ``dark_count[31:0]``   out   dark hits of the dwell that ended at the last
                              commit, saturating, held
