@@ -29,6 +29,8 @@ module gate_scheduler_tb;
   logic [CHANNELS-1:0]                  gate;
   logic [CHAINS-1:0]                    on_detector;
   logic                                 shot_start, sync_close, boundary, commit;
+  logic [1:0]                           shot_kind;
+  logic [COARSE_BITS-1:0]               shot_reference;
   logic [1:0]                           setting;
   logic [CHANNELS-1:0][COARSE_BITS-1:0] window_start;
   dwell_common_t                        snapshot_common;
@@ -58,7 +60,7 @@ module gate_scheduler_tb;
     .config_valid(config_arrived), .config_data, .config_pending,
     .freed_gray, .hist_reset, .event_discard,
     .sync_done, .sync_found, .event_refused, .table_id, .table_status,
-    .coarse, .trig, .gate, .on_detector, .shot_start, .sync_close, .boundary, .commit,
+    .coarse, .trig, .gate, .on_detector, .shot_start, .shot_kind, .shot_reference, .sync_close, .boundary, .commit,
     .setting, .window_start, .snapshot_common, .snapshot_channel, .snapshot_background,
     .dwell_sequence, .running, .extended_event, .missed_event
   );
@@ -94,24 +96,46 @@ module gate_scheduler_tb;
       freed_gray[c] = 2'(freed[c]) ^ (2'(freed[c]) >> 1);
 
   // SYNC AND TABLE INPUTS
-  // A sync is reported found for three shots of four, 30 cycles after each shot start.
-  int     shot_number = 0;
-  longint cycle = 0;
-  longint sync_due [$];
+  // A lit shot is decided 30 cycles after its start, with a sync found for three shots of four
+  // unless lit_misses is cleared. An unlit shot is decided without a sync nine cycles after
+  // sync_close, as the sync tracker's delay gives it. The kind is taken from shot_kind, as the
+  // tracker takes it, and travels with the decision.
+  int         shot_number = 0;
+  longint     cycle = 0;
+  localparam int TRACKER_DELAY = 9;    // tdc_pkg::HIT_LATENCY
+  longint     sync_due [$];
+  bit         sync_due_lit [$];
+  bit         lit_misses = 1'b1;
+  logic [1:0] last_kind = SHOT_LIT;
+  bit         decision_lit = 1'b0;      // kind of the decision shown with sync_done
 
   always @(posedge clk) begin
     cycle++;
-    sync_done  <= 1'b0;
-    sync_found <= 1'b0;
+    sync_done    <= 1'b0;
+    sync_found   <= 1'b0;
+    decision_lit <= 1'b0;
     if (shot_start) begin
       shot_number++;
-      sync_due.push_back(cycle + 30);
+      last_kind = shot_kind;
+      if (shot_kind == SHOT_LIT) begin
+        sync_due.push_back(cycle + 30);
+        sync_due_lit.push_back(1'b1);
+      end
     end
-    if (rst) sync_due.delete();
-    else if (sync_due.size() > 0 && sync_due[0] == cycle) begin
+    if (sync_close && last_kind != SHOT_LIT) begin
+      sync_due.push_back(cycle + TRACKER_DELAY);
+      sync_due_lit.push_back(1'b0);
+    end
+    if (rst) begin
+      sync_due.delete();
+      sync_due_lit.delete();
+    end else if (sync_due.size() > 0 && sync_due[0] == cycle) begin
+      bit lit;
       void'(sync_due.pop_front());
-      sync_done  <= 1'b1;
-      sync_found <= (shot_number % 4) != 3;
+      lit = sync_due_lit.pop_front();
+      sync_done    <= 1'b1;
+      sync_found   <= lit && (!lit_misses || (shot_number % 4) != 3);
+      decision_lit <= lit;
     end
   end
 
@@ -127,6 +151,12 @@ module gate_scheduler_tb;
   bit            period_fires;
   bit            period_taken;
   int            model_triggers, model_shots;
+  int            model_index;             // shot number n in the dwell, lit and unlit
+  int            model_dark;
+  logic [1:0]    period_kind;
+  int            missed_expected_model, missed_seen_model;
+  int            lead_ins_seen, darks_seen, lit_missed_seen, unlit_decided_seen;
+  int            extended_unlit_seen;     // unlit shots past the dwell's length
   int            model_boundaries;
   int            model_sequence;
   bit            model_extended;
@@ -147,6 +177,15 @@ module gate_scheduler_tb;
     return phase >= from && phase < to;
   endfunction
 
+  function automatic logic [1:0] kind_of(int index, logic [3:0] dark_interval);
+    int cycle_shots;
+    if (dark_interval < 4'd2) return SHOT_LIT;
+    cycle_shots = 1 << dark_interval;
+    if (index % cycle_shots == cycle_shots - 1) return SHOT_DARK;
+    if (index % cycle_shots == cycle_shots - 2) return SHOT_LEAD_IN;
+    return SHOT_LIT;
+  endfunction
+
   function automatic bit banks_free_model();
     for (int c = 0; c < CHANNELS; c++)
       if ((freed[c] & 3) != ((model_boundaries + 1) & 3)) return 1'b0;
@@ -160,6 +199,11 @@ module gate_scheduler_tb;
     period_taken   = 1'b0;
     model_triggers = 0;
     model_shots    = 0;
+    model_index    = 0;
+    model_dark     = 0;
+    period_kind    = SHOT_LIT;
+    missed_expected_model = 0;
+    missed_seen_model     = 0;
     model_extended = 1'b0;
     for (int c = 0; c < CHANNELS; c++) model_dropped[c] = 1'b0;
     period_set     = model_active;
@@ -189,6 +233,7 @@ module gate_scheduler_tb;
         outputs_masked = 1'b0;
         period_set    = model_active;
         period_window = model_window;
+        period_kind   = kind_of(model_index, period_set.dark_interval);
       end
 
       lag    = int'(period_set.sync_lag);
@@ -196,7 +241,7 @@ module gate_scheduler_tb;
       width  = int'(period_set.trig_width);
       length = int'(window_length(period_set.setting));
 
-      expected_trig       = period_fires && phase < width;
+      expected_trig       = period_fires && period_kind == SHOT_LIT && phase < width;
       expected_sync_chain = period_fires && inside_interval(phase, lag - BLANK, lag + guard);
       expected_start      = period_fires && phase == 0;
       expected_close      = period_fires && phase == lag + guard;
@@ -208,11 +253,24 @@ module gate_scheduler_tb;
         expected_chain[c] = period_fires && inside_interval(phase, lag + ws - 1 - BLANK, lag + ws + length + guard);
       end
 
-      if (phase == 0 && period_fires) model_triggers++;
+      if (phase == 0 && period_fires) begin
+        model_index++;
+        if (period_kind != SHOT_LIT && model_index > int'(model_active.dwell_shots)) extended_unlit_seen++;
+        case (period_kind)
+          SHOT_LIT:     model_triggers++;
+          SHOT_DARK:    begin model_dark++; darks_seen++; end
+          SHOT_LEAD_IN: lead_ins_seen++;
+          default:      ;
+        endcase
+      end
+
+      // MISSED_SYNC takes lit shots only, and every decision is made well before the boundary point
+      if (phase == period_length - BOUNDARY_START && missed_seen_model != missed_expected_model)
+        fail($sformatf("%0d missed pulses for %0d lit shots without a sync", missed_seen_model, missed_expected_model));
 
       // dwell boundary
       if (phase == period_length - BOUNDARY_START &&
-          (model_triggers >= int'(model_active.dwell_shots) || (model_pending && !period_fires))) begin
+          (model_index >= int'(model_active.dwell_shots) || (model_pending && !period_fires))) begin
         if (banks_free_model()) begin
           period_taken = 1'b1;
           check_snapshot_at_boundary();
@@ -236,6 +294,14 @@ module gate_scheduler_tb;
         fail($sformatf("on_detector %b, expected %b at phase %0d", on_detector,
                        {expected_sync_chain, expected_chain}, phase));
       if (shot_start !== expected_start) fail($sformatf("shot_start %b at phase %0d", shot_start, phase));
+      if (expected_start) begin
+        logic [COARSE_BITS-1:0] reference;
+        reference = COARSE_BITS'(longint'(coarse) - 1 + lag);   // coarse shows T_k + 1 in cycle T_k
+        if (shot_kind !== period_kind)
+          fail($sformatf("shot_kind %0d, expected %0d at shot %0d of the dwell", shot_kind, period_kind, model_index - 1));
+        if (shot_reference !== reference)
+          fail($sformatf("shot_reference %0d, expected S_k = %0d", shot_reference, reference));
+      end
       if (sync_close !== expected_close) fail($sformatf("sync_close %b at phase %0d", sync_close, phase));
       if (boundary !== expected_boundary) fail($sformatf("boundary %b at phase %0d", boundary, phase));
       if (commit !== expected_commit) fail($sformatf("commit %b at phase %0d", commit, phase));
@@ -246,22 +312,27 @@ module gate_scheduler_tb;
   end
 
   // The DUT latches the snapshot at the boundary and shows it from the next cycle.
-  dwell_common_t  expected_common;
-  dwell_channel_t expected_channel [CHANNELS];
+  dwell_common_t     expected_common;
+  dwell_channel_t    expected_channel [CHANNELS];
+  dwell_background_t expected_background [CHANNELS];
   bit             snapshot_due = 1'b0;
 
   task automatic check_snapshot_at_boundary();
     expected_common = {32'(model_sequence), 32'(model_shots), 32'(model_triggers), model_active.setting,
-                       32'd0};   // dark shots
-    for (int c = 0; c < CHANNELS; c++)
+                       32'(model_dark)};
+    for (int c = 0; c < CHANNELS; c++) begin
       expected_channel[c] = {24'(model_window[c]), model_active.channel[c].dead_bins, table_id[c],
                              8'd0, model_active.channel[c].background_source,
                              model_shots == 0, model_dropped[c], table_status[c][2], 1'b0, table_status[c][1],
                              !table_status[c][0], model_extended};
+      expected_background[c] = {model_active.channel[c].background, model_active.channel[c].background_source};
+    end
     snapshot_due   = 1'b1;
     boundaries_seen++;
     model_triggers = 0;
     model_shots    = 0;
+    model_index    = 0;
+    model_dark     = 0;
     model_extended = 1'b0;
     for (int c = 0; c < CHANNELS; c++) model_dropped[c] = 1'b0;
   endtask
@@ -271,9 +342,12 @@ module gate_scheduler_tb;
       snapshot_due = 1'b0;
       if (snapshot_common !== expected_common)
         fail($sformatf("snapshot common %h, expected %h", snapshot_common, expected_common));
-      for (int c = 0; c < CHANNELS; c++)
+      for (int c = 0; c < CHANNELS; c++) begin
         if (snapshot_channel[c] !== expected_channel[c])
           fail($sformatf("snapshot channel %0d %h, expected %h", c, snapshot_channel[c], expected_channel[c]));
+        if (snapshot_background[c] !== expected_background[c])
+          fail($sformatf("snapshot background %0d %h, expected %h", c, snapshot_background[c], expected_background[c]));
+      end
     end
 
   task automatic model_commit();
@@ -298,6 +372,12 @@ module gate_scheduler_tb;
   always @(posedge clk)
     if (model_on && !rst) begin
       if (sync_done && sync_found) model_shots++;
+      if (sync_done && !sync_found && decision_lit) begin
+        missed_expected_model++;
+        lit_missed_seen++;
+      end
+      if (sync_done && !decision_lit) unlit_decided_seen++;
+      if (missed_event) missed_seen_model++;
       for (int c = 0; c < CHANNELS; c++) if (event_refused[c]) model_dropped[c] = 1'b1;
     end
 
@@ -315,13 +395,19 @@ module gate_scheduler_tb;
     end
 
   // CONFIGURATIONS
-  function automatic sched_config_t random_config(int period, int dwell);
+  function automatic logic [31:0] random_background();
+    if ($urandom_range(0, 3) == 0) return 32'd0;
+    return {1'b0, 8'($urandom_range(1, 254)), 23'($urandom)};
+  endfunction
+
+  function automatic sched_config_t random_config(int period, int dwell, int dark_interval = 0);
     sched_config_t set;
-    set.trig_period = 24'(period);
-    set.trig_width  = 24'($urandom_range(1, 12));
-    set.sync_lag    = 24'(BLANK + 1) + 24'($urandom_range(0, 20));
-    set.dwell_shots = 32'(dwell);
-    set.setting     = 2'($urandom_range(0, 2));
+    set.trig_period   = 24'(period);
+    set.trig_width    = 24'($urandom_range(1, 12));
+    set.sync_lag      = 24'(BLANK + 1) + 24'($urandom_range(0, 20));
+    set.dwell_shots   = 32'(dwell);
+    set.setting       = 2'($urandom_range(0, 2));
+    set.dark_interval = 4'(dark_interval);
     set.sync_guard  = 24'($urandom_range(1, set.setting == 2'd0 ? 4 : 6));
     for (int c = 0; c < CHANNELS; c++) begin
       int room;
@@ -331,6 +417,8 @@ module gate_scheduler_tb;
       set.channel[c].win_last  = set.channel[c].win_first + 24'($urandom_range(0, room - 40));
       set.channel[c].win_step  = 24'($urandom_range(1, 90));
       set.channel[c].dead_bins = 13'($urandom);
+      set.channel[c].background = random_background();
+      set.channel[c].background_source = dark_interval >= 2 && (1 << dark_interval) <= dwell && $urandom_range(0, 1) == 1;
     end
     if (!valid_config(set)) $fatal(1, "testbench made an invalid set");
     return set;
@@ -502,6 +590,8 @@ module gate_scheduler_tb;
     wait_periods(12);
     finish_scenario("DROPPED_EVENTS flag follows a refused event into the ending dwell only");
 
+    run_dark_shots();
+
     model_on = 1'b0;
     $display("%0d cycles checked in all", checked_cycles);
     run_directed();
@@ -520,6 +610,136 @@ module gate_scheduler_tb;
 
   // DIRECTED CHECKS
   `include "gate_scheduler_directed.svh"
+
+  // DARK SHOTS
+  // Every case runs under the model, which predicts the shot pattern, the trigger, the kinds, the
+  // snapshot and the missed pulses. Each also makes sure the pattern it is about was reached.
+  task automatic expect_unlit(int lead_ins_before, int darks_before, string what);
+    if (lead_ins_seen == lead_ins_before || darks_seen == darks_before)
+      fail($sformatf("%s: the model saw %0d lead-in and %0d dark shots", what, lead_ins_seen - lead_ins_before,
+                     darks_seen - darks_before));
+  endtask
+
+  task automatic run_dark_shots();
+    sched_config_t set;
+    int lead_ins_before, darks_before, extended_before, missed_before, decided_before, unlit_before;
+
+    // DARK_INTERVAL 2, dwell of six shots
+    lead_ins_before = lead_ins_seen;
+    darks_before    = darks_seen;
+    missed_before   = lit_missed_seen;
+    decided_before  = unlit_decided_seen;
+    boundaries_seen = 0;
+    start_running(random_config(1000, 6, 2));
+    wait_periods(40);
+    expect_unlit(lead_ins_before, darks_before, "interval 2");
+    if (boundaries_seen < 5) fail($sformatf("only %0d boundaries", boundaries_seen));
+    if (lit_missed_seen == missed_before || unlit_decided_seen == decided_before)
+      fail("no lit shot without a sync, or no unlit shot decided");
+    boundaries_seen = 0;
+    finish_scenario("DARK_INTERVAL 2: lead-in at n mod 4 = 2, dark at 3, trigger low, gates and pulses on time, kind and S_k with shot_start");
+
+    // DARK_INTERVAL 3, dwell of 13 shots, then an extension past n = 23
+    lead_ins_before = lead_ins_seen;
+    darks_before    = darks_seen;
+    start_running(random_config(1000, 13, 3));
+    wait_periods(30);
+    expect_unlit(lead_ins_before, darks_before, "interval 3");
+    extended_before = model_extended_events;
+    unlit_before    = extended_unlit_seen;
+    hold_banks = 1'b1;
+    wait_periods(34);
+    if (model_extended_events == extended_before) fail("the model never saw an extension");
+    if (extended_unlit_seen - unlit_before < 4)
+      fail($sformatf("%0d unlit shots in the extension, expected 4", extended_unlit_seen - unlit_before));
+    hold_banks = 1'b0;
+    wait_periods(30);
+    finish_scenario("DARK_INTERVAL 3: the pattern goes on counting through an extension");
+
+    // DARK_INTERVAL 4 with a dwell of 10 shots: unlit shots only once an extension reaches n = 14
+    lead_ins_before = lead_ins_seen;
+    darks_before    = darks_seen;
+    start_running(random_config(1000, 10, 4));
+    wait_periods(25);
+    if (lead_ins_seen != lead_ins_before || darks_seen != darks_before) fail("unlit shot in a dwell of 10");
+    // the hold lets one more boundary through and then extends the dwell after it past n = 15
+    unlit_before = extended_unlit_seen;
+    hold_banks = 1'b1;
+    wait_periods(28);
+    hold_banks = 1'b0;
+    wait_periods(25);
+    if (extended_unlit_seen - unlit_before != 2)
+      fail($sformatf("%0d unlit shots in the extension, expected 2", extended_unlit_seen - unlit_before));
+    finish_scenario("DARK_INTERVAL 4 longer than the dwell: unlit shots only where an extension reaches them");
+
+    // DARK_INTERVAL 15, the largest: shots 32,766 and 32,767 of a dwell of 32,771
+    set = random_config(1000, 4);
+    set.trig_period   = 24'd300;
+    set.sync_lag      = 24'd8;
+    set.sync_guard    = 24'd2;
+    set.setting       = 2'd0;
+    set.trig_width    = 24'd4;
+    set.dwell_shots   = 32'd32771;
+    set.dark_interval = 4'd15;
+    for (int c = 0; c < CHANNELS; c++) begin
+      set.channel[c].rtt       = 24'(c % 4);
+      set.channel[c].win_first = 24'(c);
+      set.channel[c].win_last  = 24'(20 + c);
+      set.channel[c].win_step  = 24'(7);
+      set.channel[c].background_source = c[0];
+    end
+    if (!valid_config(set)) $fatal(1, "testbench made an invalid set");
+    lead_ins_before = lead_ins_seen;
+    darks_before    = darks_seen;
+    boundaries_seen = 0;
+    start_running(set);
+    wait_periods(32771 + 10);
+    expect_unlit(lead_ins_before, darks_before, "interval 15");
+    if (darks_seen - darks_before != 1 || boundaries_seen != 1)
+      fail($sformatf("%0d dark shots and %0d boundaries, expected one of each", darks_seen - darks_before, boundaries_seen));
+    boundaries_seen = 0;
+    finish_scenario("DARK_INTERVAL 15: lead-in and dark at shots 32,766 and 32,767 of the dwell");
+
+    // Sets with another DARK_INTERVAL, BACKGROUND and source, committed in mid-dwell
+    lead_ins_before = lead_ins_seen;
+    darks_before    = darks_seen;
+    start_running(random_config(1000, 5, 2));
+    wait_periods(7);
+    offer_config(random_config(1100, 9, 3));
+    wait_periods(20);
+    if (model_active.dark_interval != 4'd3) fail("the model never applied interval 3");
+    offer_config(random_config(1000, 7, 0));
+    wait_periods(16);
+    offer_config(random_config(1200, 4, 2));
+    wait_periods(14);
+    if (model_active.dark_interval != 4'd2) fail("the model never applied interval 2");
+    expect_unlit(lead_ins_before, darks_before, "committed intervals");
+    finish_scenario("a committed DARK_INTERVAL applies with its set from the first shot of the next dwell");
+
+    // Snapshot background of the ending dwell, across commits that change every channel's value
+    start_running(random_config(1000, 4, 2));
+    for (int round = 0; round < 4; round++) begin
+      set = random_config(1000 + 50 * round, 8 + round, 2 + round % 2);
+      for (int c = 0; c < CHANNELS; c++) begin
+        set.channel[c].background        = {1'b0, 8'(100 + 10 * round + c), 23'(round * 8 + c)};
+        set.channel[c].background_source = (c + round) % 2 == 1;
+      end
+      if (!valid_config(set)) $fatal(1, "testbench made an invalid set");
+      wait_periods(3);
+      offer_config(set);
+      wait_periods(12);
+    end
+    finish_scenario("snapshot_background and MEASURED_BG carry BACKGROUND and its source of the ending dwell");
+
+    // No lit shot misses its sync, so every missed pulse would come from an unlit shot
+    lit_misses = 1'b0;
+    decided_before = unlit_decided_seen;
+    start_running(random_config(1000, 8, 2));
+    wait_periods(30);
+    if (unlit_decided_seen == decided_before) fail("no unlit shot decided");
+    lit_misses = 1'b1;
+    finish_scenario("unlit shots decided without a sync count in neither shots, triggers nor MISSED_SYNC");
+  endtask
 
   initial begin
     #200ms;

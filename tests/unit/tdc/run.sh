@@ -23,6 +23,7 @@ benches=(
   "tdc_channel_tb|${channel[*]}|+tap_delays=$cases/uniform +batches=1 +forward=1"
   "tdc_window_tb|${channel[*]} ${window[*]}|+tap_delays=$cases/uniform"
   "hit_window_tb|$rtl/tdc/tdc_pkg.sv ${window[*]}|"
+  "hit_window_saturation|$rtl/tdc/tdc_pkg.sv ${window[*]}|"
 )
 
 total_passed=0
@@ -48,20 +49,30 @@ for entry in "${benches[@]}"; do
 done
 
 # BUILDS, SIDE BY SIDE
-# Each bench is built once, however many runs use it.
+# Each bench is built once, however many runs use it. A bench with a C++ file
+# of its own is clocked from there without the timing scheduler, which runs
+# the 2^32 cycles of the saturation bench about five times faster.
 build() {
-  local bench="$1" sources="$2" stamp
+  local bench="$1" sources="$2" stamp harness=""
+  [ -f "$here/$bench.cpp" ] && harness="$here/$bench.cpp"
   # shellcheck disable=SC2086
-  stamp="$(cat $sources "$here/$bench.sv" | md5sum)"
+  stamp="$(cat $sources "$here/$bench.sv" $harness | md5sum)"
   if [ -x "$out/$bench/$bench" ] && [ -f "$out/$bench/.built" ] \
      && [ "$(cat "$out/$bench/.built")" = "$stamp" ]; then
     return 0
   fi
   rm -rf "$out/$bench"
-  # shellcheck disable=SC2086
-  verilator --binary --timing --timescale 1ps/1fs -j 2 -Wno-fatal \
-    --top-module "$bench" -Mdir "$out/$bench" -o "$bench" \
-    $sources "$here/$bench.sv" > "$out/$bench.build.log" 2>&1 || return 1
+  if [ -n "$harness" ]; then
+    # shellcheck disable=SC2086
+    verilator --cc --exe --build -O3 -j 2 -Wno-fatal -MAKEFLAGS OPT_FAST=-O2 \
+      --top-module "$bench" -Mdir "$out/$bench" -o "$bench" \
+      $sources "$here/$bench.sv" "$harness" > "$out/$bench.build.log" 2>&1 || return 1
+  else
+    # shellcheck disable=SC2086
+    verilator --binary --timing --timescale 1ps/1fs -j 2 -Wno-fatal \
+      --top-module "$bench" -Mdir "$out/$bench" -o "$bench" \
+      $sources "$here/$bench.sv" > "$out/$bench.build.log" 2>&1 || return 1
+  fi
   echo "$stamp" > "$out/$bench/.built"
 }
 

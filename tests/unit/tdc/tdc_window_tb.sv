@@ -16,6 +16,8 @@ module tdc_window_tb;
   localparam int     SHOTS       = 640;
   localparam int     DWELL_SHOTS = 64;
   localparam longint BIN_FS      = 250_000;       // B = 32
+  localparam int     LENGTH      = 128;
+  localparam int     DARK_INTERVAL = 4;           // shot n of a dwell: lead-in at n mod 16 = 14, dark at 15
 
   // CLOCK, COARSE AND CYCLE
   logic        clk = 1'b1;
@@ -75,9 +77,12 @@ module tdc_window_tb;
   logic [4:0]  snap_addr = '0;
   logic [31:0] snap_count;
 
+  logic [1:0]  shot_kind;
+  logic [23:0] shot_reference;
+
   sync_tracker tracker (
     .clk, .rst, .hit_valid(sync_valid), .hit_coarse(sync_hit_coarse), .hit_bin(sync_hit_bin),
-    .shot_start, .shot_kind(2'd0), .shot_reference(24'd0), .sync_close, .boundary, .shot_open,
+    .shot_start, .shot_kind, .shot_reference, .sync_close, .boundary, .shot_open,
     .sync_done, .sync_found, .sync_coarse, .sync_bin, .sync_kind, .dwell_shots, .missed, .snap_addr, .snap_count
   );
 
@@ -108,14 +113,28 @@ module tdc_window_tb;
     return (at - FIRST) % TRIG_PERIOD;
   endfunction
 
+  function automatic logic [1:0] kind_of(int shot);
+    int slot;
+    slot = (shot % DWELL_SHOTS) % (1 << DARK_INTERVAL);
+    if (slot == (1 << DARK_INTERVAL) - 1) return 2'd3;
+    if (slot == (1 << DARK_INTERVAL) - 2) return 2'd2;
+    return 2'd0;
+  endfunction
+
+  function automatic int reference_of(int shot);
+    return FIRST + shot * TRIG_PERIOD + SYNC_LAG;
+  endfunction
+
   wire running = cycle >= FIRST && shot_of(cycle) < SHOTS;
   wire [31:0] phase = phase_of(cycle);
   wire [31:0] lag = SYNC_LAG;
 
   assign shot_start  = running && phase == 0;
+  assign shot_kind      = running ? kind_of(shot_of(cycle)) : 2'd0;
+  assign shot_reference = 24'(reference_of(shot_of(cycle)));
   assign sync_close  = running && phase == lag + SYNC_GUARD;
   assign sync_on     = running && phase >= lag - SYNC_GUARD - BLANK && phase < lag + SYNC_GUARD;
-  assign detector_on = running && phase >= lag + WINDOW - 1 - BLANK && phase < lag + WINDOW + 128 + 1;
+  assign detector_on = running && phase >= lag + WINDOW - 1 - BLANK && phase < lag + WINDOW + LENGTH + SYNC_GUARD;
   assign boundary    = running && phase == TRIG_PERIOD - 64 && shot_of(cycle) % DWELL_SHOTS == DWELL_SHOTS - 1;
   assign commit      = running && phase == TRIG_PERIOD - 16 && shot_of(cycle) % DWELL_SHOTS == DWELL_SHOTS - 1;
 
@@ -136,11 +155,17 @@ module tdc_window_tb;
   // TRUE TIMES OF EACH SHOT
   // Shot k % 8 == 0 has its hit in the pre-roll and a late sync, k % 8 == 1
   // past the window and an early sync, the others inside the window with a
-  // jittering sync. Every 37th shot from the fifth has no sync, and some
-  // shots have a second one.
+  // jittering sync. Every 37th shot from the fifth has no sync, nor has every
+  // lit shot that follows a dark one at k % 128 == 16, and some shots have a
+  // second one. Unlit shots have a sync pulse on time in two of three, which
+  // must be ignored. A lead-in shot has its hit inside the dark interval, and
+  // a dark shot one of the offsets below from S_k + WS, either side of both
+  // edges of the interval.
   longint sync_time [SHOTS];
   longint hit_time [SHOTS];
   bit     has_sync [SHOTS];
+  bit     sync_pulse [SHOTS];
+  int     dark_offsets [6] = '{0, 1, 37, LENGTH - 1, LENGTH, LENGTH + 1};
   int     shots_in_dwell = 0;
 
   // The tap-0 delays of the two uniform chains differ by 50 ps.
@@ -163,7 +188,13 @@ module tdc_window_tb;
     for (int shot = 0; shot < SHOTS; shot++) begin
       automatic longint expected = longint'(FIRST + shot * TRIG_PERIOD + SYNC_LAG) * PERIOD;
       automatic longint delay;
-      has_sync[shot] = (shot % 37) != 5;
+      has_sync[shot]   = kind_of(shot) == 2'd0 && (shot % 37) != 5 && (shot % 128) != 16;
+      sync_pulse[shot] = has_sync[shot] || (kind_of(shot) != 2'd0 && shot % 3 != 0);
+      if (kind_of(shot) != 2'd0) begin
+        automatic int offset = kind_of(shot) == 2'd2 ? 10 : dark_offsets[(shot / 16) % 6];
+        sync_time[shot] = expected;
+        hit_time[shot]  = longint'(reference_of(shot) + WINDOW + offset) * PERIOD - 4_000_000;
+      end else
       case (shot % 8)
         0: begin
           sync_time[shot] = expected + 3_000_000;
@@ -178,14 +209,15 @@ module tdc_window_tb;
           delay = longint'(WINDOW + 4 + shot % 100) * PERIOD + (longint'(shot) * 125_003) % PERIOD;
         end
       endcase
-      hit_time[shot] = sync_time[shot] + delay;
+      if (kind_of(shot) == 2'd0)
+        hit_time[shot] = sync_time[shot] + delay;
       #(sync_time[shot] - $time);
-      if (has_sync[shot]) begin
+      if (sync_pulse[shot]) begin
         sync_pin = 1'b1;
         #(2_000_000);
         sync_pin = 1'b0;
         // A second sync three cycles later, often still accepted, must be ignored.
-        if (shot % 8 >= 2 && shot % 5 == 2) begin
+        if (has_sync[shot] && shot % 8 >= 2 && shot % 5 == 2) begin
           #(22_000_000);
           sync_pin = 1'b1;
           #(2_000_000);
@@ -214,10 +246,26 @@ module tdc_window_tb;
   int  expected_hits = 0, expected_prerolls = 0, expected_dropped = 0;
   int  expected_outside = 0, expected_unsynced = 0;
 
+  // Hits of unlit shots are judged by the cycle the channel reports, which is what the hit window
+  // sees. The offsets reached are kept, so that a run that misses an edge of the interval fails.
+  int  dark_expected [SHOTS / DWELL_SHOTS];
+  int  dark_total = 0;
+  bit  offset_reached [int];
+
   always @(negedge clk) begin
     if (!rst && hit_valid) begin
       event_shot = shot_of(int'(hit_coarse));
       check(event_shot >= 0 && event_shot < SHOTS, "detector hit outside every shot");
+      if (event_shot >= 0 && event_shot < SHOTS && kind_of(event_shot) != 2'd0) begin
+        automatic int offset = int'(hit_coarse) - reference_of(event_shot) - WINDOW;
+        if (kind_of(event_shot) == 2'd3 && offset >= 1 && offset <= LENGTH) begin
+          dark_expected[event_shot / DWELL_SHOTS]++;
+          dark_total++;
+        end else begin
+          expected_outside++;
+        end
+        if (kind_of(event_shot) == 2'd3) offset_reached[offset] = 1'b1;
+      end
     end
 
     if (!rst && wr_en) begin
@@ -227,6 +275,7 @@ module tdc_window_tb;
           automatic longint window_bin = (wr_data[19:18] == 2'd0) ? longint'(wr_data[11:0])
                                                                    : longint'(wr_data[7:0]) - 160;
           automatic longint error_fs = window_bin * BIN_FS - true_fs(shot);
+          check(kind_of(shot) == 2'd0, $sformatf("event of unlit shot %0d (kind %0d)", shot, kind_of(shot)));
           check(has_sync[shot], $sformatf("event of shot %0d, which had no sync", shot));
           check(error_fs > -BIN_FS && error_fs < BIN_FS,
                 $sformatf("shot %0d: window bin %0d, true %0d fs, off by %0d fs", shot, window_bin,
@@ -266,9 +315,54 @@ module tdc_window_tb;
         shots_in_dwell++;
         if (shot % 8 == 1)
           expected_outside++;
-      end else begin
+      end else if (kind_of(shot) == 2'd0) begin
         expected_unsynced++;
       end
+    end
+
+  // DECISIONS
+  // Every shot is decided once. An unlit shot is decided without a sync at the delayed sync_close,
+  // the same phase as a lit shot whose sync was missed, with its kind and S_k. A lit shot is
+  // decided with kind 0, also when it follows a dark shot without a sync.
+  int decisions [SHOTS];
+  int missed_phases [int];
+  int unlit_phases [int];
+  int missed_after_dark = 0;
+
+  always @(negedge clk)
+    if (!rst && sync_done) begin
+      automatic int shot = shot_of(cycle);
+      if (shot >= 0 && shot < SHOTS) begin
+        decisions[shot]++;
+        if (kind_of(shot) != 2'd0) begin
+          unlit_phases[phase_of(cycle)] = 1;
+          check(!sync_found, $sformatf("unlit shot %0d decided with a sync", shot));
+          check(sync_kind == kind_of(shot), $sformatf("unlit shot %0d decided with kind %0d", shot, sync_kind));
+          check(sync_coarse == 24'(reference_of(shot)),
+                $sformatf("unlit shot %0d decided with sync_coarse %0d, expected S_k = %0d", shot, sync_coarse,
+                          reference_of(shot)));
+        end else begin
+          check(sync_kind == 2'd0, $sformatf("lit shot %0d decided with kind %0d", shot, sync_kind));
+          if (!sync_found) begin
+            missed_phases[phase_of(cycle)] = 1;
+            if (shot > 0 && kind_of(shot - 1) == 2'd3) missed_after_dark++;
+          end
+        end
+      end
+    end
+
+  // DARK COUNT
+  // Latched at each commit for the dwell that ends there, and held until the next one.
+  always @(negedge clk)
+    if (running && shot_of(cycle) % DWELL_SHOTS == DWELL_SHOTS - 1) begin
+      automatic int dwell = shot_of(cycle) / DWELL_SHOTS;
+      if (phase == TRIG_PERIOD - 17)
+        check(int'(dark_count) == (dwell == 0 ? 0 : dark_expected[dwell - 1]),
+              $sformatf("dark count %0d before commit %0d, expected the last dwell's %0d held", dark_count, dwell,
+                        dwell == 0 ? 0 : dark_expected[dwell - 1]));
+      if (phase == TRIG_PERIOD - 6)
+        check(int'(dark_count) == dark_expected[dwell],
+              $sformatf("dark count %0d after commit %0d, expected %0d", dark_count, dwell, dark_expected[dwell]));
     end
 
   // DWELL CHECKS
@@ -301,6 +395,8 @@ module tdc_window_tb;
       check(error_fs > -BIN_FS && error_fs < BIN_FS, $sformatf("sync of shot %0d off by %0d fs", shot, error_fs));
     end
 
+  int first_phase;
+
   initial begin
     wait (cycle == FIRST + SHOTS * TRIG_PERIOD + 200);
     check(boundaries == SHOTS / DWELL_SHOTS, $sformatf("%0d dwells checked", boundaries));
@@ -314,7 +410,18 @@ module tdc_window_tb;
     check(int'(unsynced) == expected_unsynced, $sformatf("unsynced %0d, expected %0d", unsynced, expected_unsynced));
     check(markers == SHOTS / DWELL_SHOTS, $sformatf("%0d markers, expected %0d", markers, SHOTS / DWELL_SHOTS));
     check(int'(overflows) == 0 && int'(markers_lost) == 0, "queue overflow or lost marker");
-    check(hits + prerolls + dropped + outside + unsynced == SHOTS, "a detector hit is not accounted for");
+    check(hits + prerolls + dropped + outside + unsynced + dark_total == SHOTS, "a detector hit is not accounted for");
+    check(dark_total > 0, "no dark hit");
+    foreach (dark_offsets[index])
+      check(offset_reached.exists(dark_offsets[index]),
+            $sformatf("no dark shot hit reported at S_k + WS + %0d", dark_offsets[index]));
+    foreach (decisions[shot])
+      if (decisions[shot] != 1) check(1'b0, $sformatf("shot %0d decided %0d times", shot, decisions[shot]));
+    check(missed_phases.num() == 1 && unlit_phases.num() == 1 && missed_phases.first(first_phase) &&
+          unlit_phases.exists(first_phase),
+          $sformatf("unlit shots decided at %0d phases, missed lit shots at %0d, not the same single phase",
+                    unlit_phases.num(), missed_phases.num()));
+    check(missed_after_dark > 0, "no lit shot without a sync after a dark shot");
     $display("%0d hits, %0d pre-roll, %0d outside, %0d dropped, %0d without sync", hits, prerolls, outside,
              dropped, unsynced);
     $display("%0d passed, %0d failed", passed, failed);
