@@ -296,7 +296,7 @@ module gate_scheduler_tb;
       if (shot_start !== expected_start) fail($sformatf("shot_start %b at phase %0d", shot_start, phase));
       if (expected_start) begin
         logic [COARSE_BITS-1:0] reference;
-        reference = COARSE_BITS'(longint'(coarse) - 1 + lag);   // coarse shows T_k + 1 in cycle T_k
+        reference = COARSE_BITS'(longint'(coarse) + lag);   // coarse shows T_k in cycle T_k
         if (shot_kind !== period_kind)
           fail($sformatf("shot_kind %0d, expected %0d at shot %0d of the dwell", shot_kind, period_kind, model_index - 1));
         if (shot_reference !== reference)
