@@ -225,13 +225,14 @@ smoke-planted: $(SMOKE)/otdr_netlist.v
 # PROTOCOL MODELS
 MURPHI := bank_ownership rmw_pipeline
 MURPHI_SECONDS := 300
+RUMUR_FLAGS := --threads 2 --deadlock-detection stuck --pack-state off
 
 model:
 	@command -v rumur > /dev/null || { echo "make model: rumur not found, install the Debian package rumur" >&2; exit 1; }
 	mkdir -p $(BUILD)/model
 	failed=""; \
 	for name in $(MURPHI); do \
-	  rumur --threads 2 --deadlock-detection stuck --output $(BUILD)/model/$$name.c model/murphi/$$name.m; \
+	  rumur $(RUMUR_FLAGS) --output $(BUILD)/model/$$name.c model/murphi/$$name.m; \
 	  $(CC) -std=c11 -O2 -mcx16 -o $(BUILD)/model/$$name $(BUILD)/model/$$name.c -lpthread; \
 	  status=0; \
 	  timeout $(MURPHI_SECONDS) $(BUILD)/model/$$name > $(BUILD)/model/$$name.log 2>&1 || status=$$?; \
@@ -245,6 +246,12 @@ model:
 	done; \
 	if [ -n "$$failed" ]; then echo "make model: failed:$$failed, logs in $(BUILD)/model" >&2; exit 1; fi
 	@echo "make model: every model completed with no error"
+
+# Planted faults of the bank-ownership model, each in its own copy.
+.PHONY: model-faults
+model-faults:
+	@command -v rumur > /dev/null || { echo "make model-faults: rumur not found, install the Debian package rumur" >&2; exit 1; }
+	$(PYTHON) model/murphi/plant_faults.py --build $(BUILD)/model/faults --rumur-flags "$(RUMUR_FLAGS)"
 
 # FULL-LENGTH RATE RUN
 # Eight channels at the peak rate for five 2 ms dwells through the whole head,

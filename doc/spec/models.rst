@@ -4,23 +4,26 @@ Protocol models
 The bank swap and the read-modify-write pipeline of the histogram engine
 are model-checked in Murphi. ``make model`` runs both models with rumur (the
 Debian package, version 2025.02.02 in our run). It generates a verifier that
-uses two threads, compiles it with ``-O2 -mcx16`` and gives each model
-300 s. A model passes only if its verifier prints ``No error found``, and
-one that runs out of time fails. CI does not run the target.
+uses two threads and keeps its states unpacked, compiles it with
+``-O2 -mcx16`` and gives each model 300 s. A model passes only if its
+verifier prints ``No error found``, and one that runs out of time fails. CI
+does not run the target.
 
 ====================== ========= ============ ======== ===============
 Model                  States    Rules fired  Time     Result
 ====================== ========= ============ ======== ===============
-``bank_ownership.m``   1,307,734 9,142,747    201 s    no error
-``rmw_pipeline.m``     6,996,175 19,552,725   100 s    no error
+``bank_ownership.m``   2,994,875 21,078,768   145 s    no error
+``rmw_pipeline.m``     6,996,175 19,552,725   37 s     no error
 ====================== ========= ============ ======== ===============
 
-Both files are in ``model/murphi/``. The whole target took 5 min 32 s
-including the two compiles, on a machine with a load average of about 35
-on 15 cores. The same bank-ownership model took 63 s in an earlier run of
-the target, and the pipeline model alone took 56 s on the loaded machine.
-Most of the bank-ownership time goes into the liveness proof after the
-search.
+Both files are in ``model/murphi/``. The whole target took 3 min 11 s
+including the two compiles, on a machine with a load average of about 8 on
+15 cores. The bank-ownership model is the one with background subtraction
+(see Background subtraction below). Its search took 62 s, and the rest is
+the liveness proof, which runs on one thread and whose time varies from run
+to run by up to a factor of two. Before the model had the background
+stage, it took 201 s with packed states at a load average of about 35 and
+63 s in an earlier run.
 
 Bank ownership
 ~~~~~~~~~~~~~~
@@ -110,36 +113,88 @@ Background subtraction
 ^^^^^^^^^^^^^^^^^^^^^^
 
 Background subtraction (Corrector) changes the protocol in three places,
-and the bank-ownership model must follow them and pass again before that
-RTL is written. The changes below are planned and have not been made or
-run.
+and the model follows each of them.
 
-* The shared background stage becomes a token that the two correctors get
-  in rotation. A corrector asks for it only while it holds the credit for
-  its next segment and has finished its pre-roll reads, and starts the
-  segment only with both. The segment's words pass through the stage, so
-  its publication is a step of its own after the stage has written the
-  last word, and a ``clk_hist`` reset drops a segment in the stage.
+* The shared background stage is a token that the two correctors get in
+  rotation. A corrector asks for it only while it holds the credit for its
+  next segment and has finished its pre-roll reads, and the grant starts
+  the segment. At the segment's last read the token passes on and the last
+  words stay in the stage. The last write through the stage is a step of
+  its own, which completes the buffer and publishes it. A ``clk_hist``
+  reset drops a segment in the stage, withdraws the token and restarts
+  the rotation.
 * The snapshot is written in two steps. The boundary writes the common and
-  channel parts, and the commit, which now becomes a step of its own,
-  writes the dark count with the marker. Hits of the ending dwell may be
-  counted between the two.
+  channel parts, and the commit, now a step of its own, writes the dark
+  count and puts the markers into the FIFOs. Hits of the ending dwell may
+  enter the FIFOs between the two.
 * The background memory holds one word per corrector, tagged with its
-  dwell. The corrector writes it in its FACTORS step, and the packetizer
-  reads it with the frame header.
+  dwell. The engine's turn for the channel, which ends the corrector's
+  FACTORS step, reads the snapshot and the dark count and writes the word.
+  The packetizer reads it with the frame header. A reset leaves the word
+  in place.
 
-The checks gain three cases. Ownership fails when both correctors hold the
-token or a segment starts without it. Data fails when the engine reads a
-dark count of another dwell or a frame header a background word of
-another dwell. Deadlock keeps its liveness property, which must now hold
-with a corrector that holds a credit and waits for the token. Two planted
-faults must fail: a publication at the last read instead of the last
-write through the stage (a frame from an incomplete buffer), and a
-background word written again before its corrector's ``dwell_done`` (a
-header with another dwell's background). The token, the stage slot and
-the tagged words enlarge the state. If the model then runs past the time
-limit, the token is granted in a free order instead of the rotation and
-only one corrector has a background word, and this section will say so.
+The checks gain these cases:
+
+* Ownership fails when both correctors hold the token (an invariant) or a
+  segment starts without it. A buffer whose last words are still in the
+  stage counts as written, for the credit check and for the buffer that
+  the MAC reads.
+* Data fails when the engine reads a snapshot or a dark count of another
+  dwell, or a frame header a background word of another dwell or one that
+  was never written.
+* Deadlock keeps its liveness property, now reached at the commit. A new
+  cover shows states in which a corrector holds a credit and waits for the
+  token while the other one reads, so the property is proved from such
+  states as well.
+* New covers also show a hit between the boundary and the commit, a grant
+  while the previous segment is still in the stage, a grant by the
+  rotation while both correctors ask and a ``clk_hist`` reset with a
+  segment in the stage.
+
+What we had to decide:
+
+* A segment takes 256 cycles and the stage four, so the last read of a
+  segment waits until the words of the segment before have left the stage.
+  The model holds at most one segment in the stage.
+* The rotation restarts at channel 0 after a reset. Naming channel 0 would
+  break the symmetry of the engines, so the head is left free after a
+  reset, which includes channel 0.
+* The pre-roll reads give no word and hold nothing that another unit waits
+  for, so they follow the engine's turn in the same step.
+* Every dwell after a reset is newer than a word that the memory kept, so
+  the kept word takes the oldest age at once. It still differs from every
+  later dwell, and the model does not carry its true age.
+
+The model found no error (see the table above). The stage, the commit step
+and the words first raised the state count from 1,307,734 to 3,868,975.
+The last two decisions and the unpacked states brought the time back from
+the limit:
+
+=============================================== ========= ==============
+Version of the bank-ownership model             States    Time
+=============================================== ========= ==============
+before background subtraction, packed states    1,307,734 87 s
+first version with the stage, packed states     3,868,975 286 s
+the same, unpacked states                       3,868,975 226 s
+kept word at the oldest age                     3,413,387 173 s to 278 s
+pre-roll reads in the engine's turn             2,994,875 137 s to 218 s
+=============================================== ========= ==============
+
+All runs were on two threads at a load average of 5 to 15, and each range
+is from four runs. The model therefore keeps the
+rotation and a word for each corrector. The smaller model that this
+section named for a run past the limit (the token in a free order, a word
+for one corrector only) was not needed, and a word for only one corrector
+would have broken the symmetry of the engines. The slowest run used 73 %
+of the limit, so on a machine loaded as in the earlier run of 201 s the
+target can still run out of time. Six planted faults fail on the new
+checks (see Planted faults).
+
+The model has two correctors and no time, so it does not check the wait of
+at most 1,792 cycles for a grant, the order of eight correctors in the
+rotation or the four cycles by which the publication follows the last
+read. Those are left to the unit bench of the corrector array (Corrector,
+Background subtraction, Verification).
 
 Read-modify-write pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,9 +320,13 @@ read in ``d.ram`` after 6,163 states (one thread), on the inputs of
 Planted faults
 ~~~~~~~~~~~~~~
 
-Each model was run once through ``make model`` with a fault planted in a
-copy under ``build/model/``, to show that its checks fail. The pipeline
-faults were run on one thread, like the counterexamples.
+Every check was run with a fault planted in a copy of its model, to show
+that it fails. ``make model-faults`` plants each bank-ownership fault in its
+own copy under ``build/model/faults/``, runs it as ``make model`` does and
+fails unless the verifier reports the expected error. The faults and the
+edits that plant them are listed in ``model/murphi/plant_faults.py``. The
+pipeline faults were planted by hand and run once through ``make model`` on
+one thread, like the counterexamples.
 
 ================== ================================= =================================== =======
 Model              Planted fault                     Reported                            States
@@ -281,13 +340,26 @@ Model              Planted fault                     Reported                   
                    pre-roll slots too                from the keys
 ``rmw_pipeline``   selects of the three-stage        registered operand select differs   127
                    pipeline                          from the keys
-``bank_ownership`` freed copy not cleared at reset   hits wait on an engine that is      1,043
+``bank_ownership`` freed copy not cleared at reset   hits wait on an engine that is      821
                                                      clearing
-``bank_ownership`` bank released at the last write   frame header from another dwell's   224,912
+``bank_ownership`` bank released at the last write   frame header from another dwell's   535,066
                                                      snapshot
-``bank_ownership`` packetizer ignores fill order     dwell sent without its first        13,009
+``bank_ownership`` packetizer ignores fill order     dwell sent without its first        34,104
                                                      segment
-``bank_ownership`` one credit returned after reset   liveness violated                   50,559
+``bank_ownership`` one credit returned after reset   liveness violated                   151,985
+``bank_ownership`` publication at the last read      frame sent from a stale or partial  1,925
+                                                     buffer
+``bank_ownership`` background word written again,    frame header with another dwell's   25,119
+                   for the dwell in progress, before background word
+                   ``dwell_done``
+``bank_ownership`` stage granted while its owner     both correctors hold the background 14,449
+                   reads                             stage
+``bank_ownership`` segment starts on its credit      segment starts without the          1,982
+                   alone                             background stage
+``bank_ownership`` markers written at the boundary   engine reads a dark count that was  582
+                   instead of the commit             reset
+``bank_ownership`` token kept by its owner through   liveness violated                   3,324,101
+                   a reset
 ================== ================================= =================================== =======
 
 The states are those explored before the error, which vary from run to run
@@ -295,5 +367,10 @@ with two threads. The traces of the first, second and fifth pipeline faults
 are directed tests as well (``back_to_back_repeat.txt``,
 ``repeat_across_swap.txt`` and ``preroll_repeat_after_two_cycles.txt``).
 The third and fourth gave the traces of counterexamples 6 and 5, and the
-last one the inputs of ``back_to_back_repeat.txt``. For the last fault the covers were taken out of the copy,
+last one the inputs of ``back_to_back_repeat.txt``. For the two liveness faults the covers are taken out of the copy,
 because rumur reports an unhit cover before it tries the liveness property.
+In the last one the token stays with a corrector that the reset cleared,
+so from the end of the trace a corrector that asks with its credit is
+never granted. The bank-ownership states are from one run of
+``make model-faults`` on the model with background subtraction, which took
+4 min 2 s for all ten faults.

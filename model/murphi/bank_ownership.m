@@ -30,6 +30,7 @@ type
   end;
 
   EnginePhase: enum { RESET_CLEAR, RUN };
+  CorrectorStep: enum { WAIT_FACTORS, SEGMENT_READS };
   IdleOwner: enum { FREE, CORRECTOR, CLEAR_PASS };
 
   HistEngine: record
@@ -42,12 +43,26 @@ type
 
   Corrector: record
     busy: boolean;
+    step: CorrectorStep;
     dwell: Age;
     segment: Segment;
-    written: boolean;        -- last segment written, waiting for its credits
-    writing: boolean;
+    written: boolean;        -- last segment read, waiting for its credits
+    writing: boolean;        -- reads a segment, its words go into next_fill
+    token: boolean;          -- holds the background stage
     credit: array [Buffer] of boolean;
     next_fill: Buffer;
+  end;
+
+  Stage: record
+    head: Engine;            -- first in the rotation, undefined after a reset
+    slot: boolean;           -- last words of a segment still in the stage
+    slot_engine: Engine;
+    slot_buffer: Buffer;
+  end;
+
+  BackgroundWord: record
+    written: boolean;
+    dwell: Age;
   end;
 
   FrameBuffer: record
@@ -71,7 +86,7 @@ type
     buffer: Buffer;
   end;
 
-  SchedulerPhase: enum { WAIT_FREED, DWELL };
+  SchedulerPhase: enum { WAIT_FREED, DWELL, BOUNDARY };
   Scheduler: record
     phase: SchedulerPhase;
     boundaries: Count;
@@ -79,6 +94,8 @@ type
     view: array [Engine] of Count;
     snapshot_valid: boolean;
     snapshot: Age;
+    dark_valid: boolean;
+    dark: Age;               -- dark count, latched at the commit
   end;
 
   LastFrame: record
@@ -93,6 +110,8 @@ var
   fifo: array [Engine] of EventFifo;
   engine: array [Engine] of HistEngine;
   corr: array [Engine] of Corrector;
+  stage: Stage;
+  background: array [Engine] of BackgroundWord;
   frame: array [Engine] of array [Buffer] of FrameBuffer;
   chan: array [Engine] of Channel;
   wire: Wire;
@@ -148,6 +167,28 @@ begin
   return wire.busy & wire.engine = e & wire.buffer = b;
 end;
 
+function in_slot(e: Engine; b: Buffer): boolean;
+begin
+  return stage.slot & stage.slot_engine = e & stage.slot_buffer = b;
+end;
+
+function asks(e: Engine): boolean;
+begin
+  return corr[e].busy & corr[e].step = SEGMENT_READS & !corr[e].written
+         & !corr[e].writing & corr[e].credit[corr[e].next_fill];
+end;
+
+function stage_free(): boolean;
+begin
+  return forall f: Engine do !corr[f].token end;
+end;
+
+function turn_of(e: Engine): boolean;
+begin
+  return isundefined(stage.head) | stage.head = e
+         | forall f: Engine do f = e | !asks(f) end;
+end;
+
 -- EVENT FIFO
 procedure push(e: Engine; kind: WordKind);
 begin
@@ -196,9 +237,15 @@ begin
     if last[e].sent then
       last[e].dwell := older(last[e].dwell);
     endif;
+    if background[e].written then
+      background[e].dwell := older(background[e].dwell);
+    endif;
   end;
   if sched.snapshot_valid then
     sched.snapshot := older(sched.snapshot);
+  endif;
+  if sched.dark_valid then
+    sched.dark := older(sched.dark);
   endif;
 end;
 
@@ -229,6 +276,8 @@ begin
   corr[e].busy := false;
   corr[e].written := false;
   corr[e].writing := false;
+  corr[e].token := false;
+  undefine corr[e].step;
   undefine corr[e].dwell;
   undefine corr[e].segment;
   corr[e].next_fill := 0;
@@ -265,6 +314,24 @@ begin
   -- so it is marked invalid even where the reset leaves it in place.
   sched.snapshot_valid := false;
   undefine sched.snapshot;
+  sched.dark_valid := false;
+  undefine sched.dark;
+
+  -- The rotation restarts at channel 0. That breaks the symmetry of the
+  -- engines, so the head is left free, which includes channel 0.
+  stage.slot := false;
+  undefine stage.slot_engine;
+  undefine stage.slot_buffer;
+  undefine stage.head;
+
+  -- The background memory keeps its words. Every later dwell is newer than a
+  -- kept word, so the word takes the oldest age at once, which tells it apart
+  -- from all of them without the states of its true age.
+  for e: Engine do
+    if background[e].written then
+      background[e].dwell := OLDEST;
+    endif;
+  end;
 
   if wire.busy then
     wire.clean := false;
@@ -279,6 +346,8 @@ begin
   wire.busy := false;
   for e: Engine do
     corr[e].writing := false;
+    background[e].written := false;
+    undefine background[e].dwell;
     for b: Buffer do
       chan[e].ready[b] := false;
       frame[e][b].valid := false;
@@ -308,7 +377,7 @@ ruleset e: Engine do
   -- Hits of one dwell in a row are one word here, since only their dwell
   -- matters to the banks. That keeps the FIFO at three words.
   rule "hit enters FIFO"
-    !sample_held & sched.phase = DWELL & fifo_open()
+    !sample_held & sched.phase != WAIT_FREED & fifo_open()
     & !(fifo[e].count > 0
         & fifo[e].words[fifo[e].count - 1].kind = HIT
         & fifo[e].words[fifo[e].count - 1].dwell = 0)
@@ -319,6 +388,8 @@ ruleset e: Engine do
     if sched.due then
       cover "hit counted in an extended dwell" engine[e].owner != FREE;
     endif;
+    cover "hit of the ending dwell between boundary and commit"
+      sched.phase = BOUNDARY;
   end;
 endruleset;
 
@@ -330,8 +401,23 @@ begin
   sched.due := true;
 end;
 
+-- The boundary writes the common and channel parts of the snapshot. Hits of
+-- the ending dwell still come until the commit, which writes the dark count
+-- and the markers.
 rule "boundary taken"
   !sample_held & sched.phase = DWELL & sched.due & all_freed()
+==>
+begin
+  took_boundary := false;
+  sched.boundaries := (sched.boundaries + 1) % 4;
+  sched.due := false;
+  sched.snapshot_valid := true;
+  sched.snapshot := 0;
+  sched.phase := BOUNDARY;
+end;
+
+rule "commit"
+  !sample_held & sched.phase = BOUNDARY
 ==>
 begin
   for e: Engine do
@@ -340,10 +426,9 @@ begin
     endif;
     push(e, MARKER);
   end;
-  sched.boundaries := (sched.boundaries + 1) % 4;
-  sched.due := false;
-  sched.snapshot_valid := true;
-  sched.snapshot := 0;
+  sched.dark_valid := true;
+  sched.dark := 0;
+  sched.phase := DWELL;
   age_all();
   took_boundary := true;
 end;
@@ -414,6 +499,7 @@ ruleset e: Engine do
     undefine engine[e].active.dwell;
     engine[e].owner := CORRECTOR;
     corr[e].busy := true;
+    corr[e].step := WAIT_FACTORS;
     corr[e].dwell := fifo[e].words[0].dwell;
     corr[e].segment := 0;
     pop(e);
@@ -432,20 +518,76 @@ ruleset e: Engine do
 endruleset;
 
 -- CORRECTOR
+procedure start_segment(e: Engine);
+begin
+  if !corr[e].token then
+    error "segment starts without the background stage";
+  endif;
+  alias b: corr[e].next_fill do
+    corr[e].writing := true;
+    corr[e].credit[b] := false;
+    drop_frame(e, b);
+    frame[e][b].dwell := corr[e].dwell;
+    frame[e][b].segment := corr[e].segment;
+  end;
+end;
+
+procedure publish(e: Engine; b: Buffer);
+begin
+  if chan[e].full_pending[b] then
+    error "two publish toggles in flight on one buffer";
+  endif;
+  chan[e].full_pending[b] := true;
+end;
+
 ruleset e: Engine do
-  rule "segment starts"
-    !hist_held & corr[e].busy & !corr[e].written & !corr[e].writing
-    & corr[e].credit[corr[e].next_fill]
+  -- The engine's turn for the channel writes the width factors and the
+  -- channel's background word from the snapshot and the dark count. The
+  -- pre-roll reads follow in the same step, since they give no word and hold
+  -- nothing that another unit waits for.
+  rule "engine serves corrector"
+    !hist_held & corr[e].busy & corr[e].step = WAIT_FACTORS
   ==>
   begin
     took_boundary := false;
-    corr[e].writing := true;
-    corr[e].credit[corr[e].next_fill] := false;
-    drop_frame(e, corr[e].next_fill);
+    if !sched.snapshot_valid then
+      error "engine reads a snapshot that was reset";
+    elsif !same_dwell(sched.snapshot, corr[e].dwell) then
+      error "engine reads another dwell's snapshot";
+    endif;
+    if !sched.dark_valid then
+      error "engine reads a dark count that was reset";
+    elsif !same_dwell(sched.dark, corr[e].dwell) then
+      error "engine reads another dwell's dark count";
+    endif;
+    background[e].written := true;
+    background[e].dwell := corr[e].dwell;
+    corr[e].step := SEGMENT_READS;
   end;
 
-  rule "segment published"
-    !hist_held & corr[e].writing
+  rule "stage granted"
+    !hist_held & asks(e) & stage_free() & turn_of(e)
+  ==>
+  begin
+    took_boundary := false;
+    if stage.slot then
+      cover "stage passed on while a segment drains" stage.slot_engine != e;
+    endif;
+    cover "stage granted in rotation while both correctors ask"
+      exists f: Engine do f != e & asks(f) end;
+    corr[e].token := true;
+    for f: Engine do
+      if f != e then
+        stage.head := f;
+      endif;
+    end;
+    start_segment(e);
+  end;
+
+  -- A segment takes 256 cycles and the stage four, so the words of the
+  -- segment before have left the stage long before this read.
+  rule "last read of a segment"
+    !hist_held & corr[e].writing & !stage.slot
   ==>
   begin
     took_boundary := false;
@@ -462,17 +604,12 @@ ruleset e: Engine do
     elsif !same_dwell(sched.snapshot, corr[e].dwell) then
       error "corrector reads another dwell's snapshot";
     endif;
-    alias b: corr[e].next_fill do
-      frame[e][b].valid := true;
-      frame[e][b].dwell := corr[e].dwell;
-      frame[e][b].segment := corr[e].segment;
-      if chan[e].full_pending[b] then
-        error "two publish toggles in flight on one buffer";
-      endif;
-      chan[e].full_pending[b] := true;
-      b := 1 - b;
-    end;
     corr[e].writing := false;
+    corr[e].token := false;
+    stage.slot := true;
+    stage.slot_engine := e;
+    stage.slot_buffer := corr[e].next_fill;
+    corr[e].next_fill := 1 - corr[e].next_fill;
     if corr[e].segment = SEGMENTS - 1 then
       corr[e].written := true;
       undefine corr[e].segment;
@@ -481,8 +618,8 @@ ruleset e: Engine do
     endif;
   end;
 
-  -- The snapshot is the frame header, so the bank is released only after the
-  -- last frame of the dwell has left.
+  -- The snapshot and the background word are the frame header, so the bank
+  -- is released only after the last frame of the dwell has left.
   rule "dwell done"
     !hist_held & corr[e].busy & corr[e].written
     & forall b: Buffer do corr[e].credit[b] end
@@ -491,10 +628,23 @@ ruleset e: Engine do
     took_boundary := false;
     corr[e].busy := false;
     corr[e].written := false;
+    undefine corr[e].step;
     undefine corr[e].dwell;
     engine[e].owner := CLEAR_PASS;
   end;
 endruleset;
+
+rule "last word through the stage"
+  !hist_held & stage.slot
+==>
+begin
+  took_boundary := false;
+  frame[stage.slot_engine][stage.slot_buffer].valid := true;
+  publish(stage.slot_engine, stage.slot_buffer);
+  stage.slot := false;
+  undefine stage.slot_engine;
+  undefine stage.slot_buffer;
+end;
 
 ruleset e: Engine; b: Buffer do
   rule "credit arrives"
@@ -503,7 +653,8 @@ ruleset e: Engine; b: Buffer do
   begin
     took_boundary := false;
     chan[e].free_pending[b] := false;
-    if corr[e].credit[b] | (corr[e].writing & corr[e].next_fill = b) then
+    if corr[e].credit[b] | (corr[e].writing & corr[e].next_fill = b)
+       | in_slot(e, b) then
       error "credit for a buffer the corrector owns";
     endif;
     corr[e].credit[b] := true;
@@ -536,6 +687,11 @@ ruleset e: Engine; b: Buffer do
       error "frame header from a snapshot that was reset";
     elsif !same_dwell(sched.snapshot, frame[e][b].dwell) then
       error "frame header from another dwell's snapshot";
+    endif;
+    if !background[e].written then
+      error "frame header from a background word never written";
+    elsif !same_dwell(background[e].dwell, frame[e][b].dwell) then
+      error "frame header with another dwell's background word";
     endif;
     chan[e].ready[b] := false;
     chan[e].next_send := 1 - b;
@@ -616,6 +772,7 @@ rule "clk_hist reset"
 ==>
 begin
   took_boundary := false;
+  cover "clk_hist reset drops a segment in the stage" stage.slot;
   reset_crossing();
 end;
 
@@ -660,6 +817,14 @@ end;
 invariant "frame buffer written while the MAC reads it"
   forall e: Engine do
     !(corr[e].writing & on_wire(e, corr[e].next_fill))
+  end
+  & !(stage.slot & on_wire(stage.slot_engine, stage.slot_buffer));
+
+invariant "both correctors hold the background stage"
+  forall e: Engine do
+    forall f: Engine do
+      e = f | !(corr[e].token & corr[f].token)
+    end
   end;
 
 invariant "hits wait on an engine that is clearing"
@@ -682,3 +847,8 @@ cover "boundary due while only one engine has freed its bank"
 cover "boundary due while a bank is busy and the link is held"
   sched.phase = DWELL & sched.due & wire.busy
   & exists e: Engine do engine[e].owner = CORRECTOR end;
+
+cover "corrector holds a credit and waits for the stage"
+  exists e: Engine do
+    asks(e) & exists f: Engine do f != e & corr[f].token end
+  end;

@@ -283,8 +283,7 @@ Every miss, failing test and part not yet built, with its reason.
   version 1 frames and have none of these registers. The faults of its review (design review DR-44 to
   DR-54) are fixed in the specification, and the tests that cover them in
   the RTL are still to be written.
-  The bank-ownership model has not been changed or run for the shared
-  stage, and the design with the stage has not been placed and routed. Synthesized alone, the array leaves about 240 LUT4 equivalents of
+  The design with the stage has not been placed and routed. Synthesized alone, the array leaves about 240 LUT4 equivalents of
   the tenth that the corrector may grow.
 * **Background subtraction misses 0.5 % near zero (DR-45).** Where the
   background cancels nearly all of a bin's rate, the subtracted result is
