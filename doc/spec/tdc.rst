@@ -264,8 +264,11 @@ Hit window
 ``hit_window`` registers ``setting``, ``window_start``, ``commit`` and the
 marker fields at its input, beside its own logic, and acts on them one cycle
 after the scheduler. A set changes only at a commit, 16 cycles before a
-period ends, when no hit is in flight. Its counts take each increment a
-cycle after the event, from a register.
+period ends, when no hit is in flight. The hits and the sync tracker's
+outputs are registered at the input in the same way, because one tracker
+feeds all eight windows across the die. The window then acts exactly as it
+would on the unregistered inputs, one cycle later. Its counts take each
+increment a cycle after the registered event, from a register.
 
 ``hit_window`` puts every hit of its channel into a queue of 16 and releases
 one per cycle while ``shot_open`` is low. A released hit of a shot with a sync

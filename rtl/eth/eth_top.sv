@@ -109,9 +109,20 @@ module eth_top #(
   logic        frame_end, frame_fcs_good, frame_error;
   logic [10:0] frame_length;
 
+  // The I/O registers of the receive pads drive one flop each before any logic, because the
+  // receiver's decode was placed far from the pads and took both routes in one cycle.
+  logic [7:0] rx_data_replica;
+  logic       rx_dv_replica, rx_er_replica;
+
+  always_ff @(posedge clk_rx) begin
+    rx_data_replica <= rx_data;
+    rx_dv_replica   <= rx_dv;
+    rx_er_replica   <= rx_er;
+  end
+
   mac_rx receiver (
     .clk(clk_rx), .rst(rst_rx),
-    .rx_data, .rx_dv, .rx_er,
+    .rx_data(rx_data_replica), .rx_dv(rx_dv_replica), .rx_er(rx_er_replica),
     .byte_valid, .byte_data, .byte_index,
     .frame_end, .frame_fcs_good, .frame_error, .frame_length
   );

@@ -54,6 +54,28 @@ module hit_window #(
     marker_extended_replica <= marker_extended;
   end
 
+  // SYNC TRACKER AND HIT INPUTS
+  // Registered here as well, because one tracker feeds all eight windows across the die. The hits
+  // take the same cycle, so the window acts exactly as before, one cycle later against the
+  // scheduler's commit, at which no hit is in flight.
+  logic        shot_open_replica;
+  logic        sync_found_replica;
+  logic [23:0] sync_coarse_replica;
+  logic [4:0]  sync_bin_replica;
+  logic        hit_valid_replica;
+  logic [23:0] hit_coarse_replica;
+  logic [4:0]  hit_bin_replica;
+
+  always_ff @(posedge clk) begin
+    shot_open_replica   <= shot_open;
+    sync_found_replica  <= sync_found;
+    sync_coarse_replica <= sync_coarse;
+    sync_bin_replica    <= sync_bin;
+    hit_valid_replica   <= hit_valid && !rst;
+    hit_coarse_replica  <= hit_coarse;
+    hit_bin_replica     <= hit_bin;
+  end
+
   // QUEUE
   // Hits wait here while their shot's sync is open. A hit with the queue
   // full is lost and counted.
@@ -70,14 +92,14 @@ module hit_window #(
 
   assign empty       = head == tail;
   assign full        = (tail - head) == (QUEUE_LOG2 + 1)'(DEPTH);
-  assign release_hit = ~empty & ~shot_open;
+  assign release_hit = ~empty & ~shot_open_replica;
   assign waiting     = queue[head[QUEUE_LOG2-1:0]];
 
   // The write enable takes no reset: a word written in reset lies beyond the cleared tail, where
   // no read reaches it before it is written again.
   always_ff @(posedge clk)
-    if (hit_valid && !full)
-      queue[tail[QUEUE_LOG2-1:0]] <= {hit_coarse, hit_bin};
+    if (hit_valid_replica && !full)
+      queue[tail[QUEUE_LOG2-1:0]] <= {hit_coarse_replica, hit_bin_replica};
 
   // MARKER REQUEST
   logic        marker_wanted;
@@ -85,7 +107,7 @@ module hit_window #(
   logic        wanted_extended;
   logic        marker_go;
 
-  assign marker_go = marker_wanted & ~(release_hit & sync_found);
+  assign marker_go = marker_wanted & ~(release_hit & sync_found_replica);
 
   // STAGE 1: COARSE AND FINE DIFFERENCES
   // The coarse difference is exact modulo 2^24 and read as a signed number,
@@ -113,10 +135,10 @@ module hit_window #(
     endcase
 
   always_ff @(posedge clk) begin
-    hit_1      <= release_hit & sync_found & ~rst;
+    hit_1      <= release_hit & sync_found_replica & ~rst;
     marker_1   <= marker_go & ~rst;
-    coarse_1   <= waiting[28:5] - sync_coarse - window_start_replica;
-    fine_1     <= $signed({2'b0, sync_bin}) - $signed({2'b0, waiting[4:0]});
+    coarse_1   <= waiting[28:5] - sync_coarse_replica - window_start_replica;
+    fine_1     <= $signed({2'b0, sync_bin_replica}) - $signed({2'b0, waiting[4:0]});
     sequence_1 <= wanted_sequence;
     extended_1 <= wanted_extended;
 
@@ -191,7 +213,7 @@ module hit_window #(
       dropped_in_dwell <= 1'b0;
       dwell_dropped    <= 1'b0;
     end else begin
-      if (hit_valid) begin
+      if (hit_valid_replica) begin
         if (full)
           overflows <= overflows + 1'b1;
         else
@@ -200,7 +222,7 @@ module hit_window #(
 
       if (release_hit) begin
         head <= head + 1'b1;
-        if (!sync_found)
+        if (!sync_found_replica)
           unsynced <= unsynced + 1'b1;
       end
 

@@ -76,6 +76,7 @@ module hit_window_tb;
     shot_open = 1'b1;
     for (int index = 0; index < 20; index++)
       hit(1000 + 12 + index, index);
+    next_cycle();                         // the window registers its inputs
     check(overflows == 16'd4, $sformatf("%0d overflows, expected 4", overflows));
     check(written.size() == 0, "a hit left while the sync was open");
 
