@@ -298,6 +298,20 @@ module otdr_top
     .dwell_sequence, .running, .extended_event, .missed_event
   );
 
+`ifndef SYNTHESIS
+  // The configuration set's hold exception rests on this: the crossing never delivers at an edge
+  // at which the set loads (Timing closure, Hold exceptions).
+  sched_pkg::sched_config_t config_before;
+  logic                     load_before;
+
+  always_ff @(posedge clk_sample) begin
+    config_before <= config_committed;
+    load_before   <= u_scheduler.g_load[0].load_replica;
+    if (load_before)
+      assert (config_committed == config_before) else $error("otdr_top: the configuration crossing delivered at a load");
+  end
+`endif
+
   // TDC CHANNELS
   // Chain rows from the pin and bank plan. Left strips start at column 2, right strips end at 124.
   function automatic int chain_column(int chain);

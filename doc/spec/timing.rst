@@ -333,6 +333,15 @@ Capture                     Source                       Rule and assertion
                                                          that loads it
                                                          (control chapter),
                                                          ``reg_bus_tb``
+``u_scheduler.loaded_*``    ``u_config_crossing.``       the crossing never
+                            ``delivered``                delivers at an edge
+                                                         that loads the set,
+                                                         asserted in
+                                                         ``otdr_top``
+``u_scheduler.``            ``u_scheduler.loaded_*``     the set never loads
+``snapshot_channel``                                     at a boundary,
+                                                         asserted in
+                                                         ``gate_scheduler``
 =========================== ============================ ===================
 
 The crossing's 1,002 ``held`` flops sit among the register bus and the

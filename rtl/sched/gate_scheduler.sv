@@ -525,6 +525,11 @@ module gate_scheduler
   always_ff @(posedge clk)
     if (!rst)
       assert (event_discard == discard) else $error("gate_scheduler: the discard broadcast differs from discard");
+
+  // The snapshot's hold exception rests on this (Timing closure, Hold exceptions).
+  always_ff @(posedge clk)
+    if (!rst && boundary_next)
+      assert (!g_load[0].load_replica) else $error("gate_scheduler: the configuration set loads at a boundary");
 `endif
 
   // SNAPSHOT
