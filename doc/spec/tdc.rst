@@ -289,8 +289,11 @@ counts as outside otherwise. A hit of a lead-in shot (``sync_kind`` 2)
 counts as outside. Neither is ever written to the FIFO. The dark test
 takes the coarse difference ``d = c_hit - c_sync - WS`` of the window bin
 and accepts ``1 <= d <= LEN``, from the bits of ``d`` alone. The dark count
-holds at 2^32 - 1, and it is latched for the snapshot at the registered
-``commit`` and restarts. A released hit of a lit shot with a sync
+holds at 2^32 - 1. It is latched for the snapshot and restarts once every
+dark hit released up to the registered ``commit`` has been counted, four
+cycles after it, so a dark hit released with the commit counts in the
+ending dwell and one released after it in the next. In operation no hit is
+released near a commit. A released hit of a lit shot with a sync
 goes into a three-stage pipeline, and one of a lit shot without a sync is dropped
 and counted. A hit that finds the queue full is counted as an overflow.
 

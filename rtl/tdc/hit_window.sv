@@ -56,6 +56,12 @@ module hit_window #(
     marker_extended_replica <= marker_extended;
   end
 
+  // The dark count is latched once the dark hits released up to the window's commit are counted,
+  // one input register and three stages after it.
+  logic [3:0] dark_latch;
+
+  always_ff @(posedge clk) dark_latch <= rst ? '0 : {dark_latch[2:0], commit_replica};
+
   // SYNC TRACKER AND HIT INPUTS
   // Registered here as well, because one tracker feeds all eight windows across the die. The hits
   // take the same cycle, so the window acts exactly as before, one cycle later against the
@@ -284,7 +290,7 @@ module hit_window #(
         dropped_in_dwell <= 1'b0;
       end
 
-      if (commit_replica) begin
+      if (dark_latch[3]) begin
         dark_count <= dark_total;
         dark_hits  <= '0;
       end else begin
