@@ -3,8 +3,9 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from .constants import (BINS, BINS_PER_PERIOD, BLANK, CHANNELS, FLAG_DEFAULT_TABLE, FLAG_NO_SHOTS,
-                        FLAG_RANGE, FREE_CYCLES, FS_PER_PS, PREROLL_BINS, SAMPLE_PERIOD_FS, SYNC_CHAIN,
+from .constants import (BINS, BINS_PER_PERIOD, BLANK, CHANNELS, DARK_COUNT_MAX, FLAG_DEFAULT_TABLE,
+                        FLAG_MEASURED_BG, FLAG_NO_SHOTS, FLAG_RANGE, FREE_CYCLES, FS_PER_PS,
+                        PREROLL_BINS, SAMPLE_PERIOD_FS, SHOT_DARK, SHOT_LEAD_IN, SHOT_LIT, SYNC_CHAIN,
                         window_cycles)
 from .frontend import first_sightings, pulse_transitions
 
@@ -18,6 +19,12 @@ class ChannelConfig:
     win_step: int = 128
     rtt: int = 0
     dead_bins: int = 256
+    background: int = 0            # binary32 bits of BACKGROUND
+    background_source: int = 0     # 1 subtracts the measured background
+
+
+def positive_normal_or_zero(bits):
+    return bits == 0 or (not bits >> 31 and 0 < bits >> 23 < 255)
 
 
 @dataclass(frozen=True)
@@ -28,6 +35,7 @@ class Config:
     sync_guard: int = 4
     dwell_shots: int = 10_000
     setting: int = 0
+    dark_interval: int = 0
     channels: tuple = tuple(ChannelConfig() for _ in range(CHANNELS))
 
     @property
@@ -47,6 +55,23 @@ class Config:
             if start > config.win_last:
                 start = config.win_first
         return start
+
+    def shot_kind(self, shot):
+        """Kind of shot `shot` of a dwell, counted from 0 over lit and unlit shots."""
+        if self.dark_interval < 2:
+            return SHOT_LIT
+        cycle = 1 << self.dark_interval
+        phase = shot % cycle
+        if phase == cycle - 2:
+            return SHOT_LEAD_IN
+        if phase == cycle - 1:
+            return SHOT_DARK
+        return SHOT_LIT
+
+    def dark_cycles(self, window_start):
+        """First-sighting cycles of a dark hit, relative to the trigger cycle."""
+        first = self.sync_lag + window_start + 1
+        return first, first + self.length
 
     def intervals(self, channel, window_start):
         """Cycle intervals of one shot, relative to its trigger cycle.
@@ -81,6 +106,16 @@ class Config:
         if (self.sync_guard + 1) * self.bins > PREROLL_BINS:
             found.append(f"SYNC_GUARD {self.sync_guard} reaches window bin "
                          f"{-(self.sync_guard + 1) * self.bins + 1}, before the pre-roll")
+        if not 0 <= self.dark_interval <= 15 or self.dark_interval == 1:
+            found.append(f"DARK_INTERVAL {self.dark_interval} is not 0 or 2 to 15")
+        for channel, settings in enumerate(self.channels):
+            if not positive_normal_or_zero(settings.background):
+                found.append(f"channel {channel} BACKGROUND {settings.background:#010x} is not +0.0 "
+                             f"or a positive normal number")
+            if settings.background_source and (self.dark_interval < 2 or
+                                               1 << self.dark_interval > self.dwell_shots):
+                found.append(f"channel {channel} measures its background with DARK_INTERVAL "
+                             f"{self.dark_interval} and DWELL_SHOTS {self.dwell_shots}")
         return found
 
 
@@ -118,6 +153,8 @@ class Dwell:
     hits: np.ndarray = None
     preroll: np.ndarray = None
     outside: np.ndarray = None
+    dark_shots: int = 0
+    dark_count: np.ndarray = None      # saturating, per channel
     config: Config = None              # the set it ran under, when not the run's own
 
 
@@ -133,8 +170,9 @@ class Run:
         window = sum(d.hits for d in self.dwells)
         preroll = sum(d.preroll for d in self.dwells)
         outside = sum(d.outside for d in self.dwells)
+        dark = sum(d.dark_count for d in self.dwells)
         return {"missed_sync": self.missed_sync, "window": window, "preroll": preroll,
-                "outside": outside}
+                "outside": outside, "dark": dark}
 
 
 def _transitions(pulses, shot, period_fs):
@@ -185,10 +223,16 @@ def run(config, pulses, delays, tables, dwells):
             hits=np.zeros(CHANNELS, dtype=np.int64),
             preroll=np.zeros(CHANNELS, dtype=np.int64),
             outside=np.zeros(CHANNELS, dtype=np.int64),
+            dark_count=np.zeros(CHANNELS, dtype=np.int64),
         )
-        for shot in range(dwell_index * config.dwell_shots, (dwell_index + 1) * config.dwell_shots):
-            dwell.triggers += 1
+        first_shot = dwell_index * config.dwell_shots
+        for shot in range(first_shot, first_shot + config.dwell_shots):
             shot_pulses = by_shot.get(shot, {})
+            kind = config.shot_kind(shot - first_shot)
+            if kind != SHOT_LIT:
+                hits += unlit_shot(config, dwell, shot, kind, shot_pulses, delays, tables)
+                continue
+            dwell.triggers += 1
 
             # SYNC
             interval = config.intervals(0, 0)["sync_accept"]
@@ -231,6 +275,45 @@ def run(config, pulses, delays, tables, dwells):
     return Run(config, results, hits, missed, tables)
 
 
+def unlit_shot(config, dwell, shot, kind, shot_pulses, delays, tables):
+    """A lead-in or dark shot: no trigger, no sync, and no hit reaches the histogram.
+
+    The gates and chains keep their timing with S_k = T_k + SYNC_LAG. A hit of a dark shot first
+    sighted in the dark interval counts in the channel's dark count, and every other accepted hit
+    counts in OUTSIDE. The window column of hits.txt gives the bin that a sync of fine bin 0 at
+    S_k would give.
+    """
+    bins = config.bins
+    found = []
+    if kind == SHOT_DARK:
+        dwell.dark_shots += 1
+
+    interval = config.intervals(0, 0)["sync_accept"]
+    cycles, taps = accepted_sightings(delays[SYNC_CHAIN], shot_pulses.get(SYNC_CHAIN, []), shot,
+                                      config, interval)
+    for cycle, tap in zip(cycles, taps):
+        fine = int(tables[SYNC_CHAIN].fine_bin(tap, config.setting))
+        found.append(Hit(shot, SYNC_CHAIN, int(cycle), int(tap), fine, 0, "sync_unlit"))
+
+    for channel in range(CHANNELS):
+        start = dwell.window_start[channel]
+        interval = config.intervals(channel, start)["detector_accept"]
+        dark_first, dark_end = config.dark_cycles(start)
+        cycles, taps = accepted_sightings(delays[channel], shot_pulses.get(channel, []), shot,
+                                          config, interval)
+        for cycle, tap in zip(cycles, taps):
+            cycle = int(cycle)
+            fine = int(tables[channel].fine_bin(tap, config.setting))
+            window = (cycle - config.sync_lag - start) * bins - fine
+            if kind == SHOT_DARK and dark_first <= cycle < dark_end:
+                dwell.dark_count[channel] = min(dwell.dark_count[channel] + 1, DARK_COUNT_MAX)
+                found.append(Hit(shot, channel, cycle, int(tap), fine, window, "dark"))
+            else:
+                dwell.outside[channel] += 1
+                found.append(Hit(shot, channel, cycle, int(tap), fine, window, "outside"))
+    return found
+
+
 # SNAPSHOT
 
 def dwell_config(run, dwell):
@@ -252,6 +335,7 @@ def stopped_dwell(config=Config()):
         hits=np.zeros(CHANNELS, dtype=np.int64),
         preroll=np.zeros(CHANNELS, dtype=np.int64),
         outside=np.zeros(CHANNELS, dtype=np.int64),
+        dark_count=np.zeros(CHANNELS, dtype=np.int64),
         config=config,
     )
 
@@ -266,6 +350,9 @@ def dwell_snapshot(run, dwell, channel):
         flags |= 1 << FLAG_RANGE
     if dwell.shots == 0:
         flags |= 1 << FLAG_NO_SHOTS
+    settings = config.channels[channel]
+    if settings.background_source:
+        flags |= 1 << FLAG_MEASURED_BG
     return {
         "sequence": dwell.sequence,
         "shots": dwell.shots,
@@ -277,4 +364,8 @@ def dwell_snapshot(run, dwell, channel):
         "flags": flags,
         "width": [int(x) for x in table.widths[config.setting]],
         "sync_count": [int(x) for x in dwell.sync_count],
+        "dark_shots": dwell.dark_shots,
+        "dark_count": int(dwell.dark_count[channel]),
+        "background": settings.background,
+        "background_source": settings.background_source,
     }

@@ -4,11 +4,11 @@ import struct
 
 import numpy as np
 
-from .constants import (BATCH, BINS, CHANNELS, FLAG_SATURATED, FRAME_BYTES, FRAME_MAGIC,
-                        FRAME_VERSION, PREROLL_BINS, SEGMENT_BINS, SEGMENTS)
+from .constants import (BATCH, BINS, CHANNELS, DARK_COUNT_MAX, FLAG_DARK_OVERFLOW, FLAG_SATURATED,
+                        FRAME_BYTES, FRAME_MAGIC, FRAME_VERSION, PREROLL_BINS, SEGMENT_BINS, SEGMENTS)
 from .datapath import dwell_config, dwell_snapshot
 
-HEADER = struct.Struct(">IBBBBIIIHBBHHI")
+HEADER = struct.Struct(">IBBBBIIIHBBHHIIII")
 INF_BITS = 0x7F800000
 
 
@@ -18,6 +18,20 @@ def fixed_corrector():
         return importlib.import_module("otdr_model.corrector_fixed")
     except ImportError as error:
         raise RuntimeError(f"otdr_model.corrector_fixed is required for trace frames: {error}") from error
+
+
+# BACKGROUND
+
+def backgrounds(snapshot, corrector=None):
+    """Binary32 bits of the background used and the one measured, and the overflow bit."""
+    corrector = corrector or fixed_corrector()
+    measured = corrector.dark_background(snapshot["dark_count"], snapshot["dark_shots"])
+    used = measured if snapshot["background_source"] else snapshot["background"]
+    return used, measured, snapshot["dark_count"] >= DARK_COUNT_MAX
+
+
+def float_of(bits):
+    return struct.unpack(">f", int(bits).to_bytes(4, "big"))[0]
 
 
 # DEAD TIME
@@ -60,17 +74,21 @@ def value_double(count, shots, prior, factor):
     return -math.log1p(-count / live) * factor
 
 
-def trace_double(histogram, snapshot, bins):
+def trace_double(histogram, snapshot, bins, background=0.0):
+    """Rates r* of every window bin, less the background b* in a dwell with shots."""
     factors = width_factors_double(snapshot["width"], snapshot["sync_count"], bins)
     prior = prior_sums(histogram, snapshot["dead_bins"])
     counts = histogram[PREROLL_BINS:]
-    return np.array([value_double(int(counts[w]), snapshot["shots"], int(prior[w]), factors[w % bins])
-                     for w in range(BINS)])
+    rates = np.array([value_double(int(counts[w]), snapshot["shots"], int(prior[w]), factors[w % bins])
+                      for w in range(BINS)])
+    if snapshot["shots"] == 0:
+        return rates
+    return rates - background
 
 
 # FIXED POINT
 
-def trace_fixed(histogram, snapshot, bins, corrector=None):
+def trace_fixed(histogram, snapshot, bins, corrector=None, background_bits=0):
     corrector = corrector or fixed_corrector()
     factors = list(corrector.width_factors(list(snapshot["width"]), list(snapshot["sync_count"]),
                                            snapshot["setting"]))
@@ -78,19 +96,24 @@ def trace_fixed(histogram, snapshot, bins, corrector=None):
         raise RuntimeError(f"width_factors returned {len(factors)} factors, expected {bins}")
     words, saturated = corrector.correct_window([int(x) for x in histogram[PREROLL_BINS:]],
                                                 [int(x) for x in histogram[:PREROLL_BINS]],
-                                                snapshot["shots"], snapshot["dead_bins"], factors)
+                                                snapshot["shots"], snapshot["dead_bins"], factors,
+                                                background_bits)
     return np.array(words, dtype=np.uint32), np.array(saturated, dtype=bool)
 
 
 # FRAMES
 
-def frame(snapshot, channel, segment, words, saturated, epoch):
+def frame(snapshot, channel, segment, words, saturated, epoch, background=0, measured=0,
+          overflow=False):
     flags = snapshot["flags"]
     if saturated.any():
         flags |= 1 << FLAG_SATURATED
+    if overflow:
+        flags |= 1 << FLAG_DARK_OVERFLOW
     header = HEADER.pack(FRAME_MAGIC, FRAME_VERSION, channel, snapshot["setting"], segment,
                          snapshot["sequence"], snapshot["window_start"], snapshot["shots"], flags,
-                         snapshot["table_id"], 0, snapshot["dead_bins"], epoch, snapshot["triggers"])
+                         snapshot["table_id"], 0, snapshot["dead_bins"], epoch, snapshot["triggers"],
+                         background, measured, snapshot["dark_shots"])
     payload = header + np.asarray(words, dtype=">u4").tobytes()
     assert len(payload) == FRAME_BYTES
     return payload
@@ -102,18 +125,20 @@ def dwell_frames(run, dwell, epoch=1, corrector=None):
     frames = {}
     for channel in range(CHANNELS):
         snapshot = dwell_snapshot(run, dwell, channel)
-        words, saturated = trace_fixed(dwell.histogram[channel], snapshot, bins, corrector)
+        used, measured, overflow = backgrounds(snapshot, corrector)
+        words, saturated = trace_fixed(dwell.histogram[channel], snapshot, bins, corrector, used)
         for segment in range(SEGMENTS):
             part = slice(segment * SEGMENT_BINS, (segment + 1) * SEGMENT_BINS)
             frames[channel, segment] = frame(snapshot, channel, segment, words[part],
-                                             saturated[part], epoch)
+                                             saturated[part], epoch, used, measured, overflow)
     return frames
 
 
 def parse_frame(payload):
     fields = HEADER.unpack(payload[:HEADER.size])
     names = ("magic", "version", "channel", "setting", "segment", "sequence", "window_start",
-             "shots", "flags", "table_id", "reserved", "dead_bins", "epoch", "triggers")
+             "shots", "flags", "table_id", "reserved", "dead_bins", "epoch", "triggers",
+             "background", "measured", "dark_shots")
     header = dict(zip(names, fields))
     header["bins"] = np.frombuffer(payload[HEADER.size:], dtype=">u4").astype(np.uint32)
     return header

@@ -1,16 +1,17 @@
 import argparse
 import shutil
+import struct
 import sys
 import tempfile
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 from typing import Callable
 
 import numpy as np
 
 from .calibration import default_table
-from .constants import (BINS, CAL_PERIOD_FS, CHAINS, CHANNELS, FS_PER_PS, PREROLL_BINS,
-                        SAMPLE_PERIOD_FS, SEGMENTS, SYNC_CHAIN)
+from .constants import (BINS, BLANK, CAL_PERIOD_FS, CHAINS, CHANNELS, FS_PER_PS, PREROLL_BINS,
+                        SAMPLE_PERIOD_FS, SEGMENTS, SHOT_DARK, SHOT_LIT, SYNC_CHAIN)
 from .datapath import ChannelConfig, Config, Pulse, accepted_sightings, run, stopped_dwell
 from .delays import ASSUMED, trellis_delays, with_seed, write_memh
 from .frames import dwell_frames, fixed_corrector, prior_sums
@@ -28,12 +29,13 @@ SYNC_LAG = 0x0028
 SYNC_GUARD = 0x002C
 DWELL_SHOTS = 0x0030
 COMMIT = 0x0034
+DARK_INTERVAL = 0x0038
 MISSED_SYNC = 0x0044
 EXTENDED_DWELLS = 0x0048
 CHANNEL_BASE = 0x1000
 CHANNEL_STRIDE = 0x100
 CHANNEL_REGISTERS = {"WIN_FIRST": 0x00, "WIN_LAST": 0x04, "WIN_STEP": 0x08, "RTT": 0x0C,
-                     "DEAD_BINS": 0x10}
+                     "DEAD_BINS": 0x10, "BACKGROUND": 0x28, "BACKGROUND_SOURCE": 0x2C}
 OUTSIDE, HITS, DROPPED = 0x1C, 0x20, 0x24
 STATUS_COMMIT_PENDING = 1 << 4
 
@@ -50,6 +52,7 @@ class Scenario:
     sync_width_ps: int = 4_000
     stimulus: Callable = None      # (scenario, delays, tables) -> pulses, syncs
     check: Callable = None         # (scenario, result), raises when an aim was missed
+    dark_rates: tuple = ()         # dark hits per microsecond, by dwell and channel
 
 
 # STIMULUS FUNCTIONS
@@ -480,6 +483,174 @@ def check_deep_preroll(scenario, result):
         raise RuntimeError("no hit past bin 4,095")
 
 
+# DARK-RATE SCENARIOS
+# Every channel sees dark hits at its own rate in every shot, lit or unlit, from a Poisson process
+# with a non-paralyzable dead time of 64 ns, across the whole gate and three cycles either side.
+# Counted over the lit shots, a reflection comes in three shots of four and a return in five of
+# six, so both bins hold over 100 counts in a dwell. Every eighth pair of unlit shots has a sync
+# pulse, which must be ignored, and shot 41 has a second sync.
+
+DARK_RATES = (0.5, 0.8, 1.0, 1.2, 1.5, 0.6, 2.0, 1.0)
+DARK_DEAD_PS = PEAK_SPACING_PS
+REFLECTION_BINS = (600, 1100, 1600, 2100, 2600, 3100, 3600, 400)
+RETURN_BINS = (2500, 3000, 3500, 200, 900, 1400, 1900, 3900)
+DARK_DOUBLE_SYNC = 41
+RATE_STEPS = (1.0, 3.0, 0.25)        # dark rate of each dwell of dark_rate_change
+HOST_BACKGROUNDS = (2.5e-4, 1e-3, 6e-3, 0.02, 0.5, 3.0, None, 0.0)   # None for the measured one
+
+
+def float_bits(value):
+    return struct.unpack(">I", struct.pack(">f", value))[0]
+
+
+def dark_channels(**changes):
+    channels = (
+        ChannelConfig(win_first=0, win_last=256, win_step=128, rtt=0, dead_bins=256),
+        ChannelConfig(win_first=40, win_last=240, win_step=100, rtt=3, dead_bins=64),
+        ChannelConfig(win_first=300, win_last=350, win_step=50, rtt=0, dead_bins=0),
+        ChannelConfig(win_first=10, win_last=10, win_step=128, rtt=2, dead_bins=8191),
+        ChannelConfig(win_first=64, win_last=200, win_step=64, rtt=0, dead_bins=100),
+        ChannelConfig(win_first=5, win_last=350, win_step=200, rtt=10, dead_bins=32),
+        ChannelConfig(win_first=0, win_last=128, win_step=128, rtt=0, dead_bins=1),
+        ChannelConfig(win_first=200, win_last=300, win_step=100, rtt=1, dead_bins=512),
+    )
+    return tuple(replace(channel, background_source=1, **changes) for channel in channels)
+
+
+def dark_rate_scenario():
+    config = Config(trig_period=750, trig_width=4, sync_lag=8, sync_guard=4, dwell_shots=300,
+                    setting=0, dark_interval=2, channels=dark_channels())
+    return Scenario("dark_rate", config, dwells=3, seed=43, stimulus=dark_stimulus,
+                    check=check_dark, dark_rates=(DARK_RATES,) * 3)
+
+
+def dark_rate_change_scenario():
+    config = Config(trig_period=750, trig_width=4, sync_lag=8, sync_guard=4, dwell_shots=300,
+                    setting=1, dark_interval=3, channels=dark_channels())
+    rates = tuple(tuple(rate * step for rate in DARK_RATES) for step in RATE_STEPS)
+    return Scenario("dark_rate_change", config, dwells=3, seed=47, stimulus=dark_stimulus,
+                    check=check_dark, dark_rates=rates)
+
+
+def dark_override_scenario():
+    """The hits of dark_rate, with BACKGROUND subtracted on every channel but channel 6."""
+    scenario = dark_rate_scenario()
+    channels = []
+    for channel, value in zip(scenario.config.channels, HOST_BACKGROUNDS):
+        if value is None:
+            channels.append(channel)
+        else:
+            channels.append(replace(channel, background=float_bits(value), background_source=0))
+    return replace(scenario, name="dark_override",
+                   config=replace(scenario.config, channels=tuple(channels)))
+
+
+def dark_hits(rng, config, start, rate, rises, widths):
+    """Dark hits of one channel in one shot, at `rate` per microsecond, clear of the aimed hits."""
+    limit_ps = (config.trig_period - 128) * CYCLE_PS
+    first_ps = max(0, (config.sync_lag + start - 1 - BLANK - 3) * CYCLE_PS)
+    end_ps = (config.sync_lag + start + config.length + config.sync_guard + 3) * CYCLE_PS
+    if rate <= 0:
+        return
+    mean_ps = 1e6 / rate
+    time = first_ps + rng.exponential(mean_ps)
+    while time < end_ps:
+        rise = int(time)
+        width = int(rng.integers(1_500, 5_001))
+        if rise + width <= limit_ps and _free(rises, rise):
+            rises.append(rise)
+            widths.append(width)
+            time = rise + DARK_DEAD_PS
+        time += rng.exponential(mean_ps)
+
+
+def dark_stimulus(scenario, delays, tables):
+    config = scenario.config
+    rng = np.random.default_rng(scenario.seed)
+    placer = Placer(scenario, delays, tables)
+    shots = scenario.dwells * config.dwell_shots
+
+    # SYNCS
+    missing = set(int(x) for x in rng.choice(shots, size=shots // 50, replace=False))
+    missing.discard(DARK_DOUBLE_SYNC)
+    pulses, syncs = [], {}
+    for shot in range(shots):
+        kind = config.shot_kind(shot % config.dwell_shots)
+        jitter = float(np.clip(rng.normal(0.0, scenario.sync_jitter_ps), -700, 700))
+        sync = Pulse(shot, SYNC_CHAIN, int(round(scenario.sync_ps + jitter)), scenario.sync_width_ps)
+        sync_pulses = []
+        if kind != SHOT_LIT:
+            if (shot % config.dwell_shots >> config.dark_interval) % 8 == 0:
+                sync_pulses = [sync]
+        elif shot == DARK_DOUBLE_SYNC:
+            sync_pulses = [sync, replace(sync, rise_ps=sync.rise_ps + 16_000)]
+        elif shot not in missing:
+            sync_pulses = [sync]
+        pulses += sync_pulses
+        syncs[shot] = placer.sync_of(shot, sync_pulses) if kind == SHOT_LIT else None
+
+    # DETECTORS
+    lit = 0
+    for shot in range(shots):
+        dwell = shot // config.dwell_shots
+        sync = syncs[shot]
+        lit += config.shot_kind(shot % config.dwell_shots) == SHOT_LIT
+        for channel in range(CHANNELS):
+            start = config.window_start(channel, dwell)
+            rises, widths = [], []
+            if sync is not None:
+                if lit % 4 != 3:
+                    rises.append(placer.aim(shot, channel, start, sync, REFLECTION_BINS[channel], 3_000))
+                    widths.append(3_000)
+                if lit % 6 != 5:
+                    rises.append(placer.aim(shot, channel, start, sync, RETURN_BINS[channel], 2_000))
+                    widths.append(2_000)
+            dark_hits(rng, config, start, scenario.dark_rates[dwell][channel], rises, widths)
+            pulses += [Pulse(shot, channel, r, w) for r, w in zip(rises, widths)]
+    pulses.sort(key=lambda p: (p.shot, p.rise_ps, p.chain))
+    return pulses, syncs
+
+
+def expected_dark_count(config, dark_shots, rate):
+    """Mean dark count of a channel: the dead time makes the rate rate / (1 + rate tau)."""
+    interval_us = config.length * CYCLE_PS / 1e6
+    return dark_shots * interval_us * rate / (1 + rate * DARK_DEAD_PS / 1e6)
+
+
+def check_dark(scenario, result):
+    """Shot pattern, dark counts within four standard deviations of the set rates, hit kinds."""
+    config = scenario.config
+    kinds = [config.shot_kind(n) for n in range(config.dwell_shots)]
+    lit, dark = kinds.count(SHOT_LIT), kinds.count(SHOT_DARK)
+    totals = np.zeros(CHANNELS)
+    means = np.zeros(CHANNELS)
+    previous = None
+    for dwell, rates in zip(result.dwells, scenario.dark_rates):
+        if (dwell.triggers, dwell.dark_shots) != (lit, dark):
+            raise RuntimeError(f"dwell {dwell.sequence}: {dwell.triggers} triggers and "
+                               f"{dwell.dark_shots} dark shots, the pattern gives {lit} and {dark}")
+        mean = np.array([expected_dark_count(config, dark, rate) for rate in rates])
+        counts = dwell.dark_count.astype(float)
+        if np.any(np.abs(counts - mean) > 4 * np.sqrt(mean)):
+            raise RuntimeError(f"dwell {dwell.sequence}: dark counts {list(dwell.dark_count)} for "
+                               f"means {[round(m, 1) for m in mean]}")
+        if previous is not None and previous[0] != rates and np.any(previous[1] == dwell.dark_count):
+            raise RuntimeError(f"dwell {dwell.sequence}: the rate changed but a dark count did not")
+        previous = (rates, dwell.dark_count.copy())
+        totals += counts
+        means += mean
+    if np.any(np.abs(totals - means) > 4 * np.sqrt(means)):
+        raise RuntimeError(f"dark counts {list(totals)} over the run for means {list(means)}")
+
+    found = {hit.kind for hit in result.hits}
+    needed = {"dark", "outside", "preroll", "sync_unlit", "sync_ignored"}
+    if not needed <= found:
+        raise RuntimeError(f"no hit of kind {sorted(needed - found)}")
+    if not any(hit.kind == "outside" and config.shot_kind(hit.shot % config.dwell_shots) != SHOT_LIT
+               for hit in result.hits):
+        raise RuntimeError("no hit of an unlit shot counts in OUTSIDE")
+
+
 # OUTPUT FILES
 
 def register_writes(config):
@@ -490,6 +661,7 @@ def register_writes(config):
             (SYNC_LAG, config.sync_lag, "SYNC_LAG"),
             (SYNC_GUARD, config.sync_guard, "SYNC_GUARD"),
             (DWELL_SHOTS, config.dwell_shots, "DWELL_SHOTS"),
+            (DARK_INTERVAL, config.dark_interval, "DARK_INTERVAL"),
             (CONTROL, config.setting << 4, "CONTROL")):
         lines.append(("write", address, value, 0, name))
     for channel, settings in enumerate(config.channels):
@@ -542,7 +714,8 @@ def write_scenario(scenario, folder, corrector=None):
     facts = [("name", scenario.name), ("generator", GENERATOR), ("corner", scenario.corner),
              ("setting", config.setting), ("bins", config.bins),
              ("trig_period", config.trig_period), ("dwell_shots", config.dwell_shots),
-             ("dwells", scenario.dwells), ("shots", shots), ("epoch", 1),
+             ("dwells", scenario.dwells), ("shots", shots), ("dark_interval", config.dark_interval),
+             ("epoch", 1),
              ("frames", (scenario.dwells + 1) * CHANNELS * SEGMENTS),
              ("tail_sync_ps", tail), ("tail_sync_width_ps", scenario.sync_width_ps),
              ("clk_cal_period_fs", int(round(CAL_PERIOD_FS)))]
@@ -585,7 +758,8 @@ def _write(path, note, lines):
 
 
 SCENARIOS = {"default_table": default_table_scenario, "late_sync": late_sync_scenario,
-             "deep_preroll": deep_preroll_scenario}
+             "deep_preroll": deep_preroll_scenario, "dark_rate": dark_rate_scenario,
+             "dark_rate_change": dark_rate_change_scenario, "dark_override": dark_override_scenario}
 
 
 def main(argv=None):
@@ -607,7 +781,7 @@ def main(argv=None):
         counters = result.counters()
         print(f"{name}: {len(result.hits)} sightings, {result.missed_sync} missed syncs, "
               f"{int(counters['window'].sum())} window hits, {int(counters['preroll'].sum())} "
-              f"pre-roll, {int(counters['outside'].sum())} outside")
+              f"pre-roll, {int(counters['outside'].sum())} outside, {int(counters['dark'].sum())} dark")
     return 0
 
 

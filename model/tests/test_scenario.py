@@ -1,4 +1,5 @@
 import filecmp
+import hashlib
 import math
 import struct
 
@@ -6,14 +7,26 @@ import numpy as np
 import pytest
 
 from conftest import REPO
-from otdr_model.constants import FLAG_DEFAULT_TABLE, FLAG_NO_SHOTS, FLAG_SATURATED, PREROLL_BINS
+from otdr_model import corrector_fixed, corrector_reference
+from otdr_model.constants import (FLAG_DARK_OVERFLOW, FLAG_DEFAULT_TABLE, FLAG_MEASURED_BG,
+                                  FLAG_NO_SHOTS, FLAG_SATURATED, PREROLL_BINS, SHOT_DARK, SHOT_LIT)
 from otdr_model.delays import read_memh
-from otdr_model.frames import parse_frame, trace_double
+from otdr_model.frames import float_of, parse_frame, trace_double
 from otdr_model.datapath import Config, dwell_snapshot
-from otdr_model.scenario import (BURST_BIN, BURST_CHANNEL, FULL_BIN, FULL_CHANNEL, NEAR_BIN,
-                                 NEAR_CHANNEL, SCENARIOS, TAIL_BINS, write_scenario)
+from otdr_model.scenario import (BURST_BIN, BURST_CHANNEL, FULL_BIN, FULL_CHANNEL, HOST_BACKGROUNDS,
+                                 NEAR_BIN, NEAR_CHANNEL, SCENARIOS, TAIL_BINS, float_bits,
+                                 write_scenario)
 
 COMMITTED = REPO / "tests" / "cases" / "top"
+DARK_SCENARIOS = ("dark_rate", "dark_rate_change", "dark_override")
+
+# SHA-256 of the frame lines of the release 1.0 frames.txt (version 1, committed at 4fee805),
+# comment lines left out and the lines joined by newlines.
+RELEASE_1_0_FRAMES = {
+    "default_table": "61f8b0cb93ab52a344833c550b14077922f78738db2104d8d1099c7279d90cbb",
+    "late_sync": "155e03b60896d9712a79a49f3bf87d263e8e5c2fc3170e8fdefdcd209ca97ee2",
+    "deep_preroll": "058d8038302ccbf270193e1dce172bcc23a6faad9f7b387736a5796670238478",
+}
 
 
 @pytest.fixture(scope="module")
@@ -44,15 +57,21 @@ def test_committed_files_are_current(generated):
     assert not mismatch and not errors, f"regenerate the scenarios: {mismatch + errors}"
 
 
+def shot_pattern(config):
+    kinds = [config.shot_kind(n) for n in range(config.dwell_shots)]
+    return kinds.count(SHOT_LIT), kinds.count(SHOT_DARK)
+
+
 def test_frames_follow_the_snapshot(generated):
     scenario, folder, result = generated
     config = scenario.config
+    lit, dark = shot_pattern(config)
     frames = lines(folder / "frames.txt")
     assert len(frames) == (scenario.dwells + 1) * 8 * 16
     for sequence, channel, segment, text in frames:
         header = parse_frame(bytes.fromhex(text))
-        assert len(text) == 2 * 1056
-        assert (header["magic"], header["version"], header["epoch"]) == (0x4F544454, 1, 1)
+        assert len(text) == 2 * 1068
+        assert (header["magic"], header["version"], header["epoch"]) == (0x4F544454, 2, 1)
         assert (header["sequence"], header["channel"], header["segment"]) == \
             (int(sequence), int(channel), int(segment))
         assert header["flags"] & (1 << FLAG_DEFAULT_TABLE) and header["table_id"] == 0
@@ -62,9 +81,17 @@ def test_frames_follow_the_snapshot(generated):
             continue
         dwell = result.dwells[int(sequence) - 1]
         assert header["window_start"] == config.window_start(int(channel), int(sequence) - 1)
-        assert header["shots"] == dwell.shots and header["triggers"] == config.dwell_shots
+        assert header["shots"] == dwell.shots and header["triggers"] == lit
+        assert header["dark_shots"] == dark
         assert header["dead_bins"] == config.channels[int(channel)].dead_bins
         assert not header["flags"] & (1 << FLAG_NO_SHOTS)
+        assert not header["flags"] & (1 << FLAG_DARK_OVERFLOW)
+        measured = bool(config.channels[int(channel)].background_source)
+        assert bool(header["flags"] & (1 << FLAG_MEASURED_BG)) == measured
+        if measured:
+            assert header["background"] == header["measured"]
+        else:
+            assert header["background"] == config.channels[int(channel)].background
 
 
 def test_the_stopped_commit_sends_dwell_0_without_shots(generated):
@@ -79,7 +106,22 @@ def test_the_stopped_commit_sends_dwell_0_without_shots(generated):
         assert header["window_start"] == reset.channels[int(channel)].win_first
         assert header["dead_bins"] == reset.channels[int(channel)].dead_bins
         assert header["flags"] == (1 << FLAG_DEFAULT_TABLE) | (1 << FLAG_NO_SHOTS)
+        assert (header["background"], header["measured"], header["dark_shots"]) == (0, 0, 0)
         assert not header["bins"].any()
+
+
+@pytest.mark.parametrize("name", sorted(RELEASE_1_0_FRAMES))
+def test_reset_backgrounds_give_the_release_1_0_frames(written, name):
+    """With DARK_INTERVAL 0 and BACKGROUND +0.0 only the version and the header's tail change."""
+    scenario, folder, _ = written[name]
+    assert scenario.config.dark_interval == 0
+    rows = []
+    for sequence, channel, segment, text in lines(folder / "frames.txt"):
+        payload = bytes.fromhex(text)
+        assert payload[4] == 2 and payload[32:44] == bytes(12)
+        old = payload[:4] + bytes([1]) + payload[5:32] + payload[44:]
+        rows.append(f"{sequence} {channel} {segment} {old.hex()}")
+    assert hashlib.sha256("\n".join(rows).encode()).hexdigest() == RELEASE_1_0_FRAMES[name]
 
 
 def trace(folder, sequence, channel):
@@ -102,21 +144,60 @@ def test_special_bins(written):
         assert dwell.shots < scenario.config.dwell_shots
 
 
+def background_double(snapshot):
+    """b* of a channel's dwell: C / (4,096 n) in double precision, or the host's value."""
+    if snapshot["background_source"]:
+        return corrector_reference.dark_background(snapshot["dark_count"], snapshot["dark_shots"])
+    return float_of(snapshot["background"])
+
+
 def test_fixed_point_is_within_half_a_percent_of_double(generated):
+    """Bins above 5 counts within 0.5 % of r* - b*, except where the background cancels the rate.
+
+    The known limit of the subtraction (Corrector, Judging against double precision) leaves bins
+    whose |d*| lies below its promise out, and the test lists how many there were.
+    """
     scenario, folder, result = generated
     bins = scenario.config.bins
-    checked = 0
+    checked, limited = 0, 0
     for dwell in result.dwells:
         for channel in range(8):
             histogram = dwell.histogram[channel]
-            double = trace_double(histogram, dwell_snapshot(result, dwell, channel), bins)
+            snapshot = dwell_snapshot(result, dwell, channel)
+            background = background_double(snapshot)
+            rates = trace_double(histogram, snapshot, bins)
+            double = rates - background
             fixed = trace(folder, dwell.sequence, channel)
             counted = (histogram[PREROLL_BINS:] > 5) & np.isfinite(double)
             assert np.all(np.isinf(fixed[counted]) == np.isinf(double[counted]))
+            promised = np.array([abs(d) >= corrector_reference.promise_limit(r, background)
+                                 for d, r in zip(double, rates)])
+            limited += int((counted & ~promised).sum())
+            counted &= promised
             checked += int(counted.sum())
             if counted.any():
                 assert np.max(np.abs(fixed[counted] / double[counted] - 1)) < 0.005
     assert checked > 0
+    print(f"{scenario.name}: {checked} bins within 0.5 %, {limited} at the known limit")
+
+
+@pytest.mark.parametrize("name", DARK_SCENARIOS)
+def test_judging_rule_holds_above_100_counts(written, name):
+    scenario, folder, result = written[name]
+    judgement = corrector_reference.Judgement()
+    for dwell in result.dwells:
+        for channel in range(8):
+            histogram = dwell.histogram[channel]
+            snapshot = dwell_snapshot(result, dwell, channel)
+            background = background_double(snapshot)
+            rates = trace_double(histogram, snapshot, scenario.config.bins)
+            words = [int(w) for row in lines(folder / "frames.txt")
+                     if (int(row[0]), int(row[1])) == (dwell.sequence, channel)
+                     for w in parse_frame(bytes.fromhex(row[3]))["bins"]]
+            for w in range(4096):
+                judgement.add(int(histogram[PREROLL_BINS + w]), words[w], rates[w], background)
+    assert judgement.judged >= 20 and not judgement.failures
+    print(f"{name}: {judgement.judged} bins judged, {len(judgement.known_limit)} at the known limit")
 
 
 def test_stimulus_and_counters(generated):
@@ -137,9 +218,17 @@ def test_stimulus_and_counters(generated):
     assert kinds["preroll"] > 0 and kinds["outside"] > 0 and kinds["sync_ignored"] >= 1
     counters = {row[0]: int(row[2]) for row in lines(folder / "counters.txt")}
     assert counters["MISSED_SYNC"] == result.missed_sync > 0
+    config = scenario.config
+    synced = {int(row[0]) for row in hits if row[6] == "sync"}
+    lit = [shot for shot in range(scenario.dwells * config.dwell_shots)
+           if config.shot_kind(shot % config.dwell_shots) == SHOT_LIT]
+    assert counters["MISSED_SYNC"] == len(set(lit) - synced)
+    assert synced <= set(lit)
     for channel in range(8):
         written = sum(1 for row in hits if row[1] == str(channel) and row[6] in ("hit", "preroll"))
         assert counters[f"HITS{channel}"] == written
+        outside = sum(1 for row in hits if row[1] == str(channel) and row[6] == "outside")
+        assert counters[f"OUTSIDE{channel}"] == outside
     for chain in range(9):
         read_memh(folder, chain)
     regs = lines(folder / "regs.txt")
@@ -164,3 +253,94 @@ def test_late_syncs_fill_the_end_of_the_window(written):
         for channel in range(8):
             values = trace(folder, dwell.sequence, channel)[-TAIL_BINS:]
             assert np.all(np.isfinite(values)) and np.all(values > 0)
+
+
+# DARK SHOTS
+
+@pytest.mark.parametrize("name", DARK_SCENARIOS)
+def test_unlit_shots_keep_their_hits_out_of_the_histogram(written, name):
+    """Only dark shots count dark hits, in their dark interval, and no unlit shot has a trigger."""
+    scenario, folder, result = written[name]
+    config = scenario.config
+    assert config.dark_interval >= 2
+    facts = dict(row for row in lines(folder / "scenario.txt"))
+    assert int(facts["dark_interval"]) == config.dark_interval
+    for shot, chain, cycle, _, _, _, kind in lines(folder / "hits.txt"):
+        shot, chain, cycle = int(shot), int(chain), int(cycle)
+        dwell = shot // config.dwell_shots
+        shot_kind = config.shot_kind(shot % config.dwell_shots)
+        if kind in ("hit", "preroll", "sync", "sync_ignored"):
+            assert shot_kind == SHOT_LIT, (shot, chain, kind)
+        if kind == "sync_unlit":
+            assert shot_kind != SHOT_LIT
+        if kind == "dark":
+            first, end = config.dark_cycles(config.window_start(chain, dwell))
+            assert shot_kind == SHOT_DARK and first <= cycle < end
+        if kind == "outside" and shot_kind == SHOT_DARK:
+            first, end = config.dark_cycles(config.window_start(chain, dwell))
+            assert not first <= cycle < end
+
+
+@pytest.mark.parametrize("name", DARK_SCENARIOS)
+def test_measured_follows_the_dark_hits(written, name):
+    """measured of every header is C / (4,096 n) rounded toward zero, C counted from hits.txt."""
+    scenario, folder, _ = written[name]
+    config = scenario.config
+    _, dark = shot_pattern(config)
+    counts = {}
+    for shot, chain, _, _, _, _, kind in lines(folder / "hits.txt"):
+        if kind == "dark":
+            key = (int(shot) // config.dwell_shots + 1, int(chain))
+            counts[key] = counts.get(key, 0) + 1
+    for sequence, channel, _, text in lines(folder / "frames.txt"):
+        if sequence == "0":
+            continue
+        header = parse_frame(bytes.fromhex(text))
+        count = counts.get((int(sequence), int(channel)), 0)
+        assert count > 0
+        assert header["measured"] == corrector_reference.dark_background_exact(count, dark)
+        assert header["measured"] == corrector_fixed.dark_background(count, dark)
+
+
+def test_each_dwell_measures_its_own_rate(written):
+    scenario, folder, result = written["dark_rate_change"]
+    measured = {}
+    for sequence, channel, segment, text in lines(folder / "frames.txt"):
+        if segment == "0" and sequence != "0":
+            measured[int(sequence), int(channel)] = float_of(parse_frame(bytes.fromhex(text))["measured"])
+    for channel in range(8):
+        first, second, third = (measured[sequence, channel] for sequence in (1, 2, 3))
+        assert second > 1.5 * first and third < 0.6 * first, (channel, first, second, third)
+
+
+def test_host_background_replaces_the_measured_one(written):
+    """dark_override has the hits of dark_rate, and its header says which background was used."""
+    _, rate_folder, rate = written["dark_rate"]
+    scenario, folder, result = written["dark_override"]
+    for name in ("stimulus.txt", "hits.txt", "counters.txt"):
+        assert (folder / name).read_text() == (rate_folder / name).read_text()
+    headers = {}
+    for which, path in (("rate", rate_folder), ("override", folder)):
+        for sequence, channel, segment, text in lines(path / "frames.txt"):
+            headers[which, int(sequence), int(channel), int(segment)] = parse_frame(bytes.fromhex(text))
+    overridden = 0
+    for sequence in range(1, scenario.dwells + 1):
+        for channel in range(8):
+            host = HOST_BACKGROUNDS[channel]
+            mine = [headers["override", sequence, channel, segment] for segment in range(16)]
+            theirs = [headers["rate", sequence, channel, segment] for segment in range(16)]
+            for header, other in zip(mine, theirs):
+                assert header["measured"] == other["measured"]
+                assert header["dark_shots"] == other["dark_shots"]
+                if host is None:
+                    assert header["background"] == header["measured"]
+                    assert header["flags"] & (1 << FLAG_MEASURED_BG)
+                else:
+                    assert header["background"] == float_bits(host)
+                    assert not header["flags"] & (1 << FLAG_MEASURED_BG)
+            same = all(np.array_equal(header["bins"], other["bins"]) for header, other in zip(mine, theirs))
+            assert same == (host is None), (sequence, channel)
+            overridden += host is not None
+    assert overridden == 7 * scenario.dwells
+    negative = trace(folder, 1, HOST_BACKGROUNDS.index(3.0))
+    assert np.sum(negative < 0) > 4000 - 400
