@@ -63,8 +63,8 @@ def main():
                                       ipv4_udp(HEAD_IP, HOST_IP, CONTROL_PORT, HOST_PORT, body))))
     arp = struct.pack("!HHBBH6s4s6s4s", 1, 0x0800, 6, 4, 2, HEAD_MAC, HEAD_IP, HOST_MAC, HOST_IP)
     vectors.append(("arp_reply", ethernet(HOST_MAC, HEAD_MAC, 0x0806, arp)))
-    payload = struct.pack("!IBBBBIIIHBBHHI", 0x4F544454, 1, 3, 0, 7, 2, 40, 299, 2, 0, 0, 256, 1,
-                          300) + bytes(range(256)) * 4
+    payload = struct.pack("!IBBBBIIIHBBHHIIII", 0x4F544454, 2, 3, 0, 7, 2, 40, 299, 0x82, 0, 0, 256, 1,
+                          300, 0x39A3D70A, 0x39A3D70A, 75) + bytes(range(256)) * 4
     vectors.append(("trace", ethernet(HOST_MAC, HEAD_MAC, 0x0800,
                                       ipv4_udp(HEAD_IP, HOST_IP, TRACE_PORT, HOST_PORT, payload))))
 

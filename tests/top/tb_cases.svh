@@ -27,7 +27,8 @@
   endfunction
 
   // DEFAULT-TABLE TRACES
-  // The model's scenario, compared bit for bit, then its counters.
+  // The model's scenario, compared bit for bit, then its counters. The stimulus runs on the
+  // period grid, so lead-in and dark shots keep their place although they have no trigger.
   task automatic case_default_table();
     register_op_t ops[$];
     int           pulses, dwells;
@@ -47,6 +48,7 @@
     if (errors != 0)
       return;
     lvds.tail(fact("shots"), fact("tail_sync_ps"), fact("tail_sync_width_ps"));
+    lvds.grid(fact("trig_period"));
     saturation_expected = 1;
     host.epoch_low = 16'(fact("epoch"));
     host.epoch_high = 16'(fact("epoch"));
@@ -62,23 +64,133 @@
     void'(host.missing_frames());
     note($sformatf("%0d frames compared, %0d differ", host.frames_compared, host.frames_differing));
     check_counters({scenario_dir, "/counters.txt"});
+    check_shot_pattern(fact("shots"), fact("dwell_shots"), fact("dark_interval"));
+    check_backgrounds(ops, fact("dwell_shots"), fact("dark_interval"));
 
-    // Dwells past the scenario have the tail sync in every shot and no hits.
+    // Dwells past the scenario have the tail sync in every lit shot and no hits, so every
+    // bin is the background with its sign set, or +0.0 for a zero background.
     foreach (host.traces[index]) begin
-      trace_t trace = host.traces[index];
+      trace_t      trace = host.traces[index];
+      logic [31:0] empty;
       if (trace.sequence_number <= host.last_expected)
         continue;
+      empty = (trace.background == 0) ? 32'h0 : {1'b1, trace.background[30:0]};
       if (trace.shots != trace.triggers)
         error($sformatf("tail dwell %0d channel %0d: %0d shots of %0d triggers",
                         trace.sequence_number, trace.channel, trace.shots, trace.triggers));
+      if (trace.measured != 0)
+        error($sformatf("tail dwell %0d channel %0d: measured %08x without dark hits",
+                        trace.sequence_number, trace.channel, trace.measured));
       for (int bin = 0; bin < 256; bin++)
-        if (get(trace.payload, 32 + 4 * bin, 4) != 0) begin
-          error($sformatf("tail dwell %0d channel %0d segment %0d: bin %0d is not zero",
-                          trace.sequence_number, trace.channel, trace.segment, bin));
+        if (get(trace.payload, TRACE_HEADER + 4 * bin, 4) != 64'(empty)) begin
+          error($sformatf("tail dwell %0d channel %0d segment %0d: bin %0d is %08x, expected %08x",
+                          trace.sequence_number, trace.channel, trace.segment, bin,
+                          get(trace.payload, TRACE_HEADER + 4 * bin, 4), empty));
           break;
         end
     end
   endtask
+
+  // SHOT PATTERN
+  // Shot n of a dwell is a lead-in shot when n mod 2^k is 2^k - 2 and a dark shot when it is
+  // 2^k - 1, for DARK_INTERVAL k of 2 or more.
+  function automatic int shot_kind(int shot, int dwell_shots, int dark_interval);
+    int phase;
+    if (dark_interval < 2)
+      return 0;
+    phase = (shot % dwell_shots) % (1 << dark_interval);
+    if (phase == (1 << dark_interval) - 2)
+      return 2;
+    if (phase == (1 << dark_interval) - 1)
+      return 3;
+    return 0;
+  endfunction
+
+  // Every lit shot has one trigger and every unlit shot none, while every gate opens once in
+  // every shot of the scenario.
+  function automatic void check_shot_pattern(int shots, int dwell_shots, int dark_interval);
+    int lit = 0, unlit = 0, trigger_faults = 0, gate_faults = 0;
+    if (lvds.off_grid != 0)
+      error($sformatf("%0d triggers fell between the periods of the grid", lvds.off_grid));
+    for (int shot = 0; shot < shots; shot++) begin
+      bit is_lit = shot_kind(shot, dwell_shots, dark_interval) == 0;
+      int triggers = lvds.triggers_at.exists(shot) ? lvds.triggers_at[shot] : 0;
+      lit += is_lit;
+      unlit += !is_lit;
+      if (triggers != (is_lit ? 1 : 0)) begin
+        trigger_faults++;
+        if (trigger_faults <= 3)
+          error($sformatf("shot %0d (%s) had %0d triggers", shot, is_lit ? "lit" : "unlit",
+                          triggers));
+      end
+      for (int channel = 0; channel < 8; channel++) begin
+        longint key = longint'(shot) * 8 + channel;
+        int     gates = gates_at.exists(key) ? gates_at[key] : 0;
+        if (gates != 1) begin
+          gate_faults++;
+          if (gate_faults <= 3)
+            error($sformatf("shot %0d channel %0d: the gate opened %0d times", shot, channel,
+                            gates));
+        end
+      end
+    end
+    note($sformatf("%0d lit and %0d unlit shots, %0d with a wrong trigger count, %0d gates that did not open once",
+                   lit, unlit, trigger_faults, gate_faults));
+  endfunction
+
+  // Every header names the background that its channel's registers chose: the measured one
+  // with BACKGROUND_SOURCE set, BACKGROUND otherwise, and the dwell's shot counts.
+  function automatic void check_backgrounds(register_op_t ops[$], int dwell_shots,
+                                            int dark_interval);
+    logic [31:0] background[8];
+    bit          measured[8];
+    int          lit = 0, dark = 0, checked = 0;
+    foreach (background[channel]) begin
+      background[channel] = 0;
+      measured[channel] = 0;
+    end
+    foreach (ops[index])
+      if (ops[index].op == "write" && ops[index].address >= CHANNEL_BASE &&
+          ops[index].address < CHANNEL_BASE + 32'h800) begin
+        int channel = int'((ops[index].address - CHANNEL_BASE) >> 8);
+        if (ops[index].address[7:0] == BACKGROUND[7:0])
+          background[channel] = ops[index].data;
+        if (ops[index].address[7:0] == BACKGROUND_SOURCE[7:0])
+          measured[channel] = ops[index].data[0];
+      end
+    for (int shot = 0; shot < dwell_shots; shot++) begin
+      lit += shot_kind(shot, dwell_shots, dark_interval) == 0;
+      dark += shot_kind(shot, dwell_shots, dark_interval) == 3;
+    end
+
+    foreach (host.traces[index]) begin
+      trace_t trace = host.traces[index];
+      int     channel = trace.channel;
+      string  where = $sformatf("dwell %0d channel %0d segment %0d", trace.sequence_number,
+                                trace.channel, trace.segment);
+      checked++;
+      if (trace.flags[8])
+        error({where, ": DARK_OVERFLOW is set"});
+      if (trace.sequence_number == 0) begin
+        if (trace.background != 0 || trace.measured != 0 || trace.dark_shots != 0 || trace.flags[7])
+          error($sformatf("%s: the reset set gives background %08x, measured %08x, %0d dark shots, MEASURED_BG %0d",
+                          where, trace.background, trace.measured, trace.dark_shots,
+                          trace.flags[7]));
+        continue;
+      end
+      if (trace.triggers != lit || trace.dark_shots != dark)
+        error($sformatf("%s: %0d triggers and %0d dark shots, the pattern gives %0d and %0d",
+                        where, trace.triggers, trace.dark_shots, lit, dark));
+      if (measured[channel] && (!trace.flags[7] || trace.background != trace.measured))
+        error($sformatf("%s: measured background selected, header has background %08x, measured %08x, MEASURED_BG %0d",
+                        where, trace.background, trace.measured, trace.flags[7]));
+      if (!measured[channel] && (trace.flags[7] || trace.background != background[channel]))
+        error($sformatf("%s: BACKGROUND %08x selected, header has background %08x, MEASURED_BG %0d",
+                        where, background[channel], trace.background, trace.flags[7]));
+    end
+    note($sformatf("%0d headers checked against the background registers, %0d lit and %0d dark shots a dwell",
+                   checked, lit, dark));
+  endfunction
 
   // FINE-TIME DIRECTION
   // Hits at known delays after the sync, stepped by 250 ps across one period,

@@ -93,7 +93,10 @@ module tb_host (
     if (offset < 26) return "dead_bins";
     if (offset < 28) return "epoch";
     if (offset < 32) return "triggers";
-    return $sformatf("bin word %0d", (offset - 32) / 4);
+    if (offset < 36) return "background";
+    if (offset < 40) return "measured";
+    if (offset < 44) return "dark_shots";
+    return $sformatf("bin word %0d", (offset - TRACE_HEADER) / 4);
   endfunction
 
   // FRAME DISPATCH
@@ -175,6 +178,9 @@ module tb_host (
     trace.dead_bins       = get(trace.payload, 24, 2);
     trace.epoch           = get(trace.payload, 26, 2);
     trace.triggers        = get(trace.payload, 28, 4);
+    trace.background      = get(trace.payload, 32, 4);
+    trace.measured        = get(trace.payload, 36, 4);
+    trace.dark_shots      = get(trace.payload, 40, 4);
     trace.at              = item.finish;
     if (restart_expected && trace.sequence_number < highest_sequence) begin
       generation++;
@@ -188,9 +194,9 @@ module tb_host (
       $fdisplay(dump_file, "%0d %0d %0d %s", trace.sequence_number, trace.channel, trace.segment,
                 hex(trace.payload));
 
-    if (get(trace.payload, 0, 4) != 64'(TRACE_MAGIC) || trace.payload[4] != 8'd1 ||
+    if (get(trace.payload, 0, 4) != 64'(TRACE_MAGIC) || trace.payload[4] != TRACE_VERSION ||
         trace.channel > 7 || trace.setting > 2 || trace.segment > 15 || trace.payload[23] != 0) begin
-      error($sformatf("trace header %s is malformed", hex(slice(trace.payload, 0, 32))));
+      error($sformatf("trace header %s is malformed", hex(slice(trace.payload, 0, TRACE_HEADER))));
       return;
     end
     if (trace.epoch < epoch_low || trace.epoch > epoch_high)
@@ -199,9 +205,10 @@ module tb_host (
                       epoch_low, epoch_high));
     traces.push_back(trace);
     if (verbose)
-      note($sformatf("trace dwell %0d channel %0d segment %0d: window %0d shots %0d triggers %0d flags %04x",
+      note($sformatf("trace dwell %0d channel %0d segment %0d: window %0d shots %0d triggers %0d flags %04x background %08x measured %08x dark shots %0d",
                      trace.sequence_number, trace.channel, trace.segment, trace.window_start,
-                     trace.shots, trace.triggers, trace.flags));
+                     trace.shots, trace.triggers, trace.flags, trace.background, trace.measured,
+                     trace.dark_shots));
 
     index = plain_key(trace.sequence_number, trace.channel, trace.segment);
     if (expected.exists(index)) begin

@@ -1,4 +1,4 @@
-// LVDS stimulus of the detector and sync inputs, timed from each rising edge of trig_p.
+// LVDS stimulus of the detector and sync inputs, timed from each shot's trigger cycle.
 `timescale 1ps / 1fs
 
 module tb_lvds (
@@ -26,6 +26,15 @@ module tb_lvds (
   bit      pattern_on = 0;
   longint  pulses_driven = 0;
 
+  // PERIOD GRID
+  // Lead-in and dark shots have no trigger, so a scenario with unlit shots is played on the grid
+  // of periods from the first trigger after restart, and every trigger must fall on that grid.
+  bit      grid_on = 0;
+  real     grid_period = 0.0;       // ps
+  realtime grid_start = 0;
+  int      triggers_at[int];        // trigger rises by grid shot
+  int      off_grid = 0;            // trigger rises between grid points
+
   function automatic void add(int at_shot, int chain, longint rise, longint width);
     pulse_t pulse;
     pulse.chain = chain;
@@ -49,6 +58,21 @@ module tb_lvds (
     pattern[1].delete();
     pattern_on = 0;
     tail_from = 1 << 30;
+    grid_on = 0;
+  endfunction
+
+  function automatic void grid(int period_cycles);
+    grid_on = 1;
+    grid_period = real'(period_cycles) * 8000.0;
+    triggers_at.delete();
+    off_grid = 0;
+  endfunction
+
+  // Shot of the grid period that holds `at`, -1 before the first trigger.
+  function automatic int grid_shot(realtime at);
+    if (!grid_on || shot < 0 || at < grid_start)
+      return -1;
+    return int'($floor((at - grid_start) / grid_period));
   endfunction
 
   // The next rising edge of trig_p becomes shot 0.
@@ -113,10 +137,48 @@ module tb_lvds (
     end
   endtask
 
+  task automatic play_grid();
+    int last_shot;
+    if (pulses.last(last_shot) == 0)
+      return;
+    for (int at_shot = 0; at_shot <= last_shot; at_shot++) begin
+      realtime edge_time = grid_start + real'(at_shot) * grid_period;
+      if (edge_time > $realtime)
+        #(edge_time - $realtime);
+      if (!pulses.exists(at_shot))
+        continue;
+      foreach (pulses[at_shot][index]) begin
+        automatic pulse_t pulse = pulses[at_shot][index];
+        pulses_driven++;
+        fork
+          drive(pulse.chain, edge_time + real'(pulse.rise), pulse.width);
+        join_none
+      end
+    end
+  endtask
+
   // The trigger output register rises at the sampling edge itself in
   // simulation, so the edge time is the time of the rising edge of trig_p.
   always @(posedge trig_p) begin
-    if (counting) begin
+    if (counting && grid_on) begin
+      automatic realtime edge_time = $realtime;
+      if (shot < 0) begin
+        grid_start = edge_time;
+        shot = 0;
+        fork
+          play_grid();
+        join_none
+      end else begin
+        shot = grid_shot(edge_time);
+      end
+      if (edge_time - (grid_start + real'(shot) * grid_period) > 0.5)
+        off_grid++;
+      triggers_at[shot] = triggers_at.exists(shot) ? triggers_at[shot] + 1 : 1;
+      if (shot >= tail_from)
+        fork
+          drive(SYNC_CHAIN, edge_time + real'(tail_rise), tail_width);
+        join_none
+    end else if (counting) begin
       automatic realtime edge_time = $realtime;
       shot++;
       if (pulses.exists(shot)) begin

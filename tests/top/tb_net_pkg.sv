@@ -35,6 +35,9 @@ package tb_net_pkg;
     logic [15:0] dead_bins;
     logic [15:0] epoch;
     logic [31:0] triggers;
+    logic [31:0] background;
+    logic [31:0] measured;
+    logic [31:0] dark_shots;
     int          generation;
     bytes_t      payload;
     realtime     at;
@@ -70,7 +73,8 @@ package tb_net_pkg;
 
   // TRACE FRAMES
   localparam logic [31:0] TRACE_MAGIC   = 32'h4F54_4454;
-  localparam int          TRACE_HEADER  = 32;
+  localparam logic [7:0]  TRACE_VERSION = 8'd2;
+  localparam int          TRACE_HEADER  = 44;
   localparam int          TRACE_PAYLOAD = TRACE_HEADER + 4 * 256;
 
   // BYTE QUEUES

@@ -9,7 +9,7 @@ module tb_rate;
   localparam real US = 1.0e6;
   localparam real MS = 1.0e9;
   localparam real BYTE_TIME = 8000.0;
-  localparam int  WIRE_BYTES = 1110;                // trace frame on the wire, without the gap
+  localparam int  WIRE_BYTES = 1122;                // trace frame on the wire, without the gap
   localparam int  CHANNELS = 8;
   localparam int  FRAMES_PER_DWELL = 128;
   localparam int  DWELL_BYTES = FRAMES_PER_DWELL * 4 * 256;
@@ -165,7 +165,7 @@ module tb_rate;
         continue;
       frames[sequence_number] = frames.exists(sequence_number) ? frames[sequence_number] + 1 : 1;
       bytes[sequence_number] = (bytes.exists(sequence_number) ? bytes[sequence_number] : 0)
-                               + trace.payload.size() - 32;
+                               + trace.payload.size() - TRACE_HEADER;
       if (!dwell_first.exists(sequence_number) || trace.at < dwell_first[sequence_number])
         dwell_first[sequence_number] = trace.at;
       if (!dwell_last.exists(sequence_number) || trace.at > dwell_last[sequence_number])

@@ -179,6 +179,8 @@ module tb_top #(
   localparam logic [31:0] WIN_STEP     = 32'h08;
   localparam logic [31:0] RTT          = 32'h0C;
   localparam logic [31:0] DEAD_BINS    = 32'h10;
+  localparam logic [31:0] BACKGROUND        = 32'h28;
+  localparam logic [31:0] BACKGROUND_SOURCE = 32'h2C;
   localparam logic [31:0] CAL_BATCHES  = 32'h18;
   localparam logic [31:0] OUTSIDE      = 32'h1C;
   localparam logic [31:0] HITS         = 32'h20;
@@ -390,11 +392,11 @@ module tb_top #(
   endfunction
 
   function automatic real bin_value(trace_t trace, int index);
-    return float32(get(trace.payload, 32 + 4 * index, 4));
+    return float32(get(trace.payload, TRACE_HEADER + 4 * index, 4));
   endfunction
 
   function automatic bit is_finite(trace_t trace, int index);
-    logic [31:0] bits = get(trace.payload, 32 + 4 * index, 4);
+    logic [31:0] bits = get(trace.payload, TRACE_HEADER + 4 * index, 4);
     return bits[30:23] != 8'hFF;
   endfunction
 
@@ -411,6 +413,7 @@ module tb_top #(
   longint  group_triggers[longint];
   longint  group_window[longint];
   int      group_flags[longint];
+  bytes_t  group_backgrounds[longint];         // header bytes 32 to 43
   realtime group_first[longint];
   realtime group_last[longint];
   int      analyzed = 0;
@@ -431,9 +434,11 @@ module tb_top #(
         group_triggers[index] = trace.triggers;
         group_window[index]   = trace.window_start;
         group_flags[index]    = trace.flags & ~(1 << 3);
+        group_backgrounds[index] = slice(trace.payload, 32, 12);
         group_first[index]    = trace.at;
       end else if (group_shots[index] != trace.shots || group_triggers[index] != trace.triggers ||
-                   group_window[index] != trace.window_start) begin
+                   group_window[index] != trace.window_start ||
+                   first_difference(group_backgrounds[index], slice(trace.payload, 32, 12)) >= 0) begin
         error($sformatf("dwell %0d channel %0d segment %0d: header differs from the other segments",
                         trace.sequence_number, trace.channel, trace.segment));
       end
@@ -447,7 +452,7 @@ module tb_top #(
                         trace.flags[6]));
       if (trace.shots == 0) begin
         for (int bin = 0; bin < 256; bin++)
-          if (get(trace.payload, 32 + 4 * bin, 4) != 64'h0) begin
+          if (get(trace.payload, TRACE_HEADER + 4 * bin, 4) != 64'h0) begin
             error($sformatf("dwell %0d channel %0d segment %0d has no shots but bin %0d is not +0.0",
                             trace.sequence_number, trace.channel, trace.segment, bin));
             break;
@@ -665,6 +670,21 @@ module tb_top #(
 
   always @(posedge trig_p)
     trigger_count++;
+
+  // Gate openings by shot of the stimulus grid, counted once the grid has started.
+  int         gates_at[longint];       // key shot * 8 + channel
+  logic [7:0] gates_before = '0;
+
+  always @(gate_p) begin
+    automatic int shot = lvds.grid_shot($realtime);
+    if (shot >= 0)
+      for (int channel = 0; channel < 8; channel++)
+        if (gate_p[channel] === 1'b1 && gates_before[channel] !== 1'b1) begin
+          automatic longint key = longint'(shot) * 8 + channel;
+          gates_at[key] = gates_at.exists(key) ? gates_at[key] + 1 : 1;
+        end
+    gates_before = gate_p;
+  end
 
   function automatic bit outputs_active();
     return trig_p || gate_p != '0 || laser_en;
