@@ -166,6 +166,16 @@ of the dwell (index ``w + 160``), and every other accepted hit counts in
 rule, ``(SYNC_GUARD + 1) B <= 160`` included, and a scenario with such a set
 is not written.
 
+With ``DARK_INTERVAL`` of 2 or more the lead-in and dark shots of the
+interface note have no trigger and no sync, so they count neither in
+``shots``, ``triggers`` nor ``MISSED_SYNC``. A detector sighting of a dark
+shot in its dark interval adds to the channel's dark count, which holds at
+2^32 - 1, and every other accepted sighting of an unlit shot counts in
+``OUTSIDE``. The frames subtract the background that the channel's
+``BACKGROUND_SOURCE`` selects, ``corrector_fixed.dark_background`` of the
+dark count and dark shots or ``BACKGROUND``, through ``correct_window``, and
+carry both words and ``dark_shots`` in the header of version 2.
+
 The frames use the corrector's own model for the whole window,
 ``corrector_fixed.correct_window``, with the width factors from
 ``corrector_fixed.width_factors(H_B, sync_count, setting)``. As the corrector
@@ -188,7 +198,7 @@ The model settles these points, which the interface note leaves open:
 * A window start steps by ``WIN_STEP`` after each dwell and returns to
   ``WIN_FIRST`` when the next start would pass ``WIN_LAST``, so ``WIN_LAST``
   itself is used.
-* Dwell ``d`` holds triggers ``d DWELL_SHOTS`` to ``(d + 1) DWELL_SHOTS - 1``,
+* Dwell ``d`` holds shots ``d DWELL_SHOTS`` to ``(d + 1) DWELL_SHOTS - 1``,
   counted from the first trigger after ``run``, and no dwell is extended.
 * ``HITS`` counts window and pre-roll hits, since both are written to the
   histogram.
@@ -265,15 +275,16 @@ separated by one space.
 File                 Lines
 ==================== ============================================================
 ``scenario.txt``     ``<key> <value>``: name, generator, corner, setting, bins,
-                     trig_period, dwell_shots, dwells, shots, epoch, frames,
-                     tail_sync_ps, tail_sync_width_ps, clk_cal_period_fs
+                     trig_period, dwell_shots, dwells, shots, dark_interval,
+                     epoch, frames, tail_sync_ps, tail_sync_width_ps,
+                     clk_cal_period_fs
 ``regs.txt``         ``<op> <address> <data> <mask> <name>``, the requests in
                      order, with address, data and mask as 8 hexadecimal digits
 ``stimulus.txt``     ``<shot> <input> <rise_ps> <width_ps>`` in decimal, input 0
                      to 7 for ``det_p``, 8 for ``sync_p``
 ``chain<N>.memh``    512 tap delays in femtoseconds, 8 hexadecimal digits
 ``frames.txt``       ``<sequence> <channel> <segment> <payload>``, the UDP payload
-                     of 1,056 bytes as 2,112 hexadecimal digits
+                     of 1,068 bytes as 2,136 hexadecimal digits
 ``counters.txt``     ``<name> <address> <value>``, address in hexadecimal and
                      value in decimal
 ``hits.txt``         ``<shot> <chain> <cycle> <tap> <fine> <window> <kind>``, every
@@ -295,8 +306,12 @@ that the open returned. The poll waits for ``STATUS.commit pending`` to clear
 before ``CONTROL.arm`` and then ``CONTROL.run`` are set.
 
 In ``hits.txt`` the cycle is counted from the shot's trigger cycle, and the
-kind is ``sync``, ``sync_ignored`` (a later sync of the same shot), ``hit``,
-``preroll`` or ``outside``. The window is 0 for syncs.
+kind is ``sync``, ``sync_ignored`` (a later sync of the same shot),
+``sync_unlit`` (a sync pulse in a lead-in or dark shot), ``hit``, ``preroll``,
+``dark`` or ``outside``. The window is 0 for syncs. For a hit of an unlit
+shot it is the bin that a sync of fine bin 0 in cycle ``S_k`` would give.
+A shot's trigger cycle is ``TRIG_PERIOD`` cycles after the one before, lit
+or not, and the testbench plays a scenario on that grid.
 
 The scenario ``default_table`` runs three dwells of 300 triggers at a
 ``TRIG_PERIOD`` of 750 cycles on the finest setting with every channel on
@@ -360,6 +375,39 @@ the gate's first cycle is a pre-roll hit, each lateness has hits before bin
 -32, and each channel with ``DEAD_BINS`` above 32 has a counted window bin
 whose dead-time sum reaches one of them.
 
+The scenarios ``dark_rate``, ``dark_rate_change`` and ``dark_override`` run
+three dwells of 300 shots at the same period with the measured background
+on every channel. Each channel has its own dark rate, 0.5 to 2 hits per
+microsecond, from a Poisson process with a non-paralyzable dead time of
+64 ns across the whole gate and three cycles either side, in lit and unlit
+shots alike. The mean dark count of a dwell is therefore
+``n LEN 8 ns r / (1 + r 64 ns)`` at rate r. Counted over the lit shots, each
+channel has a reflection in three shots of four and a return in five of six,
+so both bins pass 100 counts. Every eighth pair of unlit shots has a sync
+pulse, which must be ignored, and shot 41 has a second sync. The scenarios
+differ as follows.
+
+==================== =============================================================
+Scenario             Settings
+==================== =============================================================
+``dark_rate``        B = 32, ``DARK_INTERVAL`` 2, so 150 lit, 75 lead-in and 75
+                     dark shots a dwell
+``dark_rate_change`` B = 16, ``DARK_INTERVAL`` 3, so 226 lit and 37 dark shots a
+                     dwell (300 is not a multiple of 8), and the dark rates of
+                     the three dwells are 1, 3 and 0.25 times those of
+                     ``dark_rate``
+``dark_override``    the stimulus of ``dark_rate``, with ``BACKGROUND_SOURCE`` 0
+                     on channels 0 to 5 and 7, whose ``BACKGROUND`` is 2.5e-4,
+                     1e-3, 6e-3, 0.02, 0.5, 3.0 and +0.0, and the measured
+                     background on channel 6
+==================== =============================================================
+
+Their check fails unless every dwell has the triggers and dark shots of the
+pattern, every dark count lies within four standard deviations of its mean,
+in each dwell and over the run, the dark count of every channel changes
+where the rate does, and the hits include dark, pre-roll and ignored syncs
+and hits of unlit shots counted in ``OUTSIDE``.
+
 Tests
 ~~~~~
 
@@ -401,11 +449,35 @@ File                     Checks
                          clock arcs, broken and malformed files
 ``test_frames``          header bytes, ``SATURATED``, dead-time sums, corrector
                          interface, fixed point within 0.5 % of double precision,
-                         a dwell without shots (zero bins, ``NO_SHOTS``)
+                         a dwell without shots (zero bins, ``NO_SHOTS``, both
+                         backgrounds), the used and measured background and
+                         ``MEASURED_BG``, ``DARK_OVERFLOW`` at 2^32 - 1, a zero
+                         background giving the bins of ``correct_bin``
+``test_dark_shots``      shot pattern at k = 2, 3 and 15, the configuration rule of
+                         ``DARK_INTERVAL``, ``BACKGROUND`` and ``BACKGROUND_SOURCE``,
+                         dark hits in the first and last cycle of the dark
+                         interval and one either side, hits of a lead-in shot,
+                         syncs in unlit shots, the saturating dark count, the
+                         pattern restarting with each dwell
 ``test_scenario``        committed files are current, frame headers, dwell 0 of
                          the stopped commit, special bins, counters, fixed
                          against double precision, late syncs fill the end of
-                         the window
+                         the window, the release 1.0 frames of the first three
+                         scenarios rebuilt from version 2 (digests of the
+                         version 1 files), ``measured`` from the dark hits of
+                         ``hits.txt``, the judging rule above 100 counts, each
+                         dwell's own rate, the host value of ``dark_override``
+                         against ``dark_rate``
 ``test_linearity``       hand-made DNL and INL, the smoke run prints its figures,
                          a judged run passes, a run with 40 K of drift misses
 ======================== =======================================================
+
+``python3 model/tests/plant_frame_faults.py`` plants 21 faults of the frames,
+the dark shots and the dark scenarios in copies of the model, one at a time,
+and fails unless each makes its check fail. Among them are the dark
+interval one cycle early, a lead-in shot taken as a dark shot, the pattern
+counted over the run instead of the dwell, the measured background used
+whatever the source, ``dark_shots`` left out of the header, and 2^-24
+subtracted from the bins of a zero background. A dark count carried into
+the next dwell is caught by the scenario's own check, and with that check
+taken out by ``test_scenario``. All 21 are caught.

@@ -122,12 +122,17 @@ Three sources feed ``det_p`` and ``sync_p``:
 
 * a scenario folder of the model (``tests/cases/top/<name>/``), played shot
   by shot from ``stimulus.txt``, followed by the tail sync of
-  ``scenario.txt`` on every later shot;
+  ``scenario.txt`` on every later trigger;
 * a pattern by shot parity, which the property cases below use;
 * explicit per-shot lists that a case builds itself.
 
 Every case passes ``+tap_delays`` with a scenario folder. The cases without
 a scenario of their own use the chains of ``default_table``.
+
+Lead-in and dark shots have no trigger, so a scenario is played on the grid
+of periods that starts at the first trigger after ``CONTROL.run``, with shot
+k at ``TRIG_PERIOD`` k cycles after shot 0. The other sources follow each
+rising edge of ``trig_p``.
 
 Checks
 ~~~~~~
@@ -146,6 +151,17 @@ checksum zero, no padding other than zeros).
   segment and compared bit for bit with ``frames.txt``, the epoch field
   against the epochs the head has had. A missing, extra or different frame
   is a failure, and a difference names its first byte and field.
+* In a scenario case every trigger must fall on the grid, every lit shot
+  must have one and no lead-in or dark shot any, and every gate must open
+  once in every shot. Each header must carry the triggers and dark shots
+  that ``DWELL_SHOTS`` and ``DARK_INTERVAL`` give a dwell, and the background
+  that the channel's registers in ``regs.txt`` select: ``measured`` with
+  ``MEASURED_BG`` when ``BACKGROUND_SOURCE`` is set, ``BACKGROUND`` without
+  it otherwise. Dwell 0 carries zero backgrounds and dark shots. Every bin of
+  a dwell after the scenario must be ``-background``, or ``+0.0`` when the
+  background is zero, and its ``measured`` must be zero.
+* The header fields from offset 32 on must be equal in the 16 segments of
+  a dwell's channel, like the shots, triggers and window start.
 * In the property cases, ``DEAD_BINS`` is 0 and every table is the default
   one, so a bin value v is ``-ln(1 - N / L)`` and the count is recovered as
   ``N = L (1 - exp(-v))``. It must match to rounding below 100 counts and
@@ -225,6 +241,18 @@ deep_preroll         DR-39: the model's ``deep_preroll`` scenario, syncs 0 to 3 
                      and in window bins 0 to 15 of other shots, ``DEAD_BINS`` from
                      64 to 1,000 and 32 on one channel; 384 frames bit for bit,
                      then every counter
+dark_rate            the model's ``dark_rate`` scenario, ``DARK_INTERVAL`` 2, dark    not yet run on the
+                     hits at a known rate on every channel in every shot, the         dark-shot RTL
+                     measured background subtracted; 512 frames bit for bit, the
+                     shot pattern at the pins, the headers against the registers,
+                     then every counter
+dark_rate_change     the model's ``dark_rate_change`` scenario, B = 16,               not yet run on the
+                     ``DARK_INTERVAL`` 3 with 300 shots a dwell, the dark rate        dark-shot RTL
+                     changed between dwells; as ``dark_rate``
+dark_override        the model's ``dark_override`` scenario, the hits of              not yet run on the
+                     ``dark_rate`` with ``BACKGROUND`` subtracted on six channels,    dark-shot RTL
+                     +0.0 on one and the measured background on one; as
+                     ``dark_rate``
 fine_direction       DR-01: hits 528 ns after the sync plus steps of 250 ps across    passes
                      one period (32 steps, 4 per channel); window bins must follow
                      true time, slope 0.8 to 1.25 bins per step and at most 12 bins
