@@ -31,7 +31,7 @@
   // period grid, so lead-in and dark shots keep their place although they have no trigger.
   task automatic case_default_table();
     register_op_t ops[$];
-    int           pulses, dwells;
+    int           pulses, dwells, tail_checked;
     realtime      deadline_at;
 
     if (scenario_dir == "" || !load_facts({scenario_dir, "/scenario.txt"})) begin
@@ -65,15 +65,25 @@
     note($sformatf("%0d frames compared, %0d differ", host.frames_compared, host.frames_differing));
     check_counters({scenario_dir, "/counters.txt"});
     check_shot_pattern(fact("shots"), fact("dwell_shots"), fact("dark_interval"));
+
+    // The first dwell past the scenario is awaited, so that the tail checks have its frames.
+    deadline_at = $realtime + 2.0 * dwell_time(active) + 3.0 * MS;
+    while (tail_frames(host.last_expected + 1) < 128 && $realtime < deadline_at)
+      #(20.0 * US);
+    if (tail_frames(host.last_expected + 1) < 128)
+      error($sformatf("%0d of 128 frames of dwell %0d, the first after the scenario",
+                      tail_frames(host.last_expected + 1), host.last_expected + 1));
     check_backgrounds(ops, fact("dwell_shots"), fact("dark_interval"));
 
     // Dwells past the scenario have the tail sync in every lit shot and no hits, so every
     // bin is the background with its sign set, or +0.0 for a zero background.
+    tail_checked = 0;
     foreach (host.traces[index]) begin
       trace_t      trace = host.traces[index];
       logic [31:0] empty;
       if (trace.sequence_number <= host.last_expected)
         continue;
+      tail_checked++;
       empty = (trace.background == 0) ? 32'h0 : {1'b1, trace.background[30:0]};
       if (trace.shots != trace.triggers)
         error($sformatf("tail dwell %0d channel %0d: %0d shots of %0d triggers",
@@ -89,7 +99,15 @@
           break;
         end
     end
+    note($sformatf("%0d frames after the scenario checked", tail_checked));
   endtask
+
+  function automatic int tail_frames(longint sequence_number);
+    int count = 0;
+    foreach (host.traces[index])
+      count += host.traces[index].sequence_number == sequence_number;
+    return count;
+  endfunction
 
   // SHOT PATTERN
   // Shot n of a dwell is a lead-in shot when n mod 2^k is 2^k - 2 and a dark shot when it is
