@@ -241,16 +241,16 @@ deep_preroll         DR-39: the model's ``deep_preroll`` scenario, syncs 0 to 3 
                      and in window bins 0 to 15 of other shots, ``DEAD_BINS`` from
                      64 to 1,000 and 32 on one channel; 384 frames bit for bit,
                      then every counter
-dark_rate            the model's ``dark_rate`` scenario, ``DARK_INTERVAL`` 2, dark    not yet run on the
-                     hits at a known rate on every channel in every shot, the         dark-shot RTL
+dark_rate            the model's ``dark_rate`` scenario, ``DARK_INTERVAL`` 2, dark    passes on 1654e77
+                     hits at a known rate on every channel in every shot, the         merged with bacca37
                      measured background subtracted; 512 frames bit for bit, the
                      shot pattern at the pins, the headers against the registers,
                      then every counter
-dark_rate_change     the model's ``dark_rate_change`` scenario, B = 16,               not yet run on the
-                     ``DARK_INTERVAL`` 3 with 300 shots a dwell, the dark rate        dark-shot RTL
+dark_rate_change     the model's ``dark_rate_change`` scenario, B = 16,               passes on 1654e77
+                     ``DARK_INTERVAL`` 3 with 300 shots a dwell, the dark rate        merged with bacca37
                      changed between dwells; as ``dark_rate``
-dark_override        the model's ``dark_override`` scenario, the hits of              not yet run on the
-                     ``dark_rate`` with ``BACKGROUND`` subtracted on six channels,    dark-shot RTL
+dark_override        the model's ``dark_override`` scenario, the hits of              passes on 1654e77
+                     ``dark_rate`` with ``BACKGROUND`` subtracted on six channels,    merged with bacca37
                      +0.0 on one and the measured background on one; as
                      ``dark_rate``
 fine_direction       DR-01: hits 528 ns after the sync plus steps of 250 ps across    passes
