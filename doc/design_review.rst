@@ -558,9 +558,11 @@ The specification of dark-count background subtraction for the next release
 was reviewed before any RTL, from the requirements and the specification.
 Cases were worked by hand and against the bit-exact model. Every row has
 been fixed in the specification, and DR-45 and DR-48 leave a stated limit
-that the README lists. The bit-exact model and its tests, and the corrector
-array's RTL with its unit bench, now exist. The scheduler, hit window and
-Ethernet parts do not, so the covers that need them are open.
+that the README lists. The bit-exact model, the corrector array, the dark
+shots of the scheduler, sync tracker and hit windows, the registers and the
+frames of version 2 now exist with their benches and the top-level cases
+``dark_rate``, ``dark_rate_change`` and ``dark_override``. The rows below
+say which covers are still open.
 
 .. list-table::
    :header-rows: 1
@@ -645,8 +647,9 @@ Ethernet parts do not, so the covers that need them are open.
        ``b_sync + 4,096`` of a sync in cycle S_k, so it starts 1 to B fine
        bins after window bin 0 and ends inside the gate because
        ``SYNC_GUARD >= 1``. It is defined once, in the interface note.
-     - *open*; a hit-window unit bench with dark hits in the first and last
-       cycle of the interval and one outside, at every sync fine bin
+     - hit-window unit bench, dark hits in the first and last cycle of the
+       interval and one outside at every setting; ``tdc_window_tb`` with the
+       sync tracker
    * - DR-48
      - The chapter calls the subtraction unbiased, so that averaged traces
        converge on the right floor, but C is not corrected for dead time
@@ -688,8 +691,9 @@ Ethernet parts do not, so the covers that need them are open.
        an overflow bit beside the measured word, and the frames carry the
        new flag ``DARK_OVERFLOW`` (bit 8). A configuration bound alone
        would not hold, because an extension has no length limit.
-     - *open*; hit-window bench that drives C through 2^32 - 1; array
-       bench with C = 2^32 - 1; Ethernet bench with the overflow bit
+     - ``hit_window_saturation`` (2^32 + 3 dark hits hold at 2^32 - 1);
+       array bench with C = 2^32 - 1; Ethernet bench with the overflow bit
+       on two channels
    * - DR-51
      - The header carries ``dark_shots`` at offset 40, but the Ethernet
        unit's ports still take a 98-bit ``dwell_common_t`` (sequence,
@@ -701,8 +705,9 @@ Ethernet parts do not, so the covers that need them are open.
      - Fixed in the specification. ``dwell_common_t`` carries
        ``dark_shots`` (130 bits), and the Ethernet unit's port table has
        ``background_addr`` and the 33-bit ``background_data``.
-     - *open*; Ethernet unit bench with every header field driven from its
-       port; the top-level dark-rate case checks ``dark_shots``
+     - Ethernet unit bench with every header field driven from its port
+       (``tx_trace_header_next_dwell`` among them); the top-level dark-rate
+       cases check ``dark_shots`` in every header
    * - DR-52
      - The background memory is LUT RAM written in ``clk_hist`` and read
        with a ``clk_sample`` address, and the new snapshot bundle

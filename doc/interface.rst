@@ -13,8 +13,9 @@ All multi-byte fields on the wire are big-endian. Times are in sampling
 cycles of 8 ns (``clk_sample``) unless a fine-bin unit is named. ``B`` is the
 number of fine bins per sampling period (32, 16 or 8).
 
-This note describes release 1.1, whose dark-count background subtraction is
-specified and not yet built. The image of release 1.0 has no dark or
+This note describes release 1.1, which adds dark-count background
+subtraction. Its RTL is built and simulated, and it has not yet been placed
+and routed or released. The image of release 1.0 has no dark or
 lead-in shots, no ``DARK_INTERVAL``, ``BACKGROUND`` or
 ``BACKGROUND_SOURCE`` register, none of the snapshot fields ``dark_shots``,
 ``dark_count``, ``background`` and ``background_source``, and no flags 7
