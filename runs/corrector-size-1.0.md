@@ -17,3 +17,18 @@ A LUT4 equivalent counts each CCU2C as its two LUT4 halves. The LUT RAM
 cells and the wide-function multiplexers are listed on their own and not
 folded into that figure. A tenth of the field image's figures is therefore
 1,534 LUT4 equivalents, 1,248 flops and 6 multipliers.
+
+## With background subtraction
+
+The same count on the field image synthesized by CI's `make synth` at
+712662f, with every background input of the array driven by the scheduler,
+the hit windows and the Ethernet unit:
+
+| Image | LUT4 equivalents | LUT4 | CCU2C | PFUMX | L6MUX21 | LUT RAM (DPR16X4) | FF | MULT18X18D |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|
+| field, 712662f | 16,709 | 11,683 | 2,513 | 1,982 | 72 | 129 | 12,913 | 69 |
+| growth | +1,361 | | | | | +17 | +430 | +4 |
+
+The array stays within the tenth: 1,361 of 1,534 LUT4 equivalents, 430 of
+1,248 flops and 4 of 6 multipliers. The 72 L6MUX21 are new in this count.
+The design with the change has not been placed and routed.
