@@ -12,7 +12,7 @@ import docutils.utils
 ROOT = Path(__file__).resolve().parent.parent
 DOCUMENTS = ["doc/specification.rst", "doc/interface.rst", "doc/pinout.rst", "doc/design_review.rst"]
 # Text that stands in for a result not yet written, in any document, chapter, record or the README.
-UNFILLED = re.compile(r"\b[A-Z0-9_]*PLACEHOLDER\b|\bTODO\b|\bTBD\b")
+UNFILLED = re.compile(r"\b[A-Z0-9_]*PLACEHOLDER\b|\bTODO\b|\bTBD\b|@[A-Z0-9_]+@")
 TEXT_FILES = ["doc/**/*.rst", "runs/*.md", "README.md"]
 
 

@@ -71,9 +71,12 @@ image needs both images' bitstreams and is assembled after them.
 ## Release 1.0
 
 Release 1.0 is not yet met. `make release` ran from clean clones at 506d208
-(`runs/release-1.0.md`) and again at 8a353c9 (`runs/release-1.0-second.md`),
-and neither image met the release rule in either run. The figures below
-are those of 8a353c9, the second run.
+(`runs/release-1.0.md`), 8a353c9 (`runs/release-1.0-second.md`), a07b0e7
+(`runs/release-1.0-third.md`) and 5e750e4 (`runs/release-1.0-fourth.md`).
+In the fourth run the field image met the release rule on all four seeds
+for the first time, and the golden image met it on seed 3 only. The
+figures below are those of 5e750e4, on the branch `release-1.0`, which
+holds no part of the background subtraction.
 
 It contains:
 
@@ -81,90 +84,108 @@ It contains:
   pins: the field image (`FIELD_IMAGE` = 1), which runs the head, and the
   golden image (`FIELD_IMAGE` = 0), which the device loads when the field
   image fails and which has no boot confirmation timer;
-* the pin and bank plan (`doc/pinout.rst`, `constraints/otdr.lpf`), the
-  clock and reset plan (specification, Clocks and resets), the floorplan
-  (specification, Timing closure, with the placement picture
-  `runs/pnr-placement-8a353c9-field.png`) and the interface note
-  (`doc/interface.rst`, which also describes the background subtraction of
-  the next release and says which parts are not yet built);
+* the pin and bank plan (`doc/pinout.rst`, `constraints/otdr.lpf`, frozen in
+  `constraints/pins-release-1.0.txt`), the clock and reset plan
+  (specification, Clocks and resets), the floorplan (specification, Timing
+  closure, with the placement picture `runs/pnr-placement-5e750e4-field.png`)
+  and the interface note (`doc/interface.rst`, which on main also describes
+  the background subtraction of release 1.1);
 * the flow that places and routes both images (`make pnr`) and assembles
   and checks the factory flash image with Trellis's `ecpmulti`
   (`make flash`); no bitstream or flash image is committed.
 
-Met at 8a353c9: the rate run (640 frames, 0 differ), the netlist smoke test
-on the field image (512 frames, 0 differ), every unit testbench and the
-top-level ci set, the full top-level set with line coverage (32 cases,
-95.9 % of RTL lines), the late-sync fix with its `deep_preroll` case
-(DR-39, the pre-roll in block RAM), `dac_writes_falling`, the gate skew
-against its 2.0 ns limit (0.832 ns), every clock crossing within its bound,
-and the flash layout and its checker on two packed bitstreams of the run.
+Met at 5e750e4: the field image's place and route (all four seeds meet
+every clock, hold with the clock-arrival estimate and every SDF check, and
+pack), the rate run (640 frames, 0 differ), the netlist smoke test on the
+field image (512 frames, 0 differ), the routed linearity of both images
+(DNL 0.0523 and INL 0.0491 LSB), the factory flash image from seed 4 of
+both images, assembled by `make flash` and passed by `check_flash.py`, the
+gate skew against its 2.0 ns limit (0.832 ns), and the pin plan, frozen at
+a07b0e7 with the same pins, and the full top-level set with line coverage
+(34 passed, 95.9 % of RTL lines).
 
 Open, each with its reason under Known issues:
 
-* neither image meets the release rule: field seeds 2 to 4 and golden
-  seeds 2 and 3 meet every clock in nextpnr, but each fails one or more
-  SDF checks (a setup path with the clock-tree estimate, or hold failures
-  the repair could not mend), and three seeds miss `clk_sample` on the
-  scheduler's reset copy;
-* so the factory flash image was assembled only by hand, from field seed 4
-  and golden seed 3;
-* after the run, the phase counter got a reset copy of its own (cb735ae).
-  In the twenty-ninth run every seed of both images met every clock in
-  nextpnr, and field seed 2 and golden seed 1 passed every check, but both
-  committed seeds failed one setup path with the clock-tree estimate on the
-  configuration set's enables (DR-55), and no release run was made at that
-  commit.
+* the golden image misses the release rule: only seed 3 passes every
+  check, the committed seed 4 meets every clock in nextpnr (137.3 MHz
+  `clk_sample`) but fails one setup path with the clock-tree estimate, the
+  frame builder's payload word into the transmit CRC (8.609 ns, of which
+  1.498 ns is estimated skew), so the flash image holds a golden image that
+misses the rule;
+* DR-43, the scheduler's flag copies, still costs a seed now and then
+  (golden seed 1, 113.9 MHz).
+
+## Release 1.1
+
+Release 1.1 adds dark-count background subtraction (corrector chapter,
+Background subtraction; interface note). It is not yet met. Main holds
+the whole RTL change, on the pins of release 1.0, which `make pinout`
+compares with `constraints/pins-release-1.0.txt`.
+
+Met on main: the bit-exact model with the estimate and the subtraction
+(search over 13,228,004 bins, worst promised error 2.69e-3 of d*); the
+corrector array's unit bench (448,094 checks of the background) and its
+out-of-context figure (104.4 and 104.8 MHz against 84, the running-sum
+loop 331.8 MHz, fc3d036); the corrector array within a tenth of its
+release 1.0 size in the field image (+1,361 of 1,534 LUT4 equivalents,
++430 of 1,248 flops, +4 of 6 multipliers, 712662f,
+`runs/corrector-size-1.0.md`);
+the unit benches of the dark shots, the registers and the version 2
+header; the top-level cases `dark_rate`, `dark_rate_change` and
+`dark_override`, bit for bit with the model (836febe); the bank-ownership
+model with the shared stage (03e4419); planted-fault row 13 in the
+subtraction.
+
+Open, each with its reason under Known issues: place and route of both
+images with the change, the release 1.1 run, and the top-level cases of
+carry-over, the dead-time bias and overflow.
 
 ## Status
 
 Figures name the commit whose sources made them; the rows of release 1.0
-name 8a353c9, its second release run. `runs/` holds the records, including every earlier
+name 5e750e4, its fourth release run, and rows taken on main name their
+commit there. `runs/` holds the records, including every earlier
 place-and-route attempt.
 
 | Item | Result | Where, commit |
 |---|---|---|
-| Pin and bank plan | every port placed, checked against the Trellis database, 74 checker tests; unchanged in release 1.0 | `doc/pinout.rst`, 2a8cfa6, checked by every `make test` |
-| Protocol models | bank ownership 1,307,734 states and read-modify-write pipeline 2,183,319 states, no error, four counterexamples found and fixed; the pipeline with the pre-roll in block RAM 6,996,175 states, no error | `doc/spec/models.rst`, `make model` at 4399ad1; rumur as `make model` runs it at 40b3db8 |
+| Pin and bank plan | every port placed, checked against the Trellis database; every `LOCATE` and `IOBUF` line and every `ports.csv` row equal to release 1.0 (`scripts/check_pin_freeze.py`, shown failing on `clk_cal` moved from B11 to B12), 81 checker tests | `doc/pinout.rst`, 2a8cfa6, frozen at a07b0e7, checked by every `make test` |
+| Protocol models | bank ownership with the shared background stage, the two-step snapshot and the tagged background words 2,994,875 states, no error, in 137 to 218 s, ten planted faults caught by `model/murphi/plant_faults.py`; read-modify-write pipeline 6,996,175 states, no error | `doc/spec/models.rst`, `make model` and `make model-faults` at 03e4419 |
 | Linearity, Trellis delays | met on all nine chains at both corners: worst corrected DNL 0.0515 LSB and INL 0.0484 LSB peak to peak (targets 0.1 and 0.2) | `runs/linearity-trellis.md`, 4399ad1 |
-| Linearity, routed delays | met on all nine chains at both corners from the SDF of field seed 4 and golden seed 3: worst corrected DNL 0.0520 LSB and INL 0.0491 LSB peak to peak | `runs/release-1.0-second.md`, 8a353c9 |
+| Linearity, routed delays | met on all nine chains at both corners from the SDF of seed 4 of each image: worst corrected DNL 0.0523 LSB and INL 0.0491 LSB peak to peak | `runs/release-1.0-fourth.md`, 5e750e4 |
 | Corrector accuracy | worst error 2.12e-5 against double precision of the same dead-time sum, found in the background search over 13,228,004 bins (target 0.5 %; 2.01e-5 in the earlier searches over 13,000,000); the pre-roll holds every accepted hit before the window (DR-39) | specification, Corrector, Error budget; `otdr_model.background_search` at 3c14a00 |
-| Unit testbenches | clock crossings 14, scheduler 14, control 108, TDC 115,259 checks, histogram 13, corrector 883,066 checks (448,094 of them the background bench), Ethernet 38; all passed; model and checker tests 515 passed, 2 expected failures | `make unit` and `make pytest` in `.ci/run` at 9378686; at the release commit 8a353c9 the corrector had 434,972 checks and no background bench |
-| Top-level testbench, ci set | 30 passed, 0 failed: 28 cases, `deep_preroll` and four on the golden image's build among them, with the support self-test (20) and the four-state run under Icarus (9) | `make tb` in `.ci/run` at 9378686; the same at cb735ae |
-| Top-level testbench, full set | 34 passed, 0 failed: all 32 cases, `deep_preroll`, `dac_writes_falling` and the four golden cases among them, with the support self-test (20) and the four-state run (9) | `make tb TB_SET=full TB_COVERAGE=1` in `make release`, 8a353c9 |
-| Line coverage, full set | 95.9 % of RTL lines, 2,738 of 2,856 (target 90 %) | `make release`, 8a353c9 |
-| Netlist smoke test | `default_table` on Yosys's `synth_ecp5` netlist of the field image: 512 frames bit for bit with the model, 18 ms simulated in 3,793 s; the planted header fault, run end to end on the golden image's netlist of f03b80f, fails on eight bad IPv4 checksums as it must | `runs/release-1.0-second.md`, 8a353c9; `runs/smoke-netlist.md`, e80e105 |
-| Full-length rate run | eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged; 912.7 Mb/s while sending, banks free 780.0 us before the next boundary | `runs/release-1.0-second.md`, 8a353c9; `runs/rate-full.md` |
-| Planted faults | 12 of 12 caught, two of them drawn in release 1.0 logic (the output stage and the DAC clock phase); the background model's six planted faults caught by `model/tests/plant_background_faults.py` | `tests/mutations.csv`, `.ci/run` at 9378686 |
-| CI time | 1,360 s (23 min) for `.ci/run` on a clean clone with an empty HOME, every stage passed, with a place-and-route run and the end of `make release` beside it | `.ci/run` at 9378686 |
+| Unit testbenches | clock crossings 14, scheduler 21, control 114, TDC 116,243 checks, histogram 13, corrector 883,066 checks, Ethernet 39; all passed; model and checker tests 562 passed, 2 expected failures | `make unit` and `make pytest` on main at 836febe and 712662f; at the release commit 5e750e4 the scheduler had 14 cases, control 108, TDC 115,259 checks and Ethernet 38 |
+| Top-level testbench, ci set | 33 passed, 0 failed: 31 cases, the dark-shot cases `dark_rate`, `dark_rate_change` and `dark_override` and four on the golden image's build among them, with the support self-test (20) and the four-state run under Icarus (9) | `make tb` on main at 836febe |
+| Top-level testbench, full set | 34 passed, 0 failed: all 32 cases, `deep_preroll`, `dac_writes_falling` and the four golden cases among them, with the support self-test (20) and the four-state run (9) | `make tb TB_SET=full TB_COVERAGE=1` in `make release`, 5e750e4 |
+| Line coverage, full set | 95.9 % of RTL lines, 2,756 of 2,874 (target 90 %) | `make release`, 5e750e4 |
+| Netlist smoke test | `default_table` on Yosys's `synth_ecp5` netlist of the field image: 512 frames bit for bit with the model, 18 ms simulated in 4,136 s; the planted header fault, run end to end on the golden image's netlist of f03b80f, fails on eight bad IPv4 checksums as it must | `runs/release-1.0-fourth.md`, 5e750e4; `runs/smoke-netlist.md`, e80e105 |
+| Full-length rate run | eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged; banks free 780.0 us before the next boundary | `runs/release-1.0-fourth.md`, 5e750e4; `runs/rate-full.md` |
+| Planted faults | 13 rows, one of them drawn in the background stage of the corrector array (row 13, caught); the background model's six, the frame model's 21 and the Ethernet bench's 11 new header faults caught by their scripts | `tests/mutations.csv`; `model/tests/plant_frame_faults.py`, `tests/unit/eth/plant_bugs.py` |
+| CI time | 1,230 s (21 min) for `.ci/run` on a clean clone of main at 712662f with an empty HOME, beside the end of `make release`; every stage passed except the planted faults, whose row 4 no longer matched its realigned line and was fixed in the next commit (the row caught alone) | `.ci/run` at 712662f |
 | Out of context, per unit | every unit meets its target (a third over its clock): scheduler 223.9 MHz (3e7f0de); Ethernet unit `clk_sample` 204.3 and 203.0 MHz with the one-hot snapshot select and the parser's input stage (9413630); histogram engine 132.7 to 135.5 MHz with the block RAM pre-roll (a69e348); corrector array with background subtraction 104.4 and 104.8 MHz, its running-sum loop alone 331.8 MHz (fc3d036); TDC channel 177.7 to 188.8, hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1 (167 MHz target); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met (01a8055) | `runs/ooc-*.md`; the corrector figure in the corrector chapter's Cost section |
-| Synthesis, whole design | field image 36,113 LUT4, 7,846 CCU2C, 751 LUT RAM, 54,214 FF, 170 DP16KD, 65 MULT18X18D; golden image 36,032 LUT4, 7,818 CCU2C, 54,138 FF; the corrector 15,348 LUT4 equivalents, 12,483 FF, 65 multipliers (field) | `make release`, 8a353c9 (corrector at 180d39e, `runs/corrector-size-1.0.md`, same corrector RTL) |
-| Place and route, release 1.0 (`make pnr` in `make release`) | the release rule is not met for either image. Field: seeds 2, 3 and the committed seed 4 meet every clock in nextpnr (133.62, 131.34, 135.50 MHz) but fail the SDF checks (one setup path each with the clock-tree estimate, 1 to 4 hold failures left after repair); seed 1 misses at 115.78 MHz. Golden: seeds 2 and 3 meet every clock and fail the SDF checks; seed 1 and the committed seed 4 miss at 120.99 and 124.18 MHz. Three of the four misses are the scheduler's reset copy. All eight reported, every crossing within its bound, gate spread 0.832 ns against 2.0 ns | `runs/release-1.0-second.md`, `runs/pnr-release-8a353c9-field.md`, `runs/pnr-release-8a353c9-golden.md`, 8a353c9 |
+| Synthesis, whole design | field image 36,139 LUT4, 7,846 CCU2C, 54,714 FF, 170 DP16KD, 65 MULT18X18D; golden image 36,017 LUT4, 54,638 FF; the corrector 15,348 LUT4 equivalents, 12,483 FF, 65 multipliers (field) | `make release`, 5e750e4 (corrector at 180d39e, `runs/corrector-size-1.0.md`, same corrector RTL) |
+| Place and route, release 1.0 (`make pnr` in `make release`) | field image: the release rule is met, all four seeds pass every check (`clk_sample` 127.9 to 142.4 MHz, no hold failure left with the clock-arrival estimate). Golden image: not met, seed 3 passes every check, the committed seed 4 meets every clock in nextpnr (137.3 MHz) but fails one setup path with the clock-tree estimate (8.609 ns), seed 2 fails one (8.238 ns) and a crossing bound, seed 1 misses `clk_sample` at 113.9 MHz. All eight reported, gate spread 0.832 ns against 2.0 ns | `runs/release-1.0-fourth.md`, `runs/pnr-release-5e750e4-field.md`, `runs/pnr-release-5e750e4-golden.md`, 5e750e4 |
 | Place and route, twenty-ninth attempt | every seed of both images meets every clock in nextpnr (`clk_sample` 128.80 to 136.80 MHz); field seed 2 and golden seed 1 pass every check; the committed seeds fail one setup path each with the clock-tree estimate (8.405 and 8.124 ns, the scheduler's reset copy into the configuration set's enables) | `runs/pnr-full-twenty-ninth.md`, cb735ae |
 | Place and route, twenty-third attempt | the last run that met the release rule, on the golden image's netlist of f03b80f (every netlist before release 1.0 was the golden image's, DR-35): seeds 4 and 2 meet every check | `runs/pnr-full-twenty-third.md`; `runs/pnr-release.md`, 03418a6 |
-| Factory flash image | the layout that `ecpmulti` writes, checked by `scripts/check_flash.py`: field image at 0, golden image at 0x400000, jump record at 0xFFFF00; `make flash` found no bitstream of the committed golden seed, so it was assembled and checked by hand from field seed 4 and golden seed 3 | `runs/release-1.0-second.md`, 8a353c9 |
+| Factory flash image | the layout that `ecpmulti` writes, checked by `scripts/check_flash.py`: field image at 0, golden image at 0x400000, jump record at 0xFFFF00 (58 bytes, as the control chapter gives); `make flash` assembled it from seed 4 of both images and it passed the check | `runs/release-1.0-fourth.md`, 5e750e4 |
 
 ### Known issues
 
 Every miss, failing test and part not yet built, with its reason.
 
-* **Release 1.0 does not meet the release rule.** In its second release
-  run at 8a353c9 no seed of either image passed every check. Three seeds
-  missed `clk_sample` in nextpnr on the scheduler's reset copy, which the
-  placer put in the east while the phase counter sits at the west edge
-  (5.5 to 5.7 ns of route into its clear), and one more on the same copy
-  through a LUT into the configuration set's enables. The seeds that met
-  every clock failed the SDF checks on one setup path with the clock-tree
-  estimate (8.010 to 8.635 ns) or on one to four hold failures that the
-  repair could not mend in congested regions (flop to `M` pin, 0.8 to 1.2 ns
-  of estimated skew, mostly `window` and the configuration crossing into
-  the scheduler). After the run the phase counter took a reset copy of its
-  own (cb735ae), and in the twenty-ninth run every seed of both images met
-  every clock in nextpnr; field seed 2 and golden seed 1 passed every
-  check, and both committed seeds failed only on the reset copy into the
-  configuration set's enables with the estimate (8.405 and 8.124 ns).
-  Loading the configuration set from a reset one level earlier in the
-  tree, and a new release run, were not done. The
-  earlier causes (DR-40, DR-42) are fixed.
+* **Release 1.0 does not meet the release rule.** In its fourth release
+  run at 5e750e4 the field image met the rule on all four seeds, but the
+  golden image's committed seed 4 failed one setup path with the
+  clock-tree estimate, the frame builder's payload word through the byte
+  select into the transmit CRC (8.609 ns, 1.498 ns of it estimated skew;
+  the same path failed golden seed 3 of the second run). Golden seed 3
+  passed every check, seed 2 failed a setup path of 8.238 ns with the
+  estimate and the `safe_hold` synchronizer's clear bound, and seed 1
+  missed `clk_sample` at 113.9 MHz on the scheduler's flag copy into gate
+  7's output stage (DR-43). A register between the byte select and the CRC
+  is the next fix, and no release run has been made with it. The earlier
+  causes (DR-40, DR-42, DR-55, the sync tracker's route to the hit windows
+  and the receive pads' route to the receiver) are fixed.
 * **Hold rests on an assumed clock-arrival estimate and on a repair after
   routing.** nextpnr-ecp5 gives the global network no delay and repairs no
   hold. `scripts/sdf_timing.py` estimates each flop's clock arrival from the
@@ -182,13 +203,20 @@ Every miss, failing test and part not yet built, with its reason.
   `snapshot_channel` and the configuration crossing into `loaded_channel`
   of the scheduler (worst -0.355 ns), for which it found no detour in the
   congested regions.
-  One same-clock path group is left out of hold: the 1,002 paths from the
-  staged set into the configuration crossing's `held` register, on the
-  rule that the register bus keeps the staged set still at every edge at
-  which the crossing loads it (timing chapter, Hold exceptions). The rule
-  is asserted in `reg_bus_tb` at every load, not proven formally; without
-  the exception seed 2's worst such path is -0.428 ns and seed 4's
-  -0.260 ns.
+  Three same-clock path groups are left out of hold (timing chapter, Hold
+  exceptions): the 1,002 paths from the staged set into the configuration
+  crossing's `held` register, the paths from the crossing's `delivered`
+  register into the scheduler's loaded set, and those from the loaded set
+  into the snapshot. Each rests on a rule that a testbench asserts at every
+  edge (the register bus keeps the staged set still when the crossing
+  loads it, asserted in `reg_bus_tb`; the crossing never delivers at a
+  load, asserted in `otdr_top` for every top-level case; the set never
+  loads at a boundary, asserted in `gate_scheduler`), and none is proven
+  formally. On field seed 4 of the fourth release run the worst such
+  paths without the exceptions are -0.146, -0.346 and 0.433 ns. The hold
+  failures that the repair could not mend in the third run (histogram
+  engine and corrector registers in `clk_hist`) did not recur in the
+  fourth, but nothing in the design was changed for them.
 
 * **nextpnr's figures after the repair come from a loaded netlist.** A
   repair pass loads the routed netlist, for which nextpnr derives other
@@ -271,20 +299,25 @@ Every miss, failing test and part not yet built, with its reason.
   build only by `BOOT_STATUS`, and `golden_no_fallback` watches for 1.5 ms
   past the field build's due time, so it would miss a timer of another
   period.
-* **Background subtraction is built only in the corrector array.** The corrector
-  chapter (Background subtraction) and the interface note (dark shots,
-  `DARK_INTERVAL`, `BACKGROUND`, `BACKGROUND_SOURCE`, frame version 2 with a
-  44-byte trace header) describe the next release. The bit-exact model
-  computes the estimate and the subtraction, and its tests and planted
-  faults pass, with a search over 13,228,004 bins. The corrector array
-  computes the estimate and subtracts b, and its unit bench passes, but the
-  top level holds the array's background inputs at their reset values. The
-  rest of the RTL, the model's frames and the top-level tests still send
-  version 1 frames and have none of these registers. The faults of its review (design review DR-44 to
-  DR-54) are fixed in the specification, and the tests that cover them in
-  the RTL are still to be written.
-  The design with the stage has not been placed and routed. Synthesized alone, the array leaves about 240 LUT4 equivalents of
-  the tenth that the corrector may grow.
+* **Release 1.1 (background subtraction) is built and simulated but not
+  placed, routed or released.** Main holds the whole change: the dark and
+  lead-in shots in the scheduler, sync tracker and hit windows, the
+  registers `DARK_INTERVAL`, `BACKGROUND` and `BACKGROUND_SOURCE` with their
+  `BAD_CONFIG` rules, frames of version 2 with the 44-byte header, the
+  corrector array's estimate and subtraction, the model's frames and the
+  top-level cases `dark_rate`, `dark_rate_change` (the dark rate changes
+  between dwells) and `dark_override`, each bit for bit with the model. The
+  design with all of it has not been placed and routed, so neither image
+  is known to close again on the frozen pins, and there has been no
+  release 1.1 run. Not covered at the top level: afterpulse carry-over at
+  k = 2 and 3 (DR-44), the dead-time bias at `DEAD_BINS` 8,191 over about
+  four million dark shots (DR-48), an extended dwell with dark shots, each
+  `BAD_CONFIG` rule of the new registers (covered in the register bus
+  bench) and `DARK_OVERFLOW` (covered in the hit-window, array and
+  Ethernet benches). With one read port on the background memory the
+  frame builder takes a trace frame only when the previous cycle read the
+  same channel's words, so back-to-back frames can be 13 byte times apart
+  instead of 12 (Ethernet chapter). `VERSION` still reads 0x00010000.
 * **Background subtraction misses 0.5 % near zero (DR-45).** Where the
   background cancels nearly all of a bin's rate, the subtracted result is
   the difference of two nearly equal numbers, and the corrector's own error

@@ -6,18 +6,19 @@ sync tracker's outputs at their input, the receive pads registered before
 the receiver, and hold exceptions for the configuration set and the
 snapshot, each with its assertion. It sits on the branch `release-1.0`.
 `make release` ran in a fresh clone with an empty build folder, beside CI
-checks of main for part of the time.
+checks of main for part of the time. It ended with an error, because the
+golden image's summary failed the release rule.
 
 | Run | Result |
 |---|---|
 | Synthesis | field image 36,139 LUT4, 7,846 CCU2C, 54,714 FF, 170 DP16KD, 65 MULT18X18D; golden image 36,017 LUT4, 54,638 FF |
-| Rate run | @RATE@ |
-| Netlist smoke test | @SMOKE@ |
-| Full top-level set with coverage | @TB@ |
+| Rate run | 640 frames compared with the model, 0 differ; banks freed 1,220.0 us after each boundary |
+| Netlist smoke test | field image's netlist, `default_table`: 512 frames compared, 0 differ, 18 ms simulated in 4,136 s |
+| Full top-level set with coverage | 34 passed, 0 failed; RTL line coverage 2,756 of 2,874 lines, 95.9 % |
 | Place and route, field image | meets the release rule: all four seeds meet every clock in nextpnr, hold with the clock-arrival estimate after the repair and every SDF check, and pack |
 | Place and route, golden image | fails the release rule: seed 3 passes every check, the committed seed 4 fails one setup path with the clock-tree estimate |
 | Routed linearity | met on all nine chains at both corners from the SDF of seed 4 of each image: worst corrected DNL 0.0523 LSB and INL 0.0491 LSB peak to peak |
-| Flash image | @FLASH@ |
+| Flash image | assembled from seed 4 of both images by `make flash`, run in the same clone once both bitstreams were packed: field image at 0, golden image at 0x400000 (2,321,785 bytes each), jump record at 0xFFFF00, passed by `check_flash.py` |
 
 ## Place and route
 
