@@ -523,13 +523,19 @@ the design itself. Each was fixed in the specification first.
        seed 4 of the twenty-eighth run, 124.81 MHz). The simulation
        assertion on the copies cannot see it, because it runs on the RTL.
      - medium
-     - Not fixed. Making the copies ``TRELLIS_FF`` instances kept them
-       apart, but the placer put the body copies at the far side of the die
-       from their gates, and three seeds of the first release run at
-       3e7f0de missed ``clk_sample`` at 109.5 to 118.9 MHz on that path, so
-       the change was taken back. A set term registered beside each stage
-       would end the route in a flop.
-     - release place and route; *open*
+     - Making the copies ``TRELLIS_FF`` instances kept them apart, but the
+       placer put the body copies at the far side of the die from their
+       gates, and three seeds of the first release run at 3e7f0de missed
+       ``clk_sample`` at 109.5 to 118.9 MHz on that path, so the change was
+       taken back. Golden seed 1 of the fourth release run (5e750e4) missed
+       at 113.9 MHz on ``body_replica`` through the set term into gate 7's
+       stage. The set term ``gate_set`` is now a register per gate, loaded
+       from the early compare and the copies' next values, so every input
+       of an output stage is a flop and the route to the pad carries no
+       logic level.
+     - scheduler bench: its assertion checks ``gate_set`` against the
+       product of the compare and the copies in every cycle, and fails with
+       the shot flag left out of the register; release place and route
    * - DR-55
      - The scheduler's reset copy serves flops beside all nine pads, and the
        placer puts it far from the phase counter: three seeds of the second

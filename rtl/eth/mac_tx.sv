@@ -25,17 +25,30 @@ module mac_tx (
   state_t      state;
   logic [3:0]  step;
   logic [5:0]  data_count;                // saturates at 60
-  logic [31:0] crc, crc_next;
-  logic [7:0]  crc_input;
+  logic [31:0] crc, crc_next, crc_final;
+  logic [7:0]  crc_byte;                  // the byte sent in the last cycle, into the FCS now
+  logic        crc_pending;               // crc_byte is a data or pad byte not yet in crc
 
-  assign crc_input = state == DATA ? data_byte : 8'h00;
+  // The FCS takes each byte a cycle after the MAC sends it, so the path from the frame builder
+  // ends in crc_byte and not in the FCS logic. The first FCS byte is taken from the sum that
+  // includes the last byte.
+  crc32 fcs (.crc(crc), .data(crc_byte), .next(crc_next));
 
-  crc32 fcs (.crc(crc), .data(crc_input), .next(crc_next));
+  assign crc_final = crc_pending ? crc_next : crc;
 
   assign idle         = state == IDLE;
   assign frame_accept = idle && frame_valid;
   assign data_next    = state == DATA;
   assign ready_soon   = state == IDLE || (state == GAP && step >= GAP_CYCLES - 4'd3);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      crc_byte    <= '0;
+      crc_pending <= 1'b0;
+    end else begin
+      crc_byte    <= state == DATA ? data_byte : 8'h00;
+      crc_pending <= state == DATA || state == PAD;
+    end
 
   // FRAME STATE
   always_ff @(posedge clk) begin
@@ -68,7 +81,7 @@ module mac_tx (
 
         DATA: begin
           tx_data <= data_byte;
-          crc     <= crc_next;
+          if (crc_pending) crc <= crc_next;
           if (data_count != MIN_DATA) data_count <= data_count + 1'b1;
           if (data_last) begin
             step  <= '0;
@@ -79,13 +92,14 @@ module mac_tx (
 
         PAD: begin
           tx_data    <= 8'h00;
-          crc        <= crc_next;
+          crc        <= crc_next;           // a data or pad byte is always pending here
           data_count <= data_count + 1'b1;
           if (data_count == MIN_DATA - 6'd1) state <= FCS;
         end
 
         FCS: begin
-          tx_data <= ~crc[8*step[1:0] +: 8];
+          tx_data <= ~crc_final[8*step[1:0] +: 8];
+          crc     <= crc_final;
           step    <= step + 1'b1;
           if (step == 4'd3) begin
             step       <= '0;

@@ -292,9 +292,17 @@ module gate_scheduler
     end
 
   // SET AND RESET REGISTERS
+  // gate_set is registered from the early compare and the copies' next values, so that every input
+  // of a gate's output stage is a flop and the route to the pad carries no logic level. It equals
+  // at_gate_on & fire_replica & body_replica in every cycle (DR-43, golden seed 1 of the release
+  // run at 5e750e4 routed body_replica through the set term into gate 7's stage at 113.9 MHz).
   logic [CHANNELS-1:0] gate_set;
 
-  assign gate_set = at_gate_on & fire_replica & body_replica;
+  always_ff @(posedge clk)
+    if (rst) gate_set <= '0;
+    else
+      for (int c = 0; c < CHANNELS; c++)
+        gate_set[c] <= gate_on_early[c] && fire && (start_early[c] || (!boundary_early[c] && body_replica[c]));
 
   logic                trig_next, sync_chain_next;
   logic [CHANNELS-1:0] gate_next, chain_next;
@@ -347,6 +355,7 @@ module gate_scheduler
     end
     if (!rst && reset_history == '0)
       assert (wrap == wrap_expected && fire_replica == {CHANNELS{fire_now}} && body_replica == {CHANNELS{body}} &&
+              gate_set == (at_gate_on & fire_replica & body_replica) &&
               gate_set == (on_expected & {CHANNELS{fire_now && body}}) &&
               (at_gate_off & gate_next) == (off_expected & gate_next))
         else $error("gate_scheduler: an early gate compare or flag copy differs from the compare on ahead: wrap %b/%b on %h/%h off %h/%h fire %h/%b body %h/%b ahead %0d",
