@@ -405,7 +405,7 @@ Global registers
 Address Name               Acc  Reset       Fields
 ======= ================== ==== =========== ====================================
 0x0000  ID                 RO   0x4F544452  "OTDR"
-0x0004  VERSION            RO   0x00010000  major, minor
+0x0004  VERSION            RO   0x00010001  major, minor
 0x0008  EPOCH              RO   1           register epoch
 0x000C  CONTROL            RW   0           [0] arm, [1] run, [5:4] setting
 0x0010  RESET              W1P  0           [0] clk_sample, [1] clk_hist,

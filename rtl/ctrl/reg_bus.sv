@@ -487,7 +487,7 @@ module reg_bus
   always_comb begin
     for (int k = 0; k < 32; k++) global_value[k] = '0;
     global_value[REG_ID]           = 32'h4F54_4452;
-    global_value[REG_VERSION]      = 32'h0001_0000;
+    global_value[REG_VERSION]      = 32'h0001_0001;
     global_value[REG_EPOCH]        = {16'd0, epoch_count};
     global_value[REG_CONTROL]      = {26'd0, setting, 2'b00, run, arm};
     global_value[REG_STATUS]       = {26'd0, config_error, config_pending || !config_ready, running,

@@ -420,7 +420,7 @@ module reg_bus_tb;
         reply.address !== 32'h0000 || reply.bytes[23:0] !== '0)
       fail("reply bytes are not the request with opcode | 0x80");
     read_register(32'h0004, reply);
-    expect_reply(reply, 8'd0, 32'h0001_0000, "VERSION");
+    expect_reply(reply, 8'd0, 32'h0001_0001, "VERSION");
     read_register(32'h0020, reply);
     expect_reply(reply, 8'd0, 32'd12500, "TRIG_PERIOD reset value");
     if (host_mac !== HOST_MAC || host_ip !== HOST_IP || host_port !== 16'd40000)
