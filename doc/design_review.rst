@@ -620,9 +620,9 @@ say which covers are still open.
        limit only to 0.60 % for about 200 LUT4 equivalents, and a smaller
        limit needs about 32 more multipliers, so neither is taken. The
        README lists the limit.
-     - *open*; model test judging d against 0.5 % of d*, listing every
-       miss, failing on a miss at or above 0.61 % of r* or above the
-       operand bound, with the case above among its inputs
+     - model tests of the judging rule over the sweeps through zero, 60,000
+       random bins and the case above (d 2.01 % off d*, a known miss), each
+       listing every miss in ``build/model/judging/``
    * - DR-46
      - The planned check that the judging rule fails when the subtraction
        rounds to nearest or ignores a b below 2^-20 r cannot fail. Round to
@@ -637,8 +637,8 @@ say which covers are still open.
        (r = 1.0 with b = 2^-26 and 2^-30). The judging rule gets faults it
        can catch, b not subtracted and b subtracted twice, and the
        estimate gets round to nearest (C = 2, n = 3).
-     - *open*; model mutation runs of the six planted faults of the
-       verification table, each of which must fail its check
+     - ``model/tests/plant_background_faults.py`` in ``make pytest``, each
+       of the six faults failing its check and the test of its input
    * - DR-47
      - A hit first sighted in cycle ``S_k + WS`` lies at window bins
        ``b_sync - b_hit``, that is -(B - 1) to B - 1. The dark interval
@@ -685,8 +685,9 @@ say which covers are still open.
        and rounded up, gives C for every C below 2^23, because it lies in
        ``(C - C 2^-23, C]``. Rounding to nearest holds only below 2^22. No
        header field is added.
-     - *open*; model test recovering C over random pairs below 2^23 and
-       failing at the first C above where it does not hold
+     - model tests recovering C over random pairs below 2^23, and a search
+       over every n giving the first failure at C = 2^23 + 2 (n = 2^23 + 1),
+       and at 2^22 + 182 rounded to nearest
    * - DR-50
      - C has 32 bits and nothing bounds it. At the peak rate of one hit in
        eight cycles a B = 8 interval takes 64 dark hits a shot, so C wraps

@@ -23,6 +23,8 @@ ONE = 1 << 15
 TARGET = Fraction(5, 1000)           # bins above 100 counts
 DESIGN_BOUND = Fraction(3, 100000)   # e_r held by the corrector's own tests
 ROUNDING = Fraction(1, 1 << 23)      # binary32 rounded toward zero, relative
+PROMISED = Fraction(61, 10_000)      # |d*| as a share of r* from which 0.5 % is promised
+MISS_LISTS = Path(__file__).resolve().parents[2] / "build" / "model" / "judging"
 
 
 # EXACT BINARY32
@@ -104,13 +106,13 @@ def reference_rates(window, preroll, shots, dead_bins, factors):
 
 # JUDGING RULE
 def judge(counts, results, rates, background):
-    """Return (failures, known limits), each a list of (bin, r*, b*, d, d*, error / |d*|)."""
+    """Return (failures, known limits), each a list of (bin, r*, b*, d, d*, error / |d*|, error / bound)."""
     failures, limits = [], []
     background_exact = Fraction(background)
     for index, (count, bits, rate) in enumerate(zip(counts, results, rates)):
         if math.isinf(rate) or bits == INF_BITS:
             if not (math.isinf(rate) and bits == INF_BITS):
-                failures.append((index, rate, background, as_float(bits), rate, math.inf))
+                failures.append((index, rate, background, as_float(bits), rate, math.inf, math.inf))
             continue
         if count <= 100:
             continue
@@ -121,10 +123,10 @@ def judge(counts, results, rates, background):
         if error <= TARGET * abs(target):
             continue
         relative = float(error / abs(target)) if target else math.inf
-        entry = (index, rate, background, float(result), float(target), relative)
         limit = (DESIGN_BOUND * rate_exact + ROUNDING * background_exact) / (TARGET - ROUNDING)
         bound = DESIGN_BOUND * rate_exact + ROUNDING * background_exact + ROUNDING * abs(target)
-        if abs(target) >= limit or error > bound:
+        entry = (index, rate, background, float(result), float(target), relative, float(error / bound))
+        if abs(target) >= limit or abs(target) >= PROMISED * rate_exact or error > bound:
             failures.append(entry)
         else:
             limits.append(entry)
@@ -144,6 +146,31 @@ def report_limits(label, limits):
         worst = max(limits, key=lambda entry: entry[5])
         print(f"{label}: {len(limits)} known-limit bins, worst {worst[5]:.3e} at bin {worst[0]} "
               f"(r* {worst[1]:.9e}, b* {worst[2]:.9e}, d {worst[3]:.9e}, d* {worst[4]:.9e})")
+    for entry in limits:
+        print(f"  known limit: bin {entry[0]}, r* {entry[1]:.9e}, b* {entry[2]:.9e}, d {entry[3]:.9e}, "
+              f"d* {entry[4]:.9e}, error {entry[5]:.3e} of d*")
+
+
+def list_misses(name, judged, failures, limits, capsys, summary=""):
+    """Write every miss to its own list and give one line on the terminal.
+
+    failures, limits: (where, entry) with where naming the bin and entry as judge gives it.
+    """
+    MISS_LISTS.mkdir(parents=True, exist_ok=True)
+    path = MISS_LISTS / f"{name}.txt"
+    lines = [f"{judged} bins judged, {len(failures)} failures, {len(limits)} known-limit misses"]
+    for verdict, rows in (("FAIL", failures), ("known limit", limits)):
+        for where, entry in rows:
+            _, rate, background, result, target, relative, share = entry
+            lines.append(f"{verdict}: {where}  r* {rate:.9e}  b* {background:.9e}  d {result:.9e}  "
+                         f"d* {target:.9e}  error {relative:.3e} of d*  {share:.3f} of the bound  "
+                         f"|d*| {abs(target) / rate:.3e} of r*")
+    path.write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    worst = max((entry[5] for _, entry in limits), default=0.0)
+    with capsys.disabled():
+        print(f"\n{name}: {judged:,} bins judged, {len(failures)} failures, {len(limits):,} known-limit misses "
+              f"(worst {worst:.3e} of d*){summary}, listed in {path}")
 
 
 def check_judging(label, counts, results, rates, background):
@@ -168,10 +195,11 @@ def test_dark_background_corners(count):
         assert reference_dark_background(count, shots) == expected, (count, shots)
 
 
-def test_dark_background_rounds_toward_zero():
-    assert dark_background(2, 3) == toward_zero(Fraction(2, 12288)) == 0x392AAAAA
-    assert dark_background(1, 1) == 0x39800000
-    assert dark_background(TOP, 1) == toward_zero(Fraction(TOP, 4096)) == 0x497FFFFF
+@pytest.mark.parametrize("count, shots, expected", [(2, 3, 0x392AAAAA), (1, 1, 0x39800000), (TOP, 1, 0x497FFFFF)],
+                         ids=["C2_n3", "C1_n1", "Cmax_n1"])
+def test_dark_background_rounds_toward_zero(count, shots, expected):
+    assert expected == toward_zero(Fraction(count, 4096 * shots))
+    assert dark_background(count, shots) == expected, f"dark_background({count}, {shots})"
 
 
 def test_dark_background_random_pairs():
@@ -208,10 +236,14 @@ def test_subtraction_special_cases():
     assert subtract_background(0, 0) == 0                     # +0.0, never -0.0
 
 
-def test_subtraction_planted_fault_inputs():
-    assert subtract_background(0x3F800000, 0x32800000) == toward_zero(1 - Fraction(1, 1 << 26)) == 0x3F7FFFFF
-    assert subtract_background(0x3F800000, 0x30800000) == toward_zero(1 - Fraction(1, 1 << 30)) == 0x3F7FFFFF
-    assert subtract_background(0, 0x3F800000) == 0xBF800000
+@pytest.mark.parametrize("bits, background_bits, expected", [(0x3F800000, 0x32800000, 0x3F7FFFFF),
+                                                             (0x3F800000, 0x30800000, 0x3F7FFFFF),
+                                                             (0, 0x3F800000, 0xBF800000)],
+                         ids=["r1_b2m26", "r1_b2m30", "r0_b1"])
+def test_subtraction_planted_fault_inputs(bits, background_bits, expected):
+    assert expected_difference(bits, background_bits) == expected
+    got = subtract_background(bits, background_bits)
+    assert got == expected, f"subtract_background({bits:#010x}, {background_bits:#010x}) gave {got:#010x}"
 
 
 def test_subtraction_one_unit_either_side():
@@ -341,28 +373,29 @@ def sweep_groups():
     return groups
 
 
-def test_judging_rule_sweeps_through_zero():
-    total, limits_seen, worst = 0, 0, 0.0
-    crossings = 0
-    for counts, lives, factor, background_bits, measured in sweep_groups():
+def test_judging_rule_sweeps_through_zero(capsys):
+    judged, crossings = 0, 0
+    failures, limits = [], []
+    for group, (counts, lives, factor, background_bits, measured) in enumerate(sweep_groups()):
         background = measured if measured is not None else as_float(background_bits)
         results, rates = sweep_group(counts, lives, factor, background_bits)
         signs = {math.copysign(1.0, rate - background) for rate in rates}
         crossings += len(signs) == 2
-        failures, limits = judge(counts, results, rates, background)
-        assert not failures, f"misses outside the known limit (F {factor}, b* {background!r}): {failures[:5]}"
+        group_failures, group_limits = judge(counts, results, rates, background)
+        failures += [(f"group {group}, N {counts[entry[0]]}, L {lives[entry[0]]}, F {factor}", entry)
+                     for entry in group_failures]
+        limits += [(f"group {group}, N {counts[entry[0]]}, L {lives[entry[0]]}, F {factor}", entry)
+                   for entry in group_limits]
         reference_failures, reference_limits = judge_bins(counts, results, rates, background)
-        assert list(reference_failures) == []
-        assert sorted(reference_limits) == [entry[0] for entry in limits]
-        total += len(counts)
-        limits_seen += len(limits)
-        worst = max([worst] + [entry[5] for entry in limits])
-    print(f"judging sweeps: {total} bins, {crossings} groups through zero, "
-          f"{limits_seen} known-limit bins, worst {worst:.3e}")
+        assert sorted(reference_failures) == [entry[0] for entry in group_failures], group
+        assert sorted(reference_limits) == [entry[0] for entry in group_limits], group
+        judged += sum(count > 100 for count in counts)
+    list_misses("sweeps", judged, failures, limits, capsys)
+    assert not failures, f"{len(failures)} misses outside the known limit, first {failures[:5]}"
     assert crossings >= 100
 
 
-def test_judging_rule_worst_bin():
+def test_judging_rule_worst_bin(capsys):
     bits, saturated = fixed.correct_bin(WORST_COUNT, WORST_LIVE, 0, WORST_FACTOR)
     assert not saturated
     rate = reference.correct_bin(WORST_COUNT, WORST_LIVE, 0, ONE / WORST_FACTOR)
@@ -372,10 +405,122 @@ def test_judging_rule_worst_bin():
     result = subtract_background(bits, background_bits)
     assert result == expected_difference(bits, background_bits)
     failures, limits = judge([WORST_COUNT], [result], [rate], background)
+    where = f"N {WORST_COUNT}, L {WORST_LIVE}, F {WORST_FACTOR}, BACKGROUND 0.999 r*"
+    list_misses("worst_bin", 1, [(where, entry) for entry in failures], [(where, entry) for entry in limits], capsys)
     assert not failures and len(limits) == 1
     assert 0.0195 < limits[0][5] < 0.0205, limits
+    assert abs(limits[0][4]) < 0.0061 * rate
     reference_failures, reference_limits = judge_bins([WORST_COUNT], [result], [rate], background)
     assert list(reference_failures) == [] and list(reference_limits) == [0]
+
+
+def random_judged_bin(rng):
+    """(count, shots, prior, factor) of a bin above 100 counts, over the whole range of L."""
+    live = min(TOP, int(2 ** rng.uniform(math.log2(102), 32)))
+    mode = rng.random()
+    if mode < 0.35:
+        count = rng.randrange(101, live)
+    elif mode < 0.7:
+        count = min(live - 1, max(101, int(2 ** rng.uniform(math.log2(101), math.log2(live)))))
+    else:
+        count = max(101, live - max(1, int(2 ** rng.uniform(0, math.log2(live - 100)))))
+    factor = rng.choice([ONE, rng.randrange(1 << 14, 1 << 16), rng.randrange(1024, fixed.WIDTH_MAX + 1)])
+    prior = rng.choice([0, rng.randrange(0, TOP - live + 1)])
+    return count, live + prior, prior, factor
+
+
+def random_background(rng, rate):
+    """(bits of b, b*): zero, far from r*, or within 2 % of it, from the host or from C of at least 1,024."""
+    mode = rng.random()
+    if mode < 0.1:
+        return 0, 0.0
+    if mode < 0.7:
+        target = rng.uniform(0.0, 0.95) * rate
+    elif mode < 0.8:
+        target = rng.uniform(1.05, 3.0) * rate
+    else:
+        target = (1.0 + rng.uniform(-0.02, 0.02)) * rate
+    if target == 0.0:
+        return 0, 0.0
+    most_shots = min(TOP, int(TOP / (4096 * target)))
+    fewest_shots = math.ceil(1024 / (4096 * target))
+    if rng.random() < 0.5 or fewest_shots > most_shots:
+        bits = toward_zero(Fraction(target))
+        return bits, as_float(bits)
+    shots = int(2 ** rng.uniform(math.log2(fewest_shots), math.log2(most_shots)))
+    shots = min(most_shots, max(fewest_shots, shots))
+    count = min(TOP, round(target * 4096 * shots))
+    return dark_background(count, shots), reference_dark_background(count, shots)
+
+
+def test_judging_rule_random_bins(capsys):
+    rng = random.Random(45)
+    judged, near_zero, worst_promised, worst_share = 0, 0, 0.0, 0.0
+    failures, limits = [], []
+    for index in range(60_000):
+        count, shots, prior, factor = random_judged_bin(rng)
+        bits, _ = fixed.correct_bin(count, shots, prior, factor)
+        rate = reference.correct_bin(count, shots, prior, ONE / factor)
+        background_bits, background = random_background(rng, rate)
+        result = subtract_background(bits, background_bits)
+        bin_failures, bin_limits = judge([count], [result], [rate], background)
+        where = f"bin {index}, N {count}, L {shots - prior}, S {prior}, F {factor}, b {background_bits:#010x}"
+        failures += [(where, entry) for entry in bin_failures]
+        limits += [(where, entry) for entry in bin_limits]
+        verdict = judge_bin(count, result, rate, background)
+        assert (verdict == reference.FAIL) == bool(bin_failures), (where, verdict)
+        assert (verdict == reference.KNOWN_LIMIT) == bool(bin_limits), (where, verdict)
+        judged += 1
+        target = rate - background
+        error = abs(as_float(result) - target)
+        near_zero += abs(target) < 0.0061 * rate
+        if abs(target) >= (3e-5 * rate + 2 ** -23 * background) / (0.005 - 2 ** -23):
+            worst_promised = max(worst_promised, error / abs(target))
+        worst_share = max(worst_share, error / (3e-5 * rate + 2 ** -23 * (background + abs(target))))
+    summary = f", worst {worst_promised:.3e} of d* where promised, {worst_share:.2f} of the bound"
+    list_misses("random_bins", judged, failures, limits, capsys, summary)
+    assert not failures, f"{len(failures)} misses outside the known limit, first {failures[:5]}"
+    assert near_zero > 0.04 * judged
+
+
+def test_judging_rule_classes():
+    rate, background = Fraction(1, 1000), Fraction(999, 1000) / 1000
+    target = rate - background
+    bound = DESIGN_BOUND * rate + ROUNDING * background + ROUNDING * target
+    inside = toward_zero(target + bound * Fraction(9, 10))
+    outside = toward_zero(target + bound * Fraction(11, 10))
+    assert judge([1000], [toward_zero(target)], [float(rate)], float(background)) == ([], [])
+    failures, limits = judge([1000, 1000], [inside, outside], [float(rate)] * 2, float(background))
+    assert [entry[0] for entry in limits] == [0] and [entry[0] for entry in failures] == [1]
+    assert judge([100], [outside], [float(rate)], float(background)) == ([], [])      # 100 counts, unjudged
+
+    # At |d*| = 0.62 % of r* the bound lies below 0.5 % of d*, so the smallest miss fails
+    background = rate * Fraction(9938, 10_000)
+    target = rate - background
+    assert target >= PROMISED * rate
+    bound = DESIGN_BOUND * rate + ROUNDING * background + ROUNDING * target
+    assert TARGET * target > bound
+    missed = toward_zero(target * (1 + TARGET) * (1 + Fraction(1, 1 << 20)))
+    failures, limits = judge([1000], [missed], [float(rate)], float(background))
+    assert len(failures) == 1 and not limits
+
+
+@pytest.mark.parametrize("source", ["host", "measured"])
+def test_judging_rule_planted_fault_input(source):
+    count, live = WORST_COUNT // 4, WORST_LIVE
+    rate = reference.correct_bin(count, live, 0, 1.0)
+    if source == "host":
+        background_bits = toward_zero(Fraction(rate) / 2)
+        background = as_float(background_bits)
+    else:
+        dark_shots = 10_000
+        dark_count = round(rate / 2 * 4096 * dark_shots)
+        background_bits = dark_background(dark_count, dark_shots)
+        background = reference_dark_background(dark_count, dark_shots)
+    assert background > TARGET * abs(rate - background)
+    results, _ = correct_window([count], [], live, 1, [ONE], background_bits=background_bits)
+    failures, limits = judge([count], results, [rate], background)
+    assert not failures and not limits, f"judging rule: d {as_float(results[0])!r} against d* {rate - background!r}"
 
 
 def test_judging_rule_fails_a_missing_background():
@@ -439,6 +584,89 @@ def test_recovery_rounded_to_nearest_holds_below_2_22_only():
         shots = min(TOP, int(2 ** rng.uniform(0, 32)))
         misses += recovered_count(dark_background(count, shots), shots, nearest=True) != count
     assert misses > 0
+
+
+# With m = C 2^s / (4,096 n) scaled into [2^23, 2^24), the header's product
+# falls short of C by C frac(m) / m counts. Recovery rounded up fails from one
+# count, rounded to nearest above half a count. For each integer part of m
+# that is a range of n, so the search covers every n up to 2^32 - 1 without
+# drawing it.
+def failing_shots(count, mantissa, shift, nearest=False):
+    """Range of n for which m has integer part mantissa at scale 2^shift and recovery fails."""
+    halves = 1 if nearest else 2                 # shortfall that fails, in half counts
+    lowest = (count << shift) // (4096 * (mantissa + 1)) + 1
+    numerator, denominator = (2 * count - halves) << shift, 2 * 4096 * mantissa
+    highest = numerator // denominator
+    if nearest and highest * denominator == numerator:
+        highest -= 1
+    return lowest, min(highest, TOP)
+
+
+def failing_pair(count, nearest=False):
+    """Some n up to 2^32 - 1 for which recovery of count fails, None if there is none."""
+    halves = 1 if nearest else 2
+    mantissa = 1 << 23
+    while mantissa < 1 << 24 and 2 * count > halves * (mantissa + 1):      # range not empty
+        for shift in range(80):
+            lowest, highest = failing_shots(count, mantissa, shift, nearest)
+            if lowest > TOP:
+                break
+            if lowest <= highest:
+                return lowest
+        mantissa += 1
+    return None
+
+
+def first_failing_count(start, nearest=False):
+    count = start
+    while (shots := failing_pair(count, nearest)) is None:
+        count += 1
+        assert count < start + (1 << 12), f"no failure from {start} to {count}"
+    return count, shots
+
+
+def test_recovery_search_agrees_with_the_model():
+    rng = random.Random(8)
+    seen = {True: 0, False: 0}
+    for _ in range(20_000):
+        nearest = rng.random() < 0.5
+        count = rng.randrange(1 << 22, 1 << 32) if rng.random() < 0.8 else rng.randrange(1 << 23, (1 << 23) + 4096)
+        shots = rng.randrange(1, 1 << 32) if rng.random() < 0.5 else min(TOP, int(2 ** rng.uniform(0, 32)))
+        shift = 35 + shots.bit_length() - count.bit_length()
+        while (count << shift) // (4096 * shots) >= 1 << 24:
+            shift -= 1
+        while (count << shift) // (4096 * shots) < 1 << 23:
+            shift += 1
+        mantissa = (count << shift) // (4096 * shots)
+        failed = recovered_count(dark_background(count, shots), shots, nearest=nearest) != count
+        lowest, highest = failing_shots(count, mantissa, shift, nearest)
+        assert (lowest <= shots <= highest) == failed, (count, shots, nearest)
+        seen[failed] += 1
+    assert min(seen.values()) > 1000, seen
+
+
+def test_recovery_bound_is_tight(capsys):
+    below = failing_pair((1 << 23) - 1)
+    assert below is None, f"C = 2^23 - 1 fails for n = {below}"
+    count, shots = first_failing_count((1 << 23) - 256)
+    assert count >= 1 << 23
+    assert recovered_count(dark_background(count, shots), shots) == count - 1
+    for neighbour in range(count - 4, count):
+        assert recovered_count(dark_background(neighbour, shots), shots) == neighbour
+    with capsys.disabled():
+        print(f"\nrecovery rounded up: first failure at C = 2^23 + {count - (1 << 23)}, n = {shots}")
+    assert count - (1 << 23) < 16, "the bound of 2^23 is not tight"
+
+
+def test_recovery_rounded_to_nearest_first_failure(capsys):
+    below = failing_pair((1 << 22) - 1, nearest=True)
+    assert below is None, f"C = 2^22 - 1 fails for n = {below}"
+    count, shots = first_failing_count((1 << 22) - 256, nearest=True)
+    assert 1 << 22 <= count < 1 << 24
+    assert recovered_count(dark_background(count, shots), shots, nearest=True) == count - 1
+    assert recovered_count(dark_background(count, shots), shots) == count
+    with capsys.disabled():
+        print(f"\nrecovery rounded to nearest: first failure at C = 2^22 + {count - (1 << 22)}, n = {shots}")
 
 
 # CORRECT_WINDOW
