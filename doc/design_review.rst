@@ -730,8 +730,10 @@ say which covers are still open.
        rest of the bundle from a boundary to the next, and a memory word
        from its channel's engine turn to the next turn. The Ethernet
        crossing table lists the background words.
-     - *open*; routed crossing check, and a checker test with each crossing
-       left unlisted
+     - ``tests/test_sdf_timing.py`` (background cases: both crossings
+       accepted, each one left unlisted, the snapshot over two ``clk_hist``
+       periods and the memory read over one ``clk_sample`` period); routed
+       crossing check *open*
    * - DR-53
      - Reset of ``clk_hist`` alone still describes ``buffer_we`` of the
        corrector, but the writes now come from the stage. With a reset two

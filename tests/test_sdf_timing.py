@@ -1,6 +1,7 @@
 import argparse
 import json
 import os
+import re
 import subprocess
 import sys
 
@@ -1134,3 +1135,103 @@ def test_reset_copy_cleared_over_two_periods_fails():
     assert failed_lines(result) == [
         'sdf_timing: FAIL: crossing clk_a -> clk_b at u_copies.g_copy[1].g_level[1].flop/LSR: '
         'routed delay above the bound']
+
+
+# BACKGROUND CROSSINGS
+# background/background.sdf and the other cases beside it are written by
+# background/make_case.py. clk_sample runs at 125 MHz and clk_hist at
+# 62.5 MHz. u_scheduler.snapshot_background reaches background_wdata of the
+# factor unit through the channel multiplexer, and the frame builder reads
+# background_memory, written in clk_hist, into background_measured. Beside
+# them snapshot_channel is read in clk_hist and sync_copy, written in
+# clk_sample, is read into term_sync. snapshot_late takes the snapshot path to
+# 21.3 ns, snapshot_over to 32.3 ns and memory_over the memory read to 8.3 ns.
+BACKGROUND_CASE = os.path.join(CASES, 'background')
+BACKGROUND_CLOCKS = ['clk_sample=125', 'clk_hist=62.5']
+SNAPSHOT_CAPTURE = 'u_correctors.u_factors.background_wdata_TRELLIS_FF_Q/DI'
+MEMORY_CAPTURE = 'u_eth.builder.background_measured_TRELLIS_FF_Q/DI'
+
+
+def run_background(case, *extra):
+    clocks = [item for clock in BACKGROUND_CLOCKS for item in ('--clock', clock)]
+    return run(os.path.join('background', case), '--skip-io', *clocks, *extra, report=False,
+               netlist=os.path.join('background', 'netlist.json'))
+
+
+def background_failures(script, case='background.sdf'):
+    sdf = script.read_sdf(os.path.join(BACKGROUND_CASE, case))
+    netlist = script.read_netlist(os.path.join(BACKGROUND_CASE, 'netlist.json'))
+    periods, _ = script.read_periods(None, BACKGROUND_CLOCKS)
+    options = argparse.Namespace(skip_io=True, skip_safety_clear=False, worst=0, hold_sweep=[])
+    result = script.analyse(sdf, netlist, script.read_database(script.TRELLIS_DB), periods, options)
+    return script.failures(result)
+
+
+def test_background_crossings_accepted(tmp_path):
+    output = tmp_path / 'timing.json'
+    result = run_background('background.sdf', '--json', str(output))
+    assert result.returncode == 0, result.stderr
+    assert 'every check passed' in result.stdout
+    assert ('| clk_hist | clk_sample | LUT RAM read (corrector_array.sv) | 1 | `%s` | 1.814 | 8.000 | ok |'
+            % MEMORY_CAPTURE) in result.stdout
+    assert ('| clk_sample | clk_hist | held register (waived) | 1 | `%s` | 2.775 | 32.000 | waived: dwell snapshot '
+            'held until every corrector is done' % SNAPSHOT_CAPTURE) in result.stdout
+    crossings = {group['capture']: group for group in json.loads(output.read_text())['crossings']}
+    assert crossings[MEMORY_CAPTURE]['launch'] == 'u_correctors.background_memory.0.0$DPRAM_COMB0'
+    assert crossings[MEMORY_CAPTURE]['status'] == 'ok'
+    assert crossings[SNAPSHOT_CAPTURE]['launch'] == 'u_scheduler.snapshot_background_TRELLIS_FF_Q'
+    assert crossings[SNAPSHOT_CAPTURE]['status'] == 'waived'
+    assert sorted(group['status'] for group in crossings.values()) == ['ok', 'ok', 'waived', 'waived']
+
+
+def test_background_memory_left_unlisted_fails(monkeypatch):
+    script = load_script()
+    table = dict(script.CROSSING_LUT_RAMS)
+    names = table['corrector_array.sv'].split('|')
+    assert 'background_memory' in names and 'sync_copy' in names
+    table['corrector_array.sv'] = '|'.join(name for name in names if name != 'background_memory')
+    monkeypatch.setattr(script, 'CROSSING_LUT_RAMS', table)
+    assert background_failures(script) == [
+        'crossing clk_hist -> clk_sample at %s: LUT RAM read across domains outside the designed crossings'
+        % MEMORY_CAPTURE]
+
+
+def test_snapshot_background_left_unlisted_fails(monkeypatch):
+    # The snapshot registers share one entry, so only the background is taken
+    # out of it and snapshot_channel stays waived.
+    script = load_script()
+    table = [(pattern.replace('|background)', ')'), periods, reason)
+             for pattern, periods, reason in script.HELD_REGISTERS]
+    changed = [entry for entry, old in zip(table, script.HELD_REGISTERS) if entry != old]
+    assert len(changed) == 1
+    assert not re.search(changed[0][0], 'u_scheduler.snapshot_background_TRELLIS_FF_Q')
+    assert re.search(changed[0][0], 'u_scheduler.snapshot_channel_TRELLIS_FF_Q')
+    monkeypatch.setattr(script, 'HELD_REGISTERS', table)
+    assert background_failures(script) == [
+        'crossing clk_sample -> clk_hist at %s: does not end in a synchronizer' % SNAPSHOT_CAPTURE]
+
+
+def test_snapshot_background_within_two_periods():
+    result = run_background('snapshot_late.sdf')
+    assert result.returncode == 0, result.stderr
+    assert ('| clk_sample | clk_hist | held register (waived) | 1 | `%s` | 21.275 | 32.000 | waived: '
+            % SNAPSHOT_CAPTURE) in result.stdout
+
+
+def test_snapshot_background_over_two_periods_fails():
+    result = run_background('snapshot_over.sdf')
+    assert result.returncode == 1
+    assert failed_lines(result) == [
+        'sdf_timing: FAIL: crossing clk_sample -> clk_hist at %s: routed delay above the bound' % SNAPSHOT_CAPTURE]
+    assert '| `%s` | 32.275 | 32.000 | FAIL: routed delay above the bound |' % SNAPSHOT_CAPTURE in result.stdout
+
+
+def test_background_memory_read_over_its_period_fails():
+    # The builder's own address takes the same route, so clk_sample set-up
+    # fails with it.
+    result = run_background('memory_over.sdf')
+    assert result.returncode == 1
+    assert failed_lines(result) == [
+        'sdf_timing: FAIL: clk_sample: setup path 8.775 ns over the 8.000 ns period',
+        'sdf_timing: FAIL: crossing clk_hist -> clk_sample at %s: routed delay above the bound' % MEMORY_CAPTURE]
+    assert '| `%s` | 8.314 | 8.000 | FAIL: routed delay above the bound |' % MEMORY_CAPTURE in result.stdout

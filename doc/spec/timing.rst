@@ -1019,6 +1019,10 @@ each adds one crossing that must fail: into ``presenting``, into a second
 ``cdc_sync`` stage, into the enable of ``delivered``, into the data pin of a
 reset stage, and into a flop named from outside that is not launched from
 ``held``.
+Generated cases in ``tests/cases/sdf/background`` hold the crossings
+from ``background_memory`` and ``snapshot_background`` beside those from
+``sync_copy`` and ``snapshot_channel``. Both pass, each fails when its name is taken out of
+the checker's lists, and each fails past its bound.
 Further cases place the flops of one clock 69 tiles apart, so that hold
 fails and setup grows by the skew, clock a pair of flops on fabric routing,
 leave a clock pin unplaced or its branch unrouted, list the worst endpoints
