@@ -613,11 +613,11 @@ say which covers are still open.
      - Fixed in the specification, with a known limit. The rule is now the
        specification's 0.5 % of d* in every bin above 100 counts, with no
        second term. The operand errors (3e-5 r* and 2^-23 b*) stay within
-       0.5 % of d* only while ``|d*| >= 0.61 %`` of r*, so bins where b*
-       is 99.39 % to 100.61 % of r* cannot be promised the target. The
+       0.5 % of d* only while ``|d*| >= 0.602 %`` of r*, so bins where b*
+       is 99.40 % to 100.60 % of r* cannot be promised the target. The
        test lists them as known misses and fails on any other miss. A
        subtraction from the exact 36-bit product before rounding moves the
-       limit only to 0.60 % for about 200 LUT4 equivalents, and a smaller
+       limit only to 0.600 % for about 200 LUT4 equivalents, and a smaller
        limit needs about 32 more multipliers, so neither is taken. The
        README lists the limit.
      - model tests of the judging rule over the sweeps through zero, 60,000

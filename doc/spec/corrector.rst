@@ -462,11 +462,10 @@ weighted by ``dark_shots``, and write the result to ``BACKGROUND``.
 The host can recover C from the header. Because ``measured`` is rounded
 toward zero, its relative error is below 2^-23 and the exact product
 ``measured x 4,096 x dark_shots`` lies in ``(C - C 2^-23, C]``. Rounded up, it
-gives C exactly while C is below 2^23. The product must be formed in
-integers (the 24-bit mantissa times ``dark_shots``, then shifted), because a
-double-precision product can round above C and then round up to C + 1.
-Rounded to nearest instead, the product is exact only while C is below
-2^22.
+gives C exactly while C is below 2^23 (the model tests find the first
+failure at 2^23 + 2). We form the product in integers (the 24-bit mantissa
+times ``dark_shots``, then shifted), which is exact at any C. Rounded to
+nearest instead, the product is exact only while C is below 2^22.
 
 Host value
 ^^^^^^^^^^
@@ -574,8 +573,8 @@ r*, is large against d*. The bound stays within 0.5 % of d* only while
 
 ``|d*| >= (3e-5 r* + 2^-23 b*) / (0.005 - 2^-23)``
 
-which is 0.61 % of r* where b* is close to r*. In bins whose ``|d*|`` is below
-that, the background lies between 99.39 % and 100.61 % of the rate, and the
+which is 0.602 % of r* where b* is close to r*. In bins whose ``|d*|`` is below
+that, the background lies between 99.40 % and 100.60 % of the rate, and the
 design cannot promise the 0.5 %. This is a known limit of the release and
 not part of the rule. The model's worst bin of the error budget
 (error 2.01e-5) with ``b* = 0.999 r*`` has d 2.0 % off d*.
@@ -584,7 +583,7 @@ We looked at a wider subtraction. Before its final rounding the result is
 the exact 36-bit product of the 18-bit mantissas of lambda and F, so the
 stage could subtract b from that product exactly. That removes only the
 binary32 truncation of r (2^-23, 1.2e-7 r*) from e_r and moves the limit
-from 0.61 % to 0.60 % of r*, for 12 more bits in the eight word registers,
+from 0.602 % to 0.600 % of r*, for 12 more bits in the eight word registers,
 the merge and the three arithmetic steps of the stage, about 200 LUT4
 equivalents and 150 flip-flops, more than the margin below. The error
 that matters is made earlier, in the numerator mantissa (2^-17), the
