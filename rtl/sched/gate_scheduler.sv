@@ -146,6 +146,16 @@ module gate_scheduler
       wrap  <= ahead == period_before_last;
     end
 
+  // Each gate's set register takes its shot flag from a copy of its own, loaded as fire is. The
+  // one flop fire spanned the die to the set register beside gate 7's pad (field seed 4 of the
+  // release run at f989c5b, 8.103 ns with the clock-tree estimate).
+  logic [CHANNELS-1:0] fire_twin_replica;
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < CHANNELS; c++)
+      if (rst_phase) fire_twin_replica[c] <= 1'b0;
+      else if (wrap) fire_twin_replica[c] <= run && outputs_enabled[CHANNELS+1] && !discard;
+
   // The gate compares run one cycle earlier still, so that their flops can be copied to each gate's
   // pad side flop to flop. wrap_early is wrap one cycle ahead.
   logic                  wrap_early;
@@ -302,7 +312,7 @@ module gate_scheduler
     if (rst) gate_set <= '0;
     else
       for (int c = 0; c < CHANNELS; c++)
-        gate_set[c] <= gate_on_early[c] && fire && (start_early[c] || (!boundary_early[c] && body_replica[c]));
+        gate_set[c] <= gate_on_early[c] && fire_twin_replica[c] && (start_early[c] || (!boundary_early[c] && body_replica[c]));
 
   logic                trig_next, sync_chain_next;
   logic [CHANNELS-1:0] gate_next, chain_next;
@@ -355,7 +365,7 @@ module gate_scheduler
     end
     if (!rst && reset_history == '0)
       assert (wrap == wrap_expected && fire_replica == {CHANNELS{fire_now}} && body_replica == {CHANNELS{body}} &&
-              gate_set == (at_gate_on & fire_replica & body_replica) &&
+              gate_set == (at_gate_on & fire_replica & body_replica) && fire_twin_replica == {CHANNELS{fire}} &&
               gate_set == (on_expected & {CHANNELS{fire_now && body}}) &&
               (at_gate_off & gate_next) == (off_expected & gate_next))
         else $error("gate_scheduler: an early gate compare or flag copy differs from the compare on ahead: wrap %b/%b on %h/%h off %h/%h fire %h/%b body %h/%b ahead %0d",
