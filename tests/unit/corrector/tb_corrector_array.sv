@@ -26,6 +26,9 @@ module tb_corrector_array;
   logic [31:0]                    snap_shots;
   logic [1:0]                     snap_setting;
   logic [CHANNELS-1:0][12:0]      snap_dead_bins;
+  logic [31:0]                    snap_dark_shots;
+  logic [CHANNELS-1:0][31:0]      snap_dark_count;
+  logic [32:0]                    background_data;
   logic [CHANNELS-1:0][4:0]       width_addr;
   logic [CHANNELS-1:0][20:0]      width_count;
   logic [4:0]                     sync_snapshot_addr;
@@ -55,6 +58,12 @@ module tb_corrector_array;
     .snap_shots          (snap_shots),
     .snap_setting        (snap_setting),
     .snap_dead_bins      (snap_dead_bins),
+    .snap_dark_shots     (snap_dark_shots),
+    .snap_dark_count     (snap_dark_count),
+    .snap_background     ('0),
+    .snap_background_source ('0),
+    .background_addr     (4'd0),
+    .background_data     (background_data),
     .width_addr          (width_addr),
     .width_count         (width_count),
     .buffer_we           (buffer_we),
@@ -231,9 +240,19 @@ module tb_corrector_array;
   // time, and never in a reset cycle. The order of factors_done is recorded.
   string served = "";
   int    group_start;
-  int    waiting_since [CHANNELS];
-  int    turn_limit;
+  int    offered_at [CHANNELS];
+  int    wait_limit;
+  int    longest_factor_wait = 0;
   logic [CHANNELS-1:0] memory_we, waiting, factors_done;
+
+  // The eighth channel served has its factors after the figure of the turn
+  // table, counted from dwell_ready with the background write in every turn,
+  // and width counts at or above 2^18 add up to 256 cycles to each turn.
+  localparam int WIDE_COUNTS = 256;
+
+  function automatic int factor_wait_limit(input int period);
+    return (period == 32 ? 17_156 : period == 16 ? 4_877 : 2_909) + CHANNELS * WIDE_COUNTS;
+  endfunction
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_probe
     assign memory_we[c]    = dut.u_corrector[c].corrector.factor_we;
@@ -251,15 +270,18 @@ module tb_corrector_array;
         else if (!waiting[c])
           fail($sformatf("channel %0d factor memory written while not waiting", c));
       end
+      if (!rst && dwell_ready[c]) offered_at[c] = cycle;
       if (!rst && factors_done[c]) begin
+        int waited;
+        waited = cycle - offered_at[c];
         served = {served, $sformatf("%0d", c)};
-        $display("channel %0d: width factors after %0d cycles", c, cycle - group_start);
-        if (cycle - waiting_since[c] > CHANNELS * turn_limit)
-          fail($sformatf("channel %0d waited %0d cycles for its factors, more than %0d turns of %0d",
-                         c, cycle - waiting_since[c], CHANNELS, turn_limit));
+        $display("channel %0d: width factors after %0d cycles, %0d after its dwell_ready", c, cycle - group_start,
+                 waited);
+        if (waited > longest_factor_wait) longest_factor_wait = waited;
+        if (waited > wait_limit)
+          fail($sformatf("channel %0d waited %0d cycles for its factors, more than %0d", c, waited, wait_limit));
         else passed++;
       end
-      if (!waiting[c]) waiting_since[c] <= cycle + 1;
     end
     if (writers > 1) fail($sformatf("%0d factor memories written in one cycle", writers));
   end
@@ -369,6 +391,8 @@ module tb_corrector_array;
     string list, line, name, order, order_after;
     string paths [CHANNELS];
     int    file, reset_after, groups;
+    int    longest_wide_wait;
+    longint dark_count, dark_shots;
     int    offsets [CHANNELS];
     if (!$value$plusargs("groups=%s", list)) $fatal(1, "no +groups=");
     file = $fopen(list, "r");
@@ -379,42 +403,55 @@ module tb_corrector_array;
       full_seen[c]         = 2'b00;
       return_at[c]         = '{-1, -1};
       returned_segments[c] = 0;
-      waiting_since[c]     = 0;
+      offered_at[c]        = 0;
     end
     repeat (3) @(posedge clk);
     rst_sample <= 1'b0;
     reset_for(2);
 
     groups = 0;
+    longest_wide_wait = 0;
     while ($fgets(line, file) > 0) begin
       if (line.len() <= 1) continue;
-      if ($sscanf(line, "%s %d %d %d %d %d %d %d %d %d %s %s %s %s %s %s %s %s %s %s", name, reset_after,
+      if ($sscanf(line, "%s %d %d %d %d %d %d %d %d %d %s %s %d %d %s %s %s %s %s %s %s %s", name, reset_after,
                   offsets[0], offsets[1], offsets[2], offsets[3], offsets[4], offsets[5], offsets[6], offsets[7],
-                  order, order_after, paths[0], paths[1], paths[2], paths[3], paths[4], paths[5], paths[6],
-                  paths[7]) != 20)
+                  order, order_after, dark_count, dark_shots, paths[0], paths[1], paths[2], paths[3], paths[4],
+                  paths[5], paths[6], paths[7]) != 22)
         $fatal(1, "unparsed group line: %s", line);
       for (int c = 0; c < CHANNELS; c++) load(c, paths[c]);
-      turn_limit = (period_bins == 32 ? 2079 : period_bins == 16 ? 544 : 300) + 256;
+      snap_dark_count = {CHANNELS{32'(dark_count)}};
+      snap_dark_shots = 32'(dark_shots);
+      wait_limit = factor_wait_limit(period_bins);
       max_delay  = groups == 0 ? 0 : groups == 1 ? 300 : 3000;
       copy_syncs();
       @(posedge clk);
+      longest_factor_wait = 0;
       run_group(name, reset_after, offsets, order, order_after);
+      $display("%s: longest wait for factors %0d cycles, limit %0d", name, longest_factor_wait, wait_limit);
+      if (period_bins == 32 && longest_factor_wait > longest_wide_wait) longest_wide_wait = longest_factor_wait;
       groups++;
       repeat (20) @(posedge clk);
     end
     $fclose(file);
     if (groups == 0) $fatal(1, "no groups in %s", list);
+
+    // The longest turns must take the eighth channel past the release 1.0
+    // bound of 18,692 cycles, which left out the background write.
+    if (longest_wide_wait <= 18_692)
+      fail($sformatf("longest wait for factors at B = 32 %0d cycles, within the release 1.0 bound", longest_wide_wait));
+    else passed++;
     $display("array: %0d passed, %0d failed", passed, failed);
     $finish;
   end
 
   // PORT RULES
   always @(posedge clk) begin
-    for (int c = 0; c < CHANNELS; c++)
+    for (int c = 0; c < CHANNELS; c++) begin
       if (!rst && ($signed(read_addr_a[c]) < -13'sd160 || $signed(read_addr_b[c]) < -13'sd160))
         fail($sformatf("channel %0d read address below -160", c));
       if (!rst && read_addr_a[c][12] && read_addr_b[c][12])
         fail($sformatf("channel %0d addresses the pre-roll on both ports", c));
+    end
   end
 
 endmodule

@@ -660,11 +660,12 @@ module tb_corrector_array_copy;
 
   // PORT RULES
   always @(posedge clk) begin
-    for (int c = 0; c < CHANNELS; c++)
+    for (int c = 0; c < CHANNELS; c++) begin
       if (!rst && ($signed(read_addr_a[c]) < -13'sd160 || $signed(read_addr_b[c]) < -13'sd160))
         fail($sformatf("channel %0d read address below -160", c));
       if (!rst && read_addr_a[c][12] && read_addr_b[c][12])
         fail($sformatf("channel %0d addresses the pre-roll on both ports", c));
+    end
   end
 
 endmodule
