@@ -233,6 +233,16 @@ def groups(rng):
                       sweep=[NO_SWEEP, NO_SWEEP, -6, -5, -4, -3, -2, -1])
     result.append((group, random_channels(rng, group, [0, 1, 1, 0, 1, 0, 0, 1],
                                           [2e-6, 0, 0, 1e-2, 0, 3e-8, 0.125, 0])))
+
+    # credits back within eight cycles keep all eight asking, so a reset two
+    # cycles after the last read of segment 3 of channel 5 finds the stage
+    # passed on and four words of channel 5 in its steps; credits, dwells and
+    # a request from every channel follow in the first cycle after it
+    shots = rng.randrange(1 << 24, 1 << 31)
+    group = new_group(rng, "reset_pass_on_b8", 2, shots, shots // 4, max_delay=8,
+                      reset_channel=5, reset_segment=3, reset_offset=2)
+    result.append((group, random_channels(rng, group, [1, 0, 1, 1, 0, 1, 0, 1],
+                                          [0, 6e-4, 0, 0, 0.75, 0, 2e-9, 0])))
     return result
 
 

@@ -226,6 +226,9 @@ module tb_corrector_background;
   int          buffer_segment [CHANNELS][2];
   int          segments_written [CHANNELS];
   logic [1:0]  full_seen [CHANNELS];
+  logic [1:0][4:0] meta_seen [CHANNELS];
+  logic        abandoned [CHANNELS];         // reset since the last segment start
+  logic        rst_seen = 1'b1;
   int          return_at [CHANNELS][2];
   int          segment_expected [CHANNELS];
   int          returned_segments [CHANNELS];
@@ -270,6 +273,7 @@ module tb_corrector_background;
   int covered_request_at_pass_on = 0;
   int covered_preroll_at_pass_on = 0;
   int covered_longest_estimate = 0;
+  int covered_reset_after_pass_on = 0;
 
   // The pre-roll is read from max(-160, 1 - D), with D = 0 taken as 1.
   function automatic int first_bin(input int c);
@@ -338,6 +342,7 @@ module tb_corrector_background;
         covered_request_at_pass_on++;
 
     if (credits[c] > 0) credits[c]--;
+    abandoned[c]              = 1'b0;
     segment_start[c]          = t;
     at_boundary[c]            = 1'b0;
     ready[c]                  = 1'b0;
@@ -364,7 +369,12 @@ module tb_corrector_background;
       for (int c = 0; c < CHANNELS; c++) begin
         last_addr[c] = read_addr_a[c];
         clear_channel(c, 1'b1);
+        // A publication made on the edge before the reset is first seen on its first edge.
+        if (rst_seen && (buffer_full[c] != full_seen[c] || buffer_meta[c] != meta_seen[c]))
+          fail($sformatf("%s: channel %0d buffer_full or buffer_meta changed during reset", group_name, c));
         full_seen[c] = buffer_full[c];
+        meta_seen[c] = buffer_meta[c];
+        abandoned[c] = 1'b1;
         if (buffer_we[c]) fail($sformatf("%s: channel %0d frame write during reset", group_name, c));
         if (dwell_done[c]) fail($sformatf("%s: channel %0d dwell_done during reset", group_name, c));
       end
@@ -449,6 +459,14 @@ module tb_corrector_background;
       for (int c = 0; c < CHANNELS; c++) begin
         int returns;
         returns = 0;
+
+        // Words and publications of a segment abandoned by a reset
+        if (abandoned[c] && buffer_we[c])
+          fail($sformatf("%s: channel %0d bin %0d of buffer %0d written after a reset, before a new segment",
+                         group_name, c, buffer_addr[c][7:0], buffer_addr[c][8]));
+        if (abandoned[c] && (buffer_full[c] != full_seen[c] || buffer_meta[c] != meta_seen[c]))
+          fail($sformatf("%s: channel %0d published after a reset, before a new segment", group_name, c));
+
         if (buffer_we[c]) begin
           int buffer, bin, w;
           buffer = buffer_addr[c][8];
@@ -482,6 +500,7 @@ module tb_corrector_background;
         end
         returned_segments[c] += returns;
         full_seen[c]       = buffer_full[c];
+        meta_seen[c]       = buffer_meta[c];
         last_write[c]      = buffer_we[c];
         last_write_addr[c] = buffer_addr[c];
 
@@ -502,6 +521,7 @@ module tb_corrector_background;
     for (int c = 0; c < CHANNELS; c++)
       if (!rst && ($signed(read_addr_a[c]) < -13'sd160 || $signed(read_addr_b[c]) < -13'sd160))
         fail($sformatf("%s: channel %0d read address below -160", group_name, c));
+    rst_seen = rst;
   end
 
   // A buffer is published on the edge that writes its last bin, and every
@@ -563,6 +583,60 @@ module tb_corrector_background;
           fail($sformatf("%s: channel %0d %s background %h expected %h", group_name, c,
                          measured ? "measured" : "subtracted", background_data, want));
         word_misses[c][measured]++;
+      end
+    end
+  end
+
+  // BACKGROUND MEMORY THROUGH A RESET
+  // The words are taken from the memory on the first edge of a reset that
+  // the driver raises, and every port read of a word must return it until
+  // the engine writes that word again.
+  logic [32:0] kept [16];
+  logic        rewritten [16];
+  int          kept_reads [16];
+  int          kept_misses [16];
+  logic        keeping = 1'b0;
+  logic        keep_at_reset = 1'b0;   // set by the driver
+
+  always @(posedge clk) begin
+    if (rst && keep_at_reset) begin
+      bit nonzero;
+      keep_at_reset = 1'b0;
+      keeping       = 1'b1;
+      nonzero       = 1'b0;
+      for (int a = 0; a < 16; a++) begin
+        kept[a]        = dut.background_memory[a];
+        rewritten[a]   = 1'b0;
+        kept_reads[a]  = 0;
+        kept_misses[a] = 0;
+        nonzero        = nonzero || kept[a] != '0;
+      end
+      // An all-zero memory would not show a reset that clears it.
+      if (!nonzero) fail($sformatf("%s: background memory all zero at a reset", group_name));
+    end else if (!rst && keeping && dut.background_we) begin
+      int a, unread;
+      a = int'({dut.u_factors.background_measured, 3'(dut.serving)});
+      if (!rewritten.or()) begin
+        unread = 0;
+        foreach (kept_reads[i]) unread += kept_reads[i] == 0;
+        check(unread == 0, $sformatf("%s: every background word read after the reset before the first write (%0d unread)",
+                                     group_name, unread));
+      end
+      rewritten[a] = 1'b1;
+      if (rewritten.and()) keeping = 1'b0;
+    end
+  end
+
+  always @(negedge clk_sample) begin
+    int a;
+    a = int'(background_addr);
+    if (keeping && !rewritten[a]) begin
+      kept_reads[a]++;
+      if (background_data !== kept[a]) begin
+        if (kept_misses[a] == 0)
+          fail($sformatf("%s: background word %0d reads %h after the reset, %h before it", group_name, a,
+                         background_data, kept[a]));
+        kept_misses[a]++;
       end
     end
   end
@@ -696,15 +770,48 @@ module tb_corrector_background;
     end
   endtask
 
-  task automatic reset_array(input bit credits_after, input bit dwells_after);
+  // A request in the first cycle after a reset cannot come from a corrector,
+  // because every corrector is then idle, so it is forced onto the array's
+  // request lines from every channel. The grant must go to channel 0. The
+  // correctors are still loading their dwells, so their grant inputs are
+  // held low for the pulse to keep their port rule.
+  logic shield = 1'b0;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_shield
+    always @(shield)
+      if (shield) force dut.u_corrector[c].corrector.stage_grant = 1'b0;
+      else        release dut.u_corrector[c].corrector.stage_grant;
+  end
+
+  task automatic reset_array(input bit credits_after, input bit dwells_after, input bit request_after);
+    bit withdrawn;
+    keep_at_reset = 1'b1;
     rst = 1'b1;
-    wait_cycles(3);
+    withdrawn = 1'b1;
+    repeat (3) begin
+      @(negedge clk);
+      withdrawn = withdrawn && dut.stage_grant == '0;
+    end
+    check(withdrawn, $sformatf("%s: no stage grant on the reset edges", group_name));
     rst = 1'b0;
     if (credits_after) return_all_credits();
     if (dwells_after) dwell_ready = '1;
     grants = "";
+    if (request_after) begin
+      force dut.stage_request = '1;
+      shield = 1'b1;
+    end
     @(negedge clk);
     dwell_ready = '0;
+    if (request_after) begin
+      release dut.stage_request;
+      check(dut.stage_grant === CHANNELS'(1),
+            $sformatf("%s: every channel asking in the first cycle after the reset, grant %b", group_name,
+                      dut.stage_grant));
+      head = 1;
+      @(negedge clk);
+      shield = 1'b0;
+    end
   endtask
 
   task automatic run_group(input int hold, input int reset_channel, input int reset_segment, input int reset_offset,
@@ -713,13 +820,14 @@ module tb_corrector_background;
     int  steps = 0;
     bit  reset_taken = 0;
     int  head_at_reset = -1;
+    int  rotation;
     int  done;
     int  failed_before = failed;
     for (int c = 0; c < CHANNELS; c++) clear_channel(c, 1'b0);
     grants = "";
 
     // The credits after the reset before a held group stay back.
-    if (hold != 0 && reset_offset == 0) reset_array(1'b0, 1'b0);
+    if (hold != 0 && reset_offset == 0) reset_array(1'b0, 1'b0, 1'b0);
     offer_dwells(offsets, 1'b0);
     if (hold != 0 && reset_offset == 0) release_credits(delays, sweep);
 
@@ -734,7 +842,24 @@ module tb_corrector_background;
         check(segment_expected[reset_channel] == reset_segment,
               $sformatf("%s: segment %0d of channel %0d not yet published at the reset", group_name, reset_segment,
                         reset_channel));
-        reset_array(hold == 0, 1'b1);
+        check(dut.valid1 && dut.valid2 && dut.valid3 && dut.valid4 && dut.tag4[11:9] == 3'(reset_channel),
+              $sformatf("%s: four words in the stage at the reset, the oldest of channel %0d", group_name,
+                        reset_channel));
+        // The next owner's first read was registered on the last edge, and
+        // the monitor would see it only on the first reset edge.
+        rotation = head;
+        for (int c = 0; c < CHANNELS; c++)
+          if (c != reset_channel && read_addr_a[c] != last_addr[c] && !read_addr_a[c][12] &&
+              read_addr_a[c][7:0] == 8'd0) begin
+            rotation = (c + 1) % CHANNELS;
+            if (reset_offset == 2) covered_reset_after_pass_on++;
+            $display("%s: channel %0d holds the stage at the reset", group_name, c);
+          end
+        // A held group checks the grant order from channel 0 after its
+        // credits, so only a group whose credits come back at once is asked.
+        if (hold == 0)
+          check(rotation != 0, $sformatf("%s: stage rotation at channel %0d before the reset", group_name, rotation));
+        reset_array(hold == 0, 1'b1, hold == 0);
         if (hold != 0) release_credits(delays, sweep);
         continue;
       end
@@ -775,6 +900,7 @@ module tb_corrector_background;
     for (int c = 0; c < CHANNELS; c++) begin
       clear_channel(c, 1'b1);
       full_seen[c]   = 2'b00;
+      meta_seen[c]   = '0;
       last_factor[c] = -1;
       credit_edge[c] = 0;
       word_checks[c] = '{0, 0};
@@ -815,6 +941,7 @@ module tb_corrector_background;
     check(covered_preroll_at_pass_on != 0,
           $sformatf("pre-roll reads over a pass-on with a corrector waiting (%0d times)", covered_preroll_at_pass_on));
     check(covered_longest_estimate != 0, "the estimate from C = 1 and n = 1 was timed");
+    check(covered_reset_after_pass_on != 0, "a reset two cycles after a segment's last read, with the stage passed on");
     check(waits_checked != 0 && longest_wait > GRANT_WAIT - 256,
           $sformatf("longest wait for the stage %0d cycles over %0d grants", longest_wait, waits_checked));
 
