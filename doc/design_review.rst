@@ -745,8 +745,16 @@ say which covers are still open.
        is withdrawn and the rotation returns to channel 0, a request in the
        first cycle after the reset is taken, and the background memory
        keeps its words, which no header of another dwell can read.
-     - *open*; array bench reset two cycles after a segment's last read,
-       with requests and credits in the first cycle after it
+     - background-stage bench, ``reset_pass_on_b8`` and ``reset_b16``: a
+       reset two cycles after a segment's last read, with four words in the
+       stage and the stage passed on, credits and dwells in the first cycle
+       after it and a request from every channel forced onto the stage's
+       request lines there, which must be granted to channel 0. No word or
+       publication of the abandoned segments may follow, ``buffer_full`` and
+       ``buffer_meta`` hold through the reset, and every background word
+       reads unchanged at its port until the engine writes it again. Fails
+       with the rotation or the busy flag kept through the reset, the
+       stage's steps not cleared, or the memory cleared
    * - DR-54
      - The 64 cycles of the background were added to the worst turn but not
        to the turn table, the eighth channel's bound or the single-dwell
@@ -761,8 +769,11 @@ say which covers are still open.
        about 39 us after ``dwell_ready``, and a dwell of the first channel
        takes 6,301 cycles (100.8 us). The release 1.0 figures are kept as
        such.
-     - *open*; the array bench's bound of eight turns taken from the new
-       turn
+     - array bench: every channel's wait from ``dwell_ready`` to its
+       factors is held to the eighth channel's figure of the turn table plus
+       8 x 256 cycles (19,204 at B = 32). ``longest_turn_b32`` (four width
+       counts of 2^18 and C = n = 1 on every channel) waits 19,156 cycles
+       and fails with the release 1.0 figure of 18,692
 
 The review also left points that were unclear rather than wrong. The
 specification now settles each of them:
