@@ -15,13 +15,13 @@ list = $(shell sed -e 's/\#.*//' $(1) 2>/dev/null)
 RTL := $(call list,rtl/files.f)
 SIM := $(call list,sim/files.f)
 
-.PHONY: test lint docs pinout pytest unit tb synth pack pnr timing release release-tb model linearity scenarios mutants rate clean FORCE
+.PHONY: test lint docs pinout pytest frame-faults unit tb synth pack pnr timing release release-tb model linearity scenarios mutants rate clean FORCE
 
 # CI
 # The stages are independent and run side by side, the longest first. Each
 # stage's output is printed whole when it ends, and every stage runs to its
 # end even when another fails, so that one run shows every failure.
-CI_STAGES := tb synth pack mutants unit pytest lint docs pinout
+CI_STAGES := tb synth pack mutants unit pytest frame-faults lint docs pinout
 
 test:
 	$(MAKE) --no-print-directory --keep-going --jobs=$(JOBS) --output-sync=target $(CI_STAGES)
@@ -49,6 +49,10 @@ pytest:
 	$(PYTHON) -m pytest -q model/tests tests/test_pinout.py tests/test_sdf_timing.py tests/test_sdf_merge.py tests/test_hold_repair.py tests/test_free_slices.py tests/test_pnr_summary.py tests/test_check_flash.py || status=1; \
 	$(PYTHON) model/tests/plant_background_faults.py || status=1; \
 	exit $$status
+
+# The frame model's planted faults, each run against its own test selection.
+frame-faults:
+	PYTHONPATH=model $(PYTHON) model/tests/plant_frame_faults.py
 
 # UNIT TESTS
 UNITS ?= cdc sched ctrl tdc hist corrector eth

@@ -26,7 +26,8 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It lints the RTL with Verilator and `read_slang`, checks the pin plan against
-the Trellis database, runs the model's and the pin checker's tests, the unit
+the Trellis database, runs the model's and the pin checker's tests with the planted faults of the
+background and frame models, the unit
 testbenches and the top-level testbench, synthesizes both images (field and
 golden) of the whole design, packs them for the device, and plants the faults of `tests/mutations.csv` in copies
 of the tree, each of which its check must catch.
