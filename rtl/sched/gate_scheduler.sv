@@ -149,12 +149,30 @@ module gate_scheduler
   // Each gate's set register takes its shot flag from a copy of its own, loaded as fire is. The
   // one flop fire spanned the die to the set register beside gate 7's pad (field seed 4 of the
   // release run at f989c5b, 8.103 ns with the clock-tree estimate).
+  // Yosys merges identical flops whatever their keep attribute, so the copies are instances.
   logic [CHANNELS-1:0] fire_twin_replica;
 
+`ifdef SYNTHESIS
+  logic fire_value;
+
+  assign fire_value = run && outputs_enabled[CHANNELS+1] && !discard;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_fire_twin
+    logic next;
+
+    assign next = !rst_phase && (wrap ? fire_value : fire_twin_replica[c]);
+
+    /* verilator lint_off PINMISSING */
+    TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .REGSET("RESET"))
+      twin_flop (.CLK(clk), .LSR(1'b0), .CE(1'b1), .DI(next), .Q(fire_twin_replica[c]));
+    /* verilator lint_on PINMISSING */
+  end
+`else
   always_ff @(posedge clk)
     for (int c = 0; c < CHANNELS; c++)
       if (rst_phase) fire_twin_replica[c] <= 1'b0;
       else if (wrap) fire_twin_replica[c] <= run && outputs_enabled[CHANNELS+1] && !discard;
+`endif
 
   // The gate compares run one cycle earlier still, so that their flops can be copied to each gate's
   // pad side flop to flop. wrap_early is wrap one cycle ahead.
