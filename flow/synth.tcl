@@ -20,6 +20,8 @@ yosys tee -o $out/utilization_by_unit.txt stat -top otdr_top
 
 # FLATTEN AND WRITE
 yosys flatten
+# The shot flag copies are instances, because Yosys merged them as flops.
+yosys select -assert-count 8 c:u_scheduler.g_fire_twin*twin_flop
 yosys opt_clean -purge
 yosys tee -o $out/utilization.txt stat
 yosys check -assert
