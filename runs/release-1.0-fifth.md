@@ -1,4 +1,4 @@
-# Release 1.0, fifth run: make release at f989c5b, stopped after place and route
+# Release 1.0, fifth and sixth runs: make release at f989c5b and fdf7c64, both stopped
 
 f989c5b is 5e750e4 (the fourth run) with two fixes. The transmit MAC takes
 each byte into the FCS a cycle after it sends it, so the frame builder's
@@ -37,9 +37,20 @@ The field image's committed seed failed on the new set register:
     delay 6.373 ns, skew -1.730 ns (high per-tile figure), 8.103 ns against 8.000 ns
 
 The set register of gate 7 was placed beside gate 7's pad, and the one
-`fire` flop drove all eight set registers across the die. The sixth run
-(fdf7c64) gives each set register its own copy of the shot flag,
+`fire` flop drove all eight set registers across the die. fdf7c64 gives each set register its own copy of the shot flag,
 `fire_twin_replica`, loaded at the wrap exactly as `fire` is, so the
 route from the scheduler is split over one more flop. The scheduler bench
 asserts that every copy equals `fire` in every cycle, and it fails with
 `discard` left out of a copy's load.
+
+## Sixth run, stopped after synthesis
+
+`make release` at fdf7c64 was stopped 40 minutes in, once its field
+netlist showed no `fire_twin_replica` flop: Yosys had merged the eight
+copies back into `fire` although the synthesis script marks every
+`*_replica` register as kept, as it had merged the flag copies of DR-43.
+With the same netlist as f989c5b on that path, the run could only repeat
+the failure. In 63d4432 the copies are `TRELLIS_FF` instances in synthesis,
+and `flow/synth.tcl` fails unless all eight reach the flat netlist. That
+check failed on the scheduler of fdf7c64 (0 of 8) and passes on 63d4432.
+The seventh run is at 63d4432.
