@@ -532,10 +532,18 @@ the design itself. Each was fixed in the specification first.
        stage. The set term ``gate_set`` is now a register per gate, loaded
        from the early compare and the copies' next values, so every input
        of an output stage is a flop and the route to the pad carries no
-       logic level.
+       logic level. The one ``fire`` flop then drove all eight set
+       registers (field seed 4 of the run at f989c5b, 8.103 ns with the
+       clock-tree estimate), so each set register takes the flag from a
+       copy of its own, ``fire_twin_replica``, loaded at the wrap as
+       ``fire`` is. Yosys merged those copies as flops, so they are
+       ``TRELLIS_FF`` instances in synthesis.
      - scheduler bench: its assertion checks ``gate_set`` against the
-       product of the compare and the copies in every cycle, and fails with
-       the shot flag left out of the register; release place and route
+       product of the compare and the copies, and every copy against
+       ``fire``, in every cycle, and fails with the shot flag left out of
+       the register or ``discard`` left out of a copy; synthesis fails
+       unless all eight copies reach the netlist (seen failing on
+       fdf7c64); release place and route
    * - DR-55
      - The scheduler's reset copy serves flops beside all nine pads, and the
        placer puts it far from the phase counter: three seeds of the second
