@@ -4,8 +4,8 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from .constants import (BINS, BINS_PER_PERIOD, BLANK, CHANNELS, DARK_COUNT_MAX, FLAG_DEFAULT_TABLE,
-                        FLAG_MEASURED_BG, FLAG_NO_SHOTS, FLAG_RANGE, FREE_CYCLES, FS_PER_PS,
-                        PREROLL_BINS, SAMPLE_PERIOD_FS, SHOT_DARK, SHOT_LEAD_IN, SHOT_LIT, SYNC_CHAIN,
+                        FLAG_EXTENDED, FLAG_MEASURED_BG, FLAG_NO_SHOTS, FLAG_RANGE, FREE_CYCLES,
+                        FS_PER_PS, PREROLL_BINS, SAMPLE_PERIOD_FS, SHOT_DARK, SHOT_LEAD_IN, SHOT_LIT, SYNC_CHAIN,
                         window_cycles)
 from .frontend import first_sightings, pulse_transitions
 
@@ -155,6 +155,7 @@ class Dwell:
     outside: np.ndarray = None
     dark_shots: int = 0
     dark_count: np.ndarray = None      # saturating, per channel
+    extended: bool = False             # held past DWELL_SHOTS by a busy bank
     config: Config = None              # the set it ran under, when not the run's own
 
 
@@ -203,8 +204,11 @@ def check_stimulus(config, pulses):
             raise ValueError(f"pulse {pulse} names no chain")
 
 
-def run(config, pulses, delays, tables, dwells):
-    """Histograms, snapshots and counters of `dwells` dwells of `config.dwell_shots` triggers."""
+def run(config, pulses, delays, tables, dwells, lengths=()):
+    """Histograms, snapshots and counters of `dwells` dwells of `config.dwell_shots` triggers.
+
+    `lengths` gives the shots of the first dwells where a busy bank extended them.
+    """
     bins = config.bins
     check_stimulus(config, pulses)
     by_shot = defaultdict(lambda: defaultdict(list))
@@ -212,7 +216,9 @@ def run(config, pulses, delays, tables, dwells):
         by_shot[pulse.shot][pulse.chain].append(pulse)
 
     results, hits, missed = [], [], 0
+    first_shot = 0
     for dwell_index in range(dwells):
+        length = lengths[dwell_index] if dwell_index < len(lengths) else config.dwell_shots
         # The set is committed while the head is stopped, which closes dwell 0
         # without a trigger (stopped_dwell), so the first dwell with shots is sequence 1.
         dwell = Dwell(
@@ -224,9 +230,9 @@ def run(config, pulses, delays, tables, dwells):
             preroll=np.zeros(CHANNELS, dtype=np.int64),
             outside=np.zeros(CHANNELS, dtype=np.int64),
             dark_count=np.zeros(CHANNELS, dtype=np.int64),
+            extended=length > config.dwell_shots,
         )
-        first_shot = dwell_index * config.dwell_shots
-        for shot in range(first_shot, first_shot + config.dwell_shots):
+        for shot in range(first_shot, first_shot + length):
             shot_pulses = by_shot.get(shot, {})
             kind = config.shot_kind(shot - first_shot)
             if kind != SHOT_LIT:
@@ -272,6 +278,7 @@ def run(config, pulses, delays, tables, dwells):
                         dwell.histogram[channel, window + PREROLL_BINS] += 1
                     hits.append(Hit(shot, channel, int(cycle), int(tap), fine, window, kind))
         results.append(dwell)
+        first_shot += length
     return Run(config, results, hits, missed, tables)
 
 
@@ -348,6 +355,8 @@ def dwell_snapshot(run, dwell, channel):
         flags |= 1 << FLAG_DEFAULT_TABLE
     if table.range_flag:
         flags |= 1 << FLAG_RANGE
+    if dwell.extended:
+        flags |= 1 << FLAG_EXTENDED
     if dwell.shots == 0:
         flags |= 1 << FLAG_NO_SHOTS
     settings = config.channels[channel]

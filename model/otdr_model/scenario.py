@@ -10,11 +10,13 @@ from typing import Callable
 import numpy as np
 
 from .calibration import default_table
-from .constants import (BINS, BLANK, CAL_PERIOD_FS, CHAINS, CHANNELS, FS_PER_PS, PREROLL_BINS,
-                        SAMPLE_PERIOD_FS, SEGMENTS, SHOT_DARK, SHOT_LIT, SYNC_CHAIN)
-from .datapath import ChannelConfig, Config, Pulse, accepted_sightings, run, stopped_dwell
+from .constants import (BINS, BLANK, CAL_PERIOD_FS, CHAINS, CHANNELS, DARK_COUNT_MAX, FS_PER_PS,
+                        PREROLL_BINS, SAMPLE_PERIOD_FS, SEGMENTS, SHOT_DARK, SHOT_LEAD_IN, SHOT_LIT,
+                        SYNC_CHAIN)
+from .datapath import (ChannelConfig, Config, Pulse, accepted_sightings, dwell_snapshot, run,
+                       stopped_dwell)
 from .delays import ASSUMED, trellis_delays, with_seed, write_memh
-from .frames import dwell_frames, fixed_corrector, prior_sums
+from .frames import backgrounds, dwell_frames, fixed_corrector, prior_sums
 
 GENERATOR = "model/otdr_model/scenario.py"
 CYCLE_PS = SAMPLE_PERIOD_FS // FS_PER_PS
@@ -53,6 +55,12 @@ class Scenario:
     stimulus: Callable = None      # (scenario, delays, tables) -> pulses, syncs
     check: Callable = None         # (scenario, result), raises when an aim was missed
     dark_rates: tuple = ()         # dark hits per microsecond, by dwell and channel
+    lengths: tuple = ()            # shots of each dwell that a busy bank extends
+    run_after_frames: int = 0      # frames of dwell 0 that the testbench awaits before the run
+    afterpulses: tuple = ()        # (P, tau_ps) of the detector's afterpulse tail
+    lead_in_light: bool = False    # afterpulses as if the lead-in shot were lit
+    dark_preload: tuple = ()       # (dwell, channel, count) deposited at the dwell's first shot
+    sources: list = None           # (shot, channel, rise_ps) of every lit return, for the bounds
 
 
 # STIMULUS FUNCTIONS
@@ -564,23 +572,34 @@ def dark_hits(rng, config, start, rate, rises, widths):
         time += rng.exponential(mean_ps)
 
 
+def shot_positions(scenario):
+    """(dwell, n) of every shot of a scenario, with n counted on through an extension."""
+    positions = []
+    for dwell in range(scenario.dwells):
+        lengths = scenario.lengths
+        length = lengths[dwell] if dwell < len(lengths) else scenario.config.dwell_shots
+        positions += [(dwell, n) for n in range(length)]
+    return positions
+
+
 def dark_stimulus(scenario, delays, tables):
     config = scenario.config
     rng = np.random.default_rng(scenario.seed)
     placer = Placer(scenario, delays, tables)
-    shots = scenario.dwells * config.dwell_shots
+    positions = shot_positions(scenario)
+    shots = len(positions)
 
     # SYNCS
     missing = set(int(x) for x in rng.choice(shots, size=shots // 50, replace=False))
     missing.discard(DARK_DOUBLE_SYNC)
     pulses, syncs = [], {}
-    for shot in range(shots):
-        kind = config.shot_kind(shot % config.dwell_shots)
+    for shot, (_, n) in enumerate(positions):
+        kind = config.shot_kind(n)
         jitter = float(np.clip(rng.normal(0.0, scenario.sync_jitter_ps), -700, 700))
         sync = Pulse(shot, SYNC_CHAIN, int(round(scenario.sync_ps + jitter)), scenario.sync_width_ps)
         sync_pulses = []
         if kind != SHOT_LIT:
-            if (shot % config.dwell_shots >> config.dark_interval) % 8 == 0:
+            if (n >> config.dark_interval) % 8 == 0:
                 sync_pulses = [sync]
         elif shot == DARK_DOUBLE_SYNC:
             sync_pulses = [sync, replace(sync, rise_ps=sync.rise_ps + 16_000)]
@@ -590,11 +609,13 @@ def dark_stimulus(scenario, delays, tables):
         syncs[shot] = placer.sync_of(shot, sync_pulses) if kind == SHOT_LIT else None
 
     # DETECTORS
+    scenario.sources = []
+    tail = AfterpulseTail(scenario) if scenario.afterpulses else None
     lit = 0
-    for shot in range(shots):
-        dwell = shot // config.dwell_shots
+    for shot, (dwell, n) in enumerate(positions):
         sync = syncs[shot]
-        lit += config.shot_kind(shot % config.dwell_shots) == SHOT_LIT
+        kind = config.shot_kind(n)
+        lit += kind == SHOT_LIT
         for channel in range(CHANNELS):
             start = config.window_start(channel, dwell)
             rises, widths = [], []
@@ -605,6 +626,8 @@ def dark_stimulus(scenario, delays, tables):
                 if lit % 6 != 5:
                     rises.append(placer.aim(shot, channel, start, sync, RETURN_BINS[channel], 2_000))
                     widths.append(2_000)
+            if tail is not None:
+                tail.place(shot, channel, kind, rises, widths)
             dark_hits(rng, config, start, scenario.dark_rates[dwell][channel], rises, widths)
             pulses += [Pulse(shot, channel, r, w) for r, w in zip(rises, widths)]
     pulses.sort(key=lambda p: (p.shot, p.rise_ps, p.chain))
@@ -651,6 +674,257 @@ def check_dark(scenario, result):
         raise RuntimeError("no hit of an unlit shot counts in OUTSIDE")
 
 
+# AFTERPULSE SCENARIOS (DR-44)
+# The stimulus of the dark-rate scenarios at a period of 3.2 us, with a low dark rate and a
+# detector whose every lit return is followed by afterpulses, Poisson with mean P and delays
+# exponential with time constant tau. An afterpulse lands in whichever shot its time falls, the
+# same or a later one, lit or not. The lead-in shot keeps the lit shot two periods away from the
+# dark shot, and the check judges the dark counts against the carry-over that this leaves.
+
+AFTERPULSE_PROBABILITY = 0.6
+AFTERPULSE_TAU_PS = 1_500_000
+AFTERPULSE_WIDTH_PS = 2_000
+AFTERPULSE_RATES = (0.02, 0.03, 0.05, 0.02, 0.04, 0.03, 0.06, 0.02)
+
+
+class AfterpulseTail:
+    """Afterpulses of the lit returns, placed in the shot that each falls in."""
+
+    def __init__(self, scenario):
+        config = scenario.config
+        self.probability, self.tau_ps = scenario.afterpulses
+        self.period_ps = config.trig_period * CYCLE_PS
+        self.limit_ps = (config.trig_period - 128) * CYCLE_PS
+        self.lead_in_light = scenario.lead_in_light
+        self.sources = scenario.sources
+        self.rng = np.random.default_rng(scenario.seed + 1)
+        self.pending = {}                # (shot, channel) -> rise times
+        self.light = {}                  # channel -> returns of the last lit shot
+
+    def place(self, shot, channel, kind, rises, widths):
+        emitters = []
+        if kind == SHOT_LIT:
+            emitters = list(rises)
+            self.light[channel] = emitters
+            self.sources += [(shot, channel, rise) for rise in emitters]
+        elif kind == SHOT_LEAD_IN and self.lead_in_light:
+            emitters = self.light.get(channel, [])
+
+        for rise in emitters:
+            for _ in range(int(self.rng.poisson(self.probability))):
+                delay = self.rng.exponential(self.tau_ps)
+                if delay < DARK_DEAD_PS:
+                    continue
+                at = shot * self.period_ps + rise + int(delay)
+                self.pending.setdefault((at // self.period_ps, channel), []).append(at % self.period_ps)
+
+        for rise in sorted(self.pending.pop((shot, channel), [])):
+            if rise + AFTERPULSE_WIDTH_PS <= self.limit_ps and _free(rises, rise):
+                rises.append(rise)
+                widths.append(AFTERPULSE_WIDTH_PS)
+
+
+def short_channels(**changes):
+    channels = (
+        ChannelConfig(win_first=0, win_last=128, win_step=64, rtt=0, dead_bins=256),
+        ChannelConfig(win_first=20, win_last=120, win_step=50, rtt=3, dead_bins=64),
+        ChannelConfig(win_first=100, win_last=100, win_step=128, rtt=0, dead_bins=0),
+        ChannelConfig(win_first=10, win_last=10, win_step=128, rtt=2, dead_bins=8191),
+        ChannelConfig(win_first=64, win_last=128, win_step=64, rtt=0, dead_bins=100),
+        ChannelConfig(win_first=5, win_last=125, win_step=60, rtt=10, dead_bins=32),
+        ChannelConfig(win_first=0, win_last=128, win_step=128, rtt=0, dead_bins=1),
+        ChannelConfig(win_first=30, win_last=130, win_step=100, rtt=1, dead_bins=512),
+    )
+    return tuple(replace(channel, background_source=1, **changes) for channel in channels)
+
+
+def afterpulse_scenario(dark_interval):
+    config = Config(trig_period=400, trig_width=4, sync_lag=8, sync_guard=4, dwell_shots=500,
+                    setting=0, dark_interval=dark_interval, channels=short_channels())
+    return Scenario(f"dark_afterpulse_{dark_interval}", config, dwells=3, seed=59 + dark_interval,
+                    stimulus=dark_stimulus, check=check_afterpulses,
+                    dark_rates=(AFTERPULSE_RATES,) * 3,
+                    afterpulses=(AFTERPULSE_PROBABILITY, AFTERPULSE_TAU_PS))
+
+
+def carry_over(scenario, result, lead_in_light=False):
+    """Expected afterpulses of the lit returns in the dark intervals, by dwell and channel.
+
+    A return at t_p leaves A(t) = P (delta / tau) exp(-t / tau) per nominal bin at a delay t
+    (corrector chapter, Carry-over from lit shots), so a dark interval [t1, t2) collects
+    P (exp(-(t1 - t_p) / tau) - exp(-(t2 - t_p) / tau)) from it. With `lead_in_light` the lead-in
+    shot repeats the returns of the lit shot before it, as a dark shot right after a lit shot
+    would see them.
+    """
+    probability, tau_ps = scenario.afterpulses
+    config = scenario.config
+    period_ps = config.trig_period * CYCLE_PS
+    interval_ps = config.length * CYCLE_PS
+    reach = int(20 * tau_ps // period_ps) + 2
+    returns = {}
+    for shot, channel, rise in scenario.sources:
+        returns.setdefault((shot, channel), []).append(rise)
+    if lead_in_light:
+        for shot, (_, n) in enumerate(shot_positions(scenario)):
+            if config.shot_kind(n) == SHOT_LEAD_IN:
+                for channel in range(CHANNELS):
+                    returns[shot, channel] = returns.get((shot - 1, channel), [])
+
+    totals = np.zeros((scenario.dwells, CHANNELS))
+    for shot, (dwell, n) in enumerate(shot_positions(scenario)):
+        if config.shot_kind(n) != SHOT_DARK:
+            continue
+        for channel in range(CHANNELS):
+            start = result.dwells[dwell].window_start[channel]
+            first = shot * period_ps + (config.sync_lag + start) * CYCLE_PS
+            for earlier in range(max(0, shot - reach), shot):
+                for rise in returns.get((earlier, channel), []):
+                    delay = first - earlier * period_ps - rise
+                    totals[dwell, channel] += probability * (np.exp(-delay / tau_ps) -
+                                                             np.exp(-(delay + interval_ps) / tau_ps))
+    return totals
+
+
+def count_from_measured(bits, dark_shots):
+    """C from a header: measured x 4,096 x dark_shots formed in integers and rounded up."""
+    if bits == 0:
+        return 0
+    product = ((bits & 0x7FFFFF) | 1 << 23) * dark_shots
+    shift = (bits >> 23) - 138
+    return product << shift if shift >= 0 else -(-product >> -shift)
+
+
+def carry_over_judgement(scenario, result):
+    """Per channel and pooled: dark counts recovered from `measured`, the mean of the set rate,
+    the carry-over that the lead-in leaves, and the carry-over without it."""
+    config = scenario.config
+    bound = carry_over(scenario, result).sum(axis=0)
+    full = carry_over(scenario, result, lead_in_light=True).sum(axis=0)
+    counted = np.zeros(CHANNELS)
+    mean = np.zeros(CHANNELS)
+    for dwell, rates in zip(result.dwells, scenario.dark_rates):
+        for channel in range(CHANNELS):
+            _, measured, _ = backgrounds(dwell_snapshot(result, dwell, channel))
+            counted[channel] += count_from_measured(measured, dwell.dark_shots)
+            mean[channel] += expected_dark_count(config, dwell.dark_shots, rates[channel])
+    rows = [(f"channel {channel}", counted[channel], mean[channel], bound[channel], full[channel])
+            for channel in range(CHANNELS)]
+    rows.append(("all channels", counted.sum(), mean.sum(), bound.sum(), full.sum()))
+    return rows
+
+
+def check_afterpulses(scenario, result):
+    """Shot pattern, and dark counts between the set rate and the rate plus the carry-over bound.
+
+    Each channel's count over the run, and the sum over the channels, must lie within
+    [mu - 4 sqrt(mu), mu + A + 4 sqrt(mu + A)] for the mean mu of the set rate and the carry-over
+    A that the lit shots two and more periods back leave. The sum must also be able to tell a
+    dark shot that directly follows a lit shot: its carry-over puts the mean 4 standard
+    deviations above that limit.
+    """
+    config = scenario.config
+    kinds = [config.shot_kind(n) for n in range(config.dwell_shots)]
+    lit, dark = kinds.count(SHOT_LIT), kinds.count(SHOT_DARK)
+    for dwell in result.dwells:
+        if (dwell.triggers, dwell.dark_shots) != (lit, dark):
+            raise RuntimeError(f"dwell {dwell.sequence}: {dwell.triggers} triggers and "
+                               f"{dwell.dark_shots} dark shots, the pattern gives {lit} and {dark}")
+    rows = carry_over_judgement(scenario, result)
+    for name, counted, mean, bound, _ in rows:
+        low = mean - 4 * np.sqrt(mean)
+        high = mean + bound + 4 * np.sqrt(mean + bound)
+        if not low <= counted <= high:
+            raise RuntimeError(f"carry-over: {name} counted {counted:.0f} dark hits, the set rate "
+                               f"gives {mean:.1f} and the lead-in bound {bound:.1f}, limits "
+                               f"{low:.1f} to {high:.1f}")
+    _, _, mean, bound, full = rows[-1]
+    if mean + full - 4 * np.sqrt(mean + full) < mean + bound + 4 * np.sqrt(mean + bound):
+        raise RuntimeError(f"carry-over: {full:.1f} hits without the lead-in against {bound:.1f} "
+                           f"with it over {mean:.1f} dark hits, too few to tell them apart")
+    if not any(hit.kind == "dark" for hit in result.hits):
+        raise RuntimeError("no dark hit")
+
+
+# EXTENDED DWELL
+# Dwells of 150 shots at 3.248 us, 0.49 ms against the 1.2 ms that a dwell's frames hold its bank,
+# with DARK_INTERVAL 3. The testbench sets CONTROL.run once the 128 frames of dwell 0 are in, so
+# dwell 1 ends on time, and dwells 2 and 3 run on until the bank of the dwell before is free. Dark
+# shots go on in step through the extension, and dark_shots and measured cover every shot of the
+# dwell.
+# The lengths are those that the head gives. At a period of 400 cycles its banks were free
+# 1,235.9 us after the boundary, 22 to 26 cycles into a period, so the period of 406 cycles puts
+# that about half a period before the boundary point, where a shift of 1.6 us either way still
+# gives the same lengths.
+
+EXTENDED_LENGTHS = (150, 381, 381)
+
+
+def dark_extended_scenario():
+    config = Config(trig_period=406, trig_width=4, sync_lag=8, sync_guard=4, dwell_shots=150,
+                    setting=0, dark_interval=3, channels=short_channels())
+    return Scenario("dark_extended", config, dwells=3, seed=53, stimulus=dark_stimulus,
+                    check=check_extended, dark_rates=(DARK_RATES,) * 3, lengths=EXTENDED_LENGTHS,
+                    run_after_frames=SEGMENTS * CHANNELS)
+
+
+def pattern_counts(config, shots):
+    kinds = [config.shot_kind(n) for n in range(shots)]
+    return kinds.count(SHOT_LIT), kinds.count(SHOT_DARK)
+
+
+def check_extended(scenario, result):
+    """Every dwell has the triggers and dark shots of its own length, dark hits in the extension."""
+    config = scenario.config
+    positions = shot_positions(scenario)
+    in_extension = np.zeros((scenario.dwells, CHANNELS), dtype=int)
+    for hit in result.hits:
+        dwell, n = positions[hit.shot]
+        if hit.kind == "dark" and n >= config.dwell_shots:
+            in_extension[dwell, hit.chain] += 1
+    for index, (dwell, length) in enumerate(zip(result.dwells, scenario.lengths)):
+        lit, dark = pattern_counts(config, length)
+        extended = length > config.dwell_shots
+        if (dwell.triggers, dwell.dark_shots, dwell.extended) != (lit, dark, extended):
+            raise RuntimeError(f"dwell {dwell.sequence}: {dwell.triggers} triggers, {dwell.dark_shots} "
+                               f"dark shots, extended {dwell.extended}; {length} shots give {lit} "
+                               f"and {dark}")
+        mean = np.array([expected_dark_count(config, dark, rate) for rate in scenario.dark_rates[index]])
+        if np.any(np.abs(dwell.dark_count - mean) > 4 * np.sqrt(mean)):
+            raise RuntimeError(f"dwell {dwell.sequence}: dark counts {list(dwell.dark_count)} for "
+                               f"means {[round(m, 1) for m in mean]}")
+        if dwell.extended and not in_extension[index].all():
+            raise RuntimeError(f"dwell {dwell.sequence}: dark hits in the extension "
+                               f"{list(in_extension[index])}, every channel needs some")
+    if not any(dwell.extended for dwell in result.dwells):
+        raise RuntimeError("no dwell is extended")
+
+
+# DARK-COUNT OVERFLOW
+# The hits of dark_rate. A dark count cannot reach 2^32 - 1 in simulation, so the testbench deposits
+# the count below into channel 5's counter in its hit window (dark_hits) at the trigger of the first
+# shot of dwell 2, before any dark shot of that dwell. The dwell's dark hits then take it to
+# 2^32 - 1, where it holds, and the next dwell counts from zero again.
+
+OVERFLOW_DWELL, OVERFLOW_CHANNEL, OVERFLOW_HEADROOM = 1, 5, 20
+
+
+def dark_overflow_scenario():
+    scenario = dark_rate_scenario()
+    return replace(scenario, name="dark_overflow",
+                   dark_preload=(OVERFLOW_DWELL, OVERFLOW_CHANNEL, DARK_COUNT_MAX - OVERFLOW_HEADROOM))
+
+
+def preload_dark_count(scenario, result):
+    """Starts the dark count of one channel in one dwell at the deposited count, saturating."""
+    dwell_index, channel, count = scenario.dark_preload
+    dwell = result.dwells[dwell_index]
+    counted = int(dwell.dark_count[channel])
+    if count + counted < DARK_COUNT_MAX + 5:
+        raise RuntimeError(f"dwell {dwell.sequence} channel {channel}: {counted} dark hits after a "
+                           f"preload of {count} do not pass 2^32 - 1 by five")
+    dwell.dark_count[channel] = DARK_COUNT_MAX
+
+
 # OUTPUT FILES
 
 def register_writes(config):
@@ -676,10 +950,21 @@ def register_writes(config):
     return [f"{op} {address:08x} {data:08x} {mask:08x} {name}" for op, address, data, mask, name in lines]
 
 
-def counter_lines(result):
+def extended_before_read(scenario, result):
+    """Extended dwells that EXTENDED_DWELLS holds when the testbench reads it.
+
+    The read follows the last frame of the scenario. By then the dwell after the last one has
+    reached DWELL_SHOTS, and it is extended as well when the extended dwells ran longer than that.
+    """
+    extended = [dwell for dwell in result.dwells if dwell.extended]
+    lengths = [scenario.lengths[dwell.sequence - 1] for dwell in extended]
+    return len(extended) + (bool(extended) and scenario.config.dwell_shots < min(lengths))
+
+
+def counter_lines(result, extended=0):
     counters = result.counters()
     lines = [f"MISSED_SYNC {MISSED_SYNC:08x} {counters['missed_sync']}",
-             f"EXTENDED_DWELLS {EXTENDED_DWELLS:08x} 0"]
+             f"EXTENDED_DWELLS {EXTENDED_DWELLS:08x} {extended}"]
     for channel in range(CHANNELS):
         base = CHANNEL_BASE + CHANNEL_STRIDE * channel
         written = int(counters["window"][channel] + counters["preroll"][channel])
@@ -700,8 +985,10 @@ def write_scenario(scenario, folder, corrector=None):
     delays = trellis_delays(scenario.corner, range(CHAINS), assumptions)
     tables = [default_table() for _ in range(CHAINS)]
     pulses, _ = scenario.stimulus(scenario, delays, tables)
-    result = run(config, pulses, delays, tables, scenario.dwells)
+    result = run(config, pulses, delays, tables, scenario.dwells, scenario.lengths)
     scenario.check(scenario, result)
+    if scenario.dark_preload:
+        preload_dark_count(scenario, result)
 
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
@@ -709,7 +996,7 @@ def write_scenario(scenario, folder, corrector=None):
     for chain in range(CHAINS):
         write_memh(folder, chain, delays[chain])
 
-    shots = scenario.dwells * config.dwell_shots
+    shots = len(shot_positions(scenario))
     tail = scenario.sync_ps
     facts = [("name", scenario.name), ("generator", GENERATOR), ("corner", scenario.corner),
              ("setting", config.setting), ("bins", config.bins),
@@ -719,13 +1006,21 @@ def write_scenario(scenario, folder, corrector=None):
              ("frames", (scenario.dwells + 1) * CHANNELS * SEGMENTS),
              ("tail_sync_ps", tail), ("tail_sync_width_ps", scenario.sync_width_ps),
              ("clk_cal_period_fs", int(round(CAL_PERIOD_FS)))]
+    if scenario.lengths:
+        facts.append(("lengths", ",".join(str(length) for length in scenario.lengths)))
+    if scenario.run_after_frames:
+        facts.append(("run_after_frames", scenario.run_after_frames))
+    if scenario.dark_preload:
+        dwell, channel, count = scenario.dark_preload
+        facts += [("preload_sequence", dwell + 1), ("preload_channel", channel),
+                  ("preload_count", count)]
     _write(folder / "scenario.txt", note, [f"{key} {value}" for key, value in facts])
     _write(folder / "regs.txt", note, register_writes(config))
     _write(folder / "stimulus.txt", note,
            [f"{p.shot} {p.chain} {p.rise_ps} {p.width_ps}" for p in pulses])
     _write(folder / "hits.txt", note,
            [f"{h.shot} {h.chain} {h.cycle} {h.tap} {h.fine} {h.window} {h.kind}" for h in result.hits])
-    _write(folder / "counters.txt", note, counter_lines(result))
+    _write(folder / "counters.txt", note, counter_lines(result, extended_before_read(scenario, result)))
 
     # The commit made while the head is stopped closes dwell 0 first.
     lines = []
@@ -759,7 +1054,10 @@ def _write(path, note, lines):
 
 SCENARIOS = {"default_table": default_table_scenario, "late_sync": late_sync_scenario,
              "deep_preroll": deep_preroll_scenario, "dark_rate": dark_rate_scenario,
-             "dark_rate_change": dark_rate_change_scenario, "dark_override": dark_override_scenario}
+             "dark_rate_change": dark_rate_change_scenario, "dark_override": dark_override_scenario,
+             "dark_afterpulse_2": lambda: afterpulse_scenario(2),
+             "dark_afterpulse_3": lambda: afterpulse_scenario(3),
+             "dark_extended": dark_extended_scenario, "dark_overflow": dark_overflow_scenario}
 
 
 def main(argv=None):

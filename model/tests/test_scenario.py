@@ -2,23 +2,28 @@ import filecmp
 import hashlib
 import math
 import struct
+from dataclasses import replace
 
 import numpy as np
 import pytest
 
 from conftest import REPO
 from otdr_model import corrector_fixed, corrector_reference
-from otdr_model.constants import (FLAG_DARK_OVERFLOW, FLAG_DEFAULT_TABLE, FLAG_MEASURED_BG,
-                                  FLAG_NO_SHOTS, FLAG_SATURATED, PREROLL_BINS, SHOT_DARK, SHOT_LIT)
-from otdr_model.delays import read_memh
+from otdr_model.constants import (DARK_COUNT_MAX, FLAG_DARK_OVERFLOW, FLAG_DEFAULT_TABLE,
+                                  FLAG_EXTENDED, FLAG_MEASURED_BG, FLAG_NO_SHOTS, FLAG_SATURATED,
+                                  PREROLL_BINS, SHOT_DARK, SHOT_LIT)
+from otdr_model.calibration import default_table
+from otdr_model.delays import ASSUMED, read_memh, trellis_delays, with_seed
 from otdr_model.frames import float_of, parse_frame, trace_double
-from otdr_model.datapath import Config, dwell_snapshot
+from otdr_model.datapath import Config, dwell_snapshot, run
 from otdr_model.scenario import (BURST_BIN, BURST_CHANNEL, FULL_BIN, FULL_CHANNEL, HOST_BACKGROUNDS,
-                                 NEAR_BIN, NEAR_CHANNEL, SCENARIOS, TAIL_BINS, float_bits,
-                                 write_scenario)
+                                 NEAR_BIN, NEAR_CHANNEL, SCENARIOS, TAIL_BINS, afterpulse_scenario,
+                                 carry_over_judgement, check_afterpulses, expected_dark_count,
+                                 float_bits, shot_positions, write_scenario)
 
 COMMITTED = REPO / "tests" / "cases" / "top"
-DARK_SCENARIOS = ("dark_rate", "dark_rate_change", "dark_override")
+DARK_SCENARIOS = ("dark_rate", "dark_rate_change", "dark_override", "dark_afterpulse_2",
+                  "dark_afterpulse_3", "dark_extended", "dark_overflow")
 
 # SHA-256 of the frame lines of the release 1.0 frames.txt (version 1, committed at 4fee805),
 # comment lines left out and the lines joined by newlines.
@@ -57,15 +62,19 @@ def test_committed_files_are_current(generated):
     assert not mismatch and not errors, f"regenerate the scenarios: {mismatch + errors}"
 
 
-def shot_pattern(config):
-    kinds = [config.shot_kind(n) for n in range(config.dwell_shots)]
+def shot_pattern(config, shots=None):
+    kinds = [config.shot_kind(n) for n in range(config.dwell_shots if shots is None else shots)]
     return kinds.count(SHOT_LIT), kinds.count(SHOT_DARK)
+
+
+def dwell_length(scenario, sequence):
+    lengths = scenario.lengths
+    return lengths[sequence - 1] if sequence <= len(lengths) else scenario.config.dwell_shots
 
 
 def test_frames_follow_the_snapshot(generated):
     scenario, folder, result = generated
     config = scenario.config
-    lit, dark = shot_pattern(config)
     frames = lines(folder / "frames.txt")
     assert len(frames) == (scenario.dwells + 1) * 8 * 16
     for sequence, channel, segment, text in frames:
@@ -80,12 +89,16 @@ def test_frames_follow_the_snapshot(generated):
         if int(sequence) == 0:
             continue
         dwell = result.dwells[int(sequence) - 1]
+        length = dwell_length(scenario, int(sequence))
+        lit, dark = shot_pattern(config, length)
         assert header["window_start"] == config.window_start(int(channel), int(sequence) - 1)
         assert header["shots"] == dwell.shots and header["triggers"] == lit
         assert header["dark_shots"] == dark
         assert header["dead_bins"] == config.channels[int(channel)].dead_bins
         assert not header["flags"] & (1 << FLAG_NO_SHOTS)
-        assert not header["flags"] & (1 << FLAG_DARK_OVERFLOW)
+        assert bool(header["flags"] & (1 << FLAG_EXTENDED)) == (length > config.dwell_shots)
+        overflow = scenario.dark_preload[:2] == (int(sequence) - 1, int(channel))
+        assert bool(header["flags"] & (1 << FLAG_DARK_OVERFLOW)) == overflow
         measured = bool(config.channels[int(channel)].background_source)
         assert bool(header["flags"] & (1 << FLAG_MEASURED_BG)) == measured
         if measured:
@@ -220,8 +233,7 @@ def test_stimulus_and_counters(generated):
     assert counters["MISSED_SYNC"] == result.missed_sync > 0
     config = scenario.config
     synced = {int(row[0]) for row in hits if row[6] == "sync"}
-    lit = [shot for shot in range(scenario.dwells * config.dwell_shots)
-           if config.shot_kind(shot % config.dwell_shots) == SHOT_LIT]
+    lit = [shot for shot, (_, n) in enumerate(shot_positions(scenario)) if config.shot_kind(n) == SHOT_LIT]
     assert counters["MISSED_SYNC"] == len(set(lit) - synced)
     assert synced <= set(lit)
     for channel in range(8):
@@ -265,10 +277,11 @@ def test_unlit_shots_keep_their_hits_out_of_the_histogram(written, name):
     assert config.dark_interval >= 2
     facts = dict(row for row in lines(folder / "scenario.txt"))
     assert int(facts["dark_interval"]) == config.dark_interval
+    positions = shot_positions(scenario)
     for shot, chain, cycle, _, _, _, kind in lines(folder / "hits.txt"):
         shot, chain, cycle = int(shot), int(chain), int(cycle)
-        dwell = shot // config.dwell_shots
-        shot_kind = config.shot_kind(shot % config.dwell_shots)
+        dwell, n = positions[shot]
+        shot_kind = config.shot_kind(n)
         if kind in ("hit", "preroll", "sync", "sync_ignored"):
             assert shot_kind == SHOT_LIT, (shot, chain, kind)
         if kind == "sync_unlit":
@@ -283,21 +296,30 @@ def test_unlit_shots_keep_their_hits_out_of_the_histogram(written, name):
 
 @pytest.mark.parametrize("name", DARK_SCENARIOS)
 def test_measured_follows_the_dark_hits(written, name):
-    """measured of every header is C / (4,096 n) rounded toward zero, C counted from hits.txt."""
+    """measured of every header is C / (4,096 n) rounded toward zero, C counted from hits.txt.
+
+    n is the dark shots of the dwell's whole length, an extension included, and C of a preloaded
+    dwell starts at the preload and holds at 2^32 - 1.
+    """
     scenario, folder, _ = written[name]
     config = scenario.config
-    _, dark = shot_pattern(config)
+    positions = shot_positions(scenario)
     counts = {}
     for shot, chain, _, _, _, _, kind in lines(folder / "hits.txt"):
         if kind == "dark":
-            key = (int(shot) // config.dwell_shots + 1, int(chain))
+            key = (positions[int(shot)][0] + 1, int(chain))
             counts[key] = counts.get(key, 0) + 1
+    if scenario.dark_preload:
+        dwell, channel, preload = scenario.dark_preload
+        counts[dwell + 1, channel] = min(preload + counts[dwell + 1, channel], DARK_COUNT_MAX)
     for sequence, channel, _, text in lines(folder / "frames.txt"):
         if sequence == "0":
             continue
         header = parse_frame(bytes.fromhex(text))
+        _, dark = shot_pattern(config, dwell_length(scenario, int(sequence)))
         count = counts.get((int(sequence), int(channel)), 0)
-        assert count > 0
+        rate = scenario.dark_rates[int(sequence) - 1][int(channel)]
+        assert count > 0 or expected_dark_count(config, dark, rate) < 10
         assert header["measured"] == corrector_reference.dark_background_exact(count, dark)
         assert header["measured"] == corrector_fixed.dark_background(count, dark)
 
@@ -344,3 +366,104 @@ def test_host_background_replaces_the_measured_one(written):
     assert overridden == 7 * scenario.dwells
     negative = trace(folder, 1, HOST_BACKGROUNDS.index(3.0))
     assert np.sum(negative < 0) > 4000 - 400
+
+
+# CARRY-OVER, EXTENSION AND OVERFLOW
+
+def model_run(scenario):
+    delays = trellis_delays(scenario.corner, range(9), with_seed(ASSUMED, scenario.seed))
+    tables = [default_table() for _ in range(9)]
+    pulses, _ = scenario.stimulus(scenario, delays, tables)
+    return run(scenario.config, pulses, delays, tables, scenario.dwells, scenario.lengths)
+
+
+@pytest.mark.parametrize("name", ("dark_afterpulse_2", "dark_afterpulse_3"))
+def test_carry_over_stays_within_the_lead_in_bound(written, name):
+    """DR-44: the dark counts, recovered from measured, exceed the set rate by no more than the
+    carry-over of the lit shots two and more periods back, and the limit is well below what a
+    dark shot right after a lit shot would count."""
+    scenario, folder, result = written[name]
+    rows = carry_over_judgement(scenario, result)
+    for channel, (_, counted, _, _, _) in enumerate(rows[:8]):
+        assert counted == sum(int(dwell.dark_count[channel]) for dwell in result.dwells)
+    _, counted, mean, bound, full = rows[-1]
+    assert mean + bound + 4 * np.sqrt(mean + bound) < mean + full - 4 * np.sqrt(mean + full)
+    print(f"{name}: {counted:.0f} dark hits, {mean:.1f} from the rate, lead-in bound {bound:.1f}, "
+          f"{full:.1f} without the lead-in")
+
+
+@pytest.mark.parametrize("dark_interval", (2, 3))
+def test_carry_over_judgement_fails_without_the_lead_in(dark_interval):
+    """The same stimulus with the lead-in shot emitting the afterpulses of a lit shot, so that they
+    reach the dark shot at full strength, must fail the judgement."""
+    scenario = replace(afterpulse_scenario(dark_interval), lead_in_light=True)
+    result = model_run(scenario)
+    with pytest.raises(RuntimeError, match="carry-over"):
+        check_afterpulses(scenario, result)
+
+
+def test_extended_dwells_count_dark_shots_through_the_extension(written):
+    """An extended dwell's dark_shots and measured cover every shot up to its boundary, the
+    pattern going on past DWELL_SHOTS (interface note, Laser, sync and gate timing)."""
+    scenario, folder, _ = written["dark_extended"]
+    config = scenario.config
+    positions = shot_positions(scenario)
+    counts, extension = {}, {}
+    for shot, chain, _, _, _, _, kind in lines(folder / "hits.txt"):
+        if kind == "dark":
+            dwell, n = positions[int(shot)]
+            key = (dwell + 1, int(chain))
+            counts[key] = counts.get(key, 0) + 1
+            extension[key] = extension.get(key, 0) + (n >= config.dwell_shots)
+    extended = set()
+    for sequence, channel, _, text in lines(folder / "frames.txt"):
+        sequence, channel = int(sequence), int(channel)
+        if sequence == 0:
+            continue
+        header = parse_frame(bytes.fromhex(text))
+        length = scenario.lengths[sequence - 1]
+        lit = sum(config.shot_kind(n) == SHOT_LIT for n in range(length))
+        dark = sum(config.shot_kind(n) == SHOT_DARK for n in range(length))
+        assert (header["triggers"], header["dark_shots"]) == (lit, dark)
+        count = counts[sequence, channel]
+        assert header["measured"] == corrector_reference.dark_background_exact(count, dark)
+        if header["flags"] & (1 << FLAG_EXTENDED):
+            extended.add(sequence)
+            _, short = shot_pattern(config)
+            assert extension[sequence, channel] > 0 and dark > short
+            assert header["measured"] != corrector_reference.dark_background_exact(
+                counts[sequence, channel] - extension[sequence, channel], short)
+    assert extended == {2, 3}
+    counters = {row[0]: int(row[2]) for row in lines(folder / "counters.txt")}
+    assert counters["EXTENDED_DWELLS"] == 3
+
+
+def test_dark_overflow_only_on_the_preloaded_channel(written):
+    """dark_overflow has the hits of dark_rate. Only channel 5 of dwell 2 differs: DARK_OVERFLOW,
+    measured of 2^32 - 1 dark hits, and that background subtracted from its bins."""
+    _, rate_folder, _ = written["dark_rate"]
+    scenario, folder, result = written["dark_overflow"]
+    dwell_index, channel, preload = scenario.dark_preload
+    assert (folder / "hits.txt").read_text() == (rate_folder / "hits.txt").read_text()
+    assert preload + int(np.sum([1 for row in lines(folder / "hits.txt")
+                                 if row[6] == "dark" and int(row[1]) == channel
+                                 and int(row[0]) // scenario.config.dwell_shots == dwell_index])) \
+        > DARK_COUNT_MAX
+    theirs = {tuple(row[:3]): row[3] for row in lines(rate_folder / "frames.txt")}
+    differing = set()
+    for sequence, frame_channel, segment, text in lines(folder / "frames.txt"):
+        header = parse_frame(bytes.fromhex(text))
+        other = parse_frame(bytes.fromhex(theirs[sequence, frame_channel, segment]))
+        preloaded = (int(sequence), int(frame_channel)) == (dwell_index + 1, channel)
+        assert bool(header["flags"] & (1 << FLAG_DARK_OVERFLOW)) == preloaded
+        if not preloaded:
+            assert text == theirs[sequence, frame_channel, segment]
+            continue
+        differing.add(int(segment))
+        dark = header["dark_shots"]
+        assert header["measured"] == corrector_fixed.dark_background(DARK_COUNT_MAX, dark)
+        assert header["measured"] == corrector_reference.dark_background_exact(DARK_COUNT_MAX, dark)
+        assert header["background"] == header["measured"]
+        assert header["flags"] == other["flags"] | (1 << FLAG_DARK_OVERFLOW)
+        assert not np.array_equal(header["bins"], other["bins"])
+    assert differing == set(range(16))
