@@ -29,8 +29,10 @@
   // DEFAULT-TABLE TRACES
   // The model's scenario, compared bit for bit, then its counters. The stimulus runs on the
   // period grid, so lead-in and dark shots keep their place although they have no trigger.
+  int scenario_lengths[$];           // shots of each dwell of the scenario, extensions included
+
   task automatic case_default_table();
-    register_op_t ops[$];
+    register_op_t ops[$], before_run[$], from_run[$];
     int           pulses, dwells, tail_checked;
     realtime      deadline_at;
 
@@ -45,6 +47,7 @@
       error("cannot read stimulus.txt");
     if (!host.load_expected({scenario_dir, "/frames.txt"}, fact("frames")))
       error("cannot read frames.txt, or it does not hold the stated number of frames");
+    load_lengths(dwells, fact("dwell_shots"), fact("shots"));
     if (errors != 0)
       return;
     lvds.tail(fact("shots"), fact("tail_sync_ps"), fact("tail_sync_width_ps"));
@@ -56,15 +59,36 @@
     active.trig_period = fact("trig_period");
     note($sformatf("%0d pulses, %0d dwells, %0d expected frames", pulses, dwells, fact("frames")));
 
+    // A scenario whose dwell lengths depend on the frames of dwell 0 sets CONTROL.arm and
+    // CONTROL.run only once those frames are in, so that its first dwell ends on time.
+    foreach (ops[index])
+      if (from_run.size() == 0 && !(ops[index].address == CONTROL && ops[index].data[0]))
+        before_run.push_back(ops[index]);
+      else
+        from_run.push_back(ops[index]);
+    if (facts.exists("preload_sequence"))
+      fork
+        preload_dark_count(fact("preload_sequence"), fact("preload_channel"),
+                           32'(longint'(facts["preload_count"].atoi())));
+      join_none
+
     start();
-    run_ops(ops);
-    deadline_at = $realtime + real'(dwells + 1) * dwell_time(active) + 3.0 * MS;
+    run_ops(before_run);
+    if (facts.exists("run_after_frames")) begin
+      deadline_at = $realtime + 3.0 * MS;
+      while (tail_frames(0) < fact("run_after_frames") && $realtime < deadline_at)
+        #(10.0 * US);
+      note($sformatf("%0d frames of dwell 0 in before the run", tail_frames(0)));
+    end
+    run_ops(from_run, 0);
+    deadline_at = $realtime + real'(fact("shots")) * real'(active.trig_period) * CYCLE +
+                  dwell_time(active) + 3.0 * MS;
     while (host.expected_seen() < fact("frames") && $realtime < deadline_at)
       #(20.0 * US);
     void'(host.missing_frames());
     note($sformatf("%0d frames compared, %0d differ", host.frames_compared, host.frames_differing));
     check_counters({scenario_dir, "/counters.txt"});
-    check_shot_pattern(fact("shots"), fact("dwell_shots"), fact("dark_interval"));
+    check_shot_pattern(fact("shots"), fact("dark_interval"));
 
     // The first dwell past the scenario is awaited, so that the tail checks have its frames.
     deadline_at = $realtime + 2.0 * dwell_time(active) + 3.0 * MS;
@@ -110,13 +134,13 @@
   endfunction
 
   // SHOT PATTERN
-  // Shot n of a dwell is a lead-in shot when n mod 2^k is 2^k - 2 and a dark shot when it is
-  // 2^k - 1, for DARK_INTERVAL k of 2 or more.
-  function automatic int shot_kind(int shot, int dwell_shots, int dark_interval);
+  // Shot n of a dwell, counted on through an extension, is a lead-in shot when n mod 2^k is
+  // 2^k - 2 and a dark shot when it is 2^k - 1, for DARK_INTERVAL k of 2 or more.
+  function automatic int shot_kind(int number, int dark_interval);
     int phase;
     if (dark_interval < 2)
       return 0;
-    phase = (shot % dwell_shots) % (1 << dark_interval);
+    phase = number % (1 << dark_interval);
     if (phase == (1 << dark_interval) - 2)
       return 2;
     if (phase == (1 << dark_interval) - 1)
@@ -124,15 +148,66 @@
     return 0;
   endfunction
 
+  // Lit and dark shots among the first `shots` of a dwell.
+  function automatic void pattern_of(longint shots, int dark_interval, output longint lit,
+                                     output longint dark);
+    longint lead_ins;
+    if (dark_interval < 2) begin
+      lit = shots;
+      dark = 0;
+      return;
+    end
+    dark = shots >> dark_interval;
+    lead_ins = (shots + 1) >> dark_interval;
+    lit = shots - dark - lead_ins;
+  endfunction
+
+  // Every dwell has DWELL_SHOTS shots unless scenario.txt gives the lengths of extended ones.
+  function automatic void load_lengths(int dwells, int dwell_shots, int shots);
+    string text;
+    int    total = 0, value = 0, digits = 0;
+    scenario_lengths.delete();
+    if (!facts.exists("lengths")) begin
+      repeat (dwells) scenario_lengths.push_back(dwell_shots);
+      return;
+    end
+    text = {facts["lengths"], ","};
+    for (int index = 0; index < text.len(); index++)
+      if (text[index] == ",") begin
+        scenario_lengths.push_back(value);
+        total += value;
+        if (digits == 0)
+          error({"scenario.txt: bad lengths ", facts["lengths"]});
+        value = 0;
+        digits = 0;
+      end else if (text[index] >= "0" && text[index] <= "9") begin
+        value = 10 * value + int'(text[index] - "0");
+        digits++;
+      end else begin
+        error({"scenario.txt: bad lengths ", facts["lengths"]});
+        return;
+      end
+    if (scenario_lengths.size() != dwells || total != shots)
+      error($sformatf("scenario.txt: lengths %s for %0d dwells of %0d shots", facts["lengths"], dwells,
+                      shots));
+  endfunction
+
   // Every lit shot has one trigger and every unlit shot none, while every gate opens once in
   // every shot of the scenario.
-  function automatic void check_shot_pattern(int shots, int dwell_shots, int dark_interval);
+  function automatic void check_shot_pattern(int shots, int dark_interval);
     int lit = 0, unlit = 0, trigger_faults = 0, gate_faults = 0;
+    int dwell = 0, number = 0;
     if (lvds.off_grid != 0)
       error($sformatf("%0d triggers fell between the periods of the grid", lvds.off_grid));
     for (int shot = 0; shot < shots; shot++) begin
-      bit is_lit = shot_kind(shot, dwell_shots, dark_interval) == 0;
+      bit is_lit;
       int triggers = lvds.triggers_at.exists(shot) ? lvds.triggers_at[shot] : 0;
+      while (dwell < scenario_lengths.size() && number >= scenario_lengths[dwell]) begin
+        dwell++;
+        number = 0;
+      end
+      is_lit = shot_kind(number, dark_interval) == 0;
+      number++;
       lit += is_lit;
       unlit += !is_lit;
       if (triggers != (is_lit ? 1 : 0)) begin
@@ -157,12 +232,18 @@
   endfunction
 
   // Every header names the background that its channel's registers chose: the measured one
-  // with BACKGROUND_SOURCE set, BACKGROUND otherwise, and the dwell's shot counts.
+  // with BACKGROUND_SOURCE set, BACKGROUND otherwise, and the dwell's shot counts. A dwell of the
+  // scenario has the length that scenario.txt gives, and EXTENDED when that is above
+  // DWELL_SHOTS. A later dwell without EXTENDED has DWELL_SHOTS shots, and one with it must have
+  // the lit and dark shots of some longer run of the pattern. DARK_OVERFLOW is set on the
+  // preloaded channel of the preloaded dwell only.
   function automatic void check_backgrounds(register_op_t ops[$], int dwell_shots,
                                             int dark_interval);
     logic [31:0] background[8];
     bit          measured[8];
-    int          lit = 0, dark = 0, checked = 0;
+    int          checked = 0, extended = 0;
+    longint      lit, dark, overflow_sequence = -1;
+    int          overflow_channel = -1;
     foreach (background[channel]) begin
       background[channel] = 0;
       measured[channel] = 0;
@@ -176,19 +257,21 @@
         if (ops[index].address[7:0] == BACKGROUND_SOURCE[7:0])
           measured[channel] = ops[index].data[0];
       end
-    for (int shot = 0; shot < dwell_shots; shot++) begin
-      lit += shot_kind(shot, dwell_shots, dark_interval) == 0;
-      dark += shot_kind(shot, dwell_shots, dark_interval) == 3;
+    if (facts.exists("preload_sequence")) begin
+      overflow_sequence = fact("preload_sequence");
+      overflow_channel = fact("preload_channel");
     end
 
     foreach (host.traces[index]) begin
       trace_t trace = host.traces[index];
       int     channel = trace.channel;
+      bit     overflow = trace.sequence_number == overflow_sequence && channel == overflow_channel;
       string  where = $sformatf("dwell %0d channel %0d segment %0d", trace.sequence_number,
                                 trace.channel, trace.segment);
       checked++;
-      if (trace.flags[8])
-        error({where, ": DARK_OVERFLOW is set"});
+      extended += trace.flags[0];
+      if (trace.flags[8] != overflow)
+        error($sformatf("%s: DARK_OVERFLOW is %0d", where, trace.flags[8]));
       if (trace.sequence_number == 0) begin
         if (trace.background != 0 || trace.measured != 0 || trace.dark_shots != 0 || trace.flags[7])
           error($sformatf("%s: the reset set gives background %08x, measured %08x, %0d dark shots, MEASURED_BG %0d",
@@ -196,9 +279,28 @@
                           trace.flags[7]));
         continue;
       end
-      if (trace.triggers != lit || trace.dark_shots != dark)
-        error($sformatf("%s: %0d triggers and %0d dark shots, the pattern gives %0d and %0d",
-                        where, trace.triggers, trace.dark_shots, lit, dark));
+      if (trace.sequence_number <= scenario_lengths.size()) begin
+        int length = scenario_lengths[trace.sequence_number - 1];
+        pattern_of(length, dark_interval, lit, dark);
+        if (trace.triggers != lit || trace.dark_shots != dark || trace.flags[0] != (length > dwell_shots))
+          error($sformatf("%s: %0d triggers, %0d dark shots and EXTENDED %0d, %0d shots give %0d, %0d and %0d",
+                          where, trace.triggers, trace.dark_shots, trace.flags[0], length, lit, dark,
+                          length > dwell_shots));
+      end else if (!trace.flags[0]) begin
+        pattern_of(dwell_shots, dark_interval, lit, dark);
+        if (trace.triggers != lit || trace.dark_shots != dark)
+          error($sformatf("%s: %0d triggers and %0d dark shots, the pattern gives %0d and %0d",
+                          where, trace.triggers, trace.dark_shots, lit, dark));
+      end else begin
+        longint length = dwell_shots;
+        do begin
+          length++;
+          pattern_of(length, dark_interval, lit, dark);
+        end while (lit < trace.triggers || (lit == trace.triggers && dark < trace.dark_shots));
+        if (lit != trace.triggers || dark != trace.dark_shots)
+          error($sformatf("%s: extended, %0d triggers and %0d dark shots fit no length of the pattern",
+                          where, trace.triggers, trace.dark_shots));
+      end
       if (measured[channel] && (!trace.flags[7] || trace.background != trace.measured))
         error($sformatf("%s: measured background selected, header has background %08x, measured %08x, MEASURED_BG %0d",
                         where, trace.background, trace.measured, trace.flags[7]));
@@ -206,9 +308,49 @@
         error($sformatf("%s: BACKGROUND %08x selected, header has background %08x, MEASURED_BG %0d",
                         where, background[channel], trace.background, trace.flags[7]));
     end
-    note($sformatf("%0d headers checked against the background registers, %0d lit and %0d dark shots a dwell",
-                   checked, lit, dark));
+    pattern_of(dwell_shots, dark_interval, lit, dark);
+    note($sformatf("%0d headers checked against the background registers and the shot pattern (%0d lit and %0d dark shots in %0d), %0d with EXTENDED",
+                   checked, lit, dark, dwell_shots, extended));
   endfunction
+
+  // DARK-COUNT PRELOAD
+  // A dark count cannot reach 2^32 - 1 in a simulation, so the count is deposited into the hit
+  // window's counter (dark_hits) 4 ns after the trigger of the first shot of the dwell. That shot
+  // is lit and the dark count of the dwell before was latched at its commit, so no dark hit of
+  // either dwell is lost or in flight.
+  `define DEPOSIT_DARK(CHANNEL) \
+    CHANNEL: begin \
+      dut.u_window[CHANNEL].window.dark_hits = count; \
+      #(1.0); \
+      held = dut.u_window[CHANNEL].window.dark_hits; \
+    end
+
+  task automatic preload_dark_count(int sequence_number, int channel, logic [31:0] count);
+    int          first_shot = 0;
+    realtime     at;
+    logic [31:0] held;
+    for (int dwell = 0; dwell < sequence_number - 1; dwell++)
+      first_shot += scenario_lengths[dwell];
+    wait (lvds.shot >= 0);
+    at = lvds.grid_start + real'(first_shot) * lvds.grid_period + 4000.0;
+    if (at > $realtime)
+      #(at - $realtime);
+    case (channel)
+      `DEPOSIT_DARK(0)
+      `DEPOSIT_DARK(1)
+      `DEPOSIT_DARK(2)
+      `DEPOSIT_DARK(3)
+      `DEPOSIT_DARK(4)
+      `DEPOSIT_DARK(5)
+      `DEPOSIT_DARK(6)
+      `DEPOSIT_DARK(7)
+      default: error($sformatf("no dark counter of channel %0d", channel));
+    endcase
+    if (held != count)
+      error($sformatf("channel %0d: dark count %0d after depositing %0d", channel, held, count));
+    note($sformatf("dark count of channel %0d set to %0d at shot %0d, the first of dwell %0d",
+                   channel, count, first_shot, sequence_number));
+  endtask
 
   // FINE-TIME DIRECTION
   // Hits at known delays after the sync, stepped by 250 ps across one period,
