@@ -598,10 +598,12 @@ say which covers are still open.
        the lead-in). Costs a further 2^-k of the shots and one compare. The
        scheduler, tracker and hit windows carry the shot kind in new ports.
        The host can measure b at a long period and write ``BACKGROUND``.
-     - *open*; top-level case with afterpulses of each lit shot's
-       reflection added to the following gates at k = 2 and 3,
-       ``measured`` judged against the dark rate within the carry-over
-       bound; tracker bench with a missed sync beside unlit shots
+     - top-level ``dark_afterpulse_2`` and ``dark_afterpulse_3``
+       (afterpulses of every lit return added to the following gates at
+       k = 2 and 3, ``measured`` judged against the dark rate within the
+       carry-over bound, and the judgement failing when the lead-in shot
+       carries afterpulses); *open*: tracker bench with a missed sync
+       beside unlit shots
    * - DR-45
      - The judging rule lets a bin above 100 counts miss 0.5 % of the
        double-precision result wherever ``|d*| < 0.6 %`` of r*. With the
@@ -699,7 +701,9 @@ say which covers are still open.
        would not hold, because an extension has no length limit.
      - ``hit_window_saturation`` (2^32 + 3 dark hits hold at 2^32 - 1);
        array bench with C = 2^32 - 1; Ethernet bench with the overflow bit
-       on two channels
+       on two channels; top-level ``dark_overflow`` (one channel's dark
+       count preloaded to 2^32 - 21, ``DARK_OVERFLOW`` on that channel
+       only)
    * - DR-51
      - The header carries ``dark_shots`` at offset 40, but the Ethernet
        unit's ports still take a 98-bit ``dwell_common_t`` (sequence,

@@ -199,11 +199,14 @@ The model settles these points, which the interface note leaves open:
   ``WIN_FIRST`` when the next start would pass ``WIN_LAST``, so ``WIN_LAST``
   itself is used.
 * Dwell ``d`` holds shots ``d DWELL_SHOTS`` to ``(d + 1) DWELL_SHOTS - 1``,
-  counted from the first trigger after ``run``, and no dwell is extended.
+  counted from the first trigger after ``run``, and no dwell is extended,
+  unless the scenario gives the length of each dwell. A dwell longer than
+  ``DWELL_SHOTS`` is then extended, its shot pattern goes on counting, and
+  its frames carry ``EXTENDED``.
 * ``HITS`` counts window and pre-roll hits, since both are written to the
   histogram.
 * A frame carries epoch 1, ``table_id`` 0 and ``DEFAULT_TABLE`` until a batch
-  completes. ``EXTENDED``, ``NO_CALIBRATION`` and ``DROPPED_EVENTS`` are clear.
+  completes. ``NO_CALIBRATION`` and ``DROPPED_EVENTS`` are clear.
 * A ``COMMIT`` made while ``run`` is clear takes effect before the first
   trigger. The scheduler applies it by a boundary without shots, so an
   empty dwell 0 goes first, and dwell ``d`` of the scenario has the sequence
@@ -277,7 +280,9 @@ File                 Lines
 ``scenario.txt``     ``<key> <value>``: name, generator, corner, setting, bins,
                      trig_period, dwell_shots, dwells, shots, dark_interval,
                      epoch, frames, tail_sync_ps, tail_sync_width_ps,
-                     clk_cal_period_fs
+                     clk_cal_period_fs, and where a scenario needs them
+                     lengths, run_after_frames, preload_sequence,
+                     preload_channel and preload_count (below)
 ``regs.txt``         ``<op> <address> <data> <mask> <name>``, the requests in
                      order, with address, data and mask as 8 hexadecimal digits
 ``stimulus.txt``     ``<shot> <input> <rise_ps> <width_ps>`` in decimal, input 0
@@ -408,6 +413,58 @@ in each dwell and over the run, the dark count of every channel changes
 where the rate does, and the hits include dark, pre-roll and ignored syncs
 and hits of unlit shots counted in ``OUTSIDE``.
 
+Four more scenarios use the same stimulus.
+
+``dark_afterpulse_2`` and ``dark_afterpulse_3`` (DR-44) run three dwells of
+500 shots at a ``TRIG_PERIOD`` of 400 cycles (3.2 us) with ``DARK_INTERVAL``
+2 and 3, dark rates of 0.02 to 0.06 hits per microsecond, and a detector
+that afterpulses. Every reflection and return of a lit shot is followed by
+a Poisson number of afterpulses with mean P = 0.6, each delayed by an
+exponential time with tau = 1.5 us and placed in whichever shot it falls,
+lit or not, at least 64 ns from any other pulse of that shot. A return at
+``t_p`` leaves ``A(t) = P (delta / tau) exp(-t / tau)`` per nominal bin
+(corrector chapter, Carry-over from lit shots), so a dark interval
+``[t1, t2)`` expects ``P (exp(-(t1 - t_p) / tau) - exp(-(t2 - t_p) / tau))``
+afterpulses from it. Summed over the returns of every earlier lit shot this
+is the carry-over bound A of the run. The check recovers each dwell's dark
+count from ``measured`` and ``dark_shots`` and requires the count of every
+channel over the run, and the sum over the channels, to lie within
+``[mu - 4 sqrt(mu), mu + A + 4 sqrt(mu + A)]``, with mu the mean of the set
+rate. It also requires that a lead-in shot emitting the afterpulses of the
+lit shot before it would put the sum's mean four standard deviations above
+that limit. The model test runs exactly that stimulus and the check must
+fail.
+
+===================== ========= ============ =============== ===============
+Scenario              Dark hits Rate mean mu Lead-in bound A Without lead-in
+===================== ========= ============ =============== ===============
+``dark_afterpulse_2`` 131       103.4        37.1            330.3
+``dark_afterpulse_3`` 72        51.3         18.8            165.3
+===================== ========= ============ =============== ===============
+
+``dark_extended`` runs dwells of 150 shots at 406 cycles with
+``DARK_INTERVAL`` 3, and ``scenario.txt`` gives their lengths (150, 381 and
+381 shots) and ``run_after_frames`` 128. The testbench then sets
+``CONTROL.arm`` and ``CONTROL.run`` only once the 128 frames of dwell 0 are
+in, so dwell 1 ends on time, while dwells 2 and 3 run on until the bank of
+the dwell before is free. The lengths are those that the head gives. With
+a period of 400 cycles its banks were free 1,235.9 us after the boundary,
+and 406 cycles put that about half a period ahead of a boundary point. Its
+check requires the triggers, dark shots and ``EXTENDED`` of each dwell's
+length, dark counts within four standard deviations, and dark hits of every
+channel in the extension. ``EXTENDED_DWELLS`` in ``counters.txt`` counts the
+extended dwells and the dwell after the last one, which is extended before
+the testbench reads the counters.
+
+``dark_overflow`` has the hits of ``dark_rate``, and ``scenario.txt`` names a
+preload: the testbench deposits ``preload_count`` (2^32 - 21) into the
+dark counter of channel ``preload_channel`` (5) 4 ns after the trigger of
+the first shot of dwell ``preload_sequence`` (2). That shot is lit, so no
+dark hit is lost. The model starts that dwell's count at the same value.
+The first 20 of its 35 dark hits take the count to 2^32 - 1, where it holds
+through the other 15, and the next dwell counts from zero. Only that
+channel's frames of that dwell carry ``DARK_OVERFLOW``.
+
 Tests
 ~~~~~
 
@@ -467,7 +524,12 @@ File                     Checks
                          version 1 files), ``measured`` from the dark hits of
                          ``hits.txt``, the judging rule above 100 counts, each
                          dwell's own rate, the host value of ``dark_override``
-                         against ``dark_rate``
+                         against ``dark_rate``, the carry-over judgement of
+                         the afterpulse scenarios and its failure when the
+                         lead-in shot carries afterpulses, ``dark_shots`` and
+                         ``measured`` of extended dwells over their whole
+                         length, ``DARK_OVERFLOW`` on the preloaded channel
+                         only
 ``test_linearity``       hand-made DNL and INL, the smoke run prints its figures,
                          a judged run passes, a run with 40 K of drift misses
 ======================== =======================================================

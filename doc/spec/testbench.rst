@@ -6,7 +6,11 @@ talks to the head over RGMII through a PHY model, a stimulus driver plays
 detector and sync pulses against each rising edge of ``trig_p``, and every
 trace frame that leaves the head is checked. It is written from the
 interface note and this specification, and it reads internal signals only
-to time an access to the first cycle after a reset.
+to time an access to the first cycle after a reset. The one write into the
+design is the preload of ``dark_overflow``, which deposits a count near
+2^32 - 1 into a hit window's dark counter (``u_window[c].window.dark_hits``)
+4 ns after the trigger of the first shot of the dwell that ``scenario.txt``
+names, because 2^32 dark hits cannot be simulated.
 
 ================================= ===============================================
 File (``tests/top/``)             Contents
@@ -132,7 +136,9 @@ a scenario of their own use the chains of ``default_table``.
 Lead-in and dark shots have no trigger, so a scenario is played on the grid
 of periods that starts at the first trigger after ``CONTROL.run``, with shot
 k at ``TRIG_PERIOD`` k cycles after shot 0. The other sources follow each
-rising edge of ``trig_p``.
+rising edge of ``trig_p``. When ``scenario.txt`` gives ``run_after_frames``,
+the requests from ``CONTROL.arm`` on wait until that many frames of dwell 0
+have arrived.
 
 Checks
 ~~~~~~
@@ -154,7 +160,12 @@ checksum zero, no padding other than zeros).
 * In a scenario case every trigger must fall on the grid, every lit shot
   must have one and no lead-in or dark shot any, and every gate must open
   once in every shot. Each header must carry the triggers and dark shots
-  that ``DWELL_SHOTS`` and ``DARK_INTERVAL`` give a dwell, and the background
+  that ``DARK_INTERVAL`` gives a dwell of its length, ``DWELL_SHOTS`` or the
+  length in ``scenario.txt``, with ``EXTENDED`` set exactly when that is
+  above ``DWELL_SHOTS``. A dwell after the scenario with ``EXTENDED`` must
+  fit some longer length, and one without it ``DWELL_SHOTS``. Only the
+  preloaded channel of the preloaded dwell may carry ``DARK_OVERFLOW``.
+  Each header must also carry the background
   that the channel's registers in ``regs.txt`` select: ``measured`` with
   ``MEASURED_BG`` when ``BACKGROUND_SOURCE`` is set, ``BACKGROUND`` without
   it otherwise. Dwell 0 carries zero backgrounds and dark shots. Every bin of
@@ -253,6 +264,18 @@ dark_override        the model's ``dark_override`` scenario, the hits of        
                      ``dark_rate`` with ``BACKGROUND`` subtracted on six channels,    merged with bacca37
                      +0.0 on one and the measured background on one; as
                      ``dark_rate``
+dark_afterpulse_2    DR-44: the model's ``dark_afterpulse_2`` scenario, afterpulses   passes
+                     of every lit return in the following shots, ``DARK_INTERVAL``
+                     2 at a period of 3.2 us; as ``dark_rate``, and the model's
+                     check judges ``measured`` against the carry-over bound
+dark_afterpulse_3    DR-44: the same with ``DARK_INTERVAL`` 3                         passes
+dark_extended        the model's ``dark_extended`` scenario, dwells of 150 shots      passes
+                     extended to 381 by the frames of the dwell before, with
+                     ``DARK_INTERVAL`` 3; as ``dark_rate``, with ``dark_shots``
+                     and ``measured`` over the whole length and ``EXTENDED``
+dark_overflow        DR-50: the hits of ``dark_rate`` with channel 5's dark count     passes
+                     preloaded to 2^32 - 21 in dwell 2; as ``dark_rate``, with
+                     ``DARK_OVERFLOW`` on that channel and dwell only
 fine_direction       DR-01: hits 528 ns after the sync plus steps of 250 ps across    passes
                      one period (32 steps, 4 per channel); window bins must follow
                      true time, slope 0.8 to 1.25 bins per step and at most 12 bins

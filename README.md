@@ -137,8 +137,8 @@ model with the shared stage (03e4419); planted-fault row 13 in the
 subtraction.
 
 Open, each with its reason under Known issues: place and route of both
-images with the change, the release 1.1 run, and the top-level cases of
-carry-over, the dead-time bias and overflow.
+images with the change, the release 1.1 run, and the top-level case of the
+dead-time bias.
 
 ## Status
 
@@ -309,12 +309,19 @@ Every miss, failing test and part not yet built, with its reason.
   between dwells) and `dark_override`, each bit for bit with the model. The
   design with all of it has not been placed and routed, so neither image
   is known to close again on the frozen pins, and there has been no
-  release 1.1 run. Not covered at the top level: afterpulse carry-over at
-  k = 2 and 3 (DR-44), the dead-time bias at `DEAD_BINS` 8,191 over about
-  four million dark shots (DR-48), an extended dwell with dark shots, each
+  release 1.1 run. Not covered at the top level: the dead-time bias at
+  `DEAD_BINS` 8,191 over about four million dark shots (DR-48) and each
   `BAD_CONFIG` rule of the new registers (covered in the register bus
-  bench) and `DARK_OVERFLOW` (covered in the hit-window, array and
-  Ethernet benches). With one read port on the background memory the
+  bench). The cases `dark_afterpulse_2` and `dark_afterpulse_3` (DR-44),
+  `dark_extended` and `dark_overflow` have limits of their own. The
+  afterpulse cases exaggerate the detector (P = 0.6, tau = 1.5 us at a
+  3.2 us period) so that a missing lead-in shows, and judge the dark
+  counts only to four standard deviations over 72 and 131 hits.
+  `dark_extended` takes its dwell lengths from the head itself, with about
+  1.6 us of margin either way on the time its banks are freed, so a change
+  of the bank busy time beyond that changes them and fails the case.
+  `dark_overflow` reaches 2^32 - 1 only from a count that the testbench
+  deposits into the hit window's counter. With one read port on the background memory the
   frame builder takes a trace frame only when the previous cycle read the
   same channel's words, so back-to-back frames can be 13 byte times apart
   instead of 12 (Ethernet chapter). `VERSION` still reads 0x00010000.
