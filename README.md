@@ -73,11 +73,13 @@ image needs both images' bitstreams and is assembled after them.
 
 Release 1.0 is not yet met. `make release` ran from clean clones at 506d208
 (`runs/release-1.0.md`), 8a353c9 (`runs/release-1.0-second.md`), a07b0e7
-(`runs/release-1.0-third.md`) and 5e750e4 (`runs/release-1.0-fourth.md`).
-In the fourth run the field image met the release rule on all four seeds
-for the first time, and the golden image met it on seed 3 only. The
-figures below are those of 5e750e4, on the branch `release-1.0`, which
-holds no part of the background subtraction.
+(`runs/release-1.0-third.md`), 5e750e4 (`runs/release-1.0-fourth.md`),
+f989c5b and fdf7c64 (both stopped, `runs/release-1.0-fifth.md`) and 63d4432
+(`runs/release-1.0-seventh.md`). The fourth run came closest: the field image
+met the release rule on all four seeds and the golden image on seed 3 only.
+The figures below are those of 5e750e4. The branch `release-1.0`, which holds
+no part of the background subtraction, now stands at 63d4432, whose run met
+the rule on no seed of either image.
 
 It contains:
 
@@ -105,27 +107,38 @@ gate skew against its 2.0 ns limit (0.832 ns), and the pin plan, frozen at
 a07b0e7 with the same pins, and the full top-level set with line coverage
 (34 passed, 95.9 % of RTL lines).
 
+At 63d4432 the rate run passed again (640 frames, 0 differ) and 31 of the
+32 cases of the full set passed before the run was stopped.
+
 Open, each with its reason under Known issues:
 
-* the golden image misses the release rule: only seed 3 passes every
-  check, the committed seed 4 meets every clock in nextpnr (137.3 MHz
-  `clk_sample`) but fails one setup path with the clock-tree estimate, the
-  frame builder's payload word into the transmit CRC (8.609 ns, of which
-  1.498 ns is estimated skew), so the flash image holds a golden image that
-misses the rule;
-* DR-43, the scheduler's flag copies, still costs a seed now and then
-  (golden seed 1, 113.9 MHz).
+* neither image meets the release rule on one commit. At 5e750e4 the
+  golden image's committed seed failed the frame builder's payload word
+  into the transmit CRC (8.609 ns with the clock-tree estimate). The fixes
+  that followed (the FCS a cycle behind the byte, gate set registers with
+  their own flag copies) took those paths off every list, but at 63d4432
+  three field seeds missed `clk_sample` in nextpnr and every golden seed
+  failed one setup path with the estimate, each on a different path;
+* DR-43, the gate set terms, moved from the flag copies to the set
+  register's placement (field seed 3 of the seventh run, 124.3 MHz).
 
 ## Release 1.1
 
 Release 1.1 adds dark-count background subtraction (corrector chapter,
 Background subtraction; interface note). It is not yet met. Main holds
 the whole RTL change, on the pins of release 1.0, which `make pinout`
-compares with `constraints/pins-release-1.0.txt`.
+compares with `constraints/pins-release-1.0.txt`, and `VERSION` reads
+0x00010001. The first release 1.1 run (1fcd9f9, `runs/release-1.1-first.md`)
+passed its rate run (640 frames of version 2, 0 differ) and was stopped
+because the static placer did not leave strict legalisation in about two
+hours on any seed: the design fills 73.8 % of the logic cells against the
+placer's 70 % target.
 
 Met on main: the bit-exact model with the estimate and the subtraction
 (search over 13,228,004 bins, worst promised error 2.69e-3 of d*); the
-corrector array's unit bench (448,094 checks of the background) and its
+corrector array's unit benches (957,461 checks, 489,695 of them in the
+background bench, with the `clk_hist` reset in the shared stage and the
+turn bound of 19,204 cycles, 1fcd9f9) and its
 out-of-context figure (104.4 and 104.8 MHz against 84, the running-sum
 loop 331.8 MHz, fc3d036); the corrector array within a tenth of its
 release 1.0 size in the field image (+1,361 of 1,534 LUT4 equivalents,
@@ -133,13 +146,18 @@ release 1.0 size in the field image (+1,361 of 1,534 LUT4 equivalents,
 `runs/corrector-size-1.0.md`);
 the unit benches of the dark shots, the registers and the version 2
 header; the top-level cases `dark_rate`, `dark_rate_change` and
-`dark_override`, bit for bit with the model (836febe); the bank-ownership
+`dark_override` (836febe), and `dark_afterpulse_2`, `dark_afterpulse_3`
+(carry-over judged against its bound), `dark_extended` and `dark_overflow`
+(3a084b8), bit for bit with the model; the model tests of the
+judging rule, the planted faults of the verification table and the
+recovery of C; the crossing checker's cases for the background memory
+and snapshot; the bank-ownership
 model with the shared stage (03e4419); planted-fault row 13 in the
 subtraction.
 
 Open, each with its reason under Known issues: place and route of both
 images with the change, the release 1.1 run, and the top-level case of the
-dead-time bias.
+dead-time bias (DR-48).
 
 ## Status
 

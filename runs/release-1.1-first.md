@@ -1,0 +1,38 @@
+# Release 1.1, first run: make release at 1fcd9f9, stopped in placement
+
+1fcd9f9 is main with the whole background subtraction, the fixes of the
+fifth release 1.0 run (transmit FCS a cycle behind the byte, gate set
+registers) and `fire_twin_replica` before it became an instance, so Yosys
+had merged the flag copies into `fire` here as in fdf7c64. `make release`
+ran in a fresh clone beside the seventh release 1.0 run. We stopped it
+after 2 h 15 min, because no seed of either image had left the placer.
+
+| Run | Result |
+|---|---|
+| Synthesis | field image 38,160 LUT4, 8,116 CCU2C, 57,487 FF, 170 DP16KD, 69 MULT18X18D, 777 LUT RAMs; golden image 38,021 LUT4, 57,411 FF |
+| Rate run | 640 frames of version 2 compared with the model, 0 differ |
+| Netlist smoke test, full set | stopped early to give the placement the cores |
+| Place and route | all eight seeds still in the static placer's strict legalisation after about two hours |
+
+Against the seventh release 1.0 run (63d4432) the field image gains 1,942
+LUT4, 276 CCU2C, 2,756 flip-flops and 4 multipliers. nextpnr packs it
+into 61,703 of 83,640 logic cells (73.8 %), against 58,823 (70.3 %) for
+release 1.0:
+
+    release 1.0  group COMB pre-spacer utilisation 70.33% (target 70.00%)
+    release 1.1  group COMB pre-spacer utilisation 73.77% (target 70.00%)
+    release 1.1  Strict legalising 63212 cells...
+
+The static placer spreads cells to a 70 % target. With release 1.0 it
+went through its iterations and legalised the last 59,525 cells at the
+end. With release 1.1 it stopped spreading at iteration 575, with 9.9 % of
+the logic cells still overlapping, and began to legalise all 63,212 cells
+at once. That legalisation had not ended after about two hours on any
+seed, while a whole release 1.0 seed takes about 70 minutes.
+
+The cause is the fill of the logic cells, not the pins or the
+constraints. We are placing main with nextpnr's HeAP placer
+(`PNR_PLACER=heap`, with the flow's placement density of 0.75) to see
+whether it places the design; see below. Other ways out are fewer logic
+cells in the new units or a placement density that the static placer
+reaches.
