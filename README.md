@@ -194,17 +194,25 @@ Every miss, failing test and part not yet built, with its reason.
 
 * **Release 1.0 does not meet the release rule.** In its fourth release
   run at 5e750e4 the field image met the rule on all four seeds, but the
-  golden image's committed seed 4 failed one setup path with the
-  clock-tree estimate, the frame builder's payload word through the byte
-  select into the transmit CRC (8.609 ns, 1.498 ns of it estimated skew;
-  the same path failed golden seed 3 of the second run). Golden seed 3
-  passed every check, seed 2 failed a setup path of 8.238 ns with the
-  estimate and the `safe_hold` synchronizer's clear bound, and seed 1
-  missed `clk_sample` at 113.9 MHz on the scheduler's flag copy into gate
-  7's output stage (DR-43). A register between the byte select and the CRC
-  is the next fix, and no release run has been made with it. The earlier
-  causes (DR-40, DR-42, DR-55, the sync tracker's route to the hit windows
-  and the receive pads' route to the receiver) are fixed.
+  golden image passed on seed 3 only: its committed seed 4 failed the frame
+  builder's payload word into the transmit CRC with the clock-tree estimate
+  (8.609 ns), seed 2 a TDC calibration path and the `safe_hold` clear bound,
+  and seed 1 missed `clk_sample` at 113.9 MHz on the scheduler's flag copy
+  into gate 7's output stage (DR-43). The FCS now takes each byte a cycle
+  after it is sent, and each gate's set term is a register with its own copy
+  of the shot flag. In the fifth run (f989c5b) golden seeds 3 and 4 passed
+  and the committed field seed failed the one flag flop into the new set
+  registers; Yosys merged the first flag copies (sixth run, stopped), so
+  they are now instances. In the seventh run (63d4432) no seed of either
+  image passed: three field seeds missed `clk_sample` in nextpnr on three
+  unrelated paths (frame builder through the arbiter, TDC 3's calibration
+  scan, gate 5's set register placed across the die), the committed field
+  seed was still routing with heavy congestion, and every golden seed
+  failed one setup path with the estimate, two of them the recurring TDC
+  calibration step into its width LUT RAM's write enable. The design sits
+  close enough to 125 MHz that a change of a few flops moves failures
+  across the die. Registering that write enable and placing each gate's
+  set register beside its pad are the next fixes; neither is built.
 * **Hold rests on an assumed clock-arrival estimate and on a repair after
   routing.** nextpnr-ecp5 gives the global network no delay and repairs no
   hold. `scripts/sdf_timing.py` estimates each flop's clock arrival from the
@@ -326,9 +334,12 @@ Every miss, failing test and part not yet built, with its reason.
   corrector array's estimate and subtraction, the model's frames and the
   top-level cases `dark_rate`, `dark_rate_change` (the dark rate changes
   between dwells) and `dark_override`, each bit for bit with the model. The
-  design with all of it has not been placed and routed, so neither image
-  is known to close again on the frozen pins, and there has been no
-  release 1.1 run. Not covered at the top level: the dead-time bias at
+  first release 1.1 run (1fcd9f9) passed its rate run but did not get
+  through placement: the design fills 73.8 % of the logic cells (70.3 % in
+  release 1.0), above the static placer's 70 % spreading target, and the
+  placer went into a strict legalisation of all 63,212 cells that had not
+  ended after about two hours on any seed. Neither image is therefore known
+  to close again on the frozen pins. Not covered at the top level: the dead-time bias at
   `DEAD_BINS` 8,191 over about four million dark shots (DR-48) and each
   `BAD_CONFIG` rule of the new registers (covered in the register bus
   bench). The cases `dark_afterpulse_2` and `dark_afterpulse_3` (DR-44),
@@ -343,7 +354,7 @@ Every miss, failing test and part not yet built, with its reason.
   deposits into the hit window's counter. With one read port on the background memory the
   frame builder takes a trace frame only when the previous cycle read the
   same channel's words, so back-to-back frames can be 13 byte times apart
-  instead of 12 (Ethernet chapter). `VERSION` still reads 0x00010000.
+  instead of 12 (Ethernet chapter).
 * **Background subtraction misses 0.5 % near zero (DR-45).** Where the
   background cancels nearly all of a bin's rate, the subtracted result is
   the difference of two nearly equal numbers, and the corrector's own error
@@ -357,9 +368,16 @@ Every miss, failing test and part not yet built, with its reason.
   by up to `(D - 1) b`, several percent with the largest `DEAD_BINS` at
   the assumed dark rate. The host can correct it to first order. Carry-over from lit shots two periods back is also in
   the estimate and is bounded in the same chapter.
-* **Test weakness found while writing them:** the one-channel corrector
+* **Test weaknesses found while writing them:** the one-channel corrector
   bench counts a single credit return when both buffers return in the same
-  cycle, which could only give a false failure.
+  cycle, which could only give a false failure. The background bench's
+  `clk_hist` reset case (DR-53) forces the stage request in the first
+  cycle after the reset, since no corrector can ask for the stage then.
+  The carry-over judgement of `dark_afterpulse_2` and `dark_afterpulse_3`
+  integrates the afterpulse tail over the dark interval, which the
+  corrector chapter gives at one delay only. The crossing checker knows
+  the background snapshot by its register name; should Yosys name those
+  flops after a top-level net, the routed check fails rather than passes.
 * **`make smoke-planted` ran on the golden image's netlist.** Its one end
   to end run with the current verdict (at e80e105, netlist of f03b80f)
   failed the smoke case on eight bad IPv4 checksums and gave the verdict
