@@ -91,8 +91,10 @@ for item in "${selected[@]}"; do
   IFS='|' read -r name bench sources plusargs <<< "$item"
   rm -f "$out/$name.code"
   [ "$(cat "$out/$bench.build.code" 2>/dev/null)" = 0 ] || continue
+  # The saturation bench took 6.5 minutes beside eight place-and-route runs, and timed out at
+  # 20 minutes beside them and the whole CI, so the limit leaves room for a loaded machine.
   # shellcheck disable=SC2086
-  (timeout 1200 "$out/$bench/$bench" $plusargs > "$out/$name.log" 2>&1; echo $? > "$out/$name.code") &
+  (timeout 2400 "$out/$bench/$bench" $plusargs > "$out/$name.log" 2>&1; echo $? > "$out/$name.code") &
 done
 wait
 
