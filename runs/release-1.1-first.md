@@ -30,9 +30,22 @@ the logic cells still overlapping, and began to legalise all 63,212 cells
 at once. That legalisation had not ended after about two hours on any
 seed, while a whole release 1.0 seed takes about 70 minutes.
 
-The cause is the fill of the logic cells, not the pins or the
-constraints. We are placing main with nextpnr's HeAP placer
-(`PNR_PLACER=heap`, with the flow's placement density of 0.75) to see
-whether it places the design; see below. Other ways out are fewer logic
-cells in the new units or a placement density that the static placer
-reaches.
+## HeAP placer on main at 16381e1
+
+We then placed main at 16381e1 (with the flag copies as instances) with
+`PNR_PLACER=heap make pnr`, the flow's HeAP density of 0.75, all eight
+seeds side by side. Two seeds ended within 40 minutes with
+
+    Info: Placed 14021 cells based on constraints.
+    Info: Creating initial analytic placement for 63338 cells, random placement wirelen = 7939985.
+    ERROR: Unable to find legal placement for all cells, design is probably at utilisation limit.
+
+(field seed 4 and golden seed 2), and the other six were still in the
+analytic placer when the session's time ran out. HeAP at this density
+does not place the design either.
+
+The cause is the fill of the logic cells and the 14,021 cells that the
+floorplan fixes, not the pins. The ways out are fewer logic cells in the
+new units (the corrector array is within its tenth, but the field image
+grew by 1,942 LUT4 and 2,756 flip-flops in all), a looser HeAP density,
+or fewer fixed cells. None has been tried.
