@@ -40,8 +40,8 @@ seeds side by side. Two seeds ended within 40 minutes with
     Info: Creating initial analytic placement for 63338 cells, random placement wirelen = 7939985.
     ERROR: Unable to find legal placement for all cells, design is probably at utilisation limit.
 
-(field seed 4 and golden seed 2), and the other six were still in the
-analytic placer when the session's time ran out. HeAP at this density
+(field seed 4 and golden seed 2). We stopped the other six, still in the
+analytic placer after about 45 minutes, to run CI on a quiet machine. HeAP at this density
 does not place the design either.
 
 The cause is the fill of the logic cells and the 14,021 cells that the
