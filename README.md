@@ -173,14 +173,14 @@ place-and-route attempt.
 | Linearity, Trellis delays | met on all nine chains at both corners: worst corrected DNL 0.0515 LSB and INL 0.0484 LSB peak to peak (targets 0.1 and 0.2) | `runs/linearity-trellis.md`, 4399ad1 |
 | Linearity, routed delays | met on all nine chains at both corners from the SDF of seed 4 of each image: worst corrected DNL 0.0523 LSB and INL 0.0491 LSB peak to peak | `runs/release-1.0-fourth.md`, 5e750e4 |
 | Corrector accuracy | worst error 2.12e-5 against double precision of the same dead-time sum, found in the background search over 13,228,004 bins (target 0.5 %; 2.01e-5 in the earlier searches over 13,000,000); the pre-roll holds every accepted hit before the window (DR-39) | specification, Corrector, Error budget; `otdr_model.background_search` at 3c14a00 |
-| Unit testbenches | clock crossings 14, scheduler 21, control 114, TDC 116,243 checks, histogram 13, corrector 957,461 checks, Ethernet 39; all passed; model and checker tests 617 passed, 2 expected failures, with the background model's six and the frame model's 21 planted faults caught | `make unit` and `make pytest` on main at 836febe and 712662f, all of them again in `.ci/run` at 5353dd7 (TDC in a rerun of its stage after the time-out below); at the release commit 5e750e4 the scheduler had 14 cases, control 108, TDC 115,259 checks and Ethernet 38 |
-| Top-level testbench, ci set | 37 passed, 0 failed: 35 cases, the dark-shot cases `dark_rate`, `dark_rate_change`, `dark_override`, `dark_afterpulse_2`, `dark_afterpulse_3`, `dark_extended` and `dark_overflow` and four on the golden image's build among them, with the support self-test (20) and the four-state run under Icarus (9) | `.ci/run` on main at 5353dd7 |
+| Unit testbenches | clock crossings 14, scheduler 21, control 114, TDC 116,243 checks, histogram 13, corrector 957,461 checks, Ethernet 39; all passed; model and checker tests 617 passed, 2 expected failures, with the background model's six and the frame model's 21 planted faults caught | `make unit` and `make pytest` on main at 836febe and 712662f, all of them again in `.ci/run` at 55751e8; at the release commit 5e750e4 the scheduler had 14 cases, control 108, TDC 115,259 checks and Ethernet 38 |
+| Top-level testbench, ci set | 37 passed, 0 failed: 35 cases, the dark-shot cases `dark_rate`, `dark_rate_change`, `dark_override`, `dark_afterpulse_2`, `dark_afterpulse_3`, `dark_extended` and `dark_overflow` and four on the golden image's build among them, with the support self-test (20) and the four-state run under Icarus (9) | `.ci/run` on main at 55751e8 |
 | Top-level testbench, full set | 34 passed, 0 failed: all 32 cases, `deep_preroll`, `dac_writes_falling` and the four golden cases among them, with the support self-test (20) and the four-state run (9) | `make tb TB_SET=full TB_COVERAGE=1` in `make release`, 5e750e4 |
 | Line coverage, full set | 95.9 % of RTL lines, 2,756 of 2,874 (target 90 %) | `make release`, 5e750e4 |
 | Netlist smoke test | `default_table` on Yosys's `synth_ecp5` netlist of the field image: 512 frames bit for bit with the model, 18 ms simulated in 4,136 s; the planted header fault, run end to end on the golden image's netlist of f03b80f, fails on eight bad IPv4 checksums as it must | `runs/release-1.0-fourth.md`, 5e750e4; `runs/smoke-netlist.md`, e80e105 |
 | Full-length rate run | eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged; banks free 780.0 us before the next boundary | `runs/release-1.0-fourth.md`, 5e750e4; `runs/rate-full.md` |
 | Planted faults | 13 rows, one of them drawn in the background stage of the corrector array (row 13, caught); the background model's six faults (in `make pytest`), the frame model's 21 (stage `frame-faults` of `make test`) and the Ethernet bench's 11 new header faults caught by their scripts | `tests/mutations.csv`; `model/tests/plant_background_faults.py`, `model/tests/plant_frame_faults.py`, `tests/unit/eth/plant_bugs.py` |
-| CI time | 1,872 s for `.ci/run` on a clean clone of main at 5353dd7 with an empty HOME, beside eight place-and-route runs (load average up to 46); every stage passed except the TDC saturation bench, which hit its 20-minute time-out and passed alone in 6.5 minutes in the same clone; the time-out is now 40 minutes. The last run with every stage passing took 1,106 s at 09fb04f | `.ci/run` at 5353dd7 and 09fb04f |
+| CI time | 1,260 s (21 min) for `.ci/run` on a clean clone of main at 55751e8 with an empty HOME, every stage passed, 13 of 13 planted faults caught; an earlier run at 5353dd7 beside eight place-and-route runs (load average up to 46) took 1,872 s and timed out the TDC saturation bench at 20 minutes, so the TDC benches now have 40 | `.ci/run` at 55751e8 and 5353dd7 |
 | Out of context, per unit | every unit meets its target (a third over its clock): scheduler 223.9 MHz (3e7f0de); Ethernet unit `clk_sample` 204.3 and 203.0 MHz with the one-hot snapshot select and the parser's input stage (9413630); histogram engine 132.7 to 135.5 MHz with the block RAM pre-roll (a69e348); corrector array with background subtraction 104.4 and 104.8 MHz, its running-sum loop alone 331.8 MHz (fc3d036); TDC channel 177.7 to 188.8, hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1 (167 MHz target); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met (01a8055) | `runs/ooc-*.md`; the corrector figure in the corrector chapter's Cost section |
 | Synthesis, whole design | field image 36,139 LUT4, 7,846 CCU2C, 54,714 FF, 170 DP16KD, 65 MULT18X18D; golden image 36,017 LUT4, 54,638 FF; the corrector 15,348 LUT4 equivalents, 12,483 FF, 65 multipliers (field) | `make release`, 5e750e4 (corrector at 180d39e, `runs/corrector-size-1.0.md`, same corrector RTL) |
 | Place and route, release 1.0 (`make pnr` in `make release`) | field image: the release rule is met, all four seeds pass every check (`clk_sample` 127.9 to 142.4 MHz, no hold failure left with the clock-arrival estimate). Golden image: not met, seed 3 passes every check, the committed seed 4 meets every clock in nextpnr (137.3 MHz) but fails one setup path with the clock-tree estimate (8.609 ns), seed 2 fails one (8.238 ns) and a crossing bound, seed 1 misses `clk_sample` at 113.9 MHz. All eight reported, gate spread 0.832 ns against 2.0 ns | `runs/release-1.0-fourth.md`, `runs/pnr-release-5e750e4-field.md`, `runs/pnr-release-5e750e4-golden.md`, 5e750e4 |
