@@ -291,7 +291,52 @@ def fix_output_stages(cells, bels):
         busy.add('X%d/Y%d' % (x, y))
         lut.setAttr('BEL', 'X%d/Y%d/SLICEA.K0' % (x, y))
         flop.setAttr('BEL', 'X%d/Y%d/SLICEA.FF0' % (x, y))
+        STAGE_TILES[index] = (x, y)
         placed.append('%d at X%d/Y%d for the pad at X%d/Y%d' % (index, x, y, pad[0], pad[1]))
+    return placed
+
+
+# SET REGISTERS
+# Each gate's set register and next state register, with the LUT that feeds each, go to one slice
+# of the free tile nearest that gate's output stage, so the stage takes both from a tile's length.
+# Left to the placer, gate 5's set register lay 111 columns from its stage (field seed 3 of the
+# seventh release run, 124.3 MHz). Set in K0 and FF0, the next state in K1 and FF1; the next
+# state's LUT takes the set flop's output inside the slice.
+SET_REGISTER = r'^u_scheduler\.g_set\[(\d+)\]\.(set_lut|set_flop|next_lut|next_flop)$'
+SET_REGISTERS = 8
+STAGE_TILES = {}
+
+
+def fix_set_registers(cells, bels):
+    gates = defaultdict(dict)
+    for name, cell in cells.items():
+        match = re.match(SET_REGISTER, name)
+        if match:
+            gates[int(match.group(1))][match.group(2)] = cell
+    complete = [index for index in gates if set(gates[index]) == {'set_lut', 'set_flop', 'next_lut', 'next_flop'}]
+    if len(complete) != SET_REGISTERS:
+        raise Exception('floorplan: %d gate set registers found, %d expected' % (len(complete), SET_REGISTERS))
+
+    busy = set()
+    for cell in cells.values():
+        bel = attributes(cell).get('BEL')
+        if bel and '/SLICE' in bel:
+            busy.add(bel.split('/SLICE')[0])
+    tiles = sorted({(x, y) for bel, kind, x, y in bels if kind == 'TRELLIS_COMB'})
+
+    placed = []
+    for index in sorted(complete):
+        if index not in STAGE_TILES:
+            raise Exception('floorplan: gate %d has no fixed output stage' % index)
+        stage = STAGE_TILES[index]
+        free = [(abs(x - stage[0]) + abs(y - stage[1]), x, y) for x, y in tiles if 'X%d/Y%d' % (x, y) not in busy]
+        if not free:
+            raise Exception('floorplan: no free tile for the set register of gate %d' % index)
+        _, x, y = min(free)
+        busy.add('X%d/Y%d' % (x, y))
+        for cell_name, slot in (('set_lut', 'K0'), ('set_flop', 'FF0'), ('next_lut', 'K1'), ('next_flop', 'FF1')):
+            gates[index][cell_name].setAttr('BEL', 'X%d/Y%d/SLICEA.%s' % (x, y, slot))
+        placed.append('%d at X%d/Y%d for the stage at X%d/Y%d' % (index, x, y, stage[0], stage[1]))
     return placed
 
 
@@ -423,6 +468,8 @@ def main():
     print('floorplan: %d switch-select flops fixed beside their switches' % select_flops(cells))
     for line in fix_output_stages(cells, bels):
         print('floorplan: output stage %s' % line)
+    for line in fix_set_registers(cells, bels):
+        print('floorplan: set register of gate %s' % line)
     print('floorplan: %d safe-hold branches fixed in the middle of the die' % fix_hold_branches(cells, bels))
     print('floorplan: %d calibration block RAMs fixed beside their strips' %
           fix_calibration_memories(cells, bels, fixed))

@@ -20,8 +20,11 @@ yosys tee -o $out/utilization_by_unit.txt stat -top otdr_top
 
 # FLATTEN AND WRITE
 yosys flatten
-# The shot flag copies are instances, because Yosys merged them as flops.
+# The shot flag copies are instances, because Yosys merged them as flops, and each gate's set and
+# next state registers are instances, which the floorplan fixes beside the gate's output stage.
 yosys select -assert-count 8 c:u_scheduler.g_fire_twin*twin_flop
+yosys select -assert-count 8 c:u_scheduler.g_set*set_flop
+yosys select -assert-count 8 c:u_scheduler.g_set*next_flop
 yosys opt_clean -purge
 yosys tee -o $out/utilization.txt stat
 yosys check -assert

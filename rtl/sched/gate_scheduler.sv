@@ -324,22 +324,53 @@ module gate_scheduler
   // of a gate's output stage is a flop and the route to the pad carries no logic level. It equals
   // at_gate_on & fire_replica & body_replica in every cycle (DR-43, golden seed 1 of the release
   // run at 5e750e4 routed body_replica through the set term into gate 7's stage at 113.9 MHz).
+  // In synthesis each gate's set register and its next state are LUT and flop instances, which the
+  // floorplan fixes to one slice of the free tile nearest that gate's output stage. In the seventh
+  // release run the placer put gate 5's set register 111 columns from its stage (field seed 3,
+  // 124.3 MHz). The set term's body input, start_early | !boundary_early & body_replica, is the
+  // value that body_replica takes at the same edge.
   logic [CHANNELS-1:0] gate_set;
+  logic [CHANNELS-1:0] gate_next, chain_next;
 
+`ifdef SYNTHESIS
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_set
+    logic body_next, set_value, next_value;
+
+    LUT4 #(.INIT(16'h00BA)) body_lut (          // A | !B & C
+      .A(start_early[c]), .B(boundary_early[c]), .C(body_replica[c]), .D(1'b0), .Z(body_next)
+    );
+    LUT4 #(.INIT(16'h0080)) set_lut (           // A & B & C & !D
+      .A(gate_on_early[c]), .B(fire_twin_replica[c]), .C(body_next), .D(rst), .Z(set_value)
+    );
+    LUT4 #(.INIT(16'h00BA)) next_lut (          // (A | !B & C) & !D
+      .A(gate_set[c]), .B(at_gate_off[c]), .C(gate_next[c]), .D(rst), .Z(next_value)
+    );
+    /* verilator lint_off PINMISSING */
+    TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .REGSET("RESET"))
+      set_flop (.CLK(clk), .LSR(1'b0), .CE(1'b1), .DI(set_value), .Q(gate_set[c]));
+    TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .REGSET("RESET"))
+      next_flop (.CLK(clk), .LSR(1'b0), .CE(1'b1), .DI(next_value), .Q(gate_next[c]));
+    /* verilator lint_on PINMISSING */
+  end
+`else
   always_ff @(posedge clk)
-    if (rst) gate_set <= '0;
-    else
-      for (int c = 0; c < CHANNELS; c++)
+    if (rst) begin
+      gate_set  <= '0;
+      gate_next <= '0;
+    end else
+      for (int c = 0; c < CHANNELS; c++) begin
         gate_set[c] <= gate_on_early[c] && fire_twin_replica[c] && (start_early[c] || (!boundary_early[c] && body_replica[c]));
+        if (gate_set[c])         gate_next[c] <= 1'b1;
+        else if (at_gate_off[c]) gate_next[c] <= 1'b0;
+      end
+`endif
 
   logic                trig_next, sync_chain_next;
-  logic [CHANNELS-1:0] gate_next, chain_next;
   logic                shot_start_next, sync_close_next;
 
   always_ff @(posedge clk)
     if (rst) begin
       trig_next       <= 1'b0;
-      gate_next       <= '0;
       chain_next      <= '0;
       sync_chain_next <= 1'b0;
       shot_start_next <= 1'b0;
@@ -353,8 +384,6 @@ module gate_scheduler
       if (at_sync_on && fire_now && body) sync_chain_next <= 1'b1;
       else if (at_sync_off)       sync_chain_next <= 1'b0;
       for (int c = 0; c < CHANNELS; c++) begin
-        if (gate_set[c])               gate_next[c] <= 1'b1;
-        else if (at_gate_off[c])       gate_next[c] <= 1'b0;
         if (at_chain_on[c] && fire_now && body) chain_next[c] <= 1'b1;
         else if (at_chain_off[c])       chain_next[c] <= 1'b0;
       end

@@ -67,9 +67,9 @@ module tdc_calibration #(
     table_read_data <= table_ram[table_read_addr];
   end
 
-  logic        width_write;
-  logic [5:0]  width_write_addr;
-  logic [20:0] width_write_data;
+  logic        width_write, width_write_early;
+  logic [5:0]  width_write_addr, width_write_addr_early;
+  logic [20:0] width_write_data, width_write_data_early;
   logic [5:0]  width_read_addr;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [20:0] width_read_data;
@@ -321,9 +321,23 @@ module tdc_calibration #(
     table_write_addr = {idle_half, scan_tap_4};
     table_write_data = {bin_8, bin_16, bin_32};
 
-    width_write      = (state == CLEAR) || scan_valid_4 || (state == INIT && step < 10'd32);
-    width_write_addr = scan_valid_4 ? {idle_half, bin_32} : {(state == INIT) ? active_half : idle_half, step[4:0]};
-    width_write_data = next_width | ((state == INIT) ? DEFAULT_WIDTH : '0);
+    width_write_early      = (state == CLEAR) || scan_valid_4 || (state == INIT && step < 10'd32);
+    width_write_addr_early = scan_valid_4 ? {idle_half, bin_32}
+                                          : {(state == INIT) ? active_half : idle_half, step[4:0]};
+    width_write_data_early = next_width | ((state == INIT) ? DEFAULT_WIDTH : '0);
+  end
+
+  // The width LUT RAM writes a cycle after its write is formed, from registers, so the batch
+  // state and step compares do not also drive the write enables and address decode of its 24
+  // LUT RAM cells. The step into that write enable missed clk_sample on golden seeds of two
+  // release runs, at seven levels of logic. Nothing reads an entry within a cycle of its write:
+  // INIT and CLEAR write 32 and more cycles before the first scan write, the scan writes only
+  // the idle half, and the commit that makes it active comes at least two cycles after the
+  // last scan write (scan_done, then table_ready).
+  always_ff @(posedge clk) begin
+    width_write      <= width_write_early && !rst;
+    width_write_addr <= width_write_addr_early;
+    width_write_data <= width_write_data_early;
   end
 
   // LOOKUP

@@ -32,6 +32,12 @@ bench_run() {
   echo $? > "$out/$bench.code"
 }
 
+# @YOSYS@ names Yosys's data folder, whose ECP5 cell models simulate a synthesis view.
+if ! yosys_data=$(yosys-config --datdir) || [ ! -f "$yosys_data/ecp5/cells_sim.v" ]; then
+  echo "FAIL: no Yosys data folder with ecp5/cells_sim.v (yosys-config --datdir)"
+  exit 1
+fi
+
 benches=()
 while read -r bench sources; do
   [ -z "$bench" ] && continue
@@ -41,6 +47,7 @@ while read -r bench sources; do
     source="${source//@RTL@/$rtl}"
     source="${source//@SIM@/$sim}"
     source="${source//@TEST@/$folder}"
+    source="${source//@YOSYS@/$yosys_data}"
     files+=("$source")
   done
   rm -f "$out/$bench.build.code" "$out/$bench.code"
