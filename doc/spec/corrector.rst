@@ -1140,7 +1140,9 @@ testbenches against vectors and dwells that ``make_cases.py``,
   wait for its turn in the rotation, and one arriving with the engine idle;
   at B = 8 a reset raised so that a factor write of the fourth channel
   served falls in its first cycle, with all eight offered again in the first
-  cycle after it;
+  cycle after it; and at B = 32 the longest turn (``longest_turn_b32``), four
+  width counts of 2^18 with C = n = 1 on every channel, where the eighth
+  channel's factors must be written within 19,204 cycles of ``dwell_ready``;
 * the sync copy of the eight-channel array, fed by ``sync_tracker``, which
   counts the syncs of every dwell from shots of 130 cycles played at its
   ports: consecutive dwells with every sync in bin 0 and then in bin 5, a
