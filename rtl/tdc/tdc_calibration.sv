@@ -35,13 +35,14 @@ module tdc_calibration #(
   localparam logic [20:0] DEFAULT_WIDTH = 21'(1 << (BATCH_LOG2 - 5));
 
   // MEMORIES
-  // The histogram and the table each fill one block RAM. The widths of both
-  // table halves, H_32 only, and the snapshot are LUT RAM. H_16 and H_8 are
+  // The histogram, the table and the widths of both table halves (H_32 only)
+  // each fill one block RAM, and the snapshot is LUT RAM. H_16 and H_8 are
   // sums of neighbouring H_32, because bin_16 = bin_32 >> 1 and
-  // bin_8 = bin_32 >> 2 hold for every tap.
+  // bin_8 = bin_32 >> 2 hold for every tap. As LUT RAM the widths took 24
+  // cells per channel in a fabric that had no room left for them.
   (* ram_style = "block" *)       logic [20:0] histogram [TAPS];
   (* ram_style = "block" *)       logic [11:0] table_ram [2*TAPS];
-  (* ram_style = "distributed" *) logic [20:0] widths [64];
+  (* ram_style = "block" *)       logic [20:0] widths [64];
 
   logic        hist_write;
   logic [8:0]  hist_write_addr;
@@ -75,11 +76,12 @@ module tdc_calibration #(
   logic [20:0] width_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk)
+  // The read data is registered in the block RAM, a cycle after its address.
+  always_ff @(posedge clk) begin
     if (width_write)
       widths[width_write_addr] <= width_write_data;
-
-  assign width_read_data = widths[width_read_addr];
+    width_read_data <= widths[width_read_addr];
+  end
 
   // BATCH STATE
   // INIT clears the histogram after a reset, COUNT fills it, CLEAR zeroes the
@@ -400,6 +402,7 @@ module tdc_calibration #(
     logic [4:0]  copy_addr;
 
     assign read_step  = boundary ? 5'd0 : copy_step;
+    assign add_width  = width_read_data;
     assign copy_total = copy_sum + add_width;
 
     always_comb
@@ -425,7 +428,6 @@ module tdc_calibration #(
         adding <= boundary | copying;
       end
       add_step  <= read_step;
-      add_width <= width_read_data;
       if (boundary)
         copy_sum <= '0;
       else if (adding)
