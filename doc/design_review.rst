@@ -610,8 +610,10 @@ say which covers are still open.
        (afterpulses of every lit return added to the following gates at
        k = 2 and 3, ``measured`` judged against the dark rate within the
        carry-over bound, and the judgement failing when the lead-in shot
-       carries afterpulses); *open*: tracker bench with a missed sync
-       beside unlit shots
+       carries afterpulses); ``sync_tracker_tb`` (missed syncs directly
+       before a lead-in shot, after a dark shot and between two unlit
+       shots at k = 2 and 3, syncs in unlit shots, late and stray syncs,
+       checked cycle by cycle; fails with the shot kind ignored)
    * - DR-45
      - The judging rule lets a bin above 100 counts miss 0.5 % of the
        double-precision result wherever ``|d*| < 0.6 %`` of r*. With the

@@ -417,6 +417,13 @@ Testbench            Checks
 ``hit_window_tb``    queue overflow, marker order, refusals and the window
                      edges at ``B`` of 32 and 8 (bins 0, 4,095 and 4,096,
                      and -1, -B, -B - 1, -160 and -161 of the pre-roll)
+``sync_tracker_tb``  ``shot_open``, ``sync_done`` and ``missed`` in every
+                     cycle and each decision's outputs, over lit, lead-in and
+                     dark shots at k = 2 and 3 and a free sequence of kinds.
+                     Missed syncs beside unlit shots, syncs in unlit shots
+                     and in a window's first cycle, late, second and stray
+                     syncs, shots left open by the next ``shot_start``, and
+                     the sync snapshot and ``dwell_shots`` of every dwell
 ==================== =========================================================
 
 Open points

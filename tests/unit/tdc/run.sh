@@ -23,6 +23,7 @@ benches=(
   "tdc_channel_tb|${channel[*]}|+tap_delays=$cases/uniform +batches=1 +forward=1"
   "tdc_window_tb|${channel[*]} ${window[*]}|+tap_delays=$cases/uniform"
   "hit_window_tb|$rtl/tdc/tdc_pkg.sv ${window[*]}|"
+  "sync_tracker_tb|$rtl/tdc/tdc_pkg.sv $rtl/tdc/sync_tracker.sv|"
   "hit_window_saturation|$rtl/tdc/tdc_pkg.sv ${window[*]}|"
 )
 
