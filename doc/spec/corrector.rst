@@ -890,7 +890,7 @@ Shared width-factor engine
 A corrector needs its factors once per dwell, and every channel has the same
 dwell boundary, so one ``corrector_factors`` engine in ``corrector_array``
 computes them for all eight channels in turn. Each corrector keeps its own
-factor memory (32 words of 22 bits in LUT RAM), running sum, datapath and
+factor memory (32 words of 22 bits in block RAM), running sum, datapath and
 credits, and waits in its FACTORS phase until the engine reports its channel
 done.
 

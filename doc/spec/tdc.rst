@@ -142,8 +142,10 @@ Calibration
 -----------
 
 ``tdc_calibration`` owns the histogram block RAM (512 x 21 bit), the table
-block RAM (two halves of 512 entries of 12 bits), the LUT RAM of widths and
-the snapshot.
+block RAM (two halves of 512 entries of 12 bits), the widths block RAM (two
+halves of 32 entries of 21 bits) and the snapshot in LUT RAM. The widths are
+written a cycle after the write is formed, from registers, and read a cycle
+after their address. Nothing reads an entry within a cycle of its write.
 
 * After a reset the histogram is cleared in 512 cycles (INIT). Calibration
   hits arriving then are skipped.
@@ -380,7 +382,8 @@ The part figures are from synthesis with hierarchy kept, counting two LUTs
 per CCU2C and four per LUT RAM cell, as nextpnr does. The channel needs no
 multiplier. It is about 17 % above the estimate of 2,100 LUTs, mostly in the
 exact 511-input priority search (about 1,090 LUTs) and the LUT RAM of widths
-and snapshot (144 LUTs and their read multiplexers). The encoder and the
+and snapshot (144 LUTs and their read multiplexers). The widths have since
+moved to block RAM, which the table above does not yet show. The encoder and the
 calibration pass are the candidates for a further reduction.
 
 Verification

@@ -226,13 +226,17 @@ module corrector (
   end
 
   // WIDTH FACTORS
+  // Block RAM, because as LUT RAM the factors took 12 cells and their read multiplexers in each
+  // corrector. The memory is written only while the corrector waits for its factors.
   logic [4:0]  factor_raddr;
-  logic [21:0] factor_memory [32];
+  logic [21:0] factor_read;
+  (* ram_style = "block" *) logic [21:0] factor_memory [32];
 
   assign factors_waiting = phase == FACTORS;
 
   always_ff @(posedge clk) begin
     if (factor_we) factor_memory[factor_addr] <= factor_data;
+    factor_read <= factor_memory[factor_raddr];
   end
 
   // ARITHMETIC
@@ -249,7 +253,7 @@ module corrector (
     .in_index       (step_index),
     .in_tag         (step_tag),
     .factor_addr    (factor_raddr),
-    .factor_data    (factor_memory[factor_raddr]),
+    .factor_data    (factor_read),
     .out_valid      (out_valid),
     .out_bits       (out_bits),
     .out_saturated  (out_saturated),

@@ -313,7 +313,8 @@ module corrector_datapath
   logic signed [8:0] exponent16;
 
   assign lambda_round = {1'b0, lambda_top15[18:1]} + 19'(lambda_top15[0]);
-  assign factor_addr  = index[FACTOR_STAGE];
+  // F is read from block RAM, a cycle after its address.
+  assign factor_addr  = index[FACTOR_STAGE - 1];
 
   always_ff @(posedge clk) begin
     lambda_mantissa16 <= lambda_round[18] ? 18'h20000 : lambda_round[17:0];

@@ -15,6 +15,9 @@ module tb_corrector_datapath;
   logic        in_tag;
   logic [4:0]  factor_addr;
   logic [21:0] factor_table [32];
+  logic [21:0] factor_read;
+
+  always @(posedge clk) factor_read <= factor_table[factor_addr];
   logic        out_valid, out_saturated, out_tag;
   logic [31:0] out_bits;
 
@@ -30,7 +33,7 @@ module tb_corrector_datapath;
     .in_index      (in_index),
     .in_tag        (in_tag),
     .factor_addr   (factor_addr),
-    .factor_data   (factor_table[factor_addr]),
+    .factor_data   (factor_read),
     .out_valid     (out_valid),
     .out_bits      (out_bits),
     .out_saturated (out_saturated),
