@@ -298,9 +298,13 @@ def fix_output_stages(cells, bels):
 
 # SET REGISTERS
 # Each gate's set register and next state register, with the LUT that feeds each, go to one slice
-# of the free tile nearest that gate's output stage, so the stage takes both from a tile's length.
-# Left to the placer, gate 5's set register lay 111 columns from its stage (field seed 3 of the
-# seventh release run, 124.3 MHz). Set in K0 and FF0, the next state in K1 and FF1; the next
+# of the free tile nearest the middle column of the die on the row of that gate's output stage,
+# as the safe-hold branches do, so the route from the scheduler's compares and the route on to the
+# stage beside the pad each cross half the die at most. Left to the placer, gate 5's set register
+# lay 111 columns from its stage (field seed 3 of the seventh release run, 124.3 MHz). Fixed beside
+# the stages, the set terms of gates 4 to 7 took 6.4 to 6.7 ns of route from compares that the
+# placer kept with the scheduler on the other side of the die, and every field seed missed
+# clk_sample (eighth release run). Set in K0 and FF0, the next state in K1 and FF1; the next
 # state's LUT takes the set flop's output inside the slice.
 SET_REGISTER = r'^u_scheduler\.g_set\[(\d+)\]\.(set_lut|set_flop|next_lut|next_flop)$'
 SET_REGISTERS = 8
@@ -329,7 +333,8 @@ def fix_set_registers(cells, bels):
         if index not in STAGE_TILES:
             raise Exception('floorplan: gate %d has no fixed output stage' % index)
         stage = STAGE_TILES[index]
-        free = [(abs(x - stage[0]) + abs(y - stage[1]), x, y) for x, y in tiles if 'X%d/Y%d' % (x, y) not in busy]
+        target = (DIE_MIDDLE[0], stage[1])
+        free = [(abs(x - target[0]) + abs(y - target[1]), x, y) for x, y in tiles if 'X%d/Y%d' % (x, y) not in busy]
         if not free:
             raise Exception('floorplan: no free tile for the set register of gate %d' % index)
         _, x, y = min(free)
