@@ -32,3 +32,19 @@ the hit windows and the Ethernet unit:
 The array stays within the tenth: 1,361 of 1,534 LUT4 equivalents, 430 of
 1,248 flops and 4 of 6 multipliers. The 72 L6MUX21 are new in this count.
 The design with the change has not been placed and routed.
+
+## Factor memories in block RAM
+
+At 0981e8b each corrector's factor memory is a block RAM instead of 12 LUT
+RAM cells, to bring the whole image back towards the fill at which release
+1.0 placed. The same count on that field image, synthesized with `make
+synth`'s script:
+
+| Image | LUT4 equivalents | LUT4 | CCU2C | PFUMX | L6MUX21 | LUT RAM (DPR16X4) | FF | MULT18X18D | DP16KD |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|
+| field, 0981e8b | 16,648 | 11,622 | 2,513 | 1,951 | 33 | 33 | 12,938 | 69 | 8 |
+| growth | +1,300 | | | | | -79 | +455 | +4 | +8 |
+
+The array stays within the tenth in LUT4 equivalents, flops and
+multipliers. It now takes eight block RAMs that the release 1.0 corrector
+did not use, which the tenth does not count.
