@@ -196,3 +196,22 @@ level holds the background inputs at their reset values, it is 16,212 LUT4
 equivalents against 15,348 (`runs/corrector-size-1.0.md`), a lower bound
 because synthesis removes the unused read port. The design with the stage
 has not been placed and routed as a whole.
+
+## Factor memories in block RAM
+
+`flow/ooc/corrector.sh` (seed 1) on the sources of 0981e8b, where each
+corrector's factor memory is a block RAM read a stage earlier:
+
+| Figure | fc3d036 | 0981e8b |
+|---|---:|---:|
+| LUT4 (Yosys) | | 10,546 |
+| TRELLIS_COMB (nextpnr) | | 17,008 |
+| LUT RAM cells | 129 | 33 |
+| DP16KD | 0 | 8 |
+| Fmax `clk`, seed 1 | 104.43 MHz | 102.46 MHz |
+| Fmax `clk_sample`, seed 1 | | 349.04 MHz |
+
+The target is 84 MHz. The worst path is the width mantissa of corrector 6
+through the width multiplier into the packed word, 9.76 ns, as on seed 3
+of the release 1.0 runs. The running-sum loop was not timed again; its
+logic did not change.
