@@ -206,8 +206,8 @@ corrector's factor memory is a block RAM read a stage earlier:
 |---|---:|---:|
 | LUT4 (Yosys) | | 10,546 |
 | TRELLIS_COMB (nextpnr) | | 17,008 |
-| LUT RAM cells | 129 | 33 |
-| DP16KD | 0 | 8 |
+| LUT RAM cells | | 33 |
+| DP16KD | | 8 |
 | Fmax `clk`, seed 1 | 104.43 MHz | 102.46 MHz |
 | Fmax `clk_sample`, seed 1 | | 349.04 MHz |
 
