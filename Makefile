@@ -15,13 +15,13 @@ list = $(shell sed -e 's/\#.*//' $(1) 2>/dev/null)
 RTL := $(call list,rtl/files.f)
 SIM := $(call list,sim/files.f)
 
-.PHONY: test lint docs pinout pytest frame-faults unit tb synth pack pnr timing release release-tb model linearity scenarios mutants rate clean FORCE
+.PHONY: test lint docs pinout pytest frame-faults alu-map unit tb synth pack pnr timing release release-tb model linearity scenarios mutants rate clean FORCE
 
 # CI
 # The stages are independent and run side by side, the longest first. Each
 # stage's output is printed whole when it ends, and every stage runs to its
 # end even when another fails, so that one run shows every failure.
-CI_STAGES := tb synth pack mutants unit pytest frame-faults lint docs pinout
+CI_STAGES := tb synth pack mutants unit pytest frame-faults alu-map lint docs pinout
 
 test:
 	$(MAKE) --no-print-directory --keep-going --jobs=$(JOBS) --output-sync=target $(CI_STAGES)
@@ -53,6 +53,13 @@ pytest:
 # The frame model's planted faults, each run against its own test selection.
 frame-faults:
 	PYTHONPATH=model $(PYTHON) model/tests/plant_frame_faults.py
+
+# CARRY-CHAIN MAP
+# A SAT proof that the map equals the RTL on a set of adders and compares, then the same proof
+# on copies of the map with a fault planted, each of which must fail.
+alu-map:
+	tests/synth/check_alu_map.sh
+	tests/synth/plant_alu_map.sh
 
 # UNIT TESTS
 UNITS ?= cdc sched ctrl tdc hist corrector eth
@@ -98,7 +105,7 @@ SYNTH := $(BUILD)/synth
 .PRECIOUS: $(SYNTH)/%/inputs.sha $(SYNTH)/%/otdr_top.json
 
 $(SYNTH)/%/inputs.sha: FORCE
-	$(STAMP) $@ rtl/files.f $(RTL) flow/synth.tcl flow/ecp5_cells.sv
+	$(STAMP) $@ rtl/files.f $(RTL) flow/synth.tcl flow/ecp5_cells.sv flow/ecp5_alu_map.v
 
 $(SYNTH)/%/otdr_top.json: $(SYNTH)/%/inputs.sha
 	mkdir -p $(@D)

@@ -15,7 +15,11 @@ yosys select -assert-min 40 @replicas
 yosys setattr -set keep 1 @replicas
 
 # SYNTHESIS, hierarchy kept for the per-unit figures
-yosys synth_ecp5 -top otdr_top -noflatten
+# Adders and compares go through flow/ecp5_alu_map.v, whose chains carry their own carry in
+# and carry out, instead of Yosys's map, behind which nextpnr adds a CCU2C at each end.
+yosys synth_ecp5 -top otdr_top -noflatten -run :map_gates
+yosys techmap -map +/techmap.v -map flow/ecp5_alu_map.v
+yosys synth_ecp5 -top otdr_top -noflatten -run map_gates:
 yosys tee -o $out/utilization_by_unit.txt stat -top otdr_top
 
 # FLATTEN AND WRITE
@@ -25,6 +29,19 @@ yosys flatten
 yosys select -assert-count 8 c:u_scheduler.g_fire_twin*twin_flop
 yosys select -assert-count 8 c:u_scheduler.g_set*set_flop
 yosys select -assert-count 8 c:u_scheduler.g_set*next_flop
+
+# CHAIN HEADS
+# Synthesis ties the undriven CIN of each chain head to zero, and nextpnr would put a CCU2C in
+# front of it for that constant. The head ignores its CIN, which is left undriven again.
+yosys select -assert-min 100 a:ecp5_alu_head
+yosys cd otdr_top
+foreach head [yosys tee -q -s result.string select -list a:ecp5_alu_head] {
+  set name [lindex [split $head /] end]
+  if {[string index $name 0] ne "\$"} { set name "\\$name" }
+  yosys connect -port $name CIN 1'bx
+}
+yosys cd
+
 yosys opt_clean -purge
 yosys tee -o $out/utilization.txt stat
 yosys check -assert

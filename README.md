@@ -29,7 +29,10 @@ It lints the RTL with Verilator and `read_slang`, checks the pin plan against
 the Trellis database, runs the model's and the pin checker's tests with the planted faults of the
 background and frame models, the unit
 testbenches and the top-level testbench, synthesizes both images (field and
-golden) of the whole design, packs them for the device, and plants the faults of `tests/mutations.csv` in copies
+golden) of the whole design, packs them for the device, proves the carry-chain
+map (`flow/ecp5_alu_map.v`) equal to the RTL on a set of adders and compares with
+Yosys's SAT solver and shows the proof failing on three planted faults in the
+map, and plants the faults of `tests/mutations.csv` in copies
 of the tree, each of which its check must catch.
 
 The stages are independent, so `make test` runs them side by side, `JOBS`
