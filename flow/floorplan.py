@@ -298,16 +298,21 @@ def fix_output_stages(cells, bels):
 
 # SET REGISTERS
 # Each gate's set register and next state register, with the LUT that feeds each, go to one slice
-# of the free tile nearest the middle column of the die on the row of that gate's output stage,
-# as the safe-hold branches do, so the route from the scheduler's compares and the route on to the
-# stage beside the pad each cross half the die at most. Left to the placer, gate 5's set register
-# lay 111 columns from its stage (field seed 3 of the seventh release run, 124.3 MHz). Fixed beside
-# the stages, the set terms of gates 4 to 7 took 6.4 to 6.7 ns of route from compares that the
-# placer kept with the scheduler on the other side of the die, and every field seed missed
-# clk_sample (eighth release run). Set in K0 and FF0, the next state in K1 and FF1; the next
-# state's LUT takes the set flop's output inside the slice.
+# of a free tile on the row of that gate's output stage. A gate whose pad lies on the side of the
+# trigger's pad, where the placer keeps the scheduler, takes the tile nearest its stage. A gate on
+# the other side takes the tile nearest the middle column, so the route from the compares and the
+# route on to the stage each cross half the die at most.
+# Left to the placer, gate 5's set register lay 111 columns from its stage (field seed 3 of the
+# seventh release run, 124.3 MHz). Beside every stage, the set terms of gates 4 to 7 crossed the
+# die and every field seed missed clk_sample in nextpnr (eighth run). In the middle for every
+# gate, each field seed met 139 to 143 MHz in nextpnr, but gates 0 and 3 took their set terms
+# from the scheduler to the middle and back, and with the clock-tree estimate's 1.4 to 1.9 ns of
+# skew into the middle of the die those paths failed setup by up to 0.5 ns (ninth run).
+# Set in K0 and FF0, the next state in K1 and FF1; the next state's LUT takes the set flop's
+# output inside the slice.
 SET_REGISTER = r'^u_scheduler\.g_set\[(\d+)\]\.(set_lut|set_flop|next_lut|next_flop)$'
 SET_REGISTERS = 8
+TRIGGER_STAGE = 8
 STAGE_TILES = {}
 
 
@@ -329,11 +334,14 @@ def fix_set_registers(cells, bels):
     tiles = sorted({(x, y) for bel, kind, x, y in bels if kind == 'TRELLIS_COMB'})
 
     placed = []
+    if TRIGGER_STAGE not in STAGE_TILES:
+        raise Exception('floorplan: the trigger has no fixed output stage')
     for index in sorted(complete):
         if index not in STAGE_TILES:
             raise Exception('floorplan: gate %d has no fixed output stage' % index)
         stage = STAGE_TILES[index]
-        target = (DIE_MIDDLE[0], stage[1])
+        trigger_side = (STAGE_TILES[TRIGGER_STAGE][0] < DIE_MIDDLE[0]) == (stage[0] < DIE_MIDDLE[0])
+        target = stage if trigger_side else (DIE_MIDDLE[0], stage[1])
         free = [(abs(x - target[0]) + abs(y - target[1]), x, y) for x, y in tiles if 'X%d/Y%d' % (x, y) not in busy]
         if not free:
             raise Exception('floorplan: no free tile for the set register of gate %d' % index)
