@@ -49,3 +49,37 @@ floorplan fixes, not the pins. The ways out are fewer logic cells in the
 new units (the corrector array is within its tenth, but the field image
 grew by 1,942 LUT4 and 2,756 flip-flops in all), a looser HeAP density,
 or fewer fixed cells. None has been tried.
+
+## HeAP at its default density
+
+`nextpnr-ecp5 --placer heap --placer-heap-beta 0.9` (nextpnr's default
+density) on the field netlist of main at 8aae2e6, seeds 1 and 2, with the
+floorplan of that commit: both stopped after about 35 minutes in the first
+analytic iteration with "Unable to find legal placement for all cells,
+design is probably at utilisation limit". HeAP places this design at
+neither density.
+
+## Fewer logic cells
+
+We then took logic cells out of the image without touching the pins:
+
+| Commit | Change | Logic cells (`TRELLIS_COMB`) | Fill | Block RAMs |
+|---|---|---:|---:|---:|
+| 1fcd9f9 | first run | 61,703 | 73.8 % | 170 |
+| 2ba2796 | TDC calibration widths in block RAM | 60,213 | 72.0 % | 178 |
+| 0981e8b | corrector factor memories in block RAM | 59,611 | 71.3 % | 186 |
+| 2a794b0 | carry-chain map that needs no CCU2C at either end of a chain | 59,083 | 70.6 % | 186 |
+| release 1.0, 63d4432 | for comparison | 58,941 | 70.5 % | 170 |
+
+Figures from `nextpnr-ecp5 --pack-only` on each field netlist. Of the
+2,641 logic cells that nextpnr added in packing at 0981e8b, 1,308 were a
+CCU2C in front of each carry chain whose carry in was tied (654 chains)
+and 1,332 a CCU2C behind a chain that nextpnr split (666). The map of
+2a794b0 removes the first kind; the second remains.
+
+`make pnr` at c1c26a8 (71.3 %, before the carry-chain map) went through
+the static placer's spreading on all eight seeds, down to 9.8 % overlap as
+release 1.0 does, and then into the strict legalisation of all 63,110
+cells. Field seeds 1 and 4 ended there after about 70 minutes with "Unable
+to find legal placement for all cells"; the other six were still
+legalising when we stopped them for the release 1.0 run.
