@@ -74,8 +74,8 @@ We then took logic cells out of the image without touching the pins:
 Figures from `nextpnr-ecp5 --pack-only` on each field netlist. Of the
 2,641 logic cells that nextpnr added in packing at 0981e8b, 1,308 were a
 CCU2C in front of each carry chain whose carry in was tied (654 chains)
-and 1,332 a CCU2C behind a chain that nextpnr split (666). The map of
-2a794b0 removes the first kind; the second remains.
+and 1,328 a CCU2C behind a chain that nextpnr split (664). The map of
+2a794b0 removes the first kind; the second remains (666 there).
 
 `make pnr` at c1c26a8 (71.3 %, before the carry-chain map) went through
 the static placer's spreading on all eight seeds, down to 9.8 % overlap as
