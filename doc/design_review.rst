@@ -537,13 +537,23 @@ the design itself. Each was fixed in the specification first.
        clock-tree estimate), so each set register takes the flag from a
        copy of its own, ``fire_twin_replica``, loaded at the wrap as
        ``fire`` is. Yosys merged those copies as flops, so they are
-       ``TRELLIS_FF`` instances in synthesis.
+       ``TRELLIS_FF`` instances in synthesis. Left to the placer, gate 5's
+       set register lay 111 columns from its stage (seventh run), so the
+       set and next state registers are LUT and flop instances that the
+       floorplan fixes: beside the stage for the gates on the trigger's
+       side of the die, in the middle column for the others. Beside every
+       stage (eighth run) and in the middle for every gate (ninth run) both
+       failed, on route into the far side and on the clock-tree estimate's
+       skew into the middle.
      - scheduler bench: its assertion checks ``gate_set`` against the
        product of the compare and the copies, and every copy against
        ``fire``, in every cycle, and fails with the shot flag left out of
-       the register or ``discard`` left out of a copy; synthesis fails
-       unless all eight copies reach the netlist (seen failing on
-       fdf7c64); release place and route
+       the register or ``discard`` left out of a copy; the same bench on
+       the synthesis view with Yosys's ECP5 cell models, which fails with
+       the set LUT's body input left out; synthesis fails unless all eight
+       copies and set registers reach the netlist (seen failing on
+       fdf7c64); release place and route at 1d41108, where both images meet
+       the release rule
    * - DR-55
      - The scheduler's reset copy serves flops beside all nine pads, and the
        placer puts it far from the phase counter: three seeds of the second

@@ -106,6 +106,18 @@ level of every safe-hold copy is fixed in the free tiles nearest X63/Y47,
 because one was placed at its far pad, 7.86 ns of route from the
 synchronizer.
 
+Each gate's set and next state registers are LUT and flop instances in
+synthesis, and the script fixes both pairs in slice A of one free tile on
+the row of the gate's stage. For the four gates whose pads lie on the
+trigger's side of the die, where the placer keeps the scheduler, that is
+the tile nearest the stage. For the other four it is the tile nearest the
+middle column, so the route from the compares and the route on to the
+stage each cross half the die at most. Beside every stage the far gates'
+set terms crossed the die and every field seed missed ``clk_sample``, and
+in the middle for every gate the near gates went out to the middle and
+back and failed the clock-tree estimate (run records "Release 1.0, eighth
+run" and "ninth run").
+
 Each channel's two calibration block RAMs are then fixed at the free EBR
 sites nearest the middle of its strip. Left to the placer, with the
 histogram engines taking most of the four EBR rows, a channel's pair was
@@ -152,8 +164,9 @@ holds only the TDC channels, and ``FLOORPLAN_CLUSTERS=free`` leaves every
 cell of a cluster out of the regions. HeAP still stopped on a carry cell
 that nextpnr adds after a chain, in both forms (run record "Ninth
 full-size place and route"). Without regions the strips, the second-rank
-flops, the switch-select flops, the output stages, the safe-hold branches
-and the calibration block RAMs are the only fixed cells.
+flops, the switch-select flops, the output stages, the gate set
+registers, the safe-hold branches and the calibration block RAMs are the
+only fixed cells.
 
 We route with router1, nextpnr-ecp5's default. At 83 % of the LUTs neither
 router finished, and at 70 % router2 came within 527 overused wires and then
