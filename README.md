@@ -74,15 +74,13 @@ image needs both images' bitstreams and is assembled after them.
 
 ## Release 1.0
 
-Release 1.0 is not yet met. `make release` ran from clean clones at 506d208
-(`runs/release-1.0.md`), 8a353c9 (`runs/release-1.0-second.md`), a07b0e7
-(`runs/release-1.0-third.md`), 5e750e4 (`runs/release-1.0-fourth.md`),
-f989c5b and fdf7c64 (both stopped, `runs/release-1.0-fifth.md`) and 63d4432
-(`runs/release-1.0-seventh.md`). The fourth run came closest: the field image
-met the release rule on all four seeds and the golden image on seed 3 only.
-The figures below are those of 5e750e4. The branch `release-1.0`, which holds
-no part of the background subtraction, now stands at 63d4432, whose run met
-the rule on no seed of either image.
+Release 1.0 is 1d41108, the head of the branch `release-1.0`, which holds
+no part of the background subtraction. Its `make release` from a clean
+clone (`runs/release-1.0-tenth.md`) meets the release rule for both
+images: field seeds 1 and 4 (committed) and golden seeds 1, 3 and 4
+(committed) pass every check, and every seed of both images meets every
+clock in nextpnr. Earlier runs are `runs/release-1.0.md` and
+`runs/release-1.0-second.md` to `runs/release-1.0-ninth.md`.
 
 It contains:
 
@@ -93,37 +91,33 @@ It contains:
 * the pin and bank plan (`doc/pinout.rst`, `constraints/otdr.lpf`, frozen in
   `constraints/pins-release-1.0.txt`), the clock and reset plan
   (specification, Clocks and resets), the floorplan (specification, Timing
-  closure, with the placement picture `runs/pnr-placement-5e750e4-field.png`)
+  closure, with the placement picture `runs/pnr-placement-1d41108-field.png`)
   and the interface note (`doc/interface.rst`, which on main also describes
   the background subtraction of release 1.1);
 * the flow that places and routes both images (`make pnr`) and assembles
   and checks the factory flash image with Trellis's `ecpmulti`
   (`make flash`); no bitstream or flash image is committed.
 
-Met at 5e750e4: the field image's place and route (all four seeds meet
-every clock, hold with the clock-arrival estimate and every SDF check, and
-pack), the rate run (640 frames, 0 differ), the netlist smoke test on the
-field image (512 frames, 0 differ), the routed linearity of both images
-(DNL 0.0523 and INL 0.0491 LSB), the factory flash image from seed 4 of
-both images, assembled by `make flash` and passed by `check_flash.py`, the
-gate skew against its 2.0 ns limit (0.832 ns), and the pin plan, frozen at
-a07b0e7 with the same pins, and the full top-level set with line coverage
-(34 passed, 95.9 % of RTL lines).
-
-At 63d4432 the rate run passed again (640 frames, 0 differ) and 31 of the
-32 cases of the full set passed before the run was stopped.
+Met at 1d41108: place and route of both images (above, summaries in
+`runs/pnr-release-1d41108-field.md` and `runs/pnr-release-1d41108-golden.md`,
+gate spread 0.832 ns against its 2.0 ns limit), the rate run (640 frames,
+0 differ), the netlist smoke test on the field image (512 frames, 0 differ)
+and the routed linearity of both committed seeds (DNL 0.0520 and INL 0.0491
+LSB), the full top-level set with line coverage (34 passed, 2,778 of
+2,896 RTL lines, 95.9 %), the four-state run and the factory flash image
+from seed 4 of both images, assembled by `make flash` and passed by
+`check_flash.py`. The pin plan is the one frozen at a07b0e7, which every
+`make test` checks. The floorplan text of the timing chapter and the DR-43
+row that describe this placement were written on main after 1d41108.
 
 Open, each with its reason under Known issues:
 
-* neither image meets the release rule on one commit. At 5e750e4 the
-  golden image's committed seed failed the frame builder's payload word
-  into the transmit CRC (8.609 ns with the clock-tree estimate). The fixes
-  that followed (the FCS a cycle behind the byte, gate set registers with
-  their own flag copies) took those paths off every list, but at 63d4432
-  three field seeds missed `clk_sample` in nextpnr and every golden seed
-  failed one setup path with the estimate, each on a different path;
-* DR-43, the gate set terms, moved from the flag copies to the set
-  register's placement (field seed 3 of the seventh run, 124.3 MHz).
+* the committed field seed meets `clk_sample` with 2 ps to spare under the
+  clock-tree estimate, and field seeds 2 and 3 and golden seed 2 fail one
+  setup path each with it (8.080 to 8.472 ns). The margin rests on an
+  assumed clock-tree figure, as hold does;
+* `make smoke-planted` was not run at 1d41108; its last end-to-end run is
+  on the golden image's netlist of f03b80f (`runs/smoke-netlist.md`).
 
 ## Release 1.1
 
@@ -134,8 +128,11 @@ compares with `constraints/pins-release-1.0.txt`, and `VERSION` reads
 0x00010001. The first release 1.1 run (1fcd9f9, `runs/release-1.1-first.md`)
 passed its rate run (640 frames of version 2, 0 differ) and was stopped
 because the static placer did not leave strict legalisation in about two
-hours on any seed: the design fills 73.8 % of the logic cells against the
-placer's 70 % target.
+hours on any seed: the design filled 73.8 % of the logic cells against the
+placer's 70 % target. Block RAM for the TDC widths and the corrector's
+factor memories and a carry-chain map of our own have since brought the
+fill to 70.6 % (2a794b0), but the static placer still failed its strict
+legalisation on the seeds that ended.
 
 Met on main: the bit-exact model with the estimate and the subtraction
 (search over 13,228,004 bins, worst promised error 2.69e-3 of d*); the
@@ -145,7 +142,8 @@ turn bound of 19,204 cycles, 1fcd9f9) and its
 out-of-context figure (104.4 and 104.8 MHz against 84, the running-sum
 loop 331.8 MHz, fc3d036); the corrector array within a tenth of its
 release 1.0 size in the field image (+1,361 of 1,534 LUT4 equivalents,
-+430 of 1,248 flops, +4 of 6 multipliers, 712662f,
++430 of 1,248 flops, +4 of 6 multipliers, 712662f; +1,300, +455 and +4
+with the factor memories in eight block RAMs, 0981e8b,
 `runs/corrector-size-1.0.md`);
 the unit benches of the dark shots, the registers and the version 2
 header; the top-level cases `dark_rate`, `dark_rate_change` and
@@ -165,8 +163,8 @@ dead-time bias (DR-48).
 ## Status
 
 Figures name the commit whose sources made them; the rows of release 1.0
-name 5e750e4, its fourth release run, and rows taken on main name their
-commit there. `runs/` holds the records, including every earlier
+name 1d41108, the release commit, or the earlier commit that made them, and
+rows taken on main name their commit there. `runs/` holds the records, including every earlier
 place-and-route attempt.
 
 | Item | Result | Where, commit |
@@ -174,50 +172,41 @@ place-and-route attempt.
 | Pin and bank plan | every port placed, checked against the Trellis database; every `LOCATE` and `IOBUF` line and every `ports.csv` row equal to release 1.0 (`scripts/check_pin_freeze.py`, shown failing on `clk_cal` moved from B11 to B12), 81 checker tests | `doc/pinout.rst`, 2a8cfa6, frozen at a07b0e7, checked by every `make test` |
 | Protocol models | bank ownership with the shared background stage, the two-step snapshot and the tagged background words 2,994,875 states, no error, in 137 to 218 s, ten planted faults caught by `model/murphi/plant_faults.py`; read-modify-write pipeline 6,996,175 states, no error | `doc/spec/models.rst`, `make model` and `make model-faults` at 03e4419 |
 | Linearity, Trellis delays | met on all nine chains at both corners: worst corrected DNL 0.0515 LSB and INL 0.0484 LSB peak to peak (targets 0.1 and 0.2) | `runs/linearity-trellis.md`, 4399ad1 |
-| Linearity, routed delays | met on all nine chains at both corners from the SDF of seed 4 of each image: worst corrected DNL 0.0523 LSB and INL 0.0491 LSB peak to peak | `runs/release-1.0-fourth.md`, 5e750e4 |
+| Linearity, routed delays | met on all nine chains at both corners from the SDF of seed 4 of each image: worst corrected DNL 0.0520 LSB and INL 0.0491 LSB peak to peak | `runs/release-1.0-tenth.md`, 1d41108 |
 | Corrector accuracy | worst error 2.12e-5 against double precision of the same dead-time sum, found in the background search over 13,228,004 bins (target 0.5 %; 2.01e-5 in the earlier searches over 13,000,000); the pre-roll holds every accepted hit before the window (DR-39) | specification, Corrector, Error budget; `otdr_model.background_search` at 3c14a00 |
-| Unit testbenches | clock crossings 14, scheduler 21, control 114, TDC 116,243 checks, histogram 13, corrector 957,461 checks, Ethernet 39; all passed; model and checker tests 617 passed, 2 expected failures, with the background model's six and the frame model's 21 planted faults caught | `make unit` and `make pytest` on main at 836febe and 712662f, all of them again in `.ci/run` at 55751e8; at the release commit 5e750e4 the scheduler had 14 cases, control 108, TDC 115,259 checks and Ethernet 38 |
+| Unit testbenches | clock crossings 14, scheduler 42 (the RTL bench and the same bench on the synthesis view with the ECP5 cell models), control 114, TDC 165,121 checks (with the sync tracker bench, 48,878), histogram 13, corrector 957,461 checks, Ethernet 39; all passed; model and checker tests with the background model's six and the frame model's 21 planted faults caught; the carry-chain map proved equal to the RTL and its three planted faults caught | `.ci/run` on main at c7dd3c2; at the release commit 1d41108 the scheduler has 28 cases, TDC 115,259 checks |
 | Top-level testbench, ci set | 37 passed, 0 failed: 35 cases, the dark-shot cases `dark_rate`, `dark_rate_change`, `dark_override`, `dark_afterpulse_2`, `dark_afterpulse_3`, `dark_extended` and `dark_overflow` and four on the golden image's build among them, with the support self-test (20) and the four-state run under Icarus (9) | `.ci/run` on main at 55751e8 |
-| Top-level testbench, full set | 34 passed, 0 failed: all 32 cases, `deep_preroll`, `dac_writes_falling` and the four golden cases among them, with the support self-test (20) and the four-state run (9) | `make tb TB_SET=full TB_COVERAGE=1` in `make release`, 5e750e4 |
-| Line coverage, full set | 95.9 % of RTL lines, 2,756 of 2,874 (target 90 %) | `make release`, 5e750e4 |
-| Netlist smoke test | `default_table` on Yosys's `synth_ecp5` netlist of the field image: 512 frames bit for bit with the model, 18 ms simulated in 4,136 s; the planted header fault, run end to end on the golden image's netlist of f03b80f, fails on eight bad IPv4 checksums as it must | `runs/release-1.0-fourth.md`, 5e750e4; `runs/smoke-netlist.md`, e80e105 |
-| Full-length rate run | eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged; banks free 780.0 us before the next boundary | `runs/release-1.0-fourth.md`, 5e750e4; `runs/rate-full.md` |
+| Top-level testbench, full set | 34 passed, 0 failed: all 32 cases, `deep_preroll`, `dac_writes_falling` and the four golden cases among them, with the support self-test (20) and the four-state run (9) | `make tb TB_SET=full TB_COVERAGE=1` in `make release`, 1d41108 |
+| Line coverage, full set | 95.9 % of RTL lines, 2,778 of 2,896 (target 90 %) | `make release`, 1d41108 |
+| Netlist smoke test | `default_table` on Yosys's `synth_ecp5` netlist of the field image: 512 frames bit for bit with the model, 18 ms simulated in 4,015 s; the planted header fault, run end to end on the golden image's netlist of f03b80f, fails on eight bad IPv4 checksums as it must | `runs/release-1.0-tenth.md`, 1d41108; `runs/smoke-netlist.md`, e80e105 |
+| Full-length rate run | eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged; banks free 780.0 us before the next boundary | `runs/release-1.0-tenth.md`, 1d41108; `runs/rate-full.md` |
 | Planted faults | 13 rows, one of them drawn in the background stage of the corrector array (row 13, caught); the background model's six faults (in `make pytest`), the frame model's 21 (stage `frame-faults` of `make test`) and the Ethernet bench's 11 new header faults caught by their scripts | `tests/mutations.csv`; `model/tests/plant_background_faults.py`, `model/tests/plant_frame_faults.py`, `tests/unit/eth/plant_bugs.py` |
-| CI time | 1,260 s (21 min) for `.ci/run` on a clean clone of main at 55751e8 with an empty HOME, every stage passed, 13 of 13 planted faults caught; an earlier run at 5353dd7 beside eight place-and-route runs (load average up to 46) took 1,872 s and timed out the TDC saturation bench at 20 minutes, so the TDC benches now have 40 | `.ci/run` at 55751e8 and 5353dd7 |
-| Out of context, per unit | every unit meets its target (a third over its clock): scheduler 223.9 MHz (3e7f0de); Ethernet unit `clk_sample` 204.3 and 203.0 MHz with the one-hot snapshot select and the parser's input stage (9413630); histogram engine 132.7 to 135.5 MHz with the block RAM pre-roll (a69e348); corrector array with background subtraction 104.4 and 104.8 MHz, its running-sum loop alone 331.8 MHz (fc3d036); TDC channel 177.7 to 188.8, hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1 (167 MHz target); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met (01a8055) | `runs/ooc-*.md`; the corrector figure in the corrector chapter's Cost section |
-| Synthesis, whole design | field image 36,139 LUT4, 7,846 CCU2C, 54,714 FF, 170 DP16KD, 65 MULT18X18D; golden image 36,017 LUT4, 54,638 FF; the corrector 15,348 LUT4 equivalents, 12,483 FF, 65 multipliers (field) | `make release`, 5e750e4 (corrector at 180d39e, `runs/corrector-size-1.0.md`, same corrector RTL) |
-| Place and route, release 1.0 (`make pnr` in `make release`) | field image: the release rule is met, all four seeds pass every check (`clk_sample` 127.9 to 142.4 MHz, no hold failure left with the clock-arrival estimate). Golden image: not met, seed 3 passes every check, the committed seed 4 meets every clock in nextpnr (137.3 MHz) but fails one setup path with the clock-tree estimate (8.609 ns), seed 2 fails one (8.238 ns) and a crossing bound, seed 1 misses `clk_sample` at 113.9 MHz. All eight reported, gate spread 0.832 ns against 2.0 ns | `runs/release-1.0-fourth.md`, `runs/pnr-release-5e750e4-field.md`, `runs/pnr-release-5e750e4-golden.md`, 5e750e4 |
-| Place and route, release 1.0, seventh run | no seed of either image meets the rule: field seeds 1 to 3 miss `clk_sample` in nextpnr (115.4, 119.6, 124.3 MHz), the committed field seed was stopped while routing, every golden seed fails one setup path with the clock-tree estimate (8.040 to 8.932 ns) | `runs/release-1.0-seventh.md`, 63d4432 |
-| Place and route, release 1.1 | not placed: the static placer did not end its strict legalisation in about two hours on any seed at 73.8 % logic-cell fill (1fcd9f9); HeAP at density 0.75 found no legal placement (field seed 4, 16381e1) | `runs/release-1.1-first.md` |
+| CI time | 1,707 s for `.ci/run` on a clean clone of main at c7dd3c2 with an empty HOME, every stage passed, beside the release run (load average up to 26); 1,260 s quiet at 55751e8 | `.ci/run` at c7dd3c2 and 55751e8 |
+| Out of context, per unit | every unit meets its target (a third over its clock): scheduler 223.9 MHz (3e7f0de); Ethernet unit `clk_sample` 204.3 and 203.0 MHz with the one-hot snapshot select and the parser's input stage (9413630); histogram engine 132.7 to 135.5 MHz with the block RAM pre-roll (a69e348); corrector array with background subtraction 104.4 and 104.8 MHz, its running-sum loop alone 331.8 MHz (fc3d036), and 102.46 MHz with its factor memories in block RAM (0981e8b, seed 1); TDC channel 177.7 to 188.8, hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1 (167 MHz target); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met (01a8055) | `runs/ooc-*.md`; the corrector figure in the corrector chapter's Cost section |
+| Synthesis, whole design | field image 36,202 LUT4, 7,844 CCU2C, 54,955 FF, 170 DP16KD, 65 MULT18X18D; golden image 36,206 LUT4, 7,820 CCU2C, 54,879 FF; the corrector 15,348 LUT4 equivalents, 12,483 FF, 65 multipliers (field) | `make release`, 1d41108 (corrector at 180d39e, `runs/corrector-size-1.0.md`, same corrector RTL) |
+| Place and route, release 1.0 (`make pnr` in `make release`) | the release rule is met for both images. Field image: seeds 1 and 4 (committed) pass every check, all four meet every clock in nextpnr (`clk_sample` 125.8 to 136.0 MHz), seeds 2 and 3 fail one setup path each with the clock-tree estimate (8.098 and 8.472 ns). Golden image: seeds 1, 3 and 4 (committed) pass every check, seed 2 fails setup (8.080 ns) and hold (-0.208 ns) with the estimate. All eight reported, gate spread 0.832 ns against 2.0 ns | `runs/release-1.0-tenth.md`, `runs/pnr-release-1d41108-field.md`, `runs/pnr-release-1d41108-golden.md`, 1d41108 |
+| Place and route, release 1.0, fourth to ninth runs | the fourth (5e750e4) met the rule for the field image only; the seventh to ninth each missed it on both images, the ninth with every seed meeting every clock in nextpnr (field 139 to 143 MHz) and failing the estimate by 13 to 515 ps | `runs/release-1.0-fourth.md` to `runs/release-1.0-ninth.md` |
+| Place and route, release 1.1 | not placed: at 73.8 % logic-cell fill (1fcd9f9) the static placer did not end its strict legalisation and HeAP found no legal placement at density 0.75 or 0.9; at 71.3 % (c1c26a8) and 70.6 % (2a521c5) the static placer got through spreading but failed strict legalisation on two of eight and one of two seeds, the rest stopped | `runs/release-1.1-first.md` |
 | Place and route, twenty-ninth attempt | every seed of both images meets every clock in nextpnr (`clk_sample` 128.80 to 136.80 MHz); field seed 2 and golden seed 1 pass every check; the committed seeds fail one setup path each with the clock-tree estimate (8.405 and 8.124 ns, the scheduler's reset copy into the configuration set's enables) | `runs/pnr-full-twenty-ninth.md`, cb735ae |
 | Place and route, twenty-third attempt | the last run that met the release rule, on the golden image's netlist of f03b80f (every netlist before release 1.0 was the golden image's, DR-35): seeds 4 and 2 meet every check | `runs/pnr-full-twenty-third.md`; `runs/pnr-release.md`, 03418a6 |
-| Factory flash image | the layout that `ecpmulti` writes, checked by `scripts/check_flash.py`: field image at 0, golden image at 0x400000, jump record at 0xFFFF00 (58 bytes, as the control chapter gives); `make flash` assembled it from seed 4 of both images and it passed the check | `runs/release-1.0-fourth.md`, 5e750e4 |
+| Factory flash image | the layout that `ecpmulti` writes, checked by `scripts/check_flash.py`: field image at 0, golden image at 0x400000, jump record at 0xFFFF00 to 0xFFFF27; `make flash` assembled it from seed 4 of both images and it passed the check | `runs/release-1.0-tenth.md`, 1d41108 |
 
 ### Known issues
 
 Every miss, failing test and part not yet built, with its reason.
 
-* **Release 1.0 does not meet the release rule.** In its fourth release
-  run at 5e750e4 the field image met the rule on all four seeds, but the
-  golden image passed on seed 3 only: its committed seed 4 failed the frame
-  builder's payload word into the transmit CRC with the clock-tree estimate
-  (8.609 ns), seed 2 a TDC calibration path and the `safe_hold` clear bound,
-  and seed 1 missed `clk_sample` at 113.9 MHz on the scheduler's flag copy
-  into gate 7's output stage (DR-43). The FCS now takes each byte a cycle
-  after it is sent, and each gate's set term is a register with its own copy
-  of the shot flag. In the fifth run (f989c5b) golden seeds 3 and 4 passed
-  and the committed field seed failed the one flag flop into the new set
-  registers; Yosys merged the first flag copies (sixth run, stopped), so
-  they are now instances. In the seventh run (63d4432) no seed of either
-  image passed: three field seeds missed `clk_sample` in nextpnr on three
-  unrelated paths (frame builder through the arbiter, TDC 3's calibration
-  scan, gate 5's set register placed across the die), the committed field
-  seed was still routing with heavy congestion, and every golden seed
-  failed one setup path with the estimate, two of them the recurring TDC
-  calibration step into its width LUT RAM's write enable. The design sits
-  close enough to 125 MHz that a change of a few flops moves failures
-  across the die. Registering that write enable and placing each gate's
-  set register beside its pad are the next fixes; neither is built.
+* **Release 1.0 meets `clk_sample` with little margin under the
+  clock-tree estimate.** At 1d41108 both images meet the release rule, but
+  the committed field seed has 2 ps to spare on `clk_sample` with the
+  estimate, and three of the eight seeds fail one setup path each with it
+  (field seeds 2 and 3 at 8.098 and 8.472 ns, golden seed 2 at 8.080 ns with
+  five holds down to -0.208 ns). Two of the three are set terms of gates 4
+  to 7, whose set registers the floorplan holds in the middle column of the
+  die, where the estimate gives the clock 1.4 to 1.6 ns before it reaches
+  the scheduler at the edge. Every seed meets every clock in nextpnr, which
+  models no clock skew. Earlier runs showed how close to 125 MHz the design
+  sits: a change of a few flops moved failures across the die
+  (`runs/release-1.0-fourth.md` to `runs/release-1.0-ninth.md`).
 * **Hold rests on an assumed clock-arrival estimate and on a repair after
   routing.** nextpnr-ecp5 gives the global network no delay and repairs no
   hold. `scripts/sdf_timing.py` estimates each flop's clock arrival from the
@@ -340,10 +329,19 @@ Every miss, failing test and part not yet built, with its reason.
   top-level cases `dark_rate`, `dark_rate_change` (the dark rate changes
   between dwells) and `dark_override`, each bit for bit with the model. The
   first release 1.1 run (1fcd9f9) passed its rate run but did not get
-  through placement: the design fills 73.8 % of the logic cells (70.3 % in
-  release 1.0), above the static placer's 70 % spreading target, and the
-  placer went into a strict legalisation of all 63,212 cells that had not
-  ended after about two hours on any seed. Neither image is therefore known
+  through placement at 73.8 % of the logic cells, with the static placer or
+  with HeAP at density 0.75 or 0.9. The widths of the TDC calibration and
+  the corrector's factor memories moved to block RAM (186 of 208 used), and
+  a carry-chain map of our own (`flow/ecp5_alu_map.v`) saves the CCU2C that
+  nextpnr put in front of every chain, which took the fill to 70.6 %
+  (release 1.0 at 70.5 %). The static placer then spread the design as it
+  does release 1.0 but failed its strict legalisation on the seeds that
+  ended (two of eight at 71.3 %, one of two at 70.6 %,
+  `runs/release-1.1-first.md`). Release 1.1 fills 69.3 % of the flip-flops
+  against 65.7 % in release 1.0, about 1,300 of them copies of the new
+  background registers in the register bus, the configuration crossing and
+  the scheduler, and 89 % of the block RAMs against 82 %; which of these
+  stops the legalisation is not known. Neither image is therefore known
   to close again on the frozen pins. Not covered at the top level: the dead-time bias at
   `DEAD_BINS` 8,191 over about four million dark shots (DR-48) and each
   `BAD_CONFIG` rule of the new registers (covered in the register bus
