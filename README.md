@@ -181,7 +181,7 @@ place-and-route attempt.
 | Netlist smoke test | `default_table` on Yosys's `synth_ecp5` netlist of the field image: 512 frames bit for bit with the model, 18 ms simulated in 4,015 s; the planted header fault, run end to end on the golden image's netlist of f03b80f, fails on eight bad IPv4 checksums as it must | `runs/release-1.0-tenth.md`, 1d41108; `runs/smoke-netlist.md`, e80e105 |
 | Full-length rate run | eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged; banks free 780.0 us before the next boundary | `runs/release-1.0-tenth.md`, 1d41108; `runs/rate-full.md` |
 | Planted faults | 13 rows, one of them drawn in the background stage of the corrector array (row 13, caught); the background model's six faults (in `make pytest`), the frame model's 21 (stage `frame-faults` of `make test`) and the Ethernet bench's 11 new header faults caught by their scripts | `tests/mutations.csv`; `model/tests/plant_background_faults.py`, `model/tests/plant_frame_faults.py`, `tests/unit/eth/plant_bugs.py` |
-| CI time | 1,707 s for `.ci/run` on a clean clone of main at c7dd3c2 with an empty HOME, every stage passed, beside the release run (load average up to 26); 1,260 s quiet at 55751e8 | `.ci/run` at c7dd3c2 and 55751e8 |
+| CI time | 1,707 s for `.ci/run` on a clean clone of main at c7dd3c2 with an empty HOME, every stage passed, beside the release run (load average up to 26); the later commits change only documents and run records; 1,260 s quiet at 55751e8 | `.ci/run` at c7dd3c2 and 55751e8 |
 | Out of context, per unit | every unit meets its target (a third over its clock): scheduler 223.9 MHz (3e7f0de); Ethernet unit `clk_sample` 204.3 and 203.0 MHz with the one-hot snapshot select and the parser's input stage (9413630); histogram engine 132.7 to 135.5 MHz with the block RAM pre-roll (a69e348); corrector array with background subtraction 104.4 and 104.8 MHz, its running-sum loop alone 331.8 MHz (fc3d036), and 102.46 MHz with its factor memories in block RAM (0981e8b, seed 1); TDC channel 177.7 to 188.8, hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1 (167 MHz target); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met (01a8055) | `runs/ooc-*.md`; the corrector figure in the corrector chapter's Cost section |
 | Synthesis, whole design | field image 36,202 LUT4, 7,844 CCU2C, 54,955 FF, 170 DP16KD, 65 MULT18X18D; golden image 36,206 LUT4, 7,820 CCU2C, 54,879 FF; the corrector 15,348 LUT4 equivalents, 12,483 FF, 65 multipliers (field) | `make release`, 1d41108 (corrector at 180d39e, `runs/corrector-size-1.0.md`, same corrector RTL) |
 | Place and route, release 1.0 (`make pnr` in `make release`) | the release rule is met for both images. Field image: seeds 1 and 4 (committed) pass every check, all four meet every clock in nextpnr (`clk_sample` 125.8 to 136.0 MHz), seeds 2 and 3 fail one setup path each with the clock-tree estimate (8.098 and 8.472 ns). Golden image: seeds 1, 3 and 4 (committed) pass every check, seed 2 fails setup (8.080 ns) and hold (-0.208 ns) with the estimate. All eight reported, gate spread 0.832 ns against 2.0 ns | `runs/release-1.0-tenth.md`, `runs/pnr-release-1d41108-field.md`, `runs/pnr-release-1d41108-golden.md`, 1d41108 |
