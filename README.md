@@ -386,10 +386,10 @@ Every miss, failing test and part not yet built, with its reason.
   failed the smoke case on eight bad IPv4 checksums and gave the verdict
   the target asks for. The smoke test now takes the field image's netlist,
   on which the planted run has not been repeated (about 2.2 hours).
-* **Assumed, not confirmed:** the 90-degree phase of `clk_txc`, the fast-corner
-  factor 0.65 and the spread, skew and drift of the delay model, the flash
-  size (128 Mbit, which places the dual-boot jump record), the device's
-  reading of the jump record and BOOTADDR as `ecpmulti` writes them (not
+* **Assumed, not confirmed:** the 2.5 ns (112.5-degree) phase of `clk_txc`,
+  the fast-corner factor 0.65 and the spread, skew and drift of the delay
+  model, the flash size (128 Mbit, which places the dual-boot jump record),
+  the device's reading of the jump record and BOOTADDR as `ecpmulti` writes them (not
   tried on a board), the DELAYG step (20 to 30 ps), the DAC and sensor part
   classes, the board's pull resistor values, and the detector settling
   (4 ns), board skew and round-trip error (1 ns each) behind the 2.0 ns gate
