@@ -319,7 +319,7 @@ Bit  Flag              Set when
 1    DEFAULT_TABLE     the channel had no calibrated table
 2    RANGE             the table's batch reached the last 32 taps
 3    SATURATED         some bin of this segment saturated
-4    NO_CALIBRATION    the schedule left no calibration time in the last dwell
+4    NO_CALIBRATION    no calibration hit was accepted in the dwell
 5    DROPPED_EVENTS    the event FIFO refused a hit during the dwell
 6    NO_SHOTS          the dwell had no shot with an accepted sync
 7    MEASURED_BG       ``background`` is the measured one
@@ -457,7 +457,8 @@ Offset Name              Acc  Reset   Fields
 0x0C   RTT               RW   0       round-trip latency, cycles, staged
 0x10   DEAD_BINS         RW   256     dead time in whole fine bins, staged
 0x14   TABLE_STATUS      RO   0       [7:0] table id, [8] calibrated,
-                                      [9] range, [10] no calibration time
+                                      [9] range, [10] no calibration hit in
+                                      the last completed dwell
 0x18   CAL_BATCHES       RO   0       completed calibration batches
 0x1C   OUTSIDE           RC   0       hits outside the window and pre-roll,
                                       or outside a dark shot's interval

@@ -92,9 +92,9 @@ windows, less the blanking. At a trigger period of 12,500 cycles (100 us,
 about 10 km of fiber) and a 128-cycle window, 98.9 % of the time is
 calibration time and a batch completes every 43.2 ms. The configuration rule
 keeps the last 128 cycles of every period outside any window, so at least
-120 cycles a period are calibration time whatever the setting. When a
-setting leaves less than a full batch in a dwell, the channel keeps its last
-table and reports it with ``NO_CALIBRATION``.
+120 cycles a period are calibration time whatever the setting. A dwell in
+which no calibration hit was accepted carries ``NO_CALIBRATION``, and the
+channel keeps its last table.
 
 The oscillator phase against the 8 ns sampling period advances by 40.69 ns
 modulo 8 ns on each edge. With 24.576 MHz against 125 MHz the phases repeat

@@ -90,7 +90,8 @@ Flag            Source
 EXTENDED        the dwell was extended
 DEFAULT_TABLE   ``table_status`` of the channel shows no calibrated table
 RANGE           ``table_status`` range bit
-NO_CALIBRATION  ``table_status`` no-calibration bit
+NO_CALIBRATION  ``table_status`` no-calibration bit as the boundary that ends
+                the dwell sets it
 DROPPED_EVENTS  a write into the channel's event FIFO was refused in the
                 dwell (write enable with ``wr_ready`` low)
 NO_SHOTS        the dwell's shot count is zero
