@@ -74,11 +74,12 @@ going on in the same window and bank. When the boundary is taken:
   back to ``WIN_FIRST``, and the dwell counters restart.
 
 A stopped scheduler (no shot in the period) with a committed set waiting
-also takes a boundary at that point, so a set applies without shots. Such a
-dwell may be partial or empty, and its snapshot says so by its trigger
-count. A dwell with a shot count of zero, because it had no trigger or
-because every sync was missed, carries ``NO_SHOTS``, and the correctors
-write ``+0.0`` into all its bins.
+also takes a boundary at that point, under the same bank check, so a set
+applies without shots. Such a dwell may be partial or empty, and its
+snapshot says so by its trigger count. A dwell held there by a busy bank is
+extended and counted like any other. A dwell with a shot count of zero,
+because it had no trigger or because every sync was missed, carries
+``NO_SHOTS``, and the correctors write ``+0.0`` into all its bins.
 We send its frames rather than skip it, so that the host sees every
 sequence number and a gap always means lost frames, and so that a dwell
 always ends with its 16 segments per channel, which is what frees its bank.
