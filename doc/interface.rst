@@ -76,11 +76,13 @@ LED          High while
 ``led[0]``   the PLL is locked
 ``led[1]``   a fault is latched, or the calibration oscillator has stopped
 ``led[2]``   the watchdog is armed
-``led[3]``   the scheduler is running
+``led[3]``   the current period has a shot
 ============ ==================================================================
 
 The LEDs are registers in ``clk_reg``, so they keep their last state while
-``clk_reg`` does not run.
+``clk_reg`` does not run. ``STATUS[2]`` is the watchdog's own state, which a
+stopped calibration oscillator freezes. ``FAULT[4]`` then shows that the
+outputs are held off.
 
 Laser, sync and gate timing
 ---------------------------
@@ -411,8 +413,9 @@ Address Name               Acc  Reset       Fields
 0x0010  RESET              W1P  0           [0] clk_sample, [1] clk_hist,
                                             [2] clk_rx, [3] clk_reg
 0x0014  STATUS             RO   \-          [0] PLL lock, [1] fault latched,
-                                            [2] armed, [3] running,
-                                            [4] commit pending, [5] config error
+                                            [2] armed, [3] the current period
+                                            has a shot, [4] commit pending,
+                                            [5] config error
 0x0018  FAULT              RO   0           [0] lock lost, [1] reference lost,
                                             [2] heartbeat lapsed,
                                             [3] interlock, [4] oscillator
