@@ -349,7 +349,9 @@ Offset Size  Field        Meaning
 
 The reply is 20 bytes: the request's 16 bytes with opcode ``| 0x80``, the
 epoch replaced by the head's epoch and the data replaced by the read data,
-followed by a status byte and three zero bytes.
+followed by a status byte and three zero bytes. The data is zero for a
+write, a heartbeat and a refused request, except where the status table
+names the data.
 
 ====== ============== =========================================================
 Status Name           Meaning
@@ -385,6 +387,12 @@ configuration initializes, so a retry sent before a ``clk_reg`` reset is
 refused after it. The host address that trace frames go to is held the same
 way, so traces keep reaching the host across a ``clk_reg`` reset.
 
+A write that sets ``RESET[3]`` is answered, and ``clk_reg`` is reset 82 us
+after the reply. The head takes no request from that reply until the
+reset. Such a request gets no reply, and its retry after the reset gets
+``BAD_EPOCH``. A ``RESET`` write that also sets ``RESET[0]`` loses its reply
+with the reply FIFO, even with ``RESET[3]`` set.
+
 ARP requests for the head's IPv4 address are answered. Other frames,
 frames with a bad FCS and runt frames are dropped and counted.
 
@@ -393,11 +401,11 @@ Registers
 
 Registers are 32 bits at byte addresses. ``RW`` registers are written by
 the host, ``RO`` are read only, ``RC`` clear on read, and ``W1P`` bits pulse
-when written with one. Every request is answered in ``clk_reg``, and the
-flash and boot registers are reached from there through a handshake into
-``clk_cal``. Data-path
-registers are staged: a write changes the staged copy, and ``COMMIT`` hands
-the whole staged set to ``clk_sample``, where it takes effect at the next dwell
+when written with one. ``W1P`` registers read as 0. Every request is
+answered in ``clk_reg``, and the flash and boot registers are reached from
+there through a handshake into ``clk_cal``. Data-path registers are
+staged: a write changes the staged copy, and ``COMMIT`` hands the whole
+staged set to ``clk_sample``, where it takes effect at the next dwell
 boundary.
 
 Global registers
@@ -429,7 +437,8 @@ Address Name               Acc  Reset       Fields
 0x0034  COMMIT             W1P  0           [0] hand the staged set over
 0x0038  DARK_INTERVAL      RW   0           [3:0] k, two shots in 2^k are unlit,
                                             0 for none, staged
-0x0040  DWELL_SEQUENCE     RO   0           last completed dwell
+0x0040  DWELL_SEQUENCE     RO   0           sequence number of the last
+                                            completed dwell, 0 before the first
 0x0044  MISSED_SYNC        RC   0           lit shots without a sync
 0x0048  EXTENDED_DWELLS    RC   0           dwells extended for a busy bank
 0x004C  FRAMES_SENT        RO   0           trace frames sent

@@ -205,4 +205,7 @@ Domain         Reset requests                   Effect of its reset alone
 ============== ================================ =================================================
 
 A RESET[3] write is answered first: the register bus resets its own domain
-4,096 cycles (82 us) after it wrote the reply.
+4,096 cycles (82 us) after it wrote the reply. The head takes no request
+from that reply until the reset. Such a request gets no reply, and its retry
+after the reset gets BAD_EPOCH. A RESET write that also sets RESET[0] loses
+its reply with the reply FIFO, even with RESET[3] set.
