@@ -661,7 +661,9 @@ confirmation against the fallback  a confirmation after the fallback has
 flash or boot request while the    refused with ``BUSY`` after 128 ``clk_reg``
 calibration oscillator is stopped  cycles; a request that had already been
                                    handed to ``clk_cal`` is still carried out
-                                   once the oscillator runs again
+                                   once the oscillator runs again, and a later
+                                   request that the handshake has not taken by
+                                   the limit is dropped and never carried out
 trace frames of several channels   the order across channels is free; the
                                    segments of one channel leave in order,
                                    and every frame carries its sequence,

@@ -235,8 +235,9 @@ The watchdog runs on ``clk_cal``, which does not depend on the PLL. It
 holds the outputs off (``safe_off`` set) from configuration. An arm request
 arms it only if no cause is present, and clears the latched faults. While
 armed, any cause disarms it at once and is latched in ``FAULT`` until the
-next successful arm. A heartbeat never clears a fault. Clearing
-``CONTROL.arm`` disarms without a fault.
+next successful arm. A cause that appears while disarmed is not latched.
+It only makes an arm request fail. A heartbeat never clears a fault.
+Clearing ``CONTROL.arm`` disarms without a fault.
 
 =============== ================================================================
 Cause           Condition
@@ -421,7 +422,8 @@ An access that is not answered within 128 ``clk_reg`` cycles (2.56 us) gets
 BUSY, which is well above the 81 cycles and is only reached when
 ``clk_cal`` has stopped or a unit breaks its limit. A request that the
 handshake had already taken is carried out once ``clk_cal`` runs again, so
-that BUSY does not promise that nothing happened.
+that BUSY does not promise that nothing happened. A later request that the
+handshake has not taken by the limit is dropped and never carried out.
 
 DAC unit
 ~~~~~~~~
@@ -707,8 +709,8 @@ that raises MDC. MDC stays low in the idle period.
 A write to ``MDIO_ACCESS`` that finds the engine idle is answered OK and
 starts a host transfer with the PHY address, register and data of its
 fields, as a write if bit 26 is set and otherwise as a read. At the end of a
-read, ``MDIO_RESULT[15:0]`` takes the data. A read that no PHY answers
-returns ``0xFFFF`` from the pull-up. A host write leaves
+host read, ``MDIO_RESULT[15:0]`` takes the data. A read that no PHY answers
+returns ``0xFFFF`` from the pull-up. A host write or a poll leaves
 ``MDIO_RESULT[15:0]`` as it was.
 
 The unit polls register 1 of the PHY at ``PHY_CONTROL[12:8]``. A poll

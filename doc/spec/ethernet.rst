@@ -314,7 +314,8 @@ ignores the pads while ``rst_rx`` is high.
   The command and reply FIFOs are reset as a unit, so unread commands and
   unsent replies are lost and ``reply_ready`` is low for a few cycles after
   the reset. The configuration handshakes pause and the data path keeps the
-  last copy. A trace frame on the wire is not affected.
+  last copy. A trace frame on the wire is not affected. Frames that arrive
+  while ``clk_reg`` is in reset are lost and not counted in ``RX_DROPPED``.
 
 Crossings
 ~~~~~~~~~
