@@ -654,7 +654,7 @@ command                            unit runs on ``clk_cal``; a request in the
 transfer                           ``DAC_STATUS[1]`` is set until the next code
                                    write
 ``clk_reg`` reset during a sensor  the transfer stops; the next read first
-read                               frees the bus with up to nine clocks and a
+read                               frees the bus with nine clocks, then a
                                    stop
 confirmation against the fallback  a confirmation after the fallback has
                                    started is refused with ``BUSY``

@@ -628,22 +628,22 @@ recovery. The other sensor of a cycle is still tried.
 
 Before its START a read checks that both lines read high. It recovers the
 bus first if they do not, if it is the first read after a reset, or if the
-read before it found the bus stuck. A recovery releases both lines, waits
-for SCL to read high, and then decides at the end of each high time:
+read before it found the bus stuck. A recovery is the bus clear of the
+I2C-bus specification and user manual (section 3.1.16):
 
-* If SDA is high, the unit sends a STOP. It pulls SDA low two steps into
-  an 11-step low time, releases SCL, releases SDA after the high time and
-  waits the bus-free time.
-* If SDA is low and fewer than nine clocks have been given, it gives one
-  more clock, 11 steps low and 11 steps high with SDA released.
-* If SDA is still low after nine clocks, the bus is stuck and the read
-  fails.
+#. The unit releases both lines and waits for SCL to read high.
+#. With SDA released, it gives nine clocks of 11 steps low and 11 steps
+   high, so a sensor that was sending reaches its acknowledge slot and reads
+   a not-acknowledge.
+#. It sends a STOP. It pulls SDA low two steps into an 11-step low time,
+   releases SCL, releases SDA after the high time and waits the bus-free
+   time.
+#. The line check runs again, and lines that are still not both high make
+   the read fail with the bus stuck.
 
-After the STOP the line check runs again, and lines that are still not
-both high make the read fail with the bus stuck. A read recovers at most
-once, so a bus that a slave keeps busy costs at most one recovery per
-read. A recovery that gives up on SCL counts the same way as any other
-stuck bus.
+A read recovers at most once, so a bus that a slave keeps busy costs at
+most one recovery per read. A recovery that gives up on SCL counts the same
+way as any other stuck bus.
 
 =============================== ============ =================================
 Access                          Outcome      Effect
