@@ -420,10 +420,11 @@ Address Name               Acc  Reset       Fields
 0x000C  CONTROL            RW   0           [0] arm, [1] run, [5:4] setting
 0x0010  RESET              W1P  0           [0] clk_sample, [1] clk_hist,
                                             [2] clk_rx, [3] clk_reg
-0x0014  STATUS             RO   \-          [0] PLL lock, [1] fault latched,
-                                            [2] armed, [3] the current period
-                                            has a shot, [4] commit pending,
-                                            [5] config error
+0x0014  STATUS             RO   \-          [0] PLL lock, [1] fault latched
+                                            or calibration oscillator
+                                            stopped, [2] armed, [3] the
+                                            current period has a shot, [4]
+                                            commit pending, [5] config error
 0x0018  FAULT              RO   0           [0] lock lost, [1] reference lost,
                                             [2] heartbeat lapsed,
                                             [3] interlock, [4] oscillator
