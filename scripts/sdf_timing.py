@@ -526,17 +526,19 @@ class Graph:
                 sources[target].append((node, low, high))
         return sources
 
-    def propagate(self, clock_at):
+    def propagate(self, clock_at, launch_class=None):
         # Arrivals are kept per launch domain and launch kind, as the earliest
         # and latest arrival in each corner of the clock arrival, followed by
-        # the launches they came from. clock_at gives the clock arrival at a
-        # clock pin in every corner.
+        # the launches they came from and one launch of each class that
+        # reaches the pin. clock_at gives the clock arrival at a clock pin in
+        # every corner, and launch_class(instance, kind) the class of a launch.
         arrival = defaultdict(dict)
         for instance, clock, output, low, high, kind in self.launches:
             tag = (self.domain[(instance, clock)], kind)
             node = self.pin((instance, output))
             offsets = list(clock_at((instance, clock)))
-            merge(arrival[node], tag, offsets + offsets + [instance] * (2 * CORNERS), low, high)
+            launches = {launch_class(instance, kind) if launch_class else None: instance}
+            merge(arrival[node], tag, offsets + offsets + [instance] * (2 * CORNERS) + [launches], low, high)
 
         reachable = set()
         queue = deque(arrival.keys())
@@ -577,7 +579,7 @@ class Graph:
 CORNERS = 3
 EQUAL, FAST, SLOW = range(CORNERS)
 CORNER_NAMES = ('equal arrival', 'low per-tile figure', 'high per-tile figure')
-EARLY, LATE, EARLY_FROM, LATE_FROM = 0, CORNERS, 2 * CORNERS, 3 * CORNERS
+EARLY, LATE, EARLY_FROM, LATE_FROM, LAUNCHES = 0, CORNERS, 2 * CORNERS, 3 * CORNERS, 4 * CORNERS
 
 
 def merge(table, tag, source, low, high):
@@ -595,6 +597,11 @@ def merge(table, tag, source, low, high):
         if late > entry[LATE + corner]:
             entry[LATE + corner] = late
             entry[LATE_FROM + corner] = source[LATE_FROM + corner]
+
+    # The class tables are shared between pins, so a new class makes a new table.
+    launches = source[LAUNCHES]
+    if launches is not entry[LAUNCHES] and not launches.keys() <= entry[LAUNCHES].keys():
+        entry[LAUNCHES] = {**launches, **entry[LAUNCHES]}
 
 
 def clock_name(domain):
@@ -661,19 +668,39 @@ class Classifier:
         owner = self.source_instance(launches, path)
         if owner and not instance.startswith(owner + '.'):
             return path + ', by its launch', None
-        return None, 'ends in %s past its first register %s' % (path, register)
+        refused = 'ends in %s past its first register %s' % (path, register)
+        sources = [self.source_register(launch) for launch in launches]
+        first = next((found for found in sources if found and found[0] == path), None)
+        if first and owner is None:
+            stranger = launches[next(index for index, found in enumerate(sources) if found != first)]
+            refused += ', and %s in the cone is not %s of %s' % (stranger, SOURCE_REGISTERS[path], first[1])
+        return None, refused
 
     def source_instance(self, launches, path):
         # The one instance whose source register launches every path.
-        register = SOURCE_REGISTERS.get(path)
         owners = set()
         for launch in launches:
-            owner, _, leaf = launch.rpartition('.')
-            if register is None or source_file(self.cells.get(launch, {})) != path or \
-                    not re.match(register + r'(\[|_TRELLIS_FF|$)', leaf):
+            found = self.source_register(launch)
+            if found is None or found[0] != path:
                 return None
-            owners.add(owner)
+            owners.add(found[1])
         return owners.pop() if len(owners) == 1 else None
+
+    def source_register(self, instance):
+        path = source_file(self.cells.get(instance, {}))
+        register = SOURCE_REGISTERS.get(path)
+        owner, _, leaf = instance.rpartition('.')
+        if register is None or not re.match(register + r'(\[|_TRELLIS_FF|$)', leaf):
+            return None
+        return path, owner
+
+    def launch_class(self, instance, kind):
+        # Launches of one class are alike in every test that a crossing
+        # applies to its launches, so one launch of each class stands for all.
+        if kind == 'lutram':
+            return kind, self.memory(instance, CROSSING_LUT_RAMS)
+        held = self.held(instance)
+        return kind, held[2] if held else None, self.source_register(instance)
 
     def async_sampling(self, instance):
         return self.flop_of(instance, ASYNC_SAMPLING_FLOPS)
@@ -713,9 +740,9 @@ class Classifier:
         return None
 
     def held(self, instance):
-        for pattern, periods, reason in HELD_REGISTERS:
+        for index, (pattern, periods, reason) in enumerate(HELD_REGISTERS):
             if re.search(pattern, instance):
-                return periods, reason
+                return periods, reason, index
         return None
 
 
@@ -724,8 +751,8 @@ def analyse(sdf, netlist, database, periods, options):
     cells_db = database[0]
     graph = Graph(sdf, netlist, cells_db)
     clock_at = ClockArrival(netlist, graph, database)
-    arrival = graph.propagate(clock_at)
     classifier = Classifier(netlist)
+    arrival = graph.propagate(clock_at, classifier.launch_class)
     launch_at = {}
     for instance, clock, _, _, _, _ in graph.launches:
         launch_at.setdefault((instance, graph.domain[(instance, clock)]), clock_at((instance, clock)))
@@ -764,8 +791,7 @@ def analyse(sdf, netlist, database, periods, options):
         for tag, entry in arrival[node].items():
             launch_domain = tag[0]
             if launch_domain != domain:
-                crossings.append(classify(classifier, graph, sdf, launch_domain, domain, tag[1], instance, data,
-                                          entry[EARLY], entry[LATE], entry[EARLY_FROM], entry[LATE_FROM], periods))
+                crossings.append(classify(classifier, sdf, tag, domain, instance, data, entry, periods))
                 continue
             at = clock_at((instance, clock))
             target = '%s/%s' % (instance, data)
@@ -1243,24 +1269,29 @@ def hold_sweep(graph, netlist, database, capture, figures, excepted=None):
     return {'rows': rows, 'limit_per_tile': limits}
 
 
-def classify(classifier, graph, sdf, launch_domain, domain, kind, instance, data,
-             early, late, early_from, late_from, periods):
+def classify(classifier, sdf, tag, domain, instance, data, entry, periods):
+    launch_domain, kind = tag
+    early, late = entry[EARLY], entry[LATE]
+    launches = list(entry[LAUNCHES].values())
     capture_clock = clock_name(domain)
     record = {'from_clock': clock_name(launch_domain), 'to_clock': capture_clock,
-              'launch': late_from, 'capture': '%s/%s' % (instance, data),
+              'launch': entry[LATE_FROM], 'capture': '%s/%s' % (instance, data),
               'min_delay': early, 'max_delay': late, 'kind': None, 'bound': None, 'status': 'FAIL',
               'reason': ''}
     period = periods.get(capture_clock)
-    library, refused = classifier.synchronizer(instance, data, (early_from, late_from))
+    library, refused = classifier.synchronizer(instance, data, launches)
     related = classifier.related_clock(instance, record['from_clock'], capture_clock)
     if related:
         record['kind'] = 'related clocks (%s)' % related[0]
         record['bound'] = related[1]
     elif kind == 'lutram':
-        designed = classifier.memory(late_from, CROSSING_LUT_RAMS)
-        if designed:
-            record['kind'] = 'LUT RAM read (%s)' % designed
+        designed = [classifier.memory(launch, CROSSING_LUT_RAMS) for launch in launches]
+        if all(designed):
+            record['kind'] = 'LUT RAM read (%s)' % ', '.join(sorted(set(designed)))
             record['bound'] = period
+        elif any(designed):
+            record['reason'] = 'LUT RAM read of %s across domains outside the designed crossings' % \
+                launches[designed.index(None)]
         else:
             record['reason'] = 'LUT RAM read across domains outside the designed crossings'
     elif library == 'reset_fanout.sv':
@@ -1285,11 +1316,13 @@ def classify(classifier, graph, sdf, launch_domain, domain, kind, instance, data
         record['bound'] = SAFETY_CLEAR_PS
         record['reason'] = classifier.async_clear(instance)
     else:
-        held = classifier.held(late_from) or classifier.held(early_from)
-        if held:
+        held = [classifier.held(launch) for launch in launches]
+        if all(held):
             record['kind'] = 'held register (waived)'
-            record['bound'] = held[0] * period if period else None
-            record['reason'] = held[1]
+            record['bound'] = min(count for count, _, _ in held) * period if period else None
+            record['reason'] = ' and '.join(sorted(set(reason for _, reason, _ in held)))
+        elif any(held):
+            record['reason'] = refused or '%s in the cone is not a held register' % launches[held.index(None)]
         else:
             record['reason'] = refused or 'does not end in a synchronizer'
     if record['kind']:

@@ -215,6 +215,7 @@ def test_crossings_into_first_registers_pass():
     assert result.returncode == 0, result.stderr
     for kind, capture in (('cdc_handshake.sv', 'u_crossing.delivered_TRELLIS_FF_Q/M'),
                           ('cdc_handshake.sv, by its launch', 'u_status.clear_TRELLIS_FF_Q/M'),
+                          ('cdc_handshake.sv, by its launch', 'u_status.flag_TRELLIS_FF_Q/DI'),
                           ('cdc_sync.sv', 'u_sync.first_TRELLIS_FF_Q/M'),
                           ('reset_sync.sv', 'u_reset.stage_TRELLIS_FF_Q/LSR'),
                           ('reset_sync.sv', 'rst_b_TRELLIS_FF_Q/LSR')):
@@ -260,6 +261,17 @@ def test_flop_named_from_outside_needs_a_launch_from_held():
     assert failed_lines(result) == [
         'sdf_timing: FAIL: crossing clk_a -> clk_b at u_status.select_TRELLIS_FF_Q/M: '
         'ends in cdc_handshake.sv past its first register delivered']
+
+
+def test_flop_named_from_outside_needs_every_launch_from_held():
+    # held and held_1 are the earliest and the latest launch into flag, and
+    # level lies between them
+    result = run_first_stage('outside_between.sdf')
+    assert result.returncode == 1
+    assert failed_lines(result) == [
+        'sdf_timing: FAIL: crossing clk_a -> clk_b at u_status.flag_TRELLIS_FF_Q/DI: '
+        'ends in cdc_handshake.sv past its first register delivered, and u_unit.level_TRELLIS_FF_Q in the cone '
+        'is not held of u_crossing']
 
 
 def test_clock_named_by_its_pad():
@@ -1235,3 +1247,63 @@ def test_background_memory_read_over_its_period_fails():
         'sdf_timing: FAIL: clk_sample: setup path 8.775 ns over the 8.000 ns period',
         'sdf_timing: FAIL: crossing clk_hist -> clk_sample at %s: routed delay above the bound' % MEMORY_CAPTURE]
     assert '| `%s` | 8.314 | 8.000 | FAIL: routed delay above the bound |' % MEMORY_CAPTURE in result.stdout
+
+
+# EVERY LAUNCH OF A CONE
+# The background cases add launches to the snapshot's cone through the
+# channel multiplexer: the dark count (held) at 0.1 ns, a live hit count at
+# 0.1 ns (held_live) or between the two held registers at 0.8 ns
+# (held_between). memory_mixed reads served_table, a LUT RAM outside the
+# designed crossings, early beside the background memory.
+WINDOW_HITS = 'u_window[0].window.hits_TRELLIS_FF_Q'
+
+
+def test_held_registers_of_two_entries_waived_together():
+    result = run_background('held_both.sdf')
+    assert result.returncode == 0, result.stderr
+    assert ('| `%s` | 2.775 | 32.000 | waived: dark counts held from a commit to the next (interface, Dwell '
+            'snapshot) and dwell snapshot held until every corrector is done' % SNAPSHOT_CAPTURE) in result.stdout
+
+
+def test_live_launch_beside_a_held_register_fails():
+    result = run_background('held_live.sdf')
+    assert result.returncode == 1
+    assert failed_lines(result) == [
+        'sdf_timing: FAIL: crossing clk_sample -> clk_hist at %s: %s in the cone is not a held register'
+        % (SNAPSHOT_CAPTURE, WINDOW_HITS)]
+
+
+def test_live_launch_between_held_registers_fails():
+    result = run_background('held_between.sdf')
+    assert result.returncode == 1
+    assert failed_lines(result) == [
+        'sdf_timing: FAIL: crossing clk_sample -> clk_hist at %s: %s in the cone is not a held register'
+        % (SNAPSHOT_CAPTURE, WINDOW_HITS)]
+
+
+def test_lut_ram_read_beside_a_designed_one_fails():
+    result = run_background('memory_mixed.sdf')
+    assert result.returncode == 1
+    assert failed_lines(result) == [
+        'sdf_timing: FAIL: crossing clk_hist -> clk_sample at u_eth.builder.background_mixed_TRELLIS_FF_Q/DI: '
+        'LUT RAM read of u_correctors.served_table.0.0$DPRAM_COMB0 across domains outside the designed crossings']
+
+
+def test_one_launch_of_each_class_reaches_the_capture():
+    script = load_script()
+    sdf = script.read_sdf(os.path.join(BACKGROUND_CASE, 'held_between.sdf'))
+    netlist = script.read_netlist(os.path.join(BACKGROUND_CASE, 'netlist.json'))
+    database = script.read_database(script.TRELLIS_DB)
+    graph = script.Graph(sdf, netlist, database[0])
+    classifier = script.Classifier(netlist)
+    arrival = graph.propagate(script.ClockArrival(netlist, graph, database), classifier.launch_class)
+    tag = ('$gbuf$clk_sample', 'register')
+    entry = arrival[graph.pins[tuple(SNAPSHOT_CAPTURE.split('/'))]][tag]
+    assert sorted(entry[script.LAUNCHES].values()) == [
+        'u_scheduler.snapshot_background_TRELLIS_FF_Q', 'u_window[0].window.dark_count_TRELLIS_FF_Q', WINDOW_HITS]
+    assert (entry[script.EARLY_FROM], entry[script.LATE_FROM]) == (
+        'u_window[0].window.dark_count_TRELLIS_FF_Q', 'u_scheduler.snapshot_background_TRELLIS_FF_Q')
+    # the tables are shared, and a merge never changes one in place
+    for launch in entry[script.LAUNCHES].values():
+        assert list(arrival[graph.pins[(launch, 'Q')]][tag][script.LAUNCHES].values()) == [launch]
+

@@ -292,7 +292,14 @@ the clock-to-output arcs of flops, I/O registers and block RAMs, and the
 write clock of a LUT RAM. Each launch starts at its clock arrival. Arrival
 times are propagated once, keeping the earliest and latest arrival per
 launch clock at every pin, with the launch they came from, for equal clock
-arrival and for both per-tile figures. The run takes about a minute per seed.
+arrival and for both per-tile figures. Each pin also keeps one launch of
+every class that reaches it, so the crossing check below sees every launch
+into a capture and not only the earliest and the latest. A LUT RAM's class
+is its designed memory or none, and a register's class is the held register
+it matches and the handshake instance whose ``held`` it is, if any. Launches
+of one class pass or fail each crossing test alike, and a pin is reached by
+a few classes at most, so the propagation stays linear in the size of the
+graph. The run takes about a minute per seed.
 
 * Hold: the earliest data arrival at a data pin minus the clock arrival at
   the capturing flop minus its hold time (slow corner) must be at least
@@ -494,23 +501,26 @@ Crossing ends in                Recognised by                      Bound
                                 and its data pin (``M`` or ``DI``)
 ``cdc_handshake`` bus           source file, register              the shorter of the two periods
                                 ``delivered`` and its data pin,
-                                or a launch from ``held`` (below)
+                                or every launch from ``held`` of
+                                one instance (below)
 reset synchronizer flops        source file ``reset_sync``,        the shorter of the two periods
                                 asynchronous clear pin (``LSR``)
 reset copies                    source file ``reset_fanout``,      two capture periods
                                 asynchronous clear pin (``LSR``)
-LUT RAM read                    memory ``storage`` in a            the capture period
-                                ``cdc_fifo``, ``snapshot`` in
-                                ``tdc_calibration``, ``sync_copy``
-                                and ``background_memory`` in
+LUT RAM read                    every memory read is ``storage``   the capture period
+                                in a ``cdc_fifo``, ``snapshot`` in
+                                ``tdc_calibration``, or
+                                ``sync_copy`` or
+                                ``background_memory`` in
                                 ``corrector_array``
 block RAM with ports on two     DP16KD ``ram`` in ``frame_buffer`` none (inside the block)
 clocks
-held register (waived)          ``meta_hold``, the snapshot        two capture periods
-                                registers ``snapshot_common``,
-                                ``snapshot_channel`` and
-                                ``snapshot_background``, and
-                                ``dark_count`` of the hit windows
+held register (waived)          every launch is ``meta_hold``,     two capture periods
+                                a snapshot register
+                                (``snapshot_common``,
+                                ``snapshot_channel``,
+                                ``snapshot_background``) or
+                                ``dark_count`` of a hit window
 asynchronous clear              clear pin of a gate or trigger     100 ns, the safety clear
                                 I/O register or of its output      bound
                                 stage, whose clear is asynchronous
@@ -525,7 +535,9 @@ end a crossing. A crossing into a later stage, into an enable, or into
 another register of the same ``always_ff`` block fails, as one into
 ``presenting`` of ``cdc_handshake`` would. ``cdc_toggle`` and ``cdc_fifo``
 cross through their own ``cdc_sync`` instances, and the FIFO storage is a
-LUT RAM read.
+LUT RAM read. Where the table names the launch (a LUT RAM read, a held
+register, a ``held`` bit), every launch into the capture must be one, and a
+failure names a launch that is not.
 
 Yosys names a flop after the shortest net that its output drives, so a
 first register that drives a module output can carry a name from outside
@@ -1031,11 +1043,15 @@ of a synchronizer, a ``delivered`` bit named from outside included, and
 each adds one crossing that must fail: into ``presenting``, into a second
 ``cdc_sync`` stage, into the enable of ``delivered``, into the data pin of a
 reset stage, and into a flop named from outside that is not launched from
-``held``.
+``held``, or that is launched from another register as well, between the
+earliest and the latest ``held`` bit.
 Generated cases in ``tests/cases/sdf/background`` hold the crossings
 from ``background_memory`` and ``snapshot_background`` beside those from
 ``sync_copy`` and ``snapshot_channel``. Both pass, each fails when its name is taken out of
-the checker's lists, and each fails past its bound.
+the checker's lists, and each fails past its bound. The snapshot's cone
+passes with ``dark_count`` added and fails with a live hit count added,
+first or between the two held registers, and a read of a LUT RAM outside the
+designed crossings fails beside a read of ``background_memory``.
 Further cases place the flops of one clock 69 tiles apart, so that hold
 fails and setup grows by the skew, clock a pair of flops on fabric routing,
 leave a clock pin unplaced or its branch unrouted, list the worst endpoints

@@ -12,6 +12,7 @@
       (ABSOLUTE
         (INTERCONNECT \$gbuf\$clk_hist/CLKO u_correctors.background_memory.0.0\$DPRAM_COMB0/WCK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_sample/CLKO u_correctors.copy_step_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_hist/CLKO u_correctors.served_table.0.0\$DPRAM_COMB0/WCK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_hist/CLKO u_correctors.serving_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_sample/CLKO u_correctors.sync_copy.0.0\$DPRAM_COMB0/WCK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_hist/CLKO u_correctors.u_corrector\[0\].corrector.dead_bins_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
@@ -19,9 +20,12 @@
         (INTERCONNECT \$gbuf\$clk_hist/CLKO u_correctors.u_factors.sync_addr_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_hist/CLKO u_correctors.u_factors.term_sync_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_sample/CLKO u_eth.builder.background_measured_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_sample/CLKO u_eth.builder.background_mixed_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_sample/CLKO u_eth.builder.read_measured_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_sample/CLKO u_scheduler.snapshot_background_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_sample/CLKO u_scheduler.snapshot_channel_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_sample/CLKO u_window\[0\].window.dark_count_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_sample/CLKO u_window\[0\].window.hits_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT u_scheduler.snapshot_background_TRELLIS_FF_Q/Q u_correctors.served_background_LUT4/A (1500:1600:1700) (1500:1600:1700))
         (INTERCONNECT u_correctors.serving_TRELLIS_FF_Q/Q u_correctors.served_background_LUT4/B (300:400:500) (300:400:500))
         (INTERCONNECT u_correctors.served_background_LUT4/F u_correctors.u_factors.background_wdata_TRELLIS_FF_Q/DI (300:400:500) (300:400:500))
@@ -82,6 +86,14 @@
       (ABSOLUTE
         (IOPATH A F (153:166:180) (153:166:180))
         (IOPATH B F (153:166:180) (153:166:180))
+      )
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_COMB")
+    (INSTANCE u_correctors.served_table.0.0\$DPRAM_COMB0)
+    (DELAY
+      (ABSOLUTE
       )
     )
   )
@@ -170,6 +182,15 @@
   )
   (CELL
     (CELLTYPE "TRELLIS_FF")
+    (INSTANCE u_eth.builder.background_mixed_TRELLIS_FF_Q)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
     (INSTANCE u_eth.builder.read_measured_TRELLIS_FF_Q)
     (DELAY
       (ABSOLUTE
@@ -189,6 +210,24 @@
   (CELL
     (CELLTYPE "TRELLIS_FF")
     (INSTANCE u_scheduler.snapshot_channel_TRELLIS_FF_Q)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE u_window\[0\].window.dark_count_TRELLIS_FF_Q)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE u_window\[0\].window.hits_TRELLIS_FF_Q)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (329:362:395) (329:362:395))

@@ -25,6 +25,12 @@ BACKGROUND_MEMORY = 'u_correctors.background_memory.0.0$DPRAM_COMB0'
 SYNC_COPY = 'u_correctors.sync_copy.0.0$DPRAM_COMB0'
 MEASURED = 'u_eth.builder.background_measured_TRELLIS_FF_Q'
 WDATA = 'u_correctors.u_factors.background_wdata_TRELLIS_FF_Q'
+SERVED = 'u_correctors.served_background_LUT4'
+HITS = 'u_window[0].window.hits_TRELLIS_FF_Q'
+DARK = 'u_window[0].window.dark_count_TRELLIS_FF_Q'
+SERVED_TABLE = 'u_correctors.served_table.0.0$DPRAM_COMB0'
+MEASURED_MIX = 'u_eth.builder.measured_mix_LUT4'
+MIXED = 'u_eth.builder.background_mixed_TRELLIS_FF_Q'
 CELLS = {
     SNAPSHOT_BACKGROUND: ('SLICEA.FF0', 'clk_sample', 'flop', SCHEDULER),
     SNAPSHOT_CHANNEL: ('SLICEA.FF1', 'clk_sample', 'flop', SCHEDULER),
@@ -39,18 +45,24 @@ CELLS = {
     'u_correctors.u_corrector[0].corrector.dead_bins_TRELLIS_FF_Q':
         ('SLICEC.FF0', 'clk_hist', 'flop', 'rtl/corrector/corrector.sv:129.3'),
     BACKGROUND_MEMORY: ('SLICED.K0', 'clk_hist', 'ram', LUT_RAM),
-    'u_correctors.served_background_LUT4': ('SLICEC.K0', None, 'lut', ARRAY + ':127.3'),
+    SERVED: ('SLICEC.K0', None, 'lut', ARRAY + ':127.3'),
+    HITS: ('SLICEC.FF1', 'clk_sample', 'flop', 'rtl/tdc/hit_window.sv:239.3'),
+    DARK: ('SLICED.FF1', 'clk_sample', 'flop', 'rtl/tdc/hit_window.sv:239.3'),
+    MIXED: ('SLICED.FF0', 'clk_sample', 'flop', 'rtl/eth/tx_frame.sv:132.3'),
+    MEASURED_MIX: ('SLICED.K1', None, 'lut', 'rtl/eth/tx_frame.sv:130.3'),
+    SERVED_TABLE: ('SLICEC.K1', 'clk_hist', 'ram', LUT_RAM),
 }
 
 # DATA CONNECTIONS
 # (driver, pin, sink, pin, minimum delay in ps; typical and maximum are 100
 # and 200 ps more). The snapshot reaches the factor unit through the channel
 # multiplexer, and the frame builder reads the background memory with its own
-# address. Each late case takes one crossing past a bound.
+# address. Each late case takes one crossing past a bound, and each mixed
+# case adds launches to one cone.
 DESIGNED = [
-    (SNAPSHOT_BACKGROUND, 'Q', 'u_correctors.served_background_LUT4', 'A', 1500),
-    ('u_correctors.serving_TRELLIS_FF_Q', 'Q', 'u_correctors.served_background_LUT4', 'B', 300),
-    ('u_correctors.served_background_LUT4', 'F', WDATA, 'DI', 300),
+    (SNAPSHOT_BACKGROUND, 'Q', SERVED, 'A', 1500),
+    ('u_correctors.serving_TRELLIS_FF_Q', 'Q', SERVED, 'B', 300),
+    (SERVED, 'F', WDATA, 'DI', 300),
     (WDATA, 'Q', BACKGROUND_MEMORY, 'WD', 300),
     ('u_eth.builder.read_measured_TRELLIS_FF_Q', 'Q', BACKGROUND_MEMORY, 'A', 400),
     (BACKGROUND_MEMORY, 'F', MEASURED, 'DI', 900),
@@ -59,13 +71,23 @@ DESIGNED = [
     ('u_correctors.u_factors.sync_addr_TRELLIS_FF_Q', 'Q', SYNC_COPY, 'A', 400),
     (SYNC_COPY, 'F', 'u_correctors.u_factors.term_sync_TRELLIS_FF_Q', 'DI', 1100),
 ]
+# case: (changed delays, added connections)
 CASES = {
-    'background.sdf': {},
+    'background.sdf': ({}, []),
     # the snapshot past one clk_hist period, then past two
-    'snapshot_late.sdf': {(SNAPSHOT_BACKGROUND, 'u_correctors.served_background_LUT4'): 20000},
-    'snapshot_over.sdf': {(SNAPSHOT_BACKGROUND, 'u_correctors.served_background_LUT4'): 31000},
+    'snapshot_late.sdf': ({(SNAPSHOT_BACKGROUND, SERVED): 20000}, []),
+    'snapshot_over.sdf': ({(SNAPSHOT_BACKGROUND, SERVED): 31000}, []),
     # the memory read past one clk_sample period
-    'memory_over.sdf': {(BACKGROUND_MEMORY, MEASURED): 7400},
+    'memory_over.sdf': ({(BACKGROUND_MEMORY, MEASURED): 7400}, []),
+    # the dark count, held as well, beside the snapshot, then a live count
+    # first and between the two
+    'held_both.sdf': ({}, [(DARK, 'Q', SERVED, 'D', 100)]),
+    'held_live.sdf': ({}, [(HITS, 'Q', SERVED, 'C', 100)]),
+    'held_between.sdf': ({}, [(DARK, 'Q', SERVED, 'D', 100), (HITS, 'Q', SERVED, 'C', 800)]),
+    # the background memory read late beside a LUT RAM outside the designed crossings
+    'memory_mixed.sdf': ({}, [(BACKGROUND_MEMORY, 'F', MEASURED_MIX, 'A', 1500),
+                              (SERVED_TABLE, 'F', MEASURED_MIX, 'B', 200),
+                              (MEASURED_MIX, 'F', MIXED, 'DI', 200)]),
 }
 
 # (setup, hold) of each clocked pin, as SDF triples
@@ -109,15 +131,16 @@ def routing(clock):
 
 
 def netlist():
+    paths = DESIGNED + [path for _, extra in CASES.values() for path in extra]
     bits = {}
-    for driver, pin, _, _, _ in DESIGNED:
+    for driver, pin, _, _, _ in paths:
         bits.setdefault((driver, pin), 2001 + len(bits))
     cells = {}
     for name, (site, clock, kind, source) in sorted(CELLS.items()):
         column = CLOCKS[clock][2] if clock else CLOCKS['clk_hist'][2]
         attributes = {'NEXTPNR_BEL': 'X%d/Y%d/%s' % (column, ROW, site), 'src': source}
         connections = {clock_pin(kind): [CLOCKS[clock][0]]} if clock else {}
-        for driver, pin, sink, sink_pin, _ in DESIGNED:
+        for driver, pin, sink, sink_pin, _ in paths:
             if sink == name:
                 connections[sink_pin] = [bits[(driver, pin)]]
             if driver == name:
@@ -138,9 +161,9 @@ def netlist():
     return {'creator': GENERATOR, 'modules': {'top': top}}
 
 
-def sdf(changes):
+def sdf(changes, extra):
     paths = [(driver, pin, sink, sink_pin, changes.get((driver, sink), delay))
-             for driver, pin, sink, sink_pin, delay in DESIGNED]
+             for driver, pin, sink, sink_pin, delay in DESIGNED + extra]
     lines = ['(DELAYFILE', '  (SDFVERSION "3.0")', '  (DESIGN "top")', '  (VENDOR "nextpnr")',
              '  (PROGRAM "%s")' % GENERATOR, '  (DIVIDER /)', '  (TIMESCALE 1ps)',
              '  (CELL', '    (CELLTYPE "top")', '    (INSTANCE )', '    (DELAY', '      (ABSOLUTE']
@@ -157,13 +180,15 @@ def sdf(changes):
                   '      (ABSOLUTE', '        (IOPATH CLKI CLKO (0:0:0) (0:0:0))', '      )', '    )', '  )']
     for name, (_, clock, kind, _) in sorted(CELLS.items()):
         inputs = sorted(set(path[3] for path in paths if path[2] == name))
+        if not clock and not inputs:
+            continue
         lines += ['  (CELL', '    (CELLTYPE "%s")' % ('TRELLIS_FF' if kind == 'flop' else 'TRELLIS_COMB'),
                   '    (INSTANCE %s)' % escape(name), '    (DELAY', '      (ABSOLUTE']
         if kind == 'flop':
             lines.append('        (IOPATH CLK Q (329:362:395) (329:362:395))')
         else:
             for port in inputs:
-                if port in ('A', 'B'):
+                if port in ('A', 'B', 'C', 'D'):
                     lines.append('        (IOPATH %s F (153:166:180) (153:166:180))' % port)
         lines += ['      )', '    )']
         checked = [port for port in inputs if port in CHECKS]
@@ -184,6 +209,6 @@ if __name__ == '__main__':
     with open(os.path.join(HERE, 'netlist.json'), 'w') as handle:
         json.dump(netlist(), handle, indent=2, sort_keys=True)
         handle.write('\n')
-    for name, changes in sorted(CASES.items()):
+    for name, (changes, extra) in sorted(CASES.items()):
         with open(os.path.join(HERE, name), 'w') as handle:
-            handle.write(sdf(changes))
+            handle.write(sdf(changes, extra))

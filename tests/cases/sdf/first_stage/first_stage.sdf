@@ -19,6 +19,7 @@
         (INTERCONNECT \$gbuf\$clk_b/CLKO u_crossing.presenting_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_b/CLKO u_reset.stage_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_b/CLKO u_status.clear_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_b/CLKO u_status.flag_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_b/CLKO u_status.select_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_b/CLKO u_sync.first_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_b/CLKO u_sync.second_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
@@ -27,6 +28,9 @@
         (INTERCONNECT \$gbuf\$clk_a/CLKO u_unit.request_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT u_crossing.held_TRELLIS_FF_Q/Q u_crossing.delivered_TRELLIS_FF_Q/M (900:1000:1100) (900:1000:1100))
         (INTERCONNECT u_crossing.held_TRELLIS_FF_Q_1/Q u_status.clear_TRELLIS_FF_Q/M (1200:1300:1400) (1200:1300:1400))
+        (INTERCONNECT u_crossing.held_TRELLIS_FF_Q/Q u_status.flag_LUT4/A (300:400:500) (300:400:500))
+        (INTERCONNECT u_crossing.held_TRELLIS_FF_Q_1/Q u_status.flag_LUT4/C (900:1000:1100) (900:1000:1100))
+        (INTERCONNECT u_status.flag_LUT4/F u_status.flag_TRELLIS_FF_Q/DI (200:300:400) (200:300:400))
         (INTERCONNECT u_unit.level_TRELLIS_FF_Q/Q u_sync.first_TRELLIS_FF_Q/M (700:800:900) (700:800:900))
         (INTERCONNECT u_sync.first_TRELLIS_FF_Q/Q u_sync.second_TRELLIS_FF_Q/M (100:200:300) (100:200:300))
         (INTERCONNECT u_unit.request_TRELLIS_FF_Q/Q u_reset.stage_TRELLIS_FF_Q/LSR (1500:1600:1700) (1500:1600:1700))
@@ -155,6 +159,29 @@
     (TIMINGCHECK
       (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:231))
       (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (196:213:231))
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_COMB")
+    (INSTANCE u_status.flag_LUT4)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH A F (153:166:180) (153:166:180))
+        (IOPATH C F (153:166:180) (153:166:180))
+      )
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE u_status.flag_TRELLIS_FF_Q)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge DI) (posedge CLK) (0:0:0) (213:222:232))
+      (SETUPHOLD (negedge DI) (posedge CLK) (0:0:0) (213:222:232))
     )
   )
   (CELL

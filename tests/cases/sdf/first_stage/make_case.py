@@ -30,6 +30,7 @@ CELLS = {
     'u_crossing.presenting_TRELLIS_FF_Q': ('X20/Y20/SLICEC.FF1', 'clk_b', HANDSHAKE_DESTINATION, False),
     'u_status.clear_TRELLIS_FF_Q': ('X20/Y20/SLICED.FF0', 'clk_b', HANDSHAKE_DESTINATION, False),
     'u_status.select_TRELLIS_FF_Q': ('X20/Y20/SLICED.FF0', 'clk_b', HANDSHAKE_DESTINATION, False),
+    'u_status.flag_TRELLIS_FF_Q': ('X20/Y20/SLICEB.FF0', 'clk_b', HANDSHAKE_DESTINATION, False),
     'u_sync.first_TRELLIS_FF_Q': ('X20/Y20/SLICED.FF1', 'clk_b', SYNC, False),
     'u_sync.second_TRELLIS_FF_Q': ('X20/Y20/SLICED.FF1', 'clk_b', SYNC, False),
     'u_sync.second_TRELLIS_FF_Q_1': ('X20/Y20/SLICED.FF1', 'clk_b', SYNC, False),
@@ -38,15 +39,19 @@ CELLS = {
     'u_copies.g_copy[0].g_level[1].flop': ('X20/Y20/SLICEA.FF0', 'clk_b', FANOUT, True),
     'u_copies.g_copy[1].g_level[1].flop': ('X20/Y20/SLICEA.FF1', 'clk_b', FANOUT, True),
     'u_unit.mix_LUT4': ('X20/Y20/SLICEB.K0', None, 'rtl/unit/unit.sv:30.3', False),
+    'u_status.flag_LUT4': ('X20/Y20/SLICEB.K1', None, 'rtl/ctrl/status_sample.sv:40.3', False),
 }
 
 # DATA CONNECTIONS
 # (driver, pin, sink, pin, minimum delay in ps; typical and maximum are 100
 # and 200 ps more). Every designed crossing is in each case, and each bad
-# case adds one more.
+# case adds one more. u_status.flag takes two held bits through a LUT.
 DESIGNED = [
     ('u_crossing.held_TRELLIS_FF_Q', 'Q', 'u_crossing.delivered_TRELLIS_FF_Q', 'M', 900),
     ('u_crossing.held_TRELLIS_FF_Q_1', 'Q', 'u_status.clear_TRELLIS_FF_Q', 'M', 1200),
+    ('u_crossing.held_TRELLIS_FF_Q', 'Q', 'u_status.flag_LUT4', 'A', 300),
+    ('u_crossing.held_TRELLIS_FF_Q_1', 'Q', 'u_status.flag_LUT4', 'C', 900),
+    ('u_status.flag_LUT4', 'F', 'u_status.flag_TRELLIS_FF_Q', 'DI', 200),
     ('u_unit.level_TRELLIS_FF_Q', 'Q', 'u_sync.first_TRELLIS_FF_Q', 'M', 700),
     ('u_sync.first_TRELLIS_FF_Q', 'Q', 'u_sync.second_TRELLIS_FF_Q', 'M', 100),
     ('u_unit.request_TRELLIS_FF_Q', 'Q', 'u_reset.stage_TRELLIS_FF_Q', 'LSR', 1500),
@@ -64,11 +69,13 @@ CASES = {
     'second.sdf': [('u_unit.level_TRELLIS_FF_Q', 'Q', 'u_sync.second_TRELLIS_FF_Q_1', 'M', 800)],
     'reset_data.sdf': [('u_unit.level_TRELLIS_FF_Q', 'Q', 'u_reset.stage_TRELLIS_FF_Q', 'M', 800)],
     'enable.sdf': [('u_unit.level_TRELLIS_FF_Q', 'Q', 'u_crossing.delivered_TRELLIS_FF_Q', 'CE', 800)],
-    # a flop of the handshake named from outside, launched from outside it too
     # a second reset copy cleared more than one period late, then more than two
     'fanout_late.sdf': [('u_unit.request_TRELLIS_FF_Q', 'Q', 'u_copies.g_copy[1].g_level[1].flop', 'LSR', 20000)],
     'fanout_over.sdf': [('u_unit.request_TRELLIS_FF_Q', 'Q', 'u_copies.g_copy[1].g_level[1].flop', 'LSR', 32000)],
+    # a flop of the handshake named from outside, launched from outside it too
     'outside_name.sdf': [('u_unit.level_TRELLIS_FF_Q', 'Q', 'u_status.select_TRELLIS_FF_Q', 'M', 800)],
+    # the same through a LUT, between the earliest and the latest held bit
+    'outside_between.sdf': [('u_unit.level_TRELLIS_FF_Q', 'Q', 'u_status.flag_LUT4', 'B', 600)],
 }
 
 # (setup, hold) of each clocked pin, as SDF triples
