@@ -183,7 +183,7 @@ def fix_second_rank(cells, bel_names):
 # through a LUT that carries the intended slice in tdc_slice, so fix_strips
 # fixes the LUT and, through it, the flop. nextpnr-ecp5 refuses a BEL for a
 # flop that no LUT of its slice feeds. The routed crossing between them is
-# checked in the SDF against its 2 ns.
+# checked in the SDF, with the clock skew and set-up, against the 2.5 ns lag.
 def select_flops(cells):
     return sum(1 for name, cell in cells.items()
                if cell.type == 'TRELLIS_FF' and re.search(r'\.(near|switch)_ff$', name)

@@ -41,13 +41,13 @@ ASYNC_SAMPLING_FLOPS = {
 }
 
 # Flops that take a value from a clock of the same PLL on purpose, with the
-# time the path has and the lag it lies in: the switch select is retimed from
-# clk_sample into clk_txc, which lags it by 2.5 ns (CLKOS3 at FPHASE 2),
-# beside the switch, and must arrive within 2 ns of its launch, which leaves
-# 0.5 ns for set-up and skew. Where the routed netlist holds the PLL, the lag
-# is read from it and must equal the stated one.
+# lag of the capture clock: the switch select is retimed from clk_sample into
+# clk_txc, which lags it by 2.5 ns (CLKOS3 at FPHASE 2), beside the switch.
+# The routed delay, the clock skew of the estimate and the set-up time must
+# fit in the lag. Where the routed netlist holds the PLL, the lag is read
+# from it and must equal the stated one.
 RELATED_CLOCK_FLOPS = {
-    'tdc_delay_line.sv': ('switch_ff', 'clk_sample', 'clk_txc', 2000.0, 2500.0),
+    'tdc_delay_line.sv': ('switch_ff', 'clk_sample', 'clk_txc', 2500.0),
 }
 
 # LUT RAMs written in one domain and read in another, by the source file of
@@ -710,10 +710,10 @@ class Classifier:
         path = self.flop_of(instance, table)
         if path is None:
             return None
-        _, launch, capture, window, _ = RELATED_CLOCK_FLOPS[path]
+        _, launch, capture, lag = RELATED_CLOCK_FLOPS[path]
         if (launch, capture) != (launch_clock, capture_clock):
             return None
-        return path, window
+        return path, lag
 
     def memory(self, instance, table):
         # An inferred memory ends in its name and two indices, an instance
@@ -791,7 +791,8 @@ def analyse(sdf, netlist, database, periods, options):
         for tag, entry in arrival[node].items():
             launch_domain = tag[0]
             if launch_domain != domain:
-                crossings.append(classify(classifier, sdf, tag, domain, instance, data, entry, periods))
+                crossings.append(classify(classifier, sdf, tag, domain, instance, data, clock, entry, setup,
+                                          clock_at, launch_at, periods))
                 continue
             at = clock_at((instance, clock))
             target = '%s/%s' % (instance, data)
@@ -1269,21 +1270,29 @@ def hold_sweep(graph, netlist, database, capture, figures, excepted=None):
     return {'rows': rows, 'limit_per_tile': limits}
 
 
-def classify(classifier, sdf, tag, domain, instance, data, entry, periods):
+def classify(classifier, sdf, tag, domain, instance, data, clock, entry, setup, clock_at, launch_at, periods):
     launch_domain, kind = tag
     early, late = entry[EARLY], entry[LATE]
     launches = list(entry[LAUNCHES].values())
     capture_clock = clock_name(domain)
     record = {'from_clock': clock_name(launch_domain), 'to_clock': capture_clock,
               'launch': entry[LATE_FROM], 'capture': '%s/%s' % (instance, data),
-              'min_delay': early, 'max_delay': late, 'kind': None, 'bound': None, 'status': 'FAIL',
+              'min_delay': early, 'max_delay': late, 'judged': late, 'kind': None, 'bound': None, 'status': 'FAIL',
               'reason': ''}
     period = periods.get(capture_clock)
     library, refused = classifier.synchronizer(instance, data, launches)
     related = classifier.related_clock(instance, record['from_clock'], capture_clock)
     if related:
+        # judged as a same-clock setup path against the lag
+        at = clock_at((instance, clock))
+        corner = FAST if entry[LATE + FAST] - at[FAST] >= entry[LATE + SLOW] - at[SLOW] else SLOW
+        launch = entry[LATE_FROM + corner]
+        launched = launch_at[(launch, launch_domain)][corner]
         record['kind'] = 'related clocks (%s)' % related[0]
         record['bound'] = related[1]
+        record['judged'] = entry[LATE + corner] - at[corner] + setup
+        record['related'] = {'from': launch, 'delay': entry[LATE + corner] - launched, 'skew': at[corner] - launched,
+                             'setup': setup, 'corner': CORNER_NAMES[corner]}
     elif kind == 'lutram':
         designed = [classifier.memory(launch, CROSSING_LUT_RAMS) for launch in launches]
         if all(designed):
@@ -1329,8 +1338,11 @@ def classify(classifier, sdf, tag, domain, instance, data, entry, periods):
         if record['bound'] is None:
             record['status'] = 'FAIL'
             record['reason'] = 'no period known for %s' % capture_clock
-        elif late <= record['bound']:
+        elif record['judged'] <= record['bound']:
             record['status'] = 'waived' if record['kind'].endswith('(waived)') else 'ok'
+        elif related:
+            record['status'] = 'FAIL'
+            record['reason'] = 'routed delay with clock skew and set-up above the lag'
         else:
             record['status'] = 'FAIL'
             record['reason'] = 'routed delay above the bound'
@@ -1348,10 +1360,11 @@ def merge_crossings(records):
             group['endpoints'] = 0
             groups[key] = group
         group['endpoints'] += 1
-        if record['max_delay'] > group['max_delay']:
-            group['max_delay'] = record['max_delay']
-            group['launch'] = record['launch']
-            group['capture'] = record['capture']
+        if record['judged'] > group['judged']:
+            for name in ('judged', 'launch', 'capture', 'related'):
+                if name in record:
+                    group[name] = record[name]
+        group['max_delay'] = max(group['max_delay'], record['max_delay'])
         group['min_delay'] = min(group['min_delay'], record['min_delay'])
     order = {'FAIL': 0, 'waived': 1, 'ok': 2}
     return sorted(groups.values(), key=lambda group: (order[group['status']], group['from_clock'],
@@ -1730,10 +1743,10 @@ def pll_phase(netlist, net_name):
 
 
 def check_related_lags(netlist):
-    # The PLL's own phases must give each related-clock window its stated lag.
+    # The PLL's own phases must give each related-clock crossing its stated lag.
     if not any(cell.get('type') == 'EHXPLLL' for cell in netlist['cells'].values()):
         return
-    for path, (_, launch, capture, _, window) in RELATED_CLOCK_FLOPS.items():
+    for path, (_, launch, capture, stated) in RELATED_CLOCK_FLOPS.items():
         if not any(source_file(cell) == path for cell in netlist['cells'].values()):
             continue
         nets = {}
@@ -1745,9 +1758,9 @@ def check_related_lags(netlist):
             nets[clock] = pll_phase(netlist, found[0])
         period = nets[launch]['period_ps']
         lag = (nets[capture]['phase_ps'] - nets[launch]['phase_ps']) % period
-        if abs(lag - window) > 1.0:
+        if abs(lag - stated) > 1.0:
             raise SdfError('%s lags %s by %.3f ns at the PLL, not the %.3f ns of the %s crossing' %
-                           (capture, launch, lag / 1000.0, window / 1000.0, path))
+                           (capture, launch, lag / 1000.0, stated / 1000.0, path))
 
 
 def output_lag(netlist, data_net, clock_net):
@@ -2009,6 +2022,13 @@ def report_markdown(result, title):
     else:
         lines.append('No path crosses between clocks.')
     lines.append('')
+    for group in result['crossings']:
+        if 'related' in group:
+            part = group['related']
+            lines.append('- `%s` from `%s`: %s ns routed, %s ns of skew, %s ns of set-up, %s ns against the %s ns '
+                         'lag of %s (%s)' % (group['capture'], part['from'], ns(part['delay']), ns(part['skew']),
+                                              ns(part['setup']), ns(group['judged']), ns(group['bound']),
+                                              group['to_clock'], part['corner']))
     for ram in result['block_ram_crossings']:
         lines.append('- block RAM `%s` on %s: %s' % (ram['ram'], ' and '.join(ram['clocks']),
                                                    'designed crossing (%s)' % ram['designed'] if ram['designed']

@@ -83,10 +83,11 @@ def test_asynchronous_clear_of_the_gates_only():
 def test_switch_select_between_related_clocks():
     result = run('related.sdf', '--skip-io', '--clock', 'clk_sample=125', '--clock', 'clk_txc=125', report=False)
     assert result.returncode == 0, result.stderr
-    assert '| related clocks (tdc_delay_line.sv) | 1 | `u_line.switch_ff/M` | 0.895 | 2.000 | ok |' in result.stdout
+    assert '| related clocks (tdc_delay_line.sv) | 1 | `u_line.switch_ff/M` | 0.895 | 2.500 | ok |' in result.stdout
     result = run('related_late.sdf', '--skip-io', '--clock', 'clk_sample=125', '--clock', 'clk_txc=125', report=False)
     assert result.returncode == 1
-    assert 'u_line.switch_ff/M: routed delay above the bound' in result.stderr
+    assert 'u_line.switch_ff/M: routed delay with clock skew and set-up above the lag' in result.stderr
+    assert '2.595 ns routed, 0.000 ns of skew, 0.000 ns of set-up, 2.595 ns against the 2.500 ns lag' in result.stdout
 
 
 def test_unparsed_line():
@@ -1307,3 +1308,56 @@ def test_one_launch_of_each_class_reaches_the_capture():
     for launch in entry[script.LAUNCHES].values():
         assert list(arrival[graph.pins[(launch, 'Q')]][tag][script.LAUNCHES].values()) == [launch]
 
+
+# SWITCH SELECT
+# related/related.sdf and the cases beside it are written by
+# related/make_case.py. Line 0 takes 2.175 ns with its clk_txc flop one tile
+# nearer the spine row; line 1 takes 1.675 ns with its clk_txc flop 17 tiles
+# nearer the centre, across a tap boundary. skew.sdf takes line 1 to
+# 1.975 ns and setup.sdf gives line 0's clk_txc flop 0.3 ns of set-up.
+RELATED_CASE = os.path.join(CASES, 'related')
+
+
+def run_related(tmp_path, case):
+    output = tmp_path / 'timing.json'
+    result = run(os.path.join('related', case), '--skip-io', '--clock', 'clk_sample=125', '--clock', 'clk_txc=125',
+                 '--json', str(output), report=False, netlist=os.path.join('related', 'netlist.json'))
+    data = json.loads(output.read_text()) if output.exists() else None
+    return result, {group['capture']: group for group in data['crossings']} if data else None
+
+
+def test_switch_select_with_skew_and_set_up_inside_the_lag(tmp_path):
+    result, groups = run_related(tmp_path, 'related.sdf')
+    assert result.returncode == 0, result.stderr
+    tile = per_tile_high()
+    line0, line1 = groups['u_line[0].line.switch_ff/DI'], groups['u_line[1].line.switch_ff/DI']
+    assert line0['bound'] == pytest.approx(2500.0) and line0['status'] == 'ok'
+    assert line0['related']['delay'] == pytest.approx(2175.0)
+    assert line0['related']['skew'] == pytest.approx(-tile)
+    assert line0['judged'] == pytest.approx(2175.0 + tile)
+    assert line1['related']['skew'] == pytest.approx(-17 * tile)
+    assert line1['judged'] == pytest.approx(1675.0 + 17 * tile)
+    assert line1['related']['corner'] == 'high per-tile figure'
+    assert ('- `u_line[1].line.switch_ff/DI` from `u_line[1].line.near_ff`: 1.675 ns routed, -0.566 ns of skew, '
+            '0.000 ns of set-up, 2.241 ns against the 2.500 ns lag of clk_txc (high per-tile figure)') in result.stdout
+
+
+def test_switch_select_fails_on_the_skew_across_a_tap(tmp_path):
+    # 1.975 ns routed fits the lag at equal arrival, not with 0.566 ns of skew
+    result, groups = run_related(tmp_path, 'skew.sdf')
+    assert result.returncode == 1
+    assert failed_lines(result) == [
+        'sdf_timing: FAIL: crossing clk_sample -> clk_txc at u_line[1].line.switch_ff/DI: '
+        'routed delay with clock skew and set-up above the lag']
+    assert groups['u_line[1].line.switch_ff/DI']['judged'] == pytest.approx(1975.0 + 17 * per_tile_high())
+
+
+def test_switch_select_fails_on_the_set_up_of_its_flop(tmp_path):
+    result, groups = run_related(tmp_path, 'setup.sdf')
+    assert result.returncode == 1
+    assert failed_lines(result) == [
+        'sdf_timing: FAIL: crossing clk_sample -> clk_txc at u_line[0].line.switch_ff/DI: '
+        'routed delay with clock skew and set-up above the lag']
+    line0 = groups['u_line[0].line.switch_ff/DI']
+    assert line0['related']['setup'] == pytest.approx(300.0)
+    assert line0['judged'] == pytest.approx(2175.0 + per_tile_high() + 300.0)

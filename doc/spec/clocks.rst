@@ -111,8 +111,8 @@ safe_off to the trigger and     cal and clk_reg, asynchronous clear of    under 
 gate registers and LASER_EN     I/O registers    OFS1P3DX, pad            pads (Watchdog)
 dwell snapshot, width and sync  sample, hist     none, stable by the      under 120 ns
 snapshots                                        bank protocol
-switch select, x9               sample, txc      one flop, same frequency under 2 ns
-                                                 2.5 ns later
+switch select, x9               sample, txc      one flop, same frequency route, skew and set-up
+                                                 2.5 ns later             under 2.5 ns
 Ethernet unit crossings         see the Ethernet section
 =============================== ================ ======================== =========================
 
@@ -138,9 +138,10 @@ The switch select of each chain is retimed from ``clk_sample`` into
 ``clk_txc`` beside the switch, because as a ``clk_sample`` path through the
 chain it reaches 14 ns and nextpnr cannot waive it. Both clocks come from one
 PLL at one frequency, so the crossing is taken 2.5 ns after its launch, or a
-whole period later if the route is longer. Neither can be metastable while
-the route stays under 2 ns or well between the edges, and the samples that
-the change reaches fall in the channel's blanking. This is the one crossing
+whole period later if the route is longer. It cannot be metastable while
+the route, the clock skew between the two flops and the set-up time add up
+to less than the 2.5 ns lag, and the samples that the change reaches fall in
+the channel's blanking. This is the one crossing
 that does not pass through ``rtl/cdc``.
 
 The calibration oscillator and the detector and sync pins also enter the

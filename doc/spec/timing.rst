@@ -80,9 +80,9 @@ LUT of its slice feeds. The script fixes each LUT with its flop, the
 the tile below that (left-hand strips) or left of it (right-hand strips,
 whose lower rows the left-hand strips cross), since nextpnr allows one clock
 per tile. No second-rank flop is put into either tile. Left to the
-static placer, two of these pairs ended 2.3 and 2.5 ns apart against the
-2 ns that the checker allows (run record "Ninth full-size place and
-route").
+static placer, two of these pairs ended 2.3 and 2.5 ns apart (run record
+"Ninth full-size place and route"), which leaves little or nothing of the
+2.5 ns lag for the clock skew and the set-up time (Clock crossings).
 
 Each trigger and gate I/O register takes its data from a stage flop, which
 holds the next output gated by its copy of the safe hold (control chapter,
@@ -524,8 +524,9 @@ held register (waived)          every launch is ``meta_hold``,     two capture p
 asynchronous clear              clear pin of a gate or trigger     100 ns, the safety clear
                                 I/O register or of its output      bound
                                 stage, whose clear is asynchronous
-switch select, ``clk_sample``   register ``switch_ff`` of          2 ns, inside the 2.5 ns lag
-to ``clk_txc``                  ``tdc_delay_line``                 of ``clk_txc``
+switch select, ``clk_sample``   register ``switch_ff`` of          the 2.5 ns lag of ``clk_txc``,
+to ``clk_txc``                  ``tdc_delay_line``                 against the routed delay, the
+                                                                   clock skew and the set-up
 =============================== ================================== =============================
 
 A synchronizer is recognised by the source file of the capturing flop and
@@ -582,8 +583,14 @@ does a block RAM with ports on two clocks outside ``frame_buffer``.
 
 The switch select of each delay line is retimed from ``clk_sample`` into
 ``clk_txc``, which comes from the same PLL 2.5 ns later, in a flop beside
-the switch. nextpnr does not time that path, so the checker does, and it
-must arrive within 2 ns, which leaves 0.5 ns of the lag unused.
+the switch. nextpnr does not time that path, so the checker takes it as a
+setup path of one clock with the clock-arrival estimate. The routed delay,
+plus the clock arrival at the ``clk_sample`` flop less that at the
+``clk_txc`` flop, plus the set-up time of the ``clk_txc`` flop from the SDF,
+must fit in the 2.5 ns lag at both per-tile figures. The estimate treats the
+two globals alike, as it does at the RGMII pins, where it puts 0.65 ns
+between them. The report gives the routed delay, skew and set-up of each
+line.
 
 Safety clear
 ~~~~~~~~~~~~
@@ -1009,7 +1016,7 @@ Known problems
   512 taps to the last tap flop, about 17 ns, and failed ``clk_sample`` on
   it, because it reads no false-path constraint. The delay line now retimes
   the select into ``clk_txc`` beside the switch, which takes the path out of
-  nextpnr's view and gives it the 2 ns bound above.
+  nextpnr's view and gives it the bound above.
 * The first full netlists stopped before placement: the right-hand strips
   started at column 61, and the switch-select flops had ``M`` tied low,
   which stops the nextpnr 0.11 packer with an internal check failure. The
@@ -1036,7 +1043,7 @@ violation, a file without timing checks, a crossing into a plain flop, a
 crossing over its bound, LUT RAM reads inside and outside the designed
 crossings, a waived held register, the asynchronous clear of a gate register
 next to a register that is not cleared asynchronously, the switch select
-inside and outside its 2 ns, an unparsable line and a combinational loop.
+inside and outside the lag, an unparsable line and a combinational loop.
 Their netlists place every clocked cell in one tile, so the skew is zero.
 Generated cases in ``tests/cases/sdf/first_stage`` hold every designed end
 of a synchronizer, a ``delivered`` bit named from outside included, and
@@ -1052,6 +1059,10 @@ the checker's lists, and each fails past its bound. The snapshot's cone
 passes with ``dark_count`` added and fails with a live hit count added,
 first or between the two held registers, and a read of a LUT RAM outside the
 designed crossings fails beside a read of ``background_memory``.
+Generated cases in ``tests/cases/sdf/related`` hold two switch-select lines,
+one with its flops a tile apart at 2.175 ns and one across a tap boundary,
+17 tiles apart, at 1.675 ns. Both fit the lag, the second fails at 1.975 ns
+and the first fails with 0.3 ns of set-up on its ``clk_txc`` flop.
 Further cases place the flops of one clock 69 tiles apart, so that hold
 fails and setup grows by the skew, clock a pair of flops on fabric routing,
 leave a clock pin unplaced or its branch unrouted, list the worst endpoints

@@ -31,8 +31,8 @@ module tdc_delay_line #(
   // both flops, one tile each, because nextpnr takes one clock per tile: the
   // clk_switch flop in the tile below the switch, the clk flop in the tile
   // below that for a strip at the left edge, or else left of it, where no
-  // other strip runs. The routed crossing between them is checked against its
-  // 2 ns.
+  // other strip runs. The routed crossing between them, with the clock skew
+  // and set-up, is checked against the 2.5 ns lag.
   /* verilator lint_off UNUSEDPARAM */
   localparam string NEAR_SITE   = CHAIN_X <= 2 ? $sformatf("X%0d/Y%0d/SLICEA", CHAIN_X, CHAIN_Y - 2)
                                                : $sformatf("X%0d/Y%0d/SLICEA", CHAIN_X - 1, CHAIN_Y - 1);

@@ -16,7 +16,7 @@
         (INTERCONNECT \$gbuf\$clk_txc/CLKO u_sync.second_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT launch_TRELLIS_FF_Q/Q next_LUT4/A (300:350:400) (300:350:400))
         (INTERCONNECT next_LUT4/F level_TRELLIS_FF_Q/DI (200:250:300) (200:250:300))
-        (INTERCONNECT level_TRELLIS_FF_Q/Q u_line.switch_ff/M (1400:1600:1800) (1400:1600:1800))
+        (INTERCONNECT level_TRELLIS_FF_Q/Q u_line.switch_ff/M (1800:2000:2200) (1800:2000:2200))
         (INTERCONNECT u_line.switch_ff/Q u_sync.second_TRELLIS_FF_Q/M (100:120:140) (100:120:140))
       )
     )
