@@ -46,7 +46,7 @@ pinout:
 # The background model's planted faults run even when a test has failed.
 pytest:
 	status=0; \
-	$(PYTHON) -m pytest -q model/tests tests/test_pinout.py tests/test_sdf_timing.py tests/test_sdf_merge.py tests/test_hold_repair.py tests/test_free_slices.py tests/test_pnr_summary.py tests/test_check_flash.py || status=1; \
+	$(PYTHON) -m pytest -q model/tests tests/test_pinout.py tests/test_sdf_timing.py tests/test_top_coverage.py tests/test_sdf_merge.py tests/test_hold_repair.py tests/test_free_slices.py tests/test_pnr_summary.py tests/test_check_flash.py || status=1; \
 	$(PYTHON) model/tests/plant_background_faults.py || status=1; \
 	exit $$status
 

@@ -222,8 +222,10 @@ line per test and ``N passed, M failed``, and fails on any failure.
   fourstate"`` names tests. A name that is not listed is a failure.
 * ``TB_JOBS`` runs that many simulations at once (4 by default).
 * ``TB_COVERAGE=1`` builds with ``--coverage-line``, merges the data of
-  every test with ``verilator_coverage`` and prints the line coverage of
-  ``rtl/`` per file.
+  this run's cases with ``verilator_coverage`` and prints the line coverage
+  of ``rtl/`` per file. The coverage counts as one more test, which passes
+  at 90 % of the lines or more. A case without data, data without a line
+  point of ``rtl/``, or a merge or summary that stops fails it.
 * Logs are ``build/top/<test>.log``, and the build logs are
   ``build/top/build.log`` and ``build/top/build_golden.log``. The plusarg
   ``+verbose`` prints every trace header, and ``+dump=<file>`` writes every
@@ -231,6 +233,13 @@ line per test and ``N passed, M failed``, and fails on any failure.
 
 A missing scenario, tool or file, a build error and a time-out are
 failures.
+
+``tests/test_top_coverage.py``, part of ``make pytest``, runs ``run.sh``
+with a stand-in for Verilator whose benches write coverage data made by the
+test. The coverage step passes at 95 % and fails at 85 % and 89.9 %, on
+data without a line of ``rtl/``, on a case without data while an earlier
+run's file lies beside it, on a summary that stops, and on a run with no
+case. Without ``TB_COVERAGE`` the run has no coverage step.
 
 Test plan
 ~~~~~~~~~

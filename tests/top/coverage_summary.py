@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import re
 import sys
 from collections import defaultdict
@@ -31,7 +32,20 @@ def lines_of(info):
 
 
 def main():
-    data, rtl = Path(sys.argv[1]), Path(sys.argv[2]).resolve()
+    parser = argparse.ArgumentParser(description="Line coverage of the RTL from merged Verilator coverage data.")
+    parser.add_argument("data")
+    parser.add_argument("rtl")
+    parser.add_argument("--minimum", type=float, required=True, metavar="PERCENT",
+                        help="the least line coverage that passes")
+    options = parser.parse_args()
+    data, rtl = Path(options.data), Path(options.rtl).resolve()
+    if not data.is_file():
+        print(f"coverage: no data in {data}")
+        return 1
+    if not rtl.is_dir():
+        print(f"coverage: no RTL folder {rtl}")
+        return 1
+
     hits = defaultdict(int)
     for line in data.read_text(errors="replace").splitlines():
         match = POINT.match(line)
@@ -57,10 +71,15 @@ def main():
     for name in sorted(by_file):
         covered, total = by_file[name]
         print(f"{name:40s} {covered:5d} / {total:5d}  {100.0 * covered / total:5.1f} %")
+
+    # Compared unrounded, so 89.96 % fails.
     covered = sum(value[0] for value in by_file.values())
     total = sum(value[1] for value in by_file.values())
-    print(f"RTL line coverage: {covered} of {total} lines, {100.0 * covered / total:.1f} %")
-    return 0
+    figure = 100.0 * covered / total
+    met = figure >= options.minimum
+    print(f"RTL line coverage: {covered} of {total} lines, {figure:.1f} %, "
+          f"{'at least' if met else 'under'} {options.minimum:g} %")
+    return 0 if met else 1
 
 
 if __name__ == "__main__":

@@ -224,15 +224,40 @@ if [ -n "$fourstate_job" ]; then
 fi
 
 # COVERAGE
-if [ "$coverage" = 1 ] && [ ${#built[@]} -gt 0 ]; then
-  mapfile -t data < <(ls "$out"/*/coverage.dat 2>/dev/null)
-  if [ ${#data[@]} -eq 0 ]; then
-    fail "coverage: no coverage data was written"
+# Only the data of this run's cases is merged, never a file left by an earlier run.
+if [ "$coverage" = 1 ]; then
+  data=()
+  missing=()
+  for item in "${selected[@]}"; do
+    test="${item%%|*}"
+    if [ -n "${built[$(image_of "${item##*|}")]:-}" ] && [ -f "$out/$test/coverage.dat" ]; then
+      data+=("$out/$test/coverage.dat")
+    else
+      missing+=("$test")
+    fi
+  done
+  minimum=90
+  rm -f "$out/coverage.dat" "$out/coverage_rtl.txt"
+  rm -rf "$out/annotated"
+  if [ ${#selected[@]} -eq 0 ]; then
+    fail "coverage: no case ran, so there is no line coverage"
+  elif [ ${#missing[@]} -gt 0 ]; then
+    fail "coverage: no data from ${missing[*]}"
+  elif ! verilator_coverage --write "$out/coverage.dat" "${data[@]}" > "$out/coverage_merge.log" 2>&1; then
+    fail "coverage: verilator_coverage cannot merge the data, see $out/coverage_merge.log"
+  elif ! verilator_coverage --annotate "$out/annotated" "$out/coverage.dat" > "$out/coverage.txt" 2>&1; then
+    fail "coverage: verilator_coverage cannot annotate the sources, see $out/coverage.txt"
   else
-    verilator_coverage --write "$out/coverage.dat" "${data[@]}" > /dev/null
-    rm -rf "$out/annotated"
-    verilator_coverage --annotate "$out/annotated" "$out/coverage.dat" > "$out/coverage.txt" 2>&1
-    python3 "$here/coverage_summary.py" "$out/coverage.dat" "$root/rtl" | tee "$out/coverage_rtl.txt"
+    python3 "$here/coverage_summary.py" --minimum "$minimum" "$out/coverage.dat" "$root/rtl" \
+      > "$out/coverage_rtl.txt" 2>&1
+    status=$?
+    cat "$out/coverage_rtl.txt"
+    last=$(tail -n 1 "$out/coverage_rtl.txt")
+    if [ $status -eq 0 ] && [[ "$last" == "RTL line coverage: "* ]]; then
+      pass "coverage: ${last#RTL line coverage: }"
+    else
+      fail "coverage: ${last:-the summary printed nothing} (exit $status)"
+    fi
   fi
 fi
 
