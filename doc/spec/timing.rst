@@ -855,10 +855,10 @@ gate skew limit                    detector settling, board skew and
 ================================== ===========================================
 
 The PHY figures are those of the RGMII version 2.0 timing table as the PHY
-vendors reproduce it. Both RGMII results, the gate skew and the hold and
-setup results with skew depend on the clock-tree estimate, so they are
-budgets, not measurements. They hold only as far as the assumed figures do,
-and they should be checked on the first boards.
+vendors reproduce it. Both RGMII results, the gate skew, the switch-select
+bound and the hold and setup results with skew depend on the clock-tree
+estimate, so they are budgets, not measurements. They hold only as far as
+the assumed figures do, and they should be checked on the first boards.
 
 Control interface budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
