@@ -32,6 +32,8 @@ module i2c_sensor_model #(
   int  clocks = 0;          // rising scl edges
   int  stretched = 0;
   int  violations = 0;      // timing errors of the bus master
+  realtime pointer_acknowledged = -1.0;  // falling scl into the last acknowledge of a pointer byte
+  realtime read_acknowledged = -1.0;     // the same for the own address with read
   event read_done;
 
   function automatic void violation(string message);
@@ -72,6 +74,11 @@ module i2c_sensor_model #(
   // The sensor drives a data bit now.
   function automatic bit sending();
     return state == READ_BYTE && !acknowledge;
+  endfunction
+
+  // The sensor holds sda low to acknowledge its address with read.
+  function automatic bit acknowledging_read();
+    return state == ADDRESS_BYTE && acknowledge && read_mode && sda_low;
   endfunction
 
   function automatic logic [15:0] register_value(logic [7:0] index);
@@ -158,12 +165,17 @@ module i2c_sensor_model #(
             if (shift[7:1] == ADDRESS && !nack_address) begin
               address_acks++;
               read_mode = shift[0];
+              if (read_mode) read_acknowledged = now;
               drive(1'b0);
             end else begin
               if (shift[7:1] == ADDRESS) address_nacks++;
               state = IGNORE;
             end
-          POINTER_BYTE, WRITE_BYTE:
+          POINTER_BYTE: begin
+            pointer_acknowledged = now;
+            drive(1'b0);
+          end
+          WRITE_BYTE:
             drive(1'b0);
           READ_BYTE:
             drive(1'b1);

@@ -362,6 +362,52 @@ module board_models_tb;
     expect_equal("bus violations", sensor0.violations + sensor1.violations, 0);
     finish_scenario("I2C model: an abandoned read holds sda until clocked out, then reads again");
 
+    // A master cut in the acknowledge of the read address leaves scl high. The sensor sends
+    // 0x54 from the next falling edge on, so a STOP tried after bit 6 brings out bit 5 on its
+    // own falling edge and is held down. Only the acknowledge slot lets sda go.
+    sensor0.temperature = 16'h5400;
+    i2c_start();
+    for (int index = 7; index >= 0; index--) begin
+      logic [7:0] address = {7'h48, 1'b1};
+      logic       seen;
+      i2c_bit(address[index], seen);
+    end
+    #2.5us;
+    sda_low = 1'b0;
+    #2.5us;
+    scl_low = 1'b0;
+    wait (scl === 1'b1);
+    #2.5us;
+    if (!sensor0.acknowledging_read()) fail("sensor 0 is not acknowledging its read address");
+    #20us;
+    begin
+      logic [9:0] seen_bits;
+      int         stops;
+      stops = sensor0.stops;
+      for (int index = 0; index < 10; index++) begin
+        logic seen;
+        i2c_bit(1'b1, seen);
+        seen_bits[9 - index] = seen;
+        if (index == 2) begin
+          i2c_stop();
+          if (sda !== 1'b0 || sensor0.stops != stops)
+            fail($sformatf("a STOP after bit 6 left sda %b and counted %0d stops", sda,
+                           sensor0.stops - stops));
+        end
+      end
+      // the acknowledge, bits 7 to 0 across the failed STOP, and the released slot
+      expect_equal("sda at each clock after the cut", seen_bits, 10'b0010101001);
+      i2c_stop();
+      if (sda !== 1'b1 || sensor0.stops != stops + 1)
+        fail($sformatf("the STOP after the acknowledge slot left sda %b and counted %0d stops", sda,
+                       sensor0.stops - stops));
+    end
+    read_temperature(7'h48, value, acked);
+    if (!acked) fail("sensor 0 did not acknowledge after the cut read");
+    expect_equal("reading after the cut read", value, 16'h5400);
+    expect_equal("bus violations", sensor0.violations + sensor1.violations, 0);
+    finish_scenario("I2C model: a read cut in its address acknowledge sends its byte on, holds a STOP down with a zero, and frees sda in the acknowledge slot");
+
     high_time = 3us;
     mark = sensor0.violations;
     read_temperature(7'h48, value, acked);
