@@ -2692,6 +2692,331 @@
                       sensor0.violations + sensor1.violations - violations));
   endtask
 
+  // STATUS LEDS
+  // Each LED must show its bit of STATUS in every state that the host can reach. The oscillator
+  // steps judge led[1] only, because a stopped oscillator also freezes the watchdog's own bits.
+  task automatic expect_leds(string when, logic [3:0] want, logic [3:0] mask = 4'hF);
+    logic [31:0] value;
+    host.read(STATUS, value, "STATUS");
+    if ((value[3:0] & mask) != want)
+      error($sformatf("%s: STATUS %08x, expected %1x in bits 3:0 under mask %1x", when, value, want,
+                      mask));
+    if (led !== value[3:0])
+      error($sformatf("%s: led %1x but STATUS[3:0] %1x (lock, fault, armed, running from bit 0)",
+                      when, led, value[3:0]));
+  endtask
+
+  task automatic case_led_status();
+    config_t settings = pattern_config(400);
+
+    start();
+    #(20.0 * US);
+    expect_leds("unarmed", 4'h1);
+    host.write(CONTROL, 1, "CONTROL");
+    #(20.0 * US);
+    expect_leds("armed", 4'h5);
+
+    interlock_n = 1'b0;
+    #(20.0 * US);
+    expect_leds("interlock open after the arm", 4'h3);
+    interlock_n = 1'b1;
+    #(20.0 * US);
+    expect_leds("interlock closed, fault still latched", 4'h3);
+
+    start_pattern();
+    configure(settings, 0);
+    #(50.0 * US);
+    expect_leds("armed and running", 4'hD);
+
+    cal_running = 0;
+    #(20.0 * US);
+    expect_leds("oscillator stopped", 4'h2, 4'h2);
+    cal_running = 1;
+    #(50.0 * US);
+    expect_leds("oscillator running again, its fault latched", 4'h2, 4'h2);
+  endtask
+
+  // ARM REQUEST BEFORE THE OSCILLATOR RUNS
+  // clk_cal is held low from configuration, so its domain stays in reset and must ignore the
+  // arm request. Once the oscillator runs, the watchdog stays disarmed until the next request.
+  int cal_edges = 0;
+  int laser_rises = 0;
+
+  always @(posedge clk_cal) cal_edges++;
+  always @(posedge laser_en) laser_rises++;
+
+  task automatic case_arm_before_clk_cal();
+    realtime     requested_at, started_at;
+    logic [31:0] value;
+    int          rises;
+
+    cal_running = 0;
+    start();
+    host.read(FAULT, value, "FAULT");
+    if (!value[4])
+      error($sformatf("FAULT %08x with the oscillator idle from configuration", value));
+    host.write(CONTROL, 1, "CONTROL");
+    requested_at = $realtime;
+    host.read(STATUS, value, "STATUS");
+    if (value[2])
+      error($sformatf("STATUS %08x after an arm request with the oscillator idle", value));
+    if (cal_edges != 0) begin
+      error($sformatf("clk_cal rose %0d times before the arm request", cal_edges));
+      return;
+    end
+
+    // The host sends nothing but two reads after the oscillator starts.
+    if ($realtime < requested_at + 7.0 * US)
+      #(requested_at + 7.0 * US - $realtime);
+    rises = laser_rises;
+    cal_running = 1;
+    started_at = $realtime;
+    note($sformatf("oscillator started %.3f us after the arm request", (started_at - requested_at) / US));
+    #(10.0 * US);
+    if (cal_edges == 0)
+      error("clk_cal did not start");
+    host.read(STATUS, value, "STATUS");
+    if (value[2])
+      error($sformatf("STATUS %08x 10 us after the oscillator started: armed by the request made while clk_cal stood still",
+                      value));
+    #(40.0 * US);
+    host.read(STATUS, value, "STATUS");
+    if (value[2])
+      error($sformatf("STATUS %08x 50 us after the oscillator started, still armed without a new request",
+                      value));
+    if (laser_rises != rises)
+      error("laser_en rose after the oscillator started, without a new arm request");
+
+    // The next request arms.
+    host.write(CONTROL, 1, "CONTROL");
+    #(20.0 * US);
+    host.read(STATUS, value, "STATUS");
+    if (!value[2] || laser_en !== 1'b1)
+      error($sformatf("STATUS %08x and laser_en %b after an arm request with the oscillator running",
+                      value, laser_en));
+    read_expect(FAULT, 0, "FAULT after the arm");
+  endtask
+
+  // NO_CALIBRATION BY DWELL
+  // The head stays stopped, so each COMMIT closes a dwell without shots. The oscillator runs for
+  // the first 5 us of dwell 1, stands still through dwells 2 and 3 and runs again in dwell 4, so
+  // dwells 2 and 3 alone have no calibration hit. Every frame of a dwell must carry the
+  // NO_CALIBRATION and table id that TABLE_STATUS shows right after the boundary ending it.
+  localparam int FLAG_DWELLS = 5;
+
+  logic [31:0] ended_status[FLAG_DWELLS][8];   // TABLE_STATUS right after each dwell ended
+
+  task automatic close_dwell(int dwell, int shots);
+    host.write(DWELL_SHOTS, shots, "DWELL_SHOTS");
+    host.write(COMMIT, 1, "COMMIT");
+    host.poll(STATUS, 0, STATUS_COMMIT_PENDING, 3.0 * MS, "STATUS");
+    for (int channel = 0; channel < 8; channel++)
+      host.read(channel_register(channel, TABLE_STATUS), ended_status[dwell][channel],
+                "TABLE_STATUS");
+  endtask
+
+  task automatic case_no_calibration_dwell();
+    int          frames[FLAG_DWELLS][8];
+    int          differing[FLAG_DWELLS][8];
+    logic [15:0] flags_seen[FLAG_DWELLS][8];
+    logic [7:0]  table_seen[FLAG_DWELLS][8];
+    int          edges, received;
+    realtime     deadline_at;
+
+    start();
+    host.write(TRIG_PERIOD, 500, "TRIG_PERIOD");
+    close_dwell(0, 5);
+    edges = cal_edges;
+    #(5.0 * US);
+    cal_running = 0;
+    if (cal_edges - edges < 100)
+      error($sformatf("clk_cal rose only %0d times in dwell 1", cal_edges - edges));
+    #(5.0 * US);
+    close_dwell(1, 6);
+    close_dwell(2, 7);
+    close_dwell(3, 8);
+    cal_running = 1;
+    #(5.0 * US);
+    close_dwell(4, 9);
+
+    for (int dwell = 0; dwell < FLAG_DWELLS; dwell++)
+      for (int channel = 0; channel < 8; channel++)
+        if (ended_status[dwell][channel][10] != (dwell == 2 || dwell == 3))
+          error($sformatf("TABLE_STATUS%0d reads %08x right after dwell %0d ended, which had %s calibration hit",
+                          channel, ended_status[dwell][channel], dwell,
+                          (dwell == 2 || dwell == 3) ? "no" : "a"));
+
+    deadline_at = $realtime + 3.0 * MS;
+    do begin
+      #(20.0 * US);
+      received = 0;
+      for (int dwell = 0; dwell < FLAG_DWELLS; dwell++)
+        received += tail_frames(dwell);
+    end while (received < 128 * FLAG_DWELLS && $realtime < deadline_at);
+
+    foreach (frames[dwell, channel]) begin
+      frames[dwell][channel] = 0;
+      differing[dwell][channel] = 0;
+    end
+    foreach (host.traces[index]) begin
+      trace_t trace = host.traces[index];
+      int     dwell = int'(trace.sequence_number);
+      if (trace.sequence_number >= FLAG_DWELLS)
+        continue;
+      frames[dwell][trace.channel]++;
+      if (trace.flags[4] != ended_status[dwell][trace.channel][10] ||
+          trace.table_id != ended_status[dwell][trace.channel][7:0]) begin
+        flags_seen[dwell][trace.channel] = trace.flags;
+        table_seen[dwell][trace.channel] = trace.table_id;
+        differing[dwell][trace.channel]++;
+      end
+    end
+    for (int dwell = 0; dwell < FLAG_DWELLS; dwell++)
+      for (int channel = 0; channel < 8; channel++) begin
+        if (frames[dwell][channel] != 16)
+          error($sformatf("dwell %0d channel %0d: %0d of 16 frames", dwell, channel,
+                          frames[dwell][channel]));
+        if (differing[dwell][channel] != 0)
+          error($sformatf("dwell %0d channel %0d: %0d frames carry flags %04x (NO_CALIBRATION %0d) and table id %0d, but TABLE_STATUS read %08x right after the dwell ended",
+                          dwell, channel, differing[dwell][channel], flags_seen[dwell][channel],
+                          flags_seen[dwell][channel][4], table_seen[dwell][channel],
+                          ended_status[dwell][channel]));
+      end
+    note($sformatf("%0d frames of dwells 0 to %0d checked", received, FLAG_DWELLS - 1));
+  endtask
+
+  // SENSOR RECOVERY FROM A BYTE
+  // A clk_reg reset lands while sensor 0 acknowledges its read address, so the sensor goes on
+  // to send 0x54 into the recovery of the next read. The RESET[3] write is placed from the
+  // lead of the pointer's acknowledge over that of the read address, taken in the first cycle
+  // after configuration, and from the delay of a first reset made with the bus idle.
+  realtime i2c_fall_at[$];
+
+  always @(negedge sens_scl) if ($realtime > 1.0 * US) i2c_fall_at.push_back($realtime);
+
+  task automatic reset_registers(output realtime sent_at, output realtime reset_at,
+                                 output bit in_read_acknowledge);
+    logic [15:0] old_epoch = host.epoch;
+    reply_t      reply;
+    bit          got;
+
+    host.lock.get(1);
+    host.epoch_high = old_epoch + 16'd1;
+    sent_at = $realtime;
+    host.send_request(OP_WRITE, old_epoch, host.last_sequence + 16'd1, RESET, 32'h8);
+    host.wait_reply(200.0 * US, reply, got);
+    if (!got || reply.status != STATUS_OK)
+      error($sformatf("RESET[3] write: reply %0d, status %0d", got, reply.status));
+    @(posedge dut.rst_reg);
+    reset_at = $realtime;
+    in_read_acknowledge = sensor0.acknowledging_read();
+    @(negedge dut.rst_reg);
+    host.lock.put(1);
+
+    host.retries_allowed = 1;
+    host.open();
+    host.retries_allowed = 0;
+    host.retries = 0;
+    if (host.epoch != old_epoch + 16'd1)
+      error($sformatf("epoch %0d after the clk_reg reset, expected %0d", host.epoch,
+                      old_epoch + 16'd1));
+    host.epoch_high = host.epoch;
+  endtask
+
+  task automatic expect_sensor_register(logic [31:0] address, logic [31:0] want, string name);
+    logic [31:0] value;
+    host.read(address, value, name);
+    if (value != want)
+      error($sformatf("%s reads %05x 3 ms after the reset, expected %05x", name, value, want));
+  endtask
+
+  task automatic case_sensor_recovery_byte();
+    realtime     lead, window, delay, sent_at, reset_at, send_at, stop_at, start_at, deadline_at;
+    int          violations, clocks;
+    bit          landed;
+
+    sensor0.temperature = 16'h5400;
+    sensor1.temperature = 16'h5400;
+    start();
+    mark_models();
+
+    // First cycle
+    wait_sensor_reads(1, 1, 5.0 * MS);
+    lead = sensor0.read_acknowledged - sensor0.pointer_acknowledged;
+    window = 0;
+    foreach (i2c_fall_at[index])
+      if (window == 0 && i2c_fall_at[index] > sensor0.read_acknowledged)
+        window = i2c_fall_at[index] - sensor0.read_acknowledged;
+    if (sensor0.pointer_acknowledged < 0 || lead <= 0 || window == 0) begin
+      error("the first cycle did not show sensor 0 acknowledging its pointer and read address");
+      return;
+    end
+
+    // First reset, with the bus idle
+    #(100.0 * US);
+    reset_registers(sent_at, reset_at, landed);
+    delay = reset_at - sent_at;
+    note($sformatf("pointer acknowledged %.3f us before the read address, whose acknowledge lasts %.3f us; reset %.3f us after its write",
+                   lead / US, window / US, delay / US));
+
+    // Second reset, three quarters into the acknowledge of the read address
+    deadline_at = reset_at + 2.0 * MS;
+    while (sensor0.pointer_acknowledged < reset_at && $realtime < deadline_at)
+      #(0.1 * US);
+    if (sensor0.pointer_acknowledged < reset_at) begin
+      error("sensor 0 acknowledged no pointer within 2 ms of the first reset");
+      return;
+    end
+    send_at = sensor0.pointer_acknowledged + lead + 0.75 * window - delay;
+    if (send_at < $realtime) begin
+      error($sformatf("the RESET[3] write was due %.3f us before the pointer was acknowledged",
+                      ($realtime - send_at) / US));
+      return;
+    end
+    #(send_at - $realtime);
+    reset_registers(sent_at, reset_at, landed);
+    note($sformatf("clk_reg reset %.3f us after sensor 0 began to acknowledge its read address",
+                   (reset_at - sensor0.read_acknowledged) / US));
+    if (!landed) begin
+      error("the clk_reg reset did not land while sensor 0 drove its acknowledge of the read address");
+      return;
+    end
+    #(2.0 * US);
+    violations = sensor0.violations + sensor1.violations;
+
+    // The bus 3 ms after the reset. The release of a cut clock is not a recovery clock.
+    #(reset_at + 3.0 * MS - $realtime);
+    stop_at = 0;
+    start_at = 0;
+    foreach (i2c_stop_at[index])
+      if (stop_at == 0 && i2c_stop_at[index] > reset_at)
+        stop_at = i2c_stop_at[index];
+    foreach (i2c_start_at[index])
+      if (start_at == 0 && i2c_start_at[index] > reset_at)
+        start_at = i2c_start_at[index];
+    clocks = 0;
+    foreach (i2c_clock_at[index])
+      if (i2c_clock_at[index] > reset_at + 1.0 * US && (stop_at == 0 || i2c_clock_at[index] < stop_at))
+        clocks++;
+    if (stop_at == 0) begin
+      error($sformatf("no STOP on the bus within 3 ms of the reset, after %0d clocks", clocks));
+    end else begin
+      note($sformatf("bus freed %.3f us after the reset with %0d clocks, the stop's own included",
+                     (stop_at - reset_at) / US, clocks));
+      if (clocks > 10)
+        error($sformatf("%0d clocks before the STOP, at most nine and the STOP's own", clocks));
+      if (start_at != 0 && start_at < stop_at)
+        error("a START came before the STOP that frees the bus");
+    end
+    expect_sensor_register(TEMPERATURE0, temperature_value(16'h5400), "TEMPERATURE0");
+    expect_sensor_register(TEMPERATURE1, temperature_value(16'h5400), "TEMPERATURE1");
+    expect_sensor_register(SENSOR_STATUS, 0, "SENSOR_STATUS");
+    expect_sensor_register(SENSOR_ERRORS, 0, "SENSOR_ERRORS");
+    if (sensor0.violations + sensor1.violations != violations)
+      error($sformatf("%0d sensor timing errors after the reset",
+                      sensor0.violations + sensor1.violations - violations));
+  endtask
+
   // CASE TABLE
   // Each case runs in its own process, so that the code of one case stays in
   // one function of moderate size.
@@ -2737,3 +3062,7 @@
   `CASE("reference_lost", case_reference_lost())
   `CASE("reset_reg_flash", case_reset_reg_flash())
   `CASE("reset_reg_i2c", case_reset_reg_i2c())
+  `CASE("led_status", case_led_status())
+  `CASE("arm_before_clk_cal", case_arm_before_clk_cal())
+  `CASE("no_calibration_dwell", case_no_calibration_dwell())
+  `CASE("sensor_recovery_byte", case_sensor_recovery_byte())

@@ -179,6 +179,7 @@ module tb_top #(
   localparam logic [31:0] WIN_STEP     = 32'h08;
   localparam logic [31:0] RTT          = 32'h0C;
   localparam logic [31:0] DEAD_BINS    = 32'h10;
+  localparam logic [31:0] TABLE_STATUS = 32'h14;
   localparam logic [31:0] BACKGROUND        = 32'h28;
   localparam logic [31:0] BACKGROUND_SOURCE = 32'h2C;
   localparam logic [31:0] CAL_BATCHES  = 32'h18;
