@@ -6,7 +6,8 @@ talks to the head over RGMII through a PHY model, a stimulus driver plays
 detector and sync pulses against each rising edge of ``trig_p``, and every
 trace frame that leaves the head is checked. It is written from the
 interface note and this specification, and it reads internal signals only
-to time an access to the first cycle after a reset. The one write into the
+to time an access to the first cycle after a reset, or a reset against the
+sensor bus. The one write into the
 design is the preload of ``dark_overflow``, which deposits a count near
 2^32 - 1 into a hit window's dark counter (``u_window[c].window.dark_hits``)
 4 ns after the trigger of the first shot of the dwell that ``scenario.txt``
@@ -38,7 +39,8 @@ Clocks
 Clock          Model
 ============== ====================================================================
 ``clk_ref``    25 MHz, exactly 40,000 ps, stopped low on demand
-``clk_cal``    24.576 MHz, +25 ppm, wandering by a sine of 10 ppm over 3 ms
+``clk_cal``    24.576 MHz, +25 ppm, wandering by a sine of 10 ppm over 3 ms, held low
+               from configuration or stopped on demand
 ``eth_rxc``    125 MHz from the PHY, +80 ppm, wandering by a sine of 20 ppm over 0.7 ms
 ============== ====================================================================
 
@@ -200,6 +202,11 @@ checksum zero, no padding other than zeros).
 * The interface does not give ``last`` after a ``clk_reg`` reset, so the
   request in the first cycle after such a reset is an open, and the request
   under test follows it on the wire one frame later (0.7 us).
+* A case that needs a reset or a stopped clock at a given point checks that
+  it came there, and fails otherwise. ``sensor_recovery_byte`` checks that
+  the reset fell while sensor 0 drove its acknowledge of the read address,
+  and the oscillator cases that ``clk_cal`` ran, or stood still, where they
+  need it.
 
 The pattern traffic has a sync at 59.3 ns in every shot and, per channel,
 four hits chosen by the parity of the shot. A dwell of L shots then holds
@@ -384,6 +391,29 @@ reset_reg_i2c        ``RESET[3]`` inside a sensor read, then sensor 0 holds SDA 
                      ``TEMPERATURE0`` reads 0; SCL released; the next read frees the  reset with 5 clocks
                      bus with 3 to 9 clocks and a stop before its start, and reads    and a stop
                      the sensor (full set)
+led_status           ``led[3:0]`` against ``STATUS[3:0]`` and the state that the host fails: ``led`` 3
+                     made: unarmed (1), armed (5), the interlock opened after the arm while armed, 5 with
+                     and closed again (3), armed and running (D); ``led[1]`` while    the fault latched, B
+                     the oscillator is stopped and once it runs again                 while running
+arm_before_clk_cal   ``clk_cal`` held low from configuration, and ``CONTROL`` = 1     fails: ``STATUS`` 7
+                     refused (``FAULT[4]``, not armed); the oscillator starts 7 us    (armed) 10 us after
+                     later and no arm request follows: ``STATUS[2]`` must read 0 10   the start
+                     and 50 us after the start and ``laser_en`` stay low; the next
+                     request arms with ``FAULT`` 0
+no_calibration_dwell head stopped, ``TRIG_PERIOD`` 500, five dwells closed by         fails: the frames of
+                     ``COMMIT``; the oscillator runs for 5 us of dwell 1, stands      dwell 2 carry 0043,
+                     still through dwells 2 and 3 and runs again in dwell 4;          those of dwell 4
+                     ``TABLE_STATUS[10]`` read right after each boundary must show    carry 0053
+                     whether the ending dwell had a calibration hit, and its 128
+                     frames must carry that bit as ``NO_CALIBRATION`` and the table
+                     id
+sensor_recovery_byte both sensors at 0x5400; a first ``RESET[3]`` with the bus idle   fails: no stop, both
+                     gives the delay from the write to the reset, and a second is     readings 0,
+                     placed so that the reset lands while sensor 0 acknowledges its   ``SENSOR_STATUS`` 7,
+                     read address (checked), after which the sensor sends 0x54 into   ``SENSOR_ERRORS`` 2
+                     the recovery; a stop after at most nine clocks, and 3 ms after
+                     the reset both readings valid with ``SENSOR_STATUS`` and
+                     ``SENSOR_ERRORS`` 0
 fourstate            Icarus, 60 us after configuration: no unknown on ``trig_p``,     passes, 9 checks
                      ``gate_p``, ``laser_en``, ``reconfig_n``, ``eth_tx_ctl``,
                      ``eth_txc``, ``dac_cs_n``, ``flash_cs_n``; the laser and gate
@@ -443,7 +473,8 @@ What is not covered at the top level:
   so the corrected trace is not flat to the statistics of 9,600 hits per
   channel. With the DR-04 fault planted in the width factors it reads 2.03,
   so the case separates the two, but with little margin.
-* The sensor cases need 100 ms cycles and run only in the full set.
+* ``sensor_reads`` and ``reset_reg_i2c`` need 100 ms cycles and run only in
+  the full set.
 * A request in the very first cycle after a ``clk_reg`` reset is an open,
   because the interface does not give ``last`` after the reset, so the
   flash and sensor requests of those cases arrive one frame later.
