@@ -57,32 +57,52 @@ module tdc_encoder #(
       group_index[group] <= highest(edges[4*group+1 +: 3]);
     end
 
-  // STAGE 2: HIGHEST GROUP OF EACH BLOCK OF SIXTEEN
-  logic [7:0] block_any;
-  logic [3:0] block_index [8];
-  logic [1:0] group_index_2 [GROUPS];
+  // STAGE 2: HIGHEST GROUP OF EACH BLOCK OF SIXTEEN, AND THE INDEX WITHIN IT
+  // Each block selects the index of its highest group as soon as the search is done. The first
+  // two levels of the selection only need each quad's own highest group, which is ready a level
+  // before the block's pick, so this costs one LUT level against a registered select and saves
+  // carrying every group's index into stage 3.
+  logic [7:0]      block_any;
+  logic [3:0]      block_index [8];
+  logic [1:0]      part_2 [8];
+  logic [3:0]      quad_any [8];
+  logic [3:0][1:0] quad_index [8];
+  logic [1:0]      pick [8];
 
-  always_ff @(posedge clk) begin
+  always_comb
     for (int block = 0; block < 8; block++) begin
-      logic [3:0] quad_any;
-      logic [1:0] quad_index [4];
-      logic [1:0] pick;
       for (int quad = 0; quad < 4; quad++) begin
-        quad_any[quad]   = |group_any[16*block + 4*quad +: 4];
-        quad_index[quad] = highest(group_any[16*block + 4*quad + 1 +: 3]);
+        quad_any[block][quad]   = |group_any[16*block + 4*quad +: 4];
+        quad_index[block][quad] = highest(group_any[16*block + 4*quad + 1 +: 3]);
       end
-      pick = highest(quad_any[3:1]);
-      block_any[block]   <= |quad_any;
-      block_index[block] <= {pick, quad_index[pick]};
+      pick[block] = highest(quad_any[block][3:1]);
     end
-    for (int group = 0; group < GROUPS; group++)
-      group_index_2[group] <= group_index[group];
+
+  always_ff @(posedge clk)
+    for (int block = 0; block < 8; block++) begin
+      block_any[block]   <= |quad_any[block];
+      block_index[block] <= {pick[block], quad_index[block][pick[block]]};
+    end
+
+  for (genvar block = 0; block < 8; block++) begin : g_block
+    for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : g_bit
+      logic [15:0] column;
+      logic        chosen;
+
+      always_comb
+        for (int group = 0; group < 16; group++)
+          column[group] = group_index[16*block + group][bit_index];
+
+      tdc_mux16 selection (
+        .data(column), .quad_choice(quad_index[block]), .choice(pick[block]), .out(chosen)
+      );
+
+      always_ff @(posedge clk)
+        part_2[block][bit_index] <= chosen;
+    end
   end
 
-  // STAGE 3: HIGHEST BLOCK, AND THE INDEX WITHIN EACH BLOCK'S HIGHEST GROUP
-  // Every block selects its own highest group before the winning block is
-  // known, so the wide selection runs in parallel with the last step of the
-  // search.
+  // STAGE 3: HIGHEST BLOCK
   logic       found_3;
   logic [2:0] block_3;
   logic [3:0] block_index_3 [8];
@@ -95,21 +115,9 @@ module tdc_encoder #(
     return (|any[7:4]) ? {1'b1, upper_pick} : {1'b0, lower_pick};
   endfunction
 
-  for (genvar block = 0; block < 8; block++) begin : g_block
-    for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : g_bit
-      logic [15:0] column;
-      logic        chosen;
-
-      always_comb
-        for (int group = 0; group < 16; group++)
-          column[group] = group_index_2[16*block + group][bit_index];
-
-      tdc_mux16 selection (.data(column), .choice(block_index[block]), .out(chosen));
-
-      always_ff @(posedge clk)
-        part_3[block][bit_index] <= chosen;
-    end
-  end
+  always_ff @(posedge clk)
+    for (int block = 0; block < 8; block++)
+      part_3[block] <= part_2[block];
 
   always_ff @(posedge clk) begin
     found_3       <= |block_any;
