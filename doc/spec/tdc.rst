@@ -188,11 +188,12 @@ after the commit. With a valid configuration no hit is in flight then.
 The channel registers ``setting``, ``boundary`` and ``commit`` at its input,
 beside its strip, and acts on each one cycle after the scheduler gives it.
 From that cycle on, the snapshot reads one active ``H_32`` per cycle,
-registers it and writes ``H_B[m]`` at the end of each group of ``32 / B``. Its
-last entry is written 33 cycles after the boundary, and entries from ``B``
-upward keep older values. The snapshot is LUT RAM read with ``snap_addr``
-from ``clk_hist``, which the unit boundaries allow because it does not change
-from a boundary's 34th cycle to the next boundary. A corrector reads it only
+registers it twice (the block RAM's read and a fabric register) and writes
+``H_B[m]`` at the end of each group of ``32 / B``. Its last entry is written
+34 cycles after the boundary, and entries from ``B`` upward keep older
+values. The snapshot is LUT RAM read with ``snap_addr`` from ``clk_hist``,
+which the unit boundaries allow because it does not change from a boundary's
+35th cycle to the next boundary. A corrector reads it only
 after the dwell's marker has left the window, at least 48 cycles after the
 boundary. The sync chain
 (``SYNC = 1``) keeps no width snapshot, since no corrector reads its widths,

@@ -76,7 +76,8 @@ module tdc_calibration #(
   logic [20:0] width_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // The read data is registered in the block RAM, a cycle after its address.
+  // The read data is registered in the block RAM, a cycle after its address. Its clock to output
+  // is 4.1 ns, so the snapshot registers it again before adding.
   always_ff @(posedge clk) begin
     if (width_write)
       widths[width_write_addr] <= width_write_data;
@@ -386,23 +387,22 @@ module tdc_calibration #(
   // WIDTH SNAPSHOT
   // The snapshot reads one active H_32 per cycle from the boundary cycle on,
   // registers it, and writes H_B[m] at the end of each group of 32 / B, so
-  // its last entry is written 32 cycles after the boundary. Entries from B
+  // its last entry is written 33 cycles after the boundary. Entries from B
   // upward keep older values.
   if (SNAPSHOT) begin : g_snapshot
     (* ram_style = "distributed" *) logic [20:0] snapshot [32];
     logic        copying;
     logic [4:0]  copy_step;
     logic [4:0]  read_step;
-    logic        adding;
-    logic [4:0]  add_step;
-    logic [20:0] add_width;
+    logic        reading, adding;
+    logic [4:0]  fetch_step, add_step;
+    logic [20:0] add_width;           // the block RAM's read, registered in the fabric
     logic [20:0] copy_sum;
     logic [20:0] copy_total;
     logic        group_end;
     logic [4:0]  copy_addr;
 
     assign read_step  = boundary ? 5'd0 : copy_step;
-    assign add_width  = width_read_data;
     assign copy_total = copy_sum + add_width;
 
     always_comb
@@ -415,6 +415,7 @@ module tdc_calibration #(
     always_ff @(posedge clk) begin
       if (rst) begin
         copying <= 1'b0;
+        reading <= 1'b0;
         adding  <= 1'b0;
       end else begin
         if (boundary) begin
@@ -425,9 +426,12 @@ module tdc_calibration #(
           if (copy_step == 5'd31)
             copying <= 1'b0;
         end
-        adding <= boundary | copying;
+        reading <= boundary | copying;
+        adding  <= reading;
       end
-      add_step  <= read_step;
+      fetch_step <= read_step;
+      add_step   <= fetch_step;
+      add_width  <= width_read_data;
       if (boundary)
         copy_sum <= '0;
       else if (adding)

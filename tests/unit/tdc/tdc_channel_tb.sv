@@ -350,7 +350,7 @@ module tdc_channel_tb;
   int boundary_cycle = -1;
 
   always @(negedge clk) begin
-    if (boundary_cycle >= 0 && cycle == boundary_cycle + 34) begin
+    if (boundary_cycle >= 0 && cycle == boundary_cycle + 35) begin
       automatic int count = 32 >> setting;
       automatic int wrong = 0;
       for (int bin = 0; bin < count; bin++) begin
