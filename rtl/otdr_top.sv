@@ -205,7 +205,7 @@ module otdr_top
   logic          config_offer, config_ready, config_arrived;
   sched_config_t config_staged, config_committed;
 
-  cdc_handshake #(.WIDTH(CONFIG_BITS), .INIT(CONFIG_RESET)) u_config_crossing (
+  cdc_handshake #(.WIDTH(CONFIG_BITS), .INIT(CONFIG_RESET), .SOURCE_HOLDS(1'b1)) u_config_crossing (
     .src_clk(clk_reg), .src_rst(rst_reg), .src_valid(config_offer), .src_data(config_staged),
     .src_ready(config_ready),
     .dst_clk(clk_sample), .dst_rst(rst_sample[RESET_CONFIG]), .dst_valid(config_arrived), .dst_data(config_committed)

@@ -83,9 +83,6 @@ HELD_REGISTERS = [
 # testbench assertion of the rule it rests on (timing chapter, Hold
 # exceptions).
 HOLD_EXCEPTIONS = [
-    (r'^u_config_crossing\.held(\[|_TRELLIS_FF|$)', r'^u_reg_bus\.config_staged(\[|_TRELLIS_FF|$)',
-     'the staged set holds still at every clk_reg edge at which the crossing takes it (register bus, '
-     'asserted in reg_bus_tb)'),
     (r'^u_scheduler\.loaded_(channel|global)(\[|_TRELLIS_FF|$)', r'^u_config_crossing\.delivered(\[|_TRELLIS_FF|$)',
      'the crossing never delivers at an edge that loads the configuration set (scheduler, asserted in otdr_top)'),
     (r'^u_scheduler\.snapshot_channel(\[|_TRELLIS_FF|$)', r'^u_scheduler\.loaded_(channel|global)(\[|_TRELLIS_FF|$)',

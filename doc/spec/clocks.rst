@@ -90,7 +90,7 @@ rst_hist                        clk_hist, sample cdc_sync                 none (
 freed count, 2-bit Gray, x8     clk_hist, sample cdc_sync                 skew under 8 ns
 event words, x8                 sample, hist     cdc_fifo, 32 x 20 bit    pointer skew under 8 ns,
                                                                           data under 16 ns
-staged set, 1,002 bits          clk_reg, sample  cdc_handshake            data under 8 ns
+staged set, 1,270 bits          clk_reg, sample  cdc_handshake, no copy   data under 8 ns
 status question, 136 bits       clk_reg, sample  cdc_handshake            data under 8 ns
 status answer, 32 bits          sample, clk_reg  cdc_handshake            data under 20 ns
 commit pending, running, armed, sample or cal,   cdc_sync, one bit each   none (independent

@@ -340,12 +340,6 @@ hold path would be left out stops the run.
 =========================== ============================ ===================
 Capture                     Source                       Rule and assertion
 =========================== ============================ ===================
-``u_config_crossing.held``  ``u_reg_bus.config_staged``  the staged set is
-                                                         still at every
-                                                         ``clk_reg`` edge
-                                                         that loads it
-                                                         (control chapter),
-                                                         ``reg_bus_tb``
 ``u_scheduler.loaded_*``    ``u_config_crossing.``       the crossing never
                             ``delivered``                delivers at an edge
                                                          that loads the set,
@@ -356,10 +350,6 @@ Capture                     Source                       Rule and assertion
                                                          asserted in
                                                          ``gate_scheduler``
 =========================== ============================ ===================
-
-The crossing's 1,002 ``held`` flops sit among the register bus and the
-handshake logic, and on seed 2 of the twenty-first run one of them kept a
-failure that no route or move could mend.
 
 Hold repair
 ~~~~~~~~~~~

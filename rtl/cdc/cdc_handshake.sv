@@ -2,7 +2,8 @@
 /* verilator lint_off PROCASSINIT */  // registers start from configuration, and some are never reset
 module cdc_handshake #(
   parameter int WIDTH = 1,
-  parameter logic [WIDTH-1:0] INIT = '0
+  parameter logic [WIDTH-1:0] INIT = '0,
+  parameter bit SOURCE_HOLDS = 1'b0   // the source keeps src_data still while the request is up
 ) (
   input  logic             src_clk,
   input  logic             src_rst,
@@ -23,6 +24,7 @@ module cdc_handshake #(
   logic             request_seen;
   logic             acknowledge_seen;
   logic [WIDTH-1:0] held = INIT;
+  logic [WIDTH-1:0] offered;
   logic [WIDTH-1:0] delivered = INIT;
   logic             presenting = 1'b0;
 
@@ -35,11 +37,25 @@ module cdc_handshake #(
 
   always_ff @(posedge src_clk)
     if (src_valid && src_ready) begin
-      held    <= src_data;
+      if (!SOURCE_HOLDS) held <= src_data;
       request <= 1'b1;
     end else if (acknowledge_seen) begin
       request <= 1'b0;
     end
+
+  // A source that holds its data still saves the copy, which for the configuration set is over a
+  // thousand flops. The destination takes the data only while the request is up.
+  assign offered = SOURCE_HOLDS ? src_data : held;
+
+`ifndef SYNTHESIS
+  logic [WIDTH-1:0] src_data_before;
+
+  always_ff @(posedge src_clk) begin
+    src_data_before <= src_data;
+    if (SOURCE_HOLDS && request)
+      assert (src_data == src_data_before) else $error("cdc_handshake: the source data changed under the request");
+  end
+`endif
 
   // DESTINATION
   cdc_sync #(.WIDTH(1)) request_sync (
@@ -51,7 +67,7 @@ module cdc_handshake #(
   // so a destination in reset never acknowledges a transfer that it dropped.
   always_ff @(posedge dst_clk)
     if (request_seen && !acknowledge && !presenting) begin
-      delivered  <= held;
+      delivered  <= offered;
       presenting <= 1'b1;
     end else if (presenting && !dst_rst) begin
       presenting  <= 1'b0;

@@ -60,7 +60,7 @@ module reg_bus_tb;
     .reset_request
   );
 
-  cdc_handshake #(.WIDTH(CONFIG_BITS), .INIT(CONFIG_RESET)) config_crossing (
+  cdc_handshake #(.WIDTH(CONFIG_BITS), .INIT(CONFIG_RESET), .SOURCE_HOLDS(1'b1)) config_crossing (
     .src_clk(clk_reg), .src_rst(rst_reg), .src_valid(config_offer), .src_data(config_staged),
     .src_ready(config_ready),
     .dst_clk(clk_sample), .dst_rst(rst_sample), .dst_valid(config_arrived), .dst_data(config_committed)
@@ -162,8 +162,8 @@ module reg_bus_tb;
   always @(posedge clk_sample) if (config_arrived) deliveries++;
 
   // STAGED SET AT THE CROSSING'S LOADS
-  // Timing leaves out the hold check of config_staged -> held, on the rule that config_staged
-  // keeps its value across every edge at which held loads, so each such edge is checked here.
+  // The crossing reads config_staged without a copy, on the rule that config_staged keeps its
+  // value from the edge that offers it until the request falls, so each such edge is checked here.
   int            staged_loads = 0, staged_changes = 0;
   bit            loading = 1'b0;
   sched_config_t staged_before;
@@ -188,11 +188,11 @@ module reg_bus_tb;
       staged_loads++;
       if (config_staged !== staged_before) begin
         staged_changes++;
-        fail($sformatf("config_staged changed at the clk_reg edge that loaded the crossing:%s",
+        fail($sformatf("config_staged changed while the crossing held it:%s",
                        staged_difference(staged_before, config_staged)));
       end
     end
-    loading       = config_offer && config_ready;
+    loading       = (config_offer && config_ready) || config_crossing.request;
     staged_before = config_staged;
   end
 
@@ -897,7 +897,7 @@ module reg_bus_tb;
     // LOADS CHECKED
     if (staged_loads == 0) fail("no load of the configuration crossing was checked");
     if (staged_changes != 0) fail($sformatf("config_staged changed at %0d loads", staged_changes));
-    finish_scenario($sformatf("config_staged held at all %0d loads of the configuration crossing", staged_loads));
+    finish_scenario($sformatf("config_staged held at all %0d clk_reg edges of the configuration crossing's transfers", staged_loads));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "reg_bus test failed");
