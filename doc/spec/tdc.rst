@@ -116,9 +116,9 @@ Stage     Work
 ========= ==============================================================
 line      second rank, sample of cycle ``c`` in cycle ``c + 1``
 1         majority, edges ``s[i] & ~s[i+1]``, any edge per group of 4 taps
-2         highest group of each block of 16 groups (64 taps)
-3         highest block, and the upper three edges of each block's
-          highest group (``tdc_mux16``)
+2         highest group of each block of 16 groups (64 taps), and the
+          upper three edges of that group (``tdc_mux16``)
+3         highest block
 4         tap code ``{block, group, highest of the upper edges}``
 5         first sighting, an edge in this sample and none in the last
 lookup    three cycles, table block RAM and bin selection
@@ -133,7 +133,9 @@ was taken in reset.
 
 ``tdc_mux16`` builds the sixteen-input selections from eight LUTs, four PFUMX
 and three L6MUX21 under ``ifdef SYNTHESIS``, which ``read_slang`` defines, and
-is a plain expression otherwise. Synthesis maps a sixteen-input multiplexer to
+is a plain expression otherwise. Its LUTs and PFUMX select within each quad of
+groups by that quad's own highest group, which is ready a level before the
+block's pick, so stage 2 needs no register of the 256 group indices. Synthesis maps a sixteen-input multiplexer to
 about twenty LUTs, so the hand-built form saves about 140 LUTs per channel.
 The full-design read needs the primitive declarations of
 ``flow/ooc/tdc_channel.cells.sv``.
