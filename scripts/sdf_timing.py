@@ -41,13 +41,13 @@ ASYNC_SAMPLING_FLOPS = {
 }
 
 # Flops that take a value from a clock of the same PLL on purpose, with the
-# time the path has and the lag it lies in: the switch select is retimed from
-# clk_sample into clk_txc, which lags it by 2.5 ns (CLKOS3 at FPHASE 2),
-# beside the switch, and must arrive within 2 ns of its launch, which leaves
-# 0.5 ns for set-up and skew. Where the routed netlist holds the PLL, the lag
-# is read from it and must equal the stated one.
+# lag of the capture clock: the switch select is retimed from clk_sample into
+# clk_txc, which lags it by 2.5 ns (CLKOS3 at FPHASE 2), beside the switch.
+# The routed delay, the clock skew of the estimate and the set-up time must
+# fit in the lag. Where the routed netlist holds the PLL, the lag is read
+# from it and must equal the stated one.
 RELATED_CLOCK_FLOPS = {
-    'tdc_delay_line.sv': ('switch_ff', 'clk_sample', 'clk_txc', 2000.0, 2500.0),
+    'tdc_delay_line.sv': ('switch_ff', 'clk_sample', 'clk_txc', 2500.0),
 }
 
 # LUT RAMs written in one domain and read in another, by the source file of
@@ -523,17 +523,19 @@ class Graph:
                 sources[target].append((node, low, high))
         return sources
 
-    def propagate(self, clock_at):
+    def propagate(self, clock_at, launch_class=None):
         # Arrivals are kept per launch domain and launch kind, as the earliest
         # and latest arrival in each corner of the clock arrival, followed by
-        # the launches they came from. clock_at gives the clock arrival at a
-        # clock pin in every corner.
+        # the launches they came from and one launch of each class that
+        # reaches the pin. clock_at gives the clock arrival at a clock pin in
+        # every corner, and launch_class(instance, kind) the class of a launch.
         arrival = defaultdict(dict)
         for instance, clock, output, low, high, kind in self.launches:
             tag = (self.domain[(instance, clock)], kind)
             node = self.pin((instance, output))
             offsets = list(clock_at((instance, clock)))
-            merge(arrival[node], tag, offsets + offsets + [instance] * (2 * CORNERS), low, high)
+            launches = {launch_class(instance, kind) if launch_class else None: instance}
+            merge(arrival[node], tag, offsets + offsets + [instance] * (2 * CORNERS) + [launches], low, high)
 
         reachable = set()
         queue = deque(arrival.keys())
@@ -574,7 +576,7 @@ class Graph:
 CORNERS = 3
 EQUAL, FAST, SLOW = range(CORNERS)
 CORNER_NAMES = ('equal arrival', 'low per-tile figure', 'high per-tile figure')
-EARLY, LATE, EARLY_FROM, LATE_FROM = 0, CORNERS, 2 * CORNERS, 3 * CORNERS
+EARLY, LATE, EARLY_FROM, LATE_FROM, LAUNCHES = 0, CORNERS, 2 * CORNERS, 3 * CORNERS, 4 * CORNERS
 
 
 def merge(table, tag, source, low, high):
@@ -592,6 +594,11 @@ def merge(table, tag, source, low, high):
         if late > entry[LATE + corner]:
             entry[LATE + corner] = late
             entry[LATE_FROM + corner] = source[LATE_FROM + corner]
+
+    # The class tables are shared between pins, so a new class makes a new table.
+    launches = source[LAUNCHES]
+    if launches is not entry[LAUNCHES] and not launches.keys() <= entry[LAUNCHES].keys():
+        entry[LAUNCHES] = {**launches, **entry[LAUNCHES]}
 
 
 def clock_name(domain):
@@ -658,19 +665,39 @@ class Classifier:
         owner = self.source_instance(launches, path)
         if owner and not instance.startswith(owner + '.'):
             return path + ', by its launch', None
-        return None, 'ends in %s past its first register %s' % (path, register)
+        refused = 'ends in %s past its first register %s' % (path, register)
+        sources = [self.source_register(launch) for launch in launches]
+        first = next((found for found in sources if found and found[0] == path), None)
+        if first and owner is None:
+            stranger = launches[next(index for index, found in enumerate(sources) if found != first)]
+            refused += ', and %s in the cone is not %s of %s' % (stranger, SOURCE_REGISTERS[path], first[1])
+        return None, refused
 
     def source_instance(self, launches, path):
         # The one instance whose source register launches every path.
-        register = SOURCE_REGISTERS.get(path)
         owners = set()
         for launch in launches:
-            owner, _, leaf = launch.rpartition('.')
-            if register is None or source_file(self.cells.get(launch, {})) != path or \
-                    not re.match(register + r'(\[|_TRELLIS_FF|$)', leaf):
+            found = self.source_register(launch)
+            if found is None or found[0] != path:
                 return None
-            owners.add(owner)
+            owners.add(found[1])
         return owners.pop() if len(owners) == 1 else None
+
+    def source_register(self, instance):
+        path = source_file(self.cells.get(instance, {}))
+        register = SOURCE_REGISTERS.get(path)
+        owner, _, leaf = instance.rpartition('.')
+        if register is None or not re.match(register + r'(\[|_TRELLIS_FF|$)', leaf):
+            return None
+        return path, owner
+
+    def launch_class(self, instance, kind):
+        # Launches of one class are alike in every test that a crossing
+        # applies to its launches, so one launch of each class stands for all.
+        if kind == 'lutram':
+            return kind, self.memory(instance, CROSSING_LUT_RAMS)
+        held = self.held(instance)
+        return kind, held[2] if held else None, self.source_register(instance)
 
     def async_sampling(self, instance):
         return self.flop_of(instance, ASYNC_SAMPLING_FLOPS)
@@ -680,10 +707,10 @@ class Classifier:
         path = self.flop_of(instance, table)
         if path is None:
             return None
-        _, launch, capture, window, _ = RELATED_CLOCK_FLOPS[path]
+        _, launch, capture, lag = RELATED_CLOCK_FLOPS[path]
         if (launch, capture) != (launch_clock, capture_clock):
             return None
-        return path, window
+        return path, lag
 
     def memory(self, instance, table):
         # An inferred memory ends in its name and two indices, an instance
@@ -710,9 +737,9 @@ class Classifier:
         return None
 
     def held(self, instance):
-        for pattern, periods, reason in HELD_REGISTERS:
+        for index, (pattern, periods, reason) in enumerate(HELD_REGISTERS):
             if re.search(pattern, instance):
-                return periods, reason
+                return periods, reason, index
         return None
 
 
@@ -721,8 +748,8 @@ def analyse(sdf, netlist, database, periods, options):
     cells_db = database[0]
     graph = Graph(sdf, netlist, cells_db)
     clock_at = ClockArrival(netlist, graph, database)
-    arrival = graph.propagate(clock_at)
     classifier = Classifier(netlist)
+    arrival = graph.propagate(clock_at, classifier.launch_class)
     launch_at = {}
     for instance, clock, _, _, _, _ in graph.launches:
         launch_at.setdefault((instance, graph.domain[(instance, clock)]), clock_at((instance, clock)))
@@ -761,8 +788,8 @@ def analyse(sdf, netlist, database, periods, options):
         for tag, entry in arrival[node].items():
             launch_domain = tag[0]
             if launch_domain != domain:
-                crossings.append(classify(classifier, graph, sdf, launch_domain, domain, tag[1], instance, data,
-                                          entry[EARLY], entry[LATE], entry[EARLY_FROM], entry[LATE_FROM], periods))
+                crossings.append(classify(classifier, sdf, tag, domain, instance, data, clock, entry, setup,
+                                          clock_at, launch_at, periods))
                 continue
             at = clock_at((instance, clock))
             target = '%s/%s' % (instance, data)
@@ -1240,24 +1267,37 @@ def hold_sweep(graph, netlist, database, capture, figures, excepted=None):
     return {'rows': rows, 'limit_per_tile': limits}
 
 
-def classify(classifier, graph, sdf, launch_domain, domain, kind, instance, data,
-             early, late, early_from, late_from, periods):
+def classify(classifier, sdf, tag, domain, instance, data, clock, entry, setup, clock_at, launch_at, periods):
+    launch_domain, kind = tag
+    early, late = entry[EARLY], entry[LATE]
+    launches = list(entry[LAUNCHES].values())
     capture_clock = clock_name(domain)
     record = {'from_clock': clock_name(launch_domain), 'to_clock': capture_clock,
-              'launch': late_from, 'capture': '%s/%s' % (instance, data),
-              'min_delay': early, 'max_delay': late, 'kind': None, 'bound': None, 'status': 'FAIL',
+              'launch': entry[LATE_FROM], 'capture': '%s/%s' % (instance, data),
+              'min_delay': early, 'max_delay': late, 'judged': late, 'kind': None, 'bound': None, 'status': 'FAIL',
               'reason': ''}
     period = periods.get(capture_clock)
-    library, refused = classifier.synchronizer(instance, data, (early_from, late_from))
+    library, refused = classifier.synchronizer(instance, data, launches)
     related = classifier.related_clock(instance, record['from_clock'], capture_clock)
     if related:
+        # judged as a same-clock setup path against the lag
+        at = clock_at((instance, clock))
+        corner = FAST if entry[LATE + FAST] - at[FAST] >= entry[LATE + SLOW] - at[SLOW] else SLOW
+        launch = entry[LATE_FROM + corner]
+        launched = launch_at[(launch, launch_domain)][corner]
         record['kind'] = 'related clocks (%s)' % related[0]
         record['bound'] = related[1]
+        record['judged'] = entry[LATE + corner] - at[corner] + setup
+        record['related'] = {'from': launch, 'delay': entry[LATE + corner] - launched, 'skew': at[corner] - launched,
+                             'setup': setup, 'corner': CORNER_NAMES[corner]}
     elif kind == 'lutram':
-        designed = classifier.memory(late_from, CROSSING_LUT_RAMS)
-        if designed:
-            record['kind'] = 'LUT RAM read (%s)' % designed
+        designed = [classifier.memory(launch, CROSSING_LUT_RAMS) for launch in launches]
+        if all(designed):
+            record['kind'] = 'LUT RAM read (%s)' % ', '.join(sorted(set(designed)))
             record['bound'] = period
+        elif any(designed):
+            record['reason'] = 'LUT RAM read of %s across domains outside the designed crossings' % \
+                launches[designed.index(None)]
         else:
             record['reason'] = 'LUT RAM read across domains outside the designed crossings'
     elif library == 'reset_fanout.sv':
@@ -1282,19 +1322,24 @@ def classify(classifier, graph, sdf, launch_domain, domain, kind, instance, data
         record['bound'] = SAFETY_CLEAR_PS
         record['reason'] = classifier.async_clear(instance)
     else:
-        held = classifier.held(late_from) or classifier.held(early_from)
-        if held:
+        held = [classifier.held(launch) for launch in launches]
+        if all(held):
             record['kind'] = 'held register (waived)'
-            record['bound'] = held[0] * period if period else None
-            record['reason'] = held[1]
+            record['bound'] = min(count for count, _, _ in held) * period if period else None
+            record['reason'] = ' and '.join(sorted(set(reason for _, reason, _ in held)))
+        elif any(held):
+            record['reason'] = refused or '%s in the cone is not a held register' % launches[held.index(None)]
         else:
             record['reason'] = refused or 'does not end in a synchronizer'
     if record['kind']:
         if record['bound'] is None:
             record['status'] = 'FAIL'
             record['reason'] = 'no period known for %s' % capture_clock
-        elif late <= record['bound']:
+        elif record['judged'] <= record['bound']:
             record['status'] = 'waived' if record['kind'].endswith('(waived)') else 'ok'
+        elif related:
+            record['status'] = 'FAIL'
+            record['reason'] = 'routed delay with clock skew and set-up above the lag'
         else:
             record['status'] = 'FAIL'
             record['reason'] = 'routed delay above the bound'
@@ -1312,10 +1357,11 @@ def merge_crossings(records):
             group['endpoints'] = 0
             groups[key] = group
         group['endpoints'] += 1
-        if record['max_delay'] > group['max_delay']:
-            group['max_delay'] = record['max_delay']
-            group['launch'] = record['launch']
-            group['capture'] = record['capture']
+        if record['judged'] > group['judged']:
+            for name in ('judged', 'launch', 'capture', 'related'):
+                if name in record:
+                    group[name] = record[name]
+        group['max_delay'] = max(group['max_delay'], record['max_delay'])
         group['min_delay'] = min(group['min_delay'], record['min_delay'])
     order = {'FAIL': 0, 'waived': 1, 'ok': 2}
     return sorted(groups.values(), key=lambda group: (order[group['status']], group['from_clock'],
@@ -1694,10 +1740,10 @@ def pll_phase(netlist, net_name):
 
 
 def check_related_lags(netlist):
-    # The PLL's own phases must give each related-clock window its stated lag.
+    # The PLL's own phases must give each related-clock crossing its stated lag.
     if not any(cell.get('type') == 'EHXPLLL' for cell in netlist['cells'].values()):
         return
-    for path, (_, launch, capture, _, window) in RELATED_CLOCK_FLOPS.items():
+    for path, (_, launch, capture, stated) in RELATED_CLOCK_FLOPS.items():
         if not any(source_file(cell) == path for cell in netlist['cells'].values()):
             continue
         nets = {}
@@ -1709,9 +1755,9 @@ def check_related_lags(netlist):
             nets[clock] = pll_phase(netlist, found[0])
         period = nets[launch]['period_ps']
         lag = (nets[capture]['phase_ps'] - nets[launch]['phase_ps']) % period
-        if abs(lag - window) > 1.0:
+        if abs(lag - stated) > 1.0:
             raise SdfError('%s lags %s by %.3f ns at the PLL, not the %.3f ns of the %s crossing' %
-                           (capture, launch, lag / 1000.0, window / 1000.0, path))
+                           (capture, launch, lag / 1000.0, stated / 1000.0, path))
 
 
 def output_lag(netlist, data_net, clock_net):
@@ -1973,6 +2019,13 @@ def report_markdown(result, title):
     else:
         lines.append('No path crosses between clocks.')
     lines.append('')
+    for group in result['crossings']:
+        if 'related' in group:
+            part = group['related']
+            lines.append('- `%s` from `%s`: %s ns routed, %s ns of skew, %s ns of set-up, %s ns against the %s ns '
+                         'lag of %s (%s)' % (group['capture'], part['from'], ns(part['delay']), ns(part['skew']),
+                                              ns(part['setup']), ns(group['judged']), ns(group['bound']),
+                                              group['to_clock'], part['corner']))
     for ram in result['block_ram_crossings']:
         lines.append('- block RAM `%s` on %s: %s' % (ram['ram'], ' and '.join(ram['clocks']),
                                                    'designed crossing (%s)' % ram['designed'] if ram['designed']

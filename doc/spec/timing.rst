@@ -80,9 +80,9 @@ LUT of its slice feeds. The script fixes each LUT with its flop, the
 the tile below that (left-hand strips) or left of it (right-hand strips,
 whose lower rows the left-hand strips cross), since nextpnr allows one clock
 per tile. No second-rank flop is put into either tile. Left to the
-static placer, two of these pairs ended 2.3 and 2.5 ns apart against the
-2 ns that the checker allows (run record "Ninth full-size place and
-route").
+static placer, two of these pairs ended 2.3 and 2.5 ns apart (run record
+"Ninth full-size place and route"), which leaves little or nothing of the
+2.5 ns lag for the clock skew and the set-up time (Clock crossings).
 
 Each trigger and gate I/O register takes its data from a stage flop, which
 holds the next output gated by its copy of the safe hold (control chapter,
@@ -292,7 +292,14 @@ the clock-to-output arcs of flops, I/O registers and block RAMs, and the
 write clock of a LUT RAM. Each launch starts at its clock arrival. Arrival
 times are propagated once, keeping the earliest and latest arrival per
 launch clock at every pin, with the launch they came from, for equal clock
-arrival and for both per-tile figures. The run takes about a minute per seed.
+arrival and for both per-tile figures. Each pin also keeps one launch of
+every class that reaches it, so the crossing check below sees every launch
+into a capture and not only the earliest and the latest. A LUT RAM's class
+is its designed memory or none, and a register's class is the held register
+it matches and the handshake instance whose ``held`` it is, if any. Launches
+of one class pass or fail each crossing test alike, and a pin is reached by
+a few classes at most, so the propagation stays linear in the size of the
+graph. The run takes about a minute per seed.
 
 * Hold: the earliest data arrival at a data pin minus the clock arrival at
   the capturing flop minus its hold time (slow corner) must be at least
@@ -484,28 +491,32 @@ Crossing ends in                Recognised by                      Bound
                                 and its data pin (``M`` or ``DI``)
 ``cdc_handshake`` bus           source file, register              the shorter of the two periods
                                 ``delivered`` and its data pin,
-                                or a launch from ``held`` (below)
+                                or every launch from ``held`` of
+                                one instance (below)
 reset synchronizer flops        source file ``reset_sync``,        the shorter of the two periods
                                 asynchronous clear pin (``LSR``)
 reset copies                    source file ``reset_fanout``,      two capture periods
                                 asynchronous clear pin (``LSR``)
-LUT RAM read                    memory ``storage`` in a            the capture period
-                                ``cdc_fifo``, ``snapshot`` in
-                                ``tdc_calibration``, ``sync_copy``
-                                and ``background_memory`` in
+LUT RAM read                    every memory read is ``storage``   the capture period
+                                in a ``cdc_fifo``, ``snapshot`` in
+                                ``tdc_calibration``, or
+                                ``sync_copy`` or
+                                ``background_memory`` in
                                 ``corrector_array``
 block RAM with ports on two     DP16KD ``ram`` in ``frame_buffer`` none (inside the block)
 clocks
-held register (waived)          ``meta_hold``, the snapshot        two capture periods
-                                registers ``snapshot_common``,
-                                ``snapshot_channel`` and
-                                ``snapshot_background``, and
-                                ``dark_count`` of the hit windows
+held register (waived)          every launch is ``meta_hold``,     two capture periods
+                                a snapshot register
+                                (``snapshot_common``,
+                                ``snapshot_channel``,
+                                ``snapshot_background``) or
+                                ``dark_count`` of a hit window
 asynchronous clear              clear pin of a gate or trigger     100 ns, the safety clear
                                 I/O register or of its output      bound
                                 stage, whose clear is asynchronous
-switch select, ``clk_sample``   register ``switch_ff`` of          2 ns, inside the 2.5 ns lag
-to ``clk_txc``                  ``tdc_delay_line``                 of ``clk_txc``
+switch select, ``clk_sample``   register ``switch_ff`` of          the 2.5 ns lag of ``clk_txc``,
+to ``clk_txc``                  ``tdc_delay_line``                 against the routed delay, the
+                                                                   clock skew and the set-up
 =============================== ================================== =============================
 
 A synchronizer is recognised by the source file of the capturing flop and
@@ -515,7 +526,9 @@ end a crossing. A crossing into a later stage, into an enable, or into
 another register of the same ``always_ff`` block fails, as one into
 ``presenting`` of ``cdc_handshake`` would. ``cdc_toggle`` and ``cdc_fifo``
 cross through their own ``cdc_sync`` instances, and the FIFO storage is a
-LUT RAM read.
+LUT RAM read. Where the table names the launch (a LUT RAM read, a held
+register, a ``held`` bit), every launch into the capture must be one, and a
+failure names a launch that is not.
 
 Yosys names a flop after the shortest net that its output drives, so a
 first register that drives a module output can carry a name from outside
@@ -560,8 +573,14 @@ does a block RAM with ports on two clocks outside ``frame_buffer``.
 
 The switch select of each delay line is retimed from ``clk_sample`` into
 ``clk_txc``, which comes from the same PLL 2.5 ns later, in a flop beside
-the switch. nextpnr does not time that path, so the checker does, and it
-must arrive within 2 ns, which leaves 0.5 ns of the lag unused.
+the switch. nextpnr does not time that path, so the checker takes it as a
+setup path of one clock with the clock-arrival estimate. The routed delay,
+plus the clock arrival at the ``clk_sample`` flop less that at the
+``clk_txc`` flop, plus the set-up time of the ``clk_txc`` flop from the SDF,
+must fit in the 2.5 ns lag at both per-tile figures. The estimate treats the
+two globals alike, as it does at the RGMII pins, where it puts 0.65 ns
+between them. The report gives the routed delay, skew and set-up of each
+line.
 
 Safety clear
 ~~~~~~~~~~~~
@@ -826,10 +845,10 @@ gate skew limit                    detector settling, board skew and
 ================================== ===========================================
 
 The PHY figures are those of the RGMII version 2.0 timing table as the PHY
-vendors reproduce it. Both RGMII results, the gate skew and the hold and
-setup results with skew depend on the clock-tree estimate, so they are
-budgets, not measurements. They hold only as far as the assumed figures do,
-and they should be checked on the first boards.
+vendors reproduce it. Both RGMII results, the gate skew, the switch-select
+bound and the hold and setup results with skew depend on the clock-tree
+estimate, so they are budgets, not measurements. They hold only as far as
+the assumed figures do, and they should be checked on the first boards.
 
 Control interface budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -987,7 +1006,7 @@ Known problems
   512 taps to the last tap flop, about 17 ns, and failed ``clk_sample`` on
   it, because it reads no false-path constraint. The delay line now retimes
   the select into ``clk_txc`` beside the switch, which takes the path out of
-  nextpnr's view and gives it the 2 ns bound above.
+  nextpnr's view and gives it the bound above.
 * The first full netlists stopped before placement: the right-hand strips
   started at column 61, and the switch-select flops had ``M`` tied low,
   which stops the nextpnr 0.11 packer with an internal check failure. The
@@ -1014,18 +1033,26 @@ violation, a file without timing checks, a crossing into a plain flop, a
 crossing over its bound, LUT RAM reads inside and outside the designed
 crossings, a waived held register, the asynchronous clear of a gate register
 next to a register that is not cleared asynchronously, the switch select
-inside and outside its 2 ns, an unparsable line and a combinational loop.
+inside and outside the lag, an unparsable line and a combinational loop.
 Their netlists place every clocked cell in one tile, so the skew is zero.
 Generated cases in ``tests/cases/sdf/first_stage`` hold every designed end
 of a synchronizer, a ``delivered`` bit named from outside included, and
 each adds one crossing that must fail: into ``presenting``, into a second
 ``cdc_sync`` stage, into the enable of ``delivered``, into the data pin of a
 reset stage, and into a flop named from outside that is not launched from
-``held``.
+``held``, or that is launched from another register as well, between the
+earliest and the latest ``held`` bit.
 Generated cases in ``tests/cases/sdf/background`` hold the crossings
 from ``background_memory`` and ``snapshot_background`` beside those from
 ``sync_copy`` and ``snapshot_channel``. Both pass, each fails when its name is taken out of
-the checker's lists, and each fails past its bound.
+the checker's lists, and each fails past its bound. The snapshot's cone
+passes with ``dark_count`` added and fails with a live hit count added,
+first or between the two held registers, and a read of a LUT RAM outside the
+designed crossings fails beside a read of ``background_memory``.
+Generated cases in ``tests/cases/sdf/related`` hold two switch-select lines,
+one with its flops a tile apart at 2.175 ns and one across a tap boundary,
+17 tiles apart, at 1.675 ns. Both fit the lag, the second fails at 1.975 ns
+and the first fails with 0.3 ns of set-up on its ``clk_txc`` flop.
 Further cases place the flops of one clock 69 tiles apart, so that hold
 fails and setup grows by the skew, clock a pair of flops on fabric routing,
 leave a clock pin unplaced or its branch unrouted, list the worst endpoints
