@@ -966,17 +966,18 @@ def test_swap_partner_slack_null_without_a_same_clock_path(tmp_path):
 
 # HOLD EXCEPTIONS
 # exception/exception.sdf and the other cases beside it are written by
-# exception/make_case.py. The registers of u_reg_bus sit in X31/Y22 and the
-# captures of u_config_crossing ten tiles further from the centre, in
-# X41/Y22. held takes M straight from config_staged (0 ps) and held_5 takes
-# DI from config_staged_1; held_1 takes M through mix_LUT4, which also reads
-# address; held_2 takes M, CE and LSR from the staged registers; held_3
-# takes M through tie_LUT4, whose B input has no driver; held_4 takes M from
-# config_staged_1 over 4 ns; held_copy takes M from config_staged (60 ps).
+# exception/make_case.py. The crossing's delivered registers and the register
+# bus's address sit in X31/Y22 and the scheduler's captures ten tiles further
+# from the centre, in X41/Y22. loaded_channel takes M straight from delivered
+# (0 ps) and loaded_channel_5 takes DI from delivered_1; loaded_channel_1
+# takes M through mix_LUT4, which also reads address; loaded_channel_2 takes
+# M, CE and LSR from the delivered registers; loaded_channel_3 takes M through
+# tie_LUT4, whose B input has no driver; loaded_channel_4 takes M from
+# delivered_1 over 4 ns; loaded_copy takes M from delivered (60 ps).
 EXCEPTION_CASE = os.path.join(CASES, 'exception')
-STAGED = 'u_reg_bus.config_staged_TRELLIS_FF_Q'
-HELD = 'u_config_crossing.held_TRELLIS_FF_Q'
-HELD_COPY = 'u_config_crossing.held_copy_TRELLIS_FF_Q'
+STAGED = 'u_config_crossing.delivered_TRELLIS_FF_Q'
+HELD = 'u_scheduler.loaded_channel_TRELLIS_FF_Q'
+HELD_COPY = 'u_scheduler.loaded_copy_TRELLIS_FF_Q'
 
 
 def excepted_pins(table=None, case='exception.sdf', script=None):
@@ -1012,7 +1013,7 @@ def test_hold_exception_for_a_cone_of_matching_launches():
     assert sorted(found) == [(HELD, 'M'), (HELD + '_2', 'M'), (HELD + '_4', 'M'), (HELD + '_5', 'DI')]
 
     # the launch pattern decides
-    table = [(r'^u_config_crossing\.held_TRELLIS_FF_Q$', r'^u_reg_bus\.address_', 'other launch')]
+    table = [(r'^u_scheduler\.loaded_channel_TRELLIS_FF_Q$', r'^u_reg_bus\.address_', 'other launch')]
     assert excepted_pins(table) == {}
 
 
@@ -1020,19 +1021,19 @@ def test_hold_exception_not_taken_with_another_launch_in_the_cone():
     assert (HELD + '_1', 'M') not in excepted_pins()
 
     # address_TRELLIS_FF_Q through mix_LUT4 is what keeps the check
-    table = [(r'^u_config_crossing\.held_TRELLIS_FF_Q_1$', r'^u_reg_bus\.(config_staged|address)_', 'both')]
+    table = [(r'^u_scheduler\.loaded_channel_TRELLIS_FF_Q_1$', r'^u_(config_crossing\.delivered|reg_bus\.address)_', 'both')]
     assert excepted_pins(table) == {(HELD + '_1', 'M'): 'both'}
 
 
 def test_hold_exception_only_on_data_pins():
-    table = [(r'^u_config_crossing\.held_TRELLIS_FF_Q_2$', r'^u_reg_bus\.', 'any pin')]
+    table = [(r'^u_scheduler\.loaded_channel_TRELLIS_FF_Q_2$', r'^u_config_crossing\.', 'any pin')]
     assert excepted_pins(table) == {(HELD + '_2', 'M'): 'any pin'}
     assert (HELD + '_2', 'CE') not in excepted_pins() and (HELD + '_2', 'LSR') not in excepted_pins()
 
 
 def test_hold_exception_needs_a_matching_capture():
     assert (HELD_COPY, 'M') not in excepted_pins()
-    table = [(r'^u_config_crossing\.held_copy_', r'^u_reg_bus\.config_staged_', 'copy')]
+    table = [(r'^u_scheduler\.loaded_copy_', r'^u_config_crossing\.delivered_', 'copy')]
     assert excepted_pins(table) == {(HELD_COPY, 'M'): 'copy'}
     assert excepted_pins([]) == {}
 
@@ -1045,9 +1046,9 @@ def test_hold_exception_not_taken_past_a_pin_without_a_driver():
 
 
 def test_hold_exception_looks_through_a_lut_ram_read():
-    # address_TRELLIS_FF_Q reaches held_6/M through the read address A of the
-    # LUT RAM, which config_staged writes.
-    table = [(r'^u_config_crossing\.held_TRELLIS_FF_Q_6$', r'^u_reg_bus\.(config_staged_|staged_copy\.)',
+    # address_TRELLIS_FF_Q reaches loaded_channel_6/M through the read address A
+    # of the LUT RAM, which delivered writes.
+    table = [(r'^u_scheduler\.loaded_channel_TRELLIS_FF_Q_6$', r'^u_(config_crossing\.delivered_|reg_bus\.staged_copy\.)',
               'staged copy')]
     assert excepted_pins(table, case='ram_cone.sdf') == {}
 
@@ -1078,7 +1079,7 @@ def test_excepted_hold_path_counted_not_failed(tmp_path):
     captures = [failure['capture'] for failure in data['hold_repairs']['failures']]
     assert sorted(captures) == sorted(failure['to'] for failure in clock['hold_failures'])
     assert data['hold_repairs']['unrepairable'] == []
-    assert '  - 4 paths under a hold exception, the staged set holds still' in result.stdout
+    assert '  - 4 paths under a hold exception, the crossing never delivers at an edge' in result.stdout
     assert 'worst slack without it -0.235 ns, `%s` to `%s/M`' % (STAGED, HELD) in result.stdout
 
 

@@ -10,18 +10,18 @@
     (INSTANCE )
     (DELAY
       (ABSOLUTE
-        (INTERCONNECT \$gbuf\$clk_a/CLKO u_config_crossing.held_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clk_a/CLKO u_config_crossing.held_TRELLIS_FF_Q_1/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clk_a/CLKO u_config_crossing.held_TRELLIS_FF_Q_2/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clk_a/CLKO u_config_crossing.held_TRELLIS_FF_Q_3/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clk_a/CLKO u_config_crossing.held_TRELLIS_FF_Q_4/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clk_a/CLKO u_config_crossing.held_TRELLIS_FF_Q_5/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clk_a/CLKO u_config_crossing.held_TRELLIS_FF_Q_6/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clk_a/CLKO u_config_crossing.held_copy_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO u_config_crossing.delivered_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO u_config_crossing.delivered_TRELLIS_FF_Q_1/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_a/CLKO u_reg_bus.address_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clk_a/CLKO u_reg_bus.config_staged_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clk_a/CLKO u_reg_bus.config_staged_TRELLIS_FF_Q_1/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT u_reg_bus.config_staged_TRELLIS_FF_Q/Q u_config_crossing.held_TRELLIS_FF_Q/M (0:50:100) (0:50:100))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO u_scheduler.loaded_channel_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO u_scheduler.loaded_channel_TRELLIS_FF_Q_1/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO u_scheduler.loaded_channel_TRELLIS_FF_Q_2/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO u_scheduler.loaded_channel_TRELLIS_FF_Q_3/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO u_scheduler.loaded_channel_TRELLIS_FF_Q_4/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO u_scheduler.loaded_channel_TRELLIS_FF_Q_5/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO u_scheduler.loaded_channel_TRELLIS_FF_Q_6/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO u_scheduler.loaded_copy_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT u_config_crossing.delivered_TRELLIS_FF_Q/Q u_scheduler.loaded_channel_TRELLIS_FF_Q/M (0:50:100) (0:50:100))
       )
     )
   )
@@ -36,7 +36,34 @@
   )
   (CELL
     (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_config_crossing.held_TRELLIS_FF_Q)
+    (INSTANCE u_config_crossing.delivered_TRELLIS_FF_Q)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE u_config_crossing.delivered_TRELLIS_FF_Q_1)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE u_reg_bus.address_TRELLIS_FF_Q)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE u_scheduler.loaded_channel_TRELLIS_FF_Q)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (329:362:395) (329:362:395))
@@ -49,7 +76,7 @@
   )
   (CELL
     (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_config_crossing.held_TRELLIS_FF_Q_1)
+    (INSTANCE u_scheduler.loaded_channel_TRELLIS_FF_Q_1)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (329:362:395) (329:362:395))
@@ -62,7 +89,7 @@
   )
   (CELL
     (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_config_crossing.held_TRELLIS_FF_Q_2)
+    (INSTANCE u_scheduler.loaded_channel_TRELLIS_FF_Q_2)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (329:362:395) (329:362:395))
@@ -79,7 +106,7 @@
   )
   (CELL
     (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_config_crossing.held_TRELLIS_FF_Q_3)
+    (INSTANCE u_scheduler.loaded_channel_TRELLIS_FF_Q_3)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (329:362:395) (329:362:395))
@@ -92,7 +119,7 @@
   )
   (CELL
     (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_config_crossing.held_TRELLIS_FF_Q_4)
+    (INSTANCE u_scheduler.loaded_channel_TRELLIS_FF_Q_4)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (329:362:395) (329:362:395))
@@ -105,7 +132,7 @@
   )
   (CELL
     (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_config_crossing.held_TRELLIS_FF_Q_5)
+    (INSTANCE u_scheduler.loaded_channel_TRELLIS_FF_Q_5)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (329:362:395) (329:362:395))
@@ -118,7 +145,7 @@
   )
   (CELL
     (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_config_crossing.held_TRELLIS_FF_Q_6)
+    (INSTANCE u_scheduler.loaded_channel_TRELLIS_FF_Q_6)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (329:362:395) (329:362:395))
@@ -131,7 +158,7 @@
   )
   (CELL
     (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_config_crossing.held_copy_TRELLIS_FF_Q)
+    (INSTANCE u_scheduler.loaded_copy_TRELLIS_FF_Q)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (329:362:395) (329:362:395))
@@ -140,33 +167,6 @@
     (TIMINGCHECK
       (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:231))
       (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (196:213:231))
-    )
-  )
-  (CELL
-    (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_reg_bus.address_TRELLIS_FF_Q)
-    (DELAY
-      (ABSOLUTE
-        (IOPATH CLK Q (329:362:395) (329:362:395))
-      )
-    )
-  )
-  (CELL
-    (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_reg_bus.config_staged_TRELLIS_FF_Q)
-    (DELAY
-      (ABSOLUTE
-        (IOPATH CLK Q (329:362:395) (329:362:395))
-      )
-    )
-  )
-  (CELL
-    (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_reg_bus.config_staged_TRELLIS_FF_Q_1)
-    (DELAY
-      (ABSOLUTE
-        (IOPATH CLK Q (329:362:395) (329:362:395))
-      )
     )
   )
 )

@@ -10,29 +10,29 @@
     (INSTANCE )
     (DELAY
       (ABSOLUTE
-        (INTERCONNECT \$gbuf\$clk_a/CLKO u_config_crossing.held_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clk_a/CLKO u_config_crossing.held_TRELLIS_FF_Q_1/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clk_a/CLKO u_config_crossing.held_TRELLIS_FF_Q_2/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clk_a/CLKO u_config_crossing.held_TRELLIS_FF_Q_3/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clk_a/CLKO u_config_crossing.held_TRELLIS_FF_Q_4/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clk_a/CLKO u_config_crossing.held_TRELLIS_FF_Q_5/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clk_a/CLKO u_config_crossing.held_TRELLIS_FF_Q_6/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clk_a/CLKO u_config_crossing.held_copy_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO u_config_crossing.delivered_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO u_config_crossing.delivered_TRELLIS_FF_Q_1/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_a/CLKO u_reg_bus.address_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clk_a/CLKO u_reg_bus.config_staged_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clk_a/CLKO u_reg_bus.config_staged_TRELLIS_FF_Q_1/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT u_reg_bus.config_staged_TRELLIS_FF_Q/Q u_config_crossing.held_TRELLIS_FF_Q/M (0:50:100) (0:50:100))
-        (INTERCONNECT u_reg_bus.config_staged_TRELLIS_FF_Q_1/Q mix_LUT4/A (20:70:120) (20:70:120))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO u_scheduler.loaded_channel_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO u_scheduler.loaded_channel_TRELLIS_FF_Q_1/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO u_scheduler.loaded_channel_TRELLIS_FF_Q_2/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO u_scheduler.loaded_channel_TRELLIS_FF_Q_3/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO u_scheduler.loaded_channel_TRELLIS_FF_Q_4/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO u_scheduler.loaded_channel_TRELLIS_FF_Q_5/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO u_scheduler.loaded_channel_TRELLIS_FF_Q_6/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO u_scheduler.loaded_copy_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT u_config_crossing.delivered_TRELLIS_FF_Q/Q u_scheduler.loaded_channel_TRELLIS_FF_Q/M (0:50:100) (0:50:100))
+        (INTERCONNECT u_config_crossing.delivered_TRELLIS_FF_Q_1/Q mix_LUT4/A (20:70:120) (20:70:120))
         (INTERCONNECT u_reg_bus.address_TRELLIS_FF_Q/Q mix_LUT4/B (20:70:120) (20:70:120))
-        (INTERCONNECT mix_LUT4/F u_config_crossing.held_TRELLIS_FF_Q_1/M (20:70:120) (20:70:120))
-        (INTERCONNECT u_reg_bus.config_staged_TRELLIS_FF_Q/Q u_config_crossing.held_TRELLIS_FF_Q_2/M (10:60:110) (10:60:110))
-        (INTERCONNECT u_reg_bus.config_staged_TRELLIS_FF_Q/Q u_config_crossing.held_TRELLIS_FF_Q_2/CE (120:170:220) (120:170:220))
-        (INTERCONNECT u_reg_bus.config_staged_TRELLIS_FF_Q_1/Q u_config_crossing.held_TRELLIS_FF_Q_2/LSR (130:180:230) (130:180:230))
-        (INTERCONNECT u_reg_bus.config_staged_TRELLIS_FF_Q/Q tie_LUT4/A (20:70:120) (20:70:120))
-        (INTERCONNECT tie_LUT4/F u_config_crossing.held_TRELLIS_FF_Q_3/M (20:70:120) (20:70:120))
-        (INTERCONNECT u_reg_bus.config_staged_TRELLIS_FF_Q_1/Q u_config_crossing.held_TRELLIS_FF_Q_4/M (4000:4050:4100) (4000:4050:4100))
-        (INTERCONNECT u_reg_bus.config_staged_TRELLIS_FF_Q_1/Q u_config_crossing.held_TRELLIS_FF_Q_5/DI (200:250:300) (200:250:300))
-        (INTERCONNECT u_reg_bus.config_staged_TRELLIS_FF_Q/Q u_config_crossing.held_copy_TRELLIS_FF_Q/M (60:110:160) (60:110:160))
+        (INTERCONNECT mix_LUT4/F u_scheduler.loaded_channel_TRELLIS_FF_Q_1/M (20:70:120) (20:70:120))
+        (INTERCONNECT u_config_crossing.delivered_TRELLIS_FF_Q/Q u_scheduler.loaded_channel_TRELLIS_FF_Q_2/M (10:60:110) (10:60:110))
+        (INTERCONNECT u_config_crossing.delivered_TRELLIS_FF_Q/Q u_scheduler.loaded_channel_TRELLIS_FF_Q_2/CE (120:170:220) (120:170:220))
+        (INTERCONNECT u_config_crossing.delivered_TRELLIS_FF_Q_1/Q u_scheduler.loaded_channel_TRELLIS_FF_Q_2/LSR (130:180:230) (130:180:230))
+        (INTERCONNECT u_config_crossing.delivered_TRELLIS_FF_Q/Q tie_LUT4/A (20:70:120) (20:70:120))
+        (INTERCONNECT tie_LUT4/F u_scheduler.loaded_channel_TRELLIS_FF_Q_3/M (20:70:120) (20:70:120))
+        (INTERCONNECT u_config_crossing.delivered_TRELLIS_FF_Q_1/Q u_scheduler.loaded_channel_TRELLIS_FF_Q_4/M (4000:4050:4100) (4000:4050:4100))
+        (INTERCONNECT u_config_crossing.delivered_TRELLIS_FF_Q_1/Q u_scheduler.loaded_channel_TRELLIS_FF_Q_5/DI (200:250:300) (200:250:300))
+        (INTERCONNECT u_config_crossing.delivered_TRELLIS_FF_Q/Q u_scheduler.loaded_copy_TRELLIS_FF_Q/M (60:110:160) (60:110:160))
       )
     )
   )
@@ -67,7 +67,34 @@
   )
   (CELL
     (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_config_crossing.held_TRELLIS_FF_Q)
+    (INSTANCE u_config_crossing.delivered_TRELLIS_FF_Q)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE u_config_crossing.delivered_TRELLIS_FF_Q_1)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE u_reg_bus.address_TRELLIS_FF_Q)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE u_scheduler.loaded_channel_TRELLIS_FF_Q)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (329:362:395) (329:362:395))
@@ -80,7 +107,7 @@
   )
   (CELL
     (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_config_crossing.held_TRELLIS_FF_Q_1)
+    (INSTANCE u_scheduler.loaded_channel_TRELLIS_FF_Q_1)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (329:362:395) (329:362:395))
@@ -93,7 +120,7 @@
   )
   (CELL
     (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_config_crossing.held_TRELLIS_FF_Q_2)
+    (INSTANCE u_scheduler.loaded_channel_TRELLIS_FF_Q_2)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (329:362:395) (329:362:395))
@@ -110,7 +137,7 @@
   )
   (CELL
     (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_config_crossing.held_TRELLIS_FF_Q_3)
+    (INSTANCE u_scheduler.loaded_channel_TRELLIS_FF_Q_3)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (329:362:395) (329:362:395))
@@ -123,7 +150,7 @@
   )
   (CELL
     (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_config_crossing.held_TRELLIS_FF_Q_4)
+    (INSTANCE u_scheduler.loaded_channel_TRELLIS_FF_Q_4)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (329:362:395) (329:362:395))
@@ -136,7 +163,7 @@
   )
   (CELL
     (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_config_crossing.held_TRELLIS_FF_Q_5)
+    (INSTANCE u_scheduler.loaded_channel_TRELLIS_FF_Q_5)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (329:362:395) (329:362:395))
@@ -149,7 +176,7 @@
   )
   (CELL
     (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_config_crossing.held_TRELLIS_FF_Q_6)
+    (INSTANCE u_scheduler.loaded_channel_TRELLIS_FF_Q_6)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (329:362:395) (329:362:395))
@@ -162,7 +189,7 @@
   )
   (CELL
     (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_config_crossing.held_copy_TRELLIS_FF_Q)
+    (INSTANCE u_scheduler.loaded_copy_TRELLIS_FF_Q)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (329:362:395) (329:362:395))
@@ -171,33 +198,6 @@
     (TIMINGCHECK
       (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:231))
       (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (196:213:231))
-    )
-  )
-  (CELL
-    (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_reg_bus.address_TRELLIS_FF_Q)
-    (DELAY
-      (ABSOLUTE
-        (IOPATH CLK Q (329:362:395) (329:362:395))
-      )
-    )
-  )
-  (CELL
-    (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_reg_bus.config_staged_TRELLIS_FF_Q)
-    (DELAY
-      (ABSOLUTE
-        (IOPATH CLK Q (329:362:395) (329:362:395))
-      )
-    )
-  )
-  (CELL
-    (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_reg_bus.config_staged_TRELLIS_FF_Q_1)
-    (DELAY
-      (ABSOLUTE
-        (IOPATH CLK Q (329:362:395) (329:362:395))
-      )
     )
   )
 )

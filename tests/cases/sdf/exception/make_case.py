@@ -9,8 +9,8 @@ TAP, SPINE = 31, (30, 22)
 # CELLS
 # name: (BEL, kind, ports). The launches sit in X31/Y22, 37 tiles of clock
 # wire from the centre, the captures in X41/Y22, 47 tiles.
-STAGED = 'u_reg_bus.config_staged_TRELLIS_FF_Q'
-HELD = 'u_config_crossing.held_TRELLIS_FF_Q'
+STAGED = 'u_config_crossing.delivered_TRELLIS_FF_Q'
+HELD = 'u_scheduler.loaded_channel_TRELLIS_FF_Q'
 RAM = 'u_reg_bus.staged_copy.0.0$DPRAM_COMB0'
 CELLS = {
     STAGED: ('X31/Y22/SLICEA.FF0', 'flop', ('Q',)),
@@ -24,7 +24,7 @@ CELLS = {
     HELD + '_4': ('X41/Y22/SLICEC.FF0', 'flop', ('M', 'Q')),
     HELD + '_5': ('X41/Y22/SLICEC.FF1', 'flop', ('DI', 'Q')),
     HELD + '_6': ('X41/Y22/SLICED.FF0', 'flop', ('M', 'Q')),
-    'u_config_crossing.held_copy_TRELLIS_FF_Q': ('X41/Y22/SLICED.FF1', 'flop', ('M', 'Q')),
+    'u_scheduler.loaded_copy_TRELLIS_FF_Q': ('X41/Y22/SLICED.FF1', 'flop', ('M', 'Q')),
     'mix_LUT4': ('X41/Y22/SLICEA.K0', 'lut', ('A', 'B', 'F')),
     'tie_LUT4': ('X41/Y22/SLICEB.K0', 'lut', ('A', 'B', 'F')),
 }
@@ -44,7 +44,7 @@ CASE = [
     ('tie_LUT4', 'F', HELD + '_3', 'M', 20),
     (STAGED + '_1', 'Q', HELD + '_4', 'M', 4000),
     (STAGED + '_1', 'Q', HELD + '_5', 'DI', 200),
-    (STAGED, 'Q', 'u_config_crossing.held_copy_TRELLIS_FF_Q', 'M', 60),
+    (STAGED, 'Q', 'u_scheduler.loaded_copy_TRELLIS_FF_Q', 'M', 60),
 ]
 EXCEPTED_ONLY = [(STAGED, 'Q', HELD, 'M', 0)]
 RAM_CONE = [
