@@ -582,7 +582,7 @@ module otdr_top
   );
 
   // LEDS
-  assign led = {running_reg, fault_latched_reg || oscillator_stopped, armed_reg, pll_lock_reg};
+  assign led = {running_reg, armed_reg, fault_latched_reg || oscillator_stopped, pll_lock_reg};
 
   /* verilator lint_on PINCONNECTEMPTY */
 
