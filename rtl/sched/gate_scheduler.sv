@@ -1,7 +1,7 @@
 // Laser trigger, detector gates, switch selects and dwell boundaries of the timing head.
 module gate_scheduler
   import otdr_pkg::CHANNELS, otdr_pkg::CHAINS, otdr_pkg::COARSE_BITS, otdr_pkg::BLANK;
-  import otdr_pkg::SHOT_LIT, otdr_pkg::SHOT_LEAD_IN, otdr_pkg::SHOT_DARK;
+  import otdr_pkg::SHOT_LIT, otdr_pkg::SHOT_LEAD_IN, otdr_pkg::SHOT_DARK, otdr_pkg::FLAG_NO_CALIBRATION;
   import otdr_pkg::dwell_common_t, otdr_pkg::dwell_channel_t, otdr_pkg::dwell_background_t;
   import sched_pkg::sched_config_t, sched_pkg::channel_config_t, sched_pkg::window_length;
   import sched_pkg::BOUNDARY_START, sched_pkg::BOUNDARY_COMMIT;
@@ -666,6 +666,20 @@ module gate_scheduler
 `endif
 
   // SNAPSHOT
+  // NO_CALIBRATION is taken again at the commit. A channel sets its flag on its own
+  // boundary_replica, so table_status shows the ending dwell's flag only from the fourth cycle after
+  // boundary_next (boundary, boundary_replica, no_calibration, table_status) and holds it until the
+  // next boundary. No frame reads the snapshot before the commit marker of its dwell.
+  if (BOUNDARY_START - BOUNDARY_COMMIT < 4) begin : g_commit_too_early
+    $error("gate_scheduler: the commit comes before table_status shows the no-calibration flag");
+  end
+
+  logic [CHANNELS-1:0] no_calibration;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_no_calibration
+    assign no_calibration[c] = table_status[c][2];
+  end
+
   always_ff @(posedge clk)
     if (rst) begin
       snapshot_common     <= '0;
@@ -681,6 +695,13 @@ module gate_scheduler
                                 shots == 32'd0, dropped[c] | event_refused[c], status[2], 1'b0,
                                 status[1], !status[0], extended};
         snapshot_background[c] <= {active_channel[c].background, active_channel[c].background_source};
+      end
+    end else if (commit_next) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        dwell_channel_t entry;
+        entry                            = snapshot_channel[c];
+        entry.flags[FLAG_NO_CALIBRATION] = no_calibration[c];
+        snapshot_channel[c]             <= entry;
       end
     end
 
