@@ -262,22 +262,16 @@ module sensor_i2c #(
                 state   <= FREE;
               end
 
-              default:                           // RECOVERY
-                if (sda_seen) begin
-                  scl_low <= 1'b1;
-                  stage   <= STOP;
-                  state   <= LOW;
-                end else if (clocks == 4'd9) begin
-                  stuck_event      <= 1'b1;
-                  recovery_pending <= 1'b1;
-                  recovering       <= 1'b0;
-                  failed           <= 1'b1;
-                  state            <= FINISH;
-                end else begin
-                  clocks  <= clocks + 1'b1;
-                  scl_low <= 1'b1;
-                  state   <= LOW;
-                end
+              // All nine clocks are given whatever SDA reads, and then the STOP. A sensor that is
+              // sending a byte drives its next bit on the STOP's falling edge, so a STOP begun on
+              // a high SDA can be held down. Within nine clocks a sending sensor reaches the
+              // acknowledge, reads the released SDA as a NACK and lets go.
+              default: begin                     // RECOVERY
+                scl_low <= 1'b1;
+                state   <= LOW;
+                if (clocks == 4'd9) stage  <= STOP;
+                else                clocks <= clocks + 1'b1;
+              end
             endcase
           end
 
