@@ -395,31 +395,31 @@ reset_reg_flash      ``RESET[3]`` 83 us into a page program; an open in the firs
                      cycle after the reset and a flash command right behind it,       3.2 us after the reset,
                      which gets BUSY while ``FLASH_STATUS`` shows busy; the program   program ended 488 us
                      ends as without the reset, ``FLASH_ADDRESS`` kept                after it
-reset_reg_i2c        ``RESET[3]`` inside a sensor read, then sensor 0 holds SDA for   passes: bus freed
-                     three clocks; an open in the first cycle after the reset,        0.050 ms after the
-                     ``TEMPERATURE0`` reads 0; SCL released; the next read frees the  reset with 5 clocks
-                     bus with 3 to 9 clocks and a stop before its start, and reads    and a stop
+reset_reg_i2c        ``RESET[3]`` inside a sensor read, then sensor 0 holds SDA for   not yet run with the
+                     three clocks; an open in the first cycle after the reset,        nine-clock recovery
+                     ``TEMPERATURE0`` reads 0; SCL released; the next read frees the
+                     bus with nine clocks and a stop before its start, and reads
                      the sensor (full set)
-led_status           ``led[3:0]`` against ``STATUS[3:0]`` and the state that the host fails: ``led`` 3
-                     made: unarmed (1), armed (5), the interlock opened after the arm while armed, 5 with
-                     and closed again (3), armed and running (D); ``led[1]`` while    the fault latched, B
-                     the oscillator is stopped and once it runs again                 while running
-arm_before_clk_cal   ``clk_cal`` held low from configuration, and ``CONTROL`` = 1     fails: ``STATUS`` 7
-                     refused (``FAULT[4]``, not armed); the oscillator starts 7 us    (armed) 10 us after
-                     later and no arm request follows: ``STATUS[2]`` must read 0 10   the start
+led_status           ``led[3:0]`` against ``STATUS[3:0]`` and the state that the host passes
+                     made: unarmed (1), armed (5), the interlock opened after the arm
+                     and closed again (3), armed and running (D); ``led[1]`` while
+                     the oscillator is stopped and once it runs again
+arm_before_clk_cal   ``clk_cal`` held low from configuration, and ``CONTROL`` = 1     passes
+                     refused (``FAULT[4]``, not armed); the oscillator starts 7 us
+                     later and no arm request follows: ``STATUS[2]`` must read 0 10
                      and 50 us after the start and ``laser_en`` stay low; the next
                      request arms with ``FAULT`` 0
-no_calibration_dwell head stopped, ``TRIG_PERIOD`` 500, five dwells closed by         fails: the frames of
-                     ``COMMIT``; the oscillator runs for 5 us of dwell 1, stands      dwell 2 carry 0043,
-                     still through dwells 2 and 3 and runs again in dwell 4;          those of dwell 4
-                     ``TABLE_STATUS[10]`` read right after each boundary must show    carry 0053
+no_calibration_dwell head stopped, ``TRIG_PERIOD`` 500, five dwells closed by         passes
+                     ``COMMIT``; the oscillator runs for 5 us of dwell 1, stands
+                     still through dwells 2 and 3 and runs again in dwell 4;
+                     ``TABLE_STATUS[10]`` read right after each boundary must show
                      whether the ending dwell had a calibration hit, and its 128
                      frames must carry that bit as ``NO_CALIBRATION`` and the table
                      id
-sensor_recovery_byte both sensors at 0x5400; a first ``RESET[3]`` with the bus idle   fails: no stop, both
-                     gives the delay from the write to the reset, and a second is     readings 0,
-                     placed so that the reset lands while sensor 0 acknowledges its   ``SENSOR_STATUS`` 7,
-                     read address (checked), after which the sensor sends 0x54 into   ``SENSOR_ERRORS`` 2
+sensor_recovery_byte both sensors at 0x5400; a first ``RESET[3]`` with the bus idle   passes
+                     gives the delay from the write to the reset, and a second is
+                     placed so that the reset lands while sensor 0 acknowledges its
+                     read address (checked), after which the sensor sends 0x54 into
                      the recovery; a stop after at most nine clocks, and 3 ms after
                      the reset both readings valid with ``SENSOR_STATUS`` and
                      ``SENSOR_ERRORS`` 0

@@ -2594,7 +2594,7 @@
 
   // CLK_REG RESET DURING A SENSOR READ
   // The reset cuts a read, and sensor 0 then holds SDA low for three clocks.
-  // The next read must first free the bus with at most nine clocks and a stop.
+  // The next read must first free the bus with nine clocks and a stop.
   task automatic case_reset_reg_i2c();
     realtime     first_limit = real'(plusarg_int("sensor_first_ms", 110)) * MS;
     realtime     deadline_at, reset_at, stop_at, start_at;
@@ -2678,8 +2678,10 @@
                    (stop_at - reset_at) / MS, clocks, (start_at - stop_at) / US));
     if (start_at < stop_at)
       error("a start came before the stop that frees the bus");
-    if (clocks < 3 || clocks > 9)
-      error($sformatf("%0d clocks before the stop, expected 3 to 9 for SDA held for three", clocks));
+    // SCL rises nine times for the clocks and once for the stop, and once more first when the
+    // reset cut a clock while it was low.
+    if (clocks < 10 || clocks > 11)
+      error($sformatf("%0d rises of SCL before the stop, expected nine clocks and the stop's own", clocks));
 
     // The read completes.
     deadline_at = $realtime + 5.0 * MS;
