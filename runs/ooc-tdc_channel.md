@@ -136,3 +136,16 @@ into `clk_switch` is 1.07 ns against 2 ns on all three seeds. At b07c36f,
 after the encoder came to keep a 2-bit index per group of four taps
 (fd054d1), seed 1 gave 2,411 LUT4 equivalents, 2,424 flops and 184.54 MHz.
 The changes to the channel since then added 94 flops and took 14 LUTs out.
+
+## Release 1.1: widths in block RAM, the read registered, the encoder's stage 2
+
+With the calibration widths in block RAM (2ba2796), seed 1 on the sources
+of f928ccd failed at 121.95 MHz: the block RAM's 4.1 ns clock to output fed
+the snapshot adder directly (8.2 ns). With the read registered in the
+fabric and the encoder selecting the index within each block's highest
+group in stage 2 (8616e11 holds both), seed 1 gives:
+
+    resources: 2198 LUT4 (logic, carry and RAM), 12 RAMW, 2362 FF, 3 EBR, 0 MULT18
+    Fmax clk: 189.65 MHz, target 167 MHz
+
+The check passes with the same chain delays. Seeds 2 and 3 were not run.
