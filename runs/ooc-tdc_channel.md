@@ -139,9 +139,11 @@ The changes to the channel since then added 94 flops and took 14 LUTs out.
 
 ## Release 1.1: widths in block RAM, the read registered, the encoder's stage 2
 
-With the calibration widths in block RAM (2ba2796), seed 1 on the sources
-of f928ccd failed at 121.95 MHz: the block RAM's 4.1 ns clock to output fed
-the snapshot adder directly (8.2 ns). With the read registered in the
+With the calibration widths in block RAM (2ba2796, unchanged up to
+f928ccd), seed 1 failed at 121.95 MHz on a working tree that differed from
+f928ccd in the encoder only: the block RAM's 4.1 ns clock to output fed the
+snapshot adder directly (8.2 ns). The channel had not been run out of
+context since the widths moved. With the read registered in the
 fabric and the encoder selecting the index within each block's highest
 group in stage 2 (8616e11 holds both), seed 1 gives:
 
