@@ -65,7 +65,7 @@ grep -q "^1 passed, 0 failed$" "$out/dp16kd/run.log" || fail "the DP16KD model d
 # never uses and which would clash with the project's OFS1P3DX.
 build_start=$(date +%s)
 if ! verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SHORTREAL \
-     --timescale 1ps/1ps +define+NO_INCLUDES -I"$lattice" -I"$top" \
+     --timescale 1ps/1ps +define+NO_INCLUDES +define+NETLIST -I"$lattice" -I"$top" \
      --top-module tb_top -Mdir "$out/obj" -o tb_top \
      "${sources[@]}" "$top/tb_net_pkg.sv" "$top/tb_report_pkg.sv" "$top/tb_rgmii_phy.sv" \
      "$top/tb_lvds.sv" "$top/tb_host.sv" "$top/tb_top.sv" > "$out/build.log" 2>&1; then

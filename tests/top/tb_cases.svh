@@ -318,12 +318,18 @@
   // window's counter (dark_hits) 4 ns after the trigger of the first shot of the dwell. That shot
   // is lit and the dark count of the dwell before was latched at its commit, so no dark hit of
   // either dwell is lost or in flight.
+  // The netlist keeps no hierarchy to deposit into, and its bench runs no dark-shot case.
+`ifdef NETLIST
+  `define DEPOSIT_DARK(CHANNEL) \
+    CHANNEL: error("no dark counter to deposit into on the netlist");
+`else
   `define DEPOSIT_DARK(CHANNEL) \
     CHANNEL: begin \
       dut.u_window[CHANNEL].window.dark_hits = count; \
       #(1.0); \
       held = dut.u_window[CHANNEL].window.dark_hits; \
     end
+`endif
 
   task automatic preload_dark_count(int sequence_number, int channel, logic [31:0] count);
     int          first_shot = 0;
