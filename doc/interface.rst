@@ -656,7 +656,8 @@ transfer                           ``DAC_STATUS[1]`` is set until the next code
                                    write
 ``clk_reg`` reset during a sensor  the transfer stops; the next read first
 read                               frees the bus with nine clocks, then a
-                                   stop
+                                   stop, and once more if the bus is still
+                                   busy
 confirmation against the fallback  a confirmation after the fallback has
                                    started is refused with ``BUSY``
 flash or boot request while the    refused with ``BUSY`` after 128 ``clk_reg``

@@ -638,12 +638,15 @@ I2C-bus specification and user manual (section 3.1.16):
 #. It sends a STOP. It pulls SDA low two steps into an 11-step low time,
    releases SCL, releases SDA after the high time and waits the bus-free
    time.
-#. The line check runs again, and lines that are still not both high make
-   the read fail with the bus stuck.
+#. The line check runs again. Lines that are still not both high get a
+   second recovery, and after that they make the read fail with the bus
+   stuck.
 
-A read recovers at most once, so a bus that a slave keeps busy costs at
-most one recovery per read. A recovery that gives up on SCL counts the same
-way as any other stuck bus.
+The second recovery frees a sensor that took a held-down SDA for its
+acknowledge in the first and went on sending. A read recovers at most
+twice, so a bus that a slave keeps busy costs at most two recoveries per
+read. A recovery that gives up on SCL counts the same way as any other
+stuck bus.
 
 =============================== ============ =================================
 Access                          Outcome      Effect

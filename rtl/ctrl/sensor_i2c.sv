@@ -95,7 +95,8 @@ module sensor_i2c #(
   logic [7:0]                    byte_out;
   logic [15:0]                   reading;
   logic                          sensor;
-  logic                          failed, recovering, recovered, recovery_pending;
+  logic                          failed, recovering, recovery_pending;
+  logic [1:0]                    recoveries;          // bus clears given in this read
   logic                          result_valid, result_failed, stuck_event;
 
   logic timer_done;
@@ -113,7 +114,7 @@ module sensor_i2c #(
       sensor           <= 1'b0;
       failed           <= 1'b0;
       recovering       <= 1'b0;
-      recovered        <= 1'b0;
+      recoveries       <= '0;
       recovery_pending <= 1'b1;
       scl_low          <= 1'b0;
       sda_low          <= 1'b0;
@@ -134,12 +135,12 @@ module sensor_i2c #(
           end
 
         BEGIN: begin
-          failed    <= 1'b0;
-          recovered <= 1'b0;
+          failed     <= 1'b0;
+          recoveries <= '0;
           if (recovery_pending) begin
             recovery_pending <= 1'b0;
             recovering       <= 1'b1;
-            recovered        <= 1'b1;
+            recoveries       <= 2'd1;
             stage            <= RECOVERY;
             clocks           <= '0;
             timer            <= STRETCH_LOAD;
@@ -149,8 +150,9 @@ module sensor_i2c #(
           end
         end
 
-        // Both lines must be high before a START. A busy bus is recovered once per read, and if
-        // it is still busy after that it counts as stuck.
+        // Both lines must be high before a START. A busy bus is cleared at most twice per read,
+        // and if it is still busy after that it counts as stuck. The second clear frees a sensor
+        // that took a held-down SDA for its acknowledge in the first and went on sending.
         CHECK: begin
           if (scl_seen && sda_seen) begin
             timer    <= HOLD_LOAD;
@@ -158,9 +160,9 @@ module sensor_i2c #(
             stage    <= ADDRESS_WRITE;
             byte_out <= {SENSOR_ADDRESS | 7'(sensor), 1'b0};
             state    <= HOLD;
-          end else if (!recovered) begin
+          end else if (recoveries != 2'd2) begin
             recovering <= 1'b1;
-            recovered  <= 1'b1;
+            recoveries <= recoveries + 1'b1;
             stage      <= RECOVERY;
             clocks     <= '0;
             timer      <= STRETCH_LOAD;

@@ -2600,7 +2600,8 @@
 
   // CLK_REG RESET DURING A SENSOR READ
   // The reset cuts a read, and sensor 0 then holds SDA low for three clocks.
-  // The next read must first free the bus with nine clocks and a stop.
+  // The next read must first free the bus with nine clocks and a stop, twice
+  // at most.
   task automatic case_reset_reg_i2c();
     realtime     first_limit = real'(plusarg_int("sensor_first_ms", 110)) * MS;
     realtime     deadline_at, reset_at, stop_at, start_at;
@@ -2684,10 +2685,12 @@
                    (stop_at - reset_at) / MS, clocks, (start_at - stop_at) / US));
     if (start_at < stop_at)
       error("a start came before the stop that frees the bus");
-    // SCL rises nine times for the clocks and once for the stop, and once more first when the
-    // reset cut a clock while it was low.
-    if (clocks < 10 || clocks > 11)
-      error($sformatf("%0d rises of SCL before the stop, expected nine clocks and the stop's own", clocks));
+    // SCL rises nine times for the clocks of a clear and once for its stop, and once more first
+    // when the reset cut a clock while it was low. A read gives at most two clears, and the first
+    // one's stop may be held down by a sensor that went on sending.
+    if (clocks < 10 || clocks > 21)
+      error($sformatf("%0d rises of SCL before the stop, expected one or two clears of nine clocks and a stop",
+                      clocks));
 
     // The read completes.
     deadline_at = $realtime + 5.0 * MS;

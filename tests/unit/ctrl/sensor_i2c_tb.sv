@@ -202,6 +202,8 @@ module sensor_i2c_tb;
     if (value[2] !== 1'b1) fail($sformatf("SENSOR_STATUS 0x%0h with sda held low", value));
     read_word(SENSOR_ERRORS, value);
     if (value < 1) fail("no failed read counted with sda held low");
+    // A slave lets go of SDA while SCL is low; a rise with SCL high would be a STOP of its own.
+    if (sens_scl !== 1'b0) @(negedge sens_scl);
     sensor0.stick_sda(0);
     sensor0.temperature = 16'h1D10;
     sensor1.temperature = 16'h0530;
