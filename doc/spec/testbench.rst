@@ -395,11 +395,11 @@ reset_reg_flash      ``RESET[3]`` 83 us into a page program; an open in the firs
                      cycle after the reset and a flash command right behind it,       3.2 us after the reset,
                      which gets BUSY while ``FLASH_STATUS`` shows busy; the program   program ended 488 us
                      ends as without the reset, ``FLASH_ADDRESS`` kept                after it
-reset_reg_i2c        ``RESET[3]`` inside a sensor read, then sensor 0 holds SDA for   not yet run with the
-                     three clocks; an open in the first cycle after the reset,        nine-clock recovery
-                     ``TEMPERATURE0`` reads 0; SCL released; the next read frees the
-                     bus with nine clocks and a stop before its start, and reads
-                     the sensor (full set)
+reset_reg_i2c        ``RESET[3]`` inside a sensor read, then sensor 0 holds SDA for   passes: bus freed
+                     three clocks; an open in the first cycle after the reset,        by the second clear,
+                     ``TEMPERATURE0`` reads 0; SCL released; the next read frees the  21 rises of SCL
+                     bus with one or two clears of nine clocks and a stop before its
+                     start, and reads the sensor (full set)
 led_status           ``led[3:0]`` against ``STATUS[3:0]`` and the state that the host passes
                      made: unarmed (1), armed (5), the interlock opened after the arm
                      and closed again (3), armed and running (D); ``led[1]`` while
