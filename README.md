@@ -125,14 +125,31 @@ Release 1.1 adds dark-count background subtraction (corrector chapter,
 Background subtraction; interface note). It is not yet met. Main holds
 the whole RTL change, on the pins of release 1.0, which `make pinout`
 compares with `constraints/pins-release-1.0.txt`, and `VERSION` reads
-0x00010001. The first release 1.1 run (1fcd9f9, `runs/release-1.1-first.md`)
-passed its rate run (640 frames of version 2, 0 differ) and was stopped
-because the static placer did not leave strict legalisation in about two
-hours on any seed: the design filled 73.8 % of the logic cells against the
-placer's 70 % target. Block RAM for the TDC widths and the corrector's
-factor memories and a carry-chain map of our own have since brought the
-fill to 70.6 % (2a794b0), but the static placer still failed its strict
-legalisation on the seeds that ended.
+0x00010001.
+
+The second release 1.1 run (8616e11, `runs/release-1.1-second.md`)
+placed and routed both images for the first time, and every routed seed
+misses `clk_hist` (35.3 to 46.5 MHz against 62.5). The worst path of
+every seed is the corrector array's grant of the shared background stage,
+a one-cycle request and grant between correctors that the whole image
+spreads across the right half of the die (22.06 ns on golden seed 4, of
+which 19.57 ns is routing); out of context, with the correctors together,
+the array meets 102.46 MHz. Because nextpnr missed a clock, the hold repair
+did not run and no bitstream was made.
+
+The first run (1fcd9f9, `runs/release-1.1-first.md`) and later attempts
+did not get through the static placer's strict legalisation. Its rule that
+the eight flip-flops of a logic tile share one clock and one set/reset
+signal ran out of tiles before the flops ran out
+(`runs/release-1.1-legalisation.md`). The configuration crossing without
+its copy of the staged set and a TDC encoder that no longer carries every
+group's index into its third stage take 3,430 flops out, and a register
+on the calibration widths' block RAM read, which the channel needs to
+meet its clock, puts 168 back. The flops then need 7,189 tiles, as in
+release 1.0. In the second run
+five of the eight seeds legalised (field 2 and 4, golden 1, 3 and 4).
+Field seeds 1 and 3 and golden seed 2 were still legalising after about
+50 minutes and were stopped.
 
 Met on main: the bit-exact model with the estimate and the subtraction
 (search over 13,228,004 bins, worst promised error 2.69e-3 of d*); the
@@ -154,11 +171,20 @@ judging rule, the planted faults of the verification table and the
 recovery of C; the crossing checker's cases for the background memory
 and snapshot; the bank-ownership
 model with the shared stage (03e4419); planted-fault row 13 in the
-subtraction.
+subtraction. At 8616e11: the rate run (640 frames of version 2, 0
+differ), every clock crossing of the five routed seeds ok or waived under
+the repaired check, the switch-select retiming met on all nine chains with
+skew and set-up.
 
-Open, each with its reason under Known issues: place and route of both
-images with the change, the release 1.1 run, and the top-level case of the
-dead-time bias (DR-48).
+After the run the sensor unit came to clear a busy bus up to twice per
+read (3c2a4ca), because `reset_reg_i2c` failed in its full set; that
+change is simulated (the case and the sensor benches pass) but not laid
+out.
+
+Open, each with its reason under Known issues: `clk_hist` in the whole
+image, hold after the repair, three of eight seeds that do not legalise,
+the flash image and routed linearity of release 1.1, and the top-level
+case of the dead-time bias (DR-48).
 
 ## Status
 
@@ -174,19 +200,21 @@ place-and-route attempt.
 | Linearity, Trellis delays | met on all nine chains at both corners: worst corrected DNL 0.0515 LSB and INL 0.0484 LSB peak to peak (targets 0.1 and 0.2) | `runs/linearity-trellis.md`, 4399ad1 |
 | Linearity, routed delays | met on all nine chains at both corners from the SDF of seed 4 of each image: worst corrected DNL 0.0520 LSB and INL 0.0491 LSB peak to peak | `runs/release-1.0-tenth.md`, 1d41108 |
 | Corrector accuracy | worst error 2.12e-5 against double precision of the same dead-time sum, found in the background search over 13,228,004 bins (target 0.5 %; 2.01e-5 in the earlier searches over 13,000,000); the pre-roll holds every accepted hit before the window (DR-39) | specification, Corrector, Error budget; `otdr_model.background_search` at 3c14a00 |
-| Unit testbenches | clock crossings 14, scheduler 42 (the RTL bench and the same bench on the synthesis view with the ECP5 cell models), control 114, TDC 165,121 checks (with the sync tracker bench, 48,878), histogram 13, corrector 957,461 checks, Ethernet 39; all passed; model and checker tests with the background model's six and the frame model's 21 planted faults caught; the carry-chain map proved equal to the RTL and its three planted faults caught | `.ci/run` on main at c7dd3c2; at the release commit 1d41108 the scheduler has 28 cases, TDC 115,259 checks |
-| Top-level testbench, ci set | 37 passed, 0 failed: 35 cases, the dark-shot cases `dark_rate`, `dark_rate_change`, `dark_override`, `dark_afterpulse_2`, `dark_afterpulse_3`, `dark_extended` and `dark_overflow` and four on the golden image's build among them, with the support self-test (20) and the four-state run under Icarus (9) | `.ci/run` on main at 55751e8 |
+| Unit testbenches | clock crossings 14, scheduler 42 (the RTL bench and the same bench on the synthesis view with the ECP5 cell models), control 115, TDC 165,121 checks (with the sync tracker bench, 48,878), histogram 13, corrector 957,461 checks, Ethernet 39; all passed; model and checker tests with the background model's six and the frame model's 21 planted faults caught; the carry-chain map proved equal to the RTL and its three planted faults caught | `.ci/run` on main at ebc94b1; at the release commit 1d41108 the scheduler has 28 cases, TDC 115,259 checks |
+| Top-level testbench, ci set | 41 passed, 0 failed: 39 cases, the dark-shot cases, four on the golden image's build and `led_status`, `arm_before_clk_cal`, `no_calibration_dwell` and `sensor_recovery_byte` among them, with the support self-test (20) and the four-state run under Icarus (9) | `.ci/run` on main at ebc94b1 |
 | Top-level testbench, full set | 34 passed, 0 failed: all 32 cases, `deep_preroll`, `dac_writes_falling` and the four golden cases among them, with the support self-test (20) and the four-state run (9) | `make tb TB_SET=full TB_COVERAGE=1` in `make release`, 1d41108 |
 | Line coverage, full set | 95.9 % of RTL lines, 2,778 of 2,896 (target 90 %) | `make release`, 1d41108 |
 | Netlist smoke test | `default_table` on Yosys's `synth_ecp5` netlist of the field image: 512 frames bit for bit with the model, 18 ms simulated in 4,015 s; the planted header fault, run end to end on the golden image's netlist of f03b80f, fails on eight bad IPv4 checksums as it must | `runs/release-1.0-tenth.md`, 1d41108; `runs/smoke-netlist.md`, e80e105 |
 | Full-length rate run | eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged; banks free 780.0 us before the next boundary | `runs/release-1.0-tenth.md`, 1d41108; `runs/rate-full.md` |
 | Planted faults | 13 rows, one of them drawn in the background stage of the corrector array (row 13, caught); the background model's six faults (in `make pytest`), the frame model's 21 (stage `frame-faults` of `make test`) and the Ethernet bench's 11 new header faults caught by their scripts | `tests/mutations.csv`; `model/tests/plant_background_faults.py`, `model/tests/plant_frame_faults.py`, `tests/unit/eth/plant_bugs.py` |
-| CI time | 1,707 s for `.ci/run` on a clean clone of main at c7dd3c2 with an empty HOME, every stage passed, beside the release run (load average up to 26); the later commits change only documents and run records; 1,260 s quiet at 55751e8 | `.ci/run` at c7dd3c2 and 55751e8 |
-| Out of context, per unit | every unit meets its target (a third over its clock): scheduler 223.9 MHz (3e7f0de); Ethernet unit `clk_sample` 204.3 and 203.0 MHz with the one-hot snapshot select and the parser's input stage (9413630); histogram engine 132.7 to 135.5 MHz with the block RAM pre-roll (a69e348); corrector array with background subtraction 104.4 and 104.8 MHz, its running-sum loop alone 331.8 MHz (fc3d036), and 102.46 MHz with its factor memories in block RAM (0981e8b, seed 1); TDC channel 177.7 to 188.8, hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1 (167 MHz target); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met (01a8055) | `runs/ooc-*.md`; the corrector figure in the corrector chapter's Cost section |
-| Synthesis, whole design | field image 36,202 LUT4, 7,844 CCU2C, 54,955 FF, 170 DP16KD, 65 MULT18X18D; golden image 36,206 LUT4, 7,820 CCU2C, 54,879 FF; the corrector 15,348 LUT4 equivalents, 12,483 FF, 65 multipliers (field) | `make release`, 1d41108 (corrector at 180d39e, `runs/corrector-size-1.0.md`, same corrector RTL) |
+| CI time | 1,875 s for `.ci/run` on a clean clone of main at ebc94b1 with an empty HOME, every stage passed, beside the release run (load average up to 33); 1,260 s quiet at 55751e8 | `.ci/run` at ebc94b1 and 55751e8 |
+| Out of context, per unit | every unit meets its target (a third over its clock): scheduler 223.9 MHz (3e7f0de); Ethernet unit `clk_sample` 204.3 and 203.0 MHz with the one-hot snapshot select and the parser's input stage (9413630); histogram engine 132.7 to 135.5 MHz with the block RAM pre-roll (a69e348); corrector array with background subtraction 104.4 and 104.8 MHz, its running-sum loop alone 331.8 MHz (fc3d036), and 102.46 MHz with its factor memories in block RAM (0981e8b, seed 1); TDC channel 177.7 to 188.8 (189.65 on seed 1 with the widths in block RAM, their read registered and the encoder's stage-2 selection, 8616e11), hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1 (167 MHz target); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met (01a8055) | `runs/ooc-*.md`; the corrector figure in the corrector chapter's Cost section |
+| Synthesis, whole design, release 1.1 | field image 38,052 LUT4, 8,551 CCU2C, 54,763 FF, 186 DP16KD, 69 MULT18X18D, 59,346 logic cells in nextpnr's pack (71 %); golden image 37,937 LUT4, 8,525 CCU2C, 54,687 FF | `make release`, 8616e11 |
+| Synthesis, whole design, release 1.0 | field image 36,202 LUT4, 7,844 CCU2C, 54,955 FF, 170 DP16KD, 65 MULT18X18D; golden image 36,206 LUT4, 7,820 CCU2C, 54,879 FF; the corrector 15,348 LUT4 equivalents, 12,483 FF, 65 multipliers (field) | `make release`, 1d41108 (corrector at 180d39e, `runs/corrector-size-1.0.md`, same corrector RTL) |
 | Place and route, release 1.0 (`make pnr` in `make release`) | the release rule is met for both images. Field image: seeds 1 and 4 (committed) pass every check, all four meet every clock in nextpnr (`clk_sample` 125.8 to 136.0 MHz), seeds 2 and 3 fail one setup path each with the clock-tree estimate (8.098 and 8.472 ns). Golden image: seeds 1, 3 and 4 (committed) pass every check, seed 2 fails setup (8.080 ns) and hold (-0.208 ns) with the estimate. All eight reported, gate spread 0.832 ns against 2.0 ns | `runs/release-1.0-tenth.md`, `runs/pnr-release-1d41108-field.md`, `runs/pnr-release-1d41108-golden.md`, 1d41108 |
 | Place and route, release 1.0, fourth to ninth runs | the fourth (5e750e4) met the rule for the field image only; the seventh to ninth each missed it on both images, the ninth with every seed meeting every clock in nextpnr (field 139 to 143 MHz) and failing the estimate by 13 to 515 ps | `runs/release-1.0-fourth.md` to `runs/release-1.0-ninth.md` |
-| Place and route, release 1.1 | not placed: at 73.8 % logic-cell fill (1fcd9f9) the static placer did not end its strict legalisation and HeAP found no legal placement at density 0.75 or 0.9; at 71.3 % (c1c26a8) and 70.6 % (2a521c5) the static placer got through spreading but failed strict legalisation on two of eight and one of two seeds, the rest stopped | `runs/release-1.1-first.md` |
+| Place and route, release 1.1, second run | five of eight seeds legalised and routed (field 2 and 4, golden 1, 3 and 4), three stopped in strict legalisation after about 50 minutes; every routed seed misses `clk_hist` (35.3 to 46.5 MHz against 62.5) on the corrector array's stage grant; `clk_sample` 122.7 to 140.0 MHz; hold not repaired, no bitstream; every crossing ok or waived (257 and 32), switch-select retiming 1.037 to 1.101 ns against 2.5 | `runs/release-1.1-second.md`, `runs/pnr-release-8616e11-field.md`, `runs/pnr-release-8616e11-golden.md`, 8616e11 |
+| Place and route, release 1.1, first run and attempts | not placed: at 73.8 % logic-cell fill (1fcd9f9) the static placer did not end its strict legalisation and HeAP found no legal placement at density 0.75 or 0.9; at 71.3 % (c1c26a8) and 70.6 % (2a521c5) the static placer got through spreading but failed strict legalisation on two of eight and one of two seeds, the rest stopped | `runs/release-1.1-first.md` |
 | Place and route, twenty-ninth attempt | every seed of both images meets every clock in nextpnr (`clk_sample` 128.80 to 136.80 MHz); field seed 2 and golden seed 1 pass every check; the committed seeds fail one setup path each with the clock-tree estimate (8.405 and 8.124 ns, the scheduler's reset copy into the configuration set's enables) | `runs/pnr-full-twenty-ninth.md`, cb735ae |
 | Place and route, twenty-third attempt | the last run that met the release rule, on the golden image's netlist of f03b80f (every netlist before release 1.0 was the golden image's, DR-35): seeds 4 and 2 meet every check | `runs/pnr-full-twenty-third.md`; `runs/pnr-release.md`, 03418a6 |
 | Factory flash image | the layout that `ecpmulti` writes, checked by `scripts/check_flash.py`: field image at 0, golden image at 0x400000, jump record at 0xFFFF00 to 0xFFFF27; `make flash` assembled it from seed 4 of both images and it passed the check | `runs/release-1.0-tenth.md`, 1d41108 |
@@ -224,17 +252,19 @@ Every miss, failing test and part not yet built, with its reason.
   `snapshot_channel` and the configuration crossing into `loaded_channel`
   of the scheduler (worst -0.355 ns), for which it found no detour in the
   congested regions.
-  Three same-clock path groups are left out of hold (timing chapter, Hold
-  exceptions): the 1,002 paths from the staged set into the configuration
-  crossing's `held` register, the paths from the crossing's `delivered`
+  Two same-clock path groups are left out of hold (timing chapter, Hold
+  exceptions): the paths from the configuration crossing's `delivered`
   register into the scheduler's loaded set, and those from the loaded set
   into the snapshot. Each rests on a rule that a testbench asserts at every
-  edge (the register bus keeps the staged set still when the crossing
-  loads it, asserted in `reg_bus_tb`; the crossing never delivers at a
-  load, asserted in `otdr_top` for every top-level case; the set never
-  loads at a boundary, asserted in `gate_scheduler`), and none is proven
-  formally. On field seed 4 of the fourth release run the worst such
-  paths without the exceptions are -0.146, -0.346 and 0.433 ns. The hold
+  edge (the crossing never delivers at a load, asserted in `otdr_top` for
+  every top-level case; the set never loads at a boundary, asserted in
+  `gate_scheduler`), and neither is proven formally. The crossing reads the
+  staged set in place, without the copy whose 1,002 hold paths were the
+  third group in release 1.0, on the rule that the register bus holds the
+  set still while the request is up, which `cdc_handshake` asserts in
+  simulation and `reg_bus_tb` checks at every edge of a transfer. On field
+  seed 4 of the fourth release run the worst paths of the three groups
+  without the exceptions were -0.146, -0.346 and 0.433 ns. The hold
   failures that the repair could not mend in the third run (histogram
   engine and corrector registers in `clk_hist`) did not recur in the
   fourth, but nothing in the design was changed for them.
@@ -284,10 +314,16 @@ Every miss, failing test and part not yet built, with its reason.
   register name.** A crossing must end at the data pin of a synchronizer's
   first register, recognised by its name (`first`, `delivered`). A
   `delivered` bit that Yosys named after an outside net (`u_status.clear`
-  on seed 4) is taken by its launch from `held`, and the stages of the reset
-  synchronizers by their source file at an asynchronous clear. A wrong flop
-  of the handshake that is named from outside and fed from `held` would
-  therefore still pass.
+  on seed 4) is taken when every launch into it is `held` of one handshake
+  instance, and the stages of the reset synchronizers by their source file
+  at an asynchronous clear. A wrong flop of the handshake that is named
+  from outside and fed only from `held` would therefore still pass. The
+  configuration crossing has no `held`, so a `delivered` bit of it named
+  from outside would fail the check. Held-register captures are waived
+  even where the capture sits past the first register of a synchronizer.
+  The switch-select bound (2.5 ns lag) takes both global clocks to reach
+  the centre of the die at the same time, as the same-clock estimate does,
+  and the case of equal arrival is not judged.
 * **The pre-roll bounds `SYNC_GUARD` and takes 16 block RAMs.** The gate
   opens before bin `-B` of most shots (up to `B - 1` bins for an on-time
   sync, `d B` more for a sync `d` cycles late), so the pre-roll now holds
@@ -320,29 +356,29 @@ Every miss, failing test and part not yet built, with its reason.
   build only by `BOOT_STATUS`, and `golden_no_fallback` watches for 1.5 ms
   past the field build's due time, so it would miss a timer of another
   period.
-* **Release 1.1 (background subtraction) is built and simulated but not
-  placed, routed or released.** Main holds the whole change: the dark and
+* **Release 1.1 (background subtraction) misses `clk_hist` in the whole
+  image and is not released.** Main holds the whole change: the dark and
   lead-in shots in the scheduler, sync tracker and hit windows, the
   registers `DARK_INTERVAL`, `BACKGROUND` and `BACKGROUND_SOURCE` with their
   `BAD_CONFIG` rules, frames of version 2 with the 44-byte header, the
   corrector array's estimate and subtraction, the model's frames and the
-  top-level cases `dark_rate`, `dark_rate_change` (the dark rate changes
-  between dwells) and `dark_override`, each bit for bit with the model. The
-  first release 1.1 run (1fcd9f9) passed its rate run but did not get
-  through placement at 73.8 % of the logic cells, with the static placer or
-  with HeAP at density 0.75 or 0.9. The widths of the TDC calibration and
-  the corrector's factor memories moved to block RAM (186 of 208 used), and
-  a carry-chain map of our own (`flow/ecp5_alu_map.v`) saves the CCU2C that
-  nextpnr put in front of every chain, which took the fill to 70.6 %
-  (release 1.0 at 70.5 %). The static placer then spread the design as it
-  does release 1.0 but failed its strict legalisation on the seeds that
-  ended (two of eight at 71.3 %, one of two at 70.6 %,
-  `runs/release-1.1-first.md`). Release 1.1 fills 69.3 % of the flip-flops
-  against 65.7 % in release 1.0, about 1,300 of them copies of the new
-  background registers in the register bus, the configuration crossing and
-  the scheduler, and 89 % of the block RAMs against 82 %; which of these
-  stops the legalisation is not known. Neither image is therefore known
-  to close again on the frozen pins. Not covered at the top level: the dead-time bias at
+  top-level cases, each bit for bit with the model. In the second release
+  1.1 run (8616e11) every routed seed misses `clk_hist` at 35.3 to 46.5 MHz
+  against 62.5, on the grant of the corrector array's shared background
+  stage: a corrector's request goes through the array's rotating choice
+  and back to a corrector's grant register in one cycle, and the correctors
+  lie across the right half of the die. A registered request or choice
+  would fix it, but it moves the stage's timing, which the corrector
+  benches, the bank-ownership model and the dark-shot cases judge, and it
+  was not made. With the clock missed the hold repair did not run (field
+  seed 4: 50 hold failures on `clk_sample` with the estimate, worst
+  -0.273 ns), and no bitstream, flash image or routed linearity was made.
+  Three of the eight seeds (field 1 and 3, golden 2) did not leave strict
+  legalisation in about 50 minutes and were stopped: nextpnr 0.11 lets the
+  eight flops of a tile share only one clock and one set/reset, and at
+  7,189 tiles of flops, as in release 1.0, a seed legalises in a minute or
+  loops (`runs/release-1.1-legalisation.md`). Neither image is therefore
+  known to close on the frozen pins. Not covered at the top level: the dead-time bias at
   `DEAD_BINS` 8,191 over about four million dark shots (DR-48) and each
   `BAD_CONFIG` rule of the new registers (covered in the register bus
   bench). The cases `dark_afterpulse_2` and `dark_afterpulse_3` (DR-44),
@@ -381,6 +417,19 @@ Every miss, failing test and part not yet built, with its reason.
   corrector chapter gives at one delay only. The crossing checker knows
   the background snapshot by its register name; should Yosys name those
   flops after a top-level net, the routed check fails rather than passes.
+* **Found while testing and left as they are:** `DWELL_SEQUENCE` reads 0
+  both before the first dwell and after dwell 0 completes, since the
+  sequence starts at 0, so a host cannot tell the two apart from that
+  register alone. Verilator 5.046 reads a function call in any but the
+  first position of a fixed-size array's `'{...}` initializer or assignment
+  as 0 (queues are not affected); `tests/unit/hist/tb_hist_engine.sv` has
+  such an assignment (`slots = '{..., 1 + below(...)}`), whose last slot is
+  then always 1, which has not been checked. `sensor_recovery_byte` judges
+  the stop after at most nine clocks, where the bus clear gives exactly
+  nine. `tests/top/run.sh` prints `wait: pid ... is not a child of this
+  shell` for cases that had already ended (the results come from their exit
+  files), and builds the bench with `-j 0`, so `TB_JOBS` does not limit the
+  build.
 * **`make smoke-planted` ran on the golden image's netlist.** Its one end
   to end run with the current verdict (at e80e105, netlist of f03b80f)
   failed the smoke case on eight bad IPv4 checksums and gave the verdict
