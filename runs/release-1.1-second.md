@@ -11,7 +11,7 @@ side by side, beside other jobs on the machine.
 |---|---|
 | Synthesis | field image 54,762 flip-flops, 59,346 logic cells in nextpnr's pack (71 %), 186 DP16KD |
 | Rate run | 640 frames of version 2 compared with the model, 0 differ |
-| Netlist smoke test | the bench did not build: the dark counter deposit of `dark_overflow` reaches into `dut.u_window`, which the netlist has not got; mended in ebc94b1 (test files only) and run again there |
+| Netlist smoke test | the bench did not build: the dark counter deposit of `dark_overflow` reaches into `dut.u_window`, which the netlist has not got. Mended in ebc94b1 (test files only) and run there on the same netlist: `default_table`, 512 frames compared with the model, 0 differ, 20 ms simulated in 4,142 s |
 | Place and route | strict legalisation ended on five seeds (field 2 and 4, golden 1, 3 and 4); field 1 and 3 and golden 2 were still legalising after about 50 minutes and were stopped (exit 143). Every routed seed misses `clk_hist` |
 | Timing checks | run on the five routed seeds with the repaired checks; every crossing ok or waived, every switch-select retiming met; hold not repaired, because `pnr.sh` stops before the repair when nextpnr misses a clock |
 | Full top-level set | see below |
