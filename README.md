@@ -49,7 +49,7 @@ Targets outside CI:
 | `make model` | runs the two Murphi protocol models (Debian's `rumur`) |
 | `make linearity` | DNL and INL of every chain from the bit-exact model |
 | `make scenarios` | regenerates the model's expected outputs in `tests/cases/top/` |
-| `make tb TB_SET=full TB_COVERAGE=1` | the long top-level set with line coverage |
+| `make tb TB_SET=full TB_COVERAGE=1` | the long top-level set with line coverage, which fails below 90 % or when no coverage summary can be made |
 | `make pnr` | synthesis of both images, place and route of each on the committed seed and three others (eight runs side by side), hold repair, timing checks, one summary per image |
 | `make rate` | eight channels at the peak rate through the whole head for five 2 ms dwells, every frame against the model |
 | `make smoke` | the `default_table` case on Yosys's `synth_ecp5` netlist of the field image, every frame against the model |
@@ -180,8 +180,9 @@ skew and set-up.
 
 After the run the sensor unit came to clear a busy bus up to twice per
 read (3c2a4ca), because `reset_reg_i2c` failed in its full set; that
-change is simulated (the case and the sensor benches pass) but not laid
-out.
+change is simulated (the case, `sensor_recovery_byte` and the sensor
+benches pass) but not laid out, and no sweep of reset points across a
+whole read has been run on it.
 
 Open, each with its reason under Known issues: `clk_hist` in the whole
 image, hold after the repair, three of eight seeds that do not legalise,
