@@ -174,7 +174,10 @@ and snapshot; the bank-ownership
 model with the shared stage (03e4419); planted-fault row 13 in the
 subtraction. At 8616e11: the rate run (640 frames of version 2, 0
 differ), the netlist smoke test (512 frames, 0 differ, run at ebc94b1,
-whose changes are in the testbench only), every clock crossing of the five routed seeds ok or waived under
+whose changes are in the testbench only), the full top-level set but
+`reset_reg_i2c` (44 passed, with 96.6 % line coverage merged by hand from
+the 42 cases that left data, since the run's coverage step fails when a
+case leaves none), every clock crossing of the five routed seeds ok or waived under
 the repaired check, the switch-select retiming met on all nine chains with
 skew and set-up.
 
@@ -205,12 +208,12 @@ place-and-route attempt.
 | Corrector accuracy | worst error 2.12e-5 against double precision of the same dead-time sum, found in the background search over 13,228,004 bins (target 0.5 %; 2.01e-5 in the earlier searches over 13,000,000); the pre-roll holds every accepted hit before the window (DR-39) | specification, Corrector, Error budget; `otdr_model.background_search` at 3c14a00 |
 | Unit testbenches | clock crossings 14, scheduler 42 (the RTL bench and the same bench on the synthesis view with the ECP5 cell models), control 115, TDC 165,121 checks (with the sync tracker bench, 48,878), histogram 13, corrector 957,461 checks, Ethernet 39; all passed; model and checker tests with the background model's six and the frame model's 21 planted faults caught; the carry-chain map proved equal to the RTL and its three planted faults caught | `.ci/run` on main at ebc94b1; at the release commit 1d41108 the scheduler has 28 cases, TDC 115,259 checks |
 | Top-level testbench, ci set | 41 passed, 0 failed: 39 cases, the dark-shot cases, four on the golden image's build and `led_status`, `arm_before_clk_cal`, `no_calibration_dwell` and `sensor_recovery_byte` among them, with the support self-test (20) and the four-state run under Icarus (9) | `.ci/run` on main at ebc94b1 |
-| Top-level testbench, full set | 34 passed, 0 failed: all 32 cases, `deep_preroll`, `dac_writes_falling` and the four golden cases among them, with the support self-test (20) and the four-state run (9) | `make tb TB_SET=full TB_COVERAGE=1` in `make release`, 1d41108 |
-| Line coverage, full set | 95.9 % of RTL lines, 2,778 of 2,896 (target 90 %) | `make release`, 1d41108 |
+| Top-level testbench, full set | release 1.1: 44 passed, 2 failed (`reset_reg_i2c`, mended after the run in 3c2a4ca, and the coverage step without its data), 8616e11; release 1.0: 34 passed, 0 failed: all 32 cases, `deep_preroll`, `dac_writes_falling` and the four golden cases among them, with the support self-test (20) and the four-state run (9) | `make tb TB_SET=full TB_COVERAGE=1` in `make release`, 1d41108 |
+| Line coverage, full set | release 1.1: 96.6 %, 3,059 of 3,168 RTL lines, merged by hand from the 42 cases that left data (the run's coverage step failed, as it must, on `reset_reg_i2c`, which left none); release 1.0: 95.9 %, 2,778 of 2,896 (target 90 %) | `runs/release-1.1-second.md`, 8616e11; `make release`, 1d41108 |
 | Netlist smoke test | release 1.1: `default_table` on the field image's netlist of 8616e11, 512 frames bit for bit with the model, 20 ms simulated in 4,142 s (`runs/release-1.1-second.md`, run at ebc94b1). Release 1.0: `default_table` on Yosys's `synth_ecp5` netlist of the field image: 512 frames bit for bit with the model, 18 ms simulated in 4,015 s; the planted header fault, run end to end on the golden image's netlist of f03b80f, fails on eight bad IPv4 checksums as it must | `runs/release-1.0-tenth.md`, 1d41108; `runs/smoke-netlist.md`, e80e105 |
 | Full-length rate run | eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged; banks free 780.0 us before the next boundary | `runs/release-1.0-tenth.md`, 1d41108; `runs/rate-full.md` |
 | Planted faults | 13 rows, one of them drawn in the background stage of the corrector array (row 13, caught); the background model's six faults (in `make pytest`), the frame model's 21 (stage `frame-faults` of `make test`) and the Ethernet bench's 11 new header faults caught by their scripts | `tests/mutations.csv`; `model/tests/plant_background_faults.py`, `model/tests/plant_frame_faults.py`, `tests/unit/eth/plant_bugs.py` |
-| CI time | 1,506 s for `.ci/run` on a clean clone of main at f8ab03f with an empty HOME, every stage passed, beside the release run's last cases (load average up to 29); 1,875 s at ebc94b1; 1,260 s quiet at 55751e8 | `.ci/run` at f8ab03f, ebc94b1 and 55751e8 |
+| CI time | 1,506 s for `.ci/run` on a clean clone of main at f8ab03f with an empty HOME, every stage passed, beside the release run's last cases (load average up to 29); the later commits change only documents and run records; 1,875 s at ebc94b1; 1,260 s quiet at 55751e8 | `.ci/run` at f8ab03f, ebc94b1 and 55751e8 |
 | Out of context, per unit | every unit meets its target (a third over its clock): scheduler 223.9 MHz (3e7f0de); Ethernet unit `clk_sample` 204.3 and 203.0 MHz with the one-hot snapshot select and the parser's input stage (9413630); histogram engine 132.7 to 135.5 MHz with the block RAM pre-roll (a69e348); corrector array with background subtraction 104.4 and 104.8 MHz, its running-sum loop alone 331.8 MHz (fc3d036), and 102.46 MHz with its factor memories in block RAM (0981e8b, seed 1); TDC channel 177.7 to 188.8 (189.65 on seed 1 with the widths in block RAM, their read registered and the encoder's stage-2 selection, 8616e11), hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1 (167 MHz target); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met (01a8055) | `runs/ooc-*.md`; the corrector figure in the corrector chapter's Cost section |
 | Synthesis, whole design, release 1.1 | field image 38,052 LUT4, 8,551 CCU2C, 54,763 FF, 186 DP16KD, 69 MULT18X18D, 59,346 logic cells in nextpnr's pack (71 %); golden image 37,937 LUT4, 8,525 CCU2C, 54,687 FF | `make release`, 8616e11 |
 | Synthesis, whole design, release 1.0 | field image 36,202 LUT4, 7,844 CCU2C, 54,955 FF, 170 DP16KD, 65 MULT18X18D; golden image 36,206 LUT4, 7,820 CCU2C, 54,879 FF; the corrector 15,348 LUT4 equivalents, 12,483 FF, 65 multipliers (field) | `make release`, 1d41108 (corrector at 180d39e, `runs/corrector-size-1.0.md`, same corrector RTL) |

@@ -14,7 +14,7 @@ side by side, beside other jobs on the machine.
 | Netlist smoke test | the bench did not build: the dark counter deposit of `dark_overflow` reaches into `dut.u_window`, which the netlist has not got. Mended in ebc94b1 (test files only) and run there on the same netlist: `default_table`, 512 frames compared with the model, 0 differ, 20 ms simulated in 4,142 s |
 | Place and route | strict legalisation ended on five seeds (field 2 and 4, golden 1, 3 and 4); field 1 and 3 and golden 2 were still legalising after about 50 minutes and were stopped (exit 143). Every routed seed misses `clk_hist` |
 | Timing checks | run on the five routed seeds with the repaired checks; every crossing ok or waived, every switch-select retiming met; hold not repaired, because `pnr.sh` stops before the repair when nextpnr misses a clock |
-| Full top-level set | see below |
+| Full top-level set | 44 passed, 2 failed: `reset_reg_i2c` (21 rises of SCL before the first STOP, `TEMPERATURE0` 0 after the recovery) and the coverage step, which fails because `reset_reg_i2c` stopped without coverage data. Merged by hand from the 42 cases that left data, line coverage is 96.6 % (3,059 of 3,168 RTL lines) |
 | Flash image | not assembled: no seed left a bitstream |
 
 ## clk_hist
@@ -58,6 +58,17 @@ bits. The
 switch-select retiming is 1.037 to 1.101 ns with skew and set-up against
 the 2.5 ns lag on all nine chains. The coverage step compares line
 coverage with 90 %.
+
+## reset_reg_i2c
+
+In `reset_reg_i2c` the `clk_reg` reset cuts a read and sensor 0 holds SDA
+low for three clocks, over its acknowledge. The sensor takes the held-down
+line for an acknowledge and goes on sending, so it holds the STOP of the
+nine-clock clear down, the read fails and the next read's clear frees the
+bus. After the run the unit came to clear up to twice per read (3c2a4ca);
+alone, the case then passes with the bus freed by the second clear (21
+rises of SCL), as do `sensor_recovery_byte` and the sensor benches. That
+RTL is not laid out.
 
 ## What failed or went unchecked
 
