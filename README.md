@@ -436,6 +436,12 @@ Every miss, failing test and part not yet built, with its reason.
   shell` for cases that had already ended (the results come from their exit
   files), and builds the bench with `-j 0`, so `TB_JOBS` does not limit the
   build.
+  The snapshot takes `NO_CALIBRATION` at the commit, 48 cycles after the
+  boundary, and nothing asserts that no frame reads the snapshot before its
+  dwell's commit; that rests on the bank protocol. A control access that
+  the `clk_cal` handshake took before a stopped oscillator made it time out
+  with `BUSY` still runs once the clock starts, flash writes included, as
+  the control chapter states.
 * **`make smoke-planted` ran on the golden image's netlist.** Its one end
   to end run with the current verdict (at e80e105, netlist of f03b80f)
   failed the smoke case on eight bad IPv4 checksums and gave the verdict
