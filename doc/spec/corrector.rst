@@ -517,12 +517,21 @@ issues its first read in the cycle after the last read of the one before.
 Every corrector has the same latency, so the next owner's first word
 follows the last word of the one before without a gap or an overlap.
 
-The corrector raises ``stage_request`` one cycle ahead, in its last read
-before a segment boundary (its last pre-roll read included) or in the cycle
-that a credit comes back while it stands at a boundary. The grant is a
-one-cycle pulse, the corrector starts its segment in that cycle, and the head
-of the rotation moves to the channel after the one granted. A ``clk_hist``
-reset drops the words in the stage and returns the head to channel 0.
+``stage_request`` is a register, because the correctors sit by their
+histogram engines across the die, and a request, the choice of the next
+owner and the grant in a single cycle cross the die twice. The corrector
+sets it from its second-last read before a segment boundary (its pre-roll
+reads included), so it is high in the last read, or from the cycle that a
+credit comes back while it stands at a boundary, so it rises a cycle later.
+The array chooses among the registered requests and registers the grant, so
+each crossing has a cycle of its own. A pre-roll of one bin (D = 2), a
+corrector without a pre-roll (D = 1) and a credit that comes back in the
+last read of a segment ask a cycle late, and a corrector that is alone at
+the stage then starts that segment a cycle after the boundary. The grant is
+a one-cycle pulse, the corrector starts its segment in that cycle, and the
+head of the rotation moves to the channel after the one granted. A
+``clk_hist`` reset drops the words in the stage and returns the head to
+channel 0.
 
 The stage has four registered steps (merge, align, subtract, normalize and
 pack), so a bin reaches its frame buffer 25 cycles after its read address

@@ -106,19 +106,30 @@ module corrector (
   assign issue          = phase == READ && !bins_done && (segment_open || start_segment);
 
   // STAGE REQUEST
-  // Asked one cycle ahead, in the last read before a segment boundary or as
-  // the credit comes back, so that the grant arrives with the boundary and
-  // the credit and an owner with a credit keeps the stage without a gap. The
-  // pre-roll reads give no word and never ask before their last one. Bin -1
-  // is the only pre-roll bin with a low byte of FF, because the pre-roll
-  // starts no earlier than -160.
-  logic       segment_ending;
+  // A register, so that the route from a corrector to the array's rotation
+  // and the route from the rotation back to a corrector each take a cycle of
+  // their own: the correctors sit by their histogram engines across the die.
+  // The register is set two cycles ahead, in the second-last read before a
+  // segment boundary, so that the grant arrives with the boundary and an
+  // owner with a credit keeps the stage without a gap. It is set too in the
+  // last read, at a boundary or as the credit comes back, which asks a cycle
+  // later. The pre-roll reads give no word and never ask before their second
+  // last one. Bins -2 and -1 are the only pre-roll bins with a low byte of FE
+  // or FF, because the pre-roll starts no earlier than -160. A pre-roll of
+  // one bin, with D = 2, asks in that read.
+  logic       segment_ending, stage_ask;
   logic [1:0] credit_arriving;
 
-  assign segment_ending  = bin[7:0] == 8'hFF && bin != 14'sd4095;
+  assign segment_ending  = bin[7:1] == 7'h7F && bin[13:1] != 13'h7FF;
   assign credit_arriving = (buffer_free ^ free_seen) & ~writing;
-  assign stage_request   = phase == READ && !bins_done && (credit != 2'b00 || credit_arriving != 2'b00)
+  assign stage_ask       = phase == READ && !bins_done && (credit != 2'b00 || credit_arriving != 2'b00)
                            && (!segment_open || segment_ending);
+
+  always_ff @(posedge clk) begin
+    if (rst) stage_request <= 1'b0;
+    else     stage_request <= stage_ask;
+  end
+
   assign trailing_valid = !bin[13] && trailing >= -15'sd160;
   assign deep           = dead_bins > 13'd161;
 

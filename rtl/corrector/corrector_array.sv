@@ -172,38 +172,50 @@ module corrector_array #(
   // STAGE GRANT ROTATION
   // A grant is a one-cycle pulse, taken by its corrector in the same cycle,
   // and the stage is held for the 256 reads of one segment. The next owner
-  // is chosen in the last of those cycles.
-  logic [CHANNELS-1:0]     stage_request, stage_grant;
-  logic [CHANNEL_BITS-1:0] stage_head, stage_chosen;
-  logic                    stage_asked, stage_busy;
-  logic [7:0]              stage_count;
+  // is chosen in the last of those cycles. The requests are registers in the
+  // correctors, so a request crosses the die in one cycle and the grant in
+  // the next. The rotation is kept as a mask of the channels after the last
+  // one granted: the lowest asking channel under the mask wins, and without
+  // one the lowest asking channel, which is the search from the head round
+  // the channels in a few levels of logic.
+  logic [CHANNELS-1:0] stage_request, stage_grant, stage_after, stage_masked, stage_pick;
+  logic [CHANNELS-1:0] pick_after, pick_any;
+  logic                stage_asked, asked_after, stage_busy;
+  logic [7:0]          stage_count;
+
+  assign stage_masked = stage_request & stage_after;
 
   always_comb begin
-    stage_chosen = stage_head;
-    stage_asked  = 1'b0;
-    for (int step = CHANNELS - 1; step >= 0; step--) begin
-      if (stage_request[(int'(stage_head) + step) % CHANNELS]) begin
-        stage_chosen = CHANNEL_BITS'((int'(stage_head) + step) % CHANNELS);
-        stage_asked  = 1'b1;
-      end
+    pick_after  = '0;
+    pick_any    = '0;
+    asked_after = 1'b0;
+    stage_asked = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      pick_after[c] = stage_masked[c] && !asked_after;
+      pick_any[c]   = stage_request[c] && !stage_asked;
+      asked_after   = asked_after || stage_masked[c];
+      stage_asked   = stage_asked || stage_request[c];
     end
+    stage_pick = asked_after ? pick_after : pick_any;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_grant <= '0;
       stage_busy  <= 1'b0;
-      stage_head  <= '0;
+      stage_after <= '1;
     end else begin
       stage_grant <= '0;
       stage_count <= stage_count + 8'd1;
       if (stage_count == 8'd255) stage_busy <= 1'b0;
       if ((!stage_busy || stage_count == 8'd255) && stage_asked) begin
-        stage_grant[stage_chosen] <= 1'b1;
-        stage_busy                <= 1'b1;
-        stage_count               <= 8'd0;
-        stage_head                <= stage_chosen == CHANNEL_BITS'(CHANNELS - 1) ? '0 : stage_chosen + 1'b1;
+        stage_grant <= stage_pick;
+        stage_busy  <= 1'b1;
+        stage_count <= 8'd0;
       end
+      // The channels above the one granted, taken from the grant a cycle
+      // later, which is long before the next choice.
+      if (stage_grant != '0) stage_after <= ~(stage_grant | (stage_grant - 1'b1));
     end
   end
 
