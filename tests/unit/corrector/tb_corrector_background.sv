@@ -16,7 +16,9 @@ module tb_corrector_background;
   // Credit sampling, the request and the grant are registers that the port
   // rules leave open, so a wait and a rotation decision are judged with this
   // many cycles of slack. A gap at a pass-on is not, because the waiting
-  // corrector has asked long before.
+  // corrector has asked long before, and neither is a gap between two
+  // segments of an owner alone at the stage whose credit came back this many
+  // cycles before its last read.
   localparam int SLACK = 6;
 
   logic clk = 1'b0;
@@ -223,6 +225,7 @@ module tb_corrector_background;
   int          credits [CHANNELS];             // returned and not yet taken by a segment
   logic [1:0]  granted [CHANNELS];             // returned and not yet published
   int          credit_edge [CHANNELS];
+  int          credit_arrivals [CHANNELS][$];  // edges of the held credits, oldest first
   int          buffer_segment [CHANNELS][2];
   int          segments_written [CHANNELS];
   logic [1:0]  full_seen [CHANNELS];
@@ -240,6 +243,7 @@ module tb_corrector_background;
     granted[channel][buffer] = 1'b1;
     credits[channel]++;
     credit_edge[channel]     = arrival;
+    credit_arrivals[channel].push_back(arrival);
     for (int i = 0; i < 256; i++) written[channel][buffer][i] = 1'b0;
   endtask
 
@@ -259,6 +263,7 @@ module tb_corrector_background;
   string       grants = "";
   int          segment_starts = 0;
   int          last_start_edge = 0;
+  int          last_start_channel = -1;
   int          last_read_edge [CHANNELS][16];
   int          max_wait = 0;
   int          longest_wait = 0;
@@ -274,6 +279,7 @@ module tb_corrector_background;
   int covered_preroll_at_pass_on = 0;
   int covered_longest_estimate = 0;
   int covered_reset_after_pass_on = 0;
+  int covered_alone_next_segment = 0;
 
   // The pre-roll is read from max(-160, 1 - D), with D = 0 taken as 1.
   function automatic int first_bin(input int c);
@@ -289,6 +295,7 @@ module tb_corrector_background;
     if (with_credits) begin
       credits[c]   = 0;
       granted[c]   = 2'b00;
+      credit_arrivals[c].delete();
       return_at[c] = '{-1, -1};
     end
     at_boundary[c]       = 1'b0;
@@ -321,6 +328,21 @@ module tb_corrector_background;
       end
     if (!ahead) passed++;
 
+    // NEXT SEGMENT OF AN OWNER ALONE
+    // Segments take the oldest credit, so the one for this segment is the
+    // oldest still held. With that credit back well before the last read of
+    // the segment before, the request is up in that read and the segment
+    // must start in the next cycle.
+    if (segment >= 1 && last_start_channel == c && last_read_edge[c][segment - 1] >= 0 &&
+        credit_arrivals[c].size() != 0 && credit_arrivals[c][0] <= last_read_edge[c][segment - 1] - SLACK) begin
+      int last_read = last_read_edge[c][segment - 1];
+      covered_alone_next_segment++;
+      if (t != last_read + 1)
+        fail($sformatf("%s: channel %0d alone at the stage started segment %0d %0d cycles after its last read (credit %0d before)",
+                       group_name, c, segment, t - last_read, last_read - credit_arrivals[c][0]));
+      else passed++;
+    end
+
     // WAIT FOR THE GRANT
     if (ready[c]) begin
       int waited = t - ready_since[c];
@@ -342,6 +364,7 @@ module tb_corrector_background;
         covered_request_at_pass_on++;
 
     if (credits[c] > 0) credits[c]--;
+    if (credit_arrivals[c].size() != 0) void'(credit_arrivals[c].pop_front());
     abandoned[c]              = 1'b0;
     segment_start[c]          = t;
     at_boundary[c]            = 1'b0;
@@ -350,7 +373,8 @@ module tb_corrector_background;
     head                      = (c + 1) % CHANNELS;
     grants                    = {grants, $sformatf("%0d", c)};
     segment_starts++;
-    last_start_edge = t;
+    last_start_edge    = t;
+    last_start_channel = c;
   endtask
 
   always @(posedge clk) begin
@@ -942,6 +966,9 @@ module tb_corrector_background;
           $sformatf("pre-roll reads over a pass-on with a corrector waiting (%0d times)", covered_preroll_at_pass_on));
     check(covered_longest_estimate != 0, "the estimate from C = 1 and n = 1 was timed");
     check(covered_reset_after_pass_on != 0, "a reset two cycles after a segment's last read, with the stage passed on");
+    check(covered_alone_next_segment != 0,
+          $sformatf("an owner alone at the stage with its credit went on to its next segment (%0d times)",
+                    covered_alone_next_segment));
     check(waits_checked != 0 && longest_wait > GRANT_WAIT - 256,
           $sformatf("longest wait for the stage %0d cycles over %0d grants", longest_wait, waits_checked));
 
