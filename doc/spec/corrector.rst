@@ -799,8 +799,10 @@ model:
   cycle that the stage passes on, a corrector at the head of the rotation
   without a credit, which must not be granted, a corrector in its
   pre-roll reads, which must not hold the stage, publication only after
-  the last word through the stage, and a wait of no more than 1,792 cycles
-  for any grant;
+  the last word through the stage, a corrector alone at the stage with its
+  credit going on to its next segment in the cycle after its last read, and
+  a wait of no more than 1,792 cycles for any grant, judged at the ports
+  with six cycles for the request, grant and credit registers;
 * a ``clk_hist`` reset two cycles after a segment's last read, with words
   in the stage and the publication due, and requests and credits in the
   first cycle after it;
