@@ -24,6 +24,7 @@ module i2c_sensor_model #(
   bit          nack_address = 1'b0;      // ignore the own address
   realtime     stretch = 0;              // scl held low after every acknowledge
   int          stuck_clocks = 0;         // sda held low for this many more scl clocks, -1 for ever
+  bit          quiet = 1'b0;             // count violations without listing them
 
   // RECORD
   int  starts = 0, stops = 0;
@@ -38,7 +39,7 @@ module i2c_sensor_model #(
 
   function automatic void violation(string message);
     violations++;
-    if (violations <= 20) $display("MODEL %m %0t: %s", $realtime, message);
+    if (violations <= 20 && !quiet) $display("MODEL %m %0t: %s", $realtime, message);
   endfunction
 
   // Time literals scale through a real, so a limit met exactly may read a fraction short.
@@ -70,6 +71,14 @@ module i2c_sensor_model #(
   logic [7:0]  transmit = '0;
   int          byte_count = 0;
   bit          read_mode = 1'b0;
+
+  // Idle with SDA released, as after a power cycle of the part. The record is kept.
+  task automatic power_cycle();
+    state = IDLE;
+    acknowledge = 1'b0;
+    sda_low = 1'b0;
+    stuck_clocks = 0;
+  endtask
 
   // The sensor drives a data bit now.
   function automatic bit sending();
