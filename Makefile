@@ -69,8 +69,17 @@ unit: $(addprefix unit-,$(UNITS))
 unit-hist:
 	$(MAKE) -C tests/unit/hist test
 
-unit-cdc unit-sched unit-ctrl: unit-%:
+unit-cdc unit-sched: unit-%:
 	tests/unit/run_unit.sh $*
+
+# The sensor unit's reset sweep runs its points in shards of its own.
+unit-ctrl: unit-ctrl-benches unit-ctrl-recovery
+
+unit-ctrl-benches:
+	tests/unit/run_unit.sh ctrl
+
+unit-ctrl-recovery:
+	tests/unit/ctrl/sensor_recovery.sh
 
 unit-tdc unit-corrector unit-eth: unit-%:
 	tests/unit/$*/run.sh
