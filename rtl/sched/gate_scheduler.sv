@@ -158,8 +158,9 @@ module gate_scheduler
 
 `ifdef SYNTHESIS
   logic fire_value;
+  logic discard_fire;   // copy of discard beside the shot flag, see DISCARD BROADCAST
 
-  assign fire_value = run && outputs_enabled[CHANNELS+1] && !discard;
+  assign fire_value = run && outputs_enabled[CHANNELS+1] && !discard_fire;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_fire_twin
     logic next;
@@ -530,6 +531,18 @@ module gate_scheduler
 
   always_ff @(posedge clk) dwell_full <= shot_number >= active.dwell_shots;
 
+  // The dwell counters count from registered enables, a cycle after the shot start, because they
+  // lie by the snapshot and the shot start's 64 loads spanned the die (field seed 4 and golden
+  // seed 1 of the release run at 09c2ccc). No boundary or restart falls in the cycle after a shot
+  // start, so no count meets a clear.
+  logic count_trigger, count_shot_start, count_dark;
+
+  always_ff @(posedge clk) begin
+    count_trigger    <= !rst && trig_set;
+    count_shot_start <= !rst && at_start && fire_now;
+    count_dark       <= !rst && at_start && fire_now && next_kind == SHOT_DARK;
+  end
+
   // The decision is taken on the compare stage and acted on one cycle later, from its register.
   // The dwell counters take their clears from registers: restart marks the end of a discard, a
   // cycle after the boundary point that decides it, 63 cycles before the next period starts, in a
@@ -554,7 +567,7 @@ module gate_scheduler
       dropped  <= event_refused;
     end else begin
       dropped  <= dropped | event_refused;
-      if (trig_set)     triggers <= triggers + 1'b1;
+      if (count_trigger) triggers <= triggers + 1'b1;
       if (shot_counted) shots <= shots + 1'b1;
     end
 
@@ -564,9 +577,9 @@ module gate_scheduler
     if (restart || boundary_next) begin
       shot_number <= '0;
       dark_shots  <= '0;
-    end else if (at_start && fire_now) begin
+    end else if (count_shot_start) begin
       shot_number <= shot_number + 1'b1;
-      if (next_kind == SHOT_DARK) dark_shots <= dark_shots + 1'b1;
+      if (count_dark) dark_shots <= dark_shots + 1'b1;
     end
 
   // SHOT KINDS
@@ -651,6 +664,11 @@ module gate_scheduler
   /* verilator lint_off PINMISSING */
   TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .SRMODE("LSR_OVER_CE"), .REGSET("RESET"))
     discard_broadcast (.CLK(clk), .LSR(1'b0), .CE(1'b1), .DI(discard_next), .Q(event_discard));
+
+  // The shot flag's copies take discard from a copy too. The one flop, pulled towards the dwell
+  // counters, lay 67 columns from the shot flag's logic (field seed 4 of the release run at 09c2ccc).
+  TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .SRMODE("LSR_OVER_CE"), .REGSET("RESET"))
+    discard_fire_copy (.CLK(clk), .LSR(1'b0), .CE(1'b1), .DI(discard_next), .Q(discard_fire));
   /* verilator lint_on PINMISSING */
 `else
   always_ff @(posedge clk) event_discard <= discard_next;
