@@ -127,38 +127,54 @@ the whole RTL change, on the pins of release 1.0, which `make pinout`
 compares with `constraints/pins-release-1.0.txt`, and `VERSION` reads
 0x00010001.
 
-The second release 1.1 run (8616e11, `runs/release-1.1-second.md`)
-placed and routed both images for the first time, and every routed seed
-misses `clk_hist` (35.3 to 46.5 MHz against 62.5). The worst path of
-every seed is the corrector array's grant of the shared background stage,
-a one-cycle request and grant between correctors that the whole image
-spreads across the right half of the die (22.06 ns on golden seed 4, of
-which 19.57 ns is routing); out of context, with the correctors together,
-the array meets 102.46 MHz. Because nextpnr missed a clock, the hold repair
-did not run and no bitstream was made.
+The fourth release 1.1 run (babc09d, `runs/release-1.1-fourth.md`)
+legalised and routed all eight seeds and met `clk_hist` on every one, but
+it does not meet the release rule. In the field image the committed seed
+4 passes every check, while seeds 1 to 3 miss `clk_sample` under the
+clock-tree estimate by 69 to 653 ps. In the golden image no seed passes:
+the committed seed 4 misses `clk_sample` under the estimate (8.338 ns
+against 8 ns) and keeps three hold failures, seeds 1 and 2 miss
+`clk_sample` under the estimate, and seed 3 misses `eth_rxc` in nextpnr.
+The failing paths differ from seed to seed: gate 7's set term, paths
+inside a hit window, a hit window's event FIFO and the shot flag's copy
+for gate 7, each with 1.2 to 1.7 ns of estimated clock skew.
 
-The first run (1fcd9f9, `runs/release-1.1-first.md`) and later attempts
-did not get through the static placer's strict legalisation. Under
-nextpnr's rule that the eight flip-flops of a logic tile share one clock
-and one set/reset signal, the design ran out of tiles before it ran out of
-flops
+Two changes since the second run (8616e11) brought it there. In that run
+every routed seed missed `clk_hist` (35.3 to 46.5 MHz against 62.5) on
+the grant of the corrector array's shared background stage, where a
+request, the rotating choice and the grant crossed the die twice in one
+cycle. The corrector now registers its request, set from the
+second-last read before a boundary so that an owner keeps the stage
+without a gap, and the array keeps its rotation as a mask (1dfd76d).
+In the third run (09c2ccc, `runs/release-1.1-third.md`) every seed met
+`clk_hist` (67.5 to 96.7 MHz), and every seed missed `clk_sample`, on
+four seeds in nextpnr and on the other four under the estimate. Those four
+failed on the scheduler's dwell counters, whose enables came straight
+from the shot start across the die. The counters now count from
+registered enables, and the shot flag's copies take `discard` from a copy
+of their own (babc09d). In the third and fourth runs every seed left
+strict legalisation in about a minute.
+
+Earlier runs stopped in the static placer's strict legalisation
+(`runs/release-1.1-first.md`). Under nextpnr's rule that the eight
+flip-flops of a logic tile share one clock and one set/reset signal, the
+design ran out of tiles before it ran out of flops
 (`runs/release-1.1-legalisation.md`). The configuration crossing without
 its copy of the staged set and a TDC encoder that no longer carries every
 group's index into its third stage take 3,430 flops out, and a register
 on the calibration widths' block RAM read, which the channel needs to
-meet its clock, puts 168 back. The flops then need 7,189 tiles, as in
-release 1.0. In the second run
-five of the eight seeds legalised (field 2 and 4, golden 1, 3 and 4).
-Field seeds 1 and 3 and golden seed 2 were still legalising after about
-50 minutes and were stopped.
+meet its clock, puts 168 back, so the flops need about as many tiles as
+in release 1.0. In the second run three of eight seeds were still
+legalising after about 50 minutes.
 
 Met on main: the bit-exact model with the estimate and the subtraction
 (search over 13,228,004 bins, worst promised error 2.69e-3 of d*); the
-corrector array's unit benches (957,461 checks, 489,695 of them in the
-background bench, with the `clk_hist` reset in the shared stage and the
-turn bound of 19,204 cycles, 1fcd9f9) and its
-out-of-context figure (104.4 and 104.8 MHz against 84, the running-sum
-loop 331.8 MHz, fc3d036); the corrector array within a tenth of its
+corrector array's unit benches (957,509 checks, 489,743 of them in the
+background bench, with the `clk_hist` reset in the shared stage, an owner
+alone at the stage going on without a gap and the turn bound of 19,204
+cycles, 09c2ccc) and its out-of-context figure (104.4 and 104.8 MHz
+against 84, the running-sum loop 331.8 MHz, fc3d036; 105.55 MHz with the
+registered stage request, 1dfd76d, seed 1); the corrector array within a tenth of its
 release 1.0 size in the field image (+1,361 of 1,534 LUT4 equivalents,
 +430 of 1,248 flops, +4 of 6 multipliers, 712662f; +1,300, +455 and +4
 with the factor memories in eight block RAMs, 0981e8b,
@@ -172,25 +188,28 @@ judging rule, the planted faults of the verification table and the
 recovery of C; the crossing checker's cases for the background memory
 and snapshot; the bank-ownership
 model with the shared stage (03e4419); planted-fault row 13 in the
-subtraction. At 8616e11: the rate run (640 frames of version 2, 0
-differ), the netlist smoke test (512 frames, 0 differ, run at ebc94b1,
-whose changes are in the testbench only), the full top-level set but
-`reset_reg_i2c` (44 passed, with 96.6 % line coverage merged by hand from
-the 42 cases that left data, since the run's coverage step fails when a
-case leaves none), every clock crossing of the five routed seeds ok or waived under
-the repaired check, the switch-select retiming met on all nine chains with
+subtraction. At babc09d (`runs/release-1.1-fourth.md`): the rate run
+(640 frames of version 2, 0 differ), the netlist smoke test (512 frames,
+0 differ), the full top-level set (46 passed, 0 failed, line coverage 96.8 %), the routed linearity of seed 4 of each image, every clock
+crossing of every routed seed ok or waived (32 waived) and the switch-select retiming met on all nine chains with
 skew and set-up.
 
-After the run the sensor unit came to clear a busy bus up to twice per
-read (3c2a4ca), because `reset_reg_i2c` failed in its full set; that
-change is simulated (the case, `sensor_recovery_byte` and the sensor
-benches pass) but not laid out, and no sweep of reset points across a
-whole read has been run on it.
+The sensor unit clears a busy bus up to twice per read (3c2a4ca), since
+`reset_reg_i2c` failed with a single clear in the second run's full set.
+The sweep bench of `make unit-ctrl` cuts the first read after power-up
+with a `clk_reg` reset at 3,205 points across the whole read, for five
+readings and a sensor that holds SDA for three more clocks, and every
+point passes (17a76ed). The single clear fails 102 of the points, the
+recovery before it 266 of 2,935, and a recovery that tries a STOP after
+every clock failed 15 of 576 points of an earlier
+sweep, among them reads whose first byte is 0x00 from a sensor that
+follows the I2C-bus specification.
 
-Open, each with its reason under Known issues: `clk_hist` in the whole
-image, hold after the repair, three of eight seeds that do not legalise,
-the flash image and routed linearity of release 1.1, and the top-level
-case of the dead-time bias (DR-48).
+Open, each with its reason under Known issues: `clk_sample` under the
+clock-tree estimate on all but the committed field seed, hold on the
+committed golden seed, so no release flash image (`make flash` assembles
+and checks one from the failing golden seed), and the top-level case of the dead-time bias
+(DR-48).
 
 ## Status
 
@@ -204,26 +223,28 @@ place-and-route attempt.
 | Pin and bank plan | every port placed, checked against the Trellis database; every `LOCATE` and `IOBUF` line and every `ports.csv` row equal to release 1.0 (`scripts/check_pin_freeze.py`, shown failing on `clk_cal` moved from B11 to B12), 81 checker tests | `doc/pinout.rst`, 2a8cfa6, frozen at a07b0e7, checked by every `make test` |
 | Protocol models | bank ownership with the shared background stage, the two-step snapshot and the tagged background words 2,994,875 states, no error, in 137 to 218 s, ten planted faults caught by `model/murphi/plant_faults.py`; read-modify-write pipeline 6,996,175 states, no error | `doc/spec/models.rst`, `make model` and `make model-faults` at 03e4419 |
 | Linearity, Trellis delays | met on all nine chains at both corners: worst corrected DNL 0.0515 LSB and INL 0.0484 LSB peak to peak (targets 0.1 and 0.2) | `runs/linearity-trellis.md`, 4399ad1 |
-| Linearity, routed delays | met on all nine chains at both corners from the SDF of seed 4 of each image: worst corrected DNL 0.0520 LSB and INL 0.0491 LSB peak to peak | `runs/release-1.0-tenth.md`, 1d41108 |
+| Linearity, routed delays | release 1.1: met on all nine chains at both corners from the SDF of seed 4 of each image: worst corrected DNL 0.0520 LSB and INL 0.0491 LSB peak to peak, babc09d. Release 1.0: met on all nine chains at both corners from the SDF of seed 4 of each image: worst corrected DNL 0.0520 LSB and INL 0.0491 LSB peak to peak | `runs/release-1.1-fourth.md`, babc09d; `runs/release-1.0-tenth.md`, 1d41108 |
 | Corrector accuracy | worst error 2.12e-5 against double precision of the same dead-time sum, found in the background search over 13,228,004 bins (target 0.5 %; 2.01e-5 in the earlier searches over 13,000,000); the pre-roll holds every accepted hit before the window (DR-39) | specification, Corrector, Error budget; `otdr_model.background_search` at 3c14a00 |
-| Unit testbenches | clock crossings 14, scheduler 42 (the RTL bench and the same bench on the synthesis view with the ECP5 cell models), control 115, TDC 165,121 checks (with the sync tracker bench, 48,878), histogram 13, corrector 957,461 checks, Ethernet 39; all passed; model and checker tests with the background model's six and the frame model's 21 planted faults caught; the carry-chain map proved equal to the RTL and its three planted faults caught | `.ci/run` on main at ebc94b1; at the release commit 1d41108 the scheduler has 28 cases, TDC 115,259 checks |
-| Top-level testbench, ci set | 41 passed, 0 failed: 39 cases, the dark-shot cases, four on the golden image's build and `led_status`, `arm_before_clk_cal`, `no_calibration_dwell` and `sensor_recovery_byte` among them, with the support self-test (20) and the four-state run under Icarus (9) | `.ci/run` on main at ebc94b1 |
-| Top-level testbench, full set | release 1.1: 44 passed, 2 failed (`reset_reg_i2c`, mended after the run in 3c2a4ca, and the coverage step without its data), 8616e11; release 1.0: 34 passed, 0 failed: all 32 cases, `deep_preroll`, `dac_writes_falling` and the four golden cases among them, with the support self-test (20) and the four-state run (9) | `make tb TB_SET=full TB_COVERAGE=1` in `make release`, 1d41108 |
-| Line coverage, full set | release 1.1: 96.6 %, 3,059 of 3,168 RTL lines, merged by hand from the 42 cases that left data (the run's coverage step failed, as it must, on `reset_reg_i2c`, which left none); release 1.0: 95.9 %, 2,778 of 2,896 (target 90 %) | `runs/release-1.1-second.md`, 8616e11; `make release`, 1d41108 |
-| Netlist smoke test | release 1.1: `default_table` on the field image's netlist of 8616e11, 512 frames bit for bit with the model, 20 ms simulated in 4,142 s (`runs/release-1.1-second.md`, run at ebc94b1). Release 1.0: `default_table` on Yosys's `synth_ecp5` netlist of the field image: 512 frames bit for bit with the model, 18 ms simulated in 4,015 s; the planted header fault, run end to end on the golden image's netlist of f03b80f, fails on eight bad IPv4 checksums as it must | `runs/release-1.0-tenth.md`, 1d41108; `runs/smoke-netlist.md`, e80e105 |
-| Full-length rate run | eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged; banks free 780.0 us before the next boundary | `runs/release-1.0-tenth.md`, 1d41108; `runs/rate-full.md` |
+| Unit testbenches | clock crossings 14, scheduler 42 (the RTL bench and the same bench on the synthesis view with the ECP5 cell models), control 115 and the sensor recovery sweep (3,205 points), TDC 165,121 checks (with the sync tracker bench, 48,878), histogram 13, corrector 957,509 checks, Ethernet 39; all passed; model and checker tests with the background model's six and the frame model's 21 planted faults caught; the carry-chain map proved equal to the RTL and its three planted faults caught | `.ci/run` on main at eae2893; at the release commit 1d41108 the scheduler has 28 cases, TDC 115,259 checks |
+| Top-level testbench, ci set | 41 passed, 0 failed: 39 cases, the dark-shot cases, four on the golden image's build and `led_status`, `arm_before_clk_cal`, `no_calibration_dwell` and `sensor_recovery_byte` among them, with the support self-test (20) and the four-state run under Icarus (9) | `.ci/run` on main at eae2893 |
+| Top-level testbench, full set | release 1.1: 46 passed, 0 failed: 43 cases with the support self-test (20), the four-state run (9) and the coverage step, babc09d; release 1.0: 34 passed, 0 failed: all 32 cases, `deep_preroll`, `dac_writes_falling` and the four golden cases among them, with the support self-test (20) and the four-state run (9) | `make tb TB_SET=full TB_COVERAGE=1` in `make release`, babc09d and 1d41108 |
+| Line coverage, full set | release 1.1: 96.8 %, 3,077 of 3,179 RTL lines, checked against 90 % by the coverage step; release 1.0: 95.9 %, 2,778 of 2,896 (target 90 %) | `make release`, babc09d and 1d41108 |
+| Netlist smoke test | release 1.1: `default_table` on the field image's netlist of babc09d, 512 frames bit for bit with the model, 20 ms simulated in 5,143 s (`runs/release-1.1-fourth.md`). Release 1.0: `default_table` on Yosys's `synth_ecp5` netlist of the field image: 512 frames bit for bit with the model, 18 ms simulated in 4,015 s; the planted header fault, run end to end on the golden image's netlist of f03b80f, fails on eight bad IPv4 checksums as it must | `runs/release-1.0-tenth.md`, 1d41108; `runs/smoke-netlist.md`, e80e105 |
+| Full-length rate run | release 1.1: 640 frames of version 2 bit for bit with the model at babc09d and at 09c2ccc (`runs/release-1.1-fourth.md`, `runs/release-1.1-third.md`). Release 1.0: eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged; banks free 780.0 us before the next boundary | `runs/release-1.0-tenth.md`, 1d41108; `runs/rate-full.md` |
 | Planted faults | 13 rows, one of them drawn in the background stage of the corrector array (row 13, caught); the background model's six faults (in `make pytest`), the frame model's 21 (stage `frame-faults` of `make test`) and the Ethernet bench's 11 new header faults caught by their scripts | `tests/mutations.csv`; `model/tests/plant_background_faults.py`, `model/tests/plant_frame_faults.py`, `tests/unit/eth/plant_bugs.py` |
-| CI time | 1,506 s for `.ci/run` on a clean clone of main at f8ab03f with an empty HOME, every stage passed, beside the release run's last cases (load average up to 29); the later commits change only documents and run records; 1,875 s at ebc94b1; 1,260 s quiet at 55751e8 | `.ci/run` at f8ab03f, ebc94b1 and 55751e8 |
-| Out of context, per unit | every unit meets its target (a third over its clock): scheduler 223.9 MHz (3e7f0de); Ethernet unit `clk_sample` 204.3 and 203.0 MHz with the one-hot snapshot select and the parser's input stage (9413630); histogram engine 132.7 to 135.5 MHz with the block RAM pre-roll (a69e348); corrector array with background subtraction 104.4 and 104.8 MHz, its running-sum loop alone 331.8 MHz (fc3d036), and 102.46 MHz with its factor memories in block RAM (0981e8b, seed 1); TDC channel 177.7 to 188.8 (189.65 on seed 1 with the widths in block RAM, their read registered and the encoder's stage-2 selection, 8616e11), hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1 (167 MHz target); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met (01a8055) | `runs/ooc-*.md`; the corrector figure in the corrector chapter's Cost section |
-| Synthesis, whole design, release 1.1 | field image 38,052 LUT4, 8,551 CCU2C, 54,763 FF, 186 DP16KD, 69 MULT18X18D, 59,346 logic cells in nextpnr's pack (71 %); golden image 37,937 LUT4, 8,525 CCU2C, 54,687 FF | `make release`, 8616e11 |
+| CI time | 1,444 s for `.ci/run` on a clean clone of main at eae2893 with an empty HOME, every stage passed, beside the fourth release 1.1 run's last cases; 1,506 s at f8ab03f; 1,875 s at ebc94b1; 1,260 s quiet at 55751e8 | `.ci/run` at eae2893, f8ab03f, ebc94b1 and 55751e8 |
+| Out of context, per unit | every unit meets its target (a third over its clock): scheduler 223.9 MHz (3e7f0de), 219.97 MHz with the registered count enables (babc09d, seed 1); Ethernet unit `clk_sample` 204.3 and 203.0 MHz with the one-hot snapshot select and the parser's input stage (9413630); histogram engine 132.7 to 135.5 MHz with the block RAM pre-roll (a69e348); corrector array with background subtraction 104.4 and 104.8 MHz, its running-sum loop alone 331.8 MHz (fc3d036), and 102.46 MHz with its factor memories in block RAM (0981e8b, seed 1), 105.55 MHz with the registered stage request (1dfd76d, seed 1); TDC channel 177.7 to 188.8 (189.65 on seed 1 with the widths in block RAM, their read registered and the encoder's stage-2 selection, 8616e11), hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1 (167 MHz target); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met (01a8055) | `runs/ooc-*.md`; the corrector figure in the corrector chapter's Cost section |
+| Synthesis, whole design, release 1.1 | field image 37,815 LUT4, 8,555 CCU2C, 54,781 FF, 186 DP16KD, 69 MULT18X18D; golden image 37,791 LUT4, 8,529 CCU2C, 54,705 FF | `make release`, babc09d |
 | Synthesis, whole design, release 1.0 | field image 36,202 LUT4, 7,844 CCU2C, 54,955 FF, 170 DP16KD, 65 MULT18X18D; golden image 36,206 LUT4, 7,820 CCU2C, 54,879 FF; the corrector 15,348 LUT4 equivalents, 12,483 FF, 65 multipliers (field) | `make release`, 1d41108 (corrector at 180d39e, `runs/corrector-size-1.0.md`, same corrector RTL) |
 | Place and route, release 1.0 (`make pnr` in `make release`) | the release rule is met for both images. Field image: seeds 1 and 4 (committed) pass every check, all four meet every clock in nextpnr (`clk_sample` 125.8 to 136.0 MHz), seeds 2 and 3 fail one setup path each with the clock-tree estimate (8.098 and 8.472 ns). Golden image: seeds 1, 3 and 4 (committed) pass every check, seed 2 fails setup (8.080 ns) and hold (-0.208 ns) with the estimate. All eight reported, gate spread 0.832 ns against 2.0 ns | `runs/release-1.0-tenth.md`, `runs/pnr-release-1d41108-field.md`, `runs/pnr-release-1d41108-golden.md`, 1d41108 |
 | Place and route, release 1.0, fourth to ninth runs | the fourth (5e750e4) met the rule for the field image only; the seventh to ninth each missed it on both images, the ninth with every seed meeting every clock in nextpnr (field 139 to 143 MHz) and failing the estimate by 13 to 515 ps | `runs/release-1.0-fourth.md` to `runs/release-1.0-ninth.md` |
+| Place and route, release 1.1, fourth run | all eight seeds legalised and routed, `clk_hist` met on every one (77.0 to 90.9 MHz); the release rule is not met: the committed field seed 4 passes every check, field seeds 1 to 3 miss `clk_sample` under the clock-tree estimate (8.069 to 8.653 ns); no golden seed passes, the committed golden seed 4 misses `clk_sample` under the estimate (8.338 ns), golden 3 misses `eth_rxc` in nextpnr | `runs/release-1.1-fourth.md`, `runs/pnr-release-babc09d-field.md`, `runs/pnr-release-babc09d-golden.md`, babc09d |
+| Place and route, release 1.1, third run | all eight seeds legalised and routed, `clk_hist` met on every one (67.5 to 96.7 MHz) with the registered stage request; `clk_sample` missed on every seed, on four in nextpnr, on the others under the estimate on the dwell counters' enables | `runs/release-1.1-third.md`, `runs/pnr-release-09c2ccc-field.md`, `runs/pnr-release-09c2ccc-golden.md`, 09c2ccc |
 | Place and route, release 1.1, second run | five of eight seeds legalised and routed (field 2 and 4, golden 1, 3 and 4), three stopped in strict legalisation after about 50 minutes; every routed seed misses `clk_hist` (35.3 to 46.5 MHz against 62.5) on the corrector array's stage grant; `clk_sample` 122.7 to 140.0 MHz; hold not repaired, no bitstream; every crossing ok or waived (257 and 32), switch-select retiming 1.037 to 1.101 ns against 2.5 | `runs/release-1.1-second.md`, `runs/pnr-release-8616e11-field.md`, `runs/pnr-release-8616e11-golden.md`, 8616e11 |
 | Place and route, release 1.1, first run and attempts | not placed: at 73.8 % logic-cell fill (1fcd9f9) the static placer did not end its strict legalisation and HeAP found no legal placement at density 0.75 or 0.9; at 71.3 % (c1c26a8) and 70.6 % (2a521c5) the static placer got through spreading but failed strict legalisation on two of eight and one of two seeds, the rest stopped | `runs/release-1.1-first.md` |
 | Place and route, twenty-ninth attempt | every seed of both images meets every clock in nextpnr (`clk_sample` 128.80 to 136.80 MHz); field seed 2 and golden seed 1 pass every check; the committed seeds fail one setup path each with the clock-tree estimate (8.405 and 8.124 ns, the scheduler's reset copy into the configuration set's enables) | `runs/pnr-full-twenty-ninth.md`, cb735ae |
 | Place and route, twenty-third attempt | the last run that met the release rule, on the golden image's netlist of f03b80f (every netlist before release 1.0 was the golden image's, DR-35): seeds 4 and 2 meet every check | `runs/pnr-full-twenty-third.md`; `runs/pnr-release.md`, 03418a6 |
-| Factory flash image | the layout that `ecpmulti` writes, checked by `scripts/check_flash.py`: field image at 0, golden image at 0x400000, jump record at 0xFFFF00 to 0xFFFF27; `make flash` assembled it from seed 4 of both images and it passed the check | `runs/release-1.0-tenth.md`, 1d41108 |
+| Factory flash image | release 1.1: `make flash` assembled and checked the image from seed 4 of both images at babc09d, but the golden seed fails the release rule, so it is not a release image. Release 1.0: the layout that `ecpmulti` writes, checked by `scripts/check_flash.py`: field image at 0, golden image at 0x400000, jump record at 0xFFFF00 to 0xFFFF27; `make flash` assembled it from seed 4 of both images and it passed the check | `runs/release-1.1-fourth.md`, babc09d; `runs/release-1.0-tenth.md`, 1d41108 |
 
 ### Known issues
 
@@ -362,29 +383,30 @@ Every miss, failing test and part not yet built, with its reason.
   build only by `BOOT_STATUS`, and `golden_no_fallback` watches for 1.5 ms
   past the field build's due time, so it would miss a timer of another
   period.
-* **Release 1.1 (background subtraction) misses `clk_hist` in the whole
-  image and is not released.** Main holds the whole change: the dark and
+* **Release 1.1 (background subtraction) does not meet the release rule
+  and is not released.** Main holds the whole change: the dark and
   lead-in shots in the scheduler, sync tracker and hit windows, the
   registers `DARK_INTERVAL`, `BACKGROUND` and `BACKGROUND_SOURCE` with their
   `BAD_CONFIG` rules, frames of version 2 with the 44-byte header, the
   corrector array's estimate and subtraction, the model's frames and the
-  top-level cases, each bit for bit with the model. In the second release
-  1.1 run (8616e11) every routed seed misses `clk_hist` at 35.3 to 46.5 MHz
-  against 62.5, on the grant of the corrector array's shared background
-  stage: a corrector's request goes through the array's rotating choice
-  and back to a corrector's grant register in one cycle, and the correctors
-  lie across the right half of the die. A registered request or choice
-  would fix it, but it moves the stage's timing, which the corrector
-  benches, the bank-ownership model and the dark-shot cases judge, and it
-  was not made. With the clock missed the hold repair did not run (field
-  seed 4: 50 hold failures on `clk_sample` with the estimate, worst
-  -0.273 ns), and no bitstream, flash image or routed linearity was made.
-  Three of the eight seeds (field 1 and 3, golden 2) did not leave strict
-  legalisation in about 50 minutes and were stopped: nextpnr 0.11 lets the
-  eight flops of a tile share only one clock and one set/reset, and at
-  7,189 tiles of flops, as in release 1.0, a seed legalises in a minute or
-  loops (`runs/release-1.1-legalisation.md`). Neither image is therefore
-  known to close on the frozen pins. Not covered at the top level: the dead-time bias at
+  top-level cases, each bit for bit with the model. In the fourth release
+  1.1 run (babc09d) every seed met `clk_hist` and seven met every clock in
+  nextpnr, but under the clock-tree estimate `clk_sample` fails on every
+  seed but the committed field seed: by 69 to 653 ps on field seeds 1 to
+  3 and by 338 ps on the committed golden seed, so each image has at most
+  one passing seed where the rule asks for the committed seed and one
+  more. The failing paths change from seed to seed (gate 7's set term,
+  paths inside one hit window, a hit window's event FIFO, the shot flag's
+  copy for gate 7), and each carries 1.2 to 1.7 ns of estimated skew from
+  a clock-tree figure that nothing confirms (see the hold item above).
+  In the second and earlier runs seeds also stopped in strict
+  legalisation (`runs/release-1.1-legalisation.md`); in the third and
+  fourth runs all sixteen legalised. In the fourth run the hold repair
+  left three `clk_sample` paths into channel 0's TDC encoder on the
+  committed golden seed (worst -0.430 ns), and one to eight paths on
+  three other seeds, for which it found no detour in six passes.
+  Neither image is therefore known to close on the frozen pins.
+  Not covered at the top level: the dead-time bias at
   `DEAD_BINS` 8,191 over about four million dark shots (DR-48) and each
   `BAD_CONFIG` rule of the new registers (covered in the register bus
   bench). The cases `dark_afterpulse_2` and `dark_afterpulse_3` (DR-44),
@@ -423,6 +445,14 @@ Every miss, failing test and part not yet built, with its reason.
   corrector chapter gives at one delay only. The crossing checker knows
   the background snapshot by its register name; should Yosys name those
   flops after a top-level net, the routed check fails rather than passes.
+  The background bench measures waits for the stage of up to 1,795
+  cycles at its ports (1,794 before the request was registered), which
+  its six cycles of slack for the request, grant and credit registers
+  accept against the 1,792 of the corrector chapter, so it does not show
+  whether the design keeps the exact bound. The sensor recovery sweep
+  judges the readings 3 ms after the reset, while the second read cycle's
+  read of sensor 1 is still running, and `tests/unit/ctrl/power_up.sh`
+  (an Icarus four-state bench) is not run by any make target.
 * **Found while testing and left as they are:** `DWELL_SEQUENCE` reads 0
   both before the first dwell and after dwell 0 completes, since the
   sequence starts at 0, so a host cannot tell the two apart from that
