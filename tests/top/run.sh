@@ -172,8 +172,9 @@ run_test() {
   [ "$scenario" != "-" ] && folder="$scenarios/$scenario"
   local binary="${bench[$(image_of "$*")]}/tb_top"
   mkdir -p "$out/$test"
+  # sensor_reads alone takes close to two hours with coverage on a busy machine
   (cd "$out/$test" && rm -f coverage.dat &&
-   timeout 7200 "$binary" +case="$case_name" +scenario="$folder" +tap_delays="$folder" \
+   timeout 14400 "$binary" +case="$case_name" +scenario="$folder" +tap_delays="$folder" \
      +limit_ms="$limit" "$@" +verilator+coverage+file+"$out/$test/coverage.dat") > "$log" 2>&1
   echo $? > "$out/$test.code"
 }
