@@ -53,5 +53,5 @@ repaired.
   released.
 - `make release` ends with an error, because `pnr_summary.py` fails both
   images.
-- `sensor_reads` took 6,925 s of its 7,200 s limit with coverage; on a
-  busier machine it would time out.
+- `sensor_reads` took 6,925 s of its 7,200 s limit with coverage. The
+  limit of a top-level case is 14,400 s since 33707e4, after this run.
