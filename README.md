@@ -112,6 +112,9 @@ row that describe this placement were written on main after 1d41108.
 
 Open, each with its reason under Known issues:
 
+* four functional faults that main has mended since (LED meanings,
+  `NO_CALIBRATION` one dwell late, sensor recovery after a `clk_reg` reset,
+  an arm before the calibration oscillator runs);
 * the committed field seed meets `clk_sample` with 2 ps to spare under the
   clock-tree estimate, and field seeds 2 and 3 and golden seed 2 fail one
   setup path each with it (8.080 to 8.472 ns). The margin rests on an
@@ -250,6 +253,17 @@ place-and-route attempt.
 
 Every miss, failing test and part not yet built, with its reason.
 
+* **Release 1.0 has four faults that main has mended and no release
+  carries yet.** At 1d41108 `led[1]` lights while the watchdog is armed and
+  `led[2]` while a fault is latched, the reverse of the interface note;
+  `NO_CALIBRATION` is carried by the frames of the dwell after the one that
+  had no calibration hit; after a `clk_reg` reset that cuts a sensor while
+  it sends a byte, the sensor reads fail with the bus stuck for about
+  200 ms; and an arm request made before the calibration oscillator first
+  runs arms the watchdog once the oscillator starts (the oscillator monitor
+  still holds the outputs off until the next arm). The top-level cases
+  `led_status`, `no_calibration_dwell`, `sensor_recovery_byte` and
+  `arm_before_clk_cal` test them on main.
 * **Release 1.0 meets `clk_sample` with little margin under the
   clock-tree estimate.** At 1d41108 both images meet the release rule, but
   the committed field seed has 2 ps to spare on `clk_sample` with the
@@ -336,7 +350,11 @@ Every miss, failing test and part not yet built, with its reason.
   LUT4 equivalents, TDC channels 20,168 against 18,900, hit windows and
   sync tracker 4,481 (in no budget row), histogram engines 7,618 against
   7,200, register bus and status 2,731 against 1,500; total 56,370 against
-  51,600. The correctors take 65 multipliers against 64 (DR-26).
+  51,600. The correctors take 65 multipliers against 64 (DR-26). Release
+  1.1 synthesizes to 186 DP16KD against the requirements' 154 block RAMs,
+  with the calibration widths and the correctors' factor memories in block
+  RAM, and its correctors take 69 multipliers against 64, the extra ones
+  for the background subtraction (`make release` at babc09d).
 * **The timing check takes two kinds of synchronizer flop without their
   register name.** A crossing must end at the data pin of a synchronizer's
   first register, recognised by its name (`first`, `delivered`). A
