@@ -295,12 +295,23 @@ counts as outside. Neither is ever written to the FIFO. The dark test
 takes the coarse difference ``d = c_hit - c_sync - WS`` of the window bin
 and accepts ``1 <= d <= LEN``, from the bits of ``d`` alone. The dark count
 holds at 2^32 - 1. It is latched for the snapshot and restarts once every
-dark hit released up to the registered ``commit`` has been counted, four
+dark hit released up to the registered ``commit`` has been counted, five
 cycles after it, so a dark hit released with the commit counts in the
 ending dwell and one released after it in the next. In operation no hit is
 released near a commit. A released hit of a lit shot with a sync
-goes into a three-stage pipeline, and one of a lit shot without a sync is dropped
+goes into a four-stage pipeline, and one of a lit shot without a sync is dropped
 and counted. A hit that finds the queue full is counted as an overflow.
+
+The queue's fill level is kept as a thermometer code beside its pointers,
+so that empty and full are flops and the release takes no pointer compare;
+a simulation assertion holds the code to the pointers. The pipeline forms
+the differences in stage 1, the window bin and the bits of ``d`` that the
+dark test needs in stage 2, the range flags of the bin and the dark
+decision in stage 3, and the event word with its kind flags in stage 4, so
+that no stage takes more than a compare and a select. With the range tests
+and the word in one stage, and the dark test on ``d`` in one, both were 5 to
+7 logic levels and missed ``clk_sample`` under the clock-tree estimate on
+three of eight seeds of the fourth release 1.1 run.
 
 The window bin is
 ``w = ((c_hit - c_sync - WS) mod 2^24, read as signed) * B - b_hit + b_sync``

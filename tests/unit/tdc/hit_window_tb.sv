@@ -171,7 +171,7 @@ module hit_window_tb;
     commit = 1'b1;
     next_cycle();
     commit = 1'b0;
-    next_cycle(6);
+    next_cycle(7);                        // input register, marker request, four stages, count
     wr_ready = 1'b1;
     check(dropped == 32'd1 && markers_lost == 16'd1, "refused hit or marker not counted");
     check(dwell_dropped == 1'b1, "dwell_dropped not set by the refused hit");
