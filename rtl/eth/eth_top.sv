@@ -214,6 +214,7 @@ module eth_top #(
   );
 
   logic       ready_soon, frame_valid, frame_accept, mac_idle, data_next, data_last, frame_done;
+  logic       mac_idle_soon, data_soon;
   logic [7:0] data_byte;
 
   tx_frame #(.CHANNELS(CHANNELS)) builder (
@@ -225,13 +226,14 @@ module eth_top #(
     .reply_data(reply_word), .reply_read,
     .meta, .hold_valid, .hold_channel, .hold_buffer, .sent,
     .read_select, .read_addr, .read_data,
-    .ready_soon, .frame_valid, .frame_accept, .mac_idle, .data_next, .data_byte, .data_last, .frame_done
+    .ready_soon, .frame_valid, .frame_accept, .mac_idle, .mac_idle_soon, .data_soon, .data_next, .data_byte,
+    .data_last, .frame_done
   );
 
   mac_tx transmitter (
     .clk(clk_sample), .rst(rst_sample),
-    .ready_soon, .frame_valid, .frame_accept, .idle(mac_idle), .data_next, .data_byte, .data_last, .frame_done,
-    .tx_data, .tx_en
+    .ready_soon, .frame_valid, .frame_accept, .idle(mac_idle), .data_next, .idle_soon(mac_idle_soon), .data_soon,
+    .data_byte, .data_last, .frame_done, .tx_data, .tx_en
   );
 
   // TRANSMIT COUNTER

@@ -9,6 +9,8 @@ module mac_tx (
   output logic       frame_accept,        // preamble starts next cycle
   output logic       idle,                // a frame_valid now is accepted
   output logic       data_next,           // data_byte is taken this cycle
+  output logic       idle_soon,           // idle in the next cycle
+  output logic       data_soon,           // data_next in the next cycle
   input  logic [7:0] data_byte,
   input  logic       data_last,
   output logic       frame_done,          // last FCS byte registered
@@ -39,6 +41,11 @@ module mac_tx (
   assign idle         = state == IDLE;
   assign frame_accept = idle && frame_valid;
   assign data_next    = state == DATA;
+
+  // The values that idle and data_next take at the next edge, for the frame builder's copies of
+  // them beside each part of its header.
+  assign idle_soon = !rst && ((state == IDLE && !frame_valid) || (state == GAP && step == GAP_CYCLES - 4'd1));
+  assign data_soon = !rst && ((state == PREAMBLE && step == 4'd7) || (state == DATA && !data_last));
   assign ready_soon   = state == IDLE || (state == GAP && step >= GAP_CYCLES - 4'd3);
 
   always_ff @(posedge clk)

@@ -47,6 +47,8 @@ module tx_frame #(
   output logic                             frame_valid,
   input  logic                             frame_accept,
   input  logic                             mac_idle,      // frame_accept is mac_idle && frame_valid
+  input  logic                             mac_idle_soon, // mac_idle in the next cycle
+  input  logic                             data_soon,     // data_next in the next cycle
   input  logic                             data_next,
   output logic [7:0]                       data_byte,
   output logic                             data_last,
@@ -195,7 +197,10 @@ module tx_frame #(
   // to WAIT on its first edge and lasts at least two, so every copy equals the state when the
   // reset ends, and the simulation check below holds it equal from then on. A copy of READY
   // stands for frame_valid, so the shift at the MAC's accept takes is_ready && mac_idle rather
-  // than the accept itself, which would bring the frame state back into every enable.
+  // than the accept itself, which would bring the frame state back into every enable. The MAC's
+  // idle and data_next are copied per part as well, from the MAC's next values: taken from the
+  // MAC, data_next reached each part's enable logic in the middle of the die and its 86 enables
+  // from there, 8.109 ns with the clock-tree estimate on field seed 2 of the fourth release 1.1 run.
   localparam int HEADER_PARTS = 8;
   localparam int PART_BITS    = HEADER_BITS / HEADER_PARTS;
 
@@ -204,6 +209,7 @@ module tx_frame #(
   logic [HEADER_BITS-1:0]                   header_shifted;
   logic                                     load_next, ready_next, send_next;
   logic [HEADER_PARTS-1:0]                  is_load, is_ready, is_send;   // WAIT or LOAD, READY, SEND
+  logic [HEADER_PARTS-1:0]                  is_idle, is_data;             // the MAC's idle and data_next
 
   assign header         = header_parts;
   assign header_shifted = header << 8;
@@ -222,6 +228,10 @@ module tx_frame #(
       ready_flop (.CLK(clk), .LSR(1'b0), .CE(1'b1), .DI(ready_next), .Q(is_ready[part]));
     TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .SRMODE("LSR_OVER_CE"), .REGSET("RESET"))
       send_flop (.CLK(clk), .LSR(1'b0), .CE(1'b1), .DI(send_next), .Q(is_send[part]));
+    TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .SRMODE("LSR_OVER_CE"), .REGSET("RESET"))
+      idle_flop (.CLK(clk), .LSR(1'b0), .CE(1'b1), .DI(mac_idle_soon), .Q(is_idle[part]));
+    TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .SRMODE("LSR_OVER_CE"), .REGSET("RESET"))
+      data_flop (.CLK(clk), .LSR(1'b0), .CE(1'b1), .DI(data_soon), .Q(is_data[part]));
   end
   /* verilator lint_on PINMISSING */
 `else
@@ -229,6 +239,8 @@ module tx_frame #(
     is_load  <= {HEADER_PARTS{load_next}};
     is_ready <= {HEADER_PARTS{ready_next}};
     is_send  <= {HEADER_PARTS{send_next}};
+    is_idle  <= {HEADER_PARTS{mac_idle_soon}};
+    is_data  <= {HEADER_PARTS{data_soon}};
   end
 
   always_ff @(posedge clk)
@@ -237,13 +249,19 @@ module tx_frame #(
         assert (is_load[part] == (state == WAIT || state == LOAD) && is_ready[part] == (state == READY) &&
                 is_send[part] == (state == SEND))
           else $error("tx_frame: a copy of the frame state differs from the state");
+
+  always_ff @(posedge clk)
+    if (!rst)
+      for (int part = 0; part < HEADER_PARTS; part++)
+        assert (is_idle[part] == mac_idle && is_data[part] == data_next)
+          else $error("tx_frame: a copy of the MAC's state differs from the MAC");
 `endif
 
   for (genvar part = 0; part < HEADER_PARTS; part++) begin : g_header
     always_ff @(posedge clk)
       if (is_load[part])
         header_parts[part] <= header_load[part*PART_BITS +: PART_BITS];
-      else if ((is_ready[part] && mac_idle) || (is_send[part] && data_next))
+      else if ((is_ready[part] && is_idle[part]) || (is_send[part] && is_data[part]))
         header_parts[part] <= header_shifted[part*PART_BITS +: PART_BITS];
   end
 
