@@ -541,10 +541,12 @@ the design itself. Each was fixed in the specification first.
        set register lay 111 columns from its stage (seventh run), so the
        set and next state registers are LUT and flop instances that the
        floorplan fixes: beside the stage for the gates on the trigger's
-       side of the die, in the middle column for the others. Beside every
-       stage (eighth run) and in the middle for every gate (ninth run) both
-       failed, on route into the far side and on the clock-tree estimate's
-       skew into the middle.
+       side of the die, and for the others at column 43, the last column
+       before the middle taps. Beside every stage (eighth run) and in the
+       middle for every gate (ninth run) both failed, on route into the far
+       side and on the clock-tree estimate's skew into the middle; in the
+       middle column for the far gates, gate 7's set term failed on the
+       estimate's skew on field seeds 1 and 3 of the fourth release 1.1 run.
      - scheduler bench: its assertion checks ``gate_set`` against the
        product of the compare and the copies, and every copy against
        ``fire``, in every cycle, and fails with the shot flag left out of

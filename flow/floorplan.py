@@ -300,8 +300,16 @@ def fix_output_stages(cells, bels):
 # Each gate's set register and next state register, with the LUT that feeds each, go to one slice
 # of a free tile on the row of that gate's output stage. A gate whose pad lies on the side of the
 # trigger's pad, where the placer keeps the scheduler, takes the tile nearest its stage. A gate on
-# the other side takes the tile nearest the middle column, so the route from the compares and the
-# route on to the stage each cross half the die at most.
+# the other side takes the free tile nearest the last column, counted from the trigger's side,
+# that the trigger side's second clock tap serves (FAR_SET_COLUMNS), so the route from the
+# compares crosses a third of the die and the route on to the stage, flop to flop, the rest.
+# The clock-tree estimate gives a flop the tiles from its tap, from its spine row and from the
+# spine to the centre, so the clock reaches the columns of the middle taps (44 to 86) 0.8 to
+# 1.6 ns before the die's edges. In the middle column the far gates' set terms came from the
+# scheduler at the left edge with 1.0 to 1.6 ns of that skew against them, and gate 7's failed
+# (8.149 and 8.069 ns on field seeds 1 and 3 of the fourth release 1.1 run), while every route on to
+# a stage took less than 4.56 ns with setup and skew (field seed 1). At column 43 the skew from the edge is about a quarter
+# of that and the route 20 columns shorter.
 # Left to the placer, gate 5's set register lay 111 columns from its stage (field seed 3 of the
 # seventh release run, 124.3 MHz). Beside every stage, the set terms of gates 4 to 7 crossed the
 # die and every field seed missed clk_sample in nextpnr (eighth run). In the middle for every
@@ -311,6 +319,9 @@ def fix_output_stages(cells, bels):
 # Set in K0 and FF0, the next state in K1 and FF1; the next state's LUT takes the set flop's
 # output inside the slice.
 SET_REGISTER = r'^u_scheduler\.g_set\[(\d+)\]\.(set_lut|set_flop|next_lut|next_flop)$'
+# Columns under the tap at column 31 (right of it) and at column 96 (left of it): the last columns
+# before the middle taps' spans, from the left and from the right.
+FAR_SET_COLUMNS = {'left': (31, 43), 'right': (87, 95)}
 SET_REGISTERS = 8
 TRIGGER_STAGE = 8
 STAGE_TILES = {}
@@ -340,9 +351,15 @@ def fix_set_registers(cells, bels):
         if index not in STAGE_TILES:
             raise Exception('floorplan: gate %d has no fixed output stage' % index)
         stage = STAGE_TILES[index]
-        trigger_side = (STAGE_TILES[TRIGGER_STAGE][0] < DIE_MIDDLE[0]) == (stage[0] < DIE_MIDDLE[0])
-        target = stage if trigger_side else (DIE_MIDDLE[0], stage[1])
-        free = [(abs(x - target[0]) + abs(y - target[1]), x, y) for x, y in tiles if 'X%d/Y%d' % (x, y) not in busy]
+        trigger_left = STAGE_TILES[TRIGGER_STAGE][0] < DIE_MIDDLE[0]
+        trigger_side = trigger_left == (stage[0] < DIE_MIDDLE[0])
+        if trigger_side:
+            target, columns = stage, (0, 10 ** 6)
+        else:
+            columns = FAR_SET_COLUMNS['left' if trigger_left else 'right']
+            target = (columns[1] if trigger_left else columns[0], stage[1])
+        free = [(abs(x - target[0]) + abs(y - target[1]), x, y) for x, y in tiles
+                if 'X%d/Y%d' % (x, y) not in busy and columns[0] <= x <= columns[1]]
         if not free:
             raise Exception('floorplan: no free tile for the set register of gate %d' % index)
         _, x, y = min(free)

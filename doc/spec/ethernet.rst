@@ -195,7 +195,11 @@ take, which makes that gap 13 byte times. A reply is never held back.
 ``tx_frame`` loads the whole 86-byte header of the chosen kind into one
 shift register when the frame is loaded, byte 0 first, and shifts it by one
 byte for every byte that the MAC takes. Each header bit therefore sees only
-its load value and the bit eight places behind it. The register is also the
+its load value and the bit eight places behind it. Its load select and
+shift enable reach 688 flops, so each eighth of the register takes them
+from its own copies of the frame state and of the MAC's idle and data
+states, each copy registered from the next value of what it copies and held
+to it by a simulation assertion. The register is also the
 frame's copy of the addresses, ports, epoch, snapshot and reply word. The
 IPv4 checksum is not known at the load, so bytes 24 and 25 are loaded as
 zero and the checksum is merged in as they leave. It is summed from its own

@@ -110,13 +110,20 @@ Each gate's set and next state registers are LUT and flop instances in
 synthesis, and the script fixes both pairs in slice A of one free tile on
 the row of the gate's stage. For the four gates whose pads lie on the
 trigger's side of the die, where the placer keeps the scheduler, that is
-the tile nearest the stage. For the other four it is the tile nearest the
-middle column, so the route from the compares and the route on to the
-stage each cross half the die at most. Beside every stage the far gates'
-set terms crossed the die and every field seed missed ``clk_sample``, and
-in the middle for every gate the near gates went out to the middle and
-back and failed the clock-tree estimate (run records "Release 1.0, eighth
-run" and "ninth run").
+the tile nearest the stage. For the other four it is the free tile
+nearest column 43 on the stage's row, among columns 31 to 43, the last
+columns from the trigger's side that the tap at column 31 serves. Beside
+every stage the far gates' set terms crossed the die and every field seed
+missed ``clk_sample``, and in the middle for every gate the near gates went
+out to the middle and back and failed the clock-tree estimate (run records
+"Release 1.0, eighth run" and "ninth run"). In the middle column the far
+gates' set terms came from the scheduler at the left edge with 1.0 to
+1.6 ns of estimated skew against them, because the clock reaches the
+columns of the middle taps first, and gate 7's failed on field seeds 1 and
+3 of the fourth release 1.1 run (8.149 and 8.069 ns), while every route on
+from a set register to its stage took less than 4.56 ns. At column 43 the
+estimate's skew from the left edge is about a quarter of that and the route
+20 columns shorter.
 
 Each channel's two calibration block RAMs are then fixed at the free EBR
 sites nearest the middle of its strip. Left to the placer, with the
