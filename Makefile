@@ -15,7 +15,7 @@ list = $(shell sed -e 's/\#.*//' $(1) 2>/dev/null)
 RTL := $(call list,rtl/files.f)
 SIM := $(call list,sim/files.f)
 
-.PHONY: test lint docs pinout pytest frame-faults alu-map unit tb synth pack pnr timing release release-tb model linearity scenarios mutants rate clean FORCE
+.PHONY: test lint docs pinout pytest frame-faults alu-map unit tdc-planted tb synth pack pnr timing release release-tb model linearity scenarios mutants rate clean FORCE
 
 # CI
 # The stages are independent and run side by side, the longest first. Each
@@ -83,6 +83,10 @@ unit-ctrl-recovery:
 
 unit-tdc unit-corrector unit-eth: unit-%:
 	tests/unit/$*/run.sh
+
+# The TDC unit's planted faults, each on a copy of the tree, outside CI (about eight minutes).
+tdc-planted:
+	$(PYTHON) tests/unit/tdc/planted.py
 
 # MODEL RUNS
 scenarios:

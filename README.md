@@ -47,6 +47,7 @@ Targets outside CI:
 | Target | Does |
 |---|---|
 | `make model` | runs the two Murphi protocol models (Debian's `rumur`) |
+| `make tdc-planted` | plants each of the TDC unit's 18 faults (`tests/unit/tdc/planted.py`) in a copy of the tree, each of which its bench must catch |
 | `make linearity` | DNL and INL of every chain from the bit-exact model |
 | `make scenarios` | regenerates the model's expected outputs in `tests/cases/top/` |
 | `make tb TB_SET=full TB_COVERAGE=1` | the long top-level set with line coverage, which fails below 90 % or when no coverage summary can be made |
