@@ -295,15 +295,33 @@ module tdc_calibration #(
       restart <= scan_first_3 || (new_32 != bin_32);
     end
 
-    // The range bit takes stage 4, where the count's zero test is already a register.
+    if (scan_valid_4) run_width <= next_width;
+  end
+
+  // The range bit takes stage 4, where the count's zero test is already a register. In synthesis
+  // it is an instance that takes its next value through LUTs, with no enable or clear: inferred,
+  // it had an enable and a clear that no neighbour shared, and legalisation put it far enough from
+  // stage 4 to miss clk_sample under the clock-tree estimate (8.113 ns, golden seed 3 of the fifth
+  // release 1.1 run).
+`ifdef SYNTHESIS
+  logic scan_range_next;
+
+  assign scan_range_next = (scan_valid_4 && scan_ranged_4 && scan_nonzero_4) ||
+                           (scan_range && !(scan_valid_4 && scan_first_4));
+
+  /* verilator lint_off PINMISSING */
+  TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .REGSET("RESET"))
+    range_flop (.CLK(clk), .LSR(1'b0), .CE(1'b1), .DI(scan_range_next), .Q(scan_range));
+  /* verilator lint_on PINMISSING */
+`else
+  always_ff @(posedge clk)
     if (scan_valid_4) begin
-      run_width <= next_width;
       if (scan_first_4)
         scan_range <= 1'b0;
       if (scan_ranged_4 && scan_nonzero_4)
         scan_range <= 1'b1;
     end
-  end
+`endif
 
   assign next_width = ((!scan_valid_4 || restart) ? '0 : run_width) + scan_count_4;
 

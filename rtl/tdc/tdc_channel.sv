@@ -131,9 +131,28 @@ module tdc_channel #(
   end
 
   // CALIBRATION TIME
+  // In synthesis the two flops are instances that take their next values through LUTs, with no
+  // enable or clear of their own. As inferred flops each had a clear and an enable that no
+  // neighbour shares, and legalisation put calibration_seen up to 90 columns from the encoder's
+  // edge_valid, which missed clk_sample under the clock-tree estimate on three of the five seeds of
+  // the fifth release 1.1 run that were read (8.025 to 8.463 ns, one logic level).
   logic calibration_seen;
   logic no_calibration;
 
+`ifdef SYNTHESIS
+  logic seen_next, no_calibration_next;
+
+  assign seen_next           = !rst && !boundary_replica && (calibration_seen || calibration_edge);
+  assign no_calibration_next = !rst && (boundary_replica ? !(calibration_seen || calibration_edge) : no_calibration);
+
+  // Instances, because Yosys would find the enable and the clear in an inferred flop's next value again.
+  /* verilator lint_off PINMISSING */
+  TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .REGSET("RESET"))
+    seen_flop (.CLK(clk), .LSR(1'b0), .CE(1'b1), .DI(seen_next), .Q(calibration_seen));
+  TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .REGSET("RESET"))
+    no_calibration_flop (.CLK(clk), .LSR(1'b0), .CE(1'b1), .DI(no_calibration_next), .Q(no_calibration));
+  /* verilator lint_on PINMISSING */
+`else
   always_ff @(posedge clk)
     if (rst) begin
       calibration_seen <= 1'b0;
@@ -144,6 +163,7 @@ module tdc_channel #(
     end else if (calibration_edge) begin
       calibration_seen <= 1'b1;
     end
+`endif
 
   // STATUS OUTPUTS
   // Registered here, so the counters that the status read and the dwell snapshot take are placed
