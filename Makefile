@@ -15,7 +15,7 @@ list = $(shell sed -e 's/\#.*//' $(1) 2>/dev/null)
 RTL := $(call list,rtl/files.f)
 SIM := $(call list,sim/files.f)
 
-.PHONY: test lint docs pinout pytest frame-faults alu-map unit tdc-planted tb synth pack pnr timing release release-tb model linearity scenarios mutants rate clean FORCE
+.PHONY: test lint docs pinout pytest frame-faults alu-map unit tdc-planted eth-planted tb synth pack pnr timing release release-tb model linearity scenarios mutants rate clean FORCE
 
 # CI
 # The stages are independent and run side by side, the longest first. Each
@@ -84,9 +84,12 @@ unit-ctrl-recovery:
 unit-tdc unit-corrector unit-eth: unit-%:
 	tests/unit/$*/run.sh
 
-# The TDC unit's planted faults, each on a copy of the tree, outside CI (about eight minutes).
+# The TDC and Ethernet units' planted faults, each on a copy of the unit, outside CI.
 tdc-planted:
 	$(PYTHON) tests/unit/tdc/planted.py
+
+eth-planted: unit-eth
+	$(PYTHON) tests/unit/eth/plant_bugs.py
 
 # MODEL RUNS
 scenarios:

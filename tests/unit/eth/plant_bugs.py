@@ -157,8 +157,8 @@ BUGS = [
     ("dark_shots_16_bits", [("tx_frame.sv", "background_used, background_measured[31:0], dark_shots};",
                              "background_used, background_measured[31:0], {16'd0, dark_shots[15:0]}};")],
      ["tx_trace_header_next_dwell"]),
-    ("replies_counted_as_traces", [("eth_top.sv", "frames_count <= 16'(sent);", "frames_count <= 16'(frame_done);"),
-                                   ("eth_top.sv", "else if (sent && frames_count", "else if (frame_done && frames_count")],
+    ("replies_counted_as_traces", [("eth_top.sv", "else            frame_sent <= sent;",
+                                    "else            frame_sent <= frame_done;")],
      ["frames_sent_counter"]),
 ]
 

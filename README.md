@@ -48,6 +48,7 @@ Targets outside CI:
 |---|---|
 | `make model` | runs the two Murphi protocol models (Debian's `rumur`) |
 | `make tdc-planted` | plants each of the TDC unit's 18 faults (`tests/unit/tdc/planted.py`) in a copy of the tree, each of which its bench must catch |
+| `make eth-planted` | the Ethernet unit's bench, then each of its planted faults (`tests/unit/eth/plant_bugs.py`) in a copy of the unit, each of which named tests must catch, and every test must fail on one of them |
 | `make linearity` | DNL and INL of every chain from the bit-exact model |
 | `make scenarios` | regenerates the model's expected outputs in `tests/cases/top/` |
 | `make tb TB_SET=full TB_COVERAGE=1` | the long top-level set with line coverage, which fails below 90 % or when no coverage summary can be made |
@@ -472,6 +473,14 @@ Every miss, failing test and part not yet built, with its reason.
   judges the readings 3 ms after the reset, while the second read cycle's
   read of sensor 1 is still running, and `tests/unit/ctrl/power_up.sh`
   (an Icarus four-state bench) is not run by any make target.
+  The planted faults of the TDC and Ethernet units run outside CI
+  (`make tdc-planted`, `make eth-planted`). At 2c61774 all 18 of the TDC
+  unit's are caught. `make eth-planted` fails: of its 50 planted bugs, five
+  name text that the RTL no longer has (`more_fragments_ignored`,
+  `sums_not_cleared`, `older_buffer_ignored`, `receiver_reset_ignored`,
+  `receiver_settle_after_reset`), `flush_frame_on_wire` stops the bench
+  without the expected failure, and `reset_rx_mid_frame`, `rx_fragment`
+  and `tx_older_buffer_first` fail on none of them.
 * **Found while testing and left as they are:** `DWELL_SEQUENCE` reads 0
   both before the first dwell and after dwell 0 completes, since the
   sequence starts at 0, so a host cannot tell the two apart from that
