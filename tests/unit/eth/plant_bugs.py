@@ -33,7 +33,8 @@ BUGS = [
      ["rx_broadcast_request", "rx_arp_request"]),
     ("ip_checksum_ignored", [("rx_parser.sv", "ip_checksum_ok  <= ip_sum == 17'h0FFFF;", "ip_checksum_ok  <= 1'b1;")],
      ["rx_bad_ip_checksum"]),
-    ("more_fragments_ignored", [("rx_parser.sv", "frame_word(20)[13:0] == 14'd0", "frame_word(20)[12:0] == 13'd0")],
+    ("more_fragments_ignored", [("rx_parser.sv", "(frame_word(20) & 16'h3FFF) == 16'd0",
+                                "(frame_word(20) & 16'h1FFF) == 16'd0")],
      ["rx_fragment"]),
     ("header_length_ignored", [("rx_parser.sv", "frame_byte(14) == 8'h45", "frame_byte(14)[7:4] == 4'h4")],
      ["rx_ip_header_length_6"]),
@@ -65,7 +66,7 @@ BUGS = [
             count <= count + 1'b1;
           end""")],
      ["rx_short_preamble"]),
-    ("sums_not_cleared", [("rx_parser.sv", "if (byte_valid && byte_index == 11'd0) begin", "if (1'b0) begin")],
+    ("sums_not_cleared", [("rx_parser.sv", "if (stage_first) begin", "if (1'b0) begin")],
      ["rx_udp_request_again"]),
     ("bad_fcs_not_counted", [("rx_parser.sv", "count_bad_fcs <= bad_fcs;", "count_bad_fcs <= 1'b0;")],
      ["rx_counters"], ["rx_bad_fcs"]),
@@ -77,15 +78,17 @@ BUGS = [
      ["tx_traces_round_robin_with_reply_priority"]),
     ("traces_before_replies", [("tx_arbiter.sv", "choice_reply     <= reply_q;", "choice_reply     <= reply_q && !any_q;")],
      ["tx_traces_round_robin_with_reply_priority"]),
-    ("older_buffer_ignored", [("packetizer.sv", "first[c] <= pending_last[c][1];", "first[c] <= 1'b0;")],
+    ("older_buffer_ignored", [("packetizer.sv", "first[c] <= waited[1];", "first[c] <= 1'b0;")],
      ["tx_older_buffer_first"]),
     ("published_on_write", [("packetizer.sv", "end else if (buffer_full[c][i] != full_last[c][i]) begin",
                              "end else if (buffer_full[c][i] != full_last[c][i] ||\n"
                              "                     (buffer_we[c] && buffer_addr[c] == {1'(i), 8'd128})) begin")],
      ["tx_frame_never_before_complete"]),
-    ("no_flush_on_own_reset", [("packetizer.sv", "(rst_sample || hist_in_reset) && !on_wire", "hist_in_reset && !on_wire")],
+    ("no_flush_on_own_reset", [("packetizer.sv", "(rst_sample || hist_in_reset) && !on_wire[c][i]",
+                                "hist_in_reset && !on_wire[c][i]")],
      ["reset_sample_mid_frame"]),
-    ("flush_frame_on_wire", [("packetizer.sv", "(rst_sample || hist_in_reset) && !on_wire", "(rst_sample || hist_in_reset)")],
+    ("flush_frame_on_wire", [("packetizer.sv", "(rst_sample || hist_in_reset) && !on_wire[c][i]",
+                              "(rst_sample || hist_in_reset)")],
      ["reset_hist_mid_frame"]),
     ("credits_kept_through_reset", [("packetizer.sv", """        if (rst_hist) begin
           held[c][i] <= 1'b0;
@@ -98,9 +101,12 @@ BUGS = [
      ["credits_after_power_up"]),
     ("command_fifo_write_reset_missing", [("eth_top.sv", ".wr_clk(clk_rx), .wr_rst(rst_rx),", ".wr_clk(clk_rx), .wr_rst(1'b0),")],
      ["reset_rx_drops_unread_command"]),
-    ("receiver_reset_ignored", [("mac_rx.sv", "    if (rst) begin\n      state ", "    if (1'b0) begin\n      state ")],
+    ("receiver_reset_ignored", [("mac_rx.sv", "    if (rst) begin\n      if (rx_dv) state",
+                                 "    if (1'b0) begin\n      if (rx_dv) state")],
      ["reset_rx_mid_frame"]),
-    ("receiver_settle_after_reset", [("mac_rx.sv", "state      <= rx_dv ? WAIT_IDLE : IDLE;", "state      <= WAIT_IDLE;"),
+    ("receiver_settle_after_reset", [("mac_rx.sv",
+                                      "      if (rx_dv) state <= WAIT_IDLE;\n      else       state <= IDLE;\n",
+                                      "      state <= WAIT_IDLE;\n"),
                                      ("mac_rx.sv", """        WAIT_IDLE:
           if (!rx_dv) state <= IDLE;""", """        WAIT_IDLE: begin
           count <= count + 1'b1;
@@ -163,52 +169,110 @@ BUGS = [
 ]
 
 
+# A plant's bench builds in about half a minute; one that runs far longer has hung.
+RUN_LIMIT = 1200
+
+
+def plant(work, edits):
+    shutil.rmtree(work, ignore_errors=True)
+    shutil.copytree(UNIT, work / "rtl")
+    for file, old, new in edits:
+        path = work / "rtl" / file
+        text = path.read_text()
+        found = text.count(old)
+        if found != 1:
+            return f"planted text found {found} times in {file}, expected once"
+        path.write_text(text.replace(old, new))
+    return None
+
+
+def run_bench(work, selection):
+    build = work / "build"
+    try:
+        subprocess.run([str(RUN), str(work / "rtl")], capture_output=True, text=True, timeout=RUN_LIMIT,
+                       env=dict(os.environ, ETH_BUILD=str(build), ETH_TESTS=",".join(selection)))
+    except subprocess.TimeoutExpired:
+        return None, f"bench still running after {RUN_LIMIT} s"
+    log_path = build / "sim.log"
+    if not log_path.exists():
+        build_log = build / "build.log"
+        errors = re.findall(r"^%Error.*$", build_log.read_text(), re.M) if build_log.exists() else []
+        return None, "bench did not build: " + (errors[0] if errors else "no build log")
+    log = log_path.read_text()
+    if not re.search(r"^\d+ passed, \d+ failed$", log, re.M):
+        lines = [line for line in log.splitlines() if "%Error" in line] or log.strip().splitlines()
+        return None, "bench stopped without its summary: " + (lines[0] if lines else "empty log")
+    return log, None
+
+
 def main():
-    only = set(sys.argv[1:])
+    names = [bug[0] for bug in BUGS]
+    only = sys.argv[1:]
+    unknown = [name for name in only if name not in names]
+    if unknown:
+        print(f"no such planted bug: {' '.join(unknown)}")
+        sys.exit(1)
+
+    counts = {"caught": 0, "MISSED": 0, "NOT PLANTED": 0, "NOT RUN": 0}
     failed_by = {}
-    problems = 0
     for name, edits, expected, *extra in BUGS:
         if only and name not in only:
             continue
-        selection = ",".join(expected + (extra[0] if extra else []))
         work = OUT / name
-        shutil.rmtree(work, ignore_errors=True)
-        shutil.copytree(UNIT, work / "rtl")
-        for file, old, new in edits:
-            path = work / "rtl" / file
-            text = path.read_text()
-            if text.count(old) != 1:
-                print(f"{name}: edit does not apply to {file}")
-                problems += 1
-                break
-            path.write_text(text.replace(old, new))
-        result = subprocess.run([str(RUN), str(work / "rtl")], capture_output=True, text=True,
-                                env=dict(os.environ, ETH_BUILD=str(work / "build"), ETH_TESTS=selection))
-        log = (work / "build" / "sim.log").read_text() if (work / "build" / "sim.log").exists() else ""
+        selection = expected + (extra[0] if extra else [])
+
+        reason = plant(work, edits)
+        if reason:
+            counts["NOT PLANTED"] += 1
+            print(f"{name:34s} NOT PLANTED  {reason}")
+            continue
+
+        log, reason = run_bench(work, selection)
+        if reason:
+            counts["NOT RUN"] += 1
+            print(f"{name:34s} NOT RUN  {reason}")
+            continue
+
         failing = set(re.findall(r"^FAIL (\S+)", log, re.M))
-        summary = result.stdout.strip().splitlines()[-1] if result.stdout.strip() else "no output"
-        missing = [t for t in expected if t not in failing]
-        caught = result.returncode != 0 and not missing
-        if not caught:
-            problems += 1
+        ran = failing | set(re.findall(r"^PASS (\S+)", log, re.M))
         for test in failing:
             failed_by.setdefault(test, []).append(name)
-        print(f"{name:34s} {'caught' if caught else 'MISSED'}  {summary}  failing: {' '.join(sorted(failing)) or '-'}"
-              + (f"  (expected also: {' '.join(missing)})" if missing else ""))
+        summary = re.findall(r"^\d+ passed, \d+ failed$", log, re.M)[-1]
+        not_run = [test for test in selection if test not in ran]
+        missing = [test for test in expected if test in ran and test not in failing]
+        status = "MISSED" if not_run or missing else "caught"
+        counts[status] += 1
+
+        notes = []
+        if missing:
+            notes.append(f"passed: {' '.join(missing)}")
+        if not_run:
+            notes.append(f"not run: {' '.join(not_run)}")
+        if "ERROR: global time-out" in log:
+            notes.append("global time-out")
+        print(f"{name:34s} {status}  {summary}  failing: {' '.join(sorted(failing)) or '-'}"
+              + "".join(f"  ({note})" for note in notes))
         for test in expected:
             first = re.search(rf"^ERROR \[{test}\] [^:]*: (.*)$", log, re.M)
             if first:
                 print(f"    {test}: {first.group(1)}")
-    all_tests = set(re.findall(r"^(?:PASS|FAIL) (\S+)", (ROOT / "build" / "eth" / "sim.log").read_text(), re.M)) \
-        if (ROOT / "build" / "eth" / "sim.log").exists() else set()
-    if not all_tests:
-        print("no full run of the testbench found in build/eth/sim.log; run tests/unit/eth/run.sh first")
-        problems += 1
-    elif not only:
-        never = sorted(t for t in all_tests if t not in failed_by)
-        print(f"tests never failed by a planted bug: {' '.join(never) or 'none'}")
-        problems += len(never)
-    print(f"{len(BUGS) if not only else len(only)} planted bugs, {problems} problems")
+
+    problems = counts["MISSED"] + counts["NOT PLANTED"] + counts["NOT RUN"]
+    if not only:
+        full_log = ROOT / "build" / "eth" / "sim.log"
+        all_tests = set(re.findall(r"^(?:PASS|FAIL) (\S+)", full_log.read_text(), re.M)) \
+            if full_log.exists() else set()
+        if not all_tests:
+            print("no full run of the testbench found in build/eth/sim.log; run tests/unit/eth/run.sh first")
+            problems += 1
+        else:
+            never = sorted(test for test in all_tests if test not in failed_by)
+            print(f"tests never failed by a planted bug: {' '.join(never) or 'none'}")
+            problems += len(never)
+
+    print(f"{sum(counts.values())} planted bugs: " + ", ".join(f"{count} {status.lower()}"
+                                                            for status, count in counts.items())
+          + f"; {problems} problems")
     sys.exit(1 if problems else 0)
 
 

@@ -511,19 +511,39 @@ module tb_eth;
   // TESTS
   task automatic receive_cases();
     longint dropped = 0, bad_fcs = 0;
+    int     bad_checksum = -1;
+    foreach (rx_names[k])
+      if (rx_names[k] == "bad_ip_checksum") bad_checksum = k;
     for (int n = 0; n < 21; n++) begin
       int outcome = int'(rx_index[n][3:0]);
+      int requests = 1;
       if (!wanted({"rx_", rx_names[n]})) continue;
       test_begin({"rx_", rx_names[n]});
       if (n == 10) phy_quarter = 1.9998;   // -100 ppm for the second half
       commands.delete();
       phy_send_case(n);
       phy_drain();
+
+      // The request is sent before and after a frame dropped for its header checksum, so no value
+      // that the header sums held before the test can make both pass unless each frame clears them.
+      if (rx_names[n] == "udp_request_again") begin
+        if (bad_checksum < 0) $fatal(1, "test bug: no bad_ip_checksum case");
+        phy_send_case(bad_checksum);
+        phy_drain();
+        phy_send_case(n);
+        phy_drain();
+        dropped++;
+        requests = 2;
+      end
+
       repeat (20) @(posedge clk_reg);
       if (outcome == 0) begin
-        if (commands.size() != 1) error($sformatf("%0d commands, expected 1", commands.size()));
-        else if (commands[0] !== rx_commands[n])
-          error($sformatf("command %h, expected %h", commands[0], rx_commands[n]));
+        if (commands.size() != requests)
+          error($sformatf("%0d commands, expected %0d", commands.size(), requests));
+        else
+          foreach (commands[k])
+            if (commands[k] !== rx_commands[n])
+              error($sformatf("command %h, expected %h", commands[k], rx_commands[n]));
       end else if (commands.size() != 0) begin
         error("frame was not dropped");
       end
