@@ -474,13 +474,18 @@ Every miss, failing test and part not yet built, with its reason.
   read of sensor 1 is still running, and `tests/unit/ctrl/power_up.sh`
   (an Icarus four-state bench) is not run by any make target.
   The planted faults of the TDC and Ethernet units run outside CI
-  (`make tdc-planted`, `make eth-planted`). At 2c61774 all 18 of the TDC
-  unit's are caught. `make eth-planted` fails: of its 50 planted bugs, five
-  name text that the RTL no longer has (`more_fragments_ignored`,
-  `sums_not_cleared`, `older_buffer_ignored`, `receiver_reset_ignored`,
-  `receiver_settle_after_reset`), `flush_frame_on_wire` stops the bench
-  without the expected failure, and `reset_rx_mid_frame`, `rx_fragment`
-  and `tx_older_buffer_first` fail on none of them.
+  (`make tdc-planted`, `make eth-planted`): at 2c61774 all 18 of the TDC
+  unit's are caught, and at e2d1b68 all 50 of the Ethernet unit's, with every test of
+  the Ethernet bench failed by at least one (about 30 minutes). Some of the
+  Ethernet tests are narrower than the Ethernet chapter: `rx_fragment`
+  sends a fragment with the more-fragments flag set at offset zero only,
+  so a parser that ignored the offset would pass; `reset_rx_mid_frame`
+  does not check that the cut frame stays out of `RX_DROPPED`; and
+  `tx_older_buffer_first` publishes buffer 1 before buffer 0 and never the
+  other way round. `tests/unit/eth/run.sh` starts the registers without a
+  reset at random values with no fixed seed, so two runs may differ, and
+  with some values the bench prints `TX_ER asserted` at time 0, before any
+  test, which no test counts.
 * **Found while testing and left as they are:** `DWELL_SEQUENCE` reads 0
   both before the first dwell and after dwell 0 completes, since the
   sequence starts at 0, so a host cannot tell the two apart from that
