@@ -73,13 +73,16 @@ unit-cdc unit-sched: unit-%:
 	tests/unit/run_unit.sh $*
 
 # The sensor unit's reset sweep runs its points in shards of its own.
-unit-ctrl: unit-ctrl-benches unit-ctrl-recovery
+unit-ctrl: unit-ctrl-benches unit-ctrl-recovery unit-ctrl-power-up
 
 unit-ctrl-benches:
 	tests/unit/run_unit.sh ctrl
 
 unit-ctrl-recovery:
 	tests/unit/ctrl/sensor_recovery.sh
+
+unit-ctrl-power-up:
+	tests/unit/ctrl/power_up.sh
 
 unit-tdc unit-corrector unit-eth: unit-%:
 	tests/unit/$*/run.sh

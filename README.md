@@ -471,8 +471,7 @@ Every miss, failing test and part not yet built, with its reason.
   accept against the 1,792 of the corrector chapter, so it does not show
   whether the design keeps the exact bound. The sensor recovery sweep
   judges the readings 3 ms after the reset, while the second read cycle's
-  read of sensor 1 is still running, and `tests/unit/ctrl/power_up.sh`
-  (an Icarus four-state bench) is not run by any make target.
+  read of sensor 1 is still running.
   The planted faults of the TDC and Ethernet units run outside CI
   (`make tdc-planted`, `make eth-planted`): at 2c61774 all 18 of the TDC
   unit's are caught, and at e2d1b68 all 50 of the Ethernet unit's, with every test of
