@@ -388,26 +388,33 @@ broken unit fails the test at hand and the later tests still run.
 Test                                             Checks
 ================================================ ==============================================
 ``credits_after_power_up``                       both credits of every corrector after reset
-``rx_*`` (21 cases)                              accepted requests and ARP, each rejection rule,
-                                                 short and bad preamble, RX_ER, runt at 63 bytes,
-                                                 oversize at 1,600 bytes
+``rx_*`` (22 cases)                              accepted requests and ARP, each rejection rule,
+                                                 both kinds of fragment, short and bad preamble,
+                                                 RX_ER, runt at 63 bytes, oversize at 1,600
+                                                 bytes, each frame's own counter increments
 ``rx_counters``                                  dropped and bad-FCS increments add up
 ``tx_udp_reply``, ``tx_arp_reply_padded``        reply frames, ARP padding to 60 bytes
 ``tx_traces_round_robin_with_reply_priority``    16 buffers in one cycle, two replies during
                                                  the second frame, order and contents
-``tx_older_buffer_first``                        buffer 1 published first leaves first
+``tx_older_buffer_first``                        the buffer published first leaves first, in
+                                                 both orders
 ``tx_frame_never_before_complete``               a segment stalled for 20 us with the link idle
 ``reset_sample_mid_frame``                       truncated frame, buffers returned, lost reply,
                                                  publication and reply in the first cycle after
 ``reset_hist_mid_frame``                         frame finished, 15 credits in the first cycle
                                                  after, the last after the frame, reuse at once
-``reset_rx_*`` (3 tests)                         unread command discarded, frame cut, frame
-                                                 starting in the first cycle after the reset
+``reset_rx_*`` (3 tests)                         unread command discarded, frame cut and not
+                                                 counted, frame starting in the first cycle
+                                                 after the reset
 ``reset_reg_*`` (3 tests)                        unread command discarded, reply FIFO refusing in
                                                  the first cycle then taking the reply, trace
                                                  frame unaffected
 ``frames_sent_counter``                          a reply and a trace frame, only the trace counted
+``no_error_outside_tests``                       no error before, between or after the tests
 ================================================ ==============================================
+
+Registers without a reset start from values drawn with a fixed seed
+(``ETH_SEED``, 1 by default), so a run can be repeated.
 
 ``tests/unit/eth/plant_bugs.py`` runs the testbench on copies of the unit,
 each with one planted bug and only the tests named for it, and fails unless

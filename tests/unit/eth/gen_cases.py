@@ -161,6 +161,8 @@ def receive_cases(rng):
     add("broadcast_request", request_frame(destination_mac=BROADCAST), 0, accepted)
     add("bad_ip_checksum", request_frame(ip_ok=False), 1)
     add("fragment", request_frame(flags=0x2000), 1)
+    # MF clear at offset 185 (1,480 bytes), the last piece of a datagram cut for a 1,500-byte MTU
+    add("last_fragment", request_frame(flags=0x00B9), 1)
     add("ip_header_length_6", request_frame(ihl=6), 1)
     add("wrong_ip", request_frame(destination_ip=bytes([192, 168, 10, 3])), 1)
     add("wrong_port", request_frame(port=5001), 1)

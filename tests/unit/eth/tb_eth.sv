@@ -4,6 +4,7 @@
 module tb_eth;
 
   localparam int CHANNELS = 8;
+  localparam int RX_CASES = 22;
 
   // STIMULUS AND EXPECTED DATA
   logic [47:0]  cfg         [7];
@@ -16,10 +17,10 @@ module tb_eth;
   logic [256:0] replies     [6];
   logic [39:0]  tx_index    [86];
   logic [7:0]   tx_bytes    [100000];
-  logic [59:0]  rx_index    [21];
+  logic [59:0]  rx_index    [RX_CASES];
   logic [7:0]   rx_bytes    [4000];
-  logic [224:0] rx_commands [21];
-  string        rx_names    [21];
+  logic [224:0] rx_commands [RX_CASES];
+  string        rx_names    [RX_CASES];
 
   localparam int NEXT_DWELL = 64;           // traces 64 to 79 carry the next dwell
   localparam int REPLY_BASE = 80;
@@ -87,8 +88,12 @@ module tb_eth;
   // TEST ACCOUNTING
   int    errors = 0, passed = 0, failed = 0, test_errors;
   string test_name;
+  bit    in_test = 0;
+  int    stray_errors = 0;
+  string first_stray;
 
-  // +tests=<name>,<name> runs only those tests (after the power-up check)
+  // +tests=<name>,<name> runs only those tests, besides the power-up check and the closing
+  // check of errors outside any test
   string selection = "";
 
   function automatic bit wanted(string name);
@@ -104,9 +109,11 @@ module tb_eth;
   task automatic test_begin(string name);
     test_name   = name;
     test_errors = errors;
+    in_test     = 1;
   endtask
 
   task automatic test_end();
+    in_test = 0;
     if (errors == test_errors) begin
       passed++;
       $display("PASS %s", test_name);
@@ -116,9 +123,17 @@ module tb_eth;
     end
   endtask
 
+  // An error between tests, before the first or after the last is kept for the closing check,
+  // since no test would count it.
   function automatic void error(string message);
     errors++;
-    if (errors - test_errors <= 8) $display("ERROR [%s] %0t: %s", test_name, $realtime, message);
+    if (!in_test) begin
+      stray_errors++;
+      if (stray_errors == 1) first_stray = $sformatf("%0t: %s", $realtime, message);
+      if (stray_errors <= 8) $display("ERROR [outside any test] %0t: %s", $realtime, message);
+    end else if (errors - test_errors <= 8) begin
+      $display("ERROR [%s] %0t: %s", test_name, $realtime, message);
+    end
   endfunction
 
   // PHY RECEIVE MODEL
@@ -285,6 +300,27 @@ module tb_eth;
     published_id[c][i] = id;
   endtask
 
+  // Each channel is filled by a process of its own, buffer i with trace first_id + i. The test
+  // waits on a count of these processes rather than with wait fork, because Verilator 5.046 splits
+  // a process this large between a wait fork and the declaration of its trigger, and the bench
+  // then fails to compile.
+  int fills_running = 0;
+
+  task automatic fill_aside(int c, logic [1:0] buffers, int first_id);
+    fills_running++;
+    fork
+      begin
+        for (int i = 0; i < 2; i++)
+          if (buffers[i]) fill(c, i, first_id + i);
+        fills_running--;
+      end
+    join_none
+  endtask
+
+  task automatic wait_fills();
+    wait (fills_running == 0);
+  endtask
+
   // Called 1 ns after a clk_hist edge
   function automatic void publish(int c, int i);
     meta_model[c][i] = trace_meta[published_id[c][i]][4:0];
@@ -303,32 +339,40 @@ module tb_eth;
   realtime    frame_start, frame_end_time [128];
   int         trace_frames_seen = 0;
 
+  // TX_CTL carries TX_EN in the high half of TXC and TX_EN xor TX_ER in the low half. A byte is
+  // taken only at a falling edge that follows a rising one, because eth_txc can show a falling
+  // edge at time 0 when the simulator settles it from a random start value.
+  bit         tx_high_seen = 0;
+
   always @(posedge eth_txc) begin
-    tx_low    = eth_txd;
-    tx_enable = eth_tx_ctl;
+    tx_low       = eth_txd;
+    tx_enable    = eth_tx_ctl;
+    tx_high_seen = 1;
   end
 
-  always @(negedge eth_txc) begin
-    logic [7:0] value;
-    value = {eth_txd, tx_low};
-    if (tx_enable && (eth_tx_ctl != tx_enable)) error("TX_ER asserted");
-    if (tx_enable) begin
-      if (!in_frame) begin
-        if (gap < 12) error($sformatf("inter-frame gap of %0d bytes", gap));
-        gap_log.push_back(gap);
-        in_frame     = 1;
-        frame_length = 0;
-        frame_start  = $realtime;
+  always @(negedge eth_txc)
+    if (tx_high_seen) begin
+      logic [7:0] value;
+      tx_high_seen = 0;
+      value = {eth_txd, tx_low};
+      if (eth_tx_ctl != tx_enable) error(tx_enable ? "TX_ER asserted" : "TX_ER asserted with TX_EN low");
+      if (tx_enable) begin
+        if (!in_frame) begin
+          if (gap < 12) error($sformatf("inter-frame gap of %0d bytes", gap));
+          gap_log.push_back(gap);
+          in_frame     = 1;
+          frame_length = 0;
+          frame_start  = $realtime;
+        end
+        if (frame_length < 2000) frame[frame_length] = value;
+        frame_length++;
+        if (frame_length == 9) frame_started();
+      end else begin
+        if (in_frame) frame_finished();
+        if (in_frame || gap < 1000) gap = in_frame ? 1 : gap + 1;
+        in_frame = 0;
       end
-      if (frame_length < 2000) frame[frame_length] = value;
-      frame_length++;
-      if (frame_length == 9) frame_started();
-    end else begin
-      if (in_frame) frame_finished();
-      if (in_frame || gap < 1000) gap = in_frame ? 1 : gap + 1;
-      in_frame = 0;
     end
-  end
 
   function automatic int expected_length(int id);
     return int'(tx_index[id][15:0]);
@@ -514,13 +558,17 @@ module tb_eth;
     int     bad_checksum = -1;
     foreach (rx_names[k])
       if (rx_names[k] == "bad_ip_checksum") bad_checksum = k;
-    for (int n = 0; n < 21; n++) begin
-      int outcome = int'(rx_index[n][3:0]);
-      int requests = 1;
+    for (int n = 0; n < RX_CASES; n++) begin
+      int     outcome = int'(rx_index[n][3:0]);
+      int     requests = 1;
+      int     dropped_step = outcome == 1, bad_fcs_step = outcome == 2;
+      longint dropped_from, bad_fcs_from;
       if (!wanted({"rx_", rx_names[n]})) continue;
       test_begin({"rx_", rx_names[n]});
       if (n == 10) phy_quarter = 1.9998;   // -100 ppm for the second half
       commands.delete();
+      dropped_from = dropped_total;
+      bad_fcs_from = bad_fcs_total;
       phy_send_case(n);
       phy_drain();
 
@@ -532,7 +580,7 @@ module tb_eth;
         phy_drain();
         phy_send_case(n);
         phy_drain();
-        dropped++;
+        dropped_step++;
         requests = 2;
       end
 
@@ -547,8 +595,14 @@ module tb_eth;
       end else if (commands.size() != 0) begin
         error("frame was not dropped");
       end
-      if (outcome == 1) dropped++;
-      if (outcome == 2) bad_fcs++;
+
+      // each frame counted once, in its own counter
+      if (dropped_total - dropped_from != dropped_step)
+        error($sformatf("RX_DROPPED added %0d, expected %0d", dropped_total - dropped_from, dropped_step));
+      if (bad_fcs_total - bad_fcs_from != bad_fcs_step)
+        error($sformatf("RX_BAD_FCS added %0d, expected %0d", bad_fcs_total - bad_fcs_from, bad_fcs_step));
+      dropped += dropped_step;
+      bad_fcs += bad_fcs_step;
       test_end();
     end
 
@@ -588,15 +642,8 @@ module tb_eth;
       test_begin("tx_traces_round_robin_with_reply_priority");
       sent_log.delete();
       gap_log.delete();
-      for (int c = 0; c < CHANNELS; c++)
-        fork
-          automatic int cc = c;
-          begin
-            fill(cc, 0, round * 16 + 2 * cc);
-            fill(cc, 1, round * 16 + 2 * cc + 1);
-          end
-        join_none
-      wait fork;
+      for (int c = 0; c < CHANNELS; c++) fill_aside(c, 2'b11, round * 16 + 2 * c);
+      wait_fills();
       @(posedge clk_hist);
       #1;
       for (int c = 0; c < CHANNELS; c++) begin
@@ -623,34 +670,43 @@ module tb_eth;
     end
   endtask
 
-  // Channel 4 publishes buffer 1 before buffer 0 while channel 0 holds the
-  // link, so buffer 1 must leave first.
+  // While a buffer of channel 0 holds the link, another channel publishes
+  // both of its buffers 1 us apart, so the one published first must leave
+  // first, whichever buffer it is.
   task automatic older_buffer_first(int round);
     if (wanted("tx_older_buffer_first")) begin
       test_begin("tx_older_buffer_first");
-      sent_log.delete();
-      fork
-        fill(0, 0, round * 16);
-        begin
-          fill(4, 1, round * 16 + 9);
-          fill(4, 0, round * 16 + 8);
-        end
-      join
-      @(posedge clk_hist);
-      #1 publish(0, 0);
-      wait_frame_start();
-      wait_quiet(1);
-      @(posedge clk_hist);
-      #1 publish(4, 1);
-      wait_quiet(1);
-      @(posedge clk_hist);
-      #1 publish(4, 0);
-      wait_frames(3, 60);
-      wait_quiet(2);
-      expect_sent('{round * 16, round * 16 + 9, round * 16 + 8});
-      check_all_held("after the frames");
+      older_pair(0, 4, 1, round);
+      older_pair(1, 6, 0, round);
       test_end();
     end
+  endtask
+
+  task automatic older_pair(int holder, int c, int older, int round);
+    int holder_id = round * 16 + holder;
+    int older_id  = round * 16 + 2 * c + older;
+    int newer_id  = round * 16 + 2 * c + 1 - older;
+    sent_log.delete();
+    fork
+      fill(0, holder, holder_id);
+      begin
+        fill(c, older, older_id);
+        fill(c, 1 - older, newer_id);
+      end
+    join
+    @(posedge clk_hist);
+    #1 publish(0, holder);
+    wait_frame_start();
+    wait_quiet(1);
+    @(posedge clk_hist);
+    #1 publish(c, older);
+    wait_quiet(1);
+    @(posedge clk_hist);
+    #1 publish(c, 1 - older);
+    wait_frames(3, 60);
+    wait_quiet(2);
+    expect_sent('{holder_id, older_id, newer_id});
+    check_all_held($sformatf("after channel %0d buffer %0d first", c, older));
   endtask
 
   // Channel 3 writes half a segment, stalls for 20 us with the link idle, then
@@ -675,18 +731,9 @@ module tb_eth;
     if (wanted("reset_sample_mid_frame")) begin
       test_begin("reset_sample_mid_frame");
       sent_log.delete();
-      for (int c = 0; c < 4; c++)
-        fork
-          automatic int cc = c;
-          begin
-            fill(cc, 0, round * 16 + 2 * cc);
-            fill(cc, 1, round * 16 + 2 * cc + 1);
-          end
-        join_none
-      fork
-        fill(5, 0, round * 16 + 10);
-      join_none
-      wait fork;
+      for (int c = 0; c < 4; c++) fill_aside(c, 2'b11, round * 16 + 2 * c);
+      fill_aside(5, 2'b01, round * 16 + 10);
+      wait_fills();
       @(posedge clk_hist);
       #1;
       for (int c = 0; c < 4; c++) begin
@@ -734,15 +781,8 @@ module tb_eth;
     if (wanted("reset_hist_mid_frame")) begin
       test_begin("reset_hist_mid_frame");
       sent_log.delete();
-      for (int c = 0; c < CHANNELS; c++)
-        fork
-          automatic int cc = c;
-          begin
-            fill(cc, 0, round * 16 + 2 * cc);
-            fill(cc, 1, round * 16 + 2 * cc + 1);
-          end
-        join_none
-      wait fork;
+      for (int c = 0; c < CHANNELS; c++) fill_aside(c, 2'b11, round * 16 + 2 * c);
+      wait_fills();
       @(posedge clk_hist);
       #1;
       for (int c = 0; c < CHANNELS; c++) begin
@@ -779,12 +819,8 @@ module tb_eth;
       check_all_held("after the reset");
 
       // The corrector uses its credits at once
-      for (int c = 0; c < CHANNELS; c++)
-        fork
-          automatic int cc = c;
-          fill(cc, 1, (round + 1) * 16 + 2 * cc + 1);
-        join_none
-      wait fork;
+      for (int c = 0; c < CHANNELS; c++) fill_aside(c, 2'b10, (round + 1) * 16 + 2 * c);
+      wait_fills();
       @(posedge clk_hist);
       #1;
       for (int c = 0; c < CHANNELS; c++) publish(c, 1);
@@ -816,17 +852,27 @@ module tb_eth;
       test_end();
     end
 
+    // The cut frame and its tail, which is still on the pads when the reset ends, are dropped
+    // without being counted.
     if (wanted("reset_rx_mid_frame")) begin
+      longint dropped_from, bad_fcs_from;
       test_begin("reset_rx_mid_frame");
       commands.delete();
+      repeat (50) @(posedge clk_reg);
+      dropped_from = dropped_total;
+      bad_fcs_from = bad_fcs_total;
       phy_send_case(0);
       repeat (30) @(posedge phy_rxc);
       #1 rst_rx = 1;
       repeat (4) @(posedge phy_rxc);
       #1 rst_rx = 0;
       phy_drain();
-      repeat (20) @(posedge clk_reg);
+      repeat (50) @(posedge clk_reg);
       if (commands.size() != 0) error("frame cut by the reset was accepted");
+      if (dropped_total != dropped_from)
+        error($sformatf("RX_DROPPED added %0d for the cut frame", dropped_total - dropped_from));
+      if (bad_fcs_total != bad_fcs_from)
+        error($sformatf("RX_BAD_FCS added %0d for the cut frame", bad_fcs_total - bad_fcs_from));
       test_end();
     end
 
@@ -1050,7 +1096,7 @@ module tb_eth;
       int file;
       file = $fopen({dir, "/rx_names.txt"}, "r");
       if (file == 0) $fatal(1, "missing rx_names.txt");
-      for (int n = 0; n < 21; n++) void'($fscanf(file, "%s", rx_names[n]));
+      for (int n = 0; n < RX_CASES; n++) void'($fscanf(file, "%s", rx_names[n]));
       $fclose(file);
     end
 
@@ -1101,6 +1147,11 @@ module tb_eth;
 
     read_latency();
     next_dwell_headers();
+
+    test_begin("no_error_outside_tests");
+    if (stray_errors != 0)
+      error($sformatf("%0d errors outside any test, the first at %s", stray_errors, first_stray));
+    test_end();
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
