@@ -474,17 +474,11 @@ Every miss, failing test and part not yet built, with its reason.
   read of sensor 1 is still running.
   The planted faults of the TDC and Ethernet units run outside CI
   (`make tdc-planted`, `make eth-planted`): at 2c61774 all 18 of the TDC
-  unit's are caught, and at e2d1b68 all 50 of the Ethernet unit's, with every test of
-  the Ethernet bench failed by at least one (about 30 minutes). Some of the
-  Ethernet tests are narrower than the Ethernet chapter: `rx_fragment`
-  sends a fragment with the more-fragments flag set at offset zero only,
-  so a parser that ignored the offset would pass; `reset_rx_mid_frame`
-  does not check that the cut frame stays out of `RX_DROPPED`; and
-  `tx_older_buffer_first` publishes buffer 1 before buffer 0 and never the
-  other way round. `tests/unit/eth/run.sh` starts the registers without a
-  reset at random values with no fixed seed, so two runs may differ, and
-  with some values the bench prints `TX_ER asserted` at time 0, before any
-  test, which no test counts.
+  unit's are caught, and at 94838ca all 55 of the Ethernet unit's, with every test of
+  the Ethernet bench failed by at least one (about 42 minutes). The
+  Ethernet bench ignores a transmitted frame shorter than 9 bytes without
+  an error, so a one-byte TX_EN pulse would pass unseen, and it skips the
+  -100 ppm switch of receive case 10 when `ETH_TESTS` leaves that case out.
 * **Found while testing and left as they are:** `DWELL_SEQUENCE` reads 0
   both before the first dwell and after dwell 0 completes, since the
   sequence starts at 0, so a host cannot tell the two apart from that
