@@ -547,63 +547,34 @@ module gate_scheduler
   // The dwell counters take their clears from registers: restart marks the end of a discard, a
   // cycle after the boundary point that decides it, 63 cycles before the next period starts, in a
   // period without a shot, so no trigger, sync or refused event meets the delayed clear.
-  logic restart, restart_ahead;
-
-  assign restart_ahead = !hist_reset_replica && at_boundary && discard && !fire_now && banks_free;
-
-  always_ff @(posedge clk) restart <= !rst && restart_ahead;
-
-  // The counters' clear, rst || restart || boundary_next, is a flop of its own, registered from
-  // the same terms a cycle early, so that their clear input comes from a flop with no LUT on the
-  // way. Taken from the three flops, the clear was two levels from boundary_next and missed
-  // clk_sample under the clock-tree estimate (8.329 ns, field seed 1 of the release run at
-  // 7b89481). The shot counters take it too: a clear at the reset is one they do not need.
-  logic clear_counts;
-
-  always_ff @(posedge clk) clear_counts <= rst_load || (!rst && (boundary_ahead || restart_ahead));
+  logic restart;
 
   always_ff @(posedge clk)
-    if (clear_counts) triggers <= '0;
-    else if (count_trigger) triggers <= triggers + 1'b1;
+    restart <= !rst && !hist_reset_replica && at_boundary && discard && !fire_now && banks_free;
 
   always_ff @(posedge clk)
     if (rst) begin
+      triggers <= '0;
       shots    <= '0;
       dropped  <= '0;
     end else if (restart) begin
+      triggers <= '0;
       shots    <= '0;
       dropped  <= '0;
     end else if (boundary_next) begin
+      triggers <= '0;
       shots    <= 32'(shot_counted);
       dropped  <= event_refused;
     end else begin
       dropped  <= dropped | event_refused;
+      if (count_trigger) triggers <= triggers + 1'b1;
       if (shot_counted) shots <= shots + 1'b1;
     end
 
-`ifndef SYNTHESIS
-  // The clears are checked from the second edge on, once their flops have taken a value. The
-  // reset tree sets rst at once and releases it a cycle after rst_load, so at the first edge of a
-  // reset the clears follow a cycle late, while rst holds everything they feed; that edge is not
-  // checked.
-  /* verilator lint_off PROCASSINIT */
-  logic clears_checked = 1'b0;
-  /* verilator lint_on PROCASSINIT */
-  logic rst_before;
-
-  always_ff @(posedge clk) begin
-    clears_checked <= 1'b1;
-    rst_before     <= rst;
-  end
-
+  // The shot counters take no reset, so the reset copy gains no load. No shot starts before
+  // restart has cleared them.
   always_ff @(posedge clk)
-    if (clears_checked && (!rst || rst_before) && !$isunknown({clear_counts, rst, restart, boundary_next}))
-      assert (clear_counts == (rst || restart || boundary_next))
-        else $error("gate_scheduler: the counters' clear differs from rst, restart and boundary_next");
-`endif
-
-  always_ff @(posedge clk)
-    if (clear_counts) begin
+    if (restart || boundary_next) begin
       shot_number <= '0;
       dark_shots  <= '0;
     end else if (count_shot_start) begin
@@ -615,19 +586,13 @@ module gate_scheduler
   // Shot n of the dwell is a lead-in shot when n mod 2^k = 2^k - 2 and a dark shot when
   // n mod 2^k = 2^k - 1. The kind is decoded from registers after each shot, a period ahead of its
   // use, and a new DARK_INTERVAL or a boundary settles it more than ten cycles before the next start.
-  // The pattern is registered twice, so that the route from the active set to the decode has a
-  // cycle to itself: pattern_on, taken straight into next_kind's clear, lay at column 123, across
-  // the die from the scheduler, and missed clk_sample in nextpnr (121.70 MHz, golden seed 1 of the
-  // release run at 7b89481).
-  logic        pattern_on, pattern_on_near;
-  logic [14:0] pattern_mask, pattern_mask_near;    // bits 1 to k - 1 of the shot number
+  logic        pattern_on;
+  logic [14:0] pattern_mask;              // bits 1 to k - 1 of the shot number
 
   always_ff @(posedge clk) begin
-    pattern_on        <= active.dark_interval >= 4'd2;
-    pattern_mask      <= 15'((16'd1 << active.dark_interval) - 16'd2);
-    pattern_on_near   <= pattern_on;
-    pattern_mask_near <= pattern_mask;
-    if (pattern_on_near && &(shot_number[14:0] | ~pattern_mask_near))
+    pattern_on   <= active.dark_interval >= 4'd2;
+    pattern_mask <= 15'((16'd1 << active.dark_interval) - 16'd2);
+    if (pattern_on && &(shot_number[14:0] | ~pattern_mask))
       next_kind <= shot_number[0] ? SHOT_DARK : SHOT_LEAD_IN;
     else
       next_kind <= SHOT_LIT;
@@ -651,29 +616,11 @@ module gate_scheduler
                     active.dark_interval);
 `endif
 
-  // taking is cleared at rst, at the clk_hist reset and at the commit, from a flop of its own that
-  // takes those terms a cycle early. Its clear was the scheduler's reset copy with a LUT on the
-  // way, which missed clk_sample under the clock-tree estimate (8.187 ns, field seed 4 of the
-  // release run at 7b89481).
-  logic taking_clear;
-
-  always_ff @(posedge clk) taking_clear <= rst_load || hist_reset || (!rst && commit_ahead);
-
-  always_ff @(posedge clk)
-    if (taking_clear)                                     taking <= 1'b0;
-    else if (boundary_next && !(at_boundary && discard))  taking <= 1'b1;
-
-`ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    if (clears_checked && (!rst || rst_before) && !$isunknown({taking_clear, rst, hist_reset_replica, commit_next}))
-      assert (taking_clear == (rst || hist_reset_replica || commit_next))
-        else $error("gate_scheduler: taking's clear differs from rst, the clk_hist reset and commit_next");
-`endif
-
   always_ff @(posedge clk)
     if (rst) begin
       discard        <= 1'b1;
       boundaries     <= '0;
+      taking         <= 1'b0;
       extended       <= 1'b0;
       sequence_count <= '0;
       extended_event <= 1'b0;
@@ -684,6 +631,7 @@ module gate_scheduler
         // The engines have dropped both banks, so the dwell in progress is discarded unmarked.
         discard    <= 1'b1;
         boundaries <= '0;
+        taking     <= 1'b0;
       end else if (at_boundary && discard) begin
         // Leave discard only after an idle period, so no hit of an earlier shot is still in flight.
         if (!fire_now && banks_free) begin
@@ -691,6 +639,7 @@ module gate_scheduler
           extended <= 1'b0;
         end
       end else if (boundary_next) begin
+        taking   <= 1'b1;
         extended <= 1'b0;
       end else if (at_boundary && !taking && closing && !banks_free && !extended) begin
         extended       <= 1'b1;
@@ -698,6 +647,7 @@ module gate_scheduler
       end
 
       if (commit_next) begin
+        taking         <= 1'b0;
         boundaries     <= boundaries + 1'b1;
         sequence_count <= sequence_count + 1'b1;
       end
