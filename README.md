@@ -132,17 +132,27 @@ the whole RTL change, on the pins of release 1.0, which `make pinout`
 compares with `constraints/pins-release-1.0.txt`, and `VERSION` reads
 0x00010001.
 
-The fourth release 1.1 run (babc09d, `runs/release-1.1-fourth.md`)
+The sixth release 1.1 run (ff75b03, `runs/release-1.1-sixth.md`)
 legalised and routed all eight seeds and met `clk_hist` on every one, but
-it does not meet the release rule. In the field image the committed seed
-4 passes every check, while seeds 1 to 3 miss `clk_sample` under the
-clock-tree estimate by 69 to 653 ps. In the golden image no seed passes:
-the committed seed 4 misses `clk_sample` under the estimate (8.338 ns
-against 8 ns) and keeps three hold failures, seeds 1 and 2 miss
-`clk_sample` under the estimate, and seed 3 misses `eth_rxc` in nextpnr.
-The failing paths differ from seed to seed: gate 7's set term, paths
-inside a hit window, a hit window's event FIFO and the shot flag's copy
-for gate 7, each with 1.2 to 1.7 ns of estimated clock skew.
+it does not meet the release rule. In the golden image the committed
+seed 4 passes every check, while seeds 1 and 2 miss `clk_sample` in
+nextpnr (120.13 and 120.58 MHz, on the Ethernet transmit side) and seed
+3 misses it under the clock-tree estimate (8.129 ns, inside a hit
+window). In the field image no seed passes: seeds 2 to 4 meet
+`clk_sample` under the estimate, but the hold repair leaves failures on
+each of them (on the committed seed 4, three `clk_sample` paths from the
+scheduler's windows into its snapshot, worst -0.428 ns, and two in a
+corrector), and seed 1 misses `clk_sample` under the estimate (8.076 ns,
+a hit window's event FIFO into its counts). Between the fourth and the
+sixth runs the hit window's fill level became a thermometer code with its
+range flags in a stage of their own (e9d9f17), the transmit header
+register took copies of the MAC's states (4e02bf6), the set registers of
+gates 4 to 7 moved to column 43 (7b89481) and `calibration_seen` became
+a flop with no enable or clear of its own (2c61774), the top failure of
+the fifth run (7b89481, `runs/release-1.1-fifth.md`, whose build folder
+was lost when its machine stopped). A scheduler change placed and routed
+beside the sixth run made two of four seeds fail in nextpnr and was
+taken back (`runs/pnr-scheduler-clears-55bb333.md`).
 
 Two changes since the second run (8616e11) brought it there. In that run
 every routed seed missed `clk_hist` (35.3 to 46.5 MHz against 62.5) on
@@ -193,11 +203,14 @@ judging rule, the planted faults of the verification table and the
 recovery of C; the crossing checker's cases for the background memory
 and snapshot; the bank-ownership
 model with the shared stage (03e4419); planted-fault row 13 in the
-subtraction. At babc09d (`runs/release-1.1-fourth.md`): the rate run
+subtraction. At ff75b03 (`runs/release-1.1-sixth.md`): the rate run
 (640 frames of version 2, 0 differ), the netlist smoke test (512 frames,
-0 differ), the full top-level set (46 passed, 0 failed, line coverage 96.8 %), the routed linearity of seed 4 of each image, every clock
-crossing of every routed seed ok or waived (32 waived) and the switch-select retiming met on all nine chains with
-skew and set-up.
+0 differ), the full top-level set (46 passed, 0 failed, line coverage
+96.8 %), the routed linearity of golden seed 4, and every clock crossing
+of every golden seed ok or waived (257 and 32). At babc09d
+(`runs/release-1.1-fourth.md`) the same, with the routed linearity of
+seed 4 of each image, every crossing of every seed and the switch-select
+retiming met on all nine chains with skew and set-up.
 
 The sensor unit clears a busy bus up to twice per read (3c2a4ca), since
 `reset_reg_i2c` failed with a single clear in the second run's full set.
@@ -210,11 +223,11 @@ every clock failed 15 of 576 points of an earlier
 sweep, among them reads whose first byte is 0x00 from a sensor that
 follows the I2C-bus specification.
 
-Open, each with its reason under Known issues: `clk_sample` under the
-clock-tree estimate on all but the committed field seed, hold on the
-committed golden seed, so no release flash image (`make flash` assembles
-and checks one from the failing golden seed), and the top-level case of the dead-time bias
-(DR-48).
+Open, each with its reason under Known issues: `clk_sample` in nextpnr
+and under the clock-tree estimate, and hold after the repair, on every
+seed but the committed golden seed, so no release flash image (`make
+flash` assembles and checks one from the failing field seed), and the
+top-level case of the dead-time bias (DR-48).
 
 ## Status
 
@@ -228,21 +241,23 @@ place-and-route attempt.
 | Pin and bank plan | every port placed, checked against the Trellis database; every `LOCATE` and `IOBUF` line and every `ports.csv` row equal to release 1.0 (`scripts/check_pin_freeze.py`, shown failing on `clk_cal` moved from B11 to B12), 81 checker tests | `doc/pinout.rst`, 2a8cfa6, frozen at a07b0e7, checked by every `make test` |
 | Protocol models | bank ownership with the shared background stage, the two-step snapshot and the tagged background words 2,994,875 states, no error, in 137 to 218 s, ten planted faults caught by `model/murphi/plant_faults.py`; read-modify-write pipeline 6,996,175 states, no error | `doc/spec/models.rst`, `make model` and `make model-faults` at 03e4419 |
 | Linearity, Trellis delays | met on all nine chains at both corners: worst corrected DNL 0.0515 LSB and INL 0.0484 LSB peak to peak (targets 0.1 and 0.2) | `runs/linearity-trellis.md`, 4399ad1 |
-| Linearity, routed delays | release 1.1: met on all nine chains at both corners from the SDF of seed 4 of each image: worst corrected DNL 0.0520 LSB and INL 0.0491 LSB peak to peak, babc09d. Release 1.0: met on all nine chains at both corners from the SDF of seed 4 of each image: worst corrected DNL 0.0520 LSB and INL 0.0491 LSB peak to peak | `runs/release-1.1-fourth.md`, babc09d; `runs/release-1.0-tenth.md`, 1d41108 |
+| Linearity, routed delays | release 1.1: met on all nine chains at both corners from the SDF of golden seed 4 after its hold repair: worst corrected DNL 0.0531 LSB and INL 0.0491 LSB peak to peak, ff75b03; from seed 4 of each image 0.0520 and 0.0491, babc09d. Release 1.0: met on all nine chains at both corners from the SDF of seed 4 of each image: worst corrected DNL 0.0520 LSB and INL 0.0491 LSB peak to peak | `runs/release-1.1-sixth.md`, ff75b03; `runs/release-1.1-fourth.md`, babc09d; `runs/release-1.0-tenth.md`, 1d41108 |
 | Corrector accuracy | worst error 2.12e-5 against double precision of the same dead-time sum, found in the background search over 13,228,004 bins (target 0.5 %; 2.01e-5 in the earlier searches over 13,000,000); the pre-roll holds every accepted hit before the window (DR-39) | specification, Corrector, Error budget; `otdr_model.background_search` at 3c14a00 |
-| Unit testbenches | clock crossings 14, scheduler 42 (the RTL bench and the same bench on the synthesis view with the ECP5 cell models), control 115 and the sensor recovery sweep (3,205 points), TDC 165,121 checks (with the sync tracker bench, 48,878), histogram 13, corrector 957,509 checks, Ethernet 39; all passed; model and checker tests with the background model's six and the frame model's 21 planted faults caught; the carry-chain map proved equal to the RTL and its three planted faults caught | `.ci/run` on main at eae2893; at the release commit 1d41108 the scheduler has 28 cases, TDC 115,259 checks |
-| Top-level testbench, ci set | 41 passed, 0 failed: 39 cases, the dark-shot cases, four on the golden image's build and `led_status`, `arm_before_clk_cal`, `no_calibration_dwell` and `sensor_recovery_byte` among them, with the support self-test (20) and the four-state run under Icarus (9) | `.ci/run` on main at eae2893 |
-| Top-level testbench, full set | release 1.1: 46 passed, 0 failed: 43 cases with the support self-test (20), the four-state run (9) and the coverage step, babc09d; release 1.0: 34 passed, 0 failed: all 32 cases, `deep_preroll`, `dac_writes_falling` and the four golden cases among them, with the support self-test (20) and the four-state run (9) | `make tb TB_SET=full TB_COVERAGE=1` in `make release`, babc09d and 1d41108 |
-| Line coverage, full set | release 1.1: 96.8 %, 3,077 of 3,179 RTL lines, checked against 90 % by the coverage step; release 1.0: 95.9 %, 2,778 of 2,896 (target 90 %) | `make release`, babc09d and 1d41108 |
-| Netlist smoke test | release 1.1: `default_table` on the field image's netlist of babc09d, 512 frames bit for bit with the model, 20 ms simulated in 5,143 s (`runs/release-1.1-fourth.md`). Release 1.0: `default_table` on Yosys's `synth_ecp5` netlist of the field image: 512 frames bit for bit with the model, 18 ms simulated in 4,015 s; the planted header fault, run end to end on the golden image's netlist of f03b80f, fails on eight bad IPv4 checksums as it must | `runs/release-1.0-tenth.md`, 1d41108; `runs/smoke-netlist.md`, e80e105 |
-| Full-length rate run | release 1.1: 640 frames of version 2 bit for bit with the model at babc09d and at 09c2ccc (`runs/release-1.1-fourth.md`, `runs/release-1.1-third.md`). Release 1.0: eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged; banks free 780.0 us before the next boundary | `runs/release-1.0-tenth.md`, 1d41108; `runs/rate-full.md` |
-| Planted faults | 13 rows, one of them drawn in the background stage of the corrector array (row 13, caught); the background model's six faults (in `make pytest`), the frame model's 21 (stage `frame-faults` of `make test`) and the Ethernet bench's 11 new header faults caught by their scripts | `tests/mutations.csv`; `model/tests/plant_background_faults.py`, `model/tests/plant_frame_faults.py`, `tests/unit/eth/plant_bugs.py` |
-| CI time | 1,444 s for `.ci/run` on a clean clone of main at eae2893 with an empty HOME, every stage passed, beside the fourth release 1.1 run's last cases; 1,506 s at f8ab03f; 1,875 s at ebc94b1; 1,260 s quiet at 55751e8 | `.ci/run` at eae2893, f8ab03f, ebc94b1 and 55751e8 |
+| Unit testbenches | clock crossings 14, scheduler 42 (the RTL bench and the same bench on the synthesis view with the ECP5 cell models), control 115, the sensor recovery sweep (3,205 points) and the four-state power-up bench (3), TDC 165,121 checks (with the sync tracker bench, 48,878), histogram 13, corrector 957,509 checks, Ethernet 41; all passed; model and checker tests with the background model's six and the frame model's 21 planted faults caught; the carry-chain map proved equal to the RTL and its three planted faults caught | `.ci/run` on main at d3e9ead; at the release commit 1d41108 the scheduler has 28 cases, TDC 115,259 checks |
+| Top-level testbench, ci set | 41 passed, 0 failed: 39 cases, the dark-shot cases, four on the golden image's build and `led_status`, `arm_before_clk_cal`, `no_calibration_dwell` and `sensor_recovery_byte` among them, with the support self-test (20) and the four-state run under Icarus (9) | `.ci/run` on main at d3e9ead |
+| Top-level testbench, full set | release 1.1: 46 passed, 0 failed: 43 cases with the support self-test (20), the four-state run (9) and the coverage step, ff75b03 and babc09d; release 1.0: 34 passed, 0 failed: all 32 cases, `deep_preroll`, `dac_writes_falling` and the four golden cases among them, with the support self-test (20) and the four-state run (9) | `make tb TB_SET=full TB_COVERAGE=1` in `make release`, ff75b03, babc09d and 1d41108 |
+| Line coverage, full set | release 1.1: 96.8 %, 3,107 of 3,209 RTL lines, checked against 90 % by the coverage step (ff75b03; 3,077 of 3,179 at babc09d); release 1.0: 95.9 %, 2,778 of 2,896 (target 90 %) | `make release`, ff75b03, babc09d and 1d41108 |
+| Netlist smoke test | release 1.1: `default_table` on the field image's netlist of ff75b03, 512 frames bit for bit with the model, 20 ms simulated in 8,879 s on a shared machine (`runs/release-1.1-sixth.md`); the same at babc09d. Release 1.0: `default_table` on Yosys's `synth_ecp5` netlist of the field image: 512 frames bit for bit with the model, 18 ms simulated in 4,015 s; the planted header fault, run end to end on the golden image's netlist of f03b80f, fails on eight bad IPv4 checksums as it must | `runs/release-1.0-tenth.md`, 1d41108; `runs/smoke-netlist.md`, e80e105 |
+| Full-length rate run | release 1.1: 640 frames of version 2 bit for bit with the model at ff75b03, babc09d and 09c2ccc (`runs/release-1.1-sixth.md`, `runs/release-1.1-fourth.md`, `runs/release-1.1-third.md`). Release 1.0: eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged; banks free 780.0 us before the next boundary | `runs/release-1.0-tenth.md`, 1d41108; `runs/rate-full.md` |
+| Planted faults | 13 rows, one of them drawn in the background stage of the corrector array (row 13, caught); the background model's six faults (in `make pytest`), the frame model's 21 (stage `frame-faults` of `make test`); outside CI, the TDC unit's 18 (2c61774) and the Ethernet unit's 55 (94838ca) caught by their scripts | `tests/mutations.csv`; `model/tests/plant_background_faults.py`, `model/tests/plant_frame_faults.py`, `tests/unit/tdc/planted.py`, `tests/unit/eth/plant_bugs.py` |
+| CI time | 2,417 s for `.ci/run` on a clean clone of main at d3e9ead with an empty HOME, every stage passed, beside the routing of sixteen seeds; 2,358 s at ff75b03 beside the sixth release 1.1 run; 1,444 s at eae2893; 1,260 s quiet at 55751e8 | `.ci/run` at d3e9ead, ff75b03, eae2893 and 55751e8 |
 | Out of context, per unit | every unit meets its target (a third over its clock): scheduler 223.9 MHz (3e7f0de), 219.97 MHz with the registered count enables (babc09d, seed 1); Ethernet unit `clk_sample` 204.3 and 203.0 MHz with the one-hot snapshot select and the parser's input stage (9413630); histogram engine 132.7 to 135.5 MHz with the block RAM pre-roll (a69e348); corrector array with background subtraction 104.4 and 104.8 MHz, its running-sum loop alone 331.8 MHz (fc3d036), and 102.46 MHz with its factor memories in block RAM (0981e8b, seed 1), 105.55 MHz with the registered stage request (1dfd76d, seed 1); TDC channel 177.7 to 188.8 (189.65 on seed 1 with the widths in block RAM, their read registered and the encoder's stage-2 selection, 8616e11), hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1 (167 MHz target); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met (01a8055) | `runs/ooc-*.md`; the corrector figure in the corrector chapter's Cost section |
-| Synthesis, whole design, release 1.1 | field image 37,815 LUT4, 8,555 CCU2C, 54,781 FF, 186 DP16KD, 69 MULT18X18D; golden image 37,791 LUT4, 8,529 CCU2C, 54,705 FF | `make release`, babc09d |
+| Synthesis, whole design, release 1.1 | field image 38,062 LUT4, 8,531 CCU2C, 55,261 FF, 186 DP16KD, 69 MULT18X18D; golden image 37,963 LUT4, 8,505 CCU2C, 55,185 FF | `make release`, ff75b03 |
 | Synthesis, whole design, release 1.0 | field image 36,202 LUT4, 7,844 CCU2C, 54,955 FF, 170 DP16KD, 65 MULT18X18D; golden image 36,206 LUT4, 7,820 CCU2C, 54,879 FF; the corrector 15,348 LUT4 equivalents, 12,483 FF, 65 multipliers (field) | `make release`, 1d41108 (corrector at 180d39e, `runs/corrector-size-1.0.md`, same corrector RTL) |
 | Place and route, release 1.0 (`make pnr` in `make release`) | the release rule is met for both images. Field image: seeds 1 and 4 (committed) pass every check, all four meet every clock in nextpnr (`clk_sample` 125.8 to 136.0 MHz), seeds 2 and 3 fail one setup path each with the clock-tree estimate (8.098 and 8.472 ns). Golden image: seeds 1, 3 and 4 (committed) pass every check, seed 2 fails setup (8.080 ns) and hold (-0.208 ns) with the estimate. All eight reported, gate spread 0.832 ns against 2.0 ns | `runs/release-1.0-tenth.md`, `runs/pnr-release-1d41108-field.md`, `runs/pnr-release-1d41108-golden.md`, 1d41108 |
 | Place and route, release 1.0, fourth to ninth runs | the fourth (5e750e4) met the rule for the field image only; the seventh to ninth each missed it on both images, the ninth with every seed meeting every clock in nextpnr (field 139 to 143 MHz) and failing the estimate by 13 to 515 ps | `runs/release-1.0-fourth.md` to `runs/release-1.0-ninth.md` |
+| Place and route, release 1.1, sixth run | all eight seeds legalised and routed, `clk_hist` met on every one; the release rule is not met: only the committed golden seed 4 passes every check; golden 1 and 2 miss `clk_sample` in nextpnr (120.13 and 120.58 MHz), golden 3 and field 1 miss it under the clock-tree estimate (8.129 and 8.076 ns), field 2 to 4 meet setup and keep hold failures after six repair passes (committed field seed 4: -0.428 ns); every golden crossing ok or waived (257 and 32) | `runs/release-1.1-sixth.md`, `runs/pnr-release-ff75b03-golden.md`, ff75b03 |
+| Place and route, release 1.1, fifth run and 55bb333 | fifth run (7b89481): no field seed and only the committed golden seed met `clk_sample` setup under the estimate, `calibration_seen` the top failure on four seeds; its build folder was lost. 55bb333 (scheduler clears), four seeds routed: two missed `clk_sample` in nextpnr (94.38 and 110.11 MHz), taken back | `runs/release-1.1-fifth.md`, `runs/pnr-scheduler-clears-55bb333.md` |
 | Place and route, release 1.1, fourth run | all eight seeds legalised and routed, `clk_hist` met on every one (77.0 to 90.9 MHz); the release rule is not met: the committed field seed 4 passes every check, field seeds 1 to 3 miss `clk_sample` under the clock-tree estimate (8.069 to 8.653 ns); no golden seed passes, the committed golden seed 4 misses `clk_sample` under the estimate (8.338 ns), golden 3 misses `eth_rxc` in nextpnr | `runs/release-1.1-fourth.md`, `runs/pnr-release-babc09d-field.md`, `runs/pnr-release-babc09d-golden.md`, babc09d |
 | Place and route, release 1.1, third run | all eight seeds legalised and routed, `clk_hist` met on every one (67.5 to 96.7 MHz) with the registered stage request; `clk_sample` missed on every seed, on four in nextpnr, on the others under the estimate on the dwell counters' enables | `runs/release-1.1-third.md`, `runs/pnr-release-09c2ccc-field.md`, `runs/pnr-release-09c2ccc-golden.md`, 09c2ccc |
 | Place and route, release 1.1, second run | five of eight seeds legalised and routed (field 2 and 4, golden 1, 3 and 4), three stopped in strict legalisation after about 50 minutes; every routed seed misses `clk_hist` (35.3 to 46.5 MHz against 62.5) on the corrector array's stage grant; `clk_sample` 122.7 to 140.0 MHz; hold not repaired, no bitstream; every crossing ok or waived (257 and 32), switch-select retiming 1.037 to 1.101 ns against 2.5 | `runs/release-1.1-second.md`, `runs/pnr-release-8616e11-field.md`, `runs/pnr-release-8616e11-golden.md`, 8616e11 |
@@ -307,10 +322,11 @@ Every miss, failing test and part not yet built, with its reason.
   set still while the request is up, which `cdc_handshake` asserts in
   simulation and `reg_bus_tb` checks at every edge of a transfer. On field
   seed 4 of the fourth release run the worst paths of the three groups
-  without the exceptions were -0.146, -0.346 and 0.433 ns. The hold
-  failures that the repair could not mend in the third run (histogram
-  engine and corrector registers in `clk_hist`) did not recur in the
-  fourth, but nothing in the design was changed for them.
+  without the exceptions were -0.146, -0.346 and 0.433 ns. Hold failures
+  that the repair could not mend in histogram engine and corrector
+  registers in `clk_hist` came in the third run, not in the fourth, and
+  again in the sixth (field seeds 2 to 4, -0.006 to -0.071 ns), with
+  nothing in the design changed for them.
 
 * **nextpnr's figures after the repair come from a loaded netlist.** A
   repair pass loads the routed netlist, for which nextpnr derives other
@@ -409,22 +425,26 @@ Every miss, failing test and part not yet built, with its reason.
   registers `DARK_INTERVAL`, `BACKGROUND` and `BACKGROUND_SOURCE` with their
   `BAD_CONFIG` rules, frames of version 2 with the 44-byte header, the
   corrector array's estimate and subtraction, the model's frames and the
-  top-level cases, each bit for bit with the model. In the fourth release
-  1.1 run (babc09d) every seed met `clk_hist` and seven met every clock in
-  nextpnr, but under the clock-tree estimate `clk_sample` fails on every
-  seed but the committed field seed: by 69 to 653 ps on field seeds 1 to
-  3 and by 338 ps on the committed golden seed, so each image has at most
-  one passing seed where the rule asks for the committed seed and one
-  more. The failing paths change from seed to seed (gate 7's set term,
-  paths inside one hit window, a hit window's event FIFO, the shot flag's
-  copy for gate 7), and each carries 1.2 to 1.7 ns of estimated skew from
-  a clock-tree figure that nothing confirms (see the hold item above).
+  top-level cases, each bit for bit with the model. In the sixth release
+  1.1 run (ff75b03) every seed met `clk_hist`, and only the committed
+  golden seed passes every check, where the rule asks for the committed
+  seed and one more of each image. Golden seeds 1 and 2 miss `clk_sample`
+  in nextpnr on the Ethernet transmit side (the frame builder's payload
+  clear and send decision), golden seed 3 and field seed 1 miss it under
+  the clock-tree estimate inside a hit window (8.129 and 8.076 ns), and the
+  hold repair leaves failures on field seeds 2 to 4, which meet setup,
+  that six passes did not mend: on the committed field seed,
+  three `clk_sample` paths from the scheduler's windows into its snapshot
+  (worst -0.428 ns) and two in corrector 6. Every run has moved the
+  failing paths to other units, and the estimate's part in them (up to
+  2.0 ns of skew) rests on a clock-tree figure that nothing confirms (see
+  the hold item above). Single flops with an enable or clear that no
+  neighbour shares are legalised far from their logic (the scheduler's
+  `discard` and `taking` up to 100 columns away), which a change of the
+  scheduler's clears made worse (`runs/pnr-scheduler-clears-55bb333.md`).
   In the second and earlier runs seeds also stopped in strict
-  legalisation (`runs/release-1.1-legalisation.md`); in the third and
-  fourth runs all sixteen legalised. In the fourth run the hold repair
-  left three `clk_sample` paths into channel 0's TDC encoder on the
-  committed golden seed (worst -0.430 ns), and one to eight paths on
-  three other seeds, for which it found no detour in six passes.
+  legalisation (`runs/release-1.1-legalisation.md`); since the third run
+  every seed has legalised.
   Neither image is therefore known to close on the frozen pins.
   Not covered at the top level: the dead-time bias at
   `DEAD_BINS` 8,191 over about four million dark shots (DR-48) and each
