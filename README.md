@@ -207,7 +207,7 @@ subtraction. At ff75b03 (`runs/release-1.1-sixth.md`): the rate run
 (640 frames of version 2, 0 differ), the netlist smoke test (512 frames,
 0 differ), the full top-level set (46 passed, 0 failed, line coverage
 96.8 %), the routed linearity of golden seed 4, and every clock crossing
-of every golden seed ok or waived (257 and 32). At babc09d
+of every seed ok or waived (257 and 32). At babc09d
 (`runs/release-1.1-fourth.md`) the same, with the routed linearity of
 seed 4 of each image, every crossing of every seed and the switch-select
 retiming met on all nine chains with skew and set-up.
@@ -256,7 +256,7 @@ place-and-route attempt.
 | Synthesis, whole design, release 1.0 | field image 36,202 LUT4, 7,844 CCU2C, 54,955 FF, 170 DP16KD, 65 MULT18X18D; golden image 36,206 LUT4, 7,820 CCU2C, 54,879 FF; the corrector 15,348 LUT4 equivalents, 12,483 FF, 65 multipliers (field) | `make release`, 1d41108 (corrector at 180d39e, `runs/corrector-size-1.0.md`, same corrector RTL) |
 | Place and route, release 1.0 (`make pnr` in `make release`) | the release rule is met for both images. Field image: seeds 1 and 4 (committed) pass every check, all four meet every clock in nextpnr (`clk_sample` 125.8 to 136.0 MHz), seeds 2 and 3 fail one setup path each with the clock-tree estimate (8.098 and 8.472 ns). Golden image: seeds 1, 3 and 4 (committed) pass every check, seed 2 fails setup (8.080 ns) and hold (-0.208 ns) with the estimate. All eight reported, gate spread 0.832 ns against 2.0 ns | `runs/release-1.0-tenth.md`, `runs/pnr-release-1d41108-field.md`, `runs/pnr-release-1d41108-golden.md`, 1d41108 |
 | Place and route, release 1.0, fourth to ninth runs | the fourth (5e750e4) met the rule for the field image only; the seventh to ninth each missed it on both images, the ninth with every seed meeting every clock in nextpnr (field 139 to 143 MHz) and failing the estimate by 13 to 515 ps | `runs/release-1.0-fourth.md` to `runs/release-1.0-ninth.md` |
-| Place and route, release 1.1, sixth run | all eight seeds legalised and routed, `clk_hist` met on every one; the release rule is not met: only the committed golden seed 4 passes every check; golden 1 and 2 miss `clk_sample` in nextpnr (120.13 and 120.58 MHz), golden 3 and field 1 miss it under the clock-tree estimate (8.129 and 8.076 ns), field 2 to 4 meet setup and keep hold failures after six repair passes (committed field seed 4: -0.428 ns); every golden crossing ok or waived (257 and 32) | `runs/release-1.1-sixth.md`, `runs/pnr-release-ff75b03-golden.md`, ff75b03 |
+| Place and route, release 1.1, sixth run | all eight seeds legalised and routed, `clk_hist` met on every one; the release rule is not met: only the committed golden seed 4 passes every check; golden 1 and 2 miss `clk_sample` in nextpnr (120.13 and 120.58 MHz), golden 3 and field 1 miss it under the clock-tree estimate (8.129 and 8.076 ns), field 2 to 4 meet setup and keep hold failures after six repair passes (committed field seed 4: -0.428 ns); every crossing of every seed ok or waived (257 and 32) | `runs/release-1.1-sixth.md`, `runs/pnr-release-ff75b03-field.md`, `runs/pnr-release-ff75b03-golden.md`, ff75b03 |
 | Place and route, release 1.1, fifth run and 55bb333 | fifth run (7b89481): no field seed and only the committed golden seed met `clk_sample` setup under the estimate, `calibration_seen` the top failure on four seeds; its build folder was lost. 55bb333 (scheduler clears), four seeds routed: two missed `clk_sample` in nextpnr (94.38 and 110.11 MHz), taken back | `runs/release-1.1-fifth.md`, `runs/pnr-scheduler-clears-55bb333.md` |
 | Place and route, release 1.1, fourth run | all eight seeds legalised and routed, `clk_hist` met on every one (77.0 to 90.9 MHz); the release rule is not met: the committed field seed 4 passes every check, field seeds 1 to 3 miss `clk_sample` under the clock-tree estimate (8.069 to 8.653 ns); no golden seed passes, the committed golden seed 4 misses `clk_sample` under the estimate (8.338 ns), golden 3 misses `eth_rxc` in nextpnr | `runs/release-1.1-fourth.md`, `runs/pnr-release-babc09d-field.md`, `runs/pnr-release-babc09d-golden.md`, babc09d |
 | Place and route, release 1.1, third run | all eight seeds legalised and routed, `clk_hist` met on every one (67.5 to 96.7 MHz) with the registered stage request; `clk_sample` missed on every seed, on four in nextpnr, on the others under the estimate on the dwell counters' enables | `runs/release-1.1-third.md`, `runs/pnr-release-09c2ccc-field.md`, `runs/pnr-release-09c2ccc-golden.md`, 09c2ccc |
@@ -264,7 +264,7 @@ place-and-route attempt.
 | Place and route, release 1.1, first run and attempts | not placed: at 73.8 % logic-cell fill (1fcd9f9) the static placer did not end its strict legalisation and HeAP found no legal placement at density 0.75 or 0.9; at 71.3 % (c1c26a8) and 70.6 % (2a521c5) the static placer got through spreading but failed strict legalisation on two of eight and one of two seeds, the rest stopped | `runs/release-1.1-first.md` |
 | Place and route, twenty-ninth attempt | every seed of both images meets every clock in nextpnr (`clk_sample` 128.80 to 136.80 MHz); field seed 2 and golden seed 1 pass every check; the committed seeds fail one setup path each with the clock-tree estimate (8.405 and 8.124 ns, the scheduler's reset copy into the configuration set's enables) | `runs/pnr-full-twenty-ninth.md`, cb735ae |
 | Place and route, twenty-third attempt | the last run that met the release rule, on the golden image's netlist of f03b80f (every netlist before release 1.0 was the golden image's, DR-35): seeds 4 and 2 meet every check | `runs/pnr-full-twenty-third.md`; `runs/pnr-release.md`, 03418a6 |
-| Factory flash image | release 1.1: `make flash` assembled and checked the image from seed 4 of both images at babc09d, but the golden seed fails the release rule, so it is not a release image. Release 1.0: the layout that `ecpmulti` writes, checked by `scripts/check_flash.py`: field image at 0, golden image at 0x400000, jump record at 0xFFFF00 to 0xFFFF27; `make flash` assembled it from seed 4 of both images and it passed the check | `runs/release-1.1-fourth.md`, babc09d; `runs/release-1.0-tenth.md`, 1d41108 |
+| Factory flash image | release 1.1: `make flash` assembled and checked the image from seed 4 of both images at ff75b03, but the field seed fails the release rule, so it is not a release image (at babc09d the golden seed failed). Release 1.0: the layout that `ecpmulti` writes, checked by `scripts/check_flash.py`: field image at 0, golden image at 0x400000, jump record at 0xFFFF00 to 0xFFFF27; `make flash` assembled it from seed 4 of both images and it passed the check | `runs/release-1.1-sixth.md`, ff75b03; `runs/release-1.1-fourth.md`, babc09d; `runs/release-1.0-tenth.md`, 1d41108 |
 
 ### Known issues
 

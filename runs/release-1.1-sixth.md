@@ -12,12 +12,12 @@ the machine, so the run times are long.
 |---|---|
 | Synthesis | field image 38,062 LUT4, 8,531 CCU2C, 55,261 flip-flops, 186 DP16KD, 69 MULT18X18D; golden image 37,963 LUT4, 8,505 CCU2C, 55,185 flip-flops |
 | Place and route | every seed legalised and routed; `clk_hist` met on all eight; golden seeds 1 and 2 missed `clk_sample` in nextpnr (120.13 and 120.58 MHz), the other six met every clock |
-| Timing checks | every crossing of every golden seed ok or waived (257 and 32); the committed golden seed passes every check, I/O budgets included; summary in `pnr-release-ff75b03-golden.md` |
+| Timing checks | every crossing of every seed ok or waived (257 and 32); the committed golden seed passes every check, I/O budgets included; summaries in `pnr-release-ff75b03-field.md` and `pnr-release-ff75b03-golden.md` |
 | Release rule | not met. Golden: the committed seed 4 passes every check, no other seed does. Field: no seed passes; seeds 2 to 4 meet setup under the clock-tree estimate but keep hold failures after six repair passes, seed 1 misses setup under the estimate |
 | Rate run | 640 frames of version 2 compared with the model, 0 differ |
 | Full top-level set | 46 passed, 0 failed: 43 cases with the support self-test (20), the four-state run (9) and the coverage step: RTL line coverage 96.8 %, 3,107 of 3,209 lines (at least 90 %) |
 | Netlist smoke test | `default_table` on the field image's netlist: 512 frames compared with the model, 0 differ, 20 ms simulated in 8,879 s |
-| Flash image | FLASH |
+| Flash image | `make flash` assembled it from seed 4 of both images and `scripts/check_flash.py` passed it; the field bitstream is from a seed that fails the rule, so it is not a release image |
 
 ## Timing
 
