@@ -243,14 +243,14 @@ place-and-route attempt.
 | Linearity, Trellis delays | met on all nine chains at both corners: worst corrected DNL 0.0515 LSB and INL 0.0484 LSB peak to peak (targets 0.1 and 0.2) | `runs/linearity-trellis.md`, 4399ad1 |
 | Linearity, routed delays | release 1.1: met on all nine chains at both corners from the SDF of golden seed 4 after its hold repair: worst corrected DNL 0.0531 LSB and INL 0.0491 LSB peak to peak, ff75b03; from seed 4 of each image 0.0520 and 0.0491, babc09d. Release 1.0: met on all nine chains at both corners from the SDF of seed 4 of each image: worst corrected DNL 0.0520 LSB and INL 0.0491 LSB peak to peak | `runs/release-1.1-sixth.md`, ff75b03; `runs/release-1.1-fourth.md`, babc09d; `runs/release-1.0-tenth.md`, 1d41108 |
 | Corrector accuracy | worst error 2.12e-5 against double precision of the same dead-time sum, found in the background search over 13,228,004 bins (target 0.5 %; 2.01e-5 in the earlier searches over 13,000,000); the pre-roll holds every accepted hit before the window (DR-39) | specification, Corrector, Error budget; `otdr_model.background_search` at 3c14a00 |
-| Unit testbenches | clock crossings 14, scheduler 42 (the RTL bench and the same bench on the synthesis view with the ECP5 cell models), control 115, the sensor recovery sweep (3,205 points) and the four-state power-up bench (3), TDC 165,121 checks (with the sync tracker bench, 48,878), histogram 13, corrector 957,509 checks, Ethernet 41; all passed; model and checker tests with the background model's six and the frame model's 21 planted faults caught; the carry-chain map proved equal to the RTL and its three planted faults caught | `.ci/run` on main at d3e9ead; at the release commit 1d41108 the scheduler has 28 cases, TDC 115,259 checks |
-| Top-level testbench, ci set | 41 passed, 0 failed: 39 cases, the dark-shot cases, four on the golden image's build and `led_status`, `arm_before_clk_cal`, `no_calibration_dwell` and `sensor_recovery_byte` among them, with the support self-test (20) and the four-state run under Icarus (9) | `.ci/run` on main at d3e9ead |
+| Unit testbenches | clock crossings 14, scheduler 42 (the RTL bench and the same bench on the synthesis view with the ECP5 cell models), control 115, the sensor recovery sweep (3,205 points) and the four-state power-up bench (3), TDC 165,121 checks (with the sync tracker bench, 48,878), histogram 13, corrector 957,509 checks, Ethernet 41; all passed; model and checker tests with the background model's six and the frame model's 21 planted faults caught; the carry-chain map proved equal to the RTL and its three planted faults caught | `.ci/run` on main at 95c5f2e; at the release commit 1d41108 the scheduler has 28 cases, TDC 115,259 checks |
+| Top-level testbench, ci set | 41 passed, 0 failed: 39 cases, the dark-shot cases, four on the golden image's build and `led_status`, `arm_before_clk_cal`, `no_calibration_dwell` and `sensor_recovery_byte` among them, with the support self-test (20) and the four-state run under Icarus (9) | `.ci/run` on main at 95c5f2e |
 | Top-level testbench, full set | release 1.1: 46 passed, 0 failed: 43 cases with the support self-test (20), the four-state run (9) and the coverage step, ff75b03 and babc09d; release 1.0: 34 passed, 0 failed: all 32 cases, `deep_preroll`, `dac_writes_falling` and the four golden cases among them, with the support self-test (20) and the four-state run (9) | `make tb TB_SET=full TB_COVERAGE=1` in `make release`, ff75b03, babc09d and 1d41108 |
 | Line coverage, full set | release 1.1: 96.8 %, 3,107 of 3,209 RTL lines, checked against 90 % by the coverage step (ff75b03; 3,077 of 3,179 at babc09d); release 1.0: 95.9 %, 2,778 of 2,896 (target 90 %) | `make release`, ff75b03, babc09d and 1d41108 |
 | Netlist smoke test | release 1.1: `default_table` on the field image's netlist of ff75b03, 512 frames bit for bit with the model, 20 ms simulated in 8,879 s on a shared machine (`runs/release-1.1-sixth.md`); the same at babc09d. Release 1.0: `default_table` on Yosys's `synth_ecp5` netlist of the field image: 512 frames bit for bit with the model, 18 ms simulated in 4,015 s; the planted header fault, run end to end on the golden image's netlist of f03b80f, fails on eight bad IPv4 checksums as it must | `runs/release-1.0-tenth.md`, 1d41108; `runs/smoke-netlist.md`, e80e105 |
 | Full-length rate run | release 1.1: 640 frames of version 2 bit for bit with the model at ff75b03, babc09d and 09c2ccc (`runs/release-1.1-sixth.md`, `runs/release-1.1-fourth.md`, `runs/release-1.1-third.md`). Release 1.0: eight channels at the peak rate in bursts for five 2 ms dwells over RGMII: 640 frames bit for bit with the model, 131,072 bytes of trace per dwell, none lost or flagged; banks free 780.0 us before the next boundary | `runs/release-1.0-tenth.md`, 1d41108; `runs/rate-full.md` |
 | Planted faults | 13 rows, one of them drawn in the background stage of the corrector array (row 13, caught); the background model's six faults (in `make pytest`), the frame model's 21 (stage `frame-faults` of `make test`); outside CI, the TDC unit's 18 (2c61774) and the Ethernet unit's 55 (94838ca) caught by their scripts | `tests/mutations.csv`; `model/tests/plant_background_faults.py`, `model/tests/plant_frame_faults.py`, `tests/unit/tdc/planted.py`, `tests/unit/eth/plant_bugs.py` |
-| CI time | 2,417 s for `.ci/run` on a clean clone of main at d3e9ead with an empty HOME, every stage passed, beside the routing of sixteen seeds; 2,358 s at ff75b03 beside the sixth release 1.1 run; 1,444 s at eae2893; 1,260 s quiet at 55751e8 | `.ci/run` at d3e9ead, ff75b03, eae2893 and 55751e8 |
+| CI time | 1,854 s for `.ci/run` on a clean clone of main at 95c5f2e with an empty HOME, every stage passed, beside the end of the sixth release 1.1 run; 2,417 s at d3e9ead beside the routing of sixteen seeds; 2,358 s at ff75b03; 1,260 s quiet at 55751e8 | `.ci/run` at 95c5f2e, d3e9ead, ff75b03 and 55751e8 |
 | Out of context, per unit | every unit meets its target (a third over its clock): scheduler 223.9 MHz (3e7f0de), 219.97 MHz with the registered count enables (babc09d, seed 1); Ethernet unit `clk_sample` 204.3 and 203.0 MHz with the one-hot snapshot select and the parser's input stage (9413630); histogram engine 132.7 to 135.5 MHz with the block RAM pre-roll (a69e348); corrector array with background subtraction 104.4 and 104.8 MHz, its running-sum loop alone 331.8 MHz (fc3d036), and 102.46 MHz with its factor memories in block RAM (0981e8b, seed 1), 105.55 MHz with the registered stage request (1dfd76d, seed 1); TDC channel 177.7 to 188.8 (189.65 on seed 1 with the widths in block RAM, their read registered and the encoder's stage-2 selection, 8616e11), hit window 206.7 to 213.8, sync tracker 201.2 to 214.9, status read 215.0 to 228.0, reset tree 896.9 to 1,010.1 (167 MHz target); RGMII harness `clk_sample` 156.4 to 168.8 with every RGMII check met (01a8055) | `runs/ooc-*.md`; the corrector figure in the corrector chapter's Cost section |
 | Synthesis, whole design, release 1.1 | field image 38,062 LUT4, 8,531 CCU2C, 55,261 FF, 186 DP16KD, 69 MULT18X18D; golden image 37,963 LUT4, 8,505 CCU2C, 55,185 FF | `make release`, ff75b03 |
 | Synthesis, whole design, release 1.0 | field image 36,202 LUT4, 7,844 CCU2C, 54,955 FF, 170 DP16KD, 65 MULT18X18D; golden image 36,206 LUT4, 7,820 CCU2C, 54,879 FF; the corrector 15,348 LUT4 equivalents, 12,483 FF, 65 multipliers (field) | `make release`, 1d41108 (corrector at 180d39e, `runs/corrector-size-1.0.md`, same corrector RTL) |
